@@ -23,6 +23,8 @@ RTL = [ROOT / "rtl" / "tier2" / name for name in (
     "tier2_builder.sv")]
 BENCH = ROOT / "tb" / "tier2" / "tier2_builder_tb.sv"
 TOP = "tier2_builder_tb"
+COUNT_BENCH = ROOT / "tb" / "tier2" / "tier2_count_tb.sv"
+COUNT_TOP = "tier2_count_tb"
 PASS_LINE = re.compile(r"pass layer (\d+) commit (\d) header (\d+) cycles (\d+) budget (\d+)")
 
 
@@ -63,6 +65,40 @@ def icarus_bench():
     code, output = run([tool("iverilog"), "-g2012", "-o", image, "-s", TOP, BENCH] + RTL)
     assert code == 0, output[-4000:]
     return [tool("vvp"), "-n", image]
+
+
+@functools.lru_cache(maxsize=None)
+def count_vectors(seed):
+    return tier2_vectors.build_count(seed, VECTORS)
+
+
+@pytest.fixture(scope="module")
+def verilator_count_bench():
+    work = BUILD / "verilator_count"
+    work.mkdir(parents=True, exist_ok=True)
+    command = [tool("verilator"), "--binary", "--timing", "-O1", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "--top-module", COUNT_TOP, "-Mdir", work, "-o", COUNT_TOP,
+               COUNT_BENCH, RTL[1]]
+    code, output = run(command)
+    assert code == 0, output[-4000:]
+    return [work / COUNT_TOP]
+
+
+@pytest.fixture(scope="module")
+def icarus_count_bench():
+    work = BUILD / "icarus"
+    work.mkdir(parents=True, exist_ok=True)
+    image = work / f"{COUNT_TOP}.vvp"
+    code, output = run([tool("iverilog"), "-g2012", "-o", image, "-s", COUNT_TOP, COUNT_BENCH,
+                        RTL[1]])
+    assert code == 0, output[-4000:]
+    return [tool("vvp"), "-n", image]
+
+
+def count_run(bench, path, stall):
+    code, output = run(bench + [f"+vectors={path}", f"+stall={stall}"])
+    assert code == 0, output[-4000:]
+    return output
 
 
 def simulate(bench, case, stall=0, seed=1, timeout=900):
@@ -125,6 +161,33 @@ def test_bench_catches_a_wrong_stream_word(verilator_bench, tmp_path):
     broken.write_text("\n".join(text) + "\n")
     code, output = run(verilator_bench + [f"+vectors={broken}"])
     assert "tier2_tb: FAIL" in output and "MISMATCH stream word 39" in output
+
+
+# ----------------------------------------------------------------------------
+# Byte count alone, on ops of dense ones
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("seed, stall", [(1, 0), (2, 20)])
+def test_verilator_count(verilator_count_bench, seed, stall):
+    output = count_run(verilator_count_bench, count_vectors(seed), stall)
+    assert "tier2_count_tb: PASS" in output and "MISMATCH" not in output, output[-4000:]
+
+
+def test_icarus_count(icarus_count_bench):
+    output = count_run(icarus_count_bench, count_vectors(3), 20)
+    assert "tier2_count_tb: PASS" in output and "MISMATCH" not in output, output[-4000:]
+
+
+def test_count_bench_catches_a_wrong_size(verilator_count_bench, tmp_path):
+    text = count_vectors(1).read_text().splitlines()
+    ops, packets = (int(v) for v in text[0].split())
+    position = 1 + ops + packets // 2
+    text[position] = str(int(text[position]) + 1)
+    broken = tmp_path / "broken.txt"
+    broken.write_text("\n".join(text) + "\n")
+    output = count_run(verilator_count_bench, broken, 0)
+    assert "tier2_count_tb: FAIL" in output
+    assert f"MISMATCH packet {packets // 2} " in output
 
 
 # ----------------------------------------------------------------------------

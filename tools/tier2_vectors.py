@@ -18,8 +18,8 @@ from model.geometry import geometry, PROGRESSIONS, MAX_PASSES     # noqa: E402
 from model.records import BlockRecord, Frame                      # noqa: E402
 from model.settings import Settings                               # noqa: E402
 from model.synthetic import synthetic_frame                       # noqa: E402
-from model.tier2 import (Tier2Sizer, coded_offsets, packet_stream_words,  # noqa: E402
-                         length_table_words)
+from model.tier2 import (BitWriter, Tier2Sizer, coded_offsets,     # noqa: E402
+                         packet_stream_words, length_table_words)
 
 # name: (kind, width, height, seed, layers, extra trials a layer)
 CASES = {
@@ -194,13 +194,50 @@ def build(name, directory):
     return path
 
 
+# ----------------------------------------------------------------------------
+# byte count vectors
+# ----------------------------------------------------------------------------
+
+def build_count(seed, directory, packets=3000):
+    """Random ops of dense ones, several 0xFF bytes an op, with the stuffed header bytes."""
+    rng = random.Random(seed)
+    ops, sizes = [], []
+    for _ in range(packets):
+        count = rng.randrange(1, 6)
+        nonempty = rng.random() < 0.95
+        writer = BitWriter()
+        writer.put(1)
+        for position in range(count):
+            width = rng.randrange(0, 33)
+            density = rng.choice([0.5, 0.9, 0.97, 1.0])
+            bits = [1 if rng.random() < density else 0 for _ in range(width)]
+            value = 0
+            for bit in bits:
+                writer.put(bit)
+                value = (value << 1) | bit
+            ops.append((value << (32 - width), width, position == 0,
+                        position == count - 1, nonempty))
+        sizes.append(len(writer.finish()) if nonempty else 1)
+    lines = [f"{len(ops)} {len(sizes)}"]
+    lines += [f"{v:08x} {w} {int(a)} {int(b)} {int(c)}" for v, w, a, b, c in ops]
+    lines += [str(size) for size in sizes]
+    directory.mkdir(parents=True, exist_ok=True)
+    path = directory / f"count{seed}.txt"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tier-2 builder testbench vectors")
     parser.add_argument("cases", nargs="*", default=["small"], choices=sorted(CASES))
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "tier2-rtl" / "vectors")
+    parser.add_argument("--count", type=int, metavar="SEED",
+                        help="also write byte count vectors from this seed")
     args = parser.parse_args()
     for name in args.cases:
         print(build(name, args.out))
+    if args.count is not None:
+        print(build_count(args.count, args.out))
     return 0
 
 

@@ -12,8 +12,9 @@ A pass codes a range of precincts for one layer, one block at a time in canonica
 order, in four parts:
 
 1. The first sweep (``tier2_fill``) takes the new passes and bytes of each block
-   from the search, reads the block's state, appends the block to a ring buffer and
-   folds it into the tag-tree nodes of its subband.
+   from the search, reads the block's state, works out its Lblock increment,
+   appends the block to a ring buffer and folds it into the tag-tree nodes of its
+   subband.
 2. The second sweep (``tier2_code``) reads a finished subband back in raster
    order, walks the inclusion and zero-bitplane trees and cuts the block's header
    bits into ops of at most 32 bits.
@@ -75,8 +76,9 @@ Block state                2,048 x 9       1 EB  Lblock - 3 (0 to 13), or 15 bef
 Block offsets              2,048 x 35      4 EB  bytes given to earlier layers (16), word
                                                  offset of the coded bytes (19); from 1,248
                                                  on, the packet lengths of the stream
-Subband ring               512 x 31        2 EB  new passes, new bytes, block state of the
-                                                 blocks between the two sweeps
+Subband ring               512 x 35        2 EB  new passes, new bytes, block state and
+                                                 Lblock increment of the blocks between
+                                                 the two sweeps
 Node values, 4 banks       160, 48, 16, 4  LUT   known, newly included below, lowest zero
                            x 7                   bitplanes, for tree levels 1 to 4
 Subband sizes              64 x 10         LUT   blocks across and down, from the survey
@@ -98,8 +100,9 @@ clear an entry at the first block of its node.
 At frame start the builder surveys the geometry from the width and height: it
 measures every subband once (blocks across and down, two register stages of adders
 and shifts), adds the subbands up a row at a time and records where each precinct
-starts and which of its bands is the last with blocks. The survey takes about 400
-cycles. A descriptor port then writes every block's zero bitplanes and word offset.
+starts and which of its bands is the last with blocks. The survey of a 1080p frame
+takes 425 cycles from frame_start to frame_ready. A descriptor port then writes
+every block's zero bitplanes and word offset.
 
 7.7.3 Sizing and commit passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,20 +110,22 @@ cycles. A descriptor port then writes every block's zero bitplanes and word offs
 A request (layer, commit flag) starts a pass over all precincts with blocks. The
 blocks arrive on the block port in canonical order, one a clock at most, with their
 new passes and new bytes (section 6.14.4). The first sweep takes one block a clock
-and one extra clock at each subband. The second sweep runs through the stages
-below, all moving on one advance signal that is formed only from registers (the
-number of ops left in stage 2 and a free output slot).
+and one extra clock at each subband. The first subband of every sizing pass (LL of
+component 0, which has blocks in any frame) is set up while the builder waits, so
+the pass can take its first block in the clock after its request. The second sweep
+runs through the stages below, all moving on one advance signal that is formed
+only from registers (the number of ops left in stage 2 and a free output slot).
 
 =====  ===================================================================
 Stage  Work
 =====  ===================================================================
 0      subband from the hand-over queue, block position, ring and offset
-       reads
+       reads, node addresses registered
 F      EBR outputs and node values registered
 1      inclusion walk, zero-bitplane walk, Lblock, scratch bits written,
-       packet sums
+       packet sums, widths of the pass field
 W      block state and body offsets written back (commit and stream)
-X      node positions, op widths, zero-bitplane and pass-count bits
+X      positions of the zero-bitplane bits, op widths, pass-count bits
 2      op bits of the block's ops, one op a clock
 =====  ===================================================================
 
@@ -140,12 +145,25 @@ first included                       two: inclusion and zero-bitplane bits,
 ===================================  ==========================================
 
 The byte count keeps the stuffing state between ops: the output bit count modulo
-8 (a stuffed bit counts) and whether the current byte is all ones so far. For every
-one of the 16 states it works out one stage ahead how many 0xFF bytes the op makes
-and the state after it, so the loop is a 16-way select and a 3-bit add. A packet
-starts with its first bit 1 in the state and ends with ceil(output bits / 8) bytes,
-or 1 byte when none of its blocks has new passes. The response is the sum over the
-packets plus one byte for every precinct without blocks.
+8 (a stuffed bit counts) and whether the current byte is all ones so far. It takes
+each op from the op register through the stages below, so that the loop through
+the state is a 16-way select and a 3-bit add.
+
+=====  ===================================================================
+Stage  Work
+=====  ===================================================================
+2      full bytes of ones at every bit position, leading ones, whether the
+       op's last partial byte is all ones, the op's length limits
+3      0xFF bytes from a full byte at every position to the end of the op
+4      for each of the 16 entry states the 0xFF bytes, the state after the
+       op and the carry into the byte count
+5      state loop and whole bytes
+6      packet bytes, rounded up
+=====  ===================================================================
+
+A packet starts with its first bit 1 in the state and ends with ceil(output bits /
+8) bytes, or 1 byte when none of its blocks has new passes. The response is the
+sum over the packets plus one byte for every precinct without blocks.
 
 A pass therefore takes the ops of its blocks plus the pipeline fill and drain,
 and the last subband is coded only after its last block has arrived. The counts
@@ -155,21 +173,25 @@ in the table below against 2 cycles a block plus 16 (section 6.11).
 ====================================================  =======  ======  =========
 Case                                                  Blocks   Budget  Cycles
 ====================================================  =======  ======  =========
-1080p, 16 layers, 64 passes (synthetic seed 11)       1,185    2,386   1,517 to
-                                                                       2,120
-1080p, one layer at 625,000 bytes, commit of the      1,185    2,386   2,384
+1080p, 16 layers, 64 passes (synthetic seed 11)       1,185    2,386   1,520 to
+                                                                       2,119
+1080p, one layer at 625,000 bytes, commit of the      1,185    2,386   2,385
 layer (every block first included, 2,363 ops)
-960 x 540, 8 layers                                   456      928     up to 848
-256 x 128, 4 layers                                   51       118     up to 117
-17 x 9, 3 layers (8 empty subbands)                   40       96      up to 105
+960 x 540, 8 layers, 32 passes                        357      730     493 to 652
+640 x 360, 6 layers, random passes, 30 passes         174      364     264 to 310
+512 x 288, 4 layers, zero bitplanes up to 31,         126      268     206 to 242
+lengths up to 65,535, 12 passes
+256 x 128, 4 layers, 19 passes                        51       118     114 to 119
+17 x 9, 3 layers (8 empty subbands), 12 passes        40       96      103 to 106
 ====================================================  =======  ======  =========
 
-The 2 cycles a block hold for every measured pass of 51 blocks or more. They hold
+The 2 cycles a block hold for every measured pass of 126 blocks or more. They hold
 because a block rarely needs more than two ops, not by construction: a pass whose
 blocks are all first included and also have pass fields over 32 bits (37 or more
 new passes and 2,048 or more new bytes) takes up to three clocks a block. Frames
-with very small subbands spend more clocks on subband changes than they save, and
-the 17 x 9 frame exceeds the figure by 9 cycles.
+with few blocks do not cover the fixed latency of the pipeline and the subband
+changes: the 256 x 128 frame exceeds the figure by 1 cycle and the 17 x 9 frame by
+10.
 
 7.7.4 Stream pass
 ~~~~~~~~~~~~~~~~~
@@ -200,9 +222,10 @@ against H (``error``).
 
 Words leave on the output port with their region (0 packet stream, 1 length table)
 and their word offset in that region, each region in address order, the packet
-stream first. The stream pass of the 16-layer 1080p frame takes 233,000 cycles
-(2.3 ms at 100 MHz) for 21,242 stream words and 806 walks, most of them in the
-header unit at about 6 cycles a header byte. The one-layer frame takes 38,000.
+stream first. The stream pass of the 16-layer 1080p frame takes 233,763 to 233,777
+cycles over the five orders (2.3 ms at 100 MHz) for 21,242 stream words and 806
+walks, most of them in the header unit at about 6 cycles a header byte. The
+one-layer frame takes 38,079.
 
 7.7.5 Ports
 ~~~~~~~~~~~
@@ -212,48 +235,40 @@ those of section 6.14.4, without the threshold and the last-block flag, which th
 builder does not need. The walk port is the builder's request for the stream
 pass, answered on the block port.
 
-==========================  =====  ===  ==================================================
-Port                        Bits   Dir  Content
-==========================  =====  ===  ==================================================
-clk, reset                  1, 1   in   alloc clock, synchronous reset
-frame_start                 1      in   one-clock pulse: survey a new frame
-frame_width, frame_height   12,12  in   frame size, held from frame_start
-frame_ready                 1      out  survey done, descriptors and passes taken
-descriptor_valid, _ready    1, 1   in,  descriptor handshake, one a block
-                                   out
-descriptor_block            11     in   block index
-descriptor_zero_planes      5      in   zero bitplanes, 0 to 31
-descriptor_offset           19     in   word offset of the block's coded bytes
-size_request_valid, _ready  1, 1   in,  pass request handshake
-                                   out
-size_request_layer          4      in   layer l
-size_request_commit         1      in   1 for the commit of layer l
-size_block_valid, _ready    1, 1   in,  block handshake, sizing passes and walks
-                                   out
-size_block_index            11     in   block index, checked against the expected
-size_block_passes           6      in   new passes of the block
-size_block_bytes            16     in   new bytes of the block
-size_response_valid, _ready 1, 1   out, header bytes handshake
-                                   in
-size_response_header        32     out  H(l, t), all 18 packets
-stream_request_valid,       1, 1   in,  stream pass request handshake
-_ready                             out
-stream_request_layers       5      in   layer count, 1 to 16
-stream_request_progression  3      in   LRCP 0, RLCP 1, RPCL 2, PCRL 3, CPRL 4
-walk_valid, walk_ready      1, 1   out, walk request handshake
-                                   in
-walk_layer                  4      out  layer of the walk
-walk_first, walk_last       11,11  out  first and last block of the walk
-out_valid, out_ready        1, 1   out, output word handshake
-                                   in
-out_table                   1      out  0 packet stream, 1 length table
-out_address                 20     out  word offset in the region
-out_data                    32     out  word
-stream_done                 1      out  one-clock pulse after the last table word left
-error                       1      out  block index out of order, or header bytes of
-                                        a header walk other than H; cleared at
-                                        frame_start
-==========================  =====  ===  ==================================================
+============================  ======  =======  ==================================================
+Port                          Bits    Dir      Content
+============================  ======  =======  ==================================================
+clk, reset                    1, 1    in       alloc clock, synchronous reset
+frame_start                   1       in       one-clock pulse: survey a new frame
+frame_width, frame_height     12, 12  in       frame size, held from frame_start
+frame_ready                   1       out      survey done, descriptors and passes taken
+descriptor_valid, _ready      1, 1    in, out  descriptor handshake, one a block
+descriptor_block              11      in       block index
+descriptor_zero_planes        5       in       zero bitplanes, 0 to 31
+descriptor_offset             19      in       word offset of the block's coded bytes
+size_request_valid, _ready    1, 1    in, out  pass request handshake
+size_request_layer            4       in       layer l
+size_request_commit           1       in       1 for the commit of layer l
+size_block_valid, _ready      1, 1    in, out  block handshake, sizing passes and walks
+size_block_index              11      in       block index, checked against the expected
+size_block_passes             6       in       new passes of the block
+size_block_bytes              16      in       new bytes of the block
+size_response_valid, _ready   1, 1    out, in  header bytes handshake
+size_response_header          32      out      H(l, t), all 18 packets
+stream_request_valid, _ready  1, 1    in, out  stream pass request handshake
+stream_request_layers         5       in       layer count, 1 to 16
+stream_request_progression    3       in       LRCP 0, RLCP 1, RPCL 2, PCRL 3, CPRL 4
+walk_valid, walk_ready        1, 1    out, in  walk request handshake
+walk_layer                    4       out      layer of the walk
+walk_first, walk_last         11, 11  out      first and last block of the walk
+out_valid, out_ready          1, 1    out, in  output word handshake
+out_table                     1       out      0 packet stream, 1 length table
+out_address                   20      out      word offset in the region
+out_data                      32      out      word
+stream_done                   1       out      one-clock pulse after the last table word left
+error                         1       out      block index out of order, or header bytes of a
+                                               header walk other than H; cleared at frame_start
+============================  ======  =======  ==================================================
 
 The builder takes a request only in its ready state. A size request is answered
 before the next one is taken, and a stream request only after the last commit.
@@ -273,5 +288,21 @@ committed layers, stalls every handshake at random, and compares every header si
 and every output word and its address. The cases are the 1080p frame with 16
 layers, 1080p with one layer, 960 x 540, 640 x 360, 512 x 288 with zero bitplanes
 up to 31, lengths up to 65,535 and 46-pass layers (which run the split ops), 256 x
-128, and 17 x 9 with empty subbands and precincts. Two tests change one expected
-header size and one expected word and require the testbench to fail.
+128, and 17 x 9 with empty subbands and precincts.
+
+The header vectors seldom put two 0xFF bytes into one op, so
+``tb/tier2/tier2_count_tb.sv`` also runs the byte count alone on 3,000 random
+packets of ops whose bits are ones with probability 0.5, 0.9, 0.97 or 1, against the
+bytes of the model's ``BitWriter``, with random gaps between ops. Three tests change
+one expected header size, one expected word and one expected packet size and
+require the testbench to fail.
+
+7.7.7 Resources and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesised with ``synth_ecp5 -nowidelut`` and placed and routed out of context
+with the static placer, the builder takes 4,902 TRELLIS_COMB cells (3,410 LUT4,
+both halves of 382 carry cells and the LUTs of 65 distributed RAMs), 2,555 FF and 7
+EBR, and reaches 158.53 and 142.09 MHz
+on grade 8 and 136.41 and 134.46 MHz on grade 7 with seeds 1 and 2, against 133 MHz
+(``flow/ooc/tier2.sh``, ``runs/ooc-tier2.md``).

@@ -151,12 +151,12 @@ module tier2_builder (
   // ==================================================================
   logic        buffer_write;
   logic [8:0]  buffer_write_address;
-  logic [30:0] buffer_write_data;
+  logic [34:0] buffer_write_data;
   logic        buffer_read;
   logic [8:0]  buffer_read_address;
-  logic [30:0] buffer_read_data;
+  logic [34:0] buffer_read_data;
 
-  tier2_ram #(.WIDTH(31), .DEPTH(512), .SLICE(18)) buffer_ram (
+  tier2_ram #(.WIDTH(35), .DEPTH(512), .SLICE(18)) buffer_ram (
     .clk(clk), .write(buffer_write), .write_address(buffer_write_address),
     .write_data(buffer_write_data), .read(buffer_read), .read_address(buffer_read_address),
     .read_data(buffer_read_data));
@@ -202,6 +202,9 @@ module tier2_builder (
   logic [3:0]  start_layer;
   logic [1:0]  pass_component;
   logic [2:0]  pass_resolution;
+  logic [10:0] pass_first;
+  logic [5:0]  pass_subband;
+  logic [5:0]  packet_subband;
   logic [4:0]  pass_end;
   logic [10:0] fill_state_address;
   logic        sub_valid, sub_pop, bank_release, entry_release;
@@ -213,7 +216,8 @@ module tier2_builder (
     .empty_precincts(empty_precincts), .last_precinct(last_precinct),
     .table_address(table_address), .table_data(table_data),
     .pass_start(pass_start), .pass_component(pass_component),
-    .pass_resolution(pass_resolution), .pass_end(pass_end),
+    .pass_resolution(pass_resolution), .pass_first(pass_first),
+    .pass_subband(pass_subband), .pass_end(pass_end),
     .block_valid(size_block_valid), .block_ready(size_block_ready),
     .block_passes(size_block_passes), .block_bytes(size_block_bytes),
     .state_address(fill_state_address), .state_data(state_read_data),
@@ -288,8 +292,9 @@ module tier2_builder (
   // only sizing passes and the first walk of a packet read the count
   tier2_count count (
     .clk(clk), .reset(reset),
-    .op_valid(op_fire && (pass_mode == MODE_SIZE || pass_mode == MODE_COMMIT)), .op_literal(op_literal), .op_width(op_width),
-    .op_first(op_first), .op_last(op_last), .op_nonempty(op_nonempty), .op_final(op_final),
+    .op_valid(op_fire && (pass_mode == MODE_SIZE || pass_mode == MODE_COMMIT)),
+    .op_literal(op_literal), .op_width(op_width), .op_first(op_first), .op_last(op_last),
+    .op_nonempty(op_nonempty), .op_final(op_final),
     .packet_valid(packet_valid), .packet_bytes(packet_bytes), .packet_final(packet_final));
 
   tier2_emit header (
@@ -309,6 +314,7 @@ module tier2_builder (
   logic        load_word;
   logic [31:0] load_data;
   logic        load_table;
+  logic        heading, referencing;
   logic [19:0] stream_words;
   logic [8:0]  table_index;
 
@@ -318,12 +324,12 @@ module tier2_builder (
   logic [52:0] spare_word;
 
   assign out_free        = !spare_valid;
-  assign emit_word_ready = out_free && control == WAIT_HEADER;
+  assign emit_word_ready = out_free && heading;
 
   always_comb begin
     case (pass_mode)
       MODE_EMIT: op_ready = emit_ready;
-      MODE_REFS: op_ready = !op_word_valid || (out_free && control == WAIT_BODIES);
+      MODE_REFS: op_ready = !op_word_valid || (out_free && referencing);
       default:   op_ready = 1'b1;
     endcase
   end
@@ -332,11 +338,11 @@ module tier2_builder (
     load_word  = control_word && out_free;
     load_data  = control_data;
     load_table = control_table;
-    if (control == WAIT_HEADER && emit_word_valid && out_free) begin
+    if (heading && emit_word_valid && out_free) begin
       load_word = 1'b1;
       load_data = emit_word;
     end
-    if (control == WAIT_BODIES && op_valid && op_word_valid && out_free) begin
+    if (referencing && op_valid && op_word_valid && out_free) begin
       load_word = 1'b1;
       load_data = op_word;
     end
@@ -392,6 +398,10 @@ module tier2_builder (
                             5'(packet_resolution) + 5'd1;
       table_address      <= {packet_component, 2'd0} + {1'b0, packet_component, 1'b0} +
                             5'(packet_resolution);
+      // first subband of the precinct: LL alone at resolution 0, else HL
+      packet_subband     <= {packet_component, 4'd0} +
+                            (packet_resolution == 3'd0 ? 6'd0 :
+                             {2'd0, packet_resolution, 1'b0} + 6'(packet_resolution) - 6'd2);
     end else if (control == PACKET) begin
       table_address <= following_precinct;
     end else if (control != RANGE) begin
@@ -454,6 +464,7 @@ module tier2_builder (
   logic [10:0] clear_index;
   logic [31:0] header_sum;
   logic [10:0] range_first, range_end;
+  logic        range_empty;
   logic [1:0]  walk_phase;
   logic [15:0] packet_header;
   logic [8:0]  references;
@@ -474,21 +485,27 @@ module tier2_builder (
     table_word   <= offset_read_data[31:0];
   end
 
-  assign frame_ready          = control == READY;
-  assign descriptor_ready     = control == READY;
+  // ready_state, walking, heading and referencing are set exactly while
+  // control is READY, WALK, WAIT_HEADER or WAIT_BODIES, in registers of their
+  // own for the handshakes
+  logic ready_state;
+  logic walking;
+
+  assign frame_ready          = ready_state;
+  assign descriptor_ready     = ready_state;
   assign descriptor_fire      = descriptor_valid && descriptor_ready;
-  assign size_request_ready   = control == READY && !descriptor_valid;
-  assign stream_request_ready = control == READY && !descriptor_valid && !size_request_valid;
+  assign size_request_ready   = ready_state && !descriptor_valid;
+  assign stream_request_ready = ready_state && !descriptor_valid && !size_request_valid;
   assign size_response_valid  = control == RESPOND;
   assign size_response_header = header_sum;
-  assign walk_valid           = control == WALK;
+  assign walk_valid           = walking;
   assign walk_layer           = packet_layer;
   assign walk_first           = range_first;
   assign walk_last            = range_end - 11'd1;
   assign error                = order_error || header_error;
 
   always_comb begin
-    survey_start       = frame_start && (control == IDLE || control == READY);
+    survey_start       = frame_start && (control == IDLE || ready_state);
     state_read_address = control == CLEAR ? clear_index : fill_state_address;
 
     state_write         = code_state_write;
@@ -577,7 +594,7 @@ module tier2_builder (
     last_length <= table_index - 9'd2 == packet_count;
     clear_over  <= control == CLEAR && clear_index >= total_blocks && clear_index >= 11'd31;
   end
-  assign low_clear    = survey_start || (control == READY && stream_request_valid &&
+  assign low_clear    = survey_start || (ready_state && stream_request_valid &&
                                                              stream_request_ready);
 
   // a pass starts in the cycle its request or walk is taken
@@ -587,15 +604,19 @@ module tier2_builder (
     start_layer     = packet_layer;
     pass_component  = packet_component;
     pass_resolution = packet_resolution;
+    pass_first      = range_first;
+    pass_subband    = packet_subband;
     pass_end        = packet_precinct;
-    if (control == READY) begin
+    if (ready_state) begin
       pass_start      = size_request_valid && size_request_ready && !frame_start;
       start_mode      = size_request_commit ? MODE_COMMIT : MODE_SIZE;
       start_layer     = size_request_layer;
       pass_component  = 2'd0;
       pass_resolution = 3'd0;
+      pass_first      = 11'd0;
+      pass_subband    = 6'd0;
       pass_end        = last_precinct;
-    end else if (control == WALK) begin
+    end else if (walking) begin
       pass_start = walk_ready;
     end
   end
@@ -606,6 +627,10 @@ module tier2_builder (
       pass_mode <= start_mode;
     if (reset) begin
       control      <= IDLE;
+      ready_state  <= 1'b0;
+      walking      <= 1'b0;
+      heading      <= 1'b0;
+      referencing  <= 1'b0;
       order_error  <= 1'b0;
       header_error <= 1'b0;
     end else begin
@@ -625,6 +650,7 @@ module tier2_builder (
           if (survey_done) begin
             total_blocks <= table_data;
             control      <= READY;
+            ready_state  <= 1'b1;
           end
 
         READY:
@@ -634,10 +660,13 @@ module tier2_builder (
             order_error  <= 1'b0;
             header_error <= 1'b0;
             control      <= SURVEY;
+            ready_state  <= 1'b0;
           end else if (size_request_valid && size_request_ready) begin
             header_sum      <= 32'(empty_precincts);
             control         <= PASS;
+            ready_state     <= 1'b0;
           end else if (stream_request_valid && stream_request_ready) begin
+            ready_state  <= 1'b0;
             layers       <= stream_request_layers;
             progression  <= stream_request_progression;
             clear_index  <= 11'd0;
@@ -655,8 +684,10 @@ module tier2_builder (
           end
 
         RESPOND:
-          if (size_response_ready)
-            control <= READY;
+          if (size_response_ready) begin
+            control     <= READY;
+            ready_state <= 1'b1;
+          end
 
         // every block back to not included and no bytes given, before the
         // packets are coded again
@@ -675,13 +706,14 @@ module tier2_builder (
         end
 
         RANGE: begin
-          range_end <= table_data;
-          control   <= SPLIT;
+          range_end   <= table_data;
+          range_empty <= table_data == range_first;
+          control     <= SPLIT;
         end
 
         SPLIT: begin
           walk_phase <= 2'd1;
-          if (range_end == range_first) begin
+          if (range_empty) begin
             packet_header <= 16'd1;
             references    <= 9'd0;
             body          <= 21'd0;
@@ -689,12 +721,16 @@ module tier2_builder (
             control       <= DESCRIPTOR;
           end else begin
             control <= WALK;
+            walking <= 1'b1;
           end
         end
 
         WALK:
           if (walk_ready) begin
+            walking         <= 1'b0;
             header_seen     <= 1'b0;
+            heading         <= walk_phase == 2'd2;
+            referencing     <= walk_phase == 2'd3;
             control         <= walk_phase == 2'd1 ? WAIT_SIZE : walk_phase == 2'd2 ? WAIT_HEADER :
                                WAIT_BODIES;
           end
@@ -712,6 +748,7 @@ module tier2_builder (
           if (out_free) begin
             walk_phase <= 2'd2;
             control    <= nonempty ? WALK : EMPTY_HEADER;
+            walking    <= nonempty;
           end
 
         EMPTY_HEADER:
@@ -727,12 +764,16 @@ module tier2_builder (
           if (header_seen && !emit_word_valid) begin
             walk_phase <= 2'd3;
             control    <= WALK;
+            walking    <= 1'b1;
+            heading    <= 1'b0;
           end
         end
 
         WAIT_BODIES:
-          if (op_fire && op_final)
-            control <= LENGTH;
+          if (op_fire && op_final) begin
+            control     <= LENGTH;
+            referencing <= 1'b0;
+          end
 
         LENGTH: begin
           length_sum   <= length_sum + 32'(packet_header) + 32'(body);
@@ -743,7 +784,8 @@ module tier2_builder (
         TABLE_COUNT, TABLE_SUM, TABLE_WORDS:
           if (out_free) begin
             table_index <= table_index + 9'd1;
-            control     <= control + 5'd1;
+            control     <= control == TABLE_COUNT ? TABLE_SUM :
+                           control == TABLE_SUM ? TABLE_WORDS : TABLE_READ;
           end
 
         TABLE_READ:
@@ -763,6 +805,7 @@ module tier2_builder (
           if (!out_valid && !spare_valid) begin
             stream_done <= 1'b1;
             control     <= READY;
+            ready_state <= 1'b1;
           end
 
         default:

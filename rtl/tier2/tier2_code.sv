@@ -27,7 +27,7 @@ module tier2_code (
 
   output logic        buffer_read,
   output logic [8:0]  buffer_address,
-  input  logic [30:0] buffer_data,
+  input  logic [34:0] buffer_data,
 
   output logic [7:0]  node1_address,
   output logic [5:0]  node2_address,
@@ -80,15 +80,23 @@ module tier2_code (
   // ------------------------------------------------------------------
   // Stage 0 positions in the subband
   // ------------------------------------------------------------------
-  logic [4:0]  head_across, head_down;
+  // The subband being read is held in registers, loaded from the hand-over
+  // queue as its predecessor's last block is issued.
+  logic [4:0]  sub_across, sub_down;
+  logic [2:0]  sub_depth;
+  logic [10:0] sub_first;
+  logic [4:0]  sub_precinct;
+  logic        sub_packet_first, sub_packet_last, sub_pass_last;
+
+  logic        head_valid;
   logic [2:0]  head_depth;
   logic [10:0] head_first;
   logic [4:0]  head_precinct;
   logic        head_packet_first, head_packet_last, head_pass_last;
+  logic [3:0]  across_last, down_last;
 
-  assign {head_across, head_down, head_depth, head_first, head_precinct, head_packet_first,
-          head_packet_last, head_pass_last} = sub_head;
-
+  assign {sub_across, sub_down, sub_depth, sub_first, sub_precinct, sub_packet_first,
+          sub_packet_last, sub_pass_last} = sub_head;
 
   logic [3:0]  x, y;
   logic [7:0]  position;
@@ -97,9 +105,28 @@ module tier2_code (
   logic        leaf_last;
 
   assign index     = head_first + 11'(position);
-  assign leaf_last = {1'b0, x} == head_across - 5'd1 && {1'b0, y} == head_down - 5'd1;
-  assign issue     = sub_valid && advance;
-  assign sub_pop   = issue && leaf_last;
+  assign leaf_last = x == across_last && y == down_last;
+  assign issue     = head_valid && advance;
+  assign sub_pop   = sub_valid && (!head_valid || (issue && leaf_last));
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_valid <= 1'b0;
+    else if (sub_pop)
+      head_valid <= 1'b1;
+    else if (issue && leaf_last)
+      head_valid <= 1'b0;
+    if (sub_pop) begin
+      head_depth        <= sub_depth;
+      head_first        <= sub_first;
+      head_precinct     <= sub_precinct;
+      head_packet_first <= sub_packet_first;
+      head_packet_last  <= sub_packet_last;
+      head_pass_last    <= sub_pass_last;
+      across_last       <= 4'(sub_across - 5'd1);
+      down_last         <= 4'(sub_down - 5'd1);
+    end
+  end
 
   // banks and ring slots are taken in the order the first sweep used them
   logic [1:0]  head_bank;
@@ -133,7 +160,7 @@ module tier2_code (
         position <= 8'd0;
       end else begin
         position <= position + 8'd1;
-        if ({1'b0, x} == head_across - 5'd1) begin
+        if (x == across_last) begin
           x <= 4'd0;
           y <= y + 4'd1;
         end else begin
@@ -148,7 +175,7 @@ module tier2_code (
   // ------------------------------------------------------------------
   logic        valid1;
   logic [3:1]  x1;
-  logic [2:0]  depth1;
+  logic [4:1]  exists1;
   logic [10:0] index1;
   logic [4:0]  precinct1;
   logic        packet_first1, packet_last1, pass_last1;
@@ -157,14 +184,13 @@ module tier2_code (
   // The block RAM outputs go straight into stage 1 registers, because their
   // clock-to-output delay leaves no room for logic in the same cycle.
   logic        valid_f;
-  logic [3:1]  x_f, y_f;
-  logic [1:0]  bank_f;
-  logic [2:0]  depth_f;
+  logic [3:1]  x_f;
+  logic [4:1]  exists_f;
   logic [10:0] index_f;
   logic [4:0]  precinct_f;
-  logic        packet_first_f, packet_last_f, pass_last_f, leaf_last_f;
+  logic        packet_first_f, packet_last_f, pass_last_f;
   logic [4:1]  fresh_f;
-  logic [30:0] buffer1;
+  logic [34:0] buffer1;
   logic [34:0] offset1;
   logic [4:1][6:0] nodes1;
 
@@ -175,15 +201,13 @@ module tier2_code (
       valid_f <= issue;
     if (issue) begin
       x_f            <= x[3:1];
-      y_f            <= y[3:1];
-      bank_f         <= head_bank;
-      depth_f        <= head_depth;
+      for (int k = 1; k <= 4; k++)
+        exists_f[k] <= 3'(k) < head_depth;
       index_f        <= index;
       precinct_f     <= head_precinct;
       packet_first_f <= head_packet_first && position == 8'd0;
       packet_last_f  <= head_packet_last && leaf_last;
       pass_last_f    <= head_pass_last && leaf_last;
-      leaf_last_f    <= leaf_last;
       for (int k = 1; k <= 4; k++)
         fresh_f[k] <= (x & 4'((1 << k) - 1)) == 4'd0 && (y & 4'((1 << k) - 1)) == 4'd0;
     end
@@ -196,7 +220,7 @@ module tier2_code (
       valid1 <= valid_f;
     if (valid_f && advance) begin
       x1            <= x_f;
-      depth1        <= depth_f;
+      exists1       <= exists_f;
       index1        <= index_f;
       precinct1     <= precinct_f;
       packet_first1 <= packet_first_f;
@@ -209,10 +233,14 @@ module tier2_code (
     end
   end
 
-  assign node1_address = {1'b0, bank_f, 5'd0} + {3'd0, bank_f, 3'd0} + {2'd0, y_f[3:1], x_f[3:1]};
-  assign node2_address = {1'b0, bank_f, 3'd0} + {2'd0, bank_f, 2'd0} + {2'd0, y_f[3:2], x_f[3:2]};
-  assign node3_address = {bank_f, y_f[3], x_f[3]};
-  assign node4_address = bank_f;
+  // node addresses in banks of 40, 12, 4 and 1, formed at the issue
+  always_ff @(posedge clk)
+    if (issue) begin
+      node1_address <= {1'b0, head_bank, 5'd0} + {3'd0, head_bank, 3'd0} + {2'd0, y[3:1], x[3:1]};
+      node2_address <= {1'b0, head_bank, 3'd0} + {2'd0, head_bank, 2'd0} + {2'd0, y[3:2], x[3:2]};
+      node3_address <= {head_bank, y[3], x[3]};
+      node4_address <= head_bank;
+    end
 
   // ------------------------------------------------------------------
   // Stage 1 block fields and tree levels (0 is the leaf)
@@ -221,11 +249,12 @@ module tier2_code (
   logic [15:0] bytes;
   logic [3:0]  state;
   logic [4:0]  zero_planes;
+  logic [3:0]  increment;
   logic        included;
   logic [4:0]  tree_low [0:31];
   logic [4:0]  low;
 
-  assign {passes, bytes, state, zero_planes} = buffer1;
+  assign {increment, passes, bytes, state, zero_planes} = buffer1;
   assign included = state != 4'hF;
   assign low      = tree_low[precinct1];
 
@@ -258,7 +287,7 @@ module tier2_code (
     logic [1:0] bits;
     assign node       = nodes1[k];
     assign bits       = scratch[k];
-    assign exists[k]  = 3'(k) < depth1;
+    assign exists[k]  = exists1[k];
     assign known[k]   = node[6];
     assign marked[k]  = node[5];
     assign value[k]   = node[4:0];
@@ -322,57 +351,75 @@ module tier2_code (
   // Stage 1 zero-bitplane walk
   // ------------------------------------------------------------------
   // From the highest node not yet coded down to the leaf, each node codes
-  // its value minus its parent's value in zeros, then a one.
+  // its value minus its parent's value (0 above the root) in zeros, then a
+  // one. Node k's one lands at value(k) - k - (value(t+1) - (t+1)) - 1 for
+  // the top node t, so lowered holds value - level and beneath the term of
+  // each possible top node, both free of the walk.
   logic [2:0] top_uncoded;
-  logic [4:0] base;
   logic [4:0] set_coded;
+  logic [4:0][4:0] step;
+  logic [4:0][6:0] lowered;
+  logic [4:0][6:0] beneath;
 
   always_comb begin
     top_uncoded = 3'd0;
     for (int k = 0; k <= 4; k++)
       if (exists[k] && !coded[k])
         top_uncoded = 3'(k);
-    base = 5'd0;
-    for (int k = 0; k <= 3; k++)
-      if (top_uncoded == 3'(k) && exists[k+1])
-        base = value[k+1];
     for (int k = 0; k <= 4; k++)
       set_coded[k] = 3'(k) <= top_uncoded;
+    for (int k = 0; k <= 4; k++)
+      lowered[k] = 7'(value[k]) - 7'(k);
+    for (int k = 0; k <= 3; k++) begin
+      step[k]    = value[k] - (exists[k+1] ? value[k+1] : 5'd0);
+      beneath[k] = exists[k+1] ? lowered[k+1] : -7'(k + 1);
+    end
+    step[4]    = value[4];
+    beneath[4] = -7'd5;
   end
 
   // ------------------------------------------------------------------
   // Stage 1 pass count, Lblock and length
   // ------------------------------------------------------------------
   logic [2:0]  log_passes;
-  logic [4:0]  length_bits;
-  logic [3:0]  increment;
   logic [4:0]  length_width;
   logic [15:0] codeword;
-  logic [4:0]  codeword_width;
-  logic [5:0]  lblock_floor;
+  logic [4:0]  lblock_floor;
+  logic [4:0]  head_lead;
+  logic [5:0]  head_end;
+
+  // the pass field is a 1 when included before, the codeword, the Lblock
+  // comma and the length; head_lead is the width of the first two, as a
+  // table, and head_end is where the comma's 0 goes
+  always_comb begin
+    if (passes <= 6'd2)
+      head_lead = included ? 5'(passes[1:0]) + 5'd1 : 5'(passes[1:0]);
+    else if (passes <= 6'd5)
+      head_lead = included ? 5'd5 : 5'd4;
+    else if (passes <= 6'd36)
+      head_lead = included ? 5'd10 : 5'd9;
+    else
+      head_lead = included ? 5'd17 : 5'd16;
+  end
+
+  assign head_end = 6'(head_lead) + 6'(increment);
 
   always_comb begin
     log_passes = passes >= 6'd32 ? 3'd5 : passes >= 6'd16 ? 3'd4 : passes >= 6'd8 ? 3'd3 :
                  passes >= 6'd4 ? 3'd2 : passes >= 6'd2 ? 3'd1 : 3'd0;
-    length_bits = 5'd0;
-    for (int b = 0; b < 16; b++)
-      if (bytes[b])
-        length_bits = 5'(b + 1);
-    // the length takes max(Lblock + log2 n, bits of the length) bits
-    lblock_floor = 6'(included ? state : 4'd0) + 6'd3 + 6'(log_passes);
-    increment    = 6'(length_bits) > lblock_floor ? 4'(6'(length_bits) - lblock_floor) : 4'd0;
-    length_width = 6'(length_bits) > lblock_floor ? length_bits : 5'(lblock_floor);
-    if (passes == 6'd1) begin
-      codeword = 16'h0000;  codeword_width = 5'd1;
-    end else if (passes == 6'd2) begin
-      codeword = 16'h8000;  codeword_width = 5'd2;
-    end else if (passes <= 6'd5) begin
-      codeword = {2'b11, 2'(passes - 6'd3), 12'd0};  codeword_width = 5'd4;
-    end else if (passes <= 6'd36) begin
-      codeword = {4'hF, 5'(passes - 6'd6), 7'd0};  codeword_width = 5'd9;
-    end else begin
-      codeword = {9'h1FF, 7'(passes - 6'd37)};  codeword_width = 5'd16;
-    end
+    // the length takes Lblock + log2 n bits after the increment
+    lblock_floor = 5'(included ? state : 4'd0) + 5'd3 + 5'(log_passes);
+    length_width = lblock_floor + 5'(increment);
+    if (passes == 6'd1)
+      codeword = 16'h0000;
+    else if (passes == 6'd2)
+      codeword = 16'h8000;
+    else if (passes <= 6'd5)
+      codeword = {2'b11, 2'(passes - 6'd3), 12'd0};
+    else if (passes <= 6'd36)
+      codeword = {4'hF, 5'(passes - 6'd6), 7'd0};
+    else
+      codeword = {9'h1FF, 7'(passes - 6'd37)};
   end
 
   // ------------------------------------------------------------------
@@ -398,8 +445,11 @@ module tier2_code (
   assign {bytes_before, block_offset} = offset1;
   assign body_offset    = {block_offset, 2'b00} + 21'(bytes_before);
 
-  assign bank_release         = valid_f && advance && leaf_last_f;
-  assign entry_release        = valid_f && advance;
+  // A bank and a ring slot are given back as their last read is issued: the
+  // first sweep writes a freed bank no sooner than three cycles later, after
+  // the node read of stage F.
+  assign bank_release         = issue && leaf_last;
+  assign entry_release        = issue;
 
   always_ff @(posedge clk) begin
     if (update) begin
@@ -460,12 +510,14 @@ module tier2_code (
   logic [2:0]  ones_run_w;
   logic        stop_zero_w;
   logic [2:0]  top_uncoded_w;
-  logic [4:0]  base_w;
-  logic [4:0][4:0] value_w;
+  logic [4:0][6:0] lowered_w;
+  logic [4:0][6:0] beneath_w;
+  logic [4:0][4:0] step_w;
   logic [15:0] codeword_w;
-  logic [4:0]  codeword_width_w;
+  logic [4:0]  head_lead_w;
   logic [3:0]  increment_w;
   logic [4:0]  length_width_w;
+  logic [5:0]  head_end_w;
   logic [10:0] index_w;
   logic [20:0] body_offset_w;
   logic [3:0]  state_w;
@@ -487,13 +539,14 @@ module tier2_code (
       ones_run_w       <= ones_run;
       stop_zero_w      <= stop_zero;
       top_uncoded_w    <= top_uncoded;
-      base_w           <= base;
-      for (int k = 0; k <= 4; k++)
-        value_w[k] <= value[k];
+      lowered_w        <= lowered;
+      beneath_w        <= beneath;
+      step_w           <= step;
       codeword_w       <= codeword;
-      codeword_width_w <= codeword_width;
+      head_lead_w      <= head_lead;
       increment_w      <= increment;
       length_width_w   <= length_width;
+      head_end_w       <= head_end;
       index_w          <= index1;
       body_offset_w    <= body_offset;
       state_w          <= state;
@@ -521,59 +574,43 @@ module tier2_code (
   logic [4:0][4:0] step_x;
   logic [6:0]  first_width_x;
   logic [4:0]  length_width_x;
-  logic [6:0]  pass_width_x;
+  logic [5:0]  pass_width_x;
+  logic [6:0]  pass_gap_x;
+  logic [5:0]  length_gap_x;
   logic [5:0]  head_width_x;
   logic [10:0] index_x;
   logic [20:0] body_offset_x;
   logic        packet_first_x, packet_last_x, pass_last_x, nonempty_x;
-  logic [31:0] plane_x;
+  logic [4:0][6:0] spot_x;
   logic [31:0] head_x;
 
-  logic [4:0][5:0] place;
-  logic [4:0][4:0] step;
   logic [4:0] inclusion_width;
-  logic [5:0] head_width;
   logic       loadx;
 
-  // node k codes value - parent in zeros and a one; place is its one's
-  // position in the zero-bitplane bits
-  always_comb begin
-    for (int k = 0; k <= 4; k++)
-      place[k] = 6'(value_w[k] - base_w) + 6'(top_uncoded_w - 3'(k));
-    for (int k = 0; k <= 3; k++)
-      step[k] = value_w[k] - (top_uncoded_w == 3'(k) ? base_w : value_w[k+1]);
-    step[4] = value_w[4] - base_w;
-  end
 
   assign inclusion_width = 5'(lead_zeros_w) + 5'(ones_run_w) + 5'(stop_zero_w);
-  assign head_width      = 6'(included_w) + 6'(codeword_width_w) + 6'(increment_w) + 6'd1;
 
-  // zero-bitplane bits from their own start, one bit per coded node, decoded
-  // as eight columns by four rows; and the pass count with the Lblock comma
-  logic [31:0] plane_bits;
-  logic [3:0]  spot_row [0:4];
-  logic [7:0]  spot_col [0:4];
-  logic [31:0] head_bits;
+  // spot is node k's one in the block's first op, after the inclusion bits,
+  // and leaf_end the end of the leaf's bits; the parts free of the top node
+  // are added first
+  logic [6:0]      above;
+  logic [4:0][6:0] shifted;
+  logic [6:0]      leaf_end;
+  logic [4:0][6:0] spot;
+  logic [31:0]     head_bits;
 
-  for (genvar k = 0; k <= 4; k++) begin : spot
-    logic [5:0] at;
-    assign at          = place[k];
-    if (k == 0) begin : leaf
-      assign spot_row[k] = !at[5] ? 4'd1 << at[4:3] : 4'd0;
-    end else begin : node
-      assign spot_row[k] = 3'(k) <= top_uncoded_w && !at[5] ? 4'd1 << at[4:3] : 4'd0;
-    end
-    assign spot_col[k] = 8'd1 << at[2:0];
+  assign above    = beneath_w[top_uncoded_w];
+  assign leaf_end = shifted[0] - above;
+  for (genvar k = 0; k <= 4; k++) begin : placing
+    assign shifted[k] = 7'(inclusion_width) + lowered_w[k];
+    assign spot[k]    = shifted[k] + ~above;
   end
 
+  // the pass count with the Lblock comma
   always_comb begin
-    plane_bits = 32'd0;
-    for (int q = 0; q < 32; q++)
-      for (int k = 0; k <= 4; k++)
-        plane_bits[31-q] = plane_bits[31-q] | (spot_row[k][q >> 3] & spot_col[k][q & 7]);
     head_bits = {included_w, 31'd0} | ({codeword_w, 16'd0} >> included_w) |
-                ((32'hFFFF_FFFF >> (5'(included_w) + codeword_width_w)) &
-                 ~(32'hFFFF_FFFF >> (6'(included_w) + 6'(codeword_width_w) + 6'(increment_w))));
+                ((32'hFFFF_FFFF >> head_lead_w) &
+                 ~(32'hFFFF_FFFF >> head_end_w));
   end
   assign loadx           = valid_w && advance;
 
@@ -598,13 +635,14 @@ module tier2_code (
       ones_run_x        <= ones_run_w;
       inclusion_width_x <= inclusion_width;
       top_uncoded_x     <= top_uncoded_w;
-      step_x            <= step;
-      first_width_x     <= 7'(inclusion_width) +
-                           (passes_w != 6'd0 ? 7'(place[0]) + 7'd1 : 7'd0);
+      step_x            <= step_w;
+      first_width_x     <= passes_w != 6'd0 ? leaf_end : 7'(inclusion_width);
       length_width_x    <= length_width_w;
-      pass_width_x      <= 7'(head_width) + 7'(length_width_w);
-      head_width_x      <= head_width;
-      plane_x           <= plane_bits;
+      pass_width_x      <= head_end_w + 6'(length_width_w) + 6'd1;
+      pass_gap_x        <= 7'd31 - 7'(head_end_w) - 7'(length_width_w);
+      length_gap_x      <= 6'd32 - 6'(length_width_w);
+      head_width_x      <= head_end_w + 6'd1;
+      spot_x            <= spot;
       head_x            <= head_bits;
       index_x           <= index_w;
       body_offset_x     <= body_offset_w;
@@ -645,9 +683,32 @@ module tier2_code (
   logic [31:0] inclusion_bits;
 
   assign first_whole    = first_width_x <= 7'd32;
-  assign pass_whole     = pass_width_x <= 7'd32;
+  assign pass_whole     = !pass_gap_x[6];
   assign inclusion_bits = (32'hFFFF_FFFF >> lead_zeros_x) &
                           ~(32'hFFFF_FFFF >> (5'(lead_zeros_x) + 5'(ones_run_x)));
+
+  // zero-bitplane bits, one a coded node, decoded as four rows of eight
+  logic [31:0] plane_bits;
+  logic [3:0]  spot_row [0:4];
+  logic [7:0]  spot_col [0:4];
+
+  for (genvar k = 0; k <= 4; k++) begin : decode
+    logic [6:0] at;
+    assign at = spot_x[k];
+    if (k == 0) begin : leaf
+      assign spot_row[k] = at[6:5] == 2'd0 ? 4'd1 << at[4:3] : 4'd0;
+    end else begin : node
+      assign spot_row[k] = 3'(k) <= top_uncoded_x && at[6:5] == 2'd0 ? 4'd1 << at[4:3] : 4'd0;
+    end
+    assign spot_col[k] = 8'd1 << at[2:0];
+  end
+
+  always_comb begin
+    plane_bits = 32'd0;
+    for (int q = 0; q < 32; q++)
+      for (int k = 0; k <= 4; k++)
+        plane_bits[31-q] = plane_bits[31-q] | (spot_row[k][q >> 3] & spot_col[k][q & 7]);
+  end
 
   // ops of the block, so that the end of a block is known from a register
   logic [3:0] op_count;
@@ -657,9 +718,9 @@ module tier2_code (
       op_count = bytes_x != 16'd0 ? 4'd2 : 4'd1;
     else if (!included_x)
       op_count = 4'd1 + (passes_x != 6'd0 && first_width_x > 7'd32 ? 4'(top_uncoded_x) + 4'd1 :
-                         4'd0) + (passes_x == 6'd0 ? 4'd0 : pass_width_x <= 7'd32 ? 4'd1 : 4'd2);
+                         4'd0) + (passes_x == 6'd0 ? 4'd0 : pass_whole ? 4'd1 : 4'd2);
     else if (passes_x != 6'd0)
-      op_count = pass_width_x <= 7'd32 ? 4'd1 : 4'd2;
+      op_count = pass_whole ? 4'd1 : 4'd2;
     else
       op_count = 4'd1;
   end
@@ -678,14 +739,13 @@ module tier2_code (
       first_whole2     <= first_width_x <= 7'd32;
       first_inclusion2 <= !included_x && passes_x != 6'd0;
       length_width2    <= length_width_x;
-      pass_width2      <= 6'(pass_width_x);
+      pass_width2      <= pass_width_x;
       head_width2      <= head_width_x;
-      pass_whole2      <= pass_width_x <= 7'd32;
+      pass_whole2      <= pass_whole;
       first_bits2      <= inclusion_bits |
-                          (!included_x && passes_x != 6'd0 && first_whole ?
-                           plane_x >> inclusion_width_x : 32'd0);
-      pass_bits2       <= head_x | (pass_whole ? 32'(bytes_x) << (7'd32 - pass_width_x) : 32'd0);
-      length_bits2     <= 32'(bytes_x) << (6'd32 - 6'(length_width_x));
+                          (!included_x && passes_x != 6'd0 && first_whole ? plane_bits : 32'd0);
+      pass_bits2       <= head_x | (pass_whole ? 32'(bytes_x) << pass_gap_x[5:0] : 32'd0);
+      length_bits2     <= 32'(bytes_x) << length_gap_x;
       index2           <= index_x;
       body_offset2     <= body_offset_x;
       packet_first2    <= packet_first_x;

@@ -3,11 +3,12 @@
 // ============================================================================
 
 // An op is a bit string of up to 32 bits, first bit in bit 31, zero past its
-// width, taken straight from a register of the op source. The stuffing state between ops is the fill of the current output
-// byte (phase, counting a stuffed bit) and whether its bits so far are all
-// ones. For every one of the 16 entry states the exit state and the number of
-// 0xFF bytes in the op are tabulated one stage ahead, so the loop through the
-// state register is a single 16-way select.
+// width, taken straight from a register of the op source. The stuffing state
+// between ops is the fill of the current output byte (phase, counting a
+// stuffed bit) and whether its bits so far are all ones. For every one of the
+// 16 entry states the exit state and the number of 0xFF bytes in the op are
+// tabulated ahead, so the loop through the state register is a single 16-way
+// select.
 module tier2_count (
   input  logic        clk,
   input  logic        reset,
@@ -54,7 +55,7 @@ module tier2_count (
   logic [7:0]  edge8;
   logic [7:0]  edge15;
   logic        leading;
-  logic [31:0] beyond;
+  logic [39:0] beyond;
   logic [55:0] reach;
 
   // reach[i]: the op has at least i bits
@@ -69,13 +70,14 @@ module tier2_count (
       leading   = leading && literal1[32-e];
       prefix[e] = leading;
     end
-    // bits q..31 all ones, bits past the width counting as ones; written as
-    // one wide AND a position so that it maps to a tree, not a chain
+    // bits q..31 all ones, bits past the width counting as ones; it is read
+    // only where fewer than 8 bits of the op are left, so eight bits decide
+    beyond = '1;
     for (int q = 0; q < 32; q++)
       beyond[q] = literal1[31-q] || !reach[q+1];
     suffix = '1;
     for (int q = 0; q < 32; q++)
-      suffix[q] = &(beyond | ((32'd1 << q) - 32'd1));
+      suffix[q] = &beyond[q +: 8];
     for (int q = 0; q <= 40; q++) begin
       fits8[q]  = reach[q+8];
       fits15[q] = reach[q+15];
@@ -114,14 +116,12 @@ module tier2_count (
   end
 
   // ------------------------------------------------------------------
-  // Stage 3 exit state of every entry state
+  // Stage 3 runs of 0xFF bytes
   // ------------------------------------------------------------------
   // run_count[q], run_ones[q]: 0xFF bytes from a full-size byte starting at
   // q to the end of the op, and whether the last partial byte is all ones
   logic [1:0] run_count [1:55];
   logic       run_ones  [1:55];
-  logic [1:0] entry_count [0:15];
-  logic       entry_tail  [0:15];
 
   always_comb begin
     for (int q = 55; q > 32; q--) begin
@@ -140,34 +140,29 @@ module tier2_count (
         run_ones[q]  = run_ones[q+8];
       end
     end
-
-    // entry state {phase, ones}; phase 0 is an empty byte
-    for (int state = 0; state < 16; state++) begin
-      if (!edge8_2[state >> 1]) begin
-        entry_count[state] = 2'd0;
-        entry_tail[state]  = (state[0] || state < 2) && suffix2[0];
-      end else if ((state[0] || state < 2) && prefix2[8 - (state >> 1)]) begin
-        entry_count[state] = edge15_2[state >> 1] ? run_count[15 - (state >> 1)] + 2'd1 : 2'd1;
-        entry_tail[state]  = edge15_2[state >> 1] && run_ones[15 - (state >> 1)];
-      end else begin
-        entry_count[state] = run_count[8 - (state >> 1)];
-        entry_tail[state]  = run_ones[8 - (state >> 1)];
-      end
-    end
   end
 
+  // the entry states read the runs from bits 1 to 15
   logic       valid3;
-  logic [1:0] table_count [0:15];
-  logic       table_tail  [0:15];
+  logic [1:0] run_count3 [1:15];
+  logic       run_ones3  [1:15];
+  logic       suffix3;
+  logic [8:1] prefix3;
+  logic [7:0] edge8_3;
+  logic [7:0] edge15_3;
   logic [5:0] width3;
   logic       first3, last3, nonempty3, final3;
 
   always_ff @(posedge clk) begin
     valid3    <= valid2 && !reset;
-    for (int state = 0; state < 16; state++) begin
-      table_count[state] <= entry_count[state];
-      table_tail[state]  <= entry_tail[state];
+    for (int q = 1; q <= 15; q++) begin
+      run_count3[q] <= run_count[q];
+      run_ones3[q]  <= run_ones[q];
     end
+    suffix3   <= suffix2[0];
+    prefix3   <= prefix2;
+    edge8_3   <= edge8_2;
+    edge15_3  <= edge15_2;
     width3    <= width2;
     first3    <= first2;
     last3     <= last2;
@@ -176,66 +171,111 @@ module tier2_count (
   end
 
   // ------------------------------------------------------------------
-  // Stage 4 state loop and bit sums
+  // Stage 4 exit state of every entry state
   // ------------------------------------------------------------------
-  // A packet starts with its 1 bit already in the first byte. The phase of
-  // the stuffing state is the low three bits of the output bit count, and
-  // only they close the loop; the bytes above them are added a cycle later.
+  logic [1:0] entry_count [0:15];
+  logic       entry_tail  [0:15];
+
+  // entry state {phase, ones}; phase 0 is an empty byte
+  always_comb
+    for (int state = 0; state < 16; state++) begin
+      if (!edge8_3[state >> 1]) begin
+        entry_count[state] = 2'd0;
+        entry_tail[state]  = (state[0] || state < 2) && suffix3;
+      end else if ((state[0] || state < 2) && prefix3[8 - (state >> 1)]) begin
+        entry_count[state] = edge15_3[state >> 1] ? run_count3[15 - (state >> 1)] + 2'd1 : 2'd1;
+        entry_tail[state]  = edge15_3[state >> 1] && run_ones3[15 - (state >> 1)];
+      end else begin
+        entry_count[state] = run_count3[8 - (state >> 1)];
+        entry_tail[state]  = run_ones3[8 - (state >> 1)];
+      end
+    end
+
+  // exit state of every entry state: phase, all-ones flag, and the carry of
+  // the phase into the byte count; the four sums are constants selected by
+  // the width, ready before the count of 0xFF bytes picks one
+  logic [4:0] entry_sum [0:15];
+  logic [4:0] sum_of [0:7][0:3];
+
+  always_comb begin
+    for (int phase = 0; phase < 8; phase++)
+      for (int extra = 0; extra < 4; extra++) begin
+        sum_of[phase][extra] = 5'd0;
+        for (int low = 0; low < 8; low++)
+          if (width3[2:0] == 3'(low))
+            sum_of[phase][extra] = 5'(phase + low + extra);
+      end
+    for (int state = 0; state < 16; state++)
+      entry_sum[state] = sum_of[state >> 1][entry_count[state]];
+  end
+
+  logic       valid4;
+  logic [2:0] table_phase [0:15];
+  logic       table_ones  [0:15];
+  logic [1:0] table_carry [0:15];
+  logic [5:3] width4;
+  logic       first4, last4, nonempty4, final4;
+
+  always_ff @(posedge clk) begin
+    valid4    <= valid3 && !reset;
+    for (int state = 0; state < 16; state++) begin
+      table_phase[state] <= entry_sum[state][2:0];
+      table_ones[state]  <= entry_tail[state] || entry_sum[state][2:0] == 3'd0;
+      table_carry[state] <= entry_sum[state][4:3];
+    end
+    width4    <= width3[5:3];
+    first4    <= first3;
+    last4     <= last3;
+    nonempty4 <= nonempty3;
+    final4    <= final3;
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 5 state loop and bit sums
+  // ------------------------------------------------------------------
+  // A packet starts with its 1 bit already in the first byte. The loop
+  // through the stuffing state is a single 16-way select; the whole bytes
+  // of the output bit count follow it.
+  // The carry of each op is added with the next op, or at the packet end.
   logic        ones;
   logic [3:0]  state_index;
   logic [2:0]  phase;
-  logic [4:0]  phase_sum;
+  logic [1:0]  carry;
   logic [15:0] whole_bytes;
-  logic [3:0]  byte_step;
-  logic        step_valid, step_first;
 
-  assign state_index = first3 ? 4'b0011 : {phase, ones};
-  assign phase_sum   = 5'(first3 ? 3'd1 : phase) + 5'(width3[2:0]) +
-                       5'(table_count[state_index]);
+  assign state_index = first4 ? 4'b0011 : {phase, ones};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase      <= 3'd1;
-      ones       <= 1'b1;
-      step_valid <= 1'b0;
-    end else begin
-      step_valid <= valid3;
-      if (valid3) begin
-        phase <= phase_sum[2:0];
-        ones  <= table_tail[state_index] || phase_sum[2:0] == 3'd0;
-      end
+      phase <= 3'd1;
+      ones  <= 1'b1;
+    end else if (valid4) begin
+      phase       <= table_phase[state_index];
+      ones        <= table_ones[state_index];
+      carry       <= table_carry[state_index];
+      whole_bytes <= first4 ? 16'(width4[5:3]) :
+                     whole_bytes + 16'(width4[5:3]) + 16'(carry);
     end
-    byte_step  <= 4'(width3[5:3]) + 4'(phase_sum[4:3]);
-    step_first <= first3;
-    if (step_valid)
-      whole_bytes <= (step_first ? 16'd0 : whole_bytes) + 16'(byte_step);
   end
 
   // ------------------------------------------------------------------
-  // Stage 5 packet bytes
+  // Packet bytes, rounded up into a register of their own
   // ------------------------------------------------------------------
-  logic        last4, nonempty4, final4;
-  logic [2:0]  phase4;
-  logic        valid5;
-  logic        nonempty5, final5;
-  logic [2:0]  phase5;
+  logic        valid5, nonempty5, final5;
+  logic        valid6, final6;
+  logic [15:0] bytes6;
 
   always_ff @(posedge clk) begin
-    last4     <= valid3 && last3 && !reset;
-    phase4    <= phase_sum[2:0];
-    nonempty4 <= nonempty3;
-    final4    <= final3;
-    valid5    <= last4 && !reset;
-    phase5    <= phase4;
+    valid5    <= valid4 && last4 && !reset;
     nonempty5 <= nonempty4;
     final5    <= final4;
+    valid6    <= valid5 && !reset;
+    final6    <= final5;
+    bytes6    <= nonempty5 ? whole_bytes + 16'(3'(carry) + 3'(phase != 3'd0)) : 16'd1;
   end
 
-  logic [15:0] rounded;
-  assign rounded = whole_bytes + 16'(phase5 != 3'd0);
-
-  assign packet_valid = valid5;
-  assign packet_bytes = nonempty5 ? rounded : 16'd1;
-  assign packet_final = final5;
+  assign packet_valid = valid6;
+  assign packet_bytes = bytes6;
+  assign packet_final = final6;
 
 endmodule

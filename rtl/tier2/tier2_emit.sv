@@ -89,7 +89,8 @@ module tier2_emit (
   assign byte_value = action == ACT_ZERO ? 8'h00 : short_byte ? {1'b0, pending[11:5]} :
                       pending[11:4];
   assign take       = source_bits >= 6'd4 ? 3'd4 : 3'(source_bits);
-  assign byte_push  = !deciding && (action == ACT_BYTE || action == ACT_FLUSH || action == ACT_ZERO);
+  assign byte_push  = !deciding &&
+                      (action == ACT_BYTE || action == ACT_FLUSH || action == ACT_ZERO);
 
   always_ff @(posedge clk) begin
     if (reset) begin

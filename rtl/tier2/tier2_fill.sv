@@ -26,6 +26,8 @@ module tier2_fill (
   input  logic        pass_start,
   input  logic [1:0]  pass_component,
   input  logic [2:0]  pass_resolution,
+  input  logic [10:0] pass_first,
+  input  logic [5:0]  pass_subband,
   input  logic [4:0]  pass_end,
 
   input  logic        block_valid,
@@ -38,7 +40,7 @@ module tier2_fill (
 
   output logic        buffer_write,
   output logic [8:0]  buffer_address,
-  output logic [30:0] buffer_data,
+  output logic [34:0] buffer_data,
 
   output logic [4:1]  node_write,
   output logic [7:0]  node1_address,
@@ -154,7 +156,6 @@ module tier2_fill (
   localparam logic [2:0] CURSOR_MEASURE = 3'd1;
   localparam logic [2:0] CURSOR_ROWS    = 3'd2;
   localparam logic [2:0] CURSOR_TOTAL   = 3'd3;
-  localparam logic [2:0] CURSOR_START   = 3'd4;
   localparam logic [2:0] CURSOR_DIMS    = 3'd5;
   localparam logic [2:0] CURSOR_SERVE   = 3'd6;
 
@@ -171,10 +172,17 @@ module tier2_fill (
   logic        subband_opens;
   logic        closes_packet;
   logic        last_leaf;
+  logic        first_leaf;
+  logic        serving;
+  logic        origin;
+  logic [3:0]  across_last, down_last;
   logic        accept;
   logic        final_band;
+  logic        final_after;
+  logic [4:0]  start_precinct;
+  logic [4:0]  after_precinct;
+  logic [4:0]  end_before;
   logic [3:0]  x, y;
-  logic [7:0]  position;
   logic [10:0] index;
   logic [1:0]  bank;
   logic [2:0]  banks_used;
@@ -183,12 +191,28 @@ module tier2_fill (
   logic        stage_valid;
   logic        occupied;
   logic [4:0]  size_across, size_down;
+  logic [2:0]  size_depth;
 
-  assign final_band  = band_last && (precinct == end_precinct || precinct == 5'd17);
-  assign size_index  = cursor == CURSOR_START ? subband : subband + 6'd1;
+  // final_band is kept for the current subband: set up from the pass start,
+  // and from final_after at every step to the next subband
+  assign start_precinct = {pass_component, 2'd0} + {1'b0, pass_component, 1'b0} +
+                          5'(pass_resolution);
+  // the next subband closes its precinct after LH (band 2), and after HH of
+  // resolution 5, where the precinct steps to the next component's LL
+  assign after_precinct = precinct + 5'(band_last);
+  assign final_after    = resolution != 3'd0 &&
+                          ((band == 2'd2 && (precinct == end_precinct || precinct == 5'd17)) ||
+                           (band == 2'd3 && resolution == 3'd5 &&
+                            (precinct == end_before || precinct == 5'd16)));
+  // at a pass start the first subband's own size is read
+  assign size_index = cursor == CURSOR_IDLE ? pass_subband : subband + 6'd1;
   assign size_across = size_ahead[9:5];
   assign size_down   = size_ahead[4:0];
   assign occupied    = size_across != 5'd0 && size_down != 5'd0;
+  assign size_depth  = 3'd1 + (size_across > 5'd8 || size_down > 5'd8 ? 3'd4 :
+                               size_across > 5'd4 || size_down > 5'd4 ? 3'd3 :
+                               size_across > 5'd2 || size_down > 5'd2 ? 3'd2 :
+                               size_across > 5'd1 || size_down > 5'd1 ? 3'd1 : 3'd0);
   assign size_write  = cursor == CURSOR_MEASURE && wait_count == 2'd3;
 
   always_comb begin
@@ -208,7 +232,8 @@ module tier2_fill (
   always_ff @(posedge clk) begin
     survey_done <= 1'b0;
     if (reset) begin
-      cursor <= CURSOR_IDLE;
+      cursor  <= CURSOR_IDLE;
+      serving <= 1'b0;
     end else begin
       case (cursor)
         CURSOR_IDLE:
@@ -223,17 +248,38 @@ module tier2_fill (
             last_precinct   <= 5'd0;
             wait_count      <= 2'd0;
             cursor          <= CURSOR_MEASURE;
-          end else if (pass_start) begin
-            component    <= pass_component;
-            resolution   <= pass_resolution;
-            band         <= pass_resolution == 3'd0 ? 2'd0 : 2'd1;
-            subband      <= {pass_component, 4'd0} +
-                            (pass_resolution == 3'd0 ? 6'd0 :
-                             {2'd0, pass_resolution, 1'b0} + 6'(pass_resolution) - 6'd2);
-            precinct     <= {pass_component, 2'd0} + {1'b0, pass_component, 1'b0} +
-                            5'(pass_resolution);
-            end_precinct <= pass_end;
-            cursor       <= CURSOR_START;
+          end else begin
+            // a pass takes its start from inputs that are steady while idle,
+            // and LL of component 0, which has blocks in every frame and
+            // closes its packet, is set up from its size read ahead
+            component     <= pass_component;
+            resolution    <= pass_resolution;
+            band          <= pass_resolution == 3'd0 ? 2'd0 : 2'd1;
+            subband       <= pass_subband;
+            first         <= pass_first;
+            precinct      <= start_precinct;
+            end_precinct  <= pass_end;
+            end_before    <= pass_end - 5'd1;
+            final_band    <= pass_resolution == 3'd0 &&
+                             (start_precinct == pass_end || start_precinct == 5'd17);
+            origin        <= pass_subband == 6'd0;
+            across        <= size_across;
+            down          <= size_down;
+            depth         <= size_depth;
+            across_last   <= 4'(size_across - 5'd1);
+            down_last     <= 4'(size_down - 5'd1);
+            x             <= 4'd0;
+            y             <= 4'd0;
+            first_leaf    <= 1'b1;
+            last_leaf     <= size_across == 5'd1 && size_down == 5'd1;
+            index         <= pass_first;
+            closes_packet <= 1'b1;
+            subband_opens <= 1'b1;
+            precinct_seen <= 1'b1;
+            if (pass_start) begin
+              serving <= origin;
+              cursor  <= origin ? CURSOR_SERVE : CURSOR_DIMS;
+            end
           end
 
         // the survey measures each subband, then adds it up a row at a time
@@ -277,22 +323,17 @@ module tier2_fill (
           cursor      <= CURSOR_IDLE;
         end
 
-        CURSOR_START: begin
-          first  <= table_read[10:0];
-          cursor <= CURSOR_DIMS;
-        end
-
         // empty subbands are stepped over
         CURSOR_DIMS: begin
-          across       <= size_across;
-          down         <= size_down;
-          depth        <= 3'd1 + (size_across > 5'd8 || size_down > 5'd8 ? 3'd4 :
-                                  size_across > 5'd4 || size_down > 5'd4 ? 3'd3 :
-                                  size_across > 5'd2 || size_down > 5'd2 ? 3'd2 :
-                                  size_across > 5'd1 || size_down > 5'd1 ? 3'd1 : 3'd0);
+          across        <= size_across;
+          down          <= size_down;
+          depth         <= size_depth;
+          across_last   <= 4'(size_across - 5'd1);
+          down_last     <= 4'(size_down - 5'd1);
           x             <= 4'd0;
           y             <= 4'd0;
-          position      <= 8'd0;
+          first_leaf    <= 1'b1;
+          last_leaf     <= size_across == 5'd1 && size_down == 5'd1;
           index         <= first;
           closes_packet <= band == table_read[12:11];
           if (band_first)
@@ -300,7 +341,8 @@ module tier2_fill (
           if (occupied) begin
             subband_opens <= band_first || !precinct_seen;
             precinct_seen <= 1'b1;
-            cursor <= CURSOR_SERVE;
+            cursor        <= CURSOR_SERVE;
+            serving       <= 1'b1;
           end else if (final_band) begin
             cursor <= CURSOR_IDLE;
           end else begin
@@ -308,22 +350,26 @@ module tier2_fill (
             resolution <= next_resolution;
             band       <= next_band;
             subband    <= subband + 6'd1;
-            precinct   <= precinct + 5'(band_last);
+            precinct   <= after_precinct;
+            final_band <= final_after;
           end
         end
 
         CURSOR_SERVE:
           if (accept) begin
-            position <= position + 8'd1;
-            index    <= index + 11'd1;
-            if ({1'b0, x} == across - 5'd1) begin
-              x <= 4'd0;
-              y <= y + 4'd1;
+            first_leaf <= 1'b0;
+            index      <= index + 11'd1;
+            if (x == across_last) begin
+              x         <= 4'd0;
+              y         <= y + 4'd1;
+              last_leaf <= across_last == 4'd0 && y + 4'd1 == down_last;
             end else begin
-              x <= x + 4'd1;
+              x         <= x + 4'd1;
+              last_leaf <= x + 4'd1 == across_last && y == down_last;
             end
             if (last_leaf) begin
-              first <= index + 11'd1;
+              first   <= index + 11'd1;
+              serving <= 1'b0;
               if (final_band)
                 cursor <= CURSOR_IDLE;
               else begin
@@ -332,7 +378,8 @@ module tier2_fill (
                 resolution <= next_resolution;
                 band       <= next_band;
                 subband    <= subband + 6'd1;
-                precinct   <= precinct + 5'(band_last);
+                precinct   <= after_precinct;
+                final_band <= final_after;
               end
             end
           end
@@ -346,25 +393,40 @@ module tier2_fill (
   // ------------------------------------------------------------------
   // Block accept
   // ------------------------------------------------------------------
-  assign last_leaf   = {1'b0, x} == across - 5'd1 && {1'b0, y} == down - 5'd1;
-  assign block_ready = cursor == CURSOR_SERVE && (position != 8'd0 || banks_used != 3'd4) &&
-                       ring_used != 10'd512;
-  assign accept      = block_valid && block_ready;
+  // the conditions of block_ready are kept in registers of their own, and
+  // releases count a clock late, which only holds a block back
+  logic [2:0] banks_next;
+  logic [9:0] ring_next;
+  logic       banks_full, ring_full;
+  logic       bank_freed, entry_freed;
+
+  assign block_ready   = serving && (!first_leaf || !banks_full) && !ring_full;
+  assign banks_next    = banks_used + 3'(accept && first_leaf) - 3'(bank_freed);
+  assign ring_next     = ring_used + 10'(accept) - 10'(entry_freed);
+  assign accept        = block_valid && block_ready;
   assign state_address = index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      bank       <= 2'd0;
-      banks_used <= 3'd0;
-      ring_write <= 9'd0;
-      ring_used  <= 10'd0;
+      bank        <= 2'd0;
+      banks_used  <= 3'd0;
+      ring_write  <= 9'd0;
+      ring_used   <= 10'd0;
+      banks_full  <= 1'b0;
+      ring_full   <= 1'b0;
+      bank_freed  <= 1'b0;
+      entry_freed <= 1'b0;
     end else begin
       if (accept && last_leaf)
         bank <= bank + 2'd1;
       if (accept)
         ring_write <= ring_write + 9'd1;
-      banks_used <= banks_used + 3'(accept && position == 8'd0) - 3'(bank_release);
-      ring_used  <= ring_used + 10'(accept) - 10'(entry_release);
+      bank_freed  <= bank_release;
+      entry_freed <= entry_release;
+      banks_used  <= banks_next;
+      ring_used   <= ring_next;
+      banks_full  <= banks_next == 3'd4;
+      ring_full   <= ring_next == 10'd512;
     end
   end
 
@@ -380,12 +442,30 @@ module tier2_fill (
   logic [4:1]  stage_node_last;
   logic        stage_leaf_last;
   logic [31:0] stage_subband;
+  logic [5:0]  stage_excess;
+
+  // bits of the length beyond 3 + log2 of the passes, before Lblock
+  logic [4:0]  length_bits;
+  logic [2:0]  log_passes;
+  logic [5:0]  excess;
+
+  always_comb begin
+    log_passes = block_passes >= 6'd32 ? 3'd5 : block_passes >= 6'd16 ? 3'd4 :
+                 block_passes >= 6'd8 ? 3'd3 : block_passes >= 6'd4 ? 3'd2 :
+                 block_passes >= 6'd2 ? 3'd1 : 3'd0;
+    length_bits = 5'd0;
+    for (int b = 0; b < 16; b++)
+      if (block_bytes[b])
+        length_bits = 5'(b + 1);
+    excess = 6'(length_bits) - 6'd3 - 6'(log_passes);
+  end
 
   always_ff @(posedge clk) begin
     stage_valid <= accept && !reset;
     if (accept) begin
       stage_passes    <= block_passes;
       stage_bytes     <= block_bytes;
+      stage_excess    <= excess;
       stage_x         <= x[3:1];
       stage_y         <= y[3:1];
       stage_slot      <= ring_write;
@@ -394,8 +474,8 @@ module tier2_fill (
       for (int k = 1; k <= 4; k++) begin
         stage_fresh[k]     <= (x & 4'((1 << k) - 1)) == 4'd0 && (y & 4'((1 << k) - 1)) == 4'd0;
         stage_node_last[k] <= 3'(k) < depth &&
-                              ((x & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || {1'b0, x} == across - 5'd1) &&
-                              ((y & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || {1'b0, y} == down - 5'd1);
+                              ((x & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || x == across_last) &&
+                              ((y & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || y == down_last);
       end
       // subband: size, depth, first block, precinct, first and last of its
       // packet, last of the pass
@@ -410,6 +490,7 @@ module tier2_fill (
   logic [8:0]  work_state;
   logic [5:0]  work_passes;
   logic [15:0] work_bytes;
+  logic [5:0]  work_excess;
   logic [3:1]  work_x, work_y;
   logic [8:0]  work_slot;
   logic [1:0]  work_bank;
@@ -424,6 +505,7 @@ module tier2_fill (
       work_state     <= state_data;
       work_passes    <= stage_passes;
       work_bytes     <= stage_bytes;
+      work_excess    <= stage_excess;
       work_x         <= stage_x;
       work_y         <= stage_y;
       work_slot      <= stage_slot;
@@ -477,15 +559,24 @@ module tier2_fill (
   assign node_write    = work_valid ? work_node_last : 4'd0;
   // banks of 40, 12, 4 and 1 nodes: frames of up to 1080 lines give at most
   // 5, 3, 2 and 1 node rows
-  assign node1_address = {1'b0, work_bank, 5'd0} + {3'd0, work_bank, 3'd0} + {2'd0, work_y[3:1], work_x[3:1]};
-  assign node2_address = {1'b0, work_bank, 3'd0} + {2'd0, work_bank, 2'd0} + {2'd0, work_y[3:2], work_x[3:2]};
+  assign node1_address = {1'b0, work_bank, 5'd0} + {3'd0, work_bank, 3'd0} +
+                         {2'd0, work_y[3:1], work_x[3:1]};
+  assign node2_address = {1'b0, work_bank, 3'd0} + {2'd0, work_bank, 2'd0} +
+                         {2'd0, work_y[3:2], work_x[3:2]};
   assign node3_address = {work_bank, work_y[3], work_x[3]};
   assign node4_address = work_bank;
   assign node_data     = after;
 
+  // Lblock increment of the block: length bits beyond Lblock + log2 n
+  logic [3:0] increment;
+  logic [5:0] margin;
+
+  assign margin    = work_excess - 6'(included ? work_state[8:5] : 4'd0);
+  assign increment = margin[5] ? 4'd0 : margin[4] ? 4'hF : margin[3:0];
+
   assign buffer_write   = work_valid;
   assign buffer_address = work_slot;
-  assign buffer_data    = {work_passes, work_bytes, work_state};
+  assign buffer_data    = {increment, work_passes, work_bytes, work_state};
 
   // ------------------------------------------------------------------
   // Subband hand-over

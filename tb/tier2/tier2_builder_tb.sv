@@ -95,9 +95,8 @@ module tier2_builder_tb;
     #1;
   endtask
 
-  // ends just after a falling edge, where new stimulus is driven
-  task automatic idle_cycles();
-    settle();
+  // random stalls, each ending just after a falling edge
+  task automatic stall_cycles();
     stall_state = next_random(stall_state);
     while (stall != 0 && stall_state[15:0] % 100 < stall[15:0]) begin
       settle();
@@ -105,12 +104,23 @@ module tier2_builder_tb;
     end
   endtask
 
+  // ends just after a falling edge, where new stimulus is driven
+  task automatic idle_cycles();
+    settle();
+    stall_cycles();
+  endtask
+
   // ------------------------------------------------------------------
   // Block source shared by sizing passes and stream walks
   // ------------------------------------------------------------------
-  task automatic send_blocks(input integer first, input integer last, input integer layer);
+  // a sizing pass may present its first block in the clock after its request
+  task automatic send_blocks(input integer first, input integer last, input integer layer,
+                             input bit prompt);
     for (int block = first; block <= last; block++) begin
-      idle_cycles();
+      if (prompt && block == first)
+        stall_cycles();
+      else
+        idle_cycles();
       size_block_valid = 1'b1;
       size_block_index = 11'(block);
       if (layer < 0) begin
@@ -148,7 +158,7 @@ module tier2_builder_tb;
         #1;
         walk_ready = 1'b0;
         walks = walks + 1;
-        send_blocks(walk_first_block, walk_last_block, walk_layer_index);
+        send_blocks(walk_first_block, walk_last_block, walk_layer_index, 1'b0);
       end
     end
   end
@@ -249,10 +259,12 @@ module tier2_builder_tb;
           frame_height = 12'(height_value);
           frame_start  = 1'b1;
           settle();
+          start_cycle = cycle;
           frame_start = 1'b0;
           settle();
           while (!frame_ready)
             settle();
+          $display("tier2_tb: survey cycles %0d", cycle - start_cycle);
         end
 
         "D": begin
@@ -289,7 +301,7 @@ module tier2_builder_tb;
           pass_ops    = 0;
           settle();
           size_request_valid = 1'b0;
-          send_blocks(0, blocks - 1, -1);
+          send_blocks(0, blocks - 1, -1, 1'b1);
           idle_cycles();
           size_response_ready = 1'b1;
           while (!size_response_valid)
@@ -353,9 +365,10 @@ module tier2_builder_tb;
 
     if (error)
       fail("error output set");
-    $display("tier2_tb: ops inclusion %0d node %0d passes %0d length %0d zero %0d none %0d words %0d",
-             step_count[0], step_count[1], step_count[2], step_count[3], step_count[4],
-             step_count[5], step_count[6] + step_count[7]);
+    $write("tier2_tb: ops inclusion %0d node %0d passes %0d length %0d", step_count[0],
+           step_count[1], step_count[2], step_count[3]);
+    $display(" zero %0d none %0d words %0d", step_count[4], step_count[5],
+             step_count[6] + step_count[7]);
     $display("tier2_tb: %0d sizing passes, worst excess over 2 cycles a block + 16 is %0d",
              trials, worst_excess);
     if (errors == 0)
