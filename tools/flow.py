@@ -129,8 +129,11 @@ def pnr(args):
                                       "--placer", "static",
                                       "--report", out / "report.json", "--detailed-timing-report",
                                       "--textcfg", out / "top.config",
-                                      "--placed-svg", out / "placed.svg"],
+                                      "--write", out / "routed.json"],
         out / "nextpnr.log")
+    run([sys.executable, ROOT / "tools" / "placement_picture.py", out / "routed.json",
+         out / "placement.png", "--title", f"pcrd_top grade {args.grade} seed {args.seed}"],
+        out / "picture.log")
     stamp.write_text(key)
 
 
