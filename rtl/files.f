@@ -26,6 +26,7 @@ rtl/link/link_output_fifo.sv
 rtl/link/link_parser.sv
 rtl/link/link_receiver.sv
 rtl/link/link_skew_fifo.sv
+rtl/mem/ram_registered.sv
 rtl/mem/mem_arbiter.sv
 rtl/mem/mem_controller.sv
 rtl/mem/mem_link_fifo.sv

@@ -11,11 +11,14 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 RTL = [ROOT / "rtl/mem" / name for name in (
-    "sdram_capture.sv", "mem_top.sv", "mem_link_fifo.sv", "mem_arbiter.sv",
+    "sdram_capture.sv", "mem_top.sv", "ram_registered.sv", "mem_link_fifo.sv", "mem_arbiter.sv",
     "mem_controller.sv", "mem_occupancy.sv")]
 MODEL = ROOT / "tb/models/sdram_model.sv"
 UNIT_TB = ROOT / "tb/mem/mem_tb.sv"
 ARBITER_TB = ROOT / "tb/mem/mem_arbiter_tb.sv"
+RAM = ROOT / "rtl/mem/ram_registered.sv"
+RAM_TB = ROOT / "tb/mem/ram_registered_tb.sv"
+GATE_MODELS = ROOT / "tb/models/ecp5_gate_models.sv"
 RECORD = ROOT / "build" / "memory" / "mem-arbiter"
 
 
@@ -105,6 +108,45 @@ def test_checks_catch_planted_fault(tmp_path, define, message):
                         "+mem_reset_at=0", "+link_reset_at=0"])
     assert code != 0
     assert message in output, output[-4000:]
+
+
+# ============================================================================
+# Registered block RAM, behavioural and as the DP16KD of synthesis
+# ============================================================================
+
+# With SYNTHESIS defined the wrapper instantiates DP16KD, which the gate model
+# then simulates with its output register.
+RAM_BUILDS = {
+    "behavioural": ([RAM_TB, RAM], ()),
+    "gate": ([RAM_TB, RAM, GATE_MODELS], ("SYNTHESIS",)),
+}
+
+
+@pytest.mark.parametrize("form", sorted(RAM_BUILDS))
+def test_ram_registered_verilator(tmp_path, form):
+    sources, defines = RAM_BUILDS[form]
+    image = verilator_build(tmp_path, "ram_registered_tb", sources, defines)
+    code, output = run([str(image), "+seed=5"])
+    passed(code, output, "ram_registered_tb")
+
+
+@pytest.mark.parametrize("form", sorted(RAM_BUILDS))
+def test_ram_registered_icarus(tmp_path, form):
+    sources, defines = RAM_BUILDS[form]
+    image = icarus_build(tmp_path, "ram_registered_tb", sources, defines)
+    code, output = run([tool("vvp"), "-n", str(image), "+seed=6"])
+    passed(code, output, "ram_registered_tb")
+
+
+def test_ram_registered_catches_missing_register(tmp_path):
+    text = RAM.read_text()
+    bad = text.replace('"OUTREG"', '"NOREG"')
+    assert bad != text
+    copy = tmp_path / "ram_registered.sv"
+    copy.write_text(bad)
+    image = icarus_build(tmp_path, "ram_registered_tb", [RAM_TB, copy, GATE_MODELS], ("SYNTHESIS",))
+    code, output = run([tool("vvp"), "-n", str(image), "+seed=6"])
+    assert "ram_registered_tb: FAIL" in output, output[-4000:]
 
 
 # ============================================================================

@@ -277,8 +277,7 @@ class Design:
                 registered = [k for k, v in cell.get("parameters", {}).items()
                               if k.startswith("REG_") and str(v).strip() not in ("NONE", "")]
                 if registered:
-                    raise CheckError(f"{kind} {name} has registers {registered[:3]}, which this check "
-                                     "does not model")
+                    self.multiplier(name, cell, registered)
             elif kind == "EHXPLLL":
                 if "LOCK" in connections:
                     self.source_domain[(name, "LOCK")] = ("pll lock", "async")
@@ -288,6 +287,24 @@ class Design:
                 self.unknown.add(kind)
         if self.unknown:
             raise CheckError(f"no cell model for {sorted(self.unknown)}")
+
+    def multiplier(self, name, cell, registered):
+        """A DSP cell with registers is taken as one register stage on its clock."""
+        clocks = {str(cell["parameters"][k]).strip() for k in registered}
+        if len(clocks) != 1 or not re.fullmatch(r"CLK[0-3]", next(iter(clocks))):
+            raise CheckError(f"{cell['type']} {name} registers use clocks {sorted(clocks)}, "
+                             "which this check does not model")
+        domain = self.domain(name, next(iter(clocks)))
+        if domain is None:
+            raise CheckError(f"{cell['type']} {name} has registers on an unconnected clock")
+        directions = cell["port_directions"]
+        connections = cell["connections"]
+        inputs = [p for p, d in directions.items() if d == "input" and p in connections
+                  and not re.fullmatch(r"CLK[0-3]", p)]
+        outputs = [p for p, d in directions.items() if d == "output" and p in connections]
+        self.sequential[name] = {"R": (domain, inputs, outputs)}
+        for port in outputs:
+            self.source_domain[(name, port)] = domain
 
     # ------------------------------------------------------------------
     # cones

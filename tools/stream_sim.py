@@ -15,6 +15,7 @@ BUILD = ROOT / "build" / "stream-rtl"
 TOP = "stream_tb"
 
 STREAM = [
+    "rtl/mem/ram_registered.sv",
     "rtl/stream/stream_queue.sv", "rtl/stream/stream_buffer.sv", "rtl/stream/stream_fifo.sv", "rtl/stream/stream_walker.sv",
     "rtl/stream/stream_packer.sv", "rtl/stream/stream_divider.sv",
     "rtl/stream/stream_scheduler.sv", "rtl/stream/stream_top.sv",

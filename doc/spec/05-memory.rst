@@ -319,7 +319,7 @@ bits (one block RAM as 512 x 36). The write side forms runs of
 consecutive addresses and keeps one entry before each run for its header. A run
 closes when the next word does not follow it, when the word at a 128-word
 boundary has been written, when write_end is set, or before a marker. The header
-{address, length - 1} is then written and the run becomes visible to the mem
+{address, length} is then written and the run becomes visible to the mem
 side, counted by a Gray-coded run counter that moves by one. The mem side reads
 a header, asks for one burst of the whole run and streams its words. A marker
 (write_marker) is passed to the mem side as marker_valid with its 32-bit word
@@ -331,6 +331,15 @@ The slot writer writes each region as one continuous run of words. Words of
 two regions taken in turn close a run at every word, so metadata are gathered
 in the slot writer and written as 128-word runs, and coded bytes wait while such
 a run is written.
+
+The block RAM is read through its output register (REGMODE OUTREG, in
+``rtl/mem/ram_registered.sv``), so an entry leaves the block two mem cycles
+after its read and the 5 ns clock-to-output of the block RAM without that
+register (grade 7) does not enter a fabric path. The mem side issues reads while
+fewer than four words are buffered or in flight, and the words wait in a head
+register (data) with up to three words behind it in LUT RAM, so a run streams
+at one word a cycle. The link side takes words through a skid of two words in
+LUT RAM.
 
 The write side asserts write_ready from registers and takes one word a cycle,
 except that each run costs one cycle for its header and no word is taken while
@@ -417,9 +426,17 @@ full-size run measured 62.9 %. The worst case is not held to
 
 The occupancy counter counts the cycles in which the controller has a burst,
 a pending precharge, a refresh or its start-up sequence, over a window of
-WINDOW cycles (default 4,194,304, about one frame). It reports the busy count of
-the last window, the peak since peak_clear and the number of windows. The host
-can restart the window at frame sync with occupancy_restart.
+WINDOW cycles. It reports the busy count of the last window, the peak since
+peak_clear and the number of windows. The host can restart the window at frame
+sync with occupancy_restart.
+
+WINDOW is 2^20 cycles (1,048,576), the figure of the register map
+(BUS_OCCUPANCY). At 125 MHz a window lasts 8.389 ms, and a frame period of
+4,166,667 cycles holds 3.97 windows. The 70 % limit applies to the frame as a
+whole, and four consecutive windows (33.55 ms) cover a frame to within 0.7 %,
+so the host can judge it from their sum. A single window is shorter than the
+overlap of 5.8, so BUS_OCCUPANCY_PEAK shows the busiest quarter of a frame,
+which is never below the frame average. The count needs 21 bits.
 
 5.8 Worst case
 --------------
@@ -583,3 +600,41 @@ deadline, a packet stream is not written within the period, a link FIFO
 overflows, the SDRAM model reports an error or the nominal case passes 70 %. It
 gives the figures of 5.8. The arbiter that let the body class lose its turn after
 every burst fails the worst case, with frame n-1 sent at 30.2 ms.
+
+The registered block RAM (``rtl/mem/ram_registered.sv``) has its own testbench
+(``tb/mem/ram_registered_tb.sv``), which writes and reads the two halves of a
+512 x 40 memory on two unrelated clocks and checks every read word against a model
+with two read clocks of latency. It runs in Verilator and in Icarus, once with the
+behavioural model and once with ``SYNTHESIS`` defined, where the DP16KD instance is
+simulated by the gate-level model. A copy of the wrapper with NOREG in place of
+OUTREG must make it fail.
+
+5.12 Resources and timing
+-------------------------
+
+The unit is placed and routed out of context (``flow/ooc/mem.sh``, nextpnr-ecp5
+with the static placer) at a third above its clocks, 166.7 MHz for mem and
+133.3 MHz for the link clocks. The results of seeds 1 and 2 are given below.
+
+=====================  ===========  ===========  ===========  ===========
+Item                   Grade 8 s1   Grade 8 s2   Grade 7 s1   Grade 7 s2
+=====================  ===========  ===========  ===========  ===========
+mem clock Fmax         195.1 MHz    208.1 MHz    175.9 MHz    173.9 MHz
+lowest link Fmax       167.8 MHz    169.3 MHz    143.4 MHz    144.2 MHz
+=====================  ===========  ===========  ===========  ===========
+
+Synthesised with the hierarchy kept, the unit counts as below (LUT-eq is LUT4 +
+2 x CCU2C + 2 x TRELLIS_DPR16X4).
+
+=========================  ======  ======  =======  ======  ====  ======
+Part                       LUT4    CCU2C   LUT RAM  FF      EBR   LUT-eq
+=========================  ======  ======  =======  ======  ====  ======
+Link FIFO (one of 4)       353     54      23       348     1     507
+Arbiter                    644     33      0        432     0     710
+Controller                 715     42      8        495     0     815
+Occupancy counter          94      40      0        103     0     174
+Whole unit                 2,865   331     100      2,422   4     3,727
+=========================  ======  ======  =======  ======  ====  ======
+
+The unit is 227 LUT-eq over the 3,500 of the area goal. The record of these runs
+is ``runs/ooc-mem.md``.

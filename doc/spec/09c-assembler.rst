@@ -115,6 +115,14 @@ frame words           64         LUT RAM      16 words a channel
 frame origins         16         LUT RAM      four frames a channel
 ====================  =========  ===========  =====================================
 
+Every block RAM of the unit is read through its output register
+(``ram_registered``, REGMODE OUTREG), so a word leaves the block two cycles after
+its read. The datagram FIFOs read their head every cycle and had a fabric
+register behind the block RAM, which the output register replaces, so their
+latency is unchanged. The body buffer and the run queue fetch ahead into a head
+of four registered words, one more than before, which covers the four cycles
+from a pop to the refill of its place, so both still deliver a word every cycle.
+
 A datagram leaves only when it is whole in its FIFO, so a FIFO must hold at least
 one datagram of 361 words. The FIFO frees its words as the scheduler reads them,
 one every four eth_tx cycles, so with 512 words the next datagram of a channel
@@ -216,7 +224,7 @@ body_request_*           both      mem     body reader (valid, ready, address 23
 body_read_valid          in    1   mem     read word for the body reader
 read_data                in    32  mem     read word of the arbiter
 mem_freeze, mem_clear    in    1   any     requests of section 11.5, synchronized inside
-mem_frozen, mem_cleared  out   1   mem     end state of the mem end
+mem_frozen, mem_cleared  out   1   mem     end state of the mem end, registered
 format_error             out   1   mem     a slot's stream disagreed with its length table
 tx_clock, tx_reset       in    1   n/a     eth_tx clock and its reset
 dg_valid, dg_first,      out   1   eth_tx  datagram stream (section 9.8)
@@ -227,8 +235,12 @@ frames_sent              out   4   eth_tx  one cycle a frame, for FRAMES_SENT
 deadline_missed          out   4   eth_tx  one cycle a late frame, for DEADLINE_MISSES
 pacing_overrun           out   1   eth_tx  a division was found busy
 tx_freeze, tx_clear      in    1   any     requests of section 11.5, synchronized inside
-tx_frozen, tx_cleared    out   1   eth_tx  end state of the eth_tx end
+tx_frozen, tx_cleared    out   1   eth_tx  end state of the eth_tx end, registered
 =======================  ====  ==  ======  ==================================================
+
+The frozen and cleared flags of both ends are registers set and cleared with the
+transitions of their end state, never a decode of it, because the host
+synchronizes them and a decode could glitch while the state changes.
 
 A stream whose length table does not match its packet stream is padded with zero
 bytes or cut at the codestream length, so every datagram still closes, and
@@ -244,36 +256,40 @@ are given below against the plan, for placer seeds 1 and 2 of the same netlist.
 =================  ===========  ===========  ===========  ===========  ======
 Item               Grade 8 s1   Grade 8 s2   Grade 7 s1   Grade 7 s2   Plan
 =================  ===========  ===========  ===========  ===========  ======
-mem clock Fmax     149.7 MHz    139.1 MHz    132.8 MHz    128.3 MHz    166
-eth_tx clock Fmax  166.8 MHz    178.0 MHz    150.3 MHz    140.8 MHz    166
-LUT cells (COMB)   7,479        7,479        7,479        7,479        2,500
-Flip-flops         3,472        3,472        3,472        3,472        n/a
+mem clock Fmax     145.2 MHz    145.3 MHz    123.5 MHz    130.2 MHz    166
+eth_tx clock Fmax  160.2 MHz    155.7 MHz    140.7 MHz    139.4 MHz    166
+LUT cells (COMB)   7,489        7,489        7,489        7,489        2,500
+Flip-flops         3,288        3,288        3,288        3,288        n/a
 LUT RAM cells      134          134          134          134          n/a
 EBR                7            7            7            7            8
 =================  ===========  ===========  ===========  ===========  ======
 
-Both clocks close at their running 125 MHz on both grades and both seeds. Only the
-eth_tx clock of grade 8 reaches the 166 MHz of the out-of-context rule. On the mem
-clock the longest paths run through six to eight LUT levels into the walker's run
-entry and context, and on grade 7 the block RAM output of the body buffer, which
-is used without its output register, takes 5.05 ns of a 7.5 ns path. Routing takes
-about 70 % of the delay of the logic paths. The unit uses three times the LUTs of
-the plan. Synthesised alone, each with the parameters of the unit, the parts count
-as below in Yosys LUT4 and carry cells.
+Neither clock reaches the 166 MHz of the out-of-context rule on either grade, and
+the mem clock of grade 7 seed 1 misses its running 125 MHz. Every block RAM is read
+through its output register (9.9.3), so no block RAM output is on a worst path. The
+longest mem paths run through four to six LUT levels of the walker into its run
+entry, with about 85 % of the delay in routing, and the longest eth_tx path runs
+from a datagram FIFO head through the choice by channel into the length registers
+of a datagram start. The unit uses three times the LUTs of the plan.
+Synthesised with the hierarchy kept, the parts count as below in LUT-eq (LUT4 +
+2 x CCU2C + 2 x TRELLIS_DPR16X4).
 
-=========================  ======  ======  ======  ====
-Part                       LUT4    CCU2C   FF      EBR
-=========================  ======  ======  ======  ====
-Walker                     2,008   324     1,241   0
-Scheduler                  1,100   294     804     0
-Packer                     916     102     530     1
-Run buffer                 191     20      254     2
-Request queue              137     12      55      0
-Datagram FIFO (one of 4)   99      5       145     1
-=========================  ======  ======  ======  ====
+=========================  ======  ======  ====  ======
+Part                       LUT4    CCU2C   EBR   LUT-eq
+=========================  ======  ======  ====  ======
+Walker                     1,878   312     0     2,622
+Scheduler                  860     234     0     1,340
+Pacing divider             246     60      0     366
+Packer                     689     82      0     853
+Body buffer                165     20      1     205
+Run queue                  187     20      2     227
+Packet stream queue        134     12      0     222
+Body request queue         137     12      0     233
+Datagram FIFO (one of 4)   100     5       1     110
+=========================  ======  ======  ====  ======
 
-The walker keeps a full context for each of the four channels. Both misses are
-open and are recorded in ``runs/ooc-stream.md``.
+The walker keeps a full context for each of the four channels. The timing and area
+misses are open and are recorded in ``runs/ooc-stream.md``.
 
 9.9.8 Verification
 ~~~~~~~~~~~~~~~~~~

@@ -6,13 +6,14 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-# OUT other than the default places the netlist of the last default run
+# NETLIST places an existing netlist instead of synthesizing one
 out=${OUT:-build/stream-rtl/ooc}
 mkdir -p "$out"
-if [ "$out" = build/stream-rtl/ooc ]; then
-  yosys -q -l "$out/yosys.log" -s flow/ooc/stream.ys || exit 1
+if [ -z "${NETLIST:-}" ]; then
+  yosys -q -l "$out/yosys.log" \
+    -p "script flow/ooc/stream.ys; tee -q -o $out/stat.txt stat; write_json $out/stream_top.json" || exit 1
 else
-  cp build/stream-rtl/ooc/stream_top.json "$out/" || exit 1
+  cp "$NETLIST" "$out/stream_top.json" || exit 1
 fi
 
 # ----------------------------------------------------------------------------

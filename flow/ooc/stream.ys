@@ -2,9 +2,7 @@
 # stream.ys : out-of-context synthesis of the assembler and scheduler
 # ============================================================================
 
-read_slang rtl/stream/stream_queue.sv rtl/stream/stream_buffer.sv rtl/stream/stream_fifo.sv rtl/stream/stream_walker.sv rtl/stream/stream_packer.sv rtl/stream/stream_divider.sv rtl/stream/stream_scheduler.sv rtl/stream/stream_top.sv --top stream_top
+read_slang rtl/top/ecp5_blackboxes.sv rtl/mem/ram_registered.sv rtl/stream/stream_queue.sv rtl/stream/stream_buffer.sv rtl/stream/stream_fifo.sv rtl/stream/stream_walker.sv rtl/stream/stream_packer.sv rtl/stream/stream_divider.sv rtl/stream/stream_scheduler.sv rtl/stream/stream_top.sv --top stream_top
 hierarchy -check -top stream_top
 
 synth_ecp5 -top stream_top -nowidelut
-tee -o build/stream-rtl/ooc/stat.txt stat
-write_json build/stream-rtl/ooc/stream_top.json

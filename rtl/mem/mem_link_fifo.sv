@@ -38,7 +38,6 @@ module mem_link_fifo #(
 );
 
     localparam int POINTER_BITS = DEPTH_LOG2 + 1;
-    localparam int DEPTH        = 1 << DEPTH_LOG2;
     localparam int ENTRY_BITS   = 34;
 
     typedef logic [POINTER_BITS-1:0] pointer_t;
@@ -55,22 +54,25 @@ module mem_link_fifo #(
         return result;
     endfunction
 
-    // Storage
-    logic [ENTRY_BITS-1:0] storage [0:DEPTH-1];
+    // Storage, read through the block RAM output register. An entry reaches
+    // the mem side two read clocks after its read.
     logic                  storage_write;
     logic [DEPTH_LOG2-1:0] storage_write_address;
     logic [ENTRY_BITS-1:0] storage_write_data;
     logic                  storage_read;
     logic [DEPTH_LOG2-1:0] storage_read_address;
-    logic [ENTRY_BITS-1:0] storage_read_data;
+    logic [ENTRY_BITS-1:0] entry;
 
-    always_ff @(posedge write_clock)
-        if (storage_write)
-            storage[storage_write_address] <= storage_write_data;
-
-    always_ff @(posedge read_clock)
-        if (storage_read)
-            storage_read_data <= storage[storage_read_address];
+    ram_registered #(.WIDTH(ENTRY_BITS), .DEPTH_LOG2(DEPTH_LOG2)) storage (
+        .write_clock  (write_clock),
+        .write_enable (storage_write),
+        .write_address(storage_write_address),
+        .write_data   (storage_write_data),
+        .read_clock   (read_clock),
+        .read_enable  (storage_read),
+        .read_address (storage_read_address),
+        .read_data    (entry)
+    );
 
     // ========================================================================
     // Link side
@@ -97,9 +99,12 @@ module mem_link_fifo #(
             flush_w        <= flush_meta_w;
         end
 
-    // Input skid
+    // Input skid of two words in LUT RAM, the head read without a register
+    (* ram_style = "distributed" *)
+    logic [59:0] skid [0:1];
     logic [1:0]  skid_count;
-    logic [59:0] skid_entry [0:1];
+    logic        skid_write, skid_read;
+    logic [59:0] skid_head;
     logic [59:0] incoming;
     logic [22:0] follow_address;
     logic        head_follows, head_first, head_last;
@@ -118,13 +123,14 @@ module mem_link_fifo #(
                        write_marker, write_end, write_address, write_data};
     assign accept   = write_valid && write_ready;
     assign head_valid   = skid_count != 0;
-    assign head_follows = skid_entry[0][59];
-    assign head_first   = skid_entry[0][58];
-    assign head_last    = skid_entry[0][57];
-    assign head_marker  = skid_entry[0][56];
-    assign head_end     = skid_entry[0][55];
-    assign head_address = skid_entry[0][54:32];
-    assign head_data    = skid_entry[0][31:0];
+    assign skid_head    = skid[skid_read];
+    assign head_follows = skid_head[59];
+    assign head_first   = skid_head[58];
+    assign head_last    = skid_head[57];
+    assign head_marker  = skid_head[56];
+    assign head_end     = skid_head[55];
+    assign head_address = skid_head[54:32];
+    assign head_data    = skid_head[31:0];
 
     // Run former
     pointer_t    write_pointer, run_count;
@@ -169,6 +175,8 @@ module mem_link_fifo #(
         storage_write         = !flush_w && (do_close || do_marker || do_append || do_open);
         storage_write_address = write_slot;
         storage_write_data    = {2'b00, head_data};
+        // The header holds the run length itself, at most 2^RUN_LOG2 words,
+        // so the mem side needs no increment.
         if (do_close) begin
             storage_write_address = header_slot;
             storage_write_data    = {2'b10, run_address, run_length};
@@ -182,20 +190,20 @@ module mem_link_fifo #(
     assign skid_count_next = skid_count + {1'b0, accept} - {1'b0, head_pop};
 
     always_ff @(posedge write_clock) begin
+        // Only the offset inside a run boundary counts up, because a word at
+        // offset zero never continues a run.
         if (accept && !write_marker)
-            follow_address <= write_address + 1'b1;
-        if (skid_count == 2 && head_pop)
-            skid_entry[0] <= skid_entry[1];
-        else if (skid_count == 0 || (skid_count == 1 && head_pop))
-            skid_entry[0] <= incoming;
-        if (accept && (skid_count == 2 || (skid_count == 1 && !head_pop)))
-            skid_entry[1] <= incoming;
+            follow_address <= {write_address[22:RUN_LOG2], write_address[RUN_LOG2-1:0] + 1'b1};
+        if (accept)
+            skid[skid_write] <= incoming;
     end
 
     always_ff @(posedge write_clock or posedge write_reset)
         if (write_reset) begin
             write_ready     <= 1'b0;
             skid_count      <= '0;
+            skid_write      <= 1'b0;
+            skid_read       <= 1'b0;
             write_pointer   <= '0;
             header_slot     <= '0;
             run_count       <= '0;
@@ -210,6 +218,8 @@ module mem_link_fifo #(
         end else if (flush_w) begin
             write_ready     <= 1'b0;
             skid_count      <= '0;
+            skid_write      <= 1'b0;
+            skid_read       <= 1'b0;
             write_pointer   <= '0;
             header_slot     <= '0;
             run_count       <= '0;
@@ -223,6 +233,8 @@ module mem_link_fifo #(
 
             // skid
             skid_count  <= skid_count_next;
+            skid_write  <= skid_write ^ accept;
+            skid_read   <= skid_read ^ head_pop;
             write_ready <= skid_count_next < 2'd2;
 
             // runs
@@ -240,7 +252,7 @@ module mem_link_fifo #(
                 header_slot   <= write_slot;
                 run_open      <= 1'b1;
                 run_address   <= head_address;
-                run_length    <= '0;
+                run_length    <= 9'd1;
                 close_pending <= head_end || boundary;
             end
 
@@ -250,7 +262,8 @@ module mem_link_fifo #(
                 run_gray  <= to_gray(run_count + 1'b1);
             end
 
-            space_ok <= fill_w <= pointer_t'(DEPTH - 4);
+            // at most DEPTH - 4 entries filled
+            space_ok <= !fill_w[DEPTH_LOG2] && !(&fill_w[DEPTH_LOG2-1:2] && |fill_w[1:0]);
 
             if (high_water_clear)
                 high_water <= '0;
@@ -262,6 +275,8 @@ module mem_link_fifo #(
     // Mem side
     // ========================================================================
 
+    // Runs are counted in Gray code on this side, since only their equality
+    // is needed.
     pointer_t run_gray_meta, run_gray_sync;
     pointer_t runs_written;
     logic     flush_meta_r, flush_r;
@@ -276,7 +291,7 @@ module mem_link_fifo #(
         end else begin
             run_gray_meta <= run_gray;
             run_gray_sync <= run_gray_meta;
-            runs_written  <= from_gray(run_gray_sync);
+            runs_written  <= run_gray_sync;
             flush_meta_r      <= read_flush_request;
             flush_r           <= flush_meta_r;
         end
@@ -285,20 +300,13 @@ module mem_link_fifo #(
         READ_HEAD, READ_FETCH, READ_DECODE, READ_REQUEST, READ_STREAM, READ_FLUSH
     } read_state_t;
 
-    // The storage output goes straight into a register, because the block RAM
-    // output alone takes most of a mem period.
-    logic [ENTRY_BITS-1:0] entry;
-
-    always_ff @(posedge read_clock)
-        entry <= storage_read_data;
-
     read_state_t read_state;
     pointer_t    read_address;
-    pointer_t    runs_read;
-    logic [9:0]  words_to_read, words_to_send;
+    pointer_t    runs_read, runs_read_gray;
+    logic [9:0]  words_to_read;
     logic [1:0]  in_flight;
     logic [2:0]  buffer_count;
-    logic [31:0] buffer [1:3];
+    logic [1:0]  behind_write, behind_read;
     logic        transfer, issue;
     logic        head_read, at_head;
     logic        run_available;
@@ -316,22 +324,22 @@ module mem_link_fifo #(
     assign storage_read_address = read_address[DEPTH_LOG2-1:0];
     assign data_valid           = buffer_count != 0;
 
-    // Output buffer, head in data
+    // Output buffer, head in data and up to three words behind it in LUT RAM
+    (* ram_style = "distributed" *)
+    logic [31:0] behind [0:3];
+    logic [2:0]  slot;
+    logic        behind_pop;
+
+    assign slot       = buffer_count - {2'b00, transfer};
+    assign behind_pop = transfer && buffer_count[2:1] != 2'b00;
+
     always_ff @(posedge read_clock) begin
-        logic [2:0] slot;
-        slot = buffer_count - {2'b00, transfer};
-        if (transfer) begin
-            data      <= buffer[1];
-            buffer[1] <= buffer[2];
-            buffer[2] <= buffer[3];
-        end
-        if (in_flight[1])
-            case (slot)
-                3'd0:    data      <= entry[31:0];
-                3'd1:    buffer[1] <= entry[31:0];
-                3'd2:    buffer[2] <= entry[31:0];
-                default: buffer[3] <= entry[31:0];
-            endcase
+        if (in_flight[1] && slot != 3'd0)
+            behind[behind_write] <= entry[31:0];
+        if (in_flight[1] && slot == 3'd0)
+            data <= entry[31:0];
+        else if (behind_pop)
+            data <= behind[behind_read];
     end
 
     always_ff @(posedge read_clock or posedge read_reset)
@@ -343,15 +351,17 @@ module mem_link_fifo #(
             occupied        <= '0;
             read_address    <= '0;
             runs_read       <= '0;
+            runs_read_gray  <= '0;
             run_available   <= 1'b0;
             read_gray       <= '0;
             request_valid   <= 1'b0;
             request_address <= '0;
             request_length  <= '0;
             words_to_read   <= '0;
-            words_to_send   <= '0;
             in_flight       <= '0;
             buffer_count    <= '0;
+            behind_write    <= '0;
+            behind_read     <= '0;
             marker_valid    <= 1'b0;
             marker_data     <= '0;
             frame_error     <= 1'b0;
@@ -362,18 +372,22 @@ module mem_link_fifo #(
 
             if (storage_read)
                 read_address <= read_address + 1'b1;
-            if (head_read)
-                runs_read <= runs_read + 1'b1;
+            if (head_read) begin
+                runs_read      <= runs_read + 1'b1;
+                runs_read_gray <= to_gray(runs_read + 1'b1);
+            end
 
             // A cycle stale, which is safe: a head read is followed by two
             // cycles outside READ_HEAD.
-            run_available <= runs_written != runs_read;
+            run_available <= runs_written != runs_read_gray;
 
             // Free an entry only after its read has completed.
             read_gray <= to_gray(read_address);
 
             in_flight    <= {in_flight[0], issue};
             buffer_count <= buffer_count + {2'b00, in_flight[1]} - {2'b00, transfer};
+            behind_write <= behind_write + 2'(in_flight[1] && slot != 3'd0);
+            behind_read  <= behind_read + 2'(behind_pop);
 
             // thermometer count of words buffered or in flight
             if (issue && !transfer)
@@ -386,8 +400,6 @@ module mem_link_fifo #(
                 read_last     <= words_to_read == 10'd2;
                 read_more     <= !read_last;
             end
-            if (transfer)
-                words_to_send <= words_to_send - 1'b1;
 
             case (read_state)
                 READ_HEAD:
@@ -408,11 +420,10 @@ module mem_link_fifo #(
                         at_head      <= 1'b1;
                     end else if (entry[33:32] == 2'b10) begin
                         request_address <= entry[31:9];
-                        request_length  <= {1'b0, entry[8:0]} + 1'b1;
-                        words_to_read   <= {1'b0, entry[8:0]} + 1'b1;
+                        request_length  <= {1'b0, entry[8:0]};
+                        words_to_read   <= {1'b0, entry[8:0]};
                         read_more       <= 1'b1;
-                        read_last       <= entry[8:0] == '0;
-                        words_to_send   <= {1'b0, entry[8:0]} + 1'b1;
+                        read_last       <= entry[8:0] == 9'd1;
                         request_valid   <= 1'b1;
                         read_state      <= READ_REQUEST;
                     end else begin
@@ -426,14 +437,16 @@ module mem_link_fifo #(
                         read_state    <= READ_STREAM;
                     end
                 READ_STREAM:
-                    if (transfer && words_to_send == 10'd1) begin
+                    // the last word: all read, and no other buffered or in flight
+                    if (transfer && !read_more && occupied == 4'b0001) begin
                         read_state <= READ_HEAD;
                         at_head    <= 1'b1;
                     end
                 READ_FLUSH: begin
                     read_address <= '0;
-                    runs_read    <= '0;
-                    read_gray    <= '0;
+                    runs_read      <= '0;
+                    runs_read_gray <= '0;
+                    read_gray      <= '0;
                     read_flush_acknowledge <= run_gray_sync == '0 && read_address == '0;
                     if (!flush_r) begin
                         read_state <= READ_HEAD;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mem_occupancy #(
-    parameter int WINDOW     = 4194304,
+    parameter int WINDOW     = 1048576,
     parameter int COUNT_BITS = $clog2(WINDOW + 1)
 ) (
     input  logic                  clock,

@@ -13,7 +13,7 @@ module mem_top #(
     parameter int INIT_WAIT       = 25000,
     parameter int REFRESH_PERIOD  = 960,
     parameter int CAPTURE_LATENCY = 5,
-    parameter int WINDOW          = 4194304,
+    parameter int WINDOW          = 1048576,
     parameter int FIFO_DEPTH_LOG2 = 9,
     // 1: link runs take A[22:19] from link_slot
     parameter bit LINK_SLOTS      = 1'b0

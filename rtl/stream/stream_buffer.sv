@@ -1,5 +1,5 @@
 // ============================================================================
-// stream_buffer.sv : block RAM queue with a registered three-word head
+// stream_buffer.sv : block RAM queue with a registered four-word head
 // ============================================================================
 
 module stream_buffer #(
@@ -17,42 +17,47 @@ module stream_buffer #(
     output logic [DEPTH_LOG2:0] count
 );
 
-    localparam int DEPTH = 1 << DEPTH_LOG2;
-
     typedef logic [DEPTH_LOG2:0] pointer_t;
 
-    logic [WIDTH-1:0] storage [0:DEPTH-1];
     pointer_t    write_pointer, visible_pointer, fetch_pointer, popped;
     logic [WIDTH-1:0] fetched;
-    logic        fetch, arriving;
+    logic        fetch;
+    logic [1:0]  arriving;
 
-    // three output words, the head first
-    logic [WIDTH-1:0] held [0:2];
-    logic [1:0]  held_count;
+    // four output words, the head first
+    logic [WIDTH-1:0] held [0:3];
+    logic [2:0]  held_count;
     logic [1:0]  slot;
 
     assign count      = write_pointer - popped;
     assign head       = held[0];
-    assign head_valid = held_count != 2'd0;
+    assign head_valid = held_count != 3'd0;
 
-    // Words are fetched ahead from registered counts only, so the block RAM
-    // output feeds nothing but the output words.
-    assign fetch = fetch_pointer != visible_pointer && {1'b0, held_count} + {2'd0, arriving} < 3'd3;
-    assign slot  = held_count - 2'(pop);
+    // A fetched word arrives two cycles later from the block RAM output
+    // register. Words are fetched ahead from registered counts only, and four
+    // held words cover the four cycles from a pop to the refill of its place.
+    assign fetch = fetch_pointer != visible_pointer &&
+                   held_count + 3'(arriving[0]) + 3'(arriving[1]) < 3'd4;
+    assign slot  = 2'(held_count - 3'(pop));
 
-    always_ff @(posedge clock) begin
-        if (push)
-            storage[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
-        if (fetch)
-            fetched <= storage[fetch_pointer[DEPTH_LOG2-1:0]];
-    end
+    ram_registered #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) storage (
+        .write_clock  (clock),
+        .write_enable (push),
+        .write_address(write_pointer[DEPTH_LOG2-1:0]),
+        .write_data   (push_data),
+        .read_clock   (clock),
+        .read_enable  (fetch),
+        .read_address (fetch_pointer[DEPTH_LOG2-1:0]),
+        .read_data    (fetched)
+    );
 
     always_ff @(posedge clock) begin
         if (pop) begin
             held[0] <= held[1];
             held[1] <= held[2];
+            held[2] <= held[3];
         end
-        if (arriving)
+        if (arriving[1])
             held[slot] <= fetched;
     end
 
@@ -62,22 +67,22 @@ module stream_buffer #(
             visible_pointer <= '0;
             fetch_pointer   <= '0;
             popped          <= '0;
-            arriving        <= 1'b0;
+            arriving        <= '0;
             held_count      <= '0;
         end else if (clear) begin
             write_pointer   <= '0;
             visible_pointer <= '0;
             fetch_pointer   <= '0;
             popped          <= '0;
-            arriving        <= 1'b0;
+            arriving        <= '0;
             held_count      <= '0;
         end else begin
             write_pointer   <= write_pointer + pointer_t'(push);
             visible_pointer <= write_pointer;
             fetch_pointer   <= fetch_pointer + pointer_t'(fetch);
             popped          <= popped + pointer_t'(pop);
-            arriving        <= fetch;
-            held_count      <= held_count + 2'(arriving) - 2'(pop);
+            arriving        <= {arriving[0], fetch};
+            held_count      <= held_count + 3'(arriving[1]) - 3'(pop);
         end
 
 endmodule

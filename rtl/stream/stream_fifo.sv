@@ -30,20 +30,25 @@ module stream_fifo #(
     output logic                  read_side_clear
 );
 
-    localparam int DEPTH = 1 << DEPTH_LOG2;
-
     typedef logic [DEPTH_LOG2:0] pointer_t;
 
     function automatic logic [2:0] count_to_gray(input logic [2:0] value);
         return value ^ (value >> 1);
     endfunction
 
-    // Storage
-    logic [31:0] storage [0:DEPTH-1];
+    // Storage, read through the block RAM output register
+    pointer_t read_next;
 
-    always_ff @(posedge write_clock)
-        if (write_enable)
-            storage[write_address] <= write_data;
+    ram_registered #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) storage (
+        .write_clock  (write_clock),
+        .write_enable (write_enable),
+        .write_address(write_address),
+        .write_data   (write_data),
+        .read_clock   (read_clock),
+        .read_enable  (1'b1),
+        .read_address (read_next[DEPTH_LOG2-1:0]),
+        .read_data    (head)
+    );
 
     // ========================================================================
     // Mem side
@@ -110,18 +115,9 @@ module stream_fifo #(
     logic [2:0] sent_count;
     logic [2:0] commit_gray_meta, commit_gray_sync;
     logic [2:0] announce_gray_meta, announce_gray_sync;
-    pointer_t   read_next;
 
+    // The head word is read every cycle, so it follows writes to its address.
     assign read_next = advance ? read_following : read_pointer;
-
-    // The head word is read every cycle, so it follows writes to its address,
-    // and passes a fabric register because the block RAM output is slow.
-    logic [31:0] head_raw;
-
-    always_ff @(posedge read_clock) begin
-        head_raw <= storage[read_next[DEPTH_LOG2-1:0]];
-        head     <= head_raw;
-    end
 
     always_ff @(posedge read_clock or posedge read_reset)
         if (read_reset) begin

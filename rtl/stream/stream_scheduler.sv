@@ -70,8 +70,6 @@ module stream_scheduler #(
     logic    running;
 
     assign running    = end_state == END_ACTIVE;
-    assign frozen     = end_state == END_FROZEN || end_state == END_CLEARED;
-    assign cleared    = end_state == END_CLEARED;
     assign fifo_flush = end_state == END_FROZEN && clear;
 
     time_t      now;
@@ -152,15 +150,17 @@ module stream_scheduler #(
     assign next_index  = index + 11'd1;
     assign load_next   = (state == S_PRESENT && ports_ready) || (state == S_STREAM && !at_final);
 
+    // The byte after index is chosen from index itself, so the increment
+    // stays out of the byte path.
     always_comb begin
-        case (next_index[1:0])
-            2'd0:    next_byte = fresh_word[7:0];
-            2'd1:    next_byte = word[15:8];
-            2'd2:    next_byte = word[23:16];
+        case (index[1:0])
+            2'd3:    next_byte = fresh_word[7:0];
+            2'd0:    next_byte = word[15:8];
+            2'd1:    next_byte = word[23:16];
             default: next_byte = word[31:24];
         endcase
         // reserved bytes carry internal fields inside the FIFO only
-        if (next_index == 11'd1 || next_index == 11'd22 || next_index == 11'd23)
+        if (index == 11'd0 || index == 11'd21 || index == 11'd22)
             next_byte = 8'd0;
     end
 
@@ -211,7 +211,7 @@ module stream_scheduler #(
         if (reset)
             pace_point <= 1'b0;
         else
-            pace_point <= load_next && next_index == 11'd24 && !last;
+            pace_point <= load_next && index == 11'd23 && !last;
 
     assign divide_start = pace_point && !late && !divide_busy;
 
@@ -342,6 +342,8 @@ module stream_scheduler #(
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             end_state       <= END_CLEARED;
+            frozen          <= 1'b1;
+            cleared         <= 1'b1;
             state           <= S_IDLE;
             now             <= '0;
             current         <= '0;
@@ -419,11 +421,11 @@ module stream_scheduler #(
                 dg_data    <= next_byte;
                 dg_first   <= 1'b0;
                 dg_last    <= near_final;
-                if (next_index[1:0] == 2'd0)
+                if (index[1:0] == 2'd3)
                     word <= fresh_word[31:8];
-                if (next_index == 11'd22)
+                if (index == 11'd21)
                     remaining[15:8] <= word[23:16];
-                if (next_index == 11'd23)
+                if (index == 11'd22)
                     remaining[7:0] <= word[31:24];
                 state <= S_STREAM;
             end
@@ -448,19 +450,28 @@ module stream_scheduler #(
                 pacing_overrun <= 1'b1;
 
             // crossing end
+            // The flags are registers of their own, because the host
+            // synchronizes them and a decode of the state could glitch.
             case (end_state)
                 END_ACTIVE:
                     if (freeze)
                         end_state <= END_DRAIN;
                 END_DRAIN:
-                    if (state == S_IDLE)
+                    if (state == S_IDLE) begin
                         end_state <= END_FROZEN;
+                        frozen    <= 1'b1;
+                    end
                 END_FROZEN:
-                    if (clear && fifo_clear == 4'hF && !divide_busy)
+                    if (clear && fifo_clear == 4'hF && !divide_busy) begin
                         end_state <= END_CLEARED;
+                        cleared   <= 1'b1;
+                    end
                 default:
-                    if (!freeze && !clear)
+                    if (!freeze && !clear) begin
                         end_state <= END_ACTIVE;
+                        frozen    <= 1'b0;
+                        cleared   <= 1'b0;
+                    end
             endcase
         end
 

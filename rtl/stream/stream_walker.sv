@@ -206,8 +206,6 @@ module stream_walker #(
     logic          stream_clear;
 
     assign running    = end_state == END_ACTIVE;
-    assign frozen     = end_state == END_FROZEN || end_state == END_CLEARED;
-    assign cleared    = end_state == END_CLEARED;
     assign fifo_flush = end_state == END_FROZEN && clear;
     assign halted     = !running;
 
@@ -402,10 +400,19 @@ module stream_walker #(
 
     logic stream_inflight_zero, body_inflight_zero;
 
-    assign stream_inflight_zero = !packet_request_valid && stream_reserved == stream_count &&
-                                  plan == PLAN_IDLE;
-    assign body_inflight_zero   = body_requests_idle && body_queue_count == '0 &&
-                                  body_reserved == body_count;
+    // Registered, so a cycle late. They are read only while the walker is
+    // halted or draining, when no request can start, so once nothing is in
+    // flight that stays true.
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            stream_inflight_zero <= 1'b0;
+            body_inflight_zero   <= 1'b0;
+        end else begin
+            stream_inflight_zero <= !packet_request_valid && stream_reserved == stream_count &&
+                                    plan == PLAN_IDLE;
+            body_inflight_zero   <= body_requests_idle && body_queue_count == '0 &&
+                                    body_reserved == body_count;
+        end
 
     for (genvar c = 0; c < 4; c++) begin : channel_ready
         assign frame_ready[c] = running && queue_count[c] != 3'd4 && owed[c] == 3'd0;
@@ -430,23 +437,35 @@ module stream_walker #(
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             end_state     <= END_CLEARED;
+            frozen        <= 1'b1;
+            cleared       <= 1'b1;
             buffers_clear <= 1'b0;
         end else begin
             buffers_clear <= rewind;
+
+            // The flags are registers of their own, because the host
+            // synchronizes them and a decode of the state could glitch.
             case (end_state)
                 END_ACTIVE:
                     if (freeze)
                         end_state <= END_QUIESCE;
                 END_QUIESCE:
                     // Unsent datagrams are built again from the oldest unconfirmed one.
-                    if (rewind)
+                    if (rewind) begin
                         end_state <= END_FROZEN;
+                        frozen    <= 1'b1;
+                    end
                 END_FROZEN:
-                    if (clear && fifo_clear == 4'hF)
+                    if (clear && fifo_clear == 4'hF) begin
                         end_state <= END_CLEARED;
+                        cleared   <= 1'b1;
+                    end
                 default:
-                    if (reopen)
+                    if (reopen) begin
                         end_state <= END_ACTIVE;
+                        frozen    <= 1'b0;
+                        cleared   <= 1'b0;
+                    end
             endcase
         end
 
@@ -621,27 +640,38 @@ module stream_walker #(
 
     assign slot_base = {current.slot, 19'd0};
 
-    // The next stream burst is sized a cycle ahead, and a burst is asked for
-    // only when the sizing has seen the fetch pointer after the last request.
-    logic stream_more, stream_sized;
+    // The next stream burst is sized two cycles ahead, the words left and the
+    // words to the row end first, and a burst is asked for only when the
+    // sizing has seen the fetch pointer after the last request.
+    logic        stream_more, stream_sized, stream_seen, fetch_moves;
+    logic [17:0] stream_left_held;
+    logic [8:0]  stream_row_held;
+
+    assign fetch_moves = plan_issue || (plan == PLAN_WAIT && plan_go);
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            stream_burst  <= '0;
-            stream_more   <= 1'b0;
-            stream_credit <= 1'b0;
-            stream_sized  <= 1'b0;
+            stream_burst     <= '0;
+            stream_more      <= 1'b0;
+            stream_credit    <= 1'b0;
+            stream_seen      <= 1'b0;
+            stream_sized     <= 1'b0;
+            stream_left_held <= '0;
+            stream_row_held  <= '0;
         end else begin
+            stream_left_held <= stream_left;
+            stream_row_held  <= stream_row_words;
             stream_burst <= 10'(STREAM_BURST);
-            if (stream_left < 18'(STREAM_BURST))
-                stream_burst <= stream_left[9:0];
-            if (stream_row_words != 9'd0 && {1'b0, stream_row_words} < 10'(STREAM_BURST) &&
-                {9'd0, stream_row_words} < stream_left)
-                stream_burst <= {1'b0, stream_row_words};
+            if (stream_left_held < 18'(STREAM_BURST))
+                stream_burst <= stream_left_held[9:0];
+            if (stream_row_held != 9'd0 && {1'b0, stream_row_held} < 10'(STREAM_BURST) &&
+                {9'd0, stream_row_held} < stream_left_held)
+                stream_burst <= {1'b0, stream_row_held};
             stream_more   <= fetch != stream_length;
             stream_credit <= stream_reserved + stream_count_t'(STREAM_BURST) <=
                              stream_count_t'(STREAM_DEPTH);
-            stream_sized  <= !(plan_issue || (plan == PLAN_WAIT && plan_go));
+            stream_seen   <= !fetch_moves;
+            stream_sized  <= stream_seen && !fetch_moves;
         end
 
     always_comb begin

@@ -53,7 +53,7 @@ module pcrd_top #(
 );
 
     localparam int WATER_BITS     = 10;
-    localparam int OCCUPANCY_BITS = 23;
+    localparam int OCCUPANCY_BITS = 21;
     localparam int EVENT_BITS     = 4;
     localparam int PORT_REFRESH   = 17;
 

@@ -8,7 +8,10 @@
 // DP16KD block RAM
 // ----------------------------------------------------------------------------
 // Rows of 18 bits hold the contents in the order that Yosys gives INITVAL, so a
-// 36-bit word is row 2n (port A half) and row 2n + 1 (port B half).
+// 36-bit word is row 2n (port A half) and row 2n + 1 (port B half). With
+// REGMODE OUTREG a port's read word passes a second register, loaded on its
+// clock while OCE is high. In the 36-bit mode both halves are read on port B,
+// so REGMODE_B and OCEB govern both.
 module DP16KD #(
     parameter DATA_WIDTH_A        = 18,
     parameter DATA_WIDTH_B        = 18,
@@ -118,8 +121,18 @@ module DP16KD #(
     wire [2:0]  select_a  = {CSA2, CSA1, CSA0};
     wire [2:0]  select_b  = {CSB2, CSB1, CSB0};
 
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = PSEUDO ? out_low : out_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+    localparam bit REGISTER_A = PSEUDO ? REGMODE_B == "OUTREG" : REGMODE_A == "OUTREG";
+    localparam bit REGISTER_B = REGMODE_B == "OUTREG";
+
+    logic [17:0] held_a   = '0;
+    logic [17:0] held_b   = '0;
+    logic [17:0] held_low = '0;
+
+    wire [17:0] word_a = PSEUDO ? (REGISTER_A ? held_low : out_low) : (REGISTER_A ? held_a : out_a);
+    wire [17:0] word_b = REGISTER_B ? held_b : out_b;
+
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = word_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = word_b;
 
     // contents
     task automatic load(input logic [5:0] index, input logic [319:0] value);
@@ -128,8 +141,10 @@ module DP16KD #(
     endtask
 
     initial begin
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "DP16KD model: output registers are not modelled");
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "DP16KD model: REGMODE must be NOREG or OUTREG");
+        if (PSEUDO && REGMODE_A != REGMODE_B)
+            $fatal(1, "DP16KD model: the 36-bit mode needs REGMODE_A equal to REGMODE_B");
         load(6'h00, INITVAL_00);
         load(6'h01, INITVAL_01);
         load(6'h02, INITVAL_02);
@@ -284,6 +299,27 @@ module DP16KD #(
                     out_b <= read_word(DATA_WIDTH_B, address_b);
             end else
                 out_b <= read_word(DATA_WIDTH_B, address_b);
+        end
+
+    // output registers
+    always @(posedge clock_a or posedge reset_a)
+        if (reset_a)
+            held_a <= '0;
+        else if (RESETMODE == "SYNC" && RSTA)
+            held_a <= '0;
+        else if (OCEA)
+            held_a <= out_a;
+
+    always @(posedge clock_b or posedge reset_b)
+        if (reset_b) begin
+            held_b   <= '0;
+            held_low <= '0;
+        end else if (RESETMODE == "SYNC" && RSTB) begin
+            held_b   <= '0;
+            held_low <= '0;
+        end else if (OCEB) begin
+            held_b   <= out_b;
+            held_low <= out_low;
         end
 
 endmodule

@@ -45,6 +45,12 @@ The results of the final build are below, the latest channel of four in each row
 | Link FIFO high-water mark, of 512 | 464 | 463 | 463 |
 | SDRAM model errors | 0 | 0 | 0 |
 
+The link FIFOs were changed later for timing and area (block RAM output register,
+output buffer and input skid in LUT RAM, see runs/ooc-mem.md). The command above,
+run again on that build, passed (3 passed in 166 s) with the same figures in all
+three logs: bus busy, occupancy counter, link FIFO high water, and the send times
+and pacing of every channel.
+
 ## Runs that decided something
 
 The figure of 11.3 ms for the packet streams of the previous record ran from the

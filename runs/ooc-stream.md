@@ -5,93 +5,137 @@ channels, mem and eth_tx clocks) was placed and routed out of context at 166 MHz
 grade 8 and grade 7, a third above its 125 MHz clocks.
 
 ```
-bash flow/ooc/stream.sh                                     # seed 1, build/stream-rtl/ooc
-SEED=2 OUT=build/stream-rtl/ooc-seed2 bash flow/ooc/stream.sh   # same netlist, seed 2
-python3 tools/stream_ooc.py build/stream-rtl/ooc 166
+OUT=build/memclock/ooc-stream/r3s1 SEED=1 bash flow/ooc/stream.sh
+NETLIST=build/memclock/ooc-stream/r3s1/stream_top.json OUT=build/memclock/ooc-stream/r3s2 \
+    SEED=2 bash flow/ooc/stream.sh
 ```
 
-Synthesis is `read_slang` and `synth_ecp5 -nowidelut` (Yosys 0.69, `flow/ooc/stream.ys`).
+Synthesis is `read_slang` and `synth_ecp5 -nowidelut` (Yosys 0.69, `flow/ooc/stream.ys`,
+which reads `rtl/top/ecp5_blackboxes.sv` and `rtl/mem/ram_registered.sv` first).
 Place and route is `nextpnr-ecp5 --85k --package CABGA554 --speed {8,7} --out-of-context
 --placer static --seed N --freq 166 --threads 1 --report --detailed-timing-report`
-(nextpnr 0.11.1), both grades side by side. `tools/stream_ooc.py` reads the Fmax lines of
-each log and the utilisation of each report, and exits with 1 when a clock misses the
-target or a log or report is missing or incomplete.
+(nextpnr 0.11.1), both grades side by side. `stream.sh` synthesizes into `OUT`
+(default `build/stream-rtl/ooc`) unless `NETLIST` names a netlist to place again, and
+ends with `tools/stream_ooc.py`, which reads the Fmax lines of each log and the
+utilisation of each report, and exits with 1 when a clock misses the target or a log
+or report is missing or incomplete.
 
 ## Result
 
-The target is missed. Only the eth_tx clock of grade 8 reaches 166 MHz, on both
-seeds. Both clocks reach their running 125 MHz on both grades and both seeds.
+The target is missed on both clocks and both grades. On grade 7 seed 1 the mem
+clock also misses its running 125 MHz (123.5 MHz). No block RAM output is on a
+failing path any more: every worst path now runs through fabric logic only.
 
 | Clock  | Grade 8 seed 1 | Grade 8 seed 2 | Grade 7 seed 1 | Grade 7 seed 2 |
 |--------|---------------:|---------------:|---------------:|---------------:|
-| mem    |          149.7 |          139.1 |          132.8 |          128.3 |
-| eth_tx |          166.8 |          178.0 |          150.3 |          140.8 |
+| mem    |          145.2 |          145.3 |          123.5 |          130.2 |
+| eth_tx |          160.2 |          155.7 |          140.7 |          139.4 |
 
-Lines from the seed 1 logs:
-
-```
-build/stream-rtl/ooc/stream.g8.log: ERROR: Max frequency for clock 'mem_clock': 149.70 MHz (FAIL at 166.00 MHz)
-build/stream-rtl/ooc/stream.g8.log: Info: Max frequency for clock  'tx_clock': 166.81 MHz (PASS at 166.00 MHz)
-build/stream-rtl/ooc/stream.g7.log: ERROR: Max frequency for clock  'tx_clock': 150.33 MHz (FAIL at 166.00 MHz)
-build/stream-rtl/ooc/stream.g7.log: ERROR: Max frequency for clock 'mem_clock': 132.80 MHz (FAIL at 166.00 MHz)
-```
-
-The worst mem path of grade 7 seed 1 starts at the block RAM of the packer's body
-buffer, used without its output register, and passes two LUTs into the buffer's
-head words:
+Lines from `tools/stream_ooc.py` on the seed 1 run:
 
 ```
-Info:   clk-to-q  5.05  5.05 Source packer.body_buffer.storage.0.0.DOB9
-...
-Info:      setup  0.00  7.53 Source packer.body_buffer.held[0]_TRELLIS_FF_Q_27.DI
-Info: 5.46 ns logic, 2.07 ns routing
+grade clock         Fmax MHz  at 166   COMB     FF  RAMW  EBR
+    8 mem_clock        145.2    FAIL   7489   3288   134    7
+    8 tx_clock         160.2    FAIL   7489   3288   134    7
+    7 mem_clock        123.5    FAIL   7489   3288   134    7
+    7 tx_clock         140.7    FAIL   7489   3288   134    7
 ```
 
-On grade 8 seed 1 the worst mem path runs through seven LUTs of the walker into the
-data of its run entry (6.68 ns, of which 5.03 ns is routing). The worst eth_tx path
-of both grades ends at the read address of a datagram FIFO block RAM, five LUTs
-after a scheduler register (5.99 ns on grade 8 and 6.65 ns on grade 7). Inferred DP16KD are mapped without
-the output register, which holds any path from a block RAM output on grade 7 near
-150 MHz even with one route to a register. Reaching 166 MHz on grade 7 needs the
-output register, which means instantiating DP16KD, and the LUT paths of the walker
-need more pipelining. Neither is done.
+The worst mem path of grade 7 seed 1 runs from a field of the walker's context
+register through six LUTs into its run entry (`walker.run_entry`), with 7.0 ns of its
+8.1 ns in routing. On grade 8 the worst mem path runs through four LUTs inside the
+walker. The worst eth_tx path of both grades starts at a datagram FIFO output
+register, passes the four-way choice of the head word by the picked channel, and
+ends in the datagram length registers loaded at a start (`size`, `bytes_left`):
 
-nextpnr gives the worst paths between the clocks without a constraint. They are
-1.30 ns (mem to eth_tx) and 1.30 ns (eth_tx to mem) on grade 7 seed 1, and 1.31 ns
-and 1.38 ns on grade 7 seed 2. The two of grade 7 seed 1, read in the log, go from
-a Gray-coded register of a datagram FIFO (announce count, read pointer) to its
-first synchronizer register.
+```
+Info:   clk-to-q  0.72  channels[1].fifo.storage.blocks[0].ram   (grade 8, DP16KD with OUTREG)
+```
+
+## Block RAM output register
+
+In the previous build the worst mem path of grade 7 started at the block RAM of the
+packer's body buffer, used without its output register (5.05 ns of a 7.53 ns path),
+and every DP16KD output held grade 7 near 150 MHz. Every block RAM of the unit is now a
+`ram_registered` (`rtl/mem/ram_registered.sv`): an explicit DP16KD with REGMODE OUTREG
+under `SYNTHESIS`, a behavioural model with the same two read clocks otherwise. The
+datagram FIFOs already had a fabric register behind the block RAM, which the output
+register replaces, so their latency is unchanged. The body buffer and the run queue
+fetch ahead into their head words and gain one cycle of read latency, which a fourth
+head word absorbs (the fetch is allowed while the head words and the two words in
+flight number fewer than four), so both still give a word every cycle.
+
+With the block RAM out of the paths, three fabric paths were shortened:
+
+- Run 20: the scheduler chooses the next output byte from the byte index itself
+  instead of the index plus one, and the byte-24 pacing point and the reserved bytes
+  are decoded from the index, so the 11-bit increment left the byte path.
+- Run 20: the walker sizes a packet-stream burst two cycles ahead, from registered
+  copies of the words left and the words to the row end; a burst is asked for only
+  once both stages have seen the fetch pointer after the last request.
+- Run 21: the walker's flags that no packet-stream or body word is in flight are
+  registered. They are read only while the walker is halted or draining, when no
+  request can start, so a flag that is a cycle late can only delay the end state.
+
+The frozen and cleared flags of both ends became registers for the crossing check
+(see section 9.9 of the specification), in the same runs.
+
+| Run | Grade 8 mem | Grade 8 eth_tx | Grade 7 mem | Grade 7 eth_tx | COMB  | FF    | RAMW | EBR |
+|----:|------------:|---------------:|------------:|---------------:|------:|------:|-----:|----:|
+|  18 |       149.7 |          166.8 |       132.8 |          150.3 | 7,479 | 3,472 |  134 |   7 |
+|  19 |       145.5 |          162.0 |       128.3 |          136.9 | 7,501 | 3,258 |  134 |   7 |
+|  20 |       145.1 |          162.9 |       131.6 |          150.8 | 7,458 | 3,286 |  134 |   7 |
+|  21 |       145.2 |          160.2 |       123.5 |          140.7 | 7,489 | 3,288 |  134 |   7 |
+
+Run 18 is the previous build, run 19 the output registers alone, runs 20 and 21 add
+the steps above. All are seed 1. Run 21 with seed 2 is in the result table. The
+spread of runs 19 to 21 (up to 8 MHz on grade 7 mem for changes that do not touch
+its worst path) is placement noise, as in the earlier runs below, so none of the
+three logic steps is a measured gain on its own.
+
+On the RTL of run 21 with the final mem unit, `python3 -m pytest -q
+tests/test_rtl_stream.py -m "not full"` gave 9 passed in 49 s and the full-size
+frame (`-m full`, Verilator with the mem unit and Icarus with the slot model) passed
+in 491 s.
 
 ## Utilisation
 
 Utilisation against the plan (2,500 LUTs, 8 EBR) is given below, from the nextpnr
-report of grade 7 seed 1, which is the same for all four runs. TRELLIS_COMB counts
-LUT4 cells, both halves of every carry cell and the LUTs of the LUT RAM.
+report of run 21, grade 7 seed 1, which is the same for all four runs. TRELLIS_COMB
+counts LUT4 cells, both halves of every carry cell and the LUTs of the LUT RAM.
 
-| Item         | Used  | Plan  |
-|--------------|------:|------:|
-| TRELLIS_COMB | 7,479 | 2,500 |
-| TRELLIS_FF   | 3,472 |       |
-| TRELLIS_RAMW |   134 |       |
-| DP16KD       |     7 |     8 |
+| Item         | Run 21 | Run 18 | Plan  |
+|--------------|-------:|-------:|------:|
+| TRELLIS_COMB |  7,489 |  7,479 | 2,500 |
+| TRELLIS_FF   |  3,288 |  3,472 |       |
+| TRELLIS_RAMW |    134 |    134 |       |
+| DP16KD       |      7 |      7 |     8 |
 
-The EBR count meets the plan. The LUT count is three times the plan. Yosys counts
-4,697 LUT4, 772 CCU2C, 134 TRELLIS_DPR16X4 and 3,472 flip-flops for the whole unit.
-Each part synthesised alone with the unit's parameters gives the counts below.
+The EBR count meets the plan. The LUT count is three times the plan, and the area
+goal of 4,000 LUT-eq (LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4) is missed by 2,510.
+Synthesised with the hierarchy kept, the parts of run 21 count as below.
 
-| Part                      | LUT4  | CCU2C | FF    | EBR |
-|---------------------------|------:|------:|------:|----:|
-| Walker                    | 2,008 |   324 | 1,241 |   0 |
-| Scheduler                 | 1,100 |   294 |   804 |   0 |
-| Packer                    |   916 |   102 |   530 |   1 |
-| Run buffer (512 x 40)     |   191 |    20 |   254 |   2 |
-| Request queue (64 x 33)   |   137 |    12 |    55 |   0 |
-| Datagram FIFO, one of 4   |    99 |     5 |   145 |   1 |
+| Part                        | LUT4  | CCU2C | LUT RAM | FF    | EBR | LUT-eq |
+|-----------------------------|------:|------:|--------:|------:|----:|-------:|
+| Walker                      | 1,878 |   312 |      60 | 1,219 |   0 |  2,622 |
+| Scheduler                   |   860 |   234 |       6 |   600 |   0 |  1,340 |
+| Pacing divider              |   246 |    60 |       0 |   206 |   0 |    366 |
+| Packer                      |   689 |    82 |       0 |   316 |   0 |    853 |
+| Body buffer (512 x 32)      |   165 |    20 |       0 |   173 |   1 |    205 |
+| Run queue (512 x 40)        |   187 |    20 |       0 |   205 |   2 |    227 |
+| Packet stream queue (64)    |   134 |    12 |      32 |    54 |   0 |    222 |
+| Body request queue (64)     |   137 |    12 |      36 |    55 |   0 |    233 |
+| Datagram FIFO, one of 4     |   100 |     5 |       0 |   113 |   1 |    110 |
+| Whole unit                  | 4,698 |   772 |     134 | 3,288 |   7 |  6,510 |
 
-No reduction of the LUT count was attempted. Every change below traded LUTs and
-flip-flops for shorter paths.
+No reduction of the LUT count was reached. The output registers moved 4 x 32 head
+registers of the datagram FIFOs into the block RAMs and added a head word to each of
+the two fetch-ahead buffers, and the timing steps added a few registers. The walker's
+width is spread over many small datapaths (a Yosys coarse count shows 17 adders and
+comparators of 10 bits and ten multiplexers of 40 bits, the width of the run entry),
+so no single structure holds the excess.
 
-## Changes and their effect
+## Earlier changes
 
 The first complete unit (run 1) reached 77.9 MHz (mem) and 106.6 MHz (eth_tx) on
 grade 8 and 67.8 MHz and 91.1 MHz on grade 7, with 6,190 LUT cells. Between run 1
@@ -152,9 +196,12 @@ seeds, so a single step of less than that is not a measured gain.
 
 ## Open
 
-- 166 MHz is missed on the mem clock of both grades and on the eth_tx clock of
-  grade 7.
-- The LUT count is three times the plan.
+- 166 MHz is missed on both clocks of both grades, and the mem clock of grade 7
+  seed 1 misses its running 125 MHz (123.5 MHz). The limit is now fabric logic with
+  long routes in the walker (run entry and context) and the scheduler's datagram
+  start, not a block RAM.
+- The area goal of 4,000 LUT-eq is missed (6,510), and the LUT count is three times
+  the plan.
 - Only seeds 1 and 2 were run.
 - The out-of-context runs put no constraint on the unit's ports, so paths from
   `dg_ready` and the memory client inputs are timed only from their first register.
