@@ -27,7 +27,7 @@ TESTBENCH = ROOT / "tb" / "alloc" / "alloc_channel_tb.sv"
 SOURCES = (sorted((ROOT / "rtl" / "alloc").glob("*.sv")) + sorted((ROOT / "rtl" / "hull").glob("*.sv"))
            + sorted((ROOT / "rtl" / "search").glob("*.sv")) + sorted((ROOT / "rtl" / "tier2").glob("*.sv")))
 
-BATCH_BLOCKS = 64
+BATCH_BLOCKS = 32
 
 WORD_SETTING, WORD_DESCRIPTOR, WORD_PASS, WORD_END = range(4)
 OUT_STREAM, OUT_TABLE, OUT_DONE = range(3)

@@ -23,10 +23,12 @@ from model.synthetic import synthetic_frame                       # noqa: E402
 BUILD = ROOT / "build" / "integrator" / "slot"
 TESTBENCH = ROOT / "tb" / "slot" / "slot_tb.sv"
 SOURCES = [ROOT / "rtl" / "slot" / "slot_writer.sv", ROOT / "rtl" / "slot" / "slot_reader.sv"]
+STREAM_TESTBENCH = ROOT / "tb" / "slot" / "slot_stream_tb.sv"
+STREAM_SOURCES = [ROOT / "rtl" / "slot" / "slot_fifo.sv", ROOT / "rtl" / "slot" / "slot_packet_writer.sv"]
 
-KIND_START, KIND_DESCRIPTOR, KIND_PASS, KIND_CODED, KIND_END = 1, 2, 3, 4, 5
+KIND_START, KIND_DESCRIPTOR, KIND_PASS, KIND_CODED, KIND_END, KIND_ABORT = 1, 2, 3, 4, 5, 6
 DESCRIPTOR_BASE, PASS_BASE, CODED_BASE = 512, 3072, 84992
-BATCH_BLOCKS = 64
+BATCH_BLOCKS = 32
 
 
 def set_words(settings):
@@ -115,12 +117,25 @@ def frame_lines(index, width, height, seed, layers):
     return lines, image, content, counts
 
 
+def aborted_lines(index, width, height, seed, layers, kept, previous_blocks):
+    """A frame cut by an abort word after its first kept deframer words."""
+    lines, _, _, _ = frame_lines(index, width, height, seed, layers)
+    inputs = [line for line in lines if line.startswith("I ")]
+    sets = [line for line in lines if line.startswith("S ")]
+    marker = 3 << 28 | 1 << 27 | previous_blocks
+    return inputs[:kept] + [f"I {KIND_ABORT} 00000001"] + sets + [f"M {index} {marker:08x}"]
+
+
 def write_vectors(name, frames):
     lines = []
-    for index, (width, height, seed, layers) in enumerate(frames):
-        frame, image, content, counts = frame_lines(index, width, height, seed, layers)
+    blocks = 0
+    for index, plan in enumerate(frames):
+        if len(plan) == 5:
+            lines += aborted_lines(index, *plan, blocks)
+            continue
+        frame, image, content, counts = frame_lines(index, *plan)
         lines += frame
-    blocks = len(counts)
+        blocks = len(counts)
     lines.append(f"B {blocks}")
 
     # reader order for the last frame: settings, then descriptor batches each
@@ -143,22 +158,22 @@ def write_vectors(name, frames):
     return path
 
 
-def build():
+def build(top="slot_tb", testbench=TESTBENCH, sources=SOURCES):
     digest = hashlib.sha256()
-    for path in SOURCES + [TESTBENCH]:
+    for path in sources + [testbench]:
         if not path.exists():
             pytest.fail(f"{path} missing")
         digest.update(path.read_bytes())
-    folder = BUILD / f"verilator-{digest.hexdigest()[:12]}"
-    image = folder / "slot_tb"
+    folder = BUILD / f"{top}-{digest.hexdigest()[:12]}"
+    image = folder / top
     if image.exists():
         return image
     if shutil.which("verilator") is None:
         pytest.fail("verilator is not installed")
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--top-module", "slot_tb", "-Mdir", str(folder / "obj"), "-o", str(image), "-j", "2",
-               str(TESTBENCH)] + [str(p) for p in SOURCES]
+               "--top-module", top, "-Mdir", str(folder / "obj"), "-o", str(image), "-j", "2",
+               str(testbench)] + [str(p) for p in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         pytest.fail(f"verilator build failed:\n{result.stdout[-3000:]}\n{result.stderr[-3000:]}")
@@ -175,10 +190,12 @@ CASES = {
     "small": [(256, 128, 1, 3)],
     "batches": [(640, 256, 2, 5)],
     "three_frames": [(256, 128, 3, 2), (200, 90, 4, 4), (640, 256, 5, 1)],
+    "abort": [(256, 128, 6, 2), (640, 256, 7, 3, 700), (200, 90, 8, 4)],
 }
 
 
-@pytest.mark.parametrize("name,stall", [("small", 0), ("batches", 30), ("three_frames", 20)])
+@pytest.mark.parametrize("name,stall", [("small", 0), ("batches", 30), ("three_frames", 20),
+                                        ("abort", 25)])
 def test_slot_writer_and_reader(name, stall):
     vectors = write_vectors(name, CASES[name])
     log = simulate(vectors, stall)
@@ -195,3 +212,20 @@ def test_slot_check_catches_a_wrong_word():
     bad.write_text("\n".join(lines) + "\n")
     log = simulate(bad, 0)
     assert "slot_tb: FAIL" in log and "slot_tb: PASS" not in log, log[-3000:]
+
+
+def stream(*plusargs):
+    image = build("slot_stream_tb", STREAM_TESTBENCH, STREAM_SOURCES)
+    result = subprocess.run([str(image)] + list(plusargs), capture_output=True, text=True, timeout=600)
+    return result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("stall", [0, 30])
+def test_packet_writer_through_fifo(stall):
+    log = stream(f"+stall={stall}")
+    assert "stream_tb: PASS" in log, log[-3000:]
+
+
+def test_packet_writer_check_catches_a_wrong_word():
+    log = stream("+stall=20", "+plant=1")
+    assert "stream_tb: FAIL" in log and "stream_tb: PASS" not in log, log[-3000:]

@@ -6,9 +6,10 @@ assembler. A slot writer on each link clock places the deframer words in the fra
 slot. The slot manager on the mem clock owns the twelve slots. A pass-entry reader and
 a packet-stream writer for each channel move a frame between its slot and its
 allocation channel on the alloc clock, through two Gray-pointer FIFOs of 512 words of
-34 bits. The allocation channel (``alloc_channel``) holds the hull builder, the pool
-and search and the Tier-2 builder of section 6.14, fed by a feeder that turns the slot
-words into settings, block descriptors and hull input.
+34 bits (``slot_fifo``, one block RAM each). The allocation channel (``alloc_channel``)
+holds the hull builder, the pool and search and the Tier-2 builder of section 6.14, fed
+by a feeder (``alloc_feeder``) that turns the slot words into settings, block
+descriptors and hull input.
 
 5.12.1 Slot writer
 ~~~~~~~~~~~~~~~~~~
@@ -16,18 +17,33 @@ words into settings, block descriptors and hull input.
 The writer (``slot_writer``) writes slot-relative word addresses (A[22:19] zero) into
 its link FIFO, and the FIFO's runs take A[22:19] from the slot that the manager gave
 the frame (``mem_top`` parameter ``LINK_SLOTS``). Each deframer kind of section 4.8 goes
-to its region of section 5.3. Descriptor words and pass-entry words are gathered in
-halves of 64 words and written as whole runs, and coded words wait in a queue of 128
-words and leave in runs of 64, so that the regions never split each other's runs. All
-three areas and the slot descriptor image share one block RAM.
+to its region of section 5.3. One block RAM of 512 words holds four areas of 128
+words: the slot descriptor image with the two marker words (126 start, 127 end), and
+the descriptor, pass-entry and coded words, each region in two halves of 64 words.
+A full half is written as one run of 64 words, metadata halves first, so that the
+regions never split each other's runs. The block RAM output register is the write
+data register, and a word is read only when that register is free or taken in the
+same clock.
+
+Each region keeps a pointer to its next word in the slot, which is also the address
+of the run's words, so the runs need no address register of their own. Every run
+starts on a multiple of 64 words from its region base, and every region length is a
+multiple of 64, so a region overflows exactly when a run would start at the region
+end. That run is not written and the frame is closed as overrun. Buffer writes pass
+one register before the block RAM, and a half or the slot descriptor is read no
+sooner than two clocks after its last word was taken, so every read finds its word.
 
 The frame start word asks the host for the committed set (section 10.2) and opens the
-frame with a start marker. At the frame end the writer flushes the partial halves and
-the coded queue, waits for the last word of the set, writes the slot descriptor as
-one run of words 0 to 64 and closes the frame with an end marker. An abort word, or a
+frame with a start marker. At the frame end the writer writes the partial halves,
+coded words first, then writes the totals and the end marker into the buffer, one
+word a clock, waits for the last word of the set, writes the slot descriptor as one
+run of words 0 to 64 and closes the frame with the end marker. An abort word, or a
 region that would overflow, closes the frame with an abort marker and leaves the
-buffered words unwritten. The slot descriptor words are filled as given below; the
-set words are numbered in the order the host streams them.
+buffered words unwritten. The start marker word is written into the buffer in the
+clock after the link reset. A set word waits while a deframer word is offered, so
+that the buffer write port is steered by the offer and not by the ready. The slot
+descriptor words are filled as given below, the set words numbered in the order the
+host streams them.
 
 =========  =================================================================
 Word       Source
@@ -54,13 +70,18 @@ bit of set word 0 in bit 27 and the block count in bits 10:0.
 ~~~~~~~~~~~~~~~~~~~
 
 The manager (``slot_manager``) keeps the state of every slot (free, filling, full,
-allocating, ready, sending) and an order number from a counter of each channel. A start
-marker claims the lowest free slot of its channel and sets the link's slot number.
+allocating, ready, sending) as six one-hot bits and, for each channel, the claim order
+of its three slots as three bits (slot a claimed before slot b, for the pairs 0-1, 0-2
+and 1-2), so the oldest full or ready slot is a function of six bits and no count can
+wrap. A start marker claims the lowest free slot of its channel, makes it the youngest
+and sets the link's slot number.
 With no free slot the frame goes to slot 12 + channel, outside the slot area, and is
 counted as dropped. A complete marker of an enabled frame makes the slot full, an abort
 marker frees it and counts a drop, and a complete marker of a disabled frame frees it
 without a count. The oldest full slot of a channel is granted to its reader while the
-allocation crossing runs and no frame of the channel is allocating. The frame end from
+allocation crossing runs and no frame of the channel is allocating. The manager keeps
+no block count. The reader takes it from word 2 of the slot descriptor, and
+``grant_blocks`` reads zero. The frame end from
 the packet-stream writer makes the slot ready, the oldest ready slot is offered to the
 assembler, and the assembler's frame done frees it. The first enabled frame after a disabled one, and the
 first after a mem reset, carries the restart flag that makes the assembler load the
@@ -74,27 +95,54 @@ allocating slot is dropped and freed.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reader (``slot_reader``, pass-entry class) sends its channel's FIFO the words
-below, one burst at a time and only when the FIFO has room for the whole burst. The
-pass words of a batch are read up to the last word that holds an entry of the batch,
-and bursts stay inside a 512-word row and are at most 128 words long.
+below, one burst at a time and only when the FIFO has room for 128 words. The pass
+words of a batch are read up to the last word that holds an entry of the batch, and
+bursts stay inside a 512-word row and are at most 128 words long. One register holds
+3E + 1 - 2R for the E entries announced by the descriptors read so far and the R pass
+words asked for, so half of it is the number of words still to read, and each
+descriptor and each burst moves it by one addition.
 
 =====  =====================  =================================================
 Kind   Words                  Content
 =====  =====================  =================================================
 0      50                     slot descriptor words 0 to 49
-1      2 a block              descriptors of a batch of up to 64 blocks
+1      2 a block              descriptors of a batch of up to 32 blocks
 2      as needed              pass words holding the entries of that batch
 3      1                      block count, after the last batch
 =====  =====================  =================================================
 
 The allocation channel returns the packet stream words (kind 0), the length table
 words (kind 1) and one frame end word (kind 2), in that order and each region in
-address order. The writer (``slot_packet_writer``, packet class) collects up to 64
-words of one kind inside one row, asks for the burst once they are all at hand, or
-after 64 idle clocks, and passes the frame end to the manager once the last burst has
-taken all its words.
+address order. The writer (``slot_packet_writer``, packet class) collects words of one
+kind up to the next multiple of 32 words in the slot, asks for the burst once they are
+all at hand, or after 64 idle clocks, and passes the frame end to the manager once the
+last burst has taken all its words. Because the stream comes before the table, one
+address register walks both regions and moves to the table with its first word. The
+32 words wait in distributed RAM.
 
-5.12.4 Crossings
+5.12.4 Allocation feeder
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The feeder (``alloc_feeder``) stores the budgets and weight pairs of the settings
+words in distributed RAM, sums the budgets of the layers in use and passes each
+descriptor to the Tier-2 builder. A queue of 32 entries in distributed RAM holds the
+pass count and subband position of each block of a batch until the hull builder has
+taken its passes. The head's block index is counted, because descriptors come in
+block order, and its weight is read from the weight RAM by the position.
+
+The subband of a block follows from the count of blocks in each subband, in
+canonical order. A band at level l has ceil((d - h 2^(l-1)) / 2^l) samples along a side
+of d samples, with h set for a high-pass direction. With q = d >> (l-1) and s set
+when any bit below bit l-1 of d is set, the band has (q + 127 + s - h) >> 7 blocks
+along that side. Levels fall from 5 to 1 within a component, so q and the low bits
+shift by one place a level, and a chroma band at level l has as many columns as a
+luma band at level l + 1, so a chroma component starts from the luma width one place
+lower. An enumeration of every width from 1 to 4,095 at every level found no
+difference between these counts and ceil((d - h 2^(l-1)) / 2^l) blocks of 64. The
+product of columns and rows comes from one multiplier and a register, so a move to
+the next subband waits three clocks after the last.
+
+5.12.5 Crossings
 ~~~~~~~~~~~~~~~~
 
 Every end of the link FIFO crossings and of the allocation crossing is a
@@ -105,18 +153,45 @@ has cleared the crossing. A slot writer reports frozen as soon as it stops, and 
 its frame. An allocation end holds its channels in reset while it is not running and
 reports frozen at once. The mem end of the allocation crossing reports frozen once no
 reader and no writer has a burst in progress. An end reports cleared when both sides of
-each of its FIFOs read zero pointers.
+each of its FIFOs read zero pointers. The write side of ``slot_fifo`` updates its Gray
+pointer a clock after its binary pointer, which only delays the far side's view of new
+words, and its binary pointers take the reset and the clear synchronously, while the
+Gray pointers and synchronizer stages keep an asynchronous reset, so a side with a
+stopped clock still presents zero to the far side.
 
-5.12.5 Checks
+5.12.6 Resources
+~~~~~~~~~~~~~~~~
+
+The resources of one instance, synthesised alone with ``synth_ecp5 -nowidelut``,
+are given in the table below (LUT-eq is LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4). The
+whole design has four instances of each unit, one manager and eight FIFOs.
+
+======================  =======  =====  ===  ======
+Unit                    LUT-eq   FF     EBR  MULT18
+======================  =======  =====  ===  ======
+``slot_writer``         613      217    1    0
+``slot_reader``         265      158    0    0
+``slot_packet_writer``  190      70     0    0
+``slot_manager``        358      109    0    0
+``slot_fifo``           90       93     1    0
+``alloc_feeder``        495      271    0    1
+======================  =======  =====  ===  ======
+
+5.12.7 Checks
 ~~~~~~~~~~~~~
 
 ``tests/test_rtl_slot.py`` runs the slot writer and the pass-entry reader in Verilator
 on frames from ``synthetic_frame`` through ``slot_content``, with stalls on every
 handshake, and compares every slot word, both markers and every reader word with the
 model, for one frame, for a frame of several batches and for three frames in a row.
+It also runs ``slot_stream_tb``, in which a packet stream and a length table of three
+frames in three slots cross a ``slot_fifo`` from a 100 MHz to a 125 MHz clock into the
+packet writer, with stalls on both sides, and every word, every burst bound and every
+frame end is checked.
 ``tests/test_rtl_alloc_channel.py`` runs ``alloc_channel`` on the reader's word order
 for frames of 256 x 128, 200 x 90 and 144 x 80 with random weights, all five
 progression orders and a pool of 128 entries that forces lossy raises, and compares
 every packet stream and length table word with ``packet_stream_words`` and
-``length_table_words``. Each test has a copy of its vectors with one word changed
-that must fail.
+``length_table_words``. Each test has a copy of its vectors or of its expected
+words with one word changed that must fail. The manager has no unit test of its own.
+The top-level testbench runs it.

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module alloc_feeder #(
-    parameter int QUEUE_LOG2 = 6
+    parameter int QUEUE_LOG2 = 5
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -56,37 +56,36 @@ module alloc_feeder #(
     localparam logic [1:0] KIND_PASS  = 2'd1;
     localparam logic [1:0] KIND_END   = 2'd2;
 
-    localparam int SETTING_WORDS = 50;
+    localparam logic [5:0] LAST_SETTING = 6'd49;
 
     typedef enum logic [1:0] { SETTINGS, BLOCKS, CLOSING, FINISHED } phase_t;
 
     phase_t phase;
 
+    // Takes are decoded kind by kind, so no step waits for the multiplexed
+    // ready. A setting word outside the settings phase is dropped.
+    logic take_end;
+    assign take_end = in_valid && phase == BLOCKS && in_kind == WORD_END;
+
     // ========================================================================
     // Settings
     // ========================================================================
 
-    logic [5:0]  position;
-    logic [10:0] remaining;
-    logic        moved;
-    logic        subband_ready;
     logic [5:0]  setting_index;
-    logic [31:0] budgets [0:15];
+    logic [31:0] budgets      [0:15];
     logic [31:0] weight_pairs [0:31];
-    logic [31:0] weight_pair;
+    logic [5:0]  position;
     logic        take_setting;
 
-    assign take_setting = in_valid && in_ready && in_kind == WORD_SETTING;
+    assign take_setting = in_valid && phase == SETTINGS && in_kind == WORD_SETTING;
 
+    // words 10 to 25 are budgets, 26 to 49 weight pairs
     always_ff @(posedge clk) begin
-        if (take_setting) begin
-            if (setting_index >= 6'd10 && setting_index < 6'd26)
-                budgets[4'(setting_index - 6'd10)] <= in_data;
-            if (setting_index >= 6'd26 && setting_index < 6'd50)
-                weight_pairs[5'(setting_index - 6'd26)] <= in_data;
-        end
-        budget      <= budgets[budget_layer];
-        weight_pair <= weight_pairs[position[5:1]];
+        if (take_setting && setting_index >= 6'd10 && setting_index < 6'd26)
+            budgets[setting_index[3:0] + 4'd6] <= in_data;
+        if (take_setting && setting_index >= 6'd26 && setting_index < 6'd50)
+            weight_pairs[setting_index[4:0] + 5'd6] <= in_data;
+        budget <= budgets[budget_layer];
     end
 
     always_ff @(posedge clk)
@@ -103,6 +102,7 @@ module alloc_feeder #(
                 layers      <= in_data[4:0];
                 progression <= in_data[7:5];
             end
+            // budgets of the layers in use
             if (setting_index >= 6'd10 && setting_index < 6'd26 &&
                 {1'b0, setting_index - 6'd10} < {2'b00, layers})
                 budget_total <= budget_total + {4'd0, in_data};
@@ -113,52 +113,76 @@ module alloc_feeder #(
     // ========================================================================
 
     // Blocks come in canonical order, so the weight index (component * 16 +
-    // subband) advances whenever the current subband has no block left.
+    // subband) advances whenever the current subband has no block left. A
+    // band at level l spans ceil((d - h 2^(l-1)) / 2^l) samples for a side of
+    // d samples and a high-pass flag h. With q = d >> (l-1) and s set when
+    // any bit below l-1 is set, its blocks along that side are
+    // (q + 127 + s - h) >> 7. The levels fall from 5 to 1 within a
+    // component, so q and the low bits shift one place a level. A chroma
+    // band at level l has as many columns as a luma band at level l + 1,
+    // so chroma starts from the luma width one place further down.
+    logic [11:0] quotient_x, quotient_y;
+    logic [4:0]  low_x, low_y;
+    logic        high_x, high_y;
+    logic [5:0]  columns, rows;
+    logic [5:0]  columns_held, rows_held;
+    logic [10:0] product;
+    logic [1:0]  settle;
+    logic [10:0] remaining;
+    logic        subband_ready;
+    logic [5:0]  next_position;
+    logic        move;
 
-    function automatic logic [10:0] subband_blocks(input logic [5:0] index,
-                                                   input logic [11:0] width,
-                                                   input logic [11:0] height);
-        logic [3:0]  subband;
-        logic [2:0]  level;
-        logic        high_x, high_y;
-        logic [12:0] component_width, span_x, span_y;
-        logic [12:0] low_x, low_y;
-        logic [6:0]  wide, high;
-        subband = index[3:0];
-        if (subband == 4'd0) begin
-            level  = 3'd5;
-            high_x = 1'b0;
-            high_y = 1'b0;
-        end else begin
-            level  = 3'd5 - 3'((subband - 4'd1) / 4'd3);
-            high_x = (subband - 4'd1) % 4'd3 != 4'd1;
-            high_y = (subband - 4'd1) % 4'd3 != 4'd0;
+    assign next_position = position + 6'd1;
+
+    always_comb
+        case (next_position[3:0])
+            4'd1, 4'd4, 4'd7, 4'd10, 4'd13: {high_x, high_y} = 2'b10;
+            4'd2, 4'd5, 4'd8, 4'd11, 4'd14: {high_x, high_y} = 2'b01;
+            4'd0:                           {high_x, high_y} = 2'b00;
+            default:                        {high_x, high_y} = 2'b11;
+        endcase
+
+    assign columns = 6'(({1'b0, quotient_x} + 13'd126 + {12'd0, low_x != 5'd0} + {12'd0, !high_x}) >> 7);
+    assign rows    = 6'(({1'b0, quotient_y} + 13'd126 + {12'd0, low_y != 5'd0} + {12'd0, !high_y}) >> 7);
+
+    // a new component reloads the sides, a new level shifts them
+    always_ff @(posedge clk)
+        if (phase == SETTINGS) begin
+            {quotient_x, low_x} <= {4'd0, frame_width, 1'b0};
+            {quotient_y, low_y} <= {4'd0, frame_height, 1'b0};
+        end else if (move && next_position[3:0] == 4'd15) begin
+            {quotient_x, low_x} <= {5'd0, frame_width};
+            {quotient_y, low_y} <= {4'd0, frame_height, 1'b0};
+        end else if (move && (next_position[3:0] == 4'd3 || next_position[3:0] == 4'd6 ||
+                              next_position[3:0] == 4'd9 || next_position[3:0] == 4'd12)) begin
+            {quotient_x, low_x} <= {quotient_x[10:0], low_x, 1'b0};
+            {quotient_y, low_y} <= {quotient_y[10:0], low_y, 1'b0};
         end
-        component_width = index[5:4] == 2'd0 ? {1'b0, width} : ({1'b0, width} + 13'd1) >> 1;
-        span_x = component_width + (13'd1 << level) - 13'd1 - (high_x ? 13'd1 << (level - 3'd1) : 13'd0);
-        span_y = {1'b0, height} + (13'd1 << level) - 13'd1 - (high_y ? 13'd1 << (level - 3'd1) : 13'd0);
-        low_x  = span_x >> level;
-        low_y  = span_y >> level;
-        wide   = 7'((low_x + 13'd63) >> 6);
-        high   = 7'((low_y + 13'd63) >> 6);
-        if (index >= 6'd48)
-            return 11'd0;
-        return 11'(wide * high);
-    endfunction
 
-    // the weight of a new subband is read one clock after the move
-    assign subband_ready = remaining != 11'd0 && !moved;
+    // The count of the next subband passes two registers and the multiplier
+    // before a move takes it, so a move waits three clocks after the last.
+    always_ff @(posedge clk) begin
+        columns_held <= columns;
+        rows_held    <= rows;
+        product      <= 11'(columns_held * rows_held);
+    end
+
+    // past the last subband every further descriptor is an error
+    assign subband_ready = remaining != 11'd0 || position == 6'd48;
+    assign move          = phase == BLOCKS && remaining == 11'd0 && position != 6'd48 && settle == 2'd0;
 
     // ========================================================================
     // Block queue
     // ========================================================================
 
     // A batch of descriptors precedes the pass words of its blocks, so the
-    // queue holds one batch while those passes are unpacked.
+    // queue holds one batch while those passes are unpacked. Blocks come in
+    // index order, so the head's block index is counted, not stored, and
+    // its weight is read by the subband position.
     typedef struct packed {
-        logic [10:0] block;
         logic [5:0]  passes;
-        logic [15:0] weight;
+        logic [5:0]  position;
     } queued_t;
 
     queued_t                 queue [0:(1<<QUEUE_LOG2)-1];
@@ -167,8 +191,10 @@ module alloc_feeder #(
     queued_t                 head;
     logic                    head_started;
     logic [5:0]              head_left;
+    logic [10:0]             head_block;
+    logic                    start_block;
 
-    assign queue_full  = (queue_write - queue_read) == (QUEUE_LOG2+1)'(1 << QUEUE_LOG2);
+    assign queue_full  = queue_write == {!queue_read[QUEUE_LOG2], queue_read[QUEUE_LOG2-1:0]};
     assign queue_empty = queue_write == queue_read;
     assign head        = queue[queue_read[QUEUE_LOG2-1:0]];
 
@@ -178,13 +204,12 @@ module alloc_feeder #(
 
     logic        half_valid;
     logic [10:0] half_word;
-    logic        pair_ready;
     logic        take_descriptor;
 
     // The second word completes a descriptor, which goes to the Tier-2
     // builder and the block queue in the same clock.
-    assign pair_ready      = descriptor_ready && !queue_full && subband_ready;
-    assign take_descriptor = in_valid && in_ready && in_kind == WORD_DESCRIPTOR;
+    assign take_descriptor = in_valid && phase == BLOCKS && in_kind == WORD_DESCRIPTOR &&
+                             (!half_valid || (descriptor_ready && !queue_full && subband_ready));
 
     assign descriptor_valid       = in_valid && phase == BLOCKS && in_kind == WORD_DESCRIPTOR &&
                                     half_valid && !queue_full && subband_ready;
@@ -192,8 +217,12 @@ module alloc_feeder #(
     assign descriptor_zero_planes = half_word[4:0];
     assign descriptor_offset      = in_data[30:12];
 
+    always_ff @(posedge clk)
+        if (take_descriptor && half_valid)
+            queue[queue_write[QUEUE_LOG2-1:0]] <= {half_word[10:5], position};
+
     // ========================================================================
-    // Pass words
+    // Pass words, two entries in three words
     // ========================================================================
 
     logic [1:0]  pass_phase;
@@ -202,43 +231,39 @@ module alloc_feeder #(
     logic [15:0] carried_distortion;
     logic        word_gives_pass;
     logic        take_pass;
-    logic        pass_slot_free;
+    logic        head_open;
 
     assign word_gives_pass = pass_phase != 2'd0;
-    // A pass word is taken when its pass, if any, can go to the hull builder
-    // as the next pass of the queue head.
-    assign pass_slot_free  = !word_gives_pass ||
-                             (!queue_empty && head_started && head_left != 6'd0 && hull_ready);
-    assign take_pass       = in_valid && in_ready && in_kind == WORD_PASS;
+    assign head_open       = !queue_empty && head_started && head_left != 6'd0;
+    assign take_pass       = in_valid && phase == BLOCKS && in_kind == WORD_PASS && !start_block &&
+                             (!word_gives_pass || (head_open && hull_ready));
 
     // ========================================================================
     // Hull input
     // ========================================================================
 
-    logic start_block;
     logic send_end;
 
     assign start_block = !queue_empty && !head_started;
     assign send_end    = phase == CLOSING && queue_empty;
 
+    assign hull_block      = head_block;
+    logic [31:0] head_pair;
+    assign head_pair       = weight_pairs[head.position[5:1]];
+    assign hull_weight     = head.position[0] ? head_pair[31:16] : head_pair[15:0];
+    assign hull_passes     = head.passes;
+    assign hull_length     = carried_length;
+    assign hull_distortion = pass_phase == 2'd2 ? in_data : {in_data[15:0], carried_distortion};
+
     always_comb begin
-        hull_valid      = 1'b0;
-        hull_kind       = KIND_START;
-        hull_block      = head.block;
-        hull_weight     = head.weight;
-        hull_passes     = head.passes;
-        hull_length     = carried_length;
-        hull_distortion = {in_data[15:0], carried_distortion};
+        hull_valid = 1'b0;
+        hull_kind  = KIND_START;
         if (start_block)
             hull_valid = 1'b1;
         else if (in_valid && in_kind == WORD_PASS && phase == BLOCKS && word_gives_pass &&
                  !queue_empty && head_left != 6'd0) begin
             hull_valid = 1'b1;
             hull_kind  = KIND_PASS;
-            if (pass_phase == 2'd2) begin
-                hull_length     = carried_length;
-                hull_distortion = in_data;
-            end
         end else if (send_end) begin
             hull_valid = 1'b1;
             hull_kind  = KIND_END;
@@ -249,36 +274,34 @@ module alloc_feeder #(
     // Input acceptance
     // ========================================================================
 
-    always_comb begin
-        in_ready = 1'b0;
+    always_comb
         case (phase)
             SETTINGS: in_ready = in_kind == WORD_SETTING;
             BLOCKS:
                 case (in_kind)
-                    WORD_DESCRIPTOR: in_ready = !half_valid || pair_ready;
-                    WORD_PASS:       in_ready = !start_block && pass_slot_free;
-                    WORD_END:        in_ready = 1'b1;
+                    WORD_DESCRIPTOR: in_ready = !half_valid || (descriptor_ready && !queue_full && subband_ready);
+                    // a pass word is taken when its pass, if any, can go to
+                    // the hull builder as the next pass of the queue head
+                    WORD_PASS:       in_ready = !start_block && (!word_gives_pass || (head_open && hull_ready));
                     default:         in_ready = 1'b1;
                 endcase
             default: in_ready = 1'b0;
         endcase
-    end
 
     // ========================================================================
     // Sequence
     // ========================================================================
 
     logic hull_fire;
+    logic pop;
     assign hull_fire = hull_valid && hull_ready;
+    assign pop       = hull_fire && (hull_kind == KIND_START ? head.passes == 6'd0 :
+                                     hull_kind == KIND_PASS && head_left == 6'd1);
 
     always_ff @(posedge clk) begin
         settings_done <= 1'b0;
         first_pass    <= 1'b0;
         frame_sent    <= 1'b0;
-        if (take_descriptor && half_valid)
-            queue[queue_write[QUEUE_LOG2-1:0]] <= {in_data[10:0], half_word[10:5],
-                                                    position[0] ? weight_pair[31:16]
-                                                                : weight_pair[15:0]};
         if (reset) begin
             phase        <= SETTINGS;
             half_valid   <= 1'b0;
@@ -288,25 +311,25 @@ module alloc_feeder #(
             pass_phase   <= 2'd0;
             position     <= 6'h3F;
             remaining    <= 11'd0;
-            moved        <= 1'b0;
+            settle       <= 2'd3;
             format_error <= 1'b0;
             counting     <= 1'b0;
         end else begin
             case (phase)
                 SETTINGS:
                     // a frame whose settings are cut short keeps what it has
-                    if (in_valid && (in_kind != WORD_SETTING ||
-                                     setting_index == 6'(SETTING_WORDS - 1))) begin
+                    if (in_valid && (in_kind != WORD_SETTING || setting_index == LAST_SETTING)) begin
                         if (in_kind != WORD_SETTING)
                             format_error <= 1'b1;
                         settings_done <= 1'b1;
                         counting      <= 1'b0;
                         position      <= 6'h3F;
                         remaining     <= 11'd0;
+                        settle        <= 2'd3;
                         phase         <= BLOCKS;
                     end
                 BLOCKS:
-                    if (in_valid && in_ready && in_kind == WORD_END)
+                    if (take_end)
                         phase <= CLOSING;
                 CLOSING:
                     if (send_end && hull_ready) begin
@@ -319,14 +342,12 @@ module alloc_feeder #(
             endcase
 
             // subband tracking, one subband a clock while the current one is empty
-            moved <= 1'b0;
-            if (phase == BLOCKS && remaining == 11'd0 && !moved && position != 6'd48) begin
-                moved     <= 1'b1;
-                position  <= position + 6'd1;
-                remaining <= subband_blocks(position + 6'd1, frame_width, frame_height);
-                if (position == 6'd47)
-                    remaining <= 11'h7FF;
-            end
+            if (move) begin
+                position  <= next_position;
+                remaining <= product;
+                settle    <= 2'd3;
+            end else if (settle != 2'd0)
+                settle <= settle - 2'd1;
 
             // descriptor pairs
             if (take_descriptor) begin
@@ -338,7 +359,7 @@ module alloc_feeder #(
                 end
             end
 
-            // pass word unpacking, two entries in three words
+            // pass word unpacking
             if (take_pass) begin
                 case (pass_phase)
                     2'd0: begin
@@ -360,18 +381,16 @@ module alloc_feeder #(
             // queue head
             if (hull_fire && hull_kind == KIND_START) begin
                 head_left <= head.passes;
-                if (head.passes == 6'd0)
-                    queue_read <= queue_read + 1'b1;
-                else
+                if (head.passes != 6'd0)
                     head_started <= 1'b1;
             end
             if (hull_fire && hull_kind == KIND_PASS) begin
                 head_left <= head_left - 6'd1;
-                if (head_left == 6'd1) begin
+                if (head_left == 6'd1)
                     head_started <= 1'b0;
-                    queue_read   <= queue_read + 1'b1;
-                end
             end
+            if (pop)
+                queue_read <= queue_read + 1'b1;
             if (hull_fire && hull_kind == KIND_PASS && !head_started)
                 format_error <= 1'b1;
 
@@ -388,5 +407,11 @@ module alloc_feeder #(
             end
         end
     end
+
+    always_ff @(posedge clk)
+        if (reset || phase == SETTINGS)
+            head_block <= 11'd0;
+        else if (pop)
+            head_block <= head_block + 11'd1;
 
 endmodule

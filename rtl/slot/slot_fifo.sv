@@ -34,11 +34,11 @@ module slot_fifo #(
         return value ^ (value >> 1);
     endfunction
 
+    // each bit is its own reduction, so no bit waits for the one above it
     function automatic pointer_t from_gray(input pointer_t value);
         pointer_t result;
-        result[POINTER_BITS-1] = value[POINTER_BITS-1];
-        for (int i = POINTER_BITS - 2; i >= 0; i--)
-            result[i] = result[i+1] ^ value[i];
+        for (int i = 0; i < POINTER_BITS; i++)
+            result[i] = ^(value >> i);
         return result;
     endfunction
 
@@ -54,37 +54,36 @@ module slot_fifo #(
     pointer_t read_gray_meta, read_gray_sync, read_pointer_w;
     logic     push;
 
+    // the fill never exceeds the depth, so its top bit alone marks full
     assign write_fill  = write_pointer - read_pointer_w;
-    assign write_ready = !write_clear && write_fill != pointer_t'(1 << DEPTH_LOG2);
+    assign write_ready = !write_clear && !write_fill[DEPTH_LOG2];
     assign push        = write_valid && write_ready;
 
     always_ff @(posedge write_clock)
         if (push)
             storage[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
 
+    always_ff @(posedge write_clock)
+        if (write_reset || write_clear)
+            write_pointer <= '0;
+        else if (push)
+            write_pointer <= write_pointer + 1'b1;
+
+    // The Gray copy follows the pointer a clock later, which only delays
+    // the far side's view of new words.
     always_ff @(posedge write_clock or posedge write_reset)
         if (write_reset) begin
-            write_pointer  <= '0;
             write_gray     <= '0;
             read_gray_meta <= '0;
             read_gray_sync <= '0;
             read_pointer_w <= '0;
             write_cleared  <= 1'b0;
         end else begin
+            write_gray     <= to_gray(write_pointer);
             read_gray_meta <= read_gray;
             read_gray_sync <= read_gray_meta;
             read_pointer_w <= from_gray(read_gray_sync);
-            if (write_clear) begin
-                write_pointer <= '0;
-                write_gray    <= '0;
-                write_cleared <= read_gray_sync == '0 && write_pointer == '0;
-            end else begin
-                write_cleared <= 1'b0;
-                if (push) begin
-                    write_pointer <= write_pointer + 1'b1;
-                    write_gray    <= to_gray(write_pointer + 1'b1);
-                end
-            end
+            write_cleared  <= write_clear && read_gray_sync == '0 && write_pointer == '0;
         end
 
     // ========================================================================
@@ -102,9 +101,14 @@ module slot_fifo #(
         if (load)
             read_data <= storage[read_pointer[DEPTH_LOG2-1:0]];
 
+    always_ff @(posedge read_clock)
+        if (read_reset || read_clear)
+            read_pointer <= '0;
+        else if (load)
+            read_pointer <= read_pointer + 1'b1;
+
     always_ff @(posedge read_clock or posedge read_reset)
         if (read_reset) begin
-            read_pointer    <= '0;
             read_gray       <= '0;
             write_gray_meta <= '0;
             write_gray_sync <= '0;
@@ -113,20 +117,15 @@ module slot_fifo #(
         end else begin
             write_gray_meta <= write_gray;
             write_gray_sync <= write_gray_meta;
+            read_cleared    <= read_clear && write_gray_sync == '0 && read_pointer == '0;
             if (read_clear) begin
-                read_pointer <= '0;
-                read_gray    <= '0;
-                read_valid   <= 1'b0;
-                read_cleared <= write_gray_sync == '0 && read_pointer == '0;
-            end else begin
-                read_cleared <= 1'b0;
-                if (load) begin
-                    read_pointer <= read_pointer + 1'b1;
-                    read_gray    <= to_gray(read_pointer + 1'b1);
-                    read_valid   <= 1'b1;
-                end else if (read_ready)
-                    read_valid <= 1'b0;
-            end
+                read_gray  <= '0;
+                read_valid <= 1'b0;
+            end else if (load) begin
+                read_gray  <= to_gray(read_pointer + 1'b1);
+                read_valid <= 1'b1;
+            end else if (read_ready)
+                read_valid <= 1'b0;
         end
 
 endmodule

@@ -33,179 +33,165 @@ module slot_manager (
     output logic [3:0]   dropped
 );
 
-    localparam logic [2:0] SLOT_FREE  = 3'd0;
-    localparam logic [2:0] SLOT_FILL  = 3'd1;
-    localparam logic [2:0] SLOT_FULL  = 3'd2;
-    localparam logic [2:0] SLOT_ALLOC = 3'd3;
-    localparam logic [2:0] SLOT_READY = 3'd4;
-    localparam logic [2:0] SLOT_SEND  = 3'd5;
-
     localparam logic [3:0] MARK_START    = 4'd1;
     localparam logic [3:0] MARK_COMPLETE = 4'd2;
 
     // slot 12 + c is the unused area that takes a frame with no free slot
     localparam logic [3:0] DISCARD_BASE = 4'd12;
 
-    logic [2:0]  state    [0:11];
-    logic [7:0]  order    [0:11];
-    logic [10:0] blocks   [0:11];
-    logic        restart  [0:11];
+    // The reader takes the block count from word 2 of the slot descriptor,
+    // so no count is kept here.
+    assign grant_blocks = 44'd0;
 
-    logic [1:0]  writer   [0:3];    // 0 idle, 1 filling, 2 discarding
-    logic [1:0]  writer_slot [0:3];
-    logic [7:0]  next_sequence [0:3];
-    logic        running  [0:3];
-    logic [3:0]  granted;
-    logic [1:0]  granted_slot [0:3];
+    // ========================================================================
+    // Slot table
+    // ========================================================================
 
-    function automatic logic older(input logic [7:0] a, input logic [7:0] b);
-        return signed'(a - b) < 8'sd0;
+    // Each slot state is one-hot, and each channel keeps the claim order of
+    // its three slots as three bits, slot a claimed before slot b, for the
+    // pairs 0-1, 0-2 and 1-2. A claimed slot becomes the youngest.
+    logic [2:0] free  [0:3];
+    logic [2:0] fill  [0:3];
+    logic [2:0] full  [0:3];
+    logic [2:0] alloc [0:3];
+    logic [2:0] ready [0:3];
+    logic [2:0] send  [0:3];
+    logic [2:0] restart [0:3];
+    logic [2:0] claim_order [0:3];
+    logic [3:0] running;
+
+    function automatic logic [2:0] oldest(input logic [2:0] member, input logic [2:0] order);
+        oldest[0] = member[0] && (!member[1] || order[0]) && (!member[2] || order[1]);
+        oldest[1] = member[1] && (!member[0] || !order[0]) && (!member[2] || order[2]);
+        oldest[2] = member[2] && (!member[0] || !order[1]) && (!member[1] || !order[2]);
     endfunction
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic [1:0] index_of(input logic [2:0] one_hot);
+        return {one_hot[2], one_hot[1]};
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // ========================================================================
     // Per-channel choices
     // ========================================================================
 
-    logic [3:0] free_found, full_found, ready_found;
-    logic [1:0] free_pick [0:3];
-    logic [1:0] full_pick [0:3];
-    logic [1:0] ready_pick [0:3];
+    logic [2:0] free_pick  [0:3];
+    logic [2:0] full_pick  [0:3];
+    logic [2:0] ready_pick [0:3];
+    logic [3:0] free_found;
 
     always_comb
         for (int c = 0; c < 4; c++) begin
-            free_found[c]  = 1'b0;
-            full_found[c]  = 1'b0;
-            ready_found[c] = 1'b0;
-            free_pick[c]   = 2'd0;
-            full_pick[c]   = 2'd0;
-            ready_pick[c]  = 2'd0;
-            for (int k = 2; k >= 0; k--)
-                if (state[3*c+k] == SLOT_FREE) begin
-                    free_found[c] = 1'b1;
-                    free_pick[c]  = 2'(k);
-                end
-            for (int k = 0; k < 3; k++) begin
-                if (state[3*c+k] == SLOT_FULL &&
-                    (!full_found[c] || older(order[3*c+k], order[3*c + int'(full_pick[c])]))) begin
-                    full_found[c] = 1'b1;
-                    full_pick[c]  = 2'(k);
-                end
-                if (state[3*c+k] == SLOT_READY &&
-                    (!ready_found[c] || older(order[3*c+k], order[3*c + int'(ready_pick[c])]))) begin
-                    ready_found[c] = 1'b1;
-                    ready_pick[c]  = 2'(k);
-                end
-            end
+            free_found[c] = free[c] != 3'd0;
+            free_pick[c]  = {free[c][2] && !free[c][1] && !free[c][0], free[c][1] && !free[c][0], free[c][0]};
+            full_pick[c]  = oldest(full[c], claim_order[c]);
+            ready_pick[c] = oldest(ready[c], claim_order[c]);
+
+            grant_valid[c]       = alloc_run && alloc[c] == 3'd0 && full[c] != 3'd0;
+            grant_slot[4*c +: 4] = 4'(3 * c) + {2'd0, index_of(full_pick[c])};
+            frame_valid[c]       = ready[c] != 3'd0;
+            frame_slot[4*c +: 4] = 4'(3 * c) + {2'd0, index_of(ready_pick[c])};
+            frame_restart[c]     = (ready_pick[c] & restart[c]) != 3'd0;
         end
 
-    always_comb
-        for (int c = 0; c < 4; c++) begin
-            grant_valid[c]         = alloc_run && !granted[c] && full_found[c];
-            grant_slot[4*c +: 4]   = 4'(3 * c) + {2'd0, full_pick[c]};
-            grant_blocks[11*c +: 11] = blocks[3*c + int'(full_pick[c])];
-            frame_valid[c]         = ready_found[c];
-            frame_slot[4*c +: 4]   = 4'(3 * c) + {2'd0, ready_pick[c]};
-            frame_restart[c]       = restart[3*c + int'(ready_pick[c])];
-        end
-
-    assign alloc_frozen = !alloc_run && granted == 4'd0;
+    logic any_alloc;
+    always_comb begin
+        any_alloc = 1'b0;
+        for (int c = 0; c < 4; c++)
+            any_alloc = any_alloc || alloc[c] != 3'd0;
+    end
+    assign alloc_frozen = !alloc_run && !any_alloc;
 
     // ========================================================================
     // Transitions
     // ========================================================================
 
+    logic [3:0] stop, start, finish, complete, filling, release_fill;
+    logic [2:0] done_hit [0:3];
+
+    always_comb
+        for (int c = 0; c < 4; c++) begin
+            stop[c]         = !link_run[c];
+            start[c]        = link_run[c] && marker_valid[c] && marker_data[32*c+28 +: 4] == MARK_START;
+            finish[c]       = link_run[c] && marker_valid[c] && marker_data[32*c+28 +: 4] != MARK_START;
+            complete[c]     = marker_data[32*c+28 +: 4] == MARK_COMPLETE && marker_data[32*c+27];
+            filling[c]      = fill[c] != 3'd0;
+            release_fill[c] = stop[c] || start[c] || (finish[c] && !complete[c]);
+            for (int k = 0; k < 3; k++)
+                done_hit[c][k] = frame_done[c] && done_slot[4*c +: 4] == 4'(3*c+k);
+        end
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            for (int c = 0; c < 4; c++) begin
+                free[c]  <= 3'b111;
+                fill[c]  <= 3'b000;
+                full[c]  <= 3'b000;
+                alloc[c] <= 3'b000;
+                ready[c] <= 3'b000;
+                send[c]  <= 3'b000;
+            end
+        else
+            for (int c = 0; c < 4; c++) begin
+                logic [2:0] claimed, freed, completed, granted, readied, taken;
+                claimed   = start[c] ? free_pick[c] : 3'b000;
+                completed = finish[c] && complete[c] ? fill[c] : 3'b000;
+                granted   = grant_valid[c] && grant_ready[c] ? full_pick[c] : 3'b000;
+                readied   = alloc_run && done_valid[c] ? alloc[c] : 3'b000;
+                taken     = frame_ready[c] ? ready_pick[c] : 3'b000;
+                freed     = (release_fill[c] ? fill[c] : 3'b000) | (alloc_run ? 3'b000 : alloc[c]);
+
+                // the assembler's frame done frees its slot whatever it holds
+                free[c]  <= (free[c] & ~claimed) | freed | done_hit[c];
+                fill[c]  <= ((fill[c] & ~(release_fill[c] ? 3'b111 : completed)) | claimed) & ~done_hit[c];
+                full[c]  <= ((full[c] & ~granted) | completed) & ~done_hit[c];
+                alloc[c] <= ((alloc[c] & ~(alloc_run ? readied : 3'b111)) | granted) & ~done_hit[c];
+                ready[c] <= ((ready[c] & ~taken) | readied) & ~done_hit[c];
+                send[c]  <= (send[c] | taken) & ~done_hit[c];
+            end
+
+    // restart flag of a full frame, no reset needed
+    always_ff @(posedge clock)
+        for (int c = 0; c < 4; c++)
+            for (int k = 0; k < 3; k++)
+                if (finish[c] && complete[c] && fill[c][k])
+                    restart[c][k] <= !running[c];
+
+    // ========================================================================
+    // Channel registers
+    // ========================================================================
+
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            for (int s = 0; s < 12; s++) begin
-                state[s]    <= SLOT_FREE;
-                order[s] <= 8'd0;
-                blocks[s]   <= 11'd0;
-                restart[s]  <= 1'b0;
-            end
             for (int c = 0; c < 4; c++) begin
-                writer[c]        <= 2'd0;
-                writer_slot[c]   <= 2'd0;
-                next_sequence[c] <= 8'd0;
-                running[c]       <= 1'b0;
-                granted_slot[c]  <= 2'd0;
+                claim_order[c] <= 3'b000;
                 link_slot[4*c +: 4] <= DISCARD_BASE + 4'(c);
             end
-            granted     <= 4'd0;
+            running     <= 4'd0;
             link_frozen <= 4'd0;
             dropped     <= 4'd0;
-        end else begin
-            dropped <= 4'd0;
-
+        end else
             for (int c = 0; c < 4; c++) begin
+                link_frozen[c] <= stop[c];
+                dropped[c]     <= (filling[c] && release_fill[c] &&
+                                   !(finish[c] && marker_data[32*c+28 +: 4] == MARK_COMPLETE)) ||
+                                  (start[c] && !free_found[c]) || (!alloc_run && alloc[c] != 3'd0);
+
                 // link side: markers in the order of the frame's runs
-                link_frozen[c] <= !link_run[c];
-                if (!link_run[c]) begin
-                    if (writer[c] == 2'd1) begin
-                        state[3*c + int'(writer_slot[c])] <= SLOT_FREE;
-                        dropped[c] <= 1'b1;
-                    end
-                    writer[c] <= 2'd0;
+                if (stop[c] || finish[c] || (start[c] && !free_found[c]))
                     link_slot[4*c +: 4] <= DISCARD_BASE + 4'(c);
-                end else if (marker_valid[c]) begin
-                    if (marker_data[32*c+28 +: 4] == MARK_START) begin
-                        if (writer[c] == 2'd1) begin
-                            state[3*c + int'(writer_slot[c])] <= SLOT_FREE;
-                            dropped[c] <= 1'b1;
-                        end
-                        if (free_found[c]) begin
-                            writer[c]      <= 2'd1;
-                            writer_slot[c] <= free_pick[c];
-                            state[3*c + int'(free_pick[c])]    <= SLOT_FILL;
-                            order[3*c + int'(free_pick[c])] <= next_sequence[c];
-                            next_sequence[c]             <= next_sequence[c] + 8'd1;
-                            link_slot[4*c +: 4] <= 4'(3 * c) + {2'd0, free_pick[c]};
-                        end else begin
-                            writer[c]  <= 2'd2;
-                            dropped[c] <= 1'b1;
-                            link_slot[4*c +: 4] <= DISCARD_BASE + 4'(c);
-                        end
-                    end else begin
-                        if (writer[c] == 2'd1) begin
-                            if (marker_data[32*c+28 +: 4] == MARK_COMPLETE && marker_data[32*c+27]) begin
-                                state[3*c + int'(writer_slot[c])]   <= SLOT_FULL;
-                                blocks[3*c + int'(writer_slot[c])]  <= marker_data[32*c +: 11];
-                                restart[3*c + int'(writer_slot[c])] <= !running[c];
-                                running[c] <= 1'b1;
-                            end else begin
-                                state[3*c + int'(writer_slot[c])] <= SLOT_FREE;
-                                if (marker_data[32*c+28 +: 4] != MARK_COMPLETE)
-                                    dropped[c] <= 1'b1;
-                                else
-                                    running[c] <= 1'b0;
-                            end
-                        end
-                        writer[c] <= 2'd0;
-                        link_slot[4*c +: 4] <= DISCARD_BASE + 4'(c);
-                    end
+                else if (start[c]) begin
+                    link_slot[4*c +: 4] <= 4'(3 * c) + {2'd0, index_of(free_pick[c])};
+                    if (free_pick[c][0])
+                        claim_order[c] <= {claim_order[c][2], 2'b00};
+                    else if (free_pick[c][1])
+                        claim_order[c] <= {1'b0, claim_order[c][1], 1'b1};
+                    else
+                        claim_order[c] <= {2'b11, claim_order[c][0]};
                 end
-
-                // allocation: one frame a channel at a time, oldest first
-                if (!alloc_run) begin
-                    if (granted[c]) begin
-                        state[3*c + int'(granted_slot[c])] <= SLOT_FREE;
-                        dropped[c] <= 1'b1;
-                    end
-                    granted[c] <= 1'b0;
-                end else if (granted[c] && done_valid[c]) begin
-                    state[3*c + int'(granted_slot[c])] <= SLOT_READY;
-                    granted[c] <= 1'b0;
-                end else if (grant_valid[c] && grant_ready[c]) begin
-                    state[3*c + int'(full_pick[c])] <= SLOT_ALLOC;
-                    granted[c]      <= 1'b1;
-                    granted_slot[c] <= full_pick[c];
-                end
-
-                // assembler
-                if (frame_valid[c] && frame_ready[c])
-                    state[3*c + int'(ready_pick[c])] <= SLOT_SEND;
-                if (frame_done[c] && done_slot[4*c +: 4] >= 4'(3 * c) && done_slot[4*c +: 4] < 4'(3 * c + 3))
-                    state[done_slot[4*c +: 4]] <= SLOT_FREE;
+                if (finish[c] && filling[c] && marker_data[32*c+28 +: 4] == MARK_COMPLETE)
+                    running[c] <= marker_data[32*c+27];
             end
-        end
 
 endmodule

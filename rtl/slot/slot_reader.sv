@@ -14,7 +14,9 @@ module slot_reader #(
     input  logic                     grant_valid,
     output logic                     grant_ready,
     input  logic [3:0]               grant_slot,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [10:0]              grant_blocks,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // burst port, pass-entry class
     output logic                     request_valid,
@@ -35,114 +37,131 @@ module slot_reader #(
     localparam logic [1:0] WORD_PASS       = 2'd2;
     localparam logic [1:0] WORD_END        = 2'd3;
 
-    localparam logic [18:0] DESCRIPTOR_BASE = 19'd512;
-    localparam logic [18:0] PASS_BASE       = 19'd3072;
+    localparam logic [11:0] DESCRIPTOR_BASE = 12'd512;
+    localparam logic [16:0] PASS_BASE       = 17'd3072;
     localparam logic [9:0]  SETTING_WORDS   = 10'd50;
-    localparam logic [10:0] BATCH_BLOCKS    = 11'd64;
-    localparam logic [9:0]  PASS_BURST      = 10'd128;
     localparam int          DEPTH           = 1 << FIFO_DEPTH_LOG2;
 
-    typedef enum logic [2:0] { IDLE, ISSUE, ACCEPT, RECEIVE, DECIDE, PASS_SETUP, FINISH } phase_t;
+    typedef enum logic [2:0] { IDLE, ISSUE, ACCEPT, RECEIVE, DECIDE, FINISH } phase_t;
 
     phase_t      phase;
     logic [3:0]  slot;
     logic [10:0] blocks;
-    logic [10:0] batch_first;
-    logic [10:0] batch_count;
-    logic [17:0] entries;
-    logic [17:0] pass_read;
-    logic [17:0] pass_needed;
+    logic [10:0] blocks_left;
+    logic [11:0] descriptor_address;
+    logic [16:0] pass_address;
+    logic [17:0] balance;
     logic [9:0]  words_left;
     logic        even_word;
     logic [1:0]  kind;
-    logic        room;
 
-    // words needed to hold entries 0 to E-1, two entries in three words
-    function automatic logic [17:0] words_needed(input logic [17:0] count);
-        logic [17:0] pairs;
-        pairs = count >> 1;
-        return count[0] ? pairs + (pairs << 1) + 18'd2 : pairs + (pairs << 1);
-    endfunction
+    // The balance is 3E + 1 - 2R for E entries announced and R pass words
+    // asked for, so balance / 2 words still hold entries of the batches.
+    logic [16:0] pass_left;
+    logic [7:0]  pass_cap;
+    logic [6:0]  batch;
+    logic [9:0]  pass_length;
+    logic [17:0] length_step;
 
-    assign pass_needed = words_needed(entries);
-    assign room        = (FIFO_DEPTH_LOG2+1)'(DEPTH) - fifo_fill >= (FIFO_DEPTH_LOG2+1)'(request_length);
+    // the cap of the next pass burst is kept in a register, the burst ends
+    // at a row end and is at most 128 words long
+    assign pass_left   = balance[17:1];
+    assign batch       = blocks_left[10:5] != 6'd0 ? 7'd32 : {2'b00, blocks_left[4:0]};
+    assign pass_length = pass_left[16:8] == 9'd0 && pass_left[7:0] < pass_cap ?
+                         {2'd0, pass_left[7:0]} : {2'd0, pass_cap};
+
+    always_comb
+        case (kind)
+            WORD_DESCRIPTOR: request_address = {slot, 7'd0, descriptor_address};
+            WORD_PASS:       request_address = {slot, 2'd0, pass_address};
+            default:         request_address = {slot, 19'd0};
+        endcase
+
+    // room for the longest burst, 128 words, whatever this one's length
+    logic room;
+    assign room        = fifo_fill <= (FIFO_DEPTH_LOG2+1)'(DEPTH - 128);
     assign grant_ready = phase == IDLE && run;
     assign busy        = phase != IDLE;
-
-    // next pass-entry burst, kept inside its row
-    logic [17:0] pass_left;
-    logic [9:0]  row_left;
-    logic [9:0]  pass_length;
-    logic [18:0] pass_offset;
-    logic [10:0] batch_next;
-
-    assign pass_offset = PASS_BASE + {1'b0, pass_read};
-    assign pass_left   = pass_needed - pass_read;
-    assign row_left    = 10'd512 - {1'b0, pass_offset[8:0]};
-    assign batch_next  = (blocks - batch_first < BATCH_BLOCKS) ? blocks - batch_first : BATCH_BLOCKS;
-    always_comb begin
-        pass_length = PASS_BURST;
-        if (pass_left < 18'(PASS_BURST))
-            pass_length = pass_left[9:0];
-        if (row_left < pass_length)
-            pass_length = row_left;
-    end
 
     // ========================================================================
     // Returned words
     // ========================================================================
 
+    logic finish_word;
+    assign finish_word = phase == FINISH && run && fifo_fill != (FIFO_DEPTH_LOG2+1)'(DEPTH);
+
     always_ff @(posedge clock or posedge reset)
-        if (reset) begin
+        if (reset)
             fifo_valid <= 1'b0;
-            fifo_data  <= '0;
-        end else begin
-            fifo_valid <= read_valid || (phase == FINISH && run && fifo_fill != (FIFO_DEPTH_LOG2+1)'(DEPTH));
-            fifo_data  <= read_valid ? {kind, read_data} : {WORD_END, 21'd0, blocks};
-        end
+        else
+            fifo_valid <= read_valid || finish_word;
+
+    always_ff @(posedge clock) begin
+        fifo_data[33:32] <= read_valid ? kind : WORD_END;
+        fifo_data[31:11] <= read_valid ? read_data[31:11] : 21'd0;
+        fifo_data[10:0]  <= read_valid ? read_data[10:0] : blocks;
+    end
 
     // ========================================================================
     // Sequence
     // ========================================================================
 
+    logic        take_count;
+    logic [17:0] balance_step;
+
+    assign take_count   = read_valid && kind == WORD_DESCRIPTOR && even_word;
+    assign balance_step = take_count ? {8'd0, {1'b0, read_data[15:8], 1'b0} + {2'b00, read_data[15:8]}}
+                                     : length_step;
+
+    always_ff @(posedge clock)
+        if (phase == IDLE) begin
+            balance            <= 18'd1;
+            descriptor_address <= DESCRIPTOR_BASE;
+            pass_address       <= PASS_BASE;
+            pass_cap           <= 8'd128;
+            slot               <= grant_slot;
+            request_length     <= SETTING_WORDS;
+        end else begin
+            if (phase == DECIDE)
+                request_length <= pass_left != 17'd0 ? pass_length : {2'd0, batch, 1'b0};
+            if (phase == ISSUE)
+                length_step <= -{7'd0, request_length, 1'b0};
+            if (phase == RECEIVE)
+                pass_cap <= pass_address[8:7] == 2'b11 ? 8'd128 - {1'b0, pass_address[6:0]} : 8'd128;
+            // the block count is word 2 of the slot descriptor
+            if (read_valid && kind == WORD_SETTING && words_left == SETTING_WORDS - 10'd2) begin
+                blocks      <= read_data[10:0];
+                blocks_left <= read_data[10:0];
+            end
+            if (take_count || (phase == ACCEPT && request_ready && kind == WORD_PASS))
+                balance <= balance + balance_step;
+            if (phase == ACCEPT && request_ready && kind == WORD_PASS)
+                pass_address <= pass_address + {7'd0, request_length};
+            if (phase == ACCEPT && request_ready && kind == WORD_DESCRIPTOR) begin
+                descriptor_address <= descriptor_address + {4'd0, batch, 1'b0};
+                blocks_left        <= blocks_left - {4'd0, batch};
+            end
+        end
+
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            phase           <= IDLE;
-            slot            <= 4'd0;
-            blocks          <= 11'd0;
-            batch_first     <= 11'd0;
-            batch_count     <= 11'd0;
-            entries         <= 18'd0;
-            pass_read       <= 18'd0;
-            words_left      <= 10'd0;
-            even_word       <= 1'b1;
-            kind            <= WORD_SETTING;
-            request_valid   <= 1'b0;
-            request_address <= '0;
-            request_length  <= 10'd0;
+            phase         <= IDLE;
+            words_left    <= 10'd0;
+            even_word     <= 1'b1;
+            kind          <= WORD_SETTING;
+            request_valid <= 1'b0;
         end else begin
             if (read_valid) begin
                 words_left <= words_left - 10'd1;
-                if (kind == WORD_DESCRIPTOR) begin
+                if (kind == WORD_DESCRIPTOR)
                     even_word <= !even_word;
-                    if (even_word)
-                        entries <= entries + {10'd0, read_data[15:8]};
-                end
             end
 
             case (phase)
                 IDLE:
                     if (grant_valid && grant_ready) begin
-                        slot            <= grant_slot;
-                        blocks          <= grant_blocks;
-                        batch_first     <= 11'd0;
-                        batch_count     <= 11'd0;
-                        entries         <= 18'd0;
-                        pass_read       <= 18'd0;
-                        kind            <= WORD_SETTING;
-                        request_address <= {grant_slot, 19'd0};
-                        request_length  <= SETTING_WORDS;
-                        phase           <= ISSUE;
+                        kind  <= WORD_SETTING;
+                        phase <= ISSUE;
                     end
 
                 // one burst at a time, asked for once the FIFO has room for it
@@ -152,6 +171,7 @@ module slot_reader #(
                     else if (room) begin
                         request_valid <= 1'b1;
                         words_left    <= request_length;
+                        even_word     <= 1'b1;
                         phase         <= ACCEPT;
                     end
 
@@ -169,35 +189,19 @@ module slot_reader #(
                             phase <= IDLE;
                     end
 
+                // pass words of the batches first, then the next batch
                 DECIDE:
-                    if (kind == WORD_DESCRIPTOR) begin
-                        batch_first <= batch_first + batch_count;
-                        kind        <= WORD_PASS;
-                        phase       <= PASS_SETUP;
-                    end else if (kind == WORD_PASS && pass_read != pass_needed)
-                        phase <= PASS_SETUP;
-                    else if (batch_first != blocks) begin
-                        batch_count     <= batch_next;
-                        request_address <= {slot, DESCRIPTOR_BASE + {7'd0, batch_first, 1'b0}};
-                        request_length  <= {batch_next[8:0], 1'b0};
-                        kind            <= WORD_DESCRIPTOR;
-                        even_word       <= 1'b1;
-                        phase           <= ISSUE;
+                    if (pass_left != 17'd0) begin
+                        kind  <= WORD_PASS;
+                        phase <= ISSUE;
+                    end else if (blocks_left != 11'd0) begin
+                        kind  <= WORD_DESCRIPTOR;
+                        phase <= ISSUE;
                     end else
                         phase <= FINISH;
 
-                PASS_SETUP:
-                    if (pass_read == pass_needed)
-                        phase <= DECIDE;
-                    else begin
-                        request_address <= {slot, pass_offset};
-                        request_length  <= pass_length;
-                        pass_read       <= pass_read + {8'd0, pass_length};
-                        phase           <= ISSUE;
-                    end
-
                 default:
-                    if (!run || fifo_fill != (FIFO_DEPTH_LOG2+1)'(DEPTH))
+                    if (!run || finish_word)
                         phase <= IDLE;
             endcase
         end

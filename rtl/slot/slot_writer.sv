@@ -42,26 +42,31 @@ module slot_writer (
     localparam logic [2:0] KIND_ABORT      = 3'd6;
 
     // slot regions, words
-    localparam logic [18:0] DESCRIPTOR_BASE  = 19'd512;
-    localparam logic [18:0] DESCRIPTOR_LIMIT = 19'd2560;
-    localparam logic [18:0] PASS_BASE        = 19'd3072;
-    localparam logic [18:0] PASS_LIMIT       = 19'd81920;
-    localparam logic [18:0] CODED_BASE       = 19'd84992;
-    localparam logic [18:0] CODED_LIMIT      = 19'd327680;
-    localparam logic [6:0]  SLOT_WORDS       = 7'd65;
+    localparam logic [11:0] DESCRIPTOR_BASE = 12'd512;
+    localparam logic [11:0] DESCRIPTOR_END  = 12'd3072;
+    localparam logic [16:0] PASS_BASE       = 17'd3072;
+    localparam logic [16:0] PASS_END        = 17'd84992;
+    localparam logic [18:0] CODED_BASE      = 19'd84992;
+    localparam logic [18:0] CODED_END       = 19'd412672;
+    localparam logic [8:0]  CODED_BASE_HIGH = 9'd83;
+    localparam logic [6:0]  SLOT_WORDS      = 7'd65;
 
-    // buffer areas, one block RAM
-    localparam logic [8:0] AREA_SLOT       = 9'd0;
-    localparam logic [8:0] AREA_DESCRIPTOR = 9'd128;
-    localparam logic [8:0] AREA_PASS       = 9'd256;
-    localparam logic [8:0] AREA_CODED      = 9'd384;
+    // buffer words of the two markers, after the slot descriptor image
+    localparam logic [8:0] START_WORD = 9'd126;
+    localparam logic [8:0] END_WORD   = 9'd127;
 
     // markers
     localparam logic [3:0] MARK_START    = 4'd1;
     localparam logic [3:0] MARK_COMPLETE = 4'd2;
     localparam logic [3:0] MARK_ABORT    = 4'd3;
 
-    typedef enum logic [1:0] { WAIT_START, OPEN, DRAIN, CLOSE } phase_t;
+    // run kinds, the three regions first
+    localparam logic [1:0] RUN_DESCRIPTOR = 2'd0;
+    localparam logic [1:0] RUN_PASS       = 2'd1;
+    localparam logic [1:0] RUN_CODED      = 2'd2;
+    localparam logic [1:0] RUN_SLOT       = 2'd3;
+
+    typedef enum logic [2:0] { PRIME, WAIT_START, OPEN, DRAIN, TAIL, CLOSE } phase_t;
 
     phase_t phase;
 
@@ -69,97 +74,140 @@ module slot_writer (
     // Buffer
     // ========================================================================
 
+    // One block RAM in four areas of 128 words: the slot descriptor image
+    // with both markers, then descriptor, pass and coded words in halves of
+    // 64. Its output register is the write data register. A half is read
+    // only while no word is written into it, so reads and writes never meet
+    // on one address and the RAM needs no collision logic.
+    (* no_rw_check *)
     logic [31:0] buffer [0:511];
     logic        buffer_write;
     logic [8:0]  buffer_write_address;
     logic [31:0] buffer_write_data;
     logic        buffer_read;
-    logic [8:0]  buffer_read_address;
-    logic [31:0] buffer_read_data;
+    logic [8:0]  run_read;
+
+    // Writes reach the block RAM a clock after they are chosen, through the
+    // registers below. A half is read at least two clocks after its last
+    // word is taken and the slot words at least two clocks after the last
+    // set word, so every read sees the word written before it.
+    logic        store;
+    logic [8:0]  store_address;
+    logic [31:0] store_data;
 
     always_ff @(posedge clock) begin
-        if (buffer_write)
-            buffer[buffer_write_address] <= buffer_write_data;
+        store         <= buffer_write;
+        store_address <= buffer_write_address;
+        store_data    <= buffer_write_data;
+        if (store)
+            buffer[store_address] <= store_data;
         if (buffer_read)
-            buffer_read_data <= buffer[buffer_read_address];
+            write_data <= buffer[run_read];
     end
 
     // ========================================================================
-    // Region state
+    // Frame state
     // ========================================================================
 
-    // Descriptors and pass words fill halves of 64 words, written out as
-    // whole runs, so the metadata never splits the coded runs word by word.
-    logic [1:0]  descriptor_full, pass_full;
-    logic        descriptor_half, pass_half;
-    logic        descriptor_out_half, pass_out_half;
-    logic [6:0]  descriptor_fill, pass_fill;
-    logic [6:0]  descriptor_length [0:1];
-    logic [6:0]  pass_length [0:1];
-    logic [18:0] descriptor_words, pass_words, coded_words;
-    logic [18:0] descriptor_sent, pass_sent, coded_sent;
-    logic [7:0]  coded_head, coded_tail;
-    logic [7:0]  coded_count;
+    logic [5:0]  fill     [0:2];
+    logic [2:0]  half, out_half;
+    logic [1:0]  full     [0:2];
+    logic [2:0]  accepting, waiting, partial;
+    logic [11:0] descriptor_pointer;
+    logic [16:0] pass_pointer;
+    logic [18:0] coded_pointer;
     logic [15:0] pass_entries;
+    logic [10:0] block_count;
+    logic [1:0]  sequence_step;
     logic        word_half;
     logic        overrun;
+    logic        aborted;
     logic        enabled;
     logic [6:0]  payload_type;
-    logic [10:0] block_count;
     logic        snapshot_busy;
     logic        start_pending;
-    logic        aborted;
+    logic        slot_sent;
+    logic [2:0]  tail;
+    logic        frame_start;
 
-    assign coded_count = coded_tail - coded_head;
+    always_comb
+        for (int r = 0; r < 3; r++) begin
+            accepting[r] = !full[r][half[r]];
+            waiting[r]   = full[r][out_half[r]];
+            partial[r]   = fill[r] != 6'd0;
+        end
 
     // ========================================================================
     // Input
     // ========================================================================
 
-    logic take;
-    logic [1:0] start_index;
+    logic [2:0] region_take;
+    logic       region_word;
+    logic [1:0] region;
+
+    always_comb begin
+        region_word = 1'b1;
+        region      = RUN_CODED;
+        case (in_kind)
+            KIND_DESCRIPTOR: region = RUN_DESCRIPTOR;
+            KIND_PASS:       region = RUN_PASS;
+            KIND_CODED:      region = RUN_CODED;
+            default:         region_word = 1'b0;
+        endcase
+    end
 
     always_comb begin
         in_ready = 1'b0;
-        if (!run)
+        if (!run || phase == WAIT_START)
             in_ready = 1'b1;
-        else
-            case (phase)
-                WAIT_START: in_ready = 1'b1;
-                OPEN:
-                    case (in_kind)
-                        KIND_DESCRIPTOR: in_ready = !descriptor_full[descriptor_half];
-                        KIND_PASS:       in_ready = !pass_full[pass_half];
-                        KIND_CODED:      in_ready = coded_count != 8'd128;
-                        default:         in_ready = 1'b1;
-                    endcase
-                default: in_ready = 1'b0;
-            endcase
+        else if (phase == OPEN)
+            in_ready = !region_word || accepting[region];
     end
 
-    assign take = in_valid && in_ready && run;
+    // The takes are decoded kind by kind, so that no internal step waits for
+    // the multiplexed ready.
+    logic open_word;
+    assign open_word   = in_valid && run && phase == OPEN;
+    assign frame_start = in_valid && run && phase == WAIT_START && in_kind == KIND_START;
 
-    // snapshot words wait for a clock in which no deframer word is written
+    always_comb begin
+        region_take[0] = open_word && in_kind == KIND_DESCRIPTOR && accepting[0];
+        region_take[1] = open_word && in_kind == KIND_PASS && accepting[1];
+        region_take[2] = open_word && in_kind == KIND_CODED && accepting[2];
+    end
+
+    // Deframer words that land in the buffer. The write port is steered by
+    // an offered word, not a taken one, to keep the ready out of the data
+    // path, so a set word waits while a deframer word is offered.
+    logic deframer_offer;
     logic deframer_write;
-    assign deframer_write = take && ((phase == OPEN && !overrun &&
-                                      (in_kind == KIND_START || in_kind == KIND_DESCRIPTOR ||
-                                       in_kind == KIND_PASS || in_kind == KIND_CODED)) ||
-                                     (phase == WAIT_START && in_kind == KIND_START));
-    assign set_ready = !deframer_write;
+    assign deframer_offer = in_valid && run &&
+                            ((phase == OPEN && (region_word || in_kind == KIND_START)) ||
+                             (phase == WAIT_START && in_kind == KIND_START));
+    assign deframer_write = frame_start ||
+                            (!overrun && (region_take != 3'd0 || (open_word && in_kind == KIND_START)));
 
-    // slot descriptor word of a snapshot word
+    // internal words: totals, zero words and both markers
+    logic internal_write;
+    assign internal_write = phase == PRIME || phase == TAIL;
+    assign set_ready      = !deframer_offer && !internal_write;
+
+    // ========================================================================
+    // Buffer writes
+    // ========================================================================
+
     logic        set_write;
     logic [6:0]  set_word;
     logic [31:0] set_value;
 
     always_comb begin
-        set_write = set_valid && set_ready && run && phase != WAIT_START;
+        set_write = set_valid && set_ready && run && phase != WAIT_START && phase != PRIME;
         set_word  = 7'(set_index) + 7'd8;
         set_value = set_data;
         case (set_index)
             6'd0: begin
                 set_word  = 7'd9;
-                set_value = {15'd0, 3'd0, set_data[21:20], set_data[19:17], set_data[16],
+                set_value = {18'd0, set_data[21:20], set_data[19:17], set_data[16],
                              set_data[14:12], set_data[8:4]};
             end
             6'd1:  set_write = 1'b0;
@@ -185,27 +233,44 @@ module slot_writer (
         endcase
     end
 
+    // tail 0 to 5 are slot words 2 to 7, then the end and the start marker
+    logic [31:0] internal_value;
+    logic [8:0]  internal_address;
+
     always_comb begin
-        buffer_write         = 1'b0;
-        buffer_write_address = '0;
-        buffer_write_data    = in_data;
-        if (deframer_write) begin
-            buffer_write = 1'b1;
-            case (in_kind)
-                KIND_START:
-                    buffer_write_address = phase != OPEN ? AREA_SLOT :
-                                           AREA_SLOT + (start_index == 2'd1 ? 9'd1 : 9'd8);
-                KIND_DESCRIPTOR:
-                    buffer_write_address = AREA_DESCRIPTOR + {2'd0, descriptor_half, descriptor_fill[5:0]};
-                KIND_PASS:
-                    buffer_write_address = AREA_PASS + {2'd0, pass_half, pass_fill[5:0]};
-                default:
-                    buffer_write_address = AREA_CODED + {2'd0, coded_tail[6:0]};
-            endcase
-        end else if (set_write) begin
-            buffer_write         = 1'b1;
-            buffer_write_address = AREA_SLOT + {2'd0, set_word};
-            buffer_write_data    = set_value;
+        internal_value   = 32'd0;
+        internal_address = {2'd0, 7'd2 + {4'd0, tail}};
+        case (tail)
+            3'd0: internal_value = {2'b01, 19'd0, block_count};
+            3'd1: internal_value = {13'd0, coded_pointer[18:10] - CODED_BASE_HIGH, coded_pointer[9:0]};
+            3'd2: internal_value = {16'd0, pass_entries};
+            3'd6: begin
+                internal_value   = {aborted || overrun ? MARK_ABORT : MARK_COMPLETE, enabled,
+                                    16'd0, block_count};
+                internal_address = END_WORD;
+            end
+            3'd7: begin
+                internal_value   = {MARK_START, 28'd0};
+                internal_address = START_WORD;
+            end
+            default: ;
+        endcase
+    end
+
+    always_comb begin
+        buffer_write         = deframer_write || internal_write || set_write;
+        buffer_write_address = {2'd0, set_word};
+        buffer_write_data    = set_value;
+        if (internal_write) begin
+            buffer_write_address = internal_address;
+            buffer_write_data    = internal_value;
+        end else if (deframer_offer) begin
+            buffer_write_data = in_data;
+            if (region_word)
+                buffer_write_address = {region + 2'd1, half[region], fill[region]};
+            else
+                buffer_write_address = {5'd0, phase == OPEN && sequence_step != 2'd1, 2'd0,
+                                        phase == OPEN && sequence_step == 2'd1};
         end
     end
 
@@ -213,356 +278,318 @@ module slot_writer (
     // Output runs
     // ========================================================================
 
-    typedef enum logic [2:0] { RUN_NONE, RUN_DESCRIPTOR, RUN_PASS, RUN_CODED, RUN_SLOT } run_t;
-
-    run_t        run_kind;
+    logic        run_active;
+    logic        run_gap;
+    logic        run_marker;
+    logic [1:0]  run_kind;
     logic [6:0]  run_left;
-    logic [8:0]  run_read;
-    logic [18:0] run_address;
-    logic [6:0]  run_word;
-
-    // Two-stage output: the buffer read, then the skid that feeds the FIFO.
     logic        issue;
-    logic        issue_marker;
-    logic [31:0] issue_marker_data;
-    logic        stage_valid;
-    logic        stage_marker;
-    logic        stage_end;
-    logic        stage_raw;
-    logic [18:0] stage_address;
-    logic [31:0] stage_direct;
-    logic [1:0]  skid_count;
-    logic [55:0] skid [0:1];
-    logic        skid_pop;
-    logic [55:0] stage_entry;
-    logic        room;
+    logic        last;
+    logic [18:0] region_pointer;
 
-    assign skid_pop = write_valid && write_ready;
-    assign room     = {1'b0, skid_count} + {1'b0, stage_valid} < 3'd2 ||
-                      ({1'b0, skid_count} + {1'b0, stage_valid} == 3'd2 && skid_pop);
+    assign issue       = run && run_active && (!write_valid || write_ready);
+    assign last        = run_left == 7'd1;
+    assign buffer_read = issue;
 
-    // totals and zero words of the slot descriptor come from registers
-    always_comb begin
-        stage_entry = {stage_marker, stage_end, 3'd0, stage_address, stage_raw ? buffer_read_data : stage_direct};
-    end
+    // The region pointer is the address of the region's next word, so the
+    // run needs no address register of its own.
+    always_comb
+        case (run_kind)
+            RUN_DESCRIPTOR: region_pointer = {7'd0, descriptor_pointer};
+            RUN_PASS:       region_pointer = {2'd0, pass_pointer};
+            RUN_CODED:      region_pointer = coded_pointer;
+            default:        region_pointer = {12'd0, run_marker ? 7'd0 : run_read[6:0]};
+        endcase
 
-    assign write_valid   = skid_count != 2'd0;
-    assign write_marker  = skid[0][55];
-    assign write_end     = skid[0][54];
-    assign write_address = {4'd0, skid[0][50:32]};
-    assign write_data    = skid[0][31:0];
+    assign write_address[22:19] = 4'd0;
 
     always_ff @(posedge clock or posedge reset)
         if (reset)
-            skid_count <= 2'd0;
+            write_valid <= 1'b0;
         else if (!run)
-            skid_count <= 2'd0;
-        else
-            skid_count <= skid_count + {1'b0, stage_valid} - {1'b0, skid_pop};
+            write_valid <= 1'b0;
+        else if (issue)
+            write_valid <= 1'b1;
+        else if (write_ready)
+            write_valid <= 1'b0;
 
-    always_ff @(posedge clock) begin
-        if (skid_pop)
-            skid[0] <= skid[1];
-        if (stage_valid) begin
-            if (skid_count == 2'd0 || (skid_count == 2'd1 && skid_pop))
-                skid[0] <= stage_entry;
-            else
-                skid[1] <= stage_entry;
+    always_ff @(posedge clock)
+        if (issue) begin
+            write_marker        <= run_marker;
+            write_end           <= !run_marker && last;
+            write_address[18:0] <= region_pointer;
         end
-    end
+
+    // pointers move with every word of their region's runs
+    logic [18:0] pointer_next;
+    assign pointer_next = region_pointer + 19'd1;
+
+    always_ff @(posedge clock)
+        if (frame_start) begin
+            descriptor_pointer <= DESCRIPTOR_BASE;
+            pass_pointer       <= PASS_BASE;
+            coded_pointer      <= CODED_BASE;
+        end else if (issue) begin
+            if (run_kind == RUN_DESCRIPTOR)
+                descriptor_pointer <= pointer_next[11:0];
+            if (run_kind == RUN_PASS)
+                pass_pointer <= pointer_next[16:0];
+            if (run_kind == RUN_CODED)
+                coded_pointer <= pointer_next;
+        end
 
     // ========================================================================
     // Run choice
     // ========================================================================
 
-    logic closing_ready;
-    logic choose;
+    logic       discard;
+    logic       found;
+    logic [1:0] chosen;
+    logic       chosen_full;
+    logic       chosen_overrun;
+    logic [2:0] at_end;
 
-    assign closing_ready = !snapshot_busy && descriptor_full == 2'b00 && pass_full == 2'b00 &&
-                           coded_count == 8'd0 && run_kind == RUN_NONE;
-    assign choose        = run_kind == RUN_NONE && !start_pending && room;
+    assign discard = (phase == DRAIN && aborted) || overrun;
 
+    // full halves in region order, then at the frame end the partial halves,
+    // coded words first
     always_comb begin
-        issue             = 1'b0;
-        issue_marker      = 1'b0;
-        issue_marker_data = 32'd0;
-        buffer_read       = 1'b0;
-        // the coded queue wraps inside its area
-        buffer_read_address = run_kind == RUN_CODED ? AREA_CODED + {2'd0, coded_head[6:0]} : run_read;
-        if (run && room) begin
-            if (start_pending) begin
-                issue             = 1'b1;
-                issue_marker      = 1'b1;
-                issue_marker_data = {MARK_START, 28'd0};
-            end else if (run_kind != RUN_NONE) begin
-                issue       = 1'b1;
-                buffer_read = 1'b1;
-            end else if (phase == CLOSE && closing_ready) begin
-                issue             = 1'b1;
-                issue_marker      = 1'b1;
-                issue_marker_data = {aborted || overrun ? MARK_ABORT : MARK_COMPLETE, enabled,
-                                     16'd0, block_count};
-            end
+        found       = 1'b1;
+        chosen_full = 1'b1;
+        if (waiting[0])
+            chosen = RUN_DESCRIPTOR;
+        else if (waiting[1])
+            chosen = RUN_PASS;
+        else if (waiting[2])
+            chosen = RUN_CODED;
+        else begin
+            chosen_full = 1'b0;
+            found       = phase == DRAIN && partial != 3'd0;
+            if (partial[2])
+                chosen = RUN_CODED;
+            else if (partial[0])
+                chosen = RUN_DESCRIPTOR;
+            else
+                chosen = RUN_PASS;
         end
+        case (chosen)
+            RUN_DESCRIPTOR: chosen_overrun = at_end[0];
+            RUN_PASS:       chosen_overrun = at_end[1];
+            default:        chosen_overrun = at_end[2];
+        endcase
     end
+
+    // The region end flags are a clock late, and a run ends with a clock in
+    // which no new run starts, so a run never starts from a stale flag.
+    always_ff @(posedge clock) begin
+        at_end[0] <= descriptor_pointer == DESCRIPTOR_END;
+        at_end[1] <= pass_pointer == PASS_END;
+        at_end[2] <= coded_pointer == CODED_END;
+    end
+
+    // ========================================================================
+    // Region halves
+    // ========================================================================
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            for (int r = 0; r < 3; r++) begin
+                fill[r] <= 6'd0;
+                full[r] <= 2'b00;
+            end
+            half     <= 3'b000;
+            out_half <= 3'b000;
+        end else
+            for (int r = 0; r < 3; r++) begin
+                if (!run || (discard && !run_active && !run_gap && !start_pending)) begin
+                    // an aborted frame leaves its buffered words unwritten
+                    full[r] <= 2'b00;
+                    fill[r] <= 6'd0;
+                end else if (frame_start) begin
+                    fill[r]     <= 6'd0;
+                    half[r]     <= 1'b0;
+                    out_half[r] <= 1'b0;
+                end else begin
+                    if (region_take[r]) begin
+                        fill[r] <= fill[r] + 6'd1;
+                        if (fill[r] == 6'd63) begin
+                            full[r][half[r]] <= 1'b1;
+                            half[r]          <= !half[r];
+                        end
+                    end
+
+                    // the partial half closes its region
+                    if (!run_active && !run_gap && !start_pending && found && !chosen_full &&
+                        !chosen_overrun && chosen == 2'(r)) begin
+                        fill[r] <= 6'd0;
+                        half[r] <= !half[r];
+                    end
+
+                    if (issue && last && run_kind == 2'(r)) begin
+                        full[r][out_half[r]] <= 1'b0;
+                        out_half[r]          <= !out_half[r];
+                    end
+                end
+            end
 
     // ========================================================================
     // Sequence
     // ========================================================================
 
-
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            phase            <= WAIT_START;
-            start_index      <= 2'd0;
-            descriptor_full  <= 2'b00;
-            pass_full        <= 2'b00;
-            descriptor_half  <= 1'b0;
-            pass_half        <= 1'b0;
-            descriptor_out_half <= 1'b0;
-            pass_out_half    <= 1'b0;
-            descriptor_fill  <= 7'd0;
-            pass_fill        <= 7'd0;
-            descriptor_words <= '0;
-            pass_words       <= '0;
-            coded_words      <= '0;
-            descriptor_sent  <= '0;
-            pass_sent        <= '0;
-            coded_sent       <= '0;
-            coded_head       <= 8'd0;
-            coded_tail       <= 8'd0;
-            pass_entries     <= 16'd0;
-            word_half        <= 1'b0;
+            phase            <= PRIME;
+            tail             <= 3'd7;
             overrun          <= 1'b0;
-            enabled          <= 1'b0;
-            payload_type     <= 7'd0;
-            block_count      <= 11'd0;
+            aborted          <= 1'b0;
             snapshot_busy    <= 1'b0;
             snapshot_request <= 1'b0;
             start_pending    <= 1'b0;
-            aborted          <= 1'b0;
-            run_kind         <= RUN_NONE;
+            slot_sent        <= 1'b0;
+            run_active       <= 1'b0;
+            run_gap          <= 1'b0;
+            run_marker       <= 1'b0;
+            run_kind         <= RUN_SLOT;
             run_left         <= 7'd0;
             run_read         <= 9'd0;
-            run_address      <= '0;
-            run_word         <= 7'd0;
-            stage_valid      <= 1'b0;
-            stage_marker     <= 1'b0;
-            stage_end        <= 1'b0;
-            stage_raw        <= 1'b0;
-            stage_address    <= '0;
-            stage_direct     <= '0;
         end else if (!run) begin
             // A frozen side drops its frame without a marker, and the far
             // side frees the slot when it freezes in turn.
             phase            <= WAIT_START;
-            descriptor_full  <= 2'b00;
-            pass_full        <= 2'b00;
-            coded_head       <= 8'd0;
-            coded_tail       <= 8'd0;
             start_pending    <= 1'b0;
-            run_kind         <= RUN_NONE;
-            stage_valid      <= 1'b0;
+            run_active       <= 1'b0;
             snapshot_request <= 1'b0;
             if (set_valid && set_ready && set_last)
                 snapshot_busy <= 1'b0;
         end else begin
-            snapshot_request <= 1'b0;
-            stage_valid      <= issue;
+            snapshot_request <= frame_start;
+            if (set_valid && set_ready && set_last)
+                snapshot_busy <= 1'b0;
 
-            // ----------------------------------------------------------------
-            // snapshot words
-            // ----------------------------------------------------------------
-            if (set_valid && set_ready) begin
-                if (set_index == 6'd0)
-                    enabled <= set_data[0];
-                if (set_index == 6'd51)
-                    payload_type <= set_data[6:0];
-                if (set_last)
-                    snapshot_busy <= 1'b0;
-            end
-
-            // ----------------------------------------------------------------
-            // deframer words
-            // ----------------------------------------------------------------
-            if (take)
-                case (phase)
-                    WAIT_START, OPEN:
-                        if (in_kind == KIND_START && phase == WAIT_START) begin
-                            phase            <= OPEN;
-                            start_index      <= 2'd1;
-                            start_pending    <= 1'b1;
-                            snapshot_request <= 1'b1;
-                            snapshot_busy    <= 1'b1;
-                            descriptor_fill  <= 7'd0;
-                            pass_fill        <= 7'd0;
-                            descriptor_half  <= 1'b0;
-                            pass_half        <= 1'b0;
-                            descriptor_out_half <= 1'b0;
-                            pass_out_half    <= 1'b0;
-                            descriptor_words <= '0;
-                            pass_words       <= '0;
-                            coded_words      <= '0;
-                            descriptor_sent  <= '0;
-                            pass_sent        <= '0;
-                            coded_sent       <= '0;
-                            pass_entries     <= 16'd0;
-                            word_half        <= 1'b0;
-                            overrun          <= 1'b0;
-                            aborted          <= 1'b0;
-                        end else if (phase == OPEN)
-                            case (in_kind)
-                                KIND_START:
-                                    if (start_index != 2'd2)
-                                        start_index <= start_index + 2'd1;
-                                KIND_DESCRIPTOR: begin
-                                    if (!word_half)
-                                        pass_entries <= pass_entries + {8'd0, in_data[15:8]};
-                                    word_half        <= !word_half;
-                                    descriptor_words <= descriptor_words + 19'd1;
-                                    if (descriptor_words == DESCRIPTOR_LIMIT)
-                                        overrun <= 1'b1;
-                                    descriptor_fill  <= descriptor_fill + 7'd1;
-                                    if (descriptor_fill == 7'd63) begin
-                                        descriptor_full[descriptor_half]   <= 1'b1;
-                                        descriptor_length[descriptor_half] <= 7'd64;
-                                        descriptor_half <= !descriptor_half;
-                                        descriptor_fill <= 7'd0;
-                                    end
-                                end
-                                KIND_PASS: begin
-                                    pass_words <= pass_words + 19'd1;
-                                    if (pass_words == PASS_LIMIT)
-                                        overrun <= 1'b1;
-                                    pass_fill  <= pass_fill + 7'd1;
-                                    if (pass_fill == 7'd63) begin
-                                        pass_full[pass_half]   <= 1'b1;
-                                        pass_length[pass_half] <= 7'd64;
-                                        pass_half <= !pass_half;
-                                        pass_fill <= 7'd0;
-                                    end
-                                end
-                                KIND_CODED: begin
-                                    coded_words <= coded_words + 19'd1;
-                                    if (coded_words == CODED_LIMIT)
-                                        overrun <= 1'b1;
-                                    coded_tail <= coded_tail + 8'd1;
-                                end
-                                KIND_END:
-                                    if (start_index == 2'd3) begin
-                                        block_count <= in_data[10:0];
-                                        phase       <= DRAIN;
-                                    end else
-                                        start_index <= 2'd3;
-                                KIND_ABORT: begin
-                                    aborted <= 1'b1;
-                                    phase   <= DRAIN;
-                                end
-                                default: ;
-                            endcase
-                    default: ;
-                endcase
-
-            // ----------------------------------------------------------------
-            // output runs
-            // ----------------------------------------------------------------
-            if (issue) begin
-                stage_marker  <= issue_marker;
-                stage_raw     <= !issue_marker;
-                stage_direct  <= issue_marker_data;
-                stage_address <= issue_marker ? 19'd0 : run_address;
-                stage_end     <= !issue_marker && run_left == 7'd1;
-                if (issue_marker && start_pending)
-                    start_pending <= 1'b0;
-                else if (issue_marker)
-                    phase <= WAIT_START;
-                else begin
-                    run_left    <= run_left - 7'd1;
-                    run_read    <= run_read + 9'd1;
-                    run_address <= run_address + 19'd1;
-                    if (run_kind == RUN_CODED)
-                        coded_head <= coded_head + 8'd1;
-                    if (run_kind == RUN_SLOT) begin
-                        run_word <= run_word + 7'd1;
-                        // totals and the zero words replace the buffer
-                        if (run_word == 7'd2 || run_word == 7'd3 || run_word == 7'd4 ||
-                            run_word == 7'd5 || run_word == 7'd6 || run_word == 7'd7) begin
-                            stage_raw <= 1'b0;
-                            case (run_word)
-                                7'd2:    stage_direct <= {1'b0, 1'b1, 19'd0, block_count};
-                                7'd3:    stage_direct <= {13'd0, coded_words};
-                                7'd4:    stage_direct <= {16'd0, pass_entries};
-                                default: stage_direct <= 32'd0;
-                            endcase
-                        end
-                    end
-                    if (run_left == 7'd1) begin
-                        run_kind <= RUN_NONE;
-                        case (run_kind)
-                            RUN_DESCRIPTOR: begin
-                                descriptor_full[descriptor_out_half] <= 1'b0;
-                                descriptor_out_half <= !descriptor_out_half;
-                            end
-                            RUN_PASS: begin
-                                pass_full[pass_out_half] <= 1'b0;
-                                pass_out_half <= !pass_out_half;
-                            end
-                            RUN_SLOT:
-                                phase <= CLOSE;
-                            default: ;
-                        endcase
-                    end
+            if (frame_start) begin
+                phase         <= OPEN;
+                start_pending <= 1'b1;
+                snapshot_busy <= 1'b1;
+                overrun       <= 1'b0;
+                aborted       <= 1'b0;
+                slot_sent     <= 1'b0;
+            end else if (open_word) begin
+                if (in_kind == KIND_END && sequence_step == 2'd3)
+                    phase <= DRAIN;
+                if (in_kind == KIND_ABORT) begin
+                    aborted <= 1'b1;
+                    phase   <= DRAIN;
                 end
             end
 
-            // new run, metadata halves first
-            if (choose) begin
-                if ((phase == DRAIN && aborted) || overrun) begin
-                    // an aborted frame leaves its buffered words unwritten
-                    descriptor_full <= 2'b00;
-                    pass_full       <= 2'b00;
-                    coded_head      <= coded_tail;
-                    if (phase == DRAIN && !snapshot_busy)
-                        phase <= CLOSE;
-                end else if (descriptor_full[descriptor_out_half]) begin
-                    run_kind    <= RUN_DESCRIPTOR;
-                    run_left    <= descriptor_length[descriptor_out_half];
-                    run_read    <= AREA_DESCRIPTOR + {2'd0, descriptor_out_half, 6'd0};
-                    run_address <= DESCRIPTOR_BASE + descriptor_sent;
-                    descriptor_sent <= descriptor_sent + {12'd0, descriptor_length[descriptor_out_half]};
-                end else if (pass_full[pass_out_half]) begin
-                    run_kind    <= RUN_PASS;
-                    run_left    <= pass_length[pass_out_half];
-                    run_read    <= AREA_PASS + {2'd0, pass_out_half, 6'd0};
-                    run_address <= PASS_BASE + pass_sent;
-                    pass_sent   <= pass_sent + {12'd0, pass_length[pass_out_half]};
-                end else if (coded_count >= 8'd64 || (phase == DRAIN && coded_count != 8'd0)) begin
-                    run_kind    <= RUN_CODED;
-                    run_left    <= coded_count >= 8'd64 ? 7'd64 : coded_count[6:0];
-                    run_read    <= AREA_CODED + {2'd0, coded_head[6:0]};
-                    run_address <= CODED_BASE + coded_sent;
-                    coded_sent  <= coded_sent + (coded_count >= 8'd64 ? 19'd64 : {12'd0, coded_count[6:0]});
-                end else if (phase == DRAIN && descriptor_fill != 7'd0) begin
-                    // the partial half closes the region
-                    descriptor_full[descriptor_half]   <= 1'b1;
-                    descriptor_length[descriptor_half] <= descriptor_fill;
-                    descriptor_half <= !descriptor_half;
-                    descriptor_fill <= 7'd0;
-                end else if (phase == DRAIN && pass_fill != 7'd0) begin
-                    pass_full[pass_half]   <= 1'b1;
-                    pass_length[pass_half] <= pass_fill;
-                    pass_half <= !pass_half;
-                    pass_fill <= 7'd0;
-                end else if (phase == DRAIN && !snapshot_busy) begin
-                    run_kind    <= RUN_SLOT;
-                    run_left    <= SLOT_WORDS;
-                    run_read    <= AREA_SLOT;
-                    run_address <= 19'd0;
-                    run_word    <= 7'd0;
+            // internal words, one a clock
+            if (phase == PRIME) begin
+                tail  <= 3'd0;
+                phase <= WAIT_START;
+            end
+            if (phase == TAIL) begin
+                tail <= tail + 3'd1;
+                if (tail == 3'd6)
+                    phase <= CLOSE;
+            end
+
+            // output runs
+            if (issue) begin
+                run_left      <= run_left - 7'd1;
+                run_read[6:0] <= run_read[6:0] + 7'd1;
+                if (last) begin
+                    run_active <= 1'b0;
+                    if (run_marker && start_pending)
+                        start_pending <= 1'b0;
+                    else if (run_marker)
+                        phase <= WAIT_START;
+                end
+            end
+
+            // new run
+            run_gap <= issue && last;
+            if (!run_active && !run_gap) begin
+                run_marker <= 1'b0;
+                if (start_pending) begin
+                    run_active <= 1'b1;
+                    run_marker <= 1'b1;
+                    run_kind   <= RUN_SLOT;
+                    run_left   <= 7'd1;
+                    run_read   <= START_WORD;
+                end else if (discard) begin
+                    if (phase == DRAIN && !snapshot_busy) begin
+                        tail  <= 3'd6;
+                        phase <= TAIL;
+                    end
+                end else if ((phase == OPEN || phase == DRAIN) && found) begin
+                    if (chosen_overrun)
+                        overrun <= 1'b1;
+                    else begin
+                        run_active <= 1'b1;
+                        run_kind   <= chosen;
+                        run_left   <= chosen_full ? 7'd64 : {1'b0, fill[chosen]};
+                        run_read   <= {chosen + 2'd1, chosen_full ? out_half[chosen] : half[chosen], 6'd0};
+                    end
+                end else if (phase == DRAIN) begin
+                    tail  <= 3'd0;
+                    phase <= TAIL;
+                end else if (phase == CLOSE && !snapshot_busy) begin
+                    run_active <= 1'b1;
+                    run_kind   <= RUN_SLOT;
+                    if (!slot_sent && !aborted && !overrun) begin
+                        slot_sent <= 1'b1;
+                        run_left  <= SLOT_WORDS;
+                        run_read  <= 9'd0;
+                    end else begin
+                        run_marker <= 1'b1;
+                        run_left   <= 7'd1;
+                        run_read   <= END_WORD;
+                    end
                 end
             end
         end
 
-    assign frozen = !run && skid_count == 2'd0;
+    // ========================================================================
+    // Frame words
+    // ========================================================================
+
+    always_ff @(posedge clock) begin
+        if (frame_start) begin
+            sequence_step <= 2'd1;
+            word_half     <= 1'b0;
+            pass_entries  <= 16'd0;
+        end else if (open_word)
+            case (in_kind)
+                KIND_START:
+                    if (sequence_step != 2'd2)
+                        sequence_step <= sequence_step + 2'd1;
+                KIND_DESCRIPTOR:
+                    if (accepting[0]) begin
+                        if (!word_half)
+                            pass_entries <= pass_entries + {8'd0, in_data[15:8]};
+                        word_half <= !word_half;
+                    end
+                KIND_END:
+                    if (sequence_step != 2'd3)
+                        sequence_step <= 2'd3;
+                default: ;
+            endcase
+    end
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            block_count  <= 11'd0;
+            enabled      <= 1'b0;
+            payload_type <= 7'd0;
+        end else begin
+            if (open_word && in_kind == KIND_END && sequence_step == 2'd3)
+                block_count <= in_data[10:0];
+            if (run && set_valid && set_ready && set_index == 6'd0)
+                enabled <= set_data[0];
+            if (run && set_valid && set_ready && set_index == 6'd51)
+                payload_type <= set_data[6:0];
+        end
+
+    assign frozen = !run && !write_valid;
 
 endmodule

@@ -1,0 +1,171 @@
+# Slot glue: area and out-of-context timing
+
+The slot glue moves words between the links, the SDRAM ports and the
+allocation channels: the slot writer of each link (`slot_writer`, link clock),
+the slot manager, pass-entry reader and packet-stream writer (`slot_manager`,
+`slot_reader`, `slot_packet_writer`, mem clock), the two Gray FIFOs of each
+channel (`slot_fifo`, mem and alloc) and the allocation feeder (`alloc_feeder`,
+alloc clock). In the whole design (commit f94887a) they took about 12,700 LUT-eq
+and 16 EBR. This round shrank each unit by structure. The words written to and
+read from every slot, the markers and the words given to the allocation channel
+are unchanged. Four things seen at the ports did change: the reader reads
+descriptors in batches of 32 blocks instead of 64, the packet writer's bursts
+end at multiples of 32 words instead of holding up to 64, the manager's
+`grant_blocks` reads zero, and the feeder drops a setting word that comes after
+the settings phase instead of storing it. The specification section is 5.12
+(slot writers, slot manager and allocation feed).
+
+## Cause and fix
+
+The slot writer spent most of its LUTs on six 19-bit region counters with their
+adders, a two-entry output skid of 56 bits and the collision logic that Yosys
+adds when a block RAM is written and read in one process (75 flip-flops and a
+32-bit multiplexer). The region pointer is now the address of the run's words,
+one incrementer serves the three regions, the coded queue is a pair of 64-word
+halves like the metadata, overflow is found when a run would start at a region
+end, the totals and both markers are written into the buffer so the block RAM
+output register is the write data register, and the RAM carries `no_rw_check`.
+
+The slot manager compared 8-bit order numbers and multiplexed a block count of
+11 bits out of 12 registers. The states are now one-hot, the claim order of a
+channel is three bits, and the block count is read by the reader from word 2 of
+the slot descriptor, so `grant_blocks` reads zero. The reader keeps one balance
+register (3E + 1 - 2R) instead of an entry count, a word count and two
+subtracters, and registers the next burst length. The packet writer keeps one
+address register for both regions and 32 words of staging instead of 64. The
+feeder's block queue moved from a block RAM to 32 entries of distributed RAM
+with 12 bits an entry (pass count and subband position), the head's block index
+is counted, and the subband geometry became two shift registers, two small adders
+and a registered product instead of a division by three and two barrel shifts.
+`slot_fifo` takes its binary pointers' reset and clear synchronously and
+converts Gray to binary bit by bit.
+
+## Commands
+
+Every unit was synthesised alone and placed and routed out of context, two runs
+at a time, on the LFE5U-85F CABGA554 with the static placer. The targets are a
+third above the running clocks of `rtl/top/pcrd_top.sv`: 166.7 MHz for the mem
+units, 133.3 MHz for the link and alloc units, both for `slot_fifo`.
+
+```
+yosys -q -p "read_slang -D SYNTHESIS <file> --top <unit>; synth_ecp5 -nowidelut -top <unit> -json <unit>.json"
+nextpnr-ecp5 --85k --package CABGA554 --speed <8|7> --out-of-context --placer static \
+  --seed <1|2> --threads 1 --json <unit>.json --pre-pack <unit>.clocks.py \
+  --report <unit>.g<grade>.s<seed>.report.json --detailed-timing-report \
+  --log <unit>.g<grade>.s<seed>.log --quiet
+```
+
+The clock file holds `ctx.addClock("clock", 166.7)` for the mem units,
+`ctx.addClock("clock", 133.3)` for the slot writer, `ctx.addClock("clk", 133.3)`
+for the feeder and both clocks for the FIFO. Yosys 0.69+post and nextpnr-0.11.1
+were used. The LUT-eq figures below are LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4 of
+the same synthesis, for one instance.
+
+## Resources
+
+The resources of one instance before and after are given in the table below.
+
+| Unit | LUT-eq before | LUT-eq after | TRELLIS_COMB after | FF before | FF after | EBR before | EBR after | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| slot_writer | 1,135 | 613 | 647 | 471 | 217 | 1 | 1 | 0 |
+| slot_reader | 440 | 265 | 303 | 158 | 158 | 0 | 0 | 0 |
+| slot_packet_writer | 394 | 190 | 272 | 96 | 70 | 0 | 0 | 0 |
+| slot_manager | 995 | 358 | 360 | 361 | 109 | 0 | 0 | 0 |
+| slot_fifo | 111 | 90 | 104 | 91 | 93 | 1 | 1 | 0 |
+| alloc_feeder | 644 | 495 | 675 | 266 | 271 | 1 | 0 | 1 |
+
+TRELLIS_COMB is nextpnr's count after packing (grade 8, seed 1), which includes
+the LUTs of distributed RAM. A synthesis of the whole design with `flow/synth.ys`
+on the working tree (with other units' changes of the same round) gives the
+figures below from `tools/unit_resources.py`, summed over the instances, next to
+those of f94887a.
+
+| Instances | LUT-eq before | LUT-eq after | FF after | EBR before | EBR after |
+| --- | --- | --- | --- | --- | --- |
+| links[*].writer (4) | 4,464 | 2,362 | 868 | 4 | 4 |
+| channels[*].allocation.feeder (4) | 2,584 | 2,020 | 1,084 | 4 | 0 |
+| channels[*].reader (4) | 1,760 | 1,048 | 632 | 0 | 0 |
+| channels[*].writer (4) | 1,596 | 760 | 280 | 0 | 0 |
+| slots (1) | 990 | 362 | 109 | 0 | 0 |
+| channels[*].entries and stream (8) | 872 | 736 | 744 | 8 | 8 |
+| channels[*].allocation glue (4) | 424 | 424 | 284 | 0 | 0 |
+| Total | 12,690 | 7,712 | 4,001 | 16 | 12 |
+
+The goal of 6,000 LUT-eq is not reached, and this unit alone does not bring the
+device to 200 EBR (the same synthesis counts 209). The glue of `alloc_channel` was
+not changed.
+
+## Timing
+
+The last Fmax line of each log is given in the table below.
+
+| Unit | Target (MHz) | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- |
+| slot_writer (link) | 133.3 | 165.67 | 157.41 | 136.71 | 134.52 |
+| slot_reader (mem) | 166.7 | 212.45 | 218.87 | 198.29 | 186.50 |
+| slot_packet_writer (mem) | 166.7 | 185.98 | 221.98 | 192.16 | 175.59 |
+| slot_manager (mem) | 166.7 | 286.37 | 301.20 | 246.49 | 244.74 |
+| slot_fifo, write side (mem) | 166.7 | 246.67 | 233.54 | 202.47 | 194.78 |
+| slot_fifo, read side (alloc) | 133.3 | 255.56 | 257.14 | 209.34 | 213.17 |
+| alloc_feeder (alloc) | 133.3 | 153.33 | 157.48 | 136.50 | 135.54 |
+
+Every run passes. The first versions failed, and three fixes followed. The slot
+writer reached 120 to 126 MHz on grade 7, with seven LUT levels from the phase
+register through the write-port steering and the totals word into the block RAM
+inputs. Its takes are now decoded kind by kind instead of through the multiplexed
+ready, the region end flags are registered, and the buffer write passes one
+register. The reader reached 86 to 113 MHz, because the next burst length went
+through a compare, a negation and the balance adder in one clock. The length and
+its negation are now registered in the clocks before the request. The feeder
+reached 80 to 93 MHz, from the subband position through the band adders and the
+multiplier into the block counter. The product now passes two registers, and a
+move waits three clocks. The grade-7 margins of the writer (134.52 MHz) and the
+feeder (135.54 MHz) are thin.
+
+The same flow on the units of f94887a (copies kept in the build folder) gives
+the figures below. None of those units met its target on both grades, and the
+reader, the packet writer and the feeder were below their running clocks.
+
+| Unit before | Target (MHz) | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- |
+| slot_writer | 133.3 | 129.92 | 129.85 | 114.60 | 113.87 |
+| slot_reader | 166.7 | 72.81 | 73.33 | 64.37 | 63.34 |
+| slot_packet_writer | 166.7 | 96.50 | 101.47 | 86.16 | 85.72 |
+| slot_manager | 166.7 | 133.46 | 133.80 | 112.37 | 112.04 |
+| slot_fifo, write side | 166.7 | 177.56 | 198.02 | 157.36 | 169.78 |
+| slot_fifo, read side | 133.3 | 229.78 | 245.88 | 213.08 | 179.08 |
+| alloc_feeder | 133.3 | 55.46 | 55.20 | 47.79 | 49.07 |
+
+## Checks
+
+The commands below were run after the last change, and all passed.
+
+```
+python3 -m pytest -q tests/test_rtl_slot.py tests/test_rtl_alloc_channel.py    # 15 passed
+python3 -m pytest -q -m full tests/test_rtl_alloc_channel.py -k icarus          # 1 passed
+```
+
+`tests/test_rtl_slot.py` gained an aborted frame between two complete ones and
+`slot_stream_tb` (packet stream through `slot_fifo` into the packet writer). Each
+new check was seen to fail once on a planted bad input: a changed expected word
+of the stream (three mismatches, FAIL) and a changed block count in the expected
+abort marker (FAIL). `slot_tb` also passed in Icarus on the abort case, and
+`slot_stream_tb` in Icarus with stalls.
+
+The new slot manager was compared with the previous one cycle by cycle in a
+testbench that is not kept in the repository, on 200,000 cycles of random
+markers, grants, completions, takes, frame ends and crossing stops, for five
+seeds, with no difference on any output except `grant_blocks`. A copy of the new
+manager that grants the lowest full slot instead of the oldest gave 4,089
+differences. The manager still has no unit test of its own.
+
+The allocation cycles of the last frame of the `small` case rose from 21,953 to
+22,494 (2.5 %), from the three-clock wait of a subband move and the batches of 32
+blocks. Pass-entry reading is not slowed beyond the SDRAM's delivery. Batches of
+32 blocks add about 38 bursts a channel and frame, and packet-stream bursts of at
+most 32 words about 970, roughly 3,100 mem cycles a channel and frame.
+
+Not checked: the whole-design testbench, the crossing check on a new netlist,
+and a place and route of the whole design. The whole-design lint stops on two
+width warnings at the `mem_top` occupancy ports in `pcrd_top`, outside this
+unit, and reports nothing in the slot glue.
