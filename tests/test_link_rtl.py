@@ -92,12 +92,38 @@ CASES = {
     "slip": (4, LinkOptions(), [Fault("slip", 1, 0.5, lane=1, slip=10)]),
     "reset": (3, LinkOptions(), [Fault("reset", 1, 0.5, length=20)]),
     "overflow": (3, LinkOptions(), [Fault("stall", 1, 0.5, length=3000)]),
+    "excess": (2, LinkOptions(ppm=40), []),
 }
+
+
+def _excess_packets(frame, packets_of=link.frame_packets):
+    """Three bytes beyond the count of the first block whose last word is padded."""
+    packets = packets_of(frame)
+    for index, (packet_type, payload) in enumerate(packets):
+        if packet_type != link.BLOCK_HEADER:
+            continue
+        count = payload[7] | payload[8] << 8
+        last = index + 1
+        while packets[last + 1][0] == link.CODED_BYTES:
+            last += 1
+        if count % 4 and packets[last][0] == link.CODED_BYTES and len(packets[last][1]) <= 1021:
+            packets[last] = (link.CODED_BYTES, packets[last][1] + b"\xa5\x5a\xc3")
+            return packets
+    raise ValueError("no block with a padded last word")
 
 
 def _vectors(name):
     count, options, faults = CASES[name]
-    stream = stimulus.link_stream(_frames(count), options, faults)
+    if name == "excess":
+        # the padding of a block's last word meets bytes beyond its count
+        original = link.frame_packets
+        link.frame_packets = _excess_packets
+        try:
+            stream = stimulus.link_stream(_frames(count), options, faults)
+        finally:
+            link.frame_packets = original
+    else:
+        stream = stimulus.link_stream(_frames(count), options, faults)
     entries, counters = stimulus.expected_output(stream)
     vectors = BUILD / f"{name}.vectors"
     expected = BUILD / f"{name}.expected"

@@ -345,13 +345,31 @@ Word   Content
 The receiver decodes the end, start, idle and alignment symbols in the register
 that feeds the parser, and prepares every check of a header packet from its
 payload while the CRC bytes arrive, so the end symbol only combines registered
-results. Header fields, pass records and coded bytes pass through one 96-bit shift
-register, from which each output word is selected one cycle after the decision.
+results.
+
+Every payload byte enters a 32-bit word register from the top. Each full word of a
+packet except its last also moves on into a stash of two words, so a frame start
+packet ends with its first word at the far end of the stash and its last word in
+the word register, and a block header or frame end packet leaves each of its fields
+at a fixed place in the three. Each output word is selected one cycle after the
+decision from the word register, the far stash word, the half word kept from an
+even pass record, or the descriptor offset and error flags. The word register
+holds a pass entry word after the fourth byte of an even record and after the
+sixth byte of an odd one. After the second byte of an odd record its upper half
+joins the half word kept from the even record. The cumulative length is checked
+after the fourth byte of each record and the tag after the last. Coded bytes fill the word in the same way. When a block's byte count is not
+a multiple of four, its last word is padded by shifting in one to three zero bytes
+in the cycles after its last byte, while the CRC bytes arrive.
+
 The words that follow an end symbol (frame start words, the second descriptor
 word, the frame end words) come from a sequencer that runs for at most four
-cycles after it. No packet can give a word within eight cycles of an end symbol,
-and a simulation check reports any cycle in which both would give one.
+cycles after it, and the stash moves once for each frame start word after the
+first and once before the block count. No packet can give a word within eight
+cycles of an end symbol, and a simulation check reports any cycle in which both
+would give one. The abort word after a loss of alignment waits for a padding in
+progress, so the block's last word still comes first.
 
-Out of context on the LFE5U-85F the receiver uses 2 EBR, 1,556 LUT cells and 880
-flip-flops, and it closes 133 MHz on grades 8 and 7 (at least 168 MHz and 142 MHz
-over three seeds). The run records keep the figures of each run.
+Out of context on the LFE5U-85F the receiver uses 2 EBR, 1,436 LUT cells and 819
+flip-flops, and it closes 133 MHz on grades 8 and 7 (at least 177 MHz and 150 MHz
+over seeds 1 and 2 with the static placer). The run records keep the figures of
+each run.

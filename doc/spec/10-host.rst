@@ -217,8 +217,11 @@ BUS_OCCUPANCY and ALLOC_CYCLES hold the last sample.
 10.6 Clock and link monitors
 ----------------------------
 
-Every link clock and both PHY receive clocks drive a free-running 18-bit counter
-(``host_clock_probe``) whose Gray value the host synchronizes. The probe is reset
+Every link clock drives a free-running 18-bit counter (``host_clock_probe``) whose
+Gray value the host synchronizes. Only the presence of the PHY receive clocks is
+watched, so their probes are 4 bits wide and count modulo 16, which still changes
+the four Gray bits for any step of 1 to 15 counts between two host samples. A
+125 MHz clock advances 5 counts a host cycle. The probe is reset
 only at power-on, because the host watches it while the domain is in reset. A
 clock is stopped after 8 ticks of 32 host cycles (at most 10.24 us) in which
 the low four Gray bits did not change, and present again after 8 ticks in which

@@ -12,8 +12,3 @@ read_verilog -sv rtl/link/link_receiver.sv
 hierarchy -check -top link_receiver
 
 synth_ecp5 -top link_receiver -nowidelut -noflatten
-tee -o build/link/ooc/units.txt stat
-flatten
-opt_clean
-tee -o build/link/ooc/stat.txt stat
-write_json build/link/ooc/link_receiver.json

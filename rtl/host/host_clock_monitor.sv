@@ -103,7 +103,13 @@ module host_clock_monitor #(
     logic [PICK_BITS-1:0] pick;
     logic [WIDTH-1:0]     gray_pick;
     logic [WIDTH-1:0]     count_pick;
+    logic [WIDTH-1:0]     difference;
     logic [WIDTH-1:0]     start [0:RATE_PROBES-1];
+
+    // The probes are taken in a fixed order, so the window start counts
+    // rotate through one queue and the head always belongs to the probe
+    // being taken, which lets one subtractor serve them all.
+    assign difference = count_pick - start[0];
 
     always_comb begin
         gray_pick = '0;
@@ -126,11 +132,14 @@ module host_clock_monitor #(
                 pick <= '0;
             else if (pick != PICK_BITS'(RATE_PROBES))
                 pick <= pick + 1'b1;
+            if (pick != PICK_BITS'(RATE_PROBES)) begin
+                for (int q = 0; q < RATE_PROBES - 1; q++)
+                    start[q] <= start[q+1];
+                start[RATE_PROBES-1] <= count_pick;
+            end
             for (int q = 0; q < RATE_PROBES; q++)
-                if (pick == PICK_BITS'(q)) begin
-                    start[q]               <= count_pick;
-                    rate[WIDTH*q +: WIDTH] <= count_pick - start[q];
-                end
+                if (pick == PICK_BITS'(q))
+                    rate[WIDTH*q +: WIDTH] <= difference;
         end
 
 endmodule

@@ -831,10 +831,16 @@ module host_registers
         end
     end
 
+    // Only the low EVENT_BITS of an event slot reach its difference, so the
+    // upper bits are dropped before the slot multiplexer.
     logic [COUNT_BITS-1:0] count_array [0:31];
     always_comb
         for (int k = 0; k < 32; k++)
-            count_array[k] = count_value[COUNT_BITS*k +: COUNT_BITS];
+            if (EVENT_SLOTS[k])
+                count_array[k] = {{(COUNT_BITS-EVENT_BITS){1'b0}},
+                                  count_value[COUNT_BITS*k +: EVENT_BITS]};
+            else
+                count_array[k] = count_value[COUNT_BITS*k +: COUNT_BITS];
 
     logic clear_hits_sweep;
     assign clear_hits_sweep = clear_write && clear_address == sweep_count_address &&

@@ -118,14 +118,22 @@ module host_top
 
     assign probe_clock = {eth_rx_clock, link_clock};
 
+    // The PHY receive clocks are watched for presence only, which reads the
+    // low four Gray bits, so their probes count modulo 16.
     genvar g;
     generate
         for (g = 0; g < 6; g++) begin : probes
-            host_clock_probe #(.WIDTH(PROBE_BITS)) probe (
+            localparam int WIDTH = g < 4 ? PROBE_BITS : 4;
+
+            host_clock_probe #(.WIDTH(WIDTH)) probe (
                 .clock          (probe_clock[g]),
                 .power_on_reset (reset),
-                .gray           (probe_gray[PROBE_BITS*g +: PROBE_BITS])
+                .gray           (probe_gray[PROBE_BITS*g +: WIDTH])
             );
+
+            if (WIDTH < PROBE_BITS) begin : unused
+                assign probe_gray[PROBE_BITS*g + WIDTH +: PROBE_BITS - WIDTH] = '0;
+            end
         end
     endgenerate
 

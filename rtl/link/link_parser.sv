@@ -75,9 +75,9 @@ module link_parser (
     } follow_t;
 
     // word sources of the emit register
-    typedef enum logic [3:0] {
-        SOURCE_NONE, SOURCE_LOW, SOURCE_MIDDLE, SOURCE_HIGH, SOURCE_ENTRY_PAIR, SOURCE_ENTRY_TAIL,
-        SOURCE_CODED, SOURCE_OFFSET, SOURCE_BLOCKS, SOURCE_ABORT
+    typedef enum logic [2:0] {
+        SOURCE_NONE, SOURCE_STASH, SOURCE_WORD, SOURCE_ENTRY_PAIR, SOURCE_ENTRY_TAIL,
+        SOURCE_OFFSET, SOURCE_BLOCKS, SOURCE_ABORT
     } source_t;
 
     function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
@@ -100,7 +100,10 @@ module link_parser (
     logic [10:0]  payload_left, payload_left_n;
     logic [1:0]   crc_count, crc_count_n;
     logic [31:0]  crc, crc_n;
-    logic [95:0]  buffer, buffer_n;
+    logic [31:0]  word, word_n;
+    logic [31:0]  stash_low, stash_high;
+    logic         stash, stash_n;
+    logic [1:0]   fill, fill_n;
     logic         stream, stream_n;
     logic [2:0]   record_position, record_position_n;
     logic         excess, excess_n;
@@ -108,8 +111,8 @@ module link_parser (
     logic         in_frame, in_frame_n;
     logic [9:0]   flags, flags_n;
     logic [15:0]  next_index, next_index_n;
-    logic [31:0]  byte_total, byte_total_n;
-    logic [19:0]  coded_offset, coded_offset_n;
+    logic [31:0]  byte_total;
+    logic [19:0]  coded_offset;
     logic         parity, parity_n;
     logic [15:0]  high_half, high_half_n;
     logic [6:0]   previous_key, previous_key_n;
@@ -119,17 +122,16 @@ module link_parser (
     logic [15:0]  block_bytes, block_bytes_n;
     logic [7:0]   block_zero_bitplanes, block_zero_bitplanes_n;
     logic [3:0]   block_subband, block_subband_n;
-    logic [10:0]  record_length, record_length_n;
     logic         passes_zero, passes_zero_n;
     logic         passes_over, passes_over_n;
-    logic [5:0]   records_seen, records_seen_n;
+    logic [5:0]   records_seen;
     logic         records_done, records_done_n;
-    logic [15:0]  last_cumulative, last_cumulative_n;
+    logic [15:0]  last_cumulative;
     logic [15:0]  coded_left, coded_left_n;
     logic         coded_last, coded_last_n;
     logic         coded_done, coded_done_n;
     logic [1:0]   byte_lane, byte_lane_n;
-    logic [31:0]  coded_word, coded_word_n;
+    logic         length_check, length_check_n;
     logic         record_check, record_check_n;
     logic         offset_advance, offset_advance_n;
 
@@ -170,8 +172,8 @@ module link_parser (
     // Checks prepared while the CRC bytes arrive
     // ------------------------------------------------------------------------
 
-    // A header packet's payload is complete in the buffer at least four
-    // cycles before its end symbol, so these are registered from the buffer.
+    // A header packet's payload is complete in the word and the stash at
+    // least four cycles before its end symbol, so these are registered.
     logic        crc_good;
     logic        header_order_bad;
     logic        header_format_bad;
@@ -182,7 +184,6 @@ module link_parser (
     logic        end_order_bad;
     logic        start_room;
     logic        block_incomplete;
-    logic [31:0] byte_total_sum;
     logic        records_last;
 
     logic [15:0] header_index;
@@ -194,13 +195,13 @@ module link_parser (
     logic [15:0] header_bytes;
     logic [6:0]  header_key;
 
-    assign header_index          = buffer[39:24];
-    assign header_component      = buffer[47:40];
-    assign header_resolution     = buffer[55:48];
-    assign header_band           = buffer[63:56];
-    assign header_zero_bitplanes = buffer[71:64];
-    assign header_passes         = buffer[79:72];
-    assign header_bytes          = buffer[95:80];
+    assign header_index          = stash_high[15:0];
+    assign header_component      = stash_high[23:16];
+    assign header_resolution     = stash_high[31:24];
+    assign header_band           = stash_low[7:0];
+    assign header_zero_bitplanes = word[7:0];
+    assign header_passes         = word[15:8];
+    assign header_bytes          = word[31:16];
     assign header_key            = {header_component[1:0], header_resolution[2:0], header_band[1:0]};
 
     // the last symbol before an end symbol is the packet's last CRC byte
@@ -221,10 +222,9 @@ module link_parser (
         header_subband    <= (header_resolution[2:0] == 3'd0) ? 4'd0
                              : {1'b0, header_resolution[2:0]} + {header_resolution[2:0], 1'b0}
                                + {2'b00, header_band[1:0]} - 4'd3;
-        end_order_bad     <= (buffer[63:48] != next_index) || (buffer[95:64] != byte_total);
+        end_order_bad     <= (stash_low[15:0] != next_index) || (word != byte_total);
         start_room        <= (queue_level <= START_LIMIT);
         block_incomplete  <= block_open && (({2'b00, records_seen} != block_passes) || !coded_done);
-        byte_total_sum    <= byte_total + {16'd0, header_bytes};
         records_last      <= ({2'b00, records_seen} + 8'd1) == block_passes;
     end
 
@@ -256,15 +256,13 @@ module link_parser (
         payload_left_n         = payload_left;
         crc_count_n            = crc_count;
         crc_n                  = crc;
-        buffer_n               = buffer;
+        word_n                 = word;
         stream_n               = stream;
         record_position_n      = record_position;
         excess_n               = excess;
         in_frame_n             = in_frame;
         flags_n                = flags;
         next_index_n           = next_index;
-        byte_total_n           = byte_total;
-        coded_offset_n         = coded_offset;
         parity_n               = parity;
         high_half_n            = high_half;
         previous_key_n         = previous_key;
@@ -273,17 +271,16 @@ module link_parser (
         block_bytes_n          = block_bytes;
         block_zero_bitplanes_n = block_zero_bitplanes;
         block_subband_n        = block_subband;
-        record_length_n        = record_length;
         passes_zero_n          = passes_zero;
         passes_over_n          = passes_over;
-        records_seen_n         = records_seen;
         records_done_n         = records_done;
-        last_cumulative_n      = last_cumulative;
         coded_left_n           = coded_left;
         coded_last_n           = coded_last;
         coded_done_n           = coded_done;
         byte_lane_n            = byte_lane;
-        coded_word_n           = coded_word;
+        stash_n                = 1'b0;
+        fill_n                 = fill;
+        length_check_n         = 1'b0;
         record_check_n         = 1'b0;
         offset_advance_n       = 1'b0;
         follow_n               = follow;
@@ -305,26 +302,24 @@ module link_parser (
         rule_junk        = junk;
         packet_end       = symbol_end && (state == PARSE_END);
         full_length      = {value, length_low};
-        tag              = buffer[95:80];
-        cumulative       = buffer[47:32];
+        tag              = word[31:16];
+        cumulative       = word[15:0];
 
-        // the descriptor's second word has taken the offset
-        if (offset_advance)
-            coded_offset_n = coded_offset + 20'(({4'd0, block_bytes} + 20'd3) >> 2);
+        // length check, the cycle after a record's fourth byte
+        if (length_check) begin
+            if (cumulative < last_cumulative || (records_last && cumulative != block_bytes))
+                events[E_LENGTH] = 1'b1;
+        end
 
-        // record checks, the cycle after a record's last byte
+        // record check, the cycle after a record's last byte
         if (record_check) begin
             if (tag[15:12] != block_subband || {2'b00, tag[11:6]} != block_zero_bitplanes
                 || tag[5:0] != records_seen) begin
                 events[E_RECORD] = 1'b1;
                 record_strobe_n  = 1'b1;
             end
-            if (cumulative < last_cumulative || (records_last && cumulative != block_bytes))
-                events[E_LENGTH] = 1'b1;
-            last_cumulative_n = cumulative;
-            records_seen_n    = records_seen + 6'd1;
             if (!parity)
-                high_half_n = buffer[79:64];
+                high_half_n = word[15:0];
             parity_n = !parity;
         end
 
@@ -378,8 +373,6 @@ module link_parser (
                                     if (start_room) begin
                                         in_frame_n     = 1'b1;
                                         next_index_n   = '0;
-                                        byte_total_n   = '0;
-                                        coded_offset_n = '0;
                                         parity_n       = 1'b0;
                                         previous_key_n = '0;
                                         block_open_n   = 1'b0;
@@ -404,21 +397,17 @@ module link_parser (
                                         block_bytes_n          = header_bytes;
                                         block_zero_bitplanes_n = header_zero_bitplanes;
                                         block_subband_n        = header_subband;
-                                        record_length_n        = {header_passes, 3'd0};
                                         passes_zero_n          = (header_passes == 8'd0);
                                         passes_over_n          = (header_passes > MAX_PASSES);
                                         block_open_n           = 1'b1;
-                                        records_seen_n         = '0;
                                         records_done_n         = 1'b0;
-                                        last_cumulative_n      = '0;
                                         coded_left_n           = header_bytes;
                                         coded_last_n           = header_bytes_one;
                                         coded_done_n           = header_bytes_zero;
                                         byte_lane_n            = 2'd0;
-                                        byte_total_n           = byte_total_sum;
                                         emit                   = 1'b1;
                                         emit_data              = 1'b1;
-                                        emit_source            = SOURCE_HIGH;
+                                        emit_source            = SOURCE_WORD;
                                         emit_kind              = KIND_DESCRIPTOR;
                                         follow_n               = FOLLOW_DESCRIPTOR;
                                     end
@@ -493,7 +482,7 @@ module link_parser (
                                     events[E_ORDER] = 1'b1;
                                 else if (passes_over)
                                     ;
-                                else if (full_length[10:0] != record_length)
+                                else if (full_length[10:0] != {block_passes, 3'd0})
                                     events[E_FORMAT] = 1'b1;
                                 else begin
                                     stream_n       = 1'b1;
@@ -516,50 +505,51 @@ module link_parser (
                         end
                     end
                     PARSE_PAYLOAD: begin
-                        buffer_n       = {value, buffer[95:8]};
-                        payload_left_n = payload_left - 11'd1;
+                        word_n            = {value, word[31:8]};
+                        payload_left_n    = payload_left - 11'd1;
+                        record_position_n = record_position + 3'd1;
                         if (payload_left == 11'd1)
                             state_n = PARSE_CRC;
+
+                        // every full word but the last goes to the stash
+                        if (record_position[1:0] == 2'd3 && payload_left != 11'd1)
+                            stash_n = 1'b1;
+
                         if (stream && type_is[2]) begin
-                            record_position_n = record_position + 3'd1;
                             if (record_position == 3'd1 && parity) begin
                                 emit        = 1'b1;
                                 emit_data   = 1'b1;
                                 emit_source = SOURCE_ENTRY_PAIR;
-                            end else if (record_position == 3'd5 && parity) begin
-                                emit        = 1'b1;
-                                emit_data   = 1'b1;
-                                emit_source = SOURCE_HIGH;
-                            end else if (record_position == 3'd7) begin
-                                record_check_n = 1'b1;
+                            end else if (record_position == 3'd3) begin
+                                length_check_n = 1'b1;
                                 if (!parity) begin
                                     emit        = 1'b1;
                                     emit_data   = 1'b1;
-                                    emit_source = SOURCE_MIDDLE;
+                                    emit_source = SOURCE_WORD;
                                 end
-                            end
+                            end else if (record_position == 3'd5 && parity) begin
+                                emit        = 1'b1;
+                                emit_data   = 1'b1;
+                                emit_source = SOURCE_WORD;
+                            end else if (record_position == 3'd7)
+                                record_check_n = 1'b1;
                         end else if (stream) begin
                             if (coded_done) begin
                                 if (!excess)
                                     events[E_LENGTH] = 1'b1;
                                 excess_n = 1'b1;
                             end else begin
-                                case (byte_lane)
-                                    2'd0: coded_word_n = {24'd0, value};
-                                    2'd1: coded_word_n[15:8]  = value;
-                                    2'd2: coded_word_n[23:16] = value;
-                                    default: coded_word_n[31:24] = value;
-                                endcase
                                 byte_lane_n  = byte_lane + 2'd1;
                                 coded_left_n = coded_left - 16'd1;
                                 coded_last_n = (coded_left == 16'd2);
                                 coded_done_n = coded_last;
-                                if (byte_lane == 2'd3 || coded_last) begin
+                                if (byte_lane == 2'd3) begin
                                     emit        = 1'b1;
                                     emit_data   = 1'b1;
-                                    emit_source = SOURCE_CODED;
+                                    emit_source = SOURCE_WORD;
                                     emit_kind   = KIND_CODED;
-                                end
+                                end else if (coded_last)
+                                    fill_n = ~byte_lane;
                             end
                         end
                     end
@@ -569,6 +559,20 @@ module link_parser (
                             state_n = PARSE_END;
                     end
                 endcase
+            end
+        end
+
+        // A block's last word is padded by shifting in zero bytes. The padding
+        // wins over a byte in those cycles, which can only be a CRC byte or a
+        // byte beyond the block's count.
+        if (fill != 2'd0) begin
+            word_n = {8'd0, word[31:8]};
+            fill_n = fill - 2'd1;
+            if (fill == 2'd1) begin
+                emit        = 1'b1;
+                emit_data   = 1'b1;
+                emit_source = SOURCE_WORD;
+                emit_kind   = KIND_CODED;
             end
         end
 
@@ -587,17 +591,17 @@ module link_parser (
         case (follow)
             FOLLOW_START0: begin
                 follow_emit   = 1'b1;
-                follow_source = SOURCE_LOW;
+                follow_source = SOURCE_STASH;
                 follow_n      = FOLLOW_START1;
             end
             FOLLOW_START1: begin
                 follow_emit   = 1'b1;
-                follow_source = SOURCE_MIDDLE;
+                follow_source = SOURCE_STASH;
                 follow_n      = FOLLOW_START2;
             end
             FOLLOW_START2: begin
                 follow_emit   = 1'b1;
-                follow_source = SOURCE_HIGH;
+                follow_source = SOURCE_STASH;
                 follow_n      = FOLLOW_NONE;
             end
             FOLLOW_DESCRIPTOR: begin
@@ -610,7 +614,7 @@ module link_parser (
             FOLLOW_TERM: begin
                 follow_emit = 1'b1;
                 if (flags == '0) begin
-                    follow_source = SOURCE_HIGH;
+                    follow_source = SOURCE_WORD;
                     follow_kind   = KIND_FRAME_END;
                     good_strobe_n = 1'b1;
                     follow_n      = FOLLOW_END;
@@ -629,7 +633,7 @@ module link_parser (
                 follow_n      = FOLLOW_NONE;
             end
             default: begin
-                if (abort_pending) begin
+                if (abort_pending && fill == 2'd0) begin
                     follow_emit     = 1'b1;
                     follow_source   = SOURCE_ABORT;
                     follow_kind     = KIND_FRAME_ABORT;
@@ -673,21 +677,33 @@ module link_parser (
     // ------------------------------------------------------------------------
 
     // The word is taken from registers one cycle after it was decided, when
-    // the buffer and the coded word already hold the byte that completed it.
+    // the word register already holds the byte that completed it.
     always_comb begin
         word_valid = (source != SOURCE_NONE);
         word_kind  = source_kind;
         case (source)
-            SOURCE_LOW:        word_data = buffer[31:0];
-            SOURCE_MIDDLE:     word_data = buffer[63:32];
-            SOURCE_HIGH:       word_data = buffer[95:64];
-            SOURCE_ENTRY_PAIR: word_data = {buffer[95:80], high_half};
+            SOURCE_STASH:      word_data = stash_high;
+            SOURCE_WORD:       word_data = word;
+            SOURCE_ENTRY_PAIR: word_data = {word[31:16], high_half};
             SOURCE_ENTRY_TAIL: word_data = {16'd0, high_half};
-            SOURCE_CODED:      word_data = coded_word;
-            SOURCE_OFFSET:     word_data = {coded_offset, buffer[35:24]};
-            SOURCE_BLOCKS:     word_data = {16'd0, buffer[63:48]};
+            SOURCE_OFFSET:     word_data = {coded_offset, stash_high[11:0]};
+            SOURCE_BLOCKS:     word_data = {16'd0, stash_high[15:0]};
             default:           word_data = {22'd0, abort_flags};
         endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Stash
+    // ------------------------------------------------------------------------
+
+    // The full words of a header packet move through the stash, the first one
+    // ending in stash_high. After a frame start the stash moves once for each
+    // further word sent, and after a frame end once for the block count.
+    always_ff @(posedge clock) begin
+        if (stash || follow == FOLLOW_START1 || follow == FOLLOW_START2 || follow == FOLLOW_TERM) begin
+            stash_high <= stash_low;
+            stash_low  <= word;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -702,6 +718,9 @@ module link_parser (
             in_frame        <= 1'b0;
             flags           <= '0;
             block_open      <= 1'b0;
+            length_check    <= 1'b0;
+            stash           <= 1'b0;
+            fill            <= 2'd0;
             record_check    <= 1'b0;
             offset_advance  <= 1'b0;
             follow          <= FOLLOW_NONE;
@@ -727,6 +746,9 @@ module link_parser (
             in_frame        <= in_frame_n;
             flags           <= flags_n;
             block_open      <= block_open_n;
+            length_check    <= length_check_n;
+            stash           <= stash_n;
+            fill            <= fill_n;
             record_check    <= record_check_n;
             offset_advance  <= offset_advance_n;
             follow          <= follow_n;
@@ -748,6 +770,31 @@ module link_parser (
         end
     end
 
+    // Frame totals restart in the first follow cycle of a frame start, and a
+    // block is added once its descriptor has taken the offset.
+    always_ff @(posedge clock) begin
+        if (follow == FOLLOW_START0) begin
+            byte_total   <= '0;
+            coded_offset <= '0;
+        end else if (offset_advance) begin
+            byte_total   <= byte_total + {16'd0, block_bytes};
+            coded_offset <= coded_offset + {6'd0, block_bytes[15:2]} + {19'd0, block_bytes[1:0] != 2'd0};
+        end
+    end
+
+    // block counts restart at the same point
+    always_ff @(posedge clock) begin
+        if (offset_advance) begin
+            records_seen    <= '0;
+            last_cumulative <= '0;
+        end else begin
+            if (record_check)
+                records_seen <= records_seen + 6'd1;
+            if (length_check)
+                last_cumulative <= cumulative;
+        end
+    end
+
     // counters count the strobes of the cycle before
     assign frames_good_n    = frames_good + {15'd0, good_strobe};
     assign frames_dropped_n = frames_dropped + {14'd0, dropped_strobe};
@@ -763,12 +810,10 @@ module link_parser (
         payload_left         <= payload_left_n;
         crc_count            <= crc_count_n;
         crc                  <= crc_n;
-        buffer               <= buffer_n;
+        word                 <= word_n;
         record_position      <= record_position_n;
         excess               <= excess_n;
         next_index           <= next_index_n;
-        byte_total           <= byte_total_n;
-        coded_offset         <= coded_offset_n;
         parity               <= parity_n;
         high_half            <= high_half_n;
         previous_key         <= previous_key_n;
@@ -776,17 +821,13 @@ module link_parser (
         block_bytes          <= block_bytes_n;
         block_zero_bitplanes <= block_zero_bitplanes_n;
         block_subband        <= block_subband_n;
-        record_length        <= record_length_n;
         passes_zero          <= passes_zero_n;
         passes_over          <= passes_over_n;
-        records_seen         <= records_seen_n;
         records_done         <= records_done_n;
-        last_cumulative      <= last_cumulative_n;
         coded_left           <= coded_left_n;
         coded_last           <= coded_last_n;
         coded_done           <= coded_done_n;
         byte_lane            <= byte_lane_n;
-        coded_word           <= coded_word_n;
         source_kind          <= source_kind_n;
         abort_flags          <= abort_flags_n;
     end

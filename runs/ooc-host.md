@@ -1,7 +1,10 @@
 # Host unit out of context, and the I/O ring check
 
 Both runs come from `sh flow/ooc/host.sh` (Yosys 0.69 with `read_slang`, nextpnr-ecp5
-0.11.1, seed 1). The host unit (`host_top`) is placed and routed out of context at a
+0.11.1). The runs below up to the section on area used seed 1 and the default
+placer. The script now places the host unit with `--placer static` on seeds 1 and
+2 side by side, writes into `$OOC_BUILD` (default `build/ooc-host`), and skips the
+ring check when `SKIP_RING=1`. The host unit (`host_top`) is placed and routed out of context at a
 33 MHz target on grades 8 and 7. The I/O ring check wrapper `pcrd_top_io_check` holds
 `pcrd_clocks`, `pcrd_io`, `host_top` and small stand-ins in the other domains, and is
 packed and then placed and routed with `constraints/pins.lpf` on both grades.
@@ -38,6 +41,63 @@ the SPI slave and 91 LUT4 and 5 CCU2C for the MDIO master. This is listed as a k
 miss. Narrower counter inputs, rate and high-water values written into the staging
 memory instead of read from registers, and a shared presence timer are the next
 candidates.
+
+## Host unit area
+
+The host unit was reduced without a change at the ports of `host_top`. The table
+gives the nextpnr figures of grade 8 seed 1 and the host clock Fmax of each run,
+with the static placer, before and after the change. LUT equivalent is LUT4 + 2
+CCU2C from a synthesis of `host_top` with `read_slang --keep-hierarchy`, as in the
+whole-design flow, which keeps every module apart.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| TRELLIS_COMB | 3,611 | 3,547 |
+| TRELLIS_FF | 2,574 | 2,568 |
+| DP16KD | 2 | 2 |
+| MULT18X18D | 0 | 0 |
+| LUT equivalent, kept hierarchy | 3,666 | 3,421 |
+| LUT equivalent of host_registers | 2,314 | 2,191 |
+| LUT equivalent of host_clock_monitor | 313 | 251 |
+| Flip-flops, kept hierarchy | 2,731 | 2,673 |
+| Grade 8, seed 1 | 107.42 MHz | 105.09 MHz |
+| Grade 8, seed 2 | 106.92 MHz | 105.41 MHz |
+| Grade 7, seed 1 | 93.18 MHz | 90.01 MHz |
+| Grade 7, seed 2 | 92.55 MHz | 85.11 MHz |
+
+Commands, from the repository root:
+
+    SKIP_RING=1 sh flow/ooc/host.sh
+    python3 -m pytest -q tests/test_rtl_host.py tests/test_interface_registers.py
+
+Cause. With the hierarchy kept, `host_registers` cannot see that `host_top` feeds
+zeros into the upper eight bits of the 20 event slots of the counter sweep, so
+the 32-way slot multiplexer was built 12 bits wide for every slot. The two PHY
+receive clock probes counted 18 bits, although only presence is taken from them.
+The clock monitor subtracted the window start of each of the four link probes in
+its own 18-bit subtractor.
+
+Fix. The sweep drops the upper bits of every slot that EVENT_SLOTS marks, whose
+difference is taken at 4 bits anyway, before the multiplexer, so those bits now
+choose among the 12 link error slots only. The PHY probes count 4 bits. The
+flattened out-of-context netlist was already free of both. The monitor takes the
+link probes in a fixed order after each window, so their start counts now rotate
+through a queue of four whose head always belongs to the probe being taken, and
+one subtractor serves all four. Only this last change shows in the flattened
+netlist (64 cells fewer).
+
+The goal of 2,500 LUT equivalents is not met. Two further changes were tried and
+undone because they gave no gain: a one-hot read multiplexer registered with the
+request (8 LUT equivalents less, 7 flip-flops more), and a high-water update that
+compares with the stored value instead of the cleared one (15 more). Removing one
+part at a time from `host_registers` alone gives these shares: high-water logic
+of the four links about 270, bus occupancy peak logic about 200, snapshot streams
+about 130, sweep adder and saturation about 85, link clock rate read about 85,
+allocation cycle read about 65 and write forwarding about 90. The rest of the unit
+is the reset controller (307), the clock monitor (251), the SPI slave (137), the
+six probes (156), the sample sinks (about 150) and the MDIO master (101). Each
+needs its own structure change, such as one shared maximum unit for the five
+sampled values with its state in distributed RAM, to come near the goal.
 
 ## I/O ring check
 
@@ -77,3 +137,7 @@ unchecked here. Cross-domain paths are not timed by nextpnr; the figures above a
 worst path it listed for each pair of clocks, not a full list of crossings. The
 stand-ins of the wrapper are not the units, so the figures say nothing about their
 paths.
+
+After the area change only the host unit was placed again. The ring check was
+not run, and the host testbench (Icarus and Verilator) and the register map test
+passed.

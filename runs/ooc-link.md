@@ -1,20 +1,89 @@
 # Link receiver out of context
 
-The link receiver (`rtl/link`, top `link_receiver`) was synthesized with
+The link receiver (`rtl/link`, top `link_receiver`) is synthesized with
 `yosys synth_ecp5 -nowidelut` and placed and routed out of context with
 `nextpnr-ecp5 --85k --package CABGA554 --out-of-context --freq 133` on speed
-grades 8 and 7, seeds 1 to 3. The target of 133 MHz is a third above the 100 MHz
-forwarded link clock.
+grades 8 and 7. The target of 133 MHz is a third above the 100 MHz forwarded
+link clock. `flow/ooc/link.sh` now runs seeds 1 and 2 side by side with
+`--placer static` and writes into `$OOC_BUILD` (default `build/link/ooc`).
 
 Commands, from the repository root:
 
-    bash flow/ooc/link.sh                          # synthesis, seed 1, grades 8 and 7
-    SEED=2 SKIP_SYNTH=1 bash flow/ooc/link.sh
-    SEED=3 SKIP_SYNTH=1 bash flow/ooc/link.sh
+    bash flow/ooc/link.sh
+    python3 -m pytest -q -m 'not full' tests/test_link_rtl.py
 
-## Result
+## Area
 
-Every run meets 133 MHz. The last Fmax line of each nextpnr log is given below.
+The receiver was reduced without a change at its ports or in its output words.
+The table gives the nextpnr figures of grade 8 seed 1 (the cell counts are the
+same for every run) and the last Fmax line of each run, all with the static
+placer. The before column is the same flow on the sources before the change.
+LUT equivalent is LUT4 + 2 CCU2C + 2 DPR16X4 from a synthesis of the receiver
+alone with `read_slang --keep-hierarchy`, as in the whole-design flow.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| TRELLIS_COMB | 1,556 | 1,436 |
+| TRELLIS_FF | 880 | 819 |
+| DP16KD | 2 | 2 |
+| MULT18X18D | 0 | 0 |
+| LUT equivalent, receiver | 1,368 | 1,267 |
+| LUT equivalent, parser | 950 | 849 |
+| Grade 8, seed 1 | 174.46 MHz | 177.59 MHz |
+| Grade 8, seed 2 | 171.56 MHz | 180.96 MHz |
+| Grade 7, seed 1 | 150.33 MHz | 150.94 MHz |
+| Grade 7, seed 2 | 154.56 MHz | 152.98 MHz |
+
+Every run passes 133 MHz. The worst grade 7 path now runs from the word register
+through the cumulative length compare into the frame flags:
+
+    Info: Critical path report for clock 'clock' (posedge -> posedge):
+    Info:   clk-to-q  0.46  0.46 Source parser.word_TRELLIS_FF_Q_23.Q
+    Info:      setup  0.00  6.62 Source parser.flags_TRELLIS_FF_Q_5.DI
+    Info: 1.71 ns logic, 4.92 ns routing
+
+Cause. The parser held every packet in a 96-bit byte shift register and built
+coded words in a separate 32-bit register, so its output multiplexer chose among
+nine 32-bit sources. The frame byte total had its own 32-bit sum register, and
+the offset adder added three before a shift.
+
+Fix. Payload bytes now enter one 32-bit word register. The full words of a header
+packet move on into a two-word stash, which the follow sequencer also shifts, so
+the frame start words always leave from one stash word. Pass entry words are
+taken from the word register at the fourth byte of a record, which moves the
+cumulative length check from the record's last byte to its fourth. A block's
+last coded word is padded by shifting in zero bytes for one to three cycles
+while the CRC bytes arrive, instead of writing bytes by lane. The byte total,
+the offset, the record count and the last cumulative length are updated in the
+cycle after the second descriptor word, the offset with the rounding as a carry.
+The output multiplexer now has seven sources, most of them narrow. The parser
+went from 950 to 849 LUT equivalents and from 558 to 497 flip-flops.
+
+The goal of 1,000 LUT equivalents a receiver is not met. What remains of the
+parser is mostly function of the link format: six 16-bit error counters (about
+110), the CRC (about 65), the header, record and frame end checks with the 32-bit
+byte total (about 210), and the packet sequencer. These shares come from removing
+one part at a time from the parser alone. The three lanes (189), the deskew
+queues (117), the deskew (66) and the output queue (46) were not changed.
+
+A padded word now leaves up to three cycles later than before. An abort word
+after a loss of alignment waits for a padding in progress, so that the block's
+last word still comes first. If the output queue is full at that point and the
+link drops in those cycles, the dropped word no longer adds the overflow class to
+the abort word, because the frame is already closed. No test covers that case.
+
+A receiver case (excess) was added to `tests/test_link_rtl.py`. It sends three
+bytes beyond the count of a block whose last word is padded, right after its
+last byte, so the padding and those bytes meet. It passed in Icarus and
+Verilator, and it failed on a copy of the parser in which those bytes win over
+the padding:
+
+    link tb: word 50 is 4 a5f977c6, expected 4 00f977c6
+
+## Result of the timing closure
+
+These runs used the default placer and seeds 1 to 3. Every run met 133 MHz. The
+last Fmax line of each nextpnr log is given below.
 
 | Grade | Seed | Fmax line |
 | --- | --- | --- |
@@ -38,9 +107,10 @@ synthesis statistics) the parser takes about 970, the three lanes 189, the three
 deskew queues 117, the deskew 69 and the output queue 46. The parser carries every
 record and frame check of the link format, 16-bit counters for six events, the
 compaction into descriptors and pass entries, and the registers that hold its
-checks ahead of the end symbol for 133 MHz. No further reduction was attempted.
+checks ahead of the end symbol for 133 MHz. The area section above starts from
+these figures.
 
-The worst path on grade 7 now runs from the EBR decode table's output to the
+The worst path on grade 7 then ran from the EBR decode table's output to the
 fabric register behind it (6.70 to 7.00 ns of 7.52 ns). The DP16KD is used
 without its output register, whose clock-to-output takes about 4.3 ns of that.
 
@@ -81,3 +151,8 @@ promoted to a global network, so the figures hold for the unit alone and not for
 its place in the full device. Yosys takes about 25 s to evaluate the decode table
 function that fills the EBR contents. A test outside CI (marked full) compares the
 contents it computes with the model for all 1,024 codes, and it passed.
+
+The area change was checked with the receiver tests in Icarus and Verilator (23
+passed) and out of context on seeds 1 and 2 only. The whole design was
+not synthesized again here, so the per-unit table of the specification still
+holds the figures from before the change.
