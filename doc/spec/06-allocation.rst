@@ -333,80 +333,110 @@ block descriptor), because their time is set by the SDRAM share.
 
 In the worst frame of a channel every block has 46 passes (54,510 records), there
 are 16 layers, every layer takes 3 searches of 7 scans, 17 sizings and a commit,
-and the pool is full. The count per channel at N = 8, K = 3 and C = 16,384 is
-given in the table below.
+and the pool is full. The count below uses the costs of the RTL (section 6.14.5)
+at N = 8, K = 3 and C = 16,384, and a Tier-2 sizer that takes 2 clocks a block
+plus 16 (section 7.7.3).
 
-====================================  ==================================  =========
-Stage                                 Count                               Cycles
-====================================  ==================================  =========
-Stack stage and block ends            1,185 blocks x 139                  164,715
-Floor steps                           256                                 256
-Compactions                           10 x (2,048 + 1,185)                32,330
-Hull building                                                             197,301
-Scans                                 16 x 3 x 7 = 336, x 2,060           692,160
-Sizings                               16 x 17 = 272, x 2,882              783,904
-Commits                               16 x 2,882                          46,112
-Search and Tier-2 sizing                                                  1,522,176
-====================================  ==================================  =========
+A sizing pass reads every stored entry of a block, 8 a clock, while the sizer
+takes a block every 2 clocks, and the 16-entry FIFO between them does not hide a
+long run of large blocks. Block b therefore costs max(2, ceil(n(b) / 8)) clocks.
+With 16,384 entries of at most 46 a block, the costliest pool holds 399 blocks of
+41 entries (6 windows each), one of 25 entries and 785 empty blocks, which gives
+3,968 clocks, and the start, the latency to the block port, the sizer's last 16
+clocks and the decision add 35. The count per channel is given in the table below.
 
-A block of n passes costs at most 3n + 1 cycles in the stack stage and at its end.
-A frame has at most 10 compactions, because the first comes after 16,384 stores,
-each later one after at least 4,096 more, and a frame has at most 54,510
-segments. A sizing pass costs 2 x 1,185 + 16 cycles, plus one for each block that
-holds 33 or more entries, of which the pool has room for at most 496.
+============================================  ===============================  =========
+Stage                                         Count                            Cycles
+============================================  ===============================  =========
+Scans                                         16 x 3 x 7 = 336, x 2,061        692,496
+Sizing passes                                 16 x 17 = 272, x 4,003           1,088,816
+Commits                                       16 x 4,003                       64,048
+Search starts, bisection steps, layer starts  16 x (3 x 3 + 14 x 2 + 4) + 2    658
+Search and Tier-2 sizing                                                       1,846,018
+============================================  ===============================  =========
 
-The hull builder needs at most 197,301 cycles (1.97 ms at 100 MHz) but waits for
-its pass entries. The pass entries and block descriptors of a channel are 336,540
-bytes. The SDRAM is assumed to give the pass-entry reads of all four channels
-together at least 1.0 Gb/s (25% of the 4.0 Gb/s bus) while they run, and the bus
-arithmetic of section 5 must show this share. Four channels that end together
-then read their 1,346,160 bytes in 10.77 ms. A channel's builder needs 3.62
-cycles a record in the worst case, and a record of 48 bits arrives no more often
-than every 4.8 cycles even when one channel has the whole share, so hull building
-ends when the reads end. The allocation time is therefore
+The model's cost table (section 6.11) gives 1,522,176 cycles for the same frame,
+because it counts 2 x 1,185 + 16 + 496 = 2,882 cycles a sizing pass.
+
+Hull building and the pool load run while the pass entries are read. The hull
+builder takes 2.88 cycles a pass on the synthetic 1080p frame of
+runs/alloc-cycles.md, 156,989 cycles for 54,510 records at that rate. This is
+not yet a worst-case measurement. A frame makes room in the pool at most 10
+times, because the first time comes after 16,384 stores, each later one after at
+least 4,096 more, and a frame has at most 54,510 segments. Making room takes at
+most 5 count scans (10,305 cycles), a compaction walk over 16,384 entries and
+1,186 blocks (17,213 cycles) and 24 cycles of control, 27,542 cycles in all, so
+the pool adds at most 275,420 cycles. Hull building and the pool load then take
+about 432,409 cycles, 7.9 cycles a record.
+
+The pass entries and block descriptors of a channel are 336,540 bytes. The SDRAM
+is assumed to give the pass-entry reads of all four channels together at least
+1.0 Gb/s (25% of the 4.0 Gb/s bus) while they run, and section 12 takes 11.1 ms
+for them from the full-size arbiter run. A record of 48 bits then arrives every
+19.2 cycles per channel when four channels share the reads (4.8 cycles when one
+has them all), so hull building keeps up with shared reads. While the pool makes
+room, its hull builder and with it the channel's reads stop, and four channels
+with the same frame stop together, which can lengthen the reads by up to 275,420
+cycles (2.75 ms). The allocation time is therefore
 
 .. code-block:: text
 
-   T(alloc) = 10.77 ms + 1,522,176 / f(alloc)
+   T(alloc) = T(reads) + T(room) + 1,846,018 / f(alloc)
 
-Two limits bound it. The codestream must be sent within two frame periods
-(66.7 ms) of the last pass record. The latency budget gives 0.1 ms of link FIFO
-drain, 3 ms to write the packet stream and 30 ms of paced sending besides
-T(alloc), so T(alloc) <= 33.6 ms. The pool and the Tier-2 builder must also be
-free when the next frame is complete, one frame period (33.3 ms) later, so
-T(alloc) + 3 ms <= 33.3 ms. The second limit is the tighter one and needs
-f(alloc) >= 1,522,176 / 19.56 ms = 77.8 MHz.
+with T(room) between 0 (no frame fills the pool) and 2.75 ms. Two limits bound
+it. The codestream must be sent within two frame periods (66.7 ms) of the last
+pass record, with 0.1 ms of link FIFO drain, the packet streams written to SDRAM
+and 30 ms of paced sending besides T(alloc). The pool and the Tier-2 builder must
+also be free when the next frame is complete, one frame period (33.3 ms) after the
+last record. The worst case at 100 MHz is given in the table below, in ms from
+the last pass record, where the Tier-2 column is the time to write the packet
+streams and both sums include the 0.1 ms of drain.
 
-The lane count N and the candidate count K follow from the table below, which
-gives the worst case at 100 MHz. At N = 16 the gather reads 32 entries a cycle,
-so no block costs more than 2 cycles in a sizing pass.
+======================================  =====  =====  ======  ======  =========  =====
+Case                                    Reads  Room   Search  Tier-2  Pool free  Sent
+======================================  =====  =====  ======  ======  =========  =====
+Assumed 1.0 Gb/s share, no room made    10.77  0      18.46   3.0     32.3       62.3
+Section 12 figures, no room made        11.1   0      18.46   3.9     33.6       63.6
+Section 12, room made by four channels  11.1   2.75   18.46   3.9     36.3       66.3
+======================================  =====  =====  ======  ======  =========  =====
 
-==  ==  =====  ==========  ===========  =========  =========  =========
-N   K   Scans  Scan        Sizing pass  Search     T(alloc)   Pool free
-==  ==  =====  ==========  ===========  =========  =========  =========
-8   1   14     2,060       2,882        2,214,336  32.9 ms    35.9 ms
-8   3   7      2,060       2,882        1,522,176  26.0 ms    29.0 ms
-8   7   5      2,060       2,882        1,324,416  24.0 ms    27.0 ms
-16  3   7      1,036       2,386        1,035,264  21.1 ms    24.1 ms
-==  ==  =====  ==========  ===========  =========  =========  =========
+Every case sends the codestream within 66.7 ms. With the reads and packet
+streams measured in section 12 the pool is free 0.2 ms after the next frame is
+complete, and 3.0 ms after it when four channels with a full pool make room
+together, so the pool limit is not met in the worst case. The search count rose
+from the model's 1,522,176 cycles mainly because the sizing walk reads 8 entries
+a clock, which gives 3,968 instead of 2,866 cycles of blocks in a pass, and a scan
+takes one clock more than the model counts.
 
-K = 1 misses the pool limit at 100 MHz. K = 7 and N = 16 gain 2.0 ms and 4.9 ms,
-each for about twice the lane datapath (K candidate compares per lane and K adder
-trees of N inputs). N = 8 and K = 3 are used.
+The table below gives the worst case at 100 MHz for other lane and candidate
+counts, with the same per-stage costs scaled to N (scan ceil(16,384 / N) + 13,
+block cost max(2, ceil(n(b) / N)) in a sizing pass) and the section 12 figures
+without room made. At N = 16 no block costs more than 3 clocks in a sizing pass.
+
+==  ==  =====  ==========  ===========  =========  ===========
+N   K   Scans  Scan        Sizing pass  Search     Pool free
+==  ==  =====  ==========  ===========  =========  ===========
+8   1   14     2,061       4,003        2,538,514  40.5 ms
+8   3   7      2,061       4,003        1,846,018  33.6 ms
+8   7   5      2,061       4,003        1,648,162  31.6 ms
+16  3   7      1,037       2,901        1,184,578  27.0 ms
+==  ==  =====  ==========  ===========  =========  ===========
+
+K = 1 misses the pool limit by far. K = 7 and N = 16 meet it, each for about twice
+the scan datapath of section 6.14.3 (K compares a lane and K adder trees of N
+leaves, or a second read port with its own compares and leaves). N = 8 and K = 3
+are used, with the pool limit missed in the worst case.
 
 The alloc clock is 100 MHz on both grades, CLKOS3 of the PLL with its 500 MHz VCO
-divided by 5. The worst case then takes T(alloc) = 26.0 ms, the pool is free
-29.0 ms after the last pass record (4.3 ms inside the 33.3 ms period), and the
-codestream is sent 59.1 ms after it (7.6 ms inside the 66.7 ms limit). The next
-divider, 83.3 MHz, would leave 1.3 ms against the pool limit, so 100 MHz keeps
-the margin. On grade 7 the clock stays the same and the two feedback loops are
-carried by structure. Every stage of the scan loop is registered and the bounds
-are fed back once a scan, and the hull compare needs one iteration for up to three
-pops. The hull stage also has slack against the reads. A block of n passes has at
-most 4n / 3 compare iterations, 72,680 in the frame, and the block ends, floor
-steps and compactions take at most 142,791 cycles, so a compare loop of 4 cycles
-an iteration would take 4 x 72,680 + 142,791 = 433,511 cycles (4.3 ms), still
-inside the 10.77 ms of reads.
+divided by 5. The next divider, 83.3 MHz, would take 22.2 ms for the search
+alone. On grade 7 the clock stays the same and the two feedback loops are carried
+by structure. Every stage of the scan loop is registered and the bounds are fed
+back once a scan, and the hull compare needs one iteration for up to three pops.
+The hull stage also has slack against the reads. A block of n passes has at most
+4n / 3 compare iterations, 72,680 in the frame, and the block ends and floor steps
+take at most 110,461 cycles, so a compare loop of 4 cycles an iteration and the
+pool's 275,420 cycles of making room would take 4 x 72,680 + 110,461 + 275,420 =
+676,601 cycles (6.8 ms), inside the 10.77 ms of reads.
 
 The pool capacity is 16,384 entries, 32 EBR a channel and 128 for the device. A
 frame takes no lossy raise as long as, at every compaction, the stored entries

@@ -1,68 +1,86 @@
 // ============================================================================
-// block_walk.sv : per-block passes and bytes of one layer threshold
+// block_walk.sv : pool read windows, block counts, per-block sums
 // ============================================================================
 
-// Blocks are visited in canonical order. A window is up to 2 x LANES
-// consecutive entries of one block, read in one clock through both EBR ports
-// of every lane, so a block takes one clock per started window.
+// A window of consecutive entries is read a clock through port B of every
+// lane. A scan reads all scan_count entries as one run, LANES a window. A
+// sizing or stream walk visits blocks in canonical order, up to LANES
+// entries of one block a window and one window at least a block. A
+// compaction walk takes one entry a window.
 module block_walk #(
   parameter int LANES = 8,
   parameter int ADDRESS_BITS = 11,
-  parameter int LATENCY = 6
+  parameter int LATENCY = 8
 ) (
-  input  logic                          clk,
-  input  logic                          reset,
+  input  logic                                  clk,
+  input  logic                                  reset,
 
-  input  logic                          start,
-  input  logic [10:0]                   start_block,
+  input  logic                                  start,
+  input  logic                                  scan,
+  input  logic                                  single,
+  input  logic [10:0]                           start_block,
   input  logic [ADDRESS_BITS+$clog2(LANES)-1:0] start_entry,
-  output logic [10:0]                   walk_block,
+  input  logic [ADDRESS_BITS+$clog2(LANES):0]   scan_count,
+  input  logic [10:0]                           block_total,
+  output logic [10:0]                           walk_block,
   output logic [ADDRESS_BITS+$clog2(LANES)-1:0] walk_entry,
-  input  logic [10:0]                   block_total,
-  output logic                          busy,
-  output logic                          addressing,
+  output logic                                  busy,
 
-  output logic [10:0]                   count_address,
-  input  logic [5:0]                    count_data,
+  output logic [10:0]                           count_address,
+  input  logic [5:0]                            count_data,
 
-  output logic                          issue_out,
-  output logic [LANES*ADDRESS_BITS-1:0] address_a,
-  output logic [LANES*ADDRESS_BITS-1:0] address_b,
-  output logic [LANES-1:0]              valid_a,
-  output logic [LANES-1:0]              valid_b,
+  output logic [LANES*ADDRESS_BITS-1:0]         address,
+  output logic [LANES-1:0]                      lane_valid,
+  output logic                                  lane_row,
 
-  input  logic                          row_valid,
-  input  logic [16+$clog2(LANES):0]     row_bytes,
-  // a window holds entries of one block, so its passes never exceed 46
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [6+$clog2(LANES):0]      row_passes,
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                                  row_tag,
+  output logic                                  row_last,
+  output logic                                  row_entry,
+  input  logic [15:0]                           row_bytes,
+  input  logic [5:0]                            row_passes,
 
-  output logic [31:0]                   body_bytes,
+  output logic [26:0]                           body_bytes,
 
-  output logic                          block_valid,
-  input  logic                          block_ready,
-  output logic [10:0]                   block_index,
-  output logic [5:0]                    block_passes,
-  output logic [15:0]                   block_bytes,
-  output logic                          block_last,
+  output logic                                  block_valid,
+  input  logic                                  block_ready,
+  output logic [10:0]                           block_index,
+  output logic [5:0]                            block_passes,
+  output logic [15:0]                           block_bytes,
+  output logic                                  block_last,
 
-  input  logic [10:0]                   range_low,
-  input  logic [10:0]                   range_high,
-  output logic                          block_in_range
+  input  logic [10:0]                           range_low,
+  input  logic [10:0]                           range_high,
+  output logic                                  block_in_range
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
-  localparam int INDEX_BITS = ADDRESS_BITS + LANE_BITS;
+  localparam int LANE_BITS   = $clog2(LANES);
+  localparam int INDEX_BITS  = ADDRESS_BITS + LANE_BITS;
   localparam int OUTPUT_LOG2 = 4;
-  localparam int WINDOW = 2 * LANES;
+
+  // ------------------------------------------------------------------
+  // Start request
+  // ------------------------------------------------------------------
+  // The request is registered, so the walk begins one clock after it and no
+  // control decode reaches the walk state. busy covers that clock.
+  logic                  begin_walk, begin_scan, begin_single;
+  logic [10:0]           begin_block;
+  logic [INDEX_BITS-1:0] begin_entry;
+
+  always_ff @(posedge clk) begin
+    begin_walk   <= start && !reset;
+    begin_scan   <= scan;
+    begin_single <= single;
+    begin_block  <= start_block;
+    begin_entry  <= start_entry;
+  end
 
   // ------------------------------------------------------------------
   // Block counts, read ahead into a small queue
   // ------------------------------------------------------------------
-  // The count table is an EBR without output register, so its data goes
-  // straight into a register and reaches the queue two clocks after the read.
+  // The count table EBR has no output register, so its word lands in a
+  // register and reaches the queue two clocks after the read.
   logic [10:0] fetch_block;
+  logic [10:0] final_block;
   logic        fetching;
   logic        fetch1, fetch2;
   logic [5:0]  count_data2;
@@ -73,22 +91,19 @@ module block_walk #(
   logic        fetch;
 
   assign count_address = fetch_block;
-
-  logic [10:0] final_block;
-  always_ff @(posedge clk)
-    if (start)
-      final_block <= block_total - 11'd1;
   assign fetch = fetching && {1'b0, queue_count} + {2'd0, fetch1} + {2'd0, fetch2} < 4'd4;
 
   always_ff @(posedge clk) begin
+    if (begin_walk)
+      final_block <= block_total - 11'd1;
     fetch1      <= fetch && !reset;
     fetch2      <= fetch1 && !reset;
     count_data2 <= count_data;
     if (fetch2)
       queue[queue_write] <= count_data2;
-    if (reset || start) begin
-      fetching    <= start && !reset && block_total != start_block;
-      fetch_block <= start_block;
+    if (reset || begin_walk) begin
+      fetching    <= begin_walk && !reset && !begin_scan && block_total != begin_block;
+      fetch_block <= begin_block;
       queue_read  <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
@@ -114,96 +129,80 @@ module block_walk #(
   localparam logic [1:0] WALK_ISSUE = 2'd2;
 
   logic [1:0]            walk_state;
+  logic                  scanning, one_entry;
   logic [10:0]           current_block;
   logic [INDEX_BITS-1:0] current_first;
-  logic [5:0]            current_left;
-  logic                  current_started;
+  logic [INDEX_BITS:0]   current_left;
+  logic                  window_last;
+  logic                  block_final;
   logic [OUTPUT_LOG2:0]  reserved;
   logic                  output_pop;
   logic                  advance;
-  logic                  window_last;
-  logic [5:0]            window_count;
   logic                  issue;
+  logic [INDEX_BITS:0]   window_count;
+  logic [INDEX_BITS:0]   window_size;
+  logic [LANE_BITS:0]    lane_count;
+  logic                  left_short;
+  logic [10:0]           block_next;
 
-  // window_last follows current_left as a register
-  assign window_count = window_last ? current_left : 6'(WINDOW);
+  // window_last follows current_left as a register. A window never holds
+  // more than LANES entries, so the lane valid flags need only its low bits.
+  assign window_size  = one_entry ? (INDEX_BITS+1)'(1) : (INDEX_BITS+1)'(LANES);
+  assign window_count = window_last ? current_left : window_size;
+  assign lane_count   = window_last ? current_left[LANE_BITS:0] : window_size[LANE_BITS:0];
+  assign left_short   = current_left[INDEX_BITS:LANE_BITS+2] == '0 &&
+                        current_left[LANE_BITS+1:0] <= (LANE_BITS+2)'(one_entry ? 2 : 2 * LANES);
+  assign block_next   = current_block + 11'd1;
   assign issue        = walk_state == WALK_ISSUE && !reserved[OUTPUT_LOG2];
-  assign advance      = issue && window_last;
-  assign busy         = walk_state != WALK_IDLE;
+  assign advance      = issue && window_last && !scanning && !one_entry;
+  assign busy         = walk_state != WALK_IDLE || begin_walk;
   assign walk_block   = current_block;
   assign walk_entry   = current_first;
-  logic                  block_final;
   assign queue_pop    = (walk_state == WALK_LOAD && queue_count != 3'd0) ||
-                        (advance && !block_final && queue_count != 3'd0);
+                        (issue && window_last && !block_final && queue_count != 3'd0);
 
-  logic [ADDRESS_BITS-1:0] base;
-  logic [LANE_BITS-1:0]    offset;
-  assign base   = current_first[INDEX_BITS-1:LANE_BITS];
-  assign offset = current_first[LANE_BITS-1:0];
-
-  logic [ADDRESS_BITS-1:0] base_next, base_after;
-  assign base_next  = base + 1'b1;
-  assign base_after = base + ADDRESS_BITS'(2);
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : window
-    logic [LANE_BITS-1:0] position;
-    logic                 wrapped;
-    assign position = LANE_BITS'(lane) - offset;
-    if (lane == LANES - 1) begin : top_lane
-      assign wrapped = 1'b0;
-    end else begin : lower_lane
-      assign wrapped = LANE_BITS'(lane) < offset;
-    end
-    // the window goes to the lanes one clock after it is issued
-    always_ff @(posedge clk) begin
-      address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] <= wrapped ? base_next : base;
-      address_b[lane*ADDRESS_BITS +: ADDRESS_BITS] <= wrapped ? base_after : base_next;
-      valid_a[lane] <= 6'(position) < window_count;
-      valid_b[lane] <= 6'(position) + 6'(LANES) < window_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    issue_out  <= issue && !reset;
-    addressing <= busy && !reset;
-  end
-
-  // A block whose count is not yet in the queue waits in LOAD.
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_state <= WALK_IDLE;
     end else begin
       case (walk_state)
         WALK_IDLE:
-          if (start) begin
-            current_block <= start_block;
-            block_final   <= block_total == start_block + 11'd1;
-            current_first <= start_entry;
-            if (block_total != start_block)
+          if (begin_walk) begin
+            scanning      <= begin_scan;
+            one_entry     <= begin_single;
+            current_block <= begin_block;
+            block_final   <= begin_scan || block_total - begin_block == 11'd1;
+            current_first <= begin_entry;
+            current_left  <= scan_count;
+            window_last   <= scan_count[INDEX_BITS:LANE_BITS+1] == '0 &&
+                             scan_count[LANE_BITS:0] <= (LANE_BITS+1)'(LANES);
+            if (begin_scan)
+              walk_state <= WALK_ISSUE;
+            else if (block_total != begin_block)
               walk_state <= WALK_LOAD;
           end
         WALK_LOAD:
           if (queue_count != 3'd0) begin
-            current_left <= queue[queue_read];
-            window_last  <= queue[queue_read] <= 6'(WINDOW);
+            current_left <= (INDEX_BITS+1)'(queue[queue_read]);
+            window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(LANES));
             walk_state   <= WALK_ISSUE;
           end
         WALK_ISSUE:
           if (issue) begin
             current_first <= current_first + INDEX_BITS'(window_count);
             if (window_last) begin
-              current_block <= current_block + 11'd1;
-              block_final   <= current_block + 11'd2 == block_total;
+              current_block <= block_next;
+              block_final   <= block_next == final_block;
               if (block_final)
                 walk_state <= WALK_IDLE;
               else if (queue_count != 3'd0) begin
-                current_left <= queue[queue_read];
-                window_last  <= queue[queue_read] <= 6'(WINDOW);
+                current_left <= (INDEX_BITS+1)'(queue[queue_read]);
+                window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(LANES));
               end else
                 walk_state <= WALK_LOAD;
             end else begin
-              current_left <= current_left - 6'(WINDOW);
-              window_last  <= current_left <= 6'(2 * WINDOW);
+              current_left <= current_left - window_size;
+              window_last  <= left_short;
             end
           end
         default: walk_state <= WALK_IDLE;
@@ -212,76 +211,103 @@ module block_walk #(
   end
 
   // ------------------------------------------------------------------
-  // Row tags, aligned with the scan datapath
+  // Lane addresses
+  // ------------------------------------------------------------------
+  // Lane j holds the window entry at the base row when j is at or above the
+  // start offset, and at the next row otherwise.
+  logic [ADDRESS_BITS-1:0] base, base_next;
+  logic [LANES-1:0]        next_row;
+  logic [LANES-1:0]        valid1;
+  logic                    issue1;
+  logic [LANE_BITS-1:0]    offset;
+
+  assign offset = current_first[LANE_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    issue1    <= issue && !reset;
+    base      <= current_first[INDEX_BITS-1:LANE_BITS];
+    base_next <= current_first[INDEX_BITS-1:LANE_BITS] + 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_row[lane] <= LANE_BITS'(lane) < offset;
+      valid1[lane]   <= (LANE_BITS+1)'(LANE_BITS'(LANE_BITS'(lane) - offset)) < lane_count;
+    end
+  end
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      address[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row[lane] ? base_next : base;
+
+  // the valid lanes follow the address by a clock and meet the lane words
+  // in the next register of the datapath
+  always_ff @(posedge clk) begin
+    lane_valid <= valid1;
+    lane_row   <= issue1 && !reset;
+  end
+
+  // ------------------------------------------------------------------
+  // Row tags, aligned with the row results
   // ------------------------------------------------------------------
   logic [LATENCY-1:0] tag_issue;
   logic [LATENCY-1:0] tag_last;
-  logic [LATENCY-1:0] tag_first;
-  logic [10:0]        tag_block [0:LATENCY-1];
+  logic [LATENCY-1:0] tag_entry;
 
   always_ff @(posedge clk) begin
     if (reset)
       tag_issue <= '0;
     else
-      tag_issue <= {tag_issue[LATENCY-2:0], issue};
+      tag_issue <= {tag_issue[LATENCY-2:0], issue && !scanning};
+    tag_last  <= {tag_last[LATENCY-2:0], window_last};
+    tag_entry <= {tag_entry[LATENCY-2:0], window_count != '0};
   end
 
-  logic row_mine;
-  assign row_mine = tag_issue[LATENCY-1] && row_valid;
-
-  always_ff @(posedge clk) begin
-    tag_last[0]  <= window_last;
-    tag_first[0] <= !current_started;
-    tag_block[0] <= current_block;
-    for (int stage = 1; stage < LATENCY; stage++) begin
-      tag_last[stage]  <= tag_last[stage-1];
-      tag_first[stage] <= tag_first[stage-1];
-      tag_block[stage] <= tag_block[stage-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || walk_state != WALK_ISSUE)
-      current_started <= 1'b0;
-    else if (issue)
-      current_started <= !window_last;
-  end
+  assign row_tag   = tag_issue[LATENCY-1];
+  assign row_last  = tag_last[LATENCY-1];
+  assign row_entry = tag_entry[LATENCY-1];
 
   // ------------------------------------------------------------------
   // Per-block sums
   // ------------------------------------------------------------------
-  logic [16:0] sum_bytes;
-  logic [6:0]  sum_passes;
-  logic [16:0] total_bytes;
-  logic [6:0]  total_passes;
+  logic        block_open;
+  logic [15:0] sum_bytes;
+  logic [5:0]  sum_passes;
+  logic [15:0] total_bytes;
+  logic [5:0]  total_passes;
+  logic        row_mine;
 
-  assign total_bytes  = (tag_first[LATENCY-1] ? 17'd0 : sum_bytes) + 17'(row_bytes);
-  assign total_passes = (tag_first[LATENCY-1] ? 7'd0 : sum_passes) + 7'(row_passes);
+  // a block has at most 46 passes and 65,535 bytes, so the sums never wrap
+  assign row_mine     = row_tag && !one_entry;
+  assign total_bytes  = (block_open ? sum_bytes : 16'd0) + row_bytes;
+  assign total_passes = (block_open ? sum_passes : 6'd0) + row_passes;
 
   always_ff @(posedge clk) begin
+    if (reset || begin_walk)
+      block_open <= 1'b0;
+    else if (row_mine)
+      block_open <= !row_last;
     if (row_mine) begin
       sum_bytes  <= total_bytes;
       sum_passes <= total_passes;
     end
-    if (start)
-      body_bytes <= 32'd0;
+    if (begin_walk)
+      body_bytes <= 27'd0;
     else if (row_mine)
-      body_bytes <= body_bytes + 32'(row_bytes);
+      body_bytes <= body_bytes + 27'(row_bytes);
   end
 
   // ------------------------------------------------------------------
   // Output FIFO towards the sizer
   // ------------------------------------------------------------------
   logic        output_empty;
-  logic [32:0] output_head;
+  logic [21:0] output_head;
   logic        output_push;
+  logic        output_take;
+  logic [10:0] next_index;
 
-  assign output_push = row_mine && tag_last[LATENCY-1];
+  assign output_push = row_mine && row_last;
 
-  walk_fifo #(.WIDTH(33), .DEPTH_LOG2(OUTPUT_LOG2)) outputs (
+  walk_fifo #(.WIDTH(22), .DEPTH_LOG2(OUTPUT_LOG2)) outputs (
     .clk(clk), .reset(reset),
-    .push(output_push),
-    .push_data({tag_block[LATENCY-1], total_passes[5:0], total_bytes[15:0]}),
+    .push(output_push), .push_data({total_passes, total_bytes}),
     .pop(output_pop), .head(output_head), .empty(output_empty));
 
   always_ff @(posedge clk) begin
@@ -291,10 +317,17 @@ module block_walk #(
       reserved <= reserved + {{OUTPUT_LOG2{1'b0}}, advance} - {{OUTPUT_LOG2{1'b0}}, output_pop};
   end
 
-  // registered output towards the sizer
-  logic output_take;
   assign output_take = !output_empty && (!block_valid || block_ready);
   assign output_pop  = output_take;
+
+  // The block index counts the words taken. A walk never starts beyond its
+  // range, so the range flag follows from two equalities, and it is
+  // registered with the word, so no compare follows the output register.
+  logic reached, passed;
+  logic at_low, at_high;
+
+  assign at_low  = next_index == range_low;
+  assign at_high = next_index == range_high;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -303,13 +336,21 @@ module block_walk #(
       block_valid <= 1'b1;
     else if (block_ready)
       block_valid <= 1'b0;
+    if (begin_walk) begin
+      next_index <= begin_block;
+      reached    <= 1'b0;
+      passed     <= 1'b0;
+    end else if (output_take) begin
+      next_index <= next_index + 11'd1;
+      reached    <= reached || at_low;
+      passed     <= passed || at_high;
+    end
     if (output_take) begin
-      block_index  <= output_head[32:22];
-      block_passes <= output_head[21:16];
-      block_bytes  <= output_head[15:0];
-      block_last   <= output_head[32:22] == final_block;
-      // registered with the word, so no compare follows the output register
-      block_in_range <= output_head[32:22] >= range_low && output_head[32:22] <= range_high;
+      block_index    <= next_index;
+      block_passes   <= output_head[21:16];
+      block_bytes    <= output_head[15:0];
+      block_last     <= next_index == final_block;
+      block_in_range <= (reached || at_low) && !passed;
     end
   end
 

@@ -2,6 +2,8 @@
 // slope_search.sv : hull pool, floors and per-layer threshold search
 // ============================================================================
 
+// The scan datapath is built for exactly three candidate trees, so
+// CANDIDATES must stay 3.
 module slope_search #(
   parameter int LANES = 8,
   parameter int CAPACITY = 16384,
@@ -61,11 +63,41 @@ module slope_search #(
   localparam int LANE_BITS    = $clog2(LANES);
   localparam int ADDRESS_BITS = $clog2(CAPACITY / LANES);
   localparam int INDEX_BITS   = $clog2(CAPACITY) + 1;
-  localparam int LEVELS       = LANE_BITS;
-  localparam int ROW_LATENCY  = 5 + LEVELS;
-  localparam int STEP_SHIFT   = $clog2(CANDIDATES + 1);
-  localparam logic [INDEX_BITS-1:0] FULL    = INDEX_BITS'(CAPACITY);
-  localparam logic [INDEX_BITS-1:0] QUARTER = INDEX_BITS'(CAPACITY / 4);
+  localparam int ROW_LATENCY  = 9;
+  localparam logic [INDEX_BITS-1:0] FULL = INDEX_BITS'(CAPACITY);
+
+  // a < b as the borrow of a - b, which maps to the carry chain alone
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic borrow9(input logic [8:0] a, input logic [8:0] b);
+    logic [9:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[9];
+  endfunction
+
+  function automatic logic borrow11(input logic [10:0] a, input logic [10:0] b);
+    logic [11:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[11];
+  endfunction
+
+  function automatic logic borrow14(input logic [13:0] a, input logic [13:0] b);
+    logic [14:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[14];
+  endfunction
+
+  function automatic logic borrow27(input logic [26:0] a, input logic [26:0] b);
+    logic [27:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[27];
+  endfunction
+
+  function automatic logic borrow34(input logic signed [33:0] a, input logic signed [33:0] b);
+    logic signed [34:0] difference;
+    difference = 35'(a) - 35'(b);
+    return difference[34];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   localparam logic [1:0] TOKEN_ENTRY = 2'd0;
   localparam logic [1:0] TOKEN_BLOCK = 2'd1;
@@ -75,62 +107,35 @@ module slope_search #(
   // Control states
   // ==================================================================
   typedef enum logic [4:0] {
-    BUILD, COMPACT_START, COMPACT_FETCH, COMPACT_WAIT, COMPACT_READ, COMPACT_DRAIN, COMPACT_CHECK, RESUME,
-    COMPACT_COUNT, SIZE_COMPARE, BISECT_STEP, KARY_SETUP, KARY_STEP, KARY_CANDIDATE, SCAN_ROWS, SCAN_DRAIN, PICK_COMPARE, PICK_SELECT,
-    LAYER_START, LAYER_BUDGET, SEARCH_START, SIZE_REQUEST, SIZE_WAIT, SIZE_CHECK, SIZE_DECIDE,
-    BISECT, FRAME_END, STREAM, WALK_START, WALK_GO, WALK_RUN
+    BUILD, FRAME_START, RAISE_SETUP, COMPACT_START, COMPACT_WAIT, COMPACT_GO, COMPACT_RUN, COMPACT_DRAIN, RESUME,
+    KARY_SETUP, KARY_STEP, KARY_CANDIDATE, SCAN_RUN, SCAN_DRAIN, PICK_COMPARE, PICK_SELECT,
+    LAYER_START, LAYER_BUDGET, SEARCH_START, SIZE_REQUEST, SIZE_WAIT, SIZE_CHECK, SIZE_COMPARE,
+    SIZE_DECIDE, BISECT, BISECT_STEP, FRAME_END, STREAM, WALK_START, WALK_SECOND, WALK_GO, WALK_RUN
   } state_t;
 
   localparam logic [1:0] PURPOSE_SEARCH = 2'd0;
   localparam logic [1:0] PURPOSE_BISECT = 2'd1;
   localparam logic [1:0] PURPOSE_COMMIT = 2'd2;
 
-  state_t state;
+  // one-hot, so that every state test is a single flip-flop
+  (* fsm_encoding = "one-hot" *) state_t state;
 
   // ==================================================================
   // Pool lanes and the block count table
   // ==================================================================
   logic                          lane_write [0:LANES-1];
   logic                          lane_write_r [0:LANES-1];
-  logic                          writing;
-  logic                          writing_r;
-  logic [ADDRESS_BITS-1:0]       write_address;
-  logic [ADDRESS_BITS-1:0]       write_address_r;
-  logic [35:0]                   write_data;
-  logic [35:0]                   write_data_r;
-  logic [LANES*ADDRESS_BITS-1:0] read_address_a;
-  logic [LANES*ADDRESS_BITS-1:0] read_address_b;
-  logic [LANES*36-1:0]           read_data_a;
-  logic [LANES*36-1:0]           read_data_b;
-  logic [LANES*36-1:0]           lane_data_a;
-  logic [LANES*36-1:0]           lane_data_b;
+  logic [ADDRESS_BITS-1:0]       write_address, write_address_r;
+  logic [35:0]                   write_data, write_data_r;
+  logic [LANES*ADDRESS_BITS-1:0] read_address;
+  logic [LANES*36-1:0]           read_data;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : pool
     pool_lane #(.ADDRESS_BITS(ADDRESS_BITS)) storage (
       .clk(clk), .write(lane_write_r[lane]),
-      .address_a(read_address_a[lane*ADDRESS_BITS +: ADDRESS_BITS]),
-      .write_data(write_data_r), .read_data_a(read_data_a[lane*36 +: 36]),
-      .address_b(read_address_b[lane*ADDRESS_BITS +: ADDRESS_BITS]),
-      .read_data_b(read_data_b[lane*36 +: 36]));
-  end
-
-  // A lane output takes 5 ns after the clock on grade 7, so it lands in a
-  // register whose only load is the lane data register. A raise counts
-  // entries, so every length reads as 1 while it runs.
-  logic                raise_mode;
-  logic [LANES*36-1:0] landed_a, landed_b;
-
-  always_ff @(posedge clk) begin
-    landed_a <= read_data_a;
-    landed_b <= read_data_b;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_data_a[lane*36 +: 36] <= {landed_a[lane*36+22 +: 14],
-                                     raise_mode ? 16'd1 : landed_a[lane*36+6 +: 16],
-                                     landed_a[lane*36 +: 6]};
-      lane_data_b[lane*36 +: 36] <= {landed_b[lane*36+22 +: 14],
-                                     raise_mode ? 16'd1 : landed_b[lane*36+6 +: 16],
-                                     landed_b[lane*36 +: 6]};
-    end
+      .write_address(write_address_r), .write_data(write_data_r),
+      .read_address(read_address[lane*ADDRESS_BITS +: ADDRESS_BITS]),
+      .read_data(read_data[lane*36 +: 36]));
   end
 
   logic [5:0]  count_table [0:2047];
@@ -142,10 +147,9 @@ module slope_search #(
   logic [5:0]  count_write_data_r;
   logic [10:0] count_read_address;
   logic [5:0]  count_read_data;
-  logic [5:0]  count_landed;
 
   // The count write port is registered like the lane write port. A count is
-  // never read in the clock after it is written.
+  // never read within two clocks of its write.
   always_ff @(posedge clk) begin
     count_write_r         <= count_write && !reset;
     count_write_address_r <= count_write_address;
@@ -153,43 +157,50 @@ module slope_search #(
     if (count_write_r)
       count_table[count_write_address_r] <= count_write_data_r;
     count_read_data <= count_table[count_read_address];
-    count_landed    <= count_read_data;
   end
 
   // ==================================================================
   // Pool state
   // ==================================================================
   logic [INDEX_BITS-1:0] stored;
+  logic                  pool_full;
   logic [5:0]            open_count;
   logic [10:0]           blocks_seen;
   logic [8:0]            raise_floor;
   logic [7:0]            final_floor;
-  logic [35:0]           held_data;
-  logic [7:0]            held_floor;
-  logic                  second_compaction;
-  logic                  room_short;
-  logic                  compact_open;
-  logic                  compact_one;
   logic [8:0]            compact_floor;
 
-  // An accepted token waits in a register and is taken in the next BUILD
-  // clock, where it is tested against the floor as it is then.
+  // An accepted token waits in a register and is taken in a BUILD clock. A
+  // kept entry that meets a full pool stays in the register until room is
+  // made. RESUME tests a waiting entry again against the raised floor as it
+  // is after room was made, or after the end of a frame cleared it, since the
+  // first entry of the next frame can arrive while the last walks run.
   logic        token_valid;
   logic [1:0]  token_kind;
   logic [35:0] token_data;
   logic [10:0] token_block;
   logic [7:0]  token_floor;
   logic        take_token;
-  logic        token_keep;
+  logic        token_store;
   logic        token_above_floor;
-  logic        token_above_raise;
-  logic        pool_full;
+  logic        token_stalls;
 
-  // The floor tests are registered with the token. A raise only happens
-  // while a token waits, and RESUME tests that token again.
-  assign entry_ready = !token_valid || state == BUILD;
-  assign take_token  = token_valid && state == BUILD;
-  assign token_keep  = token_above_floor && token_above_raise;
+  // token_store marks an entry that is kept against both floors. A token is
+  // taken at most every other clock, so pool_full and the floor maximum are
+  // registers that have settled whenever a token is tested. The hull builder
+  // sends an entry every four clocks at most.
+  logic       build_settled;
+  logic [8:0] token_floor_high;
+
+  assign token_stalls = token_store && pool_full;
+  assign take_token   = token_valid && state == BUILD && build_settled && !token_stalls;
+  assign entry_ready  = !token_valid || take_token;
+
+  always_ff @(posedge clk) begin
+    build_settled    <= state == BUILD && !take_token && !reset;
+    pool_full        <= stored == FULL;
+    token_floor_high <= borrow9(raise_floor, {1'b0, token_floor}) ? {1'b0, token_floor} : raise_floor;
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -203,299 +214,157 @@ module slope_search #(
       token_data        <= entry_data;
       token_block       <= entry_block;
       token_floor       <= entry_floor;
-      token_above_floor <= entry_data[35:28] >= entry_floor;
-      token_above_raise <= {1'b0, entry_data[35:28]} >= raise_floor;
+      token_above_floor <= !borrow9({1'b0, entry_data[35:28]}, {1'b0, entry_floor});
+      token_store       <= entry_kind == TOKEN_ENTRY &&
+                           !borrow9({1'b0, entry_data[35:28]}, {1'b0, entry_floor}) &&
+                           !borrow9({1'b0, entry_data[35:28]}, raise_floor);
     end else if (state == RESUME) begin
-      token_above_raise <= {1'b0, token_data[35:28]} >= raise_floor;
+      token_store <= token_kind == TOKEN_ENTRY && token_above_floor &&
+                     !borrow9({1'b0, token_data[35:28]}, raise_floor);
     end
   end
 
-  logic [8:0] held_floor_now;
-  logic       held_keep;
-  assign held_floor_now = ({1'b0, held_floor} > raise_floor) ? {1'b0, held_floor} : raise_floor;
 
   // ==================================================================
-  // Compaction datapath
+  // Walks and the scan datapath
   // ==================================================================
-  logic [INDEX_BITS-1:0] compact_read;
-  logic [INDEX_BITS-1:0] compact_write;
-  logic [10:0]           compact_block;
-  logic [5:0]            compact_left;
-  logic [5:0]            compact_kept;
-  logic [2:0]            drain_count;
-
-  logic                  tag_valid1, tag_valid2;
-  logic [LANE_BITS-1:0]  tag_lane1, tag_lane2;
-  logic                  tag_last1, tag_last2;
-  logic                  tag_open1, tag_open2;
-  logic [10:0]           tag_block1, tag_block2;
-
-  logic        compact_issue;
-  assign compact_issue = state == COMPACT_READ;
-
-  logic                  tag_valid1b, tag_last1b, tag_open1b;
-  logic [LANE_BITS-1:0]  tag_lane1b;
-  logic [10:0]           tag_block1b;
-
-  always_ff @(posedge clk) begin
-    tag_valid1  <= compact_issue && !reset;
-    tag_lane1   <= compact_read[LANE_BITS-1:0];
-    tag_last1   <= compact_one;
-    tag_open1   <= compact_open;
-    tag_block1  <= compact_block;
-    tag_valid1b <= tag_valid1 && !reset;
-    tag_lane1b  <= tag_lane1;
-    tag_last1b  <= tag_last1;
-    tag_open1b  <= tag_open1;
-    tag_block1b <= tag_block1;
-    tag_valid2  <= tag_valid1b && !reset;
-    tag_lane2   <= tag_lane1b;
-    tag_last2   <= tag_last1b;
-    tag_open2   <= tag_open1b;
-    tag_block2  <= tag_block1b;
-  end
-
-  // The entry is picked from its lane in one clock, tested in the next and
-  // written in the one after.
-  logic [35:0] picked;
-  logic [35:0] picked3;
-  logic [35:0] moved;
-  logic        moved_keep;
-  logic [5:0]  kept_next;
-  logic        tag_valid2b, tag_last2b, tag_open2b;
-  logic [10:0] tag_block2b;
-  logic        tag_valid3, tag_last3, tag_open3;
-  logic [10:0] tag_block3;
-
-  always_comb begin
-    picked = lane_data_b[35:0];
-    for (int lane = 0; lane < LANES; lane++)
-      if (tag_lane2 == LANE_BITS'(lane))
-        picked = lane_data_b[lane*36 +: 36];
-  end
-
-  always_ff @(posedge clk) begin
-    picked3     <= picked;
-    tag_valid2b <= tag_valid2 && !reset;
-    tag_last2b  <= tag_last2;
-    tag_open2b  <= tag_open2;
-    tag_block2b <= tag_block2;
-
-    moved      <= picked3;
-    moved_keep <= {1'b0, picked3[35:28]} >= compact_floor;
-    tag_valid3 <= tag_valid2b && !reset;
-    tag_last3  <= tag_last2b;
-    tag_open3  <= tag_open2b;
-    tag_block3 <= tag_block2b;
-  end
-
-  assign kept_next  = compact_kept + {5'd0, moved_keep};
-
-  // ==================================================================
-  // Scan and walk datapath
-  // ==================================================================
-  logic                          scan_issue;
-  logic [ADDRESS_BITS-1:0]       scan_row;
-  logic [INDEX_BITS-1:0]         scan_rows;
-  logic                          row_last;
-  logic [LANES-1:0]              scan_valid;
-  logic                          walk_issue;
-  logic [LANES*ADDRESS_BITS-1:0] walk_address_a;
-  logic [LANES*ADDRESS_BITS-1:0] walk_address_b;
-  logic [LANES-1:0]              walk_valid_a;
-  logic [LANES-1:0]              walk_valid_b;
   logic                          walk_start;
-  logic [10:0]                   walk_count_address;
-  logic [31:0]                   body_bytes;
+  logic                          walk_scan, walk_single;
+  logic [10:0]                   walk_start_block;
+  logic [ADDRESS_BITS+LANE_BITS-1:0] walk_start_entry;
   logic [10:0]                   walk_total;
-  logic                          walking, walk_captured;
-  logic [10:0]                   walk_block, walk_from_block, cache_block;
-  logic [ADDRESS_BITS+LANE_BITS-1:0] walk_entry, walk_from_entry, cache_entry;
-  logic                          walk_block_valid, walk_block_ready, walk_in_range;
+  logic                          walk_busy;
+  logic [10:0]                   walk_block;
+  logic [ADDRESS_BITS+LANE_BITS-1:0] walk_entry;
+  logic [LANES-1:0]              lane_valid;
+  logic                          lane_row;
+  logic                          row_tag, row_last, row_entry;
+  logic [15:0]                   row_bytes;
+  logic [5:0]                    row_passes;
+  logic [13:0]                   row_code;
+  logic                          row_keep;
+  logic [26:0]                   body_bytes;
+  logic                          walk_block_valid, walk_block_ready, walk_block_in_range;
   logic [10:0]                   walk_low, walk_high;
-  logic                          walk_block_in_range;
-  logic [13:0]                   thresholds [0:15];
-
-  logic                          issue1, issue2;
-  logic [LANES-1:0]              valid_a1, valid_a2, valid_b1, valid_b2;
+  logic [3*14-1:0]               scan_thresholds;
+  logic [3*27-1:0]               sums;
+  logic                          walk_flag, compact_flag;
+  logic                          raise_mode;
   logic                          scan_clear;
-  logic [CANDIDATES*14-1:0]      scan_thresholds;
-  logic [13:0]                   ceiling;
-  logic [13:0]                   test_threshold;
-  logic [CANDIDATES*32-1:0]      sums;
-  logic                          row_valid;
-  logic [16+LEVELS:0]            row_bytes;
-  logic [6+LEVELS:0]             row_passes;
-  logic                          sizing;
 
-  assign sizing  = state == SIZE_WAIT || state == SIZE_REQUEST || state == WALK_START ||
-                   state == WALK_GO || state == WALK_RUN;
-  assign writing = state == BUILD || state == RESUME || tag_valid3;
-
-`ifndef SYNTHESIS
-  // Port B of a lane must never read the word port A writes in the same
-  // clock, because the lanes are mapped without a read-write collision check.
-  always @(posedge clk)
-    if (tag_valid3 && moved_keep && state == COMPACT_READ &&
-        compact_read[LANE_BITS-1:0] == compact_write[LANE_BITS-1:0] &&
-        compact_read[INDEX_BITS-2:LANE_BITS] == compact_write[INDEX_BITS-2:LANE_BITS])
-      $error("compaction reads the word it writes");
-`endif
-
-  logic [ADDRESS_BITS-1:0] shared_a, shared_b;
-  logic                    partial_row;
-  assign shared_a    = writing_r ? write_address_r : scan_row;
-  assign shared_b    = (state == COMPACT_READ) ? compact_read[INDEX_BITS-2:LANE_BITS] : scan_row;
-  assign partial_row = {1'b0, scan_row} == stored[INDEX_BITS-1:LANE_BITS];
-
-  // Every lane has its own registered copy of the walk select, to keep the
-  // fan-out into its address multiplexers small.
-  logic             walk_addressing;
-  logic [LANES-1:0] lane_walk;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : select
-    (* keep *) always_ff @(posedge clk)
-      lane_walk[lane] <= walk_addressing;
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] =
-        lane_walk[lane] ? walk_address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] : shared_a;
-      read_address_b[lane*ADDRESS_BITS +: ADDRESS_BITS] =
-        lane_walk[lane] ? walk_address_b[lane*ADDRESS_BITS +: ADDRESS_BITS] : shared_b;
-      scan_valid[lane] = !partial_row || LANE_BITS'(lane) < stored[LANE_BITS-1:0];
-    end
-  end
-
-  logic             issue3;
-  logic [LANES-1:0] valid_a3, valid_b3;
-
-  always_ff @(posedge clk) begin
-    issue1   <= (scan_issue || walk_issue) && !reset;
-    valid_a1 <= walk_issue ? walk_valid_a : scan_valid;
-    valid_b1 <= walk_issue ? walk_valid_b : scan_valid;
-    issue2   <= issue1 && !reset;
-    valid_a2 <= valid_a1;
-    valid_b2 <= valid_b1;
-    issue3   <= issue2 && !reset;
-    valid_a3 <= valid_a2;
-    valid_b3 <= valid_b2;
-  end
-
-  threshold_scan #(.LANES(LANES), .CANDIDATES(CANDIDATES)) scan (
+  block_walk #(.LANES(LANES), .ADDRESS_BITS(ADDRESS_BITS), .LATENCY(ROW_LATENCY)) walk (
     .clk(clk), .reset(reset),
-    .in_valid(issue3), .data_a(lane_data_a), .data_b(lane_data_b),
-    .valid_a(valid_a3), .valid_b(valid_b3),
-    .thresholds(scan_thresholds), .ceiling(ceiling),
-    .clear(scan_clear), .sums(sums),
-    .row_valid(row_valid), .row_bytes(row_bytes), .row_passes(row_passes));
-
-  block_walk #(.LANES(LANES), .ADDRESS_BITS(ADDRESS_BITS), .LATENCY(ROW_LATENCY + 2)) walk (
-    .clk(clk), .reset(reset),
-    .start(walk_start), .start_block(walking ? walk_from_block : 11'd0),
-    .start_entry(walking ? walk_from_entry : '0),
-    .walk_block(walk_block), .walk_entry(walk_entry),
-    .block_total(walk_total), .busy(), .addressing(walk_addressing),
-    .count_address(walk_count_address), .count_data(count_read_data),
-    .issue_out(walk_issue), .address_a(walk_address_a), .address_b(walk_address_b),
-    .valid_a(walk_valid_a), .valid_b(walk_valid_b),
-    .row_valid(row_valid), .row_bytes(row_bytes), .row_passes(row_passes),
+    .start(walk_start), .scan(walk_scan), .single(walk_single),
+    .start_block(walk_start_block), .start_entry(walk_start_entry),
+    .scan_count(stored), .block_total(walk_total),
+    .walk_block(walk_block), .walk_entry(walk_entry), .busy(walk_busy),
+    .count_address(count_read_address), .count_data(count_read_data),
+    .address(read_address), .lane_valid(lane_valid), .lane_row(lane_row),
+    .row_tag(row_tag), .row_last(row_last), .row_entry(row_entry),
+    .row_bytes(row_bytes), .row_passes(row_passes),
     .body_bytes(body_bytes),
     .block_valid(walk_block_valid), .block_ready(walk_block_ready),
     .block_index(size_block_index), .block_passes(size_block_passes),
     .block_bytes(size_block_bytes), .block_last(size_block_last),
     .range_low(walk_low), .range_high(walk_high), .block_in_range(walk_block_in_range));
 
-  // A stream walk visits every block and passes on those of its range.
+  threshold_scan #(.LANES(LANES)) scan (
+    .clk(clk), .reset(reset),
+    .read_data(read_data), .lane_valid(lane_valid), .lane_row(lane_row),
+    .thresholds(scan_thresholds), .walk(walk_flag), .compact(compact_flag),
+    .count_entries(raise_mode), .clear(scan_clear), .floor(compact_floor),
+    .sums(sums), .row_bytes(row_bytes), .row_passes(row_passes), .row_code(row_code),
+    .row_keep(row_keep));
+
+  logic walking, sizing, compacting;
+  assign sizing     = state == SIZE_REQUEST || state == SIZE_WAIT;
+  assign walking    = state == WALK_START || state == WALK_SECOND || state == WALK_GO || state == WALK_RUN;
+  assign compacting = state == COMPACT_START || state == COMPACT_WAIT || state == COMPACT_GO ||
+                      state == COMPACT_RUN || state == COMPACT_DRAIN;
+
+  always_ff @(posedge clk) begin
+    walk_flag    <= sizing || walking;
+    compact_flag <= compacting;
+  end
+
+  // A stream walk visits every block from its start and passes on those of
+  // its range.
+  logic walk_in_range;
   assign walk_in_range    = state != WALK_RUN || walk_block_in_range;
   assign size_block_valid = walk_block_valid && walk_in_range;
   assign walk_block_ready = size_block_ready || !walk_in_range;
   assign walk_ready       = state == WALK_GO;
-  // a stream walk ends at the last block of its range
-  assign walking          = state == WALK_START || state == WALK_GO || state == WALK_RUN;
-  // registered: the walk reads it when it starts, one clock after WALK_START
-  always_ff @(posedge clk)
-    walk_total <= walking ? walk_high + 11'd1 : blocks_seen;
-
-  // A walk starts at the first block of the last walk when that is not
-  // beyond its own first block, and notes where its own first block starts.
-  always_ff @(posedge clk)
-    if (reset || state == FRAME_END) begin
-      cache_block   <= 11'd0;
-      cache_entry   <= '0;
-      walk_captured <= 1'b0;
-    end else if (state == STREAM) begin
-      walk_captured <= 1'b0;
-    end else if (state == WALK_RUN && !walk_captured && walk_block == walk_low) begin
-      cache_block   <= walk_low;
-      cache_entry   <= walk_entry;
-      walk_captured <= 1'b1;
-    end
 
   // ==================================================================
   // K-ary interval search
   // ==================================================================
   // The answer lies in (search_low, search_high]. Candidates are
-  // low + max(1, k*width >> log2(K+1)), and every scan keeps the highest
-  // failing and the lowest fitting candidate.
-  logic signed [15:0]    search_low;
-  logic [15:0]           search_high;
-  logic [15:0]           search_width;
-  logic                  search_done;
-  logic [15:0]           candidate [0:CANDIDATES-1];
-  logic [CANDIDATES-1:0] fits;
-  logic [15:0]           candidate_step [0:CANDIDATES-1];
-  localparam int CANDIDATE_BITS = $clog2(CANDIDATES + 1);
-  logic [32:0]           search_target;
-  logic [5:0]            wait_count;
+  // low + max(1, k*width >> 2), and every scan keeps the highest failing and
+  // the lowest fitting candidate.
+  logic signed [15:0] search_low;
+  logic [15:0]        search_high;
+  logic [15:0]        search_width;
+  logic               search_done;
+  logic [8:0]         raise_base;
+  logic               raise_found;
+  logic [15:0]        candidate [0:2];
+  logic [2:0]         fits;
+  logic [32:0]        search_target;
+  logic [5:0]         wait_count;
+  logic [13:0]        test_threshold;
+  logic [13:0]        previous;
 
-  // k * width from shifted copies, so no multiplier is inferred
-  function automatic logic [17:0] multiple(input int k, input logic [15:0] width);
-    logic [17:0] total;
-    total = 18'd0;
-    for (int bit_index = 0; bit_index < CANDIDATE_BITS; bit_index++)
-      if (((k >> bit_index) & 1) != 0)
-        total = total + (18'(width) << bit_index);
-    return total;
-  endfunction
+  // A scan sums every entry above its candidate. The bytes above t(l-1),
+  // those of the committed layers, are added to the target instead of being
+  // masked in every lane. A walk compares with t, t(l-1) and t.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (walk_flag)
+        scan_thresholds[k*14 +: 14] <= (k == 1) ? previous : test_threshold;
+      else if (raise_mode)
+        scan_thresholds[k*14 +: 14] <= (candidate[k] == 16'd0) ? 14'd0 : {8'(candidate[k] - 16'd1), 6'h3F};
+      else
+        scan_thresholds[k*14 +: 14] <= candidate[k][13:0];
+    end
+  end
 
+  assign scan_clear = state == KARY_CANDIDATE;
 
   // ==================================================================
   // Layer control
   // ==================================================================
-  logic [3:0]          layer;
-  logic [13:0]         previous;
-  logic [13:0]         lowest;
-  logic [31:0]         budget_value;
-  logic signed [33:0]  target;
-  logic [1:0]          searches;
-  logic [1:0]          purpose;
-  logic [13:0]         failed;
-  logic                failed_valid;
-  logic [13:0]         bisect_low;
-  logic [13:0]         bisect_high;
-  logic                bisect_open;
-  logic [13:0]         bisect_middle;
-  logic                fits_budget;
-  logic [31:0]         header;
-  logic [32:0]         layer_bytes;
-  logic [7:0]          scans;
-  logic [4:0]          sizings;
+  logic [3:0]         layer;
+  logic [15:0]        below_lowest;
+  logic [31:0]        budget_value;
+  logic signed [33:0] target;
+  logic [26:0]        committed_bytes;
+  logic [1:0]         searches;
+  logic [1:0]         purpose;
+  logic [13:0]        failed;
+  logic               failed_valid;
+  logic [13:0]        bisect_low;
+  logic [13:0]        bisect_high;
+  logic               bisect_open;
+  logic [13:0]        bisect_middle;
+  logic               fits_budget;
+  logic [31:0]        header;
+  logic [7:0]         scans;
+  logic [4:0]         sizings;
+  logic [3:0]         stream_layer;
 
-  // Thresholds and the ceiling are registered, one clock ahead of the first
-  // row that uses them.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CANDIDATES; k++) begin
-      if (sizing)
-        scan_thresholds[k*14 +: 14] <= test_threshold;
-      else if (raise_mode)
-        scan_thresholds[k*14 +: 14] <= {8'(candidate[k] - 16'd1), 6'h3F};
-      else
-        scan_thresholds[k*14 +: 14] <= candidate[k][13:0];
-    end
-    ceiling <= raise_mode ? 14'd16383 : previous;
-  end
+  logic [13:0] threshold_table [0:15];
+  logic        threshold_write;
+  logic [3:0]  threshold_address;
+
+  always_ff @(posedge clk)
+    if (threshold_write)
+      threshold_table[layer] <= test_threshold;
+
+  assign threshold_write   = state == SIZE_DECIDE && purpose == PURPOSE_COMMIT;
+  assign threshold_address = state == WALK_SECOND ? stream_layer - 4'd1 : stream_layer;
+
+  logic [8:0] floor_now;
+  assign floor_now = borrow9(raise_floor, {1'b0, final_floor}) ? {1'b0, final_floor} : raise_floor;
 
   assign budget_layer           = layer;
   assign size_request_valid     = state == SIZE_REQUEST;
@@ -503,13 +372,74 @@ module slope_search #(
   assign size_request_threshold = test_threshold;
   assign size_request_commit    = purpose == PURPOSE_COMMIT;
   assign size_response_ready    = state == SIZE_WAIT;
-  assign walk_start             = (state == SIZE_REQUEST && size_request_ready) || state == WALK_GO;
 
-  assign scan_issue = state == SCAN_ROWS;
-  assign scan_clear = state == KARY_CANDIDATE;
+  // ==================================================================
+  // Walk starts
+  // ==================================================================
+  logic [10:0]                       walk_from_block, cache_block;
+  logic [ADDRESS_BITS+LANE_BITS-1:0] walk_from_entry, cache_entry;
+  logic                              walk_captured;
 
-  logic [8:0] floor_now;
-  assign floor_now = ({1'b0, final_floor} > raise_floor) ? {1'b0, final_floor} : raise_floor;
+  // A scan walk is asked for as its candidates are computed, and its first
+  // row reaches the compares after the thresholds are registered.
+  assign walk_start = (state == SIZE_REQUEST && size_request_ready) || state == WALK_GO ||
+                      (state == KARY_STEP && !search_done) || state == COMPACT_GO;
+  assign walk_scan        = state == KARY_STEP;
+  assign walk_single      = state == COMPACT_GO;
+  assign walk_start_block = state == WALK_GO ? walk_from_block : 11'd0;
+  assign walk_start_entry = state == WALK_GO ? walk_from_entry : '0;
+
+  // registered: the walk reads it when it starts
+  always_ff @(posedge clk)
+    walk_total <= walking ? walk_high + 11'd1 : compacting ? blocks_seen + 11'd1 : blocks_seen;
+
+  // A walk starts at the first block of the last walk when that is not
+  // beyond its own first block, and notes where its own first block starts.
+  // The walk takes its start a clock late, so that clock is skipped.
+  logic walk_begun;
+
+  always_ff @(posedge clk)
+    walk_begun <= walk_start && !reset;
+
+  always_ff @(posedge clk)
+    if (reset || state == FRAME_END) begin
+      cache_block   <= 11'd0;
+      cache_entry   <= '0;
+      walk_captured <= 1'b0;
+    end else if (state == STREAM) begin
+      walk_captured <= 1'b0;
+    end else if (state == WALK_RUN && !walk_begun && !walk_captured && walk_block == walk_low) begin
+      cache_block   <= walk_low;
+      cache_entry   <= walk_entry;
+      walk_captured <= 1'b1;
+    end
+
+  // ==================================================================
+  // Compaction writer
+  // ==================================================================
+  // Compaction walks every block seen and the open block, one entry a clock.
+  // Kept entries are written back in order from entry 0, which never
+  // overtakes the read, and every block count is rewritten.
+  logic [INDEX_BITS-1:0] compact_write;
+  logic [10:0]           compact_block;
+  logic [5:0]            compact_kept;
+  logic                  moved;
+  logic                  moved_keep;
+  logic [5:0]            kept_next;
+
+  assign moved      = compact_flag && row_tag;
+  assign moved_keep = row_entry && row_keep;
+  assign kept_next  = compact_kept + {5'd0, moved_keep};
+
+`ifndef SYNTHESIS
+  // Port B of a lane must never read the word port A writes in the same
+  // clock, because a DP16KD gives no defined word for that read.
+  always @(posedge clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_write_r[lane] && walk.issue1 && walk.valid1[lane] &&
+          read_address[lane*ADDRESS_BITS +: ADDRESS_BITS] == write_address_r)
+        $error("compaction reads the word it writes");
+`endif
 
   // ==================================================================
   // Write port, count table port
@@ -520,29 +450,22 @@ module slope_search #(
     write_address       = stored[INDEX_BITS-2:LANE_BITS];
     write_data          = token_data;
     count_write         = 1'b0;
-    count_write_address = token_block;
+    count_write_address = state == COMPACT_START ? blocks_seen : token_block;
     count_write_data    = open_count;
-    count_read_address  = (state == COMPACT_FETCH) ? compact_block : walk_count_address;
 
-    if (take_token && token_kind == TOKEN_ENTRY && token_keep && !pool_full)
+    if (take_token && token_store)
       lane_write[stored[LANE_BITS-1:0]] = 1'b1;
-    if (take_token && token_kind == TOKEN_BLOCK)
+    if ((take_token && token_kind == TOKEN_BLOCK) || state == COMPACT_START)
       count_write = 1'b1;
 
-    if (state == RESUME) begin
-      write_data = held_data;
-      if (held_keep)
-        lane_write[stored[LANE_BITS-1:0]] = 1'b1;
-    end
-
-    if (tag_valid3) begin
+    if (compact_flag) begin
       write_address = compact_write[INDEX_BITS-2:LANE_BITS];
-      write_data    = moved;
-      if (moved_keep)
+      write_data    = {row_code, row_bytes, row_passes};
+      if (moved && moved_keep)
         lane_write[compact_write[LANE_BITS-1:0]] = 1'b1;
-      if (tag_last3 && !tag_open3) begin
+      if (moved && row_last) begin
         count_write         = 1'b1;
-        count_write_address = tag_block3;
+        count_write_address = compact_block;
         count_write_data    = kept_next;
       end
     end
@@ -553,7 +476,6 @@ module slope_search #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
       lane_write_r[lane] <= lane_write[lane] && !reset;
-    writing_r       <= writing && !reset;
     write_address_r <= write_address;
     write_data_r    <= write_data;
   end
@@ -567,7 +489,6 @@ module slope_search #(
     if (reset) begin
       state        <= BUILD;
       stored       <= '0;
-      pool_full    <= 1'b0;
       open_count   <= 6'd0;
       blocks_seen  <= 11'd0;
       raise_floor  <= 9'd0;
@@ -577,13 +498,14 @@ module slope_search #(
       layer        <= 4'd0;
     end else begin
       // compaction writer
-      if (tag_valid3) begin
+      // The open block is walked last, so its count ends in open_count.
+      if (moved) begin
         if (moved_keep)
           compact_write <= compact_write + 1'b1;
-        if (tag_last3) begin
-          compact_kept <= 6'd0;
-          if (tag_open3)
-            open_count <= kept_next;
+        if (row_last) begin
+          compact_kept  <= 6'd0;
+          compact_block <= compact_block + 11'd1;
+          open_count    <= kept_next;
         end else begin
           compact_kept <= kept_next;
         end
@@ -594,19 +516,14 @@ module slope_search #(
         // Pool fill
         // ------------------------------------------------------------
         BUILD: begin
+          if (token_valid && build_settled && token_stalls)
+            state <= RAISE_SETUP;
           if (take_token) begin
             case (token_kind)
               TOKEN_ENTRY:
-                if (token_keep) begin
-                  if (!pool_full) begin
-                    stored     <= stored + 1'b1;
-                    pool_full  <= stored == FULL - 1'b1;
-                    open_count <= open_count + 6'd1;
-                  end else begin
-                    held_data  <= token_data;
-                    held_floor <= token_floor;
-                    state      <= COMPACT_START;
-                  end
+                if (token_store) begin
+                  stored     <= stored + 1'b1;
+                  open_count <= open_count + 6'd1;
                 end
               TOKEN_BLOCK: begin
                 open_count  <= 6'd0;
@@ -614,9 +531,7 @@ module slope_search #(
               end
               TOKEN_FRAME: begin
                 final_floor <= token_floor;
-                layer       <= 4'd0;
-                previous    <= 14'd16383;
-                state       <= LAYER_START;
+                state       <= FRAME_START;
               end
               default: ;
             endcase
@@ -624,154 +539,110 @@ module slope_search #(
         end
 
         // ------------------------------------------------------------
-        // Compaction: drop every stored entry below compact_floor
+        // Full pool: count scans find the floor that leaves a quarter
+        // free, then one compaction drops every entry below it
         // ------------------------------------------------------------
+        RAISE_SETUP: begin
+          raise_mode    <= 1'b1;
+          raise_base    <= token_floor_high;
+          search_low    <= 16'($signed({7'd0, token_floor_high})) - 16'sd1;
+          search_high   <= 16'd256;
+          search_target <= 33'(CAPACITY) - 33'(CAPACITY / 4);
+          state         <= KARY_SETUP;
+        end
         COMPACT_START: begin
-          compact_open      <= blocks_seen == 11'd0;
-          compact_floor     <= held_floor_now;
-          second_compaction <= 1'b0;
-          compact_read      <= '0;
-          compact_write     <= '0;
-          compact_block     <= 11'd0;
-          compact_kept      <= 6'd0;
-          state             <= COMPACT_FETCH;
+          compact_write <= '0;
+          compact_block <= 11'd0;
+          compact_kept  <= 6'd0;
+          state         <= COMPACT_WAIT;
         end
-        COMPACT_FETCH:
-          state <= COMPACT_WAIT;
         COMPACT_WAIT:
-          // the count goes straight from the EBR into count_landed
-          state <= COMPACT_COUNT;
-        COMPACT_COUNT: begin
-          compact_left <= compact_open ? open_count : count_landed;
-          compact_one  <= (compact_open ? open_count : count_landed) == 6'd1;
-          if ((compact_open ? open_count : count_landed) != 6'd0)
-            state <= COMPACT_READ;
-          else if (compact_open) begin
-            drain_count <= 3'd0;
-            state       <= COMPACT_DRAIN;
-          end else begin
-            compact_block <= compact_block + 11'd1;
-            compact_open  <= compact_block + 11'd1 == blocks_seen;
-            state         <= COMPACT_FETCH;
+          state <= COMPACT_GO;
+        COMPACT_GO:
+          state <= COMPACT_RUN;
+        COMPACT_RUN:
+          if (!walk_busy) begin
+            wait_count <= 6'd0;
+            state      <= COMPACT_DRAIN;
           end
-        end
-        COMPACT_READ: begin
-          compact_read <= compact_read + 1'b1;
-          compact_left <= compact_left - 6'd1;
-          compact_one  <= compact_left == 6'd2;
-          if (compact_one) begin
-            if (compact_open) begin
-              drain_count <= 3'd0;
-              state       <= COMPACT_DRAIN;
-            end else begin
-              compact_block <= compact_block + 11'd1;
-              compact_open  <= compact_block + 11'd1 == blocks_seen;
-              state         <= COMPACT_FETCH;
-            end
-          end
-        end
         COMPACT_DRAIN: begin
-          drain_count <= drain_count + 3'd1;
-          if (drain_count == 3'd6) begin
-            room_short  <= FULL - compact_write < QUARTER;
+          wait_count <= wait_count + 6'd1;
+          if (wait_count == 6'(ROW_LATENCY - 1)) begin
             stored      <= compact_write;
-            pool_full   <= compact_write == FULL;
             compactions <= compactions + 8'd1;
-            state       <= COMPACT_CHECK;
+            state       <= RESUME;
           end
         end
-        COMPACT_CHECK: begin
-          if (!second_compaction && room_short) begin
-            raise_mode    <= 1'b1;
-            search_low    <= 16'($signed({7'd0, compact_floor}));
-            search_high   <= 16'd256;
-            search_target <= 33'(CAPACITY) - 33'(CAPACITY / 4);
-            state         <= KARY_SETUP;
-          end else begin
-            held_keep <= held_data[35:28] >= held_floor && {1'b0, held_data[35:28]} >= raise_floor;
-            state     <= RESUME;
-          end
-        end
-        RESUME: begin
-          if (held_keep) begin
-            stored     <= stored + 1'b1;
-            pool_full  <= stored == FULL - 1'b1;
-            open_count <= open_count + 6'd1;
-          end
+        RESUME:
           state <= BUILD;
+        FRAME_START: begin
+          layer           <= 4'd0;
+          previous        <= 14'd16383;
+          committed_bytes <= 27'd0;
+          state           <= LAYER_START;
         end
 
         // ------------------------------------------------------------
         // K-ary search over (search_low, search_high]
         // ------------------------------------------------------------
+        // the interval is never empty, so a width below 2 is 1
         KARY_SETUP: begin
-          search_width <= 16'($signed({1'b0, search_high}) - 17'(search_low));
-          search_done  <= $signed({1'b0, search_high}) - 17'(search_low) <= 17'sd1;
+          logic [15:0] width;
+          width        = search_high - 16'(search_low);
+          search_width <= width;
+          search_done  <= width[15:1] == 15'd0;
+          raise_found  <= search_high[8:0] != raise_base;
           state        <= KARY_STEP;
         end
         KARY_STEP: begin
           if (search_done) begin
             if (raise_mode) begin
-              raise_mode        <= 1'b0;
-              raise_floor       <= search_high[8:0];
-              lossy_raises      <= lossy_raises + 16'd1;
-              compact_floor     <= search_high[8:0];
-              second_compaction <= 1'b1;
-              compact_open      <= blocks_seen == 11'd0;
-              compact_read      <= '0;
-              compact_write     <= '0;
-              compact_block     <= 11'd0;
-              compact_kept      <= 6'd0;
-              state             <= COMPACT_FETCH;
+              raise_mode    <= 1'b0;
+              compact_floor <= search_high[8:0];
+              if (raise_found) begin
+                raise_floor  <= search_high[8:0];
+                lossy_raises <= lossy_raises + 16'd1;
+              end
+              state <= COMPACT_START;
             end else begin
               test_threshold <= search_high[13:0];
               purpose        <= PURPOSE_SEARCH;
               state          <= SIZE_REQUEST;
             end
           end else begin
-            for (int k = 0; k < CANDIDATES; k++) begin
-              logic [17:0] scaled;
-              scaled = multiple(k + 1, search_width) >> STEP_SHIFT;
-              candidate_step[k] <= (scaled == 18'd0) ? 16'd1 : scaled[15:0];
+            // a width is at most 16,384, so three widths fit 16 bits
+            for (int k = 0; k < 3; k++) begin
+              logic [15:0] scaled;
+              scaled = (k == 0) ? search_width >> 2 :
+                       (k == 1) ? search_width >> 1 :
+                                  (search_width + (search_width << 1)) >> 2;
+              candidate[k] <= 16'(search_low) + {scaled[15:1], scaled[0] || scaled[15:1] == 15'd0};
             end
             state <= KARY_CANDIDATE;
           end
         end
-        KARY_CANDIDATE: begin
-          for (int k = 0; k < CANDIDATES; k++)
-            candidate[k] <= 16'(search_low) + candidate_step[k];
-          scan_row   <= '0;
-          scan_rows  <= (stored + INDEX_BITS'(LANES - 1)) >> LANE_BITS;
-          row_last   <= stored <= INDEX_BITS'(LANES);
-          wait_count <= 6'd0;
-          if (stored == 0)
-            state <= SCAN_DRAIN;
-          else
-            state <= SCAN_ROWS;
-        end
-        SCAN_ROWS: begin
-          scan_row <= scan_row + 1'b1;
-          row_last <= INDEX_BITS'(scan_row) + INDEX_BITS'(2) == scan_rows;
-          if (row_last) begin
+        KARY_CANDIDATE:
+          state <= SCAN_RUN;
+        SCAN_RUN:
+          if (!walk_busy) begin
             wait_count <= 6'd0;
             state      <= SCAN_DRAIN;
           end
-        end
         SCAN_DRAIN: begin
           wait_count <= wait_count + 6'd1;
-          if (wait_count == 6'(ROW_LATENCY - 1))
+          if (wait_count == 6'(ROW_LATENCY - 3))
             state <= PICK_COMPARE;
         end
         PICK_COMPARE: begin
-          for (int k = 0; k < CANDIDATES; k++)
-            fits[k] <= ({1'b0, sums[k*32 +: 32]} <= search_target);
+          for (int k = 0; k < 3; k++)
+            fits[k] <= search_target[32:27] != 6'd0 || !borrow27(search_target[26:0], sums[k*27 +: 27]);
           state <= PICK_SELECT;
         end
         PICK_SELECT: begin
-          for (int k = CANDIDATES - 1; k >= 0; k--)
+          for (int k = 2; k >= 0; k--)
             if (fits[k])
               search_high <= candidate[k];
-          for (int k = 0; k < CANDIDATES; k++)
+          for (int k = 0; k < 3; k++)
             if (!fits[k])
               search_low <= $signed(candidate[k]);
           if (!raise_mode)
@@ -795,7 +666,7 @@ module slope_search #(
             failed_valid <= 1'b0;
             scans        <= 8'd0;
             sizings      <= 5'd0;
-            lowest       <= (floor_now == 9'd0) ? 14'd0 : {floor_now[7:0] - 8'd1, 6'h3F} ;
+            below_lowest <= (floor_now == 9'd0) ? 16'hFFFF : {2'b00, floor_now[7:0] - 8'd1, 6'h3E};
             state        <= SEARCH_START;
           end
         end
@@ -803,9 +674,9 @@ module slope_search #(
           if (failed_valid)
             search_low <= 16'($signed({2'b00, failed}));
           else
-            search_low <= 16'($signed({2'b00, lowest})) - 16'sd1;
+            search_low <= $signed(below_lowest);
           search_high   <= {2'b00, previous};
-          search_target <= target[33] ? 33'd0 : target[32:0];
+          search_target <= (target[33] ? 33'd0 : target[32:0]) + 33'(committed_bytes);
           searches      <= searches + 2'd1;
           state         <= KARY_SETUP;
         end
@@ -820,12 +691,14 @@ module slope_search #(
             header <= size_response_header;
             state  <= SIZE_CHECK;
           end
+        // the budget left after the headers is the next target when the
+        // trial fails, and no later search of the layer needs it otherwise
         SIZE_CHECK: begin
-          layer_bytes <= {1'b0, body_bytes} + {1'b0, header};
-          state       <= SIZE_COMPARE;
+          target <= $signed({2'b00, budget_value}) - $signed({2'b00, header});
+          state  <= SIZE_COMPARE;
         end
         SIZE_COMPARE: begin
-          fits_budget <= layer_bytes <= {1'b0, budget_value};
+          fits_budget <= !borrow34(target, {7'd0, body_bytes});
           state       <= SIZE_DECIDE;
         end
         SIZE_DECIDE: begin
@@ -844,8 +717,7 @@ module slope_search #(
                 failed       <= test_threshold;
                 failed_valid <= 1'b1;
                 if (searches != 2'd3) begin
-                  target <= $signed({2'b00, budget_value}) - $signed({2'b00, header});
-                  state  <= SEARCH_START;
+                  state <= SEARCH_START;
                 end else begin
                   bisect_low  <= test_threshold;
                   bisect_high <= previous;
@@ -866,7 +738,7 @@ module slope_search #(
               layer_scans     <= scans;
               layer_sizings   <= sizings;
               previous        <= test_threshold;
-              thresholds[layer] <= test_threshold;
+              committed_bytes <= committed_bytes + body_bytes;
               if ({1'b0, layer} == layers - 5'd1) begin
                 state <= FRAME_END;
               end else begin
@@ -877,7 +749,7 @@ module slope_search #(
           endcase
         end
         BISECT: begin
-          bisect_open   <= bisect_high - bisect_low > 14'd1;
+          bisect_open   <= !borrow14(bisect_high - bisect_low, 14'd2);
           bisect_middle <= 14'((15'(bisect_low) + 15'(bisect_high)) >> 1);
           state         <= BISECT_STEP;
         end
@@ -885,14 +757,16 @@ module slope_search #(
           if (bisect_open) begin
             test_threshold <= bisect_middle;
             purpose        <= PURPOSE_BISECT;
-            state          <= SIZE_REQUEST;
           end else begin
             test_threshold <= bisect_high;
             purpose        <= PURPOSE_COMMIT;
-            state          <= SIZE_REQUEST;
           end
+          state <= SIZE_REQUEST;
         end
 
+        // ------------------------------------------------------------
+        // Stream walks
+        // ------------------------------------------------------------
         FRAME_END: begin
           frame_done    <= 1'b1;
           frame_floor   <= floor_now;
@@ -902,22 +776,26 @@ module slope_search #(
         STREAM:
           if (stream_done) begin
             stored      <= '0;
-            pool_full   <= 1'b0;
             open_count  <= 6'd0;
             blocks_seen <= 11'd0;
             raise_floor <= 9'd0;
-            state       <= BUILD;
+            state       <= RESUME;
           end else if (walk_valid) begin
-            test_threshold <= thresholds[walk_layer];
-            previous       <= walk_layer == 4'd0 ? 14'd16383 : thresholds[walk_layer - 4'd1];
-            walk_low       <= walk_first;
-            walk_high      <= walk_last;
-            walk_from_block <= walk_first >= cache_block ? cache_block : 11'd0;
-            walk_from_entry <= walk_first >= cache_block ? cache_entry : '0;
-            state          <= WALK_START;
+            stream_layer    <= walk_layer;
+            walk_low        <= walk_first;
+            walk_high       <= walk_last;
+            walk_from_block <= borrow11(walk_first, cache_block) ? 11'd0 : cache_block;
+            walk_from_entry <= borrow11(walk_first, cache_block) ? '0 : cache_entry;
+            state           <= WALK_START;
           end
-        WALK_START:
-          state <= WALK_GO;
+        WALK_START: begin
+          test_threshold <= threshold_table[threshold_address];
+          state          <= WALK_SECOND;
+        end
+        WALK_SECOND: begin
+          previous <= stream_layer == 4'd0 ? 14'd16383 : threshold_table[threshold_address];
+          state    <= WALK_GO;
+        end
         WALK_GO:
           state <= WALK_RUN;
         WALK_RUN:

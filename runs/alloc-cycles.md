@@ -12,32 +12,36 @@ Cycles are alloc clocks (10 ns at 100 MHz).
 ## Hull builder
 
 The lossless floor ended at bin 75 and 11,857 entries were
-output. The RTL took 78,404 cycles from the first input to the frame end
-(2.89 a pass). The model's cost count for the same blocks
+output. The RTL took 78,105 cycles from the first input to the frame end
+(2.88 a pass). The model's cost count for the same blocks
 (section 6.11 of the specification) is 43,267 cycles.
 
 ## Pool and search
 
-Loading the entries took 13,042 cycles and the 16 layers took 313,240
-cycles, of which 103,340 were sizing and commit passes seen by the sizer
-stand-in. The 140 scans would take 209,300 cycles at the model's cost of
-ceil(E / N) + 12 each. The layers are given in the table below.
+Loading the entries took 26,083 cycles, two a token, and the 16 layers took
+365,062 cycles, of which 155,160 were sizing and commit passes seen by
+the sizer stand-in. The stand-in takes a block word every clock, so its 74 passes
+(2,097 cycles each on average) show the pool's own walk of eight
+entries a clock. The Tier-2 sizer takes about 2 clocks a block plus 16
+(2,386 cycles a pass here), more than this average. The 140
+scans would take 209,300 cycles at the model's cost of ceil(E / N) + 12 each,
+one clock a scan less than the RTL. The layers are given in the table below.
 
 | Layer | Threshold | Scans | Sizings | Cycles |
 | --- | --- | --- | --- | --- |
-| 0 | 7022 | 14 | 8 | 32,166 |
-| 1 | 6785 | 10 | 7 | 24,780 |
-| 2 | 6610 | 10 | 6 | 23,353 |
-| 3 | 6453 | 9 | 5 | 20,469 |
-| 4 | 6319 | 9 | 6 | 21,884 |
-| 5 | 6183 | 10 | 6 | 23,389 |
-| 6 | 6060 | 10 | 4 | 20,581 |
-| 7 | 5930 | 10 | 4 | 20,570 |
-| 8 | 5815 | 9 | 5 | 20,486 |
-| 9 | 5707 | 5 | 2 | 10,276 |
-| 10 | 5580 | 9 | 4 | 19,077 |
-| 11 | 5443 | 9 | 4 | 19,072 |
-| 12 | 5333 | 9 | 5 | 20,468 |
-| 13 | 5199 | 5 | 2 | 10,298 |
-| 14 | 5047 | 5 | 2 | 10,279 |
-| 15 | 4954 | 7 | 4 | 16,090 |
+| 0 | 7022 | 14 | 8 | 37,755 |
+| 1 | 6785 | 10 | 7 | 29,684 |
+| 2 | 6610 | 10 | 6 | 27,567 |
+| 3 | 6453 | 9 | 5 | 23,984 |
+| 4 | 6319 | 9 | 6 | 26,088 |
+| 5 | 6183 | 10 | 6 | 27,569 |
+| 6 | 6060 | 10 | 4 | 23,373 |
+| 7 | 5930 | 10 | 4 | 23,367 |
+| 8 | 5815 | 9 | 5 | 23,990 |
+| 9 | 5707 | 5 | 2 | 11,685 |
+| 10 | 5580 | 9 | 4 | 21,869 |
+| 11 | 5443 | 9 | 4 | 21,879 |
+| 12 | 5333 | 9 | 5 | 23,993 |
+| 13 | 5199 | 5 | 2 | 11,676 |
+| 14 | 5047 | 5 | 2 | 11,688 |
+| 15 | 4954 | 7 | 4 | 18,893 |

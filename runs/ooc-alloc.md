@@ -1,5 +1,112 @@
 # Out-of-context timing of the allocation units
 
+This record holds the out-of-context runs of the pool and search unit
+(`rtl/search`). Its first part is the area round of that unit. The second part is
+the first closure of the hull builder and the search unit, kept as it was run. The
+hull builder's later runs are recorded in runs/ooc-hull.md.
+
+## Pool and search, area round
+
+The unit was rebuilt to cut its size. Out of context it now takes 3,661
+TRELLIS_COMB and 2,427 FF instead of 5,253 and 4,366, keeps its 33 EBR and no
+MULT18X18D, and reaches 133 MHz on grades 8 and 7 with seeds 1 and 2. The target
+of at most 2,500 FF is met, and the target of at most 2,500 TRELLIS_COMB is not.
+The ports are those of section 6.14.4, and tests/test_rtl_search.py and
+tests/test_rtl_alloc_channel.py pass.
+
+### Commands
+
+The runs use `flow/ooc/alloc.sh` unchanged except that the sources of
+slope_search now begin with `rtl/top/ecp5_blackboxes.sv`, because `pool_lane`
+instantiates DP16KD.
+
+```
+OOC_BUILD=build/search-area/ooc-final3 flow/ooc/alloc.sh slope_search
+python3 -m pytest -q tests/test_rtl_search.py tests/test_rtl_alloc_channel.py -m "not full"
+python3 -m pytest -q tests/test_rtl_search.py tests/test_rtl_alloc_channel.py -m full
+```
+
+The results before (commit f94887a) and after are given in the table below,
+Fmax in MHz.
+
+| Build | TRELLIS_COMB | FF | EBR | MULT18 | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 5,253 | 4,366 | 33 | 0 | 144.8 | 160.4 | 140.0 | 138.0 |
+| after | 3,661 | 2,427 | 33 | 0 | 169.0 | 161.1 | 138.6 | 135.6 |
+
+### Cause and fix
+
+The old unit read both EBR ports through two landing stages each (1,152 FF),
+compared every lane with the ceiling t(l-1) on both ports, picked compaction
+entries through a 36-bit eight-way multiplexer with its own pipeline, compacted
+twice for every lossy raise, and kept the 16 layer thresholds in flip-flops read
+through two 16-way multiplexers. The new unit reads the pool through port B alone,
+in one walk engine that serves scans, sizing and stream walks and compaction. A
+scan sums every entry above its candidate and adds the committed layers' bytes to
+the target, so it needs no ceiling compare. Compaction moves its entry through the
+three adder trees, and a full pool is compacted once, after count scans have found
+the floor. The thresholds sit in distributed RAM, leaf masks act on the flip-flop
+resets, and a walk forms its window sums as differences of the trees. The EBR
+output register replaces the fabric landing register, and the compare results are
+registered with the word.
+
+Two mapping effects of Yosys 0.69 set the form of the RTL. A relational operator
+on 14 bits takes a carry chain and about 13 LUT4, while the borrow of a
+subtraction takes the carry chain alone (24 lane compares: 168 CCU2C and 307 LUT4
+against 192 CCU2C). Chained adders in one clock become a `$macc` compressor tree of
+LUTs even with `keep` on the middle wires (a four-input sum took 9 CCU2C and 63
+LUT4), so every tree level is registered. The 32-state control register also kept
+its binary code until one-hot was asked for.
+
+The steps are given in the table below, with all four runs of each.
+
+| Step | Critical path before | Change | COMB, FF | g8 s1, s2 | g7 s1, s2 |
+| --- | --- | --- | --- | --- | --- |
+| 1 | | one read port, walk engine, trees for compaction, total sums | 3,584, 2,277 | 128.3, 122.5 | 107.8, 107.2 |
+| 2 | leaf reset five LUTs after its compare, token test into enables | masks regrouped, store flag registered with the token | 3,744, 2,314 | 143.0, 135.4 | 120.6, 125.3 |
+| 3 | compaction keep compare, K-ary width test | both registered | 3,732, 2,316 | 134.8, 145.8 | 111.8, 113.9 |
+| 4 | walk start decode into the walk state | walk start registered | 3,738, 2,344 | 145.7, 127.9 | 120.6, 127.3 |
+| 5 | floor maximum into the raise decision, token take into pool_full | both registered, a token every other clock | 3,727, 2,364 | 136.1, 135.5 | 126.4, 120.7 |
+| 6 | control register coded binary at 32 states | one-hot asked for | 3,647, 2,391 | 159.4, 160.6 | 134.9, 139.1 |
+| 7 | | frame end through RESUME | 3,657, 2,391 | 153.2, 156.1 | 145.2, 125.9 |
+| 8 | EBR output with a 2.90 ns route to the landing register | DP16KD output register | 3,656, 2,103 | 126.2, 144.3 | 132.3, 131.6 |
+| 9 | compare, mask and reset in one clock, long control routes | compare results registered | 3,661, 2,427 | 169.0, 161.1 | 138.6, 135.6 |
+
+Step 7 fixed a fault of the old unit as well. The first entry of the next frame
+can arrive while stream walks still run, and its store flag was computed against
+the raised floor of the frame before, which the end of the frame clears. It is now
+tested again in RESUME.
+
+The worst path of the grade-7 runs of step 9 is the raised floor through the floor
+maximum into the failing bound of the first search, from the detailed report:
+
+```
+g7 s1 (138.6 MHz)  raise_floor_TRELLIS_FF_Q_4.Q -> floor_now ... CCU2C -> below_lowest_TRELLIS_FF_Q_3
+                   2.59 ns logic, 4.63 ns routing
+g7 s2 (135.6 MHz)  raise_floor_TRELLIS_FF_Q.Q -> floor_now ... CCU2C -> below_lowest_TRELLIS_FF_Q_8
+                   2.86 ns logic, 4.52 ns routing
+```
+
+### What failed or was not checked
+
+TRELLIS_COMB stays 46% above its target. Of the 3,187 LUT-eq that Yosys reports,
+the scan datapath takes about 1,230 (24 lane compares of 16 cells, three adder
+trees of seven adders, the leaf logic and the accumulators), the walk engine about
+470 and the control and layer arithmetic about 1,400. nextpnr packs about 15%
+more TRELLIS_COMB than that. Reaching 2,500 needs fewer compares and trees (K or
+N) or a smaller control, which was not tried.
+
+The sizing walk reads 8 entries a clock instead of 16, so the worst case of section
+6.12 rises to 1,846,018 cycles and misses the pool limit by 0.2 ms. The
+synthetic frame of runs/alloc-cycles.md is not slowed, since its passes take
+2,097 cycles on average at the walk's own rate against 2,386 for the Tier-2 sizer.
+
+Only seeds 1 and 2 were run, the ports are unconstrained, and the unit has not been
+timed inside the full device. The whole-design synthesis and pack were not run
+again. The frame-end fix has no test of two frames.
+
+## First closure of both units
+
 The hull builder (`rtl/hull`) and the pool and search unit (`rtl/search`) were
 placed and routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and
 7, against 133 MHz (a third above the 100 MHz alloc clock), with the static
@@ -7,7 +114,7 @@ placer and two seeds each. Both units reach 133 MHz on both grades with both
 seeds. The tightest run is the hull builder on grade 7 with seed 2, which passes
 with no margin (133.3 MHz).
 
-## Commands
+### Commands
 
 `flow/ooc/alloc.sh` runs the steps below for each unit, two place-and-route runs
 at a time, and `tools/ooc_summary.py` reads the logs and reports.
@@ -32,7 +139,7 @@ Yosys 0.69+post and nextpnr-0.11.1 were used. The results are in the table below
 | slope_search | 7 | 1 | 140.0 | pass |
 | slope_search | 7 | 2 | 138.0 | pass |
 
-## Utilisation
+### Utilisation
 
 The utilisation from the same runs is compared with the plan in the table
 below. TRELLIS_COMB counts LUT4s, both halves of every carry cell and the LUTs of
@@ -58,7 +165,7 @@ are the 32 of the pool and one count table, and the hull builder's four are the
 point buffer (2), the stack index RAM and the histogram. No restructuring for
 LUTs was tried.
 
-## Critical paths
+### Critical paths
 
 The worst path of every grade-7 run is given below, from the detailed timing
 report.
@@ -84,7 +191,7 @@ slope_search g7 s2 (138.0 MHz)
   setup    walk.block_final_TRELLIS_FF_Q.DI        7.25 ns, 2.29 ns logic, 4.96 ns routing
 ```
 
-## Iterations
+### Iterations
 
 The first runs were far from 133 MHz, and every step below came from the
 critical path of the run before it. The figures are grade 7, seed 1, except the
@@ -110,7 +217,7 @@ one clock (to keep a scan at ceil(E / N) + 12) became the critical path at
 every hull point in the same clock could not close, so it decides in one clock
 and acts in the next.
 
-## What this record does not show
+### What this record does not show
 
 Two paths of the hull builder remain at the limit. Synthesis folds the
 register after the stack index RAM into the EBR read port, so the 5.05 ns EBR
