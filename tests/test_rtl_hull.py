@@ -3,6 +3,7 @@
 # ============================================================================
 
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -13,6 +14,7 @@ sys.path.insert(0, str(ROOT / "tools"))
 
 import alloc_sim        # noqa: E402
 import alloc_vectors    # noqa: E402
+import hull_vectors     # noqa: E402
 
 BUILD = ROOT / "build" / "alloc-rtl" / "tests"
 SIMULATORS = ("verilator", "icarus")
@@ -26,6 +28,11 @@ CASES = {
 }
 
 
+# The merge frame has pass slopes within a few code steps of each other, so
+# most hull points merge, many of them down to the first output point.
+MERGE_BLOCKS = 120
+
+
 @pytest.fixture(scope="module")
 def vectors():
     folders = {}
@@ -33,6 +40,8 @@ def vectors():
         folder = BUILD / f"hull-{name}"
         alloc_vectors.generate(folder, **options)
         folders[name] = folder
+    folders["merges"] = BUILD / "hull-merges"
+    hull_vectors.write(folders["merges"], hull_vectors.merge_frame(MERGE_BLOCKS, 3), 100_000_000)
     return folders
 
 
@@ -44,7 +53,7 @@ def run(folder, simulator, **plusargs):
 
 
 @pytest.mark.parametrize("simulator", SIMULATORS)
-@pytest.mark.parametrize("case", sorted(CASES))
+@pytest.mark.parametrize("case", sorted(CASES) + ["merges"])
 def test_hull_matches_model(vectors, case, simulator):
     code, text = run(vectors[case], simulator)
     assert code == 0, text
@@ -71,3 +80,79 @@ def test_hull_detects_a_wrong_entry(vectors, tmp_path):
     code, text = run(tmp_path, "icarus")
     assert "PASS hull_builder" not in text
     assert "MISMATCH entry" in text, text
+
+
+def rate(folder):
+    code, text = run(folder, "verilator", input_stall=0, output_stall=0, timeout=2_000_000)
+    assert "PASS hull_builder" in text, text
+    cycles = int(re.search(r"hull cycles (\d+)", text).group(1))
+    passes = int(re.search(r"(\d+) passes", text).group(1))
+    return cycles, passes
+
+
+def test_hull_worst_case_rate():
+    # every block of the frame has 46 passes
+    folder = BUILD / "hull-worst"
+    summary = hull_vectors.write(folder, hull_vectors.worst_frame(1), 100_000_000)
+    assert summary["passes"] == 54_510
+    cycles, passes = rate(folder)
+    assert cycles < 4.8 * passes
+
+
+@pytest.mark.full
+def test_hull_full_frame_rate():
+    folder = BUILD / "hull-full"
+    _, blocks = alloc_vectors.make_frame(1920, 1080, 1)
+    total = sum(b["passes"][-1][0] for b in blocks if b["passes"])
+    share = max(18, total // 8)
+    hull_vectors.write(folder, blocks, sum(max(18, share * (k + 1) // 4) for k in range(4)))
+    cycles, passes = rate(folder)
+    assert cycles < 4.8 * passes
+
+
+# ----------------------------------------------------------------------------
+# DSP mapping of the compare unit
+# ----------------------------------------------------------------------------
+# The synthesis branch of dsp_product instantiates MULT18X18D. Yosys writes
+# that branch out as a netlist, which runs beside the RTL branch with a model
+# of the registered multiplier.
+
+def mapped_netlist(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = folder / "compare_mapped.v"
+    script = (f"read_slang {ROOT / 'rtl/hull/compare_unit.sv'} --top compare_unit; "
+              "hierarchy -top compare_unit; proc; flatten; opt; "
+              f"rename compare_unit compare_mapped; write_verilog -noattr {netlist}")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return netlist
+
+
+def run_mapped(folder, netlist):
+    binary = folder / "compare_unit_tb.vvp"
+    sources = [ROOT / "tb/hull/compare_unit_tb.sv", netlist, ROOT / "tb/hull/mult18x18d_model.sv",
+               ROOT / "rtl/hull/compare_unit.sv"]
+    result = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "compare_unit_tb"] + sources,
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=300)
+    return result.stdout
+
+
+def test_compare_unit_dsp_mapping():
+    folder = BUILD / "compare-mapped"
+    netlist = mapped_netlist(folder)
+    assert netlist.read_text().count("MULT18X18D #(") == 6
+    text = run_mapped(folder, netlist)
+    assert "PASS compare_unit" in text, text
+
+
+def test_compare_unit_mapping_check_catches_swapped_bits():
+    folder = BUILD / "compare-mapped-fault"
+    netlist = mapped_netlist(folder)
+    text = netlist.read_text()
+    assert ".A0(rise_new0[0])" in text
+    text = text.replace(".A0(rise_new0[0])", ".A0(rise_new0[1])", 1)
+    netlist.write_text(text)
+    text = run_mapped(folder, netlist)
+    assert "FAIL compare_unit" in text, text

@@ -18,68 +18,97 @@ in which both are high.
 6.14.1 Hull builder structure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stack stage is a ring of ten register stages that carries one block context
-in every stage. Eight contexts belong to the eight block slots and two never
-start a block, so eight blocks are in flight and each block gets one compare
-iteration every ten clocks. The interleave depth is therefore 10, with 8 blocks.
-A context holds the block's next pass P, the pass after it, the top four stacked
-points, the stack depth and the number of stacked points below the four, about
-490 bits. The stages are given in the table below.
+The stack stage is a ring of ten stages that carries the control of one block
+context in every stage. Eight contexts belong to the eight block slots and two
+never start a block, so eight blocks are in flight and each block gets one
+compare iteration every ten clocks. The interleave depth is therefore 10, with 8
+blocks. The control of a context (49 bits) holds the pass index and count, the
+stack depth, the numbers of cached points and of stacked points below them, the
+valid flag of the next pass P and the read request of the turn. The points of a
+context are P and the top four stacked points (350 bits). They are written into
+a context RAM of distributed memory (16 words) as the context leaves stage 9,
+held in a register for the compare operands of stage 0, and read from the RAM
+again in stage 9 of the next turn, so no other stage carries them. The stages
+are given in the table below.
 
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
-0      read request of the turn to the shared read path, the 54-bit and
-       16-bit differences of the three compare units, D(P) against the top
-       point
-1      operands registered again, one copy next to each multiplier
-2      18 x 16 products, six per unit (18 MULT18X18D)
-3      products registered next to their DSP blocks
-4      differences of the partial products
-5      low 54 bits of the 70-bit difference
-6      sign of the difference, one pop flag per unit
+0      the 54-bit and 16-bit differences of the three compare units, D(P)
+       against the top point
+1      operands into the input registers of the MULT18X18D blocks
+2      18 x 16 products into the output registers of the DSP blocks, six
+       per unit (18 MULT18X18D)
+3      read request of the turn to the shared read path, differences of
+       the partial products
+4      middle sum of the partial differences
+5      sign of the 70-bit difference
+6      sign registered again, one pop flag per unit
 7      pops as the leading run of true flags, end of the pass, push
 8      new depth, cache selects, readiness of the next passes, end of the
        block
-9      new cache and next points, block start, read request of the next turn
+9      points read from the context RAM, new cache and next point, block
+       start, read request of the next turn
 =====  ==================================================================
 
 Unit j compares the cached point j with point j + 1 below it, so the three
 results of a turn never depend on each other (section 6.2). A turn that pops all
 three and leaves at least two points goes on with the same pass in its next turn.
+The sign of the difference of the two 70-bit products is the sign of
+d0 + d1 x 2^18 + d2 x 2^36, where dk is the difference of the k-th pair of
+partial products. Shifting d0 right by 18 bits, rounding down, never changes
+that sign, because its low bits add less than one unit of d1, and the same
+holds for the middle sum, so stages 3 to 5 keep only the upper bits.
+
 The full stack of every slot sits in a stack index RAM (one pass index per stack
 position, 8 slots of 64 positions), and the points themselves stay in the point
-buffer where the input wrote them (70 bits, 8 slots of 64 passes). When pops leave
-fewer than four cached points, the turn reads the point below the cache instead
-of the next pass.
+buffer where the input wrote them (70 bits, 8 slots of 64 passes). Word 0 of a
+slot is the origin. It is never written and keeps the zero of its initial
+contents. A turn reads one point, which is the first that applies of: the point
+below the cache when fewer than two points are cached and one lies below, P when
+it is missing, the pass after P when it has arrived, and the point below the
+cache when fewer than four are cached. The pass after P replaces P if P ends in
+the same turn and is dropped if not, and a turn that ends P without that read
+reads P itself in the next turn.
 
 The weighting multiplies d by W in two MULT18X18D, adds the two products and
-accumulates D(i) in 54 bits, five clocks from the input to the point buffer. A
+accumulates D(i) in 54 bits, five clocks from the input to the point buffer.
+Every MULT18X18D of the unit uses its own input and output registers, because a
+route between a fabric register and a DSP block can take 2.5 ns on grade 7. A
 block start waits until the next slot in turn is free, so blocks enter the slots
-in block order. The point buffer, the stack index RAM and the histogram are EBR
-blocks, and every EBR output goes straight into a register, because the output of
-a DP16KD without its output register takes 4.3 ns (grade 8) to 5.1 ns (grade 7)
-after the clock.
+in block order. The start fields, the pass count received and the final depth
+of each slot are small distributed RAMs with one writer each. The point buffer,
+the stack index RAM and the histogram are EBR blocks, and every EBR output goes
+straight into a register, because the output of a DP16KD without its output
+register takes 4.3 ns (grade 8) to 5.1 ns (grade 7) after the clock.
 
 A shared read path serves one point a clock to the merge fetch, the drain and
 the ring, in that order of priority. A point is usable five clocks after the
-request. The drain reads the stacked points of the oldest finished block, one a
-clock, through a 16-entry candidate FIFO in which every read has a reserved place.
-A front pipeline computes the code of every pair of consecutive stacked points
-(section 6.4) and whether that code is not below the code before it. The merge
-core decides on a point in one clock and carries the decision out in the next,
-using that flag while the top of its output still holds the code the front gave
-it, and a compare of its own after a merge. A merge fetches the base point
-before the removed one from the point buffer and computes the merged code in a
-second code pipeline, about 16 clocks for each removed point. After the last
-point of a block the merged segments go to the histogram stage, one a clock, and
-the block's slot is free one clock later.
+request, so a request of ring stage 3 lands in stage 9 of the same turn. The
+drain reads the stacked points of the oldest finished block, one a clock,
+through a 16-entry candidate FIFO in which every read has a reserved place. One
+code pipeline (section 6.4) serves the front and the merge. The front computes
+the code of every pair of consecutive stacked points and whether that code is
+not below the code before it. The merge core decides on a point in one clock and
+carries the decision out in the next, using that flag while the top of its
+output still holds the code the front gave it, and a compare of its own after a
+merge. The candidates carry the length and pass index of a hull point but not
+its distortion. At the first removal for a hull point the merge fetches that
+point and then the base point before the removed one, in consecutive clocks,
+and later removals for the same point fetch only the base. The merged code waits
+for a clock in which the front has no point. It cannot wait for long, because a
+merge that waits takes no candidate, so the drain stops once its places are
+reserved. A merge step keeps the merge core busy for about 15 clocks. After the
+last point of a block the merged segments go to the histogram stage, one a
+clock, and the block's slot is free one clock later.
 
 The histogram stage takes four clocks a segment. It adds the segment's bytes to
 its bin, updates the sum A of section 6.7 and the margin A - hist(F + 1), and steps
 the floor while the margin exceeds the budget total, four clocks a step. A
 segment whose bin is above F leaves as a pool entry with F + 1 after its own
-update. After the frame end the histogram is cleared in 256 clocks.
+update. The head register of the segment FIFO is refilled only once it is
+empty, which costs one clock between two block end tokens. After the frame end
+the histogram is cleared in 256 clocks.
 
 6.14.2 Hull builder ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,43 +145,82 @@ end with out_count = 0. The next frame may start once the frame end has left.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pool has N = 8 lanes of 2,048 entries, each lane four 2048 x 9 EBR used as a
-dual-port RAM. Port A writes and reads, port B only reads. Entry e sits in lane
-e mod N at address e div N (section 6.6), and a count table (one EBR) keeps the
+dual-port RAM. Port A only writes and port B only reads. Entry e sits in lane e
+mod N at address e div N (section 6.6), and a count table (one EBR) keeps the
 stored entry count of every block. The write port is registered, so an entry
-reaches its lane one clock after the pool accepts it.
+reaches its lane one clock after the pool accepts it. The pool takes a token at
+most every other clock, so that the full flag and the floor maximum that a token
+is tested against are registers. The hull builder sends at most one entry every
+four clocks (section 6.14.1).
 
-During the frame the pool stores every entry whose bin is at or above both the
-entry's F + 1 and the raised floor. When an entry arrives at a full pool, the pool
-compacts with the current floor, moving one entry a clock from port B to port A
-and rewriting the count of every block. If fewer than C / 4 entries are then free,
-the lowest raising bin is found by the K-ary search of section 6.8 run on bins,
-with every entry counting 1 instead of its length, the lossy-raise counter
-rises, and the pool compacts once more. The held entry is then stored or dropped
-against the new floor. CAPACITY must be a multiple of 4N.
+Every read of the pool is a walk, which reads a window of consecutive entries a
+clock through port B of every lane. Lane j reads the window's base row when j is
+at or above the offset of the window's first entry, and the next row otherwise.
+A walk starts one clock after it is requested. The three kinds of walk are given
+in the table below, n(b) being the stored entries of block b.
 
-A scan reads one row (the entries of one address in every lane) a clock. Each
-lane compares its entry with the K candidates and with t(l-1), and every
-candidate has a registered adder tree over the N lanes and one accumulator, which
-gives the same sums as per-lane accumulators added at the end. Port B reads the
-same row as port A, and candidates 1 to K - 1 take their entries from port B.
-The compare results are registered before they gate the lengths, because every
-threshold bit drives the compares of all lanes. After the last row the sums are
-ready in 7 clocks, are compared with the target in one clock, and the next bounds
-are chosen in one more, each step registered. The width of the next interval,
-the K steps and the K candidates take one registered clock each, and the
-thresholds and the ceiling t(l-1) are registered one clock ahead of the first
-row. A lane output lands in a register of its own before the lane data
-register, because a DP16KD output without its output register arrives 5.1 ns
-after the clock on grade 7. A scan takes ceil(E / N) + 13 clocks for E stored
-entries.
+==========================  ======================================  ======  ===========================
+Walk                        Entries                                 Window  Clocks
+==========================  ======================================  ======  ===========================
+Scan                        all E stored entries as one run         N       ceil(E / N)
+Sizing, commit or stream    blocks in canonical order, counts read  N       max(1, ceil(n(b) / N)) a
+                            ahead into a four-entry queue                   block
+Compaction                  every block seen and the open block     1       max(1, n(b)) a block
+==========================  ======================================  ======  ===========================
 
-A sizing or commit pass walks the blocks in canonical order. A window is up to 2N
-consecutive entries of one block, read in one clock through both ports of every
-lane (lane j reads address a or a + 1 on port A and the next address on port B),
-so block b takes max(1, ceil(n(b) / 16)) clocks for n(b) stored entries. The
-entries with t < code <= t(l-1) of every window are summed over both ports, and
-the block's pass and byte sums go to the sizer through a 16-entry FIFO. The sum of
-all the bytes is S(l, t). Block counts are read ahead into a four-entry queue.
+Port B of every lane reads through the output register of its EBR, two clocks from
+address to word, because a DP16KD output without that register arrives 5.1 ns
+after the clock on grade 7. Yosys does not infer the output register, so
+``pool_lane`` instantiates the four DP16KD of a lane under ``SYNTHESIS`` and
+models them in simulation. Each lane compares its code with three thresholds as
+the word leaves the EBR, and each of three adder trees takes one 16-bit leaf a
+lane a clock later. A leaf whose mask is false is cleared through the reset of its
+flip-flops, and every mask is one LUT after the registered compare results. The
+trees are registered at every level, since Yosys merges chained adders into a
+compressor tree of LUTs, which costs more than the registers. A compare is written
+as the borrow of a subtraction, which maps to the carry chain alone. The uses of
+the trees are given in the table below.
+
+==============  ===============  ===================  ==============  ========================
+Walk            Thresholds       Tree 0               Tree 1          Tree 2
+==============  ===============  ===================  ==============  ========================
+Scan            c(1), c(2),      lengths above c(1)   lengths above   lengths above c(3)
+                c(3)                                  c(2)
+Raise scan      64 b(j) - 1      1 an entry above     as tree 0       as tree 0
+                                 the first bin
+Sizing, commit  t, t(l-1), t     lengths above t      lengths above   passes above t (bits
+or stream                                             t(l-1)          5:0) and above t(l-1)
+                                                                      (bits 11:6)
+Compaction      none             length               code            pass count
+==============  ===============  ===================  ==============  ========================
+
+A scan therefore sums every stored entry above its candidate. The bytes above
+t(l-1), which are the body bytes of the committed layers, are added to the target
+when a search starts, so no lane compares with t(l-1) during a scan. The three
+27-bit accumulators are ready 9 clocks after the last row, are compared with the
+target in one clock, and the next bounds are chosen in one more. The width of the
+next interval takes one registered clock and the candidates one more, in which
+the walk is requested, and the thresholds are registered while the walk starts.
+A scan takes ceil(E / N) + 13 clocks for E stored entries, from one interval to
+the next.
+
+A walk window holds entries of one block, and a block has at most 46 passes and
+65,535 bytes. The window's bytes and passes of t < code <= t(l-1) are therefore
+the differences of the tree outputs, and the two 6-bit pass fields of tree 2 never
+carry into each other. The block's pass and byte sums go to the sizer through a
+16-entry FIFO, and the sum of all the bytes is S(l, t).
+
+When a kept entry meets a full pool, the pool makes room. Count scans (section
+6.8 on bins, every entry counting 1) find the lowest bin at or above the entry's
+F + 1 that leaves at least C / 4 entries free, and the lossy-raise counter rises
+when that bin is above F + 1. One compaction walk then takes every entry from port
+B through the trees, writes those at or above that bin back in order from entry 0
+on port A, and rewrites the count of every block. The open block's count is
+written into the table before the walk and taken back from the walk's last block.
+The entry that met the full pool stays in the token register and is tested
+against the new floor. This is the single compaction of section 6.7, and the
+``compactions`` output counts one for every room made. CAPACITY must be a multiple
+of 4N.
 
 The layer control follows section 6.10. The body search runs the K-ary scans,
 every trial is sized, and the sum S + H is compared with the budget. After a
@@ -191,57 +259,59 @@ and from block 0 otherwise. When the builder asserts stream_done the pool is
 emptied and takes the next frame. The ports of ``slope_search`` are given in the
 table below.
 
-======================  =====  ===  ===============================================
-Port                    Bits   Dir  Content
-======================  =====  ===  ===============================================
-entry_valid,            1, 1   in,  entries from the hull builder
+======================  =====  ====  ===============================================
+Port                    Bits   Dir   Content
+======================  =====  ====  ===============================================
+entry_valid,            1, 1   in,   entries from the hull builder
 entry_ready                    out
-entry_kind              2      in   0 entry, 1 block end, 2 frame end
-entry_data              36     in   pool entry
-entry_block             11     in   block index of a block end
-entry_floor             8      in   out_floor of the hull builder
-layers                  5      in   layer count, 1 to 16
-budget_layer            4      out  layer whose budget is read
-budget                  32     in   budget of budget_layer, valid two clocks after
-                                    budget_layer changes
-size_request_valid,     1, 1   out, request handshake
+entry_kind              2      in    0 entry, 1 block end, 2 frame end
+entry_data              36     in    pool entry
+entry_block             11     in    block index of a block end
+entry_floor             8      in    out_floor of the hull builder
+layers                  5      in    layer count, 1 to 16
+budget_layer            4      out   layer whose budget is read
+budget                  32     in    budget of budget_layer, valid two clocks after
+                                     budget_layer changes
+size_request_valid,     1, 1   out,  request handshake
 size_request_ready             in
-size_request_layer      4      out  layer l
-size_request_threshold  14     out  threshold t
-size_request_commit     1      out  1 for the commit pass of the accepted t
-size_block_valid,       1, 1   out, block handshake
+size_request_layer      4      out   layer l
+size_request_threshold  14     out   threshold t
+size_request_commit     1      out   1 for the commit pass of the accepted t
+size_block_valid,       1, 1   out,  block handshake
 size_block_ready               in
-size_block_index        11     out  block index
-size_block_passes       6      out  new passes of the block
-size_block_bytes        16     out  new bytes of the block
-size_block_last         1      out  last block of the frame
-size_response_valid,    1, 1   in,  response handshake
+size_block_index        11     out   block index
+size_block_passes       6      out   new passes of the block
+size_block_bytes        16     out   new bytes of the block
+size_block_last         1      out   last block of the frame
+size_response_valid,    1, 1   in,   response handshake
 size_response_ready            out
-size_response_header    32     in   H(l, t) in bytes
-walk_valid, walk_ready  1, 1   in,  stream walk handshake
+size_response_header    32     in    H(l, t) in bytes
+walk_valid, walk_ready  1, 1   in,   stream walk handshake
                                out
-walk_layer              4      in   layer of the walk
-walk_first, walk_last   11, 11 in   first and last block of the walk
-stream_done             1      in   end of the stream pass, empties the pool
-layer_valid             1      out  one-clock pulse when a layer is committed
-layer_index             4      out  layer l
-layer_threshold         14     out  t(l)
-layer_scans             8      out  scans of the layer
-layer_sizings           5      out  sizing and commit passes of the layer
-frame_done              1      out  one-clock pulse after the last layer, stream
-                                    walks may follow
-frame_floor             9      out  final floor F + 1, 256 when a raise dropped all
-frame_entries           15     out  entries stored at the end of the frame
-lossy_raises            16     out  lossy raises since reset (LOSSY_RAISES)
-compactions             8      out  compactions since reset
-======================  =====  ===  ===============================================
+walk_layer              4      in    layer of the walk
+walk_first              11     in    first block of the walk
+walk_last               11     in    last block of the walk
+stream_done             1      in    end of the stream pass, empties the pool
+layer_valid             1      out   one-clock pulse when a layer is committed
+layer_index             4      out   layer l
+layer_threshold         14     out   t(l)
+layer_scans             8      out   scans of the layer
+layer_sizings           5      out   sizing and commit passes of the layer
+frame_done              1      out   one-clock pulse after the last layer, stream
+                                     walks may follow
+frame_floor             9      out   final floor F + 1, 256 when a raise dropped all
+frame_entries           15     out   entries stored at the end of the frame
+lossy_raises            16     out   lossy raises since reset (LOSSY_RAISES)
+compactions             8      out   compactions since reset
+======================  =====  ====  ===============================================
 
 6.14.5 Cycle counts
 ~~~~~~~~~~~~~~~~~~~
 
 The cycle counts of every stage are given in the table below, for a sizer that
 takes one block word a clock. E is the number of stored entries, B the number of
-blocks seen, n(b) the stored entries of block b.
+blocks seen, n(b) the stored entries of block b. The pool and search figures are
+counted from the state sequence of the RTL.
 
 =========================  ==================================================
 Stage                      Alloc clocks
@@ -254,24 +324,27 @@ Drain                      one stacked point a clock, 5 from request to point
 Merge                      2 a stacked point, about 16 for each merge step
 Segment output             one a clock, one more a block
 Histogram and floor        4 a segment, 4 a floor step, 256 to clear
-Entry load                 one token a clock
-Compaction                 3 a block seen, 1 a stored entry, 7 to drain
-Lossy raise                at most 4 count scans, then a compaction
+Entry load                 one token every 2 clocks
+Making room                at most 5 count scans, then the sum of max(1,
+                           n(b)) over the blocks seen and the open block,
+                           and 24 to start and drain
 Scan                       ceil(E / 8) + 13
-Sizing or commit pass      about 4 to start, sum of max(1, ceil(n(b) / 16)),
-                           10 to drain, the sizer's own clocks, 3 to decide
+Sizing or commit pass      6 to start, sum of max(1, ceil(n(b) / 8)), 10 to
+                           the block port, the sizer's own clocks, 3 to
+                           decide
 Bisection step             2 before its sizing pass
 Layer start                4
 =========================  ==================================================
 
-Four figures exceed the cost model of section 6.11. A scan takes one clock
-more than ceil(E / N) + 12, for the landing register of the lane outputs. A
-compaction moves
-one entry a clock, so it takes about E + 3B clocks instead of ceil(E / N) + B.
-A sizing pass reads all n(b) entries of a block, so a block of 33 or more entries
-takes one clock more than the model counts when few of them are in the trial
-range. The stack stage serves the slots in a fixed turn, so a long block holds
-its slot while the input needs that slot again after seven shorter blocks, and
-frames with mixed block lengths take more than the model's count of one clock an
-iteration. Hull building still waits for its input, because a record arrives no
-more often than every 4.8 clocks (section 6.12).
+Four figures exceed the cost model of section 6.11. A scan takes one clock more
+than ceil(E / N) + 12, for the registered compare results. Making room moves one
+entry a clock, so a compaction takes about E + B clocks instead of ceil(E / N) +
+B, and the count scans come on top. A sizing pass reads all n(b) entries of a
+block, N = 8 a clock through one port, while the model counts 2N = 16 from the
+first uncommitted entry, so a block of 17 or more stored entries takes more than
+the sizer's 2 clocks. Section 6.12 counts the worst case with these costs. The
+stack stage serves the slots in a fixed turn, so a long block holds its slot while
+the input needs that slot again after seven shorter blocks, and frames with mixed
+block lengths take more than the model's count of one clock an iteration. Hull
+building still waits for its input, because a record arrives no more often than
+every 4.8 clocks (section 6.12).

@@ -4,8 +4,8 @@
 
 // pops is high when rise_new * run_top >= rise_top * run_new, seven clocks
 // after the operands, and rises (rise_new is not zero) two clocks after them.
-// Each 54 x 16 product is three 18 x 16 pieces, so every piece maps to one
-// MULT18X18D with fabric registers on both sides.
+// Each 54 x 16 product is three 18 x 16 pieces, one MULT18X18D each, and the
+// operand and product registers are the ones inside the DSP block.
 module compare_unit (
   input  logic        clk,
   input  logic [53:0] rise_new,
@@ -17,100 +17,157 @@ module compare_unit (
 );
 
   // ------------------------------------------------------------------
-  // Stage 0 operands, stage 1 operands at the DSP blocks
+  // Stage 0 operands
   // ------------------------------------------------------------------
-  // The operands are registered twice, once next to the subtracters and
-  // once for each multiplier. The keep attribute stops synthesis from
-  // merging the copies, so the placer can put every copy next to its own
-  // DSP block.
-  logic [53:0] rise_new_early, rise_top_early;
-  logic [15:0] run_top_early, run_new_early;
   logic [53:0] rise_new0, rise_top0;
-  logic [15:0] run_top_a, run_top_b, run_top_c;
-  logic [15:0] run_new_a, run_new_b, run_new_c;
+  logic [15:0] run_top0, run_new0;
 
   always_ff @(posedge clk) begin
-    rise_new_early <= rise_new;
-    rise_top_early <= rise_top;
-    run_top_early  <= run_top;
-    run_new_early  <= run_new;
+    rise_new0 <= rise_new;
+    rise_top0 <= rise_top;
+    run_top0  <= run_top;
+    run_new0  <= run_new;
   end
-  (* keep *) always_ff @(posedge clk) rise_new0 <= rise_new_early;
-  (* keep *) always_ff @(posedge clk) rise_top0 <= rise_top_early;
-  (* keep *) always_ff @(posedge clk) run_top_a <= run_top_early;
-  (* keep *) always_ff @(posedge clk) run_top_b <= run_top_early;
-  (* keep *) always_ff @(posedge clk) run_top_c <= run_top_early;
-  (* keep *) always_ff @(posedge clk) run_new_a <= run_new_early;
-  (* keep *) always_ff @(posedge clk) run_new_b <= run_new_early;
-  (* keep *) always_ff @(posedge clk) run_new_c <= run_new_early;
 
   // the new point lies above the lower point of the pair
   always_ff @(posedge clk)
-    rises <= rise_new_early != 54'd0;
+    rises <= rise_new0 != 54'd0;
 
   // ------------------------------------------------------------------
-  // Stage 2 products
+  // Stages 1 and 2 products
   // ------------------------------------------------------------------
   logic [33:0] left0, left1, left2;
   logic [33:0] right0, right1, right2;
 
-  always_ff @(posedge clk) begin
-    left0  <= rise_new0[17:0]  * run_top_a;
-    left1  <= rise_new0[35:18] * run_top_b;
-    left2  <= rise_new0[53:36] * run_top_c;
-    right0 <= rise_top0[17:0]  * run_new_a;
-    right1 <= rise_top0[35:18] * run_new_b;
-    right2 <= rise_top0[53:36] * run_new_c;
-  end
+  dsp_product left_product0  (.clk(clk), .a(rise_new0[17:0]),  .b(run_top0), .p(left0));
+  dsp_product left_product1  (.clk(clk), .a(rise_new0[35:18]), .b(run_top0), .p(left1));
+  dsp_product left_product2  (.clk(clk), .a(rise_new0[53:36]), .b(run_top0), .p(left2));
+  dsp_product right_product0 (.clk(clk), .a(rise_top0[17:0]),  .b(run_new0), .p(right0));
+  dsp_product right_product1 (.clk(clk), .a(rise_top0[35:18]), .b(run_new0), .p(right1));
+  dsp_product right_product2 (.clk(clk), .a(rise_top0[53:36]), .b(run_new0), .p(right2));
 
   // ------------------------------------------------------------------
-  // Stage 3 products landed
+  // Stage 3 piecewise differences
   // ------------------------------------------------------------------
-  // A product register has only this register as its load, so it is placed
-  // at its DSP block and the long route to the subtracters gets its own clock.
-  logic [33:0] landed_left0, landed_left1, landed_left2;
-  logic [33:0] landed_right0, landed_right1, landed_right2;
-
-  always_ff @(posedge clk) begin
-    landed_left0  <= left0;
-    landed_left1  <= left1;
-    landed_left2  <= left2;
-    landed_right0 <= right0;
-    landed_right1 <= right1;
-    landed_right2 <= right2;
-  end
-
-  // ------------------------------------------------------------------
-  // Stage 4 piecewise differences
-  // ------------------------------------------------------------------
+  // The sign of d0 + d1 * 2^18 + d2 * 2^36 does not change when d0 is
+  // shifted right by 18 (rounding down), because its low bits add less than
+  // one unit of d1. The same holds one level up, so only upper parts are kept.
   logic signed [34:0] difference0, difference1, difference2;
+  logic signed [16:0] upper0;
+
+  assign difference0 = $signed({1'b0, left0}) - $signed({1'b0, right0});
 
   always_ff @(posedge clk) begin
-    difference0 <= $signed({1'b0, landed_left0}) - $signed({1'b0, landed_right0});
-    difference1 <= $signed({1'b0, landed_left1}) - $signed({1'b0, landed_right1});
-    difference2 <= $signed({1'b0, landed_left2}) - $signed({1'b0, landed_right2});
+    upper0      <= 17'(difference0 >>> 18);
+    difference1 <= $signed({1'b0, left1}) - $signed({1'b0, right1});
+    difference2 <= $signed({1'b0, left2}) - $signed({1'b0, right2});
   end
 
   // ------------------------------------------------------------------
-  // Stage 5 low 54 bits
+  // Stage 4 middle sum
   // ------------------------------------------------------------------
-  logic signed [53:0] low_sum;
+  logic signed [35:0] middle_sum;
   logic signed [34:0] high_part;
 
   always_ff @(posedge clk) begin
-    low_sum   <= 54'(difference0) + (54'(difference1) <<< 18);
-    high_part <= difference2;
+    middle_sum <= 36'(upper0) + 36'(difference1);
+    high_part  <= difference2;
   end
 
   // ------------------------------------------------------------------
-  // Stage 6 sign of the full difference
+  // Stages 5 and 6 sign of the full difference
   // ------------------------------------------------------------------
-  // The low 36 bits of low_sum cannot change the sign, so only its upper
-  // part is added to the top piece.
   logic signed [35:0] top_sum;
-  assign top_sum = 36'(low_sum >>> 36) + 36'(high_part);
+  logic               sign5;
+  assign top_sum = 36'(middle_sum >>> 18) + 36'(high_part);
 
-  always_ff @(posedge clk)
-    pops <= top_sum >= 36'sd0;
+  always_ff @(posedge clk) begin
+    sign5 <= top_sum >= 36'sd0;
+    pops  <= sign5;
+  end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Unsigned 18 x 16 product, two clocks
+// ----------------------------------------------------------------------------
+
+// Synthesis uses the input and output registers of the MULT18X18D, so no
+// fabric register sits on either side and no route to the DSP block is
+// shared with other logic.
+module dsp_product (
+  input  logic        clk,
+  input  logic [17:0] a,
+  input  logic [15:0] b,
+  output logic [33:0] p
+);
+
+`ifdef SYNTHESIS
+
+  logic [17:0] b_wide;
+  logic [35:0] p_wide;
+
+  assign b_wide = {2'b00, b};
+  assign p      = p_wide[33:0];
+
+  MULT18X18D #(
+    .REG_INPUTA_CLK("CLK0"),
+    .REG_INPUTB_CLK("CLK0"),
+    .REG_OUTPUT_CLK("CLK0"),
+    .GSR           ("DISABLED"),
+    .RESETMODE     ("SYNC")
+  ) multiplier (
+      .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]),
+      .A10(a[10]), .A9(a[9]), .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]),
+      .A2(a[2]), .A1(a[1]), .A0(a[0]),
+      .B17(b_wide[17]), .B16(b_wide[16]), .B15(b_wide[15]), .B14(b_wide[14]), .B13(b_wide[13]),
+      .B12(b_wide[12]), .B11(b_wide[11]), .B10(b_wide[10]), .B9(b_wide[9]), .B8(b_wide[8]),
+      .B7(b_wide[7]), .B6(b_wide[6]), .B5(b_wide[5]), .B4(b_wide[4]), .B3(b_wide[3]), .B2(b_wide[2]),
+      .B1(b_wide[1]), .B0(b_wide[0]),
+      .SIGNEDA(1'b0), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+      .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+      .P35(p_wide[35]), .P34(p_wide[34]), .P33(p_wide[33]), .P32(p_wide[32]), .P31(p_wide[31]),
+      .P30(p_wide[30]), .P29(p_wide[29]), .P28(p_wide[28]), .P27(p_wide[27]), .P26(p_wide[26]),
+      .P25(p_wide[25]), .P24(p_wide[24]), .P23(p_wide[23]), .P22(p_wide[22]), .P21(p_wide[21]),
+      .P20(p_wide[20]), .P19(p_wide[19]), .P18(p_wide[18]), .P17(p_wide[17]), .P16(p_wide[16]),
+      .P15(p_wide[15]), .P14(p_wide[14]), .P13(p_wide[13]), .P12(p_wide[12]), .P11(p_wide[11]),
+      .P10(p_wide[10]), .P9(p_wide[9]), .P8(p_wide[8]), .P7(p_wide[7]), .P6(p_wide[6]),
+      .P5(p_wide[5]), .P4(p_wide[4]), .P3(p_wide[3]), .P2(p_wide[2]), .P1(p_wide[1]), .P0(p_wide[0])
+  );
+
+`else
+
+  logic [17:0] a_held;
+  logic [15:0] b_held;
+
+  always_ff @(posedge clk) begin
+    a_held <= a;
+    b_held <= b;
+    p      <= a_held * b_held;
+  end
+
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+
+// ----------------------------------------------------------------------------
+// MULT18X18D interface, the ports used above
+// ----------------------------------------------------------------------------
+(* blackbox *)
+module MULT18X18D #(
+  parameter REG_INPUTA_CLK = "NONE",
+  parameter REG_INPUTB_CLK = "NONE",
+  parameter REG_OUTPUT_CLK = "NONE",
+  parameter GSR            = "ENABLED",
+  parameter RESETMODE      = "SYNC"
+) (
+  input  A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
+  input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
+  input  SIGNEDA, SIGNEDB, SOURCEA, SOURCEB, CLK0, CE0, RST0,
+  output P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0
+);
+endmodule
+
+`endif

@@ -41,7 +41,7 @@ module hull_builder (
 
   localparam logic [1:0] FETCH_NONE   = 2'd0;
   localparam logic [1:0] FETCH_P      = 2'd1;
-  localparam logic [1:0] FETCH_Q      = 2'd2;
+  localparam logic [1:0] FETCH_NEXT   = 2'd2;
   localparam logic [1:0] FETCH_REFILL = 2'd3;
 
   localparam logic [1:0] OWNER_NONE  = 2'd0;
@@ -61,34 +61,44 @@ module hull_builder (
     logic [53:0] distortion;
   } stacked_t;
 
+  // control of a block context, carried through every ring stage
   typedef struct packed {
     logic [1:0]  phase;
     logic [3:0]  slot;
-    logic [10:0] block;
     logic [5:0]  total;
     logic [5:0]  index;
     logic        p_valid;
-    logic [15:0] p_length;
-    logic [53:0] p_distortion;
-    logic        q_valid;
-    logic [15:0] q_length;
-    logic [53:0] q_distortion;
     logic [2:0]  cached;
     logic [5:0]  depth;
     logic [5:0]  below;
-    stacked_t    cache0;
-    stacked_t    cache1;
-    stacked_t    cache2;
-    stacked_t    cache3;
     logic [1:0]  fetch_kind;
     logic [1:0]  request_kind;
     logic [5:0]  request_position;
     logic        request_indirect;
     logic [3:0]  greater;
-  } context_t;
+  } control_t;
 
-  context_t ring0, ring1, ring2, ring3, ring4, ring5, ring6, ring7, ring8, ring9;
-  context_t entry0;
+  // points of a block context, used in stages 0 and 9 only
+  typedef struct packed {
+    stacked_t p;
+    stacked_t cache0;
+    stacked_t cache1;
+    stacked_t cache2;
+    stacked_t cache3;
+  } points_t;
+
+  // points of stage 0, the compare operands
+  typedef struct packed {
+    stacked_t p;
+    stacked_t cache0;
+    stacked_t cache1;
+    stacked_t cache2;
+    stacked_t cache3;
+  } operands_t;
+
+  control_t  ring0, ring1, ring2, ring3, ring4, ring5, ring6, ring7, ring8, ring9;
+  operands_t points0;
+  points_t   points9;
 
   function automatic logic [2:0] next_slot(input logic [2:0] slot);
     return (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 3'd1;
@@ -102,6 +112,7 @@ module hull_builder (
   logic [10:0] start_block   [0:SLOTS-1];
   logic [5:0]  start_total   [0:SLOTS-1];
   logic [5:0]  received      [0:SLOTS-1];
+  logic        received_some [0:SLOTS-1];
   logic        slot_done     [0:SLOTS-1];
   logic [5:0]  final_depth   [0:SLOTS-1];
 
@@ -174,12 +185,15 @@ module hull_builder (
   logic [2:0]  pass_slot1, pass_slot2, pass_slot3, pass_slot4;
   logic [5:0]  pass_index1, pass_index2, pass_index3, pass_index4;
   logic [15:0] pass_length1, pass_length2, pass_length3, pass_length4;
-  logic [31:0] pass_distortion1;
-  logic [15:0] pass_weight1;
   logic [33:0] product_low2;
-  logic [29:0] product_high2;
+  logic [33:0] product_high2;
   logic [47:0] product3;
   logic [53:0] weighted4;
+
+  // the input and product registers are inside the DSP blocks
+  dsp_product weight_low (.clk(clk), .a(in_distortion[17:0]), .b(weight), .p(product_low2));
+  dsp_product weight_high (.clk(clk), .a({4'd0, in_distortion[31:18]}), .b(weight),
+                           .p(product_high2));
 
   always_ff @(posedge clk) begin
     pass_valid1      <= accept && passes_due && !reset;
@@ -187,23 +201,19 @@ module hull_builder (
     pass_slot1       <= current_slot;
     pass_index1      <= fill_index;
     pass_length1     <= in_length;
-    pass_distortion1 <= in_distortion;
-    pass_weight1     <= weight;
 
     pass_valid2   <= pass_valid1 && !reset;
     pass_first2   <= pass_first1;
     pass_slot2    <= pass_slot1;
     pass_index2   <= pass_index1;
     pass_length2  <= pass_length1;
-    product_low2  <= pass_distortion1[17:0] * pass_weight1;
-    product_high2 <= pass_distortion1[31:18] * pass_weight1;
 
     pass_valid3  <= pass_valid2 && !reset;
     pass_first3  <= pass_first2;
     pass_slot3   <= pass_slot2;
     pass_index3  <= pass_index2;
     pass_length3 <= pass_length2;
-    product3     <= {14'd0, product_low2} + {product_high2, 18'd0};
+    product3     <= {14'd0, product_low2} + 48'({product_high2, 18'd0});
 
     pass_valid4  <= pass_valid3 && !reset;
     pass_slot4   <= pass_slot3;
@@ -217,10 +227,15 @@ module hull_builder (
   // Point buffer and stack index RAM
   // ==================================================================
   // Pass i of the block in slot s sits at word 64*s + i. Word 0 of a slot is
-  // the origin and is never written: reads of index 0 are forced to zero.
+  // the origin. It is never written and keeps its initial zero, so a read of
+  // index 0 needs no multiplexer.
   logic [69:0] points [0:SLOTS*64-1];
   logic [8:0]  point_read_address;
   logic [69:0] point_read_data;
+
+  initial
+    for (int word = 0; word < SLOTS * 64; word++)
+      points[word] = '0;
 
   always_ff @(posedge clk)
     if (pass_valid4)
@@ -296,9 +311,9 @@ module hull_builder (
       request_position1 <= drain_empty ? 6'd0 : drain_position;
       request_indirect1 <= !drain_empty;
     end else begin
-      request_slot1     <= ring0.slot[2:0];
-      request_position1 <= ring0.request_position;
-      request_indirect1 <= ring0.request_indirect;
+      request_slot1     <= ring3.slot[2:0];
+      request_position1 <= ring3.request_position;
+      request_indirect1 <= ring3.request_indirect;
     end
     request_first1 <= drain_first;
     request_last1  <= drain_last;
@@ -314,7 +329,6 @@ module hull_builder (
   logic [5:0]  read_position2;
   logic [5:0]  stack_index2;
   logic [5:0]  read_index3, read_index4, read_index5;
-  logic        read_zero4, read_zero5;
   logic        read_first2, read_first3, read_first4, read_first5;
   logic        read_last2, read_last3, read_last4, read_last5;
   logic        read_empty2, read_empty3, read_empty4, read_empty5;
@@ -346,7 +360,6 @@ module hull_builder (
     read_block3 <= read_block2;
 
     read_owner4 <= reset ? OWNER_NONE : read_owner3;
-    read_zero4  <= read_index3 == 6'd0;
     read_index4 <= read_index3;
     read_first4 <= read_first3;
     read_last4  <= read_last3;
@@ -356,7 +369,6 @@ module hull_builder (
 
     point_data5 <= point_read_data;
     read_owner5 <= reset ? OWNER_NONE : read_owner4;
-    read_zero5  <= read_zero4;
     read_index5 <= read_index4;
     read_first5 <= read_first4;
     read_last5  <= read_last4;
@@ -368,18 +380,24 @@ module hull_builder (
   // stage F: the point, index 0 is the origin
   logic [15:0] read_length5;
   logic [53:0] read_distortion5;
-  assign read_length5     = read_zero5 ? 16'd0 : point_data5[69:54];
-  assign read_distortion5 = read_zero5 ? 54'd0 : point_data5[53:0];
+  assign read_length5     = point_data5[69:54];
+  assign read_distortion5 = point_data5[53:0];
 
   // ==================================================================
   // Hull ring: ten stages, eight blocks in flight
   // ==================================================================
+  // Only the control of a context goes round the ring. Its points are
+  // written into the context RAM as the context leaves stage 9, kept in a
+  // register for stage 0, and read from the RAM again in stage 9 of the
+  // next turn. The read in stage 9 takes the word written ten clocks
+  // earlier, before the write of the same clock lands.
+  points_t context_points [0:15];
+  points_t next_points9;
 
-  // stage 0: the read request decided in stage 9, compare operands
-  assign entry0        = ring0;
-  assign ring_kind     = ring0.request_kind;
-  assign ring_request  = ring0.request_kind != FETCH_NONE;
+  always_ff @(posedge clk)
+    context_points[ring9.slot] <= next_points9;
 
+  // stage 0: compare operands
   logic [53:0] rise_new0, rise_new1, rise_new2;
   logic [15:0] run_new0, run_new1, run_new2;
   logic [53:0] rise_top0, rise_top1, rise_top2;
@@ -388,18 +406,18 @@ module hull_builder (
 
   // the operand registers sit inside the compare units
   always_comb begin
-    rise_new0 = ring0.p_distortion - ring0.cache1.distortion;
-    rise_new1 = ring0.p_distortion - ring0.cache2.distortion;
-    rise_new2 = ring0.p_distortion - ring0.cache3.distortion;
-    run_new0  = ring0.p_length - ring0.cache1.length;
-    run_new1  = ring0.p_length - ring0.cache2.length;
-    run_new2  = ring0.p_length - ring0.cache3.length;
-    rise_top0 = ring0.cache0.distortion - ring0.cache1.distortion;
-    rise_top1 = ring0.cache1.distortion - ring0.cache2.distortion;
-    rise_top2 = ring0.cache2.distortion - ring0.cache3.distortion;
-    run_top0  = ring0.cache0.length - ring0.cache1.length;
-    run_top1  = ring0.cache1.length - ring0.cache2.length;
-    run_top2  = ring0.cache2.length - ring0.cache3.length;
+    rise_new0 = points0.p.distortion - points0.cache1.distortion;
+    rise_new1 = points0.p.distortion - points0.cache2.distortion;
+    rise_new2 = points0.p.distortion - points0.cache3.distortion;
+    run_new0  = points0.p.length - points0.cache1.length;
+    run_new1  = points0.p.length - points0.cache2.length;
+    run_new2  = points0.p.length - points0.cache3.length;
+    rise_top0 = points0.cache0.distortion - points0.cache1.distortion;
+    rise_top1 = points0.cache1.distortion - points0.cache2.distortion;
+    rise_top2 = points0.cache2.distortion - points0.cache3.distortion;
+    run_top0  = points0.cache0.length - points0.cache1.length;
+    run_top1  = points0.cache1.length - points0.cache2.length;
+    run_top2  = points0.cache2.length - points0.cache3.length;
   end
 
   logic rises0, rises1, rises2;
@@ -411,15 +429,16 @@ module hull_builder (
   compare_unit unit2 (.clk(clk), .rise_new(rise_new2), .run_top(run_top2),
                       .rise_top(rise_top2), .run_new(run_new2), .rises(rises2), .pops(pops2));
 
-  // fetched points, aligned with stages 6 to 9
-  stacked_t fetched6, fetched7, fetched8, fetched9;
+  // stage 3: the read request decided in stage 9, so the point lands in
+  // stage 9 of the same turn
+  assign ring_kind    = ring3.request_kind;
+  assign ring_request = ring3.request_kind != FETCH_NONE;
+
+  stacked_t fetched9;
 
   always_ff @(posedge clk) begin
-    fetched6.length     <= read_length5;
-    fetched6.distortion <= read_distortion5;
-    fetched7            <= fetched6;
-    fetched8            <= fetched7;
-    fetched9            <= fetched8;
+    fetched9.length     <= read_length5;
+    fetched9.distortion <= read_distortion5;
   end
 
   // stage 7: pops, done and push from the compare results
@@ -497,20 +516,29 @@ module hull_builder (
   end
 
   // the next turn's request needs only these registered flags in stage 9
-  logic       p_valid9, q_valid9;
-  logic       p_ready9, q_ready9;
+  logic       p_valid9;
+  logic       p_ready9, next_ready9;
   logic       refill_need9, refill_first9;
   logic [5:0] refill_position9;
 
   // Readiness of the pass and of the one after it is found in stage 7 for
-  // both outcomes of the turn, and stage 8 picks one.
+  // both outcomes of the turn, and stage 8 picks one. The pass count is
+  // looked up in stage 6, and a count one clock old only delays a pass.
   logic [5:0] available7;
   logic       ready_same8, ready_next8, ready_after8;
-  assign available7 = received[ring7.slot[2:0]];
+  logic [5:0] below_less1_8, below_less2_8;
+  logic       below_one8, below_none8;
+
+  always_ff @(posedge clk)
+    available7 <= received_some[ring6.slot[2:0]] ? received[ring6.slot[2:0]] : 6'd0;
 
   // end of the block for both outcomes of the turn
   always_ff @(posedge clk) begin
     total_reached8 <= ring7.index >= ring7.total;
+    below_less1_8  <= ring7.below - 6'd1;
+    below_less2_8  <= ring7.below - 6'd2;
+    below_one8     <= ring7.below == 6'd1;
+    below_none8    <= ring7.below == 6'd0;
     total_passed8  <= ring7.index > ring7.total;
     ready_same8  <= ring7.index <= ring7.total && ring7.index <= available7;
     ready_next8  <= ring7.index < ring7.total && ring7.index < available7;
@@ -521,7 +549,7 @@ module hull_builder (
   // lowest cached point, one less when a refill lands
   logic       dropped;
   logic [5:0] below_after;
-  logic       p_valid_after, q_valid_after;
+  logic       p_valid_after;
   always_comb begin
     dropped = ring8.cached == 3'd4 && popped8 == 2'd0 && push8;
     case ({dropped, refill_lands})
@@ -529,28 +557,26 @@ module hull_builder (
       2'b01:   below_after = ring8.below - 6'd1;
       default: below_after = ring8.below;
     endcase
-    if (point_done8) begin
-      p_valid_after = ring8.fetch_kind == FETCH_Q || ring8.q_valid;
-      q_valid_after = 1'b0;
-    end else begin
+    // the pass after P is fetched on every turn it can be, and kept only
+    // when P ends in that turn
+    if (point_done8)
+      p_valid_after = ring8.fetch_kind == FETCH_NEXT;
+    else
       p_valid_after = ring8.p_valid || ring8.fetch_kind == FETCH_P;
-      q_valid_after = ring8.q_valid || ring8.fetch_kind == FETCH_Q;
-    end
   end
 
   always_ff @(posedge clk) begin
     p_valid9         <= p_valid_after;
-    q_valid9         <= q_valid_after;
     p_ready9         <= point_done8 ? ready_next8 : ready_same8;
-    q_ready9         <= point_done8 ? ready_after8 : ready_next8;
-    refill_need9     <= cached_final < 3'd4 && below_after != 6'd0;
+    next_ready9      <= point_done8 ? ready_after8 : ready_next8;
+    // below_after - 1 and below_after != 0 from the values of stage 7
+    refill_need9     <= cached_final < 3'd4 && (dropped || (refill_lands ? !below_one8 : !below_none8));
     refill_first9    <= cached_final < 3'd2;
-    refill_position9 <= below_after - 6'd1;
+    refill_position9 <= dropped ? ring8.below : refill_lands ? below_less2_8 : below_less1_8;
   end
 
   logic [2:0] select9 [0:3];
-  logic       point_done9;
-  logic [1:0] fetch_kind9;
+  logic       take_fetched9;
   logic       done9;
   logic [5:0] done_depth9;
   logic       stack_write9;
@@ -560,8 +586,7 @@ module hull_builder (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++)
       select9[k] <= select[k];
-    point_done9     <= point_done8;
-    fetch_kind9     <= ring8.fetch_kind;
+    take_fetched9   <= point_done8 ? ring8.fetch_kind == FETCH_NEXT : ring8.fetch_kind == FETCH_P;
     done9           <= ring8.phase == PHASE_HULL && block_over && !reset;
     done_depth9     <= depth_after;
     stack_write9    <= push8 && !reset;
@@ -569,104 +594,90 @@ module hull_builder (
     stack_value9    <= ring8.index;
   end
 
+  // points of the context, back from the RAM
+  assign points9 = context_points[ring9.slot];
+
   // stage 9: the new top of stack and the next points
-  context_t update9;
-  stacked_t pushed9;
+  control_t update9;
+  points_t  update_points9;
 
-  function automatic stacked_t pick(input logic [2:0] choice, input stacked_t from_p,
-                                    input stacked_t from_c0, input stacked_t from_c1,
-                                    input stacked_t from_c2, input stacked_t from_c3,
-                                    input stacked_t from_fetch);
-    case (choice)
-      3'd0:    return from_p;
-      3'd1:    return from_c0;
-      3'd2:    return from_c1;
-      3'd3:    return from_c2;
-      3'd4:    return from_c3;
-      default: return from_fetch;
-    endcase
-  endfunction
-
+  // Cache position k can only take the sources below, so each multiplexer
+  // has only those inputs.
   always_comb begin
-    pushed9.length     = ring9.p_length;
-    pushed9.distortion = ring9.p_distortion;
+    case (select9[0])
+      FROM_P:      update_points9.cache0 = points9.p;
+      3'd1:        update_points9.cache0 = points9.cache0;
+      3'd2:        update_points9.cache0 = points9.cache1;
+      3'd3:        update_points9.cache0 = points9.cache2;
+      3'd4:        update_points9.cache0 = points9.cache3;
+      default:     update_points9.cache0 = fetched9;
+    endcase
+    case (select9[1])
+      3'd1:        update_points9.cache1 = points9.cache0;
+      3'd2:        update_points9.cache1 = points9.cache1;
+      3'd3:        update_points9.cache1 = points9.cache2;
+      3'd4:        update_points9.cache1 = points9.cache3;
+      default:     update_points9.cache1 = fetched9;
+    endcase
+    case (select9[2])
+      3'd2:        update_points9.cache2 = points9.cache1;
+      3'd3:        update_points9.cache2 = points9.cache2;
+      3'd4:        update_points9.cache2 = points9.cache3;
+      default:     update_points9.cache2 = fetched9;
+    endcase
+    case (select9[3])
+      3'd3:        update_points9.cache3 = points9.cache2;
+      3'd4:        update_points9.cache3 = points9.cache3;
+      default:     update_points9.cache3 = fetched9;
+    endcase
 
     update9 = ring9;
-    update9.cache0 = pick(select9[0], pushed9, ring9.cache0, ring9.cache1, ring9.cache2, ring9.cache3, fetched9);
-    update9.cache1 = pick(select9[1], pushed9, ring9.cache0, ring9.cache1, ring9.cache2, ring9.cache3, fetched9);
-    update9.cache2 = pick(select9[2], pushed9, ring9.cache0, ring9.cache1, ring9.cache2, ring9.cache3, fetched9);
-    update9.cache3 = pick(select9[3], pushed9, ring9.cache0, ring9.cache1, ring9.cache2, ring9.cache3, fetched9);
-
-    if (point_done9) begin
-      if (fetch_kind9 == FETCH_Q) begin
-        update9.p_valid      = 1'b1;
-        update9.p_length     = fetched9.length;
-        update9.p_distortion = fetched9.distortion;
-      end else begin
-        update9.p_valid      = ring9.q_valid;
-        update9.p_length     = ring9.q_length;
-        update9.p_distortion = ring9.q_distortion;
-      end
-      update9.q_valid = 1'b0;
-    end else begin
-      if (fetch_kind9 == FETCH_P) begin
-        update9.p_valid      = 1'b1;
-        update9.p_length     = fetched9.length;
-        update9.p_distortion = fetched9.distortion;
-      end
-      if (fetch_kind9 == FETCH_Q) begin
-        update9.q_valid      = 1'b1;
-        update9.q_length     = fetched9.length;
-        update9.q_distortion = fetched9.distortion;
-      end
-    end
+    update9.p_valid  = p_valid9;
+    update_points9.p = take_fetched9 ? fetched9 : points9.p;
     update9.fetch_kind = FETCH_NONE;
   end
 
   // start of a block and the next turn's read request
-  context_t next9;
-  logic     want_p, want_q, need_refill;
+  control_t next9;
+  logic     want_p, want_next, need_refill;
 
   // The start fields are looked up in stage 8. A block start that arrives
   // later in that turn waits for the next turn of its slot.
   logic        init9;
-  logic [10:0] init_block9;
   logic [5:0]  init_total9;
 
   always_ff @(posedge clk) begin
     init9       <= start_pending[ring8.slot[2:0]] && !ring8.slot[3] && !reset;
-    init_block9 <= start_block[ring8.slot[2:0]];
     init_total9 <= start_total[ring8.slot[2:0]];
   end
 
   assign init_slot = init9;
 
   always_comb begin
-    next9 = update9;
+    next9        = update9;
+    next_points9 = update_points9;
     if (init_slot) begin
-      next9.phase   = PHASE_HULL;
-      next9.block   = init_block9;
-      next9.total   = init_total9;
-      next9.index   = 6'd1;
-      next9.p_valid = 1'b0;
-      next9.q_valid = 1'b0;
-      next9.cached  = 3'd1;
-      next9.depth   = 6'd1;
-      next9.below   = 6'd0;
-      next9.cache0  = '0;
+      next9.phase         = PHASE_HULL;
+      next9.total         = init_total9;
+      next9.index         = 6'd1;
+      next9.p_valid       = 1'b0;
+      next9.cached        = 3'd1;
+      next9.depth         = 6'd1;
+      next9.below         = 6'd0;
+      next_points9.cache0 = '0;
     end
 
     // A starting block asks for nothing in its first turn, so the request
     // never waits on the start fields.
     want_p      = !init_slot && ring9.phase == PHASE_HULL && !p_valid9 && p_ready9;
-    want_q      = !init_slot && ring9.phase == PHASE_HULL && p_valid9 && !q_valid9 && q_ready9;
+    want_next   = !init_slot && ring9.phase == PHASE_HULL && p_valid9 && next_ready9;
     need_refill = !init_slot && ring9.phase == PHASE_HULL && refill_need9;
     if (need_refill && refill_first9)
       next9.request_kind = FETCH_REFILL;
     else if (want_p)
       next9.request_kind = FETCH_P;
-    else if (want_q)
-      next9.request_kind = FETCH_Q;
+    else if (want_next)
+      next9.request_kind = FETCH_NEXT;
     else if (need_refill)
       next9.request_kind = FETCH_REFILL;
     else
@@ -712,15 +723,15 @@ module hull_builder (
       ring9.slot <= 4'd1;
     end else begin
       ring0 <= next9;
-      ring1 <= entry0;
-      ring1.fetch_kind <= ring_grant ? ring_kind : FETCH_NONE;
+      ring1 <= ring0;
       // D(P) is never below a cached D, so greater is an inequality. Points 1
       // to 3 take it from the registered differences of the compare units.
-      ring1.greater    <= {3'd0, ring0.p_distortion != ring0.cache0.distortion};
+      ring1.greater    <= {3'd0, points0.p.distortion != points0.cache0.distortion};
       ring2 <= ring1;
       ring3 <= ring2;
       ring3.greater    <= {rises2, rises1, rises0, ring2.greater[0]};
       ring4 <= ring3;
+      ring4.fetch_kind <= ring_grant ? ring_kind : FETCH_NONE;
       ring5 <= ring4;
       ring6 <= ring5;
       ring7 <= ring6;
@@ -735,34 +746,51 @@ module hull_builder (
     end
   end
 
+  always_ff @(posedge clk)
+    if (reset)
+      points0 <= '0;
+    else
+      points0 <= '{next_points9.p, next_points9.cache0, next_points9.cache1,
+                   next_points9.cache2, next_points9.cache3};
+
   // ==================================================================
   // Slot side register updates
   // ==================================================================
+  // The wide slot fields are small RAMs with one writer each. A slot is
+  // taken again only after its last pass was merged, so the pass count of a
+  // new block only needs its flag cleared.
+  always_ff @(posedge clk) begin
+    if (take_slot) begin
+      start_block[fill_slot] <= in_block;
+      start_total[fill_slot] <= in_passes;
+    end
+    if (pass_valid4)
+      received[pass_slot4] <= pass_index4;
+    if (done_set)
+      final_depth[ring9.slot[2:0]] <= done_depth;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset) begin
         slot_busy[slot]     <= 1'b0;
         start_pending[slot] <= 1'b0;
         slot_done[slot]     <= 1'b0;
-        received[slot]      <= 6'd0;
+        received_some[slot] <= 1'b0;
       end else begin
         if (take_slot && fill_select[slot]) begin
           slot_busy[slot]     <= 1'b1;
           start_pending[slot] <= 1'b1;
-          start_block[slot]   <= in_block;
-          start_total[slot]   <= in_passes;
-          received[slot]      <= 6'd0;
+          received_some[slot] <= 1'b0;
         end
         if (free_slot && free_slot_id == 3'(slot))
           slot_busy[slot] <= 1'b0;
         if (init_slot && ring9.slot == 4'(slot))
           start_pending[slot] <= 1'b0;
         if (pass_valid4 && pass_slot4 == 3'(slot))
-          received[slot] <= pass_index4;
-        if (done_set && ring9.slot == 4'(slot)) begin
-          slot_done[slot]   <= 1'b1;
-          final_depth[slot] <= done_depth;
-        end
+          received_some[slot] <= 1'b1;
+        if (done_set && ring9.slot == 4'(slot))
+          slot_done[slot] <= 1'b1;
         if (drain_taken && drain_slot == 3'(slot))
           slot_done[slot] <= 1'b0;
       end
@@ -861,22 +889,17 @@ module hull_builder (
   point_t front_start;
   assign front_start = front_first ? '0 : previous_point;
 
-  localparam int FRONT_TAG = 16 + 54 + 6 + 6 + 3 + 3 + 11;
+  // The distortion of a hull point stays out of the tag. The merge fetches
+  // it from the point buffer when it first needs it.
+  localparam int FRONT_TAG = 16 + 6 + 6 + 3 + 3 + 11;
   logic [FRONT_TAG-1:0] front_tag, candidate_tag;
   logic        candidate_valid;
   logic [13:0] candidate_code;
   logic [15:0] candidate_run;
 
-  assign front_tag = {front_length, front_distortion, front_index, front_index - front_start.index,
+  assign front_tag = {front_length, front_index, front_index - front_start.index,
                       front_first, front_last, front_empty, front_slot, front_block};
 
-  slope_code #(.TAG_WIDTH(FRONT_TAG)) front_code (
-    .clk(clk), .reset(reset),
-    .in_valid(front_valid), .in_tag(front_tag),
-    .start_length(front_start.length), .start_distortion(front_start.distortion),
-    .end_length(front_length), .end_distortion(front_distortion),
-    .out_valid(candidate_valid), .out_tag(candidate_tag),
-    .out_code(candidate_code), .out_length(candidate_run));
 
   // The front also tells whether a code does not fall below the code of the
   // hull point before it. That is the merge test whenever the top of the
@@ -925,13 +948,12 @@ module hull_builder (
   logic [13:0] head_code;
   logic [15:0] head_run;
   logic [15:0] head_length;
-  logic [53:0] head_distortion;
   logic [5:0]  head_index;
   logic [5:0]  head_passes;
   logic        head_first, head_last, head_empty;
   logic [2:0]  head_slot;
   logic [10:0] head_block;
-  assign {head_rising, head_code, head_run, head_length, head_distortion, head_index, head_passes,
+  assign {head_rising, head_code, head_run, head_length, head_index, head_passes,
           head_first, head_last, head_empty, head_slot, head_block} = head_data;
 
   // ==================================================================
@@ -944,6 +966,7 @@ module hull_builder (
   localparam logic [2:0] MERGE_DECIDE  = 3'd4;
   localparam logic [2:0] MERGE_EMIT    = 3'd5;
   localparam logic [2:0] MERGE_ACT     = 3'd6;
+  localparam logic [2:0] MERGE_HEAD    = 3'd7;
 
   logic [2:0]  merge_state;
   logic [5:0]  output_count;
@@ -956,17 +979,22 @@ module hull_builder (
   logic [15:0] base_length;
   logic [53:0] base_distortion;
   logic [5:0]  base_index;
-  logic [5:0]  emit_index;
+  logic        emit_last;
   logic [5:0]  below_index;
   logic [10:0] merge_block;
   logic        merge_waiting;
+  logic        head_known;
+  logic        head_landing;
+  logic        base_origin;
+  logic [53:0] head_distortion;
   logic        rising_again;
   logic        act_first;
   logic        act_pop;
   logic [13:0] slow_code_held;
   logic [15:0] slow_run_held;
 
-  logic [35:0] merged [0:47];
+  // distributed, so the merged list takes no block RAM
+  (* ram_style = "distributed" *) logic [35:0] merged [0:47];
   logic        merged_write;
   logic [5:0]  merged_write_address;
   logic [35:0] merged_write_data;
@@ -979,19 +1007,38 @@ module hull_builder (
 
   assign merged_read_data = merged[merged_read_address];
 
-  // slow path: code from the new base to the held hull point
-  logic        slow_start;
+  // ------------------------------------------------------------------
+  // Code pipeline shared by the front and the merge
+  // ------------------------------------------------------------------
+  // The merge's code from the new base to the held hull point waits for a
+  // clock without a front point. It cannot starve, because a waiting merge
+  // pops no candidate, so the drain stops once its places are reserved.
+  logic        slow_issued;
+  logic        slow_go;
   logic        slow_valid;
   logic [13:0] slow_code;
   logic [15:0] slow_run;
 
-  slope_code #(.TAG_WIDTH(1)) slow_code_unit (
+  logic                 code_valid;
+  logic [FRONT_TAG:0]   code_tag;
+
+  assign slow_go = merge_state == MERGE_SLOW && !slow_issued && !front_valid;
+
+  slope_code #(.TAG_WIDTH(FRONT_TAG + 1)) code_unit (
     .clk(clk), .reset(reset),
-    .in_valid(slow_start), .in_tag(1'b0),
-    .start_length(base_length), .start_distortion(base_distortion),
-    .end_length(head_length), .end_distortion(head_distortion),
-    .out_valid(slow_valid), .out_tag(),
-    .out_code(slow_code), .out_length(slow_run));
+    .in_valid(front_valid || slow_go), .in_tag({slow_go, front_tag}),
+    .start_length(front_valid ? front_start.length : base_length),
+    .start_distortion(front_valid ? front_start.distortion : base_distortion),
+    .end_length(front_valid ? front_length : head_length),
+    .end_distortion(front_valid ? front_distortion : head_distortion),
+    .out_valid(code_valid), .out_tag(code_tag),
+    .out_code(candidate_code), .out_length(candidate_run));
+
+  assign candidate_valid = code_valid && !code_tag[FRONT_TAG];
+  assign candidate_tag   = code_tag[FRONT_TAG-1:0];
+  assign slow_valid      = code_valid && code_tag[FRONT_TAG];
+  assign slow_code       = candidate_code;
+  assign slow_run        = candidate_run;
 
   // segment FIFO towards the histogram
   localparam int SEGMENT_WIDTH = 2 + 36 + 11;
@@ -1067,19 +1114,20 @@ module hull_builder (
     merged_write         = decide && !decide_pop;
     merged_write_address = count_now;
     merged_write_data    = {decide_code, decide_run, decide_passes};
-    merged_read_address  = (merge_state == MERGE_EMIT) ? emit_index : below_index;
+    merged_read_address  = below_index;
 
     head_consume = (decide && !decide_pop) ||
                    (merge_state == MERGE_IDLE && head_valid && head_empty);
 
-    merge_fetch       = merge_state == MERGE_FETCH && !merge_waiting;
+    merge_fetch       = (merge_state == MERGE_FETCH || merge_state == MERGE_HEAD) && !merge_waiting;
     merge_fetch_slot  = head_slot;
-    merge_fetch_index = base_index;
+    merge_fetch_index = (merge_state == MERGE_HEAD) ? head_index : base_index;
 
     free_request    = 1'b0;
 
+    // the entry field of a token is never read, so it needs no multiplexer
     segment_push   = 1'b0;
-    segment_data   = {TOKEN_ENTRY, merged_read_data, merge_block};
+    segment_data   = {emit_last ? TOKEN_BLOCK : TOKEN_ENTRY, merged_read_data, merge_block};
     frame_end_done = 1'b0;
 
     if (merge_state == MERGE_IDLE && head_valid && head_empty)
@@ -1087,16 +1135,11 @@ module hull_builder (
     if (decide && !decide_pop && head_last)
       free_request = 1'b1;
 
-    if (merge_state == MERGE_EMIT) begin
-      if (!segment_full) begin
-        segment_push = 1'b1;
-        if (emit_index == output_count)
-          segment_data = {TOKEN_BLOCK, 36'd0, merge_block};
-      end
-    end
+    if (merge_state == MERGE_EMIT && !segment_full)
+      segment_push = 1'b1;
     if (frame_end_ready && merge_state == MERGE_IDLE && !segment_full) begin
       segment_push   = 1'b1;
-      segment_data   = {TOKEN_FRAME, 36'd0, 11'd0};
+      segment_data   = {TOKEN_FRAME, merged_read_data, 11'd0};
       frame_end_done = 1'b1;
     end
   end
@@ -1108,9 +1151,11 @@ module hull_builder (
       output_some    <= 1'b0;
       output_one     <= 1'b0;
       below_index    <= 6'd62;
-      emit_index     <= 6'd0;
+      emit_last      <= 1'b0;
       merge_waiting  <= 1'b0;
       top_from_front <= 1'b0;
+      head_known     <= 1'b0;
+      head_landing   <= 1'b0;
     end else begin
       case (merge_state)
         MERGE_IDLE: begin
@@ -1118,23 +1163,44 @@ module hull_builder (
             output_count <= 6'd0;
             output_some  <= 1'b0;
             output_one   <= 1'b0;
-            below_index  <= 6'd62;
-            emit_index   <= 6'd0;
+            below_index  <= 6'd0;
+            emit_last    <= 1'b1;
             merge_block  <= head_block;
             merge_state  <= MERGE_EMIT;
           end else if (head_valid && !head_first && !top_from_front) begin
             rising_again <= head_code >= top_code;
+            head_known   <= 1'b0;
             merge_state  <= MERGE_RECHECK;
           end else if (head_valid) begin
             // the decision on a head is registered and carried out in ACT
+            head_known  <= 1'b0;
             act_first   <= head_first;
             act_pop     <= !head_first && output_some && head_rising;
             merge_state <= MERGE_ACT;
           end
         end
+        // The base fetch follows the head fetch in the next clock, and the
+        // two points land in the same order.
+        MERGE_HEAD: begin
+          merge_waiting <= 1'b1;
+          if (!base_origin && !merge_waiting) begin
+            head_landing  <= 1'b1;
+            merge_waiting <= 1'b0;
+            merge_state   <= MERGE_FETCH;
+          end else if (read_owner5 == OWNER_MERGE) begin
+            head_distortion <= read_distortion5;
+            head_known      <= 1'b1;
+            merge_waiting   <= 1'b0;
+            merge_state     <= MERGE_SLOW;
+          end
+        end
         MERGE_FETCH: begin
           merge_waiting <= 1'b1;
-          if (read_owner5 == OWNER_MERGE) begin
+          if (read_owner5 == OWNER_MERGE && head_landing) begin
+            head_distortion <= read_distortion5;
+            head_known      <= 1'b1;
+            head_landing    <= 1'b0;
+          end else if (read_owner5 == OWNER_MERGE) begin
             base_distortion <= read_distortion5;
             merge_waiting   <= 1'b0;
             merge_state     <= MERGE_SLOW;
@@ -1147,10 +1213,12 @@ module hull_builder (
             rising_again   <= slow_code >= top_code;
             merge_state    <= MERGE_DECIDE;
           end
+        // the emit pointer is below_index, which no decision needs here
         MERGE_EMIT: begin
           if (!segment_full) begin
-            emit_index <= emit_index + 6'd1;
-            if (emit_index == output_count)
+            below_index <= below_index + 6'd1;
+            emit_last   <= below_index + 6'd1 == output_count;
+            if (emit_last)
               merge_state <= MERGE_IDLE;
           end
         end
@@ -1169,12 +1237,15 @@ module hull_builder (
           base_length     <= base_length - top_run;
           {top_code, top_run, top_passes} <= merged_read_data;
           // a pop only comes with a non-empty output, so count_now is output_count
-          if (output_one) begin
+          if (output_one)
             base_distortion <= 54'd0;
-            merge_state     <= MERGE_SLOW;
-          end else begin
+          base_origin <= output_one;
+          if (!head_known)
+            merge_state <= MERGE_HEAD;
+          else if (output_one)
+            merge_state <= MERGE_SLOW;
+          else
             merge_state <= MERGE_FETCH;
-          end
         end else begin
           output_count    <= count_now + 6'd1;
           output_some     <= 1'b1;
@@ -1184,11 +1255,12 @@ module hull_builder (
           top_run         <= decide_run;
           top_passes      <= decide_passes;
           top_from_front  <= !decide_slow;
+          // the base distortion is fetched again before any use
           base_length     <= head_length;
-          base_distortion <= head_distortion;
           base_index      <= head_index;
           if (head_last) begin
-            emit_index  <= 6'd0;
+            below_index <= 6'd0;
+            emit_last   <= 1'b0;
             merge_state <= MERGE_EMIT;
           end else begin
             merge_state <= MERGE_IDLE;
@@ -1198,13 +1270,12 @@ module hull_builder (
     end
   end
 
-  // slow path starts one clock after the base point is complete
+  // one slow code for every visit of MERGE_SLOW, whose base point is complete
   always_ff @(posedge clk) begin
-    if (reset)
-      slow_start <= 1'b0;
-    else
-      slow_start <= (decide && decide_pop && output_one) ||
-                    (merge_state == MERGE_FETCH && read_owner5 == OWNER_MERGE);
+    if (reset || slow_valid)
+      slow_issued <= 1'b0;
+    else if (slow_go)
+      slow_issued <= 1'b1;
   end
 
   // ==================================================================
@@ -1260,7 +1331,10 @@ module hull_builder (
   logic                     segment_take;
   logic [SEGMENT_WIDTH-1:0] segment_word;
 
-  assign segment_pop = !segment_empty && (!segment_valid || segment_take);
+  // The head is refilled only once it is empty, so the pop does not wait
+  // on the floor decision of the same clock. A segment takes four clocks
+  // here, so the refill costs a clock only between block end tokens.
+  assign segment_pop = !segment_empty && !segment_valid;
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -40,16 +40,28 @@ module slope_code #(
   endfunction
 
   // ------------------------------------------------------------------
+  // Tag delay
+  // ------------------------------------------------------------------
+  // The pipeline never stalls, so the tag is written into a small RAM
+  // every clock and read back five clocks later into the output register.
+  logic [TAG_WIDTH-1:0] tags [0:7];
+  logic [2:0]           tag_pointer;
+
+  always_ff @(posedge clk)
+    tags[tag_pointer] <= in_tag;
+
+  always_ff @(posedge clk)
+    tag_pointer <= reset ? 3'd0 : tag_pointer + 3'd1;
+
+  // ------------------------------------------------------------------
   // Stage 1 differences
   // ------------------------------------------------------------------
   logic                 valid1;
-  logic [TAG_WIDTH-1:0] tag1;
   logic [53:0]          delta_distortion1;
   logic [15:0]          delta_length1;
 
   always_ff @(posedge clk) begin
     valid1            <= in_valid && !reset;
-    tag1              <= in_tag;
     delta_distortion1 <= end_distortion - start_distortion;
     delta_length1     <= end_length - start_length;
   end
@@ -58,7 +70,6 @@ module slope_code #(
   // Stage 2 leading one of every group
   // ------------------------------------------------------------------
   logic                 valid2;
-  logic [TAG_WIDTH-1:0] tag2;
   logic [53:0]          delta_distortion2;
   logic [15:0]          delta_length2;
   logic [6:0]           group_any2;
@@ -71,7 +82,6 @@ module slope_code #(
 
   always_ff @(posedge clk) begin
     valid2            <= valid1 && !reset;
-    tag2              <= tag1;
     delta_distortion2 <= delta_distortion1;
     delta_length2     <= delta_length1;
     for (int group = 0; group < 7; group++) begin
@@ -87,7 +97,6 @@ module slope_code #(
   // Stage 3 leading ones
   // ------------------------------------------------------------------
   logic                 valid3;
-  logic [TAG_WIDTH-1:0] tag3;
   logic [53:0]          delta_distortion3;
   logic [15:0]          delta_length3;
   logic [5:0]           msb_distortion3;
@@ -95,7 +104,6 @@ module slope_code #(
 
   always_ff @(posedge clk) begin
     valid3            <= valid2 && !reset;
-    tag3              <= tag2;
     delta_distortion3 <= delta_distortion2;
     delta_length3     <= delta_length2;
     msb_distortion3   <= 6'd0;
@@ -109,7 +117,6 @@ module slope_code #(
   // Stage 4 coarse windows
   // ------------------------------------------------------------------
   logic                 valid4;
-  logic [TAG_WIDTH-1:0] tag4;
   logic [15:0]          delta_length4;
   logic [5:0]           msb_distortion4;
   logic [3:0]           msb_length4;
@@ -118,7 +125,6 @@ module slope_code #(
 
   always_ff @(posedge clk) begin
     valid4             <= valid3 && !reset;
-    tag4               <= tag3;
     delta_length4      <= delta_length3;
     msb_distortion4    <= msb_distortion3;
     msb_length4        <= msb_length3;
@@ -130,14 +136,12 @@ module slope_code #(
   // Stage 5 fractions and logarithms
   // ------------------------------------------------------------------
   logic                 valid5;
-  logic [TAG_WIDTH-1:0] tag5;
   logic [15:0]          delta_length5;
   logic [12:0]          log_distortion5;
   logic [10:0]          log_length5;
 
   always_ff @(posedge clk) begin
     valid5          <= valid4 && !reset;
-    tag5            <= tag4;
     delta_length5   <= delta_length4;
     log_distortion5 <= {msb_distortion4, window_distortion4[{1'b0, msb_distortion4[2:0]} + 4'd1 +: 7]};
     log_length5     <= {msb_length4, window_length4[{1'b0, msb_length4[2:0]} + 4'd1 +: 7]};
@@ -151,7 +155,7 @@ module slope_code #(
 
   always_ff @(posedge clk) begin
     out_valid  <= valid5 && !reset;
-    out_tag    <= tag5;
+    out_tag    <= tags[tag_pointer - 3'd5];
     out_length <= delta_length5;
     if (delta_length5 == 16'd0)
       out_code <= 14'd16383;
