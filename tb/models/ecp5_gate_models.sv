@@ -370,18 +370,46 @@ module MULT18X18D #(
     output SIGNEDP
 );
 
-    initial
-        if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE"
-                || REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE")
-            $fatal(1, "MULT18X18D model: registers are not modelled");
+    // registers on CLK0, CE0 and RST0 only
+    localparam bit REGISTER_A      = REG_INPUTA_CLK == "CLK0";
+    localparam bit REGISTER_B      = REG_INPUTB_CLK == "CLK0";
+    localparam bit REGISTER_OUTPUT = REG_OUTPUT_CLK == "CLK0";
 
-    wire [17:0] a = SOURCEA ? {SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0} : {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-    wire [17:0] b = SOURCEB ? {SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9, SRIB8, SRIB7, SRIB6, SRIB5, SRIB4, SRIB3, SRIB2, SRIB1, SRIB0} : {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+    initial begin
+        if ((REG_INPUTA_CLK != "NONE" && !REGISTER_A) || (REG_INPUTB_CLK != "NONE" && !REGISTER_B)
+                || (REG_OUTPUT_CLK != "NONE" && !REGISTER_OUTPUT)
+                || REG_INPUTC_CLK != "NONE" || REG_PIPELINE_CLK != "NONE")
+            $fatal(1, "MULT18X18D model: only A, B and output registers on CLK0 are modelled");
+        if ((REGISTER_A && (REG_INPUTA_CE != "CE0" || REG_INPUTA_RST != "RST0"))
+                || (REGISTER_B && (REG_INPUTB_CE != "CE0" || REG_INPUTB_RST != "RST0"))
+                || (REGISTER_OUTPUT && (REG_OUTPUT_CE != "CE0" || REG_OUTPUT_RST != "RST0")))
+            $fatal(1, "MULT18X18D model: registers must use CE0 and RST0");
+    end
+
+    wire [17:0] a_pin = SOURCEA ? {SRIA17, SRIA16, SRIA15, SRIA14, SRIA13, SRIA12, SRIA11, SRIA10, SRIA9, SRIA8, SRIA7, SRIA6, SRIA5, SRIA4, SRIA3, SRIA2, SRIA1, SRIA0} : {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+    wire [17:0] b_pin = SOURCEB ? {SRIB17, SRIB16, SRIB15, SRIB14, SRIB13, SRIB12, SRIB11, SRIB10, SRIB9, SRIB8, SRIB7, SRIB6, SRIB5, SRIB4, SRIB3, SRIB2, SRIB1, SRIB0} : {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+    reg  [17:0] a_held, b_held;
+    reg  [35:0] product_held;
+
+    wire [17:0] a = REGISTER_A ? a_held : a_pin;
+    wire [17:0] b = REGISTER_B ? b_held : b_pin;
     wire [17:0] c = {C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0};
 
-    wire [35:0] wide_a  = SIGNEDA ? {{18{a[17]}}, a} : {18'd0, a};
-    wire [35:0] wide_b  = SIGNEDB ? {{18{b[17]}}, b} : {18'd0, b};
-    wire [35:0] product = wide_a * wide_b;
+    wire [35:0] wide_a       = SIGNEDA ? {{18{a[17]}}, a} : {18'd0, a};
+    wire [35:0] wide_b       = SIGNEDB ? {{18{b[17]}}, b} : {18'd0, b};
+    wire [35:0] product_comb = wide_a * wide_b;
+    wire [35:0] product      = REGISTER_OUTPUT ? product_held : product_comb;
+
+    always @(posedge CLK0)
+        if (RST0) begin
+            a_held       <= 18'd0;
+            b_held       <= 18'd0;
+            product_held <= 36'd0;
+        end else if (CE0) begin
+            a_held       <= a_pin;
+            b_held       <= b_pin;
+            product_held <= product_comb;
+        end
 
     assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product;
     assign SIGNEDP = SIGNEDA || SIGNEDB;
