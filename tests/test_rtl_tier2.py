@@ -3,6 +3,7 @@
 # ============================================================================
 
 import functools
+import os
 import re
 import shutil
 import subprocess
@@ -16,7 +17,7 @@ sys.path.insert(0, str(ROOT / "tools"))
 
 import tier2_vectors  # noqa: E402
 
-BUILD = ROOT / "build" / "tier2-rtl"
+BUILD = Path(os.environ.get("TIER2_BUILD", ROOT / "build" / "tier2-rtl"))
 VECTORS = BUILD / "vectors"
 RTL = [ROOT / "rtl" / "tier2" / name for name in (
     "tier2_ram.sv", "tier2_count.sv", "tier2_emit.sv", "tier2_fill.sv", "tier2_code.sv",

@@ -108,9 +108,9 @@ header bytes 0xCE 0x28.
 7.3 Builder state
 -----------------
 
-The state of the builder is listed below. The block fields sit next to the pool
-fields of each block (first entry and entry count). The frame has 1,185 leaves
-and 492 internal nodes in each kind of tree, and no tree is deeper than 5 levels.
+The committed state of the builder is listed below as the model holds it. The
+frame has 1,185 leaves and 492 internal nodes in each kind of tree, and no tree is
+deeper than 5 levels.
 
 =============================  =====  =========================================
 State                          Bits   Content
@@ -125,17 +125,22 @@ Zero-bitplane node             11     value (5 bits), low (5 bits), known
 =============================  =====  =========================================
 
 A zero-bitplane leaf is coded once, at first inclusion, so it keeps no low. An
-inclusion leaf is known exactly when its block is included.
+inclusion leaf is known exactly when its block is included. Every node field
+follows from the block fields and from one value a precinct, the layer after the
+last non-empty packet of the precinct, so the RTL stores no node between passes
+and recomputes the nodes in every pass (section 7.7.1).
 
-A sizing pass of layer l reads the committed state and writes nothing back. The
-node changes of the trial go to a scratch RAM whose entries are tagged with the
-trial number, so a trial needs no undo, and block fields are not read twice in one
-pass. A packet with no new passes counts one byte and skips its blocks. The header
-bytes are assembled with the stuffing rule, because the stuffing depends on the
-byte values, and the result H(t) is the total header bytes of the 18 packets. A
-commit pass codes the accepted layer in the same way and writes the node and block
-state back. ``Tier2Sizer.size`` and ``Tier2Sizer.commit`` model the two passes,
-and ``size`` never changes the committed state.
+A sizing pass of layer l reads the committed state and writes nothing back, so a
+trial needs no undo. The node changes of a trial last only for the pass: the
+model codes a copy of the committed state, and the RTL keeps two scratch bits a
+node for the pass. A packet with no new passes counts one byte and skips its
+blocks. The header bytes are assembled with the stuffing rule, because the
+stuffing depends on the byte values, and the result H(t) is the total header
+bytes of the 18 packets. A commit pass codes the accepted layer in the same way
+and writes the new committed state, which in the RTL is the block state of the
+included blocks and the precinct values of the non-empty packets.
+``Tier2Sizer.size`` and ``Tier2Sizer.commit`` model the two passes, and ``size``
+never changes the committed state.
 
 7.4 Stream pass
 ---------------

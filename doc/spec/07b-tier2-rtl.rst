@@ -75,34 +75,50 @@ Block state                2,048 x 9       1 EB  Lblock - 3 (0 to 13), or 15 bef
                                                  first inclusion; zero bitplanes
 Block offsets              2,048 x 35      4 EB  bytes given to earlier layers (16), word
                                                  offset of the coded bytes (19); from 1,248
-                                                 on, the packet lengths of the stream
-Subband ring               512 x 35        2 EB  new passes, new bytes, block state and
-                                                 Lblock increment of the blocks between
-                                                 the two sweeps
-Node values, 4 banks       160, 48, 16, 4  LUT   known, newly included below, lowest zero
-                           x 7                   bitplanes, for tree levels 1 to 4
-Subband sizes              64 x 10         LUT   blocks across and down, from the survey
-Precinct table             32 x 13         LUT   first block and last band with blocks of
-                                                 every precinct, block total at 18
+                                                 on, the packet lengths of the stream; from
+                                                 1,536 on, the node values of the first
+                                                 sweep
+Subband ring               512 x 36        2 EB  any new passes, new passes, new bytes,
+                                                 block state and Lblock increment of the
+                                                 blocks between the two sweeps
+Subband sizes              32 x 5, 16 x 5  LUT   last column and last row of every subband,
+                                                 from the survey
+Precinct table             32 x 14         LUT   no blocks, last band with blocks and first
+                                                 block of every precinct, block total at 18
 tree_low                   32 x 5          LUT   one a precinct
-Subband hand-over          4 x 32          LUT   size, first block, precinct and packet
+Subband hand-over          4 x 16          LUT   last column and row, precinct and packet
                                                  flags of a finished subband
 Row registers              15 x 7, 15 x 2  FF    node folding of the first sweep, scratch
                                                  bits of the second
 =========================  ==============  ====  ============================================
 
-A node bank of level k holds the nodes (x div 2^k, y div 2^k) of one subband,
-which is at most 16 blocks wide and 9 high at 1,080 lines, so levels 1 to 4 have at
-most 40, 12, 4 and 1 nodes. Raster order never returns to a finished row of nodes,
-so both sweeps keep their per-node work in one row of registers for each level and
-clear an entry at the first block of its node.
+The node values (known, newly included below, lowest zero bitplanes, 7 bits) of
+tree level k are kept in slice k - 1 of the block offset RAM, each slice being a
+DP16KD of its own with its own addresses. A subband has a bank of 64, 16, 4 and 1
+nodes on levels 1 to 4, four banks a level, and node (x div 2^k, y div 2^k) of bank
+b is at {b, y div 2^k, x div 2^k} in its region, so no address takes an adder. A
+subband is at most 16 blocks wide and 9 high at 1,080 lines, so levels 1 to 4 use
+at most 40, 12, 4 and 1 nodes of a bank. Only reference walks read the block
+offsets, and they need no node values, so the read port gives every slice its
+node address in all other passes, and the first sweep writes no node in a
+reference walk. Node writes and the other writes of the RAM never fall in one
+clock. The last node of a subband is written one clock before the second sweep can
+read it.
 
-At frame start the builder surveys the geometry from the width and height: it
-measures every subband once (blocks across and down, two register stages of adders
-and shifts), adds the subbands up a row at a time and records where each precinct
-starts and which of its bands is the last with blocks. The survey of a 1080p frame
-takes 425 cycles from frame_start to frame_ready. A descriptor port then writes
-every block's zero bitplanes and word offset.
+Raster order never returns to a finished row of nodes, so both sweeps keep their
+per-node work in one row of registers for each level and clear an entry at the
+first block of its node.
+
+At frame start the builder surveys the geometry from the width and height. Blocks
+on one side of a subband at level L are ceil((size - odd 2^(L-1)) / 2^(L+6)), and
+the chroma width counts as the luma width one level up. The survey loads that sum
+once and shifts it right a bit a clock, 15 clocks a subband, adds the subbands up a
+row at a time and records where each precinct starts, whether it has blocks and
+which of its bands is the last with blocks. Blocks across depend only on luma or
+chroma, the resolution and the horizontal band bit, and blocks down on the
+resolution and the vertical band bit, so two small tables hold every subband. The
+survey of a 1080p frame takes 953 cycles from frame_start to frame_ready. A
+descriptor port then writes every block's zero bitplanes and word offset.
 
 7.7.3 Sizing and commit passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,22 +130,28 @@ and one extra clock at each subband. The first subband of every sizing pass (LL 
 component 0, which has blocks in any frame) is set up while the builder waits, so
 the pass can take its first block in the clock after its request. The second sweep
 runs through the stages below, all moving on one advance signal that is formed
-only from registers (the number of ops left in stage 2 and a free output slot).
+only from registers (the number of ops left in stage 2 and a free op register).
+The blocks of a pass are consecutive, so the block index is a count from the
+first block of the pass.
 
 =====  ===================================================================
 Stage  Work
 =====  ===================================================================
-0      subband from the hand-over queue, block position, ring and offset
-       reads, node addresses registered
-F      EBR outputs and node values registered
-1      inclusion walk, zero-bitplane walk, Lblock, scratch bits written,
-       packet sums, widths of the pass field
+0      subband from the hand-over queue, block position and index, ring
+       and offset RAM reads (node values outside reference walks)
+F      EBR outputs registered
+1      inclusion walk, zero-bitplane walk and its parent term, Lblock,
+       scratch bits written, packet sums, widths of the pass field
 W      block state and body offsets written back (commit and stream)
-X      positions of the zero-bitplane bits, op widths, pass-count bits
+X      positions of the zero-bitplane bits, op widths, pass-count
+       codeword and bits
 2      op bits of the block's ops, one op a clock
 =====  ===================================================================
 
-A block gives the ops below, and every op takes one clock of stage 2.
+A block gives the ops below, and every op takes one clock of stage 2. The op
+register takes an op in every clock of a sizing or commit pass. In header and
+reference walks it takes an op only when it is empty, so an op takes at least two
+clocks there.
 
 ===================================  ==========================================
 Block                                Ops
@@ -155,9 +177,9 @@ Stage  Work
 2      full bytes of ones at every bit position, leading ones, whether the
        op's last partial byte is all ones, the op's length limits
 3      0xFF bytes from a full byte at every position to the end of the op
-4      for each of the 16 entry states the 0xFF bytes, the state after the
-       op and the carry into the byte count
-5      state loop and whole bytes
+4      for each of the 16 entry states the 0xFF bytes and the state after
+       the op
+5      state loop and the output bit total (op widths and stuffed bits)
 6      packet bytes, rounded up
 =====  ===================================================================
 
@@ -206,14 +228,17 @@ port in block order. A packet takes three walks:
 1. A sizing walk gives H, the number of references R, the body bytes and whether
    any block has new passes. The descriptor word {R, H} is written.
 2. If the packet is not empty, a header walk sends the ops to the header unit,
-   which moves four bits a clock and writes the header words. An empty packet
+   which moves four bits every other clock and puts each header word straight
+   into the output register. An empty packet
    writes one zero word instead, and a precinct without blocks writes the empty
    packet without any walk.
 3. A reference walk commits the packet's state and writes two words for every
    block with new bytes (section 7.5), the byte offset being four times the word
    offset plus the bytes given to earlier layers.
 
-The packet length H plus the body bytes goes to the offset RAM. After the last
+The sums of a walk hold until the next walk starts, so the descriptor word and the
+packet length are taken from them without a copy. The packet length H plus the
+body bytes goes to the offset RAM. After the last
 packet the length table is written: the packet count, the sum of the lengths, the
 stream length in words, and the lengths in codestream order. Packets of a precinct
 always come in layer order, so the three walks of a packet see the same committed
@@ -222,10 +247,12 @@ against H (``error``).
 
 Words leave on the output port with their region (0 packet stream, 1 length table)
 and their word offset in that region, each region in address order, the packet
-stream first. The stream pass of the 16-layer 1080p frame takes 233,763 to 233,777
-cycles over the five orders (2.3 ms at 100 MHz) for 21,242 stream words and 806
-walks, most of them in the header unit at about 6 cycles a header byte. The
-one-layer frame takes 38,079.
+stream first. A word is loaded only into an empty output register, so the port
+gives at most one word every other clock and out_ready reaches no internal path.
+The stream pass of the 16-layer 1080p frame takes 260,906 to 260,943 cycles over
+the five orders (2.61 ms at 100 MHz) for 21,242 stream words and 806 walks, most of
+them in the header unit at about 6 cycles a header byte. The one-layer frame takes
+40,412 to 40,417.
 
 7.7.5 Ports
 ~~~~~~~~~~~
@@ -240,7 +267,8 @@ Port                          Bits    Dir      Content
 ============================  ======  =======  ==================================================
 clk, reset                    1, 1    in       alloc clock, synchronous reset
 frame_start                   1       in       one-clock pulse: survey a new frame
-frame_width, frame_height     12, 12  in       frame size, held from frame_start
+frame_width, frame_height     12, 12  in       frame size, held from frame_start to
+                                               frame_ready
 frame_ready                   1       out      survey done, descriptors and passes taken
 descriptor_valid, _ready      1, 1    in, out  descriptor handshake, one a block
 descriptor_block              11      in       block index
@@ -293,7 +321,10 @@ up to 31, lengths up to 65,535 and 46-pass layers (which run the split ops), 256
 The header vectors seldom put two 0xFF bytes into one op, so
 ``tb/tier2/tier2_count_tb.sv`` also runs the byte count alone on 3,000 random
 packets of ops whose bits are ones with probability 0.5, 0.9, 0.97 or 1, against the
-bytes of the model's ``BitWriter``, with random gaps between ops. Three tests change
+bytes of the model's ``BitWriter``, with random gaps between ops. The builder
+testbench also fails when a node write and another write of the block offset RAM
+fall in one clock. A copy of the RTL that left node writes on in reference walks
+made it fail on the 256 x 128 case. Three tests change
 one expected header size, one expected word and one expected packet size and
 require the testbench to fail.
 
@@ -301,8 +332,8 @@ require the testbench to fail.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesised with ``synth_ecp5 -nowidelut`` and placed and routed out of context
-with the static placer, the builder takes 4,902 TRELLIS_COMB cells (3,410 LUT4,
-both halves of 382 carry cells and the LUTs of 65 distributed RAMs), 2,555 FF and 7
-EBR, and reaches 158.53 and 142.09 MHz
-on grade 8 and 136.41 and 134.46 MHz on grade 7 with seeds 1 and 2, against 133 MHz
-(``flow/ooc/tier2.sh``, ``runs/ooc-tier2.md``).
+with the static placer, the builder takes 4,052 TRELLIS_COMB cells (2,946 LUT4,
+both halves of 333 carry cells and the LUTs of 25 distributed RAMs), 1,994 FF and 7
+EBR, and reaches 157.04 and 160.57 MHz on grade 8 and 134.63 and 136.97 MHz on
+grade 7 with seeds 1 and 2, against 133 MHz (``flow/ooc/tier2.sh``,
+``runs/ooc-tier2.md``). The area target of 3,200 TRELLIS_COMB is not met.

@@ -6,10 +6,11 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-out=build/tier2-rtl/ooc
+out=${OOC_BUILD:-build/tier2-rtl/ooc}
 mkdir -p "$out"
 if [ -z "${SKIP_SYNTH:-}" ]; then
-  yosys -q -l "$out/yosys.log" -s flow/ooc/tier2.ys || exit 1
+  yosys -q -l "$out/yosys.log" -s flow/ooc/tier2.ys \
+    -p "tee -o $out/stat.txt stat; write_json $out/tier2_builder.json" || exit 1
 fi
 
 # ----------------------------------------------------------------------------

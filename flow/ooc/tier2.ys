@@ -6,5 +6,3 @@ read_slang rtl/tier2/tier2_ram.sv rtl/tier2/tier2_count.sv rtl/tier2/tier2_emit.
 hierarchy -check -top tier2_builder
 
 synth_ecp5 -top tier2_builder -nowidelut
-tee -o build/tier2-rtl/ooc/stat.txt stat
-write_json build/tier2-rtl/ooc/tier2_builder.json

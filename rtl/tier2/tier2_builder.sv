@@ -89,10 +89,8 @@ module tier2_builder (
   localparam logic [4:0] SPLIT         = 5'd23;
 
   logic [4:0]  control;
-  logic [11:0] width, height;
   logic [4:0]  layers;
   logic [2:0]  progression;
-  logic [10:0] total_blocks;
 
   // ==================================================================
   // Block state RAM: {lblock - 3 or 15 before inclusion, zero bitplanes}
@@ -122,72 +120,88 @@ module tier2_builder (
 
   // ==================================================================
   // Offset RAM: {bytes included so far, word offset of the coded bytes},
-  // packet lengths from LENGTH_BASE on
+  // packet lengths from LENGTH_BASE on, tag-tree nodes from 1,536 on
   // ==================================================================
+  // Slice k - 1 holds the nodes of tree level k, a bank of 64, 16, 4 and 1
+  // a subband. Only reference walks need the offsets and they need no
+  // nodes, so node_port gives the read port to the nodes in every other
+  // pass. No offset write ever meets a node write.
   logic        offset_write;
   logic [10:0] offset_write_address;
   logic [34:0] offset_write_data;
   logic        offset_read;
   logic [10:0] offset_read_address;
   logic [34:0] offset_read_data;
+  logic [4:1]  node_write;
+  logic [4:1][6:0] node_write_data;
+  logic [7:0]  node_write_position;
+  logic [7:0]  node_read_position;
+  logic        node_port;
+
+  function automatic logic [3:0][10:0] node_addresses(input logic [7:0] position);
+    node_addresses[0] = {3'b110, position};
+    node_addresses[1] = {5'b11000, position[7:4], position[2:1]};
+    node_addresses[2] = {7'b1100000, position[7:5], position[2]};
+    node_addresses[3] = {9'b110000000, position[7:6]};
+  endfunction
 
   logic        offset_write_held;
   logic [10:0] offset_write_address_held;
   logic [34:0] offset_write_data_held;
+  logic [4:1]  node_write_held;
+  logic [7:0]  node_position_held;
+  logic [34:0] offset_write_merged;
+
+  always_comb begin
+    offset_write_merged = offset_write_data;
+    for (int k = 1; k <= 4; k++)
+      if (node_write[k])
+        offset_write_merged[9*(k-1) +: 7] = node_write_data[k];
+  end
 
   always_ff @(posedge clk) begin
     offset_write_held         <= offset_write && !reset;
     offset_write_address_held <= offset_write_address;
-    offset_write_data_held    <= offset_write_data;
+    offset_write_data_held    <= offset_write_merged;
+    node_write_held           <= reset ? 4'd0 : node_write;
+    node_position_held        <= node_write_position;
   end
 
+  logic [3:0]       offset_slice_write;
+  logic [3:0][10:0] offset_slice_write_address;
+  logic [3:0][10:0] offset_slice_read_address;
+  logic [3:0][10:0] node_write_addresses, node_read_addresses;
+
+  assign node_write_addresses = node_addresses(node_position_held);
+  assign node_read_addresses  = node_addresses(node_read_position);
+
+  always_comb
+    for (int k = 0; k < 4; k++) begin
+      offset_slice_write[k]         = offset_write_held || node_write_held[k+1];
+      offset_slice_write_address[k] = node_write_held[k+1] ? node_write_addresses[k] :
+                                      offset_write_address_held;
+      offset_slice_read_address[k]  = node_port ? node_read_addresses[k] : offset_read_address;
+    end
+
   tier2_ram #(.WIDTH(35), .DEPTH(2048), .SLICE(9)) offset_ram (
-    .clk(clk), .write(offset_write_held), .write_address(offset_write_address_held),
-    .write_data(offset_write_data_held), .read(offset_read), .read_address(offset_read_address),
-    .read_data(offset_read_data));
+    .clk(clk), .write(offset_slice_write), .write_address(offset_slice_write_address),
+    .write_data(offset_write_data_held), .read(offset_read),
+    .read_address(offset_slice_read_address), .read_data(offset_read_data));
 
   // ==================================================================
   // Subband ring buffer
   // ==================================================================
   logic        buffer_write;
   logic [8:0]  buffer_write_address;
-  logic [34:0] buffer_write_data;
+  logic [35:0] buffer_write_data;
   logic        buffer_read;
   logic [8:0]  buffer_read_address;
-  logic [34:0] buffer_read_data;
+  logic [35:0] buffer_read_data;
 
-  tier2_ram #(.WIDTH(35), .DEPTH(512), .SLICE(18)) buffer_ram (
-    .clk(clk), .write(buffer_write), .write_address(buffer_write_address),
-    .write_data(buffer_write_data), .read(buffer_read), .read_address(buffer_read_address),
-    .read_data(buffer_read_data));
-
-  // ==================================================================
-  // Tag-tree node RAMs per level, four banks, read without a clock
-  // ==================================================================
-  logic [4:1] node_write;
-  logic [4:1][6:0] node_write_data;
-  logic [7:0] node1_write_address, node1_read_address;
-  logic [5:0] node2_write_address, node2_read_address;
-  logic [3:0] node3_write_address, node3_read_address;
-  logic [1:0] node4_write_address, node4_read_address;
-  logic [4:1][6:0] node_read_data;
-
-  logic [6:0] node1 [0:159];
-  logic [6:0] node2 [0:47];
-  logic [6:0] node3 [0:15];
-  logic [6:0] node4 [0:3];
-
-  always_ff @(posedge clk) begin
-    if (node_write[1]) node1[node1_write_address] <= node_write_data[1];
-    if (node_write[2]) node2[node2_write_address] <= node_write_data[2];
-    if (node_write[3]) node3[node3_write_address] <= node_write_data[3];
-    if (node_write[4]) node4[node4_write_address] <= node_write_data[4];
-  end
-
-  assign node_read_data[1] = node1[node1_read_address];
-  assign node_read_data[2] = node2[node2_read_address];
-  assign node_read_data[3] = node3[node3_read_address];
-  assign node_read_data[4] = node4[node4_read_address];
+  tier2_ram #(.WIDTH(36), .DEPTH(512), .SLICE(18)) buffer_ram (
+    .clk(clk), .write({2{buffer_write}}), .write_address({2{buffer_write_address}}),
+    .write_data(buffer_write_data), .read(buffer_read),
+    .read_address({2{buffer_read_address}}), .read_data(buffer_read_data));
 
   // ==================================================================
   // First sweep
@@ -196,6 +210,7 @@ module tier2_builder (
   logic [4:0]  empty_precincts, last_precinct;
   logic [4:0]  table_address;
   logic [10:0] table_data;
+  logic        table_empty;
   logic        pass_start;
   logic [1:0]  pass_mode;
   logic [1:0]  start_mode;
@@ -203,31 +218,34 @@ module tier2_builder (
   logic [1:0]  pass_component;
   logic [2:0]  pass_resolution;
   logic [10:0] pass_first;
-  logic [5:0]  pass_subband;
-  logic [5:0]  packet_subband;
+  logic [4:0]  pass_precinct;
   logic [4:0]  pass_end;
   logic [10:0] fill_state_address;
+  logic [4:1]  fill_node_write;
   logic        sub_valid, sub_pop, bank_release, entry_release;
-  logic [31:0] sub_head;
+  logic [15:0] sub_head;
 
   tier2_fill fill (
-    .clk(clk), .reset(reset), .width(width), .height(height),
+    .clk(clk), .reset(reset), .width(frame_width), .height(frame_height),
     .survey_start(survey_start), .survey_done(survey_done),
     .empty_precincts(empty_precincts), .last_precinct(last_precinct),
     .table_address(table_address), .table_data(table_data),
+    .table_empty(table_empty),
     .pass_start(pass_start), .pass_component(pass_component),
     .pass_resolution(pass_resolution), .pass_first(pass_first),
-    .pass_subband(pass_subband), .pass_end(pass_end),
+    .pass_precinct(pass_precinct), .pass_end(pass_end),
     .block_valid(size_block_valid), .block_ready(size_block_ready),
     .block_passes(size_block_passes), .block_bytes(size_block_bytes),
     .state_address(fill_state_address), .state_data(state_read_data),
     .buffer_write(buffer_write), .buffer_address(buffer_write_address),
     .buffer_data(buffer_write_data),
-    .node_write(node_write), .node1_address(node1_write_address),
-    .node2_address(node2_write_address), .node3_address(node3_write_address),
-    .node4_address(node4_write_address), .node_data(node_write_data),
+    .node_write(fill_node_write), .node_position(node_write_position),
+    .node_data(node_write_data),
     .sub_valid(sub_valid), .sub_pop(sub_pop), .sub_head(sub_head),
     .bank_release(bank_release), .entry_release(entry_release));
+
+  // reference walks leave the nodes alone, because the offsets hold the port
+  assign node_write = pass_mode == MODE_REFS ? 4'd0 : fill_node_write;
 
   // ==================================================================
   // Second sweep
@@ -246,7 +264,6 @@ module tier2_builder (
   logic [5:0]  op_width;
   logic        op_first, op_last, op_nonempty, op_final;
   logic        op_word_valid;
-  logic [31:0] op_word;
   logic [8:0]  packet_references;
   logic [20:0] packet_body;
   logic        packet_nonempty;
@@ -254,14 +271,13 @@ module tier2_builder (
   tier2_code code (
     .clk(clk), .reset(reset),
     .pass_start(pass_start), .pass_mode(start_mode), .pass_layer(start_layer),
+    .pass_first(pass_first),
     .low_clear(low_clear),
     .sub_valid(sub_valid), .sub_pop(sub_pop), .sub_head(sub_head),
     .bank_release(bank_release), .entry_release(entry_release),
     .buffer_read(buffer_read), .buffer_address(buffer_read_address),
     .buffer_data(buffer_read_data),
-    .node1_address(node1_read_address), .node2_address(node2_read_address),
-    .node3_address(node3_read_address), .node4_address(node4_read_address),
-    .node_data(node_read_data),
+    .node_position(node_read_position),
     .offset_read(code_offset_read), .offset_read_address(code_offset_read_address),
     .offset_read_data(offset_read_data),
     .state_write(code_state_write), .state_write_address(code_state_address),
@@ -270,7 +286,7 @@ module tier2_builder (
     .offset_write_data(code_offset_write_data),
     .op_valid(op_valid), .op_ready(op_ready), .op_literal(op_literal), .op_width(op_width),
     .op_first(op_first), .op_last(op_last), .op_nonempty(op_nonempty), .op_final(op_final),
-    .op_word_valid(op_word_valid), .op_word(op_word),
+    .op_word_valid(op_word_valid),
     .packet_references(packet_references), .packet_body(packet_body),
     .packet_nonempty(packet_nonempty));
 
@@ -318,12 +334,9 @@ module tier2_builder (
   logic [19:0] stream_words;
   logic [8:0]  table_index;
 
-  // A spare slot behind the output register keeps out_ready away from the
-  // internal control paths: out_free is a register.
-  logic        spare_valid;
-  logic [52:0] spare_word;
-
-  assign out_free        = !spare_valid;
+  // A word is loaded only into an empty output register, which keeps
+  // out_ready away from the internal control paths at half the word rate.
+  assign out_free        = !out_valid;
   assign emit_word_ready = out_free && heading;
 
   always_comb begin
@@ -344,7 +357,7 @@ module tier2_builder (
     end
     if (referencing && op_valid && op_word_valid && out_free) begin
       load_word = 1'b1;
-      load_data = op_word;
+      load_data = op_literal;
     end
   end
 
@@ -353,22 +366,14 @@ module tier2_builder (
   assign load_entry = {load_table, load_table ? 20'(table_index) : stream_words, load_data};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!out_valid || out_ready) begin
-      out_valid <= spare_valid || load_word;
-      if (spare_valid)
-        {out_table, out_address, out_data} <= spare_word;
-      else if (load_word)
-        {out_table, out_address, out_data} <= load_entry;
-      spare_valid <= spare_valid && load_word;
-      if (spare_valid && load_word)
-        spare_word <= load_entry;
-    end else if (load_word) begin
-      spare_word  <= load_entry;
-      spare_valid <= 1'b1;
-    end
+    if (reset)
+      out_valid <= 1'b0;
+    else if (load_word)
+      out_valid <= 1'b1;
+    else if (out_ready)
+      out_valid <= 1'b0;
+    if (load_word)
+      {out_table, out_address, out_data} <= load_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -387,23 +392,16 @@ module tier2_builder (
   logic [4:0]  packet_precinct;
   logic [8:0]  packet_count;
 
-  logic [4:0]  following_precinct;
 
   // the precinct table is read from a registered address
   always_ff @(posedge clk) begin
     if (control == NEXT) begin
       packet_precinct    <= {packet_component, 2'd0} + {1'b0, packet_component, 1'b0} +
                             5'(packet_resolution);
-      following_precinct <= {packet_component, 2'd0} + {1'b0, packet_component, 1'b0} +
-                            5'(packet_resolution) + 5'd1;
       table_address      <= {packet_component, 2'd0} + {1'b0, packet_component, 1'b0} +
                             5'(packet_resolution);
-      // first subband of the precinct: LL alone at resolution 0, else HL
-      packet_subband     <= {packet_component, 4'd0} +
-                            (packet_resolution == 3'd0 ? 6'd0 :
-                             {2'd0, packet_resolution, 1'b0} + 6'(packet_resolution) - 6'd2);
     end else if (control == PACKET) begin
-      table_address <= following_precinct;
+      table_address <= packet_precinct + 5'd1;
     end else if (control != RANGE) begin
       table_address <= 5'd18;
     end
@@ -462,26 +460,30 @@ module tier2_builder (
   // Control
   // ==================================================================
   logic [10:0] clear_index;
-  logic [31:0] header_sum;
+  logic [17:0] header_sum;
   logic [10:0] range_first, range_end;
   logic        range_empty;
   logic [1:0]  walk_phase;
   logic [15:0] packet_header;
   logic [8:0]  references;
-  logic [20:0] body;
   logic        nonempty;
-  logic [31:0] length_sum;
+  logic [21:0] packet_length;
+  logic [23:0] length_sum;
   logic        descriptor_fire;
   logic        order_error;
   logic        header_error;
   logic [4:0]  clear_state;
-  logic [18:0] clear_offset;
   logic [31:0] table_word;
+
+  // the packet sums of the walk hold until the next walk, and a precinct
+  // without blocks has none
+  assign references     = range_empty ? 9'd0 : packet_references;
+  assign nonempty       = !range_empty && packet_nonempty;
+  assign packet_length  = 22'(packet_header) + (range_empty ? 22'd0 : 22'(packet_body));
 
   // block RAM outputs are registered before they are written back or sent
   always_ff @(posedge clk) begin
     clear_state  <= state_read_data[4:0];
-    clear_offset <= offset_read_data[18:0];
     table_word   <= offset_read_data[31:0];
   end
 
@@ -497,7 +499,7 @@ module tier2_builder (
   assign size_request_ready   = ready_state && !descriptor_valid;
   assign stream_request_ready = ready_state && !descriptor_valid && !size_request_valid;
   assign size_response_valid  = control == RESPOND;
-  assign size_response_header = header_sum;
+  assign size_response_header = 32'(header_sum);
   assign walk_valid           = walking;
   assign walk_layer           = packet_layer;
   assign walk_first           = range_first;
@@ -533,12 +535,12 @@ module tier2_builder (
     if (control == CLEAR) begin
       offset_write         = clear_index >= 11'd2;
       offset_write_address = clear_index - 11'd2;
-      offset_write_data    = {16'd0, clear_offset};
+      offset_write_data    = {16'd0, table_word[18:0]};
     end
     if (control == LENGTH) begin
       offset_write         = 1'b1;
       offset_write_address = LENGTH_BASE + 11'(packet_count);
-      offset_write_data    = 35'(32'(packet_header) + 32'(body));
+      offset_write_data    = 35'(packet_length);
     end
     offset_read         = code_offset_read || control == TABLE_READ || control == CLEAR;
     offset_read_address = control == TABLE_READ ? LENGTH_BASE + 11'(table_index) - 11'd3 :
@@ -564,7 +566,7 @@ module tier2_builder (
       TABLE_SUM: begin
         control_word  = 1'b1;
         control_table = 1'b1;
-        control_data  = length_sum;
+        control_data  = 32'(length_sum);
       end
       TABLE_WORDS: begin
         control_word  = 1'b1;
@@ -586,13 +588,15 @@ module tier2_builder (
 
   assign packet_total = {layers, 4'd0} + {3'd0, layers, 1'b0};
 
-  // end conditions of the stream loops, registered one cycle ahead
+  // end conditions of the stream loops, registered one cycle ahead; the
+  // precinct table address rests at entry 18, the block total, while the
+  // block RAMs are cleared
   logic last_packet, last_length, clear_over;
 
   always_ff @(posedge clk) begin
     last_packet <= packet_count + 9'd1 == packet_total;
     last_length <= table_index - 9'd2 == packet_count;
-    clear_over  <= control == CLEAR && clear_index >= total_blocks && clear_index >= 11'd31;
+    clear_over  <= control == CLEAR && clear_index >= table_data && clear_index >= 11'd31;
   end
   assign low_clear    = survey_start || (ready_state && stream_request_valid &&
                                                              stream_request_ready);
@@ -605,7 +609,7 @@ module tier2_builder (
     pass_component  = packet_component;
     pass_resolution = packet_resolution;
     pass_first      = range_first;
-    pass_subband    = packet_subband;
+    pass_precinct   = packet_precinct;
     pass_end        = packet_precinct;
     if (ready_state) begin
       pass_start      = size_request_valid && size_request_ready && !frame_start;
@@ -614,11 +618,20 @@ module tier2_builder (
       pass_component  = 2'd0;
       pass_resolution = 3'd0;
       pass_first      = 11'd0;
-      pass_subband    = 6'd0;
+      pass_precinct   = 5'd0;
       pass_end        = last_precinct;
     end else if (walking) begin
       pass_start = walk_ready;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      node_port <= 1'b0;
+    else if (pass_start)
+      node_port <= start_mode != MODE_REFS;
+    else if (ready_state || control == LENGTH)
+      node_port <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -639,8 +652,6 @@ module tier2_builder (
       case (control)
         IDLE:
           if (frame_start) begin
-            width        <= frame_width;
-            height       <= frame_height;
             order_error  <= 1'b0;
             header_error <= 1'b0;
             control      <= SURVEY;
@@ -648,21 +659,18 @@ module tier2_builder (
 
         SURVEY:
           if (survey_done) begin
-            total_blocks <= table_data;
             control      <= READY;
             ready_state  <= 1'b1;
           end
 
         READY:
           if (frame_start) begin
-            width        <= frame_width;
-            height       <= frame_height;
             order_error  <= 1'b0;
             header_error <= 1'b0;
             control      <= SURVEY;
             ready_state  <= 1'b0;
           end else if (size_request_valid && size_request_ready) begin
-            header_sum      <= 32'(empty_precincts);
+            header_sum      <= 18'(empty_precincts);
             control         <= PASS;
             ready_state     <= 1'b0;
           end else if (stream_request_valid && stream_request_ready) begin
@@ -671,14 +679,14 @@ module tier2_builder (
             progression  <= stream_request_progression;
             clear_index  <= 11'd0;
             packet_count <= 9'd0;
-            length_sum   <= 32'd0;
+            length_sum   <= 24'd0;
             table_index  <= 9'd0;
             control      <= CLEAR;
           end
 
         PASS:
           if (packet_valid) begin
-            header_sum <= header_sum + 32'(packet_bytes);
+            header_sum <= header_sum + 18'(packet_bytes);
             if (packet_final)
               control <= RESPOND;
           end
@@ -702,12 +710,12 @@ module tier2_builder (
 
         PACKET: begin
           range_first <= table_data;
+          range_empty <= table_empty;
           control     <= RANGE;
         end
 
         RANGE: begin
           range_end   <= table_data;
-          range_empty <= table_data == range_first;
           control     <= SPLIT;
         end
 
@@ -715,9 +723,6 @@ module tier2_builder (
           walk_phase <= 2'd1;
           if (range_empty) begin
             packet_header <= 16'd1;
-            references    <= 9'd0;
-            body          <= 21'd0;
-            nonempty      <= 1'b0;
             control       <= DESCRIPTOR;
           end else begin
             control <= WALK;
@@ -738,9 +743,6 @@ module tier2_builder (
         WAIT_SIZE:
           if (packet_valid) begin
             packet_header <= packet_bytes;
-            references    <= packet_references;
-            body          <= packet_body;
-            nonempty      <= packet_nonempty;
             control       <= DESCRIPTOR;
           end
 
@@ -776,7 +778,7 @@ module tier2_builder (
           end
 
         LENGTH: begin
-          length_sum   <= length_sum + 32'(packet_header) + 32'(body);
+          length_sum   <= length_sum + 24'(packet_length);
           packet_count <= packet_count + 9'd1;
           control      <= last_packet ? TABLE_COUNT : NEXT;
         end
@@ -802,7 +804,7 @@ module tier2_builder (
 
         // done once the last table word has left
         DONE:
-          if (!out_valid && !spare_valid) begin
+          if (!out_valid) begin
             stream_done <= 1'b1;
             control     <= READY;
             ready_state <= 1'b1;

@@ -17,23 +17,20 @@ module tier2_code (
   input  logic        pass_start,
   input  logic [1:0]  pass_mode,
   input  logic [3:0]  pass_layer,
+  input  logic [10:0] pass_first,
   input  logic        low_clear,
 
   input  logic        sub_valid,
   output logic        sub_pop,
-  input  logic [31:0] sub_head,
+  input  logic [15:0] sub_head,
   output logic        bank_release,
   output logic        entry_release,
 
   output logic        buffer_read,
   output logic [8:0]  buffer_address,
-  input  logic [34:0] buffer_data,
+  input  logic [35:0] buffer_data,
 
-  output logic [7:0]  node1_address,
-  output logic [5:0]  node2_address,
-  output logic [3:0]  node3_address,
-  output logic [1:0]  node4_address,
-  input  logic [4:1][6:0] node_data,
+  output logic [7:0]  node_position,
 
   output logic        offset_read,
   output logic [10:0] offset_read_address,
@@ -55,7 +52,6 @@ module tier2_code (
   output logic        op_nonempty,
   output logic        op_final,
   output logic        op_word_valid,
-  output logic [31:0] op_word,
 
   output logic [8:0]  packet_references,
   output logic [20:0] packet_body,
@@ -64,6 +60,7 @@ module tier2_code (
 
   // modes 0 size and 2 header bytes change nothing
   localparam logic [1:0] MODE_COMMIT = 2'd1;
+  localparam logic [1:0] MODE_EMIT   = 2'd2;
   localparam logic [1:0] MODE_REFS   = 2'd3;
 
   logic [1:0] mode;
@@ -81,30 +78,27 @@ module tier2_code (
   // Stage 0 positions in the subband
   // ------------------------------------------------------------------
   // The subband being read is held in registers, loaded from the hand-over
-  // queue as its predecessor's last block is issued.
-  logic [4:0]  sub_across, sub_down;
-  logic [2:0]  sub_depth;
-  logic [10:0] sub_first;
+  // queue as its predecessor's last block is issued. The blocks of a pass
+  // are consecutive, so the block index is a count from the pass's first.
+  logic [3:0]  sub_across_last, sub_down_last;
   logic [4:0]  sub_precinct;
   logic        sub_packet_first, sub_packet_last, sub_pass_last;
 
   logic        head_valid;
-  logic [2:0]  head_depth;
-  logic [10:0] head_first;
+  logic        head_fresh;
+  logic [4:1]  head_exists;
   logic [4:0]  head_precinct;
   logic        head_packet_first, head_packet_last, head_pass_last;
   logic [3:0]  across_last, down_last;
 
-  assign {sub_across, sub_down, sub_depth, sub_first, sub_precinct, sub_packet_first,
-          sub_packet_last, sub_pass_last} = sub_head;
+  assign {sub_across_last, sub_down_last, sub_precinct, sub_packet_first, sub_packet_last,
+          sub_pass_last} = sub_head;
 
   logic [3:0]  x, y;
-  logic [7:0]  position;
   logic [10:0] index;
   logic        issue;
   logic        leaf_last;
 
-  assign index     = head_first + 11'(position);
   assign leaf_last = x == across_last && y == down_last;
   assign issue     = head_valid && advance;
   assign sub_pop   = sub_valid && (!head_valid || (issue && leaf_last));
@@ -116,15 +110,26 @@ module tier2_code (
       head_valid <= 1'b1;
     else if (issue && leaf_last)
       head_valid <= 1'b0;
+    if (sub_pop)
+      head_fresh <= 1'b1;
+    else if (issue)
+      head_fresh <= 1'b0;
+    if (pass_start)
+      index <= pass_first;
+    else if (issue)
+      index <= index + 11'd1;
     if (sub_pop) begin
-      head_depth        <= sub_depth;
-      head_first        <= sub_first;
+      // tree level k exists when the subband is over 2^(k-1) blocks on a side
+      head_exists[1]    <= sub_across_last != 4'd0 || sub_down_last != 4'd0;
+      head_exists[2]    <= sub_across_last[3:1] != 3'd0 || sub_down_last[3:1] != 3'd0;
+      head_exists[3]    <= sub_across_last[3:2] != 2'd0 || sub_down_last[3:2] != 2'd0;
+      head_exists[4]    <= sub_across_last[3] || sub_down_last[3];
       head_precinct     <= sub_precinct;
       head_packet_first <= sub_packet_first;
       head_packet_last  <= sub_packet_last;
       head_pass_last    <= sub_pass_last;
-      across_last       <= 4'(sub_across - 5'd1);
-      down_last         <= 4'(sub_down - 5'd1);
+      across_last       <= sub_across_last;
+      down_last         <= sub_down_last;
     end
   end
 
@@ -150,16 +155,13 @@ module tier2_code (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      x        <= 4'd0;
-      y        <= 4'd0;
-      position <= 8'd0;
+      x <= 4'd0;
+      y <= 4'd0;
     end else if (issue) begin
       if (leaf_last) begin
-        x        <= 4'd0;
-        y        <= 4'd0;
-        position <= 8'd0;
+        x <= 4'd0;
+        y <= 4'd0;
       end else begin
-        position <= position + 8'd1;
         if (x == across_last) begin
           x <= 4'd0;
           y <= y + 4'd1;
@@ -190,9 +192,8 @@ module tier2_code (
   logic [4:0]  precinct_f;
   logic        packet_first_f, packet_last_f, pass_last_f;
   logic [4:1]  fresh_f;
-  logic [34:0] buffer1;
+  logic [35:0] buffer1;
   logic [34:0] offset1;
-  logic [4:1][6:0] nodes1;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -201,11 +202,10 @@ module tier2_code (
       valid_f <= issue;
     if (issue) begin
       x_f            <= x[3:1];
-      for (int k = 1; k <= 4; k++)
-        exists_f[k] <= 3'(k) < head_depth;
+      exists_f       <= head_exists;
       index_f        <= index;
       precinct_f     <= head_precinct;
-      packet_first_f <= head_packet_first && position == 8'd0;
+      packet_first_f <= head_packet_first && head_fresh;
       packet_last_f  <= head_packet_last && leaf_last;
       pass_last_f    <= head_pass_last && leaf_last;
       for (int k = 1; k <= 4; k++)
@@ -229,18 +229,12 @@ module tier2_code (
       fresh1        <= fresh_f;
       buffer1       <= buffer_data;
       offset1       <= offset_read_data;
-      nodes1        <= node_data;
     end
   end
 
-  // node addresses in banks of 40, 12, 4 and 1, formed at the issue
-  always_ff @(posedge clk)
-    if (issue) begin
-      node1_address <= {1'b0, head_bank, 5'd0} + {3'd0, head_bank, 3'd0} + {2'd0, y[3:1], x[3:1]};
-      node2_address <= {1'b0, head_bank, 3'd0} + {2'd0, head_bank, 2'd0} + {2'd0, y[3:2], x[3:2]};
-      node3_address <= {head_bank, y[3], x[3]};
-      node4_address <= head_bank;
-    end
+  // outside reference walks the offset RAM read gives the node values of
+  // the block, level k in slice k - 1
+  assign node_position = {head_bank, y[3:1], x[3:1]};
 
   // ------------------------------------------------------------------
   // Stage 1 block fields and tree levels (0 is the leaf)
@@ -250,11 +244,12 @@ module tier2_code (
   logic [3:0]  state;
   logic [4:0]  zero_planes;
   logic [3:0]  increment;
+  logic        any_passes;
   logic        included;
   logic [4:0]  tree_low [0:31];
   logic [4:0]  low;
 
-  assign {increment, passes, bytes, state, zero_planes} = buffer1;
+  assign {any_passes, increment, passes, bytes, state, zero_planes} = buffer1;
   assign included = state != 4'hF;
   assign low      = tree_low[precinct1];
 
@@ -277,7 +272,7 @@ module tier2_code (
   assign scratch[4] = scratch4;
   assign exists[0]  = 1'b1;
   assign known[0]   = included;
-  assign marked[0]  = passes != 6'd0;
+  assign marked[0]  = any_passes;
   assign visited[0] = 1'b0;
   assign coded[0]   = 1'b0;
   assign value[0]   = zero_planes;
@@ -285,7 +280,7 @@ module tier2_code (
   for (genvar k = 1; k <= 4; k++) begin : level
     logic [6:0] node;
     logic [1:0] bits;
-    assign node       = nodes1[k];
+    assign node       = offset1[9*(k-1) +: 7];
     assign bits       = scratch[k];
     assign exists[k]  = exists1[k];
     assign known[k]   = node[6];
@@ -353,13 +348,13 @@ module tier2_code (
   // From the highest node not yet coded down to the leaf, each node codes
   // its value minus its parent's value (0 above the root) in zeros, then a
   // one. Node k's one lands at value(k) - k - (value(t+1) - (t+1)) - 1 for
-  // the top node t, so lowered holds value - level and beneath the term of
-  // each possible top node, both free of the walk.
+  // the top node t and the leaf's bits end at value(0) - (value(t+1) -
+  // (t+1)), so lowered holds value(0) for the leaf and value - level - 1 for
+  // the nodes, free of the walk.
   logic [2:0] top_uncoded;
   logic [4:0] set_coded;
   logic [4:0][4:0] step;
   logic [4:0][6:0] lowered;
-  logic [4:0][6:0] beneath;
 
   always_comb begin
     top_uncoded = 3'd0;
@@ -368,14 +363,23 @@ module tier2_code (
         top_uncoded = 3'(k);
     for (int k = 0; k <= 4; k++)
       set_coded[k] = 3'(k) <= top_uncoded;
-    for (int k = 0; k <= 4; k++)
-      lowered[k] = 7'(value[k]) - 7'(k);
-    for (int k = 0; k <= 3; k++) begin
-      step[k]    = value[k] - (exists[k+1] ? value[k+1] : 5'd0);
-      beneath[k] = exists[k+1] ? lowered[k+1] : -7'(k + 1);
-    end
-    step[4]    = value[4];
-    beneath[4] = -7'd5;
+    lowered[0] = 7'(value[0]);
+    for (int k = 1; k <= 4; k++)
+      lowered[k] = 7'(value[k]) - 7'(k + 1);
+    for (int k = 0; k <= 3; k++)
+      step[k] = value[k] - (exists[k+1] ? value[k+1] : 5'd0);
+    step[4] = value[4];
+  end
+
+  // the term of the top node's parent: ~lowered of the parent (its value -
+  // level, negated), or t + 1 above the root
+  logic [6:0] parent_term;
+
+  always_comb begin
+    parent_term = 7'(top_uncoded) + 7'd1;
+    for (int k = 0; k <= 3; k++)
+      if (top_uncoded == 3'(k) && exists[k+1])
+        parent_term = ~lowered[k+1];
   end
 
   // ------------------------------------------------------------------
@@ -383,44 +387,53 @@ module tier2_code (
   // ------------------------------------------------------------------
   logic [2:0]  log_passes;
   logic [4:0]  length_width;
-  logic [15:0] codeword;
   logic [4:0]  lblock_floor;
   logic [4:0]  head_lead;
   logic [5:0]  head_end;
 
   // the pass field is a 1 when included before, the codeword, the Lblock
-  // comma and the length; head_lead is the width of the first two, as a
-  // table, and head_end is where the comma's 0 goes
+  // comma and the length; head_lead is the width of the first two and
+  // head_end is where the comma's 0 goes. The pass classes are bit tests,
+  // because compares against constants would become carry chains on the
+  // path into head_end.
+  logic up_to_two, up_to_five, up_to_36;
+
+  assign up_to_two  = passes[5:2] == 4'd0 && passes[1:0] != 2'd3;
+  assign up_to_five = passes[5:3] == 3'd0 && !(passes[2] && passes[1]);
+  assign up_to_36   = !passes[5] || (passes[4:3] == 2'd0 && !(passes[2] && (passes[1] || passes[0])));
+
   always_comb begin
-    if (passes <= 6'd2)
-      head_lead = included ? 5'(passes[1:0]) + 5'd1 : 5'(passes[1:0]);
-    else if (passes <= 6'd5)
-      head_lead = included ? 5'd5 : 5'd4;
-    else if (passes <= 6'd36)
+    if (up_to_two)
+      head_lead = {3'd0, passes[1] || (passes[0] && included), passes[0] ^ included};
+    else if (up_to_five)
+      head_lead = {4'b0010, included};
+    else if (up_to_36)
       head_lead = included ? 5'd10 : 5'd9;
     else
-      head_lead = included ? 5'd17 : 5'd16;
+      head_lead = {4'b1000, included};
   end
 
   assign head_end = 6'(head_lead) + 6'(increment);
 
   always_comb begin
-    log_passes = passes >= 6'd32 ? 3'd5 : passes >= 6'd16 ? 3'd4 : passes >= 6'd8 ? 3'd3 :
-                 passes >= 6'd4 ? 3'd2 : passes >= 6'd2 ? 3'd1 : 3'd0;
+    log_passes = passes[5] ? 3'd5 : passes[4] ? 3'd4 : passes[3] ? 3'd3 : passes[2] ? 3'd2 :
+                 passes[1] ? 3'd1 : 3'd0;
     // the length takes Lblock + log2 n bits after the increment
     lblock_floor = 5'(included ? state : 4'd0) + 5'd3 + 5'(log_passes);
     length_width = lblock_floor + 5'(increment);
-    if (passes == 6'd1)
-      codeword = 16'h0000;
-    else if (passes == 6'd2)
-      codeword = 16'h8000;
-    else if (passes <= 6'd5)
-      codeword = {2'b11, 2'(passes - 6'd3), 12'd0};
-    else if (passes <= 6'd36)
-      codeword = {4'hF, 5'(passes - 6'd6), 7'd0};
-    else
-      codeword = {9'h1FF, 7'(passes - 6'd37)};
   end
+
+  // pass-count codeword, left-aligned, worked out at stage W
+  function automatic logic [15:0] codeword_of(input logic [5:0] count);
+    if (count[5:2] == 4'd0 && count[1:0] != 2'd3)
+      return {count[1], 15'd0};
+    else if (count[5:3] == 3'd0 && !(count[2] && count[1]))
+      return {2'b11, count[1] ^ count[0], !count[0], 12'd0};
+    else if (!count[5] || (count[4:3] == 2'd0 && !(count[2] && (count[1] || count[0]))))
+      return {4'hF, 5'(count - 6'd6), 7'd0};
+    else
+      return {9'h1FF, 7'(count - 6'd37)};
+  endfunction
 
   // ------------------------------------------------------------------
   // Stage 1 state updates
@@ -435,15 +448,13 @@ module tier2_code (
   logic [20:0] body_sum;
   logic [15:0] bytes_before;
   logic [18:0] block_offset;
-  logic [20:0] body_offset;
 
   assign update         = valid1 && advance;
   assign commit         = mode == MODE_COMMIT || mode == MODE_REFS;
-  assign nonempty_now   = (packet_first1 ? 1'b0 : nonempty_sum) || passes != 6'd0;
+  assign nonempty_now   = (packet_first1 ? 1'b0 : nonempty_sum) || any_passes;
   assign references_now = (packet_first1 ? 9'd0 : references_sum) + 9'(bytes != 16'd0);
   assign body_now       = (packet_first1 ? 21'd0 : body_sum) + 21'(bytes);
   assign {bytes_before, block_offset} = offset1;
-  assign body_offset    = {block_offset, 2'b00} + 21'(bytes_before);
 
   // A bank and a ring slot are given back as their last read is issued: the
   // first sweep writes a freed bank no sooner than three cycles later, after
@@ -451,18 +462,18 @@ module tier2_code (
   assign bank_release         = issue && leaf_last;
   assign entry_release        = issue;
 
+  // a walk is one packet, so its sums hold once the walk has drained
   always_ff @(posedge clk) begin
     if (update) begin
       nonempty_sum   <= nonempty_now;
       references_sum <= references_now;
       body_sum       <= body_now;
-      if (packet_last1) begin
-        packet_nonempty   <= nonempty_now;
-        packet_references <= references_now;
-        packet_body       <= body_now;
-      end
     end
   end
+
+  assign packet_nonempty   = nonempty_sum;
+  assign packet_references = references_sum;
+  assign packet_body       = body_sum;
 
   // tree_low is cleared one precinct a cycle for 32 cycles after low_clear
   logic [5:0] clearing;
@@ -488,7 +499,7 @@ module tier2_code (
   always_comb
     for (int k = 1; k <= 4; k++)
       scratch_next[k] = (fresh1[k] ? 2'b00 : scratch[k]) |
-                        {!included && set_visited[k], !included && passes != 6'd0 && set_coded[k]};
+                        {!included && set_visited[k], !included && any_passes && set_coded[k]};
 
   always_ff @(posedge clk) begin
     if (update) begin
@@ -511,15 +522,13 @@ module tier2_code (
   logic        stop_zero_w;
   logic [2:0]  top_uncoded_w;
   logic [4:0][6:0] lowered_w;
-  logic [4:0][6:0] beneath_w;
+  logic [6:0]  parent_term_w;
   logic [4:0][4:0] step_w;
-  logic [15:0] codeword_w;
   logic [4:0]  head_lead_w;
   logic [3:0]  increment_w;
   logic [4:0]  length_width_w;
   logic [5:0]  head_end_w;
   logic [10:0] index_w;
-  logic [20:0] body_offset_w;
   logic [3:0]  state_w;
   logic [4:0]  zero_planes_w;
   logic [15:0] bytes_before_w;
@@ -540,15 +549,13 @@ module tier2_code (
       stop_zero_w      <= stop_zero;
       top_uncoded_w    <= top_uncoded;
       lowered_w        <= lowered;
-      beneath_w        <= beneath;
+      parent_term_w    <= parent_term;
       step_w           <= step;
-      codeword_w       <= codeword;
       head_lead_w      <= head_lead;
       increment_w      <= increment;
       length_width_w   <= length_width;
       head_end_w       <= head_end;
       index_w          <= index1;
-      body_offset_w    <= body_offset;
       state_w          <= state;
       zero_planes_w    <= zero_planes;
       bytes_before_w   <= bytes_before;
@@ -575,13 +582,14 @@ module tier2_code (
   logic [6:0]  first_width_x;
   logic [4:0]  length_width_x;
   logic [5:0]  pass_width_x;
-  logic [6:0]  pass_gap_x;
-  logic [5:0]  length_gap_x;
+  logic        pass_whole_x;
+  logic        any_passes_x;
+  logic        any_bytes_x;
+  logic [5:0]  length_shift_x;
   logic [5:0]  head_width_x;
-  logic [10:0] index_x;
   logic [20:0] body_offset_x;
   logic        packet_first_x, packet_last_x, pass_last_x, nonempty_x;
-  logic [4:0][6:0] spot_x;
+  logic [4:1][6:0] spot_x;
   logic [31:0] head_x;
 
   logic [4:0] inclusion_width;
@@ -590,25 +598,29 @@ module tier2_code (
 
   assign inclusion_width = 5'(lead_zeros_w) + 5'(ones_run_w) + 5'(stop_zero_w);
 
+  // the length goes after the head when the pass field fits one op, else
+  // into an op of its own, so one shifter serves both
+  logic [6:0] pass_gap;
+
+  assign pass_gap = 7'd31 - 7'(head_end_w) - 7'(length_width_w);
+
   // spot is node k's one in the block's first op, after the inclusion bits,
-  // and leaf_end the end of the leaf's bits; the parts free of the top node
-  // are added first
-  logic [6:0]      above;
-  logic [4:0][6:0] shifted;
+  // and leaf_end the end of the leaf's bits, both counted from the inclusion
+  // width plus the parent term
+  logic [6:0]      start;
   logic [6:0]      leaf_end;
-  logic [4:0][6:0] spot;
+  logic [4:1][6:0] spot;
   logic [31:0]     head_bits;
 
-  assign above    = beneath_w[top_uncoded_w];
-  assign leaf_end = shifted[0] - above;
-  for (genvar k = 0; k <= 4; k++) begin : placing
-    assign shifted[k] = 7'(inclusion_width) + lowered_w[k];
-    assign spot[k]    = shifted[k] + ~above;
+  assign start    = 7'(inclusion_width) + parent_term_w;
+  assign leaf_end = start + lowered_w[0];
+  for (genvar k = 1; k <= 4; k++) begin : placing
+    assign spot[k] = start + lowered_w[k];
   end
 
   // the pass count with the Lblock comma
   always_comb begin
-    head_bits = {included_w, 31'd0} | ({codeword_w, 16'd0} >> included_w) |
+    head_bits = {included_w, 31'd0} | ({codeword_of(passes_w), 16'd0} >> included_w) |
                 ((32'hFFFF_FFFF >> head_lead_w) &
                  ~(32'hFFFF_FFFF >> head_end_w));
   end
@@ -639,13 +651,15 @@ module tier2_code (
       first_width_x     <= passes_w != 6'd0 ? leaf_end : 7'(inclusion_width);
       length_width_x    <= length_width_w;
       pass_width_x      <= head_end_w + 6'(length_width_w) + 6'd1;
-      pass_gap_x        <= 7'd31 - 7'(head_end_w) - 7'(length_width_w);
-      length_gap_x      <= 6'd32 - 6'(length_width_w);
+      pass_whole_x      <= !pass_gap[6];
+      any_passes_x      <= passes_w != 6'd0;
+      any_bytes_x       <= bytes_w != 16'd0;
+      length_shift_x    <= pass_gap[6] ? 6'd32 - 6'(length_width_w) : pass_gap[5:0];
       head_width_x      <= head_end_w + 6'd1;
       spot_x            <= spot;
-      head_x            <= head_bits;
-      index_x           <= index_w;
-      body_offset_x     <= body_offset_w;
+      // a reference walk codes no header, so head_x carries its first word
+      head_x            <= mode == MODE_REFS ? {5'd0, index_w, bytes_w} : head_bits;
+      body_offset_x     <= {block_offset_w, 2'b00} + 21'(bytes_before_w);
       packet_first_x    <= packet_first_w;
       packet_last_x     <= packet_last_w;
       pass_last_x       <= pass_last_w;
@@ -658,7 +672,6 @@ module tier2_code (
   // ------------------------------------------------------------------
   logic        valid2;
   logic [5:0]  passes2;
-  logic [15:0] bytes2;
   logic [4:0]  inclusion_width2;
   logic [4:0][4:0] step2;
   logic [5:0]  first_width2;
@@ -668,8 +681,6 @@ module tier2_code (
   logic [5:0]  pass_width2;
   logic [5:0]  head_width2;
   logic        pass_whole2;
-  logic [10:0] index2;
-  logic [20:0] body_offset2;
   logic        packet_first2, packet_last2, pass_last2, nonempty2;
   logic        load2;
   logic [31:0] first_bits2, pass_bits2, length_bits2;
@@ -681,46 +692,51 @@ module tier2_code (
   logic        first_whole;
   logic        pass_whole;
   logic [31:0] inclusion_bits;
+  logic [31:0] length_placed;
 
-  assign first_whole    = first_width_x <= 7'd32;
-  assign pass_whole     = !pass_gap_x[6];
+  assign first_whole    = !(first_width_x[6] || (first_width_x[5] && first_width_x[4:0] != 5'd0));
+  assign pass_whole     = pass_whole_x;
+  assign length_placed  = 32'(bytes_x) << length_shift_x;
   assign inclusion_bits = (32'hFFFF_FFFF >> lead_zeros_x) &
                           ~(32'hFFFF_FFFF >> (5'(lead_zeros_x) + 5'(ones_run_x)));
 
-  // zero-bitplane bits, one a coded node, decoded as four rows of eight
+  // zero-bitplane bits, one a coded node, decoded as four rows of eight;
+  // the leaf's one is the last bit of the op, decoded from the op width
   logic [31:0] plane_bits;
-  logic [3:0]  spot_row [0:4];
+  logic [4:0]  spot_row [0:4];
   logic [7:0]  spot_col [0:4];
 
-  for (genvar k = 0; k <= 4; k++) begin : decode
+  assign spot_row[0] = first_width_x[6] ? 5'd0 : 5'd1 << first_width_x[5:3];
+  assign spot_col[0] = 8'd1 << first_width_x[2:0];
+
+  for (genvar k = 1; k <= 4; k++) begin : decode
     logic [6:0] at;
-    assign at = spot_x[k];
-    if (k == 0) begin : leaf
-      assign spot_row[k] = at[6:5] == 2'd0 ? 4'd1 << at[4:3] : 4'd0;
-    end else begin : node
-      assign spot_row[k] = 3'(k) <= top_uncoded_x && at[6:5] == 2'd0 ? 4'd1 << at[4:3] : 4'd0;
-    end
+    assign at          = spot_x[k];
+    assign spot_row[k] = 3'(k) <= top_uncoded_x && at[6:5] == 2'd0 ? 5'd1 << at[4:3] : 5'd0;
     assign spot_col[k] = 8'd1 << at[2:0];
   end
 
   always_comb begin
     plane_bits = 32'd0;
-    for (int q = 0; q < 32; q++)
-      for (int k = 0; k <= 4; k++)
+    for (int q = 0; q < 32; q++) begin
+      plane_bits[31-q] = spot_row[0][(q + 1) >> 3] & spot_col[0][(q + 1) & 7];
+      for (int k = 1; k <= 4; k++)
         plane_bits[31-q] = plane_bits[31-q] | (spot_row[k][q >> 3] & spot_col[k][q & 7]);
+    end
   end
 
   // ops of the block, so that the end of a block is known from a register
   logic [3:0] op_count;
 
+  // the flags of the block are bit tests on registers, because this count
+  // feeds the advance of the whole pipeline
   always_comb begin
     if (mode == MODE_REFS)
-      op_count = bytes_x != 16'd0 ? 4'd2 : 4'd1;
-    else if (!included_x)
-      op_count = 4'd1 + (passes_x != 6'd0 && first_width_x > 7'd32 ? 4'(top_uncoded_x) + 4'd1 :
-                         4'd0) + (passes_x == 6'd0 ? 4'd0 : pass_whole ? 4'd1 : 4'd2);
-    else if (passes_x != 6'd0)
-      op_count = pass_whole ? 4'd1 : 4'd2;
+      op_count = any_bytes_x ? 4'd2 : 4'd1;
+    else if (!included_x && any_passes_x && !first_whole)
+      op_count = 4'(top_uncoded_x) + (pass_whole ? 4'd3 : 4'd4);
+    else if (any_passes_x)
+      op_count = (included_x ? 4'd0 : 4'd1) + (pass_whole ? 4'd1 : 4'd2);
     else
       op_count = 4'd1;
   end
@@ -732,22 +748,25 @@ module tier2_code (
       valid2 <= valid_x;
     if (load2) begin
       passes2          <= passes_x;
-      bytes2           <= bytes_x;
       inclusion_width2 <= inclusion_width_x;
       step2            <= step_x;
       first_width2     <= 6'(first_width_x);
-      first_whole2     <= first_width_x <= 7'd32;
-      first_inclusion2 <= !included_x && passes_x != 6'd0;
+      first_whole2     <= first_whole;
+      first_inclusion2 <= !included_x && any_passes_x;
       length_width2    <= length_width_x;
       pass_width2      <= pass_width_x;
       head_width2      <= head_width_x;
       pass_whole2      <= pass_whole;
-      first_bits2      <= inclusion_bits |
-                          (!included_x && passes_x != 6'd0 && first_whole ? plane_bits : 32'd0);
-      pass_bits2       <= head_x | (pass_whole ? 32'(bytes_x) << pass_gap_x[5:0] : 32'd0);
-      length_bits2     <= 32'(bytes_x) << length_gap_x;
-      index2           <= index_x;
-      body_offset2     <= body_offset_x;
+      // reference walks carry their two words in the op bit registers
+      if (mode == MODE_REFS) begin
+        first_bits2 <= head_x;
+        pass_bits2  <= {11'd0, body_offset_x};
+      end else begin
+        first_bits2 <= inclusion_bits |
+                       (!included_x && any_passes_x && first_whole ? plane_bits : 32'd0);
+        pass_bits2  <= head_x | (pass_whole ? length_placed : 32'd0);
+      end
+      length_bits2     <= length_placed;
       packet_first2    <= packet_first_x;
       packet_last2     <= packet_last_x;
       pass_last2       <= pass_last_x;
@@ -778,10 +797,10 @@ module tier2_code (
 
   always_comb begin
     if (mode == MODE_REFS)
-      start_step = bytes_x != 16'd0 ? STEP_WORD0 : STEP_NONE;
+      start_step = any_bytes_x ? STEP_WORD0 : STEP_NONE;
     else if (!included_x)
       start_step = STEP_INCLUSION;
-    else if (passes_x != 6'd0)
+    else if (any_passes_x)
       start_step = STEP_PASSES;
     else
       start_step = STEP_ZERO;
@@ -857,45 +876,48 @@ module tier2_code (
       end
       STEP_ZERO:
         literal_width = 6'd1;
+      STEP_WORD0:
+        literal = first_bits2;
+      STEP_WORD1:
+        literal = pass_bits2;
       default: ;
     endcase
   end
 
   // ------------------------------------------------------------------
-  // Output with a spare slot, so that out_free is a register
+  // Output register
   // ------------------------------------------------------------------
-  logic [74:0] op_next;
-  logic [74:0] spare;
-  logic        spare_valid;
-  logic        op_taken;
+  // Sizing passes take an op every clock. Header and reference walks load
+  // the op register only while it is empty, so out_free stays a register
+  // at half the op rate, which the header unit and the output port never
+  // exceed.
+  // out_free is the next state of the op register, kept in a register of
+  // its own because advance reaches the whole pipeline
+  logic fast;
 
-  assign op_next  = {literal, literal_width, packet_first2 && fresh_step, packet_last2 && last_step,
-                     pass_last2 && last_step, nonempty2,
-                     step_now == STEP_WORD0 || step_now == STEP_WORD1,
-                     step_now == STEP_WORD0 ? {5'd0, index2, bytes2} : {11'd0, body_offset2}};
-  assign op_taken = op_valid && op_ready;
-  assign out_free = !spare_valid;
+  assign fast = mode != MODE_REFS && mode != MODE_EMIT;
+
+  always_ff @(posedge clk)
+    if (reset || pass_start)
+      out_free <= 1'b1;
+    else
+      out_free <= fast || !(emit || (op_valid && !op_ready));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      op_valid    <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      if (!op_valid || op_taken) begin
-        op_valid <= spare_valid || emit;
-        if (spare_valid)
-          {op_literal, op_width, op_first, op_last, op_final, op_nonempty, op_word_valid,
-           op_word} <= spare;
-        else
-          {op_literal, op_width, op_first, op_last, op_final, op_nonempty, op_word_valid,
-           op_word} <= op_next;
-        spare_valid <= spare_valid && emit;
-        if (spare_valid && emit)
-          spare <= op_next;
-      end else if (emit) begin
-        spare       <= op_next;
-        spare_valid <= 1'b1;
-      end
+    if (reset)
+      op_valid <= 1'b0;
+    else if (emit)
+      op_valid <= 1'b1;
+    else if (op_ready)
+      op_valid <= 1'b0;
+    if (emit) begin
+      op_literal    <= literal;
+      op_width      <= literal_width;
+      op_first      <= packet_first2 && fresh_step;
+      op_last       <= packet_last2 && last_step;
+      op_final      <= pass_last2 && last_step;
+      op_nonempty   <= nonempty2;
+      op_word_valid <= step_now == STEP_WORD0 || step_now == STEP_WORD1;
     end
   end
 

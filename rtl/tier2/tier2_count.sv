@@ -52,14 +52,22 @@ module tier2_count (
   logic [40:0] suffix;
   logic [40:0] fits8;
   logic [40:0] fits15;
-  logic [7:0]  edge8;
-  logic [7:0]  edge15;
   logic        leading;
   logic [39:0] beyond;
   logic [55:0] reach;
 
-  // reach[i]: the op has at least i bits
-  assign reach = ~(56'hFF_FFFF_FFFF_FFFF << width1) << 1 | 56'd1;
+  // reach[i]: the op has at least i bits, as two levels of logic from the
+  // eights and the ones of the width, because this decode starts the
+  // longest paths of the stage
+  logic [7:0] eights_above, eights_equal, ones_reach;
+
+  assign eights_above = ~(8'hFF << width1[5:3]);
+  assign eights_equal = 8'd1 << width1[5:3];
+  assign ones_reach   = ~(8'hFE << width1[2:0]);
+
+  always_comb
+    for (int i = 0; i < 56; i++)
+      reach[i] = eights_above[i >> 3] || (eights_equal[i >> 3] && ones_reach[i & 7]);
 
   always_comb begin
     ones8 = '0;
@@ -82,10 +90,6 @@ module tier2_count (
       fits8[q]  = reach[q+8];
       fits15[q] = reach[q+15];
     end
-    for (int phase = 0; phase < 8; phase++) begin
-      edge8[phase]  = reach[8-phase];
-      edge15[phase] = reach[15-phase];
-    end
   end
 
   logic        valid2;
@@ -94,8 +98,6 @@ module tier2_count (
   logic [40:0] suffix2;
   logic [40:0] fits8_2;
   logic [40:0] fits15_2;
-  logic [7:0]  edge8_2;
-  logic [7:0]  edge15_2;
   logic [5:0]  width2;
   logic        first2, last2, nonempty2, final2;
 
@@ -106,8 +108,6 @@ module tier2_count (
     suffix2   <= suffix;
     fits8_2   <= fits8;
     fits15_2  <= fits15;
-    edge8_2   <= edge8;
-    edge15_2  <= edge15;
     width2    <= width1;
     first2    <= first1;
     last2     <= last1;
@@ -148,9 +148,14 @@ module tier2_count (
   logic       run_ones3  [1:15];
   logic       suffix3;
   logic [8:1] prefix3;
-  logic [7:0] edge8_3;
-  logic [7:0] edge15_3;
   logic [5:0] width3;
+  logic [15:0] longer;
+  logic [7:0]  edge8_3, edge15_3;
+
+  // longer[i]: the op has more than i bits; edge8 and edge15 tell whether it
+  // reaches the end of the first byte, and of the byte after a 0xFF there,
+  // decoded from the registered width of stage 2
+  assign longer = ~(16'hFFFF << width2);
   logic       first3, last3, nonempty3, final3;
 
   always_ff @(posedge clk) begin
@@ -161,9 +166,11 @@ module tier2_count (
     end
     suffix3   <= suffix2[0];
     prefix3   <= prefix2;
-    edge8_3   <= edge8_2;
-    edge15_3  <= edge15_2;
     width3    <= width2;
+    for (int phase = 0; phase < 8; phase++) begin
+      edge8_3[phase]  <= longer[7-phase];
+      edge15_3[phase] <= longer[14-phase];
+    end
     first3    <= first2;
     last3     <= last2;
     nonempty3 <= nonempty2;
@@ -191,39 +198,39 @@ module tier2_count (
       end
     end
 
-  // exit state of every entry state: phase, all-ones flag, and the carry of
-  // the phase into the byte count; the four sums are constants selected by
+  // exit state of every entry state: phase and all-ones flag, and the 0xFF
+  // count for the bit total; the eight phase sums are constants selected by
   // the width, ready before the count of 0xFF bytes picks one
-  logic [4:0] entry_sum [0:15];
-  logic [4:0] sum_of [0:7][0:3];
+  logic [2:0] entry_phase [0:15];
+  logic [2:0] phase_of [0:7][0:3];
 
   always_comb begin
     for (int phase = 0; phase < 8; phase++)
       for (int extra = 0; extra < 4; extra++) begin
-        sum_of[phase][extra] = 5'd0;
+        phase_of[phase][extra] = 3'd0;
         for (int low = 0; low < 8; low++)
           if (width3[2:0] == 3'(low))
-            sum_of[phase][extra] = 5'(phase + low + extra);
+            phase_of[phase][extra] = 3'(phase + low + extra);
       end
     for (int state = 0; state < 16; state++)
-      entry_sum[state] = sum_of[state >> 1][entry_count[state]];
+      entry_phase[state] = phase_of[state >> 1][entry_count[state]];
   end
 
   logic       valid4;
   logic [2:0] table_phase [0:15];
   logic       table_ones  [0:15];
-  logic [1:0] table_carry [0:15];
-  logic [5:3] width4;
+  logic [1:0] table_count [0:15];
+  logic [5:0] width4;
   logic       first4, last4, nonempty4, final4;
 
   always_ff @(posedge clk) begin
     valid4    <= valid3 && !reset;
     for (int state = 0; state < 16; state++) begin
-      table_phase[state] <= entry_sum[state][2:0];
-      table_ones[state]  <= entry_tail[state] || entry_sum[state][2:0] == 3'd0;
-      table_carry[state] <= entry_sum[state][4:3];
+      table_phase[state] <= entry_phase[state];
+      table_ones[state]  <= entry_tail[state] || entry_phase[state] == 3'd0;
+      table_count[state] <= entry_count[state];
     end
-    width4    <= width3[5:3];
+    width4    <= width3;
     first4    <= first3;
     last4     <= last3;
     nonempty4 <= nonempty3;
@@ -234,14 +241,14 @@ module tier2_count (
   // Stage 5 state loop and bit sums
   // ------------------------------------------------------------------
   // A packet starts with its 1 bit already in the first byte. The loop
-  // through the stuffing state is a single 16-way select; the whole bytes
-  // of the output bit count follow it.
-  // The carry of each op is added with the next op, or at the packet end.
+  // through the stuffing state is a single 16-way select; the output bit
+  // total (op widths and stuffed bits) follows it. The 0xFF count of each
+  // op is added with the next op, or at the packet end.
   logic        ones;
   logic [3:0]  state_index;
   logic [2:0]  phase;
-  logic [1:0]  carry;
-  logic [15:0] whole_bytes;
+  logic [1:0]  stuffed;
+  logic [18:0] total_bits;
 
   assign state_index = first4 ? 4'b0011 : {phase, ones};
 
@@ -252,9 +259,8 @@ module tier2_count (
     end else if (valid4) begin
       phase       <= table_phase[state_index];
       ones        <= table_ones[state_index];
-      carry       <= table_carry[state_index];
-      whole_bytes <= first4 ? 16'(width4[5:3]) :
-                     whole_bytes + 16'(width4[5:3]) + 16'(carry);
+      stuffed     <= table_count[state_index];
+      total_bits  <= first4 ? 19'(width4) + 19'd1 : total_bits + 19'(width4) + 19'(stuffed);
     end
   end
 
@@ -271,7 +277,7 @@ module tier2_count (
     final5    <= final4;
     valid6    <= valid5 && !reset;
     final6    <= final5;
-    bytes6    <= nonempty5 ? whole_bytes + 16'(3'(carry) + 3'(phase != 3'd0)) : 16'd1;
+    bytes6    <= nonempty5 ? 16'((total_bits + 19'(stuffed) + 19'd7) >> 3) : 16'd1;
   end
 
   assign packet_valid = valid6;

@@ -44,8 +44,6 @@ module tier2_emit (
   logic        last_was_ff;
   logic [23:0] low_bytes;
   logic [1:0]  byte_count;
-  logic [31:0] spare_word;
-  logic        spare_full;
   logic        deciding;
   logic [2:0]  action;
 
@@ -57,7 +55,7 @@ module tier2_emit (
   logic [2:0] choice;
 
   assign have_byte = fill >= (short_byte ? 4'd7 : 4'd8);
-  assign byte_room = byte_count != 2'd3 || !spare_full;
+  assign byte_room = byte_count != 2'd3 || word_ready;
 
   always_comb begin
     choice = ACT_NONE;
@@ -71,7 +69,7 @@ module tier2_emit (
       choice = byte_room ? ACT_FLUSH : ACT_NONE;
     else if (last_was_ff)
       choice = byte_room ? ACT_ZERO : ACT_NONE;
-    else if (byte_count == 2'd0 || !spare_full)
+    else if (byte_count == 2'd0 || word_ready)
       choice = ACT_FINISH;
   end
 
@@ -148,7 +146,10 @@ module tier2_emit (
   // ------------------------------------------------------------------
   // Word assembly, byte k of a word in bits 8k+7:8k
   // ------------------------------------------------------------------
-  // A full word waits in a spare slot while the output is held.
+  // A word goes straight into the output register of the builder. A push is
+  // chosen a clock ahead only while word_ready is high, and word_ready stays
+  // high until the push, because no other source loads that register while
+  // the header is written.
   always_comb begin
     word_push = 1'b0;
     word_new  = {byte_value, low_bytes};
@@ -161,24 +162,15 @@ module tier2_emit (
     end
   end
 
+  assign word_valid = word_push;
+  assign word_data  = word_new;
+
   always_ff @(posedge clk) begin
     done <= !reset && !deciding && action == ACT_FINISH;
     if (reset) begin
       byte_count   <= 2'd0;
-      word_valid   <= 1'b0;
-      spare_full   <= 1'b0;
       header_bytes <= 16'd0;
     end else begin
-      if (!word_valid || word_ready) begin
-        word_valid <= spare_full || word_push;
-        word_data  <= spare_full ? spare_word : word_new;
-        spare_full <= spare_full && word_push;
-        if (spare_full && word_push)
-          spare_word <= word_new;
-      end else if (word_push) begin
-        spare_word <= word_new;
-        spare_full <= 1'b1;
-      end
       if (op_valid && op_ready && op_first)
         header_bytes <= 16'd0;
       if (byte_push) begin

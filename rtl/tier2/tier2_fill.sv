@@ -6,8 +6,9 @@
 // each one to the subband ring buffer and folds it into the tag-tree nodes
 // above it: included below (committed known), newly included below (inclusion
 // value equal to the layer) and the lowest zero-bitplane count. A node is
-// written to its subband's bank of the node RAM when its last leaf has been
-// seen. Four banks let the first sweep run up to three subbands ahead.
+// written to its subband's bank in the node rows of the offset RAM when its
+// last leaf has been seen. Four banks let the first sweep run up to three
+// subbands ahead.
 module tier2_fill (
   input  logic        clk,
   input  logic        reset,
@@ -22,12 +23,13 @@ module tier2_fill (
 
   input  logic [4:0]  table_address,
   output logic [10:0] table_data,
+  output logic        table_empty,
 
   input  logic        pass_start,
   input  logic [1:0]  pass_component,
   input  logic [2:0]  pass_resolution,
   input  logic [10:0] pass_first,
-  input  logic [5:0]  pass_subband,
+  input  logic [4:0]  pass_precinct,
   input  logic [4:0]  pass_end,
 
   input  logic        block_valid,
@@ -40,18 +42,15 @@ module tier2_fill (
 
   output logic        buffer_write,
   output logic [8:0]  buffer_address,
-  output logic [34:0] buffer_data,
+  output logic [35:0] buffer_data,
 
   output logic [4:1]  node_write,
-  output logic [7:0]  node1_address,
-  output logic [5:0]  node2_address,
-  output logic [3:0]  node3_address,
-  output logic [1:0]  node4_address,
+  output logic [7:0]  node_position,
   output logic [4:1][6:0] node_data,
 
   output logic        sub_valid,
   input  logic        sub_pop,
-  output logic [31:0] sub_head,
+  output logic [15:0] sub_head,
   input  logic        bank_release,
   input  logic        entry_release
 );
@@ -62,7 +61,6 @@ module tier2_fill (
   logic [1:0]  component;
   logic [2:0]  resolution;
   logic [1:0]  band;
-  logic [5:0]  subband;
   logic [10:0] first;
   logic [4:0]  precinct;
   logic        band_first;
@@ -95,59 +93,88 @@ module tier2_fill (
   // ------------------------------------------------------------------
   // Subband sizes, measured once a frame by the survey
   // ------------------------------------------------------------------
-  // blocks across one side: ceil((size - odd 2^(level-1)) / 2^(level+6)),
-  // in two registered steps
+  // Blocks on one side at level L are ceil((size - odd 2^(L-1)) / 2^(L+6)),
+  // with the chroma width taken as the luma width one level up. The sum is
+  // loaded once and shifted right a bit a clock, so no barrel shifter is
+  // needed. 2^(L+6) - 1 - 2^(L-1) is 2^(L+6) - 1 with bit L-1 cleared.
+  // The levels are registered in the first clock of a measure, the sum is
+  // loaded in the second and shifted in the clocks after it.
   logic [2:0]  level;
-  logic [11:0] half_width;
-  logic [13:0] across_sum, down_sum;
-  logic [3:0]  shift;
+  logic [2:0]  across_level, down_level;
+  logic        across_odd, down_odd;
+  logic [12:0] across_shift, down_shift;
   logic [4:0]  across_now, down_now;
+  logic [12:0] across_round, down_round;
+  logic [3:0]  wait_count;
 
-  assign level = resolution == 3'd0 ? 3'd5 : 3'd6 - resolution;
+  assign level      = resolution == 3'd0 ? 3'd5 : 3'd6 - resolution;
+  assign across_now = across_shift[4:0];
+  assign down_now   = down_shift[4:0];
+
+  function automatic logic [12:0] rounding(input logic [2:0] at, input logic odd);
+    logic [12:0] ones;
+    ones = 13'h1FFF >> (3'd7 - at);
+    return odd ? ones & ~(13'd1 << (at - 3'd1)) : ones;
+  endfunction
+
+  assign across_round = rounding(across_level, across_odd);
+  assign down_round   = rounding(down_level, down_odd);
 
   always_ff @(posedge clk) begin
-    half_width <= 12'((13'(width) + 13'd1) >> 1);
-    shift      <= 4'(level) + 4'd6;
-    across_sum <= {2'd0, component == 2'd0 ? width : half_width} +
-                  ((14'd1 << (4'(level) + 4'd6)) - 14'd1) -
-                  (band[0] ? (14'd1 << (level - 3'd1)) : 14'd0);
-    down_sum   <= {2'd0, height} + ((14'd1 << (4'(level) + 4'd6)) - 14'd1) -
-                  (band[1] ? (14'd1 << (level - 3'd1)) : 14'd0);
-    across_now <= 5'(across_sum >> shift);
-    down_now   <= 5'(down_sum >> shift);
+    across_level <= level + 3'(component != 2'd0);
+    down_level   <= level;
+    across_odd   <= band[0];
+    down_odd     <= band[1];
+    if (wait_count == 4'd1) begin
+      across_shift <= {1'b0, width} + across_round;
+      down_shift   <= {1'b0, height} + down_round;
+    end else begin
+      if (wait_count <= 4'(across_level) + 4'd7)
+        across_shift <= across_shift >> 1;
+      if (wait_count <= 4'(down_level) + 4'd7)
+        down_shift <= down_shift >> 1;
+    end
   end
 
   // The size of the subband after the current one is read a cycle ahead, and
-  // of the first one while a pass starts.
-  logic [9:0]  sizes [0:63];
+  // of the first one while a pass starts. Blocks across depend only on luma
+  // or chroma, the resolution and the horizontal band bit, and blocks down
+  // on the resolution and the vertical band bit, so two small tables hold
+  // every subband of the frame.
+  logic [4:0]  across_sizes [0:31];
+  logic [4:0]  down_sizes [0:15];
   logic        size_write;
-  logic [5:0]  size_index;
+  logic [4:0]  across_index;
+  logic [3:0]  down_index;
   logic [9:0]  size_ahead;
 
   always_ff @(posedge clk) begin
-    if (size_write)
-      sizes[subband] <= {across_now, down_now};
-    size_ahead <= sizes[size_index];
+    if (size_write) begin
+      across_sizes[{component != 2'd0, resolution, band[0]}] <= across_now - 5'd1;
+      down_sizes[{resolution, band[1]}]                      <= down_now - 5'd1;
+    end
+    size_ahead <= {across_sizes[across_index], down_sizes[down_index]};
   end
 
   // ------------------------------------------------------------------
   // Precinct table
   // ------------------------------------------------------------------
-  // entry p: last band of precinct p that has blocks (12:11), its first
-  // block (10:0); entry 18 holds the block total
-  logic [12:0] precinct_table [0:31];
+  // entry p: no blocks in precinct p (13), its last band with blocks
+  // (12:11), its first block (10:0); entry 18 holds the block total
+  logic [13:0] precinct_table [0:31];
   logic        table_write;
   logic [4:0]  table_write_address;
-  logic [12:0] table_write_data;
+  logic [13:0] table_write_data;
   logic [4:0]  table_read_address;
-  logic [12:0] table_read;
+  logic [13:0] table_read;
 
   always_ff @(posedge clk)
     if (table_write)
       precinct_table[table_write_address] <= table_write_data;
 
   assign table_read = precinct_table[table_read_address];
-  assign table_data = table_read[10:0];
+  assign table_data  = table_read[10:0];
+  assign table_empty = table_read[13];
 
   // ------------------------------------------------------------------
   // Cursor
@@ -160,11 +187,9 @@ module tier2_fill (
   localparam logic [2:0] CURSOR_SERVE   = 3'd6;
 
   logic [2:0]  cursor;
-  logic [1:0]  wait_count;
   logic [10:0] precinct_first;
   logic [4:0]  end_precinct;
   logic [4:0]  across;
-  logic [4:0]  down;
   logic [4:0]  rows;
   logic [1:0]  occupied_band;
   logic [2:0]  depth;
@@ -179,7 +204,6 @@ module tier2_fill (
   logic        accept;
   logic        final_band;
   logic        final_after;
-  logic [4:0]  start_precinct;
   logic [4:0]  after_precinct;
   logic [4:0]  end_before;
   logic [3:0]  x, y;
@@ -190,13 +214,11 @@ module tier2_fill (
   logic [9:0]  ring_used;
   logic        stage_valid;
   logic        occupied;
-  logic [4:0]  size_across, size_down;
+  logic [3:0]  size_across, size_down;
   logic [2:0]  size_depth;
 
   // final_band is kept for the current subband: set up from the pass start,
   // and from final_after at every step to the next subband
-  assign start_precinct = {pass_component, 2'd0} + {1'b0, pass_component, 1'b0} +
-                          5'(pass_resolution);
   // the next subband closes its precinct after LH (band 2), and after HH of
   // resolution 5, where the precinct steps to the next component's LL
   assign after_precinct = precinct + 5'(band_last);
@@ -205,27 +227,36 @@ module tier2_fill (
                            (band == 2'd3 && resolution == 3'd5 &&
                             (precinct == end_before || precinct == 5'd16)));
   // at a pass start the first subband's own size is read
-  assign size_index = cursor == CURSOR_IDLE ? pass_subband : subband + 6'd1;
-  assign size_across = size_ahead[9:5];
-  assign size_down   = size_ahead[4:0];
-  assign occupied    = size_across != 5'd0 && size_down != 5'd0;
-  assign size_depth  = 3'd1 + (size_across > 5'd8 || size_down > 5'd8 ? 3'd4 :
-                               size_across > 5'd4 || size_down > 5'd4 ? 3'd3 :
-                               size_across > 5'd2 || size_down > 5'd2 ? 3'd2 :
-                               size_across > 5'd1 || size_down > 5'd1 ? 3'd1 : 3'd0);
-  assign size_write  = cursor == CURSOR_MEASURE && wait_count == 2'd3;
+  always_comb
+    if (cursor == CURSOR_IDLE) begin
+      across_index = {pass_component != 2'd0, pass_resolution, pass_resolution != 3'd0};
+      down_index   = {pass_resolution, 1'b0};
+    end else begin
+      across_index = {next_component != 2'd0, next_resolution, next_band[0]};
+      down_index   = {next_resolution, next_band[1]};
+    end
+  // the tables hold the last column and row, all ones for an empty side,
+  // so that the set-up takes bit tests only
+  assign size_across = size_ahead[8:5];
+  assign size_down   = size_ahead[3:0];
+  assign occupied    = !size_ahead[9] && !size_ahead[4];
+  assign size_depth  = size_across[3] || size_down[3] ? 3'd5 :
+                       size_across[3:2] != 2'd0 || size_down[3:2] != 2'd0 ? 3'd4 :
+                       size_across[3:1] != 3'd0 || size_down[3:1] != 3'd0 ? 3'd3 :
+                       size_across != 4'd0 || size_down != 4'd0 ? 3'd2 : 3'd1;
+  assign size_write  = cursor == CURSOR_MEASURE && wait_count == 4'd14;
 
   always_comb begin
     table_write         = 1'b0;
     table_write_address = precinct;
-    table_write_data    = {occupied_band, precinct_first};
+    table_write_data    = {precinct_first == first, occupied_band, precinct_first};
     table_read_address  = cursor == CURSOR_IDLE ? table_address : precinct;
     if (cursor == CURSOR_ROWS && rows == 5'd0 && band_last)
       table_write = 1'b1;
     if (cursor == CURSOR_TOTAL) begin
       table_write         = 1'b1;
       table_write_address = 5'd18;
-      table_write_data    = {2'd0, first};
+      table_write_data    = {3'd0, first};
     end
   end
 
@@ -241,12 +272,11 @@ module tier2_fill (
             component       <= 2'd0;
             resolution      <= 3'd0;
             band            <= 2'd0;
-            subband         <= 6'd0;
             precinct        <= 5'd0;
             first           <= 11'd0;
             empty_precincts <= 5'd0;
             last_precinct   <= 5'd0;
-            wait_count      <= 2'd0;
+            wait_count      <= 4'd0;
             cursor          <= CURSOR_MEASURE;
           end else begin
             // a pass takes its start from inputs that are steady while idle,
@@ -255,23 +285,20 @@ module tier2_fill (
             component     <= pass_component;
             resolution    <= pass_resolution;
             band          <= pass_resolution == 3'd0 ? 2'd0 : 2'd1;
-            subband       <= pass_subband;
             first         <= pass_first;
-            precinct      <= start_precinct;
+            precinct      <= pass_precinct;
             end_precinct  <= pass_end;
             end_before    <= pass_end - 5'd1;
             final_band    <= pass_resolution == 3'd0 &&
-                             (start_precinct == pass_end || start_precinct == 5'd17);
-            origin        <= pass_subband == 6'd0;
-            across        <= size_across;
-            down          <= size_down;
+                             (pass_precinct == pass_end || pass_precinct == 5'd17);
+            origin        <= pass_component == 2'd0 && pass_resolution == 3'd0;
             depth         <= size_depth;
-            across_last   <= 4'(size_across - 5'd1);
-            down_last     <= 4'(size_down - 5'd1);
+            across_last   <= size_across;
+            down_last     <= size_down;
             x             <= 4'd0;
             y             <= 4'd0;
             first_leaf    <= 1'b1;
-            last_leaf     <= size_across == 5'd1 && size_down == 5'd1;
+            last_leaf     <= size_across == 4'd0 && size_down == 4'd0;
             index         <= pass_first;
             closes_packet <= 1'b1;
             subband_opens <= 1'b1;
@@ -285,8 +312,8 @@ module tier2_fill (
         // the survey measures each subband, then adds it up a row at a time
         // and records where every precinct starts
         CURSOR_MEASURE: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd3) begin
+          wait_count <= wait_count == 4'd14 ? 4'd0 : wait_count + 4'd1;
+          if (wait_count == 4'd14) begin
             across <= across_now;
             rows   <= across_now == 5'd0 ? 5'd0 : down_now;
             if (band_first) begin
@@ -314,7 +341,6 @@ module tier2_fill (
             component  <= next_component;
             resolution <= next_resolution;
             band       <= next_band;
-            subband    <= subband + 6'd1;
             precinct   <= precinct + 5'(band_last);
           end
 
@@ -325,15 +351,13 @@ module tier2_fill (
 
         // empty subbands are stepped over
         CURSOR_DIMS: begin
-          across        <= size_across;
-          down          <= size_down;
           depth         <= size_depth;
-          across_last   <= 4'(size_across - 5'd1);
-          down_last     <= 4'(size_down - 5'd1);
+          across_last   <= size_across;
+          down_last     <= size_down;
           x             <= 4'd0;
           y             <= 4'd0;
           first_leaf    <= 1'b1;
-          last_leaf     <= size_across == 5'd1 && size_down == 5'd1;
+          last_leaf     <= size_across == 4'd0 && size_down == 4'd0;
           index         <= first;
           closes_packet <= band == table_read[12:11];
           if (band_first)
@@ -349,7 +373,6 @@ module tier2_fill (
             component  <= next_component;
             resolution <= next_resolution;
             band       <= next_band;
-            subband    <= subband + 6'd1;
             precinct   <= after_precinct;
             final_band <= final_after;
           end
@@ -377,7 +400,6 @@ module tier2_fill (
                 component  <= next_component;
                 resolution <= next_resolution;
                 band       <= next_band;
-                subband    <= subband + 6'd1;
                 precinct   <= after_precinct;
                 final_band <= final_after;
               end
@@ -441,7 +463,7 @@ module tier2_fill (
   logic [4:1]  stage_fresh;
   logic [4:1]  stage_node_last;
   logic        stage_leaf_last;
-  logic [31:0] stage_subband;
+  logic [15:0] stage_subband;
   logic [5:0]  stage_excess;
 
   // bits of the length beyond 3 + log2 of the passes, before Lblock
@@ -477,9 +499,9 @@ module tier2_fill (
                               ((x & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || x == across_last) &&
                               ((y & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || y == down_last);
       end
-      // subband: size, depth, first block, precinct, first and last of its
+      // subband: last column and row, precinct, first and last of its
       // packet, last of the pass
-      stage_subband <= {across, down, depth, first, precinct, subband_opens, closes_packet,
+      stage_subband <= {across_last, down_last, precinct, subband_opens, closes_packet,
                         closes_packet && precinct == end_precinct};
     end
   end
@@ -497,7 +519,7 @@ module tier2_fill (
   logic [4:1]  work_fresh;
   logic [4:1]  work_node_last;
   logic        work_leaf_last;
-  logic [31:0] work_subband;
+  logic [15:0] work_subband;
 
   always_ff @(posedge clk) begin
     work_valid <= stage_valid && !reset;
@@ -557,14 +579,7 @@ module tier2_fill (
   end
 
   assign node_write    = work_valid ? work_node_last : 4'd0;
-  // banks of 40, 12, 4 and 1 nodes: frames of up to 1080 lines give at most
-  // 5, 3, 2 and 1 node rows
-  assign node1_address = {1'b0, work_bank, 5'd0} + {3'd0, work_bank, 3'd0} +
-                         {2'd0, work_y[3:1], work_x[3:1]};
-  assign node2_address = {1'b0, work_bank, 3'd0} + {2'd0, work_bank, 2'd0} +
-                         {2'd0, work_y[3:2], work_x[3:2]};
-  assign node3_address = {work_bank, work_y[3], work_x[3]};
-  assign node4_address = work_bank;
+  assign node_position = {work_bank, work_y[3:1], work_x[3:1]};
   assign node_data     = after;
 
   // Lblock increment of the block: length bits beyond Lblock + log2 n
@@ -576,12 +591,12 @@ module tier2_fill (
 
   assign buffer_write   = work_valid;
   assign buffer_address = work_slot;
-  assign buffer_data    = {increment, work_passes, work_bytes, work_state};
+  assign buffer_data    = {work_passes != 6'd0, increment, work_passes, work_bytes, work_state};
 
   // ------------------------------------------------------------------
   // Subband hand-over
   // ------------------------------------------------------------------
-  logic [31:0] sub_store [0:3];
+  logic [15:0] sub_store [0:3];
   logic [1:0]  sub_write_slot;
   logic [1:0]  sub_read_slot;
   logic [2:0]  sub_count;

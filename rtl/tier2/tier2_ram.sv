@@ -3,19 +3,21 @@
 // ============================================================================
 
 // The word is kept in slices of at most SLICE bits, each its own memory, so
-// that every slice maps to one block RAM mode of that width.
+// that every slice maps to one block RAM mode of that width. Each slice has
+// its own write enable and addresses, so that one RAM can hold words of
+// different kinds in its spare rows.
 module tier2_ram #(
   parameter int WIDTH = 9,
   parameter int DEPTH = 2048,
   parameter int SLICE = 9
 ) (
-  input  logic                     clk,
-  input  logic                     write,
-  input  logic [$clog2(DEPTH)-1:0] write_address,
-  input  logic [WIDTH-1:0]         write_data,
-  input  logic                     read,
-  input  logic [$clog2(DEPTH)-1:0] read_address,
-  output logic [WIDTH-1:0]         read_data
+  input  logic                                                    clk,
+  input  logic [(WIDTH+SLICE-1)/SLICE-1:0]                        write,
+  input  logic [(WIDTH+SLICE-1)/SLICE-1:0][$clog2(DEPTH)-1:0]     write_address,
+  input  logic [WIDTH-1:0]                                        write_data,
+  input  logic                                                    read,
+  input  logic [(WIDTH+SLICE-1)/SLICE-1:0][$clog2(DEPTH)-1:0]     read_address,
+  output logic [WIDTH-1:0]                                        read_data
 );
 
   localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
@@ -30,10 +32,10 @@ module tier2_ram #(
     logic [BITS-1:0] storage [0:DEPTH-1];
 
     always_ff @(posedge clk) begin
-      if (write)
-        storage[write_address] <= write_data[LOW +: BITS];
+      if (write[part])
+        storage[write_address[part]] <= write_data[LOW +: BITS];
       if (read)
-        read_data[LOW +: BITS] <= storage[read_address];
+        read_data[LOW +: BITS] <= storage[read_address[part]];
     end
   end
 

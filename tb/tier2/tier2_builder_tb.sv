@@ -195,6 +195,15 @@ module tier2_builder_tb;
   end
 
   // ------------------------------------------------------------------
+  // Shared block RAM ports
+  // ------------------------------------------------------------------
+  // Node writes share the offset RAM write port with every other write and
+  // rely on never meeting one.
+  always @(posedge clk)
+    if (!reset && dut.offset_write_held && dut.node_write_held != 4'd0)
+      fail("node write and offset write in one clock");
+
+  // ------------------------------------------------------------------
   // Op kinds seen, to show that the split paths ran
   // ------------------------------------------------------------------
   integer step_count [0:7];

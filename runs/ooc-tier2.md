@@ -1,38 +1,165 @@
-# Out-of-context timing of the Tier-2 builder
+# Out-of-context runs of the Tier-2 builder
 
-The Tier-2 builder of one channel (`rtl/tier2`, top `tier2_builder`) was
+The Tier-2 builder of one channel (`rtl/tier2`, top `tier2_builder`) is
 synthesized with `yosys synth_ecp5 -nowidelut` and placed and routed out of
 context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against 133 MHz (a
-third above the 100 MHz alloc clock), with the static placer and two seeds. All
-four runs meet 133 MHz.
+third above the 100 MHz alloc clock), with the static placer and two seeds. The
+present version takes 4,052 TRELLIS_COMB, 1,994 FF and 7 EBR, and all four runs
+meet 133 MHz. It misses the area target of 3,200 TRELLIS_COMB.
 
 ## Commands
 
 `flow/ooc/tier2.sh` runs synthesis (`flow/ooc/tier2.ys`) and then both grades side
 by side, and prints the Fmax line and the utilisation of each run. It exits with
-1 when a run misses 133 MHz or its log has no timing result.
+1 when a run misses 133 MHz or its log has no timing result. `OOC_BUILD` sets the
+output folder (default `build/tier2-rtl/ooc`).
 
 ```
-bash flow/ooc/tier2.sh                       # synthesis, seed 1, grades 8 and 7
-SEED=2 SKIP_SYNTH=1 bash flow/ooc/tier2.sh   # seed 2 on the same netlist
+OOC_BUILD=build/tier2-area/ooc bash flow/ooc/tier2.sh                       # seed 1
+SEED=2 SKIP_SYNTH=1 OOC_BUILD=build/tier2-area/ooc bash flow/ooc/tier2.sh   # seed 2
 ```
 
-The steps it runs are given below.
+Both exited with 0. Yosys 0.69+post and nextpnr-0.11.1 were used. The lines
+below are from the four logs.
 
 ```
-yosys -q -l build/tier2-rtl/ooc/yosys.log -s flow/ooc/tier2.ys
-  read_slang <rtl/tier2/*.sv> --top tier2_builder
-  synth_ecp5 -top tier2_builder -nowidelut
-nextpnr-ecp5 --85k --package CABGA554 --speed <8|7> --out-of-context \
-  --placer static --seed <1|2> --freq 133 --threads 1 \
-  --json build/tier2-rtl/ooc/tier2_builder.json \
-  --report build/tier2-rtl/ooc/tier2.g<grade>.s<seed>.report.json \
-  --detailed-timing-report --log build/tier2-rtl/ooc/tier2.g<grade>.s<seed>.log --quiet
+grade 8 seed 1: Info: Max frequency for clock 'clk': 157.04 MHz (PASS at 133.00 MHz)
+grade 7 seed 1: Info: Max frequency for clock 'clk': 134.63 MHz (PASS at 133.00 MHz)
+grade 8 seed 2: Info: Max frequency for clock 'clk': 160.57 MHz (PASS at 133.00 MHz)
+grade 7 seed 2: Info: Max frequency for clock 'clk': 136.97 MHz (PASS at 133.00 MHz)
+Info:           TRELLIS_FF:    1994/  83640     2%
+Info:         TRELLIS_COMB:    4052/  83640     4%
 ```
 
-Yosys 0.69+post and nextpnr-0.11.1 were used.
+## Area round
 
-## Result
+The first version and the present one are compared in the table below, against
+the targets of 3,200 TRELLIS_COMB, 2,000 FF and 7 EBR. TRELLIS_COMB counts LUT4s,
+both halves of every carry cell, the four RAM LUTs and two write LUTs of every
+distributed RAM (TRELLIS_DPR16X4), and about 300 cells that nextpnr adds beyond
+these.
+
+| Version | TRELLIS_COMB | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| first | 4,902 | 3,410 | 382 | 65 | 2,555 | 7 | 0 | 158.53 | 142.09 | 136.41 | 134.46 |
+| present | 4,052 | 2,946 | 333 | 25 | 1,994 | 7 | 0 | 157.04 | 160.57 | 134.63 | 136.97 |
+
+Synthesised alone with the same command, the parts take the cells below. The top
+level takes the rest.
+
+| Part | LUT4 first | LUT4 now | CCU2C first | CCU2C now | FF first | FF now | DPR16X4 first | DPR16X4 now |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| tier2_code | 1,283 | 1,112 | 146 | 127 | 1,122 | 815 | 3 | 3 |
+| tier2_count | 599 | 581 | 16 | 24 | 317 | 327 | 0 | 0 |
+| tier2_fill | 598 | 480 | 92 | 68 | 432 | 372 | 32 | 22 |
+| tier2_emit | 242 | 204 | 11 | 11 | 173 | 107 | 0 | 0 |
+| top level | 688 | 569 | 117 | 103 | 511 | 373 | 30 | 0 |
+
+Cause. The first version kept the tag-tree node values in 30 distributed RAMs of
+its own (180 TRELLIS_COMB with their write LUTs, plus read multiplexers and bank
+address adders), carried a spare slot behind each of three output registers (the
+op register of the second sweep, the header unit's word register and the output
+port, 160 FF and their multiplexers), sized every subband with two barrel
+shifters in the survey, held a 64-entry size table, and kept a second copy of the
+packet sums and of values the top level could read in place.
+
+Fix. The node values now sit in the spare rows of the block offset RAM, level k in
+slice k - 1, and the read port gives the slices their node addresses in every
+pass but the reference walks, which need the offsets and no nodes. The banks are
+spaced by powers of two, so no node address takes an adder. Each output
+register is loaded only when empty, at half rate, which sizing passes never see
+because their op register is taken every clock. The header unit puts its words
+straight into the output register. The survey loads one sum and shifts it right a
+bit a clock, and two small tables (blocks across by luma or chroma, resolution
+and horizontal band bit, blocks down by resolution and vertical band bit) replace
+the size table. The block index of the second sweep is a count from the pass's
+first block, which takes the first block out of the hand-over queue (32 to 16
+bits). Reference words travel in the op bit registers, one shifter places the
+length for both pass-field ops, the zero-bitplane positions take their parent
+term from the registered walk (the 35-bit beneath registers and five adders go),
+the pass-count codeword is worked out at stage W from the pass count, and the
+byte count keeps a bit total in place of a carry table.
+
+The stuffing count (tier2_count, 581 LUT4) and the op bit construction of the
+second sweep (about 270 LUT4 for the zero-bitplane decode, 150 for the length
+shifter and 130 for the pass field, each measured by removing it in a scratch
+copy) are the largest parts left. Both serve the rule of one op a clock that keeps sizing within
+2 cycles a block, and no cheaper form was found in this round, so the area target
+is missed by 852 TRELLIS_COMB.
+
+## Cycles
+
+Sizing and commit passes take the same cycles as before on every testbench case
+(1,520 to 2,119 on the 16-layer 1080p frame, 2,385 on the one-layer commit, and
+the two small frames still 1 and 10 cycles over 2 cycles a block plus 16). The
+stream pass of the 16-layer 1080p frame takes 260,906 to 260,943 cycles over the
+five orders, against 233,763 to 233,777 before (2.61 ms against 2.34 ms at
+100 MHz), because reference words and output words now move at most every other
+clock. The one-layer frame takes 40,412 to 40,417 against 38,079. The survey of a
+1080p frame takes 953 cycles against 425.
+
+## Tests
+
+The present RTL passed the commands below (run from the repository root with
+`TIER2_BUILD` pointing into the build folder).
+
+```
+python3 -m pytest -q -m "not full" tests/test_rtl_tier2.py tests/test_rtl_alloc_channel.py   # 26 passed, 234 s
+python3 -m pytest -q -m full tests/test_rtl_tier2.py      # 2 passed, Icarus full size 1,319 s
+python3 -m pytest -q -m "not full" tests/test_rtl_tier2.py   # 20 passed, 160 s, with the check below
+```
+
+The builder testbench gained a check that fails when a node write and another
+write of the block offset RAM fall in one clock. A scratch copy of the RTL with
+node writes left on in reference walks made it report the mismatch on the
+256 x 128 case.
+
+## Runs of the area round
+
+Each row below is one synthesis and two grade-7 runs (seeds 1 and 2) with the
+same nextpnr command, made with a script in the build folder. Most changes were
+area steps, and the failing runs were fixed by the next row.
+
+| Step | Change | TRELLIS_COMB | FF | g7 s1 | g7 s2 | Critical path of the failing run |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1 | spare slots removed, words in the literal, one length shifter, nodes in the offset RAM | 4,387 | 2,266 | 126.87 | not run | head_end add from buffer1, as in the first version |
+| 2 | pass classes as bit tests, index count, 16-bit hand-over | 4,315 | 2,223 | 135.85 | 132.08 | mode decode into out_free and advance |
+| 3 | out_free as a register, two size tables | 4,223 | 2,212 | 128.06 | 134.35 | inclusion walk from the offset RAM register |
+| 4 | survey by shifts, reference words in the op bit registers, header words straight to the output register, fewer top registers | 4,158 | 2,081 | 118.74 | 127.10 | precinct table into the 11-bit range compare |
+| 5 | frame size from the ports, block total and empty flag from the precinct table | 4,118 | 2,046 | 129.74 | 118.74 | survey level add and rounding into the sum |
+| 6 | parent term of the zero-bitplane walk, survey levels registered | 4,029 | 2,027 | 137.74 | 131.16 | inclusion walk into ones_run_w |
+| 7 | bit total in the byte count, packet length without a register | 4,029 | 2,022 | 133.60 | 126.89 | width thermometer into the suffix ANDs |
+| 8 | codeword at stage W, width edges decoded in stage 4 | 4,054 | 1,983 | 125.85 | 127.65 | pass count into nonempty and the tree_low write; parent term and two adds into spot |
+| 9 | any-passes bit in the ring, parent term at stage 1 | 4,057 | 1,986 | 137.42 | 125.53 | precinct add into final_band |
+| 10 | pass precinct from the top level | 4,045 | 1,986 | 137.29 | 129.85 | width thermometer into the suffix ANDs |
+| 11 | width thermometer as two levels | 4,032 | 1,987 | 139.14 | 131.58 | subband size compares into the band register |
+| 12 | size tables hold the last column and row | 4,038 | 1,988 | 138.10 | 127.49 | width edges into the stage-4 tables |
+| 13 | edges registered at stage 3, header unit reading the op register in place | 4,051 | 1,974 | 132.91 | 137.10 | (stream pass 291,897 cycles, undone) |
+| 14 | header unit taking eight bits a step | 4,134 | 1,977 | 131.51 | 126.34 | (undone, more LUTs) |
+| 15 | header unit as in step 12, first reference word in head_x | 4,083 | 1,992 | 133.67 | 129.82 | first_width compare into the op count |
+| 16 | op count from bit tests and registered flags | 4,052 | 1,994 | 134.63 | 136.97 | none |
+
+## Notes
+
+- The area target of 3,200 TRELLIS_COMB is not met (4,052). The FF and EBR
+  targets are met (1,994 and 7).
+- Grade 7 seed 1 closes with 0.09 ns of slack (7.43 ns against 7.52 ns) on the
+  inclusion walk, the same loop as in the first version, so a later change to the
+  second sweep may need another step.
+- The stream pass is 27,166 cycles longer. The latency budget of section 12 takes
+  its packet-stream time from the full-size arbiter run, so that run is not
+  changed by this, but the builder's own time is now 2.61 ms a channel on the
+  synthetic 1080p frame.
+- The builder now reads frame_width and frame_height during the survey without a
+  copy, so they must be held from frame_start to frame_ready (section 7.7.5).
+- Grade 8 was run for step 1 (149.30 MHz, seed 1) and for the final netlist
+  only.
+- The part figures of the removal experiments come from an intermediate
+  netlist, by synthesis only.
+
+## Timing closure of the first version
+
+### Result of the first version
 
 The last Fmax line of each log is given in the table below.
 
@@ -43,7 +170,7 @@ The last Fmax line of each log is given in the table below.
 | 7 | 1 | 136.41 | pass |
 | 7 | 2 | 134.46 | pass |
 
-## Utilisation
+### Utilisation of the first version
 
 The utilisation of the runs is compared with the plan in the table below. The
 plan gives 3,000 LUTs and 8 EBR a channel. TRELLIS_COMB counts LUT4s, both halves
@@ -71,7 +198,7 @@ positions and their decode, the op multiplexer and the 32-bit shifts of the pass
 field, and the byte count's to the 16 entry-state tables. No restructuring for
 LUTs was tried.
 
-## Critical paths
+### Critical paths of the first version
 
 The worst path of every run is given below, from the detailed timing report.
 
@@ -87,7 +214,7 @@ g7 s2 (134.46 MHz)  code.lead_zeros_w -> inclusion width add -> (width + leaf va
                     7.44 ns, 2.99 ns logic, 4.45 ns routing
 ```
 
-## Iterations
+### Timing iterations of the first version
 
 Every step below came from the critical path of the run before it. The figures
 are grade 7, seed 1. Steps 2 to 15 were measured with a script that runs the same
@@ -136,7 +263,7 @@ The figure moves by up to 10 MHz between runs of nearly the same netlist (steps
 19, 20 and 22 each changed one path and lost MHz), so single steps are judged by
 their critical path, not by their figure.
 
-## Notes
+### Notes on the first version
 
 - Grade 7 seed 2 closes with 0.08 ns of slack (7.44 ns against 7.52 ns), so a
   later change to the second sweep may need another seed or another step.
