@@ -11,22 +11,6 @@ import pytest
 KNOWN_MISSES = {
     "tests/test_flow.py::test_pack":
         "known issue 1: the packed design does not fit the device",
-    "tests/test_top.py::test_case_verilator[four_channels]":
-        "known issue 12: the top-level testbench does not pass end to end",
-    "tests/test_top.py::test_case_verilator[link_errors]":
-        "known issue 12: the top-level testbench does not pass end to end",
-    "tests/test_top.py::test_case_verilator[pool_overflow]":
-        "known issue 12: the top-level testbench does not pass end to end",
-    "tests/test_top.py::test_case_verilator[registers]":
-        "known issue 12: the top-level testbench does not pass end to end",
-    "tests/test_top.py::test_case_verilator[reset_link]":
-        "known issue 12: the top-level testbench does not pass end to end",
-    "tests/test_top.py::test_case_verilator[reset_mem]":
-        "known issue 12: the top-level testbench does not pass end to end",
-    "tests/test_top.py::test_case_verilator[smoke]":
-        "known issue 12: the top-level testbench does not pass end to end",
-    "tests/test_top.py::test_case_icarus_four_state[smoke]":
-        "known issue 12: the top-level testbench does not pass end to end",
 }
 
 

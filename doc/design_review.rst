@@ -44,7 +44,7 @@ only a resource estimate is wrong.
      - critical
      - A domain in reset has the far side of each crossing flushed and is released
        only after every far side has acknowledged (section 11).
-     - formal/run.sh runs slots, handshake and seeded fault bug3; tests/test_rtl_host.py (each domain alone, first access after release); tests/test_mem_rtl.py (link and mem resets mid-traffic); top-level cases reset_link, reset_mem, reset_alloc and reset_eth in tests/test_top.py
+     - formal/run.sh runs slots, handshake and seeded fault bug3; tests/test_rtl_host.py (each domain alone, first access after release); tests/test_mem_rtl.py (link and mem resets mid-traffic); top-level cases reset_link and reset_mem in tests/test_top_resets.py, reset_alloc and reset_eth in tests/test_top.py
    * - 3
      - The host changes weights and budgets during frame n, frame n+1 starts, and frame
        n is searched with the new budgets and the old weights. A change from 4 to 8

@@ -81,16 +81,18 @@ not yet built, with its reason. Each figure names the run that made it.
        hull stays below the bound of one record every 4.8 cycles of section 6.12, but
        the worst-case count of section 6.12 must be redone with these costs.
    * - 12
-     - The top-level testbench does not pass end to end
+     - Top-level testbench: full-size cases and the netlist smoke not run
      - The CI cases smoke, four_channels, link_errors, pool_overflow, registers,
-       reset_link and reset_mem fail in Verilator, and the smoke case fails in Icarus.
-       In Verilator the SDRAM model reports writes without write data, because the
-       testbench's drive detection sees no event when 0 is driven onto the two-state
-       bus, and FRAMES_SENT reads one frame short because the allocation of a
-       16-layer frame takes longer than the case allows (a 256 x 128 frame leaves 718
-       us after its last link symbol against a 600 us case limit). reset_alloc,
-       link_clock_stop and phy_link_down pass. The failing cases stay in as expected
-       failures (conftest.py).
+       reset_link and reset_mem pass in Verilator, and smoke passes in Icarus with the
+       four-state check. Of the cases outside CI, reset_alloc, reset_eth,
+       link_clock_stop, phy_link_down and the three murphi cases pass in Verilator.
+       worst_case and pool_overflow_full (1920 x 1080) and the smoke case on the
+       synthesized netlist have not been run. The latency bound of the small cases is
+       a testbench figure (section 14.3.3), not the specification's limit, which only
+       the full-size cases check. The Icarus smoke run takes about 14 minutes. After
+       an eth_tx reset that rewinds a restarted frame to its first datagram, a mem
+       reset before the replay passes the datagrams already built can repeat RTP
+       numbers (section 9.9.5). No case covers it.
    * - 13
      - Two unsynchronized crossings
      - tools/crossings.py finds, on the synthesized netlist, that the frozen flags of

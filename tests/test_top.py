@@ -2,6 +2,7 @@
 # test_top.py : top-level testbench in Verilator and Icarus
 # ============================================================================
 
+import fcntl
 import hashlib
 import json
 import pickle
@@ -36,9 +37,10 @@ def case_settings(name):
     return top_cases.load(name)
 
 
-def ci_cases(simulator):
+def ci_cases(simulator, resets=False):
+    """CI cases of a simulator, the reset cases apart so that a second file can run them."""
     return [n for n in CASES if case_settings(n).get("ci") and simulator in
-            case_settings(n).get("simulators", ["verilator"])]
+            case_settings(n).get("simulators", ["verilator"]) and n.startswith("reset_") == resets]
 
 
 def full_cases():
@@ -96,6 +98,14 @@ BUILD_FAILURES = {}
 
 def build(tool, parameters):
     files, key = sources_key(tool, parameters)
+    BUILD.mkdir(parents=True, exist_ok=True)
+    # test files on other workers wait here for the same image
+    with open(BUILD / f"{tool}-{key}.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return build_locked(tool, parameters, files, key)
+
+
+def build_locked(tool, parameters, files, key):
     folder = BUILD / f"{tool}-{key}"
     image = folder / ("tb_top" if tool == "verilator" else "tb_top.vvp")
     if image.exists():
@@ -132,7 +142,8 @@ def run_case(name, tool, timeout):
     case = case_settings(name)
     parameters = case.get("parameters", {})
     image = build(tool, parameters)
-    folder = top_cases.generate(name, BUILD / "cases")
+    # one folder a simulator, since the Icarus file can run beside the Verilator ones
+    folder = top_cases.generate(name, BUILD / "cases" / tool)
     for stale in ("capture0.txt", "capture1.txt", "host.txt"):
         (folder / stale).unlink(missing_ok=True)
     log = folder / f"{tool}.log"
@@ -150,11 +161,6 @@ def run_case(name, tool, timeout):
 @pytest.mark.parametrize("name", ci_cases("verilator"))
 def test_case_verilator(name):
     run_case(name, "verilator", timeout=1200)
-
-
-@pytest.mark.parametrize("name", ci_cases("icarus"))
-def test_case_icarus_four_state(name):
-    run_case(name, "icarus", timeout=3600)
 
 
 @pytest.mark.full
@@ -369,6 +375,77 @@ def test_checker_reads_the_log(paper, tmp_path, line):
     (folder / "paper.log").write_text(f"{line}\nTB_TOP RESULT PASS\n")
     report = top_check.judge(folder, folder / "paper.log")
     assert report.problems
+
+
+def test_checker_catches_a_late_frame(paper, tmp_path):
+    folder = tmp_path / "case"
+    shutil.copytree(paper, folder)
+    expect = json.loads((folder / "expect.json").read_text())
+    info = expect["channels"][2]["frames"][0]
+    late = info["end_ns"] + info["latency_ns"] + 5_000
+
+    def delay(lines):
+        out = []
+        for line in lines:
+            frame = frame_of(line)
+            start, end, rest = line.split(" ", 2)
+            if (is_datagram(frame) and int.from_bytes(frame[34:36], "big") == 5002
+                    and int.from_bytes(frame[46:50], "big") == info["timestamp"]):
+                start, end = str(late), str(late + int(end) - int(start))
+            out.append(f"{start} {end} {rest}")
+        return out
+
+    for port in (0, 1):
+        rewrite_capture(folder, port, delay)
+    report = top_check.judge(folder, folder / "paper.log")
+    assert any("after its last link symbol" in p for p in report.problems), report.problems[:5]
+
+
+def with_sequence(frame, sequence):
+    """The datagram with another RTP sequence number, UDP checksum and FCS updated."""
+    old = int.from_bytes(frame[44:46], "big")
+    checksum = ~int.from_bytes(frame[40:42], "big") & 0xFFFF
+    checksum += (~old & 0xFFFF) + sequence
+    while checksum >> 16:
+        checksum = (checksum & 0xFFFF) + (checksum >> 16)
+    checksum = ~checksum & 0xFFFF or 0xFFFF
+    frame = (frame[:40] + checksum.to_bytes(2, "big") + frame[42:44]
+             + sequence.to_bytes(2, "big") + frame[46:])
+    return refcs(frame)
+
+
+def test_checker_catches_a_repeated_sequence_after_a_mem_reset(tmp_path):
+    folder = top_cases.generate("reset_mem", tmp_path)
+    paper_run(folder)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    release = max(int(line.split()[1]) for line in (folder / "host.txt").read_text().splitlines()
+                  if line.startswith("W") and line.split()[2] == "0003"
+                  and int(line.split()[3], 16) == 0)
+
+    # the frames of channel 0 that start after the release take the number of
+    # the last datagram before them once more
+    def repeat(lines):
+        channel = [(int(line.split()[0]), frame_of(line)) for line in lines
+                   if is_datagram(frame_of(line)) and frame_of(line)[34:36] == b"\x13\x88"]
+        first = min(t for t, f in channel if t > release and f[59:62] == bytes(3))
+        before = [f for t, f in channel if t < first]
+        after = [f for t, f in channel if t >= first]
+        shift = int.from_bytes(after[0][44:46], "big") - int.from_bytes(before[-1][44:46], "big")
+        out = []
+        for line in lines:
+            start, end, flags, length, data = line.split()
+            frame = bytes.fromhex(data)
+            if int(start) >= first and is_datagram(frame) and frame[34:36] == b"\x13\x88":
+                sequence = (int.from_bytes(frame[44:46], "big") - shift) & 0xFFFF
+                frame = with_sequence(frame, sequence)
+            out.append(f"{start} {end} {flags} {length} {frame.hex()}")
+        return out
+
+    for port in (0, 1):
+        rewrite_capture(folder, port, repeat)
+    report = top_check.judge(folder, folder / "paper.log")
+    assert any("sequence" in p and "then" in p for p in report.problems), report.problems[:5]
+    assert not any("no register set" in p for p in report.problems), report.problems[:5]
 
 
 def test_checker_catches_wrong_counter(paper, tmp_path):

@@ -359,7 +359,8 @@ def gate_level(source, work, step):
     # The installed cell models repeat IFS1P3BX, OFS1P3BX, BB and a DP16KD black box, so the
     # project's models come first and Verilator keeps the first definition.
     code = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                "-Wno-style", "-Wno-MODDUP", f"-I{CELL_MODELS.parent}", "--top-module", "tb_top", "-j", "2",
+                "-Wno-style", "-Wno-MODDUP", "+define+TB_GATE_LEVEL", f"-I{CELL_MODELS.parent}",
+                "--top-module", "tb_top", "-j", "2",
                 "-Mdir", folder / "obj", "-o", "tb_top"] + files, folder / "build.log", cwd=source,
                timeout=12 * 3600)
     if code != 0:

@@ -55,6 +55,24 @@ SETTING_KEYS = ("layers", "progression", "budgets", "weights", "transform", "gua
 COUNTER_FIRST = registers.FRAMES_SENT
 COUNTER_COUNT = registers.CHANNEL_STATUS - registers.FRAMES_SENT + 1
 
+ALLOC_NS = 10
+ETH_TX_NS = 8
+LANES_N = 8
+SEARCHES = 3
+SCANS = 7
+SIZINGS = 17
+SCAN_LATENCY = 13
+SIZING_LATENCY = 16
+LONG_BLOCK = 33
+HEADER_CYCLES_PER_BYTE = 6
+STREAM_WALKS = 3
+READ_NS_PER_BYTE = 8
+FILL_NS = 10_000
+READ_SETTLE_NS = 20_000
+HEADERS_MAX = 200
+PAYLOAD_BYTES = 1400
+DATAGRAM_CYCLES = 1486
+
 
 # ----------------------------------------------------------------------------
 # host script
@@ -179,6 +197,50 @@ def make_frames(case, spec, channel):
             raise SystemExit(f"top_cases: unknown frame kind {kind}")
         frames.append(frame)
     return frames
+
+
+# ----------------------------------------------------------------------------
+# latency bound
+# ----------------------------------------------------------------------------
+
+def allocation_cycles(frame, layers, budget_sum, capacity):
+    """alloc cycles a frame can take at most, by the rules of the worst-case count."""
+    passes = [len(block.passes) for block in frame.blocks]
+    blocks = len(passes)
+    segments = sum(passes)
+    entries = min(segments, capacity)
+    hull = sum(3 * n + 1 for n in passes) + 256
+    compactions = 0 if segments <= capacity else 1 + (segments - capacity) // (capacity // 4)
+    compaction = compactions * (capacity + 3 * blocks)
+    scan = -(-entries // LANES_N) + SCAN_LATENCY
+    long_blocks = min(sum(n >= LONG_BLOCK for n in passes), entries // LONG_BLOCK)
+    sizing = 2 * blocks + SIZING_LATENCY + long_blocks
+    search = layers * (SEARCHES * SCANS * scan + (SIZINGS + 1) * sizing)
+    stream = (HEADER_CYCLES_PER_BYTE * budget_sum
+              + layers * STREAM_WALKS * (sizing + 18 * SIZING_LATENCY))
+    return hull + compaction + search + stream
+
+
+def latency_bounds(frames, ends, layers, budget_sum, capacity, deadline_cycles, sharing):
+    """Latest end of each frame's last datagram, with one allocator and one sender a
+    channel and the 1 Gb/s share of the SDRAM split between the sharing channels."""
+    done = 0
+    sent = 0
+    out = []
+    for frame, end in zip(frames, ends):
+        read_bytes = 6 * sum(len(b.passes) for b in frame.blocks) + 8 * len(frame.blocks)
+        stream_bytes = budget_sum + 8 * len(frame.blocks) * layers + 4 * 18 * layers
+        start = max(end + FILL_NS, done)
+        done = (start + sharing * READ_NS_PER_BYTE * (read_bytes + stream_bytes)
+                + ALLOC_NS * allocation_cycles(frame, layers, budget_sum, capacity))
+        # A frame of one datagram is released when its packet stream is complete
+        # and waits only for the datagrams of the other channels.
+        if budget_sum + HEADERS_MAX <= PAYLOAD_BYTES:
+            sent = max(done, sent) + ETH_TX_NS * DATAGRAM_CYCLES * sharing
+        else:
+            sent = max(done, sent) + ETH_TX_NS * deadline_cycles
+        out.append(sent)
+    return out
 
 
 # ----------------------------------------------------------------------------
@@ -394,6 +456,7 @@ def generate(name, out_root=BUILD):
     script = HostScript()
     staged = [ChannelRegisters(c) for c in range(CHANNELS)]
     specs = {spec["index"]: spec for spec in case.get("channel", [])}
+    parameters = case.get("parameters", {})
 
     # setup
     script.read(case.get("start_ns", 1000), registers.ID, "ID",
@@ -529,16 +592,32 @@ def generate(name, out_root=BUILD):
         status, counters = plan.statuses() if frames_of[channel] else ([], {})
         for index, value in specs.get(channel, {}).get("status", {}).items():
             status[int(index)] = value
+        # every set the channel stages, so that a bound holds whichever a frame takes
+        sets = [make_settings(case, channel, entry)
+                for entry in specs.get(channel, {}).get("set", [{}])]
+        layers = max([0] + [s.layers for s in sets])
+        budget_sum = max([0] + [sum(s.budgets) for s in sets])
+        spans = [plan.frame_span_ns(index) for index in range(len(frames_of[channel]))]
+        bounds = latency_bounds(frames_of[channel], [end for _, end in spans], layers,
+                                budget_sum, parameters.get("POOL_CAPACITY", 16384),
+                                parameters.get("DEADLINE", 3_750_000),
+                                sum(1 for frames in frames_of.values() if frames))
         frames = []
         for index, frame in enumerate(frames_of[channel]):
-            start, end = plan.frame_span_ns(index)
+            start, end = spans[index]
+            limit = bounds[index] - end
+            if "latency_ns" in case:
+                limit = min(limit, case["latency_ns"])
             frames.append(dict(number=frame.number, timestamp=frame.timestamp, start_ns=start,
-                               end_ns=end, status=status[index]))
+                               end_ns=end, status=status[index], sent_by_ns=end + limit,
+                               latency_ns=limit))
         channels.append(dict(index=channel, frames=frames, counters=counters,
                              faults=[f["kind"] for f in specs.get(channel, {}).get("fault", [])],
                              enable_ns=enable_time.get(channel)))
     end_reads = max([0] + [f["end_ns"] for c in channels for f in c["frames"]])
     end_reads += case.get("drain_ns", 300_000)
+    end_reads = max([end_reads] + [f["sent_by_ns"] + READ_SETTLE_NS for c in channels
+                                   for f in c["frames"]])
     read_start = max(end_reads, script.busy)
     script.read(read_start, registers.STATUS, "STATUS")
     for channel in sorted(specs):
@@ -593,7 +672,6 @@ def generate(name, out_root=BUILD):
         plans[channel].build_bits(run_end + 1_000)
         plans[channel].write(out / f"link{channel}.txt")
     (out / "script.txt").write_text("\n".join(script.lines()) + "\n")
-    parameters = case.get("parameters", {})
     settings_values = dict(
         run_ns=run_end, xcheck_ns=case.get("xcheck_ns", 20_000), spi_period_ns=SPI_PERIOD_NS,
         spi_gap_ns=SPI_GAP_NS, oscillator_ppb=int(case.get("oscillator_ppm", 20) * 1000),
@@ -606,7 +684,7 @@ def generate(name, out_root=BUILD):
         name=name, description=case.get("description", ""), width=case["width"],
         height=case["height"], run_ns=run_end, parameters=parameters,
         pool_capacity=parameters.get("POOL_CAPACITY", 16384),
-        latency_ns=case.get("latency_ns", 2_000_000), channels=channels,
+        channels=channels,
         enabled=sorted(specs), ports=[dict(mac=p.source_mac, ip=p.source_ip)
                                       for p in PORT_SETTINGS],
         phy_down={str(p): case.get(f"phy{p}_down", []) for p in range(PORTS)},

@@ -431,7 +431,7 @@ def frame_rules(expect, state, channel, info):
                     status = "optional"
         elif name in SHARED:
             in_flight = (info["start_ns"] <= r + RESET_SETTLE_NS[name]
-                         and info["end_ns"] + expect["latency_ns"] >= a)
+                         and info["end_ns"] + info["latency_ns"] >= a)
             if in_flight and status != "dropped":
                 status = "optional"
                 partial = partial or name in CUTTING
@@ -470,12 +470,16 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
             for datagram in datagrams:
                 if previous is not None:
                     step = (datagram.sequence - previous.sequence) & 0xFFFF
-                    # a reset that cuts a frame may skip or repeat numbers; the
-                    # datagrams themselves are still compared one by one below
-                    cut = [a for n, a, r in state.resets if n in CUTTING
-                           and previous.start <= r + RESET_SETTLE_NS[n] and datagram.start >= a]
+                    # An eth_tx reset may send datagrams again with their numbers,
+                    # and a mem reset may skip the numbers of a cut frame but never
+                    # go back. The datagrams themselves are compared one by one below.
+                    def cut_by(name):
+                        return any(n == name and previous.start <= r + RESET_SETTLE_NS[n]
+                                   and datagram.start >= a for n, a, r in state.resets)
                     gap_down = in_windows(datagram.start, down.get(port, []), after=DOWN_MARGIN_NS)
-                    if step != 1 and not cut and not (gap_down and step < 0x8000):
+                    forward = 0 < step < 0x8000
+                    if step != 1 and not cut_by("eth_tx") and not (
+                            (cut_by("mem") or gap_down) and forward):
                         report.fail(f"channel {channel} port {port}: sequence {previous.sequence}"
                                     f" then {datagram.sequence} at {datagram.start} ns")
                 previous = datagram
@@ -539,9 +543,10 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
                     seen.setdefault(timestamp, {})[port] = (group, encoded)
                     check_budgets(encoded, settings, channel, info, report)
                     end = group[-1].end
-                    if end - info["end_ns"] > expect["latency_ns"]:
+                    if end - info["end_ns"] > info["latency_ns"]:
                         report.fail(f"channel {channel} frame {info['number']:#x}: last datagram "
-                                    f"{end - info['end_ns']} ns after its last link symbol")
+                                    f"{end - info['end_ns']} ns after its last link symbol, "
+                                    f"bound {info['latency_ns']} ns")
 
         # every required frame on both ports
         for info in expect_channel(expect, channel)["frames"]:

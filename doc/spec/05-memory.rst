@@ -552,8 +552,11 @@ Link request while others wait      The link run goes before every burst not yet
 -----------
 
 The mem domain reset is asserted asynchronously. During it the controller holds
-chip select high with CKE high, accepts no burst, and asserts no ready. After it
-the start-up sequence of 5.4 runs again. A row left open by the reset stays open
+chip select high with CKE high, accepts no burst, and asserts no ready. The pin
+registers have no reset of their own and take chip select high and DQ released
+at the next mem edge, because a pin that changed with the asynchronous reset
+could fall inside the SDRAM's hold time. After it the start-up sequence of 5.4
+runs again. A row left open by the reset stays open
 through the start-up wait, longer than tRAS allows, so the SDRAM contents are
 treated as lost and every slot is freed. While the mem domain is in reset, the link sides of the four
 FIFOs are flushed through write_flush_request. A link domain reset flushes only

@@ -93,7 +93,10 @@ registers alone.
 
 The RTP sequence number counts per channel. It is loaded from RTP 31:16 when a
 commit sets the channel's enable bit from 0 to 1, and it increases by one, modulo
-2^16, with every datagram of the channel. The IPv4 identification counts per port.
+2^16, with every datagram of the channel. A mem reset does not load it again.
+The numbers of datagrams that were built but not sent before a mem reset are
+skipped, so a receiver never sees a number twice except for a datagram sent again
+after an eth_tx reset. The IPv4 identification counts per port.
 It is cleared by the eth_tx reset and increases by one, modulo 2^16, with every
 datagram that the scheduler hands to the port, whether the port's link is up or
 not, so both ports keep the same count. ARP replies do not count.

@@ -281,7 +281,10 @@ stops during the reset, so every frame of every channel is lost. The frame in SE
 has then left in part. Its datagrams stop at a datagram boundary, no later datagram
 of it is ever sent, and it is counted in FRAMES_DROPPED. This is the only case in
 which a receiver sees part of a frame, and it is marked there by the missing RTP
-marker bit. Avoiding it would take a frame buffer after mem.
+marker bit. Avoiding it would take a frame buffer after mem. The RTP sequence
+number of each channel survives the reset and goes on past the last datagram
+built before it (section 9.3), so the first frame after the reset never repeats
+a number that a receiver has seen.
 
 Every port refuses transfers while the logic behind it is in reset or its crossing
 is not open. In the first cycle after a reset is released the domain's crossings

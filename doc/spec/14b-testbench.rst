@@ -2,11 +2,13 @@
 ------------------------
 
 The top-level testbench (``tb/top/tb_top.sv``) drives ``pcrd_top`` at its pins
-only. It holds four Tier-1 link transmitters, the SDR SDRAM model with its timing
+only, and reads one internal signal, the output enable of the DQ pads (14.3.1).
+It holds four Tier-1 link transmitters, the SDR SDRAM model with its timing
 checks, two RGMII PHYs, an SPI master and the 25 MHz oscillator. A case is written
 by ``tools/top_cases.py`` from a case file in ``tests/cases/top/`` into
-``build/tb-top/cases/<name>/``, the simulator is started with ``+case=<folder>``,
-runs for the time the case states and writes what the PHYs and the host saw, and
+``build/tb-top/cases/<simulator>/<name>/``, the simulator is started with
+``+case=<folder>``, runs for the time the case states and writes what the PHYs
+and the host saw, and
 ``tools/top_check.py`` compares that with the bit-exact model. The same source
 runs in Verilator 5.046 (``--binary --timing``) and in Icarus 13 (``-g2012``).
 
@@ -61,10 +63,12 @@ sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_clk, both TX_CTL and TXC
 host_irq_n, phy_reset_n and phy_mdc on every change, sdram_a, sdram_ba and
 sdram_dqm with every command, and spi_miso at every SCK rising edge while CS_N is
 low. Verilator has two states, so only the Icarus run gives the four-state check.
-The DQ bus is watched in both simulators: the device drives it when the pins
-are not floating while the SDRAM is silent, or differ from what the SDRAM drives,
-and the model reports a WRITE without driven data and a bus driven from both
-sides.
+The DQ bus is watched in both simulators. The device's drive is taken from the
+output enable of its DQ pads (``dq_tristate`` in ``pcrd_io``) and not from the bus
+value, because Verilator resolves the bus in two states and a driven 0 looks like
+a floating bus there. The model reports a WRITE without driven data and a bus
+driven from both sides, and an input that changes within the hold time is
+reported with its name.
 
 A mem domain reset abandons the SDRAM contents and restarts the power-up wait
 (section 5.10), so the model's refresh and tRAS maximum checks fire until the
@@ -99,7 +103,8 @@ has started and committed 60 us before frame k starts, and the generator stops
 with an error when the SPI traffic pushes such a commit outside the window of
 14.3.3. A channel's first frame starts 20 us after its commit. The script ends
 with a read of STATUS and a burst read of each enabled channel's registers
-0x80 to 0x8B.
+0x80 to 0x8B, 20 us after the latest latency bound of 14.3.3 and no earlier than
+the drain time of the case after the last frame ends.
 
 14.3.3 Decisions of the checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +149,7 @@ Frame outcome                   A required frame is sent whole on both ports, a 
                                 the whole frame.
 Budgets                         The codestream parses (section 14.1) and each layer's 18
                                 packets fit its budget.
-Latency                         A frame's last datagram ends within the case's limit
+Latency                         A frame's last datagram ends within its latency bound
                                 after its last link symbol.
 ARP                             Each request for the port's address is answered once with
                                 the model's ``arp_reply``, requests for other addresses
@@ -180,11 +185,12 @@ channel n                           2 us of its start or 20 us of its end), the 
                                     starting after the release optional, the other channels
                                     untouched
 mem, alloc or eth_tx reset          every frame that may be in flight (its link end plus the
-                                    latency limit after the assertion, its start before the
+                                    latency bound after the assertion, its start before the
                                     release plus 300 us for mem and 100 us otherwise) is
                                     optional. For mem and eth_tx it may also be cut after a
                                     prefix of its datagrams, an eth_tx reset may repeat
-                                    datagrams of the frame, and RTP numbers may skip there.
+                                    datagrams of the frame, and RTP numbers may skip
+                                    forward after a mem reset but never go back.
                                     Identification restarts at 0 after an eth_tx reset.
 eth_rx n reset                      a request that arrives wholly inside the reset is never
                                     answered, one within 2 us of the release may be, and a
@@ -193,6 +199,38 @@ PHY n link down                     port n sends nothing from 20 us after the st
                                     every datagram it sends equals port 0's, and after the
                                     link returns it carries every datagram again.
 ==================================  =========================================================
+
+The latency bound of a frame is a testbench figure derived by
+``tools/top_cases.py`` from the frame's blocks B, passes P and pool entries
+E = min(P, C), with C the pool capacity of the case, and from the largest layer
+count L and budget sum S of the sets the channel stages. It applies the rules of
+the worst-case count of section 6.12 with the RTL costs that Known issues lists,
+as given below, and it does not replace the specification's limit of
+two frame periods, which a full-size case states as its own latency limit.
+
+=================================  ======================================================
+Term                               Bound
+=================================  ======================================================
+Hull building                      3n + 1 cycles for a block of n passes, plus 256 floor
+                                   steps
+Compactions                        1 + (P - C) / (C / 4) of them when P > C, C + 3B
+                                   cycles each
+Search                             L x 3 searches x 7 scans of ceil(E / 8) + 13 cycles
+Sizings and commit                 L x 18 passes of 2B + 16 cycles, plus one for each
+                                   block of 33 or more passes
+Stream pass                        6 cycles for each byte of S, plus L x 3 walks of a
+                                   sizing pass and 18 x 16 cycles
+Pass entries and packet stream     8 ns a byte for each channel with frames, for 6P + 8B
+                                   bytes read and S + 8BL + 72L bytes written
+Sending                            DEADLINE eth_tx cycles, or one datagram time for each
+                                   channel with frames when S + 200 bytes fit in one
+                                   payload
+=================================  ======================================================
+
+The alloc terms are counted at 100 MHz. A channel allocates and sends one frame
+at a time, so a frame starts 10 us after its link end or when the frame before it
+leaves the allocator, whichever is later, and it is sent after the frame before
+it.
 
 14.3.4 Cases
 ~~~~~~~~~~~~
@@ -291,7 +329,11 @@ the instance through the ``TOP_PARAMETERS`` define.
 
 ``tests/test_top.py`` builds the testbench with the sources of ``rtl/files.f``
 and fails with a plain message while ``rtl/top/pcrd_top.sv`` or the file list is
-missing. Each distinct parameter set is one build per simulator. A case is run by
+missing. Each distinct parameter set is one build per simulator, made once under
+a file lock. The CI cases are spread over three files so that three CI workers
+can run them at once: ``tests/test_top.py`` holds the Verilator cases without
+resets and the checker tests, ``tests/test_top_resets.py`` the Verilator reset
+cases and ``tests/test_top_icarus.py`` the Icarus smoke case. A case is run by
 hand as below.
 
 .. code-block:: text
@@ -301,11 +343,13 @@ hand as below.
        +verilator+error+limit+100000 > run.log
    python3 tools/top_check.py build/tb-top/four_channels --log run.log
 
-The same test file also runs the checker without a simulator. It writes the
+``tests/test_top.py`` also runs the checker without a simulator. It writes the
 captures and host log of a device that behaves exactly as the model says for the
-four_channels and registers cases, which must pass, and then plants one fault at a
-time, each of which must fail: a changed payload byte with its FCS rewritten, a
-lost datagram, a repeated datagram, a bad FCS, two datagrams swapped on one port,
-a cleared marker bit, a changed RTP sequence number, a changed identification on
-one port, a wrong FRAMES_SENT, an SDRAM model message and an unknown level in the
-log, and a frame coded with a set that was never committed.
+four_channels, registers and reset_mem cases, which must pass, and then plants one
+fault at a time, each of which must fail: a changed payload byte with its FCS
+rewritten, a lost datagram, a repeated datagram, a bad FCS, two datagrams swapped
+on one port, a cleared marker bit, a changed RTP sequence number, a changed
+identification on one port, a wrong FRAMES_SENT, an SDRAM model message and an
+unknown level in the log, a frame coded with a set that was never committed, a
+frame sent after its latency bound, and frames after a mem reset that repeat the
+RTP number of the last datagram before them.

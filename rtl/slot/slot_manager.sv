@@ -168,7 +168,6 @@ module slot_manager (
                 claim_order[c] <= 3'b000;
                 link_slot[4*c +: 4] <= DISCARD_BASE + 4'(c);
             end
-            running     <= 4'd0;
             link_frozen <= 4'd0;
             dropped     <= 4'd0;
         end else
@@ -190,8 +189,22 @@ module slot_manager (
                     else
                         claim_order[c] <= {2'b11, claim_order[c][0]};
                 end
-                if (finish[c] && filling[c] && marker_data[32*c+28 +: 4] == MARK_COMPLETE)
-                    running[c] <= marker_data[32*c+27];
             end
+
+    // ========================================================================
+    // Channel enable of the last complete frame
+    // ========================================================================
+
+    // Kept through a mem reset, together with the stream walker's sequence
+    // number, so that only a frame after an enabling commit restarts the RTP
+    // sequence.
+    /* verilator lint_off PROCASSINIT */
+    initial running = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clock)
+        for (int c = 0; c < 4; c++)
+            if (finish[c] && filling[c] && marker_data[32*c+28 +: 4] == MARK_COMPLETE)
+                running[c] <= marker_data[32*c+27];
 
 endmodule

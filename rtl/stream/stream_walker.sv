@@ -149,7 +149,8 @@ module stream_walker #(
     plan_t       plan;
 
     // channel state
-    logic [3:0]    active, complete, sequence_ok;
+    logic [3:0]    active, complete;
+    logic [3:0]    sequence_ok;
     logic [3:0]    active_slot  [0:3];
     logic [2:0]    walked       [0:3];
     logic [2:0]    confirmed    [0:3];
@@ -484,7 +485,6 @@ module stream_walker #(
             if (reset) begin
                 active[c]        <= 1'b0;
                 complete[c]      <= 1'b0;
-                sequence_ok[c]   <= 1'b0;
                 room_ok[c]       <= 1'b0;
                 used_held        <= '0;
                 frame_done[c]    <= 1'b0;
@@ -495,7 +495,6 @@ module stream_walker #(
                 confirmed[c]     <= '0;
                 sent_seen[c]     <= '0;
                 claim[c]         <= '0;
-                next_sequence[c] <= '0;
                 owed[c]          <= '0;
                 queue_head[c]    <= '0;
                 queue_tail[c]    <= '0;
@@ -551,12 +550,33 @@ module stream_walker #(
                     claim[c] <= '0;
                 else if (closing)
                     claim[c] <= claim[c] + fifo_pointer_t'(datagram_words);
-
-                if (closing && last) begin
-                    next_sequence[c] <= sequence_number + 1'b1;
-                    sequence_ok[c]   <= 1'b1;
-                end
             end
+
+        // The next sequence number is kept through a mem reset, so that the
+        // first frame after it never repeats a number already sent. It follows
+        // every datagram built, and a replay after a rewind never moves it back.
+        logic [15:0] kept_sequence;
+        logic        kept_valid;
+        logic [15:0] sequence_step;
+
+        /* verilator lint_off PROCASSINIT */
+        initial begin
+            kept_sequence = '0;
+            kept_valid    = 1'b0;
+        end
+        /* verilator lint_on PROCASSINIT */
+
+        assign sequence_step = sequence_number + 1'b1 - kept_sequence;
+
+        always_ff @(posedge clock)
+            if (closing && (current.load || !kept_valid ||
+                            (sequence_step != '0 && !sequence_step[15]))) begin
+                kept_sequence <= sequence_number + 1'b1;
+                kept_valid    <= 1'b1;
+            end
+
+        assign next_sequence[c] = kept_sequence;
+        assign sequence_ok[c]   = kept_valid;
 
         always_ff @(posedge clock)
             if (accept)

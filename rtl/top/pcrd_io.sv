@@ -64,7 +64,6 @@ module pcrd_io (
 
     input  logic        clk_mem,
     input  logic        clk_mem_capture,
-    input  logic        mem_reset,
     input  logic        command_cke,
     input  logic        command_cs_n,
     input  logic        command_ras_n,
@@ -164,7 +163,9 @@ module pcrd_io (
     // half a period after they leave.
     ODDRX1F sdram_clock (.SCLK(clk_mem), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
 
-    // command outputs, CS_N preset high while mem is in reset
+    // Command outputs. The controller holds CS_N high in reset, and every pin
+    // changes only on a mem edge. An asynchronous preset here would move CS_N
+    // at any time and break the SDRAM hold time when mem is reset.
     logic [21:0] command_pin;
     logic [21:0] command_core;
 
@@ -189,7 +190,7 @@ module pcrd_io (
         .D    (command_cs_n),
         .SP   (1'b1),
         .SCLK (clk_mem),
-        .PD   (mem_reset),
+        .PD   (1'b0),
         .Q    (sdram_cs_n)
     );
 
@@ -200,14 +201,12 @@ module pcrd_io (
     logic [31:0] dq_pin_in;
     logic [31:0] dq_tristate;
 
-    always_ff @(posedge clk_mem or posedge mem_reset)
-        if (mem_reset) begin
-            dq_pin_out  <= '0;
-            dq_tristate <= '1;
-        end else begin
-            dq_pin_out  <= dq_out;
-            dq_tristate <= {32{!dq_enable}};
-        end
+    // no reset: the controller drops dq_enable in reset, so DQ is released at
+    // the next mem edge and never between edges
+    always_ff @(posedge clk_mem) begin
+        dq_pin_out  <= dq_out;
+        dq_tristate <= {32{!dq_enable}};
+    end
 
     generate
         for (i = 0; i < 32; i++) begin : dq

@@ -154,7 +154,6 @@ module pcrd_top #(
         .tx_second        (tx_second),
         .clk_mem          (clk_mem),
         .clk_mem_capture  (clk_mem_capture),
-        .mem_reset        (domain_reset[MEM]),
         .command_cke      (command_cke),
         .command_cs_n     (command_cs_n),
         .command_ras_n    (command_ras_n),

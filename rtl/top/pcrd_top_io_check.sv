@@ -145,7 +145,6 @@ module pcrd_top_io_check (
         .tx_second        (tx_second),
         .clk_mem          (clk_mem),
         .clk_mem_capture  (clk_mem_capture),
-        .mem_reset        (domain_reset[4]),
         .command_cke      (command_cke),
         .command_cs_n     (command_cs_n),
         .command_ras_n    (command_ras_n),

@@ -83,10 +83,31 @@ module sdram_model #(
         dq_out_enable     = 1'b0;
     end
 
+    logic [54:0] inputs_seen;
+
+    initial inputs_seen = '0;
+
     always @(cke or cs_n or ras_n or cas_n or we_n or ba or address or dqm or dq_in) begin
+        logic [54:0] inputs;
+        logic [54:0] changed;
+        string       names;
+        inputs  = {cke, cs_n, ras_n, cas_n, we_n, ba, address, dqm, dq_in};
+        changed = inputs ^ inputs_seen;
+        inputs_seen = inputs;
         last_input_change = $realtime;
-        if (last_edge >= 0.0 && $realtime - last_edge < T_HOLD)
-            violation("input hold time");
+        if (last_edge >= 0.0 && $realtime - last_edge < T_HOLD) begin
+            names = "";
+            if (changed[54])     names = {names, " cke"};
+            if (changed[53])     names = {names, " cs_n"};
+            if (changed[52])     names = {names, " ras_n"};
+            if (changed[51])     names = {names, " cas_n"};
+            if (changed[50])     names = {names, " we_n"};
+            if (|changed[49:48]) names = {names, " ba"};
+            if (|changed[47:36]) names = {names, " address"};
+            if (|changed[35:32]) names = {names, " dqm"};
+            if (|changed[31:0])  names = {names, " dq"};
+            violation($sformatf("input hold time,%s", names));
+        end
     end
 
     always @(dq_in_enable or dq_out_enable)

@@ -512,7 +512,7 @@ module tb_top #(
     wire         memory_dq_out_enable;
     wire  [31:0] board_dq;
     wire         board_dq_enable;
-    logic        fpga_dq_enable;
+    wire         fpga_dq_enable;
 
     // The clock delay is longer than a clock phase, so it is built from four
     // short stages that each pass a 4 ns pulse.
@@ -549,10 +549,15 @@ module tb_top #(
 
     assign sdram_dq = board_dq_enable ? board_dq : 32'bz;
 
-    // The device drives DQ when the pins are not floating, or differ from
-    // what the SDRAM drives; both simulators tell an undriven net by === z.
-    always @(sdram_dq or board_dq or board_dq_enable)
-        fpga_dq_enable = board_dq_enable ? (sdram_dq !== board_dq) : (sdram_dq !== 32'bz);
+    // The drive is taken from the output enable of the DQ pads, whose 32 bits
+    // are equal. Verilator resolves the bus in two states, so a driven 0 cannot
+    // be told from a floating bus by its value. The flattened netlist keeps the
+    // enable under its hierarchical name.
+`ifdef TB_GATE_LEVEL
+    assign fpga_dq_enable = !dut.\ring.dq_tristate [0];
+`else
+    assign fpga_dq_enable = !dut.ring.dq_tristate[0];
+`endif
 
     sdram_model memory (
         .clock         (memory_clock),

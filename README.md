@@ -80,6 +80,8 @@ Open (doc/known_issues.rst):
 - The whole design does not fit the device: 102,360 logic cells against 83,640
   after packing (runs/pnr-grade8.md), so no full place and route, timing, hold or
   crossing figures exist yet, and grade 7 has not been placed.
-- The top-level testbench does not yet pass end to end, and some unit and flow
-  tests are expected failures, listed in conftest.py with their reasons.
+- The top-level testbench passes its CI cases in Verilator and its smoke case in
+  Icarus, but its full-size cases and the smoke case on the synthesized netlist
+  have not been run. The pack test is an expected failure, listed in conftest.py
+  with its reason.
 - Packet-length marker segments are a later requirement.

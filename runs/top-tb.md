@@ -1,0 +1,89 @@
+# top-tb: top-level testbench end to end
+
+The CI cases of the top-level testbench failed in Verilator, and the smoke case
+failed in Icarus. Each failure was traced to its cause, and the fixes below made
+every CI case pass. The cases ran on one shared build a simulator (Verilator
+5.046, Icarus 13) with the parameters PACE_WINDOW 20,000, DEADLINE 25,000 and
+POOL_CAPACITY 1,024. The commands, from the repository root, were:
+
+    python3 -m pytest -q -p no:cacheprovider -n 2 --dist loadfile -m "not full" tests/test_top.py tests/test_top_resets.py
+    python3 -m pytest -q -p no:cacheprovider -m "not full" tests/test_top_icarus.py
+
+Results: 24 passed in 487 s, and 1 passed in 861 s.
+
+## Write data not seen in Verilator
+
+The testbench found the device's drive on DQ from the bus value, by comparing it
+with z. Verilator resolves the bus in two states, so a 0 driven onto a floating
+bus changed nothing, and the SDRAM model reported writes without data:
+
+    sdram_model 352929000 ns: WRITE without write data driven
+
+The same detection also reported a bus driven from both sides where it was not.
+The unchanged tree's reset_eth case failed on these messages alone (16 WRITE
+without write data, 4 data bus driven from both sides), and no bad FCS or stray
+ARP reply was seen in it. The testbench now takes the drive from the output
+enable of the DQ pads (`dq_tristate` in `pcrd_io`), in both simulators. With the
+enable planted to stay off, the smoke case fails on WRITE without write data
+driven.
+
+## Final reads too early
+
+The case files gave every case a fixed drain time and latency limit. A 16-layer
+256 x 128 frame left its last datagram 798,812 ns after its last link symbol
+against the 600 us limit, the later frames of that channel were still queued
+when the run ended, and FRAMES_SENT was read one frame short in smoke,
+four_channels, pool_overflow and registers. The Icarus smoke run had only this
+fault (FRAMES_SENT 0, expected 1). `tools/top_cases.py` now derives a latency
+bound for every frame from its blocks, passes and layer count by the rules of the
+worst-case count (section 14.3.3 of the specification). The checker holds each
+frame to its bound, and the final reads follow the latest bound by 20 us.
+
+## SDRAM hold time at a mem reset
+
+The chip select register in the I/O cell had an asynchronous preset from the mem
+reset, so chip select rose at the moment of the reset, on any phase of the SDRAM
+clock:
+
+    sdram_model 743785000 ns: input hold time, cs_n
+
+The DQ output and enable registers had the same asynchronous reset. The preset and
+that reset are removed. The controller already drives chip select high and the DQ
+enable low in reset, and the pins take them at the next mem edge.
+
+## RTP sequence repeated after a mem reset
+
+After the mem reset of reset_mem, channel 0 sent its next frame with the RTP
+numbers 3840 and 3841 again, so two different datagrams carried each number.
+Section 9.3 of the specification loads the number only when a commit enables the
+channel, and a receiver drops a repeated number as a duplicate, so the RTL was
+wrong. The stream walker cleared its next number in the mem reset and the slot
+manager cleared the channel's enable record, which marked the next frame as a
+restart. Both are now kept through a mem reset, and the next number follows every
+datagram built, so the numbers of a frame cut by the reset are skipped. The checker
+now also fails a step back after a mem reset:
+
+    channel 0 port 0: sequence 3841 then 3840 at 1493886 ns
+
+## Results
+
+The table below gives each CI case before the fixes (with the drive fix alone for
+the Verilator column) and after them, with the simulated time and the wall time of
+the final run.
+
+| Case | Before | After | Simulated | Wall |
+| --- | --- | --- | --- | --- |
+| smoke, Verilator | FRAMES_SENT 0 | pass | 732 us | 11 s |
+| four_channels | late frame, 2 frames not sent, FRAMES_SENT short | pass | 6.6 ms | 138 s |
+| link_errors | pass | pass | 3.8 ms | 60 s |
+| pool_overflow | frame 1 cut by the run end, LOSSY_RAISES 6 against 3 | pass | 3.4 ms | 62 s |
+| registers | FRAMES_SENT 5 against 6 | pass | 3.9 ms | 59 s |
+| reset_link | pass | pass | 3.0 ms | 56 s |
+| reset_mem | hold time, repeated RTP numbers | pass | 4.0 ms | 87 s |
+| smoke, Icarus | FRAMES_SENT 0 | pass | 732 us | 859 s |
+
+The Verilator build took about 100 s and the Icarus build 2 s. The cases outside CI with 256 x 128 frames
+(reset_alloc, reset_eth, link_clock_stop, phy_link_down, murphi_late_free,
+murphi_stopped_side and murphi_two_resets) also passed in Verilator, each in 37
+to 62 s of wall time. worst_case, pool_overflow_full and the smoke case on the
+synthesized netlist were not run.
