@@ -14,11 +14,22 @@ KNOWN_MISSES = {
 }
 
 
+# The longest files start first, so that under --dist loadfile none of them is
+# left to run alone at the end.
+SLOW_FILES = ("tests/test_top_icarus.py", "tests/test_flow.py", "tests/test_top.py",
+              "tests/test_top_resets.py")
+
+
 def pytest_configure(config):
     config.addinivalue_line("markers", "full: full-size run outside CI (make full)")
 
 
 def pytest_collection_modifyitems(config, items):
+    def rank(item):
+        name = item.nodeid.split("::", 1)[0]
+        return SLOW_FILES.index(name) if name in SLOW_FILES else len(SLOW_FILES)
+
+    items.sort(key=rank)
     for item in items:
         reason = KNOWN_MISSES.get(item.nodeid)
         if reason is not None:
