@@ -78,7 +78,7 @@ module hull_builder (
     logic [3:0]  greater;
   } control_t;
 
-  // points of a block context, used in stages 0 and 9 only
+  // points of a block context, P and the four cached stack points
   typedef struct packed {
     stacked_t p;
     stacked_t cache0;
@@ -87,18 +87,8 @@ module hull_builder (
     stacked_t cache3;
   } points_t;
 
-  // points of stage 0, the compare operands
-  typedef struct packed {
-    stacked_t p;
-    stacked_t cache0;
-    stacked_t cache1;
-    stacked_t cache2;
-    stacked_t cache3;
-  } operands_t;
-
-  control_t  ring0, ring1, ring2, ring3, ring4, ring5, ring6, ring7, ring8, ring9;
-  operands_t points0;
-  points_t   points9;
+  control_t ring0, ring1, ring2, ring3, ring4, ring5, ring6, ring7, ring8, ring9;
+  points_t  points0, points9;
 
   function automatic logic [2:0] next_slot(input logic [2:0] slot);
     return (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 3'd1;
@@ -386,16 +376,23 @@ module hull_builder (
   // ==================================================================
   // Hull ring: ten stages, eight blocks in flight
   // ==================================================================
-  // Only the control of a context goes round the ring. Its points are
-  // written into the context RAM as the context leaves stage 9, kept in a
-  // register for stage 0, and read from the RAM again in stage 9 of the
-  // next turn. The read in stage 9 takes the word written ten clocks
-  // earlier, before the write of the same clock lands.
-  points_t context_points [0:15];
+  // The points of a context go round the ring in plain registers beside
+  // its control. They are used in stages 0 and 9 only, but a distributed
+  // RAM of their width costs more logic than these flip-flops.
   points_t next_points9;
+  points_t points1, points2, points3, points4, points5, points6, points7, points8;
 
-  always_ff @(posedge clk)
-    context_points[ring9.slot] <= next_points9;
+  always_ff @(posedge clk) begin
+    points1 <= points0;
+    points2 <= points1;
+    points3 <= points2;
+    points4 <= points3;
+    points5 <= points4;
+    points6 <= points5;
+    points7 <= points6;
+    points8 <= points7;
+    points9 <= points8;
+  end
 
   // stage 0: compare operands
   logic [53:0] rise_new0, rise_new1, rise_new2;
@@ -575,7 +572,8 @@ module hull_builder (
     refill_position9 <= dropped ? ring8.below : refill_lands ? below_less2_8 : below_less1_8;
   end
 
-  logic [2:0] select9 [0:3];
+  logic [5:0] pick9 [0:3];
+  logic       init8;
   logic       take_fetched9;
   logic       done9;
   logic [5:0] done_depth9;
@@ -583,9 +581,16 @@ module hull_builder (
   logic [5:0] stack_position9;
   logic [5:0] stack_value9;
 
+  // The start fields are looked up in stage 8. A block start that arrives
+  // later in that turn waits for the next turn of its slot.
+  assign init8 = start_pending[ring8.slot[2:0]] && !ring8.slot[3] && !reset;
+
+  // One-hot cache selects. A starting block selects nothing for position 0,
+  // which gives it the origin.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++)
-      select9[k] <= select[k];
+      for (int source = 0; source < 6; source++)
+        pick9[k][source] <= select[k] == 3'(source) && !(k == 0 && init8);
     take_fetched9   <= point_done8 ? ring8.fetch_kind == FETCH_NEXT : ring8.fetch_kind == FETCH_P;
     done9           <= ring8.phase == PHASE_HULL && block_over && !reset;
     done_depth9     <= depth_after;
@@ -594,42 +599,31 @@ module hull_builder (
     stack_value9    <= ring8.index;
   end
 
-  // points of the context, back from the RAM
-  assign points9 = context_points[ring9.slot];
-
   // stage 9: the new top of stack and the next points
   control_t update9;
   points_t  update_points9;
 
-  // Cache position k can only take the sources below, so each multiplexer
-  // has only those inputs.
+  // Cache position k can only take source k and the sources after it.
+  logic [69:0] source9 [0:5];
+  logic [69:0] position9 [0:3];
+
+  assign source9[0] = points9.p;
+  assign source9[1] = points9.cache0;
+  assign source9[2] = points9.cache1;
+  assign source9[3] = points9.cache2;
+  assign source9[4] = points9.cache3;
+  assign source9[5] = fetched9;
+
   always_comb begin
-    case (select9[0])
-      FROM_P:      update_points9.cache0 = points9.p;
-      3'd1:        update_points9.cache0 = points9.cache0;
-      3'd2:        update_points9.cache0 = points9.cache1;
-      3'd3:        update_points9.cache0 = points9.cache2;
-      3'd4:        update_points9.cache0 = points9.cache3;
-      default:     update_points9.cache0 = fetched9;
-    endcase
-    case (select9[1])
-      3'd1:        update_points9.cache1 = points9.cache0;
-      3'd2:        update_points9.cache1 = points9.cache1;
-      3'd3:        update_points9.cache1 = points9.cache2;
-      3'd4:        update_points9.cache1 = points9.cache3;
-      default:     update_points9.cache1 = fetched9;
-    endcase
-    case (select9[2])
-      3'd2:        update_points9.cache2 = points9.cache1;
-      3'd3:        update_points9.cache2 = points9.cache2;
-      3'd4:        update_points9.cache2 = points9.cache3;
-      default:     update_points9.cache2 = fetched9;
-    endcase
-    case (select9[3])
-      3'd3:        update_points9.cache3 = points9.cache2;
-      3'd4:        update_points9.cache3 = points9.cache3;
-      default:     update_points9.cache3 = fetched9;
-    endcase
+    for (int k = 0; k < 4; k++) begin
+      position9[k] = '0;
+      for (int source = k; source < 6; source++)
+        position9[k] = position9[k] | (source9[source] & {70{pick9[k][source]}});
+    end
+    update_points9.cache0 = position9[0];
+    update_points9.cache1 = position9[1];
+    update_points9.cache2 = position9[2];
+    update_points9.cache3 = position9[3];
 
     update9 = ring9;
     update9.p_valid  = p_valid9;
@@ -641,13 +635,11 @@ module hull_builder (
   control_t next9;
   logic     want_p, want_next, need_refill;
 
-  // The start fields are looked up in stage 8. A block start that arrives
-  // later in that turn waits for the next turn of its slot.
   logic        init9;
   logic [5:0]  init_total9;
 
   always_ff @(posedge clk) begin
-    init9       <= start_pending[ring8.slot[2:0]] && !ring8.slot[3] && !reset;
+    init9       <= init8;
     init_total9 <= start_total[ring8.slot[2:0]];
   end
 
@@ -664,7 +656,6 @@ module hull_builder (
       next9.cached        = 3'd1;
       next9.depth         = 6'd1;
       next9.below         = 6'd0;
-      next_points9.cache0 = '0;
     end
 
     // A starting block asks for nothing in its first turn, so the request
@@ -750,8 +741,7 @@ module hull_builder (
     if (reset)
       points0 <= '0;
     else
-      points0 <= '{next_points9.p, next_points9.cache0, next_points9.cache1,
-                   next_points9.cache2, next_points9.cache3};
+      points0 <= next_points9;
 
   // ==================================================================
   // Slot side register updates
@@ -1188,7 +1178,6 @@ module hull_builder (
             merge_waiting <= 1'b0;
             merge_state   <= MERGE_FETCH;
           end else if (read_owner5 == OWNER_MERGE) begin
-            head_distortion <= read_distortion5;
             head_known      <= 1'b1;
             merge_waiting   <= 1'b0;
             merge_state     <= MERGE_SLOW;
@@ -1197,11 +1186,9 @@ module hull_builder (
         MERGE_FETCH: begin
           merge_waiting <= 1'b1;
           if (read_owner5 == OWNER_MERGE && head_landing) begin
-            head_distortion <= read_distortion5;
             head_known      <= 1'b1;
             head_landing    <= 1'b0;
           end else if (read_owner5 == OWNER_MERGE) begin
-            base_distortion <= read_distortion5;
             merge_waiting   <= 1'b0;
             merge_state     <= MERGE_SLOW;
           end
@@ -1236,9 +1223,6 @@ module hull_builder (
           base_index      <= base_index - top_passes;
           base_length     <= base_length - top_run;
           {top_code, top_run, top_passes} <= merged_read_data;
-          // a pop only comes with a non-empty output, so count_now is output_count
-          if (output_one)
-            base_distortion <= 54'd0;
           base_origin <= output_one;
           if (!head_known)
             merge_state <= MERGE_HEAD;
@@ -1270,6 +1254,29 @@ module hull_builder (
     end
   end
 
+  // The merge's distortions have one source each, the read path, so their
+  // registers need no multiplexer. A pop down to the first output point
+  // clears the base to the origin. A pop only comes with a non-empty output,
+  // so count_now is output_count there.
+  logic head_load, base_load, base_clear;
+
+  always_comb begin
+    head_load  = read_owner5 == OWNER_MERGE &&
+                 ((merge_state == MERGE_HEAD && (base_origin || merge_waiting)) ||
+                  (merge_state == MERGE_FETCH && head_landing));
+    base_load  = read_owner5 == OWNER_MERGE && merge_state == MERGE_FETCH && !head_landing;
+    base_clear = decide && decide_pop && output_one;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load)
+      head_distortion <= read_distortion5;
+    if (base_clear)
+      base_distortion <= 54'd0;
+    else if (base_load)
+      base_distortion <= read_distortion5;
+  end
+
   // one slow code for every visit of MERGE_SLOW, whose base point is complete
   always_ff @(posedge clk) begin
     if (reset || slow_valid)
@@ -1281,11 +1288,10 @@ module hull_builder (
   // ==================================================================
   // Histogram and lossless floor
   // ==================================================================
-  // above is the byte sum of the bins at or over floor_next (F + 1), and
-  // margin is above less the bin floor_next, so the floor rises while
-  // margin exceeds the budget total. An entry takes four clocks (WAIT for
-  // the registered bin, ADD, COMPARE, CHECK), and the next entry's bin is
-  // read during CHECK.
+  // margin is the byte sum of the bins above floor_next (F + 1), so the
+  // floor rises while margin exceeds the budget total. An entry takes four
+  // clocks (WAIT for the registered bin, ADD, COMPARE, CHECK), and the next
+  // entry's bin is read during CHECK.
   localparam logic [2:0] FLOOR_CLEAR   = 3'd0;
   localparam logic [2:0] FLOOR_IDLE    = 3'd1;
   localparam logic [2:0] FLOOR_WAIT    = 3'd2;
@@ -1313,8 +1319,6 @@ module hull_builder (
   end
 
   logic [7:0]  floor_next;
-  logic [31:0] above;
-  logic [31:0] next_bin_bytes;
   logic [31:0] margin;
   logic [5:0]  stored_count;
   logic [7:0]  clear_address;
@@ -1385,8 +1389,6 @@ module hull_builder (
       floor_state    <= FLOOR_CLEAR;
       clear_address  <= 8'd0;
       floor_next     <= 8'd0;
-      above          <= 32'd0;
-      next_bin_bytes <= 32'd0;
       margin         <= 32'd0;
       stored_count   <= 6'd0;
       out_valid      <= 1'b0;
@@ -1403,8 +1405,6 @@ module hull_builder (
         FLOOR_CLEAR: begin
           clear_address  <= clear_address + 8'd1;
           floor_next     <= 8'd0;
-          above          <= 32'd0;
-          next_bin_bytes <= 32'd0;
           margin         <= 32'd0;
           stored_count   <= 6'd0;
           if (clear_address == 8'd255)
@@ -1427,12 +1427,8 @@ module hull_builder (
         FLOOR_WAIT:
           floor_state <= FLOOR_ADD;
         FLOOR_ADD: begin
-          if (token_bin >= floor_next)
-            above <= above + {16'd0, token_run};
           if (token_bin > floor_next)
             margin <= margin + {16'd0, token_run};
-          if (token_bin == floor_next)
-            next_bin_bytes <= next_bin_bytes + {16'd0, token_run};
           floor_state <= FLOOR_COMPARE;
         end
         FLOOR_COMPARE: begin
@@ -1443,7 +1439,6 @@ module hull_builder (
         end
         FLOOR_CHECK: begin
           if (walk_step) begin
-            above       <= margin;
             floor_next  <= floor_next + 8'd1;
             floor_state <= FLOOR_WALK;
           end else if (check_done) begin
@@ -1463,9 +1458,8 @@ module hull_builder (
         FLOOR_WALK:
           floor_state <= FLOOR_SPLIT;
         FLOOR_SPLIT: begin
-          next_bin_bytes <= histogram_data;
-          margin         <= above - histogram_data;
-          floor_state    <= FLOOR_COMPARE;
+          margin      <= margin - histogram_data;
+          floor_state <= FLOOR_COMPARE;
         end
         default: floor_state <= FLOOR_IDLE;
       endcase

@@ -42,16 +42,17 @@ module slope_code #(
   // ------------------------------------------------------------------
   // Tag delay
   // ------------------------------------------------------------------
-  // The pipeline never stalls, so the tag is written into a small RAM
-  // every clock and read back five clocks later into the output register.
-  logic [TAG_WIDTH-1:0] tags [0:7];
-  logic [2:0]           tag_pointer;
+  // The pipeline never stalls, so the tag passes five plain registers
+  // beside it. Flip-flops are cheaper here than a small RAM.
+  logic [TAG_WIDTH-1:0] tag1, tag2, tag3, tag4, tag5;
 
-  always_ff @(posedge clk)
-    tags[tag_pointer] <= in_tag;
-
-  always_ff @(posedge clk)
-    tag_pointer <= reset ? 3'd0 : tag_pointer + 3'd1;
+  always_ff @(posedge clk) begin
+    tag1 <= in_tag;
+    tag2 <= tag1;
+    tag3 <= tag2;
+    tag4 <= tag3;
+    tag5 <= tag4;
+  end
 
   // ------------------------------------------------------------------
   // Stage 1 differences
@@ -114,38 +115,45 @@ module slope_code #(
   end
 
   // ------------------------------------------------------------------
-  // Stage 4 coarse windows
+  // Stages 4 and 5 coarse windows and fractions
   // ------------------------------------------------------------------
-  logic                 valid4;
-  logic [15:0]          delta_length4;
-  logic [5:0]           msb_distortion4;
-  logic [3:0]           msb_length4;
-  logic [15:0]          window_distortion4;
-  logic [15:0]          window_length4;
+  // The leading one of a 16-bit window sits at bit m + 8, where m is the low
+  // part of its position. A MULT18X18D shifts the window left by 7 - m, so
+  // the seven bits below the leading one land in bits 14 to 8 of the product.
+  // Its input and output registers are the registers of stages 4 and 5.
+  logic                 valid4, valid5;
+  logic [15:0]          delta_length4, delta_length5;
+  logic [5:0]           msb_distortion4, msb_distortion5;
+  logic [3:0]           msb_length4, msb_length5;
+  // only bits 14 to 8 of the products are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0]          shifted_distortion5, shifted_length5;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    valid4             <= valid3 && !reset;
-    delta_length4      <= delta_length3;
-    msb_distortion4    <= msb_distortion3;
-    msb_length4        <= msb_length3;
-    window_distortion4 <= window54(delta_distortion3, msb_distortion3[5:3]);
-    window_length4     <= msb_length3[3] ? delta_length3 : {delta_length3[7:0], 8'd0};
-  end
+    valid4          <= valid3 && !reset;
+    delta_length4   <= delta_length3;
+    msb_distortion4 <= msb_distortion3;
+    msb_length4     <= msb_length3;
 
-  // ------------------------------------------------------------------
-  // Stage 5 fractions and logarithms
-  // ------------------------------------------------------------------
-  logic                 valid5;
-  logic [15:0]          delta_length5;
-  logic [12:0]          log_distortion5;
-  logic [10:0]          log_length5;
-
-  always_ff @(posedge clk) begin
     valid5          <= valid4 && !reset;
     delta_length5   <= delta_length4;
-    log_distortion5 <= {msb_distortion4, window_distortion4[{1'b0, msb_distortion4[2:0]} + 4'd1 +: 7]};
-    log_length5     <= {msb_length4, window_length4[{1'b0, msb_length4[2:0]} + 4'd1 +: 7]};
+    msb_distortion5 <= msb_distortion4;
+    msb_length5     <= msb_length4;
   end
+
+  dsp_product distortion_shift (
+    .clk(clk), .a({2'b00, window54(delta_distortion3, msb_distortion3[5:3])}),
+    .b(16'(8'h80 >> msb_distortion3[2:0])), .p(shifted_distortion5));
+
+  dsp_product length_shift (
+    .clk(clk), .a({2'b00, msb_length3[3] ? delta_length3 : {delta_length3[7:0], 8'd0}}),
+    .b(16'(8'h80 >> msb_length3[2:0])), .p(shifted_length5));
+
+  logic [12:0] log_distortion5;
+  logic [10:0] log_length5;
+  assign log_distortion5 = {msb_distortion5, shifted_distortion5[14:8]};
+  assign log_length5     = {msb_length5, shifted_length5[14:8]};
 
   // ------------------------------------------------------------------
   // Stage 6 biased difference and clamp
@@ -155,7 +163,7 @@ module slope_code #(
 
   always_ff @(posedge clk) begin
     out_valid  <= valid5 && !reset;
-    out_tag    <= tags[tag_pointer - 3'd5];
+    out_tag    <= tag5;
     out_length <= delta_length5;
     if (delta_length5 == 16'd0)
       out_code <= 14'd16383;

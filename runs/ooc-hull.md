@@ -1,27 +1,28 @@
 # Out-of-context area and timing of the hull builder
 
-The hull builder of one channel (`rtl/hull`, top `hull_builder`) was restructured
-to take less logic and far fewer flip-flops, and was placed and routed out of
-context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against 133 MHz (a
-third above the 100 MHz alloc clock), with the static placer and seeds 1 and 2.
-The flip-flops fall from 10,762 to 3,789 and TRELLIS_COMB from 5,900 to 5,524,
-with 4 EBR and 20 MULT18X18D as before. All four runs of the final sources meet
-133 MHz, the tightest at 138.4 MHz (grade 7, seed 1). The targets of 3,000
-TRELLIS_COMB and 3,000 flip-flops are not met.
+The hull builder of one channel (`rtl/hull`, top `hull_builder`) is placed and
+routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against
+133 MHz (a third above the 100 MHz alloc clock), with the static placer and seeds
+1 and 2. The points of the block contexts now go round the hull ring in
+registers instead of a distributed RAM, the cache selects are one-hot, the code
+pipeline shifts its fractions in two MULT18X18D, and three smaller structures
+lost their multiplexers or RAM. TRELLIS_COMB falls from 5,524 to 4,652 and the
+flip-flops rise from 3,789 to 7,098, with 4 EBR as before and 22 MULT18X18D
+instead of 20. All four runs meet 133 MHz, the tightest at 142.2 MHz (grade 7,
+seed 1), and the cycle counts are unchanged. The target of 3,800 TRELLIS_COMB is
+not met.
 
 ## Commands
 
-The runs of the final sources used the out-of-context script of the allocation
-units with a build folder of its own.
+The runs used the out-of-context script of the allocation units with a build
+folder of their own, and `tools/ooc_summary.py` read the logs. Yosys 0.69+post
+and nextpnr-0.11.1 were used.
 
 ```
-OOC_BUILD=build/hull-area/ooc flow/ooc/alloc.sh hull_builder
+OOC_BUILD=build/hull-area2/ooc-r4 bash flow/ooc/alloc.sh hull_builder
 ```
 
-It runs the steps below, two place-and-route runs at a time, and
-`tools/ooc_summary.py` reads the logs. Yosys 0.69+post and nextpnr-0.11.1 were
-used. The intermediate runs of the table of iterations used the same commands
-on copies of the sources.
+The script runs the steps below, two place-and-route runs at a time.
 
 ```
 yosys -p "read_slang -D SYNTHESIS <rtl/hull sources> --top hull_builder; synth_ecp5 -nowidelut -top hull_builder -json hull_builder.json; stat"
@@ -32,9 +33,136 @@ nextpnr-ecp5 --85k --package CABGA554 --speed <8|7> --out-of-context --placer st
 
 ## Before and after
 
-The table below compares the sources before this work with the final sources.
-TRELLIS_COMB counts LUT4s, both halves of every carry cell and the LUTs of
-distributed RAM, including its write port.
+The table below compares the committed sources before this work (figures of
+the earlier record below, whose synthesis gives the same cell counts) with the
+final sources. TRELLIS_COMB counts LUT4s, both halves of every carry cell and the
+LUTs of distributed RAM, including its write port.
+
+| Sources | Grade | Seed | Fmax (MHz) | TRELLIS_COMB | FF | EBR | MULT18X18D |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 8 | 1 | 161.8 | 5,524 | 3,789 | 4 | 20 |
+| before | 8 | 2 | 167.5 | 5,524 | 3,789 | 4 | 20 |
+| before | 7 | 1 | 138.4 | 5,524 | 3,789 | 4 | 20 |
+| before | 7 | 2 | 150.4 | 5,524 | 3,789 | 4 | 20 |
+| after | 8 | 1 | 158.0 | 4,652 | 7,098 | 4 | 22 |
+| after | 8 | 2 | 167.9 | 4,652 | 7,098 | 4 | 22 |
+| after | 7 | 1 | 142.2 | 4,652 | 7,098 | 4 | 22 |
+| after | 7 | 2 | 145.0 | 4,652 | 7,098 | 4 | 22 |
+
+The synthesis cells of the unit are given in the table below.
+
+| Sources | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| before | 2,656 | 779 | 168 | 3,789 |
+| after | 2,420 | 763 | 68 | 7,098 |
+
+## Cause and fix
+
+The context RAM held the 350 bits of points of the ten ring contexts in 88
+TRELLIS_DPR16X4, about 528 TRELLIS_COMB. The points now go round the ring in
+nine more registers beside the control (3,150 flip-flops, of which P alone is
+630), and the stage 9 multiplexers read the registers of stage 9. A variant that
+keeps the four cached points in the RAM and only P in registers was synthesised,
+but neither simulated nor placed. It has 2,463 LUT4, 763 CCU2C, 138
+TRELLIS_DPR16X4 and 4,620 flip-flops, so it would take about 420 TRELLIS_COMB
+more than the sources of that time and 2,520 fewer flip-flops.
+
+The cache multiplexers of stage 9 were measured by tying their selects to
+constants, which removed 912 LUT4. With the points in registers, the selects
+are registered one-hot in stage 8 and each cached point is an AND-OR of the
+points that can reach its position, which saved 79 LUT4. A block start selects
+nothing for position 0, so the origin needs no multiplexer of its own. One-hot
+selects had made the select path the worst path in the earlier work, when the
+points came out of the RAM. Before the change of the code pipeline, the worst
+path of grade 7 seed 2 (143.5 MHz) ran from the ring slot through the start
+lookup into the select of position 0.
+
+The code pipeline took the seven bits below the leading one of dD and of dL
+from a registered 16-bit window, with an 8-to-1 multiplexer for each bit. A
+MULT18X18D now shifts each window left by 7 - m, and its input and output
+registers take the places of the window and logarithm registers, so the
+pipeline keeps its six clocks. This saved 45 LUT4 and 42 flip-flops for two
+MULT18X18D.
+
+The tag of the code pipeline passes five registers instead of an 8-word RAM
+(12 TRELLIS_DPR16X4). The histogram stage kept the sum of the bins at or above
+F + 1 beside the margin, but used it only as a copy of the margin during a floor
+step, and a byte count of bin F + 1 that was never read. Only the margin is kept
+now, and a floor step takes the new bin F + 1 off it. The distortions of
+the merge core have one source each (the read path), and their loads are now
+written as enables, which removed 63 LUT4 of hold multiplexers.
+
+Three changes were tried and dropped. Splitting the weighted sum into an adder
+and a copy cleared by a synchronous reset cost 20 LUT4 more. Writing the
+product sum of the weighting on its upper bits only changed nothing, because
+synthesis already trims it. A single adder with a carry input for both margin
+updates of the histogram stage saved 16 CCU2C but cost 45 LUT4. The first placed
+version, with binary selects and
+the merge loads as before, gave 4,839 TRELLIS_COMB at 168.2, 160.9, 145.7 and
+146.2 MHz, and the version before the change of the code pipeline gave 4,697
+TRELLIS_COMB and 7,140 flip-flops at 168.7, 163.5, 140.0 and 143.5 MHz. The
+worst paths of the final grade 7
+runs both start at the stack index EBR, whose output without its register takes
+5.05 ns, as in the earlier work.
+
+```
+hull_builder g7 s1 (142.2 MHz)
+  clk-to-q 5.05  stack_index.0.0.DOB5
+  setup    read_index3_TRELLIS_FF_Q.DI        5.46 ns logic, 1.57 ns routing
+hull_builder g7 s2 (145.0 MHz)
+  clk-to-q 5.05  stack_index.0.0.DOB2
+  setup    read_index3_TRELLIS_FF_Q_3.DI      5.46 ns logic, 1.43 ns routing
+```
+
+## Cycle counts
+
+The cycle counts are given in the table below, from the first input record to
+the frame end, without input or output stalls (Verilator, `hull_builder_tb`).
+The full-size frame is the 1920 x 1080 frame of the test vectors (seed 1, four
+layers), the worst-case frame has 46 passes in each of its 1,185 blocks
+(`tools/hull_vectors.py worst`), and the merge frame has 300 blocks with pass
+slopes within a few code steps of each other (`tools/hull_vectors.py merge`).
+The counts before are those of the earlier record. The counts after were
+measured again and are the same, because no pipeline depth changed.
+
+| Frame | Passes | Cycles before | Cycles after | Cycles a pass after |
+| --- | --- | --- | --- | --- |
+| full size | 27,892 | 79,217 | 79,217 | 2.84 |
+| worst case, 46 passes a block | 54,510 | 105,352 | 105,352 | 1.93 |
+| merge frame | 6,918 | 55,245 | 55,245 | 7.99 |
+
+The merge frame still misses the bound of one record every 4.8 cycles of
+section 6.12, as before this work (see below).
+
+## What this record does not show
+
+The 3,800 TRELLIS_COMB target is missed by 852. The largest remaining parts are
+the cache AND-OR of stage 9 (about 830 LUT4, estimated from the measurement
+above less the one-hot saving), the compare arithmetic (three units of 90
+CCU2C and 19 LUT4 each, synthesised alone), the twelve stage 0 subtracters (210
+CCU2C) and the code pipeline (42 CCU2C and 222 LUT4 alone). The first three
+follow from the three compare units of the stack stage. A cache in four banks
+with a fourth compare unit was only estimated by hand, and not built. Its bank
+write multiplexers, the fourth unit and two more subtracters would take back
+most of what the AND-OR gives.
+
+The flip-flops rise by 3,309 a unit, 13,236 for the four channels, and the
+MULT18X18D by 2 a unit. The multiplier count of section 6.3 (20 a channel) does
+not yet include the two of the code pipeline. The MULT18X18D mapping of the
+code pipeline was not simulated as a netlist beside its RTL. It uses the same
+`dsp_product` block as the compare units, whose mapping is simulated in
+`tests/test_rtl_hull.py`. The effect on
+the placement of the whole design was not checked, and the unit was not placed
+inside the full device. Only seeds 1 and 2 were run. The ports of an
+out-of-context run are unconstrained, so input and output delays are not part
+of these figures.
+
+## Earlier restructuring
+
+The sections below are the record of the earlier restructuring, which took the
+unit from 5,900 to 5,524 TRELLIS_COMB and from 10,762 to 3,789 flip-flops, with
+the figures of that time. Its final sources are the "before" of the tables
+above.
 
 | Sources | Grade | Seed | Fmax (MHz) | TRELLIS_COMB | FF | EBR | MULT18X18D |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -47,7 +175,7 @@ distributed RAM, including its write port.
 | after | 7 | 1 | 138.4 | 5,524 | 3,789 | 4 | 20 |
 | after | 7 | 2 | 150.4 | 5,524 | 3,789 | 4 | 20 |
 
-## Cause and fix
+### Cause and fix
 
 Most flip-flops were the ten-stage ring, which carried a whole context of about
 490 bits through every stage. Only stages 0 and 9 use the points of a context, so
@@ -86,7 +214,7 @@ pass count is looked up a stage earlier, the shared code pipeline selects its
 inputs with the front's valid flag alone, and the merge output pointer is the
 register that addresses the merged list, with a registered last flag.
 
-## Iterations
+### Iterations
 
 The intermediate runs are given in the table below, all four runs of each step
 (grade 8 seeds 1 and 2, grade 7 seeds 1 and 2).
@@ -130,7 +258,7 @@ hull_builder g7 s2 (150.4 MHz)
   setup    read_index3_TRELLIS_FF_Q_3.DI        6.65 ns, 5.46 ns logic, 1.19 ns routing
 ```
 
-## Cycle counts
+### Cycle counts
 
 The cycle counts of the final sources and of the sources before this work are
 given in the table below, from the first input record to the frame end, without
@@ -152,7 +280,7 @@ merge core is busy for about 14.6 clocks (13.5 before) for each removed output
 point, measured on the 120-block merge frame of `tests/test_rtl_hull.py`, and
 the worst-case count of section 6.12 has no term for merge steps.
 
-## What this record does not show
+### What this record does not show
 
 The 3,000 TRELLIS_COMB and 3,000 flip-flop targets are missed. Synthesised with
 its hierarchy kept, the final unit has the cells given in the table below
