@@ -5,8 +5,10 @@ Four units join the link receivers, the SDRAM, the allocation channels and the
 assembler. A slot writer on each link clock places the deframer words in the frame
 slot. The slot manager on the mem clock owns the twelve slots. A pass-entry reader and
 a packet-stream writer for each channel move a frame between its slot and its
-allocation channel on the alloc clock, through two Gray-pointer FIFOs of 512 words of
-34 bits (``slot_fifo``, one block RAM each). The allocation channel (``alloc_channel``)
+allocation channel on the alloc clock, through two Gray-pointer FIFOs of 34 bits
+(``slot_fifo``). The pass-entry FIFO holds 512 words in one block RAM, and the
+packet-stream FIFO holds 16 words in distributed RAM, because the packet-stream writer
+keeps its own block RAM behind it. The allocation channel (``alloc_channel``)
 holds the hull builder, the pool and search and the Tier-2 builder of section 6.14, fed
 by a feeder (``alloc_feeder``) that turns the slot words into settings, block
 descriptors and hull input.
@@ -114,11 +116,20 @@ Kind   Words                  Content
 The allocation channel returns the packet stream words (kind 0), the length table
 words (kind 1) and one frame end word (kind 2), in that order and each region in
 address order. The writer (``slot_packet_writer``, packet class) collects words of one
-kind up to the next multiple of 32 words in the slot, asks for the burst once they are
-all at hand, or after 64 idle clocks, and passes the frame end to the manager once the
-last burst has taken all its words. Because the stream comes before the table, one
-address register walks both regions and moves to the table with its first word. The
-32 words wait in distributed RAM.
+kind into a run that ends at the next multiple of 128 words in the slot, at a change
+of kind or at the frame end. Both regions start at a multiple of 128 words and a row
+holds 512, so every burst is 128 words long and stays inside a row, except the last
+burst of the stream and of the table. Because the stream comes before the table, one
+address register walks both regions and moves to the table with its first word.
+
+The words wait in one block RAM of 512 words (``stream_buffer``, with a head of four
+registered words, so a burst sends a word every clock). A closed run waits in one
+register for the port while the next run collects, so the writer holds up to three
+runs (384 words), and the allocation channel can run ahead of the SDRAM by that much
+plus the 16 words of its FIFO. The frame end is passed to the manager once the last
+burst has sent all its words. When ``run`` falls, the collecting and the closed run
+are dropped, a burst already asked for is completed, and the block RAM is then
+emptied.
 
 5.12.4 Allocation feeder
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,9 +182,10 @@ Unit                    LUT-eq   FF     EBR  MULT18
 ======================  =======  =====  ===  ======
 ``slot_writer``         613      217    1    0
 ``slot_reader``         265      158    0    0
-``slot_packet_writer``  190      70     0    0
+``slot_packet_writer``  318      261    1    0
 ``slot_manager``        358      109    0    0
-``slot_fifo``           90       93     1    0
+``slot_fifo``, 512      90       93     1    0
+``slot_fifo``, 16       71       82     0    0
 ``alloc_feeder``        495      271    0    1
 ======================  =======  =====  ===  ======
 
@@ -185,9 +197,11 @@ on frames from ``synthetic_frame`` through ``slot_content``, with stalls on ever
 handshake, and compares every slot word, both markers and every reader word with the
 model, for one frame, for a frame of several batches and for three frames in a row.
 It also runs ``slot_stream_tb``, in which a packet stream and a length table of three
-frames in three slots cross a ``slot_fifo`` from a 100 MHz to a 125 MHz clock into the
-packet writer, with stalls on both sides, and every word, every burst bound and every
-frame end is checked.
+frames in three slots cross a ``slot_fifo`` of 16 words from a 100 MHz to a 125 MHz
+clock into the packet writer, with stalls on both sides, and every word, every burst
+bound and every frame end is checked. A burst shorter than 128 words must end its
+region. The frames of 1,000, 77 and 2 stream words with 291 table words give 19
+bursts, six of them short.
 ``tests/test_rtl_alloc_channel.py`` runs ``alloc_channel`` on the reader's word order
 for frames of 256 x 128, 200 x 90 and 144 x 80 with random weights, all five
 progression orders and a pool of 128 entries that forces lossy raises, and compares

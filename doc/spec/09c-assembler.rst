@@ -58,6 +58,26 @@ read is split at 64 words and at the end of a SDRAM row, and the first word of a
 piece may start at any byte. EOC closes the last datagram, and its two bytes may
 fall into two datagrams.
 
+A run entry is stored in 36 bits, so the run queue fits one block RAM. The data
+word takes bits 31:0 and a code takes bits 35:32. A literal entry never takes bytes
+beyond its word, so its skip s and byte count n satisfy s + n <= 4, and its code is
+s in bits 3:2 and n - 1 in bits 1:0. The six codes with s + n - 1 above 3 name the
+other entries, as given in the table below. Bits 31:29 of the data carry what
+those entries need and are not read for them otherwise. The run queue unpacks an
+entry into kind, skip, count and data as it enters the queue's head, so the packer
+sees no decode.
+
+=====  ==========================  ======================================
+Code   Entry                       Data bits 31:29
+=====  ==========================  ======================================
+0111   metadata, index 1           data
+1010   metadata, index 2           data
+1011   metadata, index 3           data
+1101   metadata, index 0 or 4      bit 31 set for index 4
+1110   start                       data
+1111   body or end                 bit 31 set for the end, 30:29 body skip
+=====  ==========================  ======================================
+
 The packer places the bytes of each entry behind the previous ones, writes a FIFO
 word whenever four bytes are complete, and adds the word to the payload sum as
 two big-endian 16-bit words. At the end of the datagram it writes the last
@@ -107,7 +127,7 @@ Buffer                Depth      Memory       Set by
 ====================  =========  ===========  =====================================
 datagram FIFO         512 words  1 EBR each   one datagram of 361 words, see below
 body buffer           512 words  1 EBR        body reads asked for ahead
-run queue             512        2 EBR        entries of the reads asked for ahead
+run queue             512        1 EBR        entries of the reads asked for ahead
 packet stream buffer  64 words   LUT RAM      two bursts of 32
 body request queue    64         LUT RAM      reads asked for ahead
 context ring          16         LUT RAM      four datagram contexts a channel
@@ -262,19 +282,20 @@ are given below against the plan, for placer seeds 1 and 2 of the same netlist.
 =================  ===========  ===========  ===========  ===========  ======
 Item               Grade 8 s1   Grade 8 s2   Grade 7 s1   Grade 7 s2   Plan
 =================  ===========  ===========  ===========  ===========  ======
-mem clock Fmax     145.2 MHz    145.3 MHz    123.5 MHz    130.2 MHz    166
-eth_tx clock Fmax  160.2 MHz    155.7 MHz    140.7 MHz    139.4 MHz    166
-LUT cells (COMB)   7,489        7,489        7,489        7,489        2,500
-Flip-flops         3,288        3,288        3,288        3,288        n/a
+mem clock Fmax     155.1 MHz    149.5 MHz    128.1 MHz    133.6 MHz    166
+eth_tx clock Fmax  173.4 MHz    157.6 MHz    143.0 MHz    141.2 MHz    166
+LUT cells (COMB)   7,590        7,590        7,590        7,590        2,500
+Flip-flops         3,290        3,290        3,290        3,290        n/a
 LUT RAM cells      134          134          134          134          n/a
-EBR                7            7            7            7            8
+EBR                6            6            6            6            8
 =================  ===========  ===========  ===========  ===========  ======
 
 Neither clock reaches the 166 MHz of the out-of-context rule on either grade, and
-the mem clock of grade 7 seed 1 misses its running 125 MHz. Every block RAM is read
-through its output register (9.9.3), so no block RAM output is on a worst path. The
-longest mem paths run through four to six LUT levels of the walker into its run
-entry, with about 85 % of the delay in routing, and the longest eth_tx path runs
+both keep their running 125 MHz. Every block RAM is read through its output
+register (9.9.3), so no block RAM output is on a worst path. The longest mem paths
+run through four to six LUT levels of the walker into the enables of its context
+register and its run entry, with about 80 % of the delay in routing, and the
+longest eth_tx path runs
 from a datagram FIFO head through the choice by channel into the length registers
 of a datagram start. The unit uses three times the LUTs of the plan.
 Synthesised with the hierarchy kept, the parts count as below in LUT-eq (LUT4 +
@@ -293,6 +314,10 @@ Packet stream queue        134     12      0     222
 Body request queue         137     12      0     233
 Datagram FIFO (one of 4)   100     5       1     110
 =========================  ======  ======  ====  ======
+
+The parts above are from the netlist with run entries of 40 bits. With entries of
+36 bits the run queue takes one EBR, and the whole unit counts 4,728 LUT4, 804
+CCU2C and 134 TRELLIS_DPR16X4 (6,612 LUT-eq) in a flat synthesis.
 
 The walker keeps a full context for each of the four channels. The timing and area
 misses are open and are recorded in ``runs/ooc-stream.md``.

@@ -3,8 +3,7 @@
 // ============================================================================
 
 module slot_packet_writer #(
-    parameter int BURST_LOG2 = 5,
-    parameter int IDLE_LIMIT = 64
+    parameter int BURST_LOG2 = 7
 ) (
     input  logic        clock,
     input  logic        reset,
@@ -34,54 +33,72 @@ module slot_packet_writer #(
 
     localparam logic [18:0] TABLE_BASE  = 19'd128;
     localparam logic [18:0] STREAM_BASE = 19'd412672;
-    localparam int          BURST       = 1 << BURST_LOG2;
 
-    typedef enum logic [1:0] { COLLECT, REQUEST, SEND } phase_t;
+    typedef enum logic [1:0] { IDLE, REQUEST, SEND } phase_t;
+    typedef logic [BURST_LOG2:0] length_t;
 
     phase_t phase;
 
-    // Words of one run wait here, so a burst is asked for only once all of
-    // its words are at hand.
-    logic [31:0]         staging [0:BURST-1];
-    logic [BURST_LOG2:0] count;
-    logic [BURST_LOG2:0] sent;
-    logic                run_table;
-    logic                in_table;
-    logic [18:0]         cursor;
-    logic [18:0]         run_start;
-    logic [7:0]          idle;
-    logic                take;
-    logic                flush;
-    logic                same_kind;
-    logic                boundary;
-    logic                switch_table;
+    // collecting run
+    length_t     count;
+    logic        run_table;
+    logic        in_table;
+    logic [18:0] cursor;
+    logic [18:0] run_start;
+
+    // closed run waiting for the port
+    logic        closed;
+    length_t     closed_length;
+    logic [18:0] closed_start;
+
+    // burst on the port
+    length_t     send_left;
+
+    logic        take, close, frame_end;
+    logic        same_kind, boundary, ending, switch_table;
+    logic        send, staged_valid, staging_clear;
+    logic [9:0]  staged;
 
     // The stream comes before the table, so one cursor walks both regions
     // and moves to the table with its first word. A run ends at a boundary
-    // of BURST words, which never lies inside a row.
+    // of 2^BURST_LOG2 words, which never lies inside a row, at a change of
+    // kind, or at the frame end.
     assign same_kind    = fifo_data[32] == run_table;
     assign boundary     = count != '0 && cursor[BURST_LOG2-1:0] == '0;
+    assign ending       = fifo_valid && (!same_kind || fifo_data[33]);
     assign switch_table = fifo_data[33:32] == WORD_TABLE && !in_table;
-    assign take  = phase == COLLECT && run && fifo_valid && fifo_data[33:32] != WORD_DONE &&
-                   (count == '0 || same_kind) && !boundary;
-    assign flush = phase == COLLECT && count != '0 &&
-                   (boundary || (fifo_valid && (!same_kind || fifo_data[33]))
-                    || idle == 8'(IDLE_LIMIT));
 
-    assign fifo_ready = take || (phase == COLLECT && run && count == '0 && fifo_valid &&
-                                 fifo_data[33:32] == WORD_DONE);
-    assign busy       = phase != COLLECT || count != '0;
+    assign take      = run && fifo_valid && !fifo_data[33] && (count == '0 || same_kind) && !boundary;
+    assign close     = run && count != '0 && !closed && (boundary || ending);
+    assign frame_end = run && fifo_valid && fifo_data[33:32] == WORD_DONE && count == '0 &&
+                       !closed && phase == IDLE;
 
-    assign request_address = {slot, run_start};
-    assign write_valid     = phase == SEND;
-    assign write_data      = staging[sent[BURST_LOG2-1:0]];
+    assign fifo_ready = take || frame_end;
+    assign busy       = phase != IDLE || count != '0 || closed || staged != '0;
+
+    assign request_address = {slot, closed_start};
+    assign request_length  = 10'(closed_length);
+
+    // Words of the runs wait in one block RAM, so the next run collects while
+    // the last one is sent.
+    assign send          = phase == SEND && staged_valid && write_ready;
+    assign write_valid   = phase == SEND && staged_valid;
+    assign staging_clear = !run && phase == IDLE;
+
+    stream_buffer #(.WIDTH(32), .DEPTH_LOG2(9)) staging (
+        .clock     (clock),
+        .reset     (reset),
+        .clear     (staging_clear),
+        .push      (take),
+        .push_data (fifo_data[31:0]),
+        .pop       (send),
+        .head      (write_data),
+        .head_valid(staged_valid),
+        .count     (staged)
+    );
 
     always_ff @(posedge clock)
-        if (take)
-            staging[count[BURST_LOG2-1:0]] <= fifo_data[31:0];
-
-    always_ff @(posedge clock)
-        if (reset || !run || (fifo_ready && !take))
+        if (reset || !run || frame_end)
             cursor <= STREAM_BASE;
         else if (take)
             cursor <= (switch_table ? TABLE_BASE : cursor) + 19'd1;
@@ -92,56 +109,65 @@ module slot_packet_writer #(
             run_table <= fifo_data[32];
         end
 
+    always_ff @(posedge clock)
+        if (close) begin
+            closed_start  <= run_start;
+            closed_length <= count;
+        end
+
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            phase          <= COLLECT;
-            count          <= '0;
-            sent           <= '0;
-            in_table       <= 1'b0;
-            idle           <= 8'd0;
-            done           <= 1'b0;
-            request_valid  <= 1'b0;
-            request_length <= '0;
+            phase         <= IDLE;
+            count         <= '0;
+            closed        <= 1'b0;
+            in_table      <= 1'b0;
+            done          <= 1'b0;
+            request_valid <= 1'b0;
+            send_left     <= '0;
         end else begin
-            done <= 1'b0;
+            done <= frame_end;
+
+            // collect
+            if (!run) begin
+                count    <= '0;
+                in_table <= 1'b0;
+            end else if (take) begin
+                count <= count + 1'b1;
+                if (switch_table)
+                    in_table <= 1'b1;
+            end else if (close)
+                count <= '0;
+            else if (frame_end)
+                in_table <= 1'b0;
+
+            // port
             case (phase)
-                COLLECT: begin
-                    if (!run)
-                        count <= '0;
-                    else if (take) begin
-                        count <= count + 1'b1;
-                        idle  <= 8'd0;
-                        if (switch_table)
-                            in_table <= 1'b1;
-                    end else if (flush) begin
-                        request_valid  <= 1'b1;
-                        request_length <= 10'(count);
-                        idle           <= 8'd0;
-                        phase          <= REQUEST;
-                    end else if (fifo_ready) begin
-                        // the frame end follows every word of its stream
-                        done     <= 1'b1;
-                        in_table <= 1'b0;
-                    end else if (count != '0 && idle != 8'(IDLE_LIMIT))
-                        idle <= idle + 8'd1;
-                    if (!run)
-                        in_table <= 1'b0;
-                end
+                IDLE:
+                    if (closed && run) begin
+                        request_valid <= 1'b1;
+                        phase         <= REQUEST;
+                    end
                 REQUEST:
                     if (request_ready) begin
                         request_valid <= 1'b0;
-                        sent          <= '0;
+                        send_left     <= closed_length;
                         phase         <= SEND;
                     end
                 default:
-                    if (write_ready) begin
-                        sent <= sent + 1'b1;
-                        if (sent + 1'b1 == count) begin
-                            count <= '0;
-                            phase <= COLLECT;
-                        end
+                    if (send) begin
+                        send_left <= send_left - 1'b1;
+                        if (send_left == length_t'(1))
+                            phase <= IDLE;
                     end
             endcase
+
+            // the closed run is freed once its burst is accepted
+            if (!run)
+                closed <= 1'b0;
+            else if (close)
+                closed <= 1'b1;
+            else if (phase == REQUEST && request_ready)
+                closed <= 1'b0;
         end
 
 endmodule

@@ -3,14 +3,15 @@
 // ============================================================================
 
 module stream_buffer #(
-    parameter int WIDTH      = 32,
-    parameter int DEPTH_LOG2 = 9
+    parameter int WIDTH        = 32,
+    parameter int DEPTH_LOG2   = 9,
+    parameter int STORED_WIDTH = WIDTH
 ) (
     input  logic                clock,
     input  logic                reset,
     input  logic                clear,
     input  logic                push,
-    input  logic [WIDTH-1:0]    push_data,
+    input  logic [STORED_WIDTH-1:0] push_data,
     input  logic                pop,
     output logic [WIDTH-1:0]    head,
     output logic                head_valid,
@@ -20,7 +21,8 @@ module stream_buffer #(
     typedef logic [DEPTH_LOG2:0] pointer_t;
 
     pointer_t    write_pointer, visible_pointer, fetch_pointer, popped;
-    logic [WIDTH-1:0] fetched;
+    logic [STORED_WIDTH-1:0] fetched;
+    logic [WIDTH-1:0] arrived;
     logic        fetch;
     logic [1:0]  arriving;
 
@@ -40,7 +42,7 @@ module stream_buffer #(
                    held_count + 3'(arriving[0]) + 3'(arriving[1]) < 3'd4;
     assign slot  = 2'(held_count - 3'(pop));
 
-    ram_registered #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) storage (
+    ram_registered #(.WIDTH(STORED_WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) storage (
         .write_clock  (clock),
         .write_enable (push),
         .write_address(write_pointer[DEPTH_LOG2-1:0]),
@@ -51,6 +53,38 @@ module stream_buffer #(
         .read_data    (fetched)
     );
 
+    // Run entries are unpacked from 36 bits to {kind, skip, count, data} as
+    // they arrive, so the reader of the head sees no decode.
+    if (STORED_WIDTH == WIDTH) begin : plain
+        assign arrived = fetched;
+    end else begin : runs
+        logic [3:0] code;
+        logic [2:0] kind, number;
+        logic [1:0] skip;
+
+        assign code = fetched[35:32];
+
+        always_comb begin
+            kind   = 3'd2;
+            skip   = code[3:2];
+            number = {&code[1:0], ^code[1:0], !code[0]};
+            case (code)
+                4'b0111: begin kind = 3'd1; number = 3'd1; end
+                4'b1010: begin kind = 3'd1; number = 3'd2; end
+                4'b1011: begin kind = 3'd1; number = 3'd3; end
+                4'b1101: begin kind = 3'd1; number = fetched[31] ? 3'd4 : 3'd0; end
+                4'b1110: kind = 3'd0;
+                4'b1111: begin
+                    kind = fetched[31] ? 3'd4 : 3'd3;
+                    skip = fetched[30:29];
+                end
+                default: ;
+            endcase
+        end
+
+        assign arrived = WIDTH'({kind, skip, number, fetched[31:0]});
+    end
+
     always_ff @(posedge clock) begin
         if (pop) begin
             held[0] <= held[1];
@@ -58,7 +92,7 @@ module stream_buffer #(
             held[2] <= held[3];
         end
         if (arriving[1])
-            held[slot] <= fetched;
+            held[slot] <= arrived;
     end
 
     always_ff @(posedge clock or posedge reset)
@@ -77,10 +111,14 @@ module stream_buffer #(
             arriving        <= '0;
             held_count      <= '0;
         end else begin
-            write_pointer   <= write_pointer + pointer_t'(push);
+            // push, fetch and pop are enables, not carry inputs
+            if (push)
+                write_pointer <= write_pointer + 1'b1;
             visible_pointer <= write_pointer;
-            fetch_pointer   <= fetch_pointer + pointer_t'(fetch);
-            popped          <= popped + pointer_t'(pop);
+            if (fetch)
+                fetch_pointer <= fetch_pointer + 1'b1;
+            if (pop)
+                popped <= popped + 1'b1;
             arriving        <= {arriving[0], fetch};
             held_count      <= held_count + 3'(arriving[1]) - 3'(pop);
         end

@@ -115,7 +115,8 @@ module stream_top #(
     logic [BODY_DEPTH_LOG2:0]      body_count;
 
     logic                          run_push, run_pop, run_valid;
-    logic [39:0]                   run_entry, run_head;
+    logic [35:0]                   run_entry;
+    logic [39:0]                   run_head;
     logic [RUN_DEPTH_LOG2:0]       run_count;
 
     logic [3:0]                    write_enable, commit;
@@ -189,7 +190,8 @@ module stream_top #(
     assign body_request_address = body_head[22:0];
     assign body_request_length  = body_head[32:23];
 
-    stream_buffer #(.WIDTH(40), .DEPTH_LOG2(RUN_DEPTH_LOG2)) runs (
+    // 36-bit run entries fit one block RAM and are unpacked at the head.
+    stream_buffer #(.WIDTH(40), .DEPTH_LOG2(RUN_DEPTH_LOG2), .STORED_WIDTH(36)) runs (
         .clock     (mem_clock),
         .reset     (mem_reset),
         .clear     (buffers_clear),

@@ -57,7 +57,7 @@ module stream_walker #(
 
     // run queue
     output logic                          run_push,
-    output logic [39:0]                   run_entry,
+    output logic [35:0]                   run_entry,
     input  logic [RUN_DEPTH_LOG2:0]       run_count,
 
     output logic                          format_error
@@ -85,9 +85,35 @@ module stream_walker #(
         return {value[7:0], value[15:8], value[23:16], value[31:24]};
     endfunction
 
-    function automatic logic [39:0] entry(input logic [2:0] kind, input logic [1:0] skip,
+    // Run entries are stored in 36 bits. A literal keeps {skip, count - 1} as its
+    // code, and skip + count never exceeds four, so the six codes with
+    // skip + count - 1 above three name the other kinds. Bits 31:29 of the data
+    // carry what those kinds need and are unused by them otherwise.
+    function automatic logic [35:0] entry(input logic [2:0] kind, input logic [1:0] skip,
                                           input logic [2:0] count, input logic [31:0] data);
-        return {kind, skip, count, data};
+        logic [3:0]  code;
+        logic [31:0] word;
+        word = data;
+        case (kind)
+            KIND_LITERAL: code = {skip, count[1] ^ !count[0], !count[0]};
+            KIND_META:
+                case (count)
+                    3'd1:    code = 4'b0111;
+                    3'd2:    code = 4'b1010;
+                    3'd3:    code = 4'b1011;
+                    default: begin
+                        code     = 4'b1101;
+                        word[31] = count[2];
+                    end
+                endcase
+            KIND_START: code = 4'b1110;
+            default: begin
+                code        = 4'b1111;
+                word[31]    = kind == KIND_END;
+                word[30:29] = skip;
+            end
+        endcase
+        return {code, word};
     endfunction
 
     // ========================================================================
@@ -197,6 +223,7 @@ module stream_walker #(
     logic [10:0]  body_limit;
     logic [10:0]  body_take;
     body_count_t  body_reserved;
+    logic         body_popped;
 
     // planner
     logic          plan_start, plan_go, plan_stop;
@@ -206,7 +233,6 @@ module stream_walker #(
     stream_count_t stream_reserved;
     logic          stream_clear;
 
-    assign running    = end_state == END_ACTIVE;
     assign fifo_flush = end_state == END_FROZEN && clear;
     assign halted     = !running;
 
@@ -438,6 +464,7 @@ module stream_walker #(
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             end_state     <= END_CLEARED;
+            running       <= 1'b0;
             frozen        <= 1'b1;
             cleared       <= 1'b1;
             buffers_clear <= 1'b0;
@@ -446,10 +473,14 @@ module stream_walker #(
 
             // The flags are registers of their own, because the host
             // synchronizes them and a decode of the state could glitch.
+            // Running is kept equal to the active state, so that most
+            // enables of the walker start one LUT later.
             case (end_state)
                 END_ACTIVE:
-                    if (freeze)
+                    if (freeze) begin
                         end_state <= END_QUIESCE;
+                        running   <= 1'b0;
+                    end
                 END_QUIESCE:
                     // Unsent datagrams are built again from the oldest unconfirmed one.
                     if (rewind) begin
@@ -464,6 +495,7 @@ module stream_walker #(
                 default:
                     if (reopen) begin
                         end_state <= END_ACTIVE;
+                        running   <= 1'b1;
                         frozen    <= 1'b0;
                         cleared   <= 1'b0;
                     end
@@ -568,9 +600,16 @@ module stream_walker #(
 
         assign sequence_step = sequence_number + 1'b1 - kept_sequence;
 
+        // The compare is registered. The sequence number is set in the preamble,
+        // eight or more clocks before the datagram closes, and the kept number
+        // moves only at a close, so the flag is current at every close.
+        logic step_forward;
+
         always_ff @(posedge clock)
-            if (closing && (current.load || !kept_valid ||
-                            (sequence_step != '0 && !sequence_step[15]))) begin
+            step_forward <= sequence_step != '0 && !sequence_step[15];
+
+        always_ff @(posedge clock)
+            if (closing && (current.load || !kept_valid || step_forward)) begin
                 kept_sequence <= sequence_number + 1'b1;
                 kept_valid    <= 1'b1;
             end
@@ -891,6 +930,7 @@ module stream_walker #(
             body_limit        <= '0;
             body_take         <= '0;
             body_reserved     <= '0;
+            body_popped       <= 1'b0;
             body_credit       <= 1'b0;
             request_room      <= 1'b0;
             body_words        <= '0;
@@ -931,12 +971,14 @@ module stream_walker #(
             body_credit <= body_step == BODY_ISSUE && !body_push &&
                            body_reserved + body_count_t'(body_words) <= body_count_t'(BODY_DEPTH);
 
+            // A pop leaves the reserve a cycle late, which only holds back credit.
+            body_popped <= body_pop && !buffers_clear;
             if (buffers_clear)
                 body_reserved <= '0;
             else
                 body_reserved <= body_reserved +
                                  (body_push ? body_count_t'(body_request[32:23]) : '0) -
-                                 body_count_t'(body_pop);
+                                 body_count_t'(body_popped);
 
             if (!running && state != W_HALT) begin
                 state     <= W_HALT;

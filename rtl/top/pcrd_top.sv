@@ -629,7 +629,7 @@ module pcrd_top #(
                 .error        ()
             );
 
-            slot_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) stream (
+            slot_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) stream (
                 .write_clock   (clk_alloc),
                 .write_reset   (domain_reset[ALLOC]),
                 .write_clear   (!alloc_side_run),

@@ -10,7 +10,7 @@ module slot_stream_tb;
   localparam logic [18:0] TABLE_BASE  = 19'd128;
   localparam logic [18:0] STREAM_BASE = 19'd412672;
   localparam int          FRAMES      = 3;
-  localparam int          BURST       = 32;
+  localparam int          BURST       = 128;
 
   logic alloc_clock = 1'b0;
   logic mem_clock = 1'b0;
@@ -59,7 +59,7 @@ module slot_stream_tb;
   logic        write_valid, write_ready = 1'b0;
   logic [31:0] write_data;
 
-  slot_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) stream (
+  slot_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) stream (
     .write_clock(alloc_clock), .write_reset(reset), .write_clear(1'b0),
     .write_valid(source_valid), .write_ready(source_ready), .write_data(source_data),
     .write_fill(), .write_cleared(),
@@ -109,7 +109,7 @@ module slot_stream_tb;
   // ------------------------------------------------------------------
   // Memory port on the mem clock, with stalls
   // ------------------------------------------------------------------
-  integer burst_left = 0, written = 0;
+  integer burst_left = 0, written = 0, bursts = 0, short_bursts = 0;
   logic [22:0] burst_address;
 
   always @(negedge mem_clock) begin
@@ -120,7 +120,16 @@ module slot_stream_tb;
       if (request_length == 10'd0 || request_length > 10'(BURST) ||
           {1'b0, request_address[8:0]} + request_length > 10'd512)
         fail($sformatf("bad burst at %06x of %0d words", request_address, request_length));
+      // a short burst must end its region
+      if (request_length != 10'(BURST) &&
+          (request_address[18:0] >= STREAM_BASE ?
+             int'(request_address[18:0] - STREAM_BASE) + int'(request_length) != stream_words[frame] :
+             int'(request_address[18:0]) - int'(TABLE_BASE) + int'(request_length) != TABLE_WORDS))
+        fail($sformatf("short burst at %06x of %0d words", request_address, request_length));
       request_ready = 1'b1;
+      bursts        = bursts + 1;
+      if (request_length != 10'(BURST))
+        short_bursts = short_bursts + 1;
       burst_address = request_address;
       burst_left    = int'(request_length);
     end
@@ -187,6 +196,7 @@ module slot_stream_tb;
       fail($sformatf("%0d of %0d frames done", frames_done, FRAMES));
     if (busy)
       fail("writer still busy");
+    $display("stream_tb: %0d bursts, %0d shorter than %0d words", bursts, short_bursts, BURST);
     if (errors == 0)
       $display("stream_tb: PASS %0d frames", frames_done);
     else

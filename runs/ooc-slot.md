@@ -169,3 +169,71 @@ Not checked: the whole-design testbench, the crossing check on a new netlist,
 and a place and route of the whole design. The whole-design lint stops on two
 width warnings at the `mem_top` occupancy ports in `pcrd_top`, outside this
 unit, and reports nothing in the slot glue.
+
+## Packet-stream bursts of 128 words
+
+The SDRAM plan moves packet streams in bursts of 128 words within a row, but the
+packet writer ended its bursts at multiples of 32 words and after 64 idle clocks,
+because its staging held 32 words of distributed RAM. A staging of 128 words in
+distributed RAM would cost about 384 TRELLIS_COMB a channel. The writer cannot see
+how many words wait in the packet-stream `slot_fifo` nor their kinds, so that FIFO
+cannot serve as the staging without new ports in `pcrd_top`.
+
+The block RAM moved from the FIFO into the writer instead. The packet-stream
+`slot_fifo` of each channel is now 16 words deep (`DEPTH_LOG2` 4 in `pcrd_top`,
+distributed RAM), and the writer keeps its words in a `stream_buffer` of 512 words
+(one EBR, a four-word registered head). A run ends at the next multiple of 128
+words in the slot, at a change of kind or at the frame end, and the idle flush is
+gone. A closed run waits in one register while the next run collects, so up to
+three runs (384 words) plus the 16 words of the FIFO can wait, against 544 before.
+The first version missed 166.7 MHz on grade 7 (152.1 and 163.6 MHz), from the
+collect count through the take into the carry input of the buffer's write pointer.
+The three pointers of `stream_buffer` now count under an enable, which also serves
+the assembler.
+
+The channel's EBR count is unchanged (one in the writer instead of one in the
+FIFO), and no EBR is saved in the slot glue. Per channel the writer and its FIFO
+take 469 TRELLIS_COMB instead of 376 (grade 8, seed 1), 93 more.
+
+| Instance | LUT-eq before | LUT-eq after | TRELLIS_COMB after | FF before | FF after | EBR before | EBR after |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| slot_packet_writer | 190 | 318 | 348 | 70 | 261 | 0 | 1 |
+| slot_fifo, packet stream | 90 | 71 | 121 | 93 | 82 | 1 | 0 |
+
+The commands are those above, with `rtl/mem/ram_registered.sv` and
+`rtl/stream/stream_buffer.sv` read before the writer, and `-G DEPTH_LOG2=4` for the
+FIFO. The last Fmax line of each log is given below.
+
+| Unit | Target (MHz) | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- |
+| slot_packet_writer, first version | 166.7 | 177.62 | 186.88 | 152.11 | 163.56 |
+| slot_packet_writer | 166.7 | 198.97 | 190.55 | 177.65 | 188.04 |
+| slot_fifo 16, write side (alloc) | 133.3 | 253.23 | 235.40 | 206.40 | 212.63 |
+| slot_fifo 16, read side (mem) | 166.7 | 262.67 | 257.40 | 250.00 | 241.02 |
+
+`slot_stream_tb` now takes a FIFO of 16 words and fails any burst of fewer than
+128 words that does not end its region. The frames of 1,000, 77 and 2 stream words
+with 291 table words gave 19 bursts, six of them short (one at the end of each
+region), with and without stalls. A copy of the writer with `BURST_LOG2` 5 failed
+the new check (`short burst at 1e4c00 of 32 words`).
+
+The bursts a frame follow from the packet-stream words of section 5.4 (63,072
+nominal and 248,796 worst for four channels). At 32 words they took about 1,971 and
+7,775 bursts, at 128 words about 493 and 1,944, plus one short burst for each
+region. With 3.25 cycles of bank change a burst and 4 idle cycles for a write after
+a read, about 7.25 cycles a burst, that gives back about 10,700 mem cycles a frame
+nominal and 42,300 worst (0.26 % and 1.0 % of 4,166,667). The walker of the
+assembler still reads the packet stream in bursts of up to 32 words into a buffer of
+64 words, which this change does not touch.
+
+```
+python3 -m pytest -q tests/test_rtl_slot.py                 # 8 passed
+python3 -m pytest -q tests/test_rtl_alloc_channel.py        # 7 passed
+python3 -m pytest -q tests/test_top.py -k "test_case_verilator and (smoke or four_channels)"
+                                                            # 2 passed
+```
+
+`slot_stream_tb` also passed in Icarus with 30 % stalls. The top-level cases ran
+on a working tree that holds changes of other units as well. Not checked: the
+other top-level cases, a whole-design synthesis and the crossing check with the
+16-word FIFO, whose array is now a distributed RAM read across clocks.

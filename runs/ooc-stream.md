@@ -20,7 +20,76 @@ ends with `tools/stream_ooc.py`, which reads the Fmax lines of each log and the
 utilisation of each report, and exits with 1 when a clock misses the target or a log
 or report is missing or incomplete.
 
-## Result
+## Run queue in one block RAM, grade 7 mem paths
+
+A run entry took 40 bits, {kind 3, skip 2, count 3, data 32}, so the run queue of
+512 entries used two EBR. A literal entry never reaches past its word (skip plus
+count is at most four), so {skip, count - 1} in four bits names every literal with
+six codes to spare. The spare codes name the metadata, start, body and end
+entries, and bits 31:29 of the data word, which those entries do not read, carry
+the metadata index 4 flag, the end flag and the body skip. The walker writes the
+36-bit form, and `stream_buffer` unpacks it into the 40-bit form as the word enters
+its registered head, so the packer and its paths are unchanged. The unit uses six
+EBR instead of seven.
+
+The mem clock of the netlist of git HEAD missed its running 125 MHz on grade 7
+with both seeds (120.2 and 121.4 MHz), where run 21 reached 123.5 MHz. The RTP
+sequence number kept through a mem reset had added a 16-bit add and subtract per
+channel ahead of the enable of the kept number. Four steps were taken against the worst paths of the
+runs that followed.
+
+- The forward-step compare of the kept sequence number is registered. The
+  sequence number is set in the preamble, eight or more clocks before the datagram
+  closes, and the kept number moves only at a close, so the flag is current when
+  it is used.
+- `running` is a register kept equal to the active end state instead of a decode
+  of it, so the walker's enables start one LUT later.
+- A body word pop leaves the walker's body reserve one clock late. The reserve is
+  then larger for a clock, which only holds back credit and delays the in-flight
+  flag of the end state by a clock.
+- The three pointers of `stream_buffer` count under an enable instead of adding
+  the push, fetch or pop into the carry input.
+
+The table below gives the netlist of git HEAD and the final netlist, with the same
+tools, seeds 1 and 2. Intermediate runs of seed 1 gave 117.7 MHz (packing alone),
+120.7 MHz (with the first step) and 132.4 MHz (with the first, second and fourth
+steps, 123.6 MHz on seed 2) on grade 7 mem.
+
+| Netlist | Seed | Grade 8 mem | Grade 8 eth_tx | Grade 7 mem | Grade 7 eth_tx | COMB  | FF    | EBR |
+|---------|-----:|------------:|---------------:|------------:|---------------:|------:|------:|----:|
+| HEAD    |    1 |       134.0 |          151.1 |       120.2 |          151.1 | 7,582 | 3,288 |   7 |
+| HEAD    |    2 |       137.2 |          164.3 |       121.4 |          149.8 | 7,582 | 3,288 |   7 |
+| final   |    1 |       155.1 |          173.4 |       128.1 |          143.0 | 7,590 | 3,290 |   6 |
+| final   |    2 |       149.5 |          157.6 |       133.6 |          141.2 | 7,590 | 3,290 |   6 |
+
+Both clocks keep their running 125 MHz on both grades and seeds, and neither
+reaches the 166 MHz target. The worst grade 7 mem path of seed 1 now runs from the
+packet request state through five LUTs into the enable of the walker's context
+register, with most of the delay in routing.
+
+The Yosys counts of the two netlists are given below (LUT-eq is LUT4 + 2 x CCU2C +
+2 x TRELLIS_DPR16X4). HEAD counts 804 CCU2C against 772 in run 21 because of the
+kept sequence numbers.
+
+| Netlist | LUT4  | CCU2C | DPR16X4 | FF    | EBR | LUT-eq |
+|---------|------:|------:|--------:|------:|----:|-------:|
+| HEAD    | 4,720 |   804 |     134 | 3,288 |   7 |  6,596 |
+| final   | 4,728 |   804 |     134 | 3,290 |   6 |  6,612 |
+
+No reduction of the LUT count was reached in this round, and the goal of 4,500
+LUT-eq is missed by about 2,100. The packet-stream buffer of the walker (64 words)
+still takes bursts of at most 32 words, short of the 128-word bursts of the SDRAM
+plan, and a deeper buffer in distributed RAM or a further EBR would be needed.
+
+```
+OUT=build/memclock2/ooc-stream/s1d SEED=1 bash flow/ooc/stream.sh
+NETLIST=build/memclock2/ooc-stream/s1d/stream_top.json OUT=build/memclock2/ooc-stream/s2d \
+    SEED=2 bash flow/ooc/stream.sh
+python3 -m pytest -q tests/test_rtl_stream.py -m "not full"      # 9 passed
+python3 -m pytest -q tests/test_rtl_stream.py -m full            # 1 passed, 508 s
+```
+
+## Result of run 21
 
 The target is missed on both clocks and both grades. On grade 7 seed 1 the mem
 clock also misses its running 125 MHz (123.5 MHz). No block RAM output is on a
@@ -196,12 +265,13 @@ seeds, so a single step of less than that is not a measured gain.
 
 ## Open
 
-- 166 MHz is missed on both clocks of both grades, and the mem clock of grade 7
-  seed 1 misses its running 125 MHz (123.5 MHz). The limit is now fabric logic with
-  long routes in the walker (run entry and context) and the scheduler's datagram
-  start, not a block RAM.
-- The area goal of 4,000 LUT-eq is missed (6,510), and the LUT count is three times
+- 166 MHz is missed on both clocks of both grades. The running 125 MHz is kept on
+  both grades and seeds (worst 128.1 MHz, grade 7 mem, seed 1), with a margin that
+  is within the seed spread. The limit is fabric logic with long routes in the
+  walker (context enables and run entry) and the scheduler's datagram start.
+- The area goal of 4,500 LUT-eq is missed (6,612), and the LUT count is three times
   the plan.
+- The walker reads the packet stream in bursts of at most 32 words.
 - Only seeds 1 and 2 were run.
 - The out-of-context runs put no constraint on the unit's ports, so paths from
   `dg_ready` and the memory client inputs are timed only from their first register.
