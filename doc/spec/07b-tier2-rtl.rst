@@ -78,7 +78,7 @@ Block offsets              2,048 x 35      4 EB  bytes given to earlier layers (
                                                  on, the packet lengths of the stream; from
                                                  1,536 on, the node values of the first
                                                  sweep
-Subband ring               512 x 36        2 EB  any new passes, new passes, new bytes,
+Subband ring               512 x 36        1 EB  any new passes, new passes, new bytes,
                                                  block state and Lblock increment of the
                                                  blocks between the two sweeps
 Subband sizes              32 x 5, 16 x 5  LUT   last column and last row of every subband,
@@ -91,6 +91,9 @@ Subband hand-over          4 x 16          LUT   last column and row, precinct a
 Row registers              15 x 7, 15 x 2  FF    node folding of the first sweep, scratch
                                                  bits of the second
 =========================  ==============  ====  ============================================
+
+The subband ring is one DP16KD in its 512 x 36 pseudo dual-port mode, with one
+write port and one read port.
 
 The node values (known, newly included below, lowest zero bitplanes, 7 bits) of
 tree level k are kept in slice k - 1 of the block offset RAM, each slice being a
@@ -144,9 +147,17 @@ F      EBR outputs registered
        scratch bits written, packet sums, widths of the pass field
 W      block state and body offsets written back (commit and stream)
 X      positions of the zero-bitplane bits, op widths, pass-count
-       codeword and bits
-2      op bits of the block's ops, one op a clock
+       codeword and bits, length times the low part of its shift
+2      zero-bitplane bits and the shifted length joined to the op bits,
+       op bits of the block's ops, one op a clock
 =====  ===================================================================
+
+The length of the pass field is shifted by one MULT18X18D. The low four bits of
+the shift enter it as a power of two at stage X, and the step of 16 bits is taken
+at stage 2, because the multiplier's own delay (3.5 ns on grade 7) leaves no room
+for logic behind it in the same clock. The zero-bitplane bits of a first inclusion
+are held in a register of their own and joined to the inclusion bits at stage 2,
+because their decode takes the whole clock before it.
 
 A block gives the ops below, and every op takes one clock of stage 2. The op
 register takes an op in every clock of a sizing or commit pass. In header and
@@ -174,12 +185,14 @@ the state is a 16-way select and a 3-bit add.
 =====  ===================================================================
 Stage  Work
 =====  ===================================================================
-2      full bytes of ones at every bit position, leading ones, whether the
-       op's last partial byte is all ones, the op's length limits
-3      0xFF bytes from a full byte at every position to the end of the op
-4      for each of the 16 entry states the 0xFF bytes and the state after
-       the op
-5      state loop and the output bit total (op widths and stuffed bits)
+2      eight bits of ones at every bit position (bits past the op count
+       as ones), leading ones, the op's length limits
+3      0xFF bytes from a full byte at every position to the end of the op,
+       and whether the op's last partial byte is all ones
+4      for each of the 16 entry states the 0xFF bytes and whether the last
+       partial byte is all ones
+5      state loop (select and phase add) and the output bit total (op
+       widths and stuffed bits)
 6      packet bytes, rounded up
 =====  ===================================================================
 
@@ -332,8 +345,11 @@ require the testbench to fail.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesised with ``synth_ecp5 -nowidelut`` and placed and routed out of context
-with the static placer, the builder takes 4,052 TRELLIS_COMB cells (2,946 LUT4,
-both halves of 333 carry cells and the LUTs of 25 distributed RAMs), 1,994 FF and 7
-EBR, and reaches 157.04 and 160.57 MHz on grade 8 and 134.63 and 136.97 MHz on
-grade 7 with seeds 1 and 2, against 133 MHz (``flow/ooc/tier2.sh``,
-``runs/ooc-tier2.md``). The area target of 3,200 TRELLIS_COMB is not met.
+with the static placer, the builder takes 3,687 TRELLIS_COMB cells (2,597 LUT4,
+both halves of 327 carry cells and the LUTs of 25 distributed RAMs), 1,999 FF, 6
+EBR and one MULT18X18D, and reaches 157.43 and 154.42 MHz on grade 8 and 135.48
+and 134.10 MHz on grade 7 with seeds 1 and 2, against 133 MHz
+(``flow/ooc/tier2.sh``, ``runs/ooc-tier2.md``). The area target of 3,300
+TRELLIS_COMB is not met. The part estimate of the requirements gives the builder
+no multiplier, and the one used here shifts the length of the pass field in place
+of a barrel shifter.

@@ -150,21 +150,25 @@ module tier2_builder (
   logic [34:0] offset_write_data_held;
   logic [4:1]  node_write_held;
   logic [7:0]  node_position_held;
+  logic [4:1][6:0] node_data_held;
   logic [34:0] offset_write_merged;
-
-  always_comb begin
-    offset_write_merged = offset_write_data;
-    for (int k = 1; k <= 4; k++)
-      if (node_write[k])
-        offset_write_merged[9*(k-1) +: 7] = node_write_data[k];
-  end
 
   always_ff @(posedge clk) begin
     offset_write_held         <= offset_write && !reset;
     offset_write_address_held <= offset_write_address;
-    offset_write_data_held    <= offset_write_merged;
+    offset_write_data_held    <= offset_write_data;
     node_write_held           <= reset ? 4'd0 : node_write;
     node_position_held        <= node_write_position;
+    node_data_held            <= node_write_data;
+  end
+
+  // node data joins the offset word behind the registers, because the node
+  // fold of the first sweep leaves no room for this select before them
+  always_comb begin
+    offset_write_merged = offset_write_data_held;
+    for (int k = 1; k <= 4; k++)
+      if (node_write_held[k])
+        offset_write_merged[9*(k-1) +: 7] = node_data_held[k];
   end
 
   logic [3:0]       offset_slice_write;
@@ -185,7 +189,7 @@ module tier2_builder (
 
   tier2_ram #(.WIDTH(35), .DEPTH(2048), .SLICE(9)) offset_ram (
     .clk(clk), .write(offset_slice_write), .write_address(offset_slice_write_address),
-    .write_data(offset_write_data_held), .read(offset_read),
+    .write_data(offset_write_merged), .read(offset_read),
     .read_address(offset_slice_read_address), .read_data(offset_read_data));
 
   // ==================================================================
@@ -198,10 +202,10 @@ module tier2_builder (
   logic [8:0]  buffer_read_address;
   logic [35:0] buffer_read_data;
 
-  tier2_ram #(.WIDTH(36), .DEPTH(512), .SLICE(18)) buffer_ram (
-    .clk(clk), .write({2{buffer_write}}), .write_address({2{buffer_write_address}}),
+  tier2_ram #(.WIDTH(36), .DEPTH(512), .SLICE(36)) buffer_ram (
+    .clk(clk), .write(buffer_write), .write_address(buffer_write_address),
     .write_data(buffer_write_data), .read(buffer_read),
-    .read_address({2{buffer_read_address}}), .read_data(buffer_read_data));
+    .read_address(buffer_read_address), .read_data(buffer_read_data));
 
   // ==================================================================
   // First sweep
@@ -519,7 +523,7 @@ module tier2_builder (
       state_write_data    = {4'hF, descriptor_zero_planes};
     end
     if (control == CLEAR) begin
-      state_write         = clear_index >= 11'd2;
+      state_write         = clear_index[10:1] != 10'd0;
       state_write_address = clear_index - 11'd2;
       state_write_data    = {4'hF, clear_state};
     end
@@ -533,7 +537,7 @@ module tier2_builder (
       offset_write_data    = {16'd0, descriptor_offset};
     end
     if (control == CLEAR) begin
-      offset_write         = clear_index >= 11'd2;
+      offset_write         = clear_index[10:1] != 10'd0;
       offset_write_address = clear_index - 11'd2;
       offset_write_data    = {16'd0, table_word[18:0]};
     end
@@ -596,7 +600,8 @@ module tier2_builder (
   always_ff @(posedge clk) begin
     last_packet <= packet_count + 9'd1 == packet_total;
     last_length <= table_index - 9'd2 == packet_count;
-    clear_over  <= control == CLEAR && clear_index >= table_data && clear_index >= 11'd31;
+    clear_over  <= control == CLEAR && clear_index >= table_data &&
+                   (clear_index[10:5] != 6'd0 || clear_index[4:0] == 5'd31);
   end
   assign low_clear    = survey_start || (ready_state && stream_request_valid &&
                                                              stream_request_ready);

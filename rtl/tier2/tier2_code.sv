@@ -74,6 +74,14 @@ module tier2_code (
 
   logic advance;
 
+  // level k at or below a 3-bit level, as a table lookup, because a compare
+  // would take a carry chain
+  function automatic logic reaches(input logic [2:0] level, input int k);
+    logic [7:0] levels;
+    levels = 8'hFF << k;
+    return levels[level];
+  endfunction
+
   // ------------------------------------------------------------------
   // Stage 0 positions in the subband
   // ------------------------------------------------------------------
@@ -315,7 +323,7 @@ module tier2_code (
     stopped    = 1'b0;
     first_open = 3'd0;
     for (int k = 4; k >= 0; k--)
-      if (3'(k) <= top_unknown && !found && !stopped) begin
+      if (reaches(top_unknown, k) && !found && !stopped) begin
         if (visited[k])
           stopped = !marked[k];
         else begin
@@ -329,7 +337,7 @@ module tier2_code (
     ended       = 1'b0;
     set_visited = 5'd0;
     for (int k = 4; k >= 0; k--)
-      if (found && 3'(k) <= first_open && !ended) begin
+      if (found && reaches(first_open, k) && !ended) begin
         set_visited[k] = 1'b1;
         if (marked[k])
           ones_run = ones_run + 3'd1;
@@ -362,7 +370,7 @@ module tier2_code (
       if (exists[k] && !coded[k])
         top_uncoded = 3'(k);
     for (int k = 0; k <= 4; k++)
-      set_coded[k] = 3'(k) <= top_uncoded;
+      set_coded[k] = reaches(top_uncoded, k);
     lowered[0] = 7'(value[0]);
     for (int k = 1; k <= 4; k++)
       lowered[k] = 7'(value[k]) - 7'(k + 1);
@@ -585,7 +593,8 @@ module tier2_code (
   logic        pass_whole_x;
   logic        any_passes_x;
   logic        any_bytes_x;
-  logic [5:0]  length_shift_x;
+  logic        length_high_x;
+  logic [15:0] length_scale_x;
   logic [5:0]  head_width_x;
   logic [20:0] body_offset_x;
   logic        packet_first_x, packet_last_x, pass_last_x, nonempty_x;
@@ -599,10 +608,17 @@ module tier2_code (
   assign inclusion_width = 5'(lead_zeros_w) + 5'(ones_run_w) + 5'(stop_zero_w);
 
   // the length goes after the head when the pass field fits one op, else
-  // into an op of its own, so one shifter serves both
-  logic [6:0] pass_gap;
+  // into an op of its own, so one multiplier serves both. The head ends by
+  // bit 32 and a length takes at most 21 bits, so the gap lies between -22
+  // and 31 and six bits with a sign bit hold it.
+  logic [5:0] pass_gap;
 
-  assign pass_gap = 7'd31 - 7'(head_end_w) - 7'(length_width_w);
+  assign pass_gap = 6'd31 - head_end_w - 6'(length_width_w);
+
+  // the shift is at most 31, because a length takes at least 3 bits
+  logic [4:0] length_shift;
+
+  assign length_shift = pass_gap[5] ? 5'(6'd32 - 6'(length_width_w)) : pass_gap[4:0];
 
   // spot is node k's one in the block's first op, after the inclusion bits,
   // and leaf_end the end of the leaf's bits, both counted from the inclusion
@@ -651,10 +667,11 @@ module tier2_code (
       first_width_x     <= passes_w != 6'd0 ? leaf_end : 7'(inclusion_width);
       length_width_x    <= length_width_w;
       pass_width_x      <= head_end_w + 6'(length_width_w) + 6'd1;
-      pass_whole_x      <= !pass_gap[6];
+      pass_whole_x      <= !pass_gap[5];
       any_passes_x      <= passes_w != 6'd0;
       any_bytes_x       <= bytes_w != 16'd0;
-      length_shift_x    <= pass_gap[6] ? 6'd32 - 6'(length_width_w) : pass_gap[5:0];
+      length_high_x     <= length_shift[4];
+      length_scale_x    <= 16'd1 << length_shift[3:0];
       head_width_x      <= head_end_w + 6'd1;
       spot_x            <= spot;
       // a reference walk codes no header, so head_x carries its first word
@@ -684,6 +701,9 @@ module tier2_code (
   logic        packet_first2, packet_last2, pass_last2, nonempty2;
   logic        load2;
   logic [31:0] first_bits2, pass_bits2, length_bits2;
+  logic [31:0] plane_bits2;
+  logic        plane_on2;
+  logic        length_high2;
 
   assign load2 = valid_x && advance;
 
@@ -692,13 +712,22 @@ module tier2_code (
   logic        first_whole;
   logic        pass_whole;
   logic [31:0] inclusion_bits;
-  logic [31:0] length_placed;
 
   assign first_whole    = !(first_width_x[6] || (first_width_x[5] && first_width_x[4:0] != 5'd0));
   assign pass_whole     = pass_whole_x;
-  assign length_placed  = 32'(bytes_x) << length_shift_x;
+
+  // The length is shifted by a multiplier block, the low four bits of the
+  // shift as a power of two, and by the sixteen-bit step after it at stage
+  // 2, because the block's delay leaves no room for logic behind it. The
+  // product never passes bit 31 because the shifted length fits the op.
+  logic [31:0] length_product;
+
+  assign length_product = 32'(bytes_x) * 32'(length_scale_x);
+
+  // at most 15 zeros and 5 ones, so the bits end by bit 12 of the op
   assign inclusion_bits = (32'hFFFF_FFFF >> lead_zeros_x) &
-                          ~(32'hFFFF_FFFF >> (5'(lead_zeros_x) + 5'(ones_run_x)));
+                          ~(32'hFFFF_FFFF >> (5'(lead_zeros_x) + 5'(ones_run_x))) &
+                          32'hFFFF_F000;
 
   // zero-bitplane bits, one a coded node, decoded as four rows of eight;
   // the leaf's one is the last bit of the op, decoded from the op width
@@ -712,7 +741,7 @@ module tier2_code (
   for (genvar k = 1; k <= 4; k++) begin : decode
     logic [6:0] at;
     assign at          = spot_x[k];
-    assign spot_row[k] = 3'(k) <= top_uncoded_x && at[6:5] == 2'd0 ? 5'd1 << at[4:3] : 5'd0;
+    assign spot_row[k] = reaches(top_uncoded_x, k) && at[6:5] == 2'd0 ? 5'd1 << at[4:3] : 5'd0;
     assign spot_col[k] = 8'd1 << at[2:0];
   end
 
@@ -762,11 +791,15 @@ module tier2_code (
         first_bits2 <= head_x;
         pass_bits2  <= {11'd0, body_offset_x};
       end else begin
-        first_bits2 <= inclusion_bits |
-                       (!included_x && any_passes_x && first_whole ? plane_bits : 32'd0);
-        pass_bits2  <= head_x | (pass_whole ? length_placed : 32'd0);
+        first_bits2 <= inclusion_bits;
+        pass_bits2  <= head_x;
       end
-      length_bits2     <= length_placed;
+      // the zero-bitplane bits join the inclusion bits at stage 2, because
+      // their decode fills the clock before it
+      plane_bits2      <= plane_bits;
+      plane_on2        <= mode != MODE_REFS && !included_x && any_passes_x && first_whole;
+      length_bits2     <= length_product;
+      length_high2     <= length_high_x;
       packet_first2    <= packet_first_x;
       packet_last2     <= packet_last_x;
       pass_last2       <= pass_last_x;
@@ -853,13 +886,16 @@ module tier2_code (
   // ------------------------------------------------------------------
   logic [31:0] literal;
   logic [5:0]  literal_width;
+  logic [31:0] length_placed;
+
+  assign length_placed = length_high2 ? {length_bits2[15:0], 16'd0} : length_bits2;
 
   always_comb begin
     literal       = 32'd0;
     literal_width = 6'd0;
     case (step_now)
       STEP_INCLUSION: begin
-        literal       = first_bits2;
+        literal       = first_bits2 | (plane_on2 ? plane_bits2 : 32'd0);
         literal_width = first_whole2 ? first_width2 : 6'(inclusion_width2);
       end
       STEP_NODE: begin
@@ -867,11 +903,11 @@ module tier2_code (
         literal_width = 6'(step2[node]) + 6'd1;
       end
       STEP_PASSES: begin
-        literal       = pass_bits2;
+        literal       = pass_bits2 | (pass_whole2 ? length_placed : 32'd0);
         literal_width = pass_whole2 ? pass_width2 : head_width2;
       end
       STEP_LENGTH: begin
-        literal       = length_bits2;
+        literal       = length_placed;
         literal_width = 6'(length_width2);
       end
       STEP_ZERO:

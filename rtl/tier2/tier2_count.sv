@@ -6,9 +6,9 @@
 // width, taken straight from a register of the op source. The stuffing state
 // between ops is the fill of the current output byte (phase, counting a
 // stuffed bit) and whether its bits so far are all ones. For every one of the
-// 16 entry states the exit state and the number of 0xFF bytes in the op are
-// tabulated ahead, so the loop through the state register is a single 16-way
-// select.
+// 16 entry states the number of 0xFF bytes in the op and whether its last
+// partial byte is all ones are tabulated ahead, so the loop through the state
+// register is a 16-way select and a 3-bit add.
 module tier2_count (
   input  logic        clk,
   input  logic        reset,
@@ -47,7 +47,6 @@ module tier2_count (
   // ------------------------------------------------------------------
   // bit q of the op is literal1[31-q]; the vectors run past the op so that
   // every index below is in range
-  logic [40:0] ones8;
   logic [8:1]  prefix;
   logic [40:0] suffix;
   logic [40:0] fits8;
@@ -70,30 +69,29 @@ module tier2_count (
       reach[i] = eights_above[i >> 3] || (eights_equal[i >> 3] && ones_reach[i & 7]);
 
   always_comb begin
-    ones8 = '0;
-    for (int q = 0; q <= 24; q++)
-      ones8[q] = &literal1[31-q -: 8];
     leading = 1'b1;
     for (int e = 1; e <= 8; e++) begin
       leading   = leading && literal1[32-e];
       prefix[e] = leading;
     end
-    // bits q..31 all ones, bits past the width counting as ones; it is read
-    // only where fewer than 8 bits of the op are left, so eight bits decide
+    // bits q..q+7 all ones, bits past the width counting as ones, so that
+    // one vector gives both the 0xFF test of a full byte and the all-ones
+    // test of the last partial byte
     beyond = '1;
     for (int q = 0; q < 32; q++)
       beyond[q] = literal1[31-q] || !reach[q+1];
     suffix = '1;
     for (int q = 0; q < 32; q++)
       suffix[q] = &beyond[q +: 8];
+    // ops never pass 32 bits, so the fits are held at 0 beyond bit 32 to
+    // let the runs lose their unreachable terms
     for (int q = 0; q <= 40; q++) begin
-      fits8[q]  = reach[q+8];
-      fits15[q] = reach[q+15];
+      fits8[q]  = q + 8 <= 32 && reach[q+8];
+      fits15[q] = q + 15 <= 32 && reach[q+15];
     end
   end
 
   logic        valid2;
-  logic [40:0] ones8_2;
   logic [8:1]  prefix2;
   logic [40:0] suffix2;
   logic [40:0] fits8_2;
@@ -103,7 +101,6 @@ module tier2_count (
 
   always_ff @(posedge clk) begin
     valid2    <= valid1 && !reset;
-    ones8_2   <= ones8;
     prefix2   <= prefix;
     suffix2   <= suffix;
     fits8_2   <= fits8;
@@ -132,7 +129,7 @@ module tier2_count (
       if (!fits8_2[q]) begin
         run_count[q] = 2'd0;
         run_ones[q]  = suffix2[q];
-      end else if (ones8_2[q]) begin
+      end else if (suffix2[q]) begin
         run_count[q] = fits15_2[q] ? run_count[q+15] + 2'd1 : 2'd1;
         run_ones[q]  = fits15_2[q] && run_ones[q+15];
       end else begin
@@ -178,47 +175,32 @@ module tier2_count (
   end
 
   // ------------------------------------------------------------------
-  // Stage 4 exit state of every entry state
+  // Stage 4 0xFF count and tail of every entry state
   // ------------------------------------------------------------------
   logic [1:0] entry_count [0:15];
   logic       entry_tail  [0:15];
+  logic       entry_full  [0:15];
 
-  // entry state {phase, ones}; phase 0 is an empty byte
+  // entry state {phase, ones}; phase 0 is an empty byte. The prefix test
+  // implies that the op reaches the end of the first byte, and a run from a
+  // byte past the op is 0, so the count needs neither edge.
   always_comb
     for (int state = 0; state < 16; state++) begin
-      if (!edge8_3[state >> 1]) begin
-        entry_count[state] = 2'd0;
-        entry_tail[state]  = (state[0] || state < 2) && suffix3;
-      end else if ((state[0] || state < 2) && prefix3[8 - (state >> 1)]) begin
-        entry_count[state] = edge15_3[state >> 1] ? run_count3[15 - (state >> 1)] + 2'd1 : 2'd1;
-        entry_tail[state]  = edge15_3[state >> 1] && run_ones3[15 - (state >> 1)];
-      end else begin
+      entry_full[state] = (state[0] || state < 2) && prefix3[8 - (state >> 1)];
+      if (entry_full[state])
+        entry_count[state] = run_count3[15 - (state >> 1)] + 2'd1;
+      else
         entry_count[state] = run_count3[8 - (state >> 1)];
-        entry_tail[state]  = run_ones3[8 - (state >> 1)];
-      end
+      if (!edge8_3[state >> 1])
+        entry_tail[state] = (state[0] || state < 2) && suffix3;
+      else if (entry_full[state])
+        entry_tail[state] = edge15_3[state >> 1] && run_ones3[15 - (state >> 1)];
+      else
+        entry_tail[state] = run_ones3[8 - (state >> 1)];
     end
 
-  // exit state of every entry state: phase and all-ones flag, and the 0xFF
-  // count for the bit total; the eight phase sums are constants selected by
-  // the width, ready before the count of 0xFF bytes picks one
-  logic [2:0] entry_phase [0:15];
-  logic [2:0] phase_of [0:7][0:3];
-
-  always_comb begin
-    for (int phase = 0; phase < 8; phase++)
-      for (int extra = 0; extra < 4; extra++) begin
-        phase_of[phase][extra] = 3'd0;
-        for (int low = 0; low < 8; low++)
-          if (width3[2:0] == 3'(low))
-            phase_of[phase][extra] = 3'(phase + low + extra);
-      end
-    for (int state = 0; state < 16; state++)
-      entry_phase[state] = phase_of[state >> 1][entry_count[state]];
-  end
-
   logic       valid4;
-  logic [2:0] table_phase [0:15];
-  logic       table_ones  [0:15];
+  logic       table_tail  [0:15];
   logic [1:0] table_count [0:15];
   logic [5:0] width4;
   logic       first4, last4, nonempty4, final4;
@@ -226,8 +208,7 @@ module tier2_count (
   always_ff @(posedge clk) begin
     valid4    <= valid3 && !reset;
     for (int state = 0; state < 16; state++) begin
-      table_phase[state] <= entry_phase[state];
-      table_ones[state]  <= entry_tail[state] || entry_phase[state] == 3'd0;
+      table_tail[state]  <= entry_tail[state];
       table_count[state] <= entry_count[state];
     end
     width4    <= width3;
@@ -241,25 +222,32 @@ module tier2_count (
   // Stage 5 state loop and bit sums
   // ------------------------------------------------------------------
   // A packet starts with its 1 bit already in the first byte. The loop
-  // through the stuffing state is a single 16-way select; the output bit
-  // total (op widths and stuffed bits) follows it. The 0xFF count of each
-  // op is added with the next op, or at the packet end.
+  // selects the 0xFF count and tail flag of the entry state and adds the
+  // phase; the output bit total (op widths and stuffed bits) follows it.
+  // The 0xFF count of each op is added with the next op, or at the packet
+  // end.
   logic        ones;
   logic [3:0]  state_index;
   logic [2:0]  phase;
+  logic [2:0]  entry_phase;
+  logic [2:0]  exit_phase;
+  logic [1:0]  count_now;
   logic [1:0]  stuffed;
   logic [18:0] total_bits;
 
   assign state_index = first4 ? 4'b0011 : {phase, ones};
+  assign entry_phase = first4 ? 3'd1 : phase;
+  assign count_now   = table_count[state_index];
+  assign exit_phase  = entry_phase + width4[2:0] + 3'(count_now);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 3'd1;
       ones  <= 1'b1;
     end else if (valid4) begin
-      phase       <= table_phase[state_index];
-      ones        <= table_ones[state_index];
-      stuffed     <= table_count[state_index];
+      phase       <= exit_phase;
+      ones        <= table_tail[state_index] || exit_phase == 3'd0;
+      stuffed     <= count_now;
       total_bits  <= first4 ? 19'(width4) + 19'd1 : total_bits + 19'(width4) + 19'(stuffed);
     end
   end

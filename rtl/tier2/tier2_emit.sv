@@ -54,7 +54,7 @@ module tier2_emit (
   logic       byte_room;
   logic [2:0] choice;
 
-  assign have_byte = fill >= (short_byte ? 4'd7 : 4'd8);
+  assign have_byte = fill[3] || (short_byte && fill[2:0] == 3'd7);
   assign byte_room = byte_count != 2'd3 || word_ready;
 
   always_comb begin
@@ -86,7 +86,7 @@ module tier2_emit (
 
   assign byte_value = action == ACT_ZERO ? 8'h00 : short_byte ? {1'b0, pending[11:5]} :
                       pending[11:4];
-  assign take       = source_bits >= 6'd4 ? 3'd4 : 3'(source_bits);
+  assign take       = source_bits[5:2] != 4'd0 ? 3'd4 : 3'(source_bits);
   assign byte_push  = !deciding &&
                       (action == ACT_BYTE || action == ACT_FLUSH || action == ACT_ZERO);
 

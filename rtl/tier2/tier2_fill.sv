@@ -471,10 +471,15 @@ module tier2_fill (
   logic [2:0]  log_passes;
   logic [5:0]  excess;
 
+  // node levels below the depth, taken from a table because a compare would
+  // take a carry chain
+  logic [7:0] levels_below;
+
+  assign levels_below = ~(8'hFF << depth);
+
   always_comb begin
-    log_passes = block_passes >= 6'd32 ? 3'd5 : block_passes >= 6'd16 ? 3'd4 :
-                 block_passes >= 6'd8 ? 3'd3 : block_passes >= 6'd4 ? 3'd2 :
-                 block_passes >= 6'd2 ? 3'd1 : 3'd0;
+    log_passes = block_passes[5] ? 3'd5 : block_passes[4] ? 3'd4 : block_passes[3] ? 3'd3 :
+                 block_passes[2] ? 3'd2 : block_passes[1] ? 3'd1 : 3'd0;
     length_bits = 5'd0;
     for (int b = 0; b < 16; b++)
       if (block_bytes[b])
@@ -495,7 +500,7 @@ module tier2_fill (
       stage_leaf_last <= last_leaf;
       for (int k = 1; k <= 4; k++) begin
         stage_fresh[k]     <= (x & 4'((1 << k) - 1)) == 4'd0 && (y & 4'((1 << k) - 1)) == 4'd0;
-        stage_node_last[k] <= 3'(k) < depth &&
+        stage_node_last[k] <= levels_below[k] &&
                               ((x & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || x == across_last) &&
                               ((y & 4'((1 << k) - 1)) == 4'((1 << k) - 1) || y == down_last);
       end

@@ -4,8 +4,8 @@ The Tier-2 builder of one channel (`rtl/tier2`, top `tier2_builder`) is
 synthesized with `yosys synth_ecp5 -nowidelut` and placed and routed out of
 context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against 133 MHz (a
 third above the 100 MHz alloc clock), with the static placer and two seeds. The
-present version takes 4,052 TRELLIS_COMB, 1,994 FF and 7 EBR, and all four runs
-meet 133 MHz. It misses the area target of 3,200 TRELLIS_COMB.
+present version takes 3,687 TRELLIS_COMB, 1,999 FF, 6 EBR and one MULT18X18D, and
+all four runs meet 133 MHz. It misses the area target of 3,300 TRELLIS_COMB.
 
 ## Commands
 
@@ -15,26 +15,142 @@ by side, and prints the Fmax line and the utilisation of each run. It exits with
 output folder (default `build/tier2-rtl/ooc`).
 
 ```
-OOC_BUILD=build/tier2-area/ooc bash flow/ooc/tier2.sh                       # seed 1
-SEED=2 SKIP_SYNTH=1 OOC_BUILD=build/tier2-area/ooc bash flow/ooc/tier2.sh   # seed 2
+OOC_BUILD=build/tier2-area2/ooc bash flow/ooc/tier2.sh                       # seed 1
+SEED=2 SKIP_SYNTH=1 OOC_BUILD=build/tier2-area2/ooc bash flow/ooc/tier2.sh   # seed 2
 ```
 
 Both exited with 0. Yosys 0.69+post and nextpnr-0.11.1 were used. The lines
 below are from the four logs.
 
 ```
-grade 8 seed 1: Info: Max frequency for clock 'clk': 157.04 MHz (PASS at 133.00 MHz)
-grade 7 seed 1: Info: Max frequency for clock 'clk': 134.63 MHz (PASS at 133.00 MHz)
-grade 8 seed 2: Info: Max frequency for clock 'clk': 160.57 MHz (PASS at 133.00 MHz)
-grade 7 seed 2: Info: Max frequency for clock 'clk': 136.97 MHz (PASS at 133.00 MHz)
-Info:           TRELLIS_FF:    1994/  83640     2%
-Info:         TRELLIS_COMB:    4052/  83640     4%
+grade 8 seed 1: Info: Max frequency for clock 'clk': 157.43 MHz (PASS at 133.00 MHz)
+grade 7 seed 1: Info: Max frequency for clock 'clk': 135.48 MHz (PASS at 133.00 MHz)
+grade 8 seed 2: Info: Max frequency for clock 'clk': 154.42 MHz (PASS at 133.00 MHz)
+grade 7 seed 2: Info: Max frequency for clock 'clk': 134.10 MHz (PASS at 133.00 MHz)
+Info:               DP16KD:       6/    208     2%
+Info:           MULT18X18D:       1/    156     0%
+Info:           TRELLIS_FF:    1999/  83640     2%
+Info:         TRELLIS_COMB:    3687/  83640     4%
 ```
 
-## Area round
+## Second area round
 
-The first version and the present one are compared in the table below, against
-the targets of 3,200 TRELLIS_COMB, 2,000 FF and 7 EBR. TRELLIS_COMB counts LUT4s,
+The version before this round and the present one are compared in the table
+below, against the targets of 3,300 TRELLIS_COMB and at most 7 EBR.
+
+| Version | TRELLIS_COMB | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 4,052 | 2,946 | 333 | 25 | 1,994 | 7 | 0 | 157.04 | 160.57 | 134.63 | 136.97 |
+| present | 3,687 | 2,597 | 327 | 25 | 1,999 | 6 | 1 | 157.43 | 154.42 | 135.48 | 134.10 |
+
+Synthesised alone with the same command, the parts take the cells below.
+
+| Part | LUT4 before | LUT4 now | CCU2C before | CCU2C now | FF before | FF now |
+| --- | --- | --- | --- | --- | --- | --- |
+| tier2_code | 1,112 | 976 | 127 | 126 | 815 | 864 |
+| tier2_count | 581 | 339 | 24 | 24 | 327 | 251 |
+| tier2_fill | 480 | 479 | 68 | 68 | 372 | 376 |
+| tier2_emit | 204 | 202 | 11 | 11 | 107 | 107 |
+
+Cause. The byte count tabulated the whole exit state (phase, all-ones flag and
+0xFF count, 6 bits) for each of the 16 entry states, with a constant table of
+phase sums behind it, and formed the 0xFF test of a full byte and the all-ones
+test of the last partial byte in two separate vectors of 8-input ANDs. Its width
+decode allowed ops of up to 63 bits, so the runs of 0xFF bytes kept terms for
+bytes that no op reaches. The length of the pass field went through a 32-bit
+barrel shifter. The subband ring sat in two DP16KD of 18 bits.
+
+Fix. The count tables now hold only the 0xFF count and the tail flag of each entry
+state, and the loop adds the phase (entry phase, the low 3 bits of the width and
+the selected count) after the 16-way select. One vector of windows, with bits past
+the op counting as ones, serves both tests, because a window that the op fills is
+free of those bits. The fits of a full byte are held at 0 past bit 32. The
+count from an entry state needs no edge test, because the prefix test implies the
+first edge and a run from past the op is 0. The length is multiplied by a power of
+two (the low four bits of the shift) in one MULT18X18D, and the step of 16 bits is
+taken at stage 2, where the product arrives in a register. The ring is one DP16KD
+in its 512 x 36 pseudo dual-port mode. Compares against constants became bit
+tests or table lookups, and the inclusion bits are masked to the 20 bits they can
+reach.
+
+Two changes were made for timing only. The zero-bitplane bits are held in a
+register of their own and joined to the inclusion bits at stage 2, and the node
+data of the first sweep joins the offset word after the write registers in front
+of the block offset RAM, not before them.
+
+Removal experiments on a scratch copy of `tier2_code` (synthesis only) give the
+parts that remain largest: the zero-bitplane bits take 210 LUT4 and 20 carry cells,
+the pass-count and comma bits 132 LUT4, and the inclusion bits 61 LUT4. No
+cheaper form of the zero-bitplane bits was found that keeps one op a clock.
+
+### Runs of the second round
+
+Each row below is one synthesis and two grade-7 runs (seeds 1 and 2) with the
+same nextpnr command as `flow/ooc/tier2.sh`, made with a script in the build
+folder. The failing runs were fixed by a later row.
+
+| Step | Change | TRELLIS_COMB | FF | g7 s1 | g7 s2 | Critical path of the failing run |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1 | ring in one DP16KD | 4,057 | 1,994 | 132.40 | 137.36 | packet_count add into last_packet |
+| 2 | count tables without the phase | 3,931 | 1,949 | 137.70 | 134.46 | none |
+| 3 | one window vector, no edge tests in the count | 3,879 | 1,939 | 136.93 | 131.49 | inclusion walk into ones_run_w |
+| 4 | length through a MULT18X18D, product into a LUT and the pass bits | 3,820 | 1,950 | 120.89 | 117.72 | multiplier (3.50 ns) and three LUTs into pass_bits2 |
+| 5 | product straight into a register, 16-bit step at stage 2 | 3,765 | 1,951 | 124.44 | 138.75 | top_uncoded_x through the plane bits into first_bits2 |
+| 6 | bit tests for compares against constants | 3,746 | 1,959 | 131.93 | 138.79 | node fold and the offset word select into the write register |
+| 7 | count fits held at 0 past bit 32 (in the reach decode) | 3,703 | 1,938 | 123.20 | not run | width decode and windows into suffix2 |
+| 8 | fits held in place of reach, node data joined after the write registers | 3,689 | 1,966 | 132.29 | 139.41 | plane bits into first_bits2 |
+| 9 | plane bits in a register of their own, inclusion end registered at X | 3,726 | 2,001 | 121.89 | 124.80 | four chained adds into first_width_x and spot_x |
+| 10 | inclusion end added at X again | 3,721 | 1,999 | 136.33 | 141.84 | none |
+| 11 | inclusion bits masked to 20 bits, pass gap in 6 bits | 3,687 | 1,999 | 135.48 | 134.10 | none |
+
+Row 11 is the present version, run with `flow/ooc/tier2.sh` on both grades. A sum
+and rounding of the count in two-operand form was tried between rows 10 and 11 and
+undone, because with a correct rounding width it saved no cell. Its first form
+took the rounding sum in 4 bits, and the byte-count testbench failed on it
+(`MISMATCH packet 73 is 3 bytes, model 5`).
+
+### Cycles of the second round
+
+No stage was added in front of the op register or in the byte count, so every
+testbench case takes the cycles of the first round. The 16-layer 1080p frame
+(1,185 blocks) takes 1,520 to 2,119 cycles a sizing pass (1.28 to 1.79 cycles a
+block) and the one-layer commit 2,385, against 2,386 for 2 cycles a block plus 16.
+The 17 x 9 and 256 x 128 frames stay 10 and 1 cycles over that figure. The stream
+pass takes 260,906 to 260,943 cycles over the five orders and the survey 953.
+
+### Tests of the second round
+
+The present RTL passed the commands below, run from the repository root with
+`TIER2_BUILD` pointing into the build folder.
+
+```
+python3 -m pytest -q -m "not full" tests/test_rtl_tier2.py tests/test_rtl_alloc_channel.py   # 26 passed, 161 s
+python3 -m pytest -q -m full tests/test_rtl_tier2.py      # 2 passed, 1,062 s
+verilator --lint-only -Wall (flow/lint.vlt waivers) on rtl/tier2, and python3 tools/flow.py lint   # clean
+```
+
+The netlist of `flow/ooc/tier2.ys`, written with `write_verilog -noattr`, was also
+run in Verilator with `tb/models/ecp5_gate_models.sv` and the Yosys cell models,
+on a copy of the builder testbench without its two internal probes (the check of
+node writes against offset writes and the count of op kinds). The tiny, small and
+random cases passed, which runs the 36-bit mode of the ring RAM and the
+multiplier through the gate models.
+
+### Notes on the second round
+
+- The area target of 3,300 TRELLIS_COMB is not met (3,687, 387 over). The EBR
+  figure is 6.
+- The builder now takes one MULT18X18D, against none in the part estimate.
+- Grade 7 seed 2 closes with 0.06 ns of slack (7.46 ns against 7.52 ns) on the
+  op count of stage 2 into the hand-over queue count, and grade 7 seed 1 with
+  0.14 ns on the zero-bitplane walk into the parent term. The margin on grade 7
+  stays small and moves between paths from run to run.
+- Only the present netlist was run on grade 8.
+
+## First area round
+
+The first version and the version after this round are compared in the table
+below, against the targets of that round (3,200 TRELLIS_COMB, 2,000 FF and 7 EBR). TRELLIS_COMB counts LUT4s,
 both halves of every carry cell, the four RAM LUTs and two write LUTs of every
 distributed RAM (TRELLIS_DPR16X4), and about 300 cells that nextpnr adds beyond
 these.
@@ -42,10 +158,10 @@ these.
 | Version | TRELLIS_COMB | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | first | 4,902 | 3,410 | 382 | 65 | 2,555 | 7 | 0 | 158.53 | 142.09 | 136.41 | 134.46 |
-| present | 4,052 | 2,946 | 333 | 25 | 1,994 | 7 | 0 | 157.04 | 160.57 | 134.63 | 136.97 |
+| round 1 | 4,052 | 2,946 | 333 | 25 | 1,994 | 7 | 0 | 157.04 | 160.57 | 134.63 | 136.97 |
 
-Synthesised alone with the same command, the parts take the cells below. The top
-level takes the rest.
+Synthesised alone with the same command, the parts took the cells below. The top
+level took the rest.
 
 | Part | LUT4 first | LUT4 now | CCU2C first | CCU2C now | FF first | FF now | DPR16X4 first | DPR16X4 now |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -87,9 +203,9 @@ copy) are the largest parts left. Both serve the rule of one op a clock that kee
 2 cycles a block, and no cheaper form was found in this round, so the area target
 is missed by 852 TRELLIS_COMB.
 
-## Cycles
+### Cycles of the first round
 
-Sizing and commit passes take the same cycles as before on every testbench case
+Sizing and commit passes took the same cycles as before on every testbench case
 (1,520 to 2,119 on the 16-layer 1080p frame, 2,385 on the one-layer commit, and
 the two small frames still 1 and 10 cycles over 2 cycles a block plus 16). The
 stream pass of the 16-layer 1080p frame takes 260,906 to 260,943 cycles over the
@@ -98,9 +214,9 @@ five orders, against 233,763 to 233,777 before (2.61 ms against 2.34 ms at
 clock. The one-layer frame takes 40,412 to 40,417 against 38,079. The survey of a
 1080p frame takes 953 cycles against 425.
 
-## Tests
+### Tests of the first round
 
-The present RTL passed the commands below (run from the repository root with
+The RTL of that round passed the commands below (run from the repository root with
 `TIER2_BUILD` pointing into the build folder).
 
 ```
@@ -114,7 +230,7 @@ write of the block offset RAM fall in one clock. A scratch copy of the RTL with
 node writes left on in reference walks made it report the mismatch on the
 256 x 128 case.
 
-## Runs of the area round
+### Runs of the first round
 
 Each row below is one synthesis and two grade-7 runs (seeds 1 and 2) with the
 same nextpnr command, made with a script in the build folder. Most changes were
@@ -139,11 +255,11 @@ area steps, and the failing runs were fixed by the next row.
 | 15 | header unit as in step 12, first reference word in head_x | 4,083 | 1,992 | 133.67 | 129.82 | first_width compare into the op count |
 | 16 | op count from bit tests and registered flags | 4,052 | 1,994 | 134.63 | 136.97 | none |
 
-## Notes
+### Notes on the first round
 
-- The area target of 3,200 TRELLIS_COMB is not met (4,052). The FF and EBR
-  targets are met (1,994 and 7).
-- Grade 7 seed 1 closes with 0.09 ns of slack (7.43 ns against 7.52 ns) on the
+- The area target of 3,200 TRELLIS_COMB was not met (4,052). The FF and EBR
+  targets were met (1,994 and 7).
+- Grade 7 seed 1 closed with 0.09 ns of slack (7.43 ns against 7.52 ns) on the
   inclusion walk, the same loop as in the first version, so a later change to the
   second sweep may need another step.
 - The stream pass is 27,166 cycles longer. The latency budget of section 12 takes
