@@ -135,7 +135,7 @@ output. The RTL took {hull_cycles:,} cycles from the first input to the frame en
 Loading the entries took {build:,} cycles, two a token, and the {FULL_LAYERS} layers took
 {search_cycles:,} cycles, of which {sizing_cycles:,} were sizing and commit passes seen by
 the sizer stand-in. The stand-in takes a block word every clock, so its {sizings} passes
-({sizing_cycles / sizings:,.0f} cycles each on average) show the pool's own walk of eight
+({sizing_cycles / sizings:,.0f} cycles each on average) show the pool's own walk of sixteen
 entries a clock. The Tier-2 sizer takes about 2 clocks a block plus 16
 ({2 * summary['blocks'] + 16:,} cycles a pass here), more than this average. The {scans}
 scans would take {scan_model:,} cycles at the model's cost of ceil(E / N) + 12 each,

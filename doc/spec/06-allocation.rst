@@ -162,9 +162,10 @@ builder's RAM holds for every block its first entry index (15 bits), its entry
 count (6 bits) and the entries taken by committed layers (6 bits).
 
 Port A of every lane is written by the hull builder and by compaction, and port B
-is read by the scans. The pool is never written during sizing and commit passes,
-so their gather reads both ports of every lane, which gives 2N consecutive
-entries a cycle from any start.
+is read by every walk. The pool is never written during scans, sizing, commit and
+stream passes, so port A reads then too. A scan reads each entry on both ports,
+and a sizing, commit or stream pass reads both ports of every lane, which gives 2N
+consecutive entries of one block a cycle from any start.
 
 6.7 Floors and lossy raise
 --------------------------
@@ -323,7 +324,9 @@ candidate compares, the lane accumulators, the log2 N stages of the adder tree,
 the target compares and the choice of the next bounds, each one registered. The
 sizing cost assumes that the Tier-2 builder takes 2 cycles a block and that the
 gather reads 2N entries a cycle, so a block costs more than 2 cycles only when
-more than 4N - 1 of its entries (31 at N = 8) lie in the trial range. The Tier-2
+more than 4N - 1 of its entries (31 at N = 8) lie in the trial range. The RTL
+reads a block from its first stored entry, so a block costs more than 2 cycles
+there when it holds more than 4N stored entries (section 6.14.5). The Tier-2
 RTL is held to 2 cycles a block. The model reports these counts in
 ``AllocationStats``, and counts the pass-entry reads in bytes (6 a pass and 8 a
 block descriptor), because their time is set by the SDRAM share.
@@ -337,51 +340,62 @@ and the pool is full. The count below uses the costs of the RTL (section 6.14.5)
 at N = 8, K = 3 and C = 16,384, and a Tier-2 sizer that takes 2 clocks a block
 plus 16 (section 7.7.3).
 
-A sizing pass reads every stored entry of a block, 8 a clock, while the sizer
-takes a block every 2 clocks, and the 16-entry FIFO between them does not hide a
-long run of large blocks. Block b therefore costs max(2, ceil(n(b) / 8)) clocks.
-With 16,384 entries of at most 46 a block, the costliest pool holds 399 blocks of
-41 entries (6 windows each), one of 25 entries and 785 empty blocks, which gives
-3,968 clocks, and the start, the latency to the block port, the sizer's last 16
-clocks and the decision add 35. The count per channel is given in the table below.
+A sizing pass reads every stored entry of a block, 2N = 16 a clock, while the
+sizer takes a block every 2 clocks, and the 16-entry FIFO between them does not
+hide a long run of large blocks. Block b therefore costs max(2, ceil(n(b) / 16))
+clocks, which is 3 for a block of 33 to 46 entries and 2 for any other. With
+16,384 entries, the costliest pool holds 496 blocks of 33 entries, one of 16
+entries and 688 empty blocks, which gives 2,866 clocks, and the start, the
+latency to the block port, the sizer's last 16 clocks and the decision add 35.
+The count per channel is given in the table below.
 
 ============================================  ===============================  =========
 Stage                                         Count                            Cycles
 ============================================  ===============================  =========
 Scans                                         16 x 3 x 7 = 336, x 2,061        692,496
-Sizing passes                                 16 x 17 = 272, x 4,003           1,088,816
-Commits                                       16 x 4,003                       64,048
+Sizing passes                                 16 x 17 = 272, x 2,901           789,072
+Commits                                       16 x 2,901                       46,416
 Search starts, bisection steps, layer starts  16 x (3 x 3 + 14 x 2 + 4) + 2    658
-Search and Tier-2 sizing                                                       1,846,018
+Search and Tier-2 sizing                                                       1,528,642
 ============================================  ===============================  =========
 
-The model's cost table (section 6.11) gives 1,522,176 cycles for the same frame,
-because it counts 2 x 1,185 + 16 + 496 = 2,882 cycles a sizing pass.
+The model's cost table (section 6.11) gives 1,522,176 cycles for the same frame.
+It counts 2 x 1,185 + 16 + 496 = 2,882 cycles a sizing pass, 19 fewer than the
+RTL, and a scan one clock shorter.
 
 Hull building and the pool load run while the pass entries are read. The hull
-builder takes 2.88 cycles a pass on the synthetic 1080p frame of
-runs/alloc-cycles.md, 156,989 cycles for 54,510 records at that rate. This is
-not yet a worst-case measurement. A frame makes room in the pool at most 10
-times, because the first time comes after 16,384 stores, each later one after at
-least 4,096 more, and a frame has at most 54,510 segments. Making room takes at
-most 5 count scans (10,305 cycles), a compaction walk over 16,384 entries and
-1,186 blocks (17,213 cycles) and 24 cycles of control, 27,542 cycles in all, so
-the pool adds at most 275,420 cycles. Hull building and the pool load then take
-about 432,409 cycles, 7.9 cycles a record.
+builder takes 2.84 cycles a pass on the full-size synthetic frame and 1.93 on a
+frame with 46 passes in every block (runs/ooc-hull.md), so the worst frame's
+54,510 records take at most 154,809 cycles at the higher rate. Neither frame is
+made to merge, so merge steps are counted on top. A strict-fall merge step
+(section 6.5) keeps the merge core busy for about 15 clocks. Each step removes one stacked point and at least one point of a
+block stays, so a block of n passes takes at most n - 1 steps and a frame at
+most 54,510 - 1,185 = 53,325, which adds at most 799,875 cycles. Hull building
+therefore takes at most 954,684 cycles (9.55 ms), 17.5 cycles a record. A frame
+makes room in the pool at most 10 times, because the first time comes after
+16,384 stores, each later one after at least 4,096 more, and a frame has at most
+54,510 segments. Making room takes at most 5 count scans (10,305 cycles), a
+compaction walk over 16,384 entries and 1,186 blocks (17,213 cycles) and 24
+cycles of control, 27,542 cycles in all, so the pool adds at most 275,420
+cycles.
 
 The pass entries and block descriptors of a channel are 336,540 bytes. The SDRAM
 is assumed to give the pass-entry reads of all four channels together at least
 1.0 Gb/s (25% of the 4.0 Gb/s bus) while they run, and section 12 takes 11.1 ms
 for them from the full-size arbiter run. A record of 48 bits then arrives every
 19.2 cycles per channel when four channels share the reads (4.8 cycles when one
-has them all), so hull building keeps up with shared reads. While the pool makes
-room, its hull builder and with it the channel's reads stop, and four channels
-with the same frame stop together, which can lengthen the reads by up to 275,420
-cycles (2.75 ms). The allocation time is therefore
+has them all). Hull building, at most 17.5 cycles a record with every merge step
+counted, keeps up with the shared reads, so this limit is met. At 16 clocks a
+merge step, the figure of section 6.14.5, it takes 18.5 cycles a record and still
+keeps up. A channel that has the reads alone is held to the pace of its hull
+builder, at most 9.55 ms, which is less than the 10.77 ms of shared reads. While
+the pool makes room, its hull builder and with it the channel's reads stop, and
+four channels with the same frame stop together, which can lengthen the reads by
+up to 275,420 cycles (2.75 ms). The allocation time is therefore
 
 .. code-block:: text
 
-   T(alloc) = T(reads) + T(room) + 1,846,018 / f(alloc)
+   T(alloc) = T(reads) + T(room) + 1,528,642 / f(alloc)
 
 with T(room) between 0 (no frame fills the pool) and 2.75 ms. Two limits bound
 it. The codestream must be sent within two frame periods (66.7 ms) of the last
@@ -395,48 +409,42 @@ streams and both sums include the 0.1 ms of drain.
 ======================================  =====  =====  ======  ======  =========  =====
 Case                                    Reads  Room   Search  Tier-2  Pool free  Sent
 ======================================  =====  =====  ======  ======  =========  =====
-Assumed 1.0 Gb/s share, no room made    10.77  0      18.46   3.0     32.3       62.3
-Section 12 figures, no room made        11.1   0      18.46   3.9     33.6       63.6
-Section 12, room made by four channels  11.1   2.75   18.46   3.9     36.3       66.3
+Assumed 1.0 Gb/s share, no room made    10.77  0      15.29   3.0     29.2       59.2
+Section 12 figures, no room made        11.1   0      15.29   3.9     30.4       60.4
+Section 12, room made by four channels  11.1   2.75   15.29   3.9     33.1       63.1
 ======================================  =====  =====  ======  ======  =========  =====
 
-Every case sends the codestream within 66.7 ms. With the reads and packet
-streams measured in section 12 the pool is free 0.2 ms after the next frame is
-complete, and 3.0 ms after it when four channels with a full pool make room
-together, so the pool limit is not met in the worst case. The search count rose
-from the model's 1,522,176 cycles mainly because the sizing walk reads 8 entries
-a clock, which gives 3,968 instead of 2,866 cycles of blocks in a pass, and a scan
-takes one clock more than the model counts.
+Every case sends the codestream within 66.7 ms, and in every case the pool is
+free before the next frame is complete, so both limits are met. The tightest case
+is four channels with a full pool making room together, in which the pool is free
+33.1 ms after the last record, 0.2 ms before the next frame is complete. The
+search count is 6,466 cycles above the model's 1,522,176, for the longer sizing
+passes and scans and the 658 clocks of control that the model does not count.
 
 The table below gives the worst case at 100 MHz for other lane and candidate
 counts, with the same per-stage costs scaled to N (scan ceil(16,384 / N) + 13,
-block cost max(2, ceil(n(b) / N)) in a sizing pass) and the section 12 figures
-without room made. At N = 16 no block costs more than 3 clocks in a sizing pass.
+block cost max(2, ceil(n(b) / 2N)) in a sizing pass) and the section 12 figures
+without room made. At N = 16 no block costs more than 2 clocks in a sizing pass.
 
 ==  ==  =====  ==========  ===========  =========  ===========
 N   K   Scans  Scan        Sizing pass  Search     Pool free
 ==  ==  =====  ==========  ===========  =========  ===========
-8   1   14     2,061       4,003        2,538,514  40.5 ms
-8   3   7      2,061       4,003        1,846,018  33.6 ms
-8   7   5      2,061       4,003        1,648,162  31.6 ms
-16  3   7      1,037       2,901        1,184,578  27.0 ms
+8   1   14     2,061       2,901        2,221,138  37.3 ms
+8   3   7      2,061       2,901        1,528,642  30.4 ms
+8   7   5      2,061       2,901        1,330,786  28.4 ms
+16  3   7      1,037       2,405        1,041,730  25.5 ms
 ==  ==  =====  ==========  ===========  =========  ===========
 
-K = 1 misses the pool limit by far. K = 7 and N = 16 meet it, each for about twice
-the scan datapath of section 6.14.3 (K compares a lane and K adder trees of N
-leaves, or a second read port with its own compares and leaves). N = 8 and K = 3
-are used, with the pool limit missed in the worst case.
+K = 1 misses the pool limit. K = 7 and N = 16 would leave more margin, each for
+about twice the scan datapath of section 6.14.3 (K compares a lane and K adder
+trees of N leaves, or twice the lanes with their compares and leaves). N = 8 and
+K = 3 are used.
 
 The alloc clock is 100 MHz on both grades, CLKOS3 of the PLL with its 500 MHz VCO
-divided by 5. The next divider, 83.3 MHz, would take 22.2 ms for the search
+divided by 5. The next divider, 83.3 MHz, would take 18.3 ms for the search
 alone. On grade 7 the clock stays the same and the two feedback loops are carried
 by structure. Every stage of the scan loop is registered and the bounds are fed
 back once a scan, and the hull compare needs one iteration for up to three pops.
-The hull stage also has slack against the reads. A block of n passes has at most
-4n / 3 compare iterations, 72,680 in the frame, and the block ends and floor steps
-take at most 110,461 cycles, so a compare loop of 4 cycles an iteration and the
-pool's 275,420 cycles of making room would take 4 x 72,680 + 110,461 + 275,420 =
-676,601 cycles (6.8 ms), inside the 10.77 ms of reads.
 
 The pool capacity is 16,384 entries, 32 EBR a channel and 128 for the device. A
 frame takes no lossy raise as long as, at every compaction, the stored entries

@@ -25,11 +25,10 @@ compare iteration every ten clocks. The interleave depth is therefore 10, with 8
 blocks. The control of a context (49 bits) holds the pass index and count, the
 stack depth, the numbers of cached points and of stacked points below them, the
 valid flag of the next pass P and the read request of the turn. The points of a
-context are P and the top four stacked points (350 bits). They are written into
-a context RAM of distributed memory (16 words) as the context leaves stage 9,
-held in a register for the compare operands of stage 0, and read from the RAM
-again in stage 9 of the next turn, so no other stage carries them. The stages
-are given in the table below.
+context are P and the top four stacked points (350 bits). They go round the ring
+in plain registers beside the control, although only stages 0 and 9 use them,
+because a 16-word distributed RAM of that width takes about 530 TRELLIS_COMB and
+the registers take none. The stages are given in the table below.
 
 =====  ==================================================================
 Stage  Work
@@ -47,9 +46,15 @@ Stage  Work
 7      pops as the leading run of true flags, end of the pass, push
 8      new depth, cache selects, readiness of the next passes, end of the
        block
-9      points read from the context RAM, new cache and next point, block
-       start, read request of the next turn
+9      new cache and next point, block start, read request of the next
+       turn
 =====  ==================================================================
+
+Stage 8 registers the cache selects one-hot, so each new cached point in stage
+9 is an AND-OR of the points that can reach its position. Cache position k takes
+P (position 0 only), cached point k - 1 or one of those below it, or the point
+that the read path fetched. A block start selects nothing for position 0, which
+gives the origin.
 
 Unit j compares the cached point j with point j + 1 below it, so the three
 results of a turn never depend on each other (section 6.2). A turn that pops all
@@ -73,9 +78,13 @@ reads P itself in the next turn.
 
 The weighting multiplies d by W in two MULT18X18D, adds the two products and
 accumulates D(i) in 54 bits, five clocks from the input to the point buffer.
-Every MULT18X18D of the unit uses its own input and output registers, because a
-route between a fabric register and a DSP block can take 2.5 ns on grade 7. A
-block start waits until the next slot in turn is free, so blocks enter the slots
+The code pipeline takes the 16-bit window around the leading one of dD and of
+dL and shifts it left by 7 - m in a MULT18X18D, m being the position of the
+leading one within its byte, so the seven bits below the leading one land in
+bits 14 to 8 of the product. The unit therefore has 22 MULT18X18D. Every
+MULT18X18D of the unit uses its own input and output registers, because a route
+between a fabric register and a DSP block can take 2.5 ns on grade 7. A block
+start waits until the next slot in turn is free, so blocks enter the slots
 in block order. The start fields, the pass count received and the final depth
 of each slot are small distributed RAMs with one writer each. The point buffer,
 the stack index RAM and the histogram are EBR blocks, and every EBR output goes
@@ -103,8 +112,9 @@ last point of a block the merged segments go to the histogram stage, one a
 clock, and the block's slot is free one clock later.
 
 The histogram stage takes four clocks a segment. It adds the segment's bytes to
-its bin, updates the sum A of section 6.7 and the margin A - hist(F + 1), and steps
-the floor while the margin exceeds the budget total, four clocks a step. A
+its bin and, when the bin is above F + 1, to the margin, which is the byte sum
+of the bins above F + 1. It steps the floor while the margin exceeds the budget
+total, four clocks a step, and each step takes the new bin F + 1 off the margin. A
 segment whose bin is above F leaves as a pool entry with F + 1 after its own
 update. The head register of the segment FIFO is refilled only once it is
 empty, which costs one clock between two block end tokens. After the frame end
@@ -145,7 +155,8 @@ end with out_count = 0. The next frame may start once the frame end has left.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pool has N = 8 lanes of 2,048 entries, each lane four 2048 x 9 EBR used as a
-dual-port RAM. Port A only writes and port B only reads. Entry e sits in lane e
+dual-port RAM. Port B only reads. Port A writes, and reads during scans, sizing,
+commit and stream walks, in which the pool is never written. Entry e sits in lane e
 mod N at address e div N (section 6.6), and a count table (one EBR) keeps the
 stored entry count of every block. The write port is registered, so an entry
 reaches its lane one clock after the pool accepts it. The pool takes a token at
@@ -154,45 +165,53 @@ is tested against are registers. The hull builder sends at most one entry every
 four clocks (section 6.14.1).
 
 Every read of the pool is a walk, which reads a window of consecutive entries a
-clock through port B of every lane. Lane j reads the window's base row when j is
-at or above the offset of the window's first entry, and the next row otherwise.
-A walk starts one clock after it is requested. The three kinds of walk are given
-in the table below, n(b) being the stored entries of block b.
+clock. Lane j reads the window's base row on port B when j is at or above the
+offset of the window's first entry, and the next row otherwise, so port B gives
+the window's first N places. In a sizing, commit or stream walk port A of lane j
+reads the row after that, which gives places N to 2N - 1, and in a scan it reads
+the same row as port B. A walk starts one clock after it is requested. The three
+kinds of walk are given in the table below, n(b) being the stored entries of
+block b.
 
 ==========================  ======================================  ======  ===========================
 Walk                        Entries                                 Window  Clocks
 ==========================  ======================================  ======  ===========================
 Scan                        all E stored entries as one run         N       ceil(E / N)
-Sizing, commit or stream    blocks in canonical order, counts read  N       max(1, ceil(n(b) / N)) a
+Sizing, commit or stream    blocks in canonical order, counts read  2N      max(1, ceil(n(b) / 2N)) a
                             ahead into a four-entry queue                   block
 Compaction                  every block seen and the open block     1       max(1, n(b)) a block
 ==========================  ======================================  ======  ===========================
 
-Port B of every lane reads through the output register of its EBR, two clocks from
-address to word, because a DP16KD output without that register arrives 5.1 ns
-after the clock on grade 7. Yosys does not infer the output register, so
+Both ports of every lane read through the output registers of its EBR, two clocks
+from address to word, because a DP16KD output without that register arrives
+5.1 ns after the clock on grade 7. Yosys does not infer the output register, so
 ``pool_lane`` instantiates the four DP16KD of a lane under ``SYNTHESIS`` and
-models them in simulation. Each lane compares its code with three thresholds as
-the word leaves the EBR, and each of three adder trees takes one 16-bit leaf a
-lane a clock later. A leaf whose mask is false is cleared through the reset of its
-flip-flops, and every mask is one LUT after the registered compare results. The
-trees are registered at every level, since Yosys merges chained adders into a
-compressor tree of LUTs, which costs more than the registers. A compare is written
-as the borrow of a subtraction, which maps to the carry chain alone. The uses of
-the trees are given in the table below.
+models them in simulation. Port A carries the registered write address whenever
+no walk reads through it. Each lane compares the code of its port B word with
+c(1) and c(2), or t and t(l-1), and the code of its port A word with c(3), or t
+and t(l-1), as the words leave the EBR. The results are registered with the
+words, and in a walk they are first reduced to the range test t < code <=
+t(l-1) of each word. Each of three adder trees takes one 16-bit leaf a lane a
+clock later. A leaf whose mask is false is cleared through the reset of its
+flip-flops, and every mask is at most two LUTs after the registered compare
+results. The trees are registered at every level, since Yosys merges chained
+adders into a compressor tree of LUTs, which costs more than the registers. A
+compare is written as the borrow of a subtraction, which maps to the carry chain
+alone. The uses of the trees are given in the table below.
 
-==============  ===============  ===================  ==============  ========================
-Walk            Thresholds       Tree 0               Tree 1          Tree 2
-==============  ===============  ===================  ==============  ========================
-Scan            c(1), c(2),      lengths above c(1)   lengths above   lengths above c(3)
-                c(3)                                  c(2)
-Raise scan      64 b(j) - 1      1 an entry above     as tree 0       as tree 0
+==============  ===============  ===================  ===================  ==========================
+Walk            Thresholds       Tree 0 (port B)      Tree 1 (port A)      Tree 2
+==============  ===============  ===================  ===================  ==========================
+Scan            c(1), c(2),      lengths above c(1)   lengths above c(2)   lengths above c(3)
+                c(3)
+Raise scan      64 b(j) - 1      1 an entry above     as tree 0            as tree 0
                                  the first bin
-Sizing, commit  t, t(l-1), t     lengths above t      lengths above   passes above t (bits
-or stream                                             t(l-1)          5:0) and above t(l-1)
-                                                                      (bits 11:6)
-Compaction      none             length               code            pass count
-==============  ===============  ===================  ==============  ========================
+Sizing, commit  t, t(l-1), t     lengths in range     lengths in range     passes in range, port B
+or stream                                                                  (bits 5:0) and port A
+                                                                           (bits 11:6)
+Compaction      none             length               code bits 13:10      code bits 9:0 (bits 15:6)
+                                                      (bits 3:0)           and pass count (bits 5:0)
+==============  ===============  ===================  ===================  ==========================
 
 A scan therefore sums every stored entry above its candidate. The bytes above
 t(l-1), which are the body bytes of the committed layers, are added to the target
@@ -206,8 +225,8 @@ the next.
 
 A walk window holds entries of one block, and a block has at most 46 passes and
 65,535 bytes. The window's bytes and passes of t < code <= t(l-1) are therefore
-the differences of the tree outputs, and the two 6-bit pass fields of tree 2 never
-carry into each other. The block's pass and byte sums go to the sizer through a
+the sums of the two byte trees and of the two 6-bit pass fields of tree 2, and
+those fields never carry into each other. The block's pass and byte sums go to the sizer through a
 16-entry FIFO, and the sum of all the bytes is S(l, t).
 
 When a kept entry meets a full pool, the pool makes room. Count scans (section
@@ -329,7 +348,7 @@ Making room                at most 5 count scans, then the sum of max(1,
                            n(b)) over the blocks seen and the open block,
                            and 24 to start and drain
 Scan                       ceil(E / 8) + 13
-Sizing or commit pass      6 to start, sum of max(1, ceil(n(b) / 8)), 10 to
+Sizing or commit pass      6 to start, sum of max(1, ceil(n(b) / 16)), 10 to
                            the block port, the sizer's own clocks, 3 to
                            decide
 Bisection step             2 before its sizing pass
@@ -340,9 +359,10 @@ Four figures exceed the cost model of section 6.11. A scan takes one clock more
 than ceil(E / N) + 12, for the registered compare results. Making room moves one
 entry a clock, so a compaction takes about E + B clocks instead of ceil(E / N) +
 B, and the count scans come on top. A sizing pass reads all n(b) entries of a
-block, N = 8 a clock through one port, while the model counts 2N = 16 from the
-first uncommitted entry, so a block of 17 or more stored entries takes more than
-the sizer's 2 clocks. Section 6.12 counts the worst case with these costs. The
+block, 2N = 16 a clock, while the model counts 16 a clock from the first
+uncommitted entry, so a block of 33 or more stored entries takes more than the
+sizer's 2 clocks even when few of them are in the trial range. Section 6.12
+counts the worst case with these costs. The
 stack stage serves the slots in a fixed turn, so a long block holds its slot while
 the input needs that slot again after seven shorter blocks, and frames with mixed
 block lengths take more than the model's count of one clock an iteration. Hull

@@ -2,11 +2,12 @@
 // block_walk.sv : pool read windows, block counts, per-block sums
 // ============================================================================
 
-// A window of consecutive entries is read a clock through port B of every
-// lane. A scan reads all scan_count entries as one run, LANES a window. A
-// sizing or stream walk visits blocks in canonical order, up to LANES
-// entries of one block a window and one window at least a block. A
-// compaction walk takes one entry a window.
+// A window of consecutive entries is read a clock. A scan reads all
+// scan_count entries as one run, LANES a window, and port A of every lane
+// reads the same word as port B. A sizing or stream walk visits blocks in
+// canonical order, up to 2 LANES entries of one block a window through both
+// ports and one window at least a block. A compaction walk takes one entry a
+// window through port B, while port A writes.
 module block_walk #(
   parameter int LANES = 8,
   parameter int ADDRESS_BITS = 11,
@@ -29,8 +30,11 @@ module block_walk #(
   output logic [10:0]                           count_address,
   input  logic [5:0]                            count_data,
 
-  output logic [LANES*ADDRESS_BITS-1:0]         address,
-  output logic [LANES-1:0]                      lane_valid,
+  input  logic [ADDRESS_BITS-1:0]               write_address,
+  output logic [LANES*ADDRESS_BITS-1:0]         address_a,
+  output logic [LANES*ADDRESS_BITS-1:0]         address_b,
+  output logic [LANES-1:0]                      lane_valid_a,
+  output logic [LANES-1:0]                      lane_valid_b,
   output logic                                  lane_row,
 
   output logic                                  row_tag,
@@ -129,7 +133,7 @@ module block_walk #(
   localparam logic [1:0] WALK_ISSUE = 2'd2;
 
   logic [1:0]            walk_state;
-  logic                  scanning, one_entry;
+  logic                  scanning, one_entry, wide;
   logic [10:0]           current_block;
   logic [INDEX_BITS-1:0] current_first;
   logic [INDEX_BITS:0]   current_left;
@@ -141,17 +145,19 @@ module block_walk #(
   logic                  issue;
   logic [INDEX_BITS:0]   window_count;
   logic [INDEX_BITS:0]   window_size;
-  logic [LANE_BITS:0]    lane_count;
+  logic [LANE_BITS+1:0]  lane_count;
   logic                  left_short;
   logic [10:0]           block_next;
 
   // window_last follows current_left as a register. A window never holds
-  // more than LANES entries, so the lane valid flags need only its low bits.
-  assign window_size  = one_entry ? (INDEX_BITS+1)'(1) : (INDEX_BITS+1)'(LANES);
+  // more than 2 LANES entries, so the lane valid flags need only its low bits.
+  assign window_size  = one_entry ? (INDEX_BITS+1)'(1) :
+                        scanning  ? (INDEX_BITS+1)'(LANES) : (INDEX_BITS+1)'(2 * LANES);
   assign window_count = window_last ? current_left : window_size;
-  assign lane_count   = window_last ? current_left[LANE_BITS:0] : window_size[LANE_BITS:0];
-  assign left_short   = current_left[INDEX_BITS:LANE_BITS+2] == '0 &&
-                        current_left[LANE_BITS+1:0] <= (LANE_BITS+2)'(one_entry ? 2 : 2 * LANES);
+  assign lane_count   = window_last ? current_left[LANE_BITS+1:0] : window_size[LANE_BITS+1:0];
+  assign left_short   = current_left[INDEX_BITS:LANE_BITS+3] == '0 &&
+                        current_left[LANE_BITS+2:0] <=
+                        (LANE_BITS+3)'(one_entry ? 2 : scanning ? 2 * LANES : 4 * LANES);
   assign block_next   = current_block + 11'd1;
   assign issue        = walk_state == WALK_ISSUE && !reserved[OUTPUT_LOG2];
   assign advance      = issue && window_last && !scanning && !one_entry;
@@ -170,6 +176,7 @@ module block_walk #(
           if (begin_walk) begin
             scanning      <= begin_scan;
             one_entry     <= begin_single;
+            wide          <= !begin_scan && !begin_single;
             current_block <= begin_block;
             block_final   <= begin_scan || block_total - begin_block == 11'd1;
             current_first <= begin_entry;
@@ -184,7 +191,7 @@ module block_walk #(
         WALK_LOAD:
           if (queue_count != 3'd0) begin
             current_left <= (INDEX_BITS+1)'(queue[queue_read]);
-            window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(LANES));
+            window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(2 * LANES));
             walk_state   <= WALK_ISSUE;
           end
         WALK_ISSUE:
@@ -197,7 +204,7 @@ module block_walk #(
                 walk_state <= WALK_IDLE;
               else if (queue_count != 3'd0) begin
                 current_left <= (INDEX_BITS+1)'(queue[queue_read]);
-                window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(LANES));
+                window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(2 * LANES));
               end else
                 walk_state <= WALK_LOAD;
             end else begin
@@ -214,34 +221,63 @@ module block_walk #(
   // Lane addresses
   // ------------------------------------------------------------------
   // Lane j holds the window entry at the base row when j is at or above the
-  // start offset, and at the next row otherwise.
+  // start offset, and at the next row otherwise. Port B reads that entry. In
+  // a wide window port A reads the lane's entry LANES places further, one row
+  // on, and in a scan the same entry as port B. Otherwise port A carries the
+  // registered write address of the pool.
   logic [ADDRESS_BITS-1:0] base, base_next;
-  logic [LANES-1:0]        next_row;
-  logic [LANES-1:0]        valid1;
+  logic [ADDRESS_BITS-1:0] base_a, base_next_a;
+  logic [LANES-1:0]        next_row, next_row_a;
+  logic [LANES-1:0]        valid1, valid1_a;
   logic                    issue1;
+  logic                    reading_a;
   logic [LANE_BITS-1:0]    offset;
+  logic [ADDRESS_BITS-1:0] row;
+  logic [LANES-1:0]        fill, leading;
+  logic [2*LANES-1:0]      turned;
+  logic                    full;
 
-  assign offset = current_first[LANE_BITS-1:0];
+  assign offset    = current_first[LANE_BITS-1:0];
+  assign row       = current_first[INDEX_BITS-1:LANE_BITS];
+  assign reading_a = walk_state != WALK_IDLE && !one_entry;
+
+  // Lane j takes window place (j - offset) mod LANES on its first row. The
+  // places below the count are a mask rotated by the offset, which costs
+  // fewer cells than a compare a lane.
+  assign fill   = ~({LANES{1'b1}} << lane_count[LANE_BITS-1:0]);
+  assign turned = {fill, fill} << offset;
+  assign full   = lane_count[LANE_BITS+1:LANE_BITS] != 2'd0;
+  assign leading = ~({LANES{1'b1}} << offset);
 
   always_ff @(posedge clk) begin
-    issue1    <= issue && !reset;
-    base      <= current_first[INDEX_BITS-1:LANE_BITS];
-    base_next <= current_first[INDEX_BITS-1:LANE_BITS] + 1'b1;
+    issue1      <= issue && !reset;
+    base        <= row;
+    base_next   <= row + 1'b1;
+    base_a      <= reading_a ? row + ADDRESS_BITS'(wide) : write_address;
+    base_next_a <= row + ADDRESS_BITS'(wide) + 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
-      next_row[lane] <= LANE_BITS'(lane) < offset;
-      valid1[lane]   <= (LANE_BITS+1)'(LANE_BITS'(LANE_BITS'(lane) - offset)) < lane_count;
+      logic below;
+      below = turned[LANES + lane];
+      next_row[lane]   <= leading[lane];
+      next_row_a[lane] <= leading[lane] && reading_a;
+      valid1[lane]     <= full || below;
+      valid1_a[lane]   <= reading_a && (wide ? lane_count[LANE_BITS+1] || (lane_count[LANE_BITS] && below)
+                                             : full || below);
     end
   end
 
   always_comb
-    for (int lane = 0; lane < LANES; lane++)
-      address[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row[lane] ? base_next : base;
+    for (int lane = 0; lane < LANES; lane++) begin
+      address_b[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row[lane] ? base_next : base;
+      address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row_a[lane] ? base_next_a : base_a;
+    end
 
   // the valid lanes follow the address by a clock and meet the lane words
   // in the next register of the datapath
   always_ff @(posedge clk) begin
-    lane_valid <= valid1;
-    lane_row   <= issue1 && !reset;
+    lane_valid_b <= valid1;
+    lane_valid_a <= valid1_a;
+    lane_row     <= issue1 && !reset;
   end
 
   // ------------------------------------------------------------------

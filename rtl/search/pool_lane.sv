@@ -2,43 +2,46 @@
 // pool_lane.sv : one lane of the hull pool, dual-port EBR
 // ============================================================================
 
-// Port A only writes and port B only reads. Four 2048 x 9 blocks make a lane
-// of 2,048 entries with both ports 36 bits wide. A read word leaves the block's
-// output register two clocks after its address, because an EBR output without
-// that register arrives 5.1 ns after the clock on grade 7. Synthesis does not
-// infer the output register, so the blocks are instantiated.
+// Port A writes, and reads while nothing is written. Port B only reads. Four
+// 2048 x 9 blocks make a lane of 2,048 entries with both ports 36 bits wide. A
+// read word leaves the block's output register two clocks after its address,
+// because an EBR output without that register arrives 5.1 ns after the clock
+// on grade 7. Synthesis does not infer the output register, so the blocks are
+// instantiated.
 module pool_lane #(
   parameter int ADDRESS_BITS = 11
 ) (
   input  logic                    clk,
   input  logic                    write,
-  input  logic [ADDRESS_BITS-1:0] write_address,
+  input  logic [ADDRESS_BITS-1:0] address_a,
   input  logic [35:0]             write_data,
-  input  logic [ADDRESS_BITS-1:0] read_address,
-  output logic [35:0]             read_data
+  output logic [35:0]             read_data_a,
+  input  logic [ADDRESS_BITS-1:0] address_b,
+  output logic [35:0]             read_data_b
 );
 
 `ifdef SYNTHESIS
 
   logic [10:0] row_a, row_b;
 
-  assign row_a = 11'(write_address);
-  assign row_b = 11'(read_address);
+  assign row_a = 11'(address_a);
+  assign row_b = 11'(address_b);
 
   initial
     if (ADDRESS_BITS > 11)
       $error("pool_lane: at most 2,048 entries a lane");
 
   for (genvar part = 0; part < 4; part++) begin : blocks
-    logic [8:0] data_in, data_out;
+    logic [8:0] data_in, data_a, data_out;
 
     assign data_in = write_data[9*part +: 9];
-    assign read_data[9*part +: 9] = data_out;
+    assign read_data_a[9*part +: 9] = data_a;
+    assign read_data_b[9*part +: 9] = data_out;
 
     DP16KD #(
       .DATA_WIDTH_A(9),
       .DATA_WIDTH_B(9),
-      .REGMODE_A   ("NOREG"),
+      .REGMODE_A   ("OUTREG"),
       .REGMODE_B   ("OUTREG"),
       .RESETMODE   ("SYNC"),
       .WRITEMODE_A ("NORMAL"),
@@ -59,8 +62,9 @@ module pool_lane #(
       .DIA4 (data_in[4]), .DIA3(data_in[3]), .DIA2(data_in[2]), .DIA1(data_in[1]),
       .DIA0 (data_in[0]),
       .DOA17(), .DOA16(), .DOA15(), .DOA14(), .DOA13(), .DOA12(), .DOA11(), .DOA10(),
-      .DOA9 (), .DOA8(), .DOA7(), .DOA6(), .DOA5(), .DOA4(), .DOA3(), .DOA2(),
-      .DOA1 (), .DOA0(),
+      .DOA9 (), .DOA8(data_a[8]), .DOA7(data_a[7]), .DOA6(data_a[6]),
+      .DOA5 (data_a[5]), .DOA4(data_a[4]), .DOA3(data_a[3]), .DOA2(data_a[2]),
+      .DOA1 (data_a[1]), .DOA0(data_a[0]),
       .CLKB (clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
       .CSB2 (1'b0), .CSB1(1'b0), .CSB0(1'b0),
       .ADB13(row_b[10]), .ADB12(row_b[9]), .ADB11(row_b[8]), .ADB10(row_b[7]),
@@ -81,15 +85,17 @@ module pool_lane #(
 `else
 
   logic [35:0] words [0:(1 << ADDRESS_BITS)-1];
-  logic [35:0] latch;
+  logic [35:0] latch, latch_a;
 
   always_ff @(posedge clk)
     if (write)
-      words[write_address] <= write_data;
+      words[address_a] <= write_data;
 
   always_ff @(posedge clk) begin
-    latch     <= words[read_address];
-    read_data <= latch;
+    latch       <= words[address_b];
+    read_data_b <= latch;
+    latch_a     <= words[address_a];
+    read_data_a <= latch_a;
   end
 
 `endif

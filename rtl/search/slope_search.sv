@@ -125,17 +125,18 @@ module slope_search #(
   // ==================================================================
   logic                          lane_write [0:LANES-1];
   logic                          lane_write_r [0:LANES-1];
-  logic [ADDRESS_BITS-1:0]       write_address, write_address_r;
+  logic [ADDRESS_BITS-1:0]       write_address;
   logic [35:0]                   write_data, write_data_r;
-  logic [LANES*ADDRESS_BITS-1:0] read_address;
-  logic [LANES*36-1:0]           read_data;
+  logic [LANES*ADDRESS_BITS-1:0] address_a, address_b;
+  logic [LANES*36-1:0]           read_data_a, read_data_b;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : pool
     pool_lane #(.ADDRESS_BITS(ADDRESS_BITS)) storage (
       .clk(clk), .write(lane_write_r[lane]),
-      .write_address(write_address_r), .write_data(write_data_r),
-      .read_address(read_address[lane*ADDRESS_BITS +: ADDRESS_BITS]),
-      .read_data(read_data[lane*36 +: 36]));
+      .address_a(address_a[lane*ADDRESS_BITS +: ADDRESS_BITS]), .write_data(write_data_r),
+      .read_data_a(read_data_a[lane*36 +: 36]),
+      .address_b(address_b[lane*ADDRESS_BITS +: ADDRESS_BITS]),
+      .read_data_b(read_data_b[lane*36 +: 36]));
   end
 
   logic [5:0]  count_table [0:2047];
@@ -236,7 +237,7 @@ module slope_search #(
   logic                          walk_busy;
   logic [10:0]                   walk_block;
   logic [ADDRESS_BITS+LANE_BITS-1:0] walk_entry;
-  logic [LANES-1:0]              lane_valid;
+  logic [LANES-1:0]              lane_valid_a, lane_valid_b;
   logic                          lane_row;
   logic                          row_tag, row_last, row_entry;
   logic [15:0]                   row_bytes;
@@ -259,7 +260,8 @@ module slope_search #(
     .scan_count(stored), .block_total(walk_total),
     .walk_block(walk_block), .walk_entry(walk_entry), .busy(walk_busy),
     .count_address(count_read_address), .count_data(count_read_data),
-    .address(read_address), .lane_valid(lane_valid), .lane_row(lane_row),
+    .write_address(write_address), .address_a(address_a), .address_b(address_b),
+    .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
     .row_tag(row_tag), .row_last(row_last), .row_entry(row_entry),
     .row_bytes(row_bytes), .row_passes(row_passes),
     .body_bytes(body_bytes),
@@ -270,7 +272,8 @@ module slope_search #(
 
   threshold_scan #(.LANES(LANES)) scan (
     .clk(clk), .reset(reset),
-    .read_data(read_data), .lane_valid(lane_valid), .lane_row(lane_row),
+    .read_data_a(read_data_a), .read_data_b(read_data_b),
+    .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
     .thresholds(scan_thresholds), .walk(walk_flag), .compact(compact_flag),
     .count_entries(raise_mode), .clear(scan_clear), .floor(compact_floor),
     .sums(sums), .row_bytes(row_bytes), .row_passes(row_passes), .row_code(row_code),
@@ -433,12 +436,20 @@ module slope_search #(
 
 `ifndef SYNTHESIS
   // Port B of a lane must never read the word port A writes in the same
-  // clock, because a DP16KD gives no defined word for that read.
-  always @(posedge clk)
-    for (int lane = 0; lane < LANES; lane++)
+  // clock, because a DP16KD gives no defined word for that read. Port A
+  // carries the write address only while no walk reads through it.
+  logic port_a_read;
+
+  always @(posedge clk) begin
+    port_a_read <= walk.reading_a;
+    for (int lane = 0; lane < LANES; lane++) begin
       if (lane_write_r[lane] && walk.issue1 && walk.valid1[lane] &&
-          read_address[lane*ADDRESS_BITS +: ADDRESS_BITS] == write_address_r)
+          address_b[lane*ADDRESS_BITS +: ADDRESS_BITS] == address_a[lane*ADDRESS_BITS +: ADDRESS_BITS])
         $error("compaction reads the word it writes");
+      if (lane_write_r[lane] && port_a_read)
+        $error("a pool write meets a port A read");
+    end
+  end
 `endif
 
   // ==================================================================
@@ -472,12 +483,12 @@ module slope_search #(
   end
 
   // The write port is registered, so a stored entry reaches its lane one
-  // clock after it is accepted.
+  // clock after it is accepted. The walk registers the write address with
+  // its port A read rows.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++)
       lane_write_r[lane] <= lane_write[lane] && !reset;
-    write_address_r <= write_address;
-    write_data_r    <= write_data;
+    write_data_r <= write_data;
   end
 
   // ==================================================================

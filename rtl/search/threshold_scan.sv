@@ -2,23 +2,27 @@
 // threshold_scan.sv : lane compares, masked adder trees, candidate sums
 // ============================================================================
 
-// Tree k sums the lane values that its mask lets through. In a scan lane j
-// passes its length to tree k when code > thresholds[k], so every sum counts
-// all stored entries above its candidate. A walk runs with thresholds t,
-// t(l-1) and t, and its row word is the difference of the entries above t
-// and those above t(l-1): bytes from trees 0 and 1, passes from two 6-bit
-// fields of tree 2. In a compaction the window holds one entry, and trees
-// 0, 1 and 2 carry its length, code and pass count, and row_keep tells
-// whether its bin is at or above the floor. While a raise is searched every
-// length reads as 1.
+// Tree k sums the lane values that its mask lets through. In a scan both
+// ports of a lane carry the same entry, and tree k takes its length when
+// code > thresholds[k], so every sum counts all stored entries above its
+// candidate. A walk runs with thresholds t, t(l-1) and t and reads two
+// entries a lane. The entries with t < code <= t(l-1) pass, tree 0 summing
+// the port B lengths, tree 1 the port A lengths and tree 2 the pass counts
+// of both in two 6-bit fields. In a compaction the window holds one port B
+// entry, tree 0 carries its length, tree 1 the top four bits of its code and
+// tree 2 the rest of the code and its pass count, and row_keep tells whether
+// its bin is at or above the floor. While a raise is searched every length
+// reads as 1.
 module threshold_scan #(
   parameter int LANES = 8
 ) (
   input  logic                 clk,
   input  logic                 reset,
 
-  input  logic [LANES*36-1:0]  read_data,
-  input  logic [LANES-1:0]     lane_valid,
+  input  logic [LANES*36-1:0]  read_data_a,
+  input  logic [LANES*36-1:0]  read_data_b,
+  input  logic [LANES-1:0]     lane_valid_a,
+  input  logic [LANES-1:0]     lane_valid_b,
   input  logic                 lane_row,
   input  logic [3*14-1:0]      thresholds,
   input  logic                 walk,
@@ -56,81 +60,104 @@ module threshold_scan #(
   // ------------------------------------------------------------------
   // Compares and lane modes
   // ------------------------------------------------------------------
-  // read_data comes from the output registers of the pool EBR. The compare
-  // results are registered with the word, and the valid flags meet them
-  // split by mode, so that every leaf reset below is one LUT after a
-  // register.
-  logic [LANES*36-1:0] landed;
-  logic [LANES-1:0]    above [0:TREES-1];
-  logic [LANES-1:0]    valid3;
+  // The read words come from the output registers of the pool EBR. The
+  // compare results and the words of each tree are registered together,
+  // and the valid flags meet them split by mode, so that every leaf reset
+  // below is at most two LUTs after a register. In a walk the range test of
+  // each entry is formed here from its two compares.
+  logic [LANES*16-1:0] length_b, length_a;
+  logic [LANES*16-1:0] fields;
+  logic [LANES-1:0]    above0, above1, above2, above_low;
+  logic [LANES-1:0]    valid3_a, valid3_b;
   logic [LANES-1:0]    moved;     // compaction entry
-  logic [LANES-1:0]    active;    // scan or walk entry
-  logic [LANES-1:0]    walked;    // walk entry
-  logic [LANES-1:0]    measured;  // scan entry counted by its length
+  logic [LANES-1:0]    active;    // scan or walk entry of port B
+  logic [LANES-1:0]    scanned;   // scan or compaction entry of port B
+  logic [LANES-1:0]    walked;    // walk entry of port A
+  logic [LANES-1:0]    upper;     // scan entry by length or walk entry of port A
   logic                row3, row4, row5;
 
   always_ff @(posedge clk) begin
-    row3   <= lane_row && !reset;
-    row4   <= row3 && !reset;
-    row5   <= row4 && !reset;
-    landed <= read_data;
-    valid3 <= lane_valid;
+    row3     <= lane_row && !reset;
+    row4     <= row3 && !reset;
+    row5     <= row4 && !reset;
+    valid3_a <= lane_valid_a;
+    valid3_b <= lane_valid_b;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int k = 0; k < TREES; k++)
-        above[k][lane] <= above_threshold(read_data[lane*36+22 +: 14], thresholds[k*14 +: 14]);
-      moved[lane]    <= valid3[lane] && compact;
-      active[lane]   <= valid3[lane] && !compact;
-      walked[lane]   <= valid3[lane] && walk;
-      measured[lane] <= valid3[lane] && !compact && !walk && !count_entries;
+      logic [13:0] code_a, code_b;
+      logic [15:0] bytes_b;
+      logic [5:0]  passes_a, passes_b;
+      logic        b0, b1, a1, a2;
+      code_a   = read_data_a[lane*36+22 +: 14];
+      code_b   = read_data_b[lane*36+22 +: 14];
+      bytes_b  = read_data_b[lane*36+6 +: 16];
+      passes_a = read_data_a[lane*36 +: 6];
+      passes_b = read_data_b[lane*36 +: 6];
+      b0 = above_threshold(code_b, thresholds[0 +: 14]);
+      b1 = above_threshold(code_b, thresholds[14 +: 14]);
+      a1 = above_threshold(code_a, thresholds[14 +: 14]);
+      a2 = above_threshold(code_a, thresholds[28 +: 14]);
+
+      above0[lane]    <= b0 && !(walk && b1);
+      above1[lane]    <= b1 || compact;
+      above2[lane]    <= a2 && !(walk && a1);
+      above_low[lane] <= walk ? b0 && !b1 : a2;
+
+      length_b[lane*16 +: 16] <= bytes_b;
+      length_a[lane*16 +: 16] <= {read_data_a[lane*36+10 +: 12],
+                                  compact ? code_b[13:10] : read_data_a[lane*36+6 +: 4]};
+      fields[lane*16 +: 16]   <= {compact ? code_b[9:6] : bytes_b[15:12],
+                                  walk ? passes_a : compact ? code_b[5:0] : bytes_b[11:6],
+                                  walk || compact ? passes_b : bytes_b[5:0]};
+
+      moved[lane]    <= valid3_b[lane] && compact;
+      active[lane]   <= valid3_b[lane] && !compact;
+      scanned[lane]  <= valid3_b[lane] && !walk;
+      walked[lane]   <= valid3_a[lane] && walk;
+      upper[lane]    <= (valid3_b[lane] && !compact && !walk && !count_entries) || (valid3_a[lane] && walk);
     end
   end
 
   // ------------------------------------------------------------------
-  // Compares and masked leaves
+  // Masked leaves
   // ------------------------------------------------------------------
   // Each leaf is cleared through the flip-flop reset, so a mask costs one
   // LUT a group of bits instead of one a bit. The pass fields of tree 2
   // never carry into each other, because a window holds entries of one
-  // block and a block has at most 46 passes.
-  logic [LANES*16-1:0] leaf [0:TREES-1];
+  // block and a block has at most 46 passes. In a walk tree 2 also takes
+  // port B length bits above the pass fields, which reach no result.
+  logic [LANES*16-1:0] leaf0, leaf1, leaf2;
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [13:0] code;
-      logic [15:0] length;
-      logic [5:0]  passes;
-      logic        above0, above1, above2;
-      logic        take0, take1, take2;
-      code   = landed[lane*36+22 +: 14];
-      length = landed[lane*36+6 +: 16];
-      passes = landed[lane*36 +: 6];
-      above0 = above[0][lane];
-      above1 = above[1][lane];
-      above2 = above[2][lane];
-      take0  = moved[lane] || (active[lane] && above0);
-      take1  = moved[lane] || (active[lane] && above1);
-      take2  = moved[lane] || (active[lane] && above2);
+      logic [15:0] bytes_a, bytes_b;
+      logic [15:0] field;
+      logic        take0, take1, take_low, take_high;
+      bytes_a   = length_a[lane*16 +: 16];
+      bytes_b   = length_b[lane*16 +: 16];
+      field     = fields[lane*16 +: 16];
+      take0     = moved[lane] || (active[lane] && above0[lane]);
+      take1     = (scanned[lane] && above1[lane]) || (walked[lane] && above2[lane]);
+      take_low  = moved[lane] || (active[lane] && above_low[lane]);
+      take_high = moved[lane] || (upper[lane] && above2[lane]);
 
-      if (!take0) leaf[0][lane*16] <= 1'b0;
-      else        leaf[0][lane*16] <= length[0] || count_entries;
-      if (!take0 || count_entries) leaf[0][lane*16+1 +: 15] <= 15'd0;
-      else                         leaf[0][lane*16+1 +: 15] <= length[15:1];
+      if (!take0) leaf0[lane*16] <= 1'b0;
+      else        leaf0[lane*16] <= bytes_b[0] || count_entries;
+      if (!take0 || count_entries) leaf0[lane*16+1 +: 15] <= 15'd0;
+      else                         leaf0[lane*16+1 +: 15] <= bytes_b[15:1];
 
-      if (!take1) leaf[1][lane*16] <= 1'b0;
-      else        leaf[1][lane*16] <= compact ? code[0] : length[0] || count_entries;
-      if (!take1 || count_entries) leaf[1][lane*16+1 +: 13] <= 13'd0;
-      else                         leaf[1][lane*16+1 +: 13] <= compact ? code[13:1] : length[13:1];
-      if (!(active[lane] && above1) || count_entries) leaf[1][lane*16+14 +: 2] <= 2'd0;
-      else                                            leaf[1][lane*16+14 +: 2] <= length[15:14];
+      if (!take1) leaf1[lane*16] <= 1'b0;
+      else        leaf1[lane*16] <= bytes_a[0] || count_entries;
+      if (!take1 || count_entries) leaf1[lane*16+1 +: 3] <= 3'd0;
+      else                         leaf1[lane*16+1 +: 3] <= bytes_a[3:1];
+      if (!take1 || count_entries || compact) leaf1[lane*16+4 +: 12] <= 12'd0;
+      else                                    leaf1[lane*16+4 +: 12] <= bytes_a[15:4];
 
-      if (!take2) leaf[2][lane*16] <= 1'b0;
-      else        leaf[2][lane*16] <= (walk || compact) ? passes[0] : length[0] || count_entries;
-      if (!take2 || count_entries) leaf[2][lane*16+1 +: 5] <= 5'd0;
-      else                         leaf[2][lane*16+1 +: 5] <= (walk || compact) ? passes[5:1] : length[5:1];
-      if (!((measured[lane] && above2) || (walked[lane] && above1))) leaf[2][lane*16+6 +: 6] <= 6'd0;
-      else                                                          leaf[2][lane*16+6 +: 6] <= walk ? passes : length[11:6];
-      if (!(measured[lane] && above2)) leaf[2][lane*16+12 +: 4] <= 4'd0;
-      else                             leaf[2][lane*16+12 +: 4] <= length[15:12];
+      if (!take_low) leaf2[lane*16] <= 1'b0;
+      else           leaf2[lane*16] <= field[0] || count_entries;
+      if (!take_low || count_entries) leaf2[lane*16+1 +: 5] <= 5'd0;
+      else                            leaf2[lane*16+1 +: 5] <= field[5:1];
+      if (!take_high) leaf2[lane*16+6 +: 10] <= 10'd0;
+      else            leaf2[lane*16+6 +: 10] <= field[15:6];
     end
 
   // ------------------------------------------------------------------
@@ -148,7 +175,13 @@ module threshold_scan #(
     for (genvar level = 0; level <= LEVELS; level++) begin : stage
       logic [(LANES >> level)*(16+level)-1:0] node;
       if (level == 0) begin : leaves
-        assign node = leaf[k];
+        if (k == 0) begin : port_b
+          assign node = leaf0;
+        end else if (k == 1) begin : port_a
+          assign node = leaf1;
+        end else begin : fields
+          assign node = leaf2;
+        end
       end else begin : adders
         always_ff @(posedge clk)
           for (int index = 0; index < (LANES >> level); index++)
@@ -164,8 +197,7 @@ module threshold_scan #(
   // Candidate accumulators and the row word
   // ------------------------------------------------------------------
   // A frame holds fewer than 2^27 bytes of segments, so the sums never wrap.
-  // The entries above t(l-1) are a subset of those above t, so the row
-  // differences are never negative.
+  // A walk window lies in one block, so its byte sum fits 16 bits.
   always_ff @(posedge clk) begin
     for (int k = 0; k < TREES; k++) begin
       if (clear)
@@ -173,10 +205,10 @@ module threshold_scan #(
       else if (row_delay[LEVELS-1])
         sums[k*27 +: 27] <= sums[k*27 +: 27] + 27'(tree_out[k]);
     end
-    row_bytes  <= compact ? tree_out[0][15:0] : tree_out[0][15:0] - tree_out[1][15:0];
-    row_passes <= tree_out[2][5:0] - tree_out[2][11:6];
-    row_code   <= tree_out[1][13:0];
-    row_keep   <= !below_floor(tree_out[1][13:6], floor);
+    row_bytes  <= compact ? tree_out[0][15:0] : tree_out[0][15:0] + tree_out[1][15:0];
+    row_passes <= tree_out[2][5:0] + (compact ? 6'd0 : tree_out[2][11:6]);
+    row_code   <= {tree_out[1][3:0], tree_out[2][15:6]};
+    row_keep   <= !below_floor({tree_out[1][3:0], tree_out[2][15:12]}, floor);
   end
 
 endmodule

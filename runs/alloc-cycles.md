@@ -19,9 +19,9 @@ output. The RTL took 78,105 cycles from the first input to the frame end
 ## Pool and search
 
 Loading the entries took 26,083 cycles, two a token, and the 16 layers took
-365,062 cycles, of which 155,160 were sizing and commit passes seen by
+313,327 cycles, of which 103,425 were sizing and commit passes seen by
 the sizer stand-in. The stand-in takes a block word every clock, so its 74 passes
-(2,097 cycles each on average) show the pool's own walk of eight
+(1,398 cycles each on average) show the pool's own walk of sixteen
 entries a clock. The Tier-2 sizer takes about 2 clocks a block plus 16
 (2,386 cycles a pass here), more than this average. The 140
 scans would take 209,300 cycles at the model's cost of ceil(E / N) + 12 each,
@@ -29,19 +29,19 @@ one clock a scan less than the RTL. The layers are given in the table below.
 
 | Layer | Threshold | Scans | Sizings | Cycles |
 | --- | --- | --- | --- | --- |
-| 0 | 7022 | 14 | 8 | 37,755 |
-| 1 | 6785 | 10 | 7 | 29,684 |
-| 2 | 6610 | 10 | 6 | 27,567 |
-| 3 | 6453 | 9 | 5 | 23,984 |
-| 4 | 6319 | 9 | 6 | 26,088 |
-| 5 | 6183 | 10 | 6 | 27,569 |
-| 6 | 6060 | 10 | 4 | 23,373 |
-| 7 | 5930 | 10 | 4 | 23,367 |
-| 8 | 5815 | 9 | 5 | 23,990 |
-| 9 | 5707 | 5 | 2 | 11,685 |
-| 10 | 5580 | 9 | 4 | 21,869 |
-| 11 | 5443 | 9 | 4 | 21,879 |
-| 12 | 5333 | 9 | 5 | 23,993 |
-| 13 | 5199 | 5 | 2 | 11,676 |
-| 14 | 5047 | 5 | 2 | 11,688 |
-| 15 | 4954 | 7 | 4 | 18,893 |
+| 0 | 7022 | 14 | 8 | 32,186 |
+| 1 | 6785 | 10 | 7 | 24,785 |
+| 2 | 6610 | 10 | 6 | 23,381 |
+| 3 | 6453 | 9 | 5 | 20,488 |
+| 4 | 6319 | 9 | 6 | 21,887 |
+| 5 | 6183 | 10 | 6 | 23,404 |
+| 6 | 6060 | 10 | 4 | 20,592 |
+| 7 | 5930 | 10 | 4 | 20,568 |
+| 8 | 5815 | 9 | 5 | 20,454 |
+| 9 | 5707 | 5 | 2 | 10,281 |
+| 10 | 5580 | 9 | 4 | 19,070 |
+| 11 | 5443 | 9 | 4 | 19,089 |
+| 12 | 5333 | 9 | 5 | 20,473 |
+| 13 | 5199 | 5 | 2 | 10,293 |
+| 14 | 5047 | 5 | 2 | 10,276 |
+| 15 | 4954 | 7 | 4 | 16,098 |

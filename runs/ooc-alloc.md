@@ -1,9 +1,101 @@
 # Out-of-context timing of the allocation units
 
 This record holds the out-of-context runs of the pool and search unit
-(`rtl/search`). Its first part is the area round of that unit. The second part is
-the first closure of the hull builder and the search unit, kept as it was run. The
-hull builder's later runs are recorded in runs/ooc-hull.md.
+(`rtl/search`). Its first part is the 16-entry sizing window, and the second the
+area round before it. The third part is the first closure of the hull builder and
+the search unit. The earlier parts are kept as they were run. The hull builder's
+later runs are recorded in runs/ooc-hull.md.
+
+## Pool and search, 16-entry sizing window
+
+Sizing, commit and stream walks now read 2N = 16 consecutive entries of one block
+a clock, through port B and port A of every lane, while scans and compaction keep
+their windows. A sizing pass of the worst-case pool falls from 4,003 to 2,901
+clocks and the worst-case search of section 6.12 from 1,846,018 to 1,528,642
+cycles, so the pool is free before the next frame is complete. Out of context the
+unit takes 4,050 TRELLIS_COMB and 2,582 FF instead of 3,661 and 2,427, keeps its
+33 EBR and no MULT18X18D, and reaches 133 MHz on grades 8 and 7 with seeds 1 and 2.
+tests/test_rtl_search.py and tests/test_rtl_alloc_channel.py pass, the `full`
+tests included.
+
+### Commands
+
+```
+OOC_BUILD=build/search-window/ooc4 bash flow/ooc/alloc.sh slope_search
+python3 -m pytest -q tests/test_rtl_search.py -m "not full"
+python3 -m pytest -q tests/test_rtl_search.py -m full
+python3 -m pytest -q tests/test_rtl_alloc_channel.py
+python3 -m pytest -q tests/test_rtl_alloc_channel.py -m full
+```
+
+The results before (the area round below) and after are given in the table
+below, Fmax in MHz.
+
+| Build | TRELLIS_COMB | FF | EBR | MULT18 | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 3,661 | 2,427 | 33 | 0 | 169.0 | 161.1 | 138.6 | 135.6 |
+| after | 4,050 | 2,582 | 33 | 0 | 152.3 | 171.9 | 134.2 | 137.1 |
+
+Yosys counts 3,532 LUT-eq (1,706 LUT4, 901 CCU2C, 12 TRELLIS_DPR16X4) against
+3,187 before, 345 more, and 155 more FF. nextpnr packs 389 more TRELLIS_COMB.
+
+### Cause and fix
+
+With 8 entries a clock a block of 17 or more stored entries took longer than the
+sizer's 2 clocks, and the worst-case frame left the pool busy 0.2 ms after the next
+frame was complete. The pool is never written during these walks, so port A of
+every lane now reads the row after port B's, which gives window places 8 to 15,
+and the window holds up to 16 entries. In a scan port A reads the same entry as
+port B. Port A's address carries the registered write address whenever no walk
+reads through it. A simulation check in `slope_search` reports a pool write while
+port A reads. It was seen to fire (342 reports on the overflow case) on a copy in
+which port A also read during compaction, and a copy that dropped the t(l-1)
+compare of the port A words failed the correction case with wrong sizing words.
+
+Each port A word needs its own compares with t and t(l-1). The port B word lost
+its third compare, because in a scan port A's compare with c(3) on the same entry
+serves tree 2, so a lane has four compares instead of three. Each word's two
+compares are reduced to its range test before the leaves, tree 0 sums the port B
+bytes in range and tree 1 the port A bytes, and tree 2 holds both pass counts in
+two fields, so the row word is a sum where it was a difference. Tree 1 always
+takes port A's length, so no multiplexer chooses between the ports at its
+leaves. A compaction entry's code is split over tree 1 (bits 13:10) and tree 2
+(bits 9:0), which keeps every tree 16 bits wide.
+
+The steps are given in the table below, with all four runs of each.
+
+| Step | Change | COMB, FF | g8 s1, s2 | g7 s1, s2 |
+| --- | --- | --- | --- | --- |
+| 1 | 16-entry window, four compares a lane, tree 2 widened to 20 bits for the compaction code | 4,173, 2,682 | 146.8, 159.2 | 137.1, 143.9 |
+| 2 | lane valid flags from a count mask rotated by the offset instead of a compare a lane | 4,057, 2,682 | 159.0, 155.5 | 146.7, 139.2 |
+| 3 | compaction code over trees 1 and 2, tree 2 back to 16 bits, one leaf mask fewer | 4,050, 2,582 | 152.3, 171.9 | 134.2, 137.1 |
+
+The worst paths of the grade-7 runs of step 3 lie in the control, not in the new
+datapath, from the detailed report:
+
+```
+g7 s1 (134.2 MHz)  raise_floor_TRELLIS_FF_Q_4 -> below_lowest_TRELLIS_FF_Q_8
+                   29 steps, 1.98 ns logic, 4.66 ns routing
+g7 s2 (137.1 MHz)  search_width_TRELLIS_FF_Q -> candidate[0]_TRELLIS_FF_Q_47
+                   51 steps, 2.66 ns logic, 4.17 ns routing
+```
+
+The full frame of runs/alloc-cycles.md now takes 1,398 cycles a sizing pass on
+average instead of 2,097, which matches 6 + 1,372 windows + 10 + 3 clocks and the
+stand-in's mean response of 7.5 clocks.
+
+### What failed or was not checked
+
+The grade-7 margin of seed 1 is 0.9% on the path from the raised floor to the
+first search's failing bound, which the area round left at 138.6 MHz. The area
+round's targets of at most 2,500 TRELLIS_COMB and 2,500 FF are both missed now,
+the FF target by 82. Only seeds 1
+and 2 were run, the ports are unconstrained, and the whole-design synthesis and
+pack were not run again. The worst-case sizing pass of section 6.12 (496 blocks
+of 33 entries) is counted from the RTL's cycle formula and was not simulated.
+Twice the Verilator build of the `raise` case of tests/test_rtl_alloc_channel.py
+failed on an invalid precompiled header, while other runs of the same test built
+in the same folder under build/integrator. Run again alone, the case passed.
 
 ## Pool and search, area round
 
