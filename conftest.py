@@ -9,8 +9,6 @@ import pytest
 # doc/known_issues.rst that it names is closed; a pass then fails the run, so
 # the entry must be removed with the fix.
 KNOWN_MISSES = {
-    "tests/test_flow.py::test_pack":
-        "known issue 1: the packed design does not fit the device",
 }
 
 

@@ -80,7 +80,7 @@ def synth(args):
     script = ROOT / "flow" / "synth.ys"
     out = BUILD / "synth"
     out.mkdir(parents=True, exist_ok=True)
-    key = digest(files + [script])
+    key = digest(files + [script, ROOT / "flow" / "carry_map.v"])
     stamp = out / "stamp"
     if up_to_date(stamp, key) and (out / f"{TOP}.json").exists():
         print("flow: synthesis up to date")

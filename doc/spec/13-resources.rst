@@ -6,31 +6,47 @@
 
 The table below gives, for all instances of each unit, the planned figures and those
 of the hierarchical Yosys synthesis of the whole design recorded in
-runs/pnr-grade8.md. The LUT equivalent counts a CCU2C and a TRELLIS_DPR16X4 as two
-LUT4 each. The planned LUT figures are the customer's estimates. The EBR figures
-follow the arithmetic of sections 6.6 and 7.3, and the MULT18 figures that of
-section 6.3.
+runs/pnr-grade8.md (commit f821c7c, before the carry map). The LUT equivalent counts a CCU2C and a
+TRELLIS_DPR16X4 as two LUT4 each. The planned LUT figures are the customer's
+estimates. The EBR figures follow the arithmetic of sections 6.6 and 7.3, and the
+MULT18 figures that of section 6.3.
 
 ========================================  ===========  =================  ========  ===  ===========  ======
 Unit                                      Planned LUT  Synthesis LUT eq.  Plan EBR  EBR  Plan MULT18  MULT18
 ========================================  ===========  =================  ========  ===  ===========  ======
-Link receiver and deframer (4)            3,600        5,495              8         8    0            0
-Pass-record parser and hull builder (4)   9,600        21,618             8         16   80           80
-Hull pool and slope-threshold search (4)  7,200        17,967             128       132  0            0
-Tier-2 packet builder (4)                 12,000       16,945             32        20   0            12
-SDRAM controller and arbiter              3,000        4,466              4         4    0            0
-Codestream assembler and scheduler        2,500        5,948              8         7    0            0
-Ethernet MAC with stream framing (2)      5,200        3,474              4         0    0            0
-Host registers, frame sync, monitors      1,500        3,652              2         2    0            0
-Slot glue (writers, readers, manager)     none         13,005             none      16   none         4
+Link receiver and deframer (4)            3,600        5,126              8         8    0            0
+Pass-record parser and hull builder (4)   9,600        16,434             8         16   104          88
+Hull pool and slope-threshold search (4)  7,200        14,351             128       132  0            0
+Tier-2 packet builder (4)                 12,000       13,463             32        24   0            4
+SDRAM controller and arbiter              3,000        3,724              4         4    0            0
+Codestream assembler and scheduler        2,500        6,655              8         6    0            0
+Ethernet MAC with stream framing (2)      5,200        3,466              4         0    0            0
+Host registers, frame sync, monitors      1,500        3,390              2         2    0            0
+Slot glue (writers, readers, manager)     none         8,499              none      12   none         4
 I/O ring, PLL and top level               none         120                none      0    none         0
-Total                                     44,600       92,690             194       205  80           96
+Total                                     44,600       75,228             194       204  104          96
 Device                                    83,640       83,640             208       208  156          156
 ========================================  ===========  =================  ========  ===  ===========  ======
 
-After packing, nextpnr reports 102,360 TRELLIS_COMB cells against the device's
-83,640, so the design does not fit yet, and 205 EBR against the 200 that this
-specification allows. The open item is listed in doc/known_issues.rst.
+After packing with the carry map below, nextpnr reports 79,177 TRELLIS_COMB cells
+against the device's 83,640 (95%), 65,719 flip-flops and 204 EBR against the 200
+that this specification allows. The TRELLIS_COMB count is higher than the LUT
+equivalent because every distributed RAM takes 4 RAM LUTs and 2 write-port LUTs
+and every carry chain one more half. The open items are listed in
+doc/known_issues.rst.
+
+Every $alu wider than four bits is mapped by flow/carry_map.v instead of the
+Yosys ECP5 map, because nextpnr puts a whole feed-in CCU2C in front of any
+connected first CIN, a constant one included, and a whole feed-out CCU2C behind
+any connected last COUT or carry taken out of a chain. A chain starts with a
+feed half whose carry out is CI, returns its top carry on the sum of one more
+half and recovers every lower carry from the sum of the next bit, and the first
+CIN and unused last COUT are left open in the netlist for nextpnr. In the pack
+of the whole design at grade 8 the inserted carry cells fall from 3,126 to none
+and TRELLIS_COMB from 83,712 to 79,177. tests/test_carry_map.py proves adders,
+subtractors, three-operand sums, compares and $alu cells of 5 to 40 bits equal
+to their sources after synthesis, with a SAT miter over the Yosys CCU2C model,
+and shows the proof failing on three planted map faults.
 
 13.1.1 EBR budget
 ~~~~~~~~~~~~~~~~~
