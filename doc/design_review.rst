@@ -94,10 +94,10 @@ only a resource estimate is wrong.
        4), and a pool for the average frame brings the total to 212 EBR, over the
        device's 208.
      - major
-     - Read-only trial sizing with a scratch RAM for tag-tree nodes, 8 EBR for the
-       Tier-2 builder, UDP checksums computed upstream so the MACs need no datagram
+     - Read-only trial sizing that recomputes the tag-tree nodes in every pass
+       (section 7.3), at most 8 EBR for the Tier-2 builder, UDP checksums computed upstream so the MACs need no datagram
        buffer, and a total held within 200 EBR (section 13).
-     - Yosys synthesis of the whole design, runs/pnr-grade8.md: 205 EBR, over the 200 of the specification, listed in doc/known_issues.rst
+     - Yosys synthesis and pack of the whole design, runs/pnr-grade8.md: 204 EBR, over the 200 of the specification, listed in doc/known_issues.rst
    * - 9
      - Three compare units of two wide products need more than the 20 multipliers
        estimated.

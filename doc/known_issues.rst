@@ -15,24 +15,26 @@ not yet built, with its reason. Each figure names the run that made it.
      - Item
      - State and reason
    * - 1
-     - The design does not fit the device
-     - Yosys synthesis of the whole design recorded in runs/pnr-grade8.md gives
-       102,360 TRELLIS_COMB cells after packing against the device's 83,640 (122%),
-       76,258 flip-flops (91%) and 205 of 208 EBR (the specification keeps EBR within
-       200). The pack of the design as committed, run by tests/test_flow.py::test_pack,
-       reports 104,337 TRELLIS_COMB, 88,921 flip-flops and 213 EBR. The four allocation channels take 58,200
-       LUT equivalents against 28,800 in the estimates: the hull builder's interleaved
-       stacks are held in flip-flops and multiplexers, and the K = 3 scan datapath of 8
-       lanes takes 1,744 cells a channel. The full place and route on grade 8 therefore
-       cannot complete, and grade 7 has not been placed. This is the first target to
-       close.
+     - No place and route of the whole design
+     - The whole design packs (tests/test_flow.py::test_pack) to 79,177 TRELLIS_COMB
+       against the device's 83,640 (95%), 65,719 flip-flops (79%), 204 EBR and 96
+       MULT18X18D, with the project's carry map (section 13.1). Without it the pack of
+       commit f821c7c was 83,712 (100.1%), and commit 4ad831e, 82,119 (98%), stayed at
+       13% logic overlap in grade-8 global placement with the static placer
+       (runs/pnr-grade8.md). The units are 1.1 to 2.7 times their estimates (item 8).
+       Until a place and route of the whole design completes, no timing, hold or
+       crossing figure of the whole device exists, and grade 7 has not been placed.
    * - 2
-     - mem on grade 7 is short of the one-third out-of-context margin
-     - Out of context mem reaches 165 to 172 MHz on grade 8 and 142 to 148 MHz on grade
-       7 against 166.7 MHz (runs/ooc-mem.md). The grade-7 limit is the link FIFO's EBR
-       read without its output register. The fix is DP16KD with REGMODE_B = OUTREG in
-       the link FIFO, which also needs the black box and the gate model to carry the
-       output register.
+     - The assembler misses its out-of-context margin
+     - Out of context the codestream assembler and scheduler reaches 149.5 to 155.1
+       MHz (mem) and 157.6 to 173.4 MHz (eth_tx) on grade 8, and 128.1 to 133.6 MHz
+       (mem) and 141.2 to 143.0 MHz (eth_tx) on grade 7, against 166 MHz, a third above
+       its 125 MHz clocks (runs/ooc-stream.md). The running clocks are met on both
+       grades with seeds 1 and 2, by less than the seed spread on grade 7. The limits
+       are long routes in the walker's run entry and the scheduler's datagram start,
+       not a block RAM output. Several other units pass 133 MHz on grade 7 with less
+       than 0.1 ns of slack (the Tier-2 builder, the search unit), and only seeds 1
+       and 2 were run.
    * - 3
      - No hold analysis
      - nextpnr-ecp5 0.11.1 prints no hold figures for the unit runs, so the hold check
@@ -58,10 +60,17 @@ not yet built, with its reason. Each figure names the run that made it.
        four frames, and the pairs run checks liveness only outside make model.
    * - 8
      - Unit sizes above the estimates
-     - The LUT figures of the requirements are estimates. Out of context the link
-       receiver takes 1,556 LUTs (900 estimated), the host unit 3,611 (1,500), the
-       SDRAM unit 3,571 (3,000) and each MAC 1,845 (2,600). They are listed because
-       item 1 makes every unit's size matter.
+     - The LUT figures of the requirements are estimates. Out of context, in
+       TRELLIS_COMB, the hull builder takes 4,652 (2,400 estimated), the pool and search
+       unit 4,050 (1,800), the Tier-2 builder 3,687 (3,000), the link receiver 1,436
+       (900) and the host unit 3,547 (1,500), and in Yosys LUT equivalents the SDRAM unit
+       3,727 (3,000) and the assembler 6,612 (2,500). Each MAC takes 1,845 (2,600). The
+       records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
+       runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. Two
+       reduction rounds were made on each of the hull builder, the Tier-2 builder and
+       the assembler, and one on the other units. The slot glue, which no estimate
+       covers, takes about 7,700 LUT equivalents. The items are listed because item 1
+       makes every unit's size matter.
    * - 9
      - Tier-1 truncation search window
      - The model's Tier-1 coder looks 3 bytes back and 6 ahead for each truncation
@@ -72,14 +81,16 @@ not yet built, with its reason. Each figure names the run that made it.
      - PLT marker segments are a later requirement. The model keeps the packet length
        table and a hook that writes PLT, which is off.
    * - 11
-     - Allocation RTL above the model's cost table
-     - The hull builder takes 2.89 cycles a pass on a full 1080p frame against the
-       1.6 of the model's count, because a long block holds its ring slot, a scan takes
-       ceil(E / 8) + 13 cycles against + 12, compaction moves one entry a cycle (about
-       E + 3B cycles against E / N + B), and a sizing pass can take one more cycle for
-       a block of 33 or more entries (runs/alloc-cycles.md, runs/ooc-alloc.md). The
-       hull stays below the bound of one record every 4.8 cycles of section 6.12, but
-       the worst-case count of section 6.12 must be redone with these costs.
+     - Allocation cycles near their bounds
+     - Section 6.12 is counted with the RTL's costs. The worst-case search takes
+       1,528,642 cycles, and the pool is free 33.1 ms after the last record when four
+       channels with a full pool make room together, 0.2 ms before the next frame is
+       complete. Hull building, with 53,325 strict-fall merge steps at 15 clocks, takes
+       at most 17.5 cycles a record against one record every 19.2 cycles of the shared
+       reads. A merge-heavy test frame takes 7.99 cycles a pass (runs/ooc-hull.md). The
+       Tier-2 sizing of the 17 x 9 and 256 x 128 test frames takes 10 and 1 cycles more
+       than 2 cycles a block plus 16, and the one-layer 1080p commit 1 cycle less
+       (runs/ooc-tier2.md).
    * - 12
      - Top-level testbench: full-size cases and the netlist smoke not run
      - The CI cases smoke, four_channels, link_errors, pool_overflow, registers,
@@ -94,15 +105,34 @@ not yet built, with its reason. Each figure names the run that made it.
        reset before the replay passes the datagrams already built can repeat RTP
        numbers (section 9.9.5). No case covers it.
    * - 13
-     - Two unsynchronized crossings
-     - tools/crossings.py finds, on the synthesized netlist, that the frozen flags of
-       the stream walker and the stream scheduler reach the host's status
-       synchronizer from a decode of their end state, which can glitch. Each needs a
-       register in its own domain. The check ran on structure only, since no routed
-       whole-design run exists.
+     - Crossing delays not bounded
+     - The structural crossing check (tools/crossings.py) finds no unsynchronized
+       crossing on the synthesized netlist. The routed delays of the crossings are not
+       checked, because no routed run of the whole design exists.
    * - 14
-     - Worst-case allocation cycles of the RTL not recorded
-     - The full 1080p, 16-layer synthetic frame of runs/alloc-cycles.md takes 78,404
-       hull cycles and 313,240 search cycles in the RTL. The worst case of section 6.12
-       (46 passes a block, every layer at its sizing bound) has not been run on the
-       RTL, so the latency of section 12 rests on the model's count.
+     - Worst-case allocation not simulated
+     - The full 1080p, 16-layer synthetic frame of runs/alloc-cycles.md runs in the
+       RTL. The worst case of section 6.12 (46 passes a block, a full pool of 33-entry
+       blocks, every layer at its sizing bound) is counted from the RTL's cycle formulas
+       and has not been simulated.
+   * - 15
+     - EBR above the specification's 200
+     - The design takes 204 EBR against the 200 that the specification allows (the
+       device has 208). The pool takes 128, the Tier-2 builders 24, the hull builders 16,
+       the slot glue 12, the link receivers 8 (their 8b/10b decode tables), the SDRAM
+       unit 4, the assembler 6 and the host 2. The decode tables in logic would free 8
+       EBR for LUTs that item 1 cannot spare.
+   * - 16
+     - Slot table section does not match the RTL
+     - Section 11.3 describes the slot table as one LUT-RAM row a channel behind a
+       request pipeline, and formal/slot_pipeline.m models that pipeline. The slot
+       manager keeps the table in registers, one-hot a slot state, and updates every
+       channel in the clock of its request, so the pipeline model does not describe the
+       RTL. The message model (formal/slot_messages.m) still applies.
+   * - 17
+     - Packet-stream reads in short bursts
+     - The architecture moves link writes, pass-entry reads and packet streams in
+       bursts of at least 128 words. The packet writer now writes 128-word bursts, but
+       the assembler's walker reads packet streams in bursts of at most 32 words into a
+       64-word buffer, about 4,700 mem cycles a frame more at nominal load
+       (runs/ooc-slot.md).

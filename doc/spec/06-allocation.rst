@@ -85,16 +85,19 @@ Each side of the compare is the product of a 54-bit distortion difference and a
 not fall along the stack, so the 70-bit products are unsigned and are compared
 exactly. A 54 by 16 bit product is three unsigned 18 by 18 bit products
 (MULT18X18D) of the 18-bit limbs of the distortion difference, added with shifts
-of 18 and 36 bits. The weighting product of 32 by 16 bits takes two. The counts
-are given in the table below.
+of 18 and 36 bits. The weighting product of 32 by 16 bits takes two. The slope
+code pipeline shifts its 16-bit fraction windows by multiplying with a power of
+two, in two more blocks, because that is cheaper than two 8-to-1 multiplexers in
+LUTs (section 6.14.1). The counts are given in the table below.
 
 ==============================  ==========  ======
 Use                             Product     MULT18
 ==============================  ==========  ======
 Compare units, 3 x 2 sides      54 x 16     18
 Weighting                       32 x 16     2
-Channel                                     20
-Device, four channels                       80
+Slope code fraction shifts      18 x 8      2
+Channel                                     22
+Device, four channels                       88
 ==============================  ==========  ======
 
 6.4 Slope code

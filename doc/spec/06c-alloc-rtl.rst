@@ -125,27 +125,26 @@ the histogram is cleared in 256 clocks.
 
 The ports of ``hull_builder`` are given in the table below.
 
-=================  =====  ===  ====================================================
-Port               Bits   Dir  Content
-=================  =====  ===  ====================================================
-budget_total       36     in   sum of the frame's layer budgets, stable for a frame
-in_valid, in_ready 1, 1   in,  input handshake
-                          out
-in_kind            2      in   0 block start, 1 pass, 2 frame end
-in_block           11     in   block index of a block start
-in_weight          16     in   subband weight W of a block start
-in_passes          6      in   pass count n of a block start, 0 to 46
-in_length          16     in   cumulative length L(i) of a pass
-in_distortion      32     in   distortion reduction d(i) of a pass
-out_valid,         1, 1   out, output handshake
-out_ready                 in
-out_kind           2      out  0 pool entry, 1 block end, 2 frame end
-out_entry          36     out  code, length and pass count of an entry (6.6)
-out_block          11     out  block index of a block end
-out_count          6      out  entries output for the block, at its block end
-out_floor          8      out  F + 1 after the entry, final F + 1 at the frame
-                               end, 0 when there is no floor
-=================  =====  ===  ====================================================
+=============  ====  ===  =============================================================================
+Port           Bits  Dir  Content
+=============  ====  ===  =============================================================================
+budget_total   36    in   sum of the frame's layer budgets, stable for a frame
+in_valid       1     in   input handshake, valid
+in_ready       1     out  input handshake, ready
+in_kind        2     in   0 block start, 1 pass, 2 frame end
+in_block       11    in   block index of a block start
+in_weight      16    in   subband weight W of a block start
+in_passes      6     in   pass count n of a block start, 0 to 46
+in_length      16    in   cumulative length L(i) of a pass
+in_distortion  32    in   distortion reduction d(i) of a pass
+out_valid      1     out  output handshake, valid
+out_ready      1     in   output handshake, ready
+out_kind       2     out  0 pool entry, 1 block end, 2 frame end
+out_entry      36    out  code, length and pass count of an entry (6.6)
+out_block      11    out  block index of a block end
+out_count      6     out  entries output for the block, at its block end
+out_floor      8     out  F + 1 after the entry, final F + 1 at the frame end, 0 when there is no floor
+=============  ====  ===  =============================================================================
 
 Blocks come in canonical order, each as a block start followed by exactly n
 passes, and a frame end follows the last block. A block with n = 0 gives a block
