@@ -51,10 +51,9 @@ the content of their inputs changes.
 ## Status
 
 The figures below come from the runs recorded in runs/, made on the sources of
-the commit that added each record. The test command on a clean checkout of commit
-f31799b, with an empty HOME, gave 511 passed and 9 expected failures (the known misses
-listed in conftest.py) in 21 minutes. No placement picture exists yet, because no
-legal placement of the whole design has been reached.
+the commit that each record names. The test command on a clean checkout of commit
+ac825e5, with an empty HOME, gave 553 passed, no expected failure, in 20.5
+minutes.
 
 Met:
 
@@ -68,20 +67,28 @@ Met:
   (`make model`, section 11.9).
 - Every unit of the requirements' table has RTL at full width with a unit
   testbench against the model in Verilator and Icarus.
-- Out of context, the link receiver, the MAC, the host unit, the I/O ring, the hull
-  builder and the slope search meet a third above their clocks on grade 8 and grade
-  7; the SDRAM unit meets it on grade 8 (runs/ooc-*.md).
-- The SDRAM arbiter keeps the nominal bus occupancy at 62.9% (limit 70%) and sends
-  every worst-case frame by 28.0 ms (runs/mem-arbiter.md). The worst-case latency is
-  60.3 ms against 66.7 ms (section 12).
+- The top-level testbench passes every CI case in Verilator (short frames on four
+  channels, link errors, a pool overflow, register writes, link and mem resets)
+  and its smoke case in Icarus with the four-state check (runs/top-tb.md).
+- The whole design synthesizes and packs into the LFE5U-85F: 79,177 of 83,640
+  TRELLIS_COMB (95%), 65,719 flip-flops, 204 of 208 EBR and 96 of 156 MULT18X18D
+  at commit aeb9a43 (runs/pnr-grade8.md).
+- Out of context, the hull builder, the search unit, the Tier-2 builder, the link
+  receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
+  above their clocks on grade 8 and grade 7 with seeds 1 and 2 (runs/ooc-*.md).
+- The SDRAM arbiter keeps the nominal bus occupancy within 70% and sends every
+  worst-case frame in time (runs/mem-arbiter.md). With the RTL's cycle counts the
+  worst-case latency is 63.1 ms against 66.7 ms, and the pool is free 0.2 ms
+  before the next frame is complete (sections 6.12 and 12).
 
 Open (doc/known_issues.rst):
 
-- The whole design does not fit the device: 102,360 logic cells against 83,640
-  after packing (runs/pnr-grade8.md), so no full place and route, timing, hold or
-  crossing figures exist yet, and grade 7 has not been placed.
-- The top-level testbench passes its CI cases in Verilator and its smoke case in
-  Icarus, but its full-size cases and the smoke case on the synthesized netlist
-  have not been run. The pack test is an expected failure, listed in conftest.py
-  with its reason.
+- No place and route of the whole design has completed yet, so there are no
+  timing, hold or routed crossing figures, no placement picture, and grade 7 has
+  not been placed. The pack is at 95% of the device's logic cells, and the units
+  are 1.1 to 2.7 times their LUT estimates.
+- The assembler misses the one-third out-of-context margin on both grades, and
+  EBR is 204 against the specification's 200.
+- The full-size top-level cases and the smoke case on the synthesized netlist have
+  not been run.
 - Packet-length marker segments are a later requirement.
