@@ -2,10 +2,21 @@
 # synth.ys : Yosys synthesis of the whole design for the LFE5U-85F
 # ============================================================================
 
+# Run through tools/synth_run.py, which stops at the label soft_resets:, marks
+# the flip-flops of small synchronous-reset groups (tools/soft_resets.py) and
+# goes on from the label. Run with `yosys -s`, nothing is marked.
+# -cmp2softlogic: comparisons with a constant take LUTs, not carry chains
+# (388 CCU2C fewer, 98 LUT4 more on the whole design).
+
 hierarchy -check -top pcrd_top
-synth_ecp5 -top pcrd_top -nowidelut -noflatten -run :map_gates
+synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -noflatten -run :map_gates
 techmap -map flow/carry_map.v -map +/techmap.v
-synth_ecp5 -top pcrd_top -nowidelut -noflatten -run map_gates:
+synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -noflatten -run map_gates:map_ffs
+
+soft_resets:
+# synchronous resets of the marked flip-flops become logic in front of D
+dfflegalize -cell $_DFF_?_ 01 -cell $_DFFE_??_ 01 a:pcrd_soft_reset
+synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -noflatten -run map_ffs:
 tee -q -o @OUT@/units.txt stat
 flatten
 opt_clean

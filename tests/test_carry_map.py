@@ -5,6 +5,7 @@
 import json
 import shutil
 import subprocess
+import sys
 from pathlib import Path
 
 import pytest
@@ -138,8 +139,11 @@ def yosys(script, folder, name):
     path = folder / f"{name}.ys"
     path.write_text(script)
     log = folder / f"{name}.log"
-    result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(path)], cwd=ROOT,
-                            capture_output=True, text=True, timeout=600)
+    if "\nsoft_resets:\n" in script:
+        command = [sys.executable, str(ROOT / "tools" / "synth_run.py"), str(path), str(log)]
+    else:
+        command = ["yosys", "-q", "-l", str(log), "-s", str(path)]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
     return result.returncode, log.read_text(errors="replace") if log.exists() else result.stderr
 
 

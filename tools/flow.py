@@ -80,7 +80,8 @@ def synth(args):
     script = ROOT / "flow" / "synth.ys"
     out = BUILD / "synth"
     out.mkdir(parents=True, exist_ok=True)
-    key = digest(files + [script, ROOT / "flow" / "carry_map.v"])
+    key = digest(files + [script, ROOT / "flow" / "carry_map.v", ROOT / "tools" / "synth_run.py",
+                          ROOT / "tools" / "soft_resets.py"])
     stamp = out / "stamp"
     if up_to_date(stamp, key) and (out / f"{TOP}.json").exists():
         print("flow: synthesis up to date")
@@ -89,7 +90,7 @@ def synth(args):
     listing.write_text(f"read_slang --keep-hierarchy --top {TOP} " + " ".join(str(f) for f in files) + "\n")
     env_script = out / "run.ys"
     env_script.write_text(f"script {listing}\n" + script.read_text().replace("@OUT@", str(out)))
-    run(["yosys", "-q", "-l", out / "yosys.log", "-s", env_script], out / "yosys.stdout")
+    run([sys.executable, ROOT / "tools" / "synth_run.py", env_script, out / "yosys.log"], out / "yosys.stdout")
     stamp.write_text(key)
     print(f"flow: synthesis written to {out / (TOP + '.json')}")
 

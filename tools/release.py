@@ -340,7 +340,7 @@ def gate_level(source, work, step):
     script = (source / "flow" / "synth.ys").read_text().replace("@OUT@", str(folder))
     (folder / "synth.ys").write_text(f"read_slang --keep-hierarchy --top {TOP} {overrides} {files}\n"
                                      + script + f"write_verilog -noattr {folder / 'gate.v'}\n")
-    code = run(["yosys", "-q", "-l", folder / "yosys.log", "-s", folder / "synth.ys"],
+    code = run([sys.executable, source / "tools" / "synth_run.py", folder / "synth.ys", folder / "yosys.log"],
                folder / "yosys.stdout", cwd=source, timeout=6 * 3600)
     if code != 0 or not (folder / "gate.v").exists():
         step.fail("gate-level synthesis failed: " + " / ".join(tail(folder / "yosys.log", 3)))
