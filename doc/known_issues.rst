@@ -61,7 +61,7 @@ not yet built, with its reason. Each figure names the run that made it.
    * - 8
      - Unit sizes above the estimates
      - The LUT figures of the requirements are estimates. Out of context, in
-       TRELLIS_COMB, the hull builder takes 4,652 (2,400 estimated), the pool and search
+       TRELLIS_COMB, the hull builder takes 4,129 (2,400 estimated), the pool and search
        unit 4,050 (1,800), the Tier-2 builder 3,687 (3,000), the link receiver 1,436
        (900) and the host unit 3,547 (1,500), and in Yosys LUT equivalents the SDRAM unit
        3,727 (3,000) and the assembler 6,612 (2,500). Each MAC takes 1,845 (2,600). The

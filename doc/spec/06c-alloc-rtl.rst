@@ -57,7 +57,11 @@ that the read path fetched. A block start selects nothing for position 0, which
 gives the origin.
 
 Unit j compares the cached point j with point j + 1 below it, so the three
-results of a turn never depend on each other (section 6.2). A turn that pops all
+results of a turn never depend on each other (section 6.2). The cross product of
+the two segments is the same whether P is measured from the lower or the upper
+point of the pair. Unit 1 measures it from the upper point, cached point 1, so
+units 0 and 1 share the difference from P to cached point 1, and stage 0 has
+five pairs of 54-bit and 16-bit subtracters instead of six. A turn that pops all
 three and leaves at least two points goes on with the same pass in its next turn.
 The sign of the difference of the two 70-bit products is the sign of
 d0 + d1 x 2^18 + d2 x 2^36, where dk is the difference of the k-th pair of
@@ -85,11 +89,17 @@ bits 14 to 8 of the product. The unit therefore has 22 MULT18X18D. Every
 MULT18X18D of the unit uses its own input and output registers, because a route
 between a fabric register and a DSP block can take 2.5 ns on grade 7. A block
 start waits until the next slot in turn is free, so blocks enter the slots
-in block order. The start fields, the pass count received and the final depth
-of each slot are small distributed RAMs with one writer each. The point buffer,
-the stack index RAM and the histogram are EBR blocks, and every EBR output goes
-straight into a register, because the output of a DP16KD without its output
-register takes 4.3 ns (grade 8) to 5.1 ns (grade 7) after the clock.
+in block order. They are drained and merged in the same order, so the slots
+free up in the order they were taken, and a count of busy slots tells whether
+the next one is free. The start fields, the pass count received and the final
+depth of each slot are small distributed RAMs with one writer each. The merge
+reads a block's index from the start fields by the slot of its head, so the
+index does not travel with the points. The point buffer, the stack index RAM
+and the histogram are EBR blocks, and every EBR output goes straight into a
+register, because the output of a DP16KD without its output register takes
+4.3 ns (grade 8) to 5.1 ns (grade 7) after the clock. No read of these three
+RAMs ever takes the word written in the same clock, so they carry the Yosys
+attribute no_rw_check, and synthesis builds no bypass for that case.
 
 A shared read path serves one point a clock to the merge fetch, the drain and
 the ring, in that order of priority. A point is usable five clocks after the
@@ -97,14 +107,14 @@ request, so a request of ring stage 3 lands in stage 9 of the same turn. The
 drain reads the stacked points of the oldest finished block, one a clock,
 through a 16-entry candidate FIFO in which every read has a reserved place. One
 code pipeline (section 6.4) serves the front and the merge. The front computes
-the code of every pair of consecutive stacked points and whether that code is
-not below the code before it. The merge core decides on a point in one clock and
-carries the decision out in the next, using that flag while the top of its
-output still holds the code the front gave it, and a compare of its own after a
-merge. The candidates carry the length and pass index of a hull point but not
-its distortion. At the first removal for a hull point the merge fetches that
-point and then the base point before the removed one, in consecutive clocks,
-and later removals for the same point fetch only the base. The merged code waits
+the code of every pair of consecutive stacked points. The merge core decides on
+a point in one clock and carries the decision out in the next. It compares the
+code of the head with the code of the top output point, which the merged list
+gives at the top's position, so the top has no register of its own. The
+candidates carry the pass index of a hull point but neither its length nor its
+distortion. At the first removal for a hull point the merge fetches that point
+and then the base point before the removed one, in consecutive clocks, and
+later removals for the same point fetch only the base. The merged code waits
 for a clock in which the front has no point. It cannot wait for long, because a
 merge that waits takes no candidate, so the drain stops once its places are
 reserved. A merge step keeps the merge core busy for about 15 clocks. After the

@@ -3,10 +3,13 @@
 // ============================================================================
 
 // pops is high when rise_new * run_top >= rise_top * run_new, seven clocks
-// after the operands, and rises (rise_new is not zero) two clocks after them.
-// Each 54 x 16 product is three 18 x 16 pieces, one MULT18X18D each, and the
-// operand and product registers are the ones inside the DSP block.
-module compare_unit (
+// after the operands, and rises (rise_new is not zero, or rise_top with
+// EDGE_RISES) two clocks after them. Each 54 x 16 product is three 18 x 16
+// pieces, one MULT18X18D each, and the operand and product registers are the
+// ones inside the DSP block.
+module compare_unit #(
+  parameter bit EDGE_RISES = 1'b0
+) (
   input  logic        clk,
   input  logic [53:0] rise_new,
   input  logic [15:0] run_top,
@@ -29,9 +32,9 @@ module compare_unit (
     run_new0  <= run_new;
   end
 
-  // the new point lies above the lower point of the pair
+  // the new point lies above the lower point of the pair, or the pair rises
   always_ff @(posedge clk)
-    rises <= rise_new0 != 54'd0;
+    rises <= (EDGE_RISES ? rise_top0 : rise_new0) != 54'd0;
 
   // ------------------------------------------------------------------
   // Stages 1 and 2 products

@@ -49,12 +49,6 @@ module hull_builder (
   localparam logic [1:0] OWNER_DRAIN = 2'd2;
   localparam logic [1:0] OWNER_MERGE = 2'd3;
 
-  typedef struct packed {
-    logic [15:0] length;
-    logic [53:0] distortion;
-    logic [5:0]  index;
-  } point_t;
-
   // the stack cache needs no pass index, the stack index RAM holds it
   typedef struct packed {
     logic [15:0] length;
@@ -97,7 +91,7 @@ module hull_builder (
   // ==================================================================
   // Slot side registers
   // ==================================================================
-  logic        slot_busy     [0:SLOTS-1];
+  logic [3:0]  slots_busy;
   logic        start_pending [0:SLOTS-1];
   logic [10:0] start_block   [0:SLOTS-1];
   logic [5:0]  start_total   [0:SLOTS-1];
@@ -108,7 +102,6 @@ module hull_builder (
 
   logic        take_slot;
   logic        free_slot;
-  logic [2:0]  free_slot_id;
   logic        init_slot;
   logic        done_set;
   logic [5:0]  done_depth;
@@ -167,11 +160,19 @@ module hull_builder (
   end
 
   always_ff @(posedge clk)
-    fill_free <= !reset && !slot_busy[take_slot ? next_slot(fill_slot) : fill_slot];
+    fill_free <= !reset && slots_busy + {3'd0, take_slot} != 4'(SLOTS);
+
+  // Blocks are drained and merged in slot order, so the slots free up in
+  // the order they were taken and a count tells which are busy.
+  always_ff @(posedge clk)
+    if (reset)
+      slots_busy <= 4'd0;
+    else
+      slots_busy <= slots_busy + {3'd0, take_slot} - {3'd0, free_slot};
 
   // pass pipeline
   logic        pass_valid1, pass_valid2, pass_valid3, pass_valid4;
-  logic        pass_first1, pass_first2, pass_first3;
+  logic        block_start1, block_start2, block_start3;
   logic [2:0]  pass_slot1, pass_slot2, pass_slot3, pass_slot4;
   logic [5:0]  pass_index1, pass_index2, pass_index3, pass_index4;
   logic [15:0] pass_length1, pass_length2, pass_length3, pass_length4;
@@ -187,19 +188,16 @@ module hull_builder (
 
   always_ff @(posedge clk) begin
     pass_valid1      <= accept && passes_due && !reset;
-    pass_first1      <= fill_index == 6'd1;
     pass_slot1       <= current_slot;
     pass_index1      <= fill_index;
     pass_length1     <= in_length;
 
     pass_valid2   <= pass_valid1 && !reset;
-    pass_first2   <= pass_first1;
     pass_slot2    <= pass_slot1;
     pass_index2   <= pass_index1;
     pass_length2  <= pass_length1;
 
     pass_valid3  <= pass_valid2 && !reset;
-    pass_first3  <= pass_first2;
     pass_slot3   <= pass_slot2;
     pass_index3  <= pass_index2;
     pass_length3 <= pass_length2;
@@ -209,8 +207,19 @@ module hull_builder (
     pass_slot4   <= pass_slot3;
     pass_index4  <= pass_index3;
     pass_length4 <= pass_length3;
-    if (pass_valid3)
-      weighted4 <= (pass_first3 ? 54'd0 : weighted4) + {6'd0, product3};
+  end
+
+  // The sum is cleared through the reset of its flip-flops, three clocks
+  // after a block start. That clock carries no pass, because the start took
+  // the input in its place, and it follows the write of the last pass before.
+  always_ff @(posedge clk) begin
+    block_start1 <= take_slot && !reset;
+    block_start2 <= block_start1 && !reset;
+    block_start3 <= block_start2 && !reset;
+    if (block_start3)
+      weighted4 <= 54'd0;
+    else if (pass_valid3)
+      weighted4 <= weighted4 + {6'd0, product3};
   end
 
   // ==================================================================
@@ -219,7 +228,13 @@ module hull_builder (
   // Pass i of the block in slot s sits at word 64*s + i. Word 0 of a slot is
   // the origin. It is never written and keeps its initial zero, so a read of
   // index 0 needs no multiplexer.
-  logic [69:0] points [0:SLOTS*64-1];
+  //
+  // The three block RAMs carry no_rw_check, so Yosys builds no bypass for a
+  // read of the word written in the same clock. No such read happens. A pass
+  // is read only after its count is registered, a stack position only in
+  // another stage of its context or after its block, and a bin only after
+  // the write of the entry before.
+  (* no_rw_check *) logic [69:0] points [0:SLOTS*64-1];
   logic [8:0]  point_read_address;
   logic [69:0] point_read_data;
 
@@ -234,7 +249,7 @@ module hull_builder (
   always_ff @(posedge clk)
     point_read_data <= points[point_read_address];
 
-  logic [5:0] stack_index [0:SLOTS*64-1];
+  (* no_rw_check *) logic [5:0] stack_index [0:SLOTS*64-1];
   logic       stack_write;
   logic [8:0] stack_write_address;
   logic [5:0] stack_write_index;
@@ -264,7 +279,6 @@ module hull_builder (
   logic        drain_first;
   logic        drain_last;
   logic        drain_empty;
-  logic [10:0] drain_block;
 
   logic        ring_request;
   logic        ring_grant;
@@ -279,7 +293,6 @@ module hull_builder (
   logic [2:0]  request_slot1;
   logic [5:0]  request_position1;
   logic        request_first1, request_last1, request_empty1;
-  logic [10:0] request_block1;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -308,7 +321,6 @@ module hull_builder (
     request_first1 <= drain_first;
     request_last1  <= drain_last;
     request_empty1 <= drain_empty;
-    request_block1 <= drain_block;
   end
 
   // stage B: the stack index leaves its EBR into a register
@@ -323,7 +335,6 @@ module hull_builder (
   logic        read_last2, read_last3, read_last4, read_last5;
   logic        read_empty2, read_empty3, read_empty4, read_empty5;
   logic [2:0]  read_slot2, read_slot3, read_slot4, read_slot5;
-  logic [10:0] read_block2, read_block3, read_block4, read_block5;
   logic [69:0] point_data5;
 
   // stage C: point index, stage D: point address into the EBR, stage E: the
@@ -339,7 +350,6 @@ module hull_builder (
     read_last2     <= request_last1;
     read_empty2    <= request_empty1;
     read_slot2     <= request_slot1;
-    read_block2    <= request_block1;
 
     read_owner3 <= reset ? OWNER_NONE : read_owner2;
     read_index3 <= read_indirect2 ? stack_index2 : read_position2;
@@ -347,7 +357,6 @@ module hull_builder (
     read_last3  <= read_last2;
     read_empty3 <= read_empty2;
     read_slot3  <= read_slot2;
-    read_block3 <= read_block2;
 
     read_owner4 <= reset ? OWNER_NONE : read_owner3;
     read_index4 <= read_index3;
@@ -355,7 +364,6 @@ module hull_builder (
     read_last4  <= read_last3;
     read_empty4 <= read_empty3;
     read_slot4  <= read_slot3;
-    read_block4 <= read_block3;
 
     point_data5 <= point_read_data;
     read_owner5 <= reset ? OWNER_NONE : read_owner4;
@@ -364,7 +372,6 @@ module hull_builder (
     read_last5  <= read_last4;
     read_empty5 <= read_empty4;
     read_slot5  <= read_slot4;
-    read_block5 <= read_block4;
   end
 
   // stage F: the point, index 0 is the origin
@@ -401,13 +408,15 @@ module hull_builder (
   logic [15:0] run_top0, run_top1, run_top2;
   logic        pops0, pops1, pops2;
 
-  // the operand registers sit inside the compare units
+  // The operand registers sit inside the compare units. Unit 1 measures P
+  // from the upper point of its pair, which gives the same cross product,
+  // so it shares the difference to cached point 1 with unit 0.
   always_comb begin
     rise_new0 = points0.p.distortion - points0.cache1.distortion;
-    rise_new1 = points0.p.distortion - points0.cache2.distortion;
+    rise_new1 = rise_new0;
     rise_new2 = points0.p.distortion - points0.cache3.distortion;
     run_new0  = points0.p.length - points0.cache1.length;
-    run_new1  = points0.p.length - points0.cache2.length;
+    run_new1  = run_new0;
     run_new2  = points0.p.length - points0.cache3.length;
     rise_top0 = points0.cache0.distortion - points0.cache1.distortion;
     rise_top1 = points0.cache1.distortion - points0.cache2.distortion;
@@ -421,7 +430,7 @@ module hull_builder (
 
   compare_unit unit0 (.clk(clk), .rise_new(rise_new0), .run_top(run_top0),
                       .rise_top(rise_top0), .run_new(run_new0), .rises(rises0), .pops(pops0));
-  compare_unit unit1 (.clk(clk), .rise_new(rise_new1), .run_top(run_top1),
+  compare_unit #(.EDGE_RISES(1)) unit1 (.clk(clk), .rise_new(rise_new1), .run_top(run_top1),
                       .rise_top(rise_top1), .run_new(run_new1), .rises(rises1), .pops(pops1));
   compare_unit unit2 (.clk(clk), .rise_new(rise_new2), .run_top(run_top2),
                       .rise_top(rise_top2), .run_new(run_new2), .rises(rises2), .pops(pops2));
@@ -603,7 +612,8 @@ module hull_builder (
   control_t update9;
   points_t  update_points9;
 
-  // Cache position k can only take source k and the sources after it.
+  // Cache position k can only take source k and the sources after it. A turn
+  // keeps at least one cached point, so a refill never lands at position 0.
   logic [69:0] source9 [0:5];
   logic [69:0] position9 [0:3];
 
@@ -618,7 +628,8 @@ module hull_builder (
     for (int k = 0; k < 4; k++) begin
       position9[k] = '0;
       for (int source = k; source < 6; source++)
-        position9[k] = position9[k] | (source9[source] & {70{pick9[k][source]}});
+        if (k > 0 || source < 5)
+          position9[k] = position9[k] | (source9[source] & {70{pick9[k][source]}});
     end
     update_points9.cache0 = position9[0];
     update_points9.cache1 = position9[1];
@@ -715,12 +726,14 @@ module hull_builder (
     end else begin
       ring0 <= next9;
       ring1 <= ring0;
-      // D(P) is never below a cached D, so greater is an inequality. Points 1
-      // to 3 take it from the registered differences of the compare units.
+      // D never falls along the stack, so greater is an inequality. Points 1
+      // to 3 take it from the registered differences of the compare units,
+      // and P is above cached point 2 when it is above point 1 or point 1 is
+      // above point 2.
       ring1.greater    <= {3'd0, points0.p.distortion != points0.cache0.distortion};
       ring2 <= ring1;
       ring3 <= ring2;
-      ring3.greater    <= {rises2, rises1, rises0, ring2.greater[0]};
+      ring3.greater    <= {rises2, rises0 || rises1, rises0, ring2.greater[0]};
       ring4 <= ring3;
       ring4.fetch_kind <= ring_grant ? ring_kind : FETCH_NONE;
       ring5 <= ring4;
@@ -748,7 +761,8 @@ module hull_builder (
   // ==================================================================
   // The wide slot fields are small RAMs with one writer each. A slot is
   // taken again only after its last pass was merged, so the pass count of a
-  // new block only needs its flag cleared.
+  // new block only needs its flag cleared, and the merge reads the block
+  // index by its head's slot instead of carrying it with the points.
   always_ff @(posedge clk) begin
     if (take_slot) begin
       start_block[fill_slot] <= in_block;
@@ -763,18 +777,14 @@ module hull_builder (
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset) begin
-        slot_busy[slot]     <= 1'b0;
         start_pending[slot] <= 1'b0;
         slot_done[slot]     <= 1'b0;
         received_some[slot] <= 1'b0;
       end else begin
         if (take_slot && fill_select[slot]) begin
-          slot_busy[slot]     <= 1'b1;
           start_pending[slot] <= 1'b1;
           received_some[slot] <= 1'b0;
         end
-        if (free_slot && free_slot_id == 3'(slot))
-          slot_busy[slot] <= 1'b0;
         if (init_slot && ring9.slot == 4'(slot))
           start_pending[slot] <= 1'b0;
         if (pass_valid4 && pass_slot4 == 3'(slot))
@@ -804,7 +814,6 @@ module hull_builder (
   logic        lookup_fresh;
   logic        next_done, next_empty, next_single;
   logic [5:0]  next_depth;
-  logic [10:0] next_block;
   logic [5:0]  drain_stop;
 
   always_ff @(posedge clk) begin
@@ -812,7 +821,6 @@ module hull_builder (
     next_depth   <= final_depth[drain_slot];
     next_empty   <= final_depth[drain_slot] == 6'd1;
     next_single  <= final_depth[drain_slot] <= 6'd2;
-    next_block   <= start_block[drain_slot];
     lookup_fresh <= !reset && !(drain_grant && drain_last);
   end
 
@@ -822,7 +830,6 @@ module hull_builder (
   assign drain_empty   = drain_take && next_empty;
   assign drain_first   = drain_take;
   assign drain_last    = drain_take ? next_single : drain_position == drain_stop;
-  assign drain_block   = next_block;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -856,8 +863,7 @@ module hull_builder (
   logic [5:0]  front_index;
   logic        front_first, front_last, front_empty;
   logic [2:0]  front_slot;
-  logic [10:0] front_block;
-  point_t      previous_point;
+  stacked_t    previous_point;
 
   always_ff @(posedge clk) begin
     front_valid      <= read_owner5 == OWNER_DRAIN && !reset;
@@ -868,43 +874,33 @@ module hull_builder (
     front_last       <= read_last5;
     front_empty      <= read_empty5;
     front_slot       <= read_slot5;
-    front_block      <= read_block5;
     if (front_valid) begin
       previous_point.length     <= front_length;
       previous_point.distortion <= front_distortion;
-      previous_point.index      <= front_index;
     end
   end
 
-  point_t front_start;
+  stacked_t front_start;
   assign front_start = front_first ? '0 : previous_point;
 
-  // The distortion of a hull point stays out of the tag. The merge fetches
-  // it from the point buffer when it first needs it.
-  localparam int FRONT_TAG = 16 + 6 + 6 + 3 + 3 + 11;
+  // The point itself stays out of the tag. The merge fetches it from the
+  // point buffer when it first needs it.
+  localparam int FRONT_TAG = 6 + 3 + 3;
   logic [FRONT_TAG-1:0] front_tag, candidate_tag;
   logic        candidate_valid;
   logic [13:0] candidate_code;
   logic [15:0] candidate_run;
 
-  assign front_tag = {front_length, front_index, front_index - front_start.index,
-                      front_first, front_last, front_empty, front_slot, front_block};
+  assign front_tag = {front_index, front_first, front_last, front_empty, front_slot};
 
-
-  // The front also tells whether a code does not fall below the code of the
-  // hull point before it. That is the merge test whenever the top of the
-  // output still holds the code the front gave it.
-  localparam int CANDIDATE_WIDTH = 1 + 14 + 16 + FRONT_TAG;
-  logic                       rising_valid;
-  logic [CANDIDATE_WIDTH-1:0] rising_data;
-  logic [13:0]                previous_code;
+  // registered candidate word
+  localparam int CANDIDATE_WIDTH = 14 + 16 + FRONT_TAG;
+  logic                       candidate_push;
+  logic [CANDIDATE_WIDTH-1:0] candidate_word;
 
   always_ff @(posedge clk) begin
-    rising_valid <= candidate_valid && !reset;
-    rising_data  <= {!candidate_tag[16] && candidate_code >= previous_code,
-                     candidate_code, candidate_run, candidate_tag};
-    if (candidate_valid)
-      previous_code <= candidate_code;
+    candidate_push <= candidate_valid && !reset;
+    candidate_word <= {candidate_code, candidate_run, candidate_tag};
   end
 
   logic [CANDIDATE_WIDTH-1:0] candidate_head;
@@ -912,9 +908,9 @@ module hull_builder (
 
   hull_fifo #(.WIDTH(CANDIDATE_WIDTH), .DEPTH_LOG2(CANDIDATE_LOG2)) candidates (
     .clk(clk), .reset(reset),
-    .push(rising_valid), .push_data(rising_data),
+    .push(candidate_push), .push_data(candidate_word),
     .pop(candidate_pop), .head(candidate_head),
-    .empty(candidate_empty), .full(), .count());
+    .empty(candidate_empty), .full());
 
   // registered head of the candidate FIFO
   logic                       head_valid;
@@ -934,23 +930,17 @@ module hull_builder (
       head_data <= candidate_head;
   end
 
-  logic        head_rising;
   logic [13:0] head_code;
   logic [15:0] head_run;
-  logic [15:0] head_length;
   logic [5:0]  head_index;
-  logic [5:0]  head_passes;
   logic        head_first, head_last, head_empty;
   logic [2:0]  head_slot;
-  logic [10:0] head_block;
-  assign {head_rising, head_code, head_run, head_length, head_index, head_passes,
-          head_first, head_last, head_empty, head_slot, head_block} = head_data;
+  assign {head_code, head_run, head_index, head_first, head_last, head_empty, head_slot} = head_data;
 
   // ==================================================================
   // Strict-fall merge core
   // ==================================================================
   localparam logic [2:0] MERGE_IDLE    = 3'd0;
-  localparam logic [2:0] MERGE_RECHECK = 3'd1;
   localparam logic [2:0] MERGE_FETCH   = 3'd2;
   localparam logic [2:0] MERGE_SLOW    = 3'd3;
   localparam logic [2:0] MERGE_DECIDE  = 3'd4;
@@ -963,19 +953,18 @@ module hull_builder (
   logic        output_some;
   logic        output_one;
   logic [13:0] top_code;
-  logic [15:0] top_run;
   logic [5:0]  top_passes;
-  logic        top_from_front;
+  logic [5:0]  list_index;
   logic [15:0] base_length;
   logic [53:0] base_distortion;
   logic [5:0]  base_index;
   logic        emit_last;
-  logic [5:0]  below_index;
   logic [10:0] merge_block;
   logic        merge_waiting;
   logic        head_known;
   logic        head_landing;
   logic        base_origin;
+  logic [15:0] head_length;
   logic [53:0] head_distortion;
   logic        rising_again;
   logic        act_first;
@@ -996,6 +985,11 @@ module hull_builder (
       merged[merged_write_address] <= merged_write_data;
 
   assign merged_read_data = merged[merged_read_address];
+
+  // The list is read at the top output point while merging and at the emit
+  // pointer in EMIT, so the top needs no register of its own.
+  assign top_code   = merged_read_data[35:22];
+  assign top_passes = merged_read_data[5:0];
 
   // ------------------------------------------------------------------
   // Code pipeline shared by the front and the merge
@@ -1042,10 +1036,10 @@ module hull_builder (
     .clk(clk), .reset(reset),
     .push(segment_push), .push_data(segment_data),
     .pop(segment_pop), .head(segment_head),
-    .empty(segment_empty), .full(segment_full), .count());
+    .empty(segment_empty), .full(segment_full));
 
-  // A decision takes the head with the front's code (IDLE, or RECHECK after
-  // the top came from the slow path) or with the slow path's code (DECIDE).
+  // A decision takes the head with the front's code (ACT) or with the slow
+  // path's code (DECIDE).
   logic        decide;
   logic        decide_slow;
   logic        decide_pop;
@@ -1064,9 +1058,6 @@ module hull_builder (
       decide_pop = act_pop;
       if (act_first)
         count_now = 6'd0;
-    end else if (merge_state == MERGE_RECHECK) begin
-      decide     = 1'b1;
-      decide_pop = output_some && rising_again;
     end else if (merge_state == MERGE_DECIDE) begin
       decide      = 1'b1;
       decide_slow = 1'b1;
@@ -1074,23 +1065,18 @@ module hull_builder (
     end
     decide_code   = decide_slow ? slow_code_held : head_code;
     decide_run    = decide_slow ? slow_run_held : head_run;
-    decide_passes = decide_slow ? head_index - base_index : head_passes;
+    // base_index is the last output point, except for a block's first head
+    decide_passes = head_index - (head_first ? 6'd0 : base_index);
   end
 
   // The slot is released one clock after its last point is merged, which
   // only delays its next block by a clock.
   logic free_request;
-  always_ff @(posedge clk) begin
-    free_slot    <= free_request && !reset;
-    free_slot_id <= head_slot;
-  end
+  always_ff @(posedge clk)
+    free_slot <= free_request && !reset;
 
   logic all_slots_free;
-  always_comb begin
-    all_slots_free = 1'b1;
-    for (int slot = 0; slot < SLOTS; slot++)
-      if (slot_busy[slot]) all_slots_free = 1'b0;
-  end
+  assign all_slots_free = slots_busy == 4'd0;
 
   // Once the frame end has been taken no block can start, so these
   // conditions stay true and may be registered.
@@ -1104,7 +1090,7 @@ module hull_builder (
     merged_write         = decide && !decide_pop;
     merged_write_address = count_now;
     merged_write_data    = {decide_code, decide_run, decide_passes};
-    merged_read_address  = below_index;
+    merged_read_address  = list_index;
 
     head_consume = (decide && !decide_pop) ||
                    (merge_state == MERGE_IDLE && head_valid && head_empty);
@@ -1140,10 +1126,9 @@ module hull_builder (
       output_count   <= 6'd0;
       output_some    <= 1'b0;
       output_one     <= 1'b0;
-      below_index    <= 6'd62;
+      list_index     <= 6'd63;
       emit_last      <= 1'b0;
       merge_waiting  <= 1'b0;
-      top_from_front <= 1'b0;
       head_known     <= 1'b0;
       head_landing   <= 1'b0;
     end else begin
@@ -1153,19 +1138,15 @@ module hull_builder (
             output_count <= 6'd0;
             output_some  <= 1'b0;
             output_one   <= 1'b0;
-            below_index  <= 6'd0;
+            list_index   <= 6'd0;
             emit_last    <= 1'b1;
-            merge_block  <= head_block;
+            merge_block  <= start_block[head_slot];
             merge_state  <= MERGE_EMIT;
-          end else if (head_valid && !head_first && !top_from_front) begin
-            rising_again <= head_code >= top_code;
-            head_known   <= 1'b0;
-            merge_state  <= MERGE_RECHECK;
           end else if (head_valid) begin
             // the decision on a head is registered and carried out in ACT
             head_known  <= 1'b0;
             act_first   <= head_first;
-            act_pop     <= !head_first && output_some && head_rising;
+            act_pop     <= !head_first && output_some && head_code >= top_code;
             merge_state <= MERGE_ACT;
           end
         end
@@ -1200,11 +1181,10 @@ module hull_builder (
             rising_again   <= slow_code >= top_code;
             merge_state    <= MERGE_DECIDE;
           end
-        // the emit pointer is below_index, which no decision needs here
         MERGE_EMIT: begin
           if (!segment_full) begin
-            below_index <= below_index + 6'd1;
-            emit_last   <= below_index + 6'd1 == output_count;
+            list_index <= list_index + 6'd1;
+            emit_last  <= list_index + 6'd1 == output_count;
             if (emit_last)
               merge_state <= MERGE_IDLE;
           end
@@ -1213,16 +1193,14 @@ module hull_builder (
       endcase
 
       if (decide) begin
-        merge_block <= head_block;
+        merge_block <= start_block[head_slot];
         if (decide_pop) begin
           // drop the top output point and restart from the point below it
           output_count    <= count_now - 6'd1;
           output_some     <= !output_one;
           output_one      <= count_now == 6'd2;
-          below_index     <= count_now - 6'd3;
+          list_index      <= count_now - 6'd2;
           base_index      <= base_index - top_passes;
-          base_length     <= base_length - top_run;
-          {top_code, top_run, top_passes} <= merged_read_data;
           base_origin <= output_one;
           if (!head_known)
             merge_state <= MERGE_HEAD;
@@ -1234,16 +1212,11 @@ module hull_builder (
           output_count    <= count_now + 6'd1;
           output_some     <= 1'b1;
           output_one      <= count_now == 6'd0;
-          below_index     <= count_now - 6'd1;
-          top_code        <= decide_code;
-          top_run         <= decide_run;
-          top_passes      <= decide_passes;
-          top_from_front  <= !decide_slow;
-          // the base distortion is fetched again before any use
-          base_length     <= head_length;
+          list_index      <= count_now;
+          // the base point is fetched again before any use
           base_index      <= head_index;
           if (head_last) begin
-            below_index <= 6'd0;
+            list_index  <= 6'd0;
             emit_last   <= 1'b0;
             merge_state <= MERGE_EMIT;
           end else begin
@@ -1254,7 +1227,7 @@ module hull_builder (
     end
   end
 
-  // The merge's distortions have one source each, the read path, so their
+  // The merge's points have one source each, the read path, so their
   // registers need no multiplexer. A pop down to the first output point
   // clears the base to the origin. A pop only comes with a non-empty output,
   // so count_now is output_count there.
@@ -1269,12 +1242,17 @@ module hull_builder (
   end
 
   always_ff @(posedge clk) begin
-    if (head_load)
+    if (head_load) begin
+      head_length     <= read_length5;
       head_distortion <= read_distortion5;
-    if (base_clear)
+    end
+    if (base_clear) begin
+      base_length     <= 16'd0;
       base_distortion <= 54'd0;
-    else if (base_load)
+    end else if (base_load) begin
+      base_length     <= read_length5;
       base_distortion <= read_distortion5;
+    end
   end
 
   // one slow code for every visit of MERGE_SLOW, whose base point is complete
@@ -1302,7 +1280,7 @@ module hull_builder (
   localparam logic [2:0] FLOOR_COMPARE = 3'd7;
 
   logic [2:0]  floor_state;
-  logic [31:0] histogram [0:255];
+  (* no_rw_check *) logic [31:0] histogram [0:255];
   logic [7:0]  histogram_read_address;
   logic [31:0] histogram_read_data;
   logic        histogram_write;
@@ -1310,13 +1288,21 @@ module hull_builder (
   logic [31:0] histogram_write_data;
 
   logic [31:0] histogram_data;
+  logic        clear_next;
 
   always_ff @(posedge clk) begin
     if (histogram_write)
       histogram[histogram_write_address] <= histogram_write_data;
     histogram_read_data <= histogram[histogram_read_address];
-    histogram_data      <= histogram_read_data;
   end
+
+  // The bin and the token are held at zero through every clear clock, so
+  // the clear writes their sum and the write data needs no multiplexer.
+  always_ff @(posedge clk)
+    if (clear_next)
+      histogram_data <= 32'd0;
+    else
+      histogram_data <= histogram_read_data;
 
   logic [7:0]  floor_next;
   logic [31:0] margin;
@@ -1375,13 +1361,21 @@ module hull_builder (
   assign take_other = floor_state == FLOOR_IDLE && segment_valid &&
                       head_kind != TOKEN_ENTRY && output_free;
 
+  assign clear_next = reset || (take_other && head_kind == TOKEN_FRAME) ||
+                      (floor_state == FLOOR_CLEAR && clear_address != 8'd255);
+
+  always_ff @(posedge clk)
+    if (clear_next)
+      token_entry <= 36'd0;
+    else if (take_entry)
+      token_entry <= head_entry;
+
   always_comb begin
     segment_take            = take_entry || take_other;
     histogram_read_address  = walk_step ? floor_next + 8'd1 : head_entry[35:28];
     histogram_write         = floor_state == FLOOR_CLEAR || floor_state == FLOOR_ADD;
     histogram_write_address = (floor_state == FLOOR_CLEAR) ? clear_address : token_bin;
-    histogram_write_data    = (floor_state == FLOOR_CLEAR) ? 32'd0
-                              : histogram_data + {16'd0, token_run};
+    histogram_write_data    = histogram_data + {16'd0, token_run};
   end
 
   always_ff @(posedge clk) begin
@@ -1396,10 +1390,8 @@ module hull_builder (
       if (out_valid && out_ready)
         out_valid <= 1'b0;
 
-      if (take_entry) begin
-        token_entry <= head_entry;
+      if (take_entry)
         floor_state <= FLOOR_WAIT;
-      end
 
       case (floor_state)
         FLOOR_CLEAR: begin

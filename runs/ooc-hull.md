@@ -3,16 +3,176 @@
 The hull builder of one channel (`rtl/hull`, top `hull_builder`) is placed and
 routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against
 133 MHz (a third above the 100 MHz alloc clock), with the static placer and seeds
-1 and 2. The points of the block contexts now go round the hull ring in
-registers instead of a distributed RAM, the cache selects are one-hot, the code
-pipeline shifts its fractions in two MULT18X18D, and three smaller structures
-lost their multiplexers or RAM. TRELLIS_COMB falls from 5,524 to 4,652 and the
-flip-flops rise from 3,789 to 7,098, with 4 EBR as before and 22 MULT18X18D
+1 and 2. The latest changes take out logic that the function does not need.
+Yosys no longer builds a collision bypass behind the block RAMs, two compare
+units share one operand difference, and the candidates of the merge carry 42
+instead of 76 bits. TRELLIS_COMB falls from 4,652 to 4,129 and the flip-flops
+from 7,098 to 6,381, with 4 EBR and 22 MULT18X18D as before. In the synthesis of
+the whole design the four hull builders fall from 16,881 to 14,840 LUT
+equivalents. All four runs meet 133 MHz, the tightest at 141.5 MHz (grade 7, seed
+2), and the cycle counts are unchanged.
+
+## Commands
+
+The out-of-context runs used the script of the allocation units with a build
+folder of their own, and `tools/ooc_summary.py` read the logs. The whole design
+was synthesised with the project flow and its report split by unit. Yosys
+0.69+post and nextpnr-0.11.1 were used.
+
+```
+OOC_BUILD=build/hull-area3/ooc-final bash flow/ooc/alloc.sh hull_builder
+python3 tools/flow.py synth
+python3 tools/unit_resources.py build/flow/synth/units.txt
+```
+
+## Before and after
+
+The out-of-context results are given in the table below. The figures before are
+those of the record of the cached points below, whose sources are unchanged, and
+a new synthesis of those sources gives the same cell counts.
+
+| Sources | Grade | Seed | Fmax (MHz) | TRELLIS_COMB | FF | EBR | MULT18X18D |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 8 | 1 | 158.0 | 4,652 | 7,098 | 4 | 22 |
+| before | 8 | 2 | 167.9 | 4,652 | 7,098 | 4 | 22 |
+| before | 7 | 1 | 142.2 | 4,652 | 7,098 | 4 | 22 |
+| before | 7 | 2 | 145.0 | 4,652 | 7,098 | 4 | 22 |
+| after | 8 | 1 | 161.0 | 4,129 | 6,381 | 4 | 22 |
+| after | 8 | 2 | 152.1 | 4,129 | 6,381 | 4 | 22 |
+| after | 7 | 1 | 147.5 | 4,129 | 6,381 | 4 | 22 |
+| after | 7 | 2 | 141.5 | 4,129 | 6,381 | 4 | 22 |
+
+The cells of the out-of-context synthesis are given in the table below.
+
+| Sources | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| before | 2,420 | 763 | 68 | 7,098 |
+| after | 2,051 | 716 | 60 | 6,381 |
+
+The four hull builders in the synthesis of the whole design are given in the
+table below, as `tools/unit_resources.py` reports them (a CCU2C and a
+TRELLIS_DPR16X4 count two LUT equivalents each).
+
+| Sources | LUT4 | CCU2C | DPR16X4 | LUT equivalent | FF | EBR | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 9,841 | 3,248 | 272 | 16,881 | 28,424 | 16 | 88 |
+| after | 8,288 | 3,036 | 240 | 14,840 | 25,848 | 16 | 88 |
+
+## Cause and fix
+
+The unit was synthesised alone with `flow/synth.ys`, and every LUT4 was traced
+forward to the flip-flops and cells it feeds. The cache AND-OR of stage 9 and the
+P update take about 840 LUT4, as in the record below, and stay. The steps that
+were kept are given in the table below, each measured on one channel after the
+step before it (LUT equivalents as above).
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalent |
+| --- | --- | --- | --- | --- | --- |
+| sources before | 2,466 | 812 | 68 | 7,106 | 4,226 |
+| no collision bypass on the three block RAMs | -105 | | | -248 | 4,121 |
+| no fetched point at cache position 0 | -70 | | | -1 | 4,051 |
+| weighted sum cleared through its reset | -59 | | | | 3,992 |
+| merge loads lengths from the read path | -39 | -9 | -4 | -128 | 3,927 |
+| block index from the start fields | -13 | | -2 | -162 | 3,910 |
+| histogram clear through register resets | -28 | | | | 3,882 |
+| units 0 and 1 share P minus cached point 1 | +14 | -37 | | | 3,822 |
+| pass count from the base index | -12 | -4 | -2 | -54 | 3,798 |
+| FIFO pointers instead of a count | -20 | +6 | | -6 | 3,790 |
+| merge compares the codes itself | | -8 | | -18 | 3,774 |
+| top output point read from the merged list | -27 | -1 | | -20 | 3,745 |
+| slot count instead of busy flags | -35 | | | -7 | 3,710 |
+
+The RTL reads the old word when a read meets a write to the same address, so
+Yosys put a bypass behind the point buffer and the histogram, 105 LUT4 of
+multiplexers and address compares and 248 flip-flops of held write data.
+No such read ever happens. A pass is read only after its count is registered, a
+stack position only in another stage of its context or after its block, and a
+bin only after the write of the entry before. The three block RAMs therefore
+carry `no_rw_check`.
+
+The cross product of a compare unit is the same whether P is measured from the
+lower or the upper point of the pair. Unit 1 now measures it from cached point
+1, so it takes the difference P minus cached point 1 of unit 0, and stage 0 has
+five pairs of 54-bit and 16-bit subtracters instead of six. Its rises flag tells whether point 1
+lies above point 2, and P lies above point 2 when either flag of units 0 and 1 is
+set, because D never falls along the stack. A turn keeps at least one cached
+point, so a refill never lands at position 0, and that position lost the
+fetched point from its AND-OR.
+
+The weighted sum and the histogram clear had a multiplexer or an AND in front of
+an adder. The weighted sum is now cleared through the reset of its flip-flops in
+the free clock three clocks after a block start, and the histogram's bin and
+token registers are held at zero through the clear, so the clear writes their
+sum.
+
+The candidates of the merge lost the length, the block index, the pass count and
+the rising flag. The merge loads the lengths of the head and the base from the
+read path with their distortions, reads the block index from the start fields by
+the slot of its head, takes the pass count as the head index less the base
+index, and compares the head's code with the top output code itself. The top
+output point is read from the merged list at its own position, so its registers
+and the RECHECK state went. The candidate FIFO went from 76 to 42 bits. The
+slots free up in the order they are taken, so a count replaces the eight busy
+flags.
+
+Two changes were tried and dropped. Taking the list position of a pop from
+output_count instead of count_now, to shorten a path of the grade 7 runs, cost
+10 LUT4. Fetching the base and then the head before every slow code would remove
+the end multiplexer of the code pipeline (70 LUT4), but a removal whose head is
+already known would take one clock more, and one whose base is the origin about
+six more. That was estimated by hand and not built.
+
+The worst paths of the grade 7 runs are given below. Both are control paths,
+of the frame end and of the merge decision.
+
+```
+hull_builder g7 s1 (147.5 MHz)
+  clk-to-q 0.46  segments.read_pointer_TRELLIS_FF_Q_3.Q
+  setup    frame_end_pending_TRELLIS_FF_Q.LSR     1.86 ns logic, 4.92 ns routing
+hull_builder g7 s2 (141.5 MHz)
+  clk-to-q 0.46  output_some_TRELLIS_FF_Q.Q
+  ...      act_pop, base_clear
+  setup    output_some_TRELLIS_FF_Q.DI            1.29 ns logic, 5.78 ns routing
+```
+
+## Cycle counts
+
+The cycle counts were measured again on the frames of the record below
+(Verilator, `hull_builder_tb`, no input or output stalls) and are given in the
+table below. No pipeline depth changed and every merge decision is taken in the
+same clock as before.
+
+| Frame | Passes | Cycles before | Cycles after |
+| --- | --- | --- | --- |
+| full size | 27,892 | 79,217 | 79,217 |
+| worst case, 46 passes a block | 54,510 | 105,352 | 105,352 |
+| merge frame | 6,918 | 55,245 | 55,245 |
+
+## What this record does not show
+
+Only seeds 1 and 2 were run. The same logic with two signals named differently
+placed at 151.7, 160.4, 138.1 and 144.2 MHz, its grade 7 worst path running from
+the list position through the merged list and the code compare into act_pop, so
+the margin on grade 7 depends on the seed and the names. That no read meets a
+write of the same word is argued from the RTL, and no assertion or formal check
+covers it. The unit was not simulated as a netlist, for the reason given in the
+first record below. The whole design was synthesised but not packed or placed,
+so the TRELLIS_COMB of the whole design is not known, and a TRELLIS_DPR16X4 takes
+about six TRELLIS_COMB there against the two LUT equivalents of the tables. The
+earlier target of 3,800 TRELLIS_COMB is missed by 329.
+
+## Cached points in ring registers
+
+In this restructuring the points of the block contexts went round the hull ring
+in registers instead of a distributed RAM, the cache selects became one-hot, the
+code pipeline shifts its fractions in two MULT18X18D, and three smaller
+structures lost their multiplexers or RAM. TRELLIS_COMB fell from 5,524 to 4,652
+and the flip-flops rose from 3,789 to 7,098, with 4 EBR as before and 22 MULT18X18D
 instead of 20. All four runs meet 133 MHz, the tightest at 142.2 MHz (grade 7,
 seed 1), and the cycle counts are unchanged. The target of 3,800 TRELLIS_COMB is
 not met.
 
-## Commands
+### Commands
 
 The runs used the out-of-context script of the allocation units with a build
 folder of their own, and `tools/ooc_summary.py` read the logs. Yosys 0.69+post
@@ -31,7 +191,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed <8|7> --out-of-context --placer st
   --detailed-timing-report --log <run>.log --quiet
 ```
 
-## Before and after
+### Before and after
 
 The table below compares the committed sources before this work (figures of
 the earlier record below, whose synthesis gives the same cell counts) with the
@@ -56,7 +216,7 @@ The synthesis cells of the unit are given in the table below.
 | before | 2,656 | 779 | 168 | 3,789 |
 | after | 2,420 | 763 | 68 | 7,098 |
 
-## Cause and fix
+### Cause and fix
 
 The context RAM held the 350 bits of points of the ten ring contexts in 88
 TRELLIS_DPR16X4, about 528 TRELLIS_COMB. The points now go round the ring in
@@ -114,7 +274,7 @@ hull_builder g7 s2 (145.0 MHz)
   setup    read_index3_TRELLIS_FF_Q_3.DI      5.46 ns logic, 1.43 ns routing
 ```
 
-## Cycle counts
+### Cycle counts
 
 The cycle counts are given in the table below, from the first input record to
 the frame end, without input or output stalls (Verilator, `hull_builder_tb`).
@@ -134,7 +294,7 @@ measured again and are the same, because no pipeline depth changed.
 The merge frame still misses the bound of one record every 4.8 cycles of
 section 6.12, as before this work (see below).
 
-## What this record does not show
+### What this record does not show
 
 The 3,800 TRELLIS_COMB target is missed by 852. The largest remaining parts are
 the cache AND-OR of stage 9 (about 830 LUT4, estimated from the measurement
@@ -157,12 +317,12 @@ inside the full device. Only seeds 1 and 2 were run. The ports of an
 out-of-context run are unconstrained, so input and output delays are not part
 of these figures.
 
-## Earlier restructuring
+## First restructuring
 
-The sections below are the record of the earlier restructuring, which took the
+The sections below are the record of the first restructuring, which took the
 unit from 5,900 to 5,524 TRELLIS_COMB and from 10,762 to 3,789 flip-flops, with
-the figures of that time. Its final sources are the "before" of the tables
-above.
+the figures of that time. Its final sources are the "before" of the record of
+the cached points above.
 
 | Sources | Grade | Seed | Fmax (MHz) | TRELLIS_COMB | FF | EBR | MULT18X18D |
 | --- | --- | --- | --- | --- | --- | --- | --- |
