@@ -197,38 +197,49 @@ from address to word, because a DP16KD output without that register arrives
 ``pool_lane`` instantiates the four DP16KD of a lane under ``SYNTHESIS`` and
 models them in simulation. Port A carries the registered write address whenever
 no walk reads through it. Each lane compares the code of its port B word with
-c(1) and c(2), or t and t(l-1), and the code of its port A word with c(3), or t
-and t(l-1), as the words leave the EBR. The results are registered with the
-words, and in a walk they are first reduced to the range test t < code <=
-t(l-1) of each word. Each of three adder trees takes one 16-bit leaf a lane a
-clock later. A leaf whose mask is false is cleared through the reset of its
-flip-flops, and every mask is at most two LUTs after the registered compare
-results. The trees are registered at every level, since Yosys merges chained
-adders into a compressor tree of LUTs, which costs more than the registers. A
-compare is written as the borrow of a subtraction, which maps to the carry chain
-alone. The uses of the trees are given in the table below.
+c(1) and c(3), or t and t(l-1), and the code of its port A word with c(3) and
+c(2), or t(l-1) and t, as the words leave the EBR. Each of three adder trees
+takes one 16-bit leaf a lane a clock later, and tree 2 takes it in two halves of
+8 bits. The mask of every leaf is formed from the compares and the valid flag of
+its port and registered with the words, so a leaf whose mask is false is cleared
+through the reset of its flip-flops straight from a register. In a walk the mask
+is the range test t < code <= t(l-1) of its word. The trees are registered at
+every level, since Yosys merges chained adders into a compressor tree of LUTs,
+which costs more than the registers. The thresholds are held inverted, so that
+code > threshold is the carry out of the code plus the inverted threshold, which
+maps to the carry chain alone, and with the carry input set the same chain tests
+code >= threshold. A count scan loads every word as 1 through the set and reset
+of the word registers. The uses of the trees are given in the table below.
 
 ==============  ===============  ===================  ===================  ==========================
 Walk            Thresholds       Tree 0 (port B)      Tree 1 (port A)      Tree 2
 ==============  ===============  ===================  ===================  ==========================
-Scan            c(1), c(2),      lengths above c(1)   lengths above c(2)   lengths above c(3)
-                c(3)
-Raise scan      64 b(j) - 1      1 an entry above     as tree 0            as tree 0
-                                 the first bin
+Scan            c(1), c(3),      lengths above c(1)   lengths above c(2)   lengths above c(3)
+                c(2)
+Raise scan      64 b(j), code    1 an entry above     as tree 0            as tree 0
+                at or above      the first bin
 Sizing, commit  t, t(l-1), t     lengths in range     lengths in range     passes in range, port B
 or stream                                                                  (bits 5:0) and port A
-                                                                           (bits 11:6)
-Compaction      none             length               code bits 13:10      code bits 9:0 (bits 15:6)
-                                                      (bits 3:0)           and pass count (bits 5:0)
+                                                                           (bits 13:8)
+Compaction      0, code at or    length               code bits 13:10      code bits 9:0 (bits 15:6)
+                above                                 (bits 3:0)           and pass count (bits 5:0)
 ==============  ===============  ===================  ===================  ==========================
+
+A raise candidate of bin 0 counts the codes above 0, as the threshold 0 without
+the carry input. Every entry passes the compares of a compaction, so its port A
+valid flags follow port B's and its entry reaches all three trees.
 
 A scan therefore sums every stored entry above its candidate. The bytes above
 t(l-1), which are the body bytes of the committed layers, are added to the target
 when a search starts, so no lane compares with t(l-1) during a scan. The three
 27-bit accumulators are ready 9 clocks after the last row, are compared with the
 target in one clock, and the next bounds are chosen in one more. The width of the
-next interval takes one registered clock and the candidates one more, in which
-the walk is requested, and the thresholds are registered while the walk starts.
+next interval takes one registered clock and c(1) and c(2) one more, in which the
+walk is requested. The middle c(2) is (low + high) / 2 and c(3) is (c(2) + high)
+/ 2, both rounded down, and c(3) equals low + 3 width / 4 rounded down whenever
+the width is 2 or more. It is formed a clock after c(2), and the thresholds are
+registered while the walk starts, so its threshold is set before the first row
+reaches the compares.
 A scan takes ceil(E / N) + 13 clocks for E stored entries, from one interval to
 the next.
 
@@ -254,7 +265,9 @@ The layer control follows section 6.10. The body search runs the K-ary scans,
 every trial is sized, and the sum S + H is compared with the budget. After a
 failing trial the target becomes budget(l) - H and the failing bound becomes the
 failing threshold. A layer takes at most three searches, a bisection when a
-repeat fits or the third search fails, and one commit pass.
+repeat fits or the third search fails, and one commit pass. The bisection keeps
+its bounds in the registers of the search interval and takes its middle from the
+adder of c(2).
 
 6.14.4 Sizer interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -299,7 +312,8 @@ entry_floor             8      in    out_floor of the hull builder
 layers                  5      in    layer count, 1 to 16
 budget_layer            4      out   layer whose budget is read
 budget                  32     in    budget of budget_layer, valid two clocks after
-                                     budget_layer changes
+                                     budget_layer changes and held until it changes
+                                     again, since every trial of the layer reads it
 size_request_valid,     1, 1   out,  request handshake
 size_request_ready             in
 size_request_layer      4      out   layer l

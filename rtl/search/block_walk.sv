@@ -22,7 +22,8 @@ module block_walk #(
   input  logic [10:0]                           start_block,
   input  logic [ADDRESS_BITS+$clog2(LANES)-1:0] start_entry,
   input  logic [ADDRESS_BITS+$clog2(LANES):0]   scan_count,
-  input  logic [10:0]                           block_total,
+  input  logic [10:0]                           last_block,
+  input  logic                                  empty,
   output logic [10:0]                           walk_block,
   output logic [ADDRESS_BITS+$clog2(LANES)-1:0] walk_entry,
   output logic                                  busy,
@@ -40,6 +41,7 @@ module block_walk #(
   output logic                                  row_tag,
   output logic                                  row_last,
   output logic                                  row_entry,
+  output logic [10:0]                           row_block,
   input  logic [15:0]                           row_bytes,
   input  logic [5:0]                            row_passes,
 
@@ -99,14 +101,14 @@ module block_walk #(
 
   always_ff @(posedge clk) begin
     if (begin_walk)
-      final_block <= block_total - 11'd1;
+      final_block <= last_block;
     fetch1      <= fetch && !reset;
     fetch2      <= fetch1 && !reset;
     count_data2 <= count_data;
     if (fetch2)
       queue[queue_write] <= count_data2;
     if (reset || begin_walk) begin
-      fetching    <= begin_walk && !reset && !begin_scan && block_total != begin_block;
+      fetching    <= begin_walk && !reset && !begin_scan && !empty;
       fetch_block <= begin_block;
       queue_read  <= 2'd0;
       queue_write <= 2'd0;
@@ -147,6 +149,7 @@ module block_walk #(
   logic [INDEX_BITS:0]   window_size;
   logic [LANE_BITS+1:0]  lane_count;
   logic                  left_short;
+  logic                  head_short;
   logic [10:0]           block_next;
 
   // window_last follows current_left as a register. A window never holds
@@ -155,9 +158,12 @@ module block_walk #(
                         scanning  ? (INDEX_BITS+1)'(LANES) : (INDEX_BITS+1)'(2 * LANES);
   assign window_count = window_last ? current_left : window_size;
   assign lane_count   = window_last ? current_left[LANE_BITS+1:0] : window_size[LANE_BITS+1:0];
+  // compares with constants, which take LUTs instead of a carry chain
   assign left_short   = current_left[INDEX_BITS:LANE_BITS+3] == '0 &&
-                        current_left[LANE_BITS+2:0] <=
-                        (LANE_BITS+3)'(one_entry ? 2 : scanning ? 2 * LANES : 4 * LANES);
+                        (one_entry ? current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(2) :
+                         scanning  ? current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(2 * LANES) :
+                                     current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(4 * LANES));
+  assign head_short   = one_entry ? queue[queue_read] <= 6'd1 : queue[queue_read] <= 6'(2 * LANES);
   assign block_next   = current_block + 11'd1;
   assign issue        = walk_state == WALK_ISSUE && !reserved[OUTPUT_LOG2];
   assign advance      = issue && window_last && !scanning && !one_entry;
@@ -178,20 +184,20 @@ module block_walk #(
             one_entry     <= begin_single;
             wide          <= !begin_scan && !begin_single;
             current_block <= begin_block;
-            block_final   <= begin_scan || block_total - begin_block == 11'd1;
+            block_final   <= begin_scan || last_block == begin_block;
             current_first <= begin_entry;
             current_left  <= scan_count;
             window_last   <= scan_count[INDEX_BITS:LANE_BITS+1] == '0 &&
                              scan_count[LANE_BITS:0] <= (LANE_BITS+1)'(LANES);
             if (begin_scan)
               walk_state <= WALK_ISSUE;
-            else if (block_total != begin_block)
+            else if (!empty)
               walk_state <= WALK_LOAD;
           end
         WALK_LOAD:
           if (queue_count != 3'd0) begin
             current_left <= (INDEX_BITS+1)'(queue[queue_read]);
-            window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(2 * LANES));
+            window_last  <= head_short;
             walk_state   <= WALK_ISSUE;
           end
         WALK_ISSUE:
@@ -204,7 +210,7 @@ module block_walk #(
                 walk_state <= WALK_IDLE;
               else if (queue_count != 3'd0) begin
                 current_left <= (INDEX_BITS+1)'(queue[queue_read]);
-                window_last  <= queue[queue_read] <= (one_entry ? 6'd1 : 6'(2 * LANES));
+                window_last  <= head_short;
               end else
                 walk_state <= WALK_LOAD;
             end else begin
@@ -224,7 +230,8 @@ module block_walk #(
   // start offset, and at the next row otherwise. Port B reads that entry. In
   // a wide window port A reads the lane's entry LANES places further, one row
   // on, and in a scan the same entry as port B. Otherwise port A carries the
-  // registered write address of the pool.
+  // registered write address of the pool, and its valid flags follow port
+  // B's, so that a compaction entry reaches every tree.
   logic [ADDRESS_BITS-1:0] base, base_next;
   logic [ADDRESS_BITS-1:0] base_a, base_next_a;
   logic [LANES-1:0]        next_row, next_row_a;
@@ -261,8 +268,7 @@ module block_walk #(
       next_row[lane]   <= leading[lane];
       next_row_a[lane] <= leading[lane] && reading_a;
       valid1[lane]     <= full || below;
-      valid1_a[lane]   <= reading_a && (wide ? lane_count[LANE_BITS+1] || (lane_count[LANE_BITS] && below)
-                                             : full || below);
+      valid1_a[lane]   <= wide ? lane_count[LANE_BITS+1] || (lane_count[LANE_BITS] && below) : full || below;
     end
   end
 
@@ -303,7 +309,6 @@ module block_walk #(
   // ------------------------------------------------------------------
   // Per-block sums
   // ------------------------------------------------------------------
-  logic        block_open;
   logic [15:0] sum_bytes;
   logic [5:0]  sum_passes;
   logic [15:0] total_bytes;
@@ -312,15 +317,14 @@ module block_walk #(
 
   // a block has at most 46 passes and 65,535 bytes, so the sums never wrap
   assign row_mine     = row_tag && !one_entry;
-  assign total_bytes  = (block_open ? sum_bytes : 16'd0) + row_bytes;
-  assign total_passes = (block_open ? sum_passes : 6'd0) + row_passes;
+  assign total_bytes  = sum_bytes + row_bytes;
+  assign total_passes = sum_passes + row_passes;
 
   always_ff @(posedge clk) begin
-    if (reset || begin_walk)
-      block_open <= 1'b0;
-    else if (row_mine)
-      block_open <= !row_last;
-    if (row_mine) begin
+    if (begin_walk || (row_mine && row_last)) begin
+      sum_bytes  <= 16'd0;
+      sum_passes <= 6'd0;
+    end else if (row_mine) begin
       sum_bytes  <= total_bytes;
       sum_passes <= total_passes;
     end
@@ -356,14 +360,16 @@ module block_walk #(
   assign output_take = !output_empty && (!block_valid || block_ready);
   assign output_pop  = output_take;
 
-  // The block index counts the words taken. A walk never starts beyond its
-  // range, so the range flag follows from two equalities, and it is
-  // registered with the word, so no compare follows the output register.
+  // The block index counts the words taken, and in a compaction the blocks
+  // whose last row has passed. A walk never starts beyond its range, so the
+  // range flag follows from two equalities, and it is registered with the
+  // word, so no compare follows the output register.
   logic reached, passed;
   logic at_low, at_high;
 
-  assign at_low  = next_index == range_low;
-  assign at_high = next_index == range_high;
+  assign at_low    = next_index == range_low;
+  assign at_high   = next_index == range_high;
+  assign row_block = next_index;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -372,14 +378,16 @@ module block_walk #(
       block_valid <= 1'b1;
     else if (block_ready)
       block_valid <= 1'b0;
-    if (begin_walk) begin
+    if (begin_walk)
       next_index <= begin_block;
-      reached    <= 1'b0;
-      passed     <= 1'b0;
-    end else if (output_take) begin
+    else if (output_take || (row_tag && row_last && one_entry))
       next_index <= next_index + 11'd1;
-      reached    <= reached || at_low;
-      passed     <= passed || at_high;
+    if (begin_walk) begin
+      reached <= 1'b0;
+      passed  <= 1'b0;
+    end else if (output_take) begin
+      reached <= reached || at_low;
+      passed  <= passed || at_high;
     end
     if (output_take) begin
       block_index    <= next_index;

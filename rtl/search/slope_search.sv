@@ -80,22 +80,16 @@ module slope_search #(
     return difference[11];
   endfunction
 
-  function automatic logic borrow14(input logic [13:0] a, input logic [13:0] b);
-    logic [14:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[14];
-  endfunction
-
   function automatic logic borrow27(input logic [26:0] a, input logic [26:0] b);
     logic [27:0] difference;
     difference = {1'b0, a} - {1'b0, b};
     return difference[27];
   endfunction
 
-  function automatic logic borrow34(input logic signed [33:0] a, input logic signed [33:0] b);
-    logic signed [34:0] difference;
-    difference = 35'(a) - 35'(b);
-    return difference[34];
+  function automatic logic borrow33(input logic [32:0] a, input logic [32:0] b);
+    logic [33:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[33];
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -139,6 +133,7 @@ module slope_search #(
       .read_data_b(read_data_b[lane*36 +: 36]));
   end
 
+  (* no_rw_check *)
   logic [5:0]  count_table [0:2047];
   logic        count_write;
   logic [10:0] count_write_address;
@@ -166,10 +161,14 @@ module slope_search #(
   logic [INDEX_BITS-1:0] stored;
   logic                  pool_full;
   logic [5:0]            open_count;
-  logic [10:0]           blocks_seen;
+  logic [10:0]           last_block;
+  logic [10:0]           open_block;
   logic [8:0]            raise_floor;
-  logic [7:0]            final_floor;
   logic [8:0]            compact_floor;
+
+  // last_block holds all ones until the first block end of a frame, so the
+  // open block is then block 0
+  assign open_block = last_block + 11'd1;
 
   // An accepted token waits in a register and is taken in a BUILD clock. A
   // kept entry that meets a full pool stays in the register until room is
@@ -233,13 +232,15 @@ module slope_search #(
   logic                          walk_scan, walk_single;
   logic [10:0]                   walk_start_block;
   logic [ADDRESS_BITS+LANE_BITS-1:0] walk_start_entry;
-  logic [10:0]                   walk_total;
+  logic [10:0]                   walk_final;
+  logic                          walk_empty;
   logic                          walk_busy;
   logic [10:0]                   walk_block;
   logic [ADDRESS_BITS+LANE_BITS-1:0] walk_entry;
   logic [LANES-1:0]              lane_valid_a, lane_valid_b;
   logic                          lane_row;
   logic                          row_tag, row_last, row_entry;
+  logic [10:0]                   walk_row_block;
   logic [15:0]                   row_bytes;
   logic [5:0]                    row_passes;
   logic [13:0]                   row_code;
@@ -248,6 +249,7 @@ module slope_search #(
   logic                          walk_block_valid, walk_block_ready, walk_block_in_range;
   logic [10:0]                   walk_low, walk_high;
   logic [3*14-1:0]               scan_thresholds;
+  logic [2:0]                    scan_inclusive;
   logic [3*27-1:0]               sums;
   logic                          walk_flag, compact_flag;
   logic                          raise_mode;
@@ -257,12 +259,12 @@ module slope_search #(
     .clk(clk), .reset(reset),
     .start(walk_start), .scan(walk_scan), .single(walk_single),
     .start_block(walk_start_block), .start_entry(walk_start_entry),
-    .scan_count(stored), .block_total(walk_total),
+    .scan_count(stored), .last_block(walk_final), .empty(walk_empty),
     .walk_block(walk_block), .walk_entry(walk_entry), .busy(walk_busy),
     .count_address(count_read_address), .count_data(count_read_data),
     .write_address(write_address), .address_a(address_a), .address_b(address_b),
     .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
-    .row_tag(row_tag), .row_last(row_last), .row_entry(row_entry),
+    .row_tag(row_tag), .row_last(row_last), .row_entry(row_entry), .row_block(walk_row_block),
     .row_bytes(row_bytes), .row_passes(row_passes),
     .body_bytes(body_bytes),
     .block_valid(walk_block_valid), .block_ready(walk_block_ready),
@@ -274,7 +276,7 @@ module slope_search #(
     .clk(clk), .reset(reset),
     .read_data_a(read_data_a), .read_data_b(read_data_b),
     .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
-    .thresholds(scan_thresholds), .walk(walk_flag), .compact(compact_flag),
+    .inverted_thresholds(scan_thresholds), .inclusive(scan_inclusive), .walk(walk_flag), .compact(compact_flag),
     .count_entries(raise_mode), .clear(scan_clear), .floor(compact_floor),
     .sums(sums), .row_bytes(row_bytes), .row_passes(row_passes), .row_code(row_code),
     .row_keep(row_keep));
@@ -304,30 +306,44 @@ module slope_search #(
   // The answer lies in (search_low, search_high]. Candidates are
   // low + max(1, k*width >> 2), and every scan keeps the highest failing and
   // the lowest fitting candidate.
-  logic signed [15:0] search_low;
-  logic [15:0]        search_high;
-  logic [15:0]        search_width;
+  logic signed [14:0] search_low;
+  logic [13:0]        search_high;
+  logic [12:0]        search_quarter;
   logic               search_done;
   logic [8:0]         raise_base;
   logic               raise_found;
-  logic [15:0]        candidate [0:2];
+  logic [13:0]        candidate [0:2];
   logic [2:0]         fits;
   logic [32:0]        search_target;
-  logic [5:0]         wait_count;
+  logic [3:0]         wait_count;
   logic [13:0]        test_threshold;
   logic [13:0]        previous;
 
   // A scan sums every entry above its candidate. The bytes above t(l-1),
   // those of the committed layers, are added to the target instead of being
-  // masked in every lane. A walk compares with t, t(l-1) and t.
+  // masked in every lane. A scan compares with c(1), c(3) and c(2) in that
+  // order, so that every leaf mask of a lane depends on four signals. A walk
+  // compares with t, t(l-1) and t, and a compaction with 0 inclusive, which
+  // every entry passes. A raise candidate b counts the entries of bin b and
+  // above, code >= 64 b, except that b = 0 counts the codes above 0. The
+  // thresholds are held inverted for the lane compares.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      if (walk_flag)
-        scan_thresholds[k*14 +: 14] <= (k == 1) ? previous : test_threshold;
-      else if (raise_mode)
-        scan_thresholds[k*14 +: 14] <= (candidate[k] == 16'd0) ? 14'd0 : {8'(candidate[k] - 16'd1), 6'h3F};
-      else
-        scan_thresholds[k*14 +: 14] <= candidate[k][13:0];
+      logic [13:0] value;
+      value = candidate[k == 1 ? 2 : k == 2 ? 1 : 0];
+      if (compacting) begin
+        scan_thresholds[k*14 +: 14] <= 14'h3FFF;
+        scan_inclusive[k]           <= 1'b1;
+      end else if (walk_flag) begin
+        scan_thresholds[k*14 +: 14] <= ~((k == 1) ? previous : test_threshold);
+        scan_inclusive[k]           <= 1'b0;
+      end else if (raise_mode) begin
+        scan_thresholds[k*14 +: 14] <= ~{value[7:0], 6'd0};
+        scan_inclusive[k]           <= value[7:0] != 8'd0;
+      end else begin
+        scan_thresholds[k*14 +: 14] <= ~value;
+        scan_inclusive[k]           <= 1'b0;
+      end
     end
   end
 
@@ -337,20 +353,17 @@ module slope_search #(
   // Layer control
   // ==================================================================
   logic [3:0]         layer;
-  logic [15:0]        below_lowest;
-  logic [31:0]        budget_value;
-  logic signed [33:0] target;
+  logic [14:0]        below_lowest;
+  logic [32:0]        target;           // budget left, 0 when negative
+  logic               target_negative;
   logic [26:0]        committed_bytes;
   logic [1:0]         searches;
   logic [1:0]         purpose;
   logic [13:0]        failed;
   logic               failed_valid;
-  logic [13:0]        bisect_low;
-  logic [13:0]        bisect_high;
-  logic               bisect_open;
-  logic [13:0]        bisect_middle;
   logic               fits_budget;
   logic [31:0]        header;
+  logic signed [33:0] budget_left;
   logic [7:0]         scans;
   logic [4:0]         sizings;
   logic [3:0]         stream_layer;
@@ -364,10 +377,11 @@ module slope_search #(
       threshold_table[layer] <= test_threshold;
 
   assign threshold_write   = state == SIZE_DECIDE && purpose == PURPOSE_COMMIT;
-  assign threshold_address = state == WALK_SECOND ? stream_layer - 4'd1 : stream_layer;
+  assign threshold_address = state == WALK_START ? stream_layer - 4'd1 : stream_layer;
 
-  logic [8:0] floor_now;
-  assign floor_now = borrow9(raise_floor, {1'b0, final_floor}) ? {1'b0, final_floor} : raise_floor;
+  // The budget input stays valid while its layer is searched, so the first
+  // target is taken through the same subtracter with no headers.
+  assign budget_left = $signed({2'b00, budget}) - $signed({2'b00, header});
 
   assign budget_layer           = layer;
   assign size_request_valid     = state == SIZE_REQUEST;
@@ -392,9 +406,12 @@ module slope_search #(
   assign walk_start_block = state == WALK_GO ? walk_from_block : 11'd0;
   assign walk_start_entry = state == WALK_GO ? walk_from_entry : '0;
 
-  // registered: the walk reads it when it starts
-  always_ff @(posedge clk)
-    walk_total <= walking ? walk_high + 11'd1 : compacting ? blocks_seen + 11'd1 : blocks_seen;
+  // registered: the walk reads it when it starts. A compaction walk ends
+  // with the open block.
+  always_ff @(posedge clk) begin
+    walk_final <= walking ? walk_high : compacting ? open_block : last_block;
+    walk_empty <= !walking && !compacting && open_block == 11'd0;
+  end
 
   // A walk starts at the first block of the last walk when that is not
   // beyond its own first block, and notes where its own first block starts.
@@ -422,9 +439,8 @@ module slope_search #(
   // ==================================================================
   // Compaction walks every block seen and the open block, one entry a clock.
   // Kept entries are written back in order from entry 0, which never
-  // overtakes the read, and every block count is rewritten.
-  logic [INDEX_BITS-1:0] compact_write;
-  logic [10:0]           compact_block;
+  // overtakes the read, and every block count is rewritten. stored counts
+  // the kept entries from 0, since nothing reads it during the walk.
   logic [5:0]            compact_kept;
   logic                  moved;
   logic                  moved_keep;
@@ -455,30 +471,26 @@ module slope_search #(
   // ==================================================================
   // Write port, count table port
   // ==================================================================
+  // A token is never taken while a compaction writes, so one index and one
+  // strobe serve both.
+  logic [INDEX_BITS-2:0] write_index;
+  logic                  write_entry;
+
   always_comb begin
+    write_index = stored[INDEX_BITS-2:0];
+    write_entry = compact_flag ? moved && moved_keep : take_token && token_store;
     for (int lane = 0; lane < LANES; lane++)
-      lane_write[lane] = 1'b0;
-    write_address       = stored[INDEX_BITS-2:LANE_BITS];
-    write_data          = token_data;
-    count_write         = 1'b0;
-    count_write_address = state == COMPACT_START ? blocks_seen : token_block;
+      lane_write[lane] = write_entry && write_index[LANE_BITS-1:0] == LANE_BITS'(lane);
+    write_address       = write_index[INDEX_BITS-2:LANE_BITS];
+    write_data          = compact_flag ? {row_code, row_bytes, row_passes} : token_data;
+    count_write         = (take_token && token_kind == TOKEN_BLOCK) || state == COMPACT_START;
+    count_write_address = state == COMPACT_START ? open_block : token_block;
     count_write_data    = open_count;
 
-    if (take_token && token_store)
-      lane_write[stored[LANE_BITS-1:0]] = 1'b1;
-    if ((take_token && token_kind == TOKEN_BLOCK) || state == COMPACT_START)
-      count_write = 1'b1;
-
-    if (compact_flag) begin
-      write_address = compact_write[INDEX_BITS-2:LANE_BITS];
-      write_data    = {row_code, row_bytes, row_passes};
-      if (moved && moved_keep)
-        lane_write[compact_write[LANE_BITS-1:0]] = 1'b1;
-      if (moved && row_last) begin
-        count_write         = 1'b1;
-        count_write_address = compact_block;
-        count_write_data    = kept_next;
-      end
+    if (moved && row_last) begin
+      count_write         = 1'b1;
+      count_write_address = walk_row_block;
+      count_write_data    = kept_next;
     end
   end
 
@@ -501,7 +513,7 @@ module slope_search #(
       state        <= BUILD;
       stored       <= '0;
       open_count   <= 6'd0;
-      blocks_seen  <= 11'd0;
+      last_block   <= 11'h7FF;
       raise_floor  <= 9'd0;
       lossy_raises <= 16'd0;
       compactions  <= 8'd0;
@@ -512,10 +524,9 @@ module slope_search #(
       // The open block is walked last, so its count ends in open_count.
       if (moved) begin
         if (moved_keep)
-          compact_write <= compact_write + 1'b1;
+          stored <= stored + 1'b1;
         if (row_last) begin
           compact_kept  <= 6'd0;
-          compact_block <= compact_block + 11'd1;
           open_count    <= kept_next;
         end else begin
           compact_kept <= kept_next;
@@ -538,12 +549,10 @@ module slope_search #(
                 end
               TOKEN_BLOCK: begin
                 open_count  <= 6'd0;
-                blocks_seen <= token_block + 11'd1;
+                last_block  <= token_block;
               end
-              TOKEN_FRAME: begin
-                final_floor <= token_floor;
-                state       <= FRAME_START;
-              end
+              TOKEN_FRAME:
+                state <= FRAME_START;
               default: ;
             endcase
           end
@@ -556,14 +565,13 @@ module slope_search #(
         RAISE_SETUP: begin
           raise_mode    <= 1'b1;
           raise_base    <= token_floor_high;
-          search_low    <= 16'($signed({7'd0, token_floor_high})) - 16'sd1;
-          search_high   <= 16'd256;
+          search_low    <= 15'($signed({6'd0, token_floor_high})) - 15'sd1;
+          search_high   <= 14'd256;
           search_target <= 33'(CAPACITY) - 33'(CAPACITY / 4);
           state         <= KARY_SETUP;
         end
         COMPACT_START: begin
-          compact_write <= '0;
-          compact_block <= 11'd0;
+          stored        <= '0;
           compact_kept  <= 6'd0;
           state         <= COMPACT_WAIT;
         end
@@ -573,20 +581,23 @@ module slope_search #(
           state <= COMPACT_RUN;
         COMPACT_RUN:
           if (!walk_busy) begin
-            wait_count <= 6'd0;
+            wait_count <= 4'd0;
             state      <= COMPACT_DRAIN;
           end
         COMPACT_DRAIN: begin
-          wait_count <= wait_count + 6'd1;
-          if (wait_count == 6'(ROW_LATENCY - 1)) begin
-            stored      <= compact_write;
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'(ROW_LATENCY - 1)) begin
             compactions <= compactions + 8'd1;
             state       <= RESUME;
           end
         end
         RESUME:
           state <= BUILD;
+        // The frame's floor F + 1 is the larger of the raised floor and the
+        // frame token's floor. A token accepted during the search is tested
+        // against it and again in RESUME.
         FRAME_START: begin
+          raise_floor     <= token_floor_high;
           layer           <= 4'd0;
           previous        <= 14'd16383;
           committed_bytes <= 27'd0;
@@ -598,12 +609,12 @@ module slope_search #(
         // ------------------------------------------------------------
         // the interval is never empty, so a width below 2 is 1
         KARY_SETUP: begin
-          logic [15:0] width;
-          width        = search_high - 16'(search_low);
-          search_width <= width;
-          search_done  <= width[15:1] == 15'd0;
-          raise_found  <= search_high[8:0] != raise_base;
-          state        <= KARY_STEP;
+          logic [14:0] width;
+          width          = {1'b0, search_high} - 15'(search_low);
+          search_quarter <= width[14:2];
+          search_done    <= width < 15'd2;
+          raise_found    <= search_high[8:0] != raise_base;
+          state          <= KARY_STEP;
         end
         KARY_STEP: begin
           if (search_done) begin
@@ -616,32 +627,31 @@ module slope_search #(
               end
               state <= COMPACT_START;
             end else begin
-              test_threshold <= search_high[13:0];
+              test_threshold <= search_high;
               purpose        <= PURPOSE_SEARCH;
               state          <= SIZE_REQUEST;
             end
           end else begin
-            // a width is at most 16,384, so three widths fit 16 bits
-            for (int k = 0; k < 3; k++) begin
-              logic [15:0] scaled;
-              scaled = (k == 0) ? search_width >> 2 :
-                       (k == 1) ? search_width >> 1 :
-                                  (search_width + (search_width << 1)) >> 2;
-              candidate[k] <= 16'(search_low) + {scaled[15:1], scaled[0] || scaled[15:1] == 15'd0};
-            end
-            state <= KARY_CANDIDATE;
+            // every candidate is a code from 0 to 16,383
+            candidate[0] <= 14'(search_low + 15'({search_quarter[12:1], search_quarter[0] || search_quarter[12:1] == 12'd0}));
+            candidate[1] <= 14'((search_low + 15'(search_high)) >> 1);
+            state        <= KARY_CANDIDATE;
           end
         end
-        KARY_CANDIDATE:
-          state <= SCAN_RUN;
+        // low + 3 width / 4 taken as the middle of c(2) and high, one clock
+        // later, which its threshold still meets before the first row
+        KARY_CANDIDATE: begin
+          candidate[2] <= 14'((15'(candidate[1]) + 15'(search_high)) >> 1);
+          state        <= SCAN_RUN;
+        end
         SCAN_RUN:
           if (!walk_busy) begin
-            wait_count <= 6'd0;
+            wait_count <= 4'd0;
             state      <= SCAN_DRAIN;
           end
         SCAN_DRAIN: begin
-          wait_count <= wait_count + 6'd1;
-          if (wait_count == 6'(ROW_LATENCY - 3))
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'(ROW_LATENCY - 3))
             state <= PICK_COMPARE;
         end
         PICK_COMPARE: begin
@@ -655,7 +665,7 @@ module slope_search #(
               search_high <= candidate[k];
           for (int k = 0; k < 3; k++)
             if (!fits[k])
-              search_low <= $signed(candidate[k]);
+              search_low <= $signed({1'b0, candidate[k]});
           if (!raise_mode)
             scans <= scans + 8'd1;
           state <= KARY_SETUP;
@@ -665,29 +675,30 @@ module slope_search #(
         // Layers
         // ------------------------------------------------------------
         LAYER_START: begin
-          wait_count <= 6'd0;
+          wait_count <= 4'd0;
+          header     <= 32'd0;
           state      <= LAYER_BUDGET;
         end
         LAYER_BUDGET: begin
-          wait_count <= wait_count + 6'd1;
-          if (wait_count == 6'd2) begin
-            budget_value <= budget;
-            target       <= $signed({2'b00, budget});
-            searches     <= 2'd0;
-            failed_valid <= 1'b0;
-            scans        <= 8'd0;
-            sizings      <= 5'd0;
-            below_lowest <= (floor_now == 9'd0) ? 16'hFFFF : {2'b00, floor_now[7:0] - 8'd1, 6'h3E};
-            state        <= SEARCH_START;
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == 4'd2) begin
+            target_negative <= budget_left[33];
+            target          <= budget_left[33] ? 33'd0 : budget_left[32:0];
+            searches        <= 2'd0;
+            failed_valid    <= 1'b0;
+            scans           <= 8'd0;
+            sizings         <= 5'd0;
+            below_lowest    <= (raise_floor == 9'd0) ? 15'h7FFF : {1'b0, raise_floor[7:0] - 8'd1, 6'h3E};
+            state           <= SEARCH_START;
           end
         end
         SEARCH_START: begin
           if (failed_valid)
-            search_low <= 16'($signed({2'b00, failed}));
+            search_low <= $signed({1'b0, failed});
           else
             search_low <= $signed(below_lowest);
-          search_high   <= {2'b00, previous};
-          search_target <= (target[33] ? 33'd0 : target[32:0]) + 33'(committed_bytes);
+          search_high   <= previous;
+          search_target <= target + 33'(committed_bytes);
           searches      <= searches + 2'd1;
           state         <= KARY_SETUP;
         end
@@ -705,21 +716,23 @@ module slope_search #(
         // the budget left after the headers is the next target when the
         // trial fails, and no later search of the layer needs it otherwise
         SIZE_CHECK: begin
-          target <= $signed({2'b00, budget_value}) - $signed({2'b00, header});
-          state  <= SIZE_COMPARE;
+          target_negative <= budget_left[33];
+          target          <= budget_left[33] ? 33'd0 : budget_left[32:0];
+          state           <= SIZE_COMPARE;
         end
         SIZE_COMPARE: begin
-          fits_budget <= !borrow34(target, {7'd0, body_bytes});
+          fits_budget <= !target_negative && !borrow33(target, {6'd0, body_bytes});
           state       <= SIZE_DECIDE;
         end
+        // A search trial tests search_high and a bisection trial c(1), so
+        // the bounds load from those registers.
         SIZE_DECIDE: begin
           case (purpose)
             PURPOSE_SEARCH:
               if (fits_budget) begin
                 if (failed_valid) begin
-                  bisect_low  <= failed;
-                  bisect_high <= test_threshold;
-                  state       <= BISECT;
+                  search_low <= $signed({1'b0, failed});
+                  state      <= BISECT;
                 end else begin
                   purpose <= PURPOSE_COMMIT;
                   state   <= SIZE_REQUEST;
@@ -730,16 +743,16 @@ module slope_search #(
                 if (searches != 2'd3) begin
                   state <= SEARCH_START;
                 end else begin
-                  bisect_low  <= test_threshold;
-                  bisect_high <= previous;
+                  search_low  <= $signed({1'b0, search_high});
+                  search_high <= previous;
                   state       <= BISECT;
                 end
               end
             PURPOSE_BISECT: begin
               if (fits_budget)
-                bisect_high <= test_threshold;
+                search_high <= candidate[1];
               else
-                bisect_low <= test_threshold;
+                search_low <= $signed({1'b0, candidate[1]});
               state <= BISECT;
             end
             default: begin
@@ -759,17 +772,19 @@ module slope_search #(
             end
           endcase
         end
+        // The bisection keeps its bounds in search_low and search_high and
+        // takes its middle from the adder of c(1). The middle stays at the
+        // low bound exactly when high - low < 2.
         BISECT: begin
-          bisect_open   <= !borrow14(bisect_high - bisect_low, 14'd2);
-          bisect_middle <= 14'((15'(bisect_low) + 15'(bisect_high)) >> 1);
-          state         <= BISECT_STEP;
+          candidate[1] <= 14'((search_low + 15'(search_high)) >> 1);
+          state        <= BISECT_STEP;
         end
         BISECT_STEP: begin
-          if (bisect_open) begin
-            test_threshold <= bisect_middle;
+          if (candidate[1] != search_low[13:0]) begin
+            test_threshold <= candidate[1];
             purpose        <= PURPOSE_BISECT;
           end else begin
-            test_threshold <= bisect_high;
+            test_threshold <= search_high;
             purpose        <= PURPOSE_COMMIT;
           end
           state <= SIZE_REQUEST;
@@ -780,7 +795,7 @@ module slope_search #(
         // ------------------------------------------------------------
         FRAME_END: begin
           frame_done    <= 1'b1;
-          frame_floor   <= floor_now;
+          frame_floor   <= raise_floor;
           frame_entries <= stored[14:0];
           state         <= STREAM;
         end
@@ -788,7 +803,7 @@ module slope_search #(
           if (stream_done) begin
             stored      <= '0;
             open_count  <= 6'd0;
-            blocks_seen <= 11'd0;
+            last_block  <= 11'h7FF;
             raise_floor <= 9'd0;
             state       <= RESUME;
           end else if (walk_valid) begin
@@ -799,13 +814,16 @@ module slope_search #(
             walk_from_entry <= borrow11(walk_first, cache_block) ? '0 : cache_entry;
             state           <= WALK_START;
           end
+        // t(l-1) passes through test_threshold, so that previous loads
+        // from test_threshold alone
         WALK_START: begin
           test_threshold <= threshold_table[threshold_address];
           state          <= WALK_SECOND;
         end
         WALK_SECOND: begin
-          previous <= stream_layer == 4'd0 ? 14'd16383 : threshold_table[threshold_address];
-          state    <= WALK_GO;
+          previous       <= stream_layer == 4'd0 ? 14'd16383 : test_threshold;
+          test_threshold <= threshold_table[threshold_address];
+          state          <= WALK_GO;
         end
         WALK_GO:
           state <= WALK_RUN;

@@ -3,16 +3,16 @@
 // ============================================================================
 
 // Tree k sums the lane values that its mask lets through. In a scan both
-// ports of a lane carry the same entry, and tree k takes its length when
-// code > thresholds[k], so every sum counts all stored entries above its
-// candidate. A walk runs with thresholds t, t(l-1) and t and reads two
-// entries a lane. The entries with t < code <= t(l-1) pass, tree 0 summing
-// the port B lengths, tree 1 the port A lengths and tree 2 the pass counts
-// of both in two 6-bit fields. In a compaction the window holds one port B
-// entry, tree 0 carries its length, tree 1 the top four bits of its code and
-// tree 2 the rest of the code and its pass count, and row_keep tells whether
-// its bin is at or above the floor. While a raise is searched every length
-// reads as 1.
+// ports of a lane carry the same entry, and trees 0, 1 and 2 take its length
+// when the code is above thresholds 0, 2 and 1, so every sum counts all
+// stored entries above its candidate. A walk runs with thresholds t, t(l-1)
+// and t and reads two entries a lane. The entries with t < code <= t(l-1)
+// pass, tree 0 summing the port B lengths, tree 1 the port A lengths and
+// tree 2 the pass counts of both in two 6-bit fields. In a compaction the
+// window holds one port B entry, tree 0 carries its length, tree 1 the top
+// four bits of its code and tree 2 the rest of the code and its pass count,
+// and row_keep tells whether its bin is at or above the floor. While a raise
+// is searched every length reads as 1.
 module threshold_scan #(
   parameter int LANES = 8
 ) (
@@ -24,7 +24,8 @@ module threshold_scan #(
   input  logic [LANES-1:0]     lane_valid_a,
   input  logic [LANES-1:0]     lane_valid_b,
   input  logic                 lane_row,
-  input  logic [3*14-1:0]      thresholds,
+  input  logic [3*14-1:0]      inverted_thresholds,
+  input  logic [2:0]           inclusive,
   input  logic                 walk,
   input  logic                 compact,
   input  logic                 count_entries,
@@ -41,13 +42,15 @@ module threshold_scan #(
   localparam int LEVELS = $clog2(LANES);
   localparam int TREES  = 3;
 
-  // code > threshold as the borrow of threshold - code, which maps to the
-  // carry chain alone, where a relational operator also takes LUTs
+  // The thresholds arrive inverted, so that code > threshold is the carry
+  // out of code + ~threshold, and code >= threshold the same carry with the
+  // carry input set. Both map to the carry chain alone.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic above_threshold(input logic [13:0] code, input logic [13:0] threshold);
-    logic [14:0] difference;
-    difference = {1'b0, threshold} - {1'b0, code};
-    return difference[14];
+  function automatic logic above_threshold(input logic [13:0] code, input logic [13:0] inverted,
+                                           input logic at_or_above);
+    logic [14:0] total;
+    total = {1'b0, code} + {1'b0, inverted} + 15'(at_or_above);
+    return total[14];
   endfunction
 
   function automatic logic below_floor(input logic [7:0] bin, input logic [8:0] floor_bin);
@@ -60,20 +63,16 @@ module threshold_scan #(
   // ------------------------------------------------------------------
   // Compares and lane modes
   // ------------------------------------------------------------------
-  // The read words come from the output registers of the pool EBR. The
-  // compare results and the words of each tree are registered together,
-  // and the valid flags meet them split by mode, so that every leaf reset
-  // below is at most two LUTs after a register. In a walk the range test of
-  // each entry is formed here from its two compares.
+  // The read words come from the output registers of the pool EBR. Each
+  // leaf mask is formed from the compares and the valid flag of its port and
+  // registered with the words, so that the leaf resets below come straight
+  // from registers. In a walk the range test of each entry is formed here
+  // from its two compares. A count scan loads every word as 1 through the
+  // set and reset of these registers.
   logic [LANES*16-1:0] length_b, length_a;
   logic [LANES*16-1:0] fields;
-  logic [LANES-1:0]    above0, above1, above2, above_low;
+  logic [LANES-1:0]    skip0, skip1, skip_low, skip_high;
   logic [LANES-1:0]    valid3_a, valid3_b;
-  logic [LANES-1:0]    moved;     // compaction entry
-  logic [LANES-1:0]    active;    // scan or walk entry of port B
-  logic [LANES-1:0]    scanned;   // scan or compaction entry of port B
-  logic [LANES-1:0]    walked;    // walk entry of port A
-  logic [LANES-1:0]    upper;     // scan entry by length or walk entry of port A
   logic                row3, row4, row5;
 
   always_ff @(posedge clk) begin
@@ -92,72 +91,64 @@ module threshold_scan #(
       bytes_b  = read_data_b[lane*36+6 +: 16];
       passes_a = read_data_a[lane*36 +: 6];
       passes_b = read_data_b[lane*36 +: 6];
-      b0 = above_threshold(code_b, thresholds[0 +: 14]);
-      b1 = above_threshold(code_b, thresholds[14 +: 14]);
-      a1 = above_threshold(code_a, thresholds[14 +: 14]);
-      a2 = above_threshold(code_a, thresholds[28 +: 14]);
+      b0 = above_threshold(code_b, inverted_thresholds[0 +: 14], inclusive[0]);
+      b1 = above_threshold(code_b, inverted_thresholds[14 +: 14], inclusive[1]);
+      a1 = above_threshold(code_a, inverted_thresholds[14 +: 14], inclusive[1]);
+      a2 = above_threshold(code_a, inverted_thresholds[28 +: 14], inclusive[2]);
 
-      above0[lane]    <= b0 && !(walk && b1);
-      above1[lane]    <= b1 || compact;
-      above2[lane]    <= a2 && !(walk && a1);
-      above_low[lane] <= walk ? b0 && !b1 : a2;
+      skip0[lane]     <= !(valid3_b[lane] && b0 && !(walk && b1));
+      skip1[lane]     <= !(valid3_a[lane] && a2 && !(walk && a1));
+      skip_low[lane]  <= !(valid3_b[lane] && (walk ? b0 && !b1 : b1));
+      skip_high[lane] <= !(valid3_a[lane] && (walk ? a2 && !a1 : a1));
 
-      length_b[lane*16 +: 16] <= bytes_b;
-      length_a[lane*16 +: 16] <= {read_data_a[lane*36+10 +: 12],
-                                  compact ? code_b[13:10] : read_data_a[lane*36+6 +: 4]};
-      fields[lane*16 +: 16]   <= {compact ? code_b[9:6] : bytes_b[15:12],
-                                  walk ? passes_a : compact ? code_b[5:0] : bytes_b[11:6],
-                                  walk || compact ? passes_b : bytes_b[5:0]};
+      if (count_entries) begin
+        length_b[lane*16 +: 16] <= 16'd1;
+        fields[lane*16+8 +: 8]  <= 8'd0;
+        fields[lane*16 +: 6]    <= 6'd1;
+      end else begin
+        length_b[lane*16 +: 16] <= bytes_b;
+        fields[lane*16+14 +: 2] <= compact ? code_b[9:8] : bytes_b[15:14];
+        fields[lane*16+8 +: 6]  <= walk ? passes_a : compact ? code_b[7:2] : bytes_b[13:8];
+        fields[lane*16 +: 6]    <= walk || compact ? passes_b : bytes_b[5:0];
+      end
+      if (count_entries || walk)
+        fields[lane*16+6 +: 2] <= 2'd0;
+      else
+        fields[lane*16+6 +: 2] <= compact ? code_b[1:0] : bytes_b[7:6];
 
-      moved[lane]    <= valid3_b[lane] && compact;
-      active[lane]   <= valid3_b[lane] && !compact;
-      scanned[lane]  <= valid3_b[lane] && !walk;
-      walked[lane]   <= valid3_a[lane] && walk;
-      upper[lane]    <= (valid3_b[lane] && !compact && !walk && !count_entries) || (valid3_a[lane] && walk);
+      if (count_entries)
+        length_a[lane*16 +: 4] <= 4'd1;
+      else
+        length_a[lane*16 +: 4] <= compact ? code_b[13:10] : read_data_a[lane*36+6 +: 4];
+      if (count_entries || compact)
+        length_a[lane*16+4 +: 12] <= 12'd0;
+      else
+        length_a[lane*16+4 +: 12] <= read_data_a[lane*36+10 +: 12];
     end
   end
 
   // ------------------------------------------------------------------
   // Masked leaves
   // ------------------------------------------------------------------
-  // Each leaf is cleared through the flip-flop reset, so a mask costs one
-  // LUT a group of bits instead of one a bit. The pass fields of tree 2
+  // Each leaf is cleared through the flip-flop reset, so a mask costs no
+  // LUT. The pass fields of tree 2 (bits 5:0 for port B, 13:8 for port A)
   // never carry into each other, because a window holds entries of one
-  // block and a block has at most 46 passes. In a walk tree 2 also takes
-  // port B length bits above the pass fields, which reach no result.
+  // block and a block has at most 46 passes. In a walk bits 7:6 are cleared
+  // and bits 15:14 take port B length bits, which reach no result.
   logic [LANES*16-1:0] leaf0, leaf1, leaf2;
 
+  // Outside a walk port A's valid flags equal port B's. A compaction runs
+  // with every threshold at 0 inclusive, so its entry passes every compare.
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [15:0] bytes_a, bytes_b;
-      logic [15:0] field;
-      logic        take0, take1, take_low, take_high;
-      bytes_a   = length_a[lane*16 +: 16];
-      bytes_b   = length_b[lane*16 +: 16];
-      field     = fields[lane*16 +: 16];
-      take0     = moved[lane] || (active[lane] && above0[lane]);
-      take1     = (scanned[lane] && above1[lane]) || (walked[lane] && above2[lane]);
-      take_low  = moved[lane] || (active[lane] && above_low[lane]);
-      take_high = moved[lane] || (upper[lane] && above2[lane]);
-
-      if (!take0) leaf0[lane*16] <= 1'b0;
-      else        leaf0[lane*16] <= bytes_b[0] || count_entries;
-      if (!take0 || count_entries) leaf0[lane*16+1 +: 15] <= 15'd0;
-      else                         leaf0[lane*16+1 +: 15] <= bytes_b[15:1];
-
-      if (!take1) leaf1[lane*16] <= 1'b0;
-      else        leaf1[lane*16] <= bytes_a[0] || count_entries;
-      if (!take1 || count_entries) leaf1[lane*16+1 +: 3] <= 3'd0;
-      else                         leaf1[lane*16+1 +: 3] <= bytes_a[3:1];
-      if (!take1 || count_entries || compact) leaf1[lane*16+4 +: 12] <= 12'd0;
-      else                                    leaf1[lane*16+4 +: 12] <= bytes_a[15:4];
-
-      if (!take_low) leaf2[lane*16] <= 1'b0;
-      else           leaf2[lane*16] <= field[0] || count_entries;
-      if (!take_low || count_entries) leaf2[lane*16+1 +: 5] <= 5'd0;
-      else                            leaf2[lane*16+1 +: 5] <= field[5:1];
-      if (!take_high) leaf2[lane*16+6 +: 10] <= 10'd0;
-      else            leaf2[lane*16+6 +: 10] <= field[15:6];
+      if (skip0[lane])     leaf0[lane*16 +: 16]   <= 16'd0;
+      else                 leaf0[lane*16 +: 16]   <= length_b[lane*16 +: 16];
+      if (skip1[lane])     leaf1[lane*16 +: 16]   <= 16'd0;
+      else                 leaf1[lane*16 +: 16]   <= length_a[lane*16 +: 16];
+      if (skip_low[lane])  leaf2[lane*16 +: 8]    <= 8'd0;
+      else                 leaf2[lane*16 +: 8]    <= fields[lane*16 +: 8];
+      if (skip_high[lane]) leaf2[lane*16+8 +: 8]  <= 8'd0;
+      else                 leaf2[lane*16+8 +: 8]  <= fields[lane*16+8 +: 8];
     end
 
   // ------------------------------------------------------------------
@@ -206,7 +197,7 @@ module threshold_scan #(
         sums[k*27 +: 27] <= sums[k*27 +: 27] + 27'(tree_out[k]);
     end
     row_bytes  <= compact ? tree_out[0][15:0] : tree_out[0][15:0] + tree_out[1][15:0];
-    row_passes <= tree_out[2][5:0] + (compact ? 6'd0 : tree_out[2][11:6]);
+    row_passes <= tree_out[2][5:0] + (compact ? 6'd0 : tree_out[2][13:8]);
     row_code   <= {tree_out[1][3:0], tree_out[2][15:6]};
     row_keep   <= !below_floor({tree_out[1][3:0], tree_out[2][15:12]}, floor);
   end

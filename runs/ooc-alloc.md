@@ -1,10 +1,127 @@
 # Out-of-context timing of the allocation units
 
 This record holds the out-of-context runs of the pool and search unit
-(`rtl/search`). Its first part is the 16-entry sizing window, and the second the
-area round before it. The third part is the first closure of the hull builder and
-the search unit. The earlier parts are kept as they were run. The hull builder's
-later runs are recorded in runs/ooc-hull.md.
+(`rtl/search`). Its first part is the LUT reduction of the unit, the second the
+16-entry sizing window and the third the area round before it. The fourth part is
+the first closure of the hull builder and the search unit. The earlier parts are
+kept as they were run. The hull builder's later runs are recorded in
+runs/ooc-hull.md.
+
+## Pool and search, LUT reduction
+
+The unit keeps its eight lanes, the K-ary scan of three candidates, the 16-entry
+sizing window and the registered adder trees, and its state sequence is the same,
+so every cycle count of section 6.14.5 stands. In the whole-design synthesis the
+four instances take 12,762 LUT equivalents instead of 14,959, 2,197 fewer, and
+9,608 flip-flops instead of 10,348, with 132 EBR and no MULT18X18D as before. Out
+of context the unit takes 3,558 TRELLIS_COMB and 2,397 FF instead of 4,050 and
+2,582, and it reaches 133 MHz on grades 8 and 7 with seeds 1 and 2.
+
+### Commands
+
+The whole-design figures come from the project flow, before on an unmodified copy
+of commit 497f56f and after on the changed one. The out-of-context runs use
+`flow/ooc/alloc.sh` unchanged, and the before runs were made with the same script
+on an unmodified copy.
+
+```
+python3 tools/flow.py synth
+python3 tools/unit_resources.py build/flow/synth/units.txt
+OOC_BUILD=build/search-lut/ooc bash flow/ooc/alloc.sh slope_search
+python3 -m pytest tests/test_rtl_search.py tests/test_alloc_search.py tests/test_alloc_pool.py \
+    tests/test_rtl_alloc_channel.py tests/test_alloc_frame.py -q -p no:cacheprovider -n 4 --dist loadfile
+python3 -m pytest tests/test_rtl_search.py -m full -q -p no:cacheprovider
+python3 -m pytest tests/test_rtl_alloc_channel.py -m full -q -p no:cacheprovider
+python3 tools/flow.py lint
+```
+
+The whole-design figures of the four instances are given in the table below.
+
+| Build | LUT4 | CCU2C | DPR16X4 | LUT equivalent | FF | EBR | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 7,335 | 3,764 | 48 | 14,959 | 10,348 | 132 | 0 |
+| after | 6,002 | 3,332 | 48 | 12,762 | 9,608 | 132 | 0 |
+
+The instance of channel 0 splits as in the table below, in LUT equivalents of the
+same synthesis.
+
+| Module | Before | After |
+| --- | --- | --- |
+| threshold_scan | 1,491 | 1,301 |
+| block_walk | 728 | 643 |
+| slope_search | 1,488 | 1,213 |
+| walk_fifo | 35 | 35 |
+
+The out-of-context results are given in the table below, Fmax in MHz. Yosys
+counts 3,096 LUT-eq (1,436 LUT4, 818 CCU2C, 12 TRELLIS_DPR16X4) against 3,532.
+
+| Build | TRELLIS_COMB | FF | EBR | MULT18 | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 4,050 | 2,582 | 33 | 0 | 152.3 | 171.9 | 134.2 | 137.1 |
+| after | 3,558 | 2,397 | 33 | 0 | 166.8 | 162.8 | 141.2 | 139.2 |
+
+### Cause and fix
+
+The leaf masks took two LUT levels a lane, with mode flags and the valid flags
+registered apart from the compares, and a count scan set bit 0 of every leaf,
+which split each leaf into reset groups of 1 to 5 flip-flops that the flow turns
+into logic. Each mask is now formed with its port's valid flag and registered
+with the words, and the leaf reset comes straight from that register. A scan
+compares with c(1), c(3) and c(2) in that order, so that every mask is a
+function of four signals, and tree 2 takes its two halves at bits 7:0 and 15:8,
+with the port A pass field moved to bits 13:8. A count scan loads the words as 1
+through the set and reset of the word registers, so every leaf is one group of 8
+or 16 flip-flops. A compaction runs with every threshold at 0 inclusive, so its
+entry passes the compares and needs no mode flags of its own.
+
+The thresholds are held inverted, and a compare is the carry out of the code plus
+the inverted threshold. The carry input turns it into code >= threshold, so a
+raise candidate b gives the threshold 64 b with no subtracter, and b = 0 keeps
+the test code > 0 of the unit before.
+
+In the control, the last block of a walk is passed instead of a block total,
+which takes one 11-bit adder instead of five, and the per-block sums of the walk
+are cleared through their reset. The bisection keeps its bounds in the search interval and
+takes its middle from the adder of c(2) = (low + high) / 2, and c(3) is formed a
+clock later as (c(2) + high) / 2, which equals low + 3 width / 4, instead of
+through an adder for 3 width. The budget input is read at every trial, since it
+holds while its layer is searched, so the layer start clears the header register
+and one subtracter forms every target, with no budget register and no target
+multiplexer. The target is cleared through its reset when it is negative, with a
+flag for the sign. The frame floor is folded into the raised floor at the frame
+start, a compaction counts the kept entries in `stored` and takes its block index
+from the walk's output counter, the count table has no read-during-write bypass
+(`no_rw_check`, a count is never read within two clocks of its write), and
+t(l-1) reaches `previous` through `test_threshold` in a stream walk.
+
+Two trials went back. A 28-bit target with a flag for targets of 2^28 and more
+saved four carry cells and cost eight LUT4, and a registered compaction flag in
+front of the thresholds saved nothing.
+
+The worst paths of the grade-7 runs are in the walk control, from the detailed
+report:
+
+```
+g7 s1 (141.2 MHz)  walk.queue.0.0_RAD_TRELLIS_FF_Q_1 -> walk.window_last_TRELLIS_FF_Q
+                   17 steps, 1.46 ns logic, 5.17 ns routing
+g7 s2 (139.2 MHz)  state_TRELLIS_FF_Q_7 -> walk.next_index_TRELLIS_FF_Q_4
+                   13 steps, 1.04 ns logic, 5.68 ns routing
+```
+
+The full-frame test of tests/test_rtl_search.py wrote runs/alloc-cycles.md again
+with the same figures.
+
+### What failed or was not checked
+
+With `-n 4` and no `--dist loadfile`, tests/test_rtl_search.py failed at random,
+with Icarus reporting an unrunnable program, because two workers build the same
+simulator binary at once. Run one at a time or with `--dist loadfile`, as `make
+test` does, every case passes. The budget input must now hold for the whole
+layer, which alloc_feeder does, since it takes the next frame's settings only
+after the stream pass. A token accepted during the search is tested against the
+frame floor and again in RESUME, and no test has two frames with a raised floor.
+Only seeds 1 and 2 were run, the ports are unconstrained, and the whole-design
+pack and place were not run. The worst case of section 6.12 was not simulated.
 
 ## Pool and search, 16-entry sizing window
 
