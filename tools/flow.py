@@ -120,18 +120,29 @@ def pnr(args):
     netlist = BUILD / "synth" / f"{TOP}.json"
     out = BUILD / f"pnr-g{args.grade}-s{args.seed}"
     out.mkdir(parents=True, exist_ok=True)
-    key = digest([netlist, LPF], f"{args.grade} {args.seed}")
+    legalise = ROOT / "tools" / "ff_legalise.py"
+    key = digest([netlist, LPF, legalise], f"{args.grade} {args.seed}")
     stamp = out / "stamp"
     if up_to_date(stamp, key):
         print(f"flow: {out.name} up to date")
         return
-    run(["nextpnr-ecp5"] + DEVICE + ["--speed", str(args.grade), "--json", netlist,
-                                      "--lpf", LPF, "--seed", str(args.seed),
-                                      "--placer", "static",
-                                      "--report", out / "report.json", "--detailed-timing-report",
-                                      "--textcfg", out / "top.config",
-                                      "--write", out / "routed.json"],
+    device = DEVICE + ["--speed", str(args.grade), "--lpf", LPF, "--seed", str(args.seed)]
+
+    # The placers cannot legalise flip-flops whose LSR nets differ inside a
+    # tile at this density, so the design is placed without LSR nets and
+    # tools/ff_legalise.py moves the flip-flops of minority sets afterwards.
+    run([sys.executable, legalise, "strip", netlist, out / "strip.json"], out / "strip.log")
+    run(["nextpnr-ecp5"] + device + ["--json", out / "strip.json", "--placer", "static",
+                                     "--no-route", "--write", out / "placed.json"],
+        out / "place.log")
+    run([sys.executable, legalise, "repair", netlist, out / "placed.json", out / "legal.json"],
+        out / "legalise.log")
+    run(["nextpnr-ecp5"] + device + ["--json", out / "legal.json", "--no-pack", "--no-place",
+                                     "--report", out / "report.json", "--detailed-timing-report",
+                                     "--textcfg", out / "top.config",
+                                     "--write", out / "routed.json"],
         out / "nextpnr.log")
+    run([sys.executable, legalise, "check", out / "routed.json"], out / "check.log")
     run([sys.executable, ROOT / "tools" / "placement_picture.py", out / "routed.json",
          out / "placement.png", "--title", f"pcrd_top grade {args.grade} seed {args.seed}"],
         out / "picture.log")

@@ -55,3 +55,36 @@ The pool takes 16,384 entries of 36 bits a channel, which is 32 EBR in the 512 x
 mode and 128 for four channels. Every other unit must share the remaining 72 of the
 200 EBR that this specification allows, which leaves 8 EBR of the device's 208 for
 the place and route.
+
+13.1.2 Flip-flop control sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight flip-flops of a logic tile share one clock and one LSR net, with one
+set/reset mode, and the two flip-flops of a slice share one clock enable. A
+synchronous reset that only a few flip-flops use therefore holds a whole tile,
+and flip-flops of different LSR nets cannot share a tile even where their logic
+lies side by side. The flow takes two steps against this.
+
+In synthesis, tools/soft_resets.py marks every synchronous-reset group of fewer
+than eight flip-flops in a module (same clock, reset net and polarities), and
+dfflegalize turns the reset of the marked cells into logic in front of D.
+tools/synth_run.py runs flow/synth.ys in two Yosys processes around the label
+soft_resets: for this. On the whole design the groups fall from 1,060 to 376 and
+the least number of tiles the flip-flops can take from 86.4% to 81.4% of the
+device, for 442 LUT4 more (commit 497f56f). Larger groups stay on LSR, because
+turning all groups under 64 flip-flops into logic costs 5,604 LUT4.
+
+In place and route, the remaining groups still stop both nextpnr placers: the
+heap and static legalisers place one cell at a time and cannot move a tile's
+other flip-flops out of the way, so a flip-flop whose LSR net differs from its
+neighbours finds no tile. With the LSR nets removed, the same netlist legalises
+at once. tools/flow.py therefore places a copy without the flip-flops' LSR nets
+(tools/ff_legalise.py strip), connects the LSR nets again on the placed netlist,
+keeps in each tile the LSR group with most flip-flops and moves every other
+flip-flop to the nearest tile whose flip-flops share its clock, LSR net and mode
+and whose slice shares its clock enable, away from tiles with distributed RAM
+(tools/ff_legalise.py repair). A moved flip-flop takes its data through the
+slice's M input, because DI only reaches the LUT of its own logic cell. nextpnr
+then routes the result without packing or placing again, and tools/ff_legalise.py
+check reads the routed netlist back and fails on any tile or slice that mixes
+control sets.
