@@ -63,12 +63,12 @@ not yet built, with its reason. Each figure names the run that made it.
      - The LUT figures of the requirements are estimates. Out of context, in
        TRELLIS_COMB, the hull builder takes 4,129 (2,400 estimated), the pool and search
        unit 3,558 (1,800), the Tier-2 builder 3,687 (3,000), the link receiver 1,436
-       (900) and the host unit 3,547 (1,500), and in Yosys LUT equivalents the SDRAM unit
+       (900) and the host unit 3,097 (1,500), and in Yosys LUT equivalents the SDRAM unit
        3,727 (3,000) and the assembler 6,612 (2,500). Each MAC takes 1,845 (2,600). The
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
        runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
-       hull builder, the pool and search unit, the Tier-2 builder and the assembler
-       were each reduced twice, the other units once. The slot glue, which no estimate
+       hull builder and the pool and search unit were each reduced three times, the
+       Tier-2 builder, the assembler and the host unit twice, and the other units once. The slot glue, which no estimate
        covers, takes about 7,700 LUT equivalents. The items are listed because item 1
        makes every unit's size matter.
    * - 9

@@ -7,7 +7,6 @@ rtl/host/host_clock_monitor.sv
 rtl/host/host_clock_probe.sv
 rtl/host/host_crossing_end.sv
 rtl/host/host_event_source.sv
-rtl/host/host_gray_sync.sv
 rtl/host/host_mdio.sv
 rtl/host/host_power_on.sv
 rtl/host/host_registers.sv

@@ -214,6 +214,11 @@ last read. The host keeps the largest sample since the last fetch beside each,
 and it becomes the register value when the fetched word is clocked out.
 BUS_OCCUPANCY and ALLOC_CYCLES hold the last sample.
 
+The six sampling handshakes of the host (four links, alloc and mem) share one
+tick every 64 host cycles. A sink that has its previous sample asks for the next
+one on the tick, so a far end that answers within 64 host cycles is sampled on
+every tick, and a sink whose far domain has just opened asks on the next tick.
+
 10.6 Clock and link monitors
 ----------------------------
 

@@ -47,14 +47,38 @@ module host_clock_monitor #(
     // ------------------------------------------------------------------------
     // presence
     // ------------------------------------------------------------------------
-    logic [PROBES*WIDTH-1:0] gray_now;
+    // The presence probes are synchronized on their low four bits only.
+    localparam int PRESENCE_PROBES = PROBES - RATE_PROBES;
 
-    host_synchronizer #(.WIDTH(PROBES*WIDTH)) sync (
+    logic [RATE_PROBES*WIDTH-1:0] rate_gray_now;
+    logic [PRESENCE_PROBES*4-1:0] presence_gray;
+    logic [PRESENCE_PROBES*4-1:0] presence_now;
+    logic [PROBES*WIDTH-1:0]      gray_now;
+
+    always_comb
+        for (int q = 0; q < PRESENCE_PROBES; q++)
+            presence_gray[4*q +: 4] = probe_gray[WIDTH*(RATE_PROBES+q) +: 4];
+
+    host_synchronizer #(.WIDTH(RATE_PROBES*WIDTH)) sync (
         .clock (clock),
         .reset (reset),
-        .in    (probe_gray),
-        .out   (gray_now)
+        .in    (probe_gray[RATE_PROBES*WIDTH-1:0]),
+        .out   (rate_gray_now)
     );
+
+    host_synchronizer #(.WIDTH(PRESENCE_PROBES*4)) presence_sync (
+        .clock (clock),
+        .reset (reset),
+        .in    (presence_gray),
+        .out   (presence_now)
+    );
+
+    always_comb begin
+        gray_now = '0;
+        gray_now[RATE_PROBES*WIDTH-1:0] = rate_gray_now;
+        for (int q = 0; q < PRESENCE_PROBES; q++)
+            gray_now[WIDTH*(RATE_PROBES+q) +: 4] = presence_now[4*q +: 4];
+    end
 
     // The low four Gray bits differ for any count step below 16, so a running
     // 100 or 125 MHz clock changes them between two host samples. A clock is
@@ -83,12 +107,12 @@ module host_clock_monitor #(
                         moved <= 1'b0;
                         if (moved)
                             quiet <= '0;
-                        else if (quiet != TIMER_BITS'(STOP_TICKS))
+                        else if (quiet < TIMER_BITS'(STOP_TICKS))
                             quiet <= quiet + 1'b1;
-                        if (quiet == TIMER_BITS'(STOP_TICKS)) begin
+                        if (quiet >= TIMER_BITS'(STOP_TICKS)) begin
                             running    <= '0;
                             present[p] <= 1'b0;
-                        end else if (running != TIMER_BITS'(START_TICKS))
+                        end else if (running < TIMER_BITS'(START_TICKS))
                             running <= running + 1'b1;
                         else
                             present[p] <= 1'b1;

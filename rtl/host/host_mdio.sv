@@ -22,8 +22,7 @@ module host_mdio #(
     localparam int TICK_BITS = $clog2(2 * HALF_PERIOD);
 
     logic                 mdio_sync;
-    logic [63:0]          frame;
-    logic                 reading;
+    logic [31:0]          frame;
     logic [5:0]           bit_count;
     logic [TICK_BITS-1:0] tick;
 
@@ -34,14 +33,11 @@ module host_mdio #(
         .out   (mdio_sync)
     );
 
-    // preamble, start, opcode, PHY, register, turnaround, data
-    function automatic logic [63:0] build_frame(input logic read, input logic [9:0] address,
-                                                input logic [15:0] data);
-        logic [1:0] opcode;
-        opcode = read ? 2'b10 : 2'b01;
-        return {32'hFFFF_FFFF, 2'b01, opcode, address, 2'b10, data};
-    endfunction
+    // start, opcode, PHY, register, turnaround, data
+    assign frame = {2'b01, command_read ? 2'b10 : 2'b01, command_address, 2'b10, command_data};
 
+    // The frame bits are taken from the command as they go out. The command
+    // register ignores writes while busy is set, so the command holds still.
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             busy        <= 1'b0;
@@ -49,8 +45,6 @@ module host_mdio #(
             mdc         <= 1'b0;
             mdio_out    <= 1'b1;
             mdio_enable <= 1'b0;
-            frame       <= '0;
-            reading     <= 1'b0;
             bit_count   <= '0;
             tick        <= '0;
         end else if (!busy) begin
@@ -58,27 +52,23 @@ module host_mdio #(
             mdio_enable <= 1'b0;
             tick        <= '0;
             bit_count   <= '0;
-            if (start) begin
-                busy    <= 1'b1;
-                frame   <= build_frame(command_read, command_address, command_data);
-                reading <= command_read;
-            end
+            if (start)
+                busy <= 1'b1;
         end else begin
             tick <= tick + 1'b1;
 
-            // low half, the next bit goes out, and a read releases the line
-            // from the turnaround on
+            // low half, the next bit goes out after 32 preamble ones, and a
+            // read releases the line from the turnaround on
             if (tick == '0) begin
                 mdc         <= 1'b0;
-                mdio_out    <= frame[63];
-                mdio_enable <= !(reading && bit_count >= 6'd46);
-                frame       <= {frame[62:0], 1'b0};
+                mdio_out    <= !bit_count[5] || frame[~bit_count[4:0]];
+                mdio_enable <= !(command_read && bit_count >= 6'd46);
             end
 
             // rising edge, the PHY samples, and the data bits of a read are taken
             if (tick == TICK_BITS'(HALF_PERIOD)) begin
                 mdc <= 1'b1;
-                if (reading && bit_count >= 6'd48)
+                if (command_read && bit_count >= 6'd48)
                     read_data <= {read_data[14:0], mdio_sync};
             end
 

@@ -11,7 +11,9 @@ module host_registers
     parameter int RATE_BITS      = 18,
     parameter int EVENT_BITS     = 4,
     // counter slots fed by an event count of EVENT_BITS, slot k = channel * 8 + counter
-    parameter logic [31:0] EVENT_SLOTS = 32'hA3A3_A3A3
+    parameter logic [31:0] EVENT_SLOTS = 32'hA3A3_A3A3,
+    // event slots whose count arrives in Gray code
+    parameter logic [31:0] GRAY_SLOTS  = 32'hA3A3_A3A3
 ) (
     input  logic                        clock,
     input  logic                        reset,
@@ -23,7 +25,6 @@ module host_registers
     input  logic [31:0]                 write_data,
     input  logic                        read_request,
     input  logic [15:0]                 read_address,
-    output logic                        read_valid,
     output logic [31:0]                 read_data,
     input  logic                        read_consume,
     input  logic [15:0]                 consume_address,
@@ -160,18 +161,8 @@ module host_registers
 
     // staging offset and committed word of copy step i of a channel set
     function automatic logic [6:0] copy_offset(input logic [6:0] step);
-        logic [6:0] offset;
-        if (step < 7'd2)
-            offset = step;
-        else if (step < 7'd18)
-            offset = 7'h10 + (step - 7'd2);
-        else if (step < 7'd66)
-            offset = 7'h20 + (step - 7'd18);
-        else if (step < 7'd82)
-            offset = 7'h50 + (step - 7'd66);
-        else
-            offset = 7'h60 + (step - 7'd82);
-        return offset;
+        // offsets 0x10 to 0x66 follow each other, 14 above their step
+        return step < 7'd2 ? step : step + 7'd14;
     endfunction
 
     function automatic logic [5:0] copy_word(input logic [6:0] step);
@@ -233,16 +224,19 @@ module host_registers
 
     // committed sets, two banks a set
     (* no_rw_check *) logic [31:0] committed_memory [0:511];
-    logic        committed_write;
+    logic [1:0]  committed_write;
     logic [8:0]  committed_write_address;
     logic [31:0] committed_write_data;
     logic        committed_read;
     logic [8:0]  committed_read_address;
     logic [31:0] committed_read_data;
 
+    // halfword write enables
     always_ff @(posedge clock) begin
-        if (committed_write)
-            committed_memory[committed_write_address] <= committed_write_data;
+        if (committed_write[0])
+            committed_memory[committed_write_address][15:0] <= committed_write_data[15:0];
+        if (committed_write[1])
+            committed_memory[committed_write_address][31:16] <= committed_write_data[31:16];
         if (committed_read)
             committed_read_data <= committed_memory[committed_read_address];
     end
@@ -445,7 +439,6 @@ module host_registers
     logic            copy_issue_grant;
     logic            copy_return;
     logic [6:0]      copy_return_step;
-    logic [15:0]     copy_low_half;
     logic            copy_enable_bit;
     logic            copy_finish;
     logic [3:0]      refused;
@@ -636,7 +629,6 @@ module host_registers
             copy_step        <= '0;
             copy_return      <= 1'b0;
             copy_return_step <= '0;
-            copy_low_half    <= '0;
             copy_enable_bit  <= 1'b0;
             committed_enable <= '0;
             refused          <= '0;
@@ -656,8 +648,6 @@ module host_registers
 
             if (copy_return && copy_return_step == 7'd0)
                 copy_enable_bit <= staging_read_data[0];
-            if (copy_return && copy_paired(copy_return_step) && !copy_return_step[0])
-                copy_low_half <= staging_read_data[15:0];
 
             if (copy_finish) begin
                 copying               <= 1'b0;
@@ -681,19 +671,23 @@ module host_registers
 
     assign copy_finish = copying && copy_return && copy_return_step == copy_length - 7'd1;
 
+    // A halfword pair is written one half a step, into the bank that no
+    // snapshot holds, so the half-written word is never sent.
     always_comb begin
-        committed_write         = 1'b0;
+        committed_write         = 2'b00;
         committed_write_address = '0;
         committed_write_data    = staging_read_data;
         if (copy_return) begin
             if (copy_set == 3'(PORT_SET)) begin
-                committed_write         = 1'b1;
+                committed_write         = 2'b11;
                 committed_write_address = {2'd0, copy_bank, PORT_COMMITTED + 6'(copy_return_step)};
             end else begin
-                committed_write         = !copy_paired(copy_return_step) || copy_return_step[0];
+                committed_write         = 2'b11;
                 committed_write_address = {copy_set[1:0], copy_bank, copy_word(copy_return_step)};
-                if (copy_paired(copy_return_step))
-                    committed_write_data = {staging_read_data[15:0], copy_low_half};
+                if (copy_paired(copy_return_step)) begin
+                    committed_write      = copy_return_step[0] ? 2'b10 : 2'b01;
+                    committed_write_data = {2{staging_read_data[15:0]}};
+                end
             end
         end
     end
@@ -707,12 +701,16 @@ module host_registers
     localparam logic [1:0] STREAM_FETCH = 2'd2;
     localparam logic [1:0] STREAM_SENT  = 2'd3;
 
-    logic [1:0] stream_state [0:SETS-1];
-    logic [5:0] stream_word  [0:SETS-1];
-    logic [2:0] stream_pick;
-    logic       stream_pick_valid;
-    logic       stream_return;
-    logic [2:0] stream_return_set;
+    // The word after the one on a set's held bus is fetched next, so the
+    // held index serves as the word count and one incrementer serves all sets.
+    logic [1:0]      stream_state [0:SETS-1];
+    logic [SETS-1:0] stream_first;
+    logic [2:0]      stream_pick;
+    logic            stream_pick_valid;
+    logic [5:0]      stream_word;
+    logic            stream_return;
+    logic [2:0]      stream_return_set;
+    logic [5:0]      stream_return_word;
 
     always_comb begin
         stream_pick       = 3'd0;
@@ -725,30 +723,33 @@ module host_registers
     end
 
     always_comb begin
+        stream_word            = stream_first[stream_pick] ? 6'd0 :
+                                 stream_index[6*stream_pick +: 6] + 1'b1;
         committed_read         = stream_pick_valid && ready;
         committed_read_address = stream_pick == 3'(PORT_SET) ?
-            {2'd0, lock_bank[PORT_SET], PORT_COMMITTED + stream_word[PORT_SET]} :
-            {stream_pick[1:0], lock_bank[stream_pick], stream_word[stream_pick]};
+            {2'd0, lock_bank[PORT_SET], PORT_COMMITTED + stream_word} :
+            {stream_pick[1:0], lock_bank[stream_pick], stream_word};
     end
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            for (int s = 0; s < SETS; s++) begin
+            for (int s = 0; s < SETS; s++)
                 stream_state[s] <= STREAM_IDLE;
-                stream_word[s]  <= '0;
-            end
-            locked            <= '0;
-            lock_bank         <= '0;
-            stream_return     <= 1'b0;
-            stream_return_set <= '0;
-            stream_send       <= '0;
-            stream_data       <= '0;
-            stream_index      <= '0;
-            stream_last       <= '0;
+            stream_first       <= '0;
+            locked             <= '0;
+            lock_bank          <= '0;
+            stream_return      <= 1'b0;
+            stream_return_set  <= '0;
+            stream_return_word <= '0;
+            stream_send        <= '0;
+            stream_data        <= '0;
+            stream_index       <= '0;
+            stream_last        <= '0;
         end else begin
-            stream_return     <= committed_read;
-            stream_return_set <= stream_pick;
-            stream_send       <= '0;
+            stream_return      <= committed_read;
+            stream_return_set  <= stream_pick;
+            stream_return_word <= stream_word;
+            stream_send        <= '0;
 
             for (int s = 0; s < SETS; s++) begin
                 // A request is taken ahead of a commit applied in the same
@@ -756,7 +757,7 @@ module host_registers
                 case (stream_state[s])
                     STREAM_IDLE:
                         if (stream_request[s] && ready) begin
-                            stream_word[s] <= '0;
+                            stream_first[s] <= 1'b1;
                             if (set_busy[s])
                                 stream_state[s] <= STREAM_WAIT;
                             else begin
@@ -774,16 +775,16 @@ module host_registers
                     STREAM_FETCH:
                         if (committed_read && stream_pick == 3'(s))
                             stream_state[s] <= STREAM_SENT;
-                    STREAM_SENT:
+                    STREAM_SENT: begin
+                        stream_first[s] <= 1'b0;
                         if (stream_acknowledge[s]) begin
                             if (stream_last[s]) begin
                                 locked[s]       <= 1'b0;
                                 stream_state[s] <= STREAM_IDLE;
-                            end else begin
-                                stream_word[s]  <= stream_word[s] + 1'b1;
+                            end else
                                 stream_state[s] <= STREAM_FETCH;
-                            end
                         end
+                    end
                     default: stream_state[s] <= STREAM_IDLE;
                 endcase
 
@@ -795,10 +796,10 @@ module host_registers
 
             for (int s = 0; s < SETS; s++)
                 if (stream_return && stream_return_set == 3'(s) && !stream_flush[s]) begin
-                    stream_send[s]         <= 1'b1;
+                    stream_send[s]          <= 1'b1;
                     stream_data[32*s +: 32] <= committed_read_data;
-                    stream_index[6*s +: 6]  <= stream_word[s];
-                    stream_last[s]          <= stream_word[s] ==
+                    stream_index[6*s +: 6]  <= stream_return_word;
+                    stream_last[s]          <= stream_return_word ==
                         (s == PORT_SET ? 6'(PORT_COPY - 1) : 6'(CHANNEL_SET_WORDS - 1));
                 end
         end
@@ -813,23 +814,19 @@ module host_registers
     // An event slot wraps at EVENT_BITS, so its difference is taken at that width.
     logic [COUNT_BITS-1:0] sweep_difference;
     assign sweep_difference = sweep_value - sweep_previous;
-    assign sweep_delta = EVENT_SLOTS[sweep_slot] ?
-                         {{(COUNT_BITS-EVENT_BITS){1'b0}}, sweep_difference[EVENT_BITS-1:0]} :
-                         sweep_difference;
-    assign sweep_sum   = {1'b0, sweep_count} + {{(33-COUNT_BITS){1'b0}}, sweep_delta};
-
+    // A slot to be taken again, or one whose input is not valid, adds nothing.
     always_comb begin
-        sweep_event = 1'b0;
+        sweep_delta = sweep_difference;
+        if (EVENT_SLOTS[sweep_slot])
+            sweep_delta[COUNT_BITS-1:EVENT_BITS] = '0;
         if (sweep_resync || !sweep_value_valid)
-            sweep_result = sweep_cleared ? 32'd0 : sweep_count;
-        else begin
-            sweep_event  = sweep_delta != '0;
-            if (sweep_cleared)
-                sweep_result = 32'(sweep_delta);
-            else
-                sweep_result = sweep_sum[32] ? 32'hFFFF_FFFF : sweep_sum[31:0];
-        end
+            sweep_delta = '0;
     end
+
+    assign sweep_sum    = {1'b0, sweep_count} + {{(33-COUNT_BITS){1'b0}}, sweep_delta};
+    assign sweep_event  = sweep_delta != '0;
+    assign sweep_result = sweep_cleared ? 32'(sweep_delta) :
+                          sweep_sum[32] ? 32'hFFFF_FFFF : sweep_sum[31:0];
 
     // Only the low EVENT_BITS of an event slot reach its difference, so the
     // upper bits are dropped before the slot multiplexer.
@@ -841,6 +838,15 @@ module host_registers
                                   count_value[COUNT_BITS*k +: EVENT_BITS]};
             else
                 count_array[k] = count_value[COUNT_BITS*k +: COUNT_BITS];
+
+    // Gray event counts are taken to binary after the slot multiplexer, once.
+    logic [COUNT_BITS-1:0] slot_value;
+    always_comb begin
+        slot_value = count_array[sweep_slot];
+        if (GRAY_SLOTS[sweep_slot])
+            for (int i = EVENT_BITS - 2; i >= 0; i--)
+                slot_value[i] = slot_value[i+1] ^ slot_value[i];
+    end
 
     logic clear_hits_sweep;
     assign clear_hits_sweep = clear_write && clear_address == sweep_count_address &&
@@ -866,7 +872,7 @@ module host_registers
             case (sweep_state)
                 SWEEP_READ_COUNT:
                     if (sweep_read_grant) begin
-                        sweep_value       <= count_array[sweep_slot];
+                        sweep_value       <= slot_value;
                         sweep_value_valid <= count_valid[sweep_slot];
                         sweep_resync      <= resync_needed[sweep_slot];
                         sweep_cleared     <= clear_write && clear_address == sweep_count_address;
@@ -887,7 +893,6 @@ module host_registers
                     sweep_state <= SWEEP_WRITE_COUNT;
                 SWEEP_WRITE_COUNT:
                     if (sweep_write_grant) begin
-                        sweep_count   <= sweep_result;
                         sweep_cleared <= 1'b0;
                         sweep_state   <= SWEEP_WRITE_PREVIOUS;
                     end
@@ -936,22 +941,23 @@ module host_registers
 
     // The largest sample since the last fetch becomes the register value
     // when the fetched word is clocked out, so no sample is lost to a fetch
-    // that the host never reads.
-    logic [WATER_BITS-1:0]     water_sample_array [0:3];
-    logic [WATER_BITS-1:0]     water_since_next   [0:3];
-    logic [OCCUPANCY_BITS-1:0] occupancy_since_next;
+    // that the host never reads. A word is clocked out in the cycle the next
+    // one is fetched, so a fetch and a clock-out never meet on one register,
+    // and each sample is compared with the stored values only.
+    logic [WATER_BITS-1:0] water_sample_array [0:3];
+    logic [3:0]            water_above_since;
+    logic [3:0]            water_above_max;
+    logic                  occupancy_above_since;
+    logic                  occupancy_above_max;
 
     always_comb begin
         for (int c = 0; c < 4; c++) begin
             water_sample_array[c] = water_sample[WATER_BITS*c +: WATER_BITS];
-            water_since_next[c]   = (fetch_water && channel_of(read_address[9:8]) == 2'(c)) ?
-                                    '0 : water_since[c];
-            if (water_strobe[c] && water_sample_array[c] > water_since_next[c])
-                water_since_next[c] = water_sample_array[c];
+            water_above_since[c]  = water_strobe[c] && water_since[c] < water_sample_array[c];
+            water_above_max[c]    = water_strobe[c] && water_max[c] < water_sample_array[c];
         end
-        occupancy_since_next = fetch_peak ? '0 : occupancy_since;
-        if (occupancy_strobe && occupancy_peak > occupancy_since_next)
-            occupancy_since_next = occupancy_peak;
+        occupancy_above_since = occupancy_strobe && occupancy_since < occupancy_peak;
+        occupancy_above_max   = occupancy_strobe && occupancy_max < occupancy_peak;
     end
 
     always_ff @(posedge clock or posedge reset)
@@ -989,20 +995,29 @@ module host_registers
 
             // highest sample since the last read that clocked out a bit
             for (int c = 0; c < 4; c++) begin
-                water_since[c] <= water_since_next[c];
+                if (fetch_water && channel_of(read_address[9:8]) == 2'(c))
+                    water_since[c] <= water_strobe[c] ? water_sample_array[c] : '0;
+                else if (water_above_since[c])
+                    water_since[c] <= water_sample_array[c];
+
                 if (consume_water && channel_of(consume_address[9:8]) == 2'(c))
-                    water_max[c] <= water_since_next[c];
-                else if (water_strobe[c] && water_sample_array[c] > water_max[c])
+                    water_max[c] <= water_above_since[c] ? water_sample_array[c] : water_since[c];
+                else if (water_above_max[c])
                     water_max[c] <= water_sample_array[c];
             end
 
-            occupancy_since <= occupancy_since_next;
+            if (fetch_peak)
+                occupancy_since <= occupancy_strobe ? occupancy_peak : '0;
+            else if (occupancy_above_since)
+                occupancy_since <= occupancy_peak;
+
+            if (consume_peak)
+                occupancy_max <= occupancy_above_since ? occupancy_peak : occupancy_since;
+            else if (occupancy_above_max)
+                occupancy_max <= occupancy_peak;
+
             if (occupancy_strobe)
                 occupancy_value <= occupancy_last;
-            if (consume_peak)
-                occupancy_max <= occupancy_since_next;
-            else if (occupancy_strobe && occupancy_peak > occupancy_max)
-                occupancy_max <= occupancy_peak;
         end
 
     assign irq = (irq_status & irq_enable) != '0;
@@ -1015,22 +1030,22 @@ module host_registers
     logic [3:0]  pending_kind;
     logic [15:0] pending_address;
     logic        forward_hit;
-    logic [31:0] forward_data;
+    logic        forward_entry;
     logic [31:0] direct_data;
 
     // newest queued write to the fetched word wins
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            forward_hit  <= 1'b0;
-            forward_data <= '0;
+            forward_hit   <= 1'b0;
+            forward_entry <= 1'b0;
         end else begin
             forward_hit <= 1'b0;
             for (int k = 0; k < QUEUE_DEPTH; k++)
                 if (2'(k) < queue_count && queue_kind[queue_head ^ k[0]] == ENTRY_STAGE &&
                     queue_address[queue_head ^ k[0]] == fetch_address &&
                     read_kind == KIND_STAGED) begin
-                    forward_hit  <= 1'b1;
-                    forward_data <= queue_data[queue_head ^ k[0]];
+                    forward_hit   <= 1'b1;
+                    forward_entry <= queue_head ^ k[0];
                 end
         end
 
@@ -1079,16 +1094,14 @@ module host_registers
             read_pending    <= 1'b0;
             pending_kind    <= KIND_NONE;
             pending_address <= '0;
-            read_valid      <= 1'b0;
             read_data       <= '0;
         end else begin
             read_pending    <= read_request && ready;
             pending_kind    <= read_kind;
             pending_address <= read_address;
-            read_valid      <= read_pending;
             if (read_pending) begin
                 if (pending_kind == KIND_STAGED || pending_kind == KIND_COUNTER)
-                    read_data <= forward_hit ? forward_data : staging_read_data;
+                    read_data <= forward_hit ? queue_data[forward_entry] : staging_read_data;
                 else
                     read_data <= direct_data;
             end

@@ -3,11 +3,11 @@
 // ============================================================================
 
 module host_sample_sink #(
-    parameter int WIDTH  = 32,
-    parameter int PERIOD = 64
+    parameter int WIDTH = 32
 ) (
     input  logic             clock,
     input  logic             reset,
+    input  logic             tick,
     input  logic             far_open,
     input  logic             far_in_reset,
     output logic             request_toggle,
@@ -17,11 +17,8 @@ module host_sample_sink #(
     output logic [WIDTH-1:0] value
 );
 
-    localparam int WAIT_BITS = $clog2(PERIOD + 1);
-
-    logic                 acknowledge_sync;
-    logic                 waiting;
-    logic [WAIT_BITS-1:0] wait_count;
+    logic acknowledge_sync;
+    logic waiting;
 
     host_synchronizer acknowledge_synchronizer (
         .clock (clock),
@@ -34,7 +31,6 @@ module host_sample_sink #(
         if (reset) begin
             request_toggle <= 1'b0;
             waiting        <= 1'b0;
-            wait_count     <= '0;
             strobe         <= 1'b0;
             value          <= '0;
         end else begin
@@ -43,21 +39,18 @@ module host_sample_sink #(
                 // both toggles restart from zero with the far end
                 request_toggle <= 1'b0;
                 waiting        <= 1'b0;
-                wait_count     <= '0;
-            end else if (!far_open) begin
-                wait_count <= '0;
-            end else if (waiting) begin
-                if (acknowledge_sync == request_toggle) begin
-                    waiting <= 1'b0;
-                    strobe  <= 1'b1;
-                    value   <= held;
+            end else if (far_open) begin
+                if (waiting) begin
+                    if (acknowledge_sync == request_toggle) begin
+                        waiting <= 1'b0;
+                        strobe  <= 1'b1;
+                        value   <= held;
+                    end
+                end else if (tick) begin
+                    waiting        <= 1'b1;
+                    request_toggle <= !request_toggle;
                 end
-            end else if (wait_count == WAIT_BITS'(PERIOD)) begin
-                wait_count     <= '0;
-                waiting        <= 1'b1;
-                request_toggle <= !request_toggle;
-            end else
-                wait_count <= wait_count + 1'b1;
+            end
         end
 
 endmodule

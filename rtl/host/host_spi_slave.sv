@@ -19,7 +19,6 @@ module host_spi_slave (
     output logic [31:0] write_data,
     output logic        read_request,
     output logic [15:0] read_address,
-    input  logic        read_valid,
     input  logic [31:0] read_data,
     output logic        read_consume,
     output logic [15:0] consume_address
@@ -68,7 +67,6 @@ module host_spi_slave (
     logic [4:0]  bit_count;
     logic [30:0] shift_in;
     logic [30:0] shift_out;
-    logic [31:0] prefetch;
     logic [15:0] address;
     logic [31:0] shifted;
     logic        word_started;
@@ -82,7 +80,6 @@ module host_spi_slave (
             bit_count       <= '0;
             shift_in        <= '0;
             shift_out       <= '0;
-            prefetch        <= '0;
             address         <= '0;
             word_started    <= 1'b0;
             miso            <= 1'b0;
@@ -97,9 +94,6 @@ module host_spi_slave (
             write_valid  <= 1'b0;
             read_request <= 1'b0;
             read_consume <= 1'b0;
-
-            if (read_valid)
-                prefetch <= read_data;
 
             if (!enable || !selected) begin
                 // A rising CS_N ends every transaction and discards a partial word.
@@ -141,11 +135,13 @@ module host_spi_slave (
                                 end else
                                     state <= STATE_WRITE;
                             end
+                        // The register file holds read_data from one fetch to
+                        // the next, so the shifter loads the word from there.
                         STATE_DUMMY:
                             if (bit_count == 5'd7) begin
                                 bit_count    <= '0;
-                                shift_out    <= prefetch[30:0];
-                                miso         <= prefetch[31];
+                                shift_out    <= read_data[30:0];
+                                miso         <= read_data[31];
                                 word_started <= 1'b0;
                                 state        <= STATE_READ;
                             end
@@ -165,8 +161,8 @@ module host_spi_slave (
                             end
                             if (bit_count == 5'd31) begin
                                 // Fetch one word ahead so that MISO never waits.
-                                shift_out    <= prefetch[30:0];
-                                miso         <= prefetch[31];
+                                shift_out    <= read_data[30:0];
+                                miso         <= read_data[31];
                                 word_started <= 1'b0;
                                 address      <= address + 1'b1;
                             end else begin

@@ -226,7 +226,6 @@ module host_top
     logic [31:0] write_data;
     logic        read_request;
     logic [15:0] read_address;
-    logic        read_valid;
     logic [31:0] read_data;
     logic        read_consume;
     logic [15:0] consume_address;
@@ -244,7 +243,6 @@ module host_top
         .write_data      (write_data),
         .read_request    (read_request),
         .read_address    (read_address),
-        .read_valid      (read_valid),
         .read_data       (read_data),
         .read_consume    (read_consume),
         .consume_address (consume_address)
@@ -299,6 +297,21 @@ module host_top
     // Value sampling
     // ========================================================================
 
+    // one request tick for every sink, SAMPLE_PERIOD host cycles apart
+    localparam int TICK_BITS = $clog2(SAMPLE_PERIOD);
+
+    logic [TICK_BITS-1:0] sample_count;
+    logic                 sample_tick;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            sample_count <= '0;
+            sample_tick  <= 1'b0;
+        end else begin
+            sample_count <= sample_count == TICK_BITS'(SAMPLE_PERIOD - 1) ? '0 : sample_count + 1'b1;
+            sample_tick  <= sample_count == TICK_BITS'(SAMPLE_PERIOD - 1);
+        end
+
     logic [3:0]                    link_strobe;
     logic [3:0]                    link_fresh;
     logic [4*LINK_SAMPLE_BITS-1:0] link_value;
@@ -308,9 +321,10 @@ module host_top
 
     generate
         for (g = 0; g < 4; g++) begin : link_samples
-            host_sample_sink #(.WIDTH(LINK_SAMPLE_BITS), .PERIOD(SAMPLE_PERIOD)) sink (
+            host_sample_sink #(.WIDTH(LINK_SAMPLE_BITS)) sink (
                 .clock              (clock),
                 .reset              (reset),
+                .tick               (sample_tick),
                 .far_open           (far_open[g]),
                 .far_in_reset       (far_in_reset[g]),
                 .request_toggle     (link_sample_request_toggle[g]),
@@ -331,9 +345,10 @@ module host_top
         end
     endgenerate
 
-    host_sample_sink #(.WIDTH(4*32), .PERIOD(SAMPLE_PERIOD)) alloc_sink (
+    host_sample_sink #(.WIDTH(4*32)) alloc_sink (
         .clock              (clock),
         .reset              (reset),
+        .tick               (sample_tick),
         .far_open           (far_open[DOMAIN_ALLOC]),
         .far_in_reset       (far_in_reset[DOMAIN_ALLOC]),
         .request_toggle     (alloc_sample_request_toggle),
@@ -343,9 +358,10 @@ module host_top
         .value              (alloc_value)
     );
 
-    host_sample_sink #(.WIDTH(2*OCCUPANCY_BITS), .PERIOD(SAMPLE_PERIOD)) mem_sink (
+    host_sample_sink #(.WIDTH(2*OCCUPANCY_BITS)) mem_sink (
         .clock              (clock),
         .reset              (reset),
+        .tick               (sample_tick),
         .far_open           (far_open[DOMAIN_MEM]),
         .far_in_reset       (far_in_reset[DOMAIN_MEM]),
         .request_toggle     (mem_sample_request_toggle),
@@ -359,25 +375,18 @@ module host_top
     // Event counts and link losses
     // ========================================================================
 
-    logic [16*EVENT_BITS-1:0] event_count;
+    // The event counts stay in Gray code up to the counter sweep, which takes
+    // them to binary after its slot multiplexer.
+    logic [16*EVENT_BITS-1:0] event_gray_now;
     logic [3:0]               link_up, link_up_last;
     logic [4*EVENT_BITS-1:0]  link_losses;
 
-    generate
-        for (g = 0; g < 16; g++) begin : events
-            /* verilator lint_off UNUSEDSIGNAL */
-            logic [EVENT_BITS-1:0] gray_synchronized;
-            /* verilator lint_on UNUSEDSIGNAL */
-
-            host_gray_sync #(.WIDTH(EVENT_BITS)) sync (
-                .clock             (clock),
-                .reset             (reset),
-                .gray              (event_gray[EVENT_BITS*g +: EVENT_BITS]),
-                .gray_synchronized (gray_synchronized),
-                .count             (event_count[EVENT_BITS*g +: EVENT_BITS])
-            );
-        end
-    endgenerate
+    host_synchronizer #(.WIDTH(16*EVENT_BITS)) event_sync (
+        .clock (clock),
+        .reset (reset),
+        .in    (event_gray),
+        .out   (event_gray_now)
+    );
 
     assign link_up = aligned_sync & clock_present[3:0];
 
@@ -409,10 +418,10 @@ module host_top
             end
 
             // frames sent, frames dropped, lossy raises, deadline misses
-            count_value[COUNT_BITS*(8*c+0) +: COUNT_BITS] = widen(event_count[EVENT_BITS*(c+0) +: EVENT_BITS]);
-            count_value[COUNT_BITS*(8*c+1) +: COUNT_BITS] = widen(event_count[EVENT_BITS*(c+4) +: EVENT_BITS]);
-            count_value[COUNT_BITS*(8*c+5) +: COUNT_BITS] = widen(event_count[EVENT_BITS*(c+8) +: EVENT_BITS]);
-            count_value[COUNT_BITS*(8*c+7) +: COUNT_BITS] = widen(event_count[EVENT_BITS*(c+12) +: EVENT_BITS]);
+            count_value[COUNT_BITS*(8*c+0) +: COUNT_BITS] = widen(event_gray_now[EVENT_BITS*(c+0) +: EVENT_BITS]);
+            count_value[COUNT_BITS*(8*c+1) +: COUNT_BITS] = widen(event_gray_now[EVENT_BITS*(c+4) +: EVENT_BITS]);
+            count_value[COUNT_BITS*(8*c+5) +: COUNT_BITS] = widen(event_gray_now[EVENT_BITS*(c+8) +: EVENT_BITS]);
+            count_value[COUNT_BITS*(8*c+7) +: COUNT_BITS] = widen(event_gray_now[EVENT_BITS*(c+12) +: EVENT_BITS]);
             count_valid[8*c+0] = !far_in_reset[EVENT_DOMAIN[4*(c+0) +: 4]];
             count_valid[8*c+1] = !far_in_reset[EVENT_DOMAIN[4*(c+4) +: 4]];
             count_valid[8*c+5] = !far_in_reset[EVENT_DOMAIN[4*(c+8) +: 4]];
@@ -456,7 +465,8 @@ module host_top
         .OCCUPANCY_BITS (OCCUPANCY_BITS),
         .RATE_BITS      (PROBE_BITS),
         .EVENT_BITS     (EVENT_BITS),
-        .EVENT_SLOTS    (32'hE3E3_E3E3)
+        .EVENT_SLOTS    (32'hE3E3_E3E3),
+        .GRAY_SLOTS     (32'hA3A3_A3A3)
     ) registers (
         .clock              (clock),
         .reset              (reset),
@@ -466,7 +476,6 @@ module host_top
         .write_data         (write_data),
         .read_request       (read_request),
         .read_address       (read_address),
-        .read_valid         (read_valid),
         .read_data          (read_data),
         .read_consume       (read_consume),
         .consume_address    (consume_address),

@@ -99,6 +99,78 @@ six probes (156), the sample sinks (about 150) and the MDIO master (101). Each
 needs its own structure change, such as one shared maximum unit for the five
 sampled values with its state in distributed RAM, to come near the goal.
 
+## Host unit area, second change
+
+The host unit was reduced again, with the register map and the ports of
+`host_top` unchanged. The one change seen at the ports is the timing of the
+sample requests, which now start on a common tick (specification, section 10.5).
+The whole-design synthesis (`python3 tools/flow.py synth`
+and `tools/unit_resources.py`) gives the unit figures below, and the
+out-of-context runs of `SKIP_RING=1 sh flow/ooc/host.sh` give the nextpnr figures
+of grade 8 seed 1 and the host clock Fmax of each run.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| LUT4 | 2,891 | 2,584 |
+| CCU2C | 246 | 210 |
+| TRELLIS_DPR16X4 | 0 | 0 |
+| LUT equivalent | 3,383 | 3,004 |
+| Flip-flops | 2,663 | 2,408 |
+| EBR | 2 | 2 |
+| MULT18X18D | 0 | 0 |
+| TRELLIS_COMB, out of context | 3,547 | 3,097 |
+| TRELLIS_FF, out of context | 2,568 | 2,369 |
+| Grade 8, seed 1 | 105.09 MHz | 103.58 MHz |
+| Grade 8, seed 2 | 105.41 MHz | 104.72 MHz |
+| Grade 7, seed 1 | 90.01 MHz | 86.21 MHz |
+| Grade 7, seed 2 | 85.11 MHz | 91.79 MHz |
+
+Cause. Several parts were built once for each user where one copy serves all of
+them, and some state was kept twice. Each sample sink had its own 7-bit period
+counter, each of the 16 event inputs its own Gray-to-binary converter, each
+snapshot stream its own word counter and incrementer, and the MDIO master a 64-bit
+frame register that copied MDIO_COMMAND and 32 constant preamble bits. The copy
+kept the low half of each halfword pair in a register before writing the
+committed word, the forward path kept a 32-bit copy of the queue entry, and the
+SPI slave a 32-bit copy of read_data, which the register file already holds
+until the next fetch. In the counter sweep the cleared and invalid cases each
+had a path of their own around the saturating adder, and the count register was
+loaded again with the result it had just written. The high-water and peak
+compares were written `sample > stored`, which Yosys builds as a subtraction and
+a zero test.
+
+Fix. The six sinks request on one tick every 64 host cycles from `host_top`. The
+event counts stay in Gray code up to the sweep, which converts the selected slot
+after its multiplexer. A stream fetches the word after the index on its held
+bus, through one incrementer after the pick. The MDIO master takes each frame
+bit from the command by the bit count. Halfword pairs are written with halfword
+enables, the forward path keeps the entry number, and the SPI slave loads its
+shifter from read_data. A slot that is invalid or taken again adds a zero
+difference to the same adder, and the compares are written `stored < sample`
+against the stored values. The presence probes are synchronized on their four
+used bits, which changes flip-flops only. Per module, in a synthesis of
+`host_top` with the same script, `host_registers` went from 2,176 to 1,962 LUT
+equivalents, the MDIO master from 97 to 57, the six sinks from 144 to 36, and
+the Gray converters (48) are gone.
+
+The worst path of grade 8 seed 1 now runs from the stream pick through the word
+incrementer into the committed memory read address:
+
+    Info:      setup  0.17  9.65 Source registers.committed_memory.0.0.ADB9
+    Info: Max frequency for clock           'clock': 103.58 MHz (PASS at 33.00 MHz)
+
+The goal of 2,200 LUT equivalents is not met. A one-probe-a-cycle presence
+timer in the monitor (22 more), a direct read taken in the fetch cycle (19
+more), one address register for reads and writes in the SPI slave (32 more), the
+SPI write word shifted in place (13 more, 47 flip-flops fewer) and a clear that
+restarts the sweep visit (5 fewer, 2 more flip-flops) were tried and undone. In the same synthesis the rest of `host_registers` divides into the
+direct read path with the high-water and peak logic (722, of which 355 are the
+high-water and peak logic), the counter sweep (579, of which 167 are the slot
+multiplexer and 123 the resync flags), the snapshot streams with the committed
+writes (218) and the write queue (111). These are multiplexers and compares
+whose width the register map sets, so a further cut needs a change of structure
+such as rate and sample values written into the staging memory.
+
 ## I/O ring check
 
 The first pack failed:
@@ -141,3 +213,8 @@ paths.
 After the area change only the host unit was placed again. The ring check was
 not run, and the host testbench (Icarus and Verilator) and the register map test
 passed.
+
+After the second area change the ring check and the crossing check were not run
+again. The change keeps every synchronizer and held bus of the host, but the
+event synchronizers now sit in one `host_synchronizer` in `host_top`. No hold
+analysis was printed for these runs either.
