@@ -68,8 +68,9 @@ not yet built, with its reason. Each figure names the run that made it.
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
        runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
        hull builder and the pool and search unit were each reduced three times, the
-       Tier-2 builder, the assembler and the host unit twice, and the other units once. The slot glue, which no estimate
-       covers, takes about 7,700 LUT equivalents. The items are listed because item 1
+       Tier-2 builder, the assembler, the host unit and the slot glue twice, and the
+       other units once. The slot glue, which no estimate
+       covers, takes about 8,100 LUT equivalents. The items are listed because item 1
        makes every unit's size matter.
    * - 9
      - Tier-1 truncation search window

@@ -25,7 +25,7 @@ TESTBENCH = ROOT / "tb" / "slot" / "slot_tb.sv"
 SOURCES = [ROOT / "rtl" / "slot" / "slot_writer.sv", ROOT / "rtl" / "slot" / "slot_reader.sv"]
 STREAM_TESTBENCH = ROOT / "tb" / "slot" / "slot_stream_tb.sv"
 STREAM_SOURCES = [ROOT / "rtl" / "slot" / "slot_fifo.sv", ROOT / "rtl" / "mem" / "ram_registered.sv",
-                  ROOT / "rtl" / "stream" / "stream_buffer.sv", ROOT / "rtl" / "slot" / "slot_packet_writer.sv"]
+                  ROOT / "rtl" / "slot" / "slot_packet_writer.sv"]
 
 KIND_START, KIND_DESCRIPTOR, KIND_PASS, KIND_CODED, KIND_END, KIND_ABORT = 1, 2, 3, 4, 5, 6
 DESCRIPTOR_BASE, PASS_BASE, CODED_BASE = 512, 3072, 84992

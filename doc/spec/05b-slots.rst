@@ -122,14 +122,14 @@ holds 512, so every burst is 128 words long and stays inside a row, except the l
 burst of the stream and of the table. Because the stream comes before the table, one
 address register walks both regions and moves to the table with its first word.
 
-The words wait in one block RAM of 512 words (``stream_buffer``, with a head of four
-registered words, so a burst sends a word every clock). A closed run waits in one
-register for the port while the next run collects, so the writer holds up to three
-runs (384 words), and the allocation channel can run ahead of the SDRAM by that much
-plus the 16 words of its FIFO. The frame end is passed to the manager once the last
-burst has sent all its words. When ``run`` falls, the collecting and the closed run
-are dropped, a burst already asked for is completed, and the block RAM is then
-emptied.
+The words wait in one block RAM of 512 words. Up to four words fetched ahead wait in a
+ring of distributed RAM in front of the port, so a burst sends a word every clock. A
+closed run waits in one register for the port while the next run collects, so the
+writer holds up to three runs (384 words), and the allocation channel can run ahead of
+the SDRAM by that much plus the 16 words of its FIFO. The frame end is passed to the
+manager once the last burst has sent all its words. When ``run`` falls, the collecting
+and the closed run are dropped, a burst already asked for is completed, and the block
+RAM is then emptied.
 
 5.12.4 Allocation feeder
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,9 +180,9 @@ whole design has four instances of each unit, one manager and eight FIFOs.
 ======================  =======  =====  ===  ======
 Unit                    LUT-eq   FF     EBR  MULT18
 ======================  =======  =====  ===  ======
-``slot_writer``         613      217    1    0
-``slot_reader``         265      158    0    0
-``slot_packet_writer``  318      261    1    0
+``slot_writer``         574      217    1    0
+``slot_reader``         250      153    0    0
+``slot_packet_writer``  218      126    1    0
 ``slot_manager``        358      109    0    0
 ``slot_fifo``, 512      90       93     1    0
 ``slot_fifo``, 16       71       82     0    0

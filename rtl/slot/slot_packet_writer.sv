@@ -57,7 +57,6 @@ module slot_packet_writer #(
     logic        take, close, frame_end;
     logic        same_kind, boundary, ending, switch_table;
     logic        send, staged_valid, staging_clear;
-    logic [9:0]  staged;
 
     // The stream comes before the table, so one cursor walks both regions
     // and moves to the table with its first word. A run ends at a boundary
@@ -74,7 +73,6 @@ module slot_packet_writer #(
                        !closed && phase == IDLE;
 
     assign fifo_ready = take || frame_end;
-    assign busy       = phase != IDLE || count != '0 || closed || staged != '0;
 
     assign request_address = {slot, closed_start};
     assign request_length  = 10'(closed_length);
@@ -85,17 +83,69 @@ module slot_packet_writer #(
     assign write_valid   = phase == SEND && staged_valid;
     assign staging_clear = !run && phase == IDLE;
 
-    stream_buffer #(.WIDTH(32), .DEPTH_LOG2(9)) staging (
-        .clock     (clock),
-        .reset     (reset),
-        .clear     (staging_clear),
-        .push      (take),
-        .push_data (fifo_data[31:0]),
-        .pop       (send),
-        .head      (write_data),
-        .head_valid(staged_valid),
-        .count     (staged)
+    logic [9:0]  stage_write, stage_visible, stage_fetch;
+    logic [31:0] fetched;
+    logic [1:0]  arriving;
+    logic        fetch;
+
+    // The block RAM output arrives two clocks after its fetch and waits in a
+    // four-word ring of distributed RAM until sent. Fetches are decided from
+    // registers only, and four words cover the clocks from a send to the
+    // refill of its place.
+    logic [31:0] head_ring [0:3];
+    logic [2:0]  ring_write, ring_read, ring_count;
+
+    assign ring_count   = ring_write - ring_read;
+    assign staged_valid = ring_write != ring_read;
+    assign fetch        = stage_fetch != stage_visible &&
+                          ring_count + 3'(arriving[0]) + 3'(arriving[1]) < 3'd4;
+    assign write_data   = head_ring[ring_read[1:0]];
+    assign busy         = phase != IDLE || count != '0 || closed || staged_valid ||
+                          arriving != 2'd0 || stage_fetch != stage_write;
+
+    ram_registered #(.WIDTH(32), .DEPTH_LOG2(9)) staging (
+        .write_clock  (clock),
+        .write_enable (take),
+        .write_address(stage_write[8:0]),
+        .write_data   (fifo_data[31:0]),
+        .read_clock   (clock),
+        .read_enable  (fetch),
+        .read_address (stage_fetch[8:0]),
+        .read_data    (fetched)
     );
+
+    always_ff @(posedge clock)
+        if (arriving[1])
+            head_ring[ring_write[1:0]] <= fetched;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            stage_write   <= '0;
+            stage_visible <= '0;
+            stage_fetch   <= '0;
+            arriving      <= '0;
+            ring_write    <= '0;
+            ring_read     <= '0;
+        end else if (staging_clear) begin
+            stage_write   <= '0;
+            stage_visible <= '0;
+            stage_fetch   <= '0;
+            arriving      <= '0;
+            ring_write    <= '0;
+            ring_read     <= '0;
+        end else begin
+            if (take)
+                stage_write <= stage_write + 1'b1;
+            // a word is fetched no earlier than the clock after its write
+            stage_visible <= stage_write;
+            if (fetch)
+                stage_fetch <= stage_fetch + 1'b1;
+            arriving <= {arriving[0], fetch};
+            if (arriving[1])
+                ring_write <= ring_write + 1'b1;
+            if (send)
+                ring_read <= ring_read + 1'b1;
+        end
 
     always_ff @(posedge clock)
         if (reset || !run || frame_end)

@@ -48,7 +48,7 @@ module slot_reader #(
     logic [3:0]  slot;
     logic [10:0] blocks;
     logic [10:0] blocks_left;
-    logic [11:0] descriptor_address;
+    logic [5:0]  descriptor_high;
     logic [16:0] pass_address;
     logic [17:0] balance;
     logic [9:0]  words_left;
@@ -72,7 +72,7 @@ module slot_reader #(
 
     always_comb
         case (kind)
-            WORD_DESCRIPTOR: request_address = {slot, 7'd0, descriptor_address};
+            WORD_DESCRIPTOR: request_address = {slot, 7'd0, descriptor_high, 6'd0};
             WORD_PASS:       request_address = {slot, 2'd0, pass_address};
             default:         request_address = {slot, 19'd0};
         endcase
@@ -116,7 +116,7 @@ module slot_reader #(
     always_ff @(posedge clock)
         if (phase == IDLE) begin
             balance            <= 18'd1;
-            descriptor_address <= DESCRIPTOR_BASE;
+            descriptor_high    <= DESCRIPTOR_BASE[11:6];
             pass_address       <= PASS_BASE;
             pass_cap           <= 8'd128;
             slot               <= grant_slot;
@@ -138,8 +138,10 @@ module slot_reader #(
             if (phase == ACCEPT && request_ready && kind == WORD_PASS)
                 pass_address <= pass_address + {7'd0, request_length};
             if (phase == ACCEPT && request_ready && kind == WORD_DESCRIPTOR) begin
-                descriptor_address <= descriptor_address + {4'd0, batch, 1'b0};
-                blocks_left        <= blocks_left - {4'd0, batch};
+                // only the last batch is short, and no address follows it
+                descriptor_high <= descriptor_high + 6'd1;
+                blocks_left     <= blocks_left[10:5] != 6'd0 ? {blocks_left[10:5] - 6'd1, blocks_left[4:0]}
+                                                             : 11'd0;
             end
         end
 

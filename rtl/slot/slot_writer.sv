@@ -198,74 +198,85 @@ module slot_writer (
 
     logic        set_write;
     logic [6:0]  set_word;
-    logic [31:0] set_value;
 
     always_comb begin
         set_write = set_valid && set_ready && run && phase != WAIT_START && phase != PRIME;
-        set_word  = 7'(set_index) + 7'd8;
-        set_value = set_data;
+        // index + 8 without a carry chain
+        set_word  = {set_index[5] && set_index[4] && set_index[3],
+                     set_index[5] ^ (set_index[4] && set_index[3]),
+                     set_index[4] ^ set_index[3], !set_index[3], set_index[2:0]};
         case (set_index)
-            6'd0: begin
-                set_word  = 7'd9;
-                set_value = {18'd0, set_data[21:20], set_data[19:17], set_data[16],
-                             set_data[14:12], set_data[8:4]};
-            end
+            6'd0:  set_word  = 7'd9;
             6'd1:  set_write = 1'b0;
-            6'd51: begin
-                set_word  = 7'd60;
-                set_value = {16'd0, set_data[31:16]};
-            end
-            6'd52: begin
-                set_word  = 7'd62;
-                set_value = {16'd0, set_data[15:0]};
-            end
-            6'd53: set_word = 7'd61;
-            6'd54: set_word = 7'd63;
-            6'd55: begin
-                set_word  = 7'd64;
-                set_value = {set_data[15:0], set_data[31:16]};
-            end
-            6'd56: begin
-                set_word  = 7'd59;
-                set_value = {10'd0, set_data[13:8], set_data[7:0], 1'b0, payload_type};
-            end
+            6'd51: set_word  = 7'd60;
+            6'd52: set_word  = 7'd62;
+            6'd53: set_word  = 7'd61;
+            6'd54: set_word  = 7'd63;
+            6'd55: set_word  = 7'd64;
+            6'd56: set_word  = 7'd59;
             default: ;
         endcase
     end
 
     // tail 0 to 5 are slot words 2 to 7, then the end and the start marker
-    logic [31:0] internal_value;
-    logic [8:0]  internal_address;
+    logic [8:0] internal_address;
+
+    always_comb
+        case (tail)
+            3'd6:    internal_address = END_WORD;
+            3'd7:    internal_address = START_WORD;
+            default: internal_address = {2'd0, 7'd2 + {4'd0, tail}};
+        endcase
+
+    // The write data are an OR of gated sources, one select each, because a
+    // set word moves its halves and fields by index.
+    logic        from_input, from_set, low_low, high_high, low_high, high_low;
+    logic        from_control, from_network, from_count, from_coded, from_entries;
+    logic [3:0]  mark;
+    logic [31:0] set_moved, internal_value;
 
     always_comb begin
-        internal_value   = 32'd0;
-        internal_address = {2'd0, 7'd2 + {4'd0, tail}};
-        case (tail)
-            3'd0: internal_value = {2'b01, 19'd0, block_count};
-            3'd1: internal_value = {13'd0, coded_pointer[18:10] - CODED_BASE_HIGH, coded_pointer[9:0]};
-            3'd2: internal_value = {16'd0, pass_entries};
-            3'd6: begin
-                internal_value   = {aborted || overrun ? MARK_ABORT : MARK_COMPLETE, enabled,
-                                    16'd0, block_count};
-                internal_address = END_WORD;
-            end
-            3'd7: begin
-                internal_value   = {MARK_START, 28'd0};
-                internal_address = START_WORD;
-            end
-            default: ;
-        endcase
+        from_input   = !internal_write && deframer_offer;
+        from_set     = !internal_write && !deframer_offer;
+        from_control = from_set && set_index == 6'd0;
+        from_network = from_set && set_index == 6'd56;
+        low_high     = from_set && (set_index == 6'd51 || set_index == 6'd55);
+        high_low     = from_set && set_index == 6'd55;
+        low_low      = from_set && set_index != 6'd0 && set_index != 6'd51 &&
+                       set_index != 6'd55 && set_index != 6'd56;
+        high_high    = low_low && set_index != 6'd52;
+        from_count   = internal_write && (tail == 3'd0 || tail == 3'd6);
+        from_coded   = internal_write && tail == 3'd1;
+        from_entries = internal_write && tail == 3'd2;
+
+        mark = 4'd0;
+        if (internal_write && tail == 3'd0)
+            mark = 4'b0100;                                  // block count flag of word 2
+        if (internal_write && tail == 3'd6)
+            mark = aborted || overrun ? MARK_ABORT : MARK_COMPLETE;
+        if (internal_write && tail == 3'd7)
+            mark = MARK_START;
+
+        set_moved = {{16{high_high}} & set_data[31:16], {16{low_low}} & set_data[15:0]} |
+                    {{16{high_low}} & set_data[15:0], {16{low_high}} & set_data[31:16]} |
+                    ({32{from_control}} & {18'd0, set_data[21:20], set_data[19:17], set_data[16],
+                                            set_data[14:12], set_data[8:4]}) |
+                    ({32{from_network}} & {10'd0, set_data[13:8], set_data[7:0], 1'b0, payload_type});
+
+        internal_value = {mark, internal_write && tail == 3'd6 && enabled, 27'd0} |
+                         ({32{from_count}} & {21'd0, block_count}) |
+                         ({32{from_coded}} & {13'd0, coded_pointer[18:10] - CODED_BASE_HIGH,
+                                              coded_pointer[9:0]}) |
+                         ({32{from_entries}} & {16'd0, pass_entries});
     end
 
     always_comb begin
         buffer_write         = deframer_write || internal_write || set_write;
         buffer_write_address = {2'd0, set_word};
-        buffer_write_data    = set_value;
-        if (internal_write) begin
+        buffer_write_data    = ({32{from_input}} & in_data) | set_moved | internal_value;
+        if (internal_write)
             buffer_write_address = internal_address;
-            buffer_write_data    = internal_value;
-        end else if (deframer_offer) begin
-            buffer_write_data = in_data;
+        else if (deframer_offer) begin
             if (region_word)
                 buffer_write_address = {region + 2'd1, half[region], fill[region]};
             else

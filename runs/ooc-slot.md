@@ -237,3 +237,101 @@ python3 -m pytest -q tests/test_top.py -k "test_case_verilator and (smoke or fou
 on a working tree that holds changes of other units as well. Not checked: the
 other top-level cases, a whole-design synthesis and the crossing check with the
 16-word FIFO, whose array is now a distributed RAM read across clocks.
+
+## Head ring of the packet writer, write data of the slot writer
+
+A synthesis of the whole design at 497f56f with `tools/flow.py synth` counts 8,647
+LUT-eq for the slot glue. Most of the distributed RAM in it holds no more than its
+data needs. The feeder keeps 16 budgets (8 TRELLIS_DPR16X4), 24 weight pairs in 32
+entries (16) and one batch of 32 queue entries (6), and the packet-stream FIFO is 16
+words deep, the smallest depth of the cell (9). The weight pairs would fit in 12 cells
+as 48 weights of 16 bits, but the two weights of a setting word would then land in
+different banks at different addresses, each bank with its own data multiplexer
+(about 48 LUTs). The LUTs were therefore taken from the packet writer's head, the
+write data of the slot writer and the reader's descriptor address.
+
+The packet writer's `stream_buffer` held its four fetched words in registers (128
+flip-flops) with shift multiplexers in front of them, and counted its words with a
+10-bit subtraction. The writer now drives `ram_registered` itself. Fetches are still
+decided from registers only and four words still cover the clocks from a send to the
+refill of its place, but the fetched words wait in a four-word ring of distributed RAM
+(8 TRELLIS_DPR16X4) that the port reads directly, and `busy` comes from pointer
+compares. In the slot writer the block RAM write data are an OR of gated sources, one
+select for each move of a set word's halves and fields and one for each internal word,
+and the set word address is index + 8 without a carry chain. The reader counts its
+descriptor address in steps of one batch (6 bits), because only the last batch is short
+and no descriptor address follows it, and takes 32 from the upper six bits of the
+block count.
+
+Nothing changes at the ports. The slot writer was proven equal to the previous one with
+`equiv_make`, `equiv_simple` and `equiv_induct` in Yosys (343 of 343 equivalences, the
+block RAM removed from both copies). The packet writer and the reader were compared
+with the previous ones cycle by cycle in a testbench that is not kept in the
+repository, on 400,000 and 300,000 clocks of random input, stalls and `run` drops for
+six and four seeds, with no difference on any output. A ring of three words and a ring
+read at the wrong pointer gave 396,274 and 319,505 differences, and a descriptor step of
+two batches gave 1,336.
+
+Four other changes were built and dropped. The region pointers of the slot writer in
+distributed RAM gave 28 LUT-eq and 46 flip-flops fewer, but its five cells take about
+30 TRELLIS_COMB, so nothing is saved after packing. One incrementer for the three fill
+counters of the slot writer, the band counts of the feeder from a carry test instead of
+a 13-bit sum, and a full flag by compare in the 16-word `slot_fifo` changed nothing or
+added LUTs.
+
+The figures of `tools/unit_resources.py` for the slot glue before and after are given
+below.
+
+| Slot glue | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 497f56f | 6,239 | 1,048 | 156 | 8,647 | 5,378 | 12 | 4 |
+| This change | 5,767 | 984 | 188 | 8,111 | 4,818 | 12 | 4 |
+
+The instances that changed are listed below, summed over four instances. The feeder
+and the manager, which did not change, moved by 4 and 10 LUT4 between the two runs.
+
+| Instances | LUT-eq before | LUT-eq after | FF before | FF after |
+| --- | --- | --- | --- | --- |
+| links[*].writer | 2,420 | 2,337 | 868 | 868 |
+| channels[*].reader | 1,088 | 1,056 | 632 | 612 |
+| channels[*].writer with its staging | 1,296 | 889 | 1,044 | 504 |
+
+Counting six TRELLIS_COMB for each TRELLIS_DPR16X4, the slot glue falls from about
+9,270 to 8,860 positions (410 fewer). Out of context at grade 8, seed 1, nextpnr packs
+the slot writer into 608 TRELLIS_COMB (647 before), the reader into 288 (303) and the
+packet writer into 272 (348):
+
+```
+Info:         TRELLIS_COMB:     272/  83640     0%
+Info:         TRELLIS_RAMW:       8/  10455     0%
+Info:           TRELLIS_FF:     126/  83640     0%
+```
+
+The target of 1,200 LUT-eq fewer is not reached (536). A larger cut needs a change at
+a port, for example the staging block RAM written from the alloc clock in place of the
+16-word FIFO (its 71 LUT-eq a channel less a run handshake), or batches of 16 blocks
+for a queue of 16 entries (3 TRELLIS_DPR16X4 a channel, more descriptor bursts).
+
+The units were timed with the commands of the first section (the packet writer with
+`rtl/top/ecp5_blackboxes.sv` and `rtl/mem/ram_registered.sv` only). The last Fmax line
+of each log is given below, and every run passes.
+
+| Unit | Target (MHz) | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- |
+| slot_writer (link) | 133.3 | 153.44 | 156.27 | 135.46 | 138.16 |
+| slot_reader (mem) | 166.7 | 230.31 | 231.75 | 193.76 | 207.60 |
+| slot_packet_writer (mem) | 166.7 | 218.05 | 218.25 | 185.46 | 172.95 |
+
+The grade-7 margin of the slot writer stays thin (135.46 MHz against 133.3).
+
+```
+python3 -m pytest tests/test_rtl_slot.py tests/test_rtl_alloc_channel.py tests/test_mem_rtl.py -q -p no:cacheprovider -n 4
+                                                            # 31 passed
+python3 tools/flow.py lint                                  # clean
+make test                                                   # 556 passed
+```
+
+The first run of the pytest command above failed five tests, because workers built the
+same Verilator image at once (`archive has no index`). It passed unchanged once the
+images were built. Not checked: a place and route of the whole design, the crossing
+check on the new netlist and the full-length top-level cases.
