@@ -190,63 +190,149 @@ def restore_lsr(original, placed):
     return restored
 
 
+def ring(home, radius):
+    if radius == 0:
+        return [home]
+    points = []
+    for dx in range(-radius, radius + 1):
+        dy = radius - abs(dx)
+        points.append((home[0] + dx, home[1] + dy))
+        if dy:
+            points.append((home[0] + dx, home[1] - dy))
+    return points
+
+
+class Legaliser:
+    def __init__(self, placement, tiles):
+        self.placement = placement
+        self.tiles = tiles
+        self.key_cache = {}
+        self.homes = {}
+
+    def keys(self, name):
+        if name not in self.key_cache:
+            self.key_cache[name] = self.placement.keys(name)
+        return self.key_cache[name]
+
+    def tile_set(self, tile):
+        slots = self.placement.tiles.get(tile)
+        if not slots:
+            return None
+        return self.keys(next(iter(slots.values())))[0]
+
+    def free_slot(self, tile, name, tile_key=None):
+        if tile not in self.tiles:
+            return None
+        tile_key = tile_key or self.keys(name)[0]
+        current = self.tile_set(tile)
+        if current is not None and current != tile_key:
+            return None
+        slots = self.placement.tiles.get(tile, {})
+        slice_key = self.keys(name)[1]
+        for slice_index in range(4):
+            for index in (0, 1):
+                if (slice_index, index) in slots:
+                    continue
+                other = slots.get((slice_index, 1 - index))
+                if other is None or self.keys(other)[1] == slice_key:
+                    return (slice_index, index)
+        return None
+
+    def put(self, name, tile, slot):
+        self.placement.tiles[tile][slot] = name
+        self.placement.where[name] = (tile, slot)
+
+    def take(self, name):
+        tile, slot = self.placement.where.pop(name)
+        del self.placement.tiles[tile][slot]
+        if not self.placement.tiles[tile]:
+            del self.placement.tiles[tile]
+        return tile, slot
+
+    def nearest(self, name, home, limit, avoid=None):
+        for radius in range(limit + 1):
+            for tile in ring(home, radius):
+                if tile == avoid:
+                    continue
+                slot = self.free_slot(tile, name)
+                if slot is not None:
+                    return tile, slot
+        return None
+
+    def empty_tile(self, home, limit, reach):
+        """Nearest tile whose flip-flops can all move to tiles of their own set within reach."""
+        for radius in range(limit + 1):
+            for tile in ring(home, radius):
+                if tile not in self.tiles:
+                    continue
+                slots = dict(self.placement.tiles.get(tile, {}))
+                moved = []
+                for slot, name in sorted(slots.items()):
+                    self.take(name)
+                    target = self.nearest(name, tile, reach, avoid=tile)
+                    if target is None:
+                        self.put(name, tile, slot)
+                        break
+                    self.put(name, *target)
+                    moved.append((name, slot))
+                else:
+                    return tile
+                for name, slot in moved:
+                    self.take(name)
+                    self.put(name, tile, slot)
+        return None
+
+    def place(self, name, home):
+        found = self.nearest(name, home, 6)
+        if found is None:
+            tile = self.empty_tile(home, 12, 4)
+            if tile is not None:
+                found = (tile, self.free_slot(tile, name))
+        if found is None:
+            found = self.nearest(name, home, 40)
+        if found is None:
+            tile = self.empty_tile(home, 40, 10)
+            if tile is not None:
+                found = (tile, self.free_slot(tile, name))
+        if found is None:
+            raise SystemExit(f"ff_legalise: no legal place for {name}")
+        self.put(name, *found)
+
+
 def repair(args):
     original = load(args.original)
     placed_netlist = load(args.placed)
     _, placed = top_module(placed_netlist)
     restored = restore_lsr(original, placed)
     placement = Placement(placed)
+    before = {name: where for name, where in placement.where.items()}
+    tiles = {tile for tile in plc_tiles(args.tilegrid) if tile not in placement.ram_tiles}
+    legaliser = Legaliser(placement, tiles)
 
     # minority sets leave each tile
     evicted = []
-    for tile, slots in placement.tiles.items():
+    for tile, slots in list(placement.tiles.items()):
         groups = collections.defaultdict(list)
         for slot, name in slots.items():
-            groups[placement.keys(name)[0]].append(slot)
+            groups[legaliser.keys(name)[0]].append(name)
         if len(groups) < 2:
             continue
-        keep = max(groups, key=lambda key: len(groups[key]))
+        keep = max(groups, key=lambda key: (len(groups[key]), str(key)))
         for key, members in groups.items():
             if key != keep:
-                for slot in members:
-                    evicted.append((tile, slots.pop(slot)))
+                for name in members:
+                    legaliser.take(name)
+                    evicted.append((key, tile, name))
 
-    # nearest legal place for each evicted flip-flop
-    free_tiles = {tile for tile in plc_tiles(args.tilegrid) if tile not in placement.ram_tiles}
+    # each evicted flip-flop to a tile of its set, emptying one when none is near
+    for key, home, name in sorted(evicted, key=lambda item: (str(item[0]), item[1][0] // 8,
+                                                              item[1][1] // 8, item[2])):
+        legaliser.place(name, home)
+
     moves = []
-    for home, name in sorted(evicted, key=lambda item: item[1]):
-        tile_key, slice_key = placement.keys(name)
-        best = None
-        for radius in range(0, 256):
-            ring = set()
-            for dx in range(-radius, radius + 1):
-                dy = radius - abs(dx)
-                ring.add((home[0] + dx, home[1] + dy))
-                ring.add((home[0] + dx, home[1] - dy))
-            for tile in sorted(ring & free_tiles):
-                slots = placement.tiles.get(tile, {})
-                if slots and placement.keys(next(iter(slots.values())))[0] != tile_key:
-                    continue
-                for slice_index in range(4):
-                    for index in (0, 1):
-                        if (slice_index, index) in slots:
-                            continue
-                        other = slots.get((slice_index, 1 - index))
-                        if other is not None and placement.keys(other)[1] != slice_key:
-                            continue
-                        best = (tile, (slice_index, index))
-                        break
-                    if best:
-                        break
-                if best:
-                    break
-            if best:
-                break
-        if best is None:
-            raise SystemExit(f"ff_legalise: no legal place for {name}")
-        tile, slot = best
-        placement.tiles[tile][slot] = name
-        placement.where[name] = (tile, slot)
+    for name, (tile, slot) in placement.where.items():
+        if before.get(name) == (tile, slot):
+            continue
         cell = placed["cells"][name]
         cell["attributes"]["NEXTPNR_BEL"] = f"X{tile[0]}/Y{tile[1]}/SLICE{SLICES[slot[0]]}.FF{slot[1]}"
         # DI only reaches the LUT of the same logic cell, so a moved flip-flop
@@ -257,6 +343,7 @@ def repair(args):
             cell["connections"]["M"] = cell["connections"]["DI"]
             cell["connections"]["DI"] = []
             cell["port_directions"]["M"] = "input"
+        home = before[name][0]
         moves.append(abs(tile[0] - home[0]) + abs(tile[1] - home[1]))
 
     found = placement.problems()
@@ -265,8 +352,9 @@ def repair(args):
     with open(args.output, "w") as handle:
         json.dump(placed_netlist, handle)
     histogram = collections.Counter(min(distance, 9) for distance in moves)
-    print(f"ff_legalise: LSR restored on {restored} flip-flops, {len(moves)} moved, "
-          f"mean distance {sum(moves) / max(1, len(moves)):.2f} tiles, largest {max(moves, default=0)}")
+    print(f"ff_legalise: LSR restored on {restored} flip-flops, {len(evicted)} evicted, "
+          f"{len(moves)} moved, mean distance {sum(moves) / max(1, len(moves)):.2f} tiles, "
+          f"largest {max(moves, default=0)}")
     print("ff_legalise: moves by distance " + ", ".join(
         f"{'9+' if distance == 9 else distance}: {count}" for distance, count in sorted(histogram.items())))
 
