@@ -126,7 +126,11 @@ def pnr(args):
     if up_to_date(stamp, key):
         print(f"flow: {out.name} up to date")
         return
-    device = DEVICE + ["--speed", str(args.grade), "--lpf", LPF, "--seed", str(args.seed)]
+    # router2 on four threads: router1 made no headway against the congestion
+    # of the whole device. The placed netlist carries the router setting into
+    # the routing run, which reads its settings from the netlist.
+    device = DEVICE + ["--speed", str(args.grade), "--lpf", LPF, "--seed", str(args.seed),
+                       "--router", "router2", "--threads", "4"]
 
     # The placers cannot legalise flip-flops whose LSR nets differ inside a
     # tile at this density, so the design is placed without LSR nets and
