@@ -26,13 +26,14 @@ not yet built, with its reason. Each figure names the run that made it.
        crossing figure of the whole device exists, and grade 7 has not been placed.
    * - 2
      - The assembler misses its out-of-context margin
-     - Out of context the codestream assembler and scheduler reaches 149.5 to 155.1
-       MHz (mem) and 157.6 to 173.4 MHz (eth_tx) on grade 8, and 128.1 to 133.6 MHz
-       (mem) and 141.2 to 143.0 MHz (eth_tx) on grade 7, against 166 MHz, a third above
-       its 125 MHz clocks (runs/ooc-stream.md). The running clocks are met on both
-       grades with seeds 1 and 2, by less than the seed spread on grade 7. The limits
-       are long routes in the walker's run entry and the scheduler's datagram start,
-       not a block RAM output. Several other units pass 133 MHz on grade 7 with less
+     - Out of context the codestream assembler and scheduler reaches 147.3 to 149.3
+       MHz (mem) on grade 8, and 126.4 to 135.4 MHz (mem) and 154.6 to 158.5 MHz
+       (eth_tx) on grade 7, against 166 MHz, a third above its 125 MHz clocks
+       (runs/ooc-stream.md). Only eth_tx on grade 8 (177.5 and 183.0 MHz) passes. The
+       running clocks are met on both grades with seeds 1 and 2, by less than the seed
+       spread on grade 7. The limits are long routes through the packer's datagram
+       start, the walker's request and push logic and the scheduler's pacing end, not
+       a block RAM output. Several other units pass 133 MHz on grade 7 with less
        than 0.1 ns of slack (the Tier-2 builder, the search unit), and only seeds 1
        and 2 were run.
    * - 3
@@ -64,12 +65,12 @@ not yet built, with its reason. Each figure names the run that made it.
        TRELLIS_COMB, the hull builder takes 4,129 (2,400 estimated), the pool and search
        unit 3,558 (1,800), the Tier-2 builder 3,687 (3,000), the link receiver 1,436
        (900) and the host unit 3,097 (1,500), and in Yosys LUT equivalents the SDRAM unit
-       3,727 (3,000) and the assembler 6,612 (2,500). Each MAC takes 1,845 (2,600). The
+       3,727 (3,000) and the assembler 5,688 (2,500). Each MAC takes 1,845 (2,600). The
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
        runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
-       hull builder and the pool and search unit were each reduced three times, the
-       Tier-2 builder, the assembler, the host unit and the slot glue twice, and the
-       other units once. The slot glue, which no estimate
+       hull builder, the pool and search unit and the assembler were each reduced three
+       times, the Tier-2 builder, the host unit and the slot glue twice, and the other
+       units once. The slot glue, which no estimate
        covers, takes about 8,100 LUT equivalents. The items are listed because item 1
        makes every unit's size matter.
    * - 9

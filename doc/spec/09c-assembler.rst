@@ -132,16 +132,23 @@ packet stream buffer  64 words   LUT RAM      two bursts of 32
 body request queue    64         LUT RAM      reads asked for ahead
 context ring          16         LUT RAM      four datagram contexts a channel
 frame words           64         LUT RAM      16 words a channel
+frame queue           4 x 4      LUT RAM      four frames a channel
+next sequence number  4          LUT RAM      one a channel
+datagram start        4          LUT RAM      one a channel, in the packer
 frame origins         16         LUT RAM      four frames a channel
+pacing ends           4          LUT RAM      one a channel
 ====================  =========  ===========  =====================================
 
 Every block RAM of the unit is read through its output register
 (``ram_registered``, REGMODE OUTREG), so a word leaves the block two cycles after
 its read. The datagram FIFOs read their head every cycle and had a fabric
 register behind the block RAM, which the output register replaces, so their
-latency is unchanged. The body buffer and the run queue fetch ahead into a head
-of four registered words, one more than before, which covers the four cycles
-from a pop to the refill of its place, so both still deliver a word every cycle.
+latency is unchanged. The body buffer and the run queue fetch ahead into a ring
+of eight LUT RAM words, of which five are used, and a registered head word is
+read from the ring. A word reaches the head a cycle after its write, so five
+words cover the five cycles from a pop to the refill of its place, and both
+still deliver a word every cycle. A word that arrives at an empty ring waits one
+cycle more than in a head of registers.
 
 A datagram leaves only when it is whole in its FIFO, so a FIFO must hold at least
 one datagram of 361 words. The FIFO frees its words as the scheduler reads them,
@@ -182,12 +189,13 @@ The cycle s(k) in which the first byte of datagram k is taken is the send time o
 section 9.5. At byte 24 the codestream size p(k) and the bytes left R(k) are
 known from the record, and the next release is computed as
 r(k + 1) = s(k) + floor(p(k) (E - s(k)) / R(k)), or s(k) when s(k) is not before
-E. A serial unit computes the product, two multiplier bits a cycle, and the
-quotient, one bit a cycle, in 6 + 33 + 1 cycles. The next datagram of the same
-channel cannot start before the current one has ended, at least 45 cycles after
-its start, so the divider is always free when it is needed. A status bit
-(pacing_overrun) records a division found busy, and falls back to releasing at
-once. It stayed low in every run.
+E. Two MULT18X18D blocks, with their input and output registers, form the
+product during the six cycles of the multiply step, and a serial unit then
+computes the quotient, one bit a cycle, in 6 + 33 + 1 cycles in all. The next
+datagram of the same channel cannot start before the current one has ended, at
+least 45 cycles after its start, so the divider is always free when it is needed.
+A status bit (pacing_overrun) records a division found busy, and falls back to
+releasing at once. It stayed low in every run.
 
 When the last datagram of a frame has been sent, the unit pulses frames_sent for
 the channel, and deadline_missed if the datagram's end on the wire,
@@ -242,7 +250,8 @@ frame_slot               in    16  mem     slot number, 4 bits a channel
 frame_restart            in    4   mem     the frame restarts the RTP sequence number
 frame_ready              out   4   mem     the slot is taken in this cycle
 frame_done               out   4   mem     one cycle, every datagram of the frame confirmed
-done_slot                out   16  mem     slot to free, 4 bits a channel
+done_slot                out   16  mem     slot to free, 4 bits a channel, valid with
+                                           frame_done
 packet_request_*         both      mem     packet-stream reader (valid, ready, address 23,
                                            length 10)
 packet_read_valid        in    1   mem     read word for the packet-stream reader
@@ -264,6 +273,9 @@ tx_freeze, tx_clear      in    1   any     requests of section 11.5, synchronize
 tx_frozen, tx_cleared    out   1   eth_tx  end state of the eth_tx end, registered
 =======================  ====  ==  ======  ==================================================
 
+done_slot shows the slot of the frame in hand from the cycle the frame is taken,
+and it is read only while frame_done is asserted.
+
 The frozen and cleared flags of both ends are registers set and cleared with the
 transitions of their end state, never a decode of it, because the host
 synchronizes them and a decode could glitch while the state changes.
@@ -282,42 +294,42 @@ are given below against the plan, for placer seeds 1 and 2 of the same netlist.
 =================  ===========  ===========  ===========  ===========  ======
 Item               Grade 8 s1   Grade 8 s2   Grade 7 s1   Grade 7 s2   Plan
 =================  ===========  ===========  ===========  ===========  ======
-mem clock Fmax     155.1 MHz    149.5 MHz    128.1 MHz    133.6 MHz    166
-eth_tx clock Fmax  173.4 MHz    157.6 MHz    143.0 MHz    141.2 MHz    166
-LUT cells (COMB)   7,590        7,590        7,590        7,590        2,500
-Flip-flops         3,290        3,290        3,290        3,290        n/a
-LUT RAM cells      134          134          134          134          n/a
+mem clock Fmax     149.3 MHz    147.3 MHz    126.4 MHz    135.4 MHz    166
+eth_tx clock Fmax  177.5 MHz    183.0 MHz    154.6 MHz    158.5 MHz    166
+LUT cells (COMB)   6,712        6,712        6,712        6,712        2,500
+Flip-flops         2,664        2,664        2,664        2,664        n/a
+LUT RAM cells      169          169          169          169          n/a
 EBR                6            6            6            6            8
+MULT18X18D         2            2            2            2            0
 =================  ===========  ===========  ===========  ===========  ======
 
-Neither clock reaches the 166 MHz of the out-of-context rule on either grade, and
-both keep their running 125 MHz. Every block RAM is read through its output
-register (9.9.3), so no block RAM output is on a worst path. The longest mem paths
-run through four to six LUT levels of the walker into the enables of its context
-register and its run entry, with about 80 % of the delay in routing, and the
-longest eth_tx path runs
-from a datagram FIFO head through the choice by channel into the length registers
-of a datagram start. The unit uses three times the LUTs of the plan.
-Synthesised with the hierarchy kept, the parts count as below in LUT-eq (LUT4 +
-2 x CCU2C + 2 x TRELLIS_DPR16X4).
+The mem clock reaches the 166 MHz of the out-of-context rule on neither grade, the
+eth_tx clock only on grade 8, and both keep their running 125 MHz. Every block RAM
+is read through its output register (9.9.3), so no block RAM output is on a worst
+path. The longest mem paths run from the run queue head through the packer's
+datagram start into its payload address, or through the walker's request and push
+logic, with about 70 % of the delay in routing. The longest eth_tx paths run from
+the pop of a frame origin through its LUT RAM read and the pacing-end adder. The
+unit uses more than twice the LUTs of the plan.
+Synthesised with the rest of the design and the hierarchy kept, the parts count as
+below in LUT-eq (LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4).
 
-=========================  ======  ======  ====  ======
-Part                       LUT4    CCU2C   EBR   LUT-eq
-=========================  ======  ======  ====  ======
-Walker                     1,878   312     0     2,622
-Scheduler                  860     234     0     1,340
-Pacing divider             246     60      0     366
-Packer                     689     82      0     853
-Body buffer                165     20      1     205
-Run queue                  187     20      2     227
-Packet stream queue        134     12      0     222
-Body request queue         137     12      0     233
-Datagram FIFO (one of 4)   100     5       1     110
-=========================  ======  ======  ====  ======
+=========================  ======  ======  =======  ====  ======
+Part                       LUT4    CCU2C   DPR16X4  EBR   LUT-eq
+=========================  ======  ======  =======  ====  ======
+Walker                     1,700   285     72       0     2,414
+Scheduler                  714     182     12       0     1,102
+Pacing divider             109     37      0        0     183
+Packer                     652     72      3        0     802
+Body buffer                79      24      8        1     143
+Run queue                  92      24      10       1     160
+Packet stream queue        134     12      32       0     222
+Body request queue         128     12      32       0     216
+Datagram FIFO (one of 4)   99      6       0        1     111
+=========================  ======  ======  =======  ====  ======
 
-The parts above are from the netlist with run entries of 40 bits. With entries of
-36 bits the run queue takes one EBR, and the whole unit counts 4,728 LUT4, 804
-CCU2C and 134 TRELLIS_DPR16X4 (6,612 LUT-eq) in a flat synthesis.
+The whole unit counts 4,006 LUT4, 672 CCU2C and 169 TRELLIS_DPR16X4 (5,688 LUT-eq),
+2,652 flip-flops, 6 EBR and 2 MULT18X18D.
 
 The walker keeps a full context for each of the four channels. The timing and area
 misses are open and are recorded in ``runs/ooc-stream.md``.

@@ -45,7 +45,7 @@ module stream_packer #(
     logic [31:0] body_head;
     logic        body_valid;
 
-    stream_buffer #(.DEPTH_LOG2(BODY_DEPTH_LOG2)) body_buffer (
+    stream_buffer #(.DEPTH_LOG2(BODY_DEPTH_LOG2), .HEAD_RING(1'b1)) body_buffer (
         .clock     (clock),
         .reset     (reset),
         .clear     (buffers_clear),
@@ -69,7 +69,7 @@ module stream_packer #(
     logic [21:0] remaining;
     logic [15:0] mac_high;
     logic [13:0] ip_fields;
-    address_t    base [0:3];
+    address_t    start_address;
     address_t    payload_address;
     logic [10:0] byte_count;
     logic [2:0]  meta_index;
@@ -88,7 +88,7 @@ module stream_packer #(
     logic        payload_written;
     logic [16:0] pair;
     logic        pair_valid;
-    logic [31:0] sum;
+    logic [25:0] sum;              // 355 words of two halves stay below 2^26
     logic [15:0] folded;
 
     logic [2:0]  entry_kind;
@@ -97,6 +97,27 @@ module stream_packer #(
     logic [31:0] entry_data;
 
     assign {entry_kind, entry_skip, entry_count, entry_data} = run_head;
+
+    // Datagram start of each channel in LUT RAM. A flush marks every entry
+    // empty, which then reads as address zero.
+    (* ram_style = "distributed" *)
+    address_t    base [0:3];
+    logic [3:0]  base_valid;
+    address_t    entry_base;
+
+    always_ff @(posedge clock)
+        if (!halt && state == P_COMMIT)
+            base[channel] <= payload_address;
+
+    assign entry_base = base_valid[entry_data[29:28]] ? base[entry_data[29:28]] : '0;
+
+    // metadata word of the datagram, at its place from the start address
+    logic [2:0]  meta_word;
+    address_t    meta_address;
+
+    assign meta_word    = state == P_META ? meta_index : entry_count + 3'd1;
+    assign meta_address = start_address + address_t'(meta_word);
+
     assign left_after = body_left - 11'(word_take);
     assign first_room = 3'd4 - {1'b0, entry_skip};
 
@@ -168,7 +189,7 @@ module stream_packer #(
         end
 
     logic [16:0] once;
-    assign once = {1'b0, sum[15:0]} + {1'b0, sum[31:16]};
+    assign once = {1'b0, sum[15:0]} + 17'(sum[25:16]);
 
     function automatic logic [16:0] pair_of(input logic [31:0] word);
         return {1'b0, word[7:0], word[15:8]} + {1'b0, word[23:16], word[31:24]};
@@ -185,6 +206,7 @@ module stream_packer #(
             first           <= 1'b0;
             last            <= 1'b0;
             remaining       <= '0;
+            start_address   <= '0;
             payload_address <= '0;
             byte_count      <= '0;
             meta_index      <= '0;
@@ -205,8 +227,7 @@ module stream_packer #(
             commit          <= '0;
             mac_high        <= '0;
             ip_fields       <= '0;
-            for (int c = 0; c < 4; c++)
-                base[c] <= '0;
+            base_valid      <= '0;
         end else begin
             write_enable    <= '0;
             commit          <= '0;
@@ -215,7 +236,16 @@ module stream_packer #(
             pair            <= pair_of(write_data);
 
             if (pair_valid)
-                sum <= sum + {15'd0, pair};
+                sum <= sum + 26'(pair);
+
+            // Metadata words 2 to 4 go straight to their place in the FIFO. Their
+            // address and data are loaded whenever one waits at the head, and
+            // only the write enable waits for the pop, to keep the halt and the
+            // pop out of the data path. No other write can happen in that cycle.
+            if (state == P_ENTRY && entry_kind == KIND_META && !feed_held) begin
+                write_address <= meta_address;
+                write_data    <= {entry_data[7:0], entry_data[15:8], entry_data[23:16], entry_data[31:24]};
+            end
 
             // funnel
             if (feed_held) begin
@@ -244,24 +274,20 @@ module stream_packer #(
                                     last            <= entry_data[30];
                                     channel         <= entry_data[29:28];
                                     remaining       <= entry_data[21:0];
-                                    payload_address <= base[entry_data[29:28]] + address_t'(6);
+                                    start_address   <= entry_base;
+                                    payload_address <= entry_base + address_t'(6);
                                     byte_count      <= '0;
                                     sum             <= '0;
                                     have            <= '0;
                                     held            <= '0;
                                 end
-                                // Metadata words 2 to 4 go straight to their place in the FIFO.
                                 KIND_META:
                                     if (entry_count == 3'd0)
                                         mac_high <= entry_data[15:0];
                                     else if (entry_count == 3'd4)
                                         ip_fields <= entry_data[13:0];
-                                    else begin
+                                    else
                                         write_enable[channel] <= 1'b1;
-                                        write_address <= base[channel] + address_t'(entry_count) + address_t'(1);
-                                        write_data    <= {entry_data[7:0], entry_data[15:8],
-                                                          entry_data[23:16], entry_data[31:24]};
-                                    end
                                 KIND_BODY: begin
                                     body_skip  <= entry_skip;
                                     body_left  <= entry_data[10:0];
@@ -304,7 +330,7 @@ module stream_packer #(
                         end
                     P_META: begin
                         write_enable[channel] <= 1'b1;
-                        write_address <= base[channel] + address_t'(meta_index);
+                        write_address <= meta_address;
                         case (meta_index)
                             3'd0: write_data <= {byte_count[7:0], 5'd0, byte_count[10:8],
                                                  first, last, remaining[21:16], 6'd0, channel};
@@ -317,8 +343,8 @@ module stream_packer #(
                             state <= P_COMMIT;
                     end
                     default: begin
-                        commit[channel] <= 1'b1;
-                        base[channel]   <= payload_address;
+                        commit[channel]     <= 1'b1;
+                        base_valid[channel] <= 1'b1;
                         state           <= P_ENTRY;
                     end
                 endcase
@@ -329,12 +355,8 @@ module stream_packer #(
                 payload_written <= 1'b0;
                 pair_valid      <= 1'b0;
             end
-            if (fifo_flush) begin
-                base[0] <= '0;
-                base[1] <= '0;
-                base[2] <= '0;
-                base[3] <= '0;
-            end
+            if (fifo_flush)
+                base_valid <= '0;
         end
 
 endmodule

@@ -80,14 +80,12 @@ module stream_scheduler #(
     logic [2:0] origins     [0:3];
     logic [3:0] active, released, waiting;
     time_t      release_at  [0:3];
-    time_t      pace_end    [0:3];
 
     logic [1:0]  current;
     logic [10:0] index;        // byte in the output register
-    logic [10:0] bytes_left;   // bytes after the one in the output register
+    logic [10:0] bytes_left;   // bytes after the one in the output register, less 23
     logic        at_final, near_final;
     logic [10:0] size;         // codestream bytes of the datagram
-    logic [11:0] wire_bytes;   // cycles the datagram holds a port
     logic        last;
     logic [21:0] remaining;
     time_t       started;
@@ -134,6 +132,38 @@ module stream_scheduler #(
 
     assign popped = origin[{pop_channel, origin_read[pop_channel]}];
 
+    // pacing end of the popped origin, one adder for the four channels
+    time_t origin_end;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            origin_end <= '0;
+        else
+            origin_end <= popped + time_t'(PACE_WINDOW);
+
+    // Pacing ends are kept in LUT RAM, written a cycle after the pop, so that
+    // the read by the current channel needs no multiplexer.
+    (* ram_style = "distributed" *)
+    time_t      pace_end [0:3];
+    time_t      current_end;
+    logic       opened;
+    logic [1:0] opened_channel;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            opened         <= 1'b0;
+            opened_channel <= '0;
+        end else begin
+            opened         <= pop;
+            opened_channel <= pop_channel;
+        end
+
+    always_ff @(posedge clock)
+        if (opened && !crossing_clear)
+            pace_end[opened_channel] <= origin_end;
+
+    assign current_end = pace_end[current];
+
     // ========================================================================
     // Output bytes
     // ========================================================================
@@ -145,8 +175,15 @@ module stream_scheduler #(
     logic [10:0] next_index;
     logic [7:0]  next_byte;
 
-    assign ports_ready = &dg_ready;
-    assign fresh_word  = head[32*current +: 32];
+    // One choice of head word serves both the start, by the pick, and the
+    // stream, by the current channel, because a start happens only while idle.
+    logic [1:0]  head_channel;
+    logic [31:0] chosen;
+
+    assign ports_ready  = &dg_ready;
+    assign head_channel = state == S_IDLE ? pick : current;
+    assign chosen       = head[32*head_channel +: 32];
+    assign fresh_word   = chosen;
     assign next_index  = index + 11'd1;
     assign load_next   = (state == S_PRESENT && ports_ready) || (state == S_STREAM && !at_final);
 
@@ -194,17 +231,25 @@ module stream_scheduler #(
     logic [SPAN_BITS-1:0] quotient;
     logic [SPAN_BITS-1:0] span;
 
-    // Span and lateness are taken while the header bytes go out.
-    logic late;
+    // Span, lateness and the deadline margin all come from one difference,
+    // taken while the header bytes go out. The send is late when the
+    // difference, negated, has a clear sign bit. Lateness and the margin are
+    // a clock behind the span, long before the pacing point at byte 24.
+    time_t ahead, deadline_gap;
+    logic  late;
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            span <= '0;
-            late <= 1'b0;
+            ahead        <= '0;
+            deadline_gap <= '0;
+            late         <= 1'b0;
         end else begin
-            span <= SPAN_BITS'(pace_end[current] - started);
-            late <= later_or_equal(started, pace_end[current]);
+            ahead        <= current_end - started;
+            deadline_gap <= ahead + time_t'(MARGIN - WIRE_EXTRA);
+            late         <= ahead == '0 || (ahead[TIME_BITS-1] && ahead[TIME_BITS-2:0] != '0);
         end
+
+    assign span = SPAN_BITS'(ahead);
 
     // The datagram's byte 24 is the pacing point, flagged a cycle ahead.
     always_ff @(posedge clock or posedge reset)
@@ -233,7 +278,6 @@ module stream_scheduler #(
 
     logic [10:0] start_length;
     logic [6:0]  start_flags;
-    time_t       finish;
     logic [1:0]  low, high, low_held, high_held;
     logic        low_ok, high_ok, low_ok_held, high_ok_held;
     time_t       low_release, high_release;
@@ -241,26 +285,15 @@ module stream_scheduler #(
     assign starting       = state == S_IDLE && pick_valid && eligible[pick] && ports_ready;
     assign finishing      = state == S_STREAM && at_final;
     assign crossing_clear = end_state == END_FROZEN && clear;
-    assign start_length   = {head[32*pick+16 +: 3], head[32*pick+24 +: 8]};
-    assign start_flags    = head[32*pick+8 +: 7];
-    // end of the datagram on the wire, and the frame's deadline, both ahead of use
-    time_t deadline_held;
-
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
-            finish        <= '0;
-            deadline_held <= '0;
-        end else begin
-            finish        <= started + time_t'(wire_bytes);
-            deadline_held <= pace_end[current] + time_t'(MARGIN);
-        end
+    assign start_length   = {chosen[18:16], chosen[31:24]};
+    assign start_flags    = chosen[14:8];
     assign low            = wins(eligible[0], eligible[1], release_at[0], release_at[1]) ? 2'd0 : 2'd1;
     assign high           = wins(eligible[2], eligible[3], release_at[2], release_at[3]) ? 2'd2 : 2'd3;
     assign low_ok         = eligible[0] || eligible[1];
     assign high_ok        = eligible[2] || eligible[3];
 
     for (genvar c = 0; c < 4; c++) begin : channels
-        logic pushed, popping, opening, closing, pacing, divided, opened;
+        logic pushed, popping, opening, closing, pacing, divided;
 
         assign pushed  = push && push_channel == 2'(c);
         assign popping = pop && pop_channel == 2'(c);
@@ -268,12 +301,6 @@ module stream_scheduler #(
         assign closing = finishing && last && current == 2'(c);
         assign pacing  = pace_point && current == 2'(c);
         assign divided = divide_done && divide_channel == 2'(c);
-
-        always_ff @(posedge clock or posedge reset)
-            if (reset)
-                opened <= 1'b0;
-            else
-                opened <= popping;
 
         always_ff @(posedge clock or posedge reset)
             if (reset) begin
@@ -286,7 +313,6 @@ module stream_scheduler #(
                 released[c]     <= 1'b0;
                 waiting[c]      <= 1'b0;
                 release_at[c]   <= '0;
-                pace_end[c]     <= '0;
             end else if (crossing_clear) begin
                 seen[c]         <= '0;
                 taken[c]        <= '0;
@@ -307,14 +333,11 @@ module stream_scheduler #(
                 if (opening)
                     taken[c] <= taken[c] + 1'b1;
 
-                // The pacing end follows a cycle after the origin.
                 if (popping) begin
                     active[c]     <= 1'b1;
                     release_at[c] <= popped;
                 end else if (closing)
                     active[c] <= 1'b0;
-                if (opened)
-                    pace_end[c] <= release_at[c] + time_t'(PACE_WINDOW);
 
                 // Each new release is checked against the time afresh.
                 if (popping || opening || pacing || divided)
@@ -353,7 +376,6 @@ module stream_scheduler #(
             at_final        <= 1'b0;
             near_final      <= 1'b0;
             size            <= '0;
-            wire_bytes      <= '0;
             last            <= 1'b0;
             remaining       <= '0;
             started         <= '0;
@@ -396,16 +418,15 @@ module stream_scheduler #(
                 last        <= start_flags[6];
                 remaining   <= {start_flags[5:0], 16'd0};
                 size        <= start_length - 11'd20;
-                wire_bytes  <= 12'(start_length) + 12'(WIRE_EXTRA - 20);
-                bytes_left  <= start_length + 11'd23;
+                bytes_left  <= start_length;
                 at_final    <= 1'b0;
                 near_final  <= 1'b0;
                 index       <= 11'd0;
                 dg_valid    <= 1'b1;
                 dg_first    <= 1'b1;
                 dg_last     <= 1'b0;
-                dg_data     <= head[32*pick +: 8];
-                word        <= head[32*pick+8 +: 24];
+                dg_data     <= chosen[7:0];
+                word        <= chosen[31:8];
                 state       <= S_PRESENT;
             end
 
@@ -417,7 +438,7 @@ module stream_scheduler #(
                 index      <= next_index;
                 bytes_left <= bytes_left - 1'b1;
                 at_final   <= near_final;
-                near_final <= bytes_left == 11'd2;
+                near_final <= bytes_left == 11'(2 - 23);
                 dg_data    <= next_byte;
                 dg_first   <= 1'b0;
                 dg_last    <= near_final;
@@ -437,7 +458,7 @@ module stream_scheduler #(
                 state         <= S_IDLE;
                 if (last) begin
                     frames_sent[current] <= 1'b1;
-                    if (!later_or_equal(deadline_held, finish))
+                    if (!later_or_equal(deadline_gap, time_t'(size)))
                         deadline_missed[current] <= 1'b1;
                 end
             end

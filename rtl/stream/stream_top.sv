@@ -73,6 +73,9 @@ module stream_top #(
     localparam int RUN_DEPTH_LOG2     = 9;
     localparam int REQUEST_DEPTH_LOG2 = 6;
 
+    // A body read never exceeds a burst, so the queue keeps only that many length bits.
+    localparam int LENGTH_BITS        = $clog2(BODY_BURST + 1);
+
     // ========================================================================
     // Crossing requests, two-stage synchronizers
     // ========================================================================
@@ -108,7 +111,7 @@ module stream_top #(
     logic [3:0]                    write_clear, announce;
 
     logic                          body_push;
-    logic [32:0]                   body_entry, body_head;
+    logic [LENGTH_BITS+22:0]       body_entry, body_head;
     logic                          body_head_valid;
     logic [REQUEST_DEPTH_LOG2:0]   body_queue_count;
     logic                          body_pop;
@@ -174,7 +177,7 @@ module stream_top #(
     );
 
     // Body requests wait here, so one is always presented while the walker runs ahead.
-    stream_queue #(.WIDTH(33), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) body_requests (
+    stream_queue #(.WIDTH(LENGTH_BITS + 23), .DEPTH_LOG2(REQUEST_DEPTH_LOG2)) body_requests (
         .clock     (mem_clock),
         .reset     (mem_reset),
         .clear     (buffers_clear),
@@ -188,10 +191,10 @@ module stream_top #(
 
     assign body_request_valid   = body_head_valid;
     assign body_request_address = body_head[22:0];
-    assign body_request_length  = body_head[32:23];
+    assign body_request_length  = 10'(body_head[LENGTH_BITS+22:23]);
 
     // 36-bit run entries fit one block RAM and are unpacked at the head.
-    stream_buffer #(.WIDTH(40), .DEPTH_LOG2(RUN_DEPTH_LOG2), .STORED_WIDTH(36)) runs (
+    stream_buffer #(.WIDTH(40), .DEPTH_LOG2(RUN_DEPTH_LOG2), .STORED_WIDTH(36), .HEAD_RING(1'b1)) runs (
         .clock     (mem_clock),
         .reset     (mem_reset),
         .clear     (buffers_clear),

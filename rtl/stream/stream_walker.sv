@@ -49,7 +49,7 @@ module stream_walker #(
 
     // body requests and credit
     output logic                          body_push,
-    output logic [32:0]                   body_request,
+    output logic [$clog2(BODY_BURST+1)+22:0] body_request,
     input  logic [REQUEST_DEPTH_LOG2:0]   body_queue_count,
     input  logic                          body_requests_idle,
     input  logic                          body_pop,
@@ -176,15 +176,13 @@ module stream_walker #(
 
     // channel state
     logic [3:0]    active, complete;
-    logic [3:0]    sequence_ok;
     logic [3:0]    active_slot  [0:3];
     logic [2:0]    walked       [0:3];
     logic [2:0]    confirmed    [0:3];
     logic [2:0]    sent_seen    [0:3];
     fifo_pointer_t claim        [0:3];
-    logic [15:0]   next_sequence[0:3];
     logic [2:0]    owed         [0:3];
-    logic [4:0]    queue        [0:3][0:3];   // restart, slot
+    logic [4:0]    queue_front  [0:3];        // restart, slot
     logic [1:0]    queue_head   [0:3];
     logic [1:0]    queue_tail   [0:3];
     logic [2:0]    queue_count  [0:3];
@@ -196,20 +194,18 @@ module stream_walker #(
     context_t    current;
     logic        fresh;
     logic [4:0]  fresh_frame;
-    logic [15:0] fresh_sequence;
     logic [3:0]  control_index;
-    logic [6:0]  header_index;
+    logic [6:0]  header_next;       // index of the header byte after the current one
     logic [10:0] datagram_left;
+    logic        datagram_full;    // registered datagram_left == 0
     logic [10:0] payload;
     logic        first, last;
-    logic [21:0] remaining;
-    logic [21:0] codestream_length;
     logic [8:0]  datagram_words;
     logic [15:0] sequence_number;
     logic [6:0]  payload_type;
 
     // descriptor and table fields
-    logic [21:0] packet_sum;
+    logic [22:0] psot;              // packet bytes and the 14 bytes of SOT and SOD
     logic [17:0] stream_length;
     logic [31:0] frame_geometry;
     logic [2:0]  progression, guard_bits;
@@ -265,15 +261,14 @@ module stream_walker #(
     // ========================================================================
 
     logic [6:0]  qcd_end;
-    logic [31:0] psot;
+    logic [6:0]  header_bytes;      // main header and the SOT and SOD beyond Psot
 
     always_comb begin
         case (quant_style)
-            2'd1:    qcd_end = 7'd72;
-            2'd2:    qcd_end = 7'd102;
-            default: qcd_end = 7'd86;
+            2'd1:    begin qcd_end = 7'd72;  header_bytes = 7'd74;  end
+            2'd2:    begin qcd_end = 7'd102; header_bytes = 7'd104; end
+            default: begin qcd_end = 7'd86;  header_bytes = 7'd88;  end
         endcase
-        psot = 32'(packet_sum) + 32'd14;
     end
 
     function automatic logic [7:0] fixed_byte(input logic [6:0] index, input logic [31:0] geometry,
@@ -354,18 +349,26 @@ module stream_walker #(
     // SPqcd values come two a word, the lower index in bits 15:0
     logic [15:0] spqcd_value;
 
+    // The fixed bytes are registered with the index, like the place, and the
+    // SPqcd and tile-part bytes are chosen in the cycle.
+    place_t     place_following;
+    logic [7:0] fixed_following, fixed_held;
+
     always_comb begin
+        place_following  = place_of(header_next, qcd_end);
+        fixed_following  = fixed_byte(header_next, frame_geometry, progression, layers, transform,
+                                      guard_bits, quant_style);
+
         header_spqcd    = place.spqcd;
         spqcd_value     = (quant_style == 2'd0 ? place.spqcd_byte[0] : place.spqcd_byte[1]) ?
                           stream_head[31:16] : stream_head[15:0];
         header_word_end = place.spqcd_byte[0] && (quant_style != 2'd2 || place.spqcd_byte[1]);
-        header_byte     = fixed_byte(header_index, frame_geometry, progression, layers,
-                                     transform, guard_bits, quant_style);
+        header_byte     = fixed_held;
         if (place.spqcd)
             header_byte = (quant_style == 2'd0 || place.spqcd_byte[0]) ? spqcd_value[7:0]
                                                                         : spqcd_value[15:8];
         else if (place.tile)
-            header_byte = tile_byte(place.tile_index, psot);
+            header_byte = tile_byte(place.tile_index, 32'(psot));
     end
 
     // ========================================================================
@@ -513,6 +516,10 @@ module stream_walker #(
         assign confirming = running && sent[3*c +: 3] != sent_seen[c];
         assign finished   = running && active[c] && complete[c] && confirmed[c] == walked[c];
 
+        // The slot of the frame stays until the next frame of the channel is
+        // taken, at least three clocks after frame_done.
+        assign done_slot[4*c +: 4] = active_slot[c];
+
         always_ff @(posedge clock or posedge reset)
             if (reset) begin
                 active[c]        <= 1'b0;
@@ -520,7 +527,6 @@ module stream_walker #(
                 room_ok[c]       <= 1'b0;
                 used_held        <= '0;
                 frame_done[c]    <= 1'b0;
-                done_slot[4*c +: 4] <= '0;
                 announce[c]      <= 1'b0;
                 active_slot[c]   <= '0;
                 walked[c]        <= '0;
@@ -557,7 +563,7 @@ module stream_walker #(
                 if (taken) begin
                     active[c]      <= 1'b1;
                     complete[c]    <= 1'b0;
-                    active_slot[c] <= queue[c][queue_head[c]][3:0];
+                    active_slot[c] <= queue_front[c][3:0];
                     walked[c]      <= '0;
                     confirmed[c]   <= '0;
                 end else if (rewind) begin
@@ -574,7 +580,6 @@ module stream_walker #(
                     if (finished) begin
                         active[c]   <= 1'b0;
                         complete[c] <= 1'b0;
-                        done_slot[4*c +: 4] <= active_slot[c];
                     end
                 end
 
@@ -584,43 +589,53 @@ module stream_walker #(
                     claim[c] <= claim[c] + fifo_pointer_t'(datagram_words);
             end
 
-        // The next sequence number is kept through a mem reset, so that the
-        // first frame after it never repeats a number already sent. It follows
-        // every datagram built, and a replay after a rewind never moves it back.
-        logic [15:0] kept_sequence;
-        logic        kept_valid;
-        logic [15:0] sequence_step;
-
-        /* verilator lint_off PROCASSINIT */
-        initial begin
-            kept_sequence = '0;
-            kept_valid    = 1'b0;
-        end
-        /* verilator lint_on PROCASSINIT */
-
-        assign sequence_step = sequence_number + 1'b1 - kept_sequence;
-
-        // The compare is registered. The sequence number is set in the preamble,
-        // eight or more clocks before the datagram closes, and the kept number
-        // moves only at a close, so the flag is current at every close.
-        logic step_forward;
-
-        always_ff @(posedge clock)
-            step_forward <= sequence_step != '0 && !sequence_step[15];
-
-        always_ff @(posedge clock)
-            if (closing && (current.load || !kept_valid || step_forward)) begin
-                kept_sequence <= sequence_number + 1'b1;
-                kept_valid    <= 1'b1;
-            end
-
-        assign next_sequence[c] = kept_sequence;
-        assign sequence_ok[c]   = kept_valid;
+        // frame queue of the channel, restart flag and slot
+        (* ram_style = "distributed" *)
+        logic [4:0] queue [0:3];
 
         always_ff @(posedge clock)
             if (accept)
-                queue[c][queue_tail[c]] <= {frame_restart[c], frame_slot[4*c +: 4]};
+                queue[queue_tail[c]] <= {frame_restart[c], frame_slot[4*c +: 4]};
+
+        assign queue_front[c] = queue[queue_head[c]];
     end
+
+    // ========================================================================
+    // Next sequence number of each channel
+    // ========================================================================
+
+    // The next sequence number is kept through a mem reset, so that the first
+    // frame after it never repeats a number already sent. It follows every
+    // datagram built, and a replay after a rewind never moves it back.
+    (* ram_style = "distributed" *)
+    logic [15:0] kept_sequence [0:3];
+    logic [3:0]  kept_valid;
+    logic [15:0] next_sequence, sequence_step;
+    logic        step_forward;
+
+    /* verilator lint_off PROCASSINIT */
+    initial begin
+        for (int c = 0; c < 4; c++)
+            kept_sequence[c] = '0;
+        kept_valid = '0;
+    end
+    /* verilator lint_on PROCASSINIT */
+
+    assign next_sequence = kept_sequence[channel];
+    assign sequence_step = sequence_number + 1'b1 - next_sequence;
+
+    // The compare is registered. The sequence number is set in the preamble,
+    // eight or more clocks before the datagram closes, and the kept number
+    // moves only at a close of the same channel, so the flag is current at
+    // every close.
+    always_ff @(posedge clock)
+        step_forward <= sequence_step != '0 && !sequence_step[15];
+
+    always_ff @(posedge clock)
+        if (close_datagram && (current.load || !kept_valid[channel] || step_forward)) begin
+            kept_sequence[channel] <= sequence_number + 1'b1;
+            kept_valid[channel]    <= 1'b1;
+        end
 
     // ========================================================================
     // Frame words, kept from datagram 0 and replayed for the later datagrams
@@ -724,7 +739,7 @@ module stream_walker #(
             if (stream_left_held < 18'(STREAM_BURST))
                 stream_burst <= stream_left_held[9:0];
             if (stream_row_held != 9'd0 && {1'b0, stream_row_held} < 10'(STREAM_BURST) &&
-                {9'd0, stream_row_held} < stream_left_held)
+                (stream_left_held[17:9] != '0 || stream_row_held < stream_left_held[8:0]))
                 stream_burst <= {1'b0, stream_row_held};
             stream_more   <= fetch != stream_length;
             stream_credit <= stream_reserved + stream_count_t'(STREAM_BURST) <=
@@ -836,8 +851,10 @@ module stream_walker #(
         else
             stream_done <= current.stream == stream_length;
 
-    assign left_small     = current.left >= 16'd4 ? 3'd4 : current.left[2:0];
-    assign datagram_small = datagram_left >= 11'd4 ? 3'd4 : datagram_left[2:0];
+    // The compares with four are written as OR trees, which map to LUTs and
+    // not to carry chains.
+    assign left_small     = current.left[15:2] != '0 ? 3'd4 : current.left[2:0];
+    assign datagram_small = datagram_left[10:2] != '0 ? 3'd4 : datagram_left[2:0];
     assign header_avail   = 3'd4 - {1'b0, current.position[1:0]};
 
     // 3-bit compares only: the run ends in this word when the bytes left fit
@@ -854,7 +871,7 @@ module stream_walker #(
     end
 
     logic walking;
-    assign walking = running && state == W_WALK && datagram_left != '0;
+    assign walking = running && state == W_WALK && !datagram_full;
 
     // A word is consumed in one cycle and popped in the next, so the head stays
     // valid for the consuming cycle and the pop comes from a register.
@@ -885,13 +902,64 @@ module stream_walker #(
     logic        request_room;
     logic [10:0] burst_bytes;
 
-    assign head_frame  = queue[pick][queue_head[pick]];
+    // bytes left after a step of one byte, of a header word and of a body piece
+    logic [10:0] datagram_one, datagram_header, datagram_body;
+    logic [15:0] left_one, left_header, left_body;
+
+    assign datagram_one    = datagram_left - 11'd1;
+    assign datagram_header = datagram_left - 11'(planned_take);
+    assign datagram_body   = datagram_left - body_take;
+    assign left_one        = current.left - 16'd1;
+    assign left_header     = current.left - 16'(planned_take);
+    assign left_body       = current.left - 16'(body_take);
+
+    assign head_frame  = queue_front[pick];
     assign size        = rest > 22'(PAYLOAD_BYTES) ? 11'(PAYLOAD_BYTES) : rest[10:0];
     assign number      = current.load ? control_word[15:0] : current.sequence_number;
     assign row_words   = 10'd512 - {1'b0, body_word[8:0]};
     assign burst_words = row_words < 10'(BODY_BURST) ? row_words : 10'(BODY_BURST);
     assign burst_bytes = 11'({burst_words, 2'b00} - 12'(body_skip));
     assign take_words  = 10'((12'(body_take) + 12'(body_skip) + 12'd3) >> 2);
+
+    // The entry follows the step the walker is at, whether or not it is pushed
+    // in this cycle, so room and word valid flags only reach run_push.
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            run_entry <= '0;
+        else
+            case (state)
+                W_PREAMBLE:
+                    case (control_index)
+                        4'd0: run_entry <= entry(KIND_START, 2'd0, 3'd0, {first, last, channel, 6'd0, rest});
+                        4'd1: run_entry <= entry(KIND_META, 2'd0, 3'd4,
+                                                 {18'd0, control_word[21:16], control_word[15:8]});
+                        4'd2: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4,
+                                                 swap({8'h80, last, payload_type, number}));
+                        4'd3, 4'd4: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4, swap(control_word));
+                        4'd5: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4,
+                                                 {16'h0000, first ? 8'h00 : 8'hFF, first ? 8'h30 : 8'h00});
+                        4'd6: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4, swap({10'd0, current.offset}));
+                        4'd7: run_entry <= entry(KIND_META, 2'd0, 3'd1, control_word);
+                        4'd8: run_entry <= entry(KIND_META, 2'd0, 3'd0, control_word);
+                        4'd9: run_entry <= entry(KIND_META, 2'd0, 3'd2, control_word);
+                        default: run_entry <= entry(KIND_META, 2'd0, 3'd3,
+                                                    {control_word[15:0], control_word[31:16]});
+                    endcase
+
+                W_WALK:
+                    case (current.phase)
+                        PHASE_MAIN:   run_entry <= entry(KIND_LITERAL, 2'd0, 3'd1, {24'd0, header_byte});
+                        PHASE_HEADER: run_entry <= entry(KIND_LITERAL, current.position[1:0], planned_take,
+                                                         stream_head);
+                        PHASE_BODY:   run_entry <= entry(KIND_BODY, body_skip, 3'd0, {21'd0, body_take});
+                        PHASE_EOC:    run_entry <= entry(KIND_LITERAL, 2'd0, 3'd1,
+                                                         {24'd0, current.left[1] ? 8'hFF : 8'hD9});
+                        // stream shorter than its length table, padded so the datagram closes
+                        default:      run_entry <= entry(KIND_LITERAL, 2'd0, 3'd1, 32'd0);
+                    endcase
+
+                default: run_entry <= entry(KIND_END, 2'd0, 3'd0, 32'd0);
+            endcase
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
@@ -902,22 +970,21 @@ module stream_walker #(
             current           <= '0;
             fresh             <= 1'b0;
             fresh_frame       <= '0;
-            fresh_sequence    <= '0;
             control_index     <= '0;
             word_number       <= '0;
-            header_index      <= '0;
+            header_next       <= '0;
             place             <= '0;
+            fixed_held        <= '0;
             datagram_left     <= '0;
+            datagram_full     <= 1'b1;
             payload           <= '0;
             first             <= 1'b0;
             last              <= 1'b0;
-            remaining         <= '0;
-            codestream_length <= '0;
             rest              <= '0;
             datagram_words    <= '0;
             sequence_number   <= '0;
             payload_type      <= '0;
-            packet_sum        <= '0;
+            psot              <= '0;
             stream_length     <= '0;
             frame_geometry    <= '0;
             progression       <= '0;
@@ -938,7 +1005,6 @@ module stream_walker #(
             body_push         <= 1'b0;
             body_request      <= '0;
             run_push          <= 1'b0;
-            run_entry         <= '0;
             ring_write        <= 1'b0;
             ring_write_address <= '0;
             ring_write_data   <= '0;
@@ -977,7 +1043,7 @@ module stream_walker #(
                 body_reserved <= '0;
             else
                 body_reserved <= body_reserved +
-                                 (body_push ? body_count_t'(body_request[32:23]) : '0) -
+                                 (body_push ? body_count_t'(body_request[$high(body_request):23]) : '0) -
                                  body_count_t'(body_popped);
 
             if (!running && state != W_HALT) begin
@@ -991,7 +1057,6 @@ module stream_walker #(
                         last_channel      <= pick;
                         fresh             <= !active[pick];
                         fresh_frame       <= head_frame;
-                        fresh_sequence    <= next_sequence[pick];
                         ring_read_address <= {pick, walked[pick][1:0]};
                         state             <= W_LOAD;
                     end
@@ -1000,8 +1065,8 @@ module stream_walker #(
                     if (fresh) begin
                         current                 <= '0;
                         current.phase           <= PHASE_MAIN;
-                        current.sequence_number <= fresh_sequence;
-                        current.load            <= fresh_frame[4] || !sequence_ok[channel];
+                        current.sequence_number <= next_sequence;
+                        current.load            <= fresh_frame[4] || !kept_valid[channel];
                         current.slot            <= fresh_frame[3:0];
                     end else
                         current <= ring_read_data;
@@ -1022,7 +1087,7 @@ module stream_walker #(
                     end
                     if (control_valid) begin
                         case (control_index[1:0])
-                            2'd0: packet_sum    <= control_word[21:0];
+                            2'd0: psot          <= 23'(control_word[21:0]) + 23'd14;
                             2'd1: stream_length <= control_word[17:0];
                             2'd2: frame_geometry <= control_word;
                             default: begin
@@ -1043,24 +1108,26 @@ module stream_walker #(
                 end
 
                 W_LENGTH: begin
-                    codestream_length <= packet_sum + 22'(qcd_end) + 22'd16;
+                    rest              <= 22'(psot) + 22'(header_bytes);
                     state             <= W_REST;
                 end
 
                 W_REST: begin
-                    rest  <= codestream_length - current.offset;
+                    rest  <= rest - current.offset;
                     state <= W_SIZE;
                 end
 
                 W_SIZE: begin
-                    remaining      <= rest;
                     payload        <= size;
                     datagram_left  <= size;
+                    datagram_full  <= size == '0;
                     datagram_words <= 9'((12'(size) + 12'd47) >> 2);
                     first          <= current.offset == '0;
                     last           <= rest <= 22'(PAYLOAD_BYTES);
-                    header_index   <= '0;
+                    header_next    <= 7'd1;
                     place          <= place_of(7'd0, qcd_end);
+                    fixed_held     <= fixed_byte(7'd0, frame_geometry, progression, layers, transform,
+                                                 guard_bits, quant_style);
                     control_index  <= '0;
                     word_number    <= 4'd3;
                     state          <= W_PREAMBLE;
@@ -1071,31 +1138,10 @@ module stream_walker #(
                     if (room && (control_valid || control_index == 4'd0 || control_index == 4'd5 ||
                                  control_index == 4'd6)) begin
                         run_push <= 1'b1;
-                        case (control_index)
-                            4'd0: run_entry <= entry(KIND_START, 2'd0, 3'd0,
-                                                     {first, last, channel, 6'd0, remaining});
-                            4'd1: begin
-                                payload_type <= control_word[6:0];
-                                run_entry    <= entry(KIND_META, 2'd0, 3'd4,
-                                                      {18'd0, control_word[21:16], control_word[15:8]});
-                            end
-                            4'd2: begin
-                                sequence_number <= number;
-                                run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4,
-                                                   swap({8'h80, last, payload_type, number}));
-                            end
-                            4'd3, 4'd4: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4, swap(control_word));
-                            4'd5: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4,
-                                                     {16'h0000, first ? 8'h00 : 8'hFF,
-                                                      first ? 8'h30 : 8'h00});
-                            4'd6: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4,
-                                                     swap({10'd0, current.offset}));
-                            4'd7: run_entry <= entry(KIND_META, 2'd0, 3'd1, control_word);
-                            4'd8: run_entry <= entry(KIND_META, 2'd0, 3'd0, control_word);
-                            4'd9: run_entry <= entry(KIND_META, 2'd0, 3'd2, control_word);
-                            default: run_entry <= entry(KIND_META, 2'd0, 3'd3,
-                                                        {control_word[15:0], control_word[31:16]});
-                        endcase
+                        if (control_index == 4'd1)
+                            payload_type <= control_word[6:0];
+                        if (control_index == 4'd2)
+                            sequence_number <= number;
                         control_index <= control_index + 1'b1;
                         if (control_index != 4'd4 && control_index != 4'd5)
                             word_number <= word_number + 1'b1;
@@ -1106,16 +1152,17 @@ module stream_walker #(
                     end
 
                 W_WALK:
-                    if (datagram_left == '0)
+                    if (datagram_full)
                         state <= W_END;
                     else case (current.phase)
                         PHASE_MAIN:
                             if (room && (!header_spqcd || head_ready)) begin
                                 run_push      <= 1'b1;
-                                run_entry     <= entry(KIND_LITERAL, 2'd0, 3'd1, {24'd0, header_byte});
-                                datagram_left <= datagram_left - 1'b1;
-                                header_index  <= header_index + 1'b1;
-                                place         <= place_of(header_index + 7'd1, qcd_end);
+                                datagram_left <= datagram_one;
+                                datagram_full <= datagram_one == '0;
+                                header_next   <= header_next + 1'b1;
+                                place         <= place_following;
+                                fixed_held    <= fixed_following;
                                 if (place.final_byte)
                                     current.phase <= PHASE_DESCRIPTOR;
                             end
@@ -1146,10 +1193,9 @@ module stream_walker #(
                             end else if (room && head_ready) begin
                                 header_planned <= 1'b0;
                                 run_push       <= 1'b1;
-                                run_entry      <= entry(KIND_LITERAL, current.position[1:0], planned_take,
-                                                        stream_head);
-                                datagram_left  <= datagram_left - 11'(planned_take);
-                                current.left   <= current.left - 16'(planned_take);
+                                datagram_left  <= datagram_header;
+                                datagram_full  <= datagram_header == '0;
+                                current.left   <= left_header;
                                 if (planned_pop) begin
                                     current.stream        <= current.stream + 1'b1;
                                     current.position[1:0] <= 2'd0;
@@ -1190,7 +1236,8 @@ module stream_walker #(
                                 BODY_PREPARE: begin
                                     body_word  <= CODED_OFFSET + 19'(current.position[20:2]);
                                     body_skip  <= current.position[1:0];
-                                    body_limit <= current.left < 16'(datagram_left) ?
+                                    body_limit <= current.left[15:11] == '0 &&
+                                                  current.left[10:0] < datagram_left ?
                                                   current.left[10:0] : datagram_left;
                                     body_step  <= BODY_ROW;
                                 end
@@ -1209,12 +1256,11 @@ module stream_walker #(
                                 default: begin
                                     if (room && !body_push && body_credit && request_room) begin
                                         run_push         <= 1'b1;
-                                        run_entry        <= entry(KIND_BODY, body_skip, 3'd0,
-                                                                  {21'd0, body_take});
                                         body_push        <= 1'b1;
-                                        body_request     <= {body_words, slot_base | 23'(body_word)};
-                                        datagram_left    <= datagram_left - body_take;
-                                        current.left     <= current.left - 16'(body_take);
+                                        body_request     <= {($bits(body_request)-23)'(body_words), slot_base | 23'(body_word)};
+                                        datagram_left    <= datagram_body;
+                                        datagram_full    <= datagram_body == '0;
+                                        current.left     <= left_body;
                                         current.position <= current.position + 21'(body_take);
                                         body_step        <= BODY_PREPARE;
                                         if (16'(body_take) == current.left) begin
@@ -1231,10 +1277,9 @@ module stream_walker #(
                         PHASE_EOC:
                             if (room) begin
                                 run_push      <= 1'b1;
-                                run_entry     <= entry(KIND_LITERAL, 2'd0, 3'd1,
-                                                       {24'd0, current.left[1] ? 8'hFF : 8'hD9});
-                                datagram_left <= datagram_left - 1'b1;
-                                current.left  <= current.left - 1'b1;
+                                datagram_left <= datagram_one;
+                                datagram_full <= datagram_one == '0;
+                                current.left  <= left_one;
                                 if (current.left == 16'd1)
                                     current.phase <= PHASE_DONE;
                             end
@@ -1244,15 +1289,14 @@ module stream_walker #(
                             if (room) begin
                                 format_error  <= 1'b1;
                                 run_push      <= 1'b1;
-                                run_entry     <= entry(KIND_LITERAL, 2'd0, 3'd1, 32'd0);
-                                datagram_left <= datagram_left - 1'b1;
+                                datagram_left <= datagram_one;
+                                datagram_full <= datagram_one == '0;
                             end
                     endcase
 
                 W_END:
                     if (room) begin
                         run_push                        <= 1'b1;
-                        run_entry                       <= entry(KIND_END, 2'd0, 3'd0, 32'd0);
                         ring_write                      <= 1'b1;
                         ring_write_address              <= {channel, walked[channel][1:0] + 2'd1};
                         ring_write_data                 <= current;

@@ -11,7 +11,8 @@ NETLIST=build/memclock/ooc-stream/r3s1/stream_top.json OUT=build/memclock/ooc-st
 ```
 
 Synthesis is `read_slang` and `synth_ecp5 -nowidelut` (Yosys 0.69, `flow/ooc/stream.ys`,
-which reads `rtl/top/ecp5_blackboxes.sv` and `rtl/mem/ram_registered.sv` first).
+which reads `rtl/top/ecp5_blackboxes.sv`, `rtl/hull/compare_unit.sv` and
+`rtl/mem/ram_registered.sv` first).
 Place and route is `nextpnr-ecp5 --85k --package CABGA554 --speed {8,7} --out-of-context
 --placer static --seed N --freq 166 --threads 1 --report --detailed-timing-report`
 (nextpnr 0.11.1), both grades side by side. `stream.sh` synthesizes into `OUT`
@@ -19,6 +20,119 @@ Place and route is `nextpnr-ecp5 --85k --package CABGA554 --speed {8,7} --out-of
 ends with `tools/stream_ooc.py`, which reads the Fmax lines of each log and the
 utilisation of each report, and exits with 1 when a clock misses the target or a log
 or report is missing or incomplete.
+
+## LUT reduction with LUT RAM and multiplier blocks
+
+The whole design packs too densely for nextpnr to legalise a placement, so the unit
+was reduced in LUTs by structure with its function unchanged. In the hierarchical
+synthesis of the whole design (`python3 tools/flow.py synth`, then
+`tools/unit_resources.py`) it counted 6,610 LUT-eq. Most of the excess sat in
+registers that hold one value a channel or a few words of a queue, each read through
+a wide multiplexer, and in adders repeated per channel or per case.
+
+- The pacing divider forms size x span in two MULT18X18D blocks (the span split at
+  bit 18) with their input and output registers, during the six cycles of its
+  multiply step, instead of a radix-4 shift-and-add. Its cycle count is unchanged.
+  `flow/ooc/stream.ys` now reads `rtl/hull/compare_unit.sv`, where the MULT18X18D
+  blackbox is declared. A first version without the block registers fell to 109 MHz
+  on grade 7 eth_tx.
+- The body buffer and the run queue keep their fetched words in a ring of eight LUT
+  RAM words, of which five are used, read into one head register, instead of four
+  shifting registers. The head address and load come from registers only, and a pop
+  only enables the load, because a first version that read the ring at the popped
+  address put the pop on the RAM's read path (122.7 MHz, grade 7 mem). The slot
+  packet writer keeps the shifting head (`HEAD_RING` 0).
+- Arrays of one value a channel that are read at one index went to LUT RAM: the
+  frame queue and the next sequence numbers in the walker, the pacing ends in the
+  scheduler and the datagram starts in the packer (with one valid flag a channel for
+  the flush). The forward-step compare of the sequence number is made for the
+  current channel only.
+- Repeated arithmetic was shared: one adder for the pacing end of a popped origin,
+  one head word choice for the start and the stream of a datagram, and one
+  difference for the span, the lateness and the deadline margin. The start of a
+  datagram loads its length with no adder, the codestream length goes straight into
+  the bytes left, and Psot is formed as the length table word is loaded.
+- Widths were cut to what the values need: the body request queue stores 7 length
+  bits (30 bits a request), the payload sum 26 bits, and the divider's clamp compares
+  22 bits. Registers that repeat another one were removed (the walker's bytes left,
+  the fresh sequence number, the codestream length and the done slot).
+
+Some of the changes lengthened mem paths, and further steps brought the worst grade
+7 mem figure back to about where it was. The run entry and the packer's metadata
+word are loaded by the step alone, so room and valid flags reach only the push and
+write enables. The walker registers datagram_left == 0, the compares with four in
+the header planning are OR trees, and the fixed header bytes are registered with
+their place from an index kept one ahead. One subtraction for the bytes of every
+walk step, with the step in a register, saved about 100 LUT-eq more, but it put a
+multiplexer or a wider register load into the header planning, and grade 7 mem
+stayed between 121.8 and 127.7 MHz over the netlists tried with it, so the walker
+keeps its three subtractions.
+
+Two things can be seen at the ports. done_slot shows the slot of the frame in hand
+from the cycle it is taken, and is read with frame_done as before. A word that
+reaches an empty ring head waits one mem cycle more, so some datagrams are committed
+a cycle later (in the misses case of `tests/test_rtl_stream.py` the commit times of
+the first datagrams move by one cycle). Section 9.9 of the specification has both.
+
+The Yosys counts of the unit in the whole-design synthesis are given below (LUT-eq is
+LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4).
+
+| Netlist | LUT4  | CCU2C | DPR16X4 | LUT-eq | FF    | EBR | MULT18 |
+|---------|------:|------:|--------:|-------:|------:|----:|-------:|
+| before  | 4,722 |   810 |     134 |  6,610 | 3,278 |   6 |      0 |
+| after   | 4,006 |   672 |     169 |  5,688 | 2,652 |   6 |      2 |
+
+The out-of-context runs of the netlist before and after, with the same tools and
+seeds, are given below.
+
+```
+OUT=build/ooc/base_s1 SEED=1 bash flow/ooc/stream.sh
+NETLIST=build/ooc/base_s1/stream_top.json OUT=build/ooc/base_s2 SEED=2 bash flow/ooc/stream.sh
+OUT=build/ooc/c15_s1 SEED=1 bash flow/ooc/stream.sh
+OUT=build/ooc/c15_s2 SEED=2 bash flow/ooc/stream.sh
+```
+
+| Netlist | Seed | Grade 8 mem | Grade 8 eth_tx | Grade 7 mem | Grade 7 eth_tx | COMB  | FF    | RAMW |
+|---------|-----:|------------:|---------------:|------------:|---------------:|------:|------:|-----:|
+| before  |    1 |       155.1 |          173.4 |       128.1 |          143.0 | 7,590 | 3,290 |  134 |
+| before  |    2 |       149.5 |          157.6 |       133.6 |          141.2 | 7,590 | 3,290 |  134 |
+| after   |    1 |       149.3 |          177.5 |       126.4 |          154.6 | 6,712 | 2,664 |  169 |
+| after   |    2 |       147.3 |          183.0 |       135.4 |          158.5 | 6,712 | 2,664 |  169 |
+
+Lines from `tools/stream_ooc.py` on the seed 1 run after the change:
+
+```
+grade clock         Fmax MHz  at 166   COMB     FF  RAMW  EBR
+    8 mem_clock        149.3    FAIL   6712   2664   169    6
+    8 tx_clock         177.5    PASS   6712   2664   169    6
+    7 mem_clock        126.4    FAIL   6712   2664   169    6
+    7 tx_clock         154.6    FAIL   6712   2664   169    6
+```
+
+Both clocks keep their running 125 MHz on both grades and seeds, and 166 MHz is still
+missed (grade 8 eth_tx passes it). Grade 7 eth_tx gained 12 to 17 MHz. Grade 7 mem
+moved by -1.7 and +1.8 MHz on seeds 1 and 2, and grade 8 mem lost 2 to 6 MHz. The
+worst mem paths on seed 1 run from the run queue head through the packer's datagram
+start (the LUT RAM read and the add of six) into its payload address, 7.9 ns on grade
+7 with 69 % of it in routing, and on seed 2 through the walker's request and push
+logic. The worst eth_tx paths run from the pop of a frame origin through the LUT RAM
+read and the pacing-end adder. Intermediate netlists of this work gave 108.8 to
+135.4 MHz on grade 7 mem, so the margin over 125 MHz is within the seed and netlist
+spread.
+
+On the final RTL `make test` passed (556 tests, including the top-level Verilator
+and Icarus cases, the synthesis and the pack of the whole design), and `python3
+tools/flow.py lint` is clean. The pack of the whole design (`python3 tools/flow.py
+pack`) gives the figures below.
+
+| Netlist | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---------|-------------:|-----------:|-------------:|-------:|-----------:|
+| before  |       78,941 |     65,707 |          882 |    204 |         96 |
+| after   |       78,162 |     65,081 |          917 |    204 |         98 |
+
+The unit still exceeds the plan of 2,500 LUTs about twice, and an area of 5,300
+LUT-eq, aimed at here, is missed by about 390. No full-size case (`-m full`) and
+no seed other than 1 and 2 was run, and the whole design was not placed.
 
 ## Run queue in one block RAM, grade 7 mem paths
 
