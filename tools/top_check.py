@@ -614,16 +614,20 @@ def judge_ports(state, captures, down, report):
             if any(a + DOWN_MARGIN_NS <= key[4] <= b for a, b in down.get(port, [])):
                 report.fail(f"port {port}: datagram of channel {key[0]} sequence {key[1]} sent "
                             f"at {key[4]} ns while its PHY shows the link down")
+    # A datagram repeated after an eth_tx reset carries a new identification, so
+    # each copy is matched against every copy on the other port.
     for port in range(PORTS):
         other = 1 - port
-        present = {k[:2]: k for k in keys[port]}
+        present = {}
+        for key in keys[port]:
+            present.setdefault(key[:2], set()).add(key[2:4])
         for key in keys[other]:
-            twin = present.get(key[:2])
-            if twin is None:
+            twins = present.get(key[:2])
+            if twins is None:
                 if not in_windows(key[4], down.get(port, []), after=DOWN_MARGIN_NS):
                     report.fail(f"datagram of channel {key[0]} sequence {key[1]} on port "
                                 f"{other} at {key[4]} ns is missing on port {port}")
-            elif twin[2:4] != key[2:4]:
+            elif key[2:4] not in twins:
                 report.fail(f"datagram of channel {key[0]} sequence {key[1]} differs between "
                             f"the ports in payload or identification")
     if not down.get(0) and not down.get(1):

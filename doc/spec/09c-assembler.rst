@@ -217,7 +217,9 @@ from eth_tx to mem. Each count moves by one at a time.
 
 On a freeze the mem end stops the walker and the packer, lets the reads already
 asked for arrive, empties its queues and buffers, and rewinds every channel to its
-oldest datagram not confirmed. The eth_tx end finishes the datagram on the wire.
+oldest datagram not confirmed. The eth_tx end reports FROZEN only when it is idle
+and both ports have raised dg_ready again, which they do after the frame, its FCS
+and the gap, so the datagram on the wire is finished before the reset.
 On a clear both ends set their pointers and counts to zero, and the eth_tx end
 forgets its frames. On run the mem end announces each frame it holds again, so
 after an eth_tx reset the frames that were in hand are paced from the cycle the

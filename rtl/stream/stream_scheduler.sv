@@ -477,8 +477,10 @@ module stream_scheduler #(
                 END_ACTIVE:
                     if (freeze)
                         end_state <= END_DRAIN;
+                // A MAC still sends its delayed payload, FCS and gap after the
+                // last byte is taken, so frozen waits until both ports are ready.
                 END_DRAIN:
-                    if (state == S_IDLE) begin
+                    if (state == S_IDLE && !starting && ports_ready) begin
                         end_state <= END_FROZEN;
                         frozen    <= 1'b1;
                     end

@@ -87,3 +87,55 @@ The Verilator build took about 100 s and the Icarus build 2 s. The cases outside
 murphi_stopped_side and murphi_two_resets) also passed in Verilator, each in 37
 to 62 s of wall time. worst_case, pool_overflow_full and the smoke case on the
 synthesized netlist were not run.
+
+## Frame cut by an eth_tx reset
+
+Later, murphi_late_free failed in Verilator with a bad FCS on both ports:
+
+    TB_TOP ERROR port 0 frame 4 at 710086.0 ns: flags 4 length 1468
+
+The frame was 6 bytes short of its 1,474. The eth_tx end of the datagram crossing
+reported FROZEN in the cycle after the scheduler handed over the last byte, while
+both MACs still had the 27 bytes of their payload delay line and the FCS to send.
+The host asserted the eth_tx reset 228 ns later, inside the FCS. A probe of the
+scheduler and of port 0 gave:
+
+    721576 ns  dg_last 1, MAC phase PAYLOAD
+    721592 ns  frozen 1, dg_ready 00, MAC phase PAYLOAD
+    721820 ns  eth_tx reset 1, MAC phase FCS
+
+Section 11.6 of the specification has the MACs finish their datagram before the
+end reports FROZEN, so the RTL was at fault and not the checker. The fault dates
+from the first scheduler RTL. At 4fe44a7 and 7eb124c the frame ended at
+721558 ns, before the reset. At f8c2612, whose packet-stream bursts start the
+frame 232 ns later, the reset fell inside it, and so it did at cc577f4 and
+a84b613. The scheduler now leaves its drain state only when it is idle, starts
+no datagram in that cycle and sees dg_ready high on both ports, which a MAC
+raises only after the FCS and the gap. The same frame then ends whole at
+721878 ns.
+
+With the frame whole, datagram 7956 of channel 1 left each port twice, with
+identification 3 and then 0 after the reset, which section 14.3.3 allows. The
+port comparison kept only the last copy of each sequence number and compared it
+with the first copy on the other port:
+
+    datagram of channel 1 sequence 7956 differs between the ports in payload or identification
+
+The same two lines fail murphi_late_free at 4fe44a7 with Verilator 5.046, so the
+pass recorded above was not reproduced. The checker now matches each copy against
+every copy on the other port.
+
+The table below gives the runs of the affected case.
+
+| Tree | murphi_late_free |
+| --- | --- |
+| 4fe44a7, 7eb124c | repeated datagram reported as differing between the ports |
+| f8c2612, cc577f4, a84b613 | frame cut by the eth_tx reset, bad FCS on both ports |
+| scheduler fix alone | repeated datagram reported as differing between the ports |
+| scheduler and checker fixed | pass, 34 s with the build cached |
+
+With both fixes, the three files of top-level tests ran with two workers, full
+cases included, and every case passed except reset_eth and worst_case. worst_case
+was stopped by hand. reset_eth fails in the same way on the unchanged tree: port 1
+does not send datagram 12070 of channel 2 while eth_rx1 is in reset, and the
+checker reports it missing on that port. That failure was not traced.
