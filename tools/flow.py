@@ -126,9 +126,10 @@ def pnr(args):
     if up_to_date(stamp, key):
         print(f"flow: {out.name} up to date")
         return
-    # router2 on four threads: router1 made no headway against the congestion
-    # of the whole device. The placed netlist carries the router setting into
-    # the routing run, which reads its settings from the netlist.
+    # router2 on four threads, with its weights for dense designs in routing:
+    # router1 made no headway against the congestion of the whole device. The
+    # placed netlist carries the router setting into the routing run, which
+    # reads its settings from the netlist.
     device = DEVICE + ["--speed", str(args.grade), "--lpf", LPF, "--seed", str(args.seed),
                        "--router", "router2", "--threads", "4"]
 
@@ -142,6 +143,7 @@ def pnr(args):
     run([sys.executable, legalise, "repair", netlist, out / "placed.json", out / "legal.json"],
         out / "legalise.log")
     run(["nextpnr-ecp5"] + device + ["--json", out / "legal.json", "--no-pack", "--no-place",
+                                     "--router2-alt-weights",
                                      "--report", out / "report.json", "--detailed-timing-report",
                                      "--textcfg", out / "top.config",
                                      "--write", out / "routed.json"],
