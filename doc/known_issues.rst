@@ -15,15 +15,19 @@ not yet built, with its reason. Each figure names the run that made it.
      - Item
      - State and reason
    * - 1
-     - No place and route of the whole design
-     - The whole design packs (tests/test_flow.py::test_pack) to 79,177 TRELLIS_COMB
-       against the device's 83,640 (95%), 65,719 flip-flops (79%), 204 EBR and 96
-       MULT18X18D, with the project's carry map (section 13.1). Without it the pack of
-       commit f821c7c was 83,712 (100.1%), and commit 4ad831e, 82,119 (98%), stayed at
-       13% logic overlap in grade-8 global placement with the static placer
-       (runs/pnr-grade8.md). The units are 1.1 to 2.7 times their estimates (item 8).
-       Until a place and route of the whole design completes, no timing, hold or
-       crossing figure of the whole device exists, and grade 7 has not been placed.
+     - No routed run of the whole design
+     - Commit a84b613 packs to 73,095 TRELLIS_COMB against the device's 83,640 (87%),
+       61,006 flip-flops (73%), 204 EBR and 98 MULT18X18D. Both nextpnr placers stop
+       in strict legalisation on flip-flops whose LSR nets differ inside a tile, so
+       the flow places without the LSR nets and tools/ff_legalise.py moves the
+       flip-flops of minority sets afterwards (section 13.1.2). The placement of
+       a84b613 is legal, but router2 did not converge on it: the overused wires fell
+       to about 33,000 and then by about one percent an iteration (runs/pnr-grade8.md).
+       The same placement without the LSR nets and the moves, measured only, left
+       21,088. No timing, hold or routed crossing figure of the whole device exists,
+       and grade 7 has not been placed. The moved flip-flops take their data through
+       M, which nextpnr's own packer also uses, and no routed design has yet shown
+       that the bitstream sets their input select from it.
    * - 2
      - The assembler misses its out-of-context margin
      - Out of context the codestream assembler and scheduler reaches 147.3 to 149.3
@@ -116,7 +120,7 @@ not yet built, with its reason. Each figure names the run that made it.
      - Crossing delays not bounded
      - The structural crossing check (tools/crossings.py) finds no unsynchronized
        crossing on the synthesized netlist. The routed delays of the crossings are not
-       checked, because no routed run of the whole design exists.
+       checked, because no routed run of the whole design exists (item 1).
    * - 14
      - Worst-case allocation not simulated
      - The full 1080p, 16-layer synthetic frame of runs/alloc-cycles.md runs in the

@@ -1,4 +1,178 @@
-# Whole device on grade 8, first place and route
+# Whole device on grade 8
+
+The runs below used `tools/flow.py` with Yosys 0.69 (`read_slang --keep-hierarchy`,
+`synth_ecp5 -nowidelut -cmp2softlogic -noflatten` from commit 497f56f on) and
+nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
+`constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
+The pin check passed on every netlist (105 pins, 0 errors).
+
+## Routing of a84b613
+
+No run has routed the whole device yet. Commit a84b613 packs to 73,095 of 83,640
+TRELLIS_COMB (87%) and 61,006 flip-flops (73%). The static placer placed it
+without the flip-flops' LSR nets in 24 minutes, and `tools/ff_legalise.py repair`
+made every tile legal.
+
+```
+Info: 	          TRELLIS_FF:   61006/  83640    72%
+Info: 	        TRELLIS_COMB:   73095/  83640    87%
+ff_legalise: LSR restored on 24205 flip-flops, 7735 evicted, 11265 moved, mean distance 2.37 tiles, largest 12
+```
+
+router2 then did not converge. The table below gives the overused wires of each
+routing run at its first iteration, at its best and at its last one, when it was
+stopped. The runs of 497f56f to cf45f77 routed the placements of those commits,
+made the same way.
+
+| Commit | Placement | Router | Iterations | First | Least | Last |
+| --- | --- | --- | --- | --- | --- | --- |
+| 497f56f | static | router2 | 7 | 138,288 | 77,758 (iteration 4) | 88,447 |
+| 0fc91ba | static | router2 | 15 | 121,990 | 36,638 (iteration 7) | 69,324 |
+| cf45f77 | static | router2 | 16 | 119,222 | 31,069 (iteration 8) | 59,874 |
+| cf45f77 | static | router2, alternate weights | 61 | 73,343 | 23,542 (iteration 42) | 24,716 |
+| a84b613 | static | router2 | 10 | 119,955 | 40,441 (iteration 7) | 48,413 |
+| a84b613 | static | router2, alternate weights | 35 | 75,736 | 32,615 (iteration 31) | 33,239 |
+| a84b613 | static, not timing-driven | router2, alternate weights | 15 | 71,154 | 33,618 (iteration 15) | 33,618 |
+
+The congestion is spread over the middle of the device rather than in one place.
+In the router2 heat map of commit cf45f77 at iteration 16, 42,579 nets share the
+overuse and the largest share of one net is 703 (`alloc_side_run`, the LSR net of
+the allocation channels). The wires used by more than one net are mostly of the
+types H02 and V02 (12,765 and 12,426) and wires that the heat map gives no type
+(8,402). Routing the placement of a84b613 without the LSR nets and without the
+flip-flop moves (not a legal design, a measurement only) left 21,088 overused
+wires after 27 iterations against 33,134 with them, so
+the repair adds about half again to a congestion that the density alone already
+causes. No timing, hold or routed crossing figure exists, and grade 7 was not
+placed.
+
+The placement of a84b613 is shown below, coloured by unit (`tools/placement_picture.py`
+on the legalised netlist).
+
+![placement of a84b613, grade 8, seed 1](placement-g8.png)
+
+## Cause and next fix
+
+The units are still 1.1 to 2.4 times their LUT estimates (13.1), and at 87% of
+the logic cells the placement leaves too few free tile inputs and short wires for
+router2. The next fixes, in order: the Tier-2 builder (13,800 LUT equivalents, not
+reduced in the last round) and the link receiver, to bring the pack towards 80%;
+high-fanout LSR nets on the global network instead of fabric routing; and a
+repair that moves fewer flip-flops, for example by moving a flip-flop together
+with the LUT that feeds it where that LUT's place in the target tile is free.
+
+## Area rounds and pack
+
+The first attempt (below) did not fit. Rounds of unit reductions followed
+(runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md, runs/ooc-slot.md,
+runs/ooc-stream.md, runs/ooc-mem.md, runs/ooc-link.md, runs/ooc-host.md), and then
+a carry map of the project's own (flow/carry_map.v, section 13.1). The pack of
+each step is given in the table below.
+
+| Commit | Step | Total LUT4 before packing | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+| --- | --- | --- | --- | --- | --- |
+| 20f943d | before the rounds | not recorded | 104,337 | 88,921 | 213 |
+| 5ad910f | round 1 | 80,725 | 86,792 | 51,109 | 209 |
+| 4ad831e | round 2 | 76,036 | 82,119 | 65,087 | 204 |
+| f821c7c | 16-entry sizing window | 77,457 | 83,712 | 65,707 | 204 |
+| aeb9a43 | carry map | 79,174 | 79,177 | 65,719 | 204 |
+| 497f56f | small reset groups in logic, constant compares in LUTs | 78,938 | 78,941 | 65,707 | 204 |
+| 53f03f0 | hull builder, round 3 | 76,809 | 76,812 | 63,131 | 204 |
+| 0fc91ba | search unit, round 3 | 74,581 | 74,584 | 62,391 | 204 |
+| cf45f77 | host unit and slot glue, round 2 | 73,868 | 73,871 | 61,632 | 204 |
+| a84b613 | assembler, round 3 | 73,092 | 73,095 | 61,006 | 204 |
+
+The device has 83,640 TRELLIS_COMB and flip-flops and 208 DP16KD. Round 1 moved the
+hull builder's block contexts out of its ring, put the search unit on one walk
+engine and shrank the slot glue. Round 2 put the hull builder's cached points back
+in registers with one-hot selects (flip-flops rise, LUTs fall), shrank the Tier-2
+builder and moved a packet-stream FIFO to the packet writer. The sizing window
+added 1,593 cells for the worst-case allocation time of section 6.12.
+
+The packed netlist of f821c7c, written with `--write`, held 6,252 TRELLIS_COMB that
+nextpnr had added itself, named `$nextpnr_CCU2C_<n>`: one feed-in CCU2C in front of
+every carry chain whose first CIN is connected, constants included, and one
+feed-out CCU2C behind every connected last COUT. The carry map starts each chain
+with a half whose carry out is CI, gives the top carry on the sum of one more half,
+and leaves the chain ends open, so the packer adds none.
+
+```
+Info:     Total LUT4s:     79174/83640    94%
+Info: 	        TRELLIS_COMB:   79177/  83640    94%
+Info: 	          TRELLIS_FF:   65719/  83640    78%
+Info: 	              DP16KD:     204/    208    98%
+```
+
+## Placement of 4ad831e
+
+The place and route of commit 4ad831e (98% TRELLIS_COMB, no carry map) started at
+02:42. Global placement ran 723 iterations in 7 minutes with the logic overlap
+falling from 99.9% to about 13% and staying there while the penalty rose.
+
+```
+Info: iter=723 steplen=1.712858 a=363.970612 penalty=[159.11, 159.11, 159.11, 159.11]
+Info: overlap: COMB=13.0%, FF=3.6%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 86587 cells...
+```
+
+The legaliser printed nothing more in the next 59 minutes, and the run was
+stopped at 03:48 (no exit code of its own). Commit aeb9a43 takes 4.9% fewer
+cells, so the runs went on with it.
+
+## Placement of aeb9a43
+
+The place and route of commit aeb9a43 (95% TRELLIS_COMB) was tried with every
+placer of nextpnr 0.11.1, seed 1 unless given.
+
+| Placer and options | Outcome |
+| --- | --- |
+| static, seeds 1 and 3 | global placement to 12.3% logic overlap in 9 minutes, then strict legalisation, stopped after 46 minutes without a result |
+| heap, `--placer-heap-beta 0.99` | `ERROR: Unable to find legal placement for cell 'channels[1].allocation.search.scan.leaf0_TRELLIS_FF_Q_34' of type 'TRELLIS_FF' after 10001 attempts` after 2.5 minutes |
+| heap, defaults | the same error on the same cell |
+| sa | initial placement stuck at 116,500 of 146,078 cells for 20 minutes, stopped |
+
+The cell named in the error is a flip-flop whose LSR net (a synchronous reset) it
+shared with one other flip-flop. A larger number of attempts
+(`--placer-heap-cell-placement-timeout 1`) did not help, because nextpnr computes
+the limit as the square of the cell count in 32-bit arithmetic, which overflows
+and falls back to 10,000.
+
+## Flip-flop control sets
+
+The eight flip-flops of an ECP5 logic tile share one clock and one LSR net, so a
+flip-flop whose LSR net differs from its neighbours can only go to a tile without
+flip-flops or with flip-flops of its own set. `tools/control_sets.py` counted the
+groups of the aeb9a43 netlist: 1,060 clock-and-LSR groups, 485 of them a single
+flip-flop, and at least 86.4% of the tiles needed for the flip-flops alone.
+
+Commit 497f56f turned the reset of every synchronous-reset group under eight
+flip-flops into logic in front of D (section 13.1.2). The groups fell to 376 and
+the tile bound to 81.4%, but the placers still stopped: the heap placer with its
+default limit failed on `channels[0].allocation.tier2.packet_header_TRELLIS_FF_Q_4`,
+a flip-flop of a 16-member group, and both the heap placer without a limit
+(`--placer-heap-cell-placement-timeout 0`, seeds 1 and 2) and the static placer
+stayed in their first strict legalisation for more than 45 minutes. With every
+flip-flop's LSR net removed from the same netlist, the heap placer legalised
+each iteration in 16 to 27 seconds and the static placer reached refinement in
+13 minutes. Turning all groups under 64 flip-flops into logic would cost 5,604
+LUT4, more than the device has left.
+
+`tools/flow.py pnr` therefore places a copy without the flip-flops' LSR nets,
+and `tools/ff_legalise.py repair` connects them again and moves flip-flops until
+every tile holds one set (section 13.1.2). On the placed netlist of 497f56f,
+10,406 of the 10,455 tiles held flip-flops and 3,384 of them mixed LSR groups.
+
+```
+ff_legalise: LSR restored on 22040 flip-flops, 6869 evicted, 11363 moved, mean distance 2.58 tiles, largest 28
+ff_legalise: moves by distance 0: 668, 1: 3033, 2: 2520, 3: 2063, 4: 1660, 5: 759, 6: 477, 7: 50, 8: 38, 9+: 95
+ff_legalise: 65707 flip-flops in 10444 tiles, 0 illegal tiles or slices
+```
+
+router1 made no headway on that placement: after 116,000 iterations it still had
+311,298 of 342,120 arcs to route, ripping up about half of what it routed, so the
+flow routes with router2.
+
+## First attempt
 
 The whole design (`pcrd_top`) was synthesized with `tools/flow.py synth` (Yosys 0.69,
 `read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`) and placed with
@@ -10,7 +184,7 @@ answered on the sizer block port, and the pool kept until the packet stream is d
 The Tier-2 builder needs that port for its packet stream, and without it `pcrd_top`
 does not elaborate.
 
-## Result
+### Result
 
 The design does not fit the device. The pin check passes (105 pins, 0 errors) and the
 pack step ends normally, but it reports more logic cells than the device has, as given
@@ -42,7 +216,7 @@ its exit code recorded. Its logic overlap stayed between 20.8 % and 22.0 % from
 iteration 1,000 to iteration 3,348, while the placer's penalty rose from 426 to 2,774,
 and it was stopped after 42 minutes (exit 143).
 
-## Utilisation per unit
+### Utilisation per unit
 
 The table below sums the Yosys cells of every instance of a unit from
 `build/flow/synth/units.txt` (`tools/unit_resources.py`). The LUT equivalent counts a
@@ -70,7 +244,7 @@ their planned LUTs, and the Tier-2 builder and the host about 1.4 and 2.4 times.
 hull builders also hold 34,352 flip-flops, 45 % of the device's, in their eight-stage
 block rings. The slot glue adds 13,005 LUT equivalents that no plan line covers.
 
-## Cause and next fix
+### Cause and next fix
 
 The cause is the size of the units, not placement or timing. Even without the slot
 glue the units need about 79,600 LUT equivalents, and nextpnr packs about 8 % more
@@ -82,7 +256,7 @@ then the slot glue (its region counters and the 64-word staging of each packet-s
 writer). The place and route is repeated once the pack step reports TRELLIS_COMB below
 the device size.
 
-## Not checked
+### Not checked
 
 Timing of every clock, hold, the crossing delays and the grade-7 image were not
 reached. The per-unit figures come from the hierarchical synthesis, in which Yosys
