@@ -148,3 +148,28 @@ not yet built, with its reason. Each figure names the run that made it.
        the assembler's walker reads packet streams in bursts of at most 32 words into a
        64-word buffer, about 4,700 mem cycles a frame more at nominal load
        (runs/ooc-slot.md).
+   * - 18
+     - Design rules held by reading, without an assertion
+     - Several area reductions rest on rules that no assertion or proof checks; the
+       tests pass with them. The hull builder's point buffer, stack index RAM and
+       histogram, and the search unit's count table, carry no_rw_check because no read
+       meets a same-clock write of the same word (the count table is never read within
+       two clocks of its write). The hull builder frees its slots in the order it takes
+       them, so a count replaces the busy flags. The search unit's budget input must
+       hold for a whole layer. The host's high-water and peak logic assumes that a
+       fetch and a clock-out never hit the same register in one cycle, and the MDIO
+       master that MDIO_COMMAND holds while busy. The assembler's pacing divider uses
+       the MULT18X18D declaration in rtl/hull/compare_unit.sv.
+   * - 19
+     - Test races without load-file distribution
+     - tests/test_rtl_search.py, tests/test_rtl_stream.py and tests/test_rtl_slot.py
+       can fail when pytest-xdist spreads one file over several workers, because the
+       workers build the same simulator image or write the same trace file at once.
+       The test command uses --dist loadfile, which keeps a file on one worker.
+   * - 20
+     - Top-level checker looser with link-down windows
+     - Since a datagram resent after an eth_tx reset legitimately appears twice,
+       tools/top_check.py matches each copy on one port against every copy on the
+       other. When a port has a link-down window, the checker no longer catches the
+       two ports sending a different number of copies of one datagram, and it has no
+       unit test for repeated datagrams.
