@@ -205,5 +205,10 @@ def test_synthesis_decode_table_matches_model():
     cells = json.loads(netlist.read_text())["modules"]["link_decode_rom"]["cells"]
     memory = next(c for c in cells.values() if c["type"].startswith("$mem"))
     bits = memory["parameters"]["INIT"][::-1]
-    entries = [int(bits[13 * code:13 * code + 13][::-1], 2) for code in range(1024)]
-    assert entries == [stimulus.decode_table_entry(code) for code in range(1024)]
+    entries = [int(bits[16 * code:16 * code + 16][::-1], 2) for code in range(1024)]
+    assert [entry & 0x1FFF for entry in entries] == [stimulus.decode_table_entry(code)
+                                                     for code in range(1024)]
+    for code, entry in enumerate(entries):
+        value, control = (entry >> 5) & 0xFF, (entry >> 4) & 1
+        marks = ((code >> 4) == 0b001111, control and value == 0xBC, control and value == 0x7C)
+        assert entry >> 13 == marks[0] << 2 | marks[1] << 1 | marks[2], hex(code)

@@ -208,6 +208,10 @@ link_losses         out   losses of alignment
 The counters are 16 bits and wrap. Code errors can come at three in five cycles,
 so a counter wraps no sooner than about 1.09 ms after the host domain last read it.
 
+The parameter ``FRAME_COUNTERS`` (default 1) builds the counters
+``frames_good``, ``frames_dropped`` and ``link_losses``. With 0 these ports are
+held at zero. The top level sets 0, because nothing there reads them.
+
 Each lane shifts in its bit pair every cycle and looks for the comma 0011111 or
 1100000 at both bit offsets. A comma off the current symbol boundary moves the
 boundary there, takes the running disparity from the comma's polarity and clears

@@ -6,14 +6,15 @@ module link_decode_rom (
     input  logic        clock,
     input  logic        enable_a,
     input  logic [9:0]  code_a,          // abcdei fghj, a in bit 9
-    output logic [12:0] entry_a,
+    output logic [15:0] entry_a,
     input  logic        enable_b,
     input  logic [9:0]  code_b,
-    output logic [12:0] entry_b
+    output logic [15:0] entry_b
 );
 
-    // entry {value, control, valid minus, valid plus, disparity after from minus, from plus}
-    function automatic logic [12:0] decode_entry(input logic [9:0] code);
+    // entry {comma minus, idle, alignment, value, control, valid minus, valid plus,
+    //        disparity after from minus, from plus}
+    function automatic logic [15:0] decode_entry(input logic [9:0] code);
         logic [5:0] six;
         logic [3:0] four;
         logic [4:0] x;
@@ -189,12 +190,13 @@ module link_decode_rom (
             value = {k28_y, 5'd28};
         else
             value = {y, x};
-        decode_entry = {value, control, valid_minus, valid_plus,
+        decode_entry = {k28_minus_six, control && (value == 8'hBC), control && (value == 8'h7C),
+                        value, control, valid_minus, valid_plus,
                         (four_ones > 3'd2) || ((four_ones == 3'd2) && middle_minus),
                         (four_ones > 3'd2) || ((four_ones == 3'd2) && middle_plus)};
     endfunction
 
-    logic [12:0] table_entries [0:1023];
+    logic [15:0] table_entries [0:1023];
 
     initial begin
         for (int code = 0; code < 1024; code++)

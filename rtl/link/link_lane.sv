@@ -12,11 +12,8 @@ module link_lane (
     output logic        locked,
     output logic        decode_enable,   // decode table port
     output logic [9:0]  decode_code,
-    input  logic [12:0] decode_entry
+    input  logic [15:0] decode_entry
 );
-
-    localparam logic [7:0] IDLE  = 8'hBC;
-    localparam logic [7:0] ALIGN = 8'h7C;
 
     // gearbox
     logic [10:0] history;
@@ -50,16 +47,17 @@ module link_lane (
     // is slow, so the symbol is decoded two cycles after its boundary.
     logic        table_valid;
     logic        table_realign;
-    logic        table_comma_minus;
     logic        decode_valid;
     logic        decode_realign;
-    logic        comma_minus;
-    logic [12:0] entry;
+    logic [15:0] entry;
 
     assign decode_enable = evaluate;
     assign decode_code   = (realign ? comma_odd : offset) ? window_odd : window_even;
 
     // decode
+    logic       comma_minus;
+    logic       idle_code;
+    logic       align_code;
     logic       disparity;
     logic       disparity_in;
     logic [7:0] value;
@@ -70,6 +68,9 @@ module link_lane (
     logic       disparity_error;
     logic       disparity_next;
 
+    assign comma_minus     = entry[15];
+    assign idle_code       = entry[14];
+    assign align_code      = entry[13];
     assign value           = entry[12:5];
     assign control         = entry[4];
     assign valid_minus     = entry[3];
@@ -88,7 +89,7 @@ module link_lane (
     logic       locked_next;
 
     assign invalid = code_error || disparity_error;
-    assign idle    = control && (value == IDLE) && !invalid;
+    assign idle    = idle_code && !invalid;
 
     always_comb begin
         locked_next = locked;
@@ -110,10 +111,8 @@ module link_lane (
             phase          <= 3'd0;
             table_valid       <= 1'b0;
             table_realign     <= 1'b0;
-            table_comma_minus <= 1'b0;
             decode_valid      <= 1'b0;
             decode_realign    <= 1'b0;
-            comma_minus       <= 1'b0;
             entry             <= '0;
             disparity      <= 1'b0;
             acquired       <= 2'd0;
@@ -136,10 +135,8 @@ module link_lane (
             end
             table_valid       <= evaluate;
             table_realign     <= realign;
-            table_comma_minus <= (decode_code[9:4] == 6'b001111);
             decode_valid      <= table_valid;
             decode_realign    <= table_realign;
-            comma_minus       <= table_comma_minus;
             entry             <= decode_entry;
 
             // lock
@@ -173,8 +170,7 @@ module link_lane (
             locked       <= locked_next;
             symbol_valid <= decode_valid && locked_next;
             if (decode_valid)
-                symbol <= {control && (value == ALIGN) && !invalid, code_error, disparity_error,
-                           control, value};
+                symbol <= {align_code && !invalid, code_error, disparity_error, control, value};
         end
     end
 

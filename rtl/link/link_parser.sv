@@ -2,7 +2,9 @@
 // link_parser.sv : packet parser, record checks and slot compaction
 // ============================================================================
 
-module link_parser (
+module link_parser #(
+    parameter bit FRAME_COUNTERS = 1'b1  // frames_good, frames_dropped, link_losses
+) (
     input  logic        clock,
     input  logic        reset,
     input  logic        link_down,
@@ -55,8 +57,6 @@ module link_parser (
     localparam int E_ORDER     = 7;
     localparam int E_ALIGNMENT = 8;
     localparam int E_OVERFLOW  = 9;
-
-    localparam logic [9:0] ORDER_BIT = 10'd1 << E_ORDER;
 
     // The queue keeps room for the words that close a frame. One word can be
     // in the emit register on top of the level seen here, and the frame start
@@ -140,16 +140,18 @@ module link_parser (
     logic         abort_pending, abort_pending_n;
     source_t      source, source_n;
     logic [2:0]   source_kind, source_kind_n;
-    logic [9:0]   abort_flags, abort_flags_n;
 
-    logic [15:0]  frames_good_n, frames_dropped_n, crc_errors_n, code_errors_n;
-    logic [15:0]  record_errors_n, link_losses_n;
-    logic         good_strobe, good_strobe_n;
-    logic [1:0]   dropped_strobe, dropped_strobe_n;
+    logic [15:0]  crc_errors_n, code_errors_n, record_errors_n;
     logic         crc_strobe, crc_strobe_n;
     logic         code_strobe, code_strobe_n;
     logic         record_strobe, record_strobe_n;
-    logic         loss_strobe, loss_strobe_n;
+
+    // unread without the frame counters
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic         good_strobe_n;
+    logic [1:0]   dropped_strobe_n;
+    logic         loss_strobe_n;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------------
     // Symbol fields
@@ -186,7 +188,6 @@ module link_parser (
     logic        block_incomplete;
     logic        records_last;
 
-    logic [15:0] header_index;
     logic [7:0]  header_component;
     logic [7:0]  header_resolution;
     logic [7:0]  header_band;
@@ -195,7 +196,6 @@ module link_parser (
     logic [15:0] header_bytes;
     logic [6:0]  header_key;
 
-    assign header_index          = stash_high[15:0];
     assign header_component      = stash_high[23:16];
     assign header_resolution     = stash_high[31:24];
     assign header_band           = stash_low[7:0];
@@ -204,6 +204,18 @@ module link_parser (
     assign header_bytes          = word[31:16];
     assign header_key            = {header_component[1:0], header_resolution[2:0], header_band[1:0]};
 
+    // One index compare serves both packet types. A header's index word moves
+    // on from stash_low, and its compare result moves with it.
+    logic        index_bad;
+    logic        header_index_bad;
+
+    assign index_bad = (stash_low[15:0] != next_index);
+
+    always_ff @(posedge clock) begin
+        if (stash)
+            header_index_bad <= index_bad;
+    end
+
     // the last symbol before an end symbol is the packet's last CRC byte
     always_ff @(posedge clock) begin
         if (symbol_valid)
@@ -211,7 +223,7 @@ module link_parser (
     end
 
     always_ff @(posedge clock) begin
-        header_order_bad  <= (header_index != next_index) || (header_key < previous_key);
+        header_order_bad  <= header_index_bad || (header_key < previous_key);
         header_format_bad <= !((header_component <= 8'd2) && (header_resolution <= 8'd5)
                                && ((header_resolution == 8'd0) ? (header_band == 8'd0)
                                    : (header_band >= 8'd1 && header_band <= 8'd3)))
@@ -222,7 +234,7 @@ module link_parser (
         header_subband    <= (header_resolution[2:0] == 3'd0) ? 4'd0
                              : {1'b0, header_resolution[2:0]} + {header_resolution[2:0], 1'b0}
                                + {2'b00, header_band[1:0]} - 4'd3;
-        end_order_bad     <= (stash_low[15:0] != next_index) || (word != byte_total);
+        end_order_bad     <= index_bad || (word != byte_total);
         start_room        <= (queue_level <= START_LIMIT);
         block_incomplete  <= block_open && (({2'b00, records_seen} != block_passes) || !coded_done);
         records_last      <= ({2'b00, records_seen} + 8'd1) == block_passes;
@@ -286,7 +298,6 @@ module link_parser (
         follow_n               = follow;
         descriptor_kept_n      = descriptor_kept;
         abort_pending_n        = abort_pending;
-        abort_flags_n          = abort_flags;
 
         events           = '0;
         emit             = 1'b0;
@@ -367,7 +378,7 @@ module link_parser (
                                         emit             = 1'b1;
                                         emit_source      = SOURCE_ABORT;
                                         emit_kind        = KIND_FRAME_ABORT;
-                                        abort_flags_n    = flags | events | ORDER_BIT;
+                                        events[E_ORDER]  = 1'b1;
                                         dropped_strobe_n = 2'd1;
                                     end
                                     if (start_room) begin
@@ -621,7 +632,6 @@ module link_parser (
                 end else begin
                     follow_source    = SOURCE_ABORT;
                     follow_kind      = KIND_FRAME_ABORT;
-                    abort_flags_n    = flags;
                     dropped_strobe_n = dropped_strobe_n + 2'd1;
                     follow_n         = FOLLOW_NONE;
                 end
@@ -637,7 +647,6 @@ module link_parser (
                     follow_emit     = 1'b1;
                     follow_source   = SOURCE_ABORT;
                     follow_kind     = KIND_FRAME_ABORT;
-                    abort_flags_n   = flags;
                     abort_pending_n = 1'b0;
                 end
             end
@@ -677,7 +686,9 @@ module link_parser (
     // ------------------------------------------------------------------------
 
     // The word is taken from registers one cycle after it was decided, when
-    // the word register already holds the byte that completed it.
+    // the word register already holds the byte that completed it. An abort
+    // word reads the frame flags, which no longer change once the frame is
+    // closed and are cleared only in the cycle after the read.
     always_comb begin
         word_valid = (source != SOURCE_NONE);
         word_kind  = source_kind;
@@ -688,7 +699,7 @@ module link_parser (
             SOURCE_ENTRY_TAIL: word_data = {16'd0, high_half};
             SOURCE_OFFSET:     word_data = {coded_offset, stash_high[11:0]};
             SOURCE_BLOCKS:     word_data = {16'd0, stash_high[15:0]};
-            default:           word_data = {22'd0, abort_flags};
+            default:           word_data = {22'd0, flags};
         endcase
     end
 
@@ -727,18 +738,12 @@ module link_parser (
             descriptor_kept <= 1'b0;
             abort_pending   <= 1'b0;
             source          <= SOURCE_NONE;
-            good_strobe     <= 1'b0;
-            dropped_strobe  <= 2'd0;
             crc_strobe      <= 1'b0;
             code_strobe     <= 1'b0;
             record_strobe   <= 1'b0;
-            loss_strobe     <= 1'b0;
-            frames_good     <= '0;
-            frames_dropped  <= '0;
             crc_errors      <= '0;
             code_errors     <= '0;
             record_errors   <= '0;
-            link_losses     <= '0;
         end else begin
             state           <= state_n;
             junk            <= junk_n;
@@ -755,18 +760,12 @@ module link_parser (
             descriptor_kept <= descriptor_kept_n;
             abort_pending   <= abort_pending_n;
             source          <= source_n;
-            good_strobe     <= good_strobe_n;
-            dropped_strobe  <= dropped_strobe_n;
             crc_strobe      <= crc_strobe_n;
             code_strobe     <= code_strobe_n;
             record_strobe   <= record_strobe_n;
-            loss_strobe     <= loss_strobe_n;
-            frames_good     <= frames_good_n;
-            frames_dropped  <= frames_dropped_n;
             crc_errors      <= crc_errors_n;
             code_errors     <= code_errors_n;
             record_errors   <= record_errors_n;
-            link_losses     <= link_losses_n;
         end
     end
 
@@ -796,12 +795,40 @@ module link_parser (
     end
 
     // counters count the strobes of the cycle before
-    assign frames_good_n    = frames_good + {15'd0, good_strobe};
-    assign frames_dropped_n = frames_dropped + {14'd0, dropped_strobe};
     assign crc_errors_n     = crc_errors + {15'd0, crc_strobe};
     assign code_errors_n    = code_errors + {15'd0, code_strobe};
     assign record_errors_n  = record_errors + {15'd0, record_strobe};
-    assign link_losses_n    = link_losses + {15'd0, loss_strobe};
+
+    // frame and loss counters
+    generate
+        if (FRAME_COUNTERS) begin : frame_counting
+            logic       good_strobe;
+            logic [1:0] dropped_strobe;
+            logic       loss_strobe;
+
+            always_ff @(posedge clock) begin
+                if (reset) begin
+                    good_strobe    <= 1'b0;
+                    dropped_strobe <= 2'd0;
+                    loss_strobe    <= 1'b0;
+                    frames_good    <= '0;
+                    frames_dropped <= '0;
+                    link_losses    <= '0;
+                end else begin
+                    good_strobe    <= good_strobe_n;
+                    dropped_strobe <= dropped_strobe_n;
+                    loss_strobe    <= loss_strobe_n;
+                    frames_good    <= frames_good + {15'd0, good_strobe};
+                    frames_dropped <= frames_dropped + {14'd0, dropped_strobe};
+                    link_losses    <= link_losses + {15'd0, loss_strobe};
+                end
+            end
+        end else begin : frame_counting_off
+            assign frames_good    = '0;
+            assign frames_dropped = '0;
+            assign link_losses    = '0;
+        end
+    endgenerate
 
     always_ff @(posedge clock) begin
         type_is              <= type_is_n;
@@ -829,7 +856,6 @@ module link_parser (
         coded_done           <= coded_done_n;
         byte_lane            <= byte_lane_n;
         source_kind          <= source_kind_n;
-        abort_flags          <= abort_flags_n;
     end
 
 endmodule

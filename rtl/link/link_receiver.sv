@@ -2,7 +2,9 @@
 // link_receiver.sv : link receiver and deframer of one channel
 // ============================================================================
 
-module link_receiver (
+module link_receiver #(
+    parameter bit FRAME_COUNTERS = 1'b1  // frames_good, frames_dropped, link_losses
+) (
     input  logic        clock,           // forwarded link clock
     input  logic        reset,
     input  logic [2:0]  rise,            // IDDRX1F Q0 of lanes 0 to 2
@@ -26,7 +28,7 @@ module link_receiver (
     logic [2:0]  lane_locked;
     logic [2:0]  decode_enable;
     logic [29:0] decode_code;
-    logic [38:0] decode_entry;
+    logic [47:0] decode_entry;
 
     genvar lane;
     generate
@@ -41,31 +43,31 @@ module link_receiver (
                 .locked        (lane_locked[lane]),
                 .decode_enable (decode_enable[lane]),
                 .decode_code   (decode_code[10*lane +: 10]),
-                .decode_entry  (decode_entry[13*lane +: 13])
+                .decode_entry  (decode_entry[16*lane +: 16])
             );
         end
     endgenerate
 
     // decode tables, one EBR for lanes 0 and 1 and one for lane 2
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [12:0] spare_entry;
+    logic [15:0] spare_entry;
     /* verilator lint_on UNUSEDSIGNAL */
 
     link_decode_rom table_low (
         .clock    (clock),
         .enable_a (decode_enable[0]),
         .code_a   (decode_code[9:0]),
-        .entry_a  (decode_entry[12:0]),
+        .entry_a  (decode_entry[15:0]),
         .enable_b (decode_enable[1]),
         .code_b   (decode_code[19:10]),
-        .entry_b  (decode_entry[25:13])
+        .entry_b  (decode_entry[31:16])
     );
 
     link_decode_rom table_high (
         .clock    (clock),
         .enable_a (decode_enable[2]),
         .code_a   (decode_code[29:20]),
-        .entry_a  (decode_entry[38:26]),
+        .entry_a  (decode_entry[47:32]),
         .enable_b (1'b0),
         .code_b   (10'd0),
         .entry_b  (spare_entry)
@@ -102,7 +104,7 @@ module link_receiver (
     logic [31:0] word_data;
     logic [4:0]  queue_level;
 
-    link_parser parser (
+    link_parser #(.FRAME_COUNTERS(FRAME_COUNTERS)) parser (
         .clock          (clock),
         .reset          (reset),
         .link_down      (link_down),

@@ -267,7 +267,8 @@ module pcrd_top #(
             logic [31:0] set_word;
             logic [5:0]  set_word_index;
 
-            link_receiver receiver (
+            // nothing here reads the receiver's frame and loss counts
+            link_receiver #(.FRAME_COUNTERS(1'b0)) receiver (
                 .clock          (link_clock[g]),
                 .reset          (domain_reset[g]),
                 .rise           (link_rise[3*g +: 3]),

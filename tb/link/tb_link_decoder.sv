@@ -9,8 +9,8 @@ module tb_link_decoder;
     logic        clock = 1'b0;
     logic [9:0]  code_a = '0;
     logic [9:0]  code_b = '0;
-    logic [12:0] entry_a;
-    logic [12:0] entry_b;
+    logic [15:0] entry_a;
+    logic [15:0] entry_b;
 
     link_decode_rom dut (
         .clock    (clock),
@@ -29,7 +29,7 @@ module tb_link_decoder;
     integer      lines = 0;
     integer      code_in;
     integer      entry_in;
-    logic [12:0] expected [0:1023];
+    logic [15:0] expected [0:1023];
 
     initial begin
         if (!$value$plusargs("table=%s", table_path)) begin
@@ -44,7 +44,10 @@ module tb_link_decoder;
         while (!$feof(table_file)) begin
             status = $fscanf(table_file, "%h %h\n", code_in, entry_in);
             if (status == 2 && code_in >= 0 && code_in < 1024) begin
-                expected[code_in] = entry_in[12:0];
+                // marks of the comma prefix, K28.5 and K28.3 above the model's entry
+                expected[code_in] = {code_in[9:4] == 6'b001111,
+                                     entry_in[4] && entry_in[12:5] == 8'hBC,
+                                     entry_in[4] && entry_in[12:5] == 8'h7C, entry_in[12:0]};
                 lines = lines + 1;
             end
         end

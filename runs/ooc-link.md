@@ -12,6 +12,69 @@ Commands, from the repository root:
     bash flow/ooc/link.sh
     python3 -m pytest -q -m 'not full' tests/test_link_rtl.py
 
+## Area, whole design
+
+The receiver was reduced again, this time measured on the whole design with
+`python3 tools/flow.py synth` and `python3 tools/unit_resources.py`. The table
+gives the four instances together.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| LUT4 | 4,029 | 3,533 |
+| CCU2C | 532 | 424 |
+| TRELLIS_DPR16X4 | 72 | 72 |
+| LUT equivalent | 5,237 | 4,525 |
+| TRELLIS_FF | 3,276 | 3,008 |
+| DP16KD | 8 | 8 |
+| MULT18X18D | 0 | 0 |
+
+Cause. The top level leaves `frames_good`, `frames_dropped` and `link_losses`
+open, yet their counters were built in every instance (59 LUT equivalents and 52
+flip-flops each). Each lane compared the decoded value with K28.5 and K28.3 and
+the code's six bits with the comma prefix in logic, although the decode table has
+spare bits. Each deskew queue chose its next head among the incoming symbol, the
+RAM and itself. The parser compared the block index with its count twice and kept
+the abort flags in a register of their own.
+
+Fix. A parameter `FRAME_COUNTERS` leaves the three counters out, and the top level
+sets it to 0. The decode table entry grew from 13 to 16 bits with marks for the
+comma prefix, K28.5 and K28.3, which the EBR holds at no cost. The deskew queue
+head is now read from the RAM at the next read pointer, so a symbol written to an
+empty queue reaches the head one cycle later than before. The parser compares the
+index in `stash_low` only, and a header's result moves on with the stash. An abort
+word reads the frame flags directly, and a frame start inside a frame sets the
+order class in the flags. Per instance, the parser went from 851 to 753 LUT
+equivalents (with the counters left out), a lane from 72 to 64 and a deskew queue
+from 40 to 22.
+
+The goal of at least 800 LUT equivalents fewer is not met (712).
+
+Out of context, with the counters built as in the unit tests:
+
+| Grade | Seed | Fmax line |
+| --- | --- | --- |
+| 8 | 1 | Max frequency for clock 'clock': 176.96 MHz (PASS at 133.00 MHz) |
+| 8 | 2 | Max frequency for clock 'clock': 189.72 MHz (PASS at 133.00 MHz) |
+| 7 | 1 | Max frequency for clock 'clock': 151.17 MHz (PASS at 133.00 MHz) |
+| 7 | 2 | Max frequency for clock 'clock': 150.65 MHz (PASS at 133.00 MHz) |
+
+    Info:         TRELLIS_COMB:    1343/  83640     1%
+    Info:           TRELLIS_FF:     804/  83640     0%
+
+The worst grade 7 path now runs from a deskew queue head through the pop decision
+and the RAM read into the next head:
+
+    Info:   clk-to-q  0.46  0.46 Source deskew.queue[2].fifo.head_TRELLIS_FF_Q_11.Q
+    Info:      setup  0.00  6.64 Source deskew.queue[2].fifo.head_TRELLIS_FF_Q_7.DI
+    Info: 1.92 ns logic, 4.72 ns routing
+
+The receiver tests passed in Icarus and Verilator, and the synthesis decode table
+test (marked full) was extended to the marks and passed. With `-n 4` and an empty
+`build/link`, the workers build the testbenches in one folder at the same time and
+the first run can fail to link. A run after one build without `-n` passes. Only
+seeds 1 and 2 were placed. The case of a symbol entering an empty deskew queue in
+the same cycle as a skew error was not looked at on its own.
+
 ## Area
 
 The receiver was reduced without a change at its ports or in its output words.
