@@ -173,3 +173,11 @@ not yet built, with its reason. Each figure names the run that made it.
        other. When a port has a link-down window, the checker no longer catches the
        two ports sending a different number of copies of one datagram, and it has no
        unit test for repeated datagrams.
+   * - 21
+     - Flip-flops without LSR beside LSR nets in one tile
+     - tools/ff_legalise.py lets slices whose flip-flops have no LSR net share a tile
+       with one or two LSR nets. Such a slice's MUXLSR is left unconnected, which is
+       the state nextpnr gives every slice without LSR, and the Trellis database lists
+       both LSR0 and LSR1 of MUXLSR as set bits, so the unconnected state selects
+       neither. tests/test_ff_legalise.py routes a tile with two LSR nets and a free
+       slice and checks the configuration, but no device has run such a bitstream.

@@ -55,20 +55,36 @@ def strip(args):
 # legality of flip-flops in a placed netlist
 # ----------------------------------------------------------------------------
 def ff_keys(cell, lsr):
+    """Clock key and LSR key of the tile wires a flip-flop takes, and its slice key.
+
+    A logic tile has two clock wires (CLK0, CLK1) and two LSR wires (LSR0,
+    LSR1), with the clock and LSR inversion and the set/reset mode set per
+    wire; each slice picks one of each through MUXCLK and MUXLSR and has its
+    own clock enable. A flip-flop without an LSR net leaves its slice's MUXLSR
+    unconnected and takes no LSR wire."""
     par = cell["parameters"]
     clock = tuple(cell["connections"].get("CLK", []))
-    tile_key = (clock, lsr, par.get("CLKMUX", "CLK").strip(), par.get("LSRMUX", "LSR").strip(),
-                par.get("SRMODE", "LSR_OVER_CE").strip())
+    clock_key = (clock, par.get("CLKMUX", "CLK").strip())
+    lsr_key = None
+    if lsr is not None:
+        lsr_key = (lsr, par.get("LSRMUX", "LSR").strip(), par.get("SRMODE", "LSR_OVER_CE").strip())
     enable = tuple(cell["connections"].get("CE", []))
-    slice_key = (enable, par.get("CEMUX", "CE").strip(), par.get("GSR", "DISABLED").strip())
-    return tile_key, slice_key
+    slice_key = (clock_key, lsr_key, enable, par.get("CEMUX", "CE").strip(), par.get("GSR", "DISABLED").strip())
+    return clock_key, lsr_key, slice_key
+
+
+def tile_wires(keys):
+    """Clock and LSR wires that flip-flops of the given keys need in one tile."""
+    clocks = {key[0] for key in keys}
+    lsrs = {key[1] for key in keys if key[1] is not None}
+    return len(clocks), len(lsrs)
 
 
 class Placement:
     def __init__(self, module):
         self.module = module
         self.tiles = collections.defaultdict(dict)     # (x, y) -> {(slice, index): cell}
-        self.ram_tiles = set()
+        self.fixed = collections.defaultdict(set)      # (x, y) -> wire keys of distributed RAM
         self.where = {}
         for name, cell in module["cells"].items():
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -82,27 +98,40 @@ class Placement:
                 tile = (int(x), int(y))
                 self.tiles[tile][(SLICES.index(slice_letter), int(index))] = name
                 self.where[name] = (tile, (SLICES.index(slice_letter), int(index)))
-            elif cell["type"] == "TRELLIS_RAMW" or (cell["type"] == "TRELLIS_COMB"
-                                                     and cell["parameters"].get("MODE", "").strip() == "DPRAM"):
+            elif cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE", "").strip() == "DPRAM":
+                # distributed RAM writes through the tile's CLK1 and LSR1 wires
                 match = ANY_BEL.fullmatch(bel)
                 if not match:
                     raise SystemExit(f"ff_legalise: unparsed BEL {bel!r} of {name}")
-                self.ram_tiles.add((int(match.group(1)), int(match.group(2))))
+                tile = (int(match.group(1)), int(match.group(2)))
+                self.fixed[tile].add(((tuple(cell["connections"].get("WCK", [])), "CLK"),
+                                      ("WRE", tuple(cell["connections"].get("WRE", []))), None))
+        self.key_cache = {}
 
     def keys(self, name):
-        cell = self.module["cells"][name]
-        return ff_keys(cell, lsr_bits(cell))
+        if name not in self.key_cache:
+            cell = self.module["cells"][name]
+            self.key_cache[name] = ff_keys(cell, lsr_bits(cell))
+        return self.key_cache[name]
+
+    def tile_problems(self, tile):
+        slots = self.tiles.get(tile, {})
+        found = []
+        clocks, lsrs = tile_wires([self.keys(name) for name in slots.values()] + list(self.fixed[tile]))
+        if clocks > 2:
+            found.append(f"tile X{tile[0]}/Y{tile[1]} needs {clocks} clock wires")
+        if lsrs > 2:
+            found.append(f"tile X{tile[0]}/Y{tile[1]} needs {lsrs} LSR wires")
+        for slice_index in range(4):
+            pair = [slots.get((slice_index, index)) for index in (0, 1)]
+            if all(pair) and self.keys(pair[0])[2] != self.keys(pair[1])[2]:
+                found.append(f"slice X{tile[0]}/Y{tile[1]}/SLICE{SLICES[slice_index]} mixes control sets")
+        return found
 
     def problems(self):
         found = []
-        for tile, slots in self.tiles.items():
-            tile_keys = {self.keys(name)[0] for name in slots.values()}
-            if len(tile_keys) > 1:
-                found.append(f"tile X{tile[0]}/Y{tile[1]} mixes {len(tile_keys)} clock and LSR sets")
-            for slice_index in range(4):
-                pair = [slots.get((slice_index, index)) for index in (0, 1)]
-                if all(pair) and self.keys(pair[0])[1] != self.keys(pair[1])[1]:
-                    found.append(f"slice X{tile[0]}/Y{tile[1]}/SLICE{SLICES[slice_index]} mixes clock enables")
+        for tile in list(self.tiles):
+            found.extend(self.tile_problems(tile))
         return found
 
 
@@ -206,37 +235,33 @@ class Legaliser:
     def __init__(self, placement, tiles):
         self.placement = placement
         self.tiles = tiles
-        self.key_cache = {}
-        self.homes = {}
 
     def keys(self, name):
-        if name not in self.key_cache:
-            self.key_cache[name] = self.placement.keys(name)
-        return self.key_cache[name]
+        return self.placement.keys(name)
 
-    def tile_set(self, tile):
-        slots = self.placement.tiles.get(tile)
-        if not slots:
-            return None
-        return self.keys(next(iter(slots.values())))[0]
-
-    def free_slot(self, tile, name, tile_key=None):
+    def fits(self, tile, name):
+        """Free flip-flop place for name in tile, pairing it with a flip-flop of its slice key first."""
         if tile not in self.tiles:
             return None
-        tile_key = tile_key or self.keys(name)[0]
-        current = self.tile_set(tile)
-        if current is not None and current != tile_key:
-            return None
         slots = self.placement.tiles.get(tile, {})
-        slice_key = self.keys(name)[1]
+        if len(slots) == 8:
+            return None
+        keys = self.keys(name)
+        clocks, lsrs = tile_wires([self.keys(other) for other in slots.values()] + [keys]
+                                  + list(self.placement.fixed[tile]))
+        if clocks > 2 or lsrs > 2:
+            return None
+        empty = None
         for slice_index in range(4):
             for index in (0, 1):
                 if (slice_index, index) in slots:
                     continue
                 other = slots.get((slice_index, 1 - index))
-                if other is None or self.keys(other)[1] == slice_key:
+                if other is None:
+                    empty = empty or (slice_index, index)
+                elif self.keys(other)[2] == keys[2]:
                     return (slice_index, index)
-        return None
+        return empty
 
     def put(self, name, tile, slot):
         self.placement.tiles[tile][slot] = name
@@ -249,51 +274,52 @@ class Legaliser:
             del self.placement.tiles[tile]
         return tile, slot
 
-    def nearest(self, name, home, limit, avoid=None):
+    def nearest(self, name, home, limit):
         for radius in range(limit + 1):
             for tile in ring(home, radius):
-                if tile == avoid:
-                    continue
-                slot = self.free_slot(tile, name)
+                slot = self.fits(tile, name)
                 if slot is not None:
                     return tile, slot
         return None
 
-    def empty_tile(self, home, limit, reach):
-        """Nearest tile whose flip-flops can all move to tiles of their own set within reach."""
-        for radius in range(limit + 1):
-            for tile in ring(home, radius):
-                if tile not in self.tiles:
-                    continue
-                slots = dict(self.placement.tiles.get(tile, {}))
-                moved = []
-                for slot, name in sorted(slots.items()):
-                    self.take(name)
-                    target = self.nearest(name, tile, reach, avoid=tile)
-                    if target is None:
-                        self.put(name, tile, slot)
-                        break
-                    self.put(name, *target)
-                    moved.append((name, slot))
-                else:
-                    return tile
-                for name, slot in moved:
-                    self.take(name)
-                    self.put(name, tile, slot)
-        return None
+    def settle(self, tile, uses_di):
+        """Make one tile legal: keep its two largest clock and LSR groups, then
+        give each slice one control set, moving flip-flops inside the tile where a
+        place is free. Returns the flip-flops that must leave the tile."""
+        slots = dict(self.placement.tiles.get(tile, {}))
+        leave = []
+        for part in (0, 1):
+            groups = collections.Counter(self.keys(name)[part] for name in slots.values()
+                                         if self.keys(name)[part] is not None)
+            keep = {key[part] for key in self.placement.fixed[tile]}
+            for key, _ in sorted(groups.items(), key=lambda item: (-item[1], str(item[0]))):
+                if len(keep) < 2:
+                    keep.add(key)
+            for slot, name in list(slots.items()):
+                key = self.keys(name)[part]
+                if key is not None and key not in keep:
+                    leave.append(name)
+                    del slots[slot]
+        pending = []
+        for slice_index in range(4):
+            pair = [slots.get((slice_index, index)) for index in (0, 1)]
+            if all(pair) and self.keys(pair[0])[2] != self.keys(pair[1])[2]:
+                # the flip-flop fed by its own LUT through DI stays
+                stay = 1 if uses_di(pair[1]) and not uses_di(pair[0]) else 0
+                pending.append(pair[1 - stay])
+                del slots[(slice_index, 1 - stay)]
+        for name in leave + pending:
+            self.take(name)
+        for name in pending:
+            slot = self.fits(tile, name)
+            if slot is None:
+                leave.append(name)
+            else:
+                self.put(name, tile, slot)
+        return leave
 
     def place(self, name, home):
-        found = self.nearest(name, home, 6)
-        if found is None:
-            tile = self.empty_tile(home, 12, 4)
-            if tile is not None:
-                found = (tile, self.free_slot(tile, name))
-        if found is None:
-            found = self.nearest(name, home, 40)
-        if found is None:
-            tile = self.empty_tile(home, 40, 10)
-            if tile is not None:
-                found = (tile, self.free_slot(tile, name))
+        found = self.nearest(name, home, 12) or self.nearest(name, home, 60)
         if found is None:
             raise SystemExit(f"ff_legalise: no legal place for {name}")
         self.put(name, *found)
@@ -306,27 +332,20 @@ def repair(args):
     restored = restore_lsr(original, placed)
     placement = Placement(placed)
     before = {name: where for name, where in placement.where.items()}
-    tiles = {tile for tile in plc_tiles(args.tilegrid) if tile not in placement.ram_tiles}
+    tiles = set(plc_tiles(args.tilegrid))
     legaliser = Legaliser(placement, tiles)
 
-    # minority sets leave each tile
-    evicted = []
-    for tile, slots in list(placement.tiles.items()):
-        groups = collections.defaultdict(list)
-        for slot, name in slots.items():
-            groups[legaliser.keys(name)[0]].append(name)
-        if len(groups) < 2:
-            continue
-        keep = max(groups, key=lambda key: (len(groups[key]), str(key)))
-        for key, members in groups.items():
-            if key != keep:
-                for name in members:
-                    legaliser.take(name)
-                    evicted.append((key, tile, name))
+    def uses_di(name):
+        return bool(placed["cells"][name]["connections"].get("DI"))
 
-    # each evicted flip-flop to a tile of its set, emptying one when none is near
-    for key, home, name in sorted(evicted, key=lambda item: (str(item[0]), item[1][0] // 8,
-                                                              item[1][1] // 8, item[2])):
+    # each tile keeps what it can hold; the rest leaves
+    evicted = []
+    for tile in sorted(placement.tiles):
+        if placement.tile_problems(tile):
+            evicted.extend((name, tile) for name in legaliser.settle(tile, uses_di))
+
+    # each evicted flip-flop to the nearest tile with a free place for it
+    for name, home in sorted(evicted, key=lambda item: (item[1][0] // 8, item[1][1] // 8, item[0])):
         legaliser.place(name, home)
 
     moves = []
@@ -352,7 +371,7 @@ def repair(args):
     with open(args.output, "w") as handle:
         json.dump(placed_netlist, handle)
     histogram = collections.Counter(min(distance, 9) for distance in moves)
-    print(f"ff_legalise: LSR restored on {restored} flip-flops, {len(evicted)} evicted, "
+    print(f"ff_legalise: LSR restored on {restored} flip-flops, {len(evicted)} left their tile, "
           f"{len(moves)} moved, mean distance {sum(moves) / max(1, len(moves)):.2f} tiles, "
           f"largest {max(moves, default=0)}")
     print("ff_legalise: moves by distance " + ", ".join(

@@ -59,11 +59,18 @@ the place and route.
 13.1.2 Flip-flop control sets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight flip-flops of a logic tile share one clock and one LSR net, with one
-set/reset mode, and the two flip-flops of a slice share one clock enable. A
-synchronous reset that only a few flip-flops use therefore holds a whole tile,
-and flip-flops of different LSR nets cannot share a tile even where their logic
-lies side by side. The flow takes two steps against this.
+A logic tile has two clock wires (CLK0, CLK1) and two LSR wires (LSR0, LSR1),
+with the clock inversion, the LSR inversion and the set/reset mode set per wire.
+Each of its four slices takes one clock and one LSR wire through its MUXCLK and
+MUXLSR and has a clock enable of its own, so the two flip-flops of a slice share
+clock, LSR net and clock enable, and a tile holds at most two clock nets and two
+LSR nets. A slice whose flip-flops have no LSR net leaves its MUXLSR unconnected,
+which is the state nextpnr gives every slice without LSR, and takes no LSR wire.
+nextpnr 0.11.1 routes and writes either wire (its router reaches MUXLSR from LSR0
+and LSR1, and its bitstream writer sets the mode of the wire the net took), but
+its placers allow only one clock and LSR set in a whole tile. A synchronous reset
+that only a few flip-flops use therefore holds a whole tile in the placers.
+The flow takes two steps against this.
 
 In synthesis, tools/soft_resets.py marks every synchronous-reset group of fewer
 than eight flip-flops in a module (same clock, reset net and polarities), and
@@ -79,12 +86,17 @@ heap and static legalisers place one cell at a time and cannot move a tile's
 other flip-flops out of the way, so a flip-flop whose LSR net differs from its
 neighbours finds no tile. With the LSR nets removed, the same netlist legalises
 at once. tools/flow.py therefore places a copy without the flip-flops' LSR nets
-(tools/ff_legalise.py strip), connects the LSR nets again on the placed netlist,
-keeps in each tile the LSR group with most flip-flops and moves every other
-flip-flop to the nearest tile whose flip-flops share its clock, LSR net and mode
-and whose slice shares its clock enable, away from tiles with distributed RAM
+(tools/ff_legalise.py strip), connects the LSR nets again on the placed netlist and
+makes each tile legal under the rules of the device: it keeps the two largest
+clock groups and LSR groups of the tile, gives each slice one control set by
+moving a flip-flop to a free place of the same tile where one fits (the
+flip-flop fed through DI stays), and moves what is left to the nearest tile with
+a free place for it, counting the CLK1 and LSR1 wires that distributed RAM takes for its write clock and enable
 (tools/ff_legalise.py repair). A moved flip-flop takes its data through the
 slice's M input, because DI only reaches the LUT of its own logic cell. nextpnr
 then routes the result without packing or placing again, and tools/ff_legalise.py
-check reads the routed netlist back and fails on any tile or slice that mixes
-control sets.
+check reads the routed netlist back and fails on any slice that mixes control
+sets and on any tile that needs a third clock or LSR wire. On the static placement
+of commit 1745e77, seed 1, the repair moved 3,252 flip-flops (mean 1.56 tiles),
+where the rule of one set a tile had moved 11,265 of commit a84b613 (mean 2.37
+tiles).

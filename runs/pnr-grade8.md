@@ -6,6 +6,34 @@ nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
 `constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
 The pin check passed on every netlist (105 pins, 0 errors).
 
+## Routing of 1745e77 with two LSR wires a tile
+
+A logic tile has two clock and two LSR wires, each slice picking one of each
+(section 13.1.2), and `tools/ff_legalise.py repair` now keeps two LSR groups a
+tile. On the static placements of commit 1745e77 (72,607 TRELLIS_COMB, 60,946
+flip-flops) it gave:
+
+```
+seed 1: ff_legalise: LSR restored on 24181 flip-flops, 2370 left their tile, 3252 moved, mean distance 1.56 tiles, largest 14
+seed 2: ff_legalise: LSR restored on 24181 flip-flops, 2211 left their tile, 3143 moved, mean distance 1.50 tiles, largest 11
+```
+
+The first routing of these placements stopped at once on arcs into tiles with
+distributed RAM, whose write enable and write clock take LSR1 and CLK1; the
+repair now counts those wires, and the runs below routed the repaired
+placements with router2 and its alternate weights. Both were stopped, not
+converged, when the session's time ran out.
+
+| Commit | Placement | Iterations | First | Least | Last |
+| --- | --- | --- | --- | --- | --- |
+| 1745e77 | static, seed 1 | 52 | 73,713 | 33,313 (iteration 47) | 33,547 |
+| 1745e77 | static, seed 2 | 45 | 72,882 | 32,460 (iteration 37) | 33,505 |
+
+Moving a quarter as many flip-flops did not lower the overuse against a84b613
+(32,594 at best), so the congestion comes from the density of the logic rather
+than from the repair. The measurement without LSR nets that left 21,088 was a
+different placement and stopped at iteration 27.
+
 ## Routing of a84b613
 
 No run has routed the whole device yet. Commit a84b613 packs to 73,095 of 83,640
