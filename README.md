@@ -52,8 +52,7 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-ac825e5, with an empty HOME, gave 553 passed, no expected failure, in 20.5
-minutes.
+003ade2, with an empty HOME, gave 562 passed, no failure, in 9 minutes.
 
 Met:
 
@@ -69,10 +68,13 @@ Met:
   testbench against the model in Verilator and Icarus.
 - The top-level testbench passes every CI case in Verilator (short frames on four
   channels, link errors, a pool overflow, register writes, link and mem resets)
-  and its smoke case in Icarus with the four-state check (runs/top-tb.md).
-- The whole design synthesizes and packs into the LFE5U-85F: 79,177 of 83,640
-  TRELLIS_COMB (95%), 65,719 flip-flops, 204 of 208 EBR and 96 of 156 MULT18X18D
-  at commit aeb9a43 (runs/pnr-grade8.md).
+  and its smoke case in Icarus with the four-state check, and the three Murphi
+  counterexample cases outside CI (runs/top-tb.md).
+- The whole design synthesizes and packs into the LFE5U-85F: 73,095 of 83,640
+  TRELLIS_COMB (87%), 61,006 flip-flops, 204 of 208 EBR and 98 of 156 MULT18X18D
+  at commit a84b613 (72,607 TRELLIS_COMB at 1745e77), and the static placer
+  with the project's flip-flop LSR repair gives a legal placement
+  (runs/pnr-grade8.md).
 - Out of context, the hull builder, the search unit, the Tier-2 builder, the link
   receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
   above their clocks on grade 8 and grade 7 with seeds 1 and 2 (runs/ooc-*.md).
@@ -83,12 +85,13 @@ Met:
 
 Open (doc/known_issues.rst):
 
-- No place and route of the whole design has completed yet, so there are no
-  timing, hold or routed crossing figures, no placement picture, and grade 7 has
-  not been placed. The pack is at 95% of the device's logic cells, and the units
-  are 1.1 to 2.7 times their LUT estimates.
+- The whole design has not been routed: router2 does not converge on the
+  placements of a84b613 and 1745e77 at 87% of the logic cells (best 32,460
+  overused wires), so there are no timing, hold or routed
+  crossing figures, and grade 7 has not been placed. The units are 1.1 to 2.4
+  times their LUT estimates.
 - The assembler misses the one-third out-of-context margin on both grades, and
   EBR is 204 against the specification's 200.
 - The full-size top-level cases and the smoke case on the synthesized netlist have
-  not been run.
+  not been run, and the case reset_eth outside CI fails.
 - Packet-length marker segments are a later requirement.
