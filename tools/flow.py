@@ -115,13 +115,29 @@ def pack(args):
 # ----------------------------------------------------------------------------
 # place and route
 # ----------------------------------------------------------------------------
+def check_globals(log):
+    """Every clock buffer on a line of its own, and both LSR nets routed."""
+    text = log.read_text()
+    buffers = re.findall(r"lsr_globals: (\$global\$\d+\$\S+)", (log.parent / "globals.log").read_text())
+    clocks = [b for b in buffers if "$lsr_global_" not in b]
+    lines = re.findall(r"routing clock net (\S+) using global (\d+)", text)
+    routed = re.findall(r"lsr_globals_route: (\S+) on global (\d+)", text)
+    used = [int(line) for _, line in lines] + [int(line) for _, line in routed]
+    if len(lines) != len(clocks) or len(routed) != len(buffers) - len(clocks) or len(set(used)) != len(used):
+        raise SystemExit(f"flow: {len(clocks)} clock buffers, {len(lines)} routed by nextpnr, "
+                         f"{len(routed)} LSR nets routed, lines {sorted(used)}, see {log}")
+    print(f"flow: global lines {sorted(used)}")
+
+
 def pnr(args):
     synth(args)
     netlist = BUILD / "synth" / f"{TOP}.json"
     out = BUILD / f"pnr-g{args.grade}-s{args.seed}"
     out.mkdir(parents=True, exist_ok=True)
     legalise = ROOT / "tools" / "ff_legalise.py"
-    key = digest([netlist, LPF, legalise], f"{args.grade} {args.seed}")
+    globals_tool = ROOT / "tools" / "lsr_globals.py"
+    key = digest([netlist, LPF, legalise, globals_tool, ROOT / "tools" / "lsr_globals_route.py"],
+                 f"{args.grade} {args.seed}")
     stamp = out / "stamp"
     if up_to_date(stamp, key):
         print(f"flow: {out.name} up to date")
@@ -142,12 +158,18 @@ def pnr(args):
         out / "place.log")
     run([sys.executable, legalise, "repair", netlist, out / "placed.json", out / "legal.json"],
         out / "legalise.log")
-    run(["nextpnr-ecp5"] + device + ["--json", out / "legal.json", "--no-pack", "--no-place",
+
+    # clock buffer order, and the two largest LSR nets on global lines
+    run([sys.executable, globals_tool, out / "legal.json", out / "globals.json", "--lines", "14,15"],
+        out / "globals.log")
+    run(["nextpnr-ecp5"] + device + ["--json", out / "globals.json", "--no-pack", "--no-place",
                                      "--router2-alt-weights",
+                                     "--pre-route", ROOT / "tools" / "lsr_globals_route.py",
                                      "--report", out / "report.json", "--detailed-timing-report",
                                      "--textcfg", out / "top.config",
                                      "--write", out / "routed.json"],
         out / "nextpnr.log")
+    check_globals(out / "nextpnr.log")
     run([sys.executable, legalise, "check", out / "routed.json"], out / "check.log")
     run([sys.executable, ROOT / "tools" / "placement_picture.py", out / "routed.json",
          out / "placement.png", "--title", f"pcrd_top grade {args.grade} seed {args.seed}"],
