@@ -100,3 +100,36 @@ sets and on any tile that needs a third clock or LSR wire. On the static placeme
 of commit 1745e77, seed 1, the repair moved 3,252 flip-flops (mean 1.56 tiles),
 where the rule of one set a tile had moved 11,265 of commit a84b613 (mean 2.37
 tiles).
+
+13.1.3 Global lines
+~~~~~~~~~~~~~~~~~~~
+
+The device has 16 global lines. The design has eleven clocks, and eight of them
+(alloc, mem, eth_tx, the 25 MHz clock and the four link clocks) also clock block
+RAM or multiplier blocks, which nextpnr 0.11.1 counts as fabric pins. nextpnr
+gives such a clock one of the lines 0 to 7 only, gives every other clock the
+lowest free line, and takes the clock buffers in descending order of cell name.
+With the names it gives, the two RGMII receive clocks and mem_capture took lines
+0, 1 and 6, so alloc, eth_tx and the 25 MHz clock had no line left and were routed
+through the fabric. This held for every routing run of the whole design up to
+commit 0f37120. tools/lsr_globals.py renames the buffers in the placed netlist,
+so that the eight clocks with fabric pins take lines 0 to 7 and the other three
+take lines 8 to 10, and tools/flow.py fails unless the routing log gives every
+buffer a line of its own.
+
+The LSR wires of a logic tile can be driven from the lines 4 to 8, 14 and 15.
+Lines 14 and 15 are free, so tools/lsr_globals.py puts the two largest LSR nets on
+them through clock buffers of their own (on commit 1745e77 alloc_side_run with
+4,740 flip-flops and the slot reset with 3,458), and names these buffers last.
+nextpnr's global router then has no line 0 to 7 left for them and skips them,
+and tools/lsr_globals_route.py, run by nextpnr before routing, binds the path
+from each buffer to the four quadrant lines and from the tile branch through LSR0
+(LSR1 where LSR0 is taken) and the slice mux to each pin. The two nets are marked
+as global, so the routers leave them as they are.
+
+nextpnr gives the spine and branch of a global line no delay, so the timing
+report counts an LSR net on a global line only up to its buffer input. The
+insertion delay of the line itself is not in the report. Both nets are
+synchronous resets, alloc_side_run on the alloc clock (period 10 ns) and the slot
+reset on the mem clock (8 ns). No figure of the tools bounds the line's delay
+against these periods.
