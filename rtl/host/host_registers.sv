@@ -911,14 +911,10 @@ module host_registers
     // Global registers
     // ========================================================================
 
-    logic [11:0]              irq_status;
-    logic [11:0]              irq_enable;
-    logic [11:0]              irq_set;
-    logic [WATER_BITS-1:0]    water_max     [0:3];
-    logic [WATER_BITS-1:0]    water_since   [0:3];
+    logic [11:0]               irq_status;
+    logic [11:0]               irq_enable;
+    logic [11:0]               irq_set;
     logic [OCCUPANCY_BITS-1:0] occupancy_value;
-    logic [OCCUPANCY_BITS-1:0] occupancy_max;
-    logic [OCCUPANCY_BITS-1:0] occupancy_since;
 
     always_comb begin
         irq_set = '0;
@@ -931,35 +927,6 @@ module host_registers
             endcase
     end
 
-    logic consume_water, consume_peak;
-    logic fetch_water, fetch_peak;
-    assign consume_water = read_consume && consume_address[7:0] == OFFSET_FIFO_HIGH_WATER &&
-                           consume_address[15:8] >= 8'd1 && consume_address[15:8] <= 8'd4;
-    assign consume_peak  = read_consume && consume_address == REG_BUS_OCCUPANCY_PEAK;
-    assign fetch_water   = read_request && read_kind == KIND_WATER;
-    assign fetch_peak    = read_request && read_address == REG_BUS_OCCUPANCY_PEAK;
-
-    // The largest sample since the last fetch becomes the register value
-    // when the fetched word is clocked out, so no sample is lost to a fetch
-    // that the host never reads. A word is clocked out in the cycle the next
-    // one is fetched, so a fetch and a clock-out never meet on one register,
-    // and each sample is compared with the stored values only.
-    logic [WATER_BITS-1:0] water_sample_array [0:3];
-    logic [3:0]            water_above_since;
-    logic [3:0]            water_above_max;
-    logic                  occupancy_above_since;
-    logic                  occupancy_above_max;
-
-    always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            water_sample_array[c] = water_sample[WATER_BITS*c +: WATER_BITS];
-            water_above_since[c]  = water_strobe[c] && water_since[c] < water_sample_array[c];
-            water_above_max[c]    = water_strobe[c] && water_max[c] < water_sample_array[c];
-        end
-        occupancy_above_since = occupancy_strobe && occupancy_since < occupancy_peak;
-        occupancy_above_max   = occupancy_strobe && occupancy_max < occupancy_peak;
-    end
-
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             domain_reset    <= DOMAIN_RESET_INIT;
@@ -968,12 +935,6 @@ module host_registers
             mdio_start      <= 1'b0;
             mdio_command    <= '0;
             occupancy_value <= '0;
-            occupancy_max   <= '0;
-            occupancy_since <= '0;
-            for (int c = 0; c < 4; c++) begin
-                water_max[c]   <= '0;
-                water_since[c] <= '0;
-            end
         end else begin
             mdio_start <= 1'b0;
 
@@ -993,34 +954,116 @@ module host_registers
                 end
             end
 
-            // highest sample since the last read that clocked out a bit
-            for (int c = 0; c < 4; c++) begin
-                if (fetch_water && channel_of(read_address[9:8]) == 2'(c))
-                    water_since[c] <= water_strobe[c] ? water_sample_array[c] : '0;
-                else if (water_above_since[c])
-                    water_since[c] <= water_sample_array[c];
-
-                if (consume_water && channel_of(consume_address[9:8]) == 2'(c))
-                    water_max[c] <= water_above_since[c] ? water_sample_array[c] : water_since[c];
-                else if (water_above_max[c])
-                    water_max[c] <= water_sample_array[c];
-            end
-
-            if (fetch_peak)
-                occupancy_since <= occupancy_strobe ? occupancy_peak : '0;
-            else if (occupancy_above_since)
-                occupancy_since <= occupancy_peak;
-
-            if (consume_peak)
-                occupancy_max <= occupancy_above_since ? occupancy_peak : occupancy_since;
-            else if (occupancy_above_max)
-                occupancy_max <= occupancy_peak;
-
             if (occupancy_strobe)
                 occupancy_value <= occupancy_last;
         end
 
     assign irq = (irq_status & irq_enable) != '0;
+
+    // ========================================================================
+    // High water and peak
+    // ========================================================================
+
+    // FIFO_HIGH_WATER of the four channels and BUS_OCCUPANCY_PEAK each keep
+    // the largest sample since the last fetch (since) and the register value
+    // (peak). Both live in distributed memory, and one source is served a
+    // cycle in turn, so that one pair of compares serves all five.
+    localparam int PEAKS      = 5;
+    localparam int PEAK_BITS  = OCCUPANCY_BITS;
+    localparam int PEAK_SLOTS = 8;
+
+    logic [PEAK_BITS-1:0] since_memory [0:PEAK_SLOTS-1];
+    logic [PEAK_BITS-1:0] peak_memory  [0:PEAK_SLOTS-1];
+
+    logic [PEAKS-1:0] sample_event, sample_pending;
+    logic [PEAKS-1:0] fetch_event, fetch_pending;
+    logic [PEAKS-1:0] consume_event, consume_pending;
+    logic [2:0]       peak_slot;
+    logic             peak_clearing;
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            fetch_event[c]   = read_request && read_kind == KIND_WATER &&
+                               channel_of(read_address[9:8]) == 2'(c);
+            consume_event[c] = read_consume && consume_address[15:8] == 8'(c + 1) &&
+                               consume_address[7:0] == OFFSET_FIFO_HIGH_WATER;
+        end
+        fetch_event[4]   = read_request && read_address == REG_BUS_OCCUPANCY_PEAK;
+        consume_event[4] = read_consume && consume_address == REG_BUS_OCCUPANCY_PEAK;
+    end
+
+    assign sample_event = {occupancy_strobe, water_strobe};
+
+    // An event that meets the turn of its source is served at once. A sink
+    // holds its sample for at least five cycles, so none is lost.
+    logic                 serve_sample, serve_fetch, serve_consume;
+    logic [PEAK_BITS-1:0] sample_value;
+    logic [PEAK_BITS-1:0] since_value, peak_value;
+    logic                 above_since, above_peak;
+    logic                 since_write, peak_write;
+    logic [PEAK_BITS-1:0] peak_write_data;
+    logic [PEAK_BITS-1:0] fetched_peak;
+
+    always_comb begin
+        serve_sample  = 1'b0;
+        serve_fetch   = 1'b0;
+        serve_consume = 1'b0;
+        sample_value  = PEAK_BITS'(water_sample[WATER_BITS*peak_slot[1:0] +: WATER_BITS]);
+        if (peak_slot == 3'(PEAKS - 1))
+            sample_value = occupancy_peak;
+        for (int k = 0; k < PEAKS; k++)
+            if (peak_slot == 3'(k) && !peak_clearing) begin
+                serve_sample  = sample_pending[k] || sample_event[k];
+                serve_fetch   = fetch_pending[k] || fetch_event[k];
+                serve_consume = consume_pending[k] || consume_event[k];
+            end
+        if (!serve_sample)
+            sample_value = '0;
+    end
+
+    assign since_value = since_memory[peak_slot];
+    assign peak_value  = peak_memory[peak_slot];
+    assign above_since = since_value < sample_value;
+    assign above_peak  = peak_value < sample_value;
+
+    // A fetch restarts since from the sample of its own cycle, and a
+    // clock-out makes since the register value.
+    assign since_write     = peak_clearing || serve_fetch || above_since;
+    assign peak_write      = peak_clearing || serve_consume || above_peak;
+    assign peak_write_data = serve_consume && !above_since ? since_value : sample_value;
+    assign fetched_peak    = above_peak ? sample_value : peak_value;
+
+    always_ff @(posedge clock) begin
+        if (since_write)
+            since_memory[peak_slot] <= sample_value;
+        if (peak_write)
+            peak_memory[peak_slot] <= peak_write_data;
+    end
+
+    // The memories are cleared in the first turn after reset, which ends
+    // before the first sample or fetch can arrive.
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            peak_slot       <= '0;
+            peak_clearing   <= 1'b1;
+            sample_pending  <= '0;
+            fetch_pending   <= '0;
+            consume_pending <= '0;
+        end else begin
+            peak_slot <= peak_slot == 3'(PEAKS - 1) ? 3'd0 : peak_slot + 1'b1;
+            if (peak_slot == 3'(PEAKS - 1))
+                peak_clearing <= 1'b0;
+            for (int k = 0; k < PEAKS; k++)
+                if (peak_slot == 3'(k) && !peak_clearing) begin
+                    sample_pending[k]  <= 1'b0;
+                    fetch_pending[k]   <= 1'b0;
+                    consume_pending[k] <= 1'b0;
+                end else begin
+                    sample_pending[k]  <= sample_pending[k] || sample_event[k];
+                    fetch_pending[k]   <= fetch_pending[k] || fetch_event[k];
+                    consume_pending[k] <= consume_pending[k] || consume_event[k];
+                end
+        end
 
     // ========================================================================
     // Read path
@@ -1058,7 +1101,9 @@ module host_registers
         end
 
     logic [1:0] pending_channel;
+    logic       pending_peak;
     assign pending_channel = channel_of(pending_address[9:8]);
+    assign pending_peak    = pending_kind == KIND_WATER || pending_address == REG_BUS_OCCUPANCY_PEAK;
 
     always_comb begin
         direct_data = 32'd0;
@@ -1074,12 +1119,10 @@ module host_registers
                     REG_IRQ_STATUS[3:0]:         direct_data = 32'(irq_status);
                     REG_IRQ_ENABLE[3:0]:         direct_data = 32'(irq_enable);
                     REG_BUS_OCCUPANCY[3:0]:      direct_data = 32'(occupancy_value);
-                    REG_BUS_OCCUPANCY_PEAK[3:0]: direct_data = 32'(occupancy_max);
                     REG_MDIO_COMMAND[3:0]:       direct_data = mdio_command;
                     REG_MDIO_DATA[3:0]:          direct_data = {15'd0, mdio_busy, mdio_read_data};
                     default:                     direct_data = 32'd0;
                 endcase
-            KIND_WATER:          direct_data = 32'(water_max[pending_channel]);
             KIND_ALLOC:          direct_data = alloc_array[pending_channel];
             KIND_RATE:           direct_data = 32'(rate_array[pending_channel]);
             KIND_CHANNEL_STATUS: direct_data = {29'd0, refused[pending_channel],
@@ -1099,12 +1142,15 @@ module host_registers
             read_pending    <= read_request && ready;
             pending_kind    <= read_kind;
             pending_address <= read_address;
+            // a high water or peak comes from its turn in the peak memories
             if (read_pending) begin
                 if (pending_kind == KIND_STAGED || pending_kind == KIND_COUNTER)
                     read_data <= forward_hit ? queue_data[forward_entry] : staging_read_data;
-                else
+                else if (!pending_peak)
                     read_data <= direct_data;
             end
+            if (serve_fetch)
+                read_data <= 32'(fetched_peak);
         end
 
 endmodule
