@@ -87,7 +87,6 @@ module host_spi_slave (
             write_address   <= '0;
             write_data      <= '0;
             read_request    <= 1'b0;
-            read_address    <= '0;
             read_consume    <= 1'b0;
             consume_address <= '0;
         end else begin
@@ -130,7 +129,6 @@ module host_spi_slave (
                                 address   <= shifted[15:0];
                                 if (reading) begin
                                     read_request <= 1'b1;
-                                    read_address <= shifted[15:0];
                                     state        <= STATE_DUMMY;
                                 end else
                                     state <= STATE_WRITE;
@@ -152,26 +150,26 @@ module host_spi_slave (
                                 write_data    <= shifted;
                                 address       <= address + 1'b1;
                             end
+                        // The first data bit clocked marks the word as read, and
+                        // the address moves on to fetch the next word ahead, so
+                        // that MISO never waits.
                         STATE_READ: begin
-                            // The first data bit clocked marks the word as read.
                             if (!word_started) begin
                                 word_started    <= 1'b1;
                                 read_consume    <= 1'b1;
                                 consume_address <= address;
                             end
+                            if (bit_count == 5'd0) begin
+                                read_request <= 1'b1;
+                                address      <= address + 1'b1;
+                            end
                             if (bit_count == 5'd31) begin
-                                // Fetch one word ahead so that MISO never waits.
                                 shift_out    <= read_data[30:0];
                                 miso         <= read_data[31];
                                 word_started <= 1'b0;
-                                address      <= address + 1'b1;
                             end else begin
                                 shift_out <= {shift_out[29:0], 1'b0};
                                 miso      <= shift_out[30];
-                            end
-                            if (bit_count == 5'd0) begin
-                                read_request <= 1'b1;
-                                read_address <= address + 1'b1;
                             end
                         end
                         default: ;
@@ -179,5 +177,8 @@ module host_spi_slave (
                 end
             end
         end
+
+    // fetch address
+    assign read_address = address;
 
 endmodule
