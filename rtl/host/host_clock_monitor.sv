@@ -11,17 +11,19 @@ module host_clock_monitor #(
     parameter int STOP_TICKS   = 8,
     parameter int START_TICKS  = 8
 ) (
-    input  logic                         clock,
-    input  logic                         reset,
-    input  logic [PROBES*WIDTH-1:0]      probe_gray,
-    output logic [PROBES-1:0]            present,
-    output logic [RATE_PROBES*WIDTH-1:0] rate
+    input  logic                           clock,
+    input  logic                           reset,
+    input  logic [PROBES*WIDTH-1:0]        probe_gray,
+    output logic [PROBES-1:0]              present,
+    input  logic [$clog2(RATE_PROBES)-1:0] rate_select,
+    output logic [WIDTH-1:0]               rate
 );
 
     localparam int WINDOW_BITS = $clog2(WINDOW);
     localparam int TICK_BITS   = $clog2(TICK);
     localparam int TIMER_BITS  = $clog2((STOP_TICKS > START_TICKS ? STOP_TICKS : START_TICKS) + 1);
     localparam int PICK_BITS   = $clog2(RATE_PROBES + 1);
+    localparam int SELECT_BITS = $clog2(RATE_PROBES);
 
     // ------------------------------------------------------------------------
     // host time base
@@ -29,18 +31,15 @@ module host_clock_monitor #(
     logic [WINDOW_BITS-1:0] window_count;
     logic [TICK_BITS-1:0]   tick_count;
     logic                   window_end;
-    logic                   tick;
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             window_count <= '0;
             window_end   <= 1'b0;
             tick_count   <= '0;
-            tick         <= 1'b0;
         end else begin
             window_end   <= window_count == WINDOW_BITS'(WINDOW - 1);
             window_count <= window_count == WINDOW_BITS'(WINDOW - 1) ? '0 : window_count + 1'b1;
-            tick         <= tick_count == '1;
             tick_count   <= tick_count + 1'b1;
         end
 
@@ -83,43 +82,70 @@ module host_clock_monitor #(
     // The low four Gray bits differ for any count step below 16, so a running
     // 100 or 125 MHz clock changes them between two host samples. A clock is
     // stopped after STOP_TICKS ticks without a change, and present again after
-    // START_TICKS ticks with changes.
-    genvar p;
-    generate
-        for (p = 0; p < PROBES; p++) begin : probes
-            logic [3:0]            low_last;
-            logic                  moved;
-            logic [TIMER_BITS-1:0] quiet;
-            logic [TIMER_BITS-1:0] running;
+    // START_TICKS ticks with changes. Each probe takes its tick in its own
+    // cycle (probe p when the tick count is p), so one timer update serves
+    // all six, with the timers in distributed memory.
+    logic [PROBES*4-1:0]   low_last;
+    logic [PROBES-1:0]     moved;
+    logic [TIMER_BITS-1:0] quiet_memory   [0:7];
+    logic [TIMER_BITS-1:0] running_memory [0:7];
+    logic [2:0]            turn;
+    logic                  turn_valid;
+    logic                  timers_clearing;
+    logic                  turn_moved;
+    logic [TIMER_BITS-1:0] quiet, running;
+    logic [TIMER_BITS-1:0] quiet_next, running_next;
 
-            always_ff @(posedge clock or posedge reset)
-                if (reset) begin
-                    low_last   <= '0;
-                    moved      <= 1'b0;
-                    quiet      <= '0;
-                    running    <= '0;
-                    present[p] <= 1'b0;
-                end else begin
-                    low_last <= gray_now[WIDTH*p +: 4];
-                    if (gray_now[WIDTH*p +: 4] != low_last)
-                        moved <= 1'b1;
-                    if (tick) begin
-                        moved <= 1'b0;
-                        if (moved)
-                            quiet <= '0;
-                        else if (quiet < TIMER_BITS'(STOP_TICKS))
-                            quiet <= quiet + 1'b1;
-                        if (quiet >= TIMER_BITS'(STOP_TICKS)) begin
-                            running    <= '0;
-                            present[p] <= 1'b0;
-                        end else if (running < TIMER_BITS'(START_TICKS))
-                            running <= running + 1'b1;
-                        else
-                            present[p] <= 1'b1;
-                    end
-                end
+    assign turn       = tick_count[2:0];
+    assign turn_moved = moved[turn];
+    assign quiet      = quiet_memory[turn];
+    assign running    = running_memory[turn];
+
+    // quiet and running saturate at their limits, so equality marks the limit
+    always_comb begin
+        quiet_next   = turn_moved ? '0 :
+                       quiet == TIMER_BITS'(STOP_TICKS) ? quiet : quiet + 1'b1;
+        running_next = quiet == TIMER_BITS'(STOP_TICKS) ? '0 :
+                       running == TIMER_BITS'(START_TICKS) ? running : running + 1'b1;
+        if (timers_clearing) begin
+            quiet_next   = '0;
+            running_next = '0;
         end
-    endgenerate
+    end
+
+    always_ff @(posedge clock)
+        if (turn_valid) begin
+            quiet_memory[turn]   <= quiet_next;
+            running_memory[turn] <= running_next;
+        end
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            low_last        <= '0;
+            moved           <= '0;
+            present         <= '0;
+            timers_clearing <= 1'b1;
+            turn_valid      <= 1'b1;
+        end else begin
+            if (tick_count == '1)
+                turn_valid <= 1'b1;
+            else if (tick_count == TICK_BITS'(PROBES - 1)) begin
+                turn_valid      <= 1'b0;
+                timers_clearing <= 1'b0;
+            end
+            for (int q = 0; q < PROBES; q++) begin
+                low_last[4*q +: 4] <= gray_now[WIDTH*q +: 4];
+                if (gray_now[WIDTH*q +: 4] != low_last[4*q +: 4])
+                    moved[q] <= 1'b1;
+                if (turn_valid && turn == 3'(q)) begin
+                    moved[q] <= 1'b0;
+                    if (timers_clearing || quiet == TIMER_BITS'(STOP_TICKS))
+                        present[q] <= 1'b0;
+                    else if (running == TIMER_BITS'(START_TICKS))
+                        present[q] <= 1'b1;
+                end
+            end
+        end
 
     // ------------------------------------------------------------------------
     // rate, one probe a cycle after the end of each window
@@ -129,6 +155,7 @@ module host_clock_monitor #(
     logic [WIDTH-1:0]     count_pick;
     logic [WIDTH-1:0]     difference;
     logic [WIDTH-1:0]     start [0:RATE_PROBES-1];
+    logic [WIDTH-1:0]     rate_memory [0:RATE_PROBES-1];
 
     // The probes are taken in a fixed order, so the window start counts
     // rotate through one queue and the head always belongs to the probe
@@ -145,10 +172,21 @@ module host_clock_monitor #(
             count_pick[i] = count_pick[i+1] ^ gray_pick[i];
     end
 
+    // The rates are read through one port, so they are kept in distributed
+    // memory, which is set only by configuration.
+    initial
+        for (int q = 0; q < RATE_PROBES; q++)
+            rate_memory[q] = '0;
+
+    always_ff @(posedge clock)
+        if (pick != PICK_BITS'(RATE_PROBES))
+            rate_memory[pick[SELECT_BITS-1:0]] <= difference;
+
+    assign rate = rate_memory[rate_select];
+
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             pick <= PICK_BITS'(RATE_PROBES);
-            rate <= '0;
             for (int q = 0; q < RATE_PROBES; q++)
                 start[q] <= '0;
         end else begin
@@ -161,9 +199,6 @@ module host_clock_monitor #(
                     start[q] <= start[q+1];
                 start[RATE_PROBES-1] <= count_pick;
             end
-            for (int q = 0; q < RATE_PROBES; q++)
-                if (pick == PICK_BITS'(q))
-                    rate[WIDTH*q +: WIDTH] <= difference;
         end
 
 endmodule

@@ -49,7 +49,8 @@ module host_registers
     input  logic [OCCUPANCY_BITS-1:0]   occupancy_last,
     input  logic [OCCUPANCY_BITS-1:0]   occupancy_peak,
     input  logic [4*32-1:0]             alloc_cycles,
-    input  logic [4*RATE_BITS-1:0]      link_clock_rate,
+    output logic [1:0]                  rate_select,
+    input  logic [RATE_BITS-1:0]        link_clock_rate,
 
     // status
     input  logic                        pll_locked,
@@ -1092,18 +1093,16 @@ module host_registers
                 end
         end
 
-    logic [31:0]          alloc_array [0:3];
-    logic [RATE_BITS-1:0] rate_array  [0:3];
+    logic [31:0] alloc_array [0:3];
     always_comb
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c < 4; c++)
             alloc_array[c] = alloc_cycles[32*c +: 32];
-            rate_array[c]  = link_clock_rate[RATE_BITS*c +: RATE_BITS];
-        end
 
     logic [1:0] pending_channel;
     logic       pending_peak;
     assign pending_channel = channel_of(pending_address[9:8]);
     assign pending_peak    = pending_kind == KIND_WATER || pending_address == REG_BUS_OCCUPANCY_PEAK;
+    assign rate_select     = pending_channel;
 
     always_comb begin
         direct_data = 32'd0;
@@ -1124,7 +1123,7 @@ module host_registers
                     default:                     direct_data = 32'd0;
                 endcase
             KIND_ALLOC:          direct_data = alloc_array[pending_channel];
-            KIND_RATE:           direct_data = 32'(rate_array[pending_channel]);
+            KIND_RATE:           direct_data = 32'(link_clock_rate);
             KIND_CHANNEL_STATUS: direct_data = {29'd0, refused[pending_channel],
                                                 link_running[pending_channel],
                                                 link_aligned[pending_channel]};

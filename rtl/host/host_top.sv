@@ -113,7 +113,8 @@ module host_top
 
     logic [6*PROBE_BITS-1:0] probe_gray;
     logic [5:0]              clock_present;
-    logic [4*PROBE_BITS-1:0] link_rate;
+    logic [1:0]              rate_select;
+    logic [PROBE_BITS-1:0]   link_rate;
     logic [5:0]              probe_clock;
 
     assign probe_clock = {eth_rx_clock, link_clock};
@@ -146,11 +147,12 @@ module host_top
         .STOP_TICKS   (STOP_TICKS),
         .START_TICKS  (START_TICKS)
     ) monitor (
-        .clock      (clock),
-        .reset      (reset),
-        .probe_gray (probe_gray),
-        .present    (clock_present),
-        .rate       (link_rate)
+        .clock       (clock),
+        .reset       (reset),
+        .probe_gray  (probe_gray),
+        .present     (clock_present),
+        .rate_select (rate_select),
+        .rate        (link_rate)
     );
 
     // ========================================================================
@@ -494,6 +496,7 @@ module host_top
         .occupancy_last     (mem_value[OCCUPANCY_BITS-1:0]),
         .occupancy_peak     (mem_value[OCCUPANCY_BITS +: OCCUPANCY_BITS]),
         .alloc_cycles       (alloc_value),
+        .rate_select        (rate_select),
         .link_clock_rate    (link_rate),
         .pll_locked         (pll_locked_sync),
         .link_aligned       (aligned_sync),
