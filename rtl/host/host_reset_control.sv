@@ -36,17 +36,15 @@ module host_reset_control #(
     localparam logic [1:0] PHASE_RESET   = 2'd2;
     localparam logic [1:0] PHASE_RELEASE = 2'd3;
 
-    // crossing states
-    localparam logic [2:0] CROSS_OPEN     = 3'd0;
-    localparam logic [2:0] CROSS_CLOSING  = 3'd1;
-    localparam logic [2:0] CROSS_CLOSED   = 3'd2;
-    localparam logic [2:0] CROSS_CLEARING = 3'd3;
-    localparam logic [2:0] CROSS_OPENING  = 3'd4;
+    // crossing states, whose upper two bits are the request {hold, clear}
+    // they send: run 00, freeze 10, clear 11
+    localparam logic [2:0] CROSS_OPEN     = 3'b000;
+    localparam logic [2:0] CROSS_OPENING  = 3'b001;
+    localparam logic [2:0] CROSS_CLOSING  = 3'b100;
+    localparam logic [2:0] CROSS_CLOSED   = 3'b101;
+    localparam logic [2:0] CROSS_CLEARING = 3'b110;
 
-    // requests {hold, clear} and end states {stopped, cleared}
-    localparam logic [1:0] REQUEST_RUN    = 2'b00;
-    localparam logic [1:0] REQUEST_FREEZE = 2'b10;
-    localparam logic [1:0] REQUEST_CLEAR  = 2'b11;
+    // end states {stopped, cleared}
     localparam logic [1:0] END_ACTIVE     = 2'b00;
     localparam logic [1:0] END_FROZEN     = 2'b10;
     localparam logic [1:0] END_CLEARED    = 2'b11;
@@ -228,19 +226,11 @@ module host_reset_control #(
     // Outputs
     // ========================================================================
 
-    // the requests leave the host from registers, free of decode glitches
-    always_ff @(posedge clock or posedge reset)
-        if (reset)
-            crossing_request <= {CROSSINGS{REQUEST_FREEZE}};
-        else
-            for (int c = 0; c < CROSSINGS; c++)
-                case (crossing_state[c])
-                    CROSS_OPEN, CROSS_OPENING:   crossing_request[2*c +: 2] <= REQUEST_RUN;
-                    CROSS_CLOSING, CROSS_CLOSED: crossing_request[2*c +: 2] <= REQUEST_FREEZE;
-                    default:                     crossing_request[2*c +: 2] <= REQUEST_CLEAR;
-                endcase
-
+    // The requests leave the host straight from the state registers, free
+    // of decode glitches.
     always_comb begin
+        for (int c = 0; c < CROSSINGS; c++)
+            crossing_request[2*c +: 2] = crossing_state[c][2:1];
         for (int d = 0; d < DOMAINS; d++) begin
             far_open[d]     = runs[d];
             far_in_reset[d] = phase[d] == PHASE_RESET;
