@@ -75,7 +75,6 @@ module host_registers
     localparam int SETS         = 5;
     localparam int PORT_SET     = 4;
     localparam int QUEUE_DEPTH  = 2;
-    localparam int CHANNEL_COPY = 89;
     localparam int PORT_COPY    = 6;
     localparam int CHANNEL_SET_WORDS = 57;
 
@@ -160,29 +159,17 @@ module host_registers
         endcase
     endfunction
 
-    // staging offset and committed word of copy step i of a channel set
+    // staging offset of the word packed into committed word i of a channel set
     function automatic logic [6:0] copy_offset(input logic [6:0] step);
         // offsets 0x10 to 0x66 follow each other, 14 above their step
         return step < 7'd2 ? step : step + 7'd14;
     endfunction
 
-    function automatic logic [5:0] copy_word(input logic [6:0] step);
-        if (step < 7'd18)
-            return step[5:0];
-        else if (step < 7'd82)
-            return 6'd18 + 6'((step - 7'd18) >> 1);
-        return step[5:0] - 6'd32;
-    endfunction
-
-    function automatic logic copy_paired(input logic [6:0] step);
-        return step >= 7'd18 && step < 7'd82;
-    endfunction
-
-    function automatic logic [2:0] set_of(input logic [8:0] address);
-        if (address[8:7] == 2'd0 && address[6:0] >= PORT_STAGING &&
-            address[6:0] < PORT_STAGING + 7'd6)
+    // port staging words, 0x68 to 0x6D of channel 0, by their word pair
+    function automatic logic [2:0] set_of(input logic [8:1] pair);
+        if (pair[8:7] == 2'd0 && pair[6:3] == PORT_STAGING[6:3] && pair[2:1] != 2'b11)
             return 3'd4;
-        return {1'b0, address[8:7]};
+        return {1'b0, pair[8:7]};
     endfunction
 
     // packed committed default, bank 0
@@ -283,7 +270,11 @@ module host_registers
     function automatic logic [3:0] decode_kind(input logic [15:0] address);
         logic [3:0] kind;
         logic [7:0] offset;
+        logic       channel_page;
         offset = address[7:0];
+        // pages 1 to 4
+        channel_page = address[15:11] == 5'd0 && address[10:8] != 3'd0 &&
+                       (address[10:8] == 3'd4 || !address[10]);
         kind = KIND_NONE;
         if (address[15:8] == 8'd0) begin
             case (address)
@@ -297,19 +288,20 @@ module host_registers
                                                          kind = KIND_STAGED;
                 default:                                 kind = KIND_NONE;
             endcase
-        end else if (address[15:8] >= 8'd1 && address[15:8] <= 8'd4) begin
+        end else if (channel_page) begin
             if (!offset[7])
                 kind = staged_offset(offset[6:0]) ? KIND_STAGED : KIND_NONE;
-            else if (offset <= OFFSET_LINK_LOSSES || offset == OFFSET_DEADLINE_MISSES)
-                kind = KIND_COUNTER;
-            else if (offset == OFFSET_FIFO_HIGH_WATER)
-                kind = KIND_WATER;
-            else if (offset == OFFSET_ALLOC_CYCLES)
-                kind = KIND_ALLOC;
-            else if (offset == OFFSET_LINK_CLOCK_RATE)
-                kind = KIND_RATE;
-            else if (offset == OFFSET_CHANNEL_STATUS)
-                kind = KIND_CHANNEL_STATUS;
+            else
+                case (offset)
+                    OFFSET_FRAMES_SENT, OFFSET_FRAMES_DROPPED, OFFSET_CRC_ERRORS,
+                    OFFSET_CODE_ERRORS, OFFSET_RECORD_ERRORS, OFFSET_LOSSY_RAISES,
+                    OFFSET_LINK_LOSSES, OFFSET_DEADLINE_MISSES: kind = KIND_COUNTER;
+                    OFFSET_FIFO_HIGH_WATER:                     kind = KIND_WATER;
+                    OFFSET_ALLOC_CYCLES:                        kind = KIND_ALLOC;
+                    OFFSET_LINK_CLOCK_RATE:                     kind = KIND_RATE;
+                    OFFSET_CHANNEL_STATUS:                      kind = KIND_CHANNEL_STATUS;
+                    default:                                    kind = KIND_NONE;
+                endcase
         end
         return kind;
     endfunction
@@ -345,8 +337,9 @@ module host_registers
         offset = address[7:0];
         if (address[15:8] == 8'd0)
             return 1'b0;
+        // MIN_BUDGET fits in the low five bits
         if (offset[7:4] == OFFSET_BUDGET[7:4])
-            return data < MIN_BUDGET;
+            return data[31:5] == '0 && data[4:0] < MIN_BUDGET[4:0];
         if (offset == OFFSET_CONTROL)
             return data[8:4] == 5'd0 || data[8:4] > 5'(MAX_LAYERS) ||
                    data[14:12] > 3'(MAX_PROGRESSION);
@@ -422,7 +415,7 @@ module host_registers
     assign head_kind    = queue_kind[queue_head];
     assign head_address = queue_address[queue_head];
     assign head_data    = queue_data[queue_head];
-    assign head_set     = set_of(head_address);
+    assign head_set     = set_of(head_address[8:1]);
 
     // ========================================================================
     // Commit copy
@@ -435,11 +428,14 @@ module host_registers
     logic            copying;
     logic [2:0]      copy_set;
     logic            copy_bank;
-    logic [6:0]      copy_step;
+    logic [6:0]      copy_step_offset;
+    logic [5:0]      copy_step_word;
+    logic            copy_issued;
     logic            copy_issue;
     logic            copy_issue_grant;
     logic            copy_return;
-    logic [6:0]      copy_return_step;
+    logic [6:0]      copy_return_offset;
+    logic [5:0]      copy_return_word;
     logic            copy_enable_bit;
     logic            copy_finish;
     logic [3:0]      refused;
@@ -462,17 +458,14 @@ module host_registers
             next_copy_set = head_set;
     end
 
-    logic [6:0] copy_length;
-    assign copy_length = copy_set == 3'(PORT_SET) ? 7'(PORT_COPY) : 7'(CHANNEL_COPY);
-
+    // The copy walks the staging offsets and the committed words side by
+    // side. The port set is set 4, so its low set bits name channel 0.
+    logic [6:0] copy_last_offset;
     logic [8:0] copy_read_address;
-    always_comb
-        if (copy_set == 3'(PORT_SET))
-            copy_read_address = {2'd0, PORT_STAGING + copy_step};
-        else
-            copy_read_address = {copy_set[1:0], copy_offset(copy_step)};
-
-    assign copy_issue = copying && copy_step != copy_length;
+    assign copy_last_offset  = copy_set == 3'(PORT_SET) ? PORT_STAGING + 7'(PORT_COPY - 1) :
+                                                          OFFSET_IP_FIELDS[6:0];
+    assign copy_read_address = {copy_set[1:0], copy_step_offset};
+    assign copy_issue        = copying && !copy_issued;
 
     // ========================================================================
     // Counter sweep
@@ -487,6 +480,7 @@ module host_registers
 
     logic [2:0]            sweep_state;
     logic [4:0]            sweep_slot;
+    logic [31:0]           sweep_turn;
     logic [COUNT_BITS-1:0] sweep_value;
     logic                  sweep_value_valid;
     logic [31:0]           sweep_count;
@@ -626,28 +620,42 @@ module host_registers
             active_bank      <= '0;
             copying          <= 1'b0;
             copy_set         <= '0;
-            copy_bank        <= 1'b0;
-            copy_step        <= '0;
-            copy_return      <= 1'b0;
-            copy_return_step <= '0;
+            copy_bank          <= 1'b0;
+            copy_step_offset   <= '0;
+            copy_step_word     <= '0;
+            copy_issued        <= 1'b0;
+            copy_return        <= 1'b0;
+            copy_return_offset <= '0;
+            copy_return_word   <= '0;
             copy_enable_bit  <= 1'b0;
             committed_enable <= '0;
             refused          <= '0;
         end else begin
-            copy_return      <= copy_issue_grant;
-            copy_return_step <= copy_step;
+            copy_return        <= copy_issue_grant;
+            copy_return_offset <= copy_step_offset;
+            copy_return_word   <= copy_step_word;
 
-            if (copy_issue_grant)
-                copy_step <= copy_step + 1'b1;
-
-            if (!copying && pending != '0) begin
-                copying   <= 1'b1;
-                copy_set  <= next_copy_set;
-                copy_bank <= copy_target;
-                copy_step <= '0;
+            // after offset 0x01 the walk goes on at 0x10
+            if (copy_issue_grant) begin
+                if (copy_step_offset == copy_last_offset)
+                    copy_issued <= 1'b1;
+                copy_step_offset <= copy_step_offset == 7'd1 ? OFFSET_BUDGET[6:0] :
+                                                               copy_step_offset + 1'b1;
+                // weights and SPQCD values, 0x20 to 0x5F, are packed two a word
+                if (!(copy_step_offset[6] ^ copy_step_offset[5]) || copy_step_offset[0])
+                    copy_step_word <= copy_step_word + 1'b1;
             end
 
-            if (copy_return && copy_return_step == 7'd0)
+            if (!copying && pending != '0) begin
+                copying          <= 1'b1;
+                copy_set         <= next_copy_set;
+                copy_bank        <= copy_target;
+                copy_issued      <= 1'b0;
+                copy_step_offset <= next_copy_set == 3'(PORT_SET) ? PORT_STAGING : 7'd0;
+                copy_step_word   <= next_copy_set == 3'(PORT_SET) ? PORT_COMMITTED : 6'd0;
+            end
+
+            if (copy_return && copy_return_offset == 7'd0)
                 copy_enable_bit <= staging_read_data[0];
 
             if (copy_finish) begin
@@ -670,7 +678,7 @@ module host_registers
                 refused[head_data[1:0]] <= 1'b1;
         end
 
-    assign copy_finish = copying && copy_return && copy_return_step == copy_length - 7'd1;
+    assign copy_finish = copying && copy_return && copy_return_offset == copy_last_offset;
 
     // A halfword pair is written one half a step, into the bank that no
     // snapshot holds, so the half-written word is never sent.
@@ -679,16 +687,11 @@ module host_registers
         committed_write_address = '0;
         committed_write_data    = staging_read_data;
         if (copy_return) begin
-            if (copy_set == 3'(PORT_SET)) begin
-                committed_write         = 2'b11;
-                committed_write_address = {2'd0, copy_bank, PORT_COMMITTED + 6'(copy_return_step)};
-            end else begin
-                committed_write         = 2'b11;
-                committed_write_address = {copy_set[1:0], copy_bank, copy_word(copy_return_step)};
-                if (copy_paired(copy_return_step)) begin
-                    committed_write      = copy_return_step[0] ? 2'b10 : 2'b01;
-                    committed_write_data = {2{staging_read_data[15:0]}};
-                end
+            committed_write         = 2'b11;
+            committed_write_address = {copy_set[1:0], copy_bank, copy_return_word};
+            if ((copy_return_offset[6] ^ copy_return_offset[5])) begin
+                committed_write      = copy_return_offset[0] ? 2'b10 : 2'b01;
+                committed_write_data = {2{staging_read_data[15:0]}};
             end
         end
     end
@@ -840,10 +843,19 @@ module host_registers
             else
                 count_array[k] = count_value[COUNT_BITS*k +: COUNT_BITS];
 
-    // Gray event counts are taken to binary after the slot multiplexer, once.
+    // The slot is also kept one-hot (sweep_turn), which selects the count,
+    // its valid bit and its resync flag through AND-OR trees, cheaper than
+    // a 32-way binary multiplexer. Gray event counts are taken to binary
+    // after the selection, once.
     logic [COUNT_BITS-1:0] slot_value;
+    logic                  slot_valid;
+    logic                  slot_resync;
     always_comb begin
-        slot_value = count_array[sweep_slot];
+        slot_value = '0;
+        for (int k = 0; k < 32; k++)
+            slot_value = slot_value | (count_array[k] & {COUNT_BITS{sweep_turn[k]}});
+        slot_valid  = (count_valid & sweep_turn) != '0;
+        slot_resync = (resync_needed & sweep_turn) != '0;
         if (GRAY_SLOTS[sweep_slot])
             for (int i = EVENT_BITS - 2; i >= 0; i--)
                 slot_value[i] = slot_value[i+1] ^ slot_value[i];
@@ -857,6 +869,7 @@ module host_registers
         if (reset) begin
             sweep_state       <= SWEEP_READ_COUNT;
             sweep_slot        <= '0;
+            sweep_turn        <= 32'd1;
             sweep_value       <= '0;
             sweep_value_valid <= 1'b0;
             sweep_count       <= '0;
@@ -874,8 +887,8 @@ module host_registers
                 SWEEP_READ_COUNT:
                     if (sweep_read_grant) begin
                         sweep_value       <= slot_value;
-                        sweep_value_valid <= count_valid[sweep_slot];
-                        sweep_resync      <= resync_needed[sweep_slot];
+                        sweep_value_valid <= slot_valid;
+                        sweep_resync      <= slot_resync;
                         sweep_cleared     <= clear_write && clear_address == sweep_count_address;
                         sweep_state       <= SWEEP_READ_PREVIOUS;
                     end
@@ -899,9 +912,11 @@ module host_registers
                     end
                 SWEEP_WRITE_PREVIOUS:
                     if (sweep_write_grant) begin
-                        if (sweep_value_valid)
-                            resync_needed[sweep_slot] <= !count_valid[sweep_slot];
+                        for (int k = 0; k < 32; k++)
+                            if (sweep_value_valid && sweep_turn[k])
+                                resync_needed[k] <= !count_valid[k];
                         sweep_slot  <= sweep_slot + 1'b1;
+                        sweep_turn  <= {sweep_turn[30:0], sweep_turn[31]};
                         sweep_state <= SWEEP_READ_COUNT;
                     end
                 default: sweep_state <= SWEEP_READ_COUNT;
