@@ -20,11 +20,10 @@ module host_registers
     output logic                        ready,
 
     // SPI side
+    input  logic [15:0]                 register_address,
     input  logic                        write_valid,
-    input  logic [15:0]                 write_address,
     input  logic [31:0]                 write_data,
     input  logic                        read_request,
-    input  logic [15:0]                 read_address,
     output logic [31:0]                 read_data,
     input  logic                        read_consume,
     input  logic [15:0]                 consume_address,
@@ -71,6 +70,13 @@ module host_registers
 );
 
     localparam logic [DOMAINS:0] DOMAIN_RESET_INIT = 1 << PHY_RESET_BIT;
+
+    // The SPI slave names the written and the fetched word on one address,
+    // so both decode from the same bus.
+    logic [15:0] write_address;
+    logic [15:0] read_address;
+    assign write_address = register_address;
+    assign read_address  = register_address;
 
     localparam int SETS         = 5;
     localparam int PORT_SET     = 4;

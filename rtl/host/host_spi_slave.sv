@@ -14,11 +14,10 @@ module host_spi_slave (
     output logic        miso,
 
     // register access
+    output logic [15:0] address,
     output logic        write_valid,
-    output logic [15:0] write_address,
     output logic [31:0] write_data,
     output logic        read_request,
-    output logic [15:0] read_address,
     input  logic [31:0] read_data,
     output logic        read_consume,
     output logic [15:0] consume_address
@@ -67,7 +66,7 @@ module host_spi_slave (
     logic [4:0]  bit_count;
     logic [30:0] shift_in;
     logic [30:0] shift_out;
-    logic [15:0] address;
+    logic        advance;
     logic [31:0] shifted;
     logic        word_started;
 
@@ -81,10 +80,10 @@ module host_spi_slave (
             shift_in        <= '0;
             shift_out       <= '0;
             address         <= '0;
+            advance         <= 1'b0;
             word_started    <= 1'b0;
             miso            <= 1'b0;
             write_valid     <= 1'b0;
-            write_address   <= '0;
             write_data      <= '0;
             read_request    <= 1'b0;
             read_consume    <= 1'b0;
@@ -127,6 +126,7 @@ module host_spi_slave (
                             if (bit_count == 5'd15) begin
                                 bit_count <= '0;
                                 address   <= shifted[15:0];
+                                advance   <= 1'b0;
                                 if (reading) begin
                                     read_request <= 1'b1;
                                     state        <= STATE_DUMMY;
@@ -143,13 +143,19 @@ module host_spi_slave (
                                 word_started <= 1'b0;
                                 state        <= STATE_READ;
                             end
-                        STATE_WRITE:
+                        // The address moves on at the first bit of the next
+                        // word, so it names the written word until then.
+                        STATE_WRITE: begin
                             if (bit_count == 5'd31) begin
-                                write_valid   <= 1'b1;
-                                write_address <= address;
-                                write_data    <= shifted;
-                                address       <= address + 1'b1;
+                                write_valid <= 1'b1;
+                                write_data  <= shifted;
+                                advance     <= 1'b1;
                             end
+                            if (bit_count == 5'd0 && advance) begin
+                                address <= address + 1'b1;
+                                advance <= 1'b0;
+                            end
+                        end
                         // The first data bit clocked marks the word as read, and
                         // the address moves on to fetch the next word ahead, so
                         // that MISO never waits.
@@ -177,8 +183,5 @@ module host_spi_slave (
                 end
             end
         end
-
-    // fetch address
-    assign read_address = address;
 
 endmodule

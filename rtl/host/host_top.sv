@@ -223,11 +223,10 @@ module host_top
     // ========================================================================
 
     logic        registers_ready;
+    logic [15:0] register_address;
     logic        write_valid;
-    logic [15:0] write_address;
     logic [31:0] write_data;
     logic        read_request;
-    logic [15:0] read_address;
     logic [31:0] read_data;
     logic        read_consume;
     logic [15:0] consume_address;
@@ -240,11 +239,10 @@ module host_top
         .mosi            (spi_mosi),
         .cs_n            (spi_cs_n),
         .miso            (spi_miso),
+        .address         (register_address),
         .write_valid     (write_valid),
-        .write_address   (write_address),
         .write_data      (write_data),
         .read_request    (read_request),
-        .read_address    (read_address),
         .read_data       (read_data),
         .read_consume    (read_consume),
         .consume_address (consume_address)
@@ -473,11 +471,10 @@ module host_top
         .clock              (clock),
         .reset              (reset),
         .ready              (registers_ready),
+        .register_address   (register_address),
         .write_valid        (write_valid),
-        .write_address      (write_address),
         .write_data         (write_data),
         .read_request       (read_request),
-        .read_address       (read_address),
         .read_data          (read_data),
         .read_consume       (read_consume),
         .consume_address    (consume_address),
