@@ -106,11 +106,6 @@ module host_reset_control #(
     logic [DOMAINS-1:0]   stands_for;
     logic [DOMAINS-1:0]   cause;
     logic [DOMAINS-1:0]   crossings_closed;
-    logic [CROSSINGS-1:0] frozen_both;
-    logic [CROSSINGS-1:0] cleared_both;
-    logic [CROSSINGS-1:0] active_both;
-    logic [CROSSINGS-1:0] close_wanted;
-    logic [CROSSINGS-1:0] clear_allowed;
 
     // A domain that lost its clock stays gated until its reset is asserted, so
     // it cannot count as running again before the reset, even if the clock
@@ -127,33 +122,83 @@ module host_reset_control #(
             cause[d]      = hold[d] || !clock_ok[d] || gated[d];
         end
 
-        for (int c = 0; c < CROSSINGS; c++) begin
-            frozen_both[c]   = 1'b1;
-            cleared_both[c]  = 1'b1;
-            active_both[c]   = 1'b1;
-            close_wanted[c]  = 1'b0;
-            clear_allowed[c] = 1'b1;
-            for (int side = 0; side < 2; side++) begin
-                if (!(view(c, side) == END_FROZEN || view(c, side) == END_CLEARED ||
-                      stands_for[end_domain(c, side)]))
-                    frozen_both[c] = 1'b0;
-                if (view(c, side) != END_CLEARED)
-                    cleared_both[c] = 1'b0;
-                if (!(view(c, side) == END_ACTIVE || stands_for[end_domain(c, side)]))
-                    active_both[c] = 1'b0;
-                if (closing[end_domain(c, side)])
-                    close_wanted[c] = 1'b1;
-                if (!runs[end_domain(c, side)])
-                    clear_allowed[c] = 1'b0;
-            end
-        end
-
         for (int d = 0; d < DOMAINS; d++) begin
             crossings_closed[d] = 1'b1;
             for (int c = 0; c < CROSSINGS; c++)
                 if ((end_domain(c, 0) == d || end_domain(c, 1) == d) && crossing_state[c] != CROSS_CLOSED)
                     crossings_closed[d] = 1'b0;
         end
+    end
+
+    // ========================================================================
+    // Crossing step
+    // ========================================================================
+
+    // One crossing takes a step a cycle, in turn, because the handshake with
+    // its ends lasts many cycles anyway. The crossing on turn, its end states
+    // and the flags of its two domains are picked through AND-OR trees, and
+    // one transition function serves all of them. Every condition below holds
+    // until the crossing acts on it, so none is missed between turns.
+    logic [CROSSINGS-1:0] cross_turn;
+    logic [2:0]           turn_state;
+    logic [1:0]           turn_view     [0:1];
+    logic [1:0]           turn_stands_for;
+    logic [1:0]           turn_closing;
+    logic [1:0]           turn_runs;
+    logic                 frozen_both;
+    logic                 cleared_both;
+    logic                 active_both;
+    logic                 close_wanted;
+    logic                 clear_allowed;
+    logic [2:0]           turn_next;
+
+    always_comb begin
+        turn_state      = '0;
+        turn_view[0]    = '0;
+        turn_view[1]    = '0;
+        turn_stands_for = '0;
+        turn_closing    = '0;
+        turn_runs       = '0;
+        for (int c = 0; c < CROSSINGS; c++)
+            if (cross_turn[c]) begin
+                turn_state = turn_state | crossing_state[c];
+                for (int side = 0; side < 2; side++) begin
+                    turn_view[side]       = turn_view[side] | view(c, side);
+                    turn_stands_for[side] = turn_stands_for[side] | stands_for[end_domain(c, side)];
+                    turn_closing[side]    = turn_closing[side] | closing[end_domain(c, side)];
+                    turn_runs[side]       = turn_runs[side] | runs[end_domain(c, side)];
+                end
+            end
+
+        // frozen and cleared are the two codes with the stopped bit set
+        frozen_both   = (turn_view[0][1] || turn_stands_for[0]) &&
+                        (turn_view[1][1] || turn_stands_for[1]);
+        cleared_both  = turn_view[0] == END_CLEARED && turn_view[1] == END_CLEARED;
+        active_both   = (turn_view[0] == END_ACTIVE || turn_stands_for[0]) &&
+                        (turn_view[1] == END_ACTIVE || turn_stands_for[1]);
+        close_wanted  = turn_closing != '0;
+        clear_allowed = turn_runs == 2'b11;
+
+        turn_next = turn_state;
+        case (turn_state)
+            CROSS_OPEN:
+                if (close_wanted)
+                    turn_next = CROSS_CLOSING;
+            CROSS_CLOSING:
+                if (frozen_both)
+                    turn_next = CROSS_CLOSED;
+            CROSS_CLOSED:
+                if (clear_allowed && !close_wanted)
+                    turn_next = CROSS_CLEARING;
+            CROSS_CLEARING:
+                if (close_wanted)
+                    turn_next = CROSS_CLOSED;
+                else if (cleared_both)
+                    turn_next = CROSS_OPENING;
+            default:
+                if (active_both)
+                    turn_next = CROSS_OPEN;
+        endcase
     end
 
     // ========================================================================
@@ -166,6 +211,7 @@ module host_reset_control #(
                 phase[d] <= PHASE_RESET;
             for (int c = 0; c < CROSSINGS; c++)
                 crossing_state[c] <= CROSS_CLOSED;
+            cross_turn    <= CROSSINGS'(1);
             reset_request <= '1;
             gated         <= '0;
         end else begin
@@ -200,26 +246,10 @@ module host_reset_control #(
                             phase[d] <= PHASE_RUN;
                 endcase
 
+            cross_turn <= {cross_turn[CROSSINGS-2:0], cross_turn[CROSSINGS-1]};
             for (int c = 0; c < CROSSINGS; c++)
-                case (crossing_state[c])
-                    CROSS_OPEN:
-                        if (close_wanted[c])
-                            crossing_state[c] <= CROSS_CLOSING;
-                    CROSS_CLOSING:
-                        if (frozen_both[c])
-                            crossing_state[c] <= CROSS_CLOSED;
-                    CROSS_CLOSED:
-                        if (clear_allowed[c] && !close_wanted[c])
-                            crossing_state[c] <= CROSS_CLEARING;
-                    CROSS_CLEARING:
-                        if (close_wanted[c])
-                            crossing_state[c] <= CROSS_CLOSED;
-                        else if (cleared_both[c])
-                            crossing_state[c] <= CROSS_OPENING;
-                    default:
-                        if (active_both[c])
-                            crossing_state[c] <= CROSS_OPEN;
-                endcase
+                if (cross_turn[c])
+                    crossing_state[c] <= turn_next;
         end
 
     // ========================================================================
