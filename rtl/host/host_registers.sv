@@ -1000,6 +1000,7 @@ module host_registers
     logic [PEAKS-1:0] sample_event, sample_pending;
     logic [PEAKS-1:0] fetch_event, fetch_pending;
     logic [PEAKS-1:0] consume_event, consume_pending;
+    logic [PEAKS-1:0] deliver_pending;
     logic [2:0]       peak_slot;
     logic             peak_clearing;
 
@@ -1018,18 +1019,18 @@ module host_registers
 
     // An event that meets the turn of its source is served at once. A sink
     // holds its sample for at least five cycles, so none is lost.
-    logic                 serve_sample, serve_fetch, serve_consume;
+    logic                 serve_sample, serve_fetch, serve_consume, serve_deliver;
     logic [PEAK_BITS-1:0] sample_value;
     logic [PEAK_BITS-1:0] since_value, peak_value;
     logic                 above_since, above_peak;
     logic                 since_write, peak_write;
     logic [PEAK_BITS-1:0] peak_write_data;
-    logic [PEAK_BITS-1:0] fetched_peak;
 
     always_comb begin
         serve_sample  = 1'b0;
         serve_fetch   = 1'b0;
         serve_consume = 1'b0;
+        serve_deliver = 1'b0;
         sample_value  = PEAK_BITS'(water_sample[WATER_BITS*peak_slot[1:0] +: WATER_BITS]);
         if (peak_slot == 3'(PEAKS - 1))
             sample_value = occupancy_peak;
@@ -1038,6 +1039,7 @@ module host_registers
                 serve_sample  = sample_pending[k] || sample_event[k];
                 serve_fetch   = fetch_pending[k] || fetch_event[k];
                 serve_consume = consume_pending[k] || consume_event[k];
+                serve_deliver = deliver_pending[k];
             end
         if (!serve_sample)
             sample_value = '0;
@@ -1053,7 +1055,6 @@ module host_registers
     assign since_write     = peak_clearing || serve_fetch || above_since;
     assign peak_write      = peak_clearing || serve_consume || above_peak;
     assign peak_write_data = serve_consume && !above_since ? since_value : sample_value;
-    assign fetched_peak    = above_peak ? sample_value : peak_value;
 
     always_ff @(posedge clock) begin
         if (since_write)
@@ -1071,6 +1072,7 @@ module host_registers
             sample_pending  <= '0;
             fetch_pending   <= '0;
             consume_pending <= '0;
+            deliver_pending <= '0;
         end else begin
             peak_slot <= peak_slot == 3'(PEAKS - 1) ? 3'd0 : peak_slot + 1'b1;
             if (peak_slot == 3'(PEAKS - 1))
@@ -1080,6 +1082,7 @@ module host_registers
                     sample_pending[k]  <= 1'b0;
                     fetch_pending[k]   <= 1'b0;
                     consume_pending[k] <= 1'b0;
+                    deliver_pending[k] <= serve_fetch;
                 end else begin
                     sample_pending[k]  <= sample_pending[k] || sample_event[k];
                     fetch_pending[k]   <= fetch_pending[k] || fetch_event[k];
@@ -1162,15 +1165,16 @@ module host_registers
             read_pending    <= read_request && ready;
             pending_kind    <= read_kind;
             pending_address <= read_address;
-            // a high water or peak comes from its turn in the peak memories
+            // A high water or peak is read at the next turn of its source
+            // after the fetch, when its memory word holds the fetched value.
             if (read_pending) begin
                 if (pending_kind == KIND_STAGED || pending_kind == KIND_COUNTER)
                     read_data <= forward_hit ? queue_data[forward_entry] : staging_read_data;
                 else if (!pending_peak)
                     read_data <= direct_data;
             end
-            if (serve_fetch)
-                read_data <= 32'(fetched_peak);
+            if (serve_deliver)
+                read_data <= 32'(peak_value);
         end
 
 endmodule
