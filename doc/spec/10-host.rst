@@ -212,7 +212,14 @@ enabled in IRQ_ENABLE is set, and released otherwise.
 FIFO_HIGH_WATER and BUS_OCCUPANCY_PEAK hold the largest sample since they were
 last read. The host keeps the largest sample since the last fetch beside each,
 and it becomes the register value when the fetched word is clocked out.
-BUS_OCCUPANCY and ALLOC_CYCLES hold the last sample.
+BUS_OCCUPANCY and ALLOC_CYCLES hold the last sample. The five pairs of values
+are kept in two distributed memories, and the host serves one of the five
+registers a cycle in turn, so a sample, a fetch or a clock-out takes effect
+within five host cycles. A sink keeps its sample until its next one, which
+comes at least five host cycles later, so no sample is lost. A fetched value
+is read from the memory at the next turn of its register, within ten host
+cycles of the fetch, long before its first bit is sent. These memories are cleared in the first five
+host cycles after every host reset.
 
 The six sampling handshakes of the host (four links, alloc and mem) share one
 tick every 64 host cycles. A sink that has its previous sample asks for the next
@@ -230,12 +237,17 @@ the four Gray bits for any step of 1 to 15 counts between two host samples. A
 only at power-on, because the host watches it while the domain is in reset. A
 clock is stopped after 8 ticks of 32 host cycles (at most 10.24 us) in which
 the low four Gray bits did not change, and present again after 8 ticks in which
-they changed every tick. LINK_CLOCK_RATE is the difference of the link count at
-the ends of two windows of 25,000 host cycles (1 ms), and is 100,000 for a
-100 MHz link clock. Link up is the synchronized alignment status of the link unit
-while its clock is present, and LINK_LOSSES counts each end of link up,
-including those caused by a reset of the link domain. PLL lock, alignment and
-PHY link up reach STATUS through two-stage synchronizers.
+they changed every tick. The probes take each tick in successive host cycles,
+probe p taking it p cycles after probe 0, so one timer update serves all six.
+Their timers are kept in distributed memory and cleared in the first tick after
+a host reset. LINK_CLOCK_RATE is the difference of the link count at the ends
+of two windows of 25,000 host cycles (1 ms), and is 100,000 for a
+100 MHz link clock. The four rates are kept in a distributed memory that only
+configuration sets, so after a host power-on alone a rate keeps its previous
+value until the first window ends. Link up is the synchronized alignment status
+of the link unit while its clock is present, and LINK_LOSSES counts each end of
+link up, including those caused by a reset of the link domain. PLL lock,
+alignment and PHY link up reach STATUS through two-stage synchronizers.
 
 10.7 Resets and crossings
 -------------------------
@@ -253,7 +265,11 @@ so a clock that comes back while the crossings close still leads to a reset.
 
 Each crossing between two unit domains has a state in the host (open, closing,
 closed, clearing, opening) and sends one request to both of its ends: run
-(00), freeze (10) or clear (11), as {hold, clear}. Each end
+(00), freeze (10) or clear (11), as {hold, clear}. The request is two bits of
+the state register itself. The crossings take their transitions in turn, one
+crossing a host cycle, so a crossing can take a step every 8 host cycles, which
+is short against the handshake with its ends. Every transition condition holds
+until the crossing acts on it. Each end
 (``host_crossing_end``) reports active (00), frozen (10) or cleared (11), as
 {stopped, cleared}, and starts cleared out of reset. Both directions cross in
 two-stage synchronizers and are taken only when two successive samples agree,

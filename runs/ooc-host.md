@@ -171,6 +171,119 @@ writes (218) and the write queue (111). These are multiplexers and compares
 whose width the register map sets, so a further cut needs a change of structure
 such as rate and sample values written into the staging memory.
 
+## Host unit area, third change
+
+The host unit was reduced a third time, with the register map and the ports of
+`host_top` unchanged. Two timings change inside the ports. The crossing
+requests now leave from the state registers, one host cycle earlier than
+before, and a crossing takes a step at most every 8 host cycles (specification,
+section 10.7). The table gives the out-of-context figures of
+`sh flow/ooc/host.sh` (grade 8 seed 1, and the host clock Fmax of every run),
+the figures of `synth_ecp5 -nowidelut` alone in that script (`host_stat.txt`),
+the unit in the whole-design synthesis (`python3 tools/flow.py synth` and
+`python3 tools/unit_resources.py`), and the whole device after the pack step of
+`tools/flow.py` (`nextpnr-ecp5 --pack-only`). Before is commit 0f37120, after
+is commit c2cf7d5.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| TRELLIS_COMB, out of context | 3,097 | 2,588 |
+| TRELLIS_FF, out of context | 2,369 | 2,154 |
+| TRELLIS_RAMW, out of context | 0 | 19 |
+| DP16KD | 2 | 2 |
+| LUT4, out of context | 2,447 | 2,106 |
+| CCU2C, out of context | 236 | 139 |
+| TRELLIS_DPR16X4, out of context | 0 | 19 |
+| LUT4, whole design | 2,578 | 2,224 |
+| CCU2C, whole design | 210 | 151 |
+| TRELLIS_DPR16X4, whole design | 0 | 19 |
+| LUT equivalent, whole design | 2,998 | 2,564 |
+| Flip-flops, whole design | 2,408 | 2,197 |
+| TRELLIS_COMB, whole device packed | 72,607 | 72,274 |
+| TRELLIS_RAMW, whole device packed | 917 | 936 |
+| Grade 8, seed 1 | 103.58 MHz | 104.01 MHz |
+| Grade 8, seed 2 | 104.72 MHz | 105.37 MHz |
+| Grade 7, seed 1 | 86.21 MHz | 90.52 MHz |
+| Grade 7, seed 2 | 91.79 MHz | 88.99 MHz |
+
+The goal was 1,000 TRELLIS_COMB fewer, and 509 were reached out of context.
+The whole device packs 333 TRELLIS_COMB fewer, because part of the
+out-of-context gain is carry chains of constant compares and their feed cells,
+which the whole-design flow never builds. Every run meets 33 MHz with the third
+of margin (44 MHz) on both grades. The worst path of
+grade 8 seed 1 still runs from the stream pick into the committed memory read
+address:
+
+    Info:      setup  0.17  9.61 Source registers.committed_memory.0.0.ADB9
+    Info: Max frequency for clock           'clock': 104.01 MHz (PASS at 33.00 MHz)
+
+Cause. Much of the unit was logic repeated for each of several users that are
+served far more slowly than the host clock allows. The four FIFO high waters and
+the bus occupancy peak each had two compares and their own update logic. The
+six presence detectors each had two timers. The eight crossings of the reset
+controller each had their own transition function. The four link rates sat in
+flip-flops behind a 4-to-1 multiplexer although the monitor writes them one a
+cycle. The counter sweep picked its slot through 32-way binary multiplexers,
+the commit copy computed its staging offset and committed word from the step
+number, and the read and write paths decoded two copies of one SPI address.
+
+Fix. The high waters and the peak keep their since and register values in two
+distributed memories and are served one a cycle in turn, so one pair of
+compares serves all five, and a fetched value is read from the memory at the
+next turn of its source. The presence probes take their ticks in successive
+cycles and keep their timers in distributed memory. The rates are written into
+a distributed memory that the read path addresses by channel. The crossings
+step in turn through one transition function fed by AND-OR trees, and their
+state encoding carries the request, so the 16 request flip-flops went. The
+sweep keeps its slot one-hot beside the binary number and selects the count,
+its valid bit and its resync flag through AND-OR trees. The copy walks the
+staging offset and the committed word in two counters. The SPI slave moves
+its address on at the first bit of the next word, so one address names both
+the written and the fetched word and the registers decode it once. The
+register decode and the budget refusal compare bit fields instead of ranges,
+which matters out of context only, where constant compares become carry chains.
+
+In a synthesis of `host_top` with `read_slang --keep-hierarchy` and the steps
+of `flow/synth.ys`, the modules changed as below (LUT equivalent is LUT4 + 2
+CCU2C + 2 TRELLIS_DPR16X4, as in `tools/unit_resources.py`).
+
+| Module | Before | After |
+| --- | --- | --- |
+| host_registers | 1,962 | 1,603 |
+| host_reset_control | 312 | 240 |
+| host_clock_monitor | 254 | 211 |
+| host_spi_slave | 140 | 126 |
+| host_top with all its modules | 3,015 | 2,527 |
+
+Note that nextpnr places a TRELLIS_DPR16X4 in four TRELLIS_COMB and two RAMW
+LUTs, so the 19 distributed memories take 114 LUT sites against the 38 LUT
+equivalents counted above. Each memory still replaced wider logic. Out of
+context, 68 more TRELLIS_COMB are carry feed cells of the 22 remaining chains,
+which the whole-design flow avoids with `flow/carry_map.v`.
+
+The ring check of `sh flow/ooc/host.sh` was run once on commit c2cf7d5. The
+pin check reported 105 pins and 0 errors, and the pack gave 3,397 TRELLIS_COMB,
+2,960 TRELLIS_FF and 19 TRELLIS_RAMW. Grade 8 met every clock (clk_25m
+95.86 MHz, clk_mem 135.39 MHz, clk_eth_tx 168.89 MHz). Grade 7 on seed 1
+failed on the mem stand-in of the wrapper, not on the host clock:
+
+    ERROR: Max frequency for clock                   '$glbnet$clk_mem': 117.70 MHz (FAIL at 125.00 MHz)
+
+Its worst path runs from the DQ output logic of `pcrd_io` across the top edge of
+the device, (78,2) to (32,2) to (10,6), with two routing hops of 2.62 ns and
+2.17 ns. The same wrapper
+built from commit 0f37120 meets 141.90 MHz on that seed, and the wrapper of
+c2cf7d5 placed with seeds 2 and 3 meets 145.01 MHz and 138.43 MHz with every
+clock met, so the failure follows the placement that the smaller host unit
+leaves, not a host path. The host clock reached 82.40 MHz there.
+
+Tried and undone: the high-water turn kept one-hot as well as binary (18 LUT
+equivalents more). The remaining logic is mostly multiplexers whose inputs the
+ports fix: ALLOC_CYCLES alone is a 4-to-1 choice of 32 bits (124), the counter
+sweep selects 224 input bits, and the four 18-bit probes with their Gray
+coding take 148. A further cut of the size asked for needs the far ends to
+send their values one at a time, which changes the ports of `host_top`.
+
 ## I/O ring check
 
 The first pack failed:
@@ -218,3 +331,10 @@ After the second area change the ring check and the crossing check were not run
 again. The change keeps every synchronizer and held bus of the host, but the
 event synchronizers now sit in one `host_synchronizer` in `host_top`. No hold
 analysis was printed for these runs either.
+
+After the third area change the whole test suite (`python3 -m pytest tests -m
+"not full" -q -p no:cacheprovider -n 4 --dist loadfile`) passed on commit
+c2cf7d5 with 562 tests, among them the host testbench, the top-level cases in
+Verilator and Icarus with the `registers` case, the reset cases and the
+crossing check. The ring check failed on grade 7 seed 1 as described above. No
+hold analysis was printed, and the full-length runs were not made.
