@@ -20,11 +20,10 @@ module host_registers
     output logic                        ready,
 
     // SPI side
+    input  logic [15:0]                 register_address,
     input  logic                        write_valid,
-    input  logic [15:0]                 write_address,
     input  logic [31:0]                 write_data,
     input  logic                        read_request,
-    input  logic [15:0]                 read_address,
     output logic [31:0]                 read_data,
     input  logic                        read_consume,
     input  logic [15:0]                 consume_address,
@@ -49,7 +48,8 @@ module host_registers
     input  logic [OCCUPANCY_BITS-1:0]   occupancy_last,
     input  logic [OCCUPANCY_BITS-1:0]   occupancy_peak,
     input  logic [4*32-1:0]             alloc_cycles,
-    input  logic [4*RATE_BITS-1:0]      link_clock_rate,
+    output logic [1:0]                  rate_select,
+    input  logic [RATE_BITS-1:0]        link_clock_rate,
 
     // status
     input  logic                        pll_locked,
@@ -71,10 +71,16 @@ module host_registers
 
     localparam logic [DOMAINS:0] DOMAIN_RESET_INIT = 1 << PHY_RESET_BIT;
 
+    // The SPI slave names the written and the fetched word on one address,
+    // so both decode from the same bus.
+    logic [15:0] write_address;
+    logic [15:0] read_address;
+    assign write_address = register_address;
+    assign read_address  = register_address;
+
     localparam int SETS         = 5;
     localparam int PORT_SET     = 4;
     localparam int QUEUE_DEPTH  = 2;
-    localparam int CHANNEL_COPY = 89;
     localparam int PORT_COPY    = 6;
     localparam int CHANNEL_SET_WORDS = 57;
 
@@ -159,29 +165,17 @@ module host_registers
         endcase
     endfunction
 
-    // staging offset and committed word of copy step i of a channel set
+    // staging offset of the word packed into committed word i of a channel set
     function automatic logic [6:0] copy_offset(input logic [6:0] step);
         // offsets 0x10 to 0x66 follow each other, 14 above their step
         return step < 7'd2 ? step : step + 7'd14;
     endfunction
 
-    function automatic logic [5:0] copy_word(input logic [6:0] step);
-        if (step < 7'd18)
-            return step[5:0];
-        else if (step < 7'd82)
-            return 6'd18 + 6'((step - 7'd18) >> 1);
-        return step[5:0] - 6'd32;
-    endfunction
-
-    function automatic logic copy_paired(input logic [6:0] step);
-        return step >= 7'd18 && step < 7'd82;
-    endfunction
-
-    function automatic logic [2:0] set_of(input logic [8:0] address);
-        if (address[8:7] == 2'd0 && address[6:0] >= PORT_STAGING &&
-            address[6:0] < PORT_STAGING + 7'd6)
+    // port staging words, 0x68 to 0x6D of channel 0, by their word pair
+    function automatic logic [2:0] set_of(input logic [8:1] pair);
+        if (pair[8:7] == 2'd0 && pair[6:3] == PORT_STAGING[6:3] && pair[2:1] != 2'b11)
             return 3'd4;
-        return {1'b0, address[8:7]};
+        return {1'b0, pair[8:7]};
     endfunction
 
     // packed committed default, bank 0
@@ -282,7 +276,11 @@ module host_registers
     function automatic logic [3:0] decode_kind(input logic [15:0] address);
         logic [3:0] kind;
         logic [7:0] offset;
+        logic       channel_page;
         offset = address[7:0];
+        // pages 1 to 4
+        channel_page = address[15:11] == 5'd0 && address[10:8] != 3'd0 &&
+                       (address[10:8] == 3'd4 || !address[10]);
         kind = KIND_NONE;
         if (address[15:8] == 8'd0) begin
             case (address)
@@ -296,19 +294,20 @@ module host_registers
                                                          kind = KIND_STAGED;
                 default:                                 kind = KIND_NONE;
             endcase
-        end else if (address[15:8] >= 8'd1 && address[15:8] <= 8'd4) begin
+        end else if (channel_page) begin
             if (!offset[7])
                 kind = staged_offset(offset[6:0]) ? KIND_STAGED : KIND_NONE;
-            else if (offset <= OFFSET_LINK_LOSSES || offset == OFFSET_DEADLINE_MISSES)
-                kind = KIND_COUNTER;
-            else if (offset == OFFSET_FIFO_HIGH_WATER)
-                kind = KIND_WATER;
-            else if (offset == OFFSET_ALLOC_CYCLES)
-                kind = KIND_ALLOC;
-            else if (offset == OFFSET_LINK_CLOCK_RATE)
-                kind = KIND_RATE;
-            else if (offset == OFFSET_CHANNEL_STATUS)
-                kind = KIND_CHANNEL_STATUS;
+            else
+                case (offset)
+                    OFFSET_FRAMES_SENT, OFFSET_FRAMES_DROPPED, OFFSET_CRC_ERRORS,
+                    OFFSET_CODE_ERRORS, OFFSET_RECORD_ERRORS, OFFSET_LOSSY_RAISES,
+                    OFFSET_LINK_LOSSES, OFFSET_DEADLINE_MISSES: kind = KIND_COUNTER;
+                    OFFSET_FIFO_HIGH_WATER:                     kind = KIND_WATER;
+                    OFFSET_ALLOC_CYCLES:                        kind = KIND_ALLOC;
+                    OFFSET_LINK_CLOCK_RATE:                     kind = KIND_RATE;
+                    OFFSET_CHANNEL_STATUS:                      kind = KIND_CHANNEL_STATUS;
+                    default:                                    kind = KIND_NONE;
+                endcase
         end
         return kind;
     endfunction
@@ -344,8 +343,9 @@ module host_registers
         offset = address[7:0];
         if (address[15:8] == 8'd0)
             return 1'b0;
+        // MIN_BUDGET fits in the low five bits
         if (offset[7:4] == OFFSET_BUDGET[7:4])
-            return data < MIN_BUDGET;
+            return data[31:5] == '0 && data[4:0] < MIN_BUDGET[4:0];
         if (offset == OFFSET_CONTROL)
             return data[8:4] == 5'd0 || data[8:4] > 5'(MAX_LAYERS) ||
                    data[14:12] > 3'(MAX_PROGRESSION);
@@ -421,7 +421,7 @@ module host_registers
     assign head_kind    = queue_kind[queue_head];
     assign head_address = queue_address[queue_head];
     assign head_data    = queue_data[queue_head];
-    assign head_set     = set_of(head_address);
+    assign head_set     = set_of(head_address[8:1]);
 
     // ========================================================================
     // Commit copy
@@ -434,11 +434,14 @@ module host_registers
     logic            copying;
     logic [2:0]      copy_set;
     logic            copy_bank;
-    logic [6:0]      copy_step;
+    logic [6:0]      copy_step_offset;
+    logic [5:0]      copy_step_word;
+    logic            copy_issued;
     logic            copy_issue;
     logic            copy_issue_grant;
     logic            copy_return;
-    logic [6:0]      copy_return_step;
+    logic [6:0]      copy_return_offset;
+    logic [5:0]      copy_return_word;
     logic            copy_enable_bit;
     logic            copy_finish;
     logic [3:0]      refused;
@@ -461,17 +464,14 @@ module host_registers
             next_copy_set = head_set;
     end
 
-    logic [6:0] copy_length;
-    assign copy_length = copy_set == 3'(PORT_SET) ? 7'(PORT_COPY) : 7'(CHANNEL_COPY);
-
+    // The copy walks the staging offsets and the committed words side by
+    // side. The port set is set 4, so its low set bits name channel 0.
+    logic [6:0] copy_last_offset;
     logic [8:0] copy_read_address;
-    always_comb
-        if (copy_set == 3'(PORT_SET))
-            copy_read_address = {2'd0, PORT_STAGING + copy_step};
-        else
-            copy_read_address = {copy_set[1:0], copy_offset(copy_step)};
-
-    assign copy_issue = copying && copy_step != copy_length;
+    assign copy_last_offset  = copy_set == 3'(PORT_SET) ? PORT_STAGING + 7'(PORT_COPY - 1) :
+                                                          OFFSET_IP_FIELDS[6:0];
+    assign copy_read_address = {copy_set[1:0], copy_step_offset};
+    assign copy_issue        = copying && !copy_issued;
 
     // ========================================================================
     // Counter sweep
@@ -486,6 +486,7 @@ module host_registers
 
     logic [2:0]            sweep_state;
     logic [4:0]            sweep_slot;
+    logic [31:0]           sweep_turn;
     logic [COUNT_BITS-1:0] sweep_value;
     logic                  sweep_value_valid;
     logic [31:0]           sweep_count;
@@ -625,28 +626,42 @@ module host_registers
             active_bank      <= '0;
             copying          <= 1'b0;
             copy_set         <= '0;
-            copy_bank        <= 1'b0;
-            copy_step        <= '0;
-            copy_return      <= 1'b0;
-            copy_return_step <= '0;
+            copy_bank          <= 1'b0;
+            copy_step_offset   <= '0;
+            copy_step_word     <= '0;
+            copy_issued        <= 1'b0;
+            copy_return        <= 1'b0;
+            copy_return_offset <= '0;
+            copy_return_word   <= '0;
             copy_enable_bit  <= 1'b0;
             committed_enable <= '0;
             refused          <= '0;
         end else begin
-            copy_return      <= copy_issue_grant;
-            copy_return_step <= copy_step;
+            copy_return        <= copy_issue_grant;
+            copy_return_offset <= copy_step_offset;
+            copy_return_word   <= copy_step_word;
 
-            if (copy_issue_grant)
-                copy_step <= copy_step + 1'b1;
-
-            if (!copying && pending != '0) begin
-                copying   <= 1'b1;
-                copy_set  <= next_copy_set;
-                copy_bank <= copy_target;
-                copy_step <= '0;
+            // after offset 0x01 the walk goes on at 0x10
+            if (copy_issue_grant) begin
+                if (copy_step_offset == copy_last_offset)
+                    copy_issued <= 1'b1;
+                copy_step_offset <= copy_step_offset == 7'd1 ? OFFSET_BUDGET[6:0] :
+                                                               copy_step_offset + 1'b1;
+                // weights and SPQCD values, 0x20 to 0x5F, are packed two a word
+                if (!(copy_step_offset[6] ^ copy_step_offset[5]) || copy_step_offset[0])
+                    copy_step_word <= copy_step_word + 1'b1;
             end
 
-            if (copy_return && copy_return_step == 7'd0)
+            if (!copying && pending != '0) begin
+                copying          <= 1'b1;
+                copy_set         <= next_copy_set;
+                copy_bank        <= copy_target;
+                copy_issued      <= 1'b0;
+                copy_step_offset <= next_copy_set == 3'(PORT_SET) ? PORT_STAGING : 7'd0;
+                copy_step_word   <= next_copy_set == 3'(PORT_SET) ? PORT_COMMITTED : 6'd0;
+            end
+
+            if (copy_return && copy_return_offset == 7'd0)
                 copy_enable_bit <= staging_read_data[0];
 
             if (copy_finish) begin
@@ -669,7 +684,7 @@ module host_registers
                 refused[head_data[1:0]] <= 1'b1;
         end
 
-    assign copy_finish = copying && copy_return && copy_return_step == copy_length - 7'd1;
+    assign copy_finish = copying && copy_return && copy_return_offset == copy_last_offset;
 
     // A halfword pair is written one half a step, into the bank that no
     // snapshot holds, so the half-written word is never sent.
@@ -678,16 +693,11 @@ module host_registers
         committed_write_address = '0;
         committed_write_data    = staging_read_data;
         if (copy_return) begin
-            if (copy_set == 3'(PORT_SET)) begin
-                committed_write         = 2'b11;
-                committed_write_address = {2'd0, copy_bank, PORT_COMMITTED + 6'(copy_return_step)};
-            end else begin
-                committed_write         = 2'b11;
-                committed_write_address = {copy_set[1:0], copy_bank, copy_word(copy_return_step)};
-                if (copy_paired(copy_return_step)) begin
-                    committed_write      = copy_return_step[0] ? 2'b10 : 2'b01;
-                    committed_write_data = {2{staging_read_data[15:0]}};
-                end
+            committed_write         = 2'b11;
+            committed_write_address = {copy_set[1:0], copy_bank, copy_return_word};
+            if ((copy_return_offset[6] ^ copy_return_offset[5])) begin
+                committed_write      = copy_return_offset[0] ? 2'b10 : 2'b01;
+                committed_write_data = {2{staging_read_data[15:0]}};
             end
         end
     end
@@ -839,10 +849,19 @@ module host_registers
             else
                 count_array[k] = count_value[COUNT_BITS*k +: COUNT_BITS];
 
-    // Gray event counts are taken to binary after the slot multiplexer, once.
+    // The slot is also kept one-hot (sweep_turn), which selects the count,
+    // its valid bit and its resync flag through AND-OR trees, cheaper than
+    // a 32-way binary multiplexer. Gray event counts are taken to binary
+    // after the selection, once.
     logic [COUNT_BITS-1:0] slot_value;
+    logic                  slot_valid;
+    logic                  slot_resync;
     always_comb begin
-        slot_value = count_array[sweep_slot];
+        slot_value = '0;
+        for (int k = 0; k < 32; k++)
+            slot_value = slot_value | (count_array[k] & {COUNT_BITS{sweep_turn[k]}});
+        slot_valid  = (count_valid & sweep_turn) != '0;
+        slot_resync = (resync_needed & sweep_turn) != '0;
         if (GRAY_SLOTS[sweep_slot])
             for (int i = EVENT_BITS - 2; i >= 0; i--)
                 slot_value[i] = slot_value[i+1] ^ slot_value[i];
@@ -856,6 +875,7 @@ module host_registers
         if (reset) begin
             sweep_state       <= SWEEP_READ_COUNT;
             sweep_slot        <= '0;
+            sweep_turn        <= 32'd1;
             sweep_value       <= '0;
             sweep_value_valid <= 1'b0;
             sweep_count       <= '0;
@@ -873,8 +893,8 @@ module host_registers
                 SWEEP_READ_COUNT:
                     if (sweep_read_grant) begin
                         sweep_value       <= slot_value;
-                        sweep_value_valid <= count_valid[sweep_slot];
-                        sweep_resync      <= resync_needed[sweep_slot];
+                        sweep_value_valid <= slot_valid;
+                        sweep_resync      <= slot_resync;
                         sweep_cleared     <= clear_write && clear_address == sweep_count_address;
                         sweep_state       <= SWEEP_READ_PREVIOUS;
                     end
@@ -898,9 +918,11 @@ module host_registers
                     end
                 SWEEP_WRITE_PREVIOUS:
                     if (sweep_write_grant) begin
-                        if (sweep_value_valid)
-                            resync_needed[sweep_slot] <= !count_valid[sweep_slot];
+                        for (int k = 0; k < 32; k++)
+                            if (sweep_value_valid && sweep_turn[k])
+                                resync_needed[k] <= !count_valid[k];
                         sweep_slot  <= sweep_slot + 1'b1;
+                        sweep_turn  <= {sweep_turn[30:0], sweep_turn[31]};
                         sweep_state <= SWEEP_READ_COUNT;
                     end
                 default: sweep_state <= SWEEP_READ_COUNT;
@@ -911,14 +933,10 @@ module host_registers
     // Global registers
     // ========================================================================
 
-    logic [11:0]              irq_status;
-    logic [11:0]              irq_enable;
-    logic [11:0]              irq_set;
-    logic [WATER_BITS-1:0]    water_max     [0:3];
-    logic [WATER_BITS-1:0]    water_since   [0:3];
+    logic [11:0]               irq_status;
+    logic [11:0]               irq_enable;
+    logic [11:0]               irq_set;
     logic [OCCUPANCY_BITS-1:0] occupancy_value;
-    logic [OCCUPANCY_BITS-1:0] occupancy_max;
-    logic [OCCUPANCY_BITS-1:0] occupancy_since;
 
     always_comb begin
         irq_set = '0;
@@ -931,35 +949,6 @@ module host_registers
             endcase
     end
 
-    logic consume_water, consume_peak;
-    logic fetch_water, fetch_peak;
-    assign consume_water = read_consume && consume_address[7:0] == OFFSET_FIFO_HIGH_WATER &&
-                           consume_address[15:8] >= 8'd1 && consume_address[15:8] <= 8'd4;
-    assign consume_peak  = read_consume && consume_address == REG_BUS_OCCUPANCY_PEAK;
-    assign fetch_water   = read_request && read_kind == KIND_WATER;
-    assign fetch_peak    = read_request && read_address == REG_BUS_OCCUPANCY_PEAK;
-
-    // The largest sample since the last fetch becomes the register value
-    // when the fetched word is clocked out, so no sample is lost to a fetch
-    // that the host never reads. A word is clocked out in the cycle the next
-    // one is fetched, so a fetch and a clock-out never meet on one register,
-    // and each sample is compared with the stored values only.
-    logic [WATER_BITS-1:0] water_sample_array [0:3];
-    logic [3:0]            water_above_since;
-    logic [3:0]            water_above_max;
-    logic                  occupancy_above_since;
-    logic                  occupancy_above_max;
-
-    always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            water_sample_array[c] = water_sample[WATER_BITS*c +: WATER_BITS];
-            water_above_since[c]  = water_strobe[c] && water_since[c] < water_sample_array[c];
-            water_above_max[c]    = water_strobe[c] && water_max[c] < water_sample_array[c];
-        end
-        occupancy_above_since = occupancy_strobe && occupancy_since < occupancy_peak;
-        occupancy_above_max   = occupancy_strobe && occupancy_max < occupancy_peak;
-    end
-
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             domain_reset    <= DOMAIN_RESET_INIT;
@@ -968,12 +957,6 @@ module host_registers
             mdio_start      <= 1'b0;
             mdio_command    <= '0;
             occupancy_value <= '0;
-            occupancy_max   <= '0;
-            occupancy_since <= '0;
-            for (int c = 0; c < 4; c++) begin
-                water_max[c]   <= '0;
-                water_since[c] <= '0;
-            end
         end else begin
             mdio_start <= 1'b0;
 
@@ -993,34 +976,119 @@ module host_registers
                 end
             end
 
-            // highest sample since the last read that clocked out a bit
-            for (int c = 0; c < 4; c++) begin
-                if (fetch_water && channel_of(read_address[9:8]) == 2'(c))
-                    water_since[c] <= water_strobe[c] ? water_sample_array[c] : '0;
-                else if (water_above_since[c])
-                    water_since[c] <= water_sample_array[c];
-
-                if (consume_water && channel_of(consume_address[9:8]) == 2'(c))
-                    water_max[c] <= water_above_since[c] ? water_sample_array[c] : water_since[c];
-                else if (water_above_max[c])
-                    water_max[c] <= water_sample_array[c];
-            end
-
-            if (fetch_peak)
-                occupancy_since <= occupancy_strobe ? occupancy_peak : '0;
-            else if (occupancy_above_since)
-                occupancy_since <= occupancy_peak;
-
-            if (consume_peak)
-                occupancy_max <= occupancy_above_since ? occupancy_peak : occupancy_since;
-            else if (occupancy_above_max)
-                occupancy_max <= occupancy_peak;
-
             if (occupancy_strobe)
                 occupancy_value <= occupancy_last;
         end
 
     assign irq = (irq_status & irq_enable) != '0;
+
+    // ========================================================================
+    // High water and peak
+    // ========================================================================
+
+    // FIFO_HIGH_WATER of the four channels and BUS_OCCUPANCY_PEAK each keep
+    // the largest sample since the last fetch (since) and the register value
+    // (peak). Both live in distributed memory, and one source is served a
+    // cycle in turn, so that one pair of compares serves all five.
+    localparam int PEAKS      = 5;
+    localparam int PEAK_BITS  = OCCUPANCY_BITS;
+    localparam int PEAK_SLOTS = 8;
+
+    logic [PEAK_BITS-1:0] since_memory [0:PEAK_SLOTS-1];
+    logic [PEAK_BITS-1:0] peak_memory  [0:PEAK_SLOTS-1];
+
+    logic [PEAKS-1:0] sample_event, sample_pending;
+    logic [PEAKS-1:0] fetch_event, fetch_pending;
+    logic [PEAKS-1:0] consume_event, consume_pending;
+    logic [PEAKS-1:0] deliver_pending;
+    logic [2:0]       peak_slot;
+    logic             peak_clearing;
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            fetch_event[c]   = read_request && read_kind == KIND_WATER &&
+                               channel_of(read_address[9:8]) == 2'(c);
+            consume_event[c] = read_consume && consume_address[15:8] == 8'(c + 1) &&
+                               consume_address[7:0] == OFFSET_FIFO_HIGH_WATER;
+        end
+        fetch_event[4]   = read_request && read_address == REG_BUS_OCCUPANCY_PEAK;
+        consume_event[4] = read_consume && consume_address == REG_BUS_OCCUPANCY_PEAK;
+    end
+
+    assign sample_event = {occupancy_strobe, water_strobe};
+
+    // An event that meets the turn of its source is served at once. A sink
+    // holds its sample for at least five cycles, so none is lost.
+    logic                 serve_sample, serve_fetch, serve_consume, serve_deliver;
+    logic [PEAK_BITS-1:0] sample_value;
+    logic [PEAK_BITS-1:0] since_value, peak_value;
+    logic                 above_since, above_peak;
+    logic                 since_write, peak_write;
+    logic [PEAK_BITS-1:0] peak_write_data;
+
+    always_comb begin
+        serve_sample  = 1'b0;
+        serve_fetch   = 1'b0;
+        serve_consume = 1'b0;
+        serve_deliver = 1'b0;
+        sample_value  = PEAK_BITS'(water_sample[WATER_BITS*peak_slot[1:0] +: WATER_BITS]);
+        if (peak_slot == 3'(PEAKS - 1))
+            sample_value = occupancy_peak;
+        for (int k = 0; k < PEAKS; k++)
+            if (peak_slot == 3'(k) && !peak_clearing) begin
+                serve_sample  = sample_pending[k] || sample_event[k];
+                serve_fetch   = fetch_pending[k] || fetch_event[k];
+                serve_consume = consume_pending[k] || consume_event[k];
+                serve_deliver = deliver_pending[k];
+            end
+        if (!serve_sample)
+            sample_value = '0;
+    end
+
+    assign since_value = since_memory[peak_slot];
+    assign peak_value  = peak_memory[peak_slot];
+    assign above_since = since_value < sample_value;
+    assign above_peak  = peak_value < sample_value;
+
+    // A fetch restarts since from the sample of its own cycle, and a
+    // clock-out makes since the register value.
+    assign since_write     = peak_clearing || serve_fetch || above_since;
+    assign peak_write      = peak_clearing || serve_consume || above_peak;
+    assign peak_write_data = serve_consume && !above_since ? since_value : sample_value;
+
+    always_ff @(posedge clock) begin
+        if (since_write)
+            since_memory[peak_slot] <= sample_value;
+        if (peak_write)
+            peak_memory[peak_slot] <= peak_write_data;
+    end
+
+    // The memories are cleared in the first turn after reset, which ends
+    // before the first sample or fetch can arrive.
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            peak_slot       <= '0;
+            peak_clearing   <= 1'b1;
+            sample_pending  <= '0;
+            fetch_pending   <= '0;
+            consume_pending <= '0;
+            deliver_pending <= '0;
+        end else begin
+            peak_slot <= peak_slot == 3'(PEAKS - 1) ? 3'd0 : peak_slot + 1'b1;
+            if (peak_slot == 3'(PEAKS - 1))
+                peak_clearing <= 1'b0;
+            for (int k = 0; k < PEAKS; k++)
+                if (peak_slot == 3'(k) && !peak_clearing) begin
+                    sample_pending[k]  <= 1'b0;
+                    fetch_pending[k]   <= 1'b0;
+                    consume_pending[k] <= 1'b0;
+                    deliver_pending[k] <= serve_fetch;
+                end else begin
+                    sample_pending[k]  <= sample_pending[k] || sample_event[k];
+                    fetch_pending[k]   <= fetch_pending[k] || fetch_event[k];
+                    consume_pending[k] <= consume_pending[k] || consume_event[k];
+                end
+        end
 
     // ========================================================================
     // Read path
@@ -1049,16 +1117,16 @@ module host_registers
                 end
         end
 
-    logic [31:0]          alloc_array [0:3];
-    logic [RATE_BITS-1:0] rate_array  [0:3];
+    logic [31:0] alloc_array [0:3];
     always_comb
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c < 4; c++)
             alloc_array[c] = alloc_cycles[32*c +: 32];
-            rate_array[c]  = link_clock_rate[RATE_BITS*c +: RATE_BITS];
-        end
 
     logic [1:0] pending_channel;
+    logic       pending_peak;
     assign pending_channel = channel_of(pending_address[9:8]);
+    assign pending_peak    = pending_kind == KIND_WATER || pending_address == REG_BUS_OCCUPANCY_PEAK;
+    assign rate_select     = pending_channel;
 
     always_comb begin
         direct_data = 32'd0;
@@ -1074,14 +1142,12 @@ module host_registers
                     REG_IRQ_STATUS[3:0]:         direct_data = 32'(irq_status);
                     REG_IRQ_ENABLE[3:0]:         direct_data = 32'(irq_enable);
                     REG_BUS_OCCUPANCY[3:0]:      direct_data = 32'(occupancy_value);
-                    REG_BUS_OCCUPANCY_PEAK[3:0]: direct_data = 32'(occupancy_max);
                     REG_MDIO_COMMAND[3:0]:       direct_data = mdio_command;
                     REG_MDIO_DATA[3:0]:          direct_data = {15'd0, mdio_busy, mdio_read_data};
                     default:                     direct_data = 32'd0;
                 endcase
-            KIND_WATER:          direct_data = 32'(water_max[pending_channel]);
             KIND_ALLOC:          direct_data = alloc_array[pending_channel];
-            KIND_RATE:           direct_data = 32'(rate_array[pending_channel]);
+            KIND_RATE:           direct_data = 32'(link_clock_rate);
             KIND_CHANNEL_STATUS: direct_data = {29'd0, refused[pending_channel],
                                                 link_running[pending_channel],
                                                 link_aligned[pending_channel]};
@@ -1099,12 +1165,16 @@ module host_registers
             read_pending    <= read_request && ready;
             pending_kind    <= read_kind;
             pending_address <= read_address;
+            // A high water or peak is read at the next turn of its source
+            // after the fetch, when its memory word holds the fetched value.
             if (read_pending) begin
                 if (pending_kind == KIND_STAGED || pending_kind == KIND_COUNTER)
                     read_data <= forward_hit ? queue_data[forward_entry] : staging_read_data;
-                else
+                else if (!pending_peak)
                     read_data <= direct_data;
             end
+            if (serve_deliver)
+                read_data <= 32'(peak_value);
         end
 
 endmodule

@@ -113,7 +113,8 @@ module host_top
 
     logic [6*PROBE_BITS-1:0] probe_gray;
     logic [5:0]              clock_present;
-    logic [4*PROBE_BITS-1:0] link_rate;
+    logic [1:0]              rate_select;
+    logic [PROBE_BITS-1:0]   link_rate;
     logic [5:0]              probe_clock;
 
     assign probe_clock = {eth_rx_clock, link_clock};
@@ -146,11 +147,12 @@ module host_top
         .STOP_TICKS   (STOP_TICKS),
         .START_TICKS  (START_TICKS)
     ) monitor (
-        .clock      (clock),
-        .reset      (reset),
-        .probe_gray (probe_gray),
-        .present    (clock_present),
-        .rate       (link_rate)
+        .clock       (clock),
+        .reset       (reset),
+        .probe_gray  (probe_gray),
+        .present     (clock_present),
+        .rate_select (rate_select),
+        .rate        (link_rate)
     );
 
     // ========================================================================
@@ -221,11 +223,10 @@ module host_top
     // ========================================================================
 
     logic        registers_ready;
+    logic [15:0] register_address;
     logic        write_valid;
-    logic [15:0] write_address;
     logic [31:0] write_data;
     logic        read_request;
-    logic [15:0] read_address;
     logic [31:0] read_data;
     logic        read_consume;
     logic [15:0] consume_address;
@@ -238,11 +239,10 @@ module host_top
         .mosi            (spi_mosi),
         .cs_n            (spi_cs_n),
         .miso            (spi_miso),
+        .address         (register_address),
         .write_valid     (write_valid),
-        .write_address   (write_address),
         .write_data      (write_data),
         .read_request    (read_request),
-        .read_address    (read_address),
         .read_data       (read_data),
         .read_consume    (read_consume),
         .consume_address (consume_address)
@@ -471,11 +471,10 @@ module host_top
         .clock              (clock),
         .reset              (reset),
         .ready              (registers_ready),
+        .register_address   (register_address),
         .write_valid        (write_valid),
-        .write_address      (write_address),
         .write_data         (write_data),
         .read_request       (read_request),
-        .read_address       (read_address),
         .read_data          (read_data),
         .read_consume       (read_consume),
         .consume_address    (consume_address),
@@ -494,6 +493,7 @@ module host_top
         .occupancy_last     (mem_value[OCCUPANCY_BITS-1:0]),
         .occupancy_peak     (mem_value[OCCUPANCY_BITS +: OCCUPANCY_BITS]),
         .alloc_cycles       (alloc_value),
+        .rate_select        (rate_select),
         .link_clock_rate    (link_rate),
         .pll_locked         (pll_locked_sync),
         .link_aligned       (aligned_sync),
