@@ -151,8 +151,58 @@ def test_compare_unit_mapping_check_catches_swapped_bits():
     folder = BUILD / "compare-mapped-fault"
     netlist = mapped_netlist(folder)
     text = netlist.read_text()
-    assert ".A0(rise_new0[0])" in text
-    text = text.replace(".A0(rise_new0[0])", ".A0(rise_new0[1])", 1)
+    assert ".A0(rise_new[0])" in text
+    text = text.replace(".A0(rise_new[0])", ".A0(rise_new[1])", 1)
     netlist.write_text(text)
     text = run_mapped(folder, netlist)
     assert "FAIL compare_unit" in text, text
+
+
+# ----------------------------------------------------------------------------
+# Carry-chain select adders
+# ----------------------------------------------------------------------------
+# The synthesis branch of select_add instantiates CCU2C cells with a selection
+# folded into their INIT. Its netlist runs beside the RTL branch with the
+# CCU2C model that Yosys ships for simulation.
+
+def select_add_netlist(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = folder / "select_add_mapped.v"
+    script = (f"read_slang {ROOT / 'rtl/hull/compare_unit.sv'} {ROOT / 'tb/hull/select_add_tb.sv'} "
+              "--top select_add_set; hierarchy -top select_add_set; proc; flatten; opt; "
+              f"rename select_add_set select_add_set_mapped; write_verilog -noattr {netlist}")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return netlist
+
+
+def run_select_add(folder, netlist):
+    models = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                 check=True).stdout.strip()) / "ecp5"
+    binary = folder / "select_add_tb.vvp"
+    sources = [ROOT / "tb/hull/select_add_tb.sv", netlist, ROOT / "rtl/hull/compare_unit.sv",
+               models / "common_sim.vh", models / "ccu2c_sim.vh"]
+    result = subprocess.run(["iverilog", "-g2012", "-I", models, "-o", binary, "-s", "select_add_tb"]
+                            + sources, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=300)
+    return result.stdout
+
+
+def test_select_add_carry_mapping():
+    folder = BUILD / "select-add-mapped"
+    netlist = select_add_netlist(folder)
+    assert netlist.read_text().count("CCU2C #(") == 28 + 9 + 17
+    text = run_select_add(folder, netlist)
+    assert "PASS select_add" in text, text
+
+
+def test_select_add_check_catches_a_wrong_generate_term():
+    folder = BUILD / "select-add-fault"
+    netlist = select_add_netlist(folder)
+    text = netlist.read_text()
+    assert ".INIT1(16'h99c3)" in text
+    text = text.replace(".INIT1(16'h99c3)", ".INIT1(16'h99cc)", 1)
+    netlist.write_text(text)
+    text = run_select_add(folder, netlist)
+    assert "FAIL select_add" in text, text

@@ -2,55 +2,34 @@
 // compare_unit.sv : exact cross-multiplied hull compare, pipelined
 // ============================================================================
 
-// pops is high when rise_new * run_top >= rise_top * run_new, seven clocks
-// after the operands, and rises (rise_new is not zero, or rise_top with
-// EDGE_RISES) two clocks after them. Each 54 x 16 product is three 18 x 16
-// pieces, one MULT18X18D each, and the operand and product registers are the
-// ones inside the DSP block.
-module compare_unit #(
-  parameter bit EDGE_RISES = 1'b0
-) (
+// pops is high when rise_new * run_top >= rise_top * run_new, six clocks
+// after the operands, which come from registers. Each 54 x 16 product is
+// three 18 x 16 pieces, one MULT18X18D each, and the operand and product
+// registers are the ones inside the DSP block.
+module compare_unit (
   input  logic        clk,
   input  logic [53:0] rise_new,
   input  logic [15:0] run_top,
   input  logic [53:0] rise_top,
   input  logic [15:0] run_new,
-  output logic        rises,
   output logic        pops
 );
 
   // ------------------------------------------------------------------
-  // Stage 0 operands
-  // ------------------------------------------------------------------
-  logic [53:0] rise_new0, rise_top0;
-  logic [15:0] run_top0, run_new0;
-
-  always_ff @(posedge clk) begin
-    rise_new0 <= rise_new;
-    rise_top0 <= rise_top;
-    run_top0  <= run_top;
-    run_new0  <= run_new;
-  end
-
-  // the new point lies above the lower point of the pair, or the pair rises
-  always_ff @(posedge clk)
-    rises <= (EDGE_RISES ? rise_top0 : rise_new0) != 54'd0;
-
-  // ------------------------------------------------------------------
-  // Stages 1 and 2 products
+  // Stages 0 and 1 products
   // ------------------------------------------------------------------
   logic [33:0] left0, left1, left2;
   logic [33:0] right0, right1, right2;
 
-  dsp_product left_product0  (.clk(clk), .a(rise_new0[17:0]),  .b(run_top0), .p(left0));
-  dsp_product left_product1  (.clk(clk), .a(rise_new0[35:18]), .b(run_top0), .p(left1));
-  dsp_product left_product2  (.clk(clk), .a(rise_new0[53:36]), .b(run_top0), .p(left2));
-  dsp_product right_product0 (.clk(clk), .a(rise_top0[17:0]),  .b(run_new0), .p(right0));
-  dsp_product right_product1 (.clk(clk), .a(rise_top0[35:18]), .b(run_new0), .p(right1));
-  dsp_product right_product2 (.clk(clk), .a(rise_top0[53:36]), .b(run_new0), .p(right2));
+  dsp_product left_product0  (.clk(clk), .a(rise_new[17:0]),  .b(run_top), .p(left0));
+  dsp_product left_product1  (.clk(clk), .a(rise_new[35:18]), .b(run_top), .p(left1));
+  dsp_product left_product2  (.clk(clk), .a(rise_new[53:36]), .b(run_top), .p(left2));
+  dsp_product right_product0 (.clk(clk), .a(rise_top[17:0]),  .b(run_new), .p(right0));
+  dsp_product right_product1 (.clk(clk), .a(rise_top[35:18]), .b(run_new), .p(right1));
+  dsp_product right_product2 (.clk(clk), .a(rise_top[53:36]), .b(run_new), .p(right2));
 
   // ------------------------------------------------------------------
-  // Stage 3 piecewise differences
+  // Stage 2 piecewise differences
   // ------------------------------------------------------------------
   // The sign of d0 + d1 * 2^18 + d2 * 2^36 does not change when d0 is
   // shifted right by 18 (rounding down), because its low bits add less than
@@ -67,7 +46,7 @@ module compare_unit #(
   end
 
   // ------------------------------------------------------------------
-  // Stage 4 middle sum
+  // Stage 3 middle sum
   // ------------------------------------------------------------------
   logic signed [35:0] middle_sum;
   logic signed [34:0] high_part;
@@ -78,7 +57,7 @@ module compare_unit #(
   end
 
   // ------------------------------------------------------------------
-  // Stages 5 and 6 sign of the full difference
+  // Stages 4 and 5 sign of the full difference
   // ------------------------------------------------------------------
   logic signed [35:0] top_sum;
   logic               sign5;
@@ -153,6 +132,98 @@ module dsp_product (
 
 endmodule
 
+// ----------------------------------------------------------------------------
+// Adder with a 2-to-1 selection inside its carry chain
+// ----------------------------------------------------------------------------
+
+// sum = (select ? chosen : other) + plain + carry, where chosen and plain can
+// be inverted. The selection takes the spare inputs of the carry cells, so it
+// costs no LUT. The generate term of a half (the low nibble of its INIT) is
+// the propagate function at C = D = 0, where the selected operand is 0, so it
+// always equals the plain operand, which is the carry out whenever the
+// propagate term is 0.
+module select_add #(
+  parameter int WIDTH         = 8,
+  parameter bit INVERT_CHOSEN = 1'b0,
+  parameter bit INVERT_PLAIN  = 1'b0
+) (
+  input  logic             select,
+  input  logic [WIDTH-1:0] chosen,
+  input  logic [WIDTH-1:0] other,
+  input  logic [WIDTH-1:0] plain,
+  input  logic             carry,
+  output logic [WIDTH-1:0] sum
+);
+
+`ifdef SYNTHESIS
+
+  // half inputs A chosen, B plain, C other, D select
+  function automatic logic [15:0] half_init();
+    logic [15:0] table_bits;
+    for (int index = 0; index < 16; index++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(index);
+      table_bits[index] = (d ? (a ^ INVERT_CHOSEN) : c) ^ (b ^ INVERT_PLAIN);
+    end
+    return table_bits;
+  endfunction
+
+  // Half 0 feeds the carry input in, half 1 + i holds bit i.
+  localparam int CELLS = (WIDTH + 2) / 2;
+  localparam logic [15:0] DATA_INIT = half_init();
+  localparam logic [15:0] FEED_INIT = 16'h000A;
+
+  logic [2*CELLS-1:0] half_a, half_b, half_c, half_d, half_sum;
+  logic [CELLS:0]     chain;
+
+  assign chain[0] = 1'b0;
+
+  for (genvar half = 0; half < 2 * CELLS; half++) begin : halves
+    if (half == 0) begin : feed
+      assign half_a[half] = carry;
+      assign half_b[half] = carry;
+      assign half_c[half] = 1'b1;
+      assign half_d[half] = 1'b1;
+    end else if (half <= WIDTH) begin : data
+      assign half_a[half] = chosen[half-1];
+      assign half_b[half] = plain[half-1];
+      assign half_c[half] = other[half-1];
+      assign half_d[half] = select;
+      assign sum[half-1]  = half_sum[half];
+    end else begin : spare
+      assign half_a[half] = 1'b0;
+      assign half_b[half] = 1'b0;
+      assign half_c[half] = 1'b0;
+      assign half_d[half] = 1'b0;
+    end
+  end
+
+  for (genvar index = 0; index < CELLS; index++) begin : cells
+    CCU2C #(
+      .INIT0     (index == 0 ? FEED_INIT : DATA_INIT),
+      .INIT1     (DATA_INIT),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) carry_cell (
+      .CIN  (chain[index]),
+      .A0   (half_a[2*index]),   .B0 (half_b[2*index]),   .C0 (half_c[2*index]),   .D0 (half_d[2*index]),
+      .A1   (half_a[2*index+1]), .B1 (half_b[2*index+1]), .C1 (half_c[2*index+1]), .D1 (half_d[2*index+1]),
+      .S0   (half_sum[2*index]),
+      .S1   (half_sum[2*index+1]),
+      .COUT (chain[index+1])
+    );
+  end
+
+`else
+
+  logic [WIDTH-1:0] selected;
+  assign selected = select ? (chosen ^ {WIDTH{INVERT_CHOSEN}}) : other;
+  assign sum      = selected + (plain ^ {WIDTH{INVERT_PLAIN}}) + WIDTH'(carry);
+
+`endif
+
+endmodule
+
 `ifdef SYNTHESIS
 
 // ----------------------------------------------------------------------------
@@ -170,6 +241,21 @@ module MULT18X18D #(
   input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
   input  SIGNEDA, SIGNEDB, SOURCEA, SOURCEB, CLK0, CE0, RST0,
   output P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0
+);
+endmodule
+
+// ----------------------------------------------------------------------------
+// CCU2C interface
+// ----------------------------------------------------------------------------
+(* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0     = 16'h0000,
+  parameter [15:0] INIT1     = 16'h0000,
+  parameter        INJECT1_0 = "YES",
+  parameter        INJECT1_1 = "YES"
+) (
+  input  CIN, A0, B0, C0, D0, A1, B1, C1, D1,
+  output S0, S1, COUT
 );
 endmodule
 

@@ -69,7 +69,7 @@ module hull_builder (
     logic [1:0]  request_kind;
     logic [5:0]  request_position;
     logic        request_indirect;
-    logic [3:0]  greater;
+    logic        greater;
   } control_t;
 
   // points of a block context, P and the four cached stack points
@@ -402,38 +402,34 @@ module hull_builder (
   end
 
   // stage 0: compare operands
-  logic [53:0] rise_new0, rise_new1, rise_new2;
-  logic [15:0] run_new0, run_new1, run_new2;
+  logic [53:0] rise_new01, rise_new2;
+  logic [15:0] run_new01, run_new2;
   logic [53:0] rise_top0, rise_top1, rise_top2;
   logic [15:0] run_top0, run_top1, run_top2;
   logic        pops0, pops1, pops2;
 
-  // The operand registers sit inside the compare units. Unit 1 measures P
-  // from the upper point of its pair, which gives the same cross product,
-  // so it shares the difference to cached point 1 with unit 0.
-  always_comb begin
-    rise_new0 = points0.p.distortion - points0.cache1.distortion;
-    rise_new1 = rise_new0;
-    rise_new2 = points0.p.distortion - points0.cache3.distortion;
-    run_new0  = points0.p.length - points0.cache1.length;
-    run_new1  = run_new0;
-    run_new2  = points0.p.length - points0.cache3.length;
-    rise_top0 = points0.cache0.distortion - points0.cache1.distortion;
-    rise_top1 = points0.cache1.distortion - points0.cache2.distortion;
-    rise_top2 = points0.cache2.distortion - points0.cache3.distortion;
-    run_top0  = points0.cache0.length - points0.cache1.length;
-    run_top1  = points0.cache1.length - points0.cache2.length;
-    run_top2  = points0.cache2.length - points0.cache3.length;
+  // Unit 1 measures P from the upper point of its pair, which gives the
+  // same cross product, so units 0 and 1 share the difference from P to
+  // cached point 1 and its register.
+  always_ff @(posedge clk) begin
+    rise_new01 <= points0.p.distortion - points0.cache1.distortion;
+    rise_new2  <= points0.p.distortion - points0.cache3.distortion;
+    run_new01  <= points0.p.length - points0.cache1.length;
+    run_new2   <= points0.p.length - points0.cache3.length;
+    rise_top0  <= points0.cache0.distortion - points0.cache1.distortion;
+    rise_top1  <= points0.cache1.distortion - points0.cache2.distortion;
+    rise_top2  <= points0.cache2.distortion - points0.cache3.distortion;
+    run_top0   <= points0.cache0.length - points0.cache1.length;
+    run_top1   <= points0.cache1.length - points0.cache2.length;
+    run_top2   <= points0.cache2.length - points0.cache3.length;
   end
 
-  logic rises0, rises1, rises2;
-
-  compare_unit unit0 (.clk(clk), .rise_new(rise_new0), .run_top(run_top0),
-                      .rise_top(rise_top0), .run_new(run_new0), .rises(rises0), .pops(pops0));
-  compare_unit #(.EDGE_RISES(1)) unit1 (.clk(clk), .rise_new(rise_new1), .run_top(run_top1),
-                      .rise_top(rise_top1), .run_new(run_new1), .rises(rises1), .pops(pops1));
+  compare_unit unit0 (.clk(clk), .rise_new(rise_new01), .run_top(run_top0),
+                      .rise_top(rise_top0), .run_new(run_new01), .pops(pops0));
+  compare_unit unit1 (.clk(clk), .rise_new(rise_new01), .run_top(run_top1),
+                      .rise_top(rise_top1), .run_new(run_new01), .pops(pops1));
   compare_unit unit2 (.clk(clk), .rise_new(rise_new2), .run_top(run_top2),
-                      .rise_top(rise_top2), .run_new(run_new2), .rises(rises2), .pops(pops2));
+                      .rise_top(rise_top2), .run_new(run_new2), .pops(pops2));
 
   // stage 3: the read request decided in stage 9, so the point lands in
   // stage 9 of the same turn
@@ -453,10 +449,7 @@ module hull_builder (
   logic       point_done;
   logic       push;
   logic [3:0] done_after;
-  logic [3:0] greater7;
   logic [2:0] units_valid;
-
-  assign greater7 = ring7.greater;
 
   always_comb begin
     units_valid  = (ring7.cached >= 3'd4) ? 3'd3 : ring7.cached - 3'd1;
@@ -473,7 +466,7 @@ module hull_builder (
     for (int c = 0; c < 4; c++)
       done_after[c] = 3'(c) < units_valid || ring7.depth < 6'(c + 2);
     point_done = compare_turn && done_after[popped];
-    push       = point_done && greater7[popped];
+    push       = point_done && (popped != 2'd0 || ring7.greater);
   end
 
   logic [1:0] popped8;
@@ -726,14 +719,13 @@ module hull_builder (
     end else begin
       ring0 <= next9;
       ring1 <= ring0;
-      // D never falls along the stack, so greater is an inequality. Points 1
-      // to 3 take it from the registered differences of the compare units,
-      // and P is above cached point 2 when it is above point 1 or point 1 is
-      // above point 2.
-      ring1.greater    <= {3'd0, points0.p.distortion != points0.cache0.distortion};
+      // D never falls along the stack and rises strictly from each stacked
+      // point to the next, because a pass is pushed only above the top. P
+      // therefore lies above every cached point below the top, and only its
+      // rise over the top needs a compare.
+      ring1.greater    <= points0.p.distortion != points0.cache0.distortion;
       ring2 <= ring1;
       ring3 <= ring2;
-      ring3.greater    <= {rises2, rises0 || rises1, rises0, ring2.greater[0]};
       ring4 <= ring3;
       ring4.fetch_kind <= ring_grant ? ring_kind : FETCH_NONE;
       ring5 <= ring4;
@@ -1013,8 +1005,9 @@ module hull_builder (
     .in_valid(front_valid || slow_go), .in_tag({slow_go, front_tag}),
     .start_length(front_valid ? front_start.length : base_length),
     .start_distortion(front_valid ? front_start.distortion : base_distortion),
-    .end_length(front_valid ? front_length : head_length),
-    .end_distortion(front_valid ? front_distortion : head_distortion),
+    .end_select(front_valid),
+    .end_length_a(front_length), .end_distortion_a(front_distortion),
+    .end_length_b(head_length), .end_distortion_b(head_distortion),
     .out_valid(code_valid), .out_tag(code_tag),
     .out_code(candidate_code), .out_length(candidate_run));
 
@@ -1344,6 +1337,18 @@ module hull_builder (
   logic output_free;
   assign output_free = !out_valid || out_ready;
 
+  // One adder serves both margin updates. A floor step takes the bin off
+  // the margin in SPLIT, an entry adds its bytes in ADD.
+  logic        floor_split;
+  logic [31:0] margin_sum;
+
+  always_ff @(posedge clk)
+    floor_split <= floor_state == FLOOR_WALK && !reset;
+
+  select_add #(.WIDTH(32), .INVERT_CHOSEN(1'b1)) margin_adder (
+    .select(floor_split), .chosen(histogram_data), .other({16'd0, token_run}),
+    .plain(margin), .carry(floor_split), .sum(margin_sum));
+
   logic walk_step;
   logic margin_over;
   logic floor_top;
@@ -1420,7 +1425,7 @@ module hull_builder (
           floor_state <= FLOOR_ADD;
         FLOOR_ADD: begin
           if (token_bin > floor_next)
-            margin <= margin + {16'd0, token_run};
+            margin <= margin_sum;
           floor_state <= FLOOR_COMPARE;
         end
         FLOOR_COMPARE: begin
@@ -1450,7 +1455,7 @@ module hull_builder (
         FLOOR_WALK:
           floor_state <= FLOOR_SPLIT;
         FLOOR_SPLIT: begin
-          margin      <= margin - histogram_data;
+          margin      <= margin_sum;
           floor_state <= FLOOR_COMPARE;
         end
         default: floor_state <= FLOOR_IDLE;

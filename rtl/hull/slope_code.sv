@@ -12,8 +12,11 @@ module slope_code #(
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [15:0]          start_length,
   input  logic [53:0]          start_distortion,
-  input  logic [15:0]          end_length,
-  input  logic [53:0]          end_distortion,
+  input  logic                 end_select,
+  input  logic [15:0]          end_length_a,
+  input  logic [53:0]          end_distortion_a,
+  input  logic [15:0]          end_length_b,
+  input  logic [53:0]          end_distortion_b,
 
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
@@ -57,14 +60,23 @@ module slope_code #(
   // ------------------------------------------------------------------
   // Stage 1 differences
   // ------------------------------------------------------------------
+  // The end point is chosen inside the carry chains of the subtracters.
   logic                 valid1;
-  logic [53:0]          delta_distortion1;
-  logic [15:0]          delta_length1;
+  logic [53:0]          delta_distortion1, delta_distortion0;
+  logic [15:0]          delta_length1, delta_length0;
+
+  select_add #(.WIDTH(54), .INVERT_PLAIN(1'b1)) distortion_difference (
+    .select(end_select), .chosen(end_distortion_a), .other(end_distortion_b),
+    .plain(start_distortion), .carry(1'b1), .sum(delta_distortion0));
+
+  select_add #(.WIDTH(16), .INVERT_PLAIN(1'b1)) length_difference (
+    .select(end_select), .chosen(end_length_a), .other(end_length_b),
+    .plain(start_length), .carry(1'b1), .sum(delta_length0));
 
   always_ff @(posedge clk) begin
     valid1            <= in_valid && !reset;
-    delta_distortion1 <= end_distortion - start_distortion;
-    delta_length1     <= end_length - start_length;
+    delta_distortion1 <= delta_distortion0;
+    delta_length1     <= delta_length0;
   end
 
   // ------------------------------------------------------------------

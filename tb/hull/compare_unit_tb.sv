@@ -11,12 +11,12 @@ module compare_unit_tb;
 
   logic [53:0] rise_new = 54'd0, rise_top = 54'd0;
   logic [15:0] run_top = 16'd0, run_new = 16'd0;
-  logic        rises_model, pops_model, rises_mapped, pops_mapped;
+  logic        pops_model, pops_mapped;
 
   compare_unit model (.clk(clk), .rise_new(rise_new), .run_top(run_top), .rise_top(rise_top),
-                      .run_new(run_new), .rises(rises_model), .pops(pops_model));
+                      .run_new(run_new), .pops(pops_model));
   compare_mapped mapped (.clk(clk), .rise_new(rise_new), .run_top(run_top), .rise_top(rise_top),
-                         .run_new(run_new), .rises(rises_mapped), .pops(pops_mapped));
+                         .run_new(run_new), .pops(pops_mapped));
 
   // ------------------------------------------------------------------
   // Stimulus and check
@@ -28,7 +28,7 @@ module compare_unit_tb;
     for (step = 0; step < 20000; step = step + 1) begin
       @(negedge clk);
       if (step > 8) begin
-        if (pops_model !== pops_mapped || rises_model !== rises_mapped)
+        if (pops_model !== pops_mapped)
           mismatches = mismatches + 1;
         pops_seen = pops_seen + (pops_model ? 1 : 0);
       end
