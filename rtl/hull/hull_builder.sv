@@ -69,11 +69,13 @@ module hull_builder (
     logic [1:0]  request_kind;
     logic [5:0]  request_position;
     logic        request_indirect;
-    logic        greater;
+    logic        top_lowered;
   } control_t;
 
-  // points of a block context, P and the four cached stack points
+  // points of a block context, P and the four cached stack points, and
+  // whether P lies above the pass before it
   typedef struct packed {
+    logic     p_rises;
     stacked_t p;
     stacked_t cache0;
     stacked_t cache1;
@@ -176,6 +178,7 @@ module hull_builder (
   logic [2:0]  pass_slot1, pass_slot2, pass_slot3, pass_slot4;
   logic [5:0]  pass_index1, pass_index2, pass_index3, pass_index4;
   logic [15:0] pass_length1, pass_length2, pass_length3, pass_length4;
+  logic        pass_rises1, pass_rises2, pass_rises3, pass_rises4;
   logic [33:0] product_low2;
   logic [33:0] product_high2;
   logic [47:0] product3;
@@ -191,22 +194,26 @@ module hull_builder (
     pass_slot1       <= current_slot;
     pass_index1      <= fill_index;
     pass_length1     <= in_length;
+    pass_rises1      <= in_distortion != 32'd0 && weight != 16'd0;
 
     pass_valid2   <= pass_valid1 && !reset;
     pass_slot2    <= pass_slot1;
     pass_index2   <= pass_index1;
     pass_length2  <= pass_length1;
+    pass_rises2   <= pass_rises1;
 
     pass_valid3  <= pass_valid2 && !reset;
     pass_slot3   <= pass_slot2;
     pass_index3  <= pass_index2;
     pass_length3 <= pass_length2;
+    pass_rises3  <= pass_rises2;
     product3     <= {14'd0, product_low2} + 48'({product_high2, 18'd0});
 
     pass_valid4  <= pass_valid3 && !reset;
     pass_slot4   <= pass_slot3;
     pass_index4  <= pass_index3;
     pass_length4 <= pass_length3;
+    pass_rises4  <= pass_rises3;
   end
 
   // The sum is cleared through the reset of its flip-flops, three clocks
@@ -234,9 +241,9 @@ module hull_builder (
   // is read only after its count is registered, a stack position only in
   // another stage of its context or after its block, and a bin only after
   // the write of the entry before.
-  (* no_rw_check *) logic [69:0] points [0:SLOTS*64-1];
+  (* no_rw_check *) logic [70:0] points [0:SLOTS*64-1];
   logic [8:0]  point_read_address;
-  logic [69:0] point_read_data;
+  logic [70:0] point_read_data;
 
   initial
     for (int word = 0; word < SLOTS * 64; word++)
@@ -244,7 +251,7 @@ module hull_builder (
 
   always_ff @(posedge clk)
     if (pass_valid4)
-      points[{pass_slot4, pass_index4}] <= {pass_length4, weighted4};
+      points[{pass_slot4, pass_index4}] <= {pass_rises4, pass_length4, weighted4};
 
   always_ff @(posedge clk)
     point_read_data <= points[point_read_address];
@@ -335,7 +342,7 @@ module hull_builder (
   logic        read_last2, read_last3, read_last4, read_last5;
   logic        read_empty2, read_empty3, read_empty4, read_empty5;
   logic [2:0]  read_slot2, read_slot3, read_slot4, read_slot5;
-  logic [69:0] point_data5;
+  logic [70:0] point_data5;
 
   // stage C: point index, stage D: point address into the EBR, stage E: the
   // point leaves its EBR into a register
@@ -377,8 +384,10 @@ module hull_builder (
   // stage F: the point, index 0 is the origin
   logic [15:0] read_length5;
   logic [53:0] read_distortion5;
+  logic        read_rises5;
   assign read_length5     = point_data5[69:54];
   assign read_distortion5 = point_data5[53:0];
+  assign read_rises5      = point_data5[70];
 
   // ==================================================================
   // Hull ring: ten stages, eight blocks in flight
@@ -437,8 +446,10 @@ module hull_builder (
   assign ring_request = ring3.request_kind != FETCH_NONE;
 
   stacked_t fetched9;
+  logic     fetched_rises9;
 
   always_ff @(posedge clk) begin
+    fetched_rises9      <= read_rises5;
     fetched9.length     <= read_length5;
     fetched9.distortion <= read_distortion5;
   end
@@ -451,6 +462,11 @@ module hull_builder (
   logic [3:0] done_after;
   logic [2:0] units_valid;
 
+  // P is pushed only above the top, so D rises strictly along the stack and
+  // P lies above every cached point below the top. The top of P's first
+  // turn has the D of the pass before P, so P lies above it when its own
+  // weighted distortion is not zero, and above any lower top once a turn
+  // for P has popped.
   always_comb begin
     units_valid  = (ring7.cached >= 3'd4) ? 3'd3 : ring7.cached - 3'd1;
     compare_turn = ring7.phase == PHASE_HULL && ring7.p_valid;
@@ -466,7 +482,7 @@ module hull_builder (
     for (int c = 0; c < 4; c++)
       done_after[c] = 3'(c) < units_valid || ring7.depth < 6'(c + 2);
     point_done = compare_turn && done_after[popped];
-    push       = point_done && (popped != 2'd0 || ring7.greater);
+    push       = point_done && (popped != 2'd0 || points7.p_rises || ring7.top_lowered);
   end
 
   logic [1:0] popped8;
@@ -631,7 +647,8 @@ module hull_builder (
 
     update9 = ring9;
     update9.p_valid  = p_valid9;
-    update_points9.p = take_fetched9 ? fetched9 : points9.p;
+    update_points9.p       = take_fetched9 ? fetched9 : points9.p;
+    update_points9.p_rises = take_fetched9 ? fetched_rises9 : points9.p_rises;
     update9.fetch_kind = FETCH_NONE;
   end
 
@@ -660,6 +677,7 @@ module hull_builder (
       next9.cached        = 3'd1;
       next9.depth         = 6'd1;
       next9.below         = 6'd0;
+      next9.top_lowered   = 1'b0;
     end
 
     // A starting block asks for nothing in its first turn, so the request
@@ -719,11 +737,6 @@ module hull_builder (
     end else begin
       ring0 <= next9;
       ring1 <= ring0;
-      // D never falls along the stack and rises strictly from each stacked
-      // point to the next, because a pass is pushed only above the top. P
-      // therefore lies above every cached point below the top, and only its
-      // rise over the top needs a compare.
-      ring1.greater    <= points0.p.distortion != points0.cache0.distortion;
       ring2 <= ring1;
       ring3 <= ring2;
       ring4 <= ring3;
@@ -737,6 +750,7 @@ module hull_builder (
       ring9.depth  <= depth_after;
       ring9.below  <= below_after;
       ring9.index  <= index_after;
+      ring9.top_lowered <= !point_done8 && (ring8.top_lowered || popped8 != 2'd0);
       if (ring8.phase == PHASE_HULL && block_over)
         ring9.phase <= PHASE_DONE;
     end
@@ -1113,6 +1127,17 @@ module hull_builder (
     end
   end
 
+  // One compare with the top code serves the head in IDLE and the slow
+  // code in SLOW. The borrow of code - top is the sign of the difference.
+  logic [14:0] code_difference;
+  logic        code_at_top;
+
+  select_add #(.WIDTH(15), .INVERT_PLAIN(1'b1)) top_compare (
+    .select(merge_state == MERGE_SLOW), .chosen({1'b0, slow_code}), .other({1'b0, head_code}),
+    .plain({1'b0, top_code}), .carry(1'b1), .sum(code_difference));
+
+  assign code_at_top = !code_difference[14];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       merge_state    <= MERGE_IDLE;
@@ -1139,7 +1164,7 @@ module hull_builder (
             // the decision on a head is registered and carried out in ACT
             head_known  <= 1'b0;
             act_first   <= head_first;
-            act_pop     <= !head_first && output_some && head_code >= top_code;
+            act_pop     <= !head_first && output_some && code_at_top;
             merge_state <= MERGE_ACT;
           end
         end
@@ -1171,7 +1196,7 @@ module hull_builder (
           if (slow_valid) begin
             slow_code_held <= slow_code;
             slow_run_held  <= slow_run;
-            rising_again   <= slow_code >= top_code;
+            rising_again   <= code_at_top;
             merge_state    <= MERGE_DECIDE;
           end
         MERGE_EMIT: begin
@@ -1349,6 +1374,18 @@ module hull_builder (
     .select(floor_split), .chosen(histogram_data), .other({16'd0, token_run}),
     .plain(margin), .carry(floor_split), .sum(margin_sum));
 
+  // The borrow of budget - margin is the compare. Written as a compare,
+  // it takes a LUT tree beside a shorter carry chain.
+  logic [32:0] budget_less;
+  assign budget_less = {1'b0, budget_total[31:0]} - {1'b0, margin};
+
+  // cleared through the reset of its flip-flops
+  always_ff @(posedge clk)
+    if (reset || floor_state == FLOOR_CLEAR)
+      margin <= 32'd0;
+    else if (floor_split || (floor_state == FLOOR_ADD && token_bin > floor_next))
+      margin <= margin_sum;
+
   logic walk_step;
   logic margin_over;
   logic floor_top;
@@ -1388,7 +1425,6 @@ module hull_builder (
       floor_state    <= FLOOR_CLEAR;
       clear_address  <= 8'd0;
       floor_next     <= 8'd0;
-      margin         <= 32'd0;
       stored_count   <= 6'd0;
       out_valid      <= 1'b0;
     end else begin
@@ -1402,7 +1438,6 @@ module hull_builder (
         FLOOR_CLEAR: begin
           clear_address  <= clear_address + 8'd1;
           floor_next     <= 8'd0;
-          margin         <= 32'd0;
           stored_count   <= 6'd0;
           if (clear_address == 8'd255)
             floor_state <= FLOOR_IDLE;
@@ -1424,12 +1459,10 @@ module hull_builder (
         FLOOR_WAIT:
           floor_state <= FLOOR_ADD;
         FLOOR_ADD: begin
-          if (token_bin > floor_next)
-            margin <= margin_sum;
           floor_state <= FLOOR_COMPARE;
         end
         FLOOR_COMPARE: begin
-          margin_over <= {4'd0, margin} > budget_total;
+          margin_over <= budget_total[35:32] == 4'd0 && budget_less[32];
           floor_top   <= floor_next == 8'd255;
           token_store <= token_bin >= floor_next;
           floor_state <= FLOOR_CHECK;
@@ -1455,7 +1488,6 @@ module hull_builder (
         FLOOR_WALK:
           floor_state <= FLOOR_SPLIT;
         FLOOR_SPLIT: begin
-          margin      <= margin_sum;
           floor_state <= FLOOR_COMPARE;
         end
         default: floor_state <= FLOOR_IDLE;

@@ -154,12 +154,17 @@ module slope_code #(
     msb_length5     <= msb_length4;
   end
 
+  // Bits 0 and 15 of a window never reach bits 14 to 8, so they are zero.
+  logic [15:0] window_distortion3, window_length3;
+  assign window_distortion3 = window54(delta_distortion3, msb_distortion3[5:3]) & 16'h7FFE;
+  assign window_length3     = (msb_length3[3] ? delta_length3 : {delta_length3[7:0], 8'd0}) & 16'h7FFE;
+
   dsp_product distortion_shift (
-    .clk(clk), .a({2'b00, window54(delta_distortion3, msb_distortion3[5:3])}),
+    .clk(clk), .a({2'b00, window_distortion3}),
     .b(16'(8'h80 >> msb_distortion3[2:0])), .p(shifted_distortion5));
 
   dsp_product length_shift (
-    .clk(clk), .a({2'b00, msb_length3[3] ? delta_length3 : {delta_length3[7:0], 8'd0}}),
+    .clk(clk), .a({2'b00, window_length3}),
     .b(16'(8'h80 >> msb_length3[2:0])), .p(shifted_length5));
 
   logic [12:0] log_distortion5;
