@@ -1129,7 +1129,10 @@ module hull_builder (
 
   // One compare with the top code serves the head in IDLE and the slow
   // code in SLOW. The borrow of code - top is the sign of the difference.
+  // only the sign bit of the difference is used
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [14:0] code_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        code_at_top;
 
   select_add #(.WIDTH(15), .INVERT_PLAIN(1'b1)) top_compare (
@@ -1376,7 +1379,10 @@ module hull_builder (
 
   // The borrow of budget - margin is the compare. Written as a compare,
   // it takes a LUT tree beside a shorter carry chain.
+  // only the borrow is used
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] budget_less;
+  /* verilator lint_on UNUSEDSIGNAL */
   assign budget_less = {1'b0, budget_total[31:0]} - {1'b0, margin};
 
   // cleared through the reset of its flip-flops
