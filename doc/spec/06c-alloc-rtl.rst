@@ -22,19 +22,21 @@ The stack stage is a ring of ten stages that carries the control of one block
 context in every stage. Eight contexts belong to the eight block slots and two
 never start a block, so eight blocks are in flight and each block gets one
 compare iteration every ten clocks. The interleave depth is therefore 10, with 8
-blocks. The control of a context (49 bits) holds the pass index and count, the
+blocks. The control of a context (46 bits) holds the pass index and count, the
 stack depth, the numbers of cached points and of stacked points below them, the
-valid flag of the next pass P and the read request of the turn. The points of a
-context are P and the top four stacked points (350 bits). They go round the ring
-in plain registers beside the control, although only stages 0 and 9 use them,
-because a 16-word distributed RAM of that width takes about 530 TRELLIS_COMB and
-the registers take none. The stages are given in the table below.
+valid flag of the next pass P, a flag set once a turn for P has popped and the
+read request of the turn. The points of a context are P with its rise bit and
+the top four stacked points (351 bits). They go round the ring in plain
+registers beside the control, although only stages 0 and 9 use them, because a
+16-word distributed RAM of that width takes about 530 TRELLIS_COMB and the
+registers take none. Stages 1 to 9 therefore hold 3,159 flip-flops of points
+and the ten stages 460 of control. The stages are given in the table below.
 
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
-0      the 54-bit and 16-bit differences of the three compare units, D(P)
-       against the top point
+0      the 54-bit and 16-bit differences of the three compare units into
+       their operand registers
 1      operands into the input registers of the MULT18X18D blocks
 2      18 x 16 products into the output registers of the DSP blocks, six
        per unit (18 MULT18X18D)
@@ -60,21 +62,34 @@ Unit j compares the cached point j with point j + 1 below it, so the three
 results of a turn never depend on each other (section 6.2). The cross product of
 the two segments is the same whether P is measured from the lower or the upper
 point of the pair. Unit 1 measures it from the upper point, cached point 1, so
-units 0 and 1 share the difference from P to cached point 1, and stage 0 has
-five pairs of 54-bit and 16-bit subtracters instead of six. A turn that pops all
-three and leaves at least two points goes on with the same pass in its next turn.
+units 0 and 1 share the difference from P to cached point 1 and its register,
+and stage 0 has five pairs of 54-bit and 16-bit subtracters instead of six. A
+turn that pops all three and leaves at least two points goes on with the same
+pass in its next turn.
+
 The sign of the difference of the two 70-bit products is the sign of
 d0 + d1 x 2^18 + d2 x 2^36, where dk is the difference of the k-th pair of
 partial products. Shifting d0 right by 18 bits, rounding down, never changes
 that sign, because its low bits add less than one unit of d1, and the same
 holds for the middle sum, so stages 3 to 5 keep only the upper bits.
 
+P is pushed only when its D lies above the top that is left after the pops, so
+D rises strictly along the stack. P therefore lies above every cached point
+below the top, and a turn that pops pushes P whenever P ends. After a pass ends,
+the top has the D of that pass, whether it was pushed or not. In the first turn
+of P the top therefore lies below P exactly when the weighted distortion of P
+is not zero, and once a turn for P has popped, every later top lies below P.
+The rise bit of a pass (d(i) and W both non-zero) is formed at the input and
+kept in the spare bit of its point buffer word, so the push needs no compare of
+D.
+
 The full stack of every slot sits in a stack index RAM (one pass index per stack
 position, 8 slots of 64 positions), and the points themselves stay in the point
-buffer where the input wrote them (70 bits, 8 slots of 64 passes). Word 0 of a
-slot is the origin. It is never written and keeps the zero of its initial
-contents. A turn reads one point, which is the first that applies of: the point
-below the cache when fewer than two points are cached and one lies below, P when
+buffer where the input wrote them (70 bits and the rise bit, 8 slots of 64
+passes). Word 0 of a slot is the origin. It is never written and keeps the zero
+of its initial contents. A turn reads one point, which is the first that applies
+of: the point below the cache when fewer than two points are cached and one lies
+below, P when
 it is missing, the pass after P when it has arrived, and the point below the
 cache when fewer than four are cached. The pass after P replaces P if P ends in
 the same turn and is dropped if not, and a turn that ends P without that read
@@ -85,7 +100,8 @@ accumulates D(i) in 54 bits, five clocks from the input to the point buffer.
 The code pipeline takes the 16-bit window around the leading one of dD and of
 dL and shifts it left by 7 - m in a MULT18X18D, m being the position of the
 leading one within its byte, so the seven bits below the leading one land in
-bits 14 to 8 of the product. The unit therefore has 22 MULT18X18D. Every
+bits 14 to 8 of the product. Bits 0 and 15 of a window never reach those bits
+and are zero. The unit therefore has 22 MULT18X18D. Every
 MULT18X18D of the unit uses its own input and output registers, because a route
 between a fabric register and a DSP block can take 2.5 ns on grade 7. A block
 start waits until the next slot in turn is free, so blocks enter the slots
@@ -101,16 +117,29 @@ register, because the output of a DP16KD without its output register takes
 RAMs ever takes the word written in the same clock, so they carry the Yosys
 attribute no_rw_check, and synthesis builds no bypass for that case.
 
+Where a 2-to-1 selection feeds one operand of an adder, the selection is done
+inside the carry chain (``select_add`` in ``rtl/hull/compare_unit.sv``). A half
+of a CCU2C takes the two candidates and the select on its A, C and D inputs and
+the other operand on B. Its generate term is a LUT2 of A and B, given by the low
+nibble of its INIT, which is the propagate function at C = D = 0. There the
+selected operand is 0, so the generate term is the other operand, which is the
+carry out whenever the propagate term is 0. The selection therefore takes no
+LUT. This serves the end point of the code pipeline, the code compare of the
+merge and the margin adder.
+
 A shared read path serves one point a clock to the merge fetch, the drain and
 the ring, in that order of priority. A point is usable five clocks after the
 request, so a request of ring stage 3 lands in stage 9 of the same turn. The
 drain reads the stacked points of the oldest finished block, one a clock,
 through a 16-entry candidate FIFO in which every read has a reserved place. One
 code pipeline (section 6.4) serves the front and the merge. The front computes
-the code of every pair of consecutive stacked points. The merge core decides on
+the code of every pair of consecutive stacked points. The end point of the pair
+(the front's point or the merge's hull point) is selected inside the carry chains
+of the two subtracters of the first stage. The merge core decides on
 a point in one clock and carries the decision out in the next. It compares the
 code of the head with the code of the top output point, which the merged list
-gives at the top's position, so the top has no register of its own. The
+gives at the top's position, so the top has no register of its own. The same
+carry chain compares the slow code with the top code. The
 candidates carry the pass index of a hull point but neither its length nor its
 distortion. At the first removal for a hull point the merge fetches that point
 and then the base point before the removed one, in consecutive clocks, and
@@ -124,7 +153,9 @@ clock, and the block's slot is free one clock later.
 The histogram stage takes four clocks a segment. It adds the segment's bytes to
 its bin and, when the bin is above F + 1, to the margin, which is the byte sum
 of the bins above F + 1. It steps the floor while the margin exceeds the budget
-total, four clocks a step, and each step takes the new bin F + 1 off the margin. A
+total, four clocks a step, and each step takes the new bin F + 1 off the margin.
+One adder serves both margin updates, and the compare with the budget is the
+borrow of a 33-bit subtraction. A
 segment whose bin is above F leaves as a pool entry with F + 1 after its own
 update. The head register of the segment FIFO is refilled only once it is
 empty, which costs one clock between two block end tokens. After the frame end

@@ -2,6 +2,178 @@
 
 The hull builder of one channel (`rtl/hull`, top `hull_builder`) is placed and
 routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against
+133 MHz, with the static placer and seeds 1 and 2. This round takes out logic
+that the function does not need and moves 2-to-1 selections into the carry
+chains of the adders they feed. TRELLIS_COMB falls from 4,129 to 3,851 (278
+fewer) with 6,382 flip-flops instead of 6,381, 4 EBR and 22 MULT18X18D as
+before. All four runs meet 133 MHz, the tightest at 136.8 MHz (grade 7, seed
+2), and the cycle counts are unchanged. In the synthesis of the whole design the
+four hull builders fall from 14,848 to 13,733 LUT equivalents, and the whole
+design packs to 71,494 TRELLIS_COMB instead of 72,607.
+
+## Commands
+
+The out-of-context runs used the script of the allocation units with a build
+folder of their own, and `tools/ooc_summary.py` read the logs. The whole design
+was synthesised and packed with the project flow, and its report split by unit.
+Yosys 0.69+post and nextpnr-0.11.1 were used. The figures before come from the
+same commands on the sources of commit 0f37120, exported with `git archive`,
+and the figures after from the sources of commit 41fc06e. Commit 618aa29 adds
+only two lint waivers to them.
+
+```
+OOC_BUILD=build/s3/ooc bash flow/ooc/alloc.sh hull_builder
+python3 tools/ooc_summary.py build/s3/ooc hull_builder
+python3 tools/flow.py pack
+python3 tools/unit_resources.py build/flow/synth/units.txt
+```
+
+## Before and after
+
+The out-of-context results are given in the table below.
+
+| Sources | Grade | Seed | Fmax (MHz) | TRELLIS_COMB | FF | EBR | MULT18X18D |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 8 | 1 | 161.0 | 4,129 | 6,381 | 4 | 22 |
+| before | 8 | 2 | 152.1 | 4,129 | 6,381 | 4 | 22 |
+| before | 7 | 1 | 147.5 | 4,129 | 6,381 | 4 | 22 |
+| before | 7 | 2 | 141.5 | 4,129 | 6,381 | 4 | 22 |
+| after | 8 | 1 | 153.0 | 3,851 | 6,382 | 4 | 22 |
+| after | 8 | 2 | 157.2 | 3,851 | 6,382 | 4 | 22 |
+| after | 7 | 1 | 137.1 | 3,851 | 6,382 | 4 | 22 |
+| after | 7 | 2 | 136.8 | 3,851 | 6,382 | 4 | 22 |
+
+The cells of the out-of-context synthesis are given in the table below.
+TRELLIS_COMB is larger than LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4 by the feed
+cells that nextpnr puts at the ends of carry chains (about 280 in both).
+
+| Sources | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF |
+| --- | --- | --- | --- | --- |
+| before | 2,051 | 716 | 60 | 6,381 |
+| after | 1,821 | 696 | 60 | 6,382 |
+
+The four hull builders in the synthesis of the whole design are given in the
+table below, as `tools/unit_resources.py` reports them (a CCU2C and a
+TRELLIS_DPR16X4 count two LUT equivalents each).
+
+| Sources | LUT4 | CCU2C | DPR16X4 | LUT equivalent | FF | EBR | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 8,296 | 3,036 | 240 | 14,848 | 25,848 | 16 | 88 |
+| after | 7,397 | 2,928 | 240 | 13,733 | 25,572 | 16 | 88 |
+
+The pack of the whole design (`--pack-only`, grade 8) is given in the table
+below.
+
+| Sources | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+| --- | --- | --- | --- |
+| before | 72,607 | 60,946 | 917 |
+| after | 71,494 | 60,670 | 917 |
+
+## Cause and fix
+
+The unit was synthesised alone, and every LUT4 and carry cell was traced forward
+to the flip-flops and hard blocks it feeds. The cache AND-OR of stage 9 and the
+P update still take 840 LUT4, 12 for each of the 70 bits. Each new cached point
+chooses among three to five sources, which needs two or three LUT4 however the
+selects are coded, so it stays. So do the five subtracter pairs of stage 0
+(175 CCU2C), the compare arithmetic (90 CCU2C a unit) and the code pipeline. The
+steps that were kept are given in the table below, each placed after the step
+before it.
+
+| Step | LUT4 | CCU2C | FF | TRELLIS_COMB | Fmax (MHz), g8 s1, g8 s2, g7 s1, g7 s2 |
+| --- | --- | --- | --- | --- | --- |
+| sources before | 2,051 | 716 | 6,381 | 4,129 | 161.0, 152.1, 147.5, 141.5 |
+| push flag without compares below the top, selections in carry chains, one register of the shared operands | 1,917 | 703 | 6,363 | 3,965 | 166.4, 161.2, 141.8, 143.8 |
+| rise bit per pass, margin cleared by reset, budget compare as a borrow | 1,831 | 702 | 6,382 | 3,877 | 161.0, 160.3, 141.5, 147.6 |
+| one compare with the top code, window bits 0 and 15 zero | 1,821 | 696 | 6,382 | 3,851 | 153.0, 157.2, 137.1, 136.8 |
+
+The push flag of a turn was built from three 54-bit tests (rise not zero) in
+the compare units and a 54-bit inequality of P and the top, about 95 LUT4. P is
+pushed only above the top, so D rises strictly along the stack, and P always
+lies above a cached point below the top. Only a turn without pops needs a test,
+and there the top is the top of P's first turn, whose D is that of the pass
+before P, unless an earlier turn for P has popped. The test is therefore the
+rise bit of P (d(i) and W not zero), formed from a 32-bit and a 16-bit zero test
+at the input and kept in the spare bit of the point buffer, or a control bit
+set when a turn for P pops. This step adds 19 flip-flops (the rise bit beside P
+in the ring and in the weighting pipeline, and the control bit). The first step
+had already taken 3 bits out of the control of every ring stage.
+
+A 2-to-1 selection in front of an adder took one LUT4 a bit. The new module
+`select_add` builds the adder from CCU2C cells whose halves take both candidates
+and the select on their spare inputs, with the generate term of each half equal
+to the plain operand (section 6.14.1). It replaces the end point multiplexer of
+the code pipeline (70 LUT4), the second margin adder and its multiplexer, and
+the second code compare of the merge. Its synthesis branch is simulated beside
+its RTL branch with the CCU2C model that Yosys ships
+(`test_select_add_carry_mapping`), and the check fails on a netlist whose
+generate term is changed in one cell.
+
+Smaller items went as well. Units 0 and 1 read one operand register of P
+minus cached point 1 instead of a copy each (Yosys had already merged the
+copies). The margin is cleared through the reset of its flip-flops instead of a
+multiplexer, and `margin > budget` became the borrow of `budget - margin`,
+because Yosys built the compare as a LUT tree beside a shorter chain (25 LUT4).
+The code windows have bits 0 and 15 tied to zero, because a shift by 7 - m never
+moves them into bits 14 to 8 of the product.
+
+The flip-flops that carry points round the ring are 3,159 in stages 1 to 9
+(9 x 351, from 3,150), and the control ring has 460 (from 490). Together with
+stage 0 they are still most of the 6,382.
+
+Two changes were tried and dropped. Deriving the five compares of stage 7 from
+two compares and two equalities changed nothing, because Yosys already shares
+them. Moving the ring's read request from stage 3 to stage 4, so that stage 9
+takes the point from the read path register, added 6 flip-flops, because Yosys
+had already merged the point register of stage 9 with the front registers of
+the drain.
+
+The worst paths of the grade 7 runs are given below. Both are paths of the merge
+decision. The margin on grade 7 fell from 6.4% to 2.9%.
+
+```
+hull_builder g7 s1 (137.1 MHz)
+  clk-to-q 0.46  list_index (read address of the merged list)
+  ...      merged list, top code compare (select_add), act_pop, 41 steps
+  setup    act_pop_TRELLIS_FF_Q.DI                2.48 ns logic, 4.81 ns routing
+hull_builder g7 s2 (136.8 MHz)
+  clk-to-q 0.46  rising_again_TRELLIS_FF_Q.Q
+  ...      merge decision, next state, 13 steps
+  setup    top_compare.select_TRELLIS_FF_Q.DI     1.50 ns logic, 5.81 ns routing
+```
+
+## Cycle counts
+
+The cycle counts were measured again on the frames of the records below
+(Verilator, `hull_builder_tb`, no input or output stalls) and are given in the
+table below. No pipeline depth changed.
+
+| Frame | Passes | Cycles before | Cycles after |
+| --- | --- | --- | --- |
+| full size | 27,892 | 79,217 | 79,217 |
+| worst case, 46 passes a block | 54,510 | 105,352 | 105,352 |
+| merge frame | 6,918 | 55,245 | 55,245 |
+
+## What this record does not show
+
+The first run of the whole test suite on these sources failed `test_lint`,
+because Verilator reported the unused low bits of the two adders whose top bit
+alone is used. Commit 618aa29 waives them. The aim of 400 TRELLIS_COMB fewer a
+channel is missed by 122, and the earlier target of 3,800 TRELLIS_COMB by 51.
+Only seeds 1 and 2 were run, and the grade 7 margin is now 2.9%.
+
+The control bit for a P whose turn has popped is argued from the RTL. With the
+bit removed, every test still passed, so no test frame has a pass with the D of
+the pass before it that pops in a turn which does not end it. Removing the rise
+bit instead fails the model comparison. The CCU2C mapping of `select_add` is
+checked only against the Yosys simulation model, not against a vendor model or
+silicon. The whole design was packed but not placed or routed, and the unit was
+not simulated as a netlist.
+
+## Collision bypass, shared differences and merge candidates
+
+The hull builder of one channel (`rtl/hull`, top `hull_builder`) is placed and
+routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against
 133 MHz (a third above the 100 MHz alloc clock), with the static placer and seeds
 1 and 2. The latest changes take out logic that the function does not need.
 Yosys no longer builds a collision bypass behind the block RAMs, two compare
@@ -12,7 +184,7 @@ the whole design the four hull builders fall from 16,881 to 14,840 LUT
 equivalents. All four runs meet 133 MHz, the tightest at 141.5 MHz (grade 7, seed
 2), and the cycle counts are unchanged.
 
-## Commands
+### Commands
 
 The out-of-context runs used the script of the allocation units with a build
 folder of their own, and `tools/ooc_summary.py` read the logs. The whole design
@@ -25,7 +197,7 @@ python3 tools/flow.py synth
 python3 tools/unit_resources.py build/flow/synth/units.txt
 ```
 
-## Before and after
+### Before and after
 
 The out-of-context results are given in the table below. The figures before are
 those of the record of the cached points below, whose sources are unchanged, and
@@ -58,7 +230,7 @@ TRELLIS_DPR16X4 count two LUT equivalents each).
 | before | 9,841 | 3,248 | 272 | 16,881 | 28,424 | 16 | 88 |
 | after | 8,288 | 3,036 | 240 | 14,840 | 25,848 | 16 | 88 |
 
-## Cause and fix
+### Cause and fix
 
 The unit was synthesised alone with `flow/synth.ys`, and every LUT4 was traced
 forward to the flip-flops and cells it feeds. The cache AND-OR of stage 9 and the
@@ -135,7 +307,7 @@ hull_builder g7 s2 (141.5 MHz)
   setup    output_some_TRELLIS_FF_Q.DI            1.29 ns logic, 5.78 ns routing
 ```
 
-## Cycle counts
+### Cycle counts
 
 The cycle counts were measured again on the frames of the record below
 (Verilator, `hull_builder_tb`, no input or output stalls) and are given in the
@@ -148,7 +320,7 @@ same clock as before.
 | worst case, 46 passes a block | 54,510 | 105,352 | 105,352 |
 | merge frame | 6,918 | 55,245 | 55,245 |
 
-## What this record does not show
+### What this record does not show
 
 Only seeds 1 and 2 were run. The same logic with two signals named differently
 placed at 151.7, 160.4, 138.1 and 144.2 MHz, its grade 7 worst path running from
