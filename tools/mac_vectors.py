@@ -115,19 +115,31 @@ def receive_plan(port):
         unicast = arp_request(requester + 0x20, 0xC0A80A66, own,
                               destination=PORTS[0].source_mac)
         plan.append((unicast, 3, 0, 0))
+        # two requests while a datagram is on the wire, the second one waiting
+        # in the handshake while the first reply is sent
+        plan.append((arp_request(requester + 0x40, 0xC0A80A67, own), 8, 0, 0))
+        plan.append((other_frame(64, 7), 8, 0, 0))
+        plan.append((arp_request(requester + 0x50, 0xC0A80A68, own), 8, 0, 0))
     else:
         plan.append((arp_request(requester, 0xC0A80B63, own), 0, 0, 0))
         plan.append((other_frame(1518, 5), 2, 0, 0))
         plan.append((other_frame(80, 6), 3, RX_PREAMBLE, 3))
         plan.append((arp_request(requester + 0x30, 0xC0A80B64, own), 6, 0, 0))
+        # receiver reset from inside datagram 8 until datagram 9 has been
+        # taken, which port 1 must still send
+        plan.append((other_frame(200, 8), 8, RX_RESET, 20))
+        plan.append((arp_request(requester + 0x40, 0xC0A80B65, own), 9, 0, 0))
     return plan
 
 
-def expected_receive(plan, port):
-    replies = []
+def expected_receive(plan, port, tx_reset_datagram):
+    """Replies before and after the eth_tx reset, and the receive counters at the end."""
+    replies = ([], [])
     good = bad = requests = 0
-    for frame, _, flags, _ in plan:
+    for frame, trigger, flags, _ in plan:
         if flags & RX_RESET:
+            # the receiver reset clears the counters
+            good = bad = requests = 0
             continue
         if flags & (RX_ERROR | RX_PREAMBLE) or not fcs_ok(frame):
             bad += 1
@@ -139,7 +151,7 @@ def expected_receive(plan, port):
             requests += 1
         reply = arp_reply(frame, PORTS[port])
         if reply is not None:
-            replies.append(reply)
+            replies[trigger != AT_START and trigger >= tx_reset_datagram].append(reply)
     return replies, (good, bad, requests)
 
 
@@ -197,7 +209,7 @@ def build_case(corrupt=False):
     errors = 1
 
     plans = [receive_plan(port) for port in (0, 1)]
-    expected = [expected_receive(plans[port], port) for port in (0, 1)]
+    expected = [expected_receive(plans[port], port, reset_datagram) for port in (0, 1)]
 
     if corrupt:
         last = bytearray(frames[1][-1])
@@ -233,7 +245,7 @@ def write_case(out, corrupt=False):
             offset += len(frame)
         write_words(out / f"expect_p{port}_index.hex", index or [0])
 
-        replies = case["expected"][port][0]
+        replies = case["expected"][port][0][0] + case["expected"][port][0][1]
         write_bytes(out / f"arp_p{port}.hex", b"".join(replies) or b"\x00")
         index, offset = [], 0
         for reply in replies:
@@ -251,13 +263,13 @@ def write_case(out, corrupt=False):
 
     summary = [case["count"], len(case["stream"]),
                len(case["frames"][0]), len(case["frames"][1]),
-               len(case["expected"][0][0]), len(case["expected"][1][0]),
+               sum(map(len, case["expected"][0][0])), sum(map(len, case["expected"][1][0])),
                len(case["plans"][0]), len(case["plans"][1])]
     for port in (0, 1):
         summary += list(case["expected"][port][1])
     for epoch in (0, 1):
         for port in (0, 1):
-            replies = len(case["expected"][port][0]) if epoch == 0 else 0
+            replies = len(case["expected"][port][0][epoch])
             faults = case["errors"] if epoch == 1 else 0
             summary += [case["sent"][port][epoch], case["dropped"][port][epoch], replies, faults]
     summary += [2]
@@ -276,7 +288,8 @@ def main():
     case = write_case(Path(args.out), args.corrupt)
     print(f"{case['count']} datagrams, {len(case['stream'])} stream bytes, "
           f"frames {len(case['frames'][0])} and {len(case['frames'][1])}, "
-          f"ARP replies {len(case['expected'][0][0])} and {len(case['expected'][1][0])}")
+          f"ARP replies {sum(map(len, case['expected'][0][0]))} and "
+          f"{sum(map(len, case['expected'][1][0]))}")
     return 0
 
 

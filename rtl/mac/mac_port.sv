@@ -52,6 +52,7 @@ module mac_port (
 );
 
     logic         link_good_rx;
+    logic         link_known_rx;
     logic         arp_request;
     logic [111:0] arp_fields;
     logic         arp_acknowledge;
@@ -65,6 +66,7 @@ module mac_port (
         .rx_ctl_rise     (rx_ctl_rise),
         .rx_ctl_fall     (rx_ctl_fall),
         .link_good       (link_good_rx),
+        .link_known      (link_known_rx),
         .link_status     (link_status),
         .arp_request     (arp_request),
         .arp_fields      (arp_fields),
@@ -75,12 +77,37 @@ module mac_port (
     );
 
     // link status crossings
+    logic link_good_seen;
+    logic link_good_late;
+    logic link_known_seen;
+
     mac_synchronizer link_to_tx (
         .clock (tx_clock),
         .reset (tx_reset),
         .in    (link_good_rx),
-        .out   (link_good_tx)
+        .out   (link_good_seen)
     );
+
+    mac_synchronizer known_to_tx (
+        .clock (tx_clock),
+        .reset (tx_reset),
+        .in    (link_known_rx),
+        .out   (link_known_seen)
+    );
+
+    // The eth_tx flag keeps its value while the receiver is in reset and has
+    // seen no status since, so an eth_rx reset never stops the sending. Both
+    // bits fall together at the reset, and link_good takes one stage more, so
+    // the flag never loads the cleared link_good.
+    always_ff @(posedge tx_clock or posedge tx_reset)
+        if (tx_reset) begin
+            link_good_late <= 1'b0;
+            link_good_tx   <= 1'b0;
+        end else begin
+            link_good_late <= link_good_seen;
+            if (link_known_seen)
+                link_good_tx <= link_good_late;
+        end
 
     mac_synchronizer link_to_host (
         .clock (host_clock),

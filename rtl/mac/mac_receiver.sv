@@ -14,6 +14,7 @@ module mac_receiver (
 
     // in-band status
     output logic         link_good,
+    output logic         link_known,
     output logic [3:0]   link_status,
 
     // ARP request to the transmitter
@@ -66,6 +67,18 @@ module mac_receiver (
             link_status <= data[3:0];
             link_good   <= data[3:0] == STATUS_GOOD;
         end
+
+    // link_known rises three cycles after the first status of a reset, more
+    // than two eth_tx cycles, so eth_tx never sees it ahead of link_good.
+    logic [3:0] status_seen;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            status_seen <= '0;
+        else
+            status_seen <= {status_seen[2:0], status_seen[0] || (!data_valid && !data_error)};
+
+    assign link_known = status_seen[3];
 
     // ------------------------------------------------------------------------
     // Frame state and FCS

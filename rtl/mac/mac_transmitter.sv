@@ -71,6 +71,7 @@ module mac_transmitter (
     logic [2:0]  phase;
     logic        start_datagram;
     logic        start_reply;
+    logic        reply;
     logic        arp_pending;
     logic        arp_wanted;
     logic        arp_start;
@@ -342,11 +343,15 @@ module mac_transmitter (
 
     // The target address is compared in the cycle after the capture, so the
     // wide compare feeds one flag and not the enables of the reply fields.
+    // A request that waited behind a reply is captured only once that reply's
+    // header has been read, because the header is read from the reply fields.
     logic capture;
     logic checking;
     logic target_match;
+    logic replying;
 
-    assign capture = request_seen && !arp_acknowledge && !arp_pending && !checking;
+    assign replying = start_reply || (reply && phase == HEADER);
+    assign capture  = request_seen && !arp_acknowledge && !arp_pending && !checking && !replying;
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
@@ -379,7 +384,6 @@ module mac_transmitter (
     logic [5:0]  position;
     logic [15:0] count;
     logic        count_done;
-    logic        reply;
     logic        pad_needed;
     logic [15:0] pad_last;
     logic        payload_single;

@@ -228,11 +228,12 @@ module mac_tb;
                 datagrams_dropped[p] != summary[base + 4 * p + 1] ||
                 arp_replies[p] != summary[base + 4 * p + 2] ||
                 stream_errors[p] != summary[base + 4 * p + 3])
-                fail($sformatf({"port %0d %s: sent %0d dropped %0d replies %0d errors %0d, ",
-                                "expected %0d %0d %0d %0d"},
-                               p, when, datagrams_sent[p], datagrams_dropped[p], arp_replies[p],
-                               stream_errors[p], summary[base + 4 * p], summary[base + 4 * p + 1],
-                               summary[base + 4 * p + 2], summary[base + 4 * p + 3]));
+                fail({$sformatf("port %0d %s: sent %0d dropped %0d replies %0d errors %0d, ",
+                                p, when, datagrams_sent[p], datagrams_dropped[p], arp_replies[p],
+                                stream_errors[p]),
+                      $sformatf("expected %0d %0d %0d %0d", summary[base + 4 * p],
+                                summary[base + 4 * p + 1], summary[base + 4 * p + 2],
+                                summary[base + 4 * p + 3])});
         end
     endtask
 
@@ -385,10 +386,10 @@ module mac_tb;
         for (int p = 0; p < 2; p++) begin
             if (frames_good[p] != summary[8 + 3 * p] || frames_bad[p] != summary[9 + 3 * p] ||
                 arp_requests[p] != summary[10 + 3 * p])
-                fail($sformatf({"port %0d receive counters good %0d bad %0d requests %0d, ",
-                                "expected %0d %0d %0d"},
-                               p, frames_good[p], frames_bad[p], arp_requests[p],
-                               summary[8 + 3 * p], summary[9 + 3 * p], summary[10 + 3 * p]));
+                fail({$sformatf("port %0d receive counters good %0d bad %0d requests %0d, ",
+                                p, frames_good[p], frames_bad[p], arp_requests[p]),
+                      $sformatf("expected %0d %0d %0d", summary[8 + 3 * p], summary[9 + 3 * p],
+                                summary[10 + 3 * p])});
             if (frames_seen[p] != summary[2 + p])
                 fail($sformatf("port %0d sent %0d datagram frames, expected %0d", p,
                                frames_seen[p], summary[2 + p]));
@@ -406,10 +407,9 @@ module mac_tb;
                 fail($sformatf("port %0d host link status low", p));
         end
 
-        $display({"mac tb: datagrams %0d, frames %0d and %0d, ARP replies %0d and %0d, ",
-                  "gaps %0d and %0d at 12 bytes"},
+        $display("mac tb: datagrams %0d, frames %0d and %0d, ARP replies %0d and %0d, %s",
                  taken, frames_seen[0], frames_seen[1], replies_seen[0], replies_seen[1],
-                 gaps_exact[0], gaps_exact[1]);
+                 $sformatf("gaps %0d and %0d at 12 bytes", gaps_exact[0], gaps_exact[1]));
         $display("mac tb: receive good %0d %0d, bad %0d %0d, requests %0d %0d",
                  frames_good[0], frames_good[1], frames_bad[0], frames_bad[1],
                  arp_requests[0], arp_requests[1]);
