@@ -199,7 +199,9 @@ these checks raises the request of section 9.10.9. The transmitter compares the
 target address with its port set, and only then holds the reply. The reply is built
 as ``arp_reply`` of the model does it. One reply can wait in the transmitter and one
 request in the handshake, and a request that arrives while both are taken is
-dropped, which the requester's retry covers.
+dropped, which the requester's retry covers. The reply's header is read from the
+registers that hold the captured fields, so the transmitter takes the request
+waiting in the handshake only after the last header byte of the reply being sent.
 
 9.10.8 Link status
 ~~~~~~~~~~~~~~~~~~
@@ -211,8 +213,14 @@ eth_tx and to the host (STATUS bit 17 + n). A datagram is sent only if the flag
 is set in eth_tx at its first byte. Otherwise the port takes the datagram's bytes
 without sending them, counts it as dropped and still advances the identification.
 A frame that has started is finished even if the link goes down during it. An
-ARP reply waits until the link is good again. The eth_rx reset clears the flag,
-so a port stops sending while its receiver is in reset.
+ARP reply waits until the link is good again.
+
+The eth_rx reset clears the receiver's flag and its host copy, but not the eth_tx
+copy. The receiver also keeps a second flag, link known, which the reset clears
+and which rises three eth_rx cycles after the first status nibble that follows the
+reset. The eth_tx copy loads the synchronized link flag only while link known is
+set in eth_tx, so a port goes on sending through a reset of its receiver with the
+last status seen before it (section 11.6).
 
 9.10.9 Clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -229,12 +237,21 @@ clocks is reported with the out-of-context runs (runs/ooc-mac.md).
 ================  ========  ========  ==================================  ==========
 Signal            From      To        Method                              Bound
 ================  ========  ========  ==================================  ==========
-link good         eth_rx n  eth_tx    two-stage synchronizer              one bit
+link good         eth_rx n  eth_tx    two-stage synchronizer, one more    one bit
+                                        stage in eth_tx
+link known        eth_rx n  eth_tx    two-stage synchronizer              one bit
 link good         eth_rx n  host      two-stage synchronizer              one bit
 arp_request       eth_rx n  eth_tx    two-stage synchronizer              one bit
 arp_acknowledge   eth_tx    eth_rx n  two-stage synchronizer              one bit
 arp_fields (112)  eth_rx n  eth_tx    held under the request handshake    16 ns
 ================  ========  ========  ==================================  ==========
+
+The two link bits fall together at an eth_rx reset, and either can cross one
+eth_tx cycle ahead of the other. Link good takes one more register stage than
+link known in eth_tx, so link known is already low when the cleared link good
+arrives. After the reset link known rises three eth_rx cycles after link good,
+more than the two eth_tx cycles by which link good can be late, so the eth_tx
+copy never loads a link good from before the first status.
 
 The seven quiet cycles keep the fields still while a synchronized request in
 eth_tx can be stale, which is at most three eth_tx cycles after the request fell.
@@ -253,8 +270,9 @@ the cut one. dg_ready is low in reset and for 11 cycles after it, and a datagram
 offered from inside the reset is taken in the first cycle in which dg_ready_all
 is high.
 
-The eth_rx reset of a port clears its receiver, its link flag, its request and
-its receive counters. The frame in progress is lost and counted nowhere. A frame
+The eth_rx reset of a port clears its receiver, its link flags, its request and
+its receive counters. The transmitter keeps its copy of the link flag and goes on
+sending (section 9.10.8). The frame in progress is lost and counted nowhere. A frame
 whose first preamble byte reaches the receiver in the first cycle after the reset
 is received. The host reset clears only the host copy of the link flag.
 
@@ -303,7 +321,8 @@ rxd_rise           in    4     eth_rx n  IDDRX1F Q0 of RXD 3:0
 rxd_fall           in    4     eth_rx n  IDDRX1F Q1 of RXD 3:0
 rx_ctl_rise        in    1     eth_rx n  IDDRX1F Q0 of RX_CTL
 rx_ctl_fall        in    1     eth_rx n  IDDRX1F Q1 of RX_CTL
-link_good_tx       out   1     eth_tx    link good, synchronized
+link_good_tx       out   1     eth_tx    link good, synchronized, kept through
+                                         an eth_rx reset
 link_good_host     out   1     host      link good, synchronized, STATUS bit
 link_status        out   4     eth_rx n  last in-band status nibble
 identification     out   16    eth_tx    identification of the next datagram
@@ -363,6 +382,11 @@ every datagram frame and ARP reply with the model. It also checks the following:
   the receive counters,
 - an eth_rx reset in the middle of a frame, followed by an ARP request whose
   first byte reaches the receiver in the first cycle after the reset,
+- an eth_rx reset of port 1 from inside one datagram until the next has been
+  taken, through which port 1 sends both,
+- two ARP requests to port 0 while a datagram is on the wire, the second waiting
+  in the handshake while the first reply is sent, each answered with its own
+  fields,
 - an eth_tx reset in the middle of a datagram, a datagram offered from inside the
   reset, the identification starting again at 0 and all counters before and after
   the reset,

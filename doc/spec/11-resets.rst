@@ -264,8 +264,10 @@ eth_rx n  kept        kept     kept                 kept     kept
 ========  ==========  =======  ===================  =======  ===============================================
 
 A link reset touches only its own channel. An alloc, mem or eth_tx reset acts on
-the frames of all four channels. An eth_rx reset loses only pending ARP replies
-and the receive status.
+the frames of all four channels. An eth_rx reset loses only the ARP requests that
+its receiver holds and the receive status. Its port's transmitter keeps the last
+link status seen before the reset, so both ports go on carrying the same
+datagrams (section 9.10.8).
 
 After an eth_tx reset the assembler builds again every datagram of the frame from
 the first one whose confirmation it had not received, with the same RTP sequence

@@ -194,7 +194,8 @@ mem, alloc or eth_tx reset          every frame that may be in flight (its link 
                                     Identification restarts at 0 after an eth_tx reset.
 eth_rx n reset                      a request that arrives wholly inside the reset is never
                                     answered, one within 2 us of the release may be, and a
-                                    later one must be.
+                                    later one must be. Port n carries every datagram
+                                    through the reset.
 PHY n link down                     port n sends nothing from 20 us after the status falls,
                                     every datagram it sends equals port 0's, and after the
                                     link returns it carries every datagram again.

@@ -139,3 +139,73 @@ cases included, and every case passed except reset_eth and worst_case. worst_cas
 was stopped by hand. reset_eth fails in the same way on the unchanged tree: port 1
 does not send datagram 12070 of channel 2 while eth_rx1 is in reset, and the
 checker reports it missing on that port. That failure was not traced.
+
+## Port 1 silent during its receiver reset
+
+reset_eth failed at 0f37120 (Verilator 5.046) with the command below, in 166 s
+including the build:
+
+    python3 -m pytest "tests/test_top.py::test_full_case_verilator[reset_eth]" -m full -q -p no:cacheprovider
+
+    channel 2 port 1: sequence 12069 then 12071 at 1306814 ns
+    datagram of channel 2 sequence 12070 on port 0 at 1248854 ns is missing on port 1
+    port 1: identification 16 then 18 at 1292798 ns
+    port 1: ARP frame at 1261078 ns answers no request
+
+The host held eth_rx1 in reset from 1,246,890 to 1,256,330 ns. The receiver's
+reset cleared its link flag, the eth_tx copy followed two cycles later, and port 1
+took datagram 12070 at 1,248,854 ns without sending it, as section 9.10.8 then
+asked (a port stops sending while its receiver is in reset). Section 11.6 keeps
+every frame through an eth_rx reset. The two ports carry identical copies for
+protection, and a receiver reset has no reason to cut one of them, so section
+11.6 holds and section 9.10.8 was changed. The receiver now also sends a link
+known flag, cleared by its reset and raised three eth_rx cycles after the first
+status nibble that follows it, and the eth_tx copy of the link flag loads only
+while link known is set. The STATUS bit still falls during the reset.
+
+The stray ARP frame was a second reply to request 18 of the case (sender MAC
+02:aa:bb:cc:00:22), 672 ns after the first. Request 17 was captured while a
+datagram was on the wire, so its reply waited. Request 18 then waited in the
+handshake, and the transmitter captured it in the cycle after the reply to 17
+started, overwriting the reply fields while that reply's header was still being
+read. The reply to 17 left with the fields of 18. The transmitter now takes a
+waiting request only after the last header byte of the reply in progress. This
+fault does not depend on the reset and can occur whenever two requests arrive
+while a datagram is sent.
+
+The MAC testbench gained both sequences: an eth_rx reset of port 1 held from
+inside datagram 8 until datagram 9 is taken, and two requests to port 0 while
+datagram 8 is sent, with one other frame between them. Before the RTL change
+both simulators failed it:
+
+    mac tb: port 0: ARP reply 2 byte 5 is 50, expected 40
+    mac tb: port 1 at the end: sent 2 dropped 1 replies 1 errors 1, expected 3 0 1 1
+    mac tb: port 1 sent 6 datagram frames, expected 7
+
+Its expected reply counts now follow the eth_tx reset of datagram 7, and the
+receive counters restart at an eth_rx reset. The testbench's counter messages
+used concatenated format strings, which Verilator 5.046 printed as numbers, and
+now use plain ones. After the change, reset_eth sends datagram 12070 on both
+ports, answers requests 17 and 18 at 1,260,742 and 1,261,414 ns, and passes.
+
+The table below gives the runs at 0f37120 and with the change, each case alone or
+three to a run with `-n 3`. Simulated time is the run length of the case, and
+wall time the Verilator run without the build.
+
+| Run | 0f37120 | With the change | Simulated | Wall |
+| --- | --- | --- | --- | --- |
+| tests/test_rtl_mac.py, new vectors | 4 failed | 4 passed | | |
+| reset_eth | datagram 12070 missing on port 1, stray ARP reply | pass | 3.63 ms | 72 s |
+| reset_alloc | not run | pass | 3.97 ms | 83 s |
+| link_clock_stop | not run | pass | 3.40 ms | 68 s |
+| phy_link_down | not run | pass | 2.88 ms | 51 s |
+| murphi_stopped_side | not run | pass | 2.56 ms | 54 s |
+| murphi_two_resets | not run | pass | 2.77 ms | 62 s |
+| murphi_late_free | channel 1 frame 0x101 differs from byte 40 on | same failure | | |
+
+murphi_late_free fails in the same way at 0f37120 and with the change, so the MAC
+change is not its cause. With rtl/link and rtl/top/pcrd_top.sv taken from afa5d4f
+and everything else at 0f37120 it passes (167 s including the build), so it broke
+with the link receiver change of 1745e77. It was not traced further. The out-of-context timing of the
+MAC (runs/ooc-mac.md) and the structural crossing check of the whole netlist were
+not run again after the change, and worst_case and pool_overflow_full were not run.
