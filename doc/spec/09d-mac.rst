@@ -208,8 +208,8 @@ waiting in the handshake only after the last header byte of the reply being sent
 
 In every cycle with RX_DV and RX_ER low the receiver stores the rising-edge nibble
 as the in-band status of section 9.7. The link is good when the nibble is 0xD
-(link up, 1,000 Mb/s, full duplex). The flag is synchronized by two stages to
-eth_tx and to the host (STATUS bit 17 + n). A datagram is sent only if the flag
+(link up, 1,000 Mb/s, full duplex). The flag is synchronized to eth_tx (section
+9.10.9) and by two stages to the host (STATUS bit 17 + n). A datagram is sent only if the flag
 is set in eth_tx at its first byte. Otherwise the port takes the datagram's bytes
 without sending them, counts it as dropped and still advances the identification.
 A frame that has started is finished even if the link goes down during it. An
@@ -220,7 +220,10 @@ copy. The receiver also keeps a second flag, link known, which the reset clears
 and which rises three eth_rx cycles after the first status nibble that follows the
 reset. The eth_tx copy loads the synchronized link flag only while link known is
 set in eth_tx, so a port goes on sending through a reset of its receiver with the
-last status seen before it (section 11.6).
+last status seen before it (section 11.6). A receive clock that stops keeps its
+domain in reset, and the port then sends with that status until the clock returns
+and a status arrives. After an eth_tx reset the copy is low until link known is
+seen again, so a port whose receive clock stays stopped drops every datagram.
 
 9.10.9 Clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~
