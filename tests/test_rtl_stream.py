@@ -115,6 +115,14 @@ def test_verilator_eth_tx_reset_mid_traffic(cases):
     assert "frames lost" in text
 
 
+def test_verilator_eth_tx_reset_with_a_planned_header_word(cases):
+    # The walker halts between planning a packet header word and taking it, and
+    # the frames it rewinds must be rebuilt with the same bytes.
+    passed, text, _ = simulate("verilator", "mixed", "unit", tx_reset_planned=12000, timeout=400000)
+    assert passed, text
+    assert "frames lost" in text
+
+
 def test_verilator_mem_reset_mid_traffic(cases):
     passed, text, _ = simulate("verilator", "restart", "unit", mem_reset_frame=1, mem_reset_delay=3000,
                                timeout=400000)

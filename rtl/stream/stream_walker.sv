@@ -1070,11 +1070,14 @@ module stream_walker #(
                         current.slot            <= fresh_frame[3:0];
                     end else
                         current <= ring_read_data;
-                    control_index <= '0;
-                    word_number   <= '0;
-                    plan_start    <= 1'b1;
-                    plan_go       <= 1'b0;
-                    state         <= W_CONTROL;
+                    // A halt can fall between the plan of a header word and its
+                    // take, so a plan left from before a rewind is dropped here.
+                    header_planned <= 1'b0;
+                    control_index  <= '0;
+                    word_number    <= '0;
+                    plan_start     <= 1'b1;
+                    plan_go        <= 1'b0;
+                    state          <= W_CONTROL;
                 end
 
                 W_CONTROL: begin

@@ -30,6 +30,7 @@ module stream_tb;
     int    disturb_pass, disturb_packet;
     int    timeout;
     int    tx_reset_at;
+    int    tx_reset_planned;
     int    mem_reset_frame, mem_reset_delay;
     int    log_file;
     string log_name;
@@ -44,6 +45,7 @@ module stream_tb;
         if (!$value$plusargs("disturb_packet=%d", disturb_packet)) disturb_packet = 0;
         if (!$value$plusargs("timeout=%d", timeout))            timeout = 2000000;
         if (!$value$plusargs("tx_reset_at=%d", tx_reset_at))    tx_reset_at = -1;
+        if (!$value$plusargs("tx_reset_planned=%d", tx_reset_planned)) tx_reset_planned = -1;
         if (!$value$plusargs("mem_reset_frame=%d", mem_reset_frame)) mem_reset_frame = -1;
         if (!$value$plusargs("mem_reset_delay=%d", mem_reset_delay)) mem_reset_delay = 3000;
         if (!$value$plusargs("log=%s", log_name))               log_name = {directory, "/events.log"};
@@ -739,6 +741,16 @@ module stream_tb;
         reset_active = 1'b0;
     endtask
 
+    // walker halted while a planned header word waited
+    logic running_before = 1'b0;
+    int   planned_halts  = 0;
+
+    always @(posedge mem_clock) begin
+        running_before <= dut.walker.running;
+        if (running_before && !dut.walker.running && dut.walker.header_planned)
+            planned_halts++;
+    end
+
     // ========================================================================
     // Run
     // ========================================================================
@@ -804,6 +816,23 @@ module stream_tb;
                 if (tx_reset_at >= 0) begin
                     wait (tx_cycle >= tx_reset_at);
                     domain_reset(1'b0);
+                end
+            end
+            begin
+                // an eth_tx reset while a planned header word waits
+                if (tx_reset_planned >= 0) begin
+                    wait (tx_cycle >= tx_reset_planned);
+                    do
+                        @(posedge mem_clock);
+                    while (!(dut.walker.header_planned &&
+                             !(dut.walker.room && dut.walker.head_ready)) &&
+                           !all_resolved() && tx_cycle < timeout);
+                    if (!all_resolved() && tx_cycle < timeout)
+                        domain_reset(1'b0);
+                    if (planned_halts == 0) begin
+                        protocol_errors++;
+                        $display("FAIL the eth_tx reset found no planned header word at the halt");
+                    end
                 end
             end
             begin
