@@ -102,15 +102,11 @@ not yet built, with its reason. Each figure names the run that made it.
      - The CI cases smoke, four_channels, link_errors, pool_overflow, registers,
        reset_link and reset_mem pass in Verilator, and smoke passes in Icarus with the
        four-state check. Of the cases outside CI, reset_eth, reset_alloc,
-       link_clock_stop, phy_link_down, murphi_stopped_side and murphi_two_resets pass
-       in Verilator with the MAC change that keeps a port sending through an eth_rx
-       reset and holds the ARP reply fields through their header (section 9.10.8,
-       runs/top-tb.md). reset_eth failed before that change. murphi_late_free fails
-       at 0f37120 and with the MAC change alike: the three datagrams of frame 0x101 of
-       channel 1 differ from the model from byte 40 (the UDP checksum) on, on both
-       ports. It passes with rtl/link and rtl/top/pcrd_top.sv taken from afa5d4f, so
-       the link receiver change of 1745e77 brought the failure. Its cause is not
-       traced.
+       link_clock_stop, phy_link_down and the three murphi cases pass in Verilator at
+       15fa199 (runs/top-tb.md). reset_eth failed before it, because an eth_rx reset
+       stopped its port's sending and a second ARP request overwrote a waiting reply
+       (section 9.10.8). murphi_late_free failed because an eth_tx freeze could leave
+       a stale packet header plan in the walker (section 9.9.5).
        worst_case and pool_overflow_full (1920 x 1080) and the smoke case on the
        synthesized netlist have not been run. The latency bound of the small cases is
        a testbench figure (section 14.3.3), not the specification's limit, which only

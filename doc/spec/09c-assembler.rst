@@ -224,7 +224,9 @@ On a clear both ends set their pointers and counts to zero, and the eth_tx end
 forgets its frames. On run the mem end announces each frame it holds again, so
 after an eth_tx reset the frames that were in hand are paced from the cycle the
 crossing opened. A datagram that had left but whose confirmation had not arrived
-before the freeze is built and sent again with the same bytes. A mem reset loses
+before the freeze is built and sent again with the same bytes. The walker can halt
+between planning a packet header word and taking it, and it drops such a plan
+when it loads the context of the next datagram. A mem reset loses
 every frame the unit held. The datagram on the wire still completes, and the
 slots are freed by the slot table (section 11.6).
 
@@ -354,7 +356,9 @@ section 9.5 on the send times of a run and checks that no datagram leaves before
 its release, that the port never idles while a datagram is eligible, that the
 earliest release goes first, and that the frames_sent and deadline_missed pulses
 match the rule. ``tests/test_rtl_stream.py`` runs the cases, including an eth_tx
-reset and a mem reset in mid-traffic, and two planted faults (a corrupted body word
+reset and a mem reset in mid-traffic, an eth_tx reset timed while the walker holds
+a planned packet header word that waits for the run queue or its stream word, and
+two planted faults (a corrupted body word
 in a slot and a send time moved before its release) that must each fail.
 The case marked full sends one 1080p frame on channel 0 (16 layers, RPCL) and one
 on channel 2 (4 layers, CPRL, expounded quantization), 840 datagrams, through

@@ -138,7 +138,7 @@ With both fixes, the three files of top-level tests ran with two workers, full
 cases included, and every case passed except reset_eth and worst_case. worst_case
 was stopped by hand. reset_eth fails in the same way on the unchanged tree: port 1
 does not send datagram 12070 of channel 2 while eth_rx1 is in reset, and the
-checker reports it missing on that port. That failure was not traced.
+checker reports it missing on that port. That failure is traced below.
 
 ## Port 1 silent during its receiver reset
 
@@ -188,24 +188,55 @@ used concatenated format strings, which Verilator 5.046 printed as numbers, and
 now use plain ones. After the change, reset_eth sends datagram 12070 on both
 ports, answers requests 17 and 18 at 1,260,742 and 1,261,414 ns, and passes.
 
-The table below gives the runs at 0f37120 and with the change, each case alone or
-three to a run with `-n 3`. Simulated time is the run length of the case, and
-wall time the Verilator run without the build.
+## Stale header plan after an eth_tx rewind
 
-| Run | 0f37120 | With the change | Simulated | Wall |
+murphi_late_free failed at 0f37120 and with the MAC change alike. With
+rtl/link and rtl/top/pcrd_top.sv taken from afa5d4f it passed (167 s including
+the build), so the link receiver change of 1745e77 only moved the timing. Every
+datagram of frame 0x101 of channel 1 that was built again after one of the three
+eth_tx resets lost its first three codestream bytes and carried three bytes of
+the next datagram at its end:
+
+    channel 1 port 0 frame 0x101: no register set gives these datagrams (datagram 0 differs from byte 40 (length 1466, model 1466); ...)
+
+A probe of the walker's context loads on a copy of the tree showed the plan flag
+of the packet header step still set from before the halt:
+
+    PROBE 729880000 load ch 1 fresh 0 walked 0 planned 1 take 1 pop 1 end 1
+
+The walker plans a header word in one cycle and takes it in the next. The freeze
+halted it between the two while it waited for run queue room, and the rebuild of
+datagram 0 took the stale plan at its first header word (one byte and a pop
+instead of four bytes). The context saved at the end of that datagram then
+carried the shift into datagrams 1 and 2. The walker now drops the plan when it
+loads a context. The stream testbench gained an eth_tx reset timed on a waiting
+header plan, which fails when the halt finds no plan. Before the change it failed
+with the mixed CI vectors:
+
+    FAIL frame 4 datagram 1 has 1448 bytes, expected 1444
+    FAIL frame 4 (channel 0 number 1) has 2 of 3 datagrams
+
+and after it passes. With the trigger inverted, it fails on the missing plan.
+
+## Results of both changes
+
+The table below gives the runs at 0f37120 and with both changes (15fa199 and its
+records), each full case three to a run with `-n 3`. Simulated time is the run
+length of the case, and wall time the Verilator run without the build.
+
+| Run | 0f37120 | With both changes | Simulated | Wall |
 | --- | --- | --- | --- | --- |
 | tests/test_rtl_mac.py, new vectors | 4 failed | 4 passed | | |
-| reset_eth | datagram 12070 missing on port 1, stray ARP reply | pass | 3.63 ms | 72 s |
-| reset_alloc | not run | pass | 3.97 ms | 83 s |
-| link_clock_stop | not run | pass | 3.40 ms | 68 s |
-| phy_link_down | not run | pass | 2.88 ms | 51 s |
-| murphi_stopped_side | not run | pass | 2.56 ms | 54 s |
-| murphi_two_resets | not run | pass | 2.77 ms | 62 s |
-| murphi_late_free | channel 1 frame 0x101 differs from byte 40 on | same failure | | |
+| tests/test_rtl_stream.py, new case | failed | 11 passed | | |
+| reset_eth | datagram 12070 missing on port 1, stray ARP reply | pass | 3.63 ms | 68 s |
+| reset_alloc | not run | pass | 3.97 ms | 79 s |
+| link_clock_stop | not run | pass | 3.40 ms | 67 s |
+| phy_link_down | not run | pass | 2.88 ms | 49 s |
+| murphi_stopped_side | not run | pass | 2.56 ms | 46 s |
+| murphi_two_resets | not run | pass | 2.77 ms | 52 s |
+| murphi_late_free | frame 0x101 of channel 1 shifted by three bytes | pass | 3.55 ms | 62 s |
 
-murphi_late_free fails in the same way at 0f37120 and with the change, so the MAC
-change is not its cause. With rtl/link and rtl/top/pcrd_top.sv taken from afa5d4f
-and everything else at 0f37120 it passes (167 s including the build), so it broke
-with the link receiver change of 1745e77. It was not traced further. The out-of-context timing of the
-MAC (runs/ooc-mac.md) and the structural crossing check of the whole netlist were
-not run again after the change, and worst_case and pool_overflow_full were not run.
+The MAC change alone passed the first six full cases as well. The out-of-context
+timing of the MAC (runs/ooc-mac.md) and of the stream unit (runs/ooc-stream.md)
+and the structural crossing check of the whole netlist were not run again after
+the changes, and worst_case and pool_overflow_full were not run.
