@@ -93,5 +93,5 @@ Open (doc/known_issues.rst):
 - The assembler misses the one-third out-of-context margin on both grades, and
   EBR is 204 against the specification's 200.
 - The full-size top-level cases and the smoke case on the synthesized netlist have
-  not been run, and the case reset_eth outside CI fails.
+  not been run.
 - Packet-length marker segments are a later requirement.
