@@ -29,17 +29,19 @@ not yet built, with its reason. Each figure names the run that made it.
        M, which nextpnr's own packer also uses, and no routed design has yet shown
        that the bitstream sets their input select from it.
    * - 2
-     - The assembler misses its out-of-context margin
-     - Out of context the codestream assembler and scheduler reaches 147.3 to 149.3
-       MHz (mem) on grade 8, and 126.4 to 135.4 MHz (mem) and 154.6 to 158.5 MHz
-       (eth_tx) on grade 7, against 166 MHz, a third above its 125 MHz clocks
-       (runs/ooc-stream.md). Only eth_tx on grade 8 (177.5 and 183.0 MHz) passes. The
-       running clocks are met on both grades with seeds 1 and 2, by less than the seed
-       spread on grade 7. The limits are long routes through the packer's datagram
-       start, the walker's request and push logic and the scheduler's pacing end, not
-       a block RAM output. Several other units pass 133 MHz on grade 7 with less
-       than 0.1 ns of slack (the Tier-2 builder, the search unit), and only seeds 1
-       and 2 were run.
+     - The assembler misses its out-of-context margin, and on grade 7 its mem clock
+     - Out of context, on the sources of the merge 253273a (with the walker's header
+       plan fix), the codestream assembler and scheduler reaches 140.8 and 136.9 MHz
+       (mem) and 177.3 and 176.4 MHz (eth_tx) on grade 8, and 122.8 and 122.1 MHz
+       (mem) and 152.3 and 152.6 MHz (eth_tx) on grade 7, seeds 1 and 2, against
+       166 MHz, a third above its 125 MHz clocks (runs/ooc-stream.md). Grade 7 mem
+       now misses the running clock itself, where the earlier sources reached 126.4
+       to 135.4 MHz. The worst grade-7 path runs through eight LUT levels of the
+       walker's constant-write and rewind logic. Earlier limits were long routes
+       through the packer's datagram start, the walker's request and push logic and
+       the scheduler's pacing end. Several other units pass 133 MHz on grade 7 with
+       less than 0.1 ns of slack (the Tier-2 builder, the search unit), and only
+       seeds 1 and 2 were run.
    * - 3
      - No hold analysis
      - nextpnr-ecp5 0.11.1 prints no hold figures for the unit runs, so the hold check
@@ -66,9 +68,9 @@ not yet built, with its reason. Each figure names the run that made it.
    * - 8
      - Unit sizes above the estimates
      - The LUT figures of the requirements are estimates. Out of context, in
-       TRELLIS_COMB, the hull builder takes 4,129 (2,400 estimated), the pool and search
+       TRELLIS_COMB, the hull builder takes 3,851 (2,400 estimated), the pool and search
        unit 3,558 (1,800), the Tier-2 builder 3,687 (3,000), the link receiver 1,436
-       (900) and the host unit 3,097 (1,500), and in Yosys LUT equivalents the SDRAM unit
+       (900) and the host unit 2,588 (1,500), and in Yosys LUT equivalents the SDRAM unit
        3,727 (3,000) and the assembler 5,688 (2,500). Each MAC takes 1,845 (2,600). The
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
        runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
@@ -179,3 +181,24 @@ not yet built, with its reason. Each figure names the run that made it.
        both LSR0 and LSR1 of MUXLSR as set bits, so the unconnected state selects
        neither. tests/test_ff_legalise.py routes a tile with two LSR nets and a free
        slice and checks the configuration, but no device has run such a bitstream.
+   * - 22
+     - LSR nets on global lines are timed only to their buffers
+     - The two largest LSR nets run on global lines 14 and 15 (section 13.1.3).
+       nextpnr gives the spine and branch of a global line no delay, so its timing
+       report counts these nets only up to the buffer input, and no figure bounds
+       the insertion delay of the line against the alloc and mem periods.
+   * - 23
+     - Host ring check fails on grade 7, seed 1
+     - After the third host area round, the I/O ring check of flow/ooc/host.sh meets
+       every clock on grade 8, but on grade 7 seed 1 clk_mem reaches 117.70 MHz
+       against 125 MHz, on a path from the SDRAM DQ output logic of pcrd_io across the
+       top of the device, outside the host unit. Seeds 2 and 3 meet 145.01 and
+       138.43 MHz. The script runs seed 1 only, so it now exits with an error
+       (runs/ooc-host.md).
+   * - 24
+     - Hull builder rules without a covering test
+     - The fourth hull round keeps a flag per pass that P has popped once in the
+       current turn. Every test passes with the flag removed, so no test frame
+       reaches the case it covers. The unit's grade-7 margin at 133 MHz fell from
+       6.4% to 2.9% (runs/ooc-hull.md). The hand-placed carry adder select_add is
+       checked against Yosys's CCU2C simulation model only.

@@ -137,11 +137,8 @@ PLL lock         host             asynchronous level  1      n/a      n/a      n
 
 The wrapper holds stand-ins for the units, so these figures say nothing about the
 crossings between units. The synthesized netlist of the whole design, checked
-without routing (``--structure-only``), has 1,533 crossing endpoints. Its kinds
-add the Gray-pointer FIFOs between the links, mem, alloc and eth_tx, their 16
-block RAM reads, and the held buses from eth_rx0 and eth_rx1 into eth_tx. Two
-endpoints are unsynchronized: bits 11 and 27 of the host status synchronizer take
-the frozen flag of the stream walker (mem) and of the stream scheduler (eth_tx),
-which is decoded from a state register by logic and can glitch while the state
-changes. The flag must come from a register before it crosses. The whole design
-has not yet been checked after routing.
+without routing (``--structure-only``), has 1,623 crossing endpoints at merge
+253273a, none of them unsynchronized. Its kinds add the Gray-pointer FIFOs
+between the links, mem, alloc and eth_tx, their block RAM reads, and the held
+buses and two-stage synchronizers from eth_rx0 and eth_rx1 into eth_tx. The whole
+design has not yet been checked after routing.

@@ -105,6 +105,22 @@ static placer. The stream-fault row is a correction found by the testbench, not 
 timing change, and the second seed showed that its port still missed 166 MHz on
 grade 7. The last two rows are the committed logic.
 
+## After the eth_rx reset and ARP fixes
+
+The sources of merge 253273a (the port keeps sending through its receiver's
+reset, and a waiting ARP request is captured only after the reply's header) were
+placed again with `SEED=1 bash flow/ooc/mac.sh` and `SEED=2 bash flow/ooc/mac.sh`.
+Every clock passes 166 MHz on both grades and seeds.
+
+| Unit | Grade | Seed 1 | Seed 2 | TRELLIS_COMB |
+| --- | --- | --- | --- | --- |
+| mac_transmitter | 8 | 208.2 MHz | 205.8 MHz | 1,521 |
+| mac_transmitter | 7 | 190.0 MHz | 181.4 MHz | 1,521 |
+| mac_receiver | 8 | 244.0 MHz | 245.5 MHz | 331 |
+| mac_receiver | 7 | 216.1 MHz | 212.8 MHz | 331 |
+| mac_port, rx / tx | 8 | 219.4 / 210.3 MHz | 212.9 / 210.5 MHz | 1,825 |
+| mac_port, rx / tx | 7 | 186.2 / 181.7 MHz | 193.1 / 181.1 MHz | 1,825 |
+
 ## Not checked
 
 Only seeds 1 and 2 were run. The RGMII pin timing (ODDRX1F and IDDRX1F, clock

@@ -377,11 +377,28 @@ so the eth_tx clock of grade 7 missed even 125 MHz on that seed. Run 18 with see
 2 is in the result table above. The figures of a run vary by up to 10 MHz between
 seeds, so a single step of less than that is not a measured gain.
 
+## After the walker's header plan fix
+
+The sources of merge 253273a add the walker's header plan clear at a context
+load (section 9.9.5) and were placed again with the commands above into
+`build/stream-rtl/r4s1` and `r4s2`. Grade 7 mem now misses the running 125 MHz on
+both seeds.
+
+| Grade | Seed | mem | eth_tx | TRELLIS_COMB | FF |
+| --- | --- | --- | --- | --- | --- |
+| 8 | 1 | 140.8 MHz | 177.3 MHz | 6,701 | 2,664 |
+| 8 | 2 | 136.9 MHz | 176.4 MHz | 6,701 | 2,664 |
+| 7 | 1 | 122.8 MHz | 152.3 MHz | 6,701 | 2,664 |
+| 7 | 2 | 122.1 MHz | 152.6 MHz | 6,701 | 2,664 |
+
+The worst grade-7 mem path of seed 1 takes 8.14 ns through eight LUT levels,
+from a walker context enable through the constant-write and rewind logic into a
+flip-flop input. Its fix was not made.
+
 ## Open
 
-- 166 MHz is missed on both clocks of both grades. The running 125 MHz is kept on
-  both grades and seeds (worst 128.1 MHz, grade 7 mem, seed 1), with a margin that
-  is within the seed spread. The limit is fabric logic with long routes in the
+- 166 MHz is missed on both clocks of both grades. Since the header plan fix the
+  running 125 MHz is missed on grade 7 mem (122.8 and 122.1 MHz, seeds 1 and 2). The limit is fabric logic with long routes in the
   walker (context enables and run entry) and the scheduler's datagram start.
 - The area goal of 4,500 LUT-eq is missed (6,612), and the LUT count is three times
   the plan.
