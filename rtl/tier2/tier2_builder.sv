@@ -361,7 +361,7 @@ module tier2_builder (
     end
     if (referencing && op_valid && op_word_valid && out_free) begin
       load_word = 1'b1;
-      load_data = op_literal;
+      load_data = 32'(op_literal[26:0]);
     end
   end
 
@@ -464,6 +464,7 @@ module tier2_builder (
   // Control
   // ==================================================================
   logic [10:0] clear_index;
+  logic [10:0] clear_middle, clear_back;
   logic [17:0] header_sum;
   logic [10:0] range_first, range_end;
   logic        range_empty;
@@ -477,7 +478,7 @@ module tier2_builder (
   logic        order_error;
   logic        header_error;
   logic [4:0]  clear_state;
-  logic [31:0] table_word;
+  logic [21:0] table_word;
 
   // the packet sums of the walk hold until the next walk, and a precinct
   // without blocks has none
@@ -485,10 +486,15 @@ module tier2_builder (
   assign nonempty       = !range_empty && packet_nonempty;
   assign packet_length  = 22'(packet_header) + (range_empty ? 22'd0 : 22'(packet_body));
 
-  // block RAM outputs are registered before they are written back or sent
+  // Block RAM outputs are registered before they are written back or sent.
+  // clear_index is the address of the sweeps of the offset RAM (clear, packet
+  // lengths and their read-back), and a clear writes back two clocks after
+  // its read.
   always_ff @(posedge clk) begin
     clear_state  <= state_read_data[4:0];
-    table_word   <= offset_read_data[31:0];
+    table_word   <= offset_read_data[21:0];
+    clear_middle <= clear_index;
+    clear_back   <= clear_middle;
   end
 
   // ready_state, walking, heading and referencing are set exactly while
@@ -524,7 +530,7 @@ module tier2_builder (
     end
     if (control == CLEAR) begin
       state_write         = clear_index[10:1] != 10'd0;
-      state_write_address = clear_index - 11'd2;
+      state_write_address = clear_back;
       state_write_data    = {4'hF, clear_state};
     end
 
@@ -538,17 +544,17 @@ module tier2_builder (
     end
     if (control == CLEAR) begin
       offset_write         = clear_index[10:1] != 10'd0;
-      offset_write_address = clear_index - 11'd2;
+      offset_write_address = clear_back;
       offset_write_data    = {16'd0, table_word[18:0]};
     end
     if (control == LENGTH) begin
       offset_write         = 1'b1;
-      offset_write_address = LENGTH_BASE + 11'(packet_count);
+      offset_write_address = clear_back;
       offset_write_data    = 35'(packet_length);
     end
     offset_read         = code_offset_read || control == TABLE_READ || control == CLEAR;
-    offset_read_address = control == TABLE_READ ? LENGTH_BASE + 11'(table_index) - 11'd3 :
-                          control == CLEAR ? clear_index : code_offset_read_address;
+    offset_read_address = control == TABLE_READ || control == CLEAR ? clear_index :
+                          code_offset_read_address;
   end
 
   always_comb begin
@@ -580,17 +586,13 @@ module tier2_builder (
       TABLE_LENGTHS: begin
         control_word  = 1'b1;
         control_table = 1'b1;
-        control_data  = table_word;
+        control_data  = 32'(table_word);
       end
       default: ;
     endcase
   end
 
-  logic [8:0]  packet_total;
   logic        header_seen;
-
-
-  assign packet_total = {layers, 4'd0} + {3'd0, layers, 1'b0};
 
   // end conditions of the stream loops, registered one cycle ahead; the
   // precinct table address rests at entry 18, the block total, while the
@@ -598,7 +600,7 @@ module tier2_builder (
   logic last_packet, last_length, clear_over;
 
   always_ff @(posedge clk) begin
-    last_packet <= packet_count + 9'd1 == packet_total;
+    last_packet <= layer_wrap && component_wrap && resolution_wrap;
     last_length <= table_index - 9'd2 == packet_count;
     clear_over  <= control == CLEAR && clear_index >= table_data &&
                    (clear_index[10:5] != 6'd0 || clear_index[4:0] == 5'd31);
@@ -705,7 +707,7 @@ module tier2_builder (
         // every block back to not included and no bytes given, before the
         // packets are coded again
         CLEAR: begin
-          clear_index <= clear_index + 11'd1;
+          clear_index <= clear_over ? LENGTH_BASE : clear_index + 11'd1;
           if (clear_over)
             control <= NEXT;
         end
@@ -785,6 +787,7 @@ module tier2_builder (
         LENGTH: begin
           length_sum   <= length_sum + 24'(packet_length);
           packet_count <= packet_count + 9'd1;
+          clear_index  <= last_packet ? LENGTH_BASE : clear_index + 11'd1;
           control      <= last_packet ? TABLE_COUNT : NEXT;
         end
 
@@ -804,6 +807,7 @@ module tier2_builder (
         TABLE_LENGTHS:
           if (out_free) begin
             table_index <= table_index + 9'd1;
+            clear_index <= clear_index + 11'd1;
             control     <= last_length ? DONE : TABLE_READ;
           end
 

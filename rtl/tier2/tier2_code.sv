@@ -356,9 +356,10 @@ module tier2_code (
   // From the highest node not yet coded down to the leaf, each node codes
   // its value minus its parent's value (0 above the root) in zeros, then a
   // one. Node k's one lands at value(k) - k - (value(t+1) - (t+1)) - 1 for
-  // the top node t and the leaf's bits end at value(0) - (value(t+1) -
-  // (t+1)), so lowered holds value(0) for the leaf and value - level - 1 for
-  // the nodes, free of the walk.
+  // the top node t and the leaf's zeros end at value(0) - 1 - (value(t+1) -
+  // (t+1)), so lowered holds value - level - 1 for every node and the leaf,
+  // free of the walk. The leaf's one opens the pass field instead, so the
+  // pass field of every block with new passes starts with a 1.
   logic [2:0] top_uncoded;
   logic [4:0] set_coded;
   logic [4:0][4:0] step;
@@ -371,7 +372,7 @@ module tier2_code (
         top_uncoded = 3'(k);
     for (int k = 0; k <= 4; k++)
       set_coded[k] = reaches(top_uncoded, k);
-    lowered[0] = 7'(value[0]);
+    lowered[0] = 7'(value[0]) - 7'd1;
     for (int k = 1; k <= 4; k++)
       lowered[k] = 7'(value[k]) - 7'(k + 1);
     for (int k = 0; k <= 3; k++)
@@ -399,8 +400,9 @@ module tier2_code (
   logic [4:0]  head_lead;
   logic [5:0]  head_end;
 
-  // the pass field is a 1 when included before, the codeword, the Lblock
-  // comma and the length; head_lead is the width of the first two and
+  // the pass field is a 1 (included before, or the leaf's one of the
+  // zero-bitplane bits), the codeword, the Lblock comma and the length;
+  // head_lead is the width of the first two and
   // head_end is where the comma's 0 goes. The pass classes are bit tests,
   // because compares against constants would become carry chains on the
   // path into head_end.
@@ -412,13 +414,13 @@ module tier2_code (
 
   always_comb begin
     if (up_to_two)
-      head_lead = {3'd0, passes[1] || (passes[0] && included), passes[0] ^ included};
+      head_lead = {3'd0, passes[1] || passes[0], !passes[0]};
     else if (up_to_five)
-      head_lead = {4'b0010, included};
+      head_lead = 5'd5;
     else if (up_to_36)
-      head_lead = included ? 5'd10 : 5'd9;
+      head_lead = 5'd10;
     else
-      head_lead = {4'b1000, included};
+      head_lead = 5'd17;
   end
 
   assign head_end = 6'(head_lead) + 6'(increment);
@@ -597,8 +599,9 @@ module tier2_code (
   logic [15:0] length_scale_x;
   logic [5:0]  head_width_x;
   logic [20:0] body_offset_x;
+  logic [10:0] index_x;
   logic        packet_first_x, packet_last_x, pass_last_x, nonempty_x;
-  logic [4:1][6:0] spot_x;
+  logic [4:1][4:0] spot_x;
   logic [31:0] head_x;
 
   logic [4:0] inclusion_width;
@@ -621,22 +624,22 @@ module tier2_code (
   assign length_shift = pass_gap[5] ? 5'(6'd32 - 6'(length_width_w)) : pass_gap[4:0];
 
   // spot is node k's one in the block's first op, after the inclusion bits,
-  // and leaf_end the end of the leaf's bits, both counted from the inclusion
-  // width plus the parent term
+  // and leaf_end the end of the leaf's zeros, both counted from the
+  // inclusion width plus the parent term
   logic [6:0]      start;
   logic [6:0]      leaf_end;
-  logic [4:1][6:0] spot;
+  logic [4:1][4:0] spot;
   logic [31:0]     head_bits;
 
   assign start    = 7'(inclusion_width) + parent_term_w;
   assign leaf_end = start + lowered_w[0];
   for (genvar k = 1; k <= 4; k++) begin : placing
-    assign spot[k] = start + lowered_w[k];
+    assign spot[k] = 5'(start + lowered_w[k]);
   end
 
   // the pass count with the Lblock comma
   always_comb begin
-    head_bits = {included_w, 31'd0} | ({codeword_of(passes_w), 16'd0} >> included_w) |
+    head_bits = {1'b1, codeword_of(passes_w), 15'd0} |
                 ((32'hFFFF_FFFF >> head_lead_w) &
                  ~(32'hFFFF_FFFF >> head_end_w));
   end
@@ -674,8 +677,8 @@ module tier2_code (
       length_scale_x    <= 16'd1 << length_shift[3:0];
       head_width_x      <= head_end_w + 6'd1;
       spot_x            <= spot;
-      // a reference walk codes no header, so head_x carries its first word
-      head_x            <= mode == MODE_REFS ? {5'd0, index_w, bytes_w} : head_bits;
+      head_x            <= head_bits;
+      index_x           <= index_w;
       body_offset_x     <= {block_offset_w, 2'b00} + 21'(bytes_before_w);
       packet_first_x    <= packet_first_w;
       packet_last_x     <= packet_last_w;
@@ -702,7 +705,8 @@ module tier2_code (
   logic        load2;
   logic [31:0] first_bits2, pass_bits2, length_bits2;
   logic [31:0] plane_bits2;
-  logic        plane_on2;
+  logic [26:0] word0_bits2;
+  logic [20:0] word1_bits2;
   logic        length_high2;
 
   assign load2 = valid_x && advance;
@@ -729,29 +733,25 @@ module tier2_code (
                           ~(32'hFFFF_FFFF >> (5'(lead_zeros_x) + 5'(ones_run_x))) &
                           32'hFFFF_F000;
 
-  // zero-bitplane bits, one a coded node, decoded as four rows of eight;
-  // the leaf's one is the last bit of the op, decoded from the op width
+  // zero-bitplane bits, one a coded node, decoded as four rows of eight.
+  // They are kept only when the first op fits 32 bits, so every spot of a
+  // coded node lies in the op.
   logic [31:0] plane_bits;
-  logic [4:0]  spot_row [0:4];
-  logic [7:0]  spot_col [0:4];
-
-  assign spot_row[0] = first_width_x[6] ? 5'd0 : 5'd1 << first_width_x[5:3];
-  assign spot_col[0] = 8'd1 << first_width_x[2:0];
+  logic [3:0]  spot_row [1:4];
+  logic [7:0]  spot_col [1:4];
 
   for (genvar k = 1; k <= 4; k++) begin : decode
-    logic [6:0] at;
+    logic [4:0] at;
     assign at          = spot_x[k];
-    assign spot_row[k] = reaches(top_uncoded_x, k) && at[6:5] == 2'd0 ? 5'd1 << at[4:3] : 5'd0;
+    assign spot_row[k] = reaches(top_uncoded_x, k) ? 4'd1 << at[4:3] : 4'd0;
     assign spot_col[k] = 8'd1 << at[2:0];
   end
 
   always_comb begin
     plane_bits = 32'd0;
-    for (int q = 0; q < 32; q++) begin
-      plane_bits[31-q] = spot_row[0][(q + 1) >> 3] & spot_col[0][(q + 1) & 7];
+    for (int q = 0; q < 32; q++)
       for (int k = 1; k <= 4; k++)
         plane_bits[31-q] = plane_bits[31-q] | (spot_row[k][q >> 3] & spot_col[k][q & 7]);
-    end
   end
 
   // ops of the block, so that the end of a block is known from a register
@@ -786,18 +786,6 @@ module tier2_code (
       pass_width2      <= pass_width_x;
       head_width2      <= head_width_x;
       pass_whole2      <= pass_whole;
-      // reference walks carry their two words in the op bit registers
-      if (mode == MODE_REFS) begin
-        first_bits2 <= head_x;
-        pass_bits2  <= {11'd0, body_offset_x};
-      end else begin
-        first_bits2 <= inclusion_bits;
-        pass_bits2  <= head_x;
-      end
-      // the zero-bitplane bits join the inclusion bits at stage 2, because
-      // their decode fills the clock before it
-      plane_bits2      <= plane_bits;
-      plane_on2        <= mode != MODE_REFS && !included_x && any_passes_x && first_whole;
       length_bits2     <= length_product;
       length_high2     <= length_high_x;
       packet_first2    <= packet_first_x;
@@ -822,6 +810,7 @@ module tier2_code (
   logic [2:0]  step_now;
   logic [2:0]  start_step;
   logic [2:0]  node;
+  logic        node_lead;
   logic        fresh_step;
   logic        out_free;
   logic        emit;
@@ -871,14 +860,56 @@ module tier2_code (
       step_now   <= start_step;
       node       <= top_uncoded_x;
       fresh_step <= 1'b1;
+      node_lead  <= 1'b0;
       ops_left   <= op_count;
     end else if (emit) begin
       step_now   <= next_step;
       fresh_step <= 1'b0;
       ops_left   <= ops_left - 4'd1;
-      if (step_now == STEP_NODE)
-        node <= node - 3'd1;
+      if (step_now == STEP_NODE) begin
+        node      <= node - 3'd1;
+        node_lead <= 1'b1;
+      end
     end
+  end
+
+  // The bits of a block's first op (inclusion and zero-bitplane bits, or the
+  // first reference word) are zero unless the block has that op, and are
+  // cleared once it has left, so the op bits take them without a select.
+  // The pass field and the second reference word are zero outside their
+  // own mode. The zero-bitplane bits stay in a register of their own,
+  // because their decode fills the clock before it.
+  logic first_clear;
+  logic inclusion_on, plane_on, word_on;
+  logic refs;
+
+  assign refs         = mode == MODE_REFS;
+  assign inclusion_on = valid_x && !refs && !included_x;
+  assign plane_on     = inclusion_on && any_passes_x && first_whole;
+  assign word_on      = valid_x && refs && any_bytes_x;
+  assign first_clear  = !advance && emit;
+
+  always_ff @(posedge clk) begin
+    if (first_clear || (advance && !inclusion_on))
+      first_bits2 <= 32'd0;
+    else if (load2)
+      first_bits2 <= inclusion_bits;
+    if (first_clear || (advance && !plane_on))
+      plane_bits2 <= 32'd0;
+    else if (load2)
+      plane_bits2 <= plane_bits;
+    if (first_clear || (advance && !word_on))
+      word0_bits2 <= 27'd0;
+    else if (load2)
+      word0_bits2 <= {index_x, bytes_x};
+    if (refs)
+      pass_bits2 <= 32'd0;
+    else if (load2)
+      pass_bits2 <= head_x;
+    if (!refs)
+      word1_bits2 <= 21'd0;
+    else if (load2)
+      word1_bits2 <= body_offset_x;
   end
 
   // ------------------------------------------------------------------
@@ -890,32 +921,29 @@ module tier2_code (
 
   assign length_placed = length_high2 ? {length_bits2[15:0], 16'd0} : length_bits2;
 
+  logic second_on, length_on, node_on;
+
+  assign second_on = step_now == STEP_PASSES || step_now == STEP_WORD1;
+  assign length_on = (step_now == STEP_PASSES && pass_whole2) || step_now == STEP_LENGTH;
+  assign node_on   = step_now == STEP_NODE;
+
+  // Node ops cut the zero-bitplane bits before each one, so a node op is
+  // the one of the node above (none for the top node) and its own zeros,
+  // and the leaf's one opens the pass field. Only bit 31 of a node op can
+  // be set.
+  assign literal = first_bits2 | plane_bits2 | 32'(word0_bits2) |
+                   {node_on && node_lead, 31'd0} |
+                   (second_on ? pass_bits2 | 32'(word1_bits2) : 32'd0) |
+                   (length_on ? length_placed : 32'd0);
+
   always_comb begin
-    literal       = 32'd0;
     literal_width = 6'd0;
     case (step_now)
-      STEP_INCLUSION: begin
-        literal       = first_bits2 | (plane_on2 ? plane_bits2 : 32'd0);
-        literal_width = first_whole2 ? first_width2 : 6'(inclusion_width2);
-      end
-      STEP_NODE: begin
-        literal       = 32'h8000_0000 >> step2[node];
-        literal_width = 6'(step2[node]) + 6'd1;
-      end
-      STEP_PASSES: begin
-        literal       = pass_bits2 | (pass_whole2 ? length_placed : 32'd0);
-        literal_width = pass_whole2 ? pass_width2 : head_width2;
-      end
-      STEP_LENGTH: begin
-        literal       = length_placed;
-        literal_width = 6'(length_width2);
-      end
-      STEP_ZERO:
-        literal_width = 6'd1;
-      STEP_WORD0:
-        literal = first_bits2;
-      STEP_WORD1:
-        literal = pass_bits2;
+      STEP_INCLUSION: literal_width = first_whole2 ? first_width2 : 6'(inclusion_width2);
+      STEP_NODE:      literal_width = 6'(step2[node]) + 6'(node_lead);
+      STEP_PASSES:    literal_width = pass_whole2 ? pass_width2 : head_width2;
+      STEP_LENGTH:    literal_width = 6'(length_width2);
+      STEP_ZERO:      literal_width = 6'd1;
       default: ;
     endcase
   end

@@ -219,53 +219,64 @@ module tier2_count (
   end
 
   // ------------------------------------------------------------------
-  // Stage 5 state loop and bit sums
+  // Stage 5 state loop
   // ------------------------------------------------------------------
   // A packet starts with its 1 bit already in the first byte. The loop
   // selects the 0xFF count and tail flag of the entry state and adds the
-  // phase; the output bit total (op widths and stuffed bits) follows it.
-  // The 0xFF count of each op is added with the next op, or at the packet
-  // end.
+  // phase. The carry of that add and the whole bytes of the width are the
+  // bytes the op completes, which are summed one clock behind the loop.
   logic        ones;
   logic [3:0]  state_index;
   logic [2:0]  phase;
   logic [2:0]  entry_phase;
-  logic [2:0]  exit_phase;
+  logic [4:0]  exit_sum;
   logic [1:0]  count_now;
-  logic [1:0]  stuffed;
-  logic [18:0] total_bits;
+  logic [1:0]  carry5;
+  logic [2:0]  whole5;
 
   assign state_index = first4 ? 4'b0011 : {phase, ones};
   assign entry_phase = first4 ? 3'd1 : phase;
   assign count_now   = table_count[state_index];
-  assign exit_phase  = entry_phase + width4[2:0] + 3'(count_now);
+  assign exit_sum    = 5'(entry_phase) + 5'(width4[2:0]) + 5'(count_now);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 3'd1;
       ones  <= 1'b1;
     end else if (valid4) begin
-      phase       <= exit_phase;
-      ones        <= table_tail[state_index] || exit_phase == 3'd0;
-      stuffed     <= count_now;
-      total_bits  <= first4 ? 19'(width4) + 19'd1 : total_bits + 19'(width4) + 19'(stuffed);
+      phase  <= exit_sum[2:0];
+      ones   <= table_tail[state_index] || exit_sum[2:0] == 3'd0;
+      carry5 <= exit_sum[4:3];
+      whole5 <= width4[5:3];
     end
   end
 
   // ------------------------------------------------------------------
-  // Packet bytes, rounded up into a register of their own
+  // Byte sums and packet bytes
   // ------------------------------------------------------------------
+  // The packet bytes are the bytes completed by its ops plus the last
+  // partial byte. The sum goes back to 0 with the last op of a packet.
+  logic        op5;
   logic        valid5, nonempty5, final5;
   logic        valid6, final6;
+  logic [15:0] byte_sum;
+  logic [3:0]  completed;
   logic [15:0] bytes6;
 
+  assign completed = 4'(whole5) + 4'(carry5);
+
   always_ff @(posedge clk) begin
+    if (reset || valid5)
+      byte_sum <= 16'd0;
+    else if (op5)
+      byte_sum <= byte_sum + 16'(completed);
+    op5       <= valid4 && !reset;
     valid5    <= valid4 && last4 && !reset;
     nonempty5 <= nonempty4;
     final5    <= final4;
     valid6    <= valid5 && !reset;
     final6    <= final5;
-    bytes6    <= nonempty5 ? 16'((total_bits + 19'(stuffed) + 19'd7) >> 3) : 16'd1;
+    bytes6    <= nonempty5 ? byte_sum + 16'(completed + 4'(phase != 3'd0)) : 16'd1;
   end
 
   assign packet_valid = valid6;

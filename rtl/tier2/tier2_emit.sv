@@ -149,24 +149,19 @@ module tier2_emit (
   // A word goes straight into the output register of the builder. A push is
   // chosen a clock ahead only while word_ready is high, and word_ready stays
   // high until the push, because no other source loads that register while
-  // the header is written.
-  always_comb begin
-    word_push = 1'b0;
-    word_new  = {byte_value, low_bytes};
-    if (byte_push && byte_count == 2'd3)
-      word_push = 1'b1;
-    if (!deciding && action == ACT_FINISH && byte_count != 2'd0) begin
-      word_push = 1'b1;
-      word_new  = {8'd0, low_bytes} >> (byte_count == 2'd1 ? 5'd16 : byte_count == 2'd2 ? 5'd8 :
-                                        5'd0);
-    end
-  end
+  // the header is written. Each byte goes to its own slot and the slots are
+  // cleared by every push, so the last word of a header needs no shift.
+  logic finishing;
+
+  assign finishing = !deciding && action == ACT_FINISH;
+  assign word_push = (byte_push && byte_count == 2'd3) || (finishing && byte_count != 2'd0);
+  assign word_new  = {finishing ? 8'd0 : byte_value, low_bytes};
 
   assign word_valid = word_push;
   assign word_data  = word_new;
 
   always_ff @(posedge clk) begin
-    done <= !reset && !deciding && action == ACT_FINISH;
+    done <= !reset && finishing;
     if (reset) begin
       byte_count   <= 2'd0;
       header_bytes <= 16'd0;
@@ -175,12 +170,18 @@ module tier2_emit (
         header_bytes <= 16'd0;
       if (byte_push) begin
         header_bytes <= header_bytes + 16'd1;
-        low_bytes    <= {byte_value, low_bytes[23:8]};
         byte_count   <= byte_count + 2'd1;
-      end else if (!deciding && action == ACT_FINISH) begin
+      end else if (finishing) begin
         byte_count <= 2'd0;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++)
+      if (reset || word_push)
+        low_bytes[8*k +: 8] <= 8'd0;
+      else if (byte_push && byte_count == 2'(k))
+        low_bytes[8*k +: 8] <= byte_value;
 
 endmodule

@@ -107,7 +107,11 @@ module tier2_fill (
   logic [12:0] across_round, down_round;
   logic [3:0]  wait_count;
 
-  assign level      = resolution == 3'd0 ? 3'd5 : 3'd6 - resolution;
+  function automatic logic [2:0] level_of(input logic [2:0] at);
+    return at == 3'd0 ? 3'd5 : 3'd6 - at;
+  endfunction
+
+  assign level      = level_of(resolution);
   assign across_now = across_shift[4:0];
   assign down_now   = down_shift[4:0];
 
@@ -137,21 +141,21 @@ module tier2_fill (
   end
 
   // The size of the subband after the current one is read a cycle ahead, and
-  // of the first one while a pass starts. Blocks across depend only on luma
-  // or chroma, the resolution and the horizontal band bit, and blocks down
-  // on the resolution and the vertical band bit, so two small tables hold
-  // every subband of the frame.
-  logic [4:0]  across_sizes [0:31];
+  // of the first one while a pass starts. Blocks across depend only on the
+  // level of the width and the horizontal band bit, and blocks down on the
+  // resolution and the vertical band bit, so two tables of 16 hold every
+  // subband of the frame.
+  logic [4:0]  across_sizes [0:15];
   logic [4:0]  down_sizes [0:15];
   logic        size_write;
-  logic [4:0]  across_index;
+  logic [3:0]  across_index;
   logic [3:0]  down_index;
   logic [9:0]  size_ahead;
 
   always_ff @(posedge clk) begin
     if (size_write) begin
-      across_sizes[{component != 2'd0, resolution, band[0]}] <= across_now - 5'd1;
-      down_sizes[{resolution, band[1]}]                      <= down_now - 5'd1;
+      across_sizes[{across_level, across_odd}] <= across_now - 5'd1;
+      down_sizes[{resolution, band[1]}]        <= down_now - 5'd1;
     end
     size_ahead <= {across_sizes[across_index], down_sizes[down_index]};
   end
@@ -229,10 +233,11 @@ module tier2_fill (
   // at a pass start the first subband's own size is read
   always_comb
     if (cursor == CURSOR_IDLE) begin
-      across_index = {pass_component != 2'd0, pass_resolution, pass_resolution != 3'd0};
+      across_index = {level_of(pass_resolution) + 3'(pass_component != 2'd0),
+                      pass_resolution != 3'd0};
       down_index   = {pass_resolution, 1'b0};
     end else begin
-      across_index = {next_component != 2'd0, next_resolution, next_band[0]};
+      across_index = {level_of(next_resolution) + 3'(next_component != 2'd0), next_band[0]};
       down_index   = {next_resolution, next_band[1]};
     end
   // the tables hold the last column and row, all ones for an empty side,
@@ -285,7 +290,6 @@ module tier2_fill (
             component     <= pass_component;
             resolution    <= pass_resolution;
             band          <= pass_resolution == 3'd0 ? 2'd0 : 2'd1;
-            first         <= pass_first;
             precinct      <= pass_precinct;
             end_precinct  <= pass_end;
             end_before    <= pass_end - 5'd1;
@@ -358,7 +362,6 @@ module tier2_fill (
           y             <= 4'd0;
           first_leaf    <= 1'b1;
           last_leaf     <= size_across == 4'd0 && size_down == 4'd0;
-          index         <= first;
           closes_packet <= band == table_read[12:11];
           if (band_first)
             precinct_seen <= 1'b0;
@@ -391,7 +394,6 @@ module tier2_fill (
               last_leaf <= x + 4'd1 == across_last && y == down_last;
             end
             if (last_leaf) begin
-              first   <= index + 11'd1;
               serving <= 1'b0;
               if (final_band)
                 cursor <= CURSOR_IDLE;
