@@ -362,7 +362,6 @@ module tier2_code (
   // pass field of every block with new passes starts with a 1.
   logic [2:0] top_uncoded;
   logic [4:0] set_coded;
-  logic [4:0][4:0] step;
   logic [4:0][6:0] lowered;
 
   always_comb begin
@@ -375,9 +374,6 @@ module tier2_code (
     lowered[0] = 7'(value[0]) - 7'd1;
     for (int k = 1; k <= 4; k++)
       lowered[k] = 7'(value[k]) - 7'(k + 1);
-    for (int k = 0; k <= 3; k++)
-      step[k] = value[k] - (exists[k+1] ? value[k+1] : 5'd0);
-    step[4] = value[4];
   end
 
   // the term of the top node's parent: ~lowered of the parent (its value -
@@ -451,8 +447,6 @@ module tier2_code (
   logic        update;
   logic        commit;
   logic        nonempty_now;
-  logic [8:0]  references_now;
-  logic [20:0] body_now;
   logic        nonempty_sum;
   logic [8:0]  references_sum;
   logic [20:0] body_sum;
@@ -462,8 +456,6 @@ module tier2_code (
   assign update         = valid1 && advance;
   assign commit         = mode == MODE_COMMIT || mode == MODE_REFS;
   assign nonempty_now   = (packet_first1 ? 1'b0 : nonempty_sum) || any_passes;
-  assign references_now = (packet_first1 ? 9'd0 : references_sum) + 9'(bytes != 16'd0);
-  assign body_now       = (packet_first1 ? 21'd0 : body_sum) + 21'(bytes);
   assign {bytes_before, block_offset} = offset1;
 
   // A bank and a ring slot are given back as their last read is issued: the
@@ -472,12 +464,18 @@ module tier2_code (
   assign bank_release         = issue && leaf_last;
   assign entry_release        = issue;
 
-  // a walk is one packet, so its sums hold once the walk has drained
+  // A walk is one packet, so its sums start with the pass and hold once the
+  // walk has drained. Sizing passes leave them summed over many packets,
+  // which nothing reads.
   always_ff @(posedge clk) begin
-    if (update) begin
-      nonempty_sum   <= nonempty_now;
-      references_sum <= references_now;
-      body_sum       <= body_now;
+    if (update)
+      nonempty_sum <= nonempty_now;
+    if (pass_start) begin
+      references_sum <= 9'd0;
+      body_sum       <= 21'd0;
+    end else if (update) begin
+      references_sum <= references_sum + 9'(bytes != 16'd0);
+      body_sum       <= body_sum + 21'(bytes);
     end
   end
 
@@ -533,7 +531,6 @@ module tier2_code (
   logic [2:0]  top_uncoded_w;
   logic [4:0][6:0] lowered_w;
   logic [6:0]  parent_term_w;
-  logic [4:0][4:0] step_w;
   logic [4:0]  head_lead_w;
   logic [3:0]  increment_w;
   logic [4:0]  length_width_w;
@@ -560,7 +557,6 @@ module tier2_code (
       top_uncoded_w    <= top_uncoded;
       lowered_w        <= lowered;
       parent_term_w    <= parent_term;
-      step_w           <= step;
       head_lead_w      <= head_lead;
       increment_w      <= increment;
       length_width_w   <= length_width;
@@ -588,7 +584,6 @@ module tier2_code (
   logic [2:0]  ones_run_x;
   logic [4:0]  inclusion_width_x;
   logic [2:0]  top_uncoded_x;
-  logic [4:0][4:0] step_x;
   logic [6:0]  first_width_x;
   logic [4:0]  length_width_x;
   logic [5:0]  pass_width_x;
@@ -601,7 +596,7 @@ module tier2_code (
   logic [20:0] body_offset_x;
   logic [10:0] index_x;
   logic        packet_first_x, packet_last_x, pass_last_x, nonempty_x;
-  logic [4:1][4:0] spot_x;
+  logic [4:1][5:0] spot_x;
   logic [31:0] head_x;
 
   logic [4:0] inclusion_width;
@@ -628,13 +623,13 @@ module tier2_code (
   // inclusion width plus the parent term
   logic [6:0]      start;
   logic [6:0]      leaf_end;
-  logic [4:1][4:0] spot;
+  logic [4:1][5:0] spot;
   logic [31:0]     head_bits;
 
   assign start    = 7'(inclusion_width) + parent_term_w;
   assign leaf_end = start + lowered_w[0];
   for (genvar k = 1; k <= 4; k++) begin : placing
-    assign spot[k] = 5'(start + lowered_w[k]);
+    assign spot[k] = 6'(start + lowered_w[k]);
   end
 
   // the pass count with the Lblock comma
@@ -666,7 +661,6 @@ module tier2_code (
       ones_run_x        <= ones_run_w;
       inclusion_width_x <= inclusion_width;
       top_uncoded_x     <= top_uncoded_w;
-      step_x            <= step_w;
       first_width_x     <= passes_w != 6'd0 ? leaf_end : 7'(inclusion_width);
       length_width_x    <= length_width_w;
       pass_width_x      <= head_end_w + 6'(length_width_w) + 6'd1;
@@ -693,7 +687,7 @@ module tier2_code (
   logic        valid2;
   logic [5:0]  passes2;
   logic [4:0]  inclusion_width2;
-  logic [4:0][4:0] step2;
+  logic [4:1][5:0] spot2;
   logic [5:0]  first_width2;
   logic        first_whole2;
   logic        first_inclusion2;
@@ -742,7 +736,7 @@ module tier2_code (
 
   for (genvar k = 1; k <= 4; k++) begin : decode
     logic [4:0] at;
-    assign at          = spot_x[k];
+    assign at          = spot_x[k][4:0];
     assign spot_row[k] = reaches(top_uncoded_x, k) ? 4'd1 << at[4:3] : 4'd0;
     assign spot_col[k] = 8'd1 << at[2:0];
   end
@@ -778,7 +772,7 @@ module tier2_code (
     if (load2) begin
       passes2          <= passes_x;
       inclusion_width2 <= inclusion_width_x;
-      step2            <= step_x;
+      spot2            <= spot_x;
       first_width2     <= 6'(first_width_x);
       first_whole2     <= first_whole;
       first_inclusion2 <= !included_x && any_passes_x;
@@ -811,6 +805,7 @@ module tier2_code (
   logic [2:0]  start_step;
   logic [2:0]  node;
   logic        node_lead;
+  logic [5:0]  node_start, node_end;
   logic        fresh_step;
   logic        out_free;
   logic        emit;
@@ -861,14 +856,16 @@ module tier2_code (
       node       <= top_uncoded_x;
       fresh_step <= 1'b1;
       node_lead  <= 1'b0;
+      node_start <= 6'(inclusion_width_x);
       ops_left   <= op_count;
     end else if (emit) begin
       step_now   <= next_step;
       fresh_step <= 1'b0;
       ops_left   <= ops_left - 4'd1;
       if (step_now == STEP_NODE) begin
-        node      <= node - 3'd1;
-        node_lead <= 1'b1;
+        node       <= node - 3'd1;
+        node_lead  <= 1'b1;
+        node_start <= node_end;
       end
     end
   end
@@ -930,7 +927,9 @@ module tier2_code (
   // Node ops cut the zero-bitplane bits before each one, so a node op is
   // the one of the node above (none for the top node) and its own zeros,
   // and the leaf's one opens the pass field. Only bit 31 of a node op can
-  // be set.
+  // be set, and the op ends where the node's one or the leaf's zeros end.
+  assign node_end = node == 3'd0 ? first_width2 : spot2[node];
+
   assign literal = first_bits2 | plane_bits2 | 32'(word0_bits2) |
                    {node_on && node_lead, 31'd0} |
                    (second_on ? pass_bits2 | 32'(word1_bits2) : 32'd0) |
@@ -940,7 +939,7 @@ module tier2_code (
     literal_width = 6'd0;
     case (step_now)
       STEP_INCLUSION: literal_width = first_whole2 ? first_width2 : 6'(inclusion_width2);
-      STEP_NODE:      literal_width = 6'(step2[node]) + 6'(node_lead);
+      STEP_NODE:      literal_width = node_end - node_start;
       STEP_PASSES:    literal_width = pass_whole2 ? pass_width2 : head_width2;
       STEP_LENGTH:    literal_width = 6'(length_width2);
       STEP_ZERO:      literal_width = 6'd1;
