@@ -127,6 +127,7 @@ module tier2_builder (
   // nodes, so node_port gives the read port to the nodes in every other
   // pass. No offset write ever meets a node write.
   logic        offset_write;
+  logic        offset_write_low;
   logic [10:0] offset_write_address;
   logic [34:0] offset_write_data;
   logic        offset_read;
@@ -146,6 +147,7 @@ module tier2_builder (
   endfunction
 
   logic        offset_write_held;
+  logic        offset_write_low_held;
   logic [10:0] offset_write_address_held;
   logic [34:0] offset_write_data_held;
   logic [4:1]  node_write_held;
@@ -155,6 +157,7 @@ module tier2_builder (
 
   always_ff @(posedge clk) begin
     offset_write_held         <= offset_write && !reset;
+    offset_write_low_held     <= offset_write_low && !reset;
     offset_write_address_held <= offset_write_address;
     offset_write_data_held    <= offset_write_data;
     node_write_held           <= reset ? 4'd0 : node_write;
@@ -181,7 +184,8 @@ module tier2_builder (
 
   always_comb
     for (int k = 0; k < 4; k++) begin
-      offset_slice_write[k]         = offset_write_held || node_write_held[k+1];
+      offset_slice_write[k]         = (k < 2 ? offset_write_low_held : offset_write_held) ||
+                                      node_write_held[k+1];
       offset_slice_write_address[k] = node_write_held[k+1] ? node_write_addresses[k] :
                                       offset_write_address_held;
       offset_slice_read_address[k]  = node_port ? node_read_addresses[k] : offset_read_address;
@@ -276,7 +280,7 @@ module tier2_builder (
     .clk(clk), .reset(reset),
     .pass_start(pass_start), .pass_mode(start_mode), .pass_layer(start_layer),
     .pass_first(pass_first),
-    .low_clear(low_clear),
+    .low_clear(low_clear), .sum_clear(control == SPLIT),
     .sub_valid(sub_valid), .sub_pop(sub_pop), .sub_head(sub_head),
     .bank_release(bank_release), .entry_release(entry_release),
     .buffer_read(buffer_read), .buffer_address(buffer_read_address),
@@ -480,11 +484,11 @@ module tier2_builder (
   logic [4:0]  clear_state;
   logic [21:0] table_word;
 
-  // the packet sums of the walk hold until the next walk, and a precinct
-  // without blocks has none
-  assign references     = range_empty ? 9'd0 : packet_references;
-  assign nonempty       = !range_empty && packet_nonempty;
-  assign packet_length  = 22'(packet_header) + (range_empty ? 22'd0 : 22'(packet_body));
+  // the packet sums of the walk hold until the next walk, and are cleared
+  // at SPLIT for a precinct without blocks
+  assign references     = packet_references;
+  assign nonempty       = packet_nonempty;
+  assign packet_length  = 22'(packet_header) + 22'(packet_body);
 
   // Block RAM outputs are registered before they are written back or sent.
   // clear_index is the address of the sweeps of the offset RAM (clear, packet
@@ -534,11 +538,16 @@ module tier2_builder (
       state_write_data    = {4'hF, clear_state};
     end
 
+    // Slices 0 and 1 hold bits 17:0 of the word offset, which only the
+    // descriptors and the packet lengths write, so their data has two
+    // sources. Walks and the clear write slices 2 and 3.
     offset_write         = code_offset_write;
+    offset_write_low     = 1'b0;
     offset_write_address = code_offset_write_address;
     offset_write_data    = code_offset_write_data;
     if (descriptor_fire) begin
       offset_write         = 1'b1;
+      offset_write_low     = 1'b1;
       offset_write_address = descriptor_block;
       offset_write_data    = {16'd0, descriptor_offset};
     end
@@ -549,9 +558,11 @@ module tier2_builder (
     end
     if (control == LENGTH) begin
       offset_write         = 1'b1;
+      offset_write_low     = 1'b1;
       offset_write_address = clear_back;
       offset_write_data    = 35'(packet_length);
     end
+    offset_write_data[17:0] = control == LENGTH ? packet_length[17:0] : descriptor_offset[17:0];
     offset_read         = code_offset_read || control == TABLE_READ || control == CLEAR;
     offset_read_address = control == TABLE_READ || control == CLEAR ? clear_index :
                           code_offset_read_address;
@@ -599,9 +610,17 @@ module tier2_builder (
   // block RAMs are cleared
   logic last_packet, last_length, clear_over;
 
+  // Packets are counted up as their lengths are written, and once the count
+  // has been sent, down as the lengths are sent, in one adder.
+  always_ff @(posedge clk)
+    if (ready_state && stream_request_valid && stream_request_ready)
+      packet_count <= 9'd0;
+    else if (control == LENGTH || (control == TABLE_LENGTHS && out_free))
+      packet_count <= packet_count + {{8{control == TABLE_LENGTHS}}, 1'b1};
+
   always_ff @(posedge clk) begin
     last_packet <= layer_wrap && component_wrap && resolution_wrap;
-    last_length <= table_index - 9'd2 == packet_count;
+    last_length <= packet_count == 9'd1;
     clear_over  <= control == CLEAR && clear_index >= table_data &&
                    (clear_index[10:5] != 6'd0 || clear_index[4:0] == 5'd31);
   end
@@ -685,7 +704,6 @@ module tier2_builder (
             layers       <= stream_request_layers;
             progression  <= stream_request_progression;
             clear_index  <= 11'd0;
-            packet_count <= 9'd0;
             length_sum   <= 24'd0;
             table_index  <= 9'd0;
             control      <= CLEAR;
@@ -786,7 +804,6 @@ module tier2_builder (
 
         LENGTH: begin
           length_sum   <= length_sum + 24'(packet_length);
-          packet_count <= packet_count + 9'd1;
           clear_index  <= last_packet ? LENGTH_BASE : clear_index + 11'd1;
           control      <= last_packet ? TABLE_COUNT : NEXT;
         end

@@ -19,6 +19,7 @@ module tier2_code (
   input  logic [3:0]  pass_layer,
   input  logic [10:0] pass_first,
   input  logic        low_clear,
+  input  logic        sum_clear,
 
   input  logic        sub_valid,
   output logic        sub_pop,
@@ -466,11 +467,14 @@ module tier2_code (
 
   // A walk is one packet, so its sums start with the pass and hold once the
   // walk has drained. Sizing passes leave them summed over many packets,
-  // which nothing reads.
+  // which nothing reads. sum_clear empties them for a precinct without
+  // blocks, which has no walk.
   always_ff @(posedge clk) begin
-    if (update)
+    if (sum_clear)
+      nonempty_sum <= 1'b0;
+    else if (update)
       nonempty_sum <= nonempty_now;
-    if (pass_start) begin
+    if (pass_start || sum_clear) begin
       references_sum <= 9'd0;
       body_sum       <= 21'd0;
     end else if (update) begin
@@ -698,7 +702,7 @@ module tier2_code (
   logic        packet_first2, packet_last2, pass_last2, nonempty2;
   logic        load2;
   logic [31:0] first_bits2, pass_bits2, length_bits2;
-  logic [31:0] plane_bits2;
+  logic [31:0] plane_high2, plane_low2;
   logic [26:0] word0_bits2;
   logic [20:0] word1_bits2;
   logic        length_high2;
@@ -729,8 +733,9 @@ module tier2_code (
 
   // zero-bitplane bits, one a coded node, decoded as four rows of eight.
   // They are kept only when the first op fits 32 bits, so every spot of a
-  // coded node lies in the op.
-  logic [31:0] plane_bits;
+  // coded node lies in the op. Levels 1 and 2 and levels 3 and 4 go into
+  // two registers, which saves a LUT level for each bit.
+  logic [31:0] plane_high, plane_low;
   logic [3:0]  spot_row [1:4];
   logic [7:0]  spot_col [1:4];
 
@@ -741,12 +746,13 @@ module tier2_code (
     assign spot_col[k] = 8'd1 << at[2:0];
   end
 
-  always_comb begin
-    plane_bits = 32'd0;
-    for (int q = 0; q < 32; q++)
-      for (int k = 1; k <= 4; k++)
-        plane_bits[31-q] = plane_bits[31-q] | (spot_row[k][q >> 3] & spot_col[k][q & 7]);
-  end
+  always_comb
+    for (int q = 0; q < 32; q++) begin
+      plane_low[31-q]  = (spot_row[1][q >> 3] & spot_col[1][q & 7]) |
+                         (spot_row[2][q >> 3] & spot_col[2][q & 7]);
+      plane_high[31-q] = (spot_row[3][q >> 3] & spot_col[3][q & 7]) |
+                         (spot_row[4][q >> 3] & spot_col[4][q & 7]);
+    end
 
   // ops of the block, so that the end of a block is known from a register
   logic [3:0] op_count;
@@ -806,6 +812,12 @@ module tier2_code (
   logic [2:0]  node;
   logic        node_lead;
   logic [5:0]  node_start, node_end;
+  logic [2:0]  end_node;
+
+  // The end of the next node op is registered while the op before it
+  // leaves, because the subtraction of the width leaves no room for the
+  // select in the same clock. The inclusion op always comes first.
+  assign end_node = step_now == STEP_NODE ? node - 3'd1 : node;
   logic        fresh_step;
   logic        out_free;
   logic        emit;
@@ -867,6 +879,8 @@ module tier2_code (
         node_lead  <= 1'b1;
         node_start <= node_end;
       end
+      if (step_now == STEP_INCLUSION || (step_now == STEP_NODE && node != 3'd0))
+        node_end <= end_node == 3'd0 ? first_width2 : spot2[end_node];
     end
   end
 
@@ -891,10 +905,13 @@ module tier2_code (
       first_bits2 <= 32'd0;
     else if (load2)
       first_bits2 <= inclusion_bits;
-    if (first_clear || (advance && !plane_on))
-      plane_bits2 <= 32'd0;
-    else if (load2)
-      plane_bits2 <= plane_bits;
+    if (first_clear || (advance && !plane_on)) begin
+      plane_low2  <= 32'd0;
+      plane_high2 <= 32'd0;
+    end else if (load2) begin
+      plane_low2  <= plane_low;
+      plane_high2 <= plane_high;
+    end
     if (first_clear || (advance && !word_on))
       word0_bits2 <= 27'd0;
     else if (load2)
@@ -928,9 +945,8 @@ module tier2_code (
   // the one of the node above (none for the top node) and its own zeros,
   // and the leaf's one opens the pass field. Only bit 31 of a node op can
   // be set, and the op ends where the node's one or the leaf's zeros end.
-  assign node_end = node == 3'd0 ? first_width2 : spot2[node];
 
-  assign literal = first_bits2 | plane_bits2 | 32'(word0_bits2) |
+  assign literal = first_bits2 | plane_low2 | plane_high2 | 32'(word0_bits2) |
                    {node_on && node_lead, 31'd0} |
                    (second_on ? pass_bits2 | 32'(word1_bits2) : 32'd0) |
                    (length_on ? length_placed : 32'd0);

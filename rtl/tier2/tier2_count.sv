@@ -223,31 +223,34 @@ module tier2_count (
   // ------------------------------------------------------------------
   // A packet starts with its 1 bit already in the first byte. The loop
   // selects the 0xFF count and tail flag of the entry state and adds the
-  // phase. The carry of that add and the whole bytes of the width are the
-  // bytes the op completes, which are summed one clock behind the loop.
+  // phase. The bytes that the op completes are the whole bytes of its width
+  // and the carry of that add, which is formed again from registered terms
+  // one clock behind the loop, so that the loop keeps a 3-bit add.
   logic        ones;
   logic [3:0]  state_index;
   logic [2:0]  phase;
   logic [2:0]  entry_phase;
-  logic [4:0]  exit_sum;
+  logic [2:0]  exit_phase;
   logic [1:0]  count_now;
-  logic [1:0]  carry5;
-  logic [2:0]  whole5;
+  logic [2:0]  entry5;
+  logic [1:0]  count5;
+  logic [5:0]  width5;
 
   assign state_index = first4 ? 4'b0011 : {phase, ones};
   assign entry_phase = first4 ? 3'd1 : phase;
   assign count_now   = table_count[state_index];
-  assign exit_sum    = 5'(entry_phase) + 5'(width4[2:0]) + 5'(count_now);
+  assign exit_phase  = entry_phase + width4[2:0] + 3'(count_now);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 3'd1;
       ones  <= 1'b1;
     end else if (valid4) begin
-      phase  <= exit_sum[2:0];
-      ones   <= table_tail[state_index] || exit_sum[2:0] == 3'd0;
-      carry5 <= exit_sum[4:3];
-      whole5 <= width4[5:3];
+      phase  <= exit_phase;
+      ones   <= table_tail[state_index] || exit_phase == 3'd0;
+      entry5 <= entry_phase;
+      count5 <= count_now;
+      width5 <= width4;
     end
   end
 
@@ -263,7 +266,7 @@ module tier2_count (
   logic [3:0]  completed;
   logic [15:0] bytes6;
 
-  assign completed = 4'(whole5) + 4'(carry5);
+  assign completed = 4'((6'(entry5) + width5 + 6'(count5)) >> 3);
 
   always_ff @(posedge clk) begin
     if (reset || valid5)
