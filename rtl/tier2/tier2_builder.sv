@@ -317,7 +317,7 @@ module tier2_builder (
   tier2_count count (
     .clk(clk), .reset(reset),
     .op_valid(op_fire && (pass_mode == MODE_SIZE || pass_mode == MODE_COMMIT)),
-    .op_literal(op_literal), .op_width(op_width), .op_first(op_first), .op_last(op_last),
+    .op_literal(op_literal), .op_width(op_width), .op_last(op_last),
     .op_nonempty(op_nonempty), .op_final(op_final),
     .packet_valid(packet_valid), .packet_bytes(packet_bytes), .packet_final(packet_final));
 

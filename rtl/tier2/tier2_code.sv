@@ -348,7 +348,9 @@ module tier2_code (
         end
       end
 
-    lead_zeros = found && first_open == top_unknown ? 4'(5'(layer) - low) : 4'd0;
+    // a mask rather than a select, so that the register takes no reset pin,
+    // whose setup this path cannot afford
+    lead_zeros = 4'(5'(layer) - low) & {4{found && first_open == top_unknown}};
   end
 
   // ------------------------------------------------------------------
@@ -377,15 +379,21 @@ module tier2_code (
       lowered[k] = 7'(value[k]) - 7'(k + 1);
   end
 
-  // the term of the top node's parent: ~lowered of the parent (its value -
-  // level, negated), or t + 1 above the root
+  // The term of the top node's parent is ~lowered of the parent (its value
+  // - level, negated), or t + 1 above the root. It is selected by the
+  // uncoded nodes themselves, not by top_uncoded, because the encode and
+  // decode would lengthen this path.
   logic [6:0] parent_term;
+  logic [4:0][6:0] parent_choice;
 
   always_comb begin
-    parent_term = 7'(top_uncoded) + 7'd1;
     for (int k = 0; k <= 3; k++)
-      if (top_uncoded == 3'(k) && exists[k+1])
-        parent_term = ~lowered[k+1];
+      parent_choice[k] = exists[k+1] ? ~lowered[k+1] : 7'(k + 1);
+    parent_choice[4] = 7'd5;
+    parent_term = parent_choice[0];
+    for (int k = 1; k <= 4; k++)
+      if (exists[k] && !coded[k])
+        parent_term = parent_choice[k];
   end
 
   // ------------------------------------------------------------------

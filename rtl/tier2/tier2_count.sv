@@ -16,7 +16,6 @@ module tier2_count (
   input  logic        op_valid,
   input  logic [31:0] op_literal,
   input  logic [5:0]  op_width,
-  input  logic        op_first,
   input  logic        op_last,
   input  logic        op_nonempty,
   input  logic        op_final,
@@ -32,12 +31,11 @@ module tier2_count (
   logic        valid1;
   logic [31:0] literal1;
   logic [5:0]  width1;
-  logic        first1, last1, nonempty1, final1;
+  logic        last1, nonempty1, final1;
 
   assign valid1    = op_valid;
   assign literal1  = op_literal;
   assign width1    = op_width;
-  assign first1    = op_first;
   assign last1     = op_last;
   assign nonempty1 = op_nonempty;
   assign final1    = op_final;
@@ -58,7 +56,8 @@ module tier2_count (
   // reach[i]: the op has at least i bits, as two levels of logic from the
   // eights and the ones of the width, because this decode starts the
   // longest paths of the stage
-  logic [7:0] eights_above, eights_equal, ones_reach;
+  logic [7:0] eights_above, eights_equal;
+  (* keep *) logic [7:0] ones_reach;
 
   assign eights_above = ~(8'hFF << width1[5:3]);
   assign eights_equal = 8'd1 << width1[5:3];
@@ -97,7 +96,7 @@ module tier2_count (
   logic [40:0] fits8_2;
   logic [40:0] fits15_2;
   logic [5:0]  width2;
-  logic        first2, last2, nonempty2, final2;
+  logic        last2, nonempty2, final2;
 
   always_ff @(posedge clk) begin
     valid2    <= valid1 && !reset;
@@ -106,7 +105,6 @@ module tier2_count (
     fits8_2   <= fits8;
     fits15_2  <= fits15;
     width2    <= width1;
-    first2    <= first1;
     last2     <= last1;
     nonempty2 <= nonempty1;
     final2    <= final1;
@@ -153,7 +151,7 @@ module tier2_count (
   // reaches the end of the first byte, and of the byte after a 0xFF there,
   // decoded from the registered width of stage 2
   assign longer = ~(16'hFFFF << width2);
-  logic       first3, last3, nonempty3, final3;
+  logic       last3, nonempty3, final3;
 
   always_ff @(posedge clk) begin
     valid3    <= valid2 && !reset;
@@ -168,7 +166,6 @@ module tier2_count (
       edge8_3[phase]  <= longer[7-phase];
       edge15_3[phase] <= longer[14-phase];
     end
-    first3    <= first2;
     last3     <= last2;
     nonempty3 <= nonempty2;
     final3    <= final2;
@@ -203,7 +200,7 @@ module tier2_count (
   logic       table_tail  [0:15];
   logic [1:0] table_count [0:15];
   logic [5:0] width4;
-  logic       first4, last4, nonempty4, final4;
+  logic       last4, nonempty4, final4;
 
   always_ff @(posedge clk) begin
     valid4    <= valid3 && !reset;
@@ -212,7 +209,6 @@ module tier2_count (
       table_count[state] <= entry_count[state];
     end
     width4    <= width3;
-    first4    <= first3;
     last4     <= last3;
     nonempty4 <= nonempty3;
     final4    <= final3;
@@ -221,34 +217,33 @@ module tier2_count (
   // ------------------------------------------------------------------
   // Stage 5 state loop
   // ------------------------------------------------------------------
-  // A packet starts with its 1 bit already in the first byte. The loop
-  // selects the 0xFF count and tail flag of the entry state and adds the
-  // phase. The bytes that the op completes are the whole bytes of its width
+  // A packet starts with its 1 bit already in the first byte, the state that
+  // the last op of the packet before leaves behind, so the loop has no
+  // select for a first op. The loop selects the 0xFF count and tail flag of
+  // the entry state and adds the phase. The bytes that the op completes are the whole bytes of its width
   // and the carry of that add, which is formed again from registered terms
   // one clock behind the loop, so that the loop keeps a 3-bit add.
   logic        ones;
   logic [3:0]  state_index;
   logic [2:0]  phase;
-  logic [2:0]  entry_phase;
   logic [2:0]  exit_phase;
   logic [1:0]  count_now;
   logic [2:0]  entry5;
   logic [1:0]  count5;
   logic [5:0]  width5;
 
-  assign state_index = first4 ? 4'b0011 : {phase, ones};
-  assign entry_phase = first4 ? 3'd1 : phase;
+  assign state_index = {phase, ones};
   assign count_now   = table_count[state_index];
-  assign exit_phase  = entry_phase + width4[2:0] + 3'(count_now);
+  assign exit_phase  = phase + width4[2:0] + 3'(count_now);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 3'd1;
       ones  <= 1'b1;
     end else if (valid4) begin
-      phase  <= exit_phase;
-      ones   <= table_tail[state_index] || exit_phase == 3'd0;
-      entry5 <= entry_phase;
+      phase  <= last4 ? 3'd1 : exit_phase;
+      ones   <= last4 || table_tail[state_index] || exit_phase == 3'd0;
+      entry5 <= phase;
       count5 <= count_now;
       width5 <= width4;
     end
@@ -263,10 +258,12 @@ module tier2_count (
   logic        valid5, nonempty5, final5;
   logic        valid6, final6;
   logic [15:0] byte_sum;
+  logic [5:0]  op_bits;
   logic [3:0]  completed;
   logic [15:0] bytes6;
 
-  assign completed = 4'((6'(entry5) + width5 + 6'(count5)) >> 3);
+  assign op_bits   = 6'(entry5) + width5 + 6'(count5);
+  assign completed = 4'(op_bits >> 3);
 
   always_ff @(posedge clk) begin
     if (reset || valid5)
@@ -279,7 +276,7 @@ module tier2_count (
     final5    <= final4;
     valid6    <= valid5 && !reset;
     final6    <= final5;
-    bytes6    <= nonempty5 ? byte_sum + 16'(completed + 4'(phase != 3'd0)) : 16'd1;
+    bytes6    <= nonempty5 ? byte_sum + 16'(completed + 4'(op_bits[2:0] != 3'd0)) : 16'd1;
   end
 
   assign packet_valid = valid6;

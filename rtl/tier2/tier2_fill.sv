@@ -94,17 +94,20 @@ module tier2_fill (
   // Subband sizes, measured once a frame by the survey
   // ------------------------------------------------------------------
   // Blocks on one side at level L are ceil((size - odd 2^(L-1)) / 2^(L+6)),
-  // with the chroma width taken as the luma width one level up. The sum is
-  // loaded once and shifted right a bit a clock, so no barrel shifter is
-  // needed. 2^(L+6) - 1 - 2^(L-1) is 2^(L+6) - 1 with bit L-1 cleared.
-  // The levels are registered in the first clock of a measure, the sum is
-  // loaded in the second and shifted in the clocks after it.
+  // with the chroma width taken as the luma width one level up. That is
+  // size / 2^(L+6), plus 1 when the remainder R is over odd 2^(L-1). The size
+  // is loaded once and shifted right a bit a clock, so no barrel shifter is
+  // needed, and the bits shifted out are gathered below bit L-1, at it and
+  // above it for the test of R. The levels are registered in the first clock
+  // of a measure, the size is loaded in the second and shifted in the clocks
+  // after it.
   logic [2:0]  level;
   logic [2:0]  across_level, down_level;
   logic        across_odd, down_odd;
-  logic [12:0] across_shift, down_shift;
+  logic [11:0] across_shift, down_shift;
   logic [4:0]  across_now, down_now;
-  logic [12:0] across_round, down_round;
+  logic [2:0]  across_rest, down_rest;
+  logic        across_over, down_over;
   logic [3:0]  wait_count;
 
   function automatic logic [2:0] level_of(input logic [2:0] at);
@@ -112,17 +115,23 @@ module tier2_fill (
   endfunction
 
   assign level      = level_of(resolution);
-  assign across_now = across_shift[4:0];
-  assign down_now   = down_shift[4:0];
-
-  function automatic logic [12:0] rounding(input logic [2:0] at, input logic odd);
-    logic [12:0] ones;
-    ones = 13'h1FFF >> (3'd7 - at);
-    return odd ? ones & ~(13'd1 << (at - 3'd1)) : ones;
+  // rest: bits shifted out below bit L-1, bit L-1, bits above it
+  function automatic logic [2:0] gather(input logic [2:0] rest, input logic [3:0] count,
+                                        input logic [2:0] at, input logic out);
+    if (count < 4'(at) + 4'd1)
+      return rest | {2'b00, out};
+    else if (count == 4'(at) + 4'd1)
+      return rest | {1'b0, out, 1'b0};
+    else
+      return rest | {out, 2'b00};
   endfunction
 
-  assign across_round = rounding(across_level, across_odd);
-  assign down_round   = rounding(down_level, down_odd);
+  assign across_over = across_rest[2] || across_rest[1] && (across_rest[0] || !across_odd) ||
+                       across_rest[0] && !across_odd;
+  assign down_over   = down_rest[2] || down_rest[1] && (down_rest[0] || !down_odd) ||
+                       down_rest[0] && !down_odd;
+  assign across_now  = across_shift[4:0] + 5'(across_over);
+  assign down_now    = down_shift[4:0] + 5'(down_over);
 
   always_ff @(posedge clk) begin
     across_level <= level + 3'(component != 2'd0);
@@ -130,13 +139,19 @@ module tier2_fill (
     across_odd   <= band[0];
     down_odd     <= band[1];
     if (wait_count == 4'd1) begin
-      across_shift <= {1'b0, width} + across_round;
-      down_shift   <= {1'b0, height} + down_round;
+      across_shift <= width;
+      down_shift   <= height;
+      across_rest  <= 3'd0;
+      down_rest    <= 3'd0;
     end else begin
-      if (wait_count <= 4'(across_level) + 4'd7)
+      if (wait_count <= 4'(across_level) + 4'd7) begin
         across_shift <= across_shift >> 1;
-      if (wait_count <= 4'(down_level) + 4'd7)
+        across_rest  <= gather(across_rest, wait_count, across_level, across_shift[0]);
+      end
+      if (wait_count <= 4'(down_level) + 4'd7) begin
         down_shift <= down_shift >> 1;
+        down_rest  <= gather(down_rest, wait_count, down_level, down_shift[0]);
+      end
     end
   end
 

@@ -40,7 +40,7 @@ module tier2_count_tb;
 
   tier2_count dut (
     .clk(clk), .reset(reset),
-    .op_valid(op_valid), .op_literal(op_literal), .op_width(op_width), .op_first(op_first),
+    .op_valid(op_valid), .op_literal(op_literal), .op_width(op_width),
     .op_last(op_last), .op_nonempty(op_nonempty), .op_final(op_final),
     .packet_valid(packet_valid), .packet_bytes(packet_bytes), .packet_final(packet_final));
 
