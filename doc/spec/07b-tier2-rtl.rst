@@ -81,7 +81,7 @@ Block offsets              2,048 x 35      4 EB  bytes given to earlier layers (
 Subband ring               512 x 36        1 EB  any new passes, new passes, new bytes,
                                                  block state and Lblock increment of the
                                                  blocks between the two sweeps
-Subband sizes              32 x 5, 16 x 5  LUT   last column and last row of every subband,
+Subband sizes              16 x 5, 16 x 5  LUT   last column and last row of every subband,
                                                  from the survey
 Precinct table             32 x 14         LUT   no blocks, last band with blocks and first
                                                  block of every precinct, block total at 18
@@ -106,7 +106,8 @@ offsets, and they need no node values, so the read port gives every slice its
 node address in all other passes, and the first sweep writes no node in a
 reference walk. Node writes and the other writes of the RAM never fall in one
 clock. The last node of a subband is written one clock before the second sweep can
-read it.
+read it. Slices 0 and 1 hold bits 17:0 of the word offset, which only the descriptors
+and the packet lengths write, so walks and the clear write slices 2 and 3 only.
 
 Raster order never returns to a finished row of nodes, so both sweeps keep their
 per-node work in one row of registers for each level and clear an entry at the
@@ -114,14 +115,17 @@ first block of its node.
 
 At frame start the builder surveys the geometry from the width and height. Blocks
 on one side of a subband at level L are ceil((size - odd 2^(L-1)) / 2^(L+6)), and
-the chroma width counts as the luma width one level up. The survey loads that sum
-once and shifts it right a bit a clock, 15 clocks a subband, adds the subbands up a
-row at a time and records where each precinct starts, whether it has blocks and
-which of its bands is the last with blocks. Blocks across depend only on luma or
-chroma, the resolution and the horizontal band bit, and blocks down on the
-resolution and the vertical band bit, so two small tables hold every subband. The
-survey of a 1080p frame takes 953 cycles from frame_start to frame_ready. A
-descriptor port then writes every block's zero bitplanes and word offset.
+the chroma width counts as the luma width one level up. That count is size /
+2^(L+6), plus 1 when the remainder R is over odd 2^(L-1). The survey loads the size
+once and shifts it right a bit a clock, 15 clocks a subband, and gathers the bits
+shifted out below bit L-1, at it and above it for the test of R. It adds the
+subbands up a row at a time and records where each precinct starts, whether it has
+blocks and which of its bands is the last with blocks. Blocks across depend only on
+the level of the width (L, plus 1 for chroma) and the horizontal band bit, and
+blocks down on the resolution and the vertical band bit, so two tables of 16 hold
+every subband. The survey of a 1080p frame takes 953 cycles from frame_start to
+frame_ready. A descriptor port then writes every block's zero bitplanes and word
+offset.
 
 7.7.3 Sizing and commit passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,6 +156,13 @@ X      positions of the zero-bitplane bits, op widths, pass-count
        op bits of the block's ops, one op a clock
 =====  ===================================================================
 
+The op bits of stage 2 are an OR of registers. The inclusion bits, the
+zero-bitplane bits (levels 1 and 2 in one register, levels 3 and 4 in another) and
+the first reference word are loaded only for a block whose first op they form, and
+are cleared once that op has left. The pass field is zero in reference walks and
+the second reference word outside them, and these two and the length are gated by
+the step.
+
 The length of the pass field is shifted by one MULT18X18D. The low four bits of
 the shift enter it as a power of two at stage X, and the step of 16 bits is taken
 at stage 2, because the multiplier's own delay (3.5 ns on grade 7) leaves no room
@@ -171,11 +182,16 @@ included before, no new passes       one (a single 0)
 included before, new passes          one: 1, codeword, Lblock comma, length;
                                      two when that is over 32 bits
 not included, no new passes          one: the inclusion bits, maybe none
-first included                       two: inclusion and zero-bitplane bits,
-                                     then as above; the zero-bitplane part goes
-                                     one node an op when the first op would be
-                                     over 32 bits
+first included                       two: inclusion and zero-bitplane bits
+                                     without the leaf's 1, then as above, the
+                                     leaf's 1 opening the pass field; the
+                                     zero-bitplane part goes one node an op
+                                     when the first op would be over 32 bits
 ===================================  ==========================================
+
+A node op is cut before the 1 of its node, so it holds the 1 of the node above
+(none for the top node) and its own zeros. Only bit 31 of a node op can be set,
+and its width is the distance between two zero-bitplane positions of stage X.
 
 The byte count keeps the stuffing state between ops: the output bit count modulo
 8 (a stuffed bit counts) and whether the current byte is all ones so far. It takes
@@ -191,13 +207,14 @@ Stage  Work
        and whether the op's last partial byte is all ones
 4      for each of the 16 entry states the 0xFF bytes and whether the last
        partial byte is all ones
-5      state loop (select and phase add) and the output bit total (op
-       widths and stuffed bits)
-6      packet bytes, rounded up
+5      state loop (select and phase add)
+6      bytes completed by the op added to the packet sum, packet bytes
+       with the last partial byte
 =====  ===================================================================
 
-A packet starts with its first bit 1 in the state and ends with ceil(output bits /
-8) bytes, or 1 byte when none of its blocks has new passes. The response is the
+A packet starts with its first bit 1 in the state, which the last op of the packet
+before leaves behind, and ends with ceil(output bits / 8) bytes, or 1 byte when
+none of its blocks has new passes. The response is the
 sum over the packets plus one byte for every precinct without blocks.
 
 A pass therefore takes the ops of its blocks plus the pipeline fill and drain,
@@ -214,7 +231,7 @@ Case                                                  Blocks   Budget  Cycles
 layer (every block first included, 2,363 ops)
 960 x 540, 8 layers, 32 passes                        357      730     493 to 652
 640 x 360, 6 layers, random passes, 30 passes         174      364     264 to 310
-512 x 288, 4 layers, zero bitplanes up to 31,         126      268     206 to 242
+512 x 288, 4 layers, zero bitplanes up to 31,         126      268     206 to 241
 lengths up to 65,535, 12 passes
 256 x 128, 4 layers, 19 passes                        51       118     114 to 119
 17 x 9, 3 layers (8 empty subbands), 12 passes        40       96      103 to 106
@@ -262,10 +279,10 @@ Words leave on the output port with their region (0 packet stream, 1 length tabl
 and their word offset in that region, each region in address order, the packet
 stream first. A word is loaded only into an empty output register, so the port
 gives at most one word every other clock and out_ready reaches no internal path.
-The stream pass of the 16-layer 1080p frame takes 260,906 to 260,943 cycles over
+The stream pass of the 16-layer 1080p frame takes 260,650 to 260,687 cycles over
 the five orders (2.61 ms at 100 MHz) for 21,242 stream words and 806 walks, most of
 them in the header unit at about 6 cycles a header byte. The one-layer frame takes
-40,412 to 40,417.
+40,270 to 40,275.
 
 7.7.5 Ports
 ~~~~~~~~~~~
@@ -345,11 +362,12 @@ require the testbench to fail.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Synthesised with ``synth_ecp5 -nowidelut`` and placed and routed out of context
-with the static placer, the builder takes 3,687 TRELLIS_COMB cells (2,597 LUT4,
-both halves of 327 carry cells and the LUTs of 25 distributed RAMs), 1,999 FF, 6
-EBR and one MULT18X18D, and reaches 157.43 and 154.42 MHz on grade 8 and 135.48
-and 134.10 MHz on grade 7 with seeds 1 and 2, against 133 MHz
-(``flow/ooc/tier2.sh``, ``runs/ooc-tier2.md``). The area target of 3,300
-TRELLIS_COMB is not met. The part estimate of the requirements gives the builder
+with the static placer, the builder takes 3,187 TRELLIS_COMB cells (2,233 LUT4,
+both halves of 281 carry cells and the LUTs of 23 distributed RAMs), 2,071 FF, 6
+EBR and one MULT18X18D, and reaches 152.95 and 151.79 MHz on grade 8 and 135.48
+and 133.30 MHz on grade 7 with seeds 1 and 2, against 133 MHz
+(``flow/ooc/tier2.sh`` at commit 2d87f6c, ``runs/ooc-tier2.md``). This meets the
+area target of 3,300 TRELLIS_COMB. Grade 7 seed 2 closes with 0.02 ns of slack. The
+part estimate of the requirements gives the builder
 no multiplier, and the one used here shifts the length of the pass field in place
 of a barrel shifter.

@@ -365,7 +365,7 @@ module tier2_builder (
     end
     if (referencing && op_valid && op_word_valid && out_free) begin
       load_word = 1'b1;
-      load_data = 32'(op_literal[26:0]);
+      load_data = 32'(op_literal[26:0]);     // reference words take 27 bits
     end
   end
 
@@ -597,18 +597,13 @@ module tier2_builder (
       TABLE_LENGTHS: begin
         control_word  = 1'b1;
         control_table = 1'b1;
-        control_data  = 32'(table_word);
+        control_data  = 32'(table_word);       // lengths take 22 bits
       end
       default: ;
     endcase
   end
 
   logic        header_seen;
-
-  // end conditions of the stream loops, registered one cycle ahead; the
-  // precinct table address rests at entry 18, the block total, while the
-  // block RAMs are cleared
-  logic last_packet, last_length, clear_over;
 
   // Packets are counted up as their lengths are written, and once the count
   // has been sent, down as the lengths are sent, in one adder.
@@ -618,7 +613,13 @@ module tier2_builder (
     else if (control == LENGTH || (control == TABLE_LENGTHS && out_free))
       packet_count <= packet_count + {{8{control == TABLE_LENGTHS}}, 1'b1};
 
+  // end conditions of the stream loops, registered one cycle ahead; the
+  // precinct table address rests at entry 18, the block total, while the
+  // block RAMs are cleared
+  logic last_packet, last_length, clear_over;
+
   always_ff @(posedge clk) begin
+    // every order ends with the packet at which each index wraps
     last_packet <= layer_wrap && component_wrap && resolution_wrap;
     last_length <= packet_count == 9'd1;
     clear_over  <= control == CLEAR && clear_index >= table_data &&

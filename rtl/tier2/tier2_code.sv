@@ -821,16 +821,16 @@ module tier2_code (
   logic        node_lead;
   logic [5:0]  node_start, node_end;
   logic [2:0]  end_node;
-
-  // The end of the next node op is registered while the op before it
-  // leaves, because the subtraction of the width leaves no room for the
-  // select in the same clock. The inclusion op always comes first.
-  assign end_node = step_now == STEP_NODE ? node - 3'd1 : node;
   logic        fresh_step;
   logic        out_free;
   logic        emit;
   logic        last_step;
   logic [2:0]  next_step;
+
+  // The end of the next node op is registered while the op before it
+  // leaves, because the subtraction of the width leaves no room for the
+  // select in the same clock. The inclusion op always comes first.
+  assign end_node = step_now == STEP_NODE ? node - 3'd1 : node;
 
   always_comb begin
     if (mode == MODE_REFS)
@@ -953,7 +953,6 @@ module tier2_code (
   // the one of the node above (none for the top node) and its own zeros,
   // and the leaf's one opens the pass field. Only bit 31 of a node op can
   // be set, and the op ends where the node's one or the leaf's zeros end.
-
   assign literal = first_bits2 | plane_low2 | plane_high2 | 32'(word0_bits2) |
                    {node_on && node_lead, 31'd0} |
                    (second_on ? pass_bits2 | 32'(word1_bits2) : 32'd0) |

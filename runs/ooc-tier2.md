@@ -4,8 +4,9 @@ The Tier-2 builder of one channel (`rtl/tier2`, top `tier2_builder`) is
 synthesized with `yosys synth_ecp5 -nowidelut` and placed and routed out of
 context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against 133 MHz (a
 third above the 100 MHz alloc clock), with the static placer and two seeds. The
-present version takes 3,687 TRELLIS_COMB, 1,999 FF, 6 EBR and one MULT18X18D, and
-all four runs meet 133 MHz. It misses the area target of 3,300 TRELLIS_COMB.
+present version (commit 2d87f6c) takes 3,187 TRELLIS_COMB, 2,071 FF, 6 EBR and one
+MULT18X18D, and all four runs meet 133 MHz. It meets the area target of 3,300
+TRELLIS_COMB.
 
 ## Commands
 
@@ -15,23 +16,155 @@ by side, and prints the Fmax line and the utilisation of each run. It exits with
 output folder (default `build/tier2-rtl/ooc`).
 
 ```
-OOC_BUILD=build/tier2-area2/ooc bash flow/ooc/tier2.sh                       # seed 1
-SEED=2 SKIP_SYNTH=1 OOC_BUILD=build/tier2-area2/ooc bash flow/ooc/tier2.sh   # seed 2
+OOC_BUILD=build/tier2-area3/ooc bash flow/ooc/tier2.sh                       # seed 1
+SEED=2 SKIP_SYNTH=1 OOC_BUILD=build/tier2-area3/ooc bash flow/ooc/tier2.sh   # seed 2
 ```
 
-Both exited with 0. Yosys 0.69+post and nextpnr-0.11.1 were used. The lines
-below are from the four logs.
+Both exited with 0 at commit 2d87f6c. Yosys 0.69+post and nextpnr-0.11.1 were
+used. The lines below are from the four logs.
 
 ```
-grade 8 seed 1: Info: Max frequency for clock 'clk': 157.43 MHz (PASS at 133.00 MHz)
+grade 8 seed 1: Info: Max frequency for clock 'clk': 152.95 MHz (PASS at 133.00 MHz)
 grade 7 seed 1: Info: Max frequency for clock 'clk': 135.48 MHz (PASS at 133.00 MHz)
-grade 8 seed 2: Info: Max frequency for clock 'clk': 154.42 MHz (PASS at 133.00 MHz)
-grade 7 seed 2: Info: Max frequency for clock 'clk': 134.10 MHz (PASS at 133.00 MHz)
+grade 8 seed 2: Info: Max frequency for clock 'clk': 151.79 MHz (PASS at 133.00 MHz)
+grade 7 seed 2: Info: Max frequency for clock 'clk': 133.30 MHz (PASS at 133.00 MHz)
 Info:               DP16KD:       6/    208     2%
 Info:           MULT18X18D:       1/    156     0%
-Info:           TRELLIS_FF:    1999/  83640     2%
-Info:         TRELLIS_COMB:    3687/  83640     4%
+Info:           TRELLIS_FF:    2071/  83640     2%
+Info:         TRELLIS_COMB:    3187/  83640     3%
+Info:         TRELLIS_RAMW:      23/  10455     0%
 ```
+
+## Third area round
+
+The version before this round (commit 0f37120) and the present one are compared in
+the table below. The four Fmax columns are in MHz.
+
+| Version | TRELLIS_COMB | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | MULT18X18D | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 3,687 | 2,597 | 327 | 25 | 1,999 | 6 | 1 | 157.43 | 154.42 | 135.48 | 134.10 |
+| present | 3,187 | 2,233 | 281 | 23 | 2,071 | 6 | 1 | 152.95 | 151.79 | 135.48 | 133.30 |
+
+Synthesised alone with the same command, the parts take the cells below. The top
+level takes the rest (601 LUT4 and 98 carry cells before, 550 and 78 now).
+
+| Part | LUT4 before | LUT4 now | CCU2C before | CCU2C now | FF before | FF now |
+| --- | --- | --- | --- | --- | --- | --- |
+| tier2_code | 976 | 748 | 126 | 113 | 864 | 911 |
+| tier2_count | 339 | 313 | 24 | 19 | 251 | 259 |
+| tier2_fill | 479 | 448 | 68 | 60 | 376 | 380 |
+| tier2_emit | 202 | 174 | 11 | 11 | 107 | 107 |
+
+Cause. Each LUT4 and carry cell of the synthesised netlist was charged to the
+registers and RAM pins that it feeds (a script in the build folder), and the
+largest shares were the op bits of
+stage 2 (159 LUT equivalents), the output word (157), the zero-bitplane decode
+(189, with the spots 38 more), the pass field (139) and the address and data
+selects of the offset RAM (about 270). The op bits chose among six steps, and
+the two reference words reached them through selects in front of three stage
+registers. The zero-bitplane decode had a fifth term for the leaf's one, whose
+place moved the codeword of the pass field by one bit. Node ops decoded their one
+from a 5-bit step, and four subtractions at stage 1 formed the steps. The offset
+RAM had a clear write address two below clear_index, a length address and a table
+read address of their own, and its low slices took the word offset from four
+sources. The byte count and the survey each kept a wide adder for a rounding.
+
+Fix. The bits of a block's first op (inclusion bits, zero-bitplane bits, first
+reference word) are loaded only for a block that has that op and cleared once it
+has left, and the pass field and second reference word are zero outside their own
+mode, so the op bits are an OR of registers with three step gates. The leaf's one
+opens the pass field, so every pass field starts with a 1 at a fixed place and the
+decode has four terms, split over two registers. Node ops are cut before each
+one, so only bit 31 can be set, and their width is the distance between two
+zero-bitplane positions of stage X. clear_index addresses every sweep of the
+offset RAM and writes back from two delayed copies, the last packet is the one at
+which every index wraps, and one adder counts packets up and the lengths left down.
+Slices 0 and 1 of the offset RAM are written only by descriptors and lengths. The
+walk sums start with the walk and are cleared at SPLIT, the header unit puts its
+bytes into slots, the byte count sums whole bytes, and the survey rounds from the
+bits shifted out. The across size table has 16 entries, indexed by the level of
+the width.
+
+Four changes were made for timing only. The byte count keeps a 3-bit add in its
+loop and the last op of a packet leaves the next packet's entry state behind,
+which takes the first-op select out of the loop (op_first leaves `tier2_count`).
+The inclusion lead is a mask rather than a select, so that yosys maps no reset pin
+onto `lead_zeros_w` (its setup is 0.36 ns). The parent term is selected by the
+uncoded nodes themselves. The ones decode of the op width in the byte count
+carries a keep attribute, which stops ABC from chaining it into the fits (the
+netlist is 2 LUT4 smaller with it).
+
+### Runs of the third round
+
+Each row below is one synthesis and place and route with the nextpnr command of
+`flow/ooc/tier2.sh`, made with a script in the build folder. Rows 1 and 2 ran grade
+8 and 7 with seed 1, the others grade 7 with seeds 1 and 2.
+
+| Step | Change | TRELLIS_COMB | Fmax (MHz) | Critical path of the failing run |
+| --- | --- | --- | --- | --- |
+| 1 | first-op registers, reference words, leaf's one in the pass field, offset sweeps, header slots, size table | 3,441 | g8 158.43, g7 136.20 | none |
+| 2 | node ops from bit 31 | 3,394 | g8 152.53, g7 140.19 | none |
+| 3 | byte sums, walk sums, node widths from the spots (commits b2d7d88, c60d6b9) | 3,289 | g8 149.10, g7 s1 127.29 | op width into the fits and suffix2 |
+| 4 | two zero-bitplane registers | 3,275 | 125.90, 128.07 | loop select and a 5-bit carry chain into ones; scratch bits into parent_term_w |
+| 5 | two-source low slices, 3-bit loop add | 3,242 | 130.24, 127.45 | inclusion walk into the reset pin of lead_zeros_w; op width into suffix2 |
+| 6 | sums cleared at SPLIT | 3,217 | 128.77, 132.47 | scratch bits into parent_term_w; node end select and subtraction into op_width |
+| 7 | node end registered, one packet adder (commit 4644a57) | 3,212 | 126.55, 126.06 | inclusion walk into the reset pin of lead_zeros_w |
+| 8 | lead as a mask | 3,206 | 135.26, 141.14 | none |
+| 9 | survey rounding from the shifted bits | 3,185 | 128.82, 132.73 | scratch bits into parent_term_w; op width into suffix2 |
+| 10 | parent term by the uncoded nodes, keep on all width decodes | 3,204 | 135.52, 136.33 | none |
+| 11 | as 10 without the keep | 3,183 | 142.43, 131.06 | loop select into ones |
+| 12 | no first-op select in the count loop | 3,189 | 139.30, 130.43 | op width into suffix2 |
+| 13 | keep on the ones decode only (commit 2d87f6c) | 3,187 | 135.48, 133.30 | none |
+
+Row 13 is the present version, run again with `flow/ooc/tier2.sh` on both grades.
+The figure moves by several MHz between netlists that differ in a few LUTs, and the
+three paths that failed (the inclusion walk, the parent term and the op width into
+the runs of ones) were all near the limit in the second round as well.
+
+### Cycles of the third round
+
+The builder testbench gave the cycle counts below for the version before this round
+and the present one, with the same vectors (Verilator, no stalls). Sizing passes
+take the same cycles in every case but 512 x 288, whose worst pass is one cycle
+shorter (242 to 241), because a first op that was 33 bits now fits 32. The survey
+takes the same cycles. Stream passes move by a few cycles because the header unit
+takes its bits four at a time and the op boundaries of first-included blocks moved
+by one bit.
+
+| Case | Sizing before | Sizing now | Stream before | Stream now |
+| --- | --- | --- | --- | --- |
+| 1080p, 16 layers | 1,520 to 2,119 | 1,520 to 2,119 | 260,906 to 260,943 | 260,650 to 260,687 |
+| 1080p, one layer | 1,953 to 2,385 | 1,953 to 2,385 | 40,412 to 40,417 | 40,270 to 40,275 |
+| 640 x 360 | 264 to 310 | 264 to 310 | 23,021 to 23,025 | 23,013 to 23,017 |
+| 512 x 288 | 206 to 242 | 206 to 241 | 12,028 to 12,033 | 12,033 to 12,037 |
+| 256 x 128 | 114 to 119 | 114 to 119 | 7,151 to 7,157 | 7,161 to 7,167 |
+| 17 x 9 | 103 to 106 | 103 to 106 | 4,725 to 4,727 | 4,723 to 4,725 |
+
+### Tests of the third round
+
+The present RTL passed the commands below, run from the repository root with
+`TIER2_BUILD` pointing into the build folder.
+
+```
+python3 -m pytest -q -m "not full" -n 4 --dist loadfile tests/test_rtl_tier2.py tests/test_rtl_alloc_channel.py   # 26 passed, 100 s
+verilator --lint-only -Wall (flow/lint.vlt waivers) on rtl/tier2   # clean
+```
+
+The survey's rounding was also compared, outside the repository, with the sum and
+shift of the second round for every size from 0 to 4,095, every level from 1 to 6
+and both band bits, with no difference.
+
+### Notes on the third round
+
+- The round took 500 TRELLIS_COMB from the builder (3,687 to 3,187), 2,000 for
+  four channels. It added 72 FF.
+- Grade 7 seed 2 closes with 0.02 ns of slack (7.50 ns against 7.52 ns) on the
+  op width into the runs of ones of the byte count, and grade 7 seed 1 with 0.14
+  ns on the inclusion walk into ones_run_w.
+- The stream passes of the 256 x 128 and 512 x 288 frames are 10 and 5 cycles
+  longer, and those of the 1080p frames 256 and 142 cycles shorter.
+- The full-size Icarus run (`-m full`) and the simulation of the synthesised
+  netlist were not run in this round.
 
 ## Second area round
 
