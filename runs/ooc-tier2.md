@@ -56,18 +56,17 @@ level takes the rest (601 LUT4 and 98 carry cells before, 550 and 78 now).
 | tier2_emit | 202 | 174 | 11 | 11 | 107 | 107 |
 
 Cause. Each LUT4 and carry cell of the synthesised netlist was charged to the
-registers and RAM pins that it feeds (a script in the build folder), and the
-largest shares were the op bits of
-stage 2 (159 LUT equivalents), the output word (157), the zero-bitplane decode
-(189, with the spots 38 more), the pass field (139) and the address and data
-selects of the offset RAM (about 270). The op bits chose among six steps, and
-the two reference words reached them through selects in front of three stage
-registers. The zero-bitplane decode had a fifth term for the leaf's one, whose
+registers and RAM pins that it feeds (a script in the build folder), and the largest
+shares were the op bits of stage 2 (159 LUT equivalents), the output word (157), the
+zero-bitplane decode (189, with the spots 38 more), the pass field (139) and the
+address and data selects of the offset RAM (about 270). The op bits chose among six
+steps, and the two reference words reached them through selects in front of three
+stage registers. The zero-bitplane decode had a fifth term for the leaf's one, whose
 place moved the codeword of the pass field by one bit. Node ops decoded their one
-from a 5-bit step, and four subtractions at stage 1 formed the steps. The offset
-RAM had a clear write address two below clear_index, a length address and a table
-read address of their own, and its low slices took the word offset from four
-sources. The byte count and the survey each kept a wide adder for a rounding.
+from a 5-bit step, and four subtractions at stage 1 formed the steps. The offset RAM
+had a clear write address two below clear_index, a length address and a table read
+address of their own, and its low slices took the word offset from four sources. The
+byte count and the survey each kept a wide adder for a rounding.
 
 Fix. The bits of a block's first op (inclusion bits, zero-bitplane bits, first
 reference word) are loaded only for a block that has that op and cleared once it
@@ -147,6 +146,7 @@ The present RTL passed the commands below, run from the repository root with
 
 ```
 python3 -m pytest -q -m "not full" -n 4 --dist loadfile tests/test_rtl_tier2.py tests/test_rtl_alloc_channel.py   # 26 passed, 100 s
+python3 -m pytest tests -m "not full" -q -p no:cacheprovider -n 4 --dist loadfile   # 562 passed, 1,649 s (commit 16b9437)
 verilator --lint-only -Wall (flow/lint.vlt waivers) on rtl/tier2   # clean
 ```
 
@@ -158,6 +158,12 @@ and both band bits, with no difference.
 
 - The round took 500 TRELLIS_COMB from the builder (3,687 to 3,187), 2,000 for
   four channels. It added 72 FF.
+- In the hierarchical synthesis of the whole design (`python3 tools/flow.py
+  synth`, `build/flow/synth/units.txt`), the builder of channel 0 takes 2,973 LUT
+  equivalents (LUT4 + 2 x CCU2C + 2 x DPR16X4) at commit 16b9437 against 3,442 at
+  commit 0f37120: `tier2_code` 1,023 (1,263), the top level 749 (881), `tier2_fill`
+  637 (680), `tier2_count` 361 (384) and `tier2_emit` 203 (234). Whole-device
+  placement was not run.
 - Grade 7 seed 2 closes with 0.02 ns of slack (7.50 ns against 7.52 ns) on the
   op width into the runs of ones of the byte count, and grade 7 seed 1 with 0.14
   ns on the inclusion walk into ones_run_w.
