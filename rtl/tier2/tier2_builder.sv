@@ -127,6 +127,7 @@ module tier2_builder (
   // nodes, so node_port gives the read port to the nodes in every other
   // pass. No offset write ever meets a node write.
   logic        offset_write;
+  logic        offset_write_low;
   logic [10:0] offset_write_address;
   logic [34:0] offset_write_data;
   logic        offset_read;
@@ -146,6 +147,7 @@ module tier2_builder (
   endfunction
 
   logic        offset_write_held;
+  logic        offset_write_low_held;
   logic [10:0] offset_write_address_held;
   logic [34:0] offset_write_data_held;
   logic [4:1]  node_write_held;
@@ -155,6 +157,7 @@ module tier2_builder (
 
   always_ff @(posedge clk) begin
     offset_write_held         <= offset_write && !reset;
+    offset_write_low_held     <= offset_write_low && !reset;
     offset_write_address_held <= offset_write_address;
     offset_write_data_held    <= offset_write_data;
     node_write_held           <= reset ? 4'd0 : node_write;
@@ -181,7 +184,8 @@ module tier2_builder (
 
   always_comb
     for (int k = 0; k < 4; k++) begin
-      offset_slice_write[k]         = offset_write_held || node_write_held[k+1];
+      offset_slice_write[k]         = (k < 2 ? offset_write_low_held : offset_write_held) ||
+                                      node_write_held[k+1];
       offset_slice_write_address[k] = node_write_held[k+1] ? node_write_addresses[k] :
                                       offset_write_address_held;
       offset_slice_read_address[k]  = node_port ? node_read_addresses[k] : offset_read_address;
@@ -276,7 +280,7 @@ module tier2_builder (
     .clk(clk), .reset(reset),
     .pass_start(pass_start), .pass_mode(start_mode), .pass_layer(start_layer),
     .pass_first(pass_first),
-    .low_clear(low_clear),
+    .low_clear(low_clear), .sum_clear(control == SPLIT),
     .sub_valid(sub_valid), .sub_pop(sub_pop), .sub_head(sub_head),
     .bank_release(bank_release), .entry_release(entry_release),
     .buffer_read(buffer_read), .buffer_address(buffer_read_address),
@@ -313,7 +317,7 @@ module tier2_builder (
   tier2_count count (
     .clk(clk), .reset(reset),
     .op_valid(op_fire && (pass_mode == MODE_SIZE || pass_mode == MODE_COMMIT)),
-    .op_literal(op_literal), .op_width(op_width), .op_first(op_first), .op_last(op_last),
+    .op_literal(op_literal), .op_width(op_width), .op_last(op_last),
     .op_nonempty(op_nonempty), .op_final(op_final),
     .packet_valid(packet_valid), .packet_bytes(packet_bytes), .packet_final(packet_final));
 
@@ -361,7 +365,7 @@ module tier2_builder (
     end
     if (referencing && op_valid && op_word_valid && out_free) begin
       load_word = 1'b1;
-      load_data = op_literal;
+      load_data = 32'(op_literal[26:0]);     // reference words take 27 bits
     end
   end
 
@@ -464,6 +468,7 @@ module tier2_builder (
   // Control
   // ==================================================================
   logic [10:0] clear_index;
+  logic [10:0] clear_middle, clear_back;
   logic [17:0] header_sum;
   logic [10:0] range_first, range_end;
   logic        range_empty;
@@ -477,18 +482,23 @@ module tier2_builder (
   logic        order_error;
   logic        header_error;
   logic [4:0]  clear_state;
-  logic [31:0] table_word;
+  logic [21:0] table_word;
 
-  // the packet sums of the walk hold until the next walk, and a precinct
-  // without blocks has none
-  assign references     = range_empty ? 9'd0 : packet_references;
-  assign nonempty       = !range_empty && packet_nonempty;
-  assign packet_length  = 22'(packet_header) + (range_empty ? 22'd0 : 22'(packet_body));
+  // the packet sums of the walk hold until the next walk, and are cleared
+  // at SPLIT for a precinct without blocks
+  assign references     = packet_references;
+  assign nonempty       = packet_nonempty;
+  assign packet_length  = 22'(packet_header) + 22'(packet_body);
 
-  // block RAM outputs are registered before they are written back or sent
+  // Block RAM outputs are registered before they are written back or sent.
+  // clear_index is the address of the sweeps of the offset RAM (clear, packet
+  // lengths and their read-back), and a clear writes back two clocks after
+  // its read.
   always_ff @(posedge clk) begin
     clear_state  <= state_read_data[4:0];
-    table_word   <= offset_read_data[31:0];
+    table_word   <= offset_read_data[21:0];
+    clear_middle <= clear_index;
+    clear_back   <= clear_middle;
   end
 
   // ready_state, walking, heading and referencing are set exactly while
@@ -524,31 +534,38 @@ module tier2_builder (
     end
     if (control == CLEAR) begin
       state_write         = clear_index[10:1] != 10'd0;
-      state_write_address = clear_index - 11'd2;
+      state_write_address = clear_back;
       state_write_data    = {4'hF, clear_state};
     end
 
+    // Slices 0 and 1 hold bits 17:0 of the word offset, which only the
+    // descriptors and the packet lengths write, so their data has two
+    // sources. Walks and the clear write slices 2 and 3.
     offset_write         = code_offset_write;
+    offset_write_low     = 1'b0;
     offset_write_address = code_offset_write_address;
     offset_write_data    = code_offset_write_data;
     if (descriptor_fire) begin
       offset_write         = 1'b1;
+      offset_write_low     = 1'b1;
       offset_write_address = descriptor_block;
       offset_write_data    = {16'd0, descriptor_offset};
     end
     if (control == CLEAR) begin
       offset_write         = clear_index[10:1] != 10'd0;
-      offset_write_address = clear_index - 11'd2;
+      offset_write_address = clear_back;
       offset_write_data    = {16'd0, table_word[18:0]};
     end
     if (control == LENGTH) begin
       offset_write         = 1'b1;
-      offset_write_address = LENGTH_BASE + 11'(packet_count);
+      offset_write_low     = 1'b1;
+      offset_write_address = clear_back;
       offset_write_data    = 35'(packet_length);
     end
+    offset_write_data[17:0] = control == LENGTH ? packet_length[17:0] : descriptor_offset[17:0];
     offset_read         = code_offset_read || control == TABLE_READ || control == CLEAR;
-    offset_read_address = control == TABLE_READ ? LENGTH_BASE + 11'(table_index) - 11'd3 :
-                          control == CLEAR ? clear_index : code_offset_read_address;
+    offset_read_address = control == TABLE_READ || control == CLEAR ? clear_index :
+                          code_offset_read_address;
   end
 
   always_comb begin
@@ -580,17 +597,21 @@ module tier2_builder (
       TABLE_LENGTHS: begin
         control_word  = 1'b1;
         control_table = 1'b1;
-        control_data  = table_word;
+        control_data  = 32'(table_word);       // lengths take 22 bits
       end
       default: ;
     endcase
   end
 
-  logic [8:0]  packet_total;
   logic        header_seen;
 
-
-  assign packet_total = {layers, 4'd0} + {3'd0, layers, 1'b0};
+  // Packets are counted up as their lengths are written, and once the count
+  // has been sent, down as the lengths are sent, in one adder.
+  always_ff @(posedge clk)
+    if (ready_state && stream_request_valid && stream_request_ready)
+      packet_count <= 9'd0;
+    else if (control == LENGTH || (control == TABLE_LENGTHS && out_free))
+      packet_count <= packet_count + {{8{control == TABLE_LENGTHS}}, 1'b1};
 
   // end conditions of the stream loops, registered one cycle ahead; the
   // precinct table address rests at entry 18, the block total, while the
@@ -598,8 +619,9 @@ module tier2_builder (
   logic last_packet, last_length, clear_over;
 
   always_ff @(posedge clk) begin
-    last_packet <= packet_count + 9'd1 == packet_total;
-    last_length <= table_index - 9'd2 == packet_count;
+    // every order ends with the packet at which each index wraps
+    last_packet <= layer_wrap && component_wrap && resolution_wrap;
+    last_length <= packet_count == 9'd1;
     clear_over  <= control == CLEAR && clear_index >= table_data &&
                    (clear_index[10:5] != 6'd0 || clear_index[4:0] == 5'd31);
   end
@@ -683,7 +705,6 @@ module tier2_builder (
             layers       <= stream_request_layers;
             progression  <= stream_request_progression;
             clear_index  <= 11'd0;
-            packet_count <= 9'd0;
             length_sum   <= 24'd0;
             table_index  <= 9'd0;
             control      <= CLEAR;
@@ -705,7 +726,7 @@ module tier2_builder (
         // every block back to not included and no bytes given, before the
         // packets are coded again
         CLEAR: begin
-          clear_index <= clear_index + 11'd1;
+          clear_index <= clear_over ? LENGTH_BASE : clear_index + 11'd1;
           if (clear_over)
             control <= NEXT;
         end
@@ -784,7 +805,7 @@ module tier2_builder (
 
         LENGTH: begin
           length_sum   <= length_sum + 24'(packet_length);
-          packet_count <= packet_count + 9'd1;
+          clear_index  <= last_packet ? LENGTH_BASE : clear_index + 11'd1;
           control      <= last_packet ? TABLE_COUNT : NEXT;
         end
 
@@ -804,6 +825,7 @@ module tier2_builder (
         TABLE_LENGTHS:
           if (out_free) begin
             table_index <= table_index + 9'd1;
+            clear_index <= clear_index + 11'd1;
             control     <= last_length ? DONE : TABLE_READ;
           end
 

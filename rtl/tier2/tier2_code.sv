@@ -19,6 +19,7 @@ module tier2_code (
   input  logic [3:0]  pass_layer,
   input  logic [10:0] pass_first,
   input  logic        low_clear,
+  input  logic        sum_clear,
 
   input  logic        sub_valid,
   output logic        sub_pop,
@@ -347,7 +348,9 @@ module tier2_code (
         end
       end
 
-    lead_zeros = found && first_open == top_unknown ? 4'(5'(layer) - low) : 4'd0;
+    // a mask rather than a select, so that the register takes no reset pin,
+    // whose setup this path cannot afford
+    lead_zeros = 4'(5'(layer) - low) & {4{found && first_open == top_unknown}};
   end
 
   // ------------------------------------------------------------------
@@ -356,12 +359,12 @@ module tier2_code (
   // From the highest node not yet coded down to the leaf, each node codes
   // its value minus its parent's value (0 above the root) in zeros, then a
   // one. Node k's one lands at value(k) - k - (value(t+1) - (t+1)) - 1 for
-  // the top node t and the leaf's bits end at value(0) - (value(t+1) -
-  // (t+1)), so lowered holds value(0) for the leaf and value - level - 1 for
-  // the nodes, free of the walk.
+  // the top node t and the leaf's zeros end at value(0) - 1 - (value(t+1) -
+  // (t+1)), so lowered holds value - level - 1 for every node and the leaf,
+  // free of the walk. The leaf's one opens the pass field instead, so the
+  // pass field of every block with new passes starts with a 1.
   logic [2:0] top_uncoded;
   logic [4:0] set_coded;
-  logic [4:0][4:0] step;
   logic [4:0][6:0] lowered;
 
   always_comb begin
@@ -371,23 +374,26 @@ module tier2_code (
         top_uncoded = 3'(k);
     for (int k = 0; k <= 4; k++)
       set_coded[k] = reaches(top_uncoded, k);
-    lowered[0] = 7'(value[0]);
+    lowered[0] = 7'(value[0]) - 7'd1;
     for (int k = 1; k <= 4; k++)
       lowered[k] = 7'(value[k]) - 7'(k + 1);
-    for (int k = 0; k <= 3; k++)
-      step[k] = value[k] - (exists[k+1] ? value[k+1] : 5'd0);
-    step[4] = value[4];
   end
 
-  // the term of the top node's parent: ~lowered of the parent (its value -
-  // level, negated), or t + 1 above the root
+  // The term of the top node's parent is ~lowered of the parent (its value
+  // - level, negated), or t + 1 above the root. It is selected by the
+  // uncoded nodes themselves, not by top_uncoded, because the encode and
+  // decode would lengthen this path.
   logic [6:0] parent_term;
+  logic [4:0][6:0] parent_choice;
 
   always_comb begin
-    parent_term = 7'(top_uncoded) + 7'd1;
     for (int k = 0; k <= 3; k++)
-      if (top_uncoded == 3'(k) && exists[k+1])
-        parent_term = ~lowered[k+1];
+      parent_choice[k] = exists[k+1] ? ~lowered[k+1] : 7'(k + 1);
+    parent_choice[4] = 7'd5;
+    parent_term = parent_choice[0];
+    for (int k = 1; k <= 4; k++)
+      if (exists[k] && !coded[k])
+        parent_term = parent_choice[k];
   end
 
   // ------------------------------------------------------------------
@@ -399,8 +405,9 @@ module tier2_code (
   logic [4:0]  head_lead;
   logic [5:0]  head_end;
 
-  // the pass field is a 1 when included before, the codeword, the Lblock
-  // comma and the length; head_lead is the width of the first two and
+  // the pass field is a 1 (included before, or the leaf's one of the
+  // zero-bitplane bits), the codeword, the Lblock comma and the length;
+  // head_lead is the width of the first two and
   // head_end is where the comma's 0 goes. The pass classes are bit tests,
   // because compares against constants would become carry chains on the
   // path into head_end.
@@ -412,13 +419,13 @@ module tier2_code (
 
   always_comb begin
     if (up_to_two)
-      head_lead = {3'd0, passes[1] || (passes[0] && included), passes[0] ^ included};
+      head_lead = {3'd0, passes[1] || passes[0], !passes[0]};
     else if (up_to_five)
-      head_lead = {4'b0010, included};
+      head_lead = 5'd5;
     else if (up_to_36)
-      head_lead = included ? 5'd10 : 5'd9;
+      head_lead = 5'd10;
     else
-      head_lead = {4'b1000, included};
+      head_lead = 5'd17;
   end
 
   assign head_end = 6'(head_lead) + 6'(increment);
@@ -449,8 +456,6 @@ module tier2_code (
   logic        update;
   logic        commit;
   logic        nonempty_now;
-  logic [8:0]  references_now;
-  logic [20:0] body_now;
   logic        nonempty_sum;
   logic [8:0]  references_sum;
   logic [20:0] body_sum;
@@ -460,8 +465,6 @@ module tier2_code (
   assign update         = valid1 && advance;
   assign commit         = mode == MODE_COMMIT || mode == MODE_REFS;
   assign nonempty_now   = (packet_first1 ? 1'b0 : nonempty_sum) || any_passes;
-  assign references_now = (packet_first1 ? 9'd0 : references_sum) + 9'(bytes != 16'd0);
-  assign body_now       = (packet_first1 ? 21'd0 : body_sum) + 21'(bytes);
   assign {bytes_before, block_offset} = offset1;
 
   // A bank and a ring slot are given back as their last read is issued: the
@@ -470,12 +473,21 @@ module tier2_code (
   assign bank_release         = issue && leaf_last;
   assign entry_release        = issue;
 
-  // a walk is one packet, so its sums hold once the walk has drained
+  // A walk is one packet, so its sums start with the pass and hold once the
+  // walk has drained. Sizing passes leave them summed over many packets,
+  // which nothing reads. sum_clear empties them for a precinct without
+  // blocks, which has no walk.
   always_ff @(posedge clk) begin
-    if (update) begin
-      nonempty_sum   <= nonempty_now;
-      references_sum <= references_now;
-      body_sum       <= body_now;
+    if (sum_clear)
+      nonempty_sum <= 1'b0;
+    else if (update)
+      nonempty_sum <= nonempty_now;
+    if (pass_start || sum_clear) begin
+      references_sum <= 9'd0;
+      body_sum       <= 21'd0;
+    end else if (update) begin
+      references_sum <= references_sum + 9'(bytes != 16'd0);
+      body_sum       <= body_sum + 21'(bytes);
     end
   end
 
@@ -531,7 +543,6 @@ module tier2_code (
   logic [2:0]  top_uncoded_w;
   logic [4:0][6:0] lowered_w;
   logic [6:0]  parent_term_w;
-  logic [4:0][4:0] step_w;
   logic [4:0]  head_lead_w;
   logic [3:0]  increment_w;
   logic [4:0]  length_width_w;
@@ -558,7 +569,6 @@ module tier2_code (
       top_uncoded_w    <= top_uncoded;
       lowered_w        <= lowered;
       parent_term_w    <= parent_term;
-      step_w           <= step;
       head_lead_w      <= head_lead;
       increment_w      <= increment;
       length_width_w   <= length_width;
@@ -586,7 +596,6 @@ module tier2_code (
   logic [2:0]  ones_run_x;
   logic [4:0]  inclusion_width_x;
   logic [2:0]  top_uncoded_x;
-  logic [4:0][4:0] step_x;
   logic [6:0]  first_width_x;
   logic [4:0]  length_width_x;
   logic [5:0]  pass_width_x;
@@ -597,8 +606,9 @@ module tier2_code (
   logic [15:0] length_scale_x;
   logic [5:0]  head_width_x;
   logic [20:0] body_offset_x;
+  logic [10:0] index_x;
   logic        packet_first_x, packet_last_x, pass_last_x, nonempty_x;
-  logic [4:1][6:0] spot_x;
+  logic [4:1][5:0] spot_x;
   logic [31:0] head_x;
 
   logic [4:0] inclusion_width;
@@ -621,22 +631,22 @@ module tier2_code (
   assign length_shift = pass_gap[5] ? 5'(6'd32 - 6'(length_width_w)) : pass_gap[4:0];
 
   // spot is node k's one in the block's first op, after the inclusion bits,
-  // and leaf_end the end of the leaf's bits, both counted from the inclusion
-  // width plus the parent term
+  // and leaf_end the end of the leaf's zeros, both counted from the
+  // inclusion width plus the parent term
   logic [6:0]      start;
   logic [6:0]      leaf_end;
-  logic [4:1][6:0] spot;
+  logic [4:1][5:0] spot;
   logic [31:0]     head_bits;
 
   assign start    = 7'(inclusion_width) + parent_term_w;
   assign leaf_end = start + lowered_w[0];
   for (genvar k = 1; k <= 4; k++) begin : placing
-    assign spot[k] = start + lowered_w[k];
+    assign spot[k] = 6'(start + lowered_w[k]);
   end
 
   // the pass count with the Lblock comma
   always_comb begin
-    head_bits = {included_w, 31'd0} | ({codeword_of(passes_w), 16'd0} >> included_w) |
+    head_bits = {1'b1, codeword_of(passes_w), 15'd0} |
                 ((32'hFFFF_FFFF >> head_lead_w) &
                  ~(32'hFFFF_FFFF >> head_end_w));
   end
@@ -663,7 +673,6 @@ module tier2_code (
       ones_run_x        <= ones_run_w;
       inclusion_width_x <= inclusion_width;
       top_uncoded_x     <= top_uncoded_w;
-      step_x            <= step_w;
       first_width_x     <= passes_w != 6'd0 ? leaf_end : 7'(inclusion_width);
       length_width_x    <= length_width_w;
       pass_width_x      <= head_end_w + 6'(length_width_w) + 6'd1;
@@ -674,8 +683,8 @@ module tier2_code (
       length_scale_x    <= 16'd1 << length_shift[3:0];
       head_width_x      <= head_end_w + 6'd1;
       spot_x            <= spot;
-      // a reference walk codes no header, so head_x carries its first word
-      head_x            <= mode == MODE_REFS ? {5'd0, index_w, bytes_w} : head_bits;
+      head_x            <= head_bits;
+      index_x           <= index_w;
       body_offset_x     <= {block_offset_w, 2'b00} + 21'(bytes_before_w);
       packet_first_x    <= packet_first_w;
       packet_last_x     <= packet_last_w;
@@ -690,7 +699,7 @@ module tier2_code (
   logic        valid2;
   logic [5:0]  passes2;
   logic [4:0]  inclusion_width2;
-  logic [4:0][4:0] step2;
+  logic [4:1][5:0] spot2;
   logic [5:0]  first_width2;
   logic        first_whole2;
   logic        first_inclusion2;
@@ -701,8 +710,9 @@ module tier2_code (
   logic        packet_first2, packet_last2, pass_last2, nonempty2;
   logic        load2;
   logic [31:0] first_bits2, pass_bits2, length_bits2;
-  logic [31:0] plane_bits2;
-  logic        plane_on2;
+  logic [31:0] plane_high2, plane_low2;
+  logic [26:0] word0_bits2;
+  logic [20:0] word1_bits2;
   logic        length_high2;
 
   assign load2 = valid_x && advance;
@@ -729,30 +739,28 @@ module tier2_code (
                           ~(32'hFFFF_FFFF >> (5'(lead_zeros_x) + 5'(ones_run_x))) &
                           32'hFFFF_F000;
 
-  // zero-bitplane bits, one a coded node, decoded as four rows of eight;
-  // the leaf's one is the last bit of the op, decoded from the op width
-  logic [31:0] plane_bits;
-  logic [4:0]  spot_row [0:4];
-  logic [7:0]  spot_col [0:4];
-
-  assign spot_row[0] = first_width_x[6] ? 5'd0 : 5'd1 << first_width_x[5:3];
-  assign spot_col[0] = 8'd1 << first_width_x[2:0];
+  // zero-bitplane bits, one a coded node, decoded as four rows of eight.
+  // They are kept only when the first op fits 32 bits, so every spot of a
+  // coded node lies in the op. Levels 1 and 2 and levels 3 and 4 go into
+  // two registers, which saves a LUT level for each bit.
+  logic [31:0] plane_high, plane_low;
+  logic [3:0]  spot_row [1:4];
+  logic [7:0]  spot_col [1:4];
 
   for (genvar k = 1; k <= 4; k++) begin : decode
-    logic [6:0] at;
-    assign at          = spot_x[k];
-    assign spot_row[k] = reaches(top_uncoded_x, k) && at[6:5] == 2'd0 ? 5'd1 << at[4:3] : 5'd0;
+    logic [4:0] at;
+    assign at          = spot_x[k][4:0];
+    assign spot_row[k] = reaches(top_uncoded_x, k) ? 4'd1 << at[4:3] : 4'd0;
     assign spot_col[k] = 8'd1 << at[2:0];
   end
 
-  always_comb begin
-    plane_bits = 32'd0;
+  always_comb
     for (int q = 0; q < 32; q++) begin
-      plane_bits[31-q] = spot_row[0][(q + 1) >> 3] & spot_col[0][(q + 1) & 7];
-      for (int k = 1; k <= 4; k++)
-        plane_bits[31-q] = plane_bits[31-q] | (spot_row[k][q >> 3] & spot_col[k][q & 7]);
+      plane_low[31-q]  = (spot_row[1][q >> 3] & spot_col[1][q & 7]) |
+                         (spot_row[2][q >> 3] & spot_col[2][q & 7]);
+      plane_high[31-q] = (spot_row[3][q >> 3] & spot_col[3][q & 7]) |
+                         (spot_row[4][q >> 3] & spot_col[4][q & 7]);
     end
-  end
 
   // ops of the block, so that the end of a block is known from a register
   logic [3:0] op_count;
@@ -778,7 +786,7 @@ module tier2_code (
     if (load2) begin
       passes2          <= passes_x;
       inclusion_width2 <= inclusion_width_x;
-      step2            <= step_x;
+      spot2            <= spot_x;
       first_width2     <= 6'(first_width_x);
       first_whole2     <= first_whole;
       first_inclusion2 <= !included_x && any_passes_x;
@@ -786,18 +794,6 @@ module tier2_code (
       pass_width2      <= pass_width_x;
       head_width2      <= head_width_x;
       pass_whole2      <= pass_whole;
-      // reference walks carry their two words in the op bit registers
-      if (mode == MODE_REFS) begin
-        first_bits2 <= head_x;
-        pass_bits2  <= {11'd0, body_offset_x};
-      end else begin
-        first_bits2 <= inclusion_bits;
-        pass_bits2  <= head_x;
-      end
-      // the zero-bitplane bits join the inclusion bits at stage 2, because
-      // their decode fills the clock before it
-      plane_bits2      <= plane_bits;
-      plane_on2        <= mode != MODE_REFS && !included_x && any_passes_x && first_whole;
       length_bits2     <= length_product;
       length_high2     <= length_high_x;
       packet_first2    <= packet_first_x;
@@ -822,11 +818,19 @@ module tier2_code (
   logic [2:0]  step_now;
   logic [2:0]  start_step;
   logic [2:0]  node;
+  logic        node_lead;
+  logic [5:0]  node_start, node_end;
+  logic [2:0]  end_node;
   logic        fresh_step;
   logic        out_free;
   logic        emit;
   logic        last_step;
   logic [2:0]  next_step;
+
+  // The end of the next node op is registered while the op before it
+  // leaves, because the subtraction of the width leaves no room for the
+  // select in the same clock. The inclusion op always comes first.
+  assign end_node = step_now == STEP_NODE ? node - 3'd1 : node;
 
   always_comb begin
     if (mode == MODE_REFS)
@@ -871,14 +875,63 @@ module tier2_code (
       step_now   <= start_step;
       node       <= top_uncoded_x;
       fresh_step <= 1'b1;
+      node_lead  <= 1'b0;
+      node_start <= 6'(inclusion_width_x);
       ops_left   <= op_count;
     end else if (emit) begin
       step_now   <= next_step;
       fresh_step <= 1'b0;
       ops_left   <= ops_left - 4'd1;
-      if (step_now == STEP_NODE)
-        node <= node - 3'd1;
+      if (step_now == STEP_NODE) begin
+        node       <= node - 3'd1;
+        node_lead  <= 1'b1;
+        node_start <= node_end;
+      end
+      if (step_now == STEP_INCLUSION || (step_now == STEP_NODE && node != 3'd0))
+        node_end <= end_node == 3'd0 ? first_width2 : spot2[end_node];
     end
+  end
+
+  // The bits of a block's first op (inclusion and zero-bitplane bits, or the
+  // first reference word) are zero unless the block has that op, and are
+  // cleared once it has left, so the op bits take them without a select.
+  // The pass field and the second reference word are zero outside their
+  // own mode. The zero-bitplane bits stay in a register of their own,
+  // because their decode fills the clock before it.
+  logic first_clear;
+  logic inclusion_on, plane_on, word_on;
+  logic refs;
+
+  assign refs         = mode == MODE_REFS;
+  assign inclusion_on = valid_x && !refs && !included_x;
+  assign plane_on     = inclusion_on && any_passes_x && first_whole;
+  assign word_on      = valid_x && refs && any_bytes_x;
+  assign first_clear  = !advance && emit;
+
+  always_ff @(posedge clk) begin
+    if (first_clear || (advance && !inclusion_on))
+      first_bits2 <= 32'd0;
+    else if (load2)
+      first_bits2 <= inclusion_bits;
+    if (first_clear || (advance && !plane_on)) begin
+      plane_low2  <= 32'd0;
+      plane_high2 <= 32'd0;
+    end else if (load2) begin
+      plane_low2  <= plane_low;
+      plane_high2 <= plane_high;
+    end
+    if (first_clear || (advance && !word_on))
+      word0_bits2 <= 27'd0;
+    else if (load2)
+      word0_bits2 <= {index_x, bytes_x};
+    if (refs)
+      pass_bits2 <= 32'd0;
+    else if (load2)
+      pass_bits2 <= head_x;
+    if (!refs)
+      word1_bits2 <= 21'd0;
+    else if (load2)
+      word1_bits2 <= body_offset_x;
   end
 
   // ------------------------------------------------------------------
@@ -890,32 +943,29 @@ module tier2_code (
 
   assign length_placed = length_high2 ? {length_bits2[15:0], 16'd0} : length_bits2;
 
+  logic second_on, length_on, node_on;
+
+  assign second_on = step_now == STEP_PASSES || step_now == STEP_WORD1;
+  assign length_on = (step_now == STEP_PASSES && pass_whole2) || step_now == STEP_LENGTH;
+  assign node_on   = step_now == STEP_NODE;
+
+  // Node ops cut the zero-bitplane bits before each one, so a node op is
+  // the one of the node above (none for the top node) and its own zeros,
+  // and the leaf's one opens the pass field. Only bit 31 of a node op can
+  // be set, and the op ends where the node's one or the leaf's zeros end.
+  assign literal = first_bits2 | plane_low2 | plane_high2 | 32'(word0_bits2) |
+                   {node_on && node_lead, 31'd0} |
+                   (second_on ? pass_bits2 | 32'(word1_bits2) : 32'd0) |
+                   (length_on ? length_placed : 32'd0);
+
   always_comb begin
-    literal       = 32'd0;
     literal_width = 6'd0;
     case (step_now)
-      STEP_INCLUSION: begin
-        literal       = first_bits2 | (plane_on2 ? plane_bits2 : 32'd0);
-        literal_width = first_whole2 ? first_width2 : 6'(inclusion_width2);
-      end
-      STEP_NODE: begin
-        literal       = 32'h8000_0000 >> step2[node];
-        literal_width = 6'(step2[node]) + 6'd1;
-      end
-      STEP_PASSES: begin
-        literal       = pass_bits2 | (pass_whole2 ? length_placed : 32'd0);
-        literal_width = pass_whole2 ? pass_width2 : head_width2;
-      end
-      STEP_LENGTH: begin
-        literal       = length_placed;
-        literal_width = 6'(length_width2);
-      end
-      STEP_ZERO:
-        literal_width = 6'd1;
-      STEP_WORD0:
-        literal = first_bits2;
-      STEP_WORD1:
-        literal = pass_bits2;
+      STEP_INCLUSION: literal_width = first_whole2 ? first_width2 : 6'(inclusion_width2);
+      STEP_NODE:      literal_width = node_end - node_start;
+      STEP_PASSES:    literal_width = pass_whole2 ? pass_width2 : head_width2;
+      STEP_LENGTH:    literal_width = 6'(length_width2);
+      STEP_ZERO:      literal_width = 6'd1;
       default: ;
     endcase
   end

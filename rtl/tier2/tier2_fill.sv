@@ -94,31 +94,44 @@ module tier2_fill (
   // Subband sizes, measured once a frame by the survey
   // ------------------------------------------------------------------
   // Blocks on one side at level L are ceil((size - odd 2^(L-1)) / 2^(L+6)),
-  // with the chroma width taken as the luma width one level up. The sum is
-  // loaded once and shifted right a bit a clock, so no barrel shifter is
-  // needed. 2^(L+6) - 1 - 2^(L-1) is 2^(L+6) - 1 with bit L-1 cleared.
-  // The levels are registered in the first clock of a measure, the sum is
-  // loaded in the second and shifted in the clocks after it.
+  // with the chroma width taken as the luma width one level up. That is
+  // size / 2^(L+6), plus 1 when the remainder R is over odd 2^(L-1). The size
+  // is loaded once and shifted right a bit a clock, so no barrel shifter is
+  // needed, and the bits shifted out are gathered below bit L-1, at it and
+  // above it for the test of R. The levels are registered in the first clock
+  // of a measure, the size is loaded in the second and shifted in the clocks
+  // after it.
   logic [2:0]  level;
   logic [2:0]  across_level, down_level;
   logic        across_odd, down_odd;
-  logic [12:0] across_shift, down_shift;
+  logic [11:0] across_shift, down_shift;
   logic [4:0]  across_now, down_now;
-  logic [12:0] across_round, down_round;
+  logic [2:0]  across_rest, down_rest;
+  logic        across_over, down_over;
   logic [3:0]  wait_count;
 
-  assign level      = resolution == 3'd0 ? 3'd5 : 3'd6 - resolution;
-  assign across_now = across_shift[4:0];
-  assign down_now   = down_shift[4:0];
-
-  function automatic logic [12:0] rounding(input logic [2:0] at, input logic odd);
-    logic [12:0] ones;
-    ones = 13'h1FFF >> (3'd7 - at);
-    return odd ? ones & ~(13'd1 << (at - 3'd1)) : ones;
+  function automatic logic [2:0] level_of(input logic [2:0] at);
+    return at == 3'd0 ? 3'd5 : 3'd6 - at;
   endfunction
 
-  assign across_round = rounding(across_level, across_odd);
-  assign down_round   = rounding(down_level, down_odd);
+  assign level      = level_of(resolution);
+  // rest: bits shifted out below bit L-1, bit L-1, bits above it
+  function automatic logic [2:0] gather(input logic [2:0] rest, input logic [3:0] count,
+                                        input logic [2:0] at, input logic out);
+    if (count < 4'(at) + 4'd1)
+      return rest | {2'b00, out};
+    else if (count == 4'(at) + 4'd1)
+      return rest | {1'b0, out, 1'b0};
+    else
+      return rest | {out, 2'b00};
+  endfunction
+
+  assign across_over = across_rest[2] || across_rest[1] && (across_rest[0] || !across_odd) ||
+                       across_rest[0] && !across_odd;
+  assign down_over   = down_rest[2] || down_rest[1] && (down_rest[0] || !down_odd) ||
+                       down_rest[0] && !down_odd;
+  assign across_now  = across_shift[4:0] + 5'(across_over);
+  assign down_now    = down_shift[4:0] + 5'(down_over);
 
   always_ff @(posedge clk) begin
     across_level <= level + 3'(component != 2'd0);
@@ -126,32 +139,38 @@ module tier2_fill (
     across_odd   <= band[0];
     down_odd     <= band[1];
     if (wait_count == 4'd1) begin
-      across_shift <= {1'b0, width} + across_round;
-      down_shift   <= {1'b0, height} + down_round;
+      across_shift <= width;
+      down_shift   <= height;
+      across_rest  <= 3'd0;
+      down_rest    <= 3'd0;
     end else begin
-      if (wait_count <= 4'(across_level) + 4'd7)
+      if (wait_count <= 4'(across_level) + 4'd7) begin
         across_shift <= across_shift >> 1;
-      if (wait_count <= 4'(down_level) + 4'd7)
+        across_rest  <= gather(across_rest, wait_count, across_level, across_shift[0]);
+      end
+      if (wait_count <= 4'(down_level) + 4'd7) begin
         down_shift <= down_shift >> 1;
+        down_rest  <= gather(down_rest, wait_count, down_level, down_shift[0]);
+      end
     end
   end
 
   // The size of the subband after the current one is read a cycle ahead, and
-  // of the first one while a pass starts. Blocks across depend only on luma
-  // or chroma, the resolution and the horizontal band bit, and blocks down
-  // on the resolution and the vertical band bit, so two small tables hold
-  // every subband of the frame.
-  logic [4:0]  across_sizes [0:31];
+  // of the first one while a pass starts. Blocks across depend only on the
+  // level of the width and the horizontal band bit, and blocks down on the
+  // resolution and the vertical band bit, so two tables of 16 hold every
+  // subband of the frame.
+  logic [4:0]  across_sizes [0:15];
   logic [4:0]  down_sizes [0:15];
   logic        size_write;
-  logic [4:0]  across_index;
+  logic [3:0]  across_index;
   logic [3:0]  down_index;
   logic [9:0]  size_ahead;
 
   always_ff @(posedge clk) begin
     if (size_write) begin
-      across_sizes[{component != 2'd0, resolution, band[0]}] <= across_now - 5'd1;
-      down_sizes[{resolution, band[1]}]                      <= down_now - 5'd1;
+      across_sizes[{across_level, across_odd}] <= across_now - 5'd1;
+      down_sizes[{resolution, band[1]}]        <= down_now - 5'd1;
     end
     size_ahead <= {across_sizes[across_index], down_sizes[down_index]};
   end
@@ -229,10 +248,11 @@ module tier2_fill (
   // at a pass start the first subband's own size is read
   always_comb
     if (cursor == CURSOR_IDLE) begin
-      across_index = {pass_component != 2'd0, pass_resolution, pass_resolution != 3'd0};
+      across_index = {level_of(pass_resolution) + 3'(pass_component != 2'd0),
+                      pass_resolution != 3'd0};
       down_index   = {pass_resolution, 1'b0};
     end else begin
-      across_index = {next_component != 2'd0, next_resolution, next_band[0]};
+      across_index = {level_of(next_resolution) + 3'(next_component != 2'd0), next_band[0]};
       down_index   = {next_resolution, next_band[1]};
     end
   // the tables hold the last column and row, all ones for an empty side,
@@ -285,7 +305,6 @@ module tier2_fill (
             component     <= pass_component;
             resolution    <= pass_resolution;
             band          <= pass_resolution == 3'd0 ? 2'd0 : 2'd1;
-            first         <= pass_first;
             precinct      <= pass_precinct;
             end_precinct  <= pass_end;
             end_before    <= pass_end - 5'd1;
@@ -358,7 +377,6 @@ module tier2_fill (
           y             <= 4'd0;
           first_leaf    <= 1'b1;
           last_leaf     <= size_across == 4'd0 && size_down == 4'd0;
-          index         <= first;
           closes_packet <= band == table_read[12:11];
           if (band_first)
             precinct_seen <= 1'b0;
@@ -391,7 +409,6 @@ module tier2_fill (
               last_leaf <= x + 4'd1 == across_last && y == down_last;
             end
             if (last_leaf) begin
-              first   <= index + 11'd1;
               serving <= 1'b0;
               if (final_band)
                 cursor <= CURSOR_IDLE;
