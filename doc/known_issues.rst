@@ -69,7 +69,7 @@ not yet built, with its reason. Each figure names the run that made it.
      - Unit sizes above the estimates
      - The LUT figures of the requirements are estimates. Out of context, in
        TRELLIS_COMB, the hull builder takes 3,851 (2,400 estimated), the pool and search
-       unit 3,558 (1,800), the Tier-2 builder 3,687 (3,000), the link receiver 1,436
+       unit 3,558 (1,800), the Tier-2 builder 3,187 (3,000), the link receiver 1,436
        (900) and the host unit 2,588 (1,500), and in Yosys LUT equivalents the SDRAM unit
        3,727 (3,000) and the assembler 5,688 (2,500). Each MAC takes 1,845 (2,600). The
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
