@@ -16,18 +16,23 @@ not yet built, with its reason. Each figure names the run that made it.
      - State and reason
    * - 1
      - No routed run of the whole design
-     - Commit a84b613 packs to 73,095 TRELLIS_COMB against the device's 83,640 (87%),
-       61,006 flip-flops (73%), 204 EBR and 98 MULT18X18D. Both nextpnr placers stop
+     - Commit 4eaa6e7 packs to 69,167 TRELLIS_COMB against the device's 83,640 (83%),
+       60,727 flip-flops (73%), 204 EBR and 98 MULT18X18D. Both nextpnr placers stop
        in strict legalisation on flip-flops whose LSR nets differ inside a tile, so
        the flow places without the LSR nets and tools/ff_legalise.py moves the
-       flip-flops of minority sets afterwards (section 13.1.2). The placement of
-       a84b613 is legal, but router2 did not converge on it: the overused wires fell
-       to about 33,000 and then by about one percent an iteration (runs/pnr-grade8.md).
-       The same placement without the LSR nets and the moves, measured only, left
-       21,088. No timing, hold or routed crossing figure of the whole device exists,
-       and grade 7 has not been placed. The moved flip-flops take their data through
-       M, which nextpnr's own packer also uses, and no routed design has yet shown
-       that the bitstream sets their input select from it.
+       flip-flops of minority sets afterwards (section 13.1.2). Every clock now has a
+       global line and the two largest LSR nets run on lines 14 and 15 (section
+       13.1.3). On the static placements of 0f37120 (72,607 TRELLIS_COMB) router2 did
+       not converge: the overused wires fell to 31,688 and 33,090 (seeds 1 and 2) and
+       stayed there (runs/pnr-grade8.md). The same flow with one allocation channel
+       deleted in synthesis (61,196 TRELLIS_COMB, 73%, a measurement only) came within
+       2,007 overused wires and stayed between 2,000 and 2,900 for 75 iterations, and
+       its heat map puts 63% of the congestion in the hull builders and the pool and
+       search units. The design must lose logic of about one allocation channel's
+       size before it can route. No timing, hold or routed crossing figure of the
+       whole device exists, and grade 7 has not been placed. The moved flip-flops
+       take their data through M, which nextpnr's own packer also uses, and no
+       routed design has yet shown that the bitstream sets their input select from it.
    * - 2
      - The assembler misses its out-of-context margin, and on grade 7 its mem clock
      - Out of context, on the sources of the merge 253273a (with the walker's header
@@ -74,10 +79,12 @@ not yet built, with its reason. Each figure names the run that made it.
        3,727 (3,000) and the assembler 5,688 (2,500). Each MAC takes 1,845 (2,600). The
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
        runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
-       hull builder, the pool and search unit and the assembler were each reduced three
-       times, the Tier-2 builder, the host unit and the slot glue twice, and the other
-       units once. The slot glue, which no estimate
-       covers, takes about 8,100 LUT equivalents. The items are listed because item 1
+       hull builder was reduced four times, the pool and search unit, the assembler,
+       the Tier-2 builder and the host unit three times, the slot glue and the link
+       receiver twice, and the other units once. The slot glue, which no estimate
+       covers, takes about 8,100 LUT equivalents. The host unit's third round reached
+       509 of the 1,000 TRELLIS_COMB it aimed at, because most of what remains selects
+       values that arrive together at its ports. The items are listed because item 1
        makes every unit's size matter.
    * - 9
      - Tier-1 truncation search window

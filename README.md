@@ -68,16 +68,18 @@ Met:
   testbench against the model in Verilator and Icarus.
 - The top-level testbench passes every CI case in Verilator (short frames on four
   channels, link errors, a pool overflow, register writes, link and mem resets)
-  and its smoke case in Icarus with the four-state check, and the three Murphi
-  counterexample cases outside CI (runs/top-tb.md).
-- The whole design synthesizes and packs into the LFE5U-85F: 73,095 of 83,640
-  TRELLIS_COMB (87%), 61,006 flip-flops, 204 of 208 EBR and 98 of 156 MULT18X18D
-  at commit a84b613 (72,607 TRELLIS_COMB at 1745e77), and the static placer
-  with the project's flip-flop LSR repair gives a legal placement
+  and its smoke case in Icarus with the four-state check, and outside CI the
+  reset cases reset_eth, reset_alloc, link_clock_stop and phy_link_down and the
+  three Murphi counterexample cases (runs/top-tb.md, commit 15fa199).
+- The whole design synthesizes and packs into the LFE5U-85F: 69,167 of 83,640
+  TRELLIS_COMB (83%), 60,727 flip-flops, 204 of 208 EBR and 98 of 156 MULT18X18D
+  at commit 4eaa6e7, and the static placer with the project's flip-flop LSR
+  repair gives a legal placement, with every clock on a global line
   (runs/pnr-grade8.md).
 - Out of context, the hull builder, the search unit, the Tier-2 builder, the link
   receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
   above their clocks on grade 8 and grade 7 with seeds 1 and 2 (runs/ooc-*.md).
+  The host unit's I/O ring check misses clk_mem on grade 7 seed 1.
 - The SDRAM arbiter keeps the nominal bus occupancy within 70% and sends every
   worst-case frame in time (runs/mem-arbiter.md). With the RTL's cycle counts the
   worst-case latency is 63.1 ms against 66.7 ms, and the pool is free 0.2 ms
@@ -85,13 +87,15 @@ Met:
 
 Open (doc/known_issues.rst):
 
-- The whole design has not been routed: router2 does not converge on the
-  placements of a84b613 and 1745e77 at 87% of the logic cells (best 32,460
-  overused wires), so there are no timing, hold or routed
-  crossing figures, and grade 7 has not been placed. The units are 1.1 to 2.4
-  times their LUT estimates.
-- The assembler misses the one-third out-of-context margin on both grades, and
+- The whole design has not been routed. router2 does not converge on the static
+  placements of 0f37120 at 87% of the logic cells (best 31,688 overused wires),
+  and with one allocation channel deleted, at 73%, it still stayed above 2,000
+  (runs/pnr-grade8.md). The hull builders and the pool and search units hold most
+  of the congestion. There are no timing, hold or routed crossing figures, and
+  grade 7 has not been placed. The units take 0.7 to 2.3 times their LUT estimates.
+- The assembler misses the one-third out-of-context margin on both grades and,
+  since the walker's header plan fix, its 125 MHz mem clock on grade 7 (122.8 MHz).
   EBR is 204 against the specification's 200.
-- The full-size top-level cases and the smoke case on the synthesized netlist have
-  not been run.
+- The full-size cases worst_case and pool_overflow_full and the smoke case on the
+  synthesized netlist have not been run.
 - Packet-length marker segments are a later requirement.

@@ -6,6 +6,81 @@ nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
 `constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
 The pin check passed on every netlist (105 pins, 0 errors).
 
+## Global lines and the density that routes
+
+The routing logs of every earlier run show that only eight of the eleven clock
+buffers got a global line. nextpnr gives lines 0 to 7 only to clocks that also
+feed block RAM or multiplier pins (eight clocks here) and takes the buffers in
+descending order of name, so the RGMII receive clocks and mem_capture took lines
+0, 1 and 6 and clk_alloc, clk_eth_tx and clk_25m were routed through the fabric.
+Commit 0e2ce56 renames the buffers (section 13.1.3), and puts the two largest
+LSR nets on lines 14 and 15.
+
+```
+Info:     routing clock net $glbnet$clk_alloc using global 0
+...
+Info:     routing clock net $glbnet$clk_mem_capture using global 10
+lsr_globals_route: lsr_global_14_net on global 14 from X67/Y95/BDCC0 to 4740 flip-flops
+lsr_globals_route: lsr_global_15_net on global 15 from X67/Y0/TDCC10 to 3458 flip-flops
+```
+
+The runs below all used the netlist of 0f37120 (its logic is that of 1745e77),
+the static placer, the LSR repair and router2 with its alternate weights. The
+heap placer (`--placer heap --placer-heap-cell-placement-timeout 0`, seeds 1 and 2)
+placed the stripped netlist in 44 and 55 minutes with a wirelength of 945,000
+and 901,000 against 751,000 for the static placer, started routing at 90,398 and
+86,669 overused wires, and took more than 25 minutes an iteration, so both were
+stopped at their second iteration. The last row is a measurement only: the same
+design with the allocation channel 3 deleted in synthesis (`delete
+pcrd_top/c:channels?3?.allocation` after `hierarchy`), which is not a working
+design.
+
+| Netlist | TRELLIS_COMB | Placement | Iterations | First | Least | Last |
+| --- | --- | --- | --- | --- | --- | --- |
+| 0f37120 | 72,607 (87%) | static, seed 1 | 30 | 72,769 | 31,688 (iteration 23) | 31,939 |
+| 0f37120 | 72,607 (87%) | static, seed 2 | 15 | 72,310 | 33,090 (iteration 15) | 33,090 |
+| 0f37120, channel 3 deleted | 61,196 (73%) | static, seed 1 | 149 | 51,344 | 2,007 (iteration 131) | 2,115 |
+
+Fabric routing of three clocks was therefore not what kept the whole design from
+routing: with every clock on a line the overuse stays near 32,000, as before.
+With 11,400 TRELLIS_COMB fewer the same flow came within 2,007 overused wires,
+but it stayed between 2,000 and 2,900 from iteration 75 to 149, when it was
+stopped, so even 73% has not been shown to route. The cut that the whole design needs is at least
+of that size, about one allocation channel's worth of logic spread over the
+units, and not the few hundred cells a unit round gives.
+
+A second routing of the three-channel placement wrote router2's heat maps
+(`--router2-heatmap`), and `tools/heat_summary.py` gives each tile the unit with
+the most logic cells in it. At iteration 43 the hull builders and the pool and
+search units hold 63% of the congestion, the search units at 1.75 a tile against
+0.36 for the Tier-2 builders, so the next cuts belong in those two units.
+
+```
+Unit                                      Tiles    Heat  Share  A tile
+Pass-record parser and hull builder        2490    2883  31.9%    1.16
+Hull pool and slope-threshold search       1609    2822  31.2%    1.75
+Slot glue                                  1306    1172  13.0%    0.90
+Tier-2 packet builder                      1492     542   6.0%    0.36
+```
+
+The legalised static placement of 0f37120, seed 1, is shown below, coloured by
+unit (`tools/placement_picture.py` on globals.json of that run).
+
+![placement of 0f37120, grade 8, static seed 1](placement-g8.png)
+
+The units' third and fourth area rounds (host, hull builder, Tier-2 builder) bring
+the pack of 4eaa6e7 to 69,167 TRELLIS_COMB (82.7%), 3,440 fewer than 0f37120.
+That netlist was not placed in this round.
+
+### Cause and next fix
+
+Logic density remains the cause. The next fix is structural and of the size of
+one allocation channel: fewer and narrower compare and adder stages in the hull
+builders and the pool and search units, where the heat map puts most of the
+congestion. Until the pack is well below the 73% of the three-channel
+measurement, further routing runs of the whole design only repeat the figures
+above.
+
 ## Routing of 1745e77 with two LSR wires a tile
 
 A logic tile has two clock and two LSR wires, each slice picking one of each
@@ -74,10 +149,6 @@ the repair adds about half again to a congestion that the density alone already
 causes. No timing, hold or routed crossing figure exists, and grade 7 was not
 placed.
 
-The placement of a84b613 is shown below, coloured by unit (`tools/placement_picture.py`
-on the legalised netlist).
-
-![placement of a84b613, grade 8, seed 1](placement-g8.png)
 
 ## Cause and next fix
 
@@ -109,6 +180,8 @@ each step is given in the table below.
 | 0fc91ba | search unit, round 3 | 74,581 | 74,584 | 62,391 | 204 |
 | cf45f77 | host unit and slot glue, round 2 | 73,868 | 73,871 | 61,632 | 204 |
 | a84b613 | assembler, round 3 | 73,092 | 73,095 | 61,006 | 204 |
+| 1745e77 | link receiver, round 2 | not recorded | 72,607 | 60,946 | 204 |
+| 4eaa6e7 | host round 3, hull builder round 4, Tier-2 builder round 3, MAC and walker fixes | 69,164 | 69,167 | 60,727 | 204 |
 
 The device has 83,640 TRELLIS_COMB and flip-flops and 208 DP16KD. Round 1 moved the
 hull builder's block contexts out of its ring, put the search unit on one walk
