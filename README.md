@@ -52,7 +52,8 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-003ade2, with an empty HOME, gave 562 passed, no failure, in 9 minutes.
+cd0d3bc, with an empty HOME, gave 572 passed, no failure, in 22 minutes (with a
+place and route run beside it on the same machine).
 
 Met:
 
