@@ -40,6 +40,7 @@ design.
 | 0f37120 | 72,607 (87%) | static, seed 1 | 30 | 72,769 | 31,688 (iteration 23) | 31,939 |
 | 0f37120 | 72,607 (87%) | static, seed 2 | 15 | 72,310 | 33,090 (iteration 15) | 33,090 |
 | 0f37120, channel 3 deleted | 61,196 (73%) | static, seed 1 | 149 | 51,344 | 2,007 (iteration 131) | 2,115 |
+| 4eaa6e7 | 69,167 (83%) | static, seed 1 | 15, then stopped | 65,522 | 22,872 (iteration 15) | 22,872 |
 
 Fabric routing of three clocks was therefore not what kept the whole design from
 routing: with every clock on a line the overuse stays near 32,000, as before.
@@ -69,8 +70,10 @@ unit (`tools/placement_picture.py` on globals.json of that run).
 ![placement of 0f37120, grade 8, static seed 1](placement-g8.png)
 
 The units' third and fourth area rounds (host, hull builder, Tier-2 builder) bring
-the pack of 4eaa6e7 to 69,167 TRELLIS_COMB (82.7%), 3,440 fewer than 0f37120.
-That netlist was not placed in this round.
+the pack of 4eaa6e7 to 69,167 TRELLIS_COMB (82.7%), 3,440 fewer than 0f37120. Its
+static placement, seed 1, was routed for 15 iterations only, and at iteration 15
+it had 22,872 overused wires against about 34,000 for 0f37120 at the same
+iteration (the repair moved 2,879 flip-flops, mean 1.44 tiles).
 
 ### Cause and next fix
 
