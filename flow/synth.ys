@@ -7,18 +7,19 @@
 # goes on from the label. Run with `yosys -s`, nothing is marked.
 # -cmp2softlogic: comparisons with a constant take LUTs, not carry chains
 # (388 CCU2C fewer, 98 LUT4 more on the whole design).
+# The hierarchy is flattened before mapping, so constants and unused outputs
+# are optimised across unit boundaries (1,784 TRELLIS_COMB fewer at 4eaa6e7).
+# Per-unit figures come from the cell names (tools/unit_resources.py).
 
 hierarchy -check -top pcrd_top
-synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -noflatten -run :map_gates
+synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -run :map_gates
 techmap -map flow/carry_map.v -map +/techmap.v
-synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -noflatten -run map_gates:map_ffs
+synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -run map_gates:map_ffs
 
 soft_resets:
 # synchronous resets of the marked flip-flops become logic in front of D
 dfflegalize -cell $_DFF_?_ 01 -cell $_DFFE_??_ 01 a:pcrd_soft_reset
-synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -noflatten -run map_ffs:
-tee -q -o @OUT@/units.txt stat
-flatten
+synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -run map_ffs:
 opt_clean
 tee -q -o @OUT@/stat.txt stat
 

@@ -38,10 +38,19 @@ def test_lint():
 
 
 def test_synthesis_reports_every_unit(synthesized):
-    units = (SYNTH / "units.txt").read_text()
-    for module in ("link_receiver", "mem_top", "hull_builder", "slope_search", "tier2_builder",
-                   "stream_top", "mac_port", "host_top", "slot_manager", "alloc_channel"):
-        assert module in units, f"{module} missing from the per-unit report"
+    result = subprocess.run([sys.executable, str(ROOT / "tools" / "unit_resources.py"),
+                             str(synthesized)], capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = {}
+    for line in result.stdout.splitlines()[2:]:
+        cells = [cell.strip() for cell in line.strip("|").split("|")]
+        rows[cells[0]] = int(cells[4])
+    for unit in ("Link receiver and deframer", "Pass-record parser and hull builder",
+                 "Hull pool and slope-threshold search", "Tier-2 packet builder",
+                 "SDRAM controller and arbiter", "Codestream assembler and scheduler",
+                 "Ethernet MAC with stream framing", "Host registers, frame sync, monitors",
+                 "Slot glue"):
+        assert rows.get(unit, 0) > 0, f"{unit} has no logic in the per-unit report"
     log = (SYNTH / "yosys.log").read_text(errors="replace")
     assert "ERROR" not in log
 

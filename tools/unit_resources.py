@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -86,6 +87,17 @@ def totals(modules):
     return units
 
 
+def netlist_totals(netlist):
+    """Cell counts of every unit, from the instance path that starts each cell name."""
+    modules = json.loads(netlist.read_text())["modules"]
+    if "pcrd_top" not in modules:
+        raise SystemExit(f"unit_resources: {netlist} has no module pcrd_top")
+    units = defaultdict(lambda: defaultdict(int))
+    for name, cell in modules["pcrd_top"]["cells"].items():
+        units[unit_of(name)][cell["type"]] += 1
+    return units
+
+
 def luts(counts):
     return counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0) + 2 * counts.get("TRELLIS_DPR16X4", 0)
 
@@ -116,12 +128,16 @@ def table(units):
 def main():
     parser = argparse.ArgumentParser(description="per-unit resources of the synthesized design")
     parser.add_argument("report", nargs="?", type=Path,
-                        default=ROOT / "build" / "flow" / "synth" / "units.txt")
+                        default=ROOT / "build" / "flow" / "synth" / "pcrd_top.json",
+                        help="flattened netlist (.json) or a Yosys stat report of a hierarchy")
     args = parser.parse_args()
     if not args.report.exists():
         print(f"unit_resources: {args.report} missing", file=sys.stderr)
         return 2
-    print(table(totals(parse(args.report.read_text()))))
+    if args.report.suffix == ".json":
+        print(table(netlist_totals(args.report)))
+    else:
+        print(table(totals(parse(args.report.read_text()))))
     return 0
 
 
