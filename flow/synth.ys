@@ -7,12 +7,15 @@
 # goes on from the label. Run with `yosys -s`, nothing is marked.
 # -cmp2softlogic: comparisons with a constant take LUTs, not carry chains
 # (388 CCU2C fewer, 98 LUT4 more on the whole design).
-# The hierarchy is flattened before mapping, so constants and unused outputs
-# are optimised across unit boundaries (1,784 TRELLIS_COMB fewer at 4eaa6e7).
+# The hierarchy is flattened after the coarse passes and the memory mapping,
+# so the gate-level passes optimise across unit boundaries (1,630 TRELLIS_COMB
+# fewer at 4eaa6e7). Flattening before memory_libmap gives 154 fewer, but
+# memory_libmap then takes eight minutes on the one flat module.
 # Per-unit figures come from the cell names (tools/unit_resources.py).
 
 hierarchy -check -top pcrd_top
-synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -run :map_gates
+synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -noflatten -run :map_gates
+flatten
 techmap -map flow/carry_map.v -map +/techmap.v
 synth_ecp5 -top pcrd_top -nowidelut -cmp2softlogic -run map_gates:map_ffs
 

@@ -3,6 +3,8 @@
 # ============================================================================
 
 import json
+import os
+import re
 import shutil
 import subprocess
 import sys
@@ -16,9 +18,13 @@ ROUTE = ROOT / "tools" / "lsr_globals_route.py"
 DEVICE = ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--seed", "1", "--lpf-allow-unconstrained"]
 
 
-def run(command, folder, name):
+def run(command, folder, name, lpf=None):
+    environment = dict(os.environ)
+    environment.pop("PCRD_LPF", None)
+    if lpf is not None:
+        environment["PCRD_LPF"] = str(lpf)
     result = subprocess.run([str(part) for part in command], cwd=folder, capture_output=True, text=True,
-                            timeout=900)
+                            timeout=900, env=environment)
     (folder / f"{name}.log").write_text(result.stdout + result.stderr)
     return result.returncode, result.stdout + result.stderr
 
@@ -70,23 +76,39 @@ def test_a_line_without_lsr_mux_is_refused(tmp_path):
     assert code == 1 and "global 3 does not reach the LSR muxes" in text, text
 
 
-def test_reset_net_routed_on_line_14(tmp_path):
+def placed_case(folder):
+    """The register bank of tests/cases/lsr_globals placed, its reset on a global buffer."""
     if shutil.which("nextpnr-ecp5") is None or shutil.which("yosys") is None:
         pytest.fail("yosys or nextpnr-ecp5 is not installed")
     source = ROOT / "tests" / "cases" / "lsr_globals" / "wide_reset.v"
     code, text = run(["yosys", "-q", "-p", f"read_verilog {source}; synth_ecp5 -top wide_reset "
-                      f"-json {tmp_path / 'case.json'}"], tmp_path, "synth")
+                      f"-json {folder / 'case.json'}"], folder, "synth")
     assert code == 0, text
-    code, text = run(DEVICE + ["--json", tmp_path / "case.json", "--no-route",
-                               "--write", tmp_path / "placed.json"], tmp_path, "place")
+    code, text = run(DEVICE + ["--json", folder / "case.json", "--no-route",
+                               "--write", folder / "placed.json"], folder, "place")
     assert code == 0, text[-2000:]
-    code, text = run([sys.executable, TOOL, tmp_path / "placed.json", tmp_path / "globals.json",
-                      "--lines", "14"], tmp_path, "insert")
+    code, text = run([sys.executable, TOOL, folder / "placed.json", folder / "globals.json",
+                      "--lines", "14"], folder, "insert")
     assert code == 0 and "(32 flip-flops) to global 14" in text, text
-    code, text = run(DEVICE + ["--json", tmp_path / "globals.json", "--no-pack", "--no-place",
-                               "--pre-route", ROUTE, "--textcfg", tmp_path / "routed.config",
-                               "--write", tmp_path / "routed.json"], tmp_path, "route")
+    return folder / "globals.json"
+
+
+def route_case(folder, netlist, frequencies):
+    lpf = folder / "case.lpf"
+    lpf.write_text("".join(f'FREQUENCY PORT "{name}" {mhz} MHZ;\n' for name, mhz in frequencies))
+    return run(DEVICE + ["--json", netlist, "--no-pack", "--no-place", "--pre-route", ROUTE,
+                         "--textcfg", folder / "routed.config", "--write", folder / "routed.json"],
+               folder, "route", lpf=lpf)
+
+
+def test_reset_net_routed_on_line_14(tmp_path):
+    netlist = placed_case(tmp_path)
+    code, text = route_case(tmp_path, netlist, [("clk", 150.0)])
     assert code == 0 and "to 32 flip-flops" in text, text[-2000:]
+
+    # the buffered clock keeps its LPF frequency without the packer
+    assert "constraining clock net '$glbnet$clk$TRELLIS_IO_IN' to 150.00 MHz" in text, text[-2000:]
+    assert re.search(r"\$glbnet\$clk\$TRELLIS_IO_IN': [0-9.]+ MHz \(PASS at 150\.0\d MHz\)", text), text[-2000:]
 
     # every LSR mux of the register bank takes line 14, none takes fabric
     config = (tmp_path / "routed.config").read_text()
@@ -94,6 +116,19 @@ def test_reset_net_routed_on_line_14(tmp_path):
             for line in block.splitlines() if line.startswith("arc: LSR")]
     assert arcs and all(source == "G_HPBX1400" for _, source in arcs), arcs
     assert sum(1 for wire, _ in arcs if wire in ("LSR0", "LSR1")) >= 4, arcs
+
+
+def test_route_refuses_a_clock_without_buffer(tmp_path):
+    netlist = placed_case(tmp_path)
+    code, text = route_case(tmp_path, netlist, [("clk", 150.0), ("other_clk", 100.0)])
+    assert code != 0 and "no clock buffer carries other_clk" in text, text[-2000:]
+
+
+def test_route_refuses_to_run_without_lpf(tmp_path):
+    netlist = placed_case(tmp_path)
+    code, text = run(DEVICE + ["--json", netlist, "--no-pack", "--no-place", "--pre-route", ROUTE],
+                     tmp_path, "route")
+    assert code != 0 and "PCRD_LPF names no LPF" in text, text[-2000:]
 
 
 def test_route_refuses_a_netlist_without_buffers(tmp_path):

@@ -129,6 +129,21 @@ def check_globals(log):
     print(f"flow: global lines {sorted(used)}")
 
 
+# router2 with its alternate weights, the present-congestion weight rising by
+# 0.2 an iteration and bounding boxes 5 tiles beyond each net. The alternate
+# weights alone keep that weight fixed, and the three-channel measurement then
+# stayed near 2,000 overused wires for 75 iterations; with these it routed.
+ROUTER_SETTINGS = {"router2/currCongWeightMult": "0.200000",
+                   "router2/bbMargin/x": "5", "router2/bbMargin/y": "5"}
+
+
+def router_settings(netlist):
+    """Add the router settings to a placed netlist, which nextpnr reads them from."""
+    design = json.loads(netlist.read_text())
+    design["modules"]["top"]["settings"].update(ROUTER_SETTINGS)
+    netlist.write_text(json.dumps(design))
+
+
 def pnr(args):
     synth(args)
     netlist = BUILD / "synth" / f"{TOP}.json"
@@ -137,7 +152,7 @@ def pnr(args):
     legalise = ROOT / "tools" / "ff_legalise.py"
     globals_tool = ROOT / "tools" / "lsr_globals.py"
     key = digest([netlist, LPF, legalise, globals_tool, ROOT / "tools" / "lsr_globals_route.py"],
-                 f"{args.grade} {args.seed}")
+                 f"{args.grade} {args.seed} {json.dumps(ROUTER_SETTINGS, sort_keys=True)}")
     stamp = out / "stamp"
     if up_to_date(stamp, key):
         print(f"flow: {out.name} up to date")
@@ -162,6 +177,10 @@ def pnr(args):
     # clock buffer order, and the two largest LSR nets on global lines
     run([sys.executable, globals_tool, out / "legal.json", out / "globals.json", "--lines", "14,15"],
         out / "globals.log")
+    router_settings(out / "globals.json")
+
+    # the pre-route step puts the LPF frequencies on the buffered clock nets
+    os.environ["PCRD_LPF"] = str(LPF)
     run(["nextpnr-ecp5"] + device + ["--json", out / "globals.json", "--no-pack", "--no-place",
                                      "--router2-alt-weights",
                                      "--pre-route", ROOT / "tools" / "lsr_globals_route.py",

@@ -1,5 +1,5 @@
 # ============================================================================
-# lsr_globals_route.py : LSR buffers to their pins on the global lines
+# lsr_globals_route.py : global LSR routes and buffered clock constraints
 # ============================================================================
 # Runs inside nextpnr-ecp5 with --pre-route, on the buffers that
 # tools/lsr_globals.py adds. The route follows nextpnr's own for clocks:
@@ -8,6 +8,8 @@
 # spine continue the lines without pips, so the nets keep ECP5_IS_GLOBAL and
 # the routers leave them alone.
 import json
+import os
+import re
 
 GLOBALS_JSON = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/globals.json"
 
@@ -197,3 +199,38 @@ for name, cell in sorted(buffers):
         route_pin(net.name, user.cell.bel, line)
         pins += 1
     print(f"lsr_globals_route: {net.name} on global {line} from {cell.bel} to {pins} flip-flops")
+
+
+# ----------------------------------------------------------------------------
+# clock constraints
+# ----------------------------------------------------------------------------
+# A run with --no-pack puts the LPF frequencies on the nets in front of the
+# clock buffers, and the packer step that copies them to the buffered nets does
+# not run, so every clock would be timed at the default 12 MHz. The frequency of
+# each buffer's input is put on its output here.
+lpf = os.environ.get("PCRD_LPF")
+if not lpf:
+    fail("PCRD_LPF names no LPF, so the buffered clocks would go unconstrained")
+with open(lpf) as handle:
+    constraints = handle.read()
+frequencies = {name: float(mhz) for name, mhz in re.findall(
+    r'^\s*FREQUENCY\s+(?:PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHZ\s*;', constraints, re.M | re.I)}
+if not frequencies:
+    fail(f"{lpf} has no FREQUENCY constraint")
+
+constrained = set()
+for name, cell in ctx.cells:
+    if cell.type != "DCCA" or "$lsr_global_" in name:
+        continue
+    source = cell.ports["CLKI"].net
+    output = cell.ports["CLKO"].net
+    if source is None or output is None:
+        continue
+    clock = source.name[:-len("$TRELLIS_IO_IN")] if source.name.endswith("$TRELLIS_IO_IN") else source.name
+    if clock in frequencies:
+        ctx.addClock(output.name, frequencies[clock])
+        constrained.add(clock)
+missing = sorted(set(frequencies) - constrained)
+if missing:
+    fail(f"no clock buffer carries {', '.join(missing)}")
+print(f"lsr_globals_route: {len(constrained)} buffered clocks constrained from {lpf}")
