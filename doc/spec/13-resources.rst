@@ -133,3 +133,10 @@ insertion delay of the line itself is not in the report. Both nets are
 synchronous resets, alloc_side_run on the alloc clock (period 10 ns) and the slot
 reset on the mem clock (8 ns). No figure of the tools bounds the line's delay
 against these periods.
+
+The routing run reads the placed netlist without packing, and the LPF then puts
+each frequency on the net in front of its clock buffer, where no flip-flop sees
+it, because the copy to the buffered net is a packer step. Every clock would be
+timed at nextpnr's default of 12 MHz. tools/lsr_globals_route.py therefore reads
+the LPF named by PCRD_LPF and gives each buffer's output the frequency of its
+input. It fails when a constrained clock has no buffer or no LPF is named.
