@@ -64,7 +64,6 @@ module hull_builder (
     logic        p_valid;
     logic [2:0]  cached;
     logic [5:0]  depth;
-    logic [5:0]  below;
     logic [1:0]  fetch_kind;
     logic [1:0]  request_kind;
     logic [5:0]  request_position;
@@ -94,11 +93,13 @@ module hull_builder (
   // Slot side registers
   // ==================================================================
   logic [3:0]  slots_busy;
-  logic        start_pending [0:SLOTS-1];
   logic [10:0] start_block   [0:SLOTS-1];
   logic [5:0]  start_total   [0:SLOTS-1];
   logic [5:0]  received      [0:SLOTS-1];
-  logic        received_some [0:SLOTS-1];
+
+  initial
+    for (int slot = 0; slot < SLOTS; slot++)
+      received[slot] = 6'd0;
   logic        slot_done     [0:SLOTS-1];
   logic [5:0]  final_depth   [0:SLOTS-1];
 
@@ -125,7 +126,6 @@ module hull_builder (
   logic        fill_free;
   logic        accept;
   logic        passes_due;
-  logic [SLOTS-1:0] fill_select;
   assign in_ready  = passes_due || (fill_free && !frame_end_pending);
   assign accept    = in_valid && in_ready;
   assign take_slot = accept && !passes_due && in_kind == KIND_START;
@@ -133,7 +133,6 @@ module hull_builder (
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_slot         <= 3'd0;
-      fill_select       <= SLOTS'(1);
       current_slot      <= 3'd0;
       remaining         <= 6'd0;
       passes_due        <= 1'b0;
@@ -148,7 +147,6 @@ module hull_builder (
       end else if (take_slot) begin
         current_slot <= fill_slot;
         fill_slot    <= next_slot(fill_slot);
-        fill_select  <= {fill_select[SLOTS-2:0], fill_select[SLOTS-1]};
         remaining    <= in_passes;
         passes_due   <= in_passes != 6'd0;
         fill_index   <= 6'd1;
@@ -174,7 +172,7 @@ module hull_builder (
 
   // pass pipeline
   logic        pass_valid1, pass_valid2, pass_valid3, pass_valid4;
-  logic        block_start1, block_start2, block_start3;
+  logic        block_start1, block_start2, block_start3, block_start4;
   logic [2:0]  pass_slot1, pass_slot2, pass_slot3, pass_slot4;
   logic [5:0]  pass_index1, pass_index2, pass_index3, pass_index4;
   logic [15:0] pass_length1, pass_length2, pass_length3, pass_length4;
@@ -211,7 +209,7 @@ module hull_builder (
 
     pass_valid4  <= pass_valid3 && !reset;
     pass_slot4   <= pass_slot3;
-    pass_index4  <= pass_index3;
+    pass_index4  <= pass_valid3 ? pass_index3 : 6'd0;
     pass_length4 <= pass_length3;
     pass_rises4  <= pass_rises3;
   end
@@ -223,6 +221,7 @@ module hull_builder (
     block_start1 <= take_slot && !reset;
     block_start2 <= block_start1 && !reset;
     block_start3 <= block_start2 && !reset;
+    block_start4 <= block_start3 && !reset;
     if (block_start3)
       weighted4 <= 54'd0;
     else if (pass_valid3)
@@ -539,39 +538,41 @@ module hull_builder (
   // Readiness of the pass and of the one after it is found in stage 7 for
   // both outcomes of the turn, and stage 8 picks one. The pass count is
   // looked up in stage 6, and a count one clock old only delays a pass.
+  // The count received never exceeds the block's pass count, so it alone
+  // bounds the index.
   logic [5:0] available7;
   logic       ready_same8, ready_next8, ready_after8;
-  logic [5:0] below_less1_8, below_less2_8;
+  logic [5:0] below7;
+  logic [5:0] below8, below_less1_8, below_less2_8;
   logic       below_one8, below_none8;
 
+  // The stack points below the cache are the depth less the cached points,
+  // so the count needs no field of its own.
+  assign below7 = ring7.depth - {3'd0, ring7.cached};
+
   always_ff @(posedge clk)
-    available7 <= received_some[ring6.slot[2:0]] ? received[ring6.slot[2:0]] : 6'd0;
+    available7 <= received[ring6.slot[2:0]];
 
   // end of the block for both outcomes of the turn
   always_ff @(posedge clk) begin
     total_reached8 <= ring7.index >= ring7.total;
-    below_less1_8  <= ring7.below - 6'd1;
-    below_less2_8  <= ring7.below - 6'd2;
-    below_one8     <= ring7.below == 6'd1;
-    below_none8    <= ring7.below == 6'd0;
+    below8         <= below7;
+    below_less1_8  <= below7 - 6'd1;
+    below_less2_8  <= below7 - 6'd2;
+    below_one8     <= below7 == 6'd1;
+    below_none8    <= below7 == 6'd0;
     total_passed8  <= ring7.index > ring7.total;
-    ready_same8  <= ring7.index <= ring7.total && ring7.index <= available7;
-    ready_next8  <= ring7.index < ring7.total && ring7.index < available7;
-    ready_after8 <= ring7.index + 6'd1 < ring7.total && ring7.index + 6'd1 < available7;
+    ready_same8  <= ring7.index <= available7;
+    ready_next8  <= ring7.index < available7;
+    ready_after8 <= ring7.index + 6'd1 < available7;
   end
 
-  // points of the stack below the cache: one more when a push drops the
-  // lowest cached point, one less when a refill lands
+  // A push drops the lowest cached point below the cache, a refill takes
+  // one from there.
   logic       dropped;
-  logic [5:0] below_after;
   logic       p_valid_after;
   always_comb begin
     dropped = ring8.cached == 3'd4 && popped8 == 2'd0 && push8;
-    case ({dropped, refill_lands})
-      2'b10:   below_after = ring8.below + 6'd1;
-      2'b01:   below_after = ring8.below - 6'd1;
-      default: below_after = ring8.below;
-    endcase
     // the pass after P is fetched on every turn it can be, and kept only
     // when P ends in that turn
     if (point_done8)
@@ -584,10 +585,10 @@ module hull_builder (
     p_valid9         <= p_valid_after;
     p_ready9         <= point_done8 ? ready_next8 : ready_same8;
     next_ready9      <= point_done8 ? ready_after8 : ready_next8;
-    // below_after - 1 and below_after != 0 from the values of stage 7
+    // the point below the cache after the turn, from the values of stage 7
     refill_need9     <= cached_final < 3'd4 && (dropped || (refill_lands ? !below_one8 : !below_none8));
     refill_first9    <= cached_final < 3'd2;
-    refill_position9 <= dropped ? ring8.below : refill_lands ? below_less2_8 : below_less1_8;
+    refill_position9 <= dropped ? below8 : refill_lands ? below_less2_8 : below_less1_8;
   end
 
   logic [5:0] pick9 [0:3];
@@ -600,8 +601,23 @@ module hull_builder (
   logic [5:0] stack_value9;
 
   // The start fields are looked up in stage 8. A block start that arrives
-  // later in that turn waits for the next turn of its slot.
-  assign init8 = start_pending[ring8.slot[2:0]] && !ring8.slot[3] && !reset;
+  // later in that turn waits for the next turn of its slot. Blocks take the
+  // slots in order and stage 8 visits them in the same order, so the
+  // pending starts are a run of slots from init_next on.
+  logic [2:0] init_next;
+  logic [3:0] starts_pending;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      init_next      <= 3'd0;
+      starts_pending <= 4'd0;
+    end else begin
+      if (init8)
+        init_next <= next_slot(init_next);
+      starts_pending <= starts_pending + {3'd0, take_slot} - {3'd0, init8};
+    end
+
+  assign init8 = starts_pending != 4'd0 && ring8.slot == {1'b0, init_next} && !reset;
 
   // One-hot cache selects. A starting block selects nothing for position 0,
   // which gives it the origin.
@@ -676,7 +692,6 @@ module hull_builder (
       next9.p_valid       = 1'b0;
       next9.cached        = 3'd1;
       next9.depth         = 6'd1;
-      next9.below         = 6'd0;
       next9.top_lowered   = 1'b0;
     end
 
@@ -748,7 +763,6 @@ module hull_builder (
       ring9 <= ring8;
       ring9.cached <= cached_final;
       ring9.depth  <= depth_after;
-      ring9.below  <= below_after;
       ring9.index  <= index_after;
       ring9.top_lowered <= !point_done8 && (ring8.top_lowered || popped8 != 2'd0);
       if (ring8.phase == PHASE_HULL && block_over)
@@ -765,17 +779,18 @@ module hull_builder (
   // ==================================================================
   // Slot side register updates
   // ==================================================================
-  // The wide slot fields are small RAMs with one writer each. A slot is
-  // taken again only after its last pass was merged, so the pass count of a
-  // new block only needs its flag cleared, and the merge reads the block
-  // index by its head's slot instead of carrying it with the points.
+  // The wide slot fields are small RAMs with one writer each. The merge
+  // reads the block index by its head's slot instead of carrying it with
+  // the points. The pass count of a new block is cleared four clocks after
+  // its start, in a clock that carries no pass and long before its first
+  // turn reads it. pass_index4 is zero in such a clock.
   always_ff @(posedge clk) begin
     if (take_slot) begin
       start_block[fill_slot] <= in_block;
       start_total[fill_slot] <= in_passes;
     end
-    if (pass_valid4)
-      received[pass_slot4] <= pass_index4;
+    if (pass_valid4 || block_start4)
+      received[pass_valid4 ? pass_slot4 : pass_slot3] <= pass_index4;
     if (done_set)
       final_depth[ring9.slot[2:0]] <= done_depth;
   end
@@ -783,18 +798,8 @@ module hull_builder (
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset) begin
-        start_pending[slot] <= 1'b0;
-        slot_done[slot]     <= 1'b0;
-        received_some[slot] <= 1'b0;
+        slot_done[slot] <= 1'b0;
       end else begin
-        if (take_slot && fill_select[slot]) begin
-          start_pending[slot] <= 1'b1;
-          received_some[slot] <= 1'b0;
-        end
-        if (init_slot && ring9.slot == 4'(slot))
-          start_pending[slot] <= 1'b0;
-        if (pass_valid4 && pass_slot4 == 3'(slot))
-          received_some[slot] <= 1'b1;
         if (done_set && ring9.slot == 4'(slot))
           slot_done[slot] <= 1'b1;
         if (drain_taken && drain_slot == 3'(slot))
