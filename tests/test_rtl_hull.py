@@ -206,3 +206,57 @@ def test_select_add_check_catches_a_wrong_generate_term():
     netlist.write_text(text)
     text = run_select_add(folder, netlist)
     assert "FAIL select_add" in text, text
+
+
+# ----------------------------------------------------------------------------
+# LUT4 selections
+# ----------------------------------------------------------------------------
+# The synthesis branches of select_four and select_eight instantiate LUT4 and
+# PFUMX cells. Their netlist runs beside the RTL branch with the LUT4 and
+# PFUMX models that Yosys ships for simulation.
+
+def select_lut_netlist(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = folder / "select_lut_mapped.v"
+    script = (f"read_slang {ROOT / 'rtl/hull/compare_unit.sv'} {ROOT / 'tb/hull/select_lut_tb.sv'} "
+              "--top select_lut_set; hierarchy -top select_lut_set; proc; flatten; opt; "
+              f"rename select_lut_set select_lut_set_mapped; write_verilog -noattr {netlist}")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    return netlist
+
+
+def run_select_lut(folder, netlist):
+    models = Path(subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                 check=True).stdout.strip()) / "ecp5"
+    binary = folder / "select_lut_tb.vvp"
+    sources = [ROOT / "tb/hull/select_lut_tb.sv", netlist, ROOT / "rtl/hull/compare_unit.sv",
+               models / "common_sim.vh"]
+    result = subprocess.run(["iverilog", "-g2012", "-I", models, "-o", binary, "-s", "select_lut_tb"]
+                            + sources, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=300)
+    return result.stdout
+
+
+def test_select_lut_mapping():
+    folder = BUILD / "select-lut-mapped"
+    netlist = select_lut_netlist(folder)
+    text = netlist.read_text()
+    assert text.count("LUT4 #(") == 2 * 8 + 4 * 8
+    assert text.count("PFUMX ") == 8
+    text = run_select_lut(folder, netlist)
+    assert "PASS select_lut" in text, text
+
+
+def test_select_lut_check_catches_a_wrong_table():
+    folder = BUILD / "select-lut-fault"
+    netlist = select_lut_netlist(folder)
+    text = netlist.read_text()
+    first = re.search(r"\.INIT\(16'h([0-9a-f]{4})\)", text)
+    assert first is not None
+    wrong = f"{int(first.group(1), 16) ^ 0x0100:04x}"
+    text = text.replace(first.group(0), f".INIT(16'h{wrong})", 1)
+    netlist.write_text(text)
+    text = run_select_lut(folder, netlist)
+    assert "FAIL select_lut" in text, text

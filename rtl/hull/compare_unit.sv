@@ -224,6 +224,117 @@ module select_add #(
 
 endmodule
 
+// ----------------------------------------------------------------------------
+// Four-way selection in two LUT4s
+// ----------------------------------------------------------------------------
+
+// The first LUT passes select[0] on when select[1] is high, so the second
+// needs only its own two data inputs and select[1]. Yosys builds a 4-to-1
+// multiplexer from three LUT4s.
+module select_four #(
+  parameter int WIDTH = 8
+) (
+  input  logic [1:0]       select,
+  input  logic [WIDTH-1:0] choice0,
+  input  logic [WIDTH-1:0] choice1,
+  input  logic [WIDTH-1:0] choice2,
+  input  logic [WIDTH-1:0] choice3,
+  output logic [WIDTH-1:0] chosen
+);
+
+`ifdef SYNTHESIS
+
+  // LUT inputs A, B, C, D
+  function automatic logic [15:0] first_init();
+    logic [15:0] table_bits;
+    for (int index = 0; index < 16; index++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(index);
+      table_bits[index] = d ? c : (c ? b : a);
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [15:0] second_init();
+    logic [15:0] table_bits;
+    for (int index = 0; index < 16; index++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(index);
+      table_bits[index] = d ? (a ? c : b) : a;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [15:0] FIRST_INIT  = first_init();
+  localparam logic [15:0] SECOND_INIT = second_init();
+
+  logic [WIDTH-1:0] low_pair;
+
+  for (genvar index = 0; index < WIDTH; index++) begin : bits
+    LUT4 #(.INIT(FIRST_INIT)) first (
+      .A(choice0[index]), .B(choice1[index]), .C(select[0]), .D(select[1]), .Z(low_pair[index]));
+    LUT4 #(.INIT(SECOND_INIT)) second (
+      .A(low_pair[index]), .B(choice2[index]), .C(choice3[index]), .D(select[1]), .Z(chosen[index]));
+  end
+
+`else
+
+  always_comb
+    case (select)
+      2'd0:    chosen = choice0;
+      2'd1:    chosen = choice1;
+      2'd2:    chosen = choice2;
+      default: chosen = choice3;
+    endcase
+
+`endif
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Eight-way selection in four LUT4s and a PFUMX
+// ----------------------------------------------------------------------------
+
+module select_eight #(
+  parameter int WIDTH = 8
+) (
+  input  logic [2:0]       select,
+  input  logic [WIDTH-1:0] choice0,
+  input  logic [WIDTH-1:0] choice1,
+  input  logic [WIDTH-1:0] choice2,
+  input  logic [WIDTH-1:0] choice3,
+  input  logic [WIDTH-1:0] choice4,
+  input  logic [WIDTH-1:0] choice5,
+  input  logic [WIDTH-1:0] choice6,
+  input  logic [WIDTH-1:0] choice7,
+  output logic [WIDTH-1:0] chosen
+);
+
+  logic [WIDTH-1:0] low_four, high_four;
+
+  select_four #(.WIDTH(WIDTH)) low (
+    .select(select[1:0]), .choice0(choice0), .choice1(choice1), .choice2(choice2),
+    .choice3(choice3), .chosen(low_four));
+
+  select_four #(.WIDTH(WIDTH)) high (
+    .select(select[1:0]), .choice0(choice4), .choice1(choice5), .choice2(choice6),
+    .choice3(choice7), .chosen(high_four));
+
+`ifdef SYNTHESIS
+
+  for (genvar index = 0; index < WIDTH; index++) begin : bits
+    PFUMX halves (.ALUT(high_four[index]), .BLUT(low_four[index]), .C0(select[2]),
+                  .Z(chosen[index]));
+  end
+
+`else
+
+  assign chosen = select[2] ? high_four : low_four;
+
+`endif
+
+endmodule
+
 `ifdef SYNTHESIS
 
 // ----------------------------------------------------------------------------
@@ -241,6 +352,25 @@ module MULT18X18D #(
   input  B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
   input  SIGNEDA, SIGNEDB, SOURCEA, SOURCEB, CLK0, CE0, RST0,
   output P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0
+);
+endmodule
+
+// ----------------------------------------------------------------------------
+// LUT4 and PFUMX interfaces
+// ----------------------------------------------------------------------------
+(* blackbox *)
+module LUT4 #(
+  parameter [15:0] INIT = 16'h0000
+) (
+  input  A, B, C, D,
+  output Z
+);
+endmodule
+
+(* blackbox *)
+module PFUMX (
+  input  ALUT, BLUT, C0,
+  output Z
 );
 endmodule
 

@@ -591,7 +591,8 @@ module hull_builder (
     refill_position9 <= dropped ? below8 : refill_lands ? below_less2_8 : below_less1_8;
   end
 
-  logic [5:0] pick9 [0:3];
+  logic [5:0] pick9 [0:1];
+  logic [1:0] pick_low9 [2:3];
   logic       init8;
   logic       take_fetched9;
   logic       done9;
@@ -622,9 +623,11 @@ module hull_builder (
   // One-hot cache selects. A starting block selects nothing for position 0,
   // which gives it the origin.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 2; k++)
       for (int source = 0; source < 6; source++)
         pick9[k][source] <= select[k] == 3'(source) && !(k == 0 && init8);
+    for (int k = 2; k < 4; k++)
+      pick_low9[k] <= 2'(select[k] - 3'(k));
     take_fetched9   <= point_done8 ? ring8.fetch_kind == FETCH_NEXT : ring8.fetch_kind == FETCH_P;
     done9           <= ring8.phase == PHASE_HULL && block_over && !reset;
     done_depth9     <= depth_after;
@@ -640,7 +643,8 @@ module hull_builder (
   // Cache position k can only take source k and the sources after it. A turn
   // keeps at least one cached point, so a refill never lands at position 0.
   logic [69:0] source9 [0:5];
-  logic [69:0] position9 [0:3];
+  logic [69:0] position9 [0:1];
+  logic [69:0] position2_9, position3_9;
 
   assign source9[0] = points9.p;
   assign source9[1] = points9.cache0;
@@ -649,8 +653,18 @@ module hull_builder (
   assign source9[4] = points9.cache3;
   assign source9[5] = fetched9;
 
+  // The two lower positions choose from at most four sources, in two LUT4s
+  // a bit with binary selects.
+  select_four #(.WIDTH(70)) position2 (
+    .select(pick_low9[2]), .choice0(source9[2]), .choice1(source9[3]), .choice2(source9[4]),
+    .choice3(source9[5]), .chosen(position2_9));
+
+  select_four #(.WIDTH(70)) position3 (
+    .select(pick_low9[3]), .choice0(source9[3]), .choice1(source9[4]), .choice2(source9[5]),
+    .choice3(source9[5]), .chosen(position3_9));
+
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       position9[k] = '0;
       for (int source = k; source < 6; source++)
         if (k > 0 || source < 5)
@@ -658,8 +672,8 @@ module hull_builder (
     end
     update_points9.cache0 = position9[0];
     update_points9.cache1 = position9[1];
-    update_points9.cache2 = position9[2];
-    update_points9.cache3 = position9[3];
+    update_points9.cache2 = position2_9;
+    update_points9.cache3 = position3_9;
 
     update9 = ring9;
     update9.p_valid  = p_valid9;

@@ -35,13 +35,6 @@ module slope_code #(
     return position;
   endfunction
 
-  // bits [8*group-8 +: 16] with zeros below bit 0
-  function automatic logic [15:0] window54(input logic [53:0] value, input logic [2:0] group);
-    logic [63:0] padded;
-    padded = {2'b00, value, 8'd0};
-    return padded[{group, 3'b000} +: 16];
-  endfunction
-
   // ------------------------------------------------------------------
   // Tag delay
   // ------------------------------------------------------------------
@@ -155,8 +148,19 @@ module slope_code #(
   end
 
   // Bits 0 and 15 of a window never reach bits 14 to 8, so they are zero.
+  // Window g holds bits 8g - 7 to 8g + 6, with zeros below bit 0.
   logic [15:0] window_distortion3, window_length3;
-  assign window_distortion3 = window54(delta_distortion3, msb_distortion3[5:3]) & 16'h7FFE;
+  logic [69:0] padded3;
+  assign padded3 = {9'd0, delta_distortion3, 7'd0};
+
+  select_eight #(.WIDTH(14)) distortion_window (
+    .select(msb_distortion3[5:3]),
+    .choice0(padded3[0 +: 14]),  .choice1(padded3[8 +: 14]),  .choice2(padded3[16 +: 14]),
+    .choice3(padded3[24 +: 14]), .choice4(padded3[32 +: 14]), .choice5(padded3[40 +: 14]),
+    .choice6(padded3[48 +: 14]), .choice7(padded3[56 +: 14]), .chosen(window_distortion3[14:1]));
+
+  assign window_distortion3[0]  = 1'b0;
+  assign window_distortion3[15] = 1'b0;
   assign window_length3     = (msb_length3[3] ? delta_length3 : {delta_length3[7:0], 8'd0}) & 16'h7FFE;
 
   dsp_product distortion_shift (
