@@ -626,8 +626,10 @@ module hull_builder (
     for (int k = 0; k < 2; k++)
       for (int source = 0; source < 6; source++)
         pick9[k][source] <= select[k] == 3'(source) && !(k == 0 && init8);
-    for (int k = 2; k < 4; k++)
-      pick_low9[k] <= 2'(select[k] - 3'(k));
+    // binary selects of positions 2 and 3, any value where the position is
+    // left empty
+    pick_low9[2] <= (refill_lands && cached_after == 3'd2) ? 2'd3 : popped8 + {1'b0, !push8};
+    pick_low9[3] <= (refill_lands && cached_after == 3'd3) ? 2'd2 : {1'b0, !(push8 && popped8 == 2'd0)};
     take_fetched9   <= point_done8 ? ring8.fetch_kind == FETCH_NEXT : ring8.fetch_kind == FETCH_P;
     done9           <= ring8.phase == PHASE_HULL && block_over && !reset;
     done_depth9     <= depth_after;
