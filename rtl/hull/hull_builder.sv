@@ -59,7 +59,6 @@ module hull_builder (
   typedef struct packed {
     logic [1:0]  phase;
     logic [3:0]  slot;
-    logic [5:0]  total;
     logic [5:0]  index;
     logic        p_valid;
     logic [2:0]  cached;
@@ -550,18 +549,25 @@ module hull_builder (
   // so the count needs no field of its own.
   assign below7 = ring7.depth - {3'd0, ring7.cached};
 
-  always_ff @(posedge clk)
+  // The pass count of the block is looked up beside it. A slot takes a new
+  // block only after the old one was merged, and the context starts the new
+  // block later still, so the count always belongs to the context's block.
+  logic [5:0] total7;
+
+  always_ff @(posedge clk) begin
     available7 <= received[ring6.slot[2:0]];
+    total7     <= start_total[ring6.slot[2:0]];
+  end
 
   // end of the block for both outcomes of the turn
   always_ff @(posedge clk) begin
-    total_reached8 <= ring7.index >= ring7.total;
+    total_reached8 <= ring7.index >= total7;
     below8         <= below7;
     below_less1_8  <= below7 - 6'd1;
     below_less2_8  <= below7 - 6'd2;
     below_one8     <= below7 == 6'd1;
     below_none8    <= below7 == 6'd0;
-    total_passed8  <= ring7.index > ring7.total;
+    total_passed8  <= ring7.index > total7;
     ready_same8  <= ring7.index <= available7;
     ready_next8  <= ring7.index < available7;
     ready_after8 <= ring7.index + 6'd1 < available7;
@@ -689,11 +695,9 @@ module hull_builder (
   logic     want_p, want_next, need_refill;
 
   logic        init9;
-  logic [5:0]  init_total9;
 
   always_ff @(posedge clk) begin
     init9       <= init8;
-    init_total9 <= start_total[ring8.slot[2:0]];
   end
 
   assign init_slot = init9;
@@ -703,7 +707,6 @@ module hull_builder (
     next_points9 = update_points9;
     if (init_slot) begin
       next9.phase         = PHASE_HULL;
-      next9.total         = init_total9;
       next9.index         = 6'd1;
       next9.p_valid       = 1'b0;
       next9.cached        = 3'd1;
