@@ -2,10 +2,10 @@
 // compare_unit.sv : exact cross-multiplied hull compare, pipelined
 // ============================================================================
 
-// pops is high when rise_new * run_top >= rise_top * run_new, six clocks
-// after the operands, which come from registers. Each 54 x 16 product is
-// three 18 x 16 pieces, one MULT18X18D each, and the operand and product
-// registers are the ones inside the DSP block.
+// pops is high when rise_new * run_top >= rise_top * run_new, seven clocks
+// after the operands. Each 54 x 16 product is three 18 x 16 pieces, one
+// MULT18X18D each, and the operand and product registers are the ones inside
+// the DSP block.
 module compare_unit (
   input  logic        clk,
   input  logic [53:0] rise_new,
@@ -60,12 +60,13 @@ module compare_unit (
   // Stages 4 and 5 sign of the full difference
   // ------------------------------------------------------------------
   logic signed [35:0] top_sum;
-  logic               sign5;
+  logic               sign5, sign6;
   assign top_sum = 36'(middle_sum >>> 18) + 36'(high_part);
 
   always_ff @(posedge clk) begin
     sign5 <= top_sum >= 36'sd0;
-    pops  <= sign5;
+    sign6 <= sign5;
+    pops  <= sign6;
   end
 
 endmodule

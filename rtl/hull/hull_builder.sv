@@ -417,18 +417,19 @@ module hull_builder (
 
   // Unit 1 measures P from the upper point of its pair, which gives the
   // same cross product, so units 0 and 1 share the difference from P to
-  // cached point 1 and its register.
-  always_ff @(posedge clk) begin
-    rise_new01 <= points0.p.distortion - points0.cache1.distortion;
-    rise_new2  <= points0.p.distortion - points0.cache3.distortion;
-    run_new01  <= points0.p.length - points0.cache1.length;
-    run_new2   <= points0.p.length - points0.cache3.length;
-    rise_top0  <= points0.cache0.distortion - points0.cache1.distortion;
-    rise_top1  <= points0.cache1.distortion - points0.cache2.distortion;
-    rise_top2  <= points0.cache2.distortion - points0.cache3.distortion;
-    run_top0   <= points0.cache0.length - points0.cache1.length;
-    run_top1   <= points0.cache1.length - points0.cache2.length;
-    run_top2   <= points0.cache2.length - points0.cache3.length;
+  // cached point 1. The differences go straight into the input registers of
+  // the DSP blocks.
+  always_comb begin
+    rise_new01 = points0.p.distortion - points0.cache1.distortion;
+    rise_new2  = points0.p.distortion - points0.cache3.distortion;
+    run_new01  = points0.p.length - points0.cache1.length;
+    run_new2   = points0.p.length - points0.cache3.length;
+    rise_top0  = points0.cache0.distortion - points0.cache1.distortion;
+    rise_top1  = points0.cache1.distortion - points0.cache2.distortion;
+    rise_top2  = points0.cache2.distortion - points0.cache3.distortion;
+    run_top0   = points0.cache0.length - points0.cache1.length;
+    run_top1   = points0.cache1.length - points0.cache2.length;
+    run_top2   = points0.cache2.length - points0.cache3.length;
   end
 
   compare_unit unit0 (.clk(clk), .rise_new(rise_new01), .run_top(run_top0),
