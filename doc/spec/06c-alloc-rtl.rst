@@ -22,29 +22,34 @@ The stack stage is a ring of ten stages that carries the control of one block
 context in every stage. Eight contexts belong to the eight block slots and two
 never start a block, so eight blocks are in flight and each block gets one
 compare iteration every ten clocks. The interleave depth is therefore 10, with 8
-blocks. The control of a context (46 bits) holds the pass index and count, the
-stack depth, the numbers of cached points and of stacked points below them, the
-valid flag of the next pass P, a flag set once a turn for P has popped and the
-read request of the turn. The points of a context are P with its rise bit and
-the top four stacked points (351 bits). They go round the ring in plain
-registers beside the control, although only stages 0 and 9 use them, because a
-16-word distributed RAM of that width takes about 530 TRELLIS_COMB and the
-registers take none. Stages 1 to 9 therefore hold 3,159 flip-flops of points
-and the ten stages 460 of control. The stages are given in the table below.
+blocks. The control of a context (34 bits) holds the pass index, the stack
+depth, the number of cached points, the valid flag of the next pass P, a flag
+set once a turn for P has popped and the read request of the turn. The stacked
+points below the cache are the depth less the cached points, formed in stage 7,
+and the pass count of the
+block is read from the start fields by the slot in stage 6, beside the count
+of passes received. A slot takes a new block only after the old one was
+merged, and its context starts the new block later still, so both counts
+always belong to the context's block. The points of a context are P with its
+rise bit and the top four stacked points (351 bits). They go round the ring in
+plain registers beside the control, although only stages 0 and 9 use them,
+because a 16-word distributed RAM of that width takes about 530 TRELLIS_COMB and
+the registers take none. Stages 1 to 9 therefore hold 3,159 flip-flops of
+points. The stages are given in the table below.
 
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
 0      the 54-bit and 16-bit differences of the three compare units into
-       their operand registers
-1      operands into the input registers of the MULT18X18D blocks
-2      18 x 16 products into the output registers of the DSP blocks, six
+       the input registers of the MULT18X18D blocks
+1      18 x 16 products into the output registers of the DSP blocks, six
        per unit (18 MULT18X18D)
-3      read request of the turn to the shared read path, differences of
-       the partial products
-4      middle sum of the partial differences
-5      sign of the 70-bit difference
-6      sign registered again, one pop flag per unit
+2      differences of the partial products
+3      read request of the turn to the shared read path, middle sum of the
+       partial differences
+4      sign of the 70-bit difference
+5      sign registered again
+6      one pop flag per unit, pass counts of the slot
 7      pops as the leading run of true flags, end of the pass, push
 8      new depth, cache selects, readiness of the next passes, end of the
        block
@@ -52,11 +57,21 @@ Stage  Work
        turn
 =====  ==================================================================
 
-Stage 8 registers the cache selects one-hot, so each new cached point in stage
-9 is an AND-OR of the points that can reach its position. Cache position k takes
-P (position 0 only), cached point k - 1 or one of those below it, or the point
-that the read path fetched. A block start selects nothing for position 0, which
-gives the origin.
+Cache position k takes P (position 0 only), cached point k - 1 or one of those
+below it, or the point that the read path fetched, so positions 0 and 1 have
+five sources, position 2 has four and position 3 three. Stage 8 registers the
+selects of positions 0 and 1 one-hot, and each of these new cached points is an
+AND-OR of its sources in stage 9, three LUT4 a bit. A block start selects
+nothing for position 0, which gives the origin. Positions 2 and 3 have binary
+selects and take two LUT4 a bit (``select_four`` in
+``rtl/hull/compare_unit.sv``). The first LUT4 chooses between sources 0 and 1
+by select bit 0 while select bit 1 is low and passes select bit 0 on while it is
+high, so the second LUT4 needs only sources 2 and 3 and select bit 1 besides
+it. Yosys builds a 4-to-1 multiplexer from three LUT4 and does not find this
+form, so both LUT4 are instantiated. Their tables are checked by simulating the
+synthesis branch beside the RTL branch with the LUT4 and PFUMX models that
+Yosys ships (``test_select_lut_mapping``), and the check fails on a netlist with
+one table bit changed.
 
 Unit j compares the cached point j with point j + 1 below it, so the three
 results of a turn never depend on each other (section 6.2). The cross product of
@@ -101,17 +116,28 @@ The code pipeline takes the 16-bit window around the leading one of dD and of
 dL and shifts it left by 7 - m in a MULT18X18D, m being the position of the
 leading one within its byte, so the seven bits below the leading one land in
 bits 14 to 8 of the product. Bits 0 and 15 of a window never reach those bits
-and are zero. The unit therefore has 22 MULT18X18D. Every
+and are zero. The window of dD is one of seven, chosen by the byte of the
+leading one through two ``select_four`` and a PFUMX a bit (``select_eight``).
+The unit therefore has 22 MULT18X18D. Every
 MULT18X18D of the unit uses its own input and output registers, because a route
-between a fabric register and a DSP block can take 2.5 ns on grade 7. A block
+between a fabric register and a DSP block can take 2.5 ns on grade 7. The
+differences of stage 0 go from the carry chains of their subtracters straight
+into the input registers, and each compare unit registers its pop flag once
+more at the end instead. A block
 start waits until the next slot in turn is free, so blocks enter the slots
 in block order. They are drained and merged in the same order, so the slots
 free up in the order they were taken, and a count of busy slots tells whether
-the next one is free. The start fields, the pass count received and the final
-depth of each slot are small distributed RAMs with one writer each. The merge
-reads a block's index from the start fields by the slot of its head, so the
-index does not travel with the points. The point buffer, the stack index RAM
-and the histogram are EBR blocks, and every EBR output goes straight into a
+the next one is free. Stage 8 visits the slots in the same order, so the starts
+that wait for their first turn are a run of slots from a pointer on, and a
+pointer and a count replace a flag for each slot. The start fields, the pass
+count received and the final depth of each slot are small distributed RAMs
+with one writer each. The pass count received of a new block is cleared by a
+write four clocks after its start, a clock in which the input pipeline carries
+no pass, and a turn of the block reads it only later. The count received never
+exceeds the block's pass count, so the readiness of a pass is a compare with
+the count received alone. The merge reads a block's index from the start fields
+by the slot of its head, so the index does not travel with the points. The
+point buffer, the stack index RAM and the histogram are EBR blocks, and every EBR output goes straight into a
 register, because the output of a DP16KD without its output register takes
 4.3 ns (grade 8) to 5.1 ns (grade 7) after the clock. No read of these three
 RAMs ever takes the word written in the same clock, so they carry the Yosys

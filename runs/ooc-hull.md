@@ -2,6 +2,176 @@
 
 The hull builder of one channel (`rtl/hull`, top `hull_builder`) is placed and
 routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against
+133 MHz, with the static placer and seeds 1 and 2. This round changes the
+structure around the compare datapath. Two cache positions and the window of the
+code pipeline are chosen by LUT4 chains that Yosys does not build, state that can
+be derived is no longer carried round the ring, and the stage 0 differences go
+straight into the DSP input registers. TRELLIS_COMB falls from 3,851 to 3,678
+(173 fewer) and the flip-flops from 6,382 to 5,901 (481 fewer), with 4 EBR and
+22 MULT18X18D as before. All four runs meet 133 MHz, the tightest at 133.9 MHz
+(grade 7, seed 1), and the cycle counts are unchanged. In the synthesis of the
+whole design the four hull builders fall from 13,733 to 13,064 LUT equivalents
+and from 25,572 to 23,648 flip-flops. The aim of 700 LUT equivalents fewer a
+channel is missed (see the last part of this section).
+
+## Commands
+
+The out-of-context runs used the script of the allocation units with a build
+folder of their own, and `tools/ooc_summary.py` read the logs. The whole design
+was synthesised with the project flow and its report split by unit. Yosys
+0.69+post and nextpnr-0.11.1 were used. The figures before are those of the
+record below, whose sources give the same cells in a new synthesis of commit
+230af88. The figures after come from commit 8fb0835.
+
+```
+OOC_BUILD=build/area4/ooc-s5 bash flow/ooc/alloc.sh hull_builder
+python3 tools/flow.py synth
+python3 tools/unit_resources.py build/flow/synth/units.txt
+```
+
+## Before and after
+
+The out-of-context results are given in the table below.
+
+| Sources | Grade | Seed | Fmax (MHz) | TRELLIS_COMB | FF | EBR | MULT18X18D |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 8 | 1 | 153.0 | 3,851 | 6,382 | 4 | 22 |
+| before | 8 | 2 | 157.2 | 3,851 | 6,382 | 4 | 22 |
+| before | 7 | 1 | 137.1 | 3,851 | 6,382 | 4 | 22 |
+| before | 7 | 2 | 136.8 | 3,851 | 6,382 | 4 | 22 |
+| after | 8 | 1 | 163.2 | 3,678 | 5,901 | 4 | 22 |
+| after | 8 | 2 | 167.0 | 3,678 | 5,901 | 4 | 22 |
+| after | 7 | 1 | 133.9 | 3,678 | 5,901 | 4 | 22 |
+| after | 7 | 2 | 137.8 | 3,678 | 5,901 | 4 | 22 |
+
+The cells of the out-of-context synthesis are given in the table below, with the
+LUT equivalent of `tools/unit_resources.py` (LUT4 + 2 x CCU2C + 2 x
+TRELLIS_DPR16X4).
+
+| Sources | LUT4 | CCU2C | TRELLIS_DPR16X4 | PFUMX | TRELLIS_FF | LUT equivalent |
+| --- | --- | --- | --- | --- | --- | --- |
+| before | 1,821 | 696 | 60 | 0 | 6,382 | 3,333 |
+| after | 1,668 | 690 | 60 | 14 | 5,901 | 3,168 |
+
+The four hull builders in the synthesis of the whole design are given in the
+table below, as `tools/unit_resources.py` reports them.
+
+| Sources | LUT4 | CCU2C | DPR16X4 | LUT equivalent | FF | EBR | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 7,397 | 2,928 | 240 | 13,733 | 25,572 | 16 | 88 |
+| after | 6,792 | 2,896 | 240 | 13,064 | 23,648 | 16 | 88 |
+
+## Cause and fix
+
+The unit was synthesised alone and every LUT4 and carry cell was traced forward
+to the flip-flops and hard blocks it feeds. The cache multiplexers of stage 9
+and the P update took 841 LUT equivalents, the five subtracter pairs of stage 0
+and the three compare units 905, the code pipeline about 350 and the histogram
+and floor stage about 230. The rest, about 1,000, is control spread over the
+ring, the read path, the drain, the merge core and the input. The steps that
+were kept are given in the table below, each placed after the step before it.
+Fmax is given for grade 8 seeds 1 and 2 and grade 7 seeds 1 and 2, where the
+step was placed.
+
+| Step | LUT4 | CCU2C | FF | TRELLIS_COMB | Fmax (MHz) |
+| --- | --- | --- | --- | --- | --- |
+| sources before | 1,821 | 696 | 6,382 | 3,851 | 153.0, 157.2, 137.1, 136.8 |
+| readiness from the count received, count cleared by a write, pending starts as a pointer, points below the cache from the depth | 1,772 | 690 | 6,311 | | |
+| cache positions 2 and 3 and the code window in LUT4 chains | 1,675 | 690 | 6,308 | 3,685 | 162.5, 155.2, 135.3, 137.9 |
+| binary selects of positions 2 and 3 formed directly | 1,672 | 690 | 6,308 | | |
+| pass count of the block looked up in stage 6 | 1,670 | 690 | 6,248 | 3,680 | 156.4, 160.1, 147.6, 145.5 |
+| stage 0 differences into the DSP input registers | 1,668 | 690 | 5,901 | 3,678 | 163.2, 167.0, 133.9, 137.8 |
+
+A 4-to-1 multiplexer with binary selects needs only two LUT4. The first chooses
+between sources 0 and 1 by select bit 0 while select bit 1 is low and passes
+select bit 0 on while it is high, so the second needs only sources 2 and 3 and
+select bit 1 besides it. Yosys builds three LUT4 for it (a registered 70-bit
+4-to-1 multiplexer synthesised alone with `synth_ecp5 -nowidelut` took 211
+LUT4), and one-hot selects with an AND-OR take three as well. Cache positions 2 and 3 (four and three sources) now
+use the new module `select_four`, which instantiates the two LUT4, and the seven
+windows of dD in the code pipeline use two of them and a PFUMX a bit
+(`select_eight`). This took 97 LUT4 off the unit. Positions 0 and 1 have five
+sources, which need three LUT4 a bit in any form, so they keep their one-hot
+AND-OR. The synthesis branches run beside the RTL branches with the LUT4 and
+PFUMX models that Yosys ships (`test_select_lut_mapping`), and the check fails
+on a netlist with one table bit changed.
+
+The control of a context carried the count of stacked points below the cache,
+which is always the depth less the cached points, and the block's pass count,
+which the start fields of the slot hold. Both are now formed where they are
+used, in stages 6 and 7, and each took 6 bits out of the control of all ten
+stages. The count
+of passes received has no valid flag any more. It never exceeds the block's
+pass count, so readiness needs one compare instead of two, and it is cleared by
+a write four clocks after the block start, in a clock that carries no pass. The
+eight pending-start flags became a pointer and a count, since blocks take the
+slots in order and stage 8 visits them in the same order.
+
+The stage 0 differences went into a register and then into the input registers
+of the MULT18X18D blocks. They now go straight into the DSP input registers,
+and the pop flag is registered once more at the end of each compare unit, so
+the ring keeps its timing. This took 347 flip-flops out. The worst paths of all
+four runs are paths of the merge core, from the read address of the merged list
+through the top code compare, as before, and no path through the new DSP
+inputs comes near them.
+
+```
+hull_builder g7 s1 (133.9 MHz)
+  clk-to-q 0.46  list_index (read address of the merged list)
+  ...      merged list, top code compare, act_pop, 21 steps
+  setup    act_pop_TRELLIS_FF_Q.DI                2.17 ns logic, 5.30 ns routing
+hull_builder g7 s2 (137.8 MHz)
+  clk-to-q 0.46  list_index
+  ...      merged list, top code compare, rising_again, 41 steps
+  setup    rising_again_TRELLIS_FF_Q.DI           2.48 ns logic, 4.78 ns routing
+```
+
+Several changes were considered and not built, because they cost more than they
+give. A cache in four banks with a fourth compare unit would need a three-way
+write selection on every bank (560 LUT4), six subtracter pairs and 185 LUT
+equivalents of compare unit, against 841 for the present cache. A fifth bank
+holding P would need P chosen from five banks for the compare. Inserting the
+refill below the cache before the shift takes one source from positions 1 to 3
+but costs a 2-to-1 selection on each of them. Ending the merge's slow code at
+the head in the front register would save the 70 LUT4 of the start selection,
+but every merge step would fetch the head again, five clocks more on a step
+down to the first output point, and the budget of section 6.12 does not allow
+that. The merged list in the spare half of the histogram EBR would save its 27
+TRELLIS_DPR16X4 and bank multiplexer, but the list read would need a register
+of the top, arbitration with the floor stage on both ports and a 36-bit write
+selection, and it was not tried in the time of this round.
+
+## Cycle counts
+
+The cycle counts were measured again on the frames of the records below
+(Verilator, `hull_builder_tb`, no input or output stalls) and are given in the
+table below. No pipeline depth of the ring changed.
+
+| Frame | Passes | Cycles before | Cycles after |
+| --- | --- | --- | --- |
+| full size | 27,892 | 79,217 | 79,217 |
+| worst case, 46 passes a block | 54,510 | 105,352 | 105,352 |
+| merge frame | 6,918 | 55,245 | 55,245 |
+
+## What this record does not show
+
+The aim of 700 LUT equivalents fewer a channel is missed by 533, since a
+channel takes 167 fewer in the synthesis of the whole design (165 out of
+context). The cache multiplexers, the stage 0 subtracters and the compare units
+follow from the three speculative compare units on four cached points, and
+together they are still half of the unit. No structure found in this round
+takes much of them without costing as much elsewhere.
+
+The grade 7 margin is now 0.7% on seed 1, on the merge core's path, which this
+round did not change. Only seeds 1 and 2 were run. The mapping of `select_four`
+and `select_eight` is checked only against the Yosys simulation models, and the
+unit was not simulated as a netlist. The whole design was synthesised but not
+packed, placed or routed.
+
+## Push flag and selections in carry chains
+
+The hull builder of one channel (`rtl/hull`, top `hull_builder`) is placed and
+routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against
 133 MHz, with the static placer and seeds 1 and 2. This round takes out logic
 that the function does not need and moves 2-to-1 selections into the carry
 chains of the adders they feed. TRELLIS_COMB falls from 4,129 to 3,851 (278
@@ -11,7 +181,7 @@ before. All four runs meet 133 MHz, the tightest at 136.8 MHz (grade 7, seed
 four hull builders fall from 14,848 to 13,733 LUT equivalents, and the whole
 design packs to 71,494 TRELLIS_COMB instead of 72,607.
 
-## Commands
+### Commands
 
 The out-of-context runs used the script of the allocation units with a build
 folder of their own, and `tools/ooc_summary.py` read the logs. The whole design
@@ -28,7 +198,7 @@ python3 tools/flow.py pack
 python3 tools/unit_resources.py build/flow/synth/units.txt
 ```
 
-## Before and after
+### Before and after
 
 The out-of-context results are given in the table below.
 
@@ -69,7 +239,7 @@ below.
 | before | 72,607 | 60,946 | 917 |
 | after | 71,494 | 60,670 | 917 |
 
-## Cause and fix
+### Cause and fix
 
 The unit was synthesised alone, and every LUT4 and carry cell was traced forward
 to the flip-flops and hard blocks it feeds. The cache AND-OR of stage 9 and the
@@ -142,7 +312,7 @@ hull_builder g7 s2 (136.8 MHz)
   setup    top_compare.select_TRELLIS_FF_Q.DI     1.50 ns logic, 5.81 ns routing
 ```
 
-## Cycle counts
+### Cycle counts
 
 The cycle counts were measured again on the frames of the records below
 (Verilator, `hull_builder_tb`, no input or output stalls) and are given in the
@@ -154,7 +324,7 @@ table below. No pipeline depth changed.
 | worst case, 46 passes a block | 54,510 | 105,352 | 105,352 |
 | merge frame | 6,918 | 55,245 | 55,245 |
 
-## What this record does not show
+### What this record does not show
 
 The first run of the whole test suite on these sources failed `test_lint`,
 because Verilator reported the unused low bits of the two adders whose top bit
