@@ -505,7 +505,7 @@ module hull_builder (
   logic [5:0] index_after;
   logic       block_over;
   logic       total_reached8, total_passed8;
-  logic [2:0] select [0:3];
+  logic [2:0] select [0:1];
 
   always_comb begin
     cached_after = ring8.cached - {1'b0, popped8} + {2'd0, push8};
@@ -517,16 +517,16 @@ module hull_builder (
     index_after  = ring8.index + {5'd0, point_done8};
     block_over   = point_done8 ? total_reached8 : total_passed8;
 
-    for (int k = 0; k < 4; k++) begin
-      if (refill_lands && cached_after == 3'(k))
-        select[k] = FROM_FETCH;
-      else if (push8)
-        select[k] = (k == 0) ? FROM_P : 3'(k - 1) + 3'(popped8) + FROM_C0;
-      else if (3'(k) + 3'(popped8) > 3'd3)
-        select[k] = FROM_C0 + 3'd3;
-      else
-        select[k] = 3'(k) + 3'(popped8) + FROM_C0;
-    end
+    // sources of positions 0 and 1, a refill never lands at position 0
+    select[0] = push8 ? FROM_P : FROM_C0 + 3'(popped8);
+    if (refill_lands && cached_after == 3'd1)
+      select[1] = FROM_FETCH;
+    else if (push8)
+      select[1] = FROM_C0 + 3'(popped8);
+    else if (popped8 == 2'd3)
+      select[1] = FROM_C0 + 3'd3;
+    else
+      select[1] = FROM_C0 + 3'd1 + 3'(popped8);
   end
 
   // the next turn's request needs only these registered flags in stage 9
