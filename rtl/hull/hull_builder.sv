@@ -95,12 +95,12 @@ module hull_builder (
   logic [10:0] start_block   [0:SLOTS-1];
   logic [5:0]  start_total   [0:SLOTS-1];
   logic [5:0]  received      [0:SLOTS-1];
+  logic        slot_done     [0:SLOTS-1];
+  logic [5:0]  final_depth   [0:SLOTS-1];
 
   initial
     for (int slot = 0; slot < SLOTS; slot++)
       received[slot] = 6'd0;
-  logic        slot_done     [0:SLOTS-1];
-  logic [5:0]  final_depth   [0:SLOTS-1];
 
   logic        take_slot;
   logic        free_slot;
@@ -697,9 +697,8 @@ module hull_builder (
 
   logic        init9;
 
-  always_ff @(posedge clk) begin
-    init9       <= init8;
-  end
+  always_ff @(posedge clk)
+    init9 <= init8;
 
   assign init_slot = init9;
 
