@@ -1017,8 +1017,11 @@ module hull_builder (
   assign merged_read_data = merged[merged_read_address];
 
   // The list is read at the top output point while merging and at the emit
-  // pointer in EMIT, so the top needs no register of its own.
-  assign top_code   = merged_read_data[35:22];
+  // pointer in EMIT. The compare takes the top code from a register, loaded
+  // with the decided code on a push and from the list in every other clock,
+  // because a list read and the compare do not fit in one clock on grade 7.
+  // After a pop the register holds the new top one clock later, long before
+  // the slow code is compared with it.
   assign top_passes = merged_read_data[5:0];
 
   // ------------------------------------------------------------------
@@ -1158,6 +1161,9 @@ module hull_builder (
   logic [14:0] code_difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        code_at_top;
+
+  always_ff @(posedge clk)
+    top_code <= (decide && !decide_pop) ? decide_code : merged_read_data[35:22];
 
   select_add #(.WIDTH(15), .INVERT_PLAIN(1'b1)) top_compare (
     .select(merge_state == MERGE_SLOW), .chosen({1'b0, slow_code}), .other({1'b0, head_code}),
