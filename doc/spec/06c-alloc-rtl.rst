@@ -163,9 +163,12 @@ the code of every pair of consecutive stacked points. The end point of the pair
 (the front's point or the merge's hull point) is selected inside the carry chains
 of the two subtracters of the first stage. The merge core decides on
 a point in one clock and carries the decision out in the next. It compares the
-code of the head with the code of the top output point, which the merged list
-gives at the top's position, so the top has no register of its own. The same
-carry chain compares the slow code with the top code. The
+code of the head with the code of the top output point. That code is held in a
+register, loaded with the decided code on a push and from the merged list at
+the top's position in every other clock, because a read of the list and the
+compare do not fit in one clock on grade 7. After a pop the register holds the
+new top one clock later, long before the slow code is compared with it. The
+same carry chain compares the slow code with the top code. The
 candidates carry the pass index of a hull point but neither its length nor its
 distortion. At the first removal for a hull point the merge fetches that point
 and then the base point before the removed one, in consecutive clocks, and

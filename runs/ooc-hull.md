@@ -5,13 +5,14 @@ routed out of context on the LFE5U-85F CABGA554 at speed grades 8 and 7, against
 133 MHz, with the static placer and seeds 1 and 2. This round changes the
 structure around the compare datapath. Two cache positions and the window of the
 code pipeline are chosen by LUT4 chains that Yosys does not build, state that can
-be derived is no longer carried round the ring, and the stage 0 differences go
-straight into the DSP input registers. TRELLIS_COMB falls from 3,851 to 3,678
-(173 fewer) and the flip-flops from 6,382 to 5,901 (481 fewer), with 4 EBR and
-22 MULT18X18D as before. All four runs meet 133 MHz, the tightest at 133.9 MHz
-(grade 7, seed 1), and the cycle counts are unchanged. In the synthesis of the
-whole design the four hull builders fall from 13,733 to 13,064 LUT equivalents
-and from 25,572 to 23,648 flip-flops. The aim of 700 LUT equivalents fewer a
+be derived is no longer carried round the ring, the stage 0 differences go
+straight into the DSP input registers, and the merge compares with a register
+of the top code. TRELLIS_COMB falls from 3,851 to 3,701 (150 fewer) and the
+flip-flops from 6,382 to 5,915 (467 fewer), with 4 EBR and 22 MULT18X18D as
+before. All four runs meet 133 MHz, the tightest at 143.1 MHz (grade 7, seed 1)
+against 136.8 MHz before, and the cycle counts are unchanged. In the synthesis of the
+whole design the four hull builders fall from 13,733 to 13,140 LUT equivalents
+and from 25,572 to 23,704 flip-flops. The aim of 700 LUT equivalents fewer a
 channel is missed (see the last part of this section).
 
 ## Commands
@@ -21,10 +22,11 @@ folder of their own, and `tools/ooc_summary.py` read the logs. The whole design
 was synthesised with the project flow and its report split by unit. Yosys
 0.69+post and nextpnr-0.11.1 were used. The figures before are those of the
 record below, whose sources give the same cells in a new synthesis of commit
-230af88. The figures after come from commit 8fb0835.
+230af88. The figures after come from commit b6b5655, and commit 18e3172 before
+it only moves an initial block and gives the same cells.
 
 ```
-OOC_BUILD=build/area4/ooc-s5 bash flow/ooc/alloc.sh hull_builder
+OOC_BUILD=build/area4/ooc-final2 bash flow/ooc/alloc.sh hull_builder
 python3 tools/flow.py synth
 python3 tools/unit_resources.py build/flow/synth/units.txt
 ```
@@ -39,10 +41,10 @@ The out-of-context results are given in the table below.
 | before | 8 | 2 | 157.2 | 3,851 | 6,382 | 4 | 22 |
 | before | 7 | 1 | 137.1 | 3,851 | 6,382 | 4 | 22 |
 | before | 7 | 2 | 136.8 | 3,851 | 6,382 | 4 | 22 |
-| after | 8 | 1 | 163.2 | 3,678 | 5,901 | 4 | 22 |
-| after | 8 | 2 | 167.0 | 3,678 | 5,901 | 4 | 22 |
-| after | 7 | 1 | 133.9 | 3,678 | 5,901 | 4 | 22 |
-| after | 7 | 2 | 137.8 | 3,678 | 5,901 | 4 | 22 |
+| after | 8 | 1 | 177.8 | 3,701 | 5,915 | 4 | 22 |
+| after | 8 | 2 | 171.3 | 3,701 | 5,915 | 4 | 22 |
+| after | 7 | 1 | 143.1 | 3,701 | 5,915 | 4 | 22 |
+| after | 7 | 2 | 151.3 | 3,701 | 5,915 | 4 | 22 |
 
 The cells of the out-of-context synthesis are given in the table below, with the
 LUT equivalent of `tools/unit_resources.py` (LUT4 + 2 x CCU2C + 2 x
@@ -51,7 +53,7 @@ TRELLIS_DPR16X4).
 | Sources | LUT4 | CCU2C | TRELLIS_DPR16X4 | PFUMX | TRELLIS_FF | LUT equivalent |
 | --- | --- | --- | --- | --- | --- | --- |
 | before | 1,821 | 696 | 60 | 0 | 6,382 | 3,333 |
-| after | 1,668 | 690 | 60 | 14 | 5,901 | 3,168 |
+| after | 1,691 | 690 | 60 | 14 | 5,915 | 3,191 |
 
 The four hull builders in the synthesis of the whole design are given in the
 table below, as `tools/unit_resources.py` reports them.
@@ -59,7 +61,12 @@ table below, as `tools/unit_resources.py` reports them.
 | Sources | LUT4 | CCU2C | DPR16X4 | LUT equivalent | FF | EBR | MULT18 |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | before | 7,397 | 2,928 | 240 | 13,733 | 25,572 | 16 | 88 |
-| after | 6,792 | 2,896 | 240 | 13,064 | 23,648 | 16 | 88 |
+| after | 6,868 | 2,896 | 240 | 13,140 | 23,704 | 16 | 88 |
+
+The same synthesis of commits 8fb0835 and f772bd7, before the top code register,
+gave 13,064 and 13,044 LUT equivalents and 23,648 flip-flops. The register
+therefore costs about 100 LUT equivalents in the four channels, and Yosys
+varies by about 20 between sources with the same out-of-context cells.
 
 ## Cause and fix
 
@@ -81,16 +88,18 @@ step was placed.
 | binary selects of positions 2 and 3 formed directly | 1,672 | 690 | 6,308 | | |
 | pass count of the block looked up in stage 6 | 1,670 | 690 | 6,248 | 3,680 | 156.4, 160.1, 147.6, 145.5 |
 | stage 0 differences into the DSP input registers | 1,668 | 690 | 5,901 | 3,678 | 163.2, 167.0, 133.9, 137.8 |
+| selects of positions 0 and 1 written out, none for 2 and 3 | 1,668 | 690 | 5,901 | 3,678 | 154.0, 152.9, 140.2, 131.9 |
+| top code of the merged list in a register | 1,691 | 690 | 5,915 | 3,701 | 177.8, 171.3, 143.1, 151.3 |
 
 A 4-to-1 multiplexer with binary selects needs only two LUT4. The first chooses
 between sources 0 and 1 by select bit 0 while select bit 1 is low and passes
 select bit 0 on while it is high, so the second needs only sources 2 and 3 and
 select bit 1 besides it. Yosys builds three LUT4 for it (a registered 70-bit
 4-to-1 multiplexer synthesised alone with `synth_ecp5 -nowidelut` took 211
-LUT4), and one-hot selects with an AND-OR take three as well. Cache positions 2 and 3 (four and three sources) now
-use the new module `select_four`, which instantiates the two LUT4, and the seven
-windows of dD in the code pipeline use two of them and a PFUMX a bit
-(`select_eight`). This took 97 LUT4 off the unit. Positions 0 and 1 have five
+LUT4), and one-hot selects with an AND-OR take three as well. Cache positions 2
+and 3 (four and three sources) now use the new module `select_four`, which
+instantiates the two LUT4, and the seven windows of dD in the code pipeline use
+two of them and a PFUMX a bit (`select_eight`). This took 97 LUT4 off the unit. Positions 0 and 1 have five
 sources, which need three LUT4 a bit in any form, so they keep their one-hot
 AND-OR. The synthesis branches run beside the RTL branches with the LUT4 and
 PFUMX models that Yosys ships (`test_select_lut_mapping`), and the check fails
@@ -100,8 +109,7 @@ The control of a context carried the count of stacked points below the cache,
 which is always the depth less the cached points, and the block's pass count,
 which the start fields of the slot hold. Both are now formed where they are
 used, in stages 6 and 7, and each took 6 bits out of the control of all ten
-stages. The count
-of passes received has no valid flag any more. It never exceeds the block's
+stages. The count of passes received has no valid flag any more. It never exceeds the block's
 pass count, so readiness needs one compare instead of two, and it is cleared by
 a write four clocks after the block start, in a clock that carries no pass. The
 eight pending-start flags became a pointer and a count, since blocks take the
@@ -110,20 +118,30 @@ slots in order and stage 8 visits them in the same order.
 The stage 0 differences went into a register and then into the input registers
 of the MULT18X18D blocks. They now go straight into the DSP input registers,
 and the pop flag is registered once more at the end of each compare unit, so
-the ring keeps its timing. This took 347 flip-flops out. The worst paths of all
-four runs are paths of the merge core, from the read address of the merged list
-through the top code compare, as before, and no path through the new DSP
-inputs comes near them.
+the ring keeps its timing. This took 347 flip-flops out.
+
+The worst path of every run up to this point went from the read address of the
+merged list through the list, its bank multiplexer and the top code compare into
+the merge decision, as in the record below. Stage 8 computed cache selects for
+all four positions although positions 2 and 3 take theirs from the new binary
+selects, and writing out only those of positions 0 and 1 moved the placement
+enough for grade 7 seed 2 to fail at 131.9 MHz on that path. The compare now
+takes the top code from a register, loaded with the decided code on a push and
+from the list in every other clock. After a pop the register holds the new top
+one clock later, and the slow code that is compared with it comes at least six
+clocks later, so no cycle count changes. This cost 23 LUT4 and 14 flip-flops
+and took the list read off the merge decision. The worst paths of the final
+grade 7 runs are given below.
 
 ```
-hull_builder g7 s1 (133.9 MHz)
-  clk-to-q 0.46  list_index (read address of the merged list)
-  ...      merged list, top code compare, act_pop, 21 steps
-  setup    act_pop_TRELLIS_FF_Q.DI                2.17 ns logic, 5.30 ns routing
-hull_builder g7 s2 (137.8 MHz)
-  clk-to-q 0.46  list_index
-  ...      merged list, top code compare, rising_again, 41 steps
-  setup    rising_again_TRELLIS_FF_Q.DI           2.48 ns logic, 4.78 ns routing
+hull_builder g7 s1 (143.1 MHz)
+  clk-to-q 0.46  act_first
+  ...      merge decision, next list index, 19 steps
+  setup    list_index_TRELLIS_FF_Q_3...DI         2.29 ns logic, 4.70 ns routing
+hull_builder g7 s2 (151.3 MHz)
+  clk-to-q 0.46  merge_state
+  ...      merge decision, next list index, 17 steps
+  setup    list_index_TRELLIS_FF_Q_3...DI         2.29 ns logic, 4.32 ns routing
 ```
 
 Several changes were considered and not built, because they cost more than they
@@ -137,8 +155,8 @@ the head in the front register would save the 70 LUT4 of the start selection,
 but every merge step would fetch the head again, five clocks more on a step
 down to the first output point, and the budget of section 6.12 does not allow
 that. The merged list in the spare half of the histogram EBR would save its 27
-TRELLIS_DPR16X4 and bank multiplexer, but the list read would need a register
-of the top, arbitration with the floor stage on both ports and a 36-bit write
+TRELLIS_DPR16X4 and bank multiplexer, but it would need arbitration with the
+floor stage on both ports, an emit through the EBR latency and a 36-bit write
 selection, and it was not tried in the time of this round.
 
 ## Cycle counts
@@ -155,15 +173,16 @@ table below. No pipeline depth of the ring changed.
 
 ## What this record does not show
 
-The aim of 700 LUT equivalents fewer a channel is missed by 533, since a
-channel takes 167 fewer in the synthesis of the whole design (165 out of
+The aim of 700 LUT equivalents fewer a channel is missed by 552, since a
+channel takes 148 fewer in the synthesis of the whole design (142 out of
 context). The cache multiplexers, the stage 0 subtracters and the compare units
 follow from the three speculative compare units on four cached points, and
 together they are still half of the unit. No structure found in this round
 takes much of them without costing as much elsewhere.
 
-The grade 7 margin is now 0.7% on seed 1, on the merge core's path, which this
-round did not change. Only seeds 1 and 2 were run. The mapping of `select_four`
+The step before the top code register failed grade 7 seed 2 with the same
+structure that had met 133.9 MHz a step earlier, so the old merge path varies
+by about 4% with placement alone. Only seeds 1 and 2 were run. The mapping of `select_four`
 and `select_eight` is checked only against the Yosys simulation models, and the
 unit was not simulated as a netlist. The whole design was synthesised but not
 packed, placed or routed.
