@@ -26,11 +26,10 @@ blocks. The control of a context (34 bits) holds the pass index, the stack
 depth, the number of cached points, the valid flag of the next pass P, a flag
 set once a turn for P has popped and the read request of the turn. The stacked
 points below the cache are the depth less the cached points, formed in stage 7,
-and the pass count of the
-block is read from the start fields by the slot in stage 6, beside the count
-of passes received. A slot takes a new block only after the old one was
-merged, and its context starts the new block later still, so both counts
-always belong to the context's block. The points of a context are P with its
+and the pass count of the block is read from the start fields by the slot in
+stage 6, beside the count of passes received. A slot takes a new block only
+after the old one was merged, and its context starts the new block later still,
+so both counts always belong to the context's block. The points of a context are P with its
 rise bit and the top four stacked points (351 bits). They go round the ring in
 plain registers beside the control, although only stages 0 and 9 use them,
 because a 16-word distributed RAM of that width takes about 530 TRELLIS_COMB and
@@ -77,10 +76,10 @@ Unit j compares the cached point j with point j + 1 below it, so the three
 results of a turn never depend on each other (section 6.2). The cross product of
 the two segments is the same whether P is measured from the lower or the upper
 point of the pair. Unit 1 measures it from the upper point, cached point 1, so
-units 0 and 1 share the difference from P to cached point 1 and its register,
-and stage 0 has five pairs of 54-bit and 16-bit subtracters instead of six. A
-turn that pops all three and leaves at least two points goes on with the same
-pass in its next turn.
+units 0 and 1 share the difference from P to cached point 1, and stage 0 has
+five pairs of 54-bit and 16-bit subtracters instead of six. A turn that pops
+all three and leaves at least two points goes on with the same pass in its next
+turn.
 
 The sign of the difference of the two 70-bit products is the sign of
 d0 + d1 x 2^18 + d2 x 2^36, where dk is the difference of the k-th pair of
