@@ -59,12 +59,10 @@ module hull_builder (
   typedef struct packed {
     logic [1:0]  phase;
     logic [3:0]  slot;
-    logic [5:0]  total;
     logic [5:0]  index;
     logic        p_valid;
     logic [2:0]  cached;
     logic [5:0]  depth;
-    logic [5:0]  below;
     logic [1:0]  fetch_kind;
     logic [1:0]  request_kind;
     logic [5:0]  request_position;
@@ -94,13 +92,15 @@ module hull_builder (
   // Slot side registers
   // ==================================================================
   logic [3:0]  slots_busy;
-  logic        start_pending [0:SLOTS-1];
   logic [10:0] start_block   [0:SLOTS-1];
   logic [5:0]  start_total   [0:SLOTS-1];
   logic [5:0]  received      [0:SLOTS-1];
-  logic        received_some [0:SLOTS-1];
   logic        slot_done     [0:SLOTS-1];
   logic [5:0]  final_depth   [0:SLOTS-1];
+
+  initial
+    for (int slot = 0; slot < SLOTS; slot++)
+      received[slot] = 6'd0;
 
   logic        take_slot;
   logic        free_slot;
@@ -125,7 +125,6 @@ module hull_builder (
   logic        fill_free;
   logic        accept;
   logic        passes_due;
-  logic [SLOTS-1:0] fill_select;
   assign in_ready  = passes_due || (fill_free && !frame_end_pending);
   assign accept    = in_valid && in_ready;
   assign take_slot = accept && !passes_due && in_kind == KIND_START;
@@ -133,7 +132,6 @@ module hull_builder (
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_slot         <= 3'd0;
-      fill_select       <= SLOTS'(1);
       current_slot      <= 3'd0;
       remaining         <= 6'd0;
       passes_due        <= 1'b0;
@@ -148,7 +146,6 @@ module hull_builder (
       end else if (take_slot) begin
         current_slot <= fill_slot;
         fill_slot    <= next_slot(fill_slot);
-        fill_select  <= {fill_select[SLOTS-2:0], fill_select[SLOTS-1]};
         remaining    <= in_passes;
         passes_due   <= in_passes != 6'd0;
         fill_index   <= 6'd1;
@@ -174,7 +171,7 @@ module hull_builder (
 
   // pass pipeline
   logic        pass_valid1, pass_valid2, pass_valid3, pass_valid4;
-  logic        block_start1, block_start2, block_start3;
+  logic        block_start1, block_start2, block_start3, block_start4;
   logic [2:0]  pass_slot1, pass_slot2, pass_slot3, pass_slot4;
   logic [5:0]  pass_index1, pass_index2, pass_index3, pass_index4;
   logic [15:0] pass_length1, pass_length2, pass_length3, pass_length4;
@@ -211,7 +208,7 @@ module hull_builder (
 
     pass_valid4  <= pass_valid3 && !reset;
     pass_slot4   <= pass_slot3;
-    pass_index4  <= pass_index3;
+    pass_index4  <= pass_valid3 ? pass_index3 : 6'd0;
     pass_length4 <= pass_length3;
     pass_rises4  <= pass_rises3;
   end
@@ -223,6 +220,7 @@ module hull_builder (
     block_start1 <= take_slot && !reset;
     block_start2 <= block_start1 && !reset;
     block_start3 <= block_start2 && !reset;
+    block_start4 <= block_start3 && !reset;
     if (block_start3)
       weighted4 <= 54'd0;
     else if (pass_valid3)
@@ -419,18 +417,19 @@ module hull_builder (
 
   // Unit 1 measures P from the upper point of its pair, which gives the
   // same cross product, so units 0 and 1 share the difference from P to
-  // cached point 1 and its register.
-  always_ff @(posedge clk) begin
-    rise_new01 <= points0.p.distortion - points0.cache1.distortion;
-    rise_new2  <= points0.p.distortion - points0.cache3.distortion;
-    run_new01  <= points0.p.length - points0.cache1.length;
-    run_new2   <= points0.p.length - points0.cache3.length;
-    rise_top0  <= points0.cache0.distortion - points0.cache1.distortion;
-    rise_top1  <= points0.cache1.distortion - points0.cache2.distortion;
-    rise_top2  <= points0.cache2.distortion - points0.cache3.distortion;
-    run_top0   <= points0.cache0.length - points0.cache1.length;
-    run_top1   <= points0.cache1.length - points0.cache2.length;
-    run_top2   <= points0.cache2.length - points0.cache3.length;
+  // cached point 1. The differences go straight into the input registers of
+  // the DSP blocks.
+  always_comb begin
+    rise_new01 = points0.p.distortion - points0.cache1.distortion;
+    rise_new2  = points0.p.distortion - points0.cache3.distortion;
+    run_new01  = points0.p.length - points0.cache1.length;
+    run_new2   = points0.p.length - points0.cache3.length;
+    rise_top0  = points0.cache0.distortion - points0.cache1.distortion;
+    rise_top1  = points0.cache1.distortion - points0.cache2.distortion;
+    rise_top2  = points0.cache2.distortion - points0.cache3.distortion;
+    run_top0   = points0.cache0.length - points0.cache1.length;
+    run_top1   = points0.cache1.length - points0.cache2.length;
+    run_top2   = points0.cache2.length - points0.cache3.length;
   end
 
   compare_unit unit0 (.clk(clk), .rise_new(rise_new01), .run_top(run_top0),
@@ -506,7 +505,7 @@ module hull_builder (
   logic [5:0] index_after;
   logic       block_over;
   logic       total_reached8, total_passed8;
-  logic [2:0] select [0:3];
+  logic [2:0] select [0:1];
 
   always_comb begin
     cached_after = ring8.cached - {1'b0, popped8} + {2'd0, push8};
@@ -518,16 +517,16 @@ module hull_builder (
     index_after  = ring8.index + {5'd0, point_done8};
     block_over   = point_done8 ? total_reached8 : total_passed8;
 
-    for (int k = 0; k < 4; k++) begin
-      if (refill_lands && cached_after == 3'(k))
-        select[k] = FROM_FETCH;
-      else if (push8)
-        select[k] = (k == 0) ? FROM_P : 3'(k - 1) + 3'(popped8) + FROM_C0;
-      else if (3'(k) + 3'(popped8) > 3'd3)
-        select[k] = FROM_C0 + 3'd3;
-      else
-        select[k] = 3'(k) + 3'(popped8) + FROM_C0;
-    end
+    // sources of positions 0 and 1, a refill never lands at position 0
+    select[0] = push8 ? FROM_P : FROM_C0 + 3'(popped8);
+    if (refill_lands && cached_after == 3'd1)
+      select[1] = FROM_FETCH;
+    else if (push8)
+      select[1] = FROM_C0 + 3'(popped8);
+    else if (popped8 == 2'd3)
+      select[1] = FROM_C0 + 3'd3;
+    else
+      select[1] = FROM_C0 + 3'd1 + 3'(popped8);
   end
 
   // the next turn's request needs only these registered flags in stage 9
@@ -539,39 +538,48 @@ module hull_builder (
   // Readiness of the pass and of the one after it is found in stage 7 for
   // both outcomes of the turn, and stage 8 picks one. The pass count is
   // looked up in stage 6, and a count one clock old only delays a pass.
+  // The count received never exceeds the block's pass count, so it alone
+  // bounds the index.
   logic [5:0] available7;
   logic       ready_same8, ready_next8, ready_after8;
-  logic [5:0] below_less1_8, below_less2_8;
+  logic [5:0] below7;
+  logic [5:0] below8, below_less1_8, below_less2_8;
   logic       below_one8, below_none8;
 
-  always_ff @(posedge clk)
-    available7 <= received_some[ring6.slot[2:0]] ? received[ring6.slot[2:0]] : 6'd0;
+  // The stack points below the cache are the depth less the cached points,
+  // so the count needs no field of its own.
+  assign below7 = ring7.depth - {3'd0, ring7.cached};
+
+  // The pass count of the block is looked up beside it. A slot takes a new
+  // block only after the old one was merged, and the context starts the new
+  // block later still, so the count always belongs to the context's block.
+  logic [5:0] total7;
+
+  always_ff @(posedge clk) begin
+    available7 <= received[ring6.slot[2:0]];
+    total7     <= start_total[ring6.slot[2:0]];
+  end
 
   // end of the block for both outcomes of the turn
   always_ff @(posedge clk) begin
-    total_reached8 <= ring7.index >= ring7.total;
-    below_less1_8  <= ring7.below - 6'd1;
-    below_less2_8  <= ring7.below - 6'd2;
-    below_one8     <= ring7.below == 6'd1;
-    below_none8    <= ring7.below == 6'd0;
-    total_passed8  <= ring7.index > ring7.total;
-    ready_same8  <= ring7.index <= ring7.total && ring7.index <= available7;
-    ready_next8  <= ring7.index < ring7.total && ring7.index < available7;
-    ready_after8 <= ring7.index + 6'd1 < ring7.total && ring7.index + 6'd1 < available7;
+    total_reached8 <= ring7.index >= total7;
+    below8         <= below7;
+    below_less1_8  <= below7 - 6'd1;
+    below_less2_8  <= below7 - 6'd2;
+    below_one8     <= below7 == 6'd1;
+    below_none8    <= below7 == 6'd0;
+    total_passed8  <= ring7.index > total7;
+    ready_same8  <= ring7.index <= available7;
+    ready_next8  <= ring7.index < available7;
+    ready_after8 <= ring7.index + 6'd1 < available7;
   end
 
-  // points of the stack below the cache: one more when a push drops the
-  // lowest cached point, one less when a refill lands
+  // A push drops the lowest cached point below the cache, a refill takes
+  // one from there.
   logic       dropped;
-  logic [5:0] below_after;
   logic       p_valid_after;
   always_comb begin
     dropped = ring8.cached == 3'd4 && popped8 == 2'd0 && push8;
-    case ({dropped, refill_lands})
-      2'b10:   below_after = ring8.below + 6'd1;
-      2'b01:   below_after = ring8.below - 6'd1;
-      default: below_after = ring8.below;
-    endcase
     // the pass after P is fetched on every turn it can be, and kept only
     // when P ends in that turn
     if (point_done8)
@@ -584,13 +592,14 @@ module hull_builder (
     p_valid9         <= p_valid_after;
     p_ready9         <= point_done8 ? ready_next8 : ready_same8;
     next_ready9      <= point_done8 ? ready_after8 : ready_next8;
-    // below_after - 1 and below_after != 0 from the values of stage 7
+    // the point below the cache after the turn, from the values of stage 7
     refill_need9     <= cached_final < 3'd4 && (dropped || (refill_lands ? !below_one8 : !below_none8));
     refill_first9    <= cached_final < 3'd2;
-    refill_position9 <= dropped ? ring8.below : refill_lands ? below_less2_8 : below_less1_8;
+    refill_position9 <= dropped ? below8 : refill_lands ? below_less2_8 : below_less1_8;
   end
 
-  logic [5:0] pick9 [0:3];
+  logic [5:0] pick9 [0:1];
+  logic [1:0] pick_low9 [2:3];
   logic       init8;
   logic       take_fetched9;
   logic       done9;
@@ -600,15 +609,34 @@ module hull_builder (
   logic [5:0] stack_value9;
 
   // The start fields are looked up in stage 8. A block start that arrives
-  // later in that turn waits for the next turn of its slot.
-  assign init8 = start_pending[ring8.slot[2:0]] && !ring8.slot[3] && !reset;
+  // later in that turn waits for the next turn of its slot. Blocks take the
+  // slots in order and stage 8 visits them in the same order, so the
+  // pending starts are a run of slots from init_next on.
+  logic [2:0] init_next;
+  logic [3:0] starts_pending;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      init_next      <= 3'd0;
+      starts_pending <= 4'd0;
+    end else begin
+      if (init8)
+        init_next <= next_slot(init_next);
+      starts_pending <= starts_pending + {3'd0, take_slot} - {3'd0, init8};
+    end
+
+  assign init8 = starts_pending != 4'd0 && ring8.slot == {1'b0, init_next} && !reset;
 
   // One-hot cache selects. A starting block selects nothing for position 0,
   // which gives it the origin.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 2; k++)
       for (int source = 0; source < 6; source++)
         pick9[k][source] <= select[k] == 3'(source) && !(k == 0 && init8);
+    // binary selects of positions 2 and 3, any value where the position is
+    // left empty
+    pick_low9[2] <= (refill_lands && cached_after == 3'd2) ? 2'd3 : popped8 + {1'b0, !push8};
+    pick_low9[3] <= (refill_lands && cached_after == 3'd3) ? 2'd2 : {1'b0, !(push8 && popped8 == 2'd0)};
     take_fetched9   <= point_done8 ? ring8.fetch_kind == FETCH_NEXT : ring8.fetch_kind == FETCH_P;
     done9           <= ring8.phase == PHASE_HULL && block_over && !reset;
     done_depth9     <= depth_after;
@@ -624,7 +652,8 @@ module hull_builder (
   // Cache position k can only take source k and the sources after it. A turn
   // keeps at least one cached point, so a refill never lands at position 0.
   logic [69:0] source9 [0:5];
-  logic [69:0] position9 [0:3];
+  logic [69:0] position9 [0:1];
+  logic [69:0] position2_9, position3_9;
 
   assign source9[0] = points9.p;
   assign source9[1] = points9.cache0;
@@ -633,8 +662,18 @@ module hull_builder (
   assign source9[4] = points9.cache3;
   assign source9[5] = fetched9;
 
+  // The two lower positions choose from at most four sources, in two LUT4s
+  // a bit with binary selects.
+  select_four #(.WIDTH(70)) position2 (
+    .select(pick_low9[2]), .choice0(source9[2]), .choice1(source9[3]), .choice2(source9[4]),
+    .choice3(source9[5]), .chosen(position2_9));
+
+  select_four #(.WIDTH(70)) position3 (
+    .select(pick_low9[3]), .choice0(source9[3]), .choice1(source9[4]), .choice2(source9[5]),
+    .choice3(source9[5]), .chosen(position3_9));
+
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       position9[k] = '0;
       for (int source = k; source < 6; source++)
         if (k > 0 || source < 5)
@@ -642,8 +681,8 @@ module hull_builder (
     end
     update_points9.cache0 = position9[0];
     update_points9.cache1 = position9[1];
-    update_points9.cache2 = position9[2];
-    update_points9.cache3 = position9[3];
+    update_points9.cache2 = position2_9;
+    update_points9.cache3 = position3_9;
 
     update9 = ring9;
     update9.p_valid  = p_valid9;
@@ -657,12 +696,9 @@ module hull_builder (
   logic     want_p, want_next, need_refill;
 
   logic        init9;
-  logic [5:0]  init_total9;
 
-  always_ff @(posedge clk) begin
-    init9       <= init8;
-    init_total9 <= start_total[ring8.slot[2:0]];
-  end
+  always_ff @(posedge clk)
+    init9 <= init8;
 
   assign init_slot = init9;
 
@@ -671,12 +707,10 @@ module hull_builder (
     next_points9 = update_points9;
     if (init_slot) begin
       next9.phase         = PHASE_HULL;
-      next9.total         = init_total9;
       next9.index         = 6'd1;
       next9.p_valid       = 1'b0;
       next9.cached        = 3'd1;
       next9.depth         = 6'd1;
-      next9.below         = 6'd0;
       next9.top_lowered   = 1'b0;
     end
 
@@ -748,7 +782,6 @@ module hull_builder (
       ring9 <= ring8;
       ring9.cached <= cached_final;
       ring9.depth  <= depth_after;
-      ring9.below  <= below_after;
       ring9.index  <= index_after;
       ring9.top_lowered <= !point_done8 && (ring8.top_lowered || popped8 != 2'd0);
       if (ring8.phase == PHASE_HULL && block_over)
@@ -765,17 +798,18 @@ module hull_builder (
   // ==================================================================
   // Slot side register updates
   // ==================================================================
-  // The wide slot fields are small RAMs with one writer each. A slot is
-  // taken again only after its last pass was merged, so the pass count of a
-  // new block only needs its flag cleared, and the merge reads the block
-  // index by its head's slot instead of carrying it with the points.
+  // The wide slot fields are small RAMs with one writer each. The merge
+  // reads the block index by its head's slot instead of carrying it with
+  // the points. The pass count of a new block is cleared four clocks after
+  // its start, in a clock that carries no pass and long before its first
+  // turn reads it. pass_index4 is zero in such a clock.
   always_ff @(posedge clk) begin
     if (take_slot) begin
       start_block[fill_slot] <= in_block;
       start_total[fill_slot] <= in_passes;
     end
-    if (pass_valid4)
-      received[pass_slot4] <= pass_index4;
+    if (pass_valid4 || block_start4)
+      received[pass_valid4 ? pass_slot4 : pass_slot3] <= pass_index4;
     if (done_set)
       final_depth[ring9.slot[2:0]] <= done_depth;
   end
@@ -783,18 +817,8 @@ module hull_builder (
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset) begin
-        start_pending[slot] <= 1'b0;
-        slot_done[slot]     <= 1'b0;
-        received_some[slot] <= 1'b0;
+        slot_done[slot] <= 1'b0;
       end else begin
-        if (take_slot && fill_select[slot]) begin
-          start_pending[slot] <= 1'b1;
-          received_some[slot] <= 1'b0;
-        end
-        if (init_slot && ring9.slot == 4'(slot))
-          start_pending[slot] <= 1'b0;
-        if (pass_valid4 && pass_slot4 == 3'(slot))
-          received_some[slot] <= 1'b1;
         if (done_set && ring9.slot == 4'(slot))
           slot_done[slot] <= 1'b1;
         if (drain_taken && drain_slot == 3'(slot))
@@ -993,8 +1017,11 @@ module hull_builder (
   assign merged_read_data = merged[merged_read_address];
 
   // The list is read at the top output point while merging and at the emit
-  // pointer in EMIT, so the top needs no register of its own.
-  assign top_code   = merged_read_data[35:22];
+  // pointer in EMIT. The compare takes the top code from a register, loaded
+  // with the decided code on a push and from the list in every other clock,
+  // because a list read and the compare do not fit in one clock on grade 7.
+  // After a pop the register holds the new top one clock later, long before
+  // the slow code is compared with it.
   assign top_passes = merged_read_data[5:0];
 
   // ------------------------------------------------------------------
@@ -1134,6 +1161,9 @@ module hull_builder (
   logic [14:0] code_difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        code_at_top;
+
+  always_ff @(posedge clk)
+    top_code <= (decide && !decide_pop) ? decide_code : merged_read_data[35:22];
 
   select_add #(.WIDTH(15), .INVERT_PLAIN(1'b1)) top_compare (
     .select(merge_state == MERGE_SLOW), .chosen({1'b0, slow_code}), .other({1'b0, head_code}),
