@@ -227,14 +227,15 @@ module block_walk #(
   // Lane addresses
   // ------------------------------------------------------------------
   // Lane j holds the window entry at the base row when j is at or above the
-  // start offset, and at the next row otherwise. Port B reads that entry. In
-  // a wide window port A reads the lane's entry LANES places further, one row
-  // on, and in a scan the same entry as port B. Otherwise port A carries the
+  // start offset, and at the next row otherwise. In a wide window port A of
+  // every lane reads the row after the base row, and port B reads the base
+  // row at or above the offset and the row after port A's below it, so that
+  // only port B needs an address a lane. In a scan the offset is always 0 and
+  // port A reads the base row as port B. Otherwise port A carries the
   // registered write address of the pool, and its valid flags follow port
   // B's, so that a compaction entry reaches every tree.
-  logic [ADDRESS_BITS-1:0] base, base_next;
-  logic [ADDRESS_BITS-1:0] base_a, base_next_a;
-  logic [LANES-1:0]        next_row, next_row_a;
+  logic [ADDRESS_BITS-1:0] base, base_next, base_a;
+  logic [LANES-1:0]        next_row;
   logic [LANES-1:0]        valid1, valid1_a;
   logic                    issue1;
   logic                    reading_a;
@@ -257,25 +258,25 @@ module block_walk #(
   assign leading = ~({LANES{1'b1}} << offset);
 
   always_ff @(posedge clk) begin
-    issue1      <= issue && !reset;
-    base        <= row;
-    base_next   <= row + 1'b1;
-    base_a      <= reading_a ? row + ADDRESS_BITS'(wide) : write_address;
-    base_next_a <= row + ADDRESS_BITS'(wide) + 1'b1;
+    issue1    <= issue && !reset;
+    base      <= row;
+    base_next <= row + ADDRESS_BITS'(wide) + 1'b1;
+    base_a    <= reading_a ? row + ADDRESS_BITS'(wide) : write_address;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic below;
-      below = turned[LANES + lane];
-      next_row[lane]   <= leading[lane];
-      next_row_a[lane] <= leading[lane] && reading_a;
-      valid1[lane]     <= full || below;
-      valid1_a[lane]   <= wide ? lane_count[LANE_BITS+1] || (lane_count[LANE_BITS] && below) : full || below;
+      logic below, first_place, second_place;
+      below        = turned[LANES + lane];
+      first_place  = full || below;
+      second_place = lane_count[LANE_BITS+1] || (lane_count[LANE_BITS] && below);
+      next_row[lane] <= leading[lane];
+      valid1[lane]   <= wide && leading[lane] ? second_place : first_place;
+      valid1_a[lane] <= wide && !leading[lane] ? second_place : first_place;
     end
   end
 
   always_comb
     for (int lane = 0; lane < LANES; lane++) begin
       address_b[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row[lane] ? base_next : base;
-      address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row_a[lane] ? base_next_a : base_a;
+      address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] = base_a;
     end
 
   // the valid lanes follow the address by a clock and meet the lane words
