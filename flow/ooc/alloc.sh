@@ -23,7 +23,7 @@ for unit in $units; do
     hull_builder)
       sources="rtl/hull/slope_code.sv rtl/hull/compare_unit.sv rtl/hull/hull_fifo.sv rtl/hull/hull_builder.sv" ;;
     slope_search)
-      sources="rtl/top/ecp5_blackboxes.sv rtl/search/pool_lane.sv rtl/search/threshold_scan.sv rtl/search/block_walk.sv rtl/search/slope_search.sv" ;;
+      sources="rtl/top/ecp5_blackboxes.sv rtl/hull/compare_unit.sv rtl/search/pool_lane.sv rtl/search/threshold_scan.sv rtl/search/block_walk.sv rtl/search/slope_search.sv" ;;
     *)
       echo "alloc.sh: unknown unit $unit" >&2
       exit 2 ;;

@@ -45,7 +45,9 @@ module block_walk #(
   input  logic [15:0]                           row_bytes,
   input  logic [5:0]                            row_passes,
 
-  output logic [26:0]                           body_bytes,
+  input  logic                                  compare,
+  input  logic [26:0]                           inverted_limit,
+  output logic [27:0]                           body_bytes,
 
   output logic                                  block_valid,
   input  logic                                  block_ready,
@@ -329,11 +331,12 @@ module block_walk #(
       sum_bytes  <= total_bytes;
       sum_passes <= total_passes;
     end
-    if (begin_walk)
-      body_bytes <= 27'd0;
-    else if (row_mine)
-      body_bytes <= body_bytes + 27'(row_bytes);
   end
+
+  // a compare step sets bit 27 when the walk's bytes exceed the limit
+  limit_accumulator #(.WIDTH(27), .ADDEND(16)) body (
+    .clk(clk), .clear(begin_walk), .add(row_mine), .compare(compare),
+    .addend(row_bytes), .inverted_limit(inverted_limit), .total(body_bytes));
 
   // ------------------------------------------------------------------
   // Output FIFO towards the sizer

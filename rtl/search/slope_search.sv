@@ -80,17 +80,6 @@ module slope_search #(
     return difference[11];
   endfunction
 
-  function automatic logic borrow27(input logic [26:0] a, input logic [26:0] b);
-    logic [27:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[27];
-  endfunction
-
-  function automatic logic borrow33(input logic [32:0] a, input logic [32:0] b);
-    logic [33:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[33];
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   localparam logic [1:0] TOKEN_ENTRY = 2'd0;
@@ -245,15 +234,18 @@ module slope_search #(
   logic [5:0]                    row_passes;
   logic [13:0]                   row_code;
   logic                          row_keep;
-  logic [26:0]                   body_bytes;
+  logic [27:0]                   body_bytes;
   logic                          walk_block_valid, walk_block_ready, walk_block_in_range;
   logic [10:0]                   walk_low, walk_high;
   logic [3*14-1:0]               scan_thresholds;
   logic [2:0]                    scan_inclusive;
-  logic [3*27-1:0]               sums;
+  logic [2:0]                    over;
   logic                          walk_flag, compact_flag;
   logic                          raise_mode;
   logic                          scan_clear;
+  logic                          body_compare;
+  logic [31:0]                   target_inverted;
+  logic [32:0]                   search_target_inverted;
 
   block_walk #(.LANES(LANES), .ADDRESS_BITS(ADDRESS_BITS), .LATENCY(ROW_LATENCY)) walk (
     .clk(clk), .reset(reset),
@@ -266,7 +258,7 @@ module slope_search #(
     .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
     .row_tag(row_tag), .row_last(row_last), .row_entry(row_entry), .row_block(walk_row_block),
     .row_bytes(row_bytes), .row_passes(row_passes),
-    .body_bytes(body_bytes),
+    .compare(body_compare), .inverted_limit(target_inverted[26:0]), .body_bytes(body_bytes),
     .block_valid(walk_block_valid), .block_ready(walk_block_ready),
     .block_index(size_block_index), .block_passes(size_block_passes),
     .block_bytes(size_block_bytes), .block_last(size_block_last),
@@ -277,8 +269,9 @@ module slope_search #(
     .read_data_a(read_data_a), .read_data_b(read_data_b),
     .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
     .inverted_thresholds(scan_thresholds), .inclusive(scan_inclusive), .walk(walk_flag), .compact(compact_flag),
-    .count_entries(raise_mode), .clear(scan_clear), .floor(compact_floor),
-    .sums(sums), .row_bytes(row_bytes), .row_passes(row_passes), .row_code(row_code),
+    .count_entries(raise_mode), .clear(scan_clear), .compare(state == PICK_COMPARE),
+    .inverted_target(search_target_inverted[26:0]), .floor(compact_floor),
+    .over(over), .row_bytes(row_bytes), .row_passes(row_passes), .row_code(row_code),
     .row_keep(row_keep));
 
   logic walking, sizing, compacting;
@@ -314,7 +307,7 @@ module slope_search #(
   logic               raise_found;
   logic [13:0]        candidate [0:2];
   logic [2:0]         fits;
-  logic [32:0]        search_target;
+  logic               target_high;
   logic [3:0]         wait_count;
   logic [13:0]        test_threshold;
   logic [13:0]        previous;
@@ -354,7 +347,6 @@ module slope_search #(
   // ==================================================================
   logic [3:0]         layer;
   logic [14:0]        below_lowest;
-  logic [32:0]        target;           // budget left, 0 when negative
   logic               target_negative;
   logic [26:0]        committed_bytes;
   logic [1:0]         searches;
@@ -363,7 +355,7 @@ module slope_search #(
   logic               failed_valid;
   logic               fits_budget;
   logic [31:0]        header;
-  logic signed [33:0] budget_left;
+  logic [33:0]        budget_difference;
   logic [7:0]         scans;
   logic [4:0]         sizings;
   logic [3:0]         stream_layer;
@@ -380,8 +372,19 @@ module slope_search #(
   assign threshold_address = state == WALK_START ? stream_layer - 4'd1 : stream_layer;
 
   // The budget input stays valid while its layer is searched, so the first
-  // target is taken through the same subtracter with no headers.
-  assign budget_left = $signed({2'b00, budget}) - $signed({2'b00, header});
+  // target is taken through the same subtracter with no headers. The targets
+  // are held inverted, as the accumulators add them for their compare step.
+  // Bits 32:1 of 2 H - (2 budget + 1) are H - budget - 1, the inverted budget
+  // left, and its sign is clear exactly when H exceeds the budget. Inverting
+  // the budget instead would take a LUT a bit.
+  assign budget_difference = {1'b0, header, 1'b0} - {1'b0, budget, 1'b1};
+
+  // The target of a scan is above every sum when one of its bits 32:27 is
+  // set, and the target of a trial when one of its bits 31:27 is.
+  assign target_high  = search_target_inverted[32:27] != 6'h3F;
+  assign body_compare = state == SIZE_COMPARE && purpose != PURPOSE_COMMIT;
+  assign fits_budget  = !target_negative && (target_inverted[31:27] != 5'h1F || !body_bytes[27]);
+  assign fits         = {3{target_high}} | ~over;
 
   assign budget_layer           = layer;
   assign size_request_valid     = state == SIZE_REQUEST;
@@ -567,7 +570,7 @@ module slope_search #(
           raise_base    <= token_floor_high;
           search_low    <= 15'($signed({6'd0, token_floor_high})) - 15'sd1;
           search_high   <= 14'd256;
-          search_target <= 33'(CAPACITY) - 33'(CAPACITY / 4);
+          search_target_inverted <= ~(33'(CAPACITY) - 33'(CAPACITY / 4));
           state         <= KARY_SETUP;
         end
         COMPACT_START: begin
@@ -654,11 +657,9 @@ module slope_search #(
           if (wait_count == 4'(ROW_LATENCY - 3))
             state <= PICK_COMPARE;
         end
-        PICK_COMPARE: begin
-          for (int k = 0; k < 3; k++)
-            fits[k] <= search_target[32:27] != 6'd0 || !borrow27(search_target[26:0], sums[k*27 +: 27]);
+        // the accumulators add the inverted target in this clock
+        PICK_COMPARE:
           state <= PICK_SELECT;
-        end
         PICK_SELECT: begin
           for (int k = 2; k >= 0; k--)
             if (fits[k])
@@ -682,8 +683,8 @@ module slope_search #(
         LAYER_BUDGET: begin
           wait_count <= wait_count + 4'd1;
           if (wait_count == 4'd2) begin
-            target_negative <= budget_left[33];
-            target          <= budget_left[33] ? 33'd0 : budget_left[32:0];
+            target_negative <= !budget_difference[33];
+            target_inverted <= budget_difference[33] ? budget_difference[32:1] : '1;
             searches        <= 2'd0;
             failed_valid    <= 1'b0;
             scans           <= 8'd0;
@@ -698,7 +699,7 @@ module slope_search #(
           else
             search_low <= $signed(below_lowest);
           search_high   <= previous;
-          search_target <= target + 33'(committed_bytes);
+          search_target_inverted <= {1'b1, target_inverted} - 33'(committed_bytes);
           searches      <= searches + 2'd1;
           state         <= KARY_SETUP;
         end
@@ -716,14 +717,14 @@ module slope_search #(
         // the budget left after the headers is the next target when the
         // trial fails, and no later search of the layer needs it otherwise
         SIZE_CHECK: begin
-          target_negative <= budget_left[33];
-          target          <= budget_left[33] ? 33'd0 : budget_left[32:0];
+          target_negative <= !budget_difference[33];
+          target_inverted <= budget_difference[33] ? budget_difference[32:1] : '1;
           state           <= SIZE_COMPARE;
         end
-        SIZE_COMPARE: begin
-          fits_budget <= !target_negative && !borrow33(target, {6'd0, body_bytes});
-          state       <= SIZE_DECIDE;
-        end
+        // the walk's byte sum takes the inverted target in this clock, except
+        // in a commit, which adds the sum to committed_bytes
+        SIZE_COMPARE:
+          state <= SIZE_DECIDE;
         // A search trial tests search_high and a bisection trial c(1), so
         // the bounds load from those registers.
         SIZE_DECIDE: begin
@@ -762,7 +763,7 @@ module slope_search #(
               layer_scans     <= scans;
               layer_sizings   <= sizings;
               previous        <= test_threshold;
-              committed_bytes <= committed_bytes + body_bytes;
+              committed_bytes <= committed_bytes + body_bytes[26:0];
               if ({1'b0, layer} == layers - 5'd1) begin
                 state <= FRAME_END;
               end else begin

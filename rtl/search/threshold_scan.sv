@@ -30,9 +30,11 @@ module threshold_scan #(
   input  logic                 compact,
   input  logic                 count_entries,
   input  logic                 clear,
+  input  logic                 compare,
+  input  logic [26:0]          inverted_target,
   input  logic [8:0]           floor,
 
-  output logic [3*27-1:0]      sums,
+  output logic [2:0]           over,
   output logic [15:0]          row_bytes,
   output logic [5:0]           row_passes,
   output logic [13:0]          row_code,
@@ -188,18 +190,115 @@ module threshold_scan #(
   // Candidate accumulators and the row word
   // ------------------------------------------------------------------
   // A frame holds fewer than 2^27 bytes of segments, so the sums never wrap.
+  // After the last row one compare step adds the inverted target to every
+  // sum, and bit 27 then tells that the candidate's bytes exceed the target.
   // A walk window lies in one block, so its byte sum fits 16 bits.
+  for (genvar k = 0; k < TREES; k++) begin : sum
+    logic [27:0] total;
+
+    limit_accumulator #(.WIDTH(27), .ADDEND(16 + LEVELS)) accumulator (
+      .clk(clk), .clear(clear), .add(row_delay[LEVELS-1]), .compare(compare),
+      .addend(tree_out[k]), .inverted_limit(inverted_target), .total(total));
+
+    assign over[k] = total[27];
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < TREES; k++) begin
-      if (clear)
-        sums[k*27 +: 27] <= 27'd0;
-      else if (row_delay[LEVELS-1])
-        sums[k*27 +: 27] <= sums[k*27 +: 27] + 27'(tree_out[k]);
-    end
     row_bytes  <= compact ? tree_out[0][15:0] : tree_out[0][15:0] + tree_out[1][15:0];
     row_passes <= tree_out[2][5:0] + (compact ? 6'd0 : tree_out[2][13:8]);
     row_code   <= {tree_out[1][3:0], tree_out[2][15:6]};
     row_keep   <= !below_floor({tree_out[1][3:0], tree_out[2][15:12]}, floor);
   end
+
+endmodule
+
+// ============================================================================
+// limit_accumulator : accumulator with a compare step on its chain
+// ============================================================================
+
+// A compare step adds the inverted limit instead of the addend, so the top
+// bit turns 1 exactly when the total was above the limit, and the compare
+// needs no chain of its own. Synthesis builds the chain from CCU2C, because
+// only then does the choice between addend and limit sit in the carry cells'
+// own LUTs. The total must stay below 2^WIDTH.
+module limit_accumulator #(
+  parameter int WIDTH  = 27,
+  parameter int ADDEND = 19
+) (
+  input  logic              clk,
+  input  logic              clear,
+  input  logic              add,
+  input  logic              compare,
+  input  logic [ADDEND-1:0] addend,
+  input  logic [WIDTH-1:0]  inverted_limit,
+  output logic [WIDTH:0]    total
+);
+
+  logic [WIDTH:0] next;
+
+`ifdef SYNTHESIS
+
+  // Half 0 feeds a carry of 0 in, half 1 + i holds bit i and half WIDTH + 1
+  // the carry out. A data half adds A to B when D is high and to C when D is
+  // low, and its generate term is A.
+  localparam int CELLS = (WIDTH + 3) / 2;
+  localparam logic [15:0] DATA_INIT = 16'h665A;
+  localparam logic [15:0] FEED_INIT = 16'h000A;
+
+  logic [2*CELLS-1:0] half_a, half_b, half_c, half_d, half_sum;
+  logic [CELLS:0]     chain;
+
+  assign chain[0] = 1'b0;
+
+  for (genvar half = 0; half < 2 * CELLS; half++) begin : halves
+    if (half == 0) begin : feed
+      assign half_a[half] = 1'b0;
+      assign half_b[half] = 1'b0;
+      assign half_c[half] = 1'b1;
+      assign half_d[half] = 1'b1;
+    end else if (half <= WIDTH) begin : data
+      assign half_a[half] = total[half-1];
+      assign half_b[half] = half <= ADDEND ? addend[(half-1) % ADDEND] : 1'b0;
+      assign half_c[half] = inverted_limit[half-1];
+      assign half_d[half] = add;
+      assign next[half-1] = half_sum[half];
+    end else begin : top
+      assign half_a[half] = 1'b0;
+      assign half_b[half] = 1'b0;
+      assign half_c[half] = 1'b0;
+      assign half_d[half] = 1'b0;
+      if (half == WIDTH + 1) begin : carry
+        assign next[WIDTH] = half_sum[half];
+      end
+    end
+  end
+
+  for (genvar index = 0; index < CELLS; index++) begin : cells
+    CCU2C #(
+      .INIT0     (index == 0 ? FEED_INIT : DATA_INIT),
+      .INIT1     (DATA_INIT),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) carry_cell (
+      .CIN  (chain[index]),
+      .A0   (half_a[2*index]),   .B0 (half_b[2*index]),   .C0 (half_c[2*index]),   .D0 (half_d[2*index]),
+      .A1   (half_a[2*index+1]), .B1 (half_b[2*index+1]), .C1 (half_c[2*index+1]), .D1 (half_d[2*index+1]),
+      .S0   (half_sum[2*index]),
+      .S1   (half_sum[2*index+1]),
+      .COUT (chain[index+1])
+    );
+  end
+
+`else
+
+  assign next = {1'b0, total[WIDTH-1:0]} + (add ? (WIDTH+1)'(addend) : {1'b0, inverted_limit});
+
+`endif
+
+  always_ff @(posedge clk)
+    if (clear)
+      total <= '0;
+    else if (add || compare)
+      total <= next;
 
 endmodule

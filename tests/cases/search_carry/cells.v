@@ -1,0 +1,14 @@
+// ============================================================================
+// cells.v : LUT models under the installed CCU2C model
+// ============================================================================
+module LUT4 (input A, B, C, D, output Z);
+  parameter [15:0] INIT = 16'h0000;
+  assign Z = INIT[{D, C, B, A}];
+endmodule
+
+module LUT2 (input A, B, output Z);
+  parameter [3:0] INIT = 4'h0;
+  assign Z = INIT[{B, A}];
+endmodule
+
+`include "ccu2c_sim.vh"

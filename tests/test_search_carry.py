@@ -1,0 +1,78 @@
+# ============================================================================
+# test_search_carry.py : hand-built carry chains of the search unit
+# ============================================================================
+
+import re
+import shutil
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+SOURCE = ROOT / "rtl" / "search" / "threshold_scan.sv"
+CASES = ROOT / "tests" / "cases" / "search_carry"
+BANNER = "// " + "=" * 76 + "\n// limit_accumulator"
+
+
+def cell_library():
+    result = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
+    if result.returncode != 0:
+        pytest.fail("yosys-config is not installed")
+    folder = Path(result.stdout.strip()) / "lattice"
+    if not (folder / "ccu2c_sim.vh").exists():
+        pytest.fail(f"{folder / 'ccu2c_sim.vh'} is missing")
+    return folder
+
+
+def accumulator_source():
+    text = SOURCE.read_text()
+    start = text.find(BANNER)
+    if start < 0:
+        pytest.fail(f"no limit_accumulator in {SOURCE}")
+    return text[start:]
+
+
+def simulate(folder, gate_text, model_text, addend):
+    if shutil.which("iverilog") is None:
+        pytest.fail("iverilog is not installed")
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "gate.sv").write_text(gate_text)
+    (folder / "model.sv").write_text(model_text)
+    image = folder / "bench.vvp"
+    build = subprocess.run(["iverilog", "-g2012", f"-I{cell_library()}", "-s", "bench",
+                            f"-Pbench.ADDEND={addend}", "-o", str(image),
+                            str(CASES / "bench.sv"), str(folder / "gate.sv"), str(folder / "model.sv"),
+                            str(CASES / "cells.v")], capture_output=True, text=True)
+    if build.returncode != 0:
+        pytest.fail(f"iverilog failed:\n{build.stderr[-3000:]}")
+    run = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=300)
+    match = re.search(r"checks (\d+) errors (\d+)", run.stdout)
+    if match is None:
+        pytest.fail(f"the bench printed no result:\n{run.stdout[-2000:]}")
+    return int(match.group(1)), int(match.group(2))
+
+
+def variants(text):
+    # the carry cells are the SYNTHESIS branch, the model the other one
+    gate = "`define SYNTHESIS\n" + text.replace("module limit_accumulator", "module gate_accumulator") \
+           + "`undef SYNTHESIS\n"
+    model = text.replace("module limit_accumulator", "module model_accumulator")
+    return gate, model
+
+
+@pytest.mark.parametrize("addend", [19, 16])
+def test_carry_cells_match_the_model(tmp_path, addend):
+    gate, model = variants(accumulator_source())
+    checks, errors = simulate(tmp_path, gate, model, addend)
+    assert checks == 40000
+    assert errors == 0
+
+
+def test_carry_bench_catches_a_wrong_cell(tmp_path):
+    text = accumulator_source()
+    assert "16'h665A" in text
+    gate, model = variants(text)
+    checks, errors = simulate(tmp_path, gate.replace("16'h665A", "16'h665E"), model, 19)
+    assert checks == 40000
+    assert errors > 0
