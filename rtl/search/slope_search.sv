@@ -369,6 +369,14 @@ module slope_search #(
       threshold_table[layer] <= test_threshold;
 
   assign threshold_write   = state == SIZE_DECIDE && purpose == PURPOSE_COMMIT;
+
+  // t(l-1) is 16,383 before the first layer, which the flip-flops' set
+  // gives, so previous has test_threshold as its only data input
+  always_ff @(posedge clk)
+    if (state == FRAME_START || (state == WALK_SECOND && stream_layer == 4'd0))
+      previous <= 14'd16383;
+    else if (threshold_write || state == WALK_SECOND)
+      previous <= test_threshold;
   assign threshold_address = state == WALK_START ? stream_layer - 4'd1 : stream_layer;
 
   // The budget input stays valid while its layer is searched, so the first
@@ -602,7 +610,6 @@ module slope_search #(
         FRAME_START: begin
           raise_floor     <= token_floor_high;
           layer           <= 4'd0;
-          previous        <= 14'd16383;
           committed_bytes <= 27'd0;
           state           <= LAYER_START;
         end
@@ -762,7 +769,6 @@ module slope_search #(
               layer_threshold <= test_threshold;
               layer_scans     <= scans;
               layer_sizings   <= sizings;
-              previous        <= test_threshold;
               committed_bytes <= committed_bytes + body_bytes[26:0];
               if ({1'b0, layer} == layers - 5'd1) begin
                 state <= FRAME_END;
@@ -816,13 +822,12 @@ module slope_search #(
             state           <= WALK_START;
           end
         // t(l-1) passes through test_threshold, so that previous loads
-        // from test_threshold alone
+        // from test_threshold alone (see its block)
         WALK_START: begin
           test_threshold <= threshold_table[threshold_address];
           state          <= WALK_SECOND;
         end
         WALK_SECOND: begin
-          previous       <= stream_layer == 4'd0 ? 14'd16383 : test_threshold;
           test_threshold <= threshold_table[threshold_address];
           state          <= WALK_GO;
         end
