@@ -514,6 +514,37 @@ module slope_search #(
     write_data_r <= write_data;
   end
 
+  // The pool count clears through the flip-flops' reset, at the start of a
+  // compaction, which counts the kept entries again, and after the stream
+  // pass. A token is never taken while a compaction writes.
+  always_ff @(posedge clk)
+    if (reset || state == COMPACT_START || (state == STREAM && stream_done))
+      stored <= '0;
+    else if (write_entry)
+      stored <= stored + 1'b1;
+
+  // Block counts of the pool fill. The open block is walked last in a
+  // compaction, so its count ends in open_count. last_block holds all ones
+  // until the first block end of a frame.
+  always_ff @(posedge clk) begin
+    if (reset || (take_token && token_kind == TOKEN_BLOCK) || (state == STREAM && stream_done))
+      open_count <= 6'd0;
+    else if (moved && row_last)
+      open_count <= kept_next;
+    else if (take_token && token_store)
+      open_count <= open_count + 6'd1;
+
+    if (reset || (state == STREAM && stream_done))
+      last_block <= 11'h7FF;
+    else if (take_token && token_kind == TOKEN_BLOCK)
+      last_block <= token_block;
+
+    if (state == COMPACT_START || (moved && row_last))
+      compact_kept <= 6'd0;
+    else if (moved)
+      compact_kept <= kept_next;
+  end
+
   // ==================================================================
   // Main sequence
   // ==================================================================
@@ -522,28 +553,12 @@ module slope_search #(
     frame_done  <= 1'b0;
     if (reset) begin
       state        <= BUILD;
-      stored       <= '0;
-      open_count   <= 6'd0;
-      last_block   <= 11'h7FF;
       raise_floor  <= 9'd0;
       lossy_raises <= 16'd0;
       compactions  <= 8'd0;
       raise_mode   <= 1'b0;
       layer        <= 4'd0;
     end else begin
-      // compaction writer
-      // The open block is walked last, so its count ends in open_count.
-      if (moved) begin
-        if (moved_keep)
-          stored <= stored + 1'b1;
-        if (row_last) begin
-          compact_kept  <= 6'd0;
-          open_count    <= kept_next;
-        end else begin
-          compact_kept <= kept_next;
-        end
-      end
-
       case (state)
         // ------------------------------------------------------------
         // Pool fill
@@ -551,22 +566,8 @@ module slope_search #(
         BUILD: begin
           if (token_valid && build_settled && token_stalls)
             state <= RAISE_SETUP;
-          if (take_token) begin
-            case (token_kind)
-              TOKEN_ENTRY:
-                if (token_store) begin
-                  stored     <= stored + 1'b1;
-                  open_count <= open_count + 6'd1;
-                end
-              TOKEN_BLOCK: begin
-                open_count  <= 6'd0;
-                last_block  <= token_block;
-              end
-              TOKEN_FRAME:
-                state <= FRAME_START;
-              default: ;
-            endcase
-          end
+          if (take_token && token_kind == TOKEN_FRAME)
+            state <= FRAME_START;
         end
 
         // ------------------------------------------------------------
@@ -582,8 +583,6 @@ module slope_search #(
           state         <= KARY_SETUP;
         end
         COMPACT_START: begin
-          stored        <= '0;
-          compact_kept  <= 6'd0;
           state         <= COMPACT_WAIT;
         end
         COMPACT_WAIT:
@@ -808,9 +807,6 @@ module slope_search #(
         end
         STREAM:
           if (stream_done) begin
-            stored      <= '0;
-            open_count  <= 6'd0;
-            last_block  <= 11'h7FF;
             raise_floor <= 9'd0;
             state       <= RESUME;
           end else if (walk_valid) begin
