@@ -298,14 +298,18 @@ module slope_search #(
   // ==================================================================
   // The answer lies in (search_low, search_high]. Candidates are
   // low + max(1, k*width >> 2), and every scan keeps the highest failing and
-  // the lowest fitting candidate.
+  // the lowest fitting candidate. The count scans of a raise search bins b
+  // held as the codes 64 b, so that their bounds and candidates are codes
+  // as well, the upper bound 256 being 16,384.
   logic signed [14:0] search_low;
-  logic [13:0]        search_high;
-  logic [12:0]        search_quarter;
+  logic [14:0]        search_high;
+  logic [12:0]        search_step;
   logic               search_done;
   logic [8:0]         raise_base;
   logic               raise_found;
   logic [13:0]        candidate [0:2];
+  logic [13:0]        first_candidate, middle_candidate, upper_candidate;
+  logic [16:0]        upper_sum;
   logic [2:0]         fits;
   logic               target_high;
   logic [3:0]         wait_count;
@@ -317,28 +321,64 @@ module slope_search #(
   // masked in every lane. A scan compares with c(1), c(3) and c(2) in that
   // order, so that every leaf mask of a lane depends on four signals. A walk
   // compares with t, t(l-1) and t, and a compaction with 0 inclusive, which
-  // every entry passes. A raise candidate b counts the entries of bin b and
-  // above, code >= 64 b, except that b = 0 counts the codes above 0. The
-  // thresholds are held inverted for the lane compares.
+  // every entry passes. A raise candidate 64 b counts the entries of bin b
+  // and above, code >= 64 b, except that b = 0 counts the codes above 0.
+  // The thresholds are held inverted for the lane compares, and they are the
+  // only copy of the candidates. A walk reloads them, a bisection walk with
+  // its own c(2).
+  assign candidate[0] = ~scan_thresholds[0 +: 14];
+  assign candidate[1] = ~scan_thresholds[28 +: 14];
+  assign candidate[2] = ~scan_thresholds[14 +: 14];
+
+  assign first_candidate  = 14'(search_low + 15'(search_step));
+  assign middle_candidate = 14'((search_low + 15'(search_high)) >> 1);
+
+  // c(3) = (c(2) + high) / 2 from the inverted c(2): bits 16:1 of
+  // 2 high - (2 ~c(2) + 1) are c(2) + high - 16,384
+  assign upper_sum       = {1'b0, search_high, 1'b0} - {2'b00, scan_thresholds[28 +: 14], 1'b1};
+  assign upper_candidate = {~upper_sum[15], upper_sum[14:2]};
+
+  // The low six bits of a raise candidate are 0, which their set gives.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      logic [13:0] value;
-      value = candidate[k == 1 ? 2 : k == 2 ? 1 : 0];
-      if (compacting) begin
-        scan_thresholds[k*14 +: 14] <= 14'h3FFF;
-        scan_inclusive[k]           <= 1'b1;
-      end else if (walk_flag) begin
-        scan_thresholds[k*14 +: 14] <= ~((k == 1) ? previous : test_threshold);
-        scan_inclusive[k]           <= 1'b0;
-      end else if (raise_mode) begin
-        scan_thresholds[k*14 +: 14] <= ~{value[7:0], 6'd0};
-        scan_inclusive[k]           <= value[7:0] != 8'd0;
-      end else begin
-        scan_thresholds[k*14 +: 14] <= ~value;
-        scan_inclusive[k]           <= 1'b0;
-      end
+    if (compacting || raise_mode)
+      for (int k = 0; k < 3; k++)
+        scan_thresholds[k*14 +: 6] <= 6'h3F;
+    else if (walk_flag) begin
+      scan_thresholds[0 +: 6]  <= ~test_threshold[5:0];
+      scan_thresholds[14 +: 6] <= ~previous[5:0];
+      scan_thresholds[28 +: 6] <= ~test_threshold[5:0];
+    end else begin
+      if (state == KARY_STEP)
+        scan_thresholds[0 +: 6] <= ~first_candidate[5:0];
+      if (state == KARY_CANDIDATE)
+        scan_thresholds[14 +: 6] <= ~upper_candidate[5:0];
+      if (state == KARY_STEP || state == BISECT)
+        scan_thresholds[28 +: 6] <= ~middle_candidate[5:0];
     end
+
+    if (compacting)
+      for (int k = 0; k < 3; k++)
+        scan_thresholds[k*14+6 +: 8] <= 8'hFF;
+    else if (walk_flag) begin
+      scan_thresholds[6 +: 8]  <= ~test_threshold[13:6];
+      scan_thresholds[20 +: 8] <= ~previous[13:6];
+      scan_thresholds[34 +: 8] <= ~test_threshold[13:6];
+    end else begin
+      if (state == KARY_STEP)
+        scan_thresholds[6 +: 8] <= ~first_candidate[13:6];
+      if (state == KARY_CANDIDATE)
+        scan_thresholds[20 +: 8] <= ~upper_candidate[13:6];
+      if (state == KARY_STEP || state == BISECT)
+        scan_thresholds[34 +: 8] <= ~middle_candidate[13:6];
+    end
+
   end
+
+  // A raise threshold's carry input follows it a clock later, which is
+  // still four clocks before the first row reaches the compares.
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++)
+      scan_inclusive[k] <= compacting || (raise_mode && scan_thresholds[k*14+6 +: 8] != 8'hFF);
 
   assign scan_clear = state == KARY_CANDIDATE;
 
@@ -346,12 +386,11 @@ module slope_search #(
   // Layer control
   // ==================================================================
   logic [3:0]         layer;
-  logic [14:0]        below_lowest;
   logic               target_negative;
   logic [26:0]        committed_bytes;
   logic [1:0]         searches;
   logic [1:0]         purpose;
-  logic [13:0]        failed;
+  logic [14:0]        failed;
   logic               failed_valid;
   logic               fits_budget;
   logic [31:0]        header;
@@ -577,8 +616,8 @@ module slope_search #(
         RAISE_SETUP: begin
           raise_mode    <= 1'b1;
           raise_base    <= token_floor_high;
-          search_low    <= 15'($signed({6'd0, token_floor_high})) - 15'sd1;
-          search_high   <= 14'd256;
+          search_low    <= $signed({token_floor_high, 6'd0}) - 15'sd64;
+          search_high   <= 15'd16384;
           search_target_inverted <= ~(33'(CAPACITY) - 33'(CAPACITY / 4));
           state         <= KARY_SETUP;
         end
@@ -616,43 +655,44 @@ module slope_search #(
         // ------------------------------------------------------------
         // K-ary search over (search_low, search_high]
         // ------------------------------------------------------------
-        // the interval is never empty, so a width below 2 is 1
+        // The interval is never empty, so a width below 2 is 1. The step of
+        // c(1) is max(1, width / 4), and 64 max(1, width / 256) in a raise.
         KARY_SETUP: begin
           logic [14:0] width;
-          width          = {1'b0, search_high} - 15'(search_low);
-          search_quarter <= width[14:2];
-          search_done    <= width < 15'd2;
-          raise_found    <= search_high[8:0] != raise_base;
-          state          <= KARY_STEP;
+          width = search_high - 15'(search_low);
+          if (raise_mode) begin
+            search_step <= {width[14:9], width[8] || width[14:9] == 6'd0, 6'd0};
+            search_done <= width < 15'd128;
+          end else begin
+            search_step <= {width[14:3], width[2] || width[14:3] == 12'd0};
+            search_done <= width < 15'd2;
+          end
+          raise_found <= search_high[14:6] != raise_base;
+          state       <= KARY_STEP;
         end
         KARY_STEP: begin
           if (search_done) begin
             if (raise_mode) begin
               raise_mode    <= 1'b0;
-              compact_floor <= search_high[8:0];
+              compact_floor <= search_high[14:6];
               if (raise_found) begin
-                raise_floor  <= search_high[8:0];
+                raise_floor  <= search_high[14:6];
                 lossy_raises <= lossy_raises + 16'd1;
               end
               state <= COMPACT_START;
             end else begin
-              test_threshold <= search_high;
+              test_threshold <= search_high[13:0];
               purpose        <= PURPOSE_SEARCH;
               state          <= SIZE_REQUEST;
             end
           end else begin
-            // every candidate is a code from 0 to 16,383
-            candidate[0] <= 14'(search_low + 15'({search_quarter[12:1], search_quarter[0] || search_quarter[12:1] == 12'd0}));
-            candidate[1] <= 14'((search_low + 15'(search_high)) >> 1);
-            state        <= KARY_CANDIDATE;
+            state <= KARY_CANDIDATE;
           end
         end
         // low + 3 width / 4 taken as the middle of c(2) and high, one clock
         // later, which its threshold still meets before the first row
-        KARY_CANDIDATE: begin
-          candidate[2] <= 14'((15'(candidate[1]) + 15'(search_high)) >> 1);
-          state        <= SCAN_RUN;
-        end
+        KARY_CANDIDATE:
+          state <= SCAN_RUN;
         SCAN_RUN:
           if (!walk_busy) begin
             wait_count <= 4'd0;
@@ -669,7 +709,7 @@ module slope_search #(
         PICK_SELECT: begin
           for (int k = 2; k >= 0; k--)
             if (fits[k])
-              search_high <= candidate[k];
+              search_high <= {1'b0, candidate[k]};
           for (int k = 0; k < 3; k++)
             if (!fits[k])
               search_low <= $signed({1'b0, candidate[k]});
@@ -695,16 +735,13 @@ module slope_search #(
             failed_valid    <= 1'b0;
             scans           <= 8'd0;
             sizings         <= 5'd0;
-            below_lowest    <= (raise_floor == 9'd0) ? 15'h7FFF : {1'b0, raise_floor[7:0] - 8'd1, 6'h3E};
+            failed          <= (raise_floor == 9'd0) ? 15'h7FFF : {1'b0, raise_floor[7:0] - 8'd1, 6'h3E};
             state           <= SEARCH_START;
           end
         end
         SEARCH_START: begin
-          if (failed_valid)
-            search_low <= $signed({1'b0, failed});
-          else
-            search_low <= $signed(below_lowest);
-          search_high   <= previous;
+          search_low    <= $signed(failed);
+          search_high   <= {1'b0, previous};
           search_target_inverted <= {1'b1, target_inverted} - 33'(committed_bytes);
           searches      <= searches + 2'd1;
           state         <= KARY_SETUP;
@@ -738,26 +775,26 @@ module slope_search #(
             PURPOSE_SEARCH:
               if (fits_budget) begin
                 if (failed_valid) begin
-                  search_low <= $signed({1'b0, failed});
+                  search_low <= $signed(failed);
                   state      <= BISECT;
                 end else begin
                   purpose <= PURPOSE_COMMIT;
                   state   <= SIZE_REQUEST;
                 end
               end else begin
-                failed       <= test_threshold;
+                failed       <= {1'b0, test_threshold};
                 failed_valid <= 1'b1;
                 if (searches != 2'd3) begin
                   state <= SEARCH_START;
                 end else begin
-                  search_low  <= $signed({1'b0, search_high});
-                  search_high <= previous;
+                  search_low  <= $signed(search_high);
+                  search_high <= {1'b0, previous};
                   state       <= BISECT;
                 end
               end
             PURPOSE_BISECT: begin
               if (fits_budget)
-                search_high <= candidate[1];
+                search_high <= {1'b0, candidate[1]};
               else
                 search_low <= $signed({1'b0, candidate[1]});
               state <= BISECT;
@@ -781,16 +818,14 @@ module slope_search #(
         // The bisection keeps its bounds in search_low and search_high and
         // takes its middle from the adder of c(1). The middle stays at the
         // low bound exactly when high - low < 2.
-        BISECT: begin
-          candidate[1] <= 14'((search_low + 15'(search_high)) >> 1);
-          state        <= BISECT_STEP;
-        end
+        BISECT:
+          state <= BISECT_STEP;
         BISECT_STEP: begin
           if (candidate[1] != search_low[13:0]) begin
             test_threshold <= candidate[1];
             purpose        <= PURPOSE_BISECT;
           end else begin
-            test_threshold <= search_high;
+            test_threshold <= search_high[13:0];
             purpose        <= PURPOSE_COMMIT;
           end
           state <= SIZE_REQUEST;
