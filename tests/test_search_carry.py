@@ -12,7 +12,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 SOURCE = ROOT / "rtl" / "search" / "threshold_scan.sv"
 CASES = ROOT / "tests" / "cases" / "search_carry"
-BANNER = "// " + "=" * 76 + "\n// limit_accumulator"
+BANNER = "// " + "=" * 76 + "\n// select_adder"
 
 
 def cell_library():
@@ -29,11 +29,11 @@ def accumulator_source():
     text = SOURCE.read_text()
     start = text.find(BANNER)
     if start < 0:
-        pytest.fail(f"no limit_accumulator in {SOURCE}")
+        pytest.fail(f"no select_adder in {SOURCE}")
     return text[start:]
 
 
-def simulate(folder, gate_text, model_text, addend):
+def simulate(folder, gate_text, model_text, width, addend):
     if shutil.which("iverilog") is None:
         pytest.fail("iverilog is not installed")
     folder.mkdir(parents=True, exist_ok=True)
@@ -41,7 +41,7 @@ def simulate(folder, gate_text, model_text, addend):
     (folder / "model.sv").write_text(model_text)
     image = folder / "bench.vvp"
     build = subprocess.run(["iverilog", "-g2012", f"-I{cell_library()}", "-s", "bench",
-                            f"-Pbench.ADDEND={addend}", "-o", str(image),
+                            f"-Pbench.WIDTH={width}", f"-Pbench.ADDEND={addend}", "-o", str(image),
                             str(CASES / "bench.sv"), str(folder / "gate.sv"), str(folder / "model.sv"),
                             str(CASES / "cells.v")], capture_output=True, text=True)
     if build.returncode != 0:
@@ -55,16 +55,18 @@ def simulate(folder, gate_text, model_text, addend):
 
 def variants(text):
     # the carry cells are the SYNTHESIS branch, the model the other one
-    gate = "`define SYNTHESIS\n" + text.replace("module limit_accumulator", "module gate_accumulator") \
-           + "`undef SYNTHESIS\n"
-    model = text.replace("module limit_accumulator", "module model_accumulator")
-    return gate, model
+    def named(prefix):
+        return (text.replace("module limit_accumulator", f"module {prefix}_accumulator")
+                    .replace("select_adder", f"{prefix}_select_adder"))
+    return "`define SYNTHESIS\n" + named("gate") + "`undef SYNTHESIS\n", named("model")
 
 
-@pytest.mark.parametrize("addend", [19, 16])
-def test_carry_cells_match_the_model(tmp_path, addend):
+# the widths of the search unit's chains: the sums, the walk total, the row
+# word and the window start
+@pytest.mark.parametrize("width,addend", [(27, 19), (27, 16), (16, 16), (14, 14), (6, 6)])
+def test_carry_cells_match_the_model(tmp_path, width, addend):
     gate, model = variants(accumulator_source())
-    checks, errors = simulate(tmp_path, gate, model, addend)
+    checks, errors = simulate(tmp_path, gate, model, width, addend)
     assert checks == 40000
     assert errors == 0
 
@@ -73,6 +75,6 @@ def test_carry_bench_catches_a_wrong_cell(tmp_path):
     text = accumulator_source()
     assert "16'h665A" in text
     gate, model = variants(text)
-    checks, errors = simulate(tmp_path, gate.replace("16'h665A", "16'h665E"), model, 19)
+    checks, errors = simulate(tmp_path, gate.replace("16'h665A", "16'h665E"), model, 27, 19)
     assert checks == 40000
     assert errors > 0

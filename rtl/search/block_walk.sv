@@ -167,6 +167,14 @@ module block_walk #(
                                      current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(4 * LANES));
   assign head_short   = one_entry ? queue[queue_read] <= 6'd1 : queue[queue_read] <= 6'(2 * LANES);
   assign block_next   = current_block + 11'd1;
+
+  // the next window's first entry, window_count chosen inside the chain
+  logic [INDEX_BITS:0] first_next;
+
+  select_adder #(.WIDTH(INDEX_BITS)) first_sum (
+    .a(current_first), .b(current_left[INDEX_BITS-1:0]), .c(window_size[INDEX_BITS-1:0]),
+    .select(window_last), .sum(first_next));
+
   assign issue        = walk_state == WALK_ISSUE && !reserved[OUTPUT_LOG2];
   assign advance      = issue && window_last && !scanning && !one_entry;
   assign busy         = walk_state != WALK_IDLE || begin_walk;
@@ -204,7 +212,7 @@ module block_walk #(
           end
         WALK_ISSUE:
           if (issue) begin
-            current_first <= current_first + INDEX_BITS'(window_count);
+            current_first <= first_next[INDEX_BITS-1:0];
             if (window_last) begin
               current_block <= block_next;
               block_final   <= block_next == final_block;

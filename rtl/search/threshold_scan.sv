@@ -203,9 +203,20 @@ module threshold_scan #(
     assign over[k] = total[27];
   end
 
+  // A compaction takes its length from tree 0 and its passes from bits 5:0
+  // of tree 2 alone.
+  logic [16:0] bytes_total;
+  logic [6:0]  passes_total;
+
+  select_adder #(.WIDTH(16)) bytes_sum (
+    .a(tree_out[0][15:0]), .b(16'd0), .c(tree_out[1][15:0]), .select(compact), .sum(bytes_total));
+
+  select_adder #(.WIDTH(6)) passes_sum (
+    .a(tree_out[2][5:0]), .b(6'd0), .c(tree_out[2][13:8]), .select(compact), .sum(passes_total));
+
   always_ff @(posedge clk) begin
-    row_bytes  <= compact ? tree_out[0][15:0] : tree_out[0][15:0] + tree_out[1][15:0];
-    row_passes <= tree_out[2][5:0] + (compact ? 6'd0 : tree_out[2][13:8]);
+    row_bytes  <= bytes_total[15:0];
+    row_passes <= passes_total[5:0];
     row_code   <= {tree_out[1][3:0], tree_out[2][15:6]};
     row_keep   <= !below_floor({tree_out[1][3:0], tree_out[2][15:12]}, floor);
   end
@@ -213,28 +224,21 @@ module threshold_scan #(
 endmodule
 
 // ============================================================================
-// limit_accumulator : accumulator with a compare step on its chain
+// select_adder : a plus b or c, the choice inside the carry chain
 // ============================================================================
 
-// A compare step adds the inverted limit instead of the addend, so the top
-// bit turns 1 exactly when the total was above the limit, and the compare
-// needs no chain of its own. Synthesis builds the chain from CCU2C, because
-// only then does the choice between addend and limit sit in the carry cells'
-// own LUTs. The total must stay below 2^WIDTH.
-module limit_accumulator #(
-  parameter int WIDTH  = 27,
-  parameter int ADDEND = 19
+// sum = a + (select ? b : c), the carry out in the top bit. Synthesis builds
+// the chain from CCU2C, because only then does the choice sit in the carry
+// cells' own LUTs instead of a LUT a bit in front of the chain.
+module select_adder #(
+  parameter int WIDTH = 16
 ) (
-  input  logic              clk,
-  input  logic              clear,
-  input  logic              add,
-  input  logic              compare,
-  input  logic [ADDEND-1:0] addend,
-  input  logic [WIDTH-1:0]  inverted_limit,
-  output logic [WIDTH:0]    total
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  input  logic             select,
+  output logic [WIDTH:0]   sum
 );
-
-  logic [WIDTH:0] next;
 
 `ifdef SYNTHESIS
 
@@ -257,18 +261,18 @@ module limit_accumulator #(
       assign half_c[half] = 1'b1;
       assign half_d[half] = 1'b1;
     end else if (half <= WIDTH) begin : data
-      assign half_a[half] = total[half-1];
-      assign half_b[half] = half <= ADDEND ? addend[(half-1) % ADDEND] : 1'b0;
-      assign half_c[half] = inverted_limit[half-1];
-      assign half_d[half] = add;
-      assign next[half-1] = half_sum[half];
+      assign half_a[half] = a[half-1];
+      assign half_b[half] = b[half-1];
+      assign half_c[half] = c[half-1];
+      assign half_d[half] = select;
+      assign sum[half-1]  = half_sum[half];
     end else begin : top
       assign half_a[half] = 1'b0;
       assign half_b[half] = 1'b0;
       assign half_c[half] = 1'b0;
       assign half_d[half] = 1'b0;
       if (half == WIDTH + 1) begin : carry
-        assign next[WIDTH] = half_sum[half];
+        assign sum[WIDTH] = half_sum[half];
       end
     end
   end
@@ -291,9 +295,36 @@ module limit_accumulator #(
 
 `else
 
-  assign next = {1'b0, total[WIDTH-1:0]} + (add ? (WIDTH+1)'(addend) : {1'b0, inverted_limit});
+  assign sum = {1'b0, a} + {1'b0, select ? b : c};
 
 `endif
+
+endmodule
+
+// ============================================================================
+// limit_accumulator : accumulator with a compare step on its chain
+// ============================================================================
+
+// A compare step adds the inverted limit instead of the addend, so the top
+// bit turns 1 exactly when the total was above the limit, and the compare
+// needs no chain of its own. The total must stay below 2^WIDTH.
+module limit_accumulator #(
+  parameter int WIDTH  = 27,
+  parameter int ADDEND = 19
+) (
+  input  logic              clk,
+  input  logic              clear,
+  input  logic              add,
+  input  logic              compare,
+  input  logic [ADDEND-1:0] addend,
+  input  logic [WIDTH-1:0]  inverted_limit,
+  output logic [WIDTH:0]    total
+);
+
+  logic [WIDTH:0] next;
+
+  select_adder #(.WIDTH(WIDTH)) chain (
+    .a(total[WIDTH-1:0]), .b(WIDTH'(addend)), .c(inverted_limit), .select(add), .sum(next));
 
   always_ff @(posedge clk)
     if (clear)

@@ -2,22 +2,23 @@
 // bench.sv : carry-cell accumulator against its behavioural form
 // ============================================================================
 module bench #(
+  parameter int WIDTH  = 27,
   parameter int ADDEND = 19
 );
 
   logic              clk = 1'b0;
   logic              clear, add, compare;
   logic [ADDEND-1:0] addend;
-  logic [26:0]       limit;
-  logic [27:0]       gate_total, model_total;
+  logic [WIDTH-1:0]  limit;
+  logic [WIDTH:0]    gate_total, model_total;
   int                checks = 0;
   int                errors = 0;
 
-  gate_accumulator #(.WIDTH(27), .ADDEND(ADDEND)) gate (
+  gate_accumulator #(.WIDTH(WIDTH), .ADDEND(ADDEND)) gate (
     .clk(clk), .clear(clear), .add(add), .compare(compare),
     .addend(addend), .inverted_limit(limit), .total(gate_total));
 
-  model_accumulator #(.WIDTH(27), .ADDEND(ADDEND)) model (
+  model_accumulator #(.WIDTH(WIDTH), .ADDEND(ADDEND)) model (
     .clk(clk), .clear(clear), .add(add), .compare(compare),
     .addend(addend), .inverted_limit(limit), .total(model_total));
 
@@ -38,7 +39,7 @@ module bench #(
       add     = $urandom_range(0, 1) == 1;
       compare = !add && $urandom_range(0, 3) == 0;
       addend  = ADDEND'($urandom);
-      limit   = 27'($urandom);
+      limit   = WIDTH'($urandom);
       #1 clk = 1'b1;
       #1 clk = 1'b0;
       checks++;
