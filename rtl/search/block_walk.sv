@@ -99,6 +99,13 @@ module block_walk #(
   logic        fetch;
 
   assign count_address = fetch_block;
+
+  // a walk's first block, or the next block to fetch
+  logic [11:0] fetch_next;
+
+  select_adder #(.WIDTH(11)) fetch_sum (
+    .a(11'd0), .b(begin_block), .c(fetch_block), .select(begin_walk), .carry(!begin_walk),
+    .sum(fetch_next));
   assign fetch = fetching && {1'b0, queue_count} + {2'd0, fetch1} + {2'd0, fetch2} < 4'd4;
 
   always_ff @(posedge clk) begin
@@ -109,18 +116,16 @@ module block_walk #(
     count_data2 <= count_data;
     if (fetch2)
       queue[queue_write] <= count_data2;
+    if (begin_walk || fetch)
+      fetch_block <= fetch_next[10:0];
     if (reset || begin_walk) begin
       fetching    <= begin_walk && !reset && !begin_scan && !empty;
-      fetch_block <= begin_block;
       queue_read  <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
     end else begin
-      if (fetch) begin
-        fetch_block <= fetch_block + 11'd1;
-        if (fetch_block == final_block)
-          fetching <= 1'b0;
-      end
+      if (fetch && fetch_block == final_block)
+        fetching <= 1'b0;
       if (fetch2)
         queue_write <= queue_write + 2'd1;
       if (queue_pop)
@@ -166,14 +171,21 @@ module block_walk #(
                          scanning  ? current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(2 * LANES) :
                                      current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(4 * LANES));
   assign head_short   = one_entry ? queue[queue_read] <= 6'd1 : queue[queue_read] <= 6'(2 * LANES);
-  assign block_next   = current_block + 11'd1;
+  // a walk's first block, or the block after the current one
+  logic [11:0] block_sum;
+
+  select_adder #(.WIDTH(11)) block_step (
+    .a(11'd0), .b(begin_block), .c(current_block), .select(walk_state == WALK_IDLE),
+    .carry(walk_state != WALK_IDLE), .sum(block_sum));
+
+  assign block_next   = block_sum[10:0];
 
   // the next window's first entry, window_count chosen inside the chain
   logic [INDEX_BITS:0] first_next;
 
   select_adder #(.WIDTH(INDEX_BITS)) first_sum (
     .a(current_first), .b(current_left[INDEX_BITS-1:0]), .c(window_size[INDEX_BITS-1:0]),
-    .select(window_last), .sum(first_next));
+    .select(window_last), .carry(1'b0), .sum(first_next));
 
   assign issue        = walk_state == WALK_ISSUE && !reserved[OUTPUT_LOG2];
   assign advance      = issue && window_last && !scanning && !one_entry;
@@ -193,7 +205,7 @@ module block_walk #(
             scanning      <= begin_scan;
             one_entry     <= begin_single;
             wide          <= !begin_scan && !begin_single;
-            current_block <= begin_block;
+            current_block <= block_next;
             block_final   <= begin_scan || last_block == begin_block;
             current_first <= begin_entry;
             current_left  <= scan_count;
@@ -267,11 +279,21 @@ module block_walk #(
   assign full   = lane_count[LANE_BITS+1:LANE_BITS] != 2'd0;
   assign leading = ~({LANES{1'b1}} << offset);
 
+  // row + 1 + wide for port B, and row + wide or the write address for
+  // port A
+  logic [ADDRESS_BITS:0] base_next_sum, base_a_sum;
+
+  select_adder #(.WIDTH(ADDRESS_BITS)) next_row_sum (
+    .a(row), .b(ADDRESS_BITS'(1)), .c('0), .select(wide), .carry(1'b1), .sum(base_next_sum));
+
+  select_adder #(.WIDTH(ADDRESS_BITS)) port_a_row (
+    .a('0), .b(row), .c(write_address), .select(reading_a), .carry(reading_a && wide), .sum(base_a_sum));
+
   always_ff @(posedge clk) begin
     issue1    <= issue && !reset;
     base      <= row;
-    base_next <= row + ADDRESS_BITS'(wide) + 1'b1;
-    base_a    <= reading_a ? row + ADDRESS_BITS'(wide) : write_address;
+    base_next <= base_next_sum[ADDRESS_BITS-1:0];
+    base_a    <= base_a_sum[ADDRESS_BITS-1:0];
     for (int lane = 0; lane < LANES; lane++) begin
       logic below, first_place, second_place;
       below        = turned[LANES + lane];
@@ -379,6 +401,13 @@ module block_walk #(
   logic reached, passed;
   logic at_low, at_high;
 
+  // a walk's first block, or the next block index
+  logic [11:0] index_next;
+
+  select_adder #(.WIDTH(11)) index_step (
+    .a(11'd0), .b(begin_block), .c(next_index), .select(begin_walk), .carry(!begin_walk),
+    .sum(index_next));
+
   assign at_low    = next_index == range_low;
   assign at_high   = next_index == range_high;
   assign row_block = next_index;
@@ -390,10 +419,8 @@ module block_walk #(
       block_valid <= 1'b1;
     else if (block_ready)
       block_valid <= 1'b0;
-    if (begin_walk)
-      next_index <= begin_block;
-    else if (output_take || (row_tag && row_last && one_entry))
-      next_index <= next_index + 11'd1;
+    if (begin_walk || output_take || (row_tag && row_last && one_entry))
+      next_index <= index_next[10:0];
     if (begin_walk) begin
       reached <= 1'b0;
       passed  <= 1'b0;

@@ -209,10 +209,12 @@ module threshold_scan #(
   logic [6:0]  passes_total;
 
   select_adder #(.WIDTH(16)) bytes_sum (
-    .a(tree_out[0][15:0]), .b(16'd0), .c(tree_out[1][15:0]), .select(compact), .sum(bytes_total));
+    .a(tree_out[0][15:0]), .b(16'd0), .c(tree_out[1][15:0]), .select(compact), .carry(1'b0),
+    .sum(bytes_total));
 
   select_adder #(.WIDTH(6)) passes_sum (
-    .a(tree_out[2][5:0]), .b(6'd0), .c(tree_out[2][13:8]), .select(compact), .sum(passes_total));
+    .a(tree_out[2][5:0]), .b(6'd0), .c(tree_out[2][13:8]), .select(compact), .carry(1'b0),
+    .sum(passes_total));
 
   always_ff @(posedge clk) begin
     row_bytes  <= bytes_total[15:0];
@@ -227,9 +229,10 @@ endmodule
 // select_adder : a plus b or c, the choice inside the carry chain
 // ============================================================================
 
-// sum = a + (select ? b : c), the carry out in the top bit. Synthesis builds
-// the chain from CCU2C, because only then does the choice sit in the carry
-// cells' own LUTs instead of a LUT a bit in front of the chain.
+// sum = a + (select ? b : c) + carry, the carry out in the top bit.
+// Synthesis builds the chain from CCU2C, because only then does the choice
+// sit in the carry cells' own LUTs instead of a LUT a bit in front of the
+// chain. With a = 0 it is a multiplexer with an increment behind it.
 module select_adder #(
   parameter int WIDTH = 16
 ) (
@@ -237,12 +240,13 @@ module select_adder #(
   input  logic [WIDTH-1:0] b,
   input  logic [WIDTH-1:0] c,
   input  logic             select,
+  input  logic             carry,
   output logic [WIDTH:0]   sum
 );
 
 `ifdef SYNTHESIS
 
-  // Half 0 feeds a carry of 0 in, half 1 + i holds bit i and half WIDTH + 1
+  // Half 0 feeds the carry in, half 1 + i holds bit i and half WIDTH + 1
   // the carry out. A data half adds A to B when D is high and to C when D is
   // low, and its generate term is A.
   localparam int CELLS = (WIDTH + 3) / 2;
@@ -256,8 +260,8 @@ module select_adder #(
 
   for (genvar half = 0; half < 2 * CELLS; half++) begin : halves
     if (half == 0) begin : feed
-      assign half_a[half] = 1'b0;
-      assign half_b[half] = 1'b0;
+      assign half_a[half] = carry;
+      assign half_b[half] = carry;
       assign half_c[half] = 1'b1;
       assign half_d[half] = 1'b1;
     end else if (half <= WIDTH) begin : data
@@ -295,7 +299,7 @@ module select_adder #(
 
 `else
 
-  assign sum = {1'b0, a} + {1'b0, select ? b : c};
+  assign sum = {1'b0, a} + {1'b0, select ? b : c} + (WIDTH+1)'(carry);
 
 `endif
 
@@ -324,7 +328,8 @@ module limit_accumulator #(
   logic [WIDTH:0] next;
 
   select_adder #(.WIDTH(WIDTH)) chain (
-    .a(total[WIDTH-1:0]), .b(WIDTH'(addend)), .c(inverted_limit), .select(add), .sum(next));
+    .a(total[WIDTH-1:0]), .b(WIDTH'(addend)), .c(inverted_limit), .select(add), .carry(1'b0),
+    .sum(next));
 
   always_ff @(posedge clk)
     if (clear)
