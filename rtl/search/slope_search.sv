@@ -330,8 +330,14 @@ module slope_search #(
   assign candidate[1] = ~scan_thresholds[28 +: 14];
   assign candidate[2] = ~scan_thresholds[14 +: 14];
 
+  // high - low while the width is taken, low + high otherwise
+  logic [15:0] bounds_sum;
+
+  add_subtract #(.WIDTH(15)) bounds (
+    .a(search_high), .b(search_low), .subtract(state == KARY_SETUP), .sum(bounds_sum));
+
   assign first_candidate  = 14'(search_low + 15'(search_step));
-  assign middle_candidate = 14'((search_low + 15'(search_high)) >> 1);
+  assign middle_candidate = bounds_sum[14:1];
 
   // c(3) = (c(2) + high) / 2 from the inverted c(2): bits 16:1 of
   // 2 high - (2 ~c(2) + 1) are c(2) + high - 16,384
@@ -659,7 +665,7 @@ module slope_search #(
         // c(1) is max(1, width / 4), and 64 max(1, width / 256) in a raise.
         KARY_SETUP: begin
           logic [14:0] width;
-          width = search_high - 15'(search_low);
+          width = bounds_sum[14:0];
           if (raise_mode) begin
             search_step <= {width[14:9], width[8] || width[14:9] == 6'd0, 6'd0};
             search_done <= width < 15'd128;

@@ -306,6 +306,83 @@ module select_adder #(
 endmodule
 
 // ============================================================================
+// add_subtract : a plus or minus b on one carry chain
+// ============================================================================
+
+// sum = a + b, or a - b when subtract is set, the carry out in the top bit.
+// The choice is the carry input and an input of every carry cell's LUT, so
+// one chain serves both.
+module add_subtract #(
+  parameter int WIDTH = 15
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic             subtract,
+  output logic [WIDTH:0]   sum
+);
+
+`ifdef SYNTHESIS
+
+  // Half 0 feeds subtract in as the carry, half 1 + i holds bit i and half
+  // WIDTH + 1 the carry out. A data half has D high and adds A to B, or to
+  // ~B when C is high, and its generate term is A.
+  localparam int CELLS = (WIDTH + 3) / 2;
+  localparam logic [15:0] DATA_INIT = 16'h96AA;
+  localparam logic [15:0] FEED_INIT = 16'h000A;
+
+  logic [2*CELLS-1:0] half_a, half_b, half_c, half_d, half_sum;
+  logic [CELLS:0]     chain;
+
+  assign chain[0] = 1'b0;
+
+  for (genvar half = 0; half < 2 * CELLS; half++) begin : halves
+    if (half == 0) begin : feed
+      assign half_a[half] = subtract;
+      assign half_b[half] = subtract;
+      assign half_c[half] = 1'b1;
+      assign half_d[half] = 1'b1;
+    end else if (half <= WIDTH) begin : data
+      assign half_a[half] = a[half-1];
+      assign half_b[half] = b[half-1];
+      assign half_c[half] = subtract;
+      assign half_d[half] = 1'b1;
+      assign sum[half-1]  = half_sum[half];
+    end else begin : top
+      assign half_a[half] = 1'b0;
+      assign half_b[half] = 1'b0;
+      assign half_c[half] = 1'b0;
+      assign half_d[half] = 1'b1;
+      if (half == WIDTH + 1) begin : carry
+        assign sum[WIDTH] = half_sum[half];
+      end
+    end
+  end
+
+  for (genvar index = 0; index < CELLS; index++) begin : cells
+    CCU2C #(
+      .INIT0     (index == 0 ? FEED_INIT : DATA_INIT),
+      .INIT1     (DATA_INIT),
+      .INJECT1_0 ("NO"),
+      .INJECT1_1 ("NO")
+    ) carry_cell (
+      .CIN  (chain[index]),
+      .A0   (half_a[2*index]),   .B0 (half_b[2*index]),   .C0 (half_c[2*index]),   .D0 (half_d[2*index]),
+      .A1   (half_a[2*index+1]), .B1 (half_b[2*index+1]), .C1 (half_c[2*index+1]), .D1 (half_d[2*index+1]),
+      .S0   (half_sum[2*index]),
+      .S1   (half_sum[2*index+1]),
+      .COUT (chain[index+1])
+    );
+  end
+
+`else
+
+  assign sum = {1'b0, a} + {1'b0, subtract ? ~b : b} + (WIDTH+1)'(subtract);
+
+`endif
+
+endmodule
+
+// ============================================================================
 // limit_accumulator : accumulator with a compare step on its chain
 // ============================================================================
 
