@@ -101,7 +101,9 @@ module block_walk #(
   assign count_address = fetch_block;
 
   // a walk's first block, or the next block to fetch
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] fetch_next;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   select_adder #(.WIDTH(11)) fetch_sum (
     .a(11'd0), .b(begin_block), .c(fetch_block), .select(begin_walk), .carry(!begin_walk),
@@ -172,7 +174,9 @@ module block_walk #(
                                      current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(4 * LANES));
   assign head_short   = one_entry ? queue[queue_read] <= 6'd1 : queue[queue_read] <= 6'(2 * LANES);
   // a walk's first block, or the block after the current one
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] block_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   select_adder #(.WIDTH(11)) block_step (
     .a(11'd0), .b(begin_block), .c(current_block), .select(walk_state == WALK_IDLE),
@@ -181,7 +185,9 @@ module block_walk #(
   assign block_next   = block_sum[10:0];
 
   // the next window's first entry, window_count chosen inside the chain
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [INDEX_BITS:0] first_next;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   select_adder #(.WIDTH(INDEX_BITS)) first_sum (
     .a(current_first), .b(current_left[INDEX_BITS-1:0]), .c(window_size[INDEX_BITS-1:0]),
@@ -281,7 +287,9 @@ module block_walk #(
 
   // row + 1 + wide for port B, and row + wide or the write address for
   // port A
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ADDRESS_BITS:0] base_next_sum, base_a_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   select_adder #(.WIDTH(ADDRESS_BITS)) next_row_sum (
     .a(row), .b(ADDRESS_BITS'(1)), .c('0), .select(wide), .carry(1'b1), .sum(base_next_sum));
@@ -402,7 +410,9 @@ module block_walk #(
   logic at_low, at_high;
 
   // a walk's first block, or the next block index
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] index_next;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   select_adder #(.WIDTH(11)) index_step (
     .a(11'd0), .b(begin_block), .c(next_index), .select(begin_walk), .carry(!begin_walk),

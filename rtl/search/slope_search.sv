@@ -151,13 +151,8 @@ module slope_search #(
   logic                  pool_full;
   logic [5:0]            open_count;
   logic [10:0]           last_block;
-  logic [10:0]           open_block;
   logic [8:0]            raise_floor;
   logic [8:0]            compact_floor;
-
-  // last_block holds all ones until the first block end of a frame, so the
-  // open block is then block 0
-  assign open_block = last_block + 11'd1;
 
   // An accepted token waits in a register and is taken in a BUILD clock. A
   // kept entry that meets a full pool stays in the register until room is
@@ -309,7 +304,9 @@ module slope_search #(
   logic               raise_found;
   logic [13:0]        candidate [0:2];
   logic [13:0]        first_candidate, middle_candidate, upper_candidate;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [16:0]        upper_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]         fits;
   logic               target_high;
   logic [3:0]         wait_count;
@@ -331,7 +328,9 @@ module slope_search #(
   assign candidate[2] = ~scan_thresholds[14 +: 14];
 
   // high - low while the width is taken, low + high otherwise
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] bounds_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   add_subtract #(.WIDTH(15)) bounds (
     .a(search_high), .b(search_low), .subtract(state == KARY_SETUP), .sum(bounds_sum));
@@ -400,7 +399,9 @@ module slope_search #(
   logic               failed_valid;
   logic               fits_budget;
   logic [31:0]        header;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0]        budget_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]         scans;
   logic [4:0]         sizings;
   logic [3:0]         stream_layer;
@@ -462,11 +463,19 @@ module slope_search #(
   assign walk_start_block = state == WALK_GO ? walk_from_block : 11'd0;
   assign walk_start_entry = state == WALK_GO ? walk_from_entry : '0;
 
-  // registered: the walk reads it when it starts. A compaction walk ends
-  // with the open block.
+  // Registered, the walk reads it when it starts. A compaction walk ends
+  // with the open block, last_block + 1, which is block 0 while last_block
+  // holds all ones before the first block end of a frame.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] final_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(11)) final_step (
+    .a(11'd0), .b(walk_high), .c(last_block), .select(walking), .carry(compacting), .sum(final_sum));
+
   always_ff @(posedge clk) begin
-    walk_final <= walking ? walk_high : compacting ? open_block : last_block;
-    walk_empty <= !walking && !compacting && open_block == 11'd0;
+    walk_final <= final_sum[10:0];
+    walk_empty <= !walking && !compacting && last_block == 11'h7FF;
   end
 
   // A walk starts at the first block of the last walk when that is not
@@ -504,7 +513,18 @@ module slope_search #(
 
   assign moved      = compact_flag && row_tag;
   assign moved_keep = row_entry && row_keep;
-  assign kept_next  = compact_kept + {5'd0, moved_keep};
+
+  // The kept count of the block being compacted and the count of the open
+  // block while the pool fills take one chain, which a compaction moves to.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] count_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(6)) count_step (
+    .a(6'd0), .b(compact_kept), .c(open_count), .select(moved), .carry(!moved || moved_keep),
+    .sum(count_sum));
+
+  assign kept_next = count_sum[5:0];
 
 `ifndef SYNTHESIS
   // Port B of a lane must never read the word port A writes in the same
@@ -532,6 +552,15 @@ module slope_search #(
   logic [INDEX_BITS-2:0] write_index;
   logic                  write_entry;
 
+  // the open block's count before a compaction, a block end's otherwise
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] count_block;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(11)) count_address (
+    .a(11'd0), .b(last_block), .c(token_block), .select(state == COMPACT_START),
+    .carry(state == COMPACT_START), .sum(count_block));
+
   always_comb begin
     write_index = stored[INDEX_BITS-2:0];
     write_entry = compact_flag ? moved && moved_keep : take_token && token_store;
@@ -540,7 +569,7 @@ module slope_search #(
     write_address       = write_index[INDEX_BITS-2:LANE_BITS];
     write_data          = compact_flag ? {row_code, row_bytes, row_passes} : token_data;
     count_write         = (take_token && token_kind == TOKEN_BLOCK) || state == COMPACT_START;
-    count_write_address = state == COMPACT_START ? open_block : token_block;
+    count_write_address = count_block[10:0];
     count_write_data    = open_count;
 
     if (moved && row_last) begin
@@ -577,7 +606,7 @@ module slope_search #(
     else if (moved && row_last)
       open_count <= kept_next;
     else if (take_token && token_store)
-      open_count <= open_count + 6'd1;
+      open_count <= count_sum[5:0];
 
     if (reset || (state == STREAM && stream_done))
       last_block <= 11'h7FF;
@@ -750,7 +779,10 @@ module slope_search #(
           search_high   <= {1'b0, previous};
           search_target_inverted <= {1'b1, target_inverted} - 33'(committed_bytes);
           searches      <= searches + 2'd1;
-          state         <= KARY_SETUP;
+          if (searches == 2'd3)
+            state <= BISECT;
+          else
+            state <= KARY_SETUP;
         end
 
         SIZE_REQUEST:
@@ -790,13 +822,7 @@ module slope_search #(
               end else begin
                 failed       <= {1'b0, test_threshold};
                 failed_valid <= 1'b1;
-                if (searches != 2'd3) begin
-                  state <= SEARCH_START;
-                end else begin
-                  search_low  <= $signed(search_high);
-                  search_high <= {1'b0, previous};
-                  state       <= BISECT;
-                end
+                state        <= SEARCH_START;
               end
             PURPOSE_BISECT: begin
               if (fits_budget)

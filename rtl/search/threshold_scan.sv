@@ -194,7 +194,9 @@ module threshold_scan #(
   // sum, and bit 27 then tells that the candidate's bytes exceed the target.
   // A walk window lies in one block, so its byte sum fits 16 bits.
   for (genvar k = 0; k < TREES; k++) begin : sum
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [27:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     limit_accumulator #(.WIDTH(27), .ADDEND(16 + LEVELS)) accumulator (
       .clk(clk), .clear(clear), .add(row_delay[LEVELS-1]), .compare(compare),
@@ -205,8 +207,10 @@ module threshold_scan #(
 
   // A compaction takes its length from tree 0 and its passes from bits 5:0
   // of tree 2 alone.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [16:0] bytes_total;
   logic [6:0]  passes_total;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   select_adder #(.WIDTH(16)) bytes_sum (
     .a(tree_out[0][15:0]), .b(16'd0), .c(tree_out[1][15:0]), .select(compact), .carry(1'b0),
