@@ -109,14 +109,16 @@ module threshold_scan #(
         fields[lane*16 +: 6]    <= 6'd1;
       end else begin
         length_b[lane*16 +: 16] <= bytes_b;
-        fields[lane*16+14 +: 2] <= compact ? code_b[9:8] : bytes_b[15:14];
         fields[lane*16+8 +: 6]  <= walk ? passes_a : compact ? code_b[7:2] : bytes_b[13:8];
         fields[lane*16 +: 6]    <= walk || compact ? passes_b : bytes_b[5:0];
       end
-      if (count_entries || walk)
-        fields[lane*16+6 +: 2] <= 2'd0;
-      else
-        fields[lane*16+6 +: 2] <= compact ? code_b[1:0] : bytes_b[7:6];
+      if (count_entries || walk) begin
+        fields[lane*16+14 +: 2] <= 2'd0;
+        fields[lane*16+6 +: 2]  <= 2'd0;
+      end else begin
+        fields[lane*16+14 +: 2] <= compact ? code_b[9:8] : bytes_b[15:14];
+        fields[lane*16+6 +: 2]  <= compact ? code_b[1:0] : bytes_b[7:6];
+      end
 
       if (count_entries)
         length_a[lane*16 +: 4] <= 4'd1;
@@ -135,8 +137,10 @@ module threshold_scan #(
   // Each leaf is cleared through the flip-flop reset, so a mask costs no
   // LUT. The pass fields of tree 2 (bits 5:0 for port B, 13:8 for port A)
   // never carry into each other, because a window holds entries of one
-  // block and a block has at most 46 passes. In a walk bits 7:6 are cleared
-  // and bits 15:14 take port B length bits, which reach no result.
+  // block and a block has at most 46 passes. In a walk bits 7:6 and 15:14
+  // are cleared. Port B of a lane below the window offset reads a row that
+  // may hold no entry, and its length bits in the high half would make a
+  // simulator's sum of tree 2 unknown.
   logic [LANES*16-1:0] leaf0, leaf1, leaf2;
 
   // Outside a walk port A's valid flags equal port B's. A compaction runs
