@@ -98,7 +98,7 @@ not yet built, with its reason. Each figure names the run that made it.
    * - 11
      - Allocation cycles near their bounds
      - Section 6.12 is counted with the RTL's costs. The worst-case search takes
-       1,528,642 cycles, and the pool is free 33.1 ms after the last record when four
+       1,528,658 cycles, and the pool is free 33.1 ms after the last record when four
        channels with a full pool make room together, 0.2 ms before the next frame is
        complete. Hull building, with 53,325 strict-fall merge steps at 15 clocks, takes
        at most 17.5 cycles a record against one record every 19.2 cycles of the shared

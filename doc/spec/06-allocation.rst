@@ -358,11 +358,13 @@ Stage                                         Count                            C
 Scans                                         16 x 3 x 7 = 336, x 2,061        692,496
 Sizing passes                                 16 x 17 = 272, x 2,901           789,072
 Commits                                       16 x 2,901                       46,416
-Search starts, bisection steps, layer starts  16 x (3 x 3 + 14 x 2 + 4) + 2    658
-Search and Tier-2 sizing                                                       1,528,642
+Search starts, bisection steps, layer starts  16 x (3 x 3 + 14 x 2 + 5) + 2    674
+Search and Tier-2 sizing                                                       1,528,658
 ============================================  ===============================  =========
 
-The model's cost table (section 6.11) gives 1,522,176 cycles for the same frame.
+Every layer is counted with a third failing search, whose bisection begins with
+a step of 3 clocks (section 6.14.5). The model's cost table (section 6.11) gives
+1,522,176 cycles for the same frame.
 It counts 2 x 1,185 + 16 + 496 = 2,882 cycles a sizing pass, 19 fewer than the
 RTL, and a scan one clock shorter.
 
@@ -398,7 +400,7 @@ up to 275,420 cycles (2.75 ms). The allocation time is therefore
 
 .. code-block:: text
 
-   T(alloc) = T(reads) + T(room) + 1,528,642 / f(alloc)
+   T(alloc) = T(reads) + T(room) + 1,528,658 / f(alloc)
 
 with T(room) between 0 (no frame fills the pool) and 2.75 ms. Two limits bound
 it. The codestream must be sent within two frame periods (66.7 ms) of the last
@@ -421,8 +423,8 @@ Every case sends the codestream within 66.7 ms, and in every case the pool is
 free before the next frame is complete, so both limits are met. The tightest case
 is four channels with a full pool making room together, in which the pool is free
 33.1 ms after the last record, 0.2 ms before the next frame is complete. The
-search count is 6,466 cycles above the model's 1,522,176, for the longer sizing
-passes and scans and the 658 clocks of control that the model does not count.
+search count is 6,482 cycles above the model's 1,522,176, for the longer sizing
+passes and scans and the 674 clocks of control that the model does not count.
 
 The table below gives the worst case at 100 MHz for other lane and candidate
 counts, with the same per-stage costs scaled to N (scan ceil(16,384 / N) + 13,
@@ -432,10 +434,10 @@ without room made. At N = 16 no block costs more than 2 clocks in a sizing pass.
 ==  ==  =====  ==========  ===========  =========  ===========
 N   K   Scans  Scan        Sizing pass  Search     Pool free
 ==  ==  =====  ==========  ===========  =========  ===========
-8   1   14     2,061       2,901        2,221,138  37.3 ms
-8   3   7      2,061       2,901        1,528,642  30.4 ms
-8   7   5      2,061       2,901        1,330,786  28.4 ms
-16  3   7      1,037       2,405        1,041,730  25.5 ms
+8   1   14     2,061       2,901        2,221,154  37.3 ms
+8   3   7      2,061       2,901        1,528,658  30.4 ms
+8   7   5      2,061       2,901        1,330,802  28.4 ms
+16  3   7      1,037       2,405        1,041,746  25.5 ms
 ==  ==  =====  ==========  ===========  =========  ===========
 
 K = 1 misses the pool limit. K = 7 and N = 16 would leave more margin, each for

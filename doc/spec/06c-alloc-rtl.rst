@@ -205,13 +205,15 @@ is tested against are registers. The hull builder sends at most one entry every
 four clocks (section 6.14.1).
 
 Every read of the pool is a walk, which reads a window of consecutive entries a
-clock. Lane j reads the window's base row on port B when j is at or above the
-offset of the window's first entry, and the next row otherwise, so port B gives
-the window's first N places. In a sizing, commit or stream walk port A of lane j
-reads the row after that, which gives places N to 2N - 1, and in a scan it reads
-the same row as port B. A walk starts one clock after it is requested. The three
-kinds of walk are given in the table below, n(b) being the stored entries of
-block b.
+clock. Lane j holds the window places (j - o) mod N and N + (j - o) mod N, o being
+the offset of the window's first entry in its row. In a sizing, commit or stream
+walk port A of every lane reads the row after the base row. Port B of a lane at or
+above the offset reads the base row, and port B of a lane below it the row after
+port A's, so port A needs one address for all lanes and only port B an address a
+lane. A scan starts at entry 0 and reads N entries a clock, so its offset is always
+0 and port A reads the base row as port B. A walk starts one clock after it is
+requested. The three kinds of walk are given in the table below, n(b) being the
+stored entries of block b.
 
 ==========================  ======================================  ======  ===========================
 Walk                        Entries                                 Window  Clocks
@@ -263,16 +265,59 @@ valid flags follow port B's and its entry reaches all three trees.
 A scan therefore sums every stored entry above its candidate. The bytes above
 t(l-1), which are the body bytes of the committed layers, are added to the target
 when a search starts, so no lane compares with t(l-1) during a scan. The three
-27-bit accumulators are ready 9 clocks after the last row, are compared with the
-target in one clock, and the next bounds are chosen in one more. The width of the
-next interval takes one registered clock and c(1) and c(2) one more, in which the
-walk is requested. The middle c(2) is (low + high) / 2 and c(3) is (c(2) + high)
-/ 2, both rounded down, and c(3) equals low + 3 width / 4 rounded down whenever
-the width is 2 or more. It is formed a clock after c(2), and the thresholds are
-registered while the walk starts, so its threshold is set before the first row
-reaches the compares.
+27-bit accumulators are ready 9 clocks after the last row. In the next clock each
+adds the inverted target instead of a tree output, so that its bit 27 is set
+exactly when its candidate's bytes exceed the target, and the next bounds are
+chosen in one more clock. The targets are therefore held inverted. The width of
+the next interval takes one registered clock and c(1) and c(2) one more, in which
+the walk is requested. The middle c(2) is (low + high) / 2 and c(3) is (c(2) +
+high) / 2, both rounded down, and c(3) equals low + 3 width / 4 rounded down
+whenever the width is 2 or more. It is formed a clock after c(2), and its
+threshold is set before the first row reaches the compares. The inverted
+threshold registers are the only copy of the candidates. The next bounds, the
+bisection and c(3) read them back, and a sizing walk reloads them with t and
+t(l-1), which leaves c(2) in place for a bisection trial.
 A scan takes ceil(E / N) + 13 clocks for E stored entries, from one interval to
 the next.
+
+The count scans of a raise hold a bin b as the code 64 b, so their bounds,
+candidates and thresholds are codes like those of a body search. The raise
+interval starts at (64 F, 16,384], F + 1 being the floor of the entry that met the
+full pool, its step for c(1) is 64 max(1, width / 256), and it ends below a width
+of 128. The low six bits of a raise candidate are set to 0 through the reset of
+their flip-flops, and the carry input of a raise threshold, set for every
+candidate above 0, follows the threshold a clock later, four clocks before the
+first row reaches the compares.
+
+Several sums of the unit have a choice of operand. Yosys 0.69 places such a
+multiplexer in a LUT a bit in front of the carry chain, while the LUT of an ECP5
+carry cell has inputs to spare, so the unit builds these chains from CCU2C under
+``SYNTHESIS``. ``select_adder`` forms a + (s ? b : c) + carry with the choice in the
+carry cells, ``add_subtract`` forms a + b or a - b on one chain, and
+``limit_accumulator`` is a select_adder that adds its addend and, in one compare
+step, an inverted limit. With a = 0 a select_adder is a multiplexer with an
+increment behind it. Simulation uses the behavioural form of each, and
+tests/test_search_carry.py checks the carry cells against it. The chains are given
+in the table below.
+
+=======================  ==============  =============================================
+Chain                    Form            Use
+=======================  ==============  =============================================
+Three candidate sums     accumulator     tree outputs, then the inverted scan target
+Walk byte sum S(l, t)    accumulator     row bytes, then the inverted trial target
+Row word                 select_adder    tree 0 plus tree 1, or tree 0 alone in a
+                                         compaction, and the same for the passes
+Window start             select_adder    first entry plus the window size or the
+                                         entries left
+Walk rows                select_adder    row + 1 + wide for port B, row + wide or the
+                                         write address for port A
+Walk blocks              select_adder    first block or block + 1, for the count fetch,
+                                         the window and the block index
+Walk end, count address  select_adder    last block, open block or range end, and the
+                                         open block or a block end for the count table
+Block counts             select_adder    kept count of a compaction or open count + 1
+Interval                 add_subtract    high - low for the width, low + high for c(2)
+=======================  ==============  =============================================
 
 A walk window holds entries of one block, and a block has at most 46 passes and
 65,535 bytes. The window's bytes and passes of t < code <= t(l-1) are therefore
@@ -298,7 +343,13 @@ failing trial the target becomes budget(l) - H and the failing bound becomes the
 failing threshold. A layer takes at most three searches, a bisection when a
 repeat fits or the third search fails, and one commit pass. The bisection keeps
 its bounds in the registers of the search interval and takes its middle from the
-adder of c(2).
+chain of c(2). The failing bound holds the lowest bound of the layer until a
+trial fails, and a third failing search enters the bisection through the search
+start, which loads both bounds. The inverted target budget(l) - H - 1 is bits 32:1
+of 2 H - (2 budget(l) + 1), whose sign is clear exactly when H exceeds the budget,
+so no LUT inverts the budget. The walk's byte sum takes the inverted target of a
+trial in the clock after the target, except in a commit pass, which adds the sum
+to the committed bytes.
 
 6.14.4 Sizer interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -405,7 +456,8 @@ Scan                       ceil(E / 8) + 13
 Sizing or commit pass      6 to start, sum of max(1, ceil(n(b) / 16)), 10 to
                            the block port, the sizer's own clocks, 3 to
                            decide
-Bisection step             2 before its sizing pass
+Bisection step             2 before its sizing pass, 3 for the first after a
+                           third failing search
 Layer start                4
 =========================  ==================================================
 

@@ -13,7 +13,7 @@ Step                                                Worst case  Source
 Drain of the link FIFO into SDRAM                   0.1 ms      section 5.6
 Pass-entry reads of four aligned channels           11.1 ms     section 5.8, full-size run
 Room made in the pool by four channels together     2.75 ms     section 6.12
-Hull, search and header correction                  15.3 ms     section 6.12, 1,528,642
+Hull, search and header correction                  15.3 ms     section 6.12, 1,528,658
                                                                 cycles at 100 MHz
 Tier-2 packet streams of four aligned channels      3.9 ms      section 5.8, full-size run
 written to SDRAM

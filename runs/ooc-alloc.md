@@ -1,11 +1,188 @@
 # Out-of-context timing of the allocation units
 
 This record holds the out-of-context runs of the pool and search unit
-(`rtl/search`). Its first part is the LUT reduction of the unit, the second the
-16-entry sizing window and the third the area round before it. The fourth part is
-the first closure of the hull builder and the search unit. The earlier parts are
-kept as they were run. The hull builder's later runs are recorded in
-runs/ooc-hull.md.
+(`rtl/search`). Its first part is the structural area cut of the unit, the second
+the LUT reduction, the third the 16-entry sizing window and the fourth the area
+round before it. The fifth part is the first closure of the hull builder and the
+search unit. The earlier parts are kept as they were run. The hull builder's later
+runs are recorded in runs/ooc-hull.md.
+
+## Pool and search, structural area cut
+
+The unit keeps its eight lanes, its 32 lane compares, its three registered adder
+trees, the K-ary scan of three candidates and the 16-entry sizing window. The
+structure around them changed. One channel's unit, synthesised alone with the
+whole-design script, takes 2,760 LUT equivalents instead of 3,216, 456 fewer
+(14.2%), and 2,335 flip-flops instead of 2,402, with 33 EBR and no MULT18X18D as
+before. In the whole-design synthesis the four instances take 11,187 LUT
+equivalents instead of 12,746, 390 fewer a channel. Out of context the unit takes
+3,108 TRELLIS_COMB and 2,330 FF instead of 3,558 and 2,397, and it reaches
+133 MHz on grades 8 and 7 with seeds 1 and 2. The aim of 800 LUT equivalents a
+channel is missed by 344.
+
+### Commands
+
+The unit figures come from `flow/ooc/search_units.sh`, which runs the script of
+flow/synth.ys on one slope_search with its hierarchy kept and counts LUT4 + 2
+CCU2C + 2 TRELLIS_DPR16X4 a module, as tools/unit_resources.py does. The before
+figures are of commit 230af88, whose rtl/search is that of 4eaa6e7, and every
+step figure is of the step's commit. The out-of-context runs use
+`flow/ooc/alloc.sh`, which now reads rtl/hull/compare_unit.sv for its CCU2C
+interface. They were made on a copy of rtl/, flow/ and tools/ of commit 48b2e94
+in build/snap-final, and the before runs are the after runs of the LUT reduction
+below.
+
+```
+flow/ooc/search_units.sh build/search-units/<step>
+python3 tools/flow.py synth
+python3 tools/unit_resources.py build/flow/synth/units.txt
+cd build/snap-final && OOC_BUILD=$PWD/ooc bash flow/ooc/alloc.sh slope_search
+python3 -m pytest tests/test_rtl_search.py tests/test_rtl_alloc_channel.py tests/test_search_carry.py \
+    -m "not full" -q -p no:cacheprovider -n 4 --dist loadfile
+python3 -m pytest tests/test_rtl_search.py -m full -q -p no:cacheprovider
+python3 tools/flow.py lint
+```
+
+The unit figures are given in the table below, a carry chain counted with the
+module that instantiates it.
+
+| Module | LUT-eq before | LUT-eq after | FF before | FF after |
+| --- | --- | --- | --- | --- |
+| slope_search | 1,230 | 928 | 742 | 689 |
+| threshold_scan | 1,301 | 1,288 | 1,309 | 1,312 |
+| block_walk | 650 | 509 | 337 | 320 |
+| walk_fifo | 35 | 35 | 14 | 14 |
+| Total (1,526 / 1,196 LUT4, 833 / 770 CCU2C, 12 DPR16X4) | 3,216 | 2,760 | 2,402 | 2,335 |
+
+The whole-design figures of the four instances are given in the table below, the
+before figure being that of commit 4eaa6e7 and the after figures those of commit
+95659fb, from `python3 tools/flow.py synth` and tools/unit_resources.py. The
+unit gains less there than alone, 390 against 456 a channel, and the difference
+was not traced.
+
+| Build | LUT4 | CCU2C | DPR16X4 | LUT equivalent | FF | EBR | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before (4eaa6e7) | | | | 12,746 | | 132 | 0 |
+| after (95659fb) | 4,931 | 3,080 | 48 | 11,187 | 9,340 | 132 | 0 |
+
+The out-of-context results are given in the table below, Fmax in MHz. Yosys
+counts 2,670 LUT-eq (1,132 LUT4, 757 CCU2C, 12 TRELLIS_DPR16X4) against 3,096.
+
+| Build | TRELLIS_COMB | FF | EBR | MULT18 | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| before | 3,558 | 2,397 | 33 | 0 | 166.8 | 162.8 | 141.2 | 139.2 |
+| after | 3,108 | 2,330 | 33 | 0 | 156.4 | 169.8 | 138.3 | 145.9 |
+
+### Cause and fix
+
+The hierarchical synthesis gave 1,230 LUT equivalents to the control of
+slope_search, 1,301 to threshold_scan and 650 to block_walk. In the control the
+largest parts were three 27-bit compares of the candidate sums with the target
+(112), the threshold registers with their four sources (111), the lower bound
+with seven sources (109), the 33-bit compare of the trial bytes with the target
+(36) and the per-lane port A addresses of block_walk (77 and the registers behind
+them). The lane compares (544) and the adder trees (384) were left as they are,
+since the walk's 16 entries a clock need four compares a lane and the scan's
+three candidates three trees.
+
+Port A of every lane now reads the same row in a wide walk, the row after the base
+row, and port B of a lane below the offset reads the row after that. Each lane
+still holds two consecutive places of the window, so only the valid flags change,
+and port A's eight 11-bit multiplexers go. A scan always starts at entry 0, so its
+offset is 0 and both ports read the base row.
+
+Yosys places an operand multiplexer in a LUT a bit in front of a carry chain,
+while a carry cell's LUT has inputs to spare. The unit therefore builds its chains
+with a choice of operand from CCU2C: `select_adder` (a + (s ? b : c) + carry),
+`add_subtract` and `limit_accumulator`. The three candidate sums and the walk's
+byte sum add the inverted target in one compare step after their last row, and
+bit 27 of the sum then tells whether the bytes exceed the target, so the four
+compares go and the targets are held inverted. The inverted budget left,
+budget - H - 1, is taken as bits 32:1 of 2 H - (2 budget + 1), because H + ~budget
+cost a LUT a bit for the inversion. With a = 0 a select_adder is a multiplexer
+followed by an increment, which serves the walk's block, fetch and index
+counters, its port rows, the walk end and the count table address. The width and
+the middle of the search interval share an add_subtract, and the kept and open
+block counts a select_adder.
+
+The inverted thresholds are now the only copy of the candidates. A raise search
+holds its bins b as the codes 64 b, so its thresholds need no shift and its
+candidates are read back like the others, and the carry input of a raise
+threshold follows it a clock later. Registers with a constant load (previous,
+the pool count, the open block count, the last block and the kept count) moved
+into blocks of their own, where the constant becomes the set or reset of the
+flip-flops. The failing bound takes the layer's lowest bound, and a third failing
+search enters the bisection through SEARCH_START, one clock later, so the lower
+bound has five sources instead of seven.
+
+The steps are given in the table below, each a commit of this branch, with the
+unit figure of `flow/ooc/search_units.sh`.
+
+| Step | Commit | Change | LUT-eq |
+| --- | --- | --- | --- |
+| 0 | 230af88 | before | 3,216 |
+| 1 | b4d06db | one port A row for every lane | 3,125 |
+| 2 | 08c27ea | compares as a step of the sums' chains, inverted targets | 3,006 |
+| 3 | 82e53b8 | previous set through its flip-flops | 2,992 |
+| 4 | 0554f7d | pool count, open count and last block in blocks of their own | 2,944 |
+| 5 | 9016497 | thresholds as the candidates, raise candidates as codes | 2,905 |
+| 6 | 95dbfe9 | select_adder for the row word and the window start | 2,873 |
+| 7 | e546cdb | select_adder for the walk's blocks, index and rows | 2,833 |
+| 8 | 40515f8 | width and middle on one add_subtract | 2,818 |
+| 9 | 95659fb | block counts, walk end and count address chains, third failing search | 2,760 |
+| 10 | 48b2e94 | tree 2 bits 15:14 cleared in a walk | 2,760 |
+
+The only cycle count that changed is the first bisection step after a third
+failing search, 3 clocks instead of 2, which adds 16 clocks to the worst case of
+section 6.12 (1,528,658 instead of 1,528,642). The full frame of
+runs/alloc-cycles.md has no third failing search and was written again with the
+same figures.
+
+The worst paths of the grade-7 runs run from the scan target through a
+candidate's fit flag into the upper bound, which the compare step made a path of
+the target's high bits and the sums' bit 27. From the detailed report:
+
+```
+g7 s1 (138.3 MHz)  search_target_inverted_TRELLIS_FF_Q_4 -> search_high_TRELLIS_FF_Q_5
+                   15 steps, 2.06 ns logic, 5.17 ns routing
+g7 s2 (145.9 MHz)  search_target_inverted_TRELLIS_FF_Q_3 -> search_high_TRELLIS_FF_Q_8
+                   15 steps, 2.06 ns logic, 4.79 ns routing
+```
+
+### What failed or was not checked
+
+Six trials went back. Loading search_low and search_high in blocks of their own
+cost 5 LUT equivalents, search_high alone 12, the scan target in a block of its
+own 3, and letting the walk's last block follow its input while idle, so that one
+compare serves both block_final cases, 3. Routing the raise start and the third
+failing search through the failing bound moved the lower bound's multiplexer into
+that register and saved 2, with a clock more a raise. Dropping the unused carry
+out half of eight chains saved 16 more, but its grade-7 run with seed 1 reached
+132.6 MHz, on the unchanged path from the control state through the stream walk's
+range test and the block handshake into the walk's output count, so it went back
+as well.
+
+The aim of 800 LUT equivalents is missed. The lane compares and adder trees, about
+930 LUT equivalents, are what the walk and scan rates need, and the control that
+is left spreads over many registers of 20 to 80 LUT equivalents each. A register
+file in distributed RAM with one adder for the whole interval search was not
+tried.
+
+tests/test_search_carry.py checks every chain form against its behavioural
+model and was seen to fail with a wrong INIT. The unit's RTL tests run the
+behavioural form, so the carry cells of the synthesised netlist are covered only
+by that test, not by a gate-level run of the unit. The Icarus run of
+tests/test_rtl_alloc_channel.py (`-m full`) stopped completing from step 1 on and
+hit its 600 s limit, while the Verilator runs passed. Port B of a lane below the
+window offset now reads the row after port A's, which past the pool's last entry
+holds no word, and the length bits 15:14 of that word entered the high half of
+tree 2, whose mask is port A's. Icarus makes a whole sum unknown for one unknown
+bit, so the pass count of a block, the sizer's header and the trial target became
+unknown and the first layer never completed. The bits reach no result in the hardware or in
+Verilator. Step 10 clears them in a walk, and the Icarus run then passed in 64 s
+with the 23,467 cycles of commit 230af88. Only seeds 1 and
+2 were run, the ports are unconstrained, and the whole-design pack and place were
+not run.
 
 ## Pool and search, LUT reduction
 
