@@ -45,7 +45,9 @@ module block_walk #(
   input  logic [15:0]                           row_bytes,
   input  logic [5:0]                            row_passes,
 
-  output logic [26:0]                           body_bytes,
+  input  logic                                  compare,
+  input  logic [26:0]                           inverted_limit,
+  output logic [27:0]                           body_bytes,
 
   output logic                                  block_valid,
   input  logic                                  block_ready,
@@ -97,6 +99,15 @@ module block_walk #(
   logic        fetch;
 
   assign count_address = fetch_block;
+
+  // a walk's first block, or the next block to fetch
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] fetch_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(11)) fetch_sum (
+    .a(11'd0), .b(begin_block), .c(fetch_block), .select(begin_walk), .carry(!begin_walk),
+    .sum(fetch_next));
   assign fetch = fetching && {1'b0, queue_count} + {2'd0, fetch1} + {2'd0, fetch2} < 4'd4;
 
   always_ff @(posedge clk) begin
@@ -107,18 +118,16 @@ module block_walk #(
     count_data2 <= count_data;
     if (fetch2)
       queue[queue_write] <= count_data2;
+    if (begin_walk || fetch)
+      fetch_block <= fetch_next[10:0];
     if (reset || begin_walk) begin
       fetching    <= begin_walk && !reset && !begin_scan && !empty;
-      fetch_block <= begin_block;
       queue_read  <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
     end else begin
-      if (fetch) begin
-        fetch_block <= fetch_block + 11'd1;
-        if (fetch_block == final_block)
-          fetching <= 1'b0;
-      end
+      if (fetch && fetch_block == final_block)
+        fetching <= 1'b0;
       if (fetch2)
         queue_write <= queue_write + 2'd1;
       if (queue_pop)
@@ -164,7 +173,26 @@ module block_walk #(
                          scanning  ? current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(2 * LANES) :
                                      current_left[LANE_BITS+2:0] <= (LANE_BITS+3)'(4 * LANES));
   assign head_short   = one_entry ? queue[queue_read] <= 6'd1 : queue[queue_read] <= 6'(2 * LANES);
-  assign block_next   = current_block + 11'd1;
+  // a walk's first block, or the block after the current one
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] block_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(11)) block_step (
+    .a(11'd0), .b(begin_block), .c(current_block), .select(walk_state == WALK_IDLE),
+    .carry(walk_state != WALK_IDLE), .sum(block_sum));
+
+  assign block_next   = block_sum[10:0];
+
+  // the next window's first entry, window_count chosen inside the chain
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [INDEX_BITS:0] first_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(INDEX_BITS)) first_sum (
+    .a(current_first), .b(current_left[INDEX_BITS-1:0]), .c(window_size[INDEX_BITS-1:0]),
+    .select(window_last), .carry(1'b0), .sum(first_next));
+
   assign issue        = walk_state == WALK_ISSUE && !reserved[OUTPUT_LOG2];
   assign advance      = issue && window_last && !scanning && !one_entry;
   assign busy         = walk_state != WALK_IDLE || begin_walk;
@@ -183,7 +211,7 @@ module block_walk #(
             scanning      <= begin_scan;
             one_entry     <= begin_single;
             wide          <= !begin_scan && !begin_single;
-            current_block <= begin_block;
+            current_block <= block_next;
             block_final   <= begin_scan || last_block == begin_block;
             current_first <= begin_entry;
             current_left  <= scan_count;
@@ -202,7 +230,7 @@ module block_walk #(
           end
         WALK_ISSUE:
           if (issue) begin
-            current_first <= current_first + INDEX_BITS'(window_count);
+            current_first <= first_next[INDEX_BITS-1:0];
             if (window_last) begin
               current_block <= block_next;
               block_final   <= block_next == final_block;
@@ -227,14 +255,15 @@ module block_walk #(
   // Lane addresses
   // ------------------------------------------------------------------
   // Lane j holds the window entry at the base row when j is at or above the
-  // start offset, and at the next row otherwise. Port B reads that entry. In
-  // a wide window port A reads the lane's entry LANES places further, one row
-  // on, and in a scan the same entry as port B. Otherwise port A carries the
+  // start offset, and at the next row otherwise. In a wide window port A of
+  // every lane reads the row after the base row, and port B reads the base
+  // row at or above the offset and the row after port A's below it, so that
+  // only port B needs an address a lane. In a scan the offset is always 0 and
+  // port A reads the base row as port B. Otherwise port A carries the
   // registered write address of the pool, and its valid flags follow port
   // B's, so that a compaction entry reaches every tree.
-  logic [ADDRESS_BITS-1:0] base, base_next;
-  logic [ADDRESS_BITS-1:0] base_a, base_next_a;
-  logic [LANES-1:0]        next_row, next_row_a;
+  logic [ADDRESS_BITS-1:0] base, base_next, base_a;
+  logic [LANES-1:0]        next_row;
   logic [LANES-1:0]        valid1, valid1_a;
   logic                    issue1;
   logic                    reading_a;
@@ -256,26 +285,38 @@ module block_walk #(
   assign full   = lane_count[LANE_BITS+1:LANE_BITS] != 2'd0;
   assign leading = ~({LANES{1'b1}} << offset);
 
+  // row + 1 + wide for port B, and row + wide or the write address for
+  // port A
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ADDRESS_BITS:0] base_next_sum, base_a_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(ADDRESS_BITS)) next_row_sum (
+    .a(row), .b(ADDRESS_BITS'(1)), .c('0), .select(wide), .carry(1'b1), .sum(base_next_sum));
+
+  select_adder #(.WIDTH(ADDRESS_BITS)) port_a_row (
+    .a('0), .b(row), .c(write_address), .select(reading_a), .carry(reading_a && wide), .sum(base_a_sum));
+
   always_ff @(posedge clk) begin
-    issue1      <= issue && !reset;
-    base        <= row;
-    base_next   <= row + 1'b1;
-    base_a      <= reading_a ? row + ADDRESS_BITS'(wide) : write_address;
-    base_next_a <= row + ADDRESS_BITS'(wide) + 1'b1;
+    issue1    <= issue && !reset;
+    base      <= row;
+    base_next <= base_next_sum[ADDRESS_BITS-1:0];
+    base_a    <= base_a_sum[ADDRESS_BITS-1:0];
     for (int lane = 0; lane < LANES; lane++) begin
-      logic below;
-      below = turned[LANES + lane];
-      next_row[lane]   <= leading[lane];
-      next_row_a[lane] <= leading[lane] && reading_a;
-      valid1[lane]     <= full || below;
-      valid1_a[lane]   <= wide ? lane_count[LANE_BITS+1] || (lane_count[LANE_BITS] && below) : full || below;
+      logic below, first_place, second_place;
+      below        = turned[LANES + lane];
+      first_place  = full || below;
+      second_place = lane_count[LANE_BITS+1] || (lane_count[LANE_BITS] && below);
+      next_row[lane] <= leading[lane];
+      valid1[lane]   <= wide && leading[lane] ? second_place : first_place;
+      valid1_a[lane] <= wide && !leading[lane] ? second_place : first_place;
     end
   end
 
   always_comb
     for (int lane = 0; lane < LANES; lane++) begin
       address_b[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row[lane] ? base_next : base;
-      address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] = next_row_a[lane] ? base_next_a : base_a;
+      address_a[lane*ADDRESS_BITS +: ADDRESS_BITS] = base_a;
     end
 
   // the valid lanes follow the address by a clock and meet the lane words
@@ -328,11 +369,12 @@ module block_walk #(
       sum_bytes  <= total_bytes;
       sum_passes <= total_passes;
     end
-    if (begin_walk)
-      body_bytes <= 27'd0;
-    else if (row_mine)
-      body_bytes <= body_bytes + 27'(row_bytes);
   end
+
+  // a compare step sets bit 27 when the walk's bytes exceed the limit
+  limit_accumulator #(.WIDTH(27), .ADDEND(16)) body (
+    .clk(clk), .clear(begin_walk), .add(row_mine), .compare(compare),
+    .addend(row_bytes), .inverted_limit(inverted_limit), .total(body_bytes));
 
   // ------------------------------------------------------------------
   // Output FIFO towards the sizer
@@ -367,6 +409,15 @@ module block_walk #(
   logic reached, passed;
   logic at_low, at_high;
 
+  // a walk's first block, or the next block index
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] index_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(11)) index_step (
+    .a(11'd0), .b(begin_block), .c(next_index), .select(begin_walk), .carry(!begin_walk),
+    .sum(index_next));
+
   assign at_low    = next_index == range_low;
   assign at_high   = next_index == range_high;
   assign row_block = next_index;
@@ -378,10 +429,8 @@ module block_walk #(
       block_valid <= 1'b1;
     else if (block_ready)
       block_valid <= 1'b0;
-    if (begin_walk)
-      next_index <= begin_block;
-    else if (output_take || (row_tag && row_last && one_entry))
-      next_index <= next_index + 11'd1;
+    if (begin_walk || output_take || (row_tag && row_last && one_entry))
+      next_index <= index_next[10:0];
     if (begin_walk) begin
       reached <= 1'b0;
       passed  <= 1'b0;

@@ -80,17 +80,6 @@ module slope_search #(
     return difference[11];
   endfunction
 
-  function automatic logic borrow27(input logic [26:0] a, input logic [26:0] b);
-    logic [27:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[27];
-  endfunction
-
-  function automatic logic borrow33(input logic [32:0] a, input logic [32:0] b);
-    logic [33:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    return difference[33];
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   localparam logic [1:0] TOKEN_ENTRY = 2'd0;
@@ -162,13 +151,8 @@ module slope_search #(
   logic                  pool_full;
   logic [5:0]            open_count;
   logic [10:0]           last_block;
-  logic [10:0]           open_block;
   logic [8:0]            raise_floor;
   logic [8:0]            compact_floor;
-
-  // last_block holds all ones until the first block end of a frame, so the
-  // open block is then block 0
-  assign open_block = last_block + 11'd1;
 
   // An accepted token waits in a register and is taken in a BUILD clock. A
   // kept entry that meets a full pool stays in the register until room is
@@ -245,15 +229,18 @@ module slope_search #(
   logic [5:0]                    row_passes;
   logic [13:0]                   row_code;
   logic                          row_keep;
-  logic [26:0]                   body_bytes;
+  logic [27:0]                   body_bytes;
   logic                          walk_block_valid, walk_block_ready, walk_block_in_range;
   logic [10:0]                   walk_low, walk_high;
   logic [3*14-1:0]               scan_thresholds;
   logic [2:0]                    scan_inclusive;
-  logic [3*27-1:0]               sums;
+  logic [2:0]                    over;
   logic                          walk_flag, compact_flag;
   logic                          raise_mode;
   logic                          scan_clear;
+  logic                          body_compare;
+  logic [31:0]                   target_inverted;
+  logic [32:0]                   search_target_inverted;
 
   block_walk #(.LANES(LANES), .ADDRESS_BITS(ADDRESS_BITS), .LATENCY(ROW_LATENCY)) walk (
     .clk(clk), .reset(reset),
@@ -266,7 +253,7 @@ module slope_search #(
     .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
     .row_tag(row_tag), .row_last(row_last), .row_entry(row_entry), .row_block(walk_row_block),
     .row_bytes(row_bytes), .row_passes(row_passes),
-    .body_bytes(body_bytes),
+    .compare(body_compare), .inverted_limit(target_inverted[26:0]), .body_bytes(body_bytes),
     .block_valid(walk_block_valid), .block_ready(walk_block_ready),
     .block_index(size_block_index), .block_passes(size_block_passes),
     .block_bytes(size_block_bytes), .block_last(size_block_last),
@@ -277,8 +264,9 @@ module slope_search #(
     .read_data_a(read_data_a), .read_data_b(read_data_b),
     .lane_valid_a(lane_valid_a), .lane_valid_b(lane_valid_b), .lane_row(lane_row),
     .inverted_thresholds(scan_thresholds), .inclusive(scan_inclusive), .walk(walk_flag), .compact(compact_flag),
-    .count_entries(raise_mode), .clear(scan_clear), .floor(compact_floor),
-    .sums(sums), .row_bytes(row_bytes), .row_passes(row_passes), .row_code(row_code),
+    .count_entries(raise_mode), .clear(scan_clear), .compare(state == PICK_COMPARE),
+    .inverted_target(search_target_inverted[26:0]), .floor(compact_floor),
+    .over(over), .row_bytes(row_bytes), .row_passes(row_passes), .row_code(row_code),
     .row_keep(row_keep));
 
   logic walking, sizing, compacting;
@@ -305,16 +293,22 @@ module slope_search #(
   // ==================================================================
   // The answer lies in (search_low, search_high]. Candidates are
   // low + max(1, k*width >> 2), and every scan keeps the highest failing and
-  // the lowest fitting candidate.
+  // the lowest fitting candidate. The count scans of a raise search bins b
+  // held as the codes 64 b, so that their bounds and candidates are codes
+  // as well, the upper bound 256 being 16,384.
   logic signed [14:0] search_low;
-  logic [13:0]        search_high;
-  logic [12:0]        search_quarter;
+  logic [14:0]        search_high;
+  logic [12:0]        search_step;
   logic               search_done;
   logic [8:0]         raise_base;
   logic               raise_found;
   logic [13:0]        candidate [0:2];
+  logic [13:0]        first_candidate, middle_candidate, upper_candidate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]        upper_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]         fits;
-  logic [32:0]        search_target;
+  logic               target_high;
   logic [3:0]         wait_count;
   logic [13:0]        test_threshold;
   logic [13:0]        previous;
@@ -324,28 +318,72 @@ module slope_search #(
   // masked in every lane. A scan compares with c(1), c(3) and c(2) in that
   // order, so that every leaf mask of a lane depends on four signals. A walk
   // compares with t, t(l-1) and t, and a compaction with 0 inclusive, which
-  // every entry passes. A raise candidate b counts the entries of bin b and
-  // above, code >= 64 b, except that b = 0 counts the codes above 0. The
-  // thresholds are held inverted for the lane compares.
+  // every entry passes. A raise candidate 64 b counts the entries of bin b
+  // and above, code >= 64 b, except that b = 0 counts the codes above 0.
+  // The thresholds are held inverted for the lane compares, and they are the
+  // only copy of the candidates. A walk reloads them, a bisection walk with
+  // its own c(2).
+  assign candidate[0] = ~scan_thresholds[0 +: 14];
+  assign candidate[1] = ~scan_thresholds[28 +: 14];
+  assign candidate[2] = ~scan_thresholds[14 +: 14];
+
+  // high - low while the width is taken, low + high otherwise
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] bounds_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  add_subtract #(.WIDTH(15)) bounds (
+    .a(search_high), .b(search_low), .subtract(state == KARY_SETUP), .sum(bounds_sum));
+
+  assign first_candidate  = 14'(search_low + 15'(search_step));
+  assign middle_candidate = bounds_sum[14:1];
+
+  // c(3) = (c(2) + high) / 2 from the inverted c(2): bits 16:1 of
+  // 2 high - (2 ~c(2) + 1) are c(2) + high - 16,384
+  assign upper_sum       = {1'b0, search_high, 1'b0} - {2'b00, scan_thresholds[28 +: 14], 1'b1};
+  assign upper_candidate = {~upper_sum[15], upper_sum[14:2]};
+
+  // The low six bits of a raise candidate are 0, which their set gives.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      logic [13:0] value;
-      value = candidate[k == 1 ? 2 : k == 2 ? 1 : 0];
-      if (compacting) begin
-        scan_thresholds[k*14 +: 14] <= 14'h3FFF;
-        scan_inclusive[k]           <= 1'b1;
-      end else if (walk_flag) begin
-        scan_thresholds[k*14 +: 14] <= ~((k == 1) ? previous : test_threshold);
-        scan_inclusive[k]           <= 1'b0;
-      end else if (raise_mode) begin
-        scan_thresholds[k*14 +: 14] <= ~{value[7:0], 6'd0};
-        scan_inclusive[k]           <= value[7:0] != 8'd0;
-      end else begin
-        scan_thresholds[k*14 +: 14] <= ~value;
-        scan_inclusive[k]           <= 1'b0;
-      end
+    if (compacting || raise_mode)
+      for (int k = 0; k < 3; k++)
+        scan_thresholds[k*14 +: 6] <= 6'h3F;
+    else if (walk_flag) begin
+      scan_thresholds[0 +: 6]  <= ~test_threshold[5:0];
+      scan_thresholds[14 +: 6] <= ~previous[5:0];
+      scan_thresholds[28 +: 6] <= ~test_threshold[5:0];
+    end else begin
+      if (state == KARY_STEP)
+        scan_thresholds[0 +: 6] <= ~first_candidate[5:0];
+      if (state == KARY_CANDIDATE)
+        scan_thresholds[14 +: 6] <= ~upper_candidate[5:0];
+      if (state == KARY_STEP || state == BISECT)
+        scan_thresholds[28 +: 6] <= ~middle_candidate[5:0];
     end
+
+    if (compacting)
+      for (int k = 0; k < 3; k++)
+        scan_thresholds[k*14+6 +: 8] <= 8'hFF;
+    else if (walk_flag) begin
+      scan_thresholds[6 +: 8]  <= ~test_threshold[13:6];
+      scan_thresholds[20 +: 8] <= ~previous[13:6];
+      scan_thresholds[34 +: 8] <= ~test_threshold[13:6];
+    end else begin
+      if (state == KARY_STEP)
+        scan_thresholds[6 +: 8] <= ~first_candidate[13:6];
+      if (state == KARY_CANDIDATE)
+        scan_thresholds[20 +: 8] <= ~upper_candidate[13:6];
+      if (state == KARY_STEP || state == BISECT)
+        scan_thresholds[34 +: 8] <= ~middle_candidate[13:6];
+    end
+
   end
+
+  // A raise threshold's carry input follows it a clock later, which is
+  // still four clocks before the first row reaches the compares.
+  always_ff @(posedge clk)
+    for (int k = 0; k < 3; k++)
+      scan_inclusive[k] <= compacting || (raise_mode && scan_thresholds[k*14+6 +: 8] != 8'hFF);
 
   assign scan_clear = state == KARY_CANDIDATE;
 
@@ -353,17 +391,17 @@ module slope_search #(
   // Layer control
   // ==================================================================
   logic [3:0]         layer;
-  logic [14:0]        below_lowest;
-  logic [32:0]        target;           // budget left, 0 when negative
   logic               target_negative;
   logic [26:0]        committed_bytes;
   logic [1:0]         searches;
   logic [1:0]         purpose;
-  logic [13:0]        failed;
+  logic [14:0]        failed;
   logic               failed_valid;
   logic               fits_budget;
   logic [31:0]        header;
-  logic signed [33:0] budget_left;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0]        budget_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]         scans;
   logic [4:0]         sizings;
   logic [3:0]         stream_layer;
@@ -377,11 +415,30 @@ module slope_search #(
       threshold_table[layer] <= test_threshold;
 
   assign threshold_write   = state == SIZE_DECIDE && purpose == PURPOSE_COMMIT;
+
+  // t(l-1) is 16,383 before the first layer, which the flip-flops' set
+  // gives, so previous has test_threshold as its only data input
+  always_ff @(posedge clk)
+    if (state == FRAME_START || (state == WALK_SECOND && stream_layer == 4'd0))
+      previous <= 14'd16383;
+    else if (threshold_write || state == WALK_SECOND)
+      previous <= test_threshold;
   assign threshold_address = state == WALK_START ? stream_layer - 4'd1 : stream_layer;
 
   // The budget input stays valid while its layer is searched, so the first
-  // target is taken through the same subtracter with no headers.
-  assign budget_left = $signed({2'b00, budget}) - $signed({2'b00, header});
+  // target is taken through the same subtracter with no headers. The targets
+  // are held inverted, as the accumulators add them for their compare step.
+  // Bits 32:1 of 2 H - (2 budget + 1) are H - budget - 1, the inverted budget
+  // left, and its sign is clear exactly when H exceeds the budget. Inverting
+  // the budget instead would take a LUT a bit.
+  assign budget_difference = {1'b0, header, 1'b0} - {1'b0, budget, 1'b1};
+
+  // The target of a scan is above every sum when one of its bits 32:27 is
+  // set, and the target of a trial when one of its bits 31:27 is.
+  assign target_high  = search_target_inverted[32:27] != 6'h3F;
+  assign body_compare = state == SIZE_COMPARE && purpose != PURPOSE_COMMIT;
+  assign fits_budget  = !target_negative && (target_inverted[31:27] != 5'h1F || !body_bytes[27]);
+  assign fits         = {3{target_high}} | ~over;
 
   assign budget_layer           = layer;
   assign size_request_valid     = state == SIZE_REQUEST;
@@ -406,11 +463,19 @@ module slope_search #(
   assign walk_start_block = state == WALK_GO ? walk_from_block : 11'd0;
   assign walk_start_entry = state == WALK_GO ? walk_from_entry : '0;
 
-  // registered: the walk reads it when it starts. A compaction walk ends
-  // with the open block.
+  // Registered, the walk reads it when it starts. A compaction walk ends
+  // with the open block, last_block + 1, which is block 0 while last_block
+  // holds all ones before the first block end of a frame.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] final_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(11)) final_step (
+    .a(11'd0), .b(walk_high), .c(last_block), .select(walking), .carry(compacting), .sum(final_sum));
+
   always_ff @(posedge clk) begin
-    walk_final <= walking ? walk_high : compacting ? open_block : last_block;
-    walk_empty <= !walking && !compacting && open_block == 11'd0;
+    walk_final <= final_sum[10:0];
+    walk_empty <= !walking && !compacting && last_block == 11'h7FF;
   end
 
   // A walk starts at the first block of the last walk when that is not
@@ -448,7 +513,18 @@ module slope_search #(
 
   assign moved      = compact_flag && row_tag;
   assign moved_keep = row_entry && row_keep;
-  assign kept_next  = compact_kept + {5'd0, moved_keep};
+
+  // The kept count of the block being compacted and the count of the open
+  // block while the pool fills take one chain, which a compaction moves to.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0] count_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(6)) count_step (
+    .a(6'd0), .b(compact_kept), .c(open_count), .select(moved), .carry(!moved || moved_keep),
+    .sum(count_sum));
+
+  assign kept_next = count_sum[5:0];
 
 `ifndef SYNTHESIS
   // Port B of a lane must never read the word port A writes in the same
@@ -476,6 +552,15 @@ module slope_search #(
   logic [INDEX_BITS-2:0] write_index;
   logic                  write_entry;
 
+  // the open block's count before a compaction, a block end's otherwise
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] count_block;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  select_adder #(.WIDTH(11)) count_address (
+    .a(11'd0), .b(last_block), .c(token_block), .select(state == COMPACT_START),
+    .carry(state == COMPACT_START), .sum(count_block));
+
   always_comb begin
     write_index = stored[INDEX_BITS-2:0];
     write_entry = compact_flag ? moved && moved_keep : take_token && token_store;
@@ -484,7 +569,7 @@ module slope_search #(
     write_address       = write_index[INDEX_BITS-2:LANE_BITS];
     write_data          = compact_flag ? {row_code, row_bytes, row_passes} : token_data;
     count_write         = (take_token && token_kind == TOKEN_BLOCK) || state == COMPACT_START;
-    count_write_address = state == COMPACT_START ? open_block : token_block;
+    count_write_address = count_block[10:0];
     count_write_data    = open_count;
 
     if (moved && row_last) begin
@@ -503,6 +588,37 @@ module slope_search #(
     write_data_r <= write_data;
   end
 
+  // The pool count clears through the flip-flops' reset, at the start of a
+  // compaction, which counts the kept entries again, and after the stream
+  // pass. A token is never taken while a compaction writes.
+  always_ff @(posedge clk)
+    if (reset || state == COMPACT_START || (state == STREAM && stream_done))
+      stored <= '0;
+    else if (write_entry)
+      stored <= stored + 1'b1;
+
+  // Block counts of the pool fill. The open block is walked last in a
+  // compaction, so its count ends in open_count. last_block holds all ones
+  // until the first block end of a frame.
+  always_ff @(posedge clk) begin
+    if (reset || (take_token && token_kind == TOKEN_BLOCK) || (state == STREAM && stream_done))
+      open_count <= 6'd0;
+    else if (moved && row_last)
+      open_count <= kept_next;
+    else if (take_token && token_store)
+      open_count <= count_sum[5:0];
+
+    if (reset || (state == STREAM && stream_done))
+      last_block <= 11'h7FF;
+    else if (take_token && token_kind == TOKEN_BLOCK)
+      last_block <= token_block;
+
+    if (state == COMPACT_START || (moved && row_last))
+      compact_kept <= 6'd0;
+    else if (moved)
+      compact_kept <= kept_next;
+  end
+
   // ==================================================================
   // Main sequence
   // ==================================================================
@@ -511,28 +627,12 @@ module slope_search #(
     frame_done  <= 1'b0;
     if (reset) begin
       state        <= BUILD;
-      stored       <= '0;
-      open_count   <= 6'd0;
-      last_block   <= 11'h7FF;
       raise_floor  <= 9'd0;
       lossy_raises <= 16'd0;
       compactions  <= 8'd0;
       raise_mode   <= 1'b0;
       layer        <= 4'd0;
     end else begin
-      // compaction writer
-      // The open block is walked last, so its count ends in open_count.
-      if (moved) begin
-        if (moved_keep)
-          stored <= stored + 1'b1;
-        if (row_last) begin
-          compact_kept  <= 6'd0;
-          open_count    <= kept_next;
-        end else begin
-          compact_kept <= kept_next;
-        end
-      end
-
       case (state)
         // ------------------------------------------------------------
         // Pool fill
@@ -540,22 +640,8 @@ module slope_search #(
         BUILD: begin
           if (token_valid && build_settled && token_stalls)
             state <= RAISE_SETUP;
-          if (take_token) begin
-            case (token_kind)
-              TOKEN_ENTRY:
-                if (token_store) begin
-                  stored     <= stored + 1'b1;
-                  open_count <= open_count + 6'd1;
-                end
-              TOKEN_BLOCK: begin
-                open_count  <= 6'd0;
-                last_block  <= token_block;
-              end
-              TOKEN_FRAME:
-                state <= FRAME_START;
-              default: ;
-            endcase
-          end
+          if (take_token && token_kind == TOKEN_FRAME)
+            state <= FRAME_START;
         end
 
         // ------------------------------------------------------------
@@ -565,14 +651,12 @@ module slope_search #(
         RAISE_SETUP: begin
           raise_mode    <= 1'b1;
           raise_base    <= token_floor_high;
-          search_low    <= 15'($signed({6'd0, token_floor_high})) - 15'sd1;
-          search_high   <= 14'd256;
-          search_target <= 33'(CAPACITY) - 33'(CAPACITY / 4);
+          search_low    <= $signed({token_floor_high, 6'd0}) - 15'sd64;
+          search_high   <= 15'd16384;
+          search_target_inverted <= ~(33'(CAPACITY) - 33'(CAPACITY / 4));
           state         <= KARY_SETUP;
         end
         COMPACT_START: begin
-          stored        <= '0;
-          compact_kept  <= 6'd0;
           state         <= COMPACT_WAIT;
         end
         COMPACT_WAIT:
@@ -599,7 +683,6 @@ module slope_search #(
         FRAME_START: begin
           raise_floor     <= token_floor_high;
           layer           <= 4'd0;
-          previous        <= 14'd16383;
           committed_bytes <= 27'd0;
           state           <= LAYER_START;
         end
@@ -607,43 +690,44 @@ module slope_search #(
         // ------------------------------------------------------------
         // K-ary search over (search_low, search_high]
         // ------------------------------------------------------------
-        // the interval is never empty, so a width below 2 is 1
+        // The interval is never empty, so a width below 2 is 1. The step of
+        // c(1) is max(1, width / 4), and 64 max(1, width / 256) in a raise.
         KARY_SETUP: begin
           logic [14:0] width;
-          width          = {1'b0, search_high} - 15'(search_low);
-          search_quarter <= width[14:2];
-          search_done    <= width < 15'd2;
-          raise_found    <= search_high[8:0] != raise_base;
-          state          <= KARY_STEP;
+          width = bounds_sum[14:0];
+          if (raise_mode) begin
+            search_step <= {width[14:9], width[8] || width[14:9] == 6'd0, 6'd0};
+            search_done <= width < 15'd128;
+          end else begin
+            search_step <= {width[14:3], width[2] || width[14:3] == 12'd0};
+            search_done <= width < 15'd2;
+          end
+          raise_found <= search_high[14:6] != raise_base;
+          state       <= KARY_STEP;
         end
         KARY_STEP: begin
           if (search_done) begin
             if (raise_mode) begin
               raise_mode    <= 1'b0;
-              compact_floor <= search_high[8:0];
+              compact_floor <= search_high[14:6];
               if (raise_found) begin
-                raise_floor  <= search_high[8:0];
+                raise_floor  <= search_high[14:6];
                 lossy_raises <= lossy_raises + 16'd1;
               end
               state <= COMPACT_START;
             end else begin
-              test_threshold <= search_high;
+              test_threshold <= search_high[13:0];
               purpose        <= PURPOSE_SEARCH;
               state          <= SIZE_REQUEST;
             end
           end else begin
-            // every candidate is a code from 0 to 16,383
-            candidate[0] <= 14'(search_low + 15'({search_quarter[12:1], search_quarter[0] || search_quarter[12:1] == 12'd0}));
-            candidate[1] <= 14'((search_low + 15'(search_high)) >> 1);
-            state        <= KARY_CANDIDATE;
+            state <= KARY_CANDIDATE;
           end
         end
         // low + 3 width / 4 taken as the middle of c(2) and high, one clock
         // later, which its threshold still meets before the first row
-        KARY_CANDIDATE: begin
-          candidate[2] <= 14'((15'(candidate[1]) + 15'(search_high)) >> 1);
-          state        <= SCAN_RUN;
-        end
+        KARY_CANDIDATE:
+          state <= SCAN_RUN;
         SCAN_RUN:
           if (!walk_busy) begin
             wait_count <= 4'd0;
@@ -654,15 +738,13 @@ module slope_search #(
           if (wait_count == 4'(ROW_LATENCY - 3))
             state <= PICK_COMPARE;
         end
-        PICK_COMPARE: begin
-          for (int k = 0; k < 3; k++)
-            fits[k] <= search_target[32:27] != 6'd0 || !borrow27(search_target[26:0], sums[k*27 +: 27]);
+        // the accumulators add the inverted target in this clock
+        PICK_COMPARE:
           state <= PICK_SELECT;
-        end
         PICK_SELECT: begin
           for (int k = 2; k >= 0; k--)
             if (fits[k])
-              search_high <= candidate[k];
+              search_high <= {1'b0, candidate[k]};
           for (int k = 0; k < 3; k++)
             if (!fits[k])
               search_low <= $signed({1'b0, candidate[k]});
@@ -682,25 +764,25 @@ module slope_search #(
         LAYER_BUDGET: begin
           wait_count <= wait_count + 4'd1;
           if (wait_count == 4'd2) begin
-            target_negative <= budget_left[33];
-            target          <= budget_left[33] ? 33'd0 : budget_left[32:0];
+            target_negative <= !budget_difference[33];
+            target_inverted <= budget_difference[33] ? budget_difference[32:1] : '1;
             searches        <= 2'd0;
             failed_valid    <= 1'b0;
             scans           <= 8'd0;
             sizings         <= 5'd0;
-            below_lowest    <= (raise_floor == 9'd0) ? 15'h7FFF : {1'b0, raise_floor[7:0] - 8'd1, 6'h3E};
+            failed          <= (raise_floor == 9'd0) ? 15'h7FFF : {1'b0, raise_floor[7:0] - 8'd1, 6'h3E};
             state           <= SEARCH_START;
           end
         end
         SEARCH_START: begin
-          if (failed_valid)
-            search_low <= $signed({1'b0, failed});
-          else
-            search_low <= $signed(below_lowest);
-          search_high   <= previous;
-          search_target <= target + 33'(committed_bytes);
+          search_low    <= $signed(failed);
+          search_high   <= {1'b0, previous};
+          search_target_inverted <= {1'b1, target_inverted} - 33'(committed_bytes);
           searches      <= searches + 2'd1;
-          state         <= KARY_SETUP;
+          if (searches == 2'd3)
+            state <= BISECT;
+          else
+            state <= KARY_SETUP;
         end
 
         SIZE_REQUEST:
@@ -716,14 +798,14 @@ module slope_search #(
         // the budget left after the headers is the next target when the
         // trial fails, and no later search of the layer needs it otherwise
         SIZE_CHECK: begin
-          target_negative <= budget_left[33];
-          target          <= budget_left[33] ? 33'd0 : budget_left[32:0];
+          target_negative <= !budget_difference[33];
+          target_inverted <= budget_difference[33] ? budget_difference[32:1] : '1;
           state           <= SIZE_COMPARE;
         end
-        SIZE_COMPARE: begin
-          fits_budget <= !target_negative && !borrow33(target, {6'd0, body_bytes});
-          state       <= SIZE_DECIDE;
-        end
+        // the walk's byte sum takes the inverted target in this clock, except
+        // in a commit, which adds the sum to committed_bytes
+        SIZE_COMPARE:
+          state <= SIZE_DECIDE;
         // A search trial tests search_high and a bisection trial c(1), so
         // the bounds load from those registers.
         SIZE_DECIDE: begin
@@ -731,26 +813,20 @@ module slope_search #(
             PURPOSE_SEARCH:
               if (fits_budget) begin
                 if (failed_valid) begin
-                  search_low <= $signed({1'b0, failed});
+                  search_low <= $signed(failed);
                   state      <= BISECT;
                 end else begin
                   purpose <= PURPOSE_COMMIT;
                   state   <= SIZE_REQUEST;
                 end
               end else begin
-                failed       <= test_threshold;
+                failed       <= {1'b0, test_threshold};
                 failed_valid <= 1'b1;
-                if (searches != 2'd3) begin
-                  state <= SEARCH_START;
-                end else begin
-                  search_low  <= $signed({1'b0, search_high});
-                  search_high <= previous;
-                  state       <= BISECT;
-                end
+                state        <= SEARCH_START;
               end
             PURPOSE_BISECT: begin
               if (fits_budget)
-                search_high <= candidate[1];
+                search_high <= {1'b0, candidate[1]};
               else
                 search_low <= $signed({1'b0, candidate[1]});
               state <= BISECT;
@@ -761,8 +837,7 @@ module slope_search #(
               layer_threshold <= test_threshold;
               layer_scans     <= scans;
               layer_sizings   <= sizings;
-              previous        <= test_threshold;
-              committed_bytes <= committed_bytes + body_bytes;
+              committed_bytes <= committed_bytes + body_bytes[26:0];
               if ({1'b0, layer} == layers - 5'd1) begin
                 state <= FRAME_END;
               end else begin
@@ -775,16 +850,14 @@ module slope_search #(
         // The bisection keeps its bounds in search_low and search_high and
         // takes its middle from the adder of c(1). The middle stays at the
         // low bound exactly when high - low < 2.
-        BISECT: begin
-          candidate[1] <= 14'((search_low + 15'(search_high)) >> 1);
-          state        <= BISECT_STEP;
-        end
+        BISECT:
+          state <= BISECT_STEP;
         BISECT_STEP: begin
           if (candidate[1] != search_low[13:0]) begin
             test_threshold <= candidate[1];
             purpose        <= PURPOSE_BISECT;
           end else begin
-            test_threshold <= search_high;
+            test_threshold <= search_high[13:0];
             purpose        <= PURPOSE_COMMIT;
           end
           state <= SIZE_REQUEST;
@@ -801,9 +874,6 @@ module slope_search #(
         end
         STREAM:
           if (stream_done) begin
-            stored      <= '0;
-            open_count  <= 6'd0;
-            last_block  <= 11'h7FF;
             raise_floor <= 9'd0;
             state       <= RESUME;
           end else if (walk_valid) begin
@@ -815,13 +885,12 @@ module slope_search #(
             state           <= WALK_START;
           end
         // t(l-1) passes through test_threshold, so that previous loads
-        // from test_threshold alone
+        // from test_threshold alone (see its block)
         WALK_START: begin
           test_threshold <= threshold_table[threshold_address];
           state          <= WALK_SECOND;
         end
         WALK_SECOND: begin
-          previous       <= stream_layer == 4'd0 ? 14'd16383 : test_threshold;
           test_threshold <= threshold_table[threshold_address];
           state          <= WALK_GO;
         end
