@@ -41,13 +41,13 @@ module slot_writer (
     localparam logic [2:0] KIND_END        = 3'd5;
     localparam logic [2:0] KIND_ABORT      = 3'd6;
 
-    // slot regions, words
-    localparam logic [11:0] DESCRIPTOR_BASE = 12'd512;
-    localparam logic [11:0] DESCRIPTOR_END  = 12'd3072;
-    localparam logic [16:0] PASS_BASE       = 17'd3072;
-    localparam logic [16:0] PASS_END        = 17'd84992;
-    localparam logic [18:0] CODED_BASE      = 19'd84992;
-    localparam logic [18:0] CODED_END       = 19'd412672;
+    // slot regions, in halves of 64 words
+    localparam logic [5:0]  DESCRIPTOR_BASE = 6'd8;
+    localparam logic [5:0]  DESCRIPTOR_END  = 6'd48;
+    localparam logic [10:0] PASS_BASE       = 11'd48;
+    localparam logic [10:0] PASS_END        = 11'd1328;
+    localparam logic [12:0] CODED_BASE      = 13'd1328;
+    localparam logic [12:0] CODED_END       = 13'd6448;
     localparam logic [8:0]  CODED_BASE_HIGH = 9'd83;
     localparam logic [6:0]  SLOT_WORDS      = 7'd65;
 
@@ -113,9 +113,10 @@ module slot_writer (
     logic [2:0]  half, out_half;
     logic [1:0]  full     [0:2];
     logic [2:0]  accepting, waiting, partial;
-    logic [11:0] descriptor_pointer;
-    logic [16:0] pass_pointer;
-    logic [18:0] coded_pointer;
+    logic [5:0]  descriptor_halves;
+    logic [10:0] pass_halves;
+    logic [12:0] coded_halves;
+    logic        coded_closed;
     logic [15:0] pass_entries;
     logic [10:0] block_count;
     logic [1:0]  sequence_step;
@@ -130,12 +131,14 @@ module slot_writer (
     logic [2:0]  tail;
     logic        frame_start;
 
-    always_comb
+    always_comb begin
         for (int r = 0; r < 3; r++) begin
             accepting[r] = !full[r][half[r]];
             waiting[r]   = full[r][out_half[r]];
             partial[r]   = fill[r] != 6'd0;
         end
+        partial[2] = fill[2] != 6'd0 && !coded_closed;
+    end
 
     // ========================================================================
     // Input
@@ -265,8 +268,8 @@ module slot_writer (
 
         internal_value = {mark, internal_write && tail == 3'd6 && enabled, 27'd0} |
                          ({32{from_count}} & {21'd0, block_count}) |
-                         ({32{from_coded}} & {13'd0, coded_pointer[18:10] - CODED_BASE_HIGH,
-                                              coded_pointer[9:0]}) |
+                         ({32{from_coded}} & {13'd0, coded_halves[12:4] - CODED_BASE_HIGH,
+                                              coded_halves[3:0], fill[2]}) |
                          ({32{from_entries}} & {16'd0, pass_entries});
     end
 
@@ -296,20 +299,22 @@ module slot_writer (
     logic [6:0]  run_left;
     logic        issue;
     logic        last;
-    logic [18:0] region_pointer;
+    logic [12:0] region_halves;
 
     assign issue       = run && run_active && (!write_valid || write_ready);
     assign last        = run_left == 7'd1;
     assign buffer_read = issue;
 
-    // The region pointer is the address of the region's next word, so the
-    // run needs no address register of its own.
+    // Every run of a region starts on a multiple of 64 words, so a region
+    // keeps the count of its written halves and the run's buffer offset
+    // gives the low address bits. Only a partial half, the last run of its
+    // region, ends elsewhere.
     always_comb
         case (run_kind)
-            RUN_DESCRIPTOR: region_pointer = {7'd0, descriptor_pointer};
-            RUN_PASS:       region_pointer = {2'd0, pass_pointer};
-            RUN_CODED:      region_pointer = coded_pointer;
-            default:        region_pointer = {12'd0, run_marker ? 7'd0 : run_read[6:0]};
+            RUN_DESCRIPTOR: region_halves = {7'd0, descriptor_halves};
+            RUN_PASS:       region_halves = {2'd0, pass_halves};
+            RUN_CODED:      region_halves = coded_halves;
+            default:        region_halves = {12'd0, !run_marker && run_read[6]};
         endcase
 
     assign write_address[22:19] = 4'd0;
@@ -328,25 +333,26 @@ module slot_writer (
         if (issue) begin
             write_marker        <= run_marker;
             write_end           <= !run_marker && last;
-            write_address[18:0] <= region_pointer;
+            write_address[18:0] <= {region_halves, run_marker ? 6'd0 : run_read[5:0]};
         end
 
-    // pointers move with every word of their region's runs
-    logic [18:0] pointer_next;
-    assign pointer_next = region_pointer + 19'd1;
+    // A half count moves with the last word of a full half. A partial half
+    // has fewer than 64 words, so its offset never reaches 63.
+    logic [12:0] halves_next;
+    assign halves_next = region_halves + 13'd1;
 
     always_ff @(posedge clock)
         if (frame_start) begin
-            descriptor_pointer <= DESCRIPTOR_BASE;
-            pass_pointer       <= PASS_BASE;
-            coded_pointer      <= CODED_BASE;
-        end else if (issue) begin
+            descriptor_halves <= DESCRIPTOR_BASE;
+            pass_halves       <= PASS_BASE;
+            coded_halves      <= CODED_BASE;
+        end else if (issue && run_read[5:0] == 6'd63) begin
             if (run_kind == RUN_DESCRIPTOR)
-                descriptor_pointer <= pointer_next[11:0];
+                descriptor_halves <= halves_next[5:0];
             if (run_kind == RUN_PASS)
-                pass_pointer <= pointer_next[16:0];
+                pass_halves <= halves_next[10:0];
             if (run_kind == RUN_CODED)
-                coded_pointer <= pointer_next;
+                coded_halves <= halves_next;
         end
 
     // ========================================================================
@@ -393,9 +399,9 @@ module slot_writer (
     // The region end flags are a clock late, and a run ends with a clock in
     // which no new run starts, so a run never starts from a stale flag.
     always_ff @(posedge clock) begin
-        at_end[0] <= descriptor_pointer == DESCRIPTOR_END;
-        at_end[1] <= pass_pointer == PASS_END;
-        at_end[2] <= coded_pointer == CODED_END;
+        at_end[0] <= descriptor_halves == DESCRIPTOR_END;
+        at_end[1] <= pass_halves == PASS_END;
+        at_end[2] <= coded_halves == CODED_END;
     end
 
     // ========================================================================
@@ -408,14 +414,27 @@ module slot_writer (
                 fill[r] <= 6'd0;
                 full[r] <= 2'b00;
             end
-            half     <= 3'b000;
-            out_half <= 3'b000;
-        end else
+            half         <= 3'b000;
+            out_half     <= 3'b000;
+            coded_closed <= 1'b0;
+        end else begin
+            if (frame_start)
+                coded_closed <= 1'b0;
+            else if (!run_active && !run_gap && !start_pending && found && !chosen_full &&
+                     !chosen_overrun && chosen == RUN_CODED)
+                coded_closed <= 1'b1;
+
             for (int r = 0; r < 3; r++) begin
                 if (!run || (discard && !run_active && !run_gap && !start_pending)) begin
-                    // an aborted frame leaves its buffered words unwritten
+                    // An aborted frame leaves its buffered words unwritten. The
+                    // overrun flag of a frame lasts until the next frame start,
+                    // which must still reset the halves.
                     full[r] <= 2'b00;
                     fill[r] <= 6'd0;
+                    if (frame_start) begin
+                        half[r]     <= 1'b0;
+                        out_half[r] <= 1'b0;
+                    end
                 end else if (frame_start) begin
                     fill[r]     <= 6'd0;
                     half[r]     <= 1'b0;
@@ -429,10 +448,12 @@ module slot_writer (
                         end
                     end
 
-                    // the partial half closes its region
+                    // The partial half closes its region. The coded fill stays
+                    // as the low bits of the coded word count.
                     if (!run_active && !run_gap && !start_pending && found && !chosen_full &&
                         !chosen_overrun && chosen == 2'(r)) begin
-                        fill[r] <= 6'd0;
+                        if (r != 2)
+                            fill[r] <= 6'd0;
                         half[r] <= !half[r];
                     end
 
@@ -442,6 +463,7 @@ module slot_writer (
                     end
                 end
             end
+        end
 
     // ========================================================================
     // Sequence
