@@ -40,16 +40,16 @@ module slot_packet_writer #(
     phase_t phase;
 
     // collecting run
-    length_t     count;
+    logic        collecting;
     logic        run_table;
     logic        in_table;
     logic [18:0] cursor;
-    logic [18:0] run_start;
+    logic [18:BURST_LOG2] run_start;
 
     // closed run waiting for the port
     logic        closed;
     length_t     closed_length;
-    logic [18:0] closed_start;
+    logic [18:BURST_LOG2] closed_start;
 
     // burst on the port
     length_t     send_left;
@@ -61,20 +61,21 @@ module slot_packet_writer #(
     // The stream comes before the table, so one cursor walks both regions
     // and moves to the table with its first word. A run ends at a boundary
     // of 2^BURST_LOG2 words, which never lies inside a row, at a change of
-    // kind, or at the frame end.
+    // kind, or at the frame end. Both regions start on a boundary, so every
+    // run does, and the cursor's low bits count the run's words.
     assign same_kind    = fifo_data[32] == run_table;
-    assign boundary     = count != '0 && cursor[BURST_LOG2-1:0] == '0;
+    assign boundary     = collecting && cursor[BURST_LOG2-1:0] == '0;
     assign ending       = fifo_valid && (!same_kind || fifo_data[33]);
     assign switch_table = fifo_data[33:32] == WORD_TABLE && !in_table;
 
-    assign take      = run && fifo_valid && !fifo_data[33] && (count == '0 || same_kind) && !boundary;
-    assign close     = run && count != '0 && !closed && (boundary || ending);
-    assign frame_end = run && fifo_valid && fifo_data[33:32] == WORD_DONE && count == '0 &&
+    assign take      = run && fifo_valid && !fifo_data[33] && (!collecting || same_kind) && !boundary;
+    assign close     = run && collecting && !closed && (boundary || ending);
+    assign frame_end = run && fifo_valid && fifo_data[33:32] == WORD_DONE && !collecting &&
                        !closed && phase == IDLE;
 
     assign fifo_ready = take || frame_end;
 
-    assign request_address = {slot, closed_start};
+    assign request_address = {slot, closed_start, (BURST_LOG2)'(0)};
     assign request_length  = 10'(closed_length);
 
     // Words of the runs wait in one block RAM, so the next run collects while
@@ -100,7 +101,7 @@ module slot_packet_writer #(
     assign fetch        = stage_fetch != stage_visible &&
                           ring_count + 3'(arriving[0]) + 3'(arriving[1]) < 3'd4;
     assign write_data   = head_ring[ring_read[1:0]];
-    assign busy         = phase != IDLE || count != '0 || closed || staged_valid ||
+    assign busy         = phase != IDLE || collecting || closed || staged_valid ||
                           arriving != 2'd0 || stage_fetch != stage_write;
 
     ram_registered #(.WIDTH(32), .DEPTH_LOG2(9)) staging (
@@ -154,21 +155,21 @@ module slot_packet_writer #(
             cursor <= (switch_table ? TABLE_BASE : cursor) + 19'd1;
 
     always_ff @(posedge clock)
-        if (take && count == '0) begin
-            run_start <= switch_table ? TABLE_BASE : cursor;
+        if (take && !collecting) begin
+            run_start <= switch_table ? TABLE_BASE[18:BURST_LOG2] : cursor[18:BURST_LOG2];
             run_table <= fifo_data[32];
         end
 
     always_ff @(posedge clock)
         if (close) begin
             closed_start  <= run_start;
-            closed_length <= count;
+            closed_length <= {boundary, cursor[BURST_LOG2-1:0]};
         end
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             phase         <= IDLE;
-            count         <= '0;
+            collecting    <= 1'b0;
             closed        <= 1'b0;
             in_table      <= 1'b0;
             done          <= 1'b0;
@@ -179,14 +180,14 @@ module slot_packet_writer #(
 
             // collect
             if (!run) begin
-                count    <= '0;
-                in_table <= 1'b0;
+                collecting <= 1'b0;
+                in_table   <= 1'b0;
             end else if (take) begin
-                count <= count + 1'b1;
+                collecting <= 1'b1;
                 if (switch_table)
                     in_table <= 1'b1;
             end else if (close)
-                count <= '0;
+                collecting <= 1'b0;
             else if (frame_end)
                 in_table <= 1'b0;
 
