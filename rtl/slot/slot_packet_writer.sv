@@ -84,56 +84,99 @@ module slot_packet_writer #(
     assign write_valid   = phase == SEND && staged_valid;
     assign staging_clear = !run && phase == IDLE;
 
-    logic [9:0]  stage_write, stage_visible, stage_fetch;
-    logic [31:0] fetched;
-    logic [1:0]  arriving;
-    logic        fetch;
+    logic [9:0] stage_write, stage_visible, stage_fetch;
+    logic       fetch, advance, fetched_valid;
 
-    // The block RAM output arrives two clocks after its fetch and waits in a
-    // four-word ring of distributed RAM until sent. Fetches are decided from
-    // registers only, and four words cover the clocks from a send to the
-    // refill of its place.
-    logic [31:0] head_ring [0:3];
-    logic [2:0]  ring_write, ring_read, ring_count;
-
-    assign ring_count   = ring_write - ring_read;
-    assign staged_valid = ring_write != ring_read;
-    assign fetch        = stage_fetch != stage_visible &&
-                          ring_count + 3'(arriving[0]) + 3'(arriving[1]) < 3'd4;
-    assign write_data   = head_ring[ring_read[1:0]];
+    // The block RAM's array latch and output register form a two-stage
+    // pipeline in front of the port. Both stages hold while the port does
+    // not take the output word, so the RAM needs no head buffer behind it.
+    assign advance      = !staged_valid || send;
+    assign fetch        = stage_fetch != stage_visible && (!fetched_valid || advance);
     assign busy         = phase != IDLE || collecting || closed || staged_valid ||
-                          arriving != 2'd0 || stage_fetch != stage_write;
+                          fetched_valid || stage_fetch != stage_write;
 
-    ram_registered #(.WIDTH(32), .DEPTH_LOG2(9)) staging (
-        .write_clock  (clock),
-        .write_enable (take),
-        .write_address(stage_write[8:0]),
-        .write_data   (fifo_data[31:0]),
-        .read_clock   (clock),
-        .read_enable  (fetch),
-        .read_address (stage_fetch[8:0]),
-        .read_data    (fetched)
+`ifdef SYNTHESIS
+
+    logic [35:0] stage_in, stage_out;
+
+    assign stage_in   = {4'd0, fifo_data[31:0]};
+    assign write_data = stage_out[31:0];
+
+    // 512 x 36 pseudo dual port, written on A and read on B
+    DP16KD #(
+        .DATA_WIDTH_A       (36),
+        .DATA_WIDTH_B       (36),
+        .REGMODE_A          ("OUTREG"),
+        .REGMODE_B          ("OUTREG"),
+        .RESETMODE          ("ASYNC"),
+        .ASYNC_RESET_RELEASE("ASYNC"),
+        .CSDECODE_A         ("0b000"),
+        .CSDECODE_B         ("0b000"),
+        .CLKAMUX            ("CLKA"),
+        .CLKBMUX            ("CLKB"),
+        .GSR                ("DISABLED")
+    ) staging (
+        .CLKA (clock), .CEA(1'b1), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+        .CSA2 (1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .ADA13(stage_write[8]), .ADA12(stage_write[7]), .ADA11(stage_write[6]),
+        .ADA10(stage_write[5]), .ADA9(stage_write[4]), .ADA8(stage_write[3]),
+        .ADA7 (stage_write[2]), .ADA6(stage_write[1]), .ADA5(stage_write[0]),
+        .ADA4 (1'b0), .ADA3(take), .ADA2(take), .ADA1(take), .ADA0(take),
+        .DIA17(stage_in[17]), .DIA16(stage_in[16]), .DIA15(stage_in[15]), .DIA14(stage_in[14]),
+        .DIA13(stage_in[13]), .DIA12(stage_in[12]), .DIA11(stage_in[11]), .DIA10(stage_in[10]),
+        .DIA9 (stage_in[9]), .DIA8(stage_in[8]), .DIA7(stage_in[7]), .DIA6(stage_in[6]), .DIA5(stage_in[5]),
+        .DIA4 (stage_in[4]), .DIA3(stage_in[3]), .DIA2(stage_in[2]), .DIA1(stage_in[1]), .DIA0(stage_in[0]),
+        .DIB17(stage_in[35]), .DIB16(stage_in[34]), .DIB15(stage_in[33]), .DIB14(stage_in[32]),
+        .DIB13(stage_in[31]), .DIB12(stage_in[30]), .DIB11(stage_in[29]), .DIB10(stage_in[28]),
+        .DIB9 (stage_in[27]), .DIB8(stage_in[26]), .DIB7(stage_in[25]), .DIB6(stage_in[24]),
+        .DIB5 (stage_in[23]), .DIB4(stage_in[22]), .DIB3(stage_in[21]), .DIB2(stage_in[20]),
+        .DIB1 (stage_in[19]), .DIB0(stage_in[18]),
+        .CLKB (clock), .CEB(fetch), .OCEB(advance), .WEB(1'b0), .RSTB(1'b0),
+        .CSB2 (1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .ADB13(stage_fetch[8]), .ADB12(stage_fetch[7]), .ADB11(stage_fetch[6]),
+        .ADB10(stage_fetch[5]), .ADB9(stage_fetch[4]), .ADB8(stage_fetch[3]),
+        .ADB7 (stage_fetch[2]), .ADB6(stage_fetch[1]), .ADB5(stage_fetch[0]),
+        .ADB4 (1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+        .DOA17(stage_out[17]), .DOA16(stage_out[16]), .DOA15(stage_out[15]), .DOA14(stage_out[14]),
+        .DOA13(stage_out[13]), .DOA12(stage_out[12]), .DOA11(stage_out[11]), .DOA10(stage_out[10]),
+        .DOA9 (stage_out[9]), .DOA8(stage_out[8]), .DOA7(stage_out[7]), .DOA6(stage_out[6]), .DOA5(stage_out[5]),
+        .DOA4 (stage_out[4]), .DOA3(stage_out[3]), .DOA2(stage_out[2]), .DOA1(stage_out[1]), .DOA0(stage_out[0]),
+        .DOB17(stage_out[35]), .DOB16(stage_out[34]), .DOB15(stage_out[33]), .DOB14(stage_out[32]),
+        .DOB13(stage_out[31]), .DOB12(stage_out[30]), .DOB11(stage_out[29]), .DOB10(stage_out[28]),
+        .DOB9 (stage_out[27]), .DOB8(stage_out[26]), .DOB7(stage_out[25]), .DOB6(stage_out[24]),
+        .DOB5 (stage_out[23]), .DOB4(stage_out[22]), .DOB3(stage_out[21]), .DOB2(stage_out[20]),
+        .DOB1 (stage_out[19]), .DOB0(stage_out[18])
     );
 
-    always_ff @(posedge clock)
-        if (arriving[1])
-            head_ring[ring_write[1:0]] <= fetched;
+`else
+
+    logic [31:0] stage_words [0:511];
+    logic [31:0] stage_latch;
+
+    always_ff @(posedge clock) begin
+        if (take)
+            stage_words[stage_write[8:0]] <= fifo_data[31:0];
+        if (fetch)
+            stage_latch <= stage_words[stage_fetch[8:0]];
+        if (advance)
+            write_data <= stage_latch;
+    end
+
+`endif
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             stage_write   <= '0;
             stage_visible <= '0;
             stage_fetch   <= '0;
-            arriving      <= '0;
-            ring_write    <= '0;
-            ring_read     <= '0;
+            fetched_valid <= 1'b0;
+            staged_valid  <= 1'b0;
         end else if (staging_clear) begin
             stage_write   <= '0;
             stage_visible <= '0;
             stage_fetch   <= '0;
-            arriving      <= '0;
-            ring_write    <= '0;
-            ring_read     <= '0;
+            fetched_valid <= 1'b0;
+            staged_valid  <= 1'b0;
         end else begin
             if (take)
                 stage_write <= stage_write + 1'b1;
@@ -141,11 +184,12 @@ module slot_packet_writer #(
             stage_visible <= stage_write;
             if (fetch)
                 stage_fetch <= stage_fetch + 1'b1;
-            arriving <= {arriving[0], fetch};
-            if (arriving[1])
-                ring_write <= ring_write + 1'b1;
-            if (send)
-                ring_read <= ring_read + 1'b1;
+            if (fetch)
+                fetched_valid <= 1'b1;
+            else if (advance)
+                fetched_valid <= 1'b0;
+            if (advance)
+                staged_valid <= fetched_valid;
         end
 
     always_ff @(posedge clock)
