@@ -80,9 +80,10 @@ not yet built, with its reason. Each figure names the run that made it.
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
        runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
        hull builder was reduced four times, the pool and search unit, the assembler,
-       the Tier-2 builder and the host unit three times, the slot glue and the link
+       the Tier-2 builder, the host unit and the slot glue three times, the link
        receiver twice, and the other units once. The slot glue, which no estimate
-       covers, takes about 8,100 LUT equivalents. The host unit's third round reached
+       covers, takes about 7,800 LUT equivalents, 267 fewer after its third round,
+       which aimed at 2,000. The host unit's third round reached
        509 of the 1,000 TRELLIS_COMB it aimed at, because most of what remains selects
        values that arrive together at its ports. The items are listed because item 1
        makes every unit's size matter.
@@ -166,7 +167,9 @@ not yet built, with its reason. Each figure names the run that made it.
        hold for a whole layer. The host's high-water and peak logic assumes that a
        fetch and a clock-out never hit the same register in one cycle, and the MDIO
        master that MDIO_COMMAND holds while busy. The assembler's pacing divider uses
-       the MULT18X18D declaration in rtl/hull/compare_unit.sv.
+       the MULT18X18D declaration in rtl/hull/compare_unit.sv. The packet writer
+       counts a run's words in its cursor's low bits, which holds while the allocation
+       channel sends the stream before the table.
    * - 19
      - Test races without load-file distribution
      - tests/test_rtl_search.py, tests/test_rtl_stream.py and tests/test_rtl_slot.py

@@ -27,11 +27,16 @@ regions never split each other's runs. The block RAM output register is the writ
 data register, and a word is read only when that register is free or taken in the
 same clock.
 
-Each region keeps a pointer to its next word in the slot, which is also the address
-of the run's words, so the runs need no address register of their own. Every run
-starts on a multiple of 64 words from its region base, and every region length is a
-multiple of 64, so a region overflows exactly when a run would start at the region
-end. That run is not written and the frame is closed as overrun. Buffer writes pass
+Every run starts on a multiple of 64 words from its region base, and every region
+base and length is a multiple of 64. Each region therefore keeps only the count of
+its written halves (6, 11 and 13 bits), and a run's slot address is that count
+above the run's offset in the buffer, so the runs need no address register of their
+own. A count moves with the 64th word of a half. A partial half is the last run of
+its region and leaves the count unchanged, and the coded fill is kept, so word 3 is
+the coded count and fill together. A region overflows exactly when a run would
+start at the region end. That run is not written and the frame is closed as
+overrun. The overrun flag lasts until the next frame start, which also resets the
+halves of every region. Buffer writes pass
 one register before the block RAM, and a half or the slot descriptor is read no
 sooner than two clocks after its last word was taken, so every read finds its word.
 
@@ -122,11 +127,14 @@ holds 512, so every burst is 128 words long and stays inside a row, except the l
 burst of the stream and of the table. Because the stream comes before the table, one
 address register walks both regions and moves to the table with its first word.
 
-The words wait in one block RAM of 512 words. Up to four words fetched ahead wait in a
-ring of distributed RAM in front of the port, so a burst sends a word every clock. A
-closed run waits in one register for the port while the next run collects, so the
-writer holds up to three runs (384 words), and the allocation channel can run ahead of
-the SDRAM by that much plus the 16 words of its FIFO. The frame end is passed to the
+The words wait in one block RAM of 512 words. Because every run starts on a multiple
+of 128 words, the cursor's low seven bits count the words of the collecting run, and a
+flag marks a run in progress. The block RAM's array latch and output register form a
+two-stage pipeline in front of the port, and both stages hold while the port does not
+take the output word, so a burst sends a word every clock without a buffer behind the
+RAM. A closed run waits in one register for the port while the next run collects, so
+the writer holds up to three runs (384 words), and the allocation channel can run
+ahead of the SDRAM by that much plus the 16 words of its FIFO. The frame end is passed to the
 manager once the last burst has sent all its words. When ``run`` falls, the collecting
 and the closed run are dropped, a burst already asked for is completed, and the block
 RAM is then emptied.
@@ -180,9 +188,9 @@ whole design has four instances of each unit, one manager and eight FIFOs.
 ======================  =======  =====  ===  ======
 Unit                    LUT-eq   FF     EBR  MULT18
 ======================  =======  =====  ===  ======
-``slot_writer``         574      217    1    0
+``slot_writer``         550      200    1    0
 ``slot_reader``         250      153    0    0
-``slot_packet_writer``  218      126    1    0
+``slot_packet_writer``  167      99     1    0
 ``slot_manager``        358      109    0    0
 ``slot_fifo``, 512      90       93     1    0
 ``slot_fifo``, 16       71       82     0    0

@@ -335,3 +335,110 @@ The first run of the pytest command above failed five tests, because workers bui
 same Verilator image at once (`archive has no index`). It passed unchanged once the
 images were built. Not checked: a place and route of the whole design, the crossing
 check on the new netlist and the full-length top-level cases.
+
+## Region half counts and the staging pipeline
+
+A synthesis of the whole design at 230af88 with `tools/flow.py synth` counts 8,107
+LUT-eq for the slot glue. Counting the cells of each register's input cone in an
+out-of-context synthesis of each unit with the same script showed where they go. In
+the slot writer 161 LUT-eq feed the write data register of the buffer (eight sources
+for each low bit), about 80 the run choice and 46 the buffer write address. In the
+feeder 60 are distributed RAM, 49 the weight select, 48 the budget sum and about 140
+the subband counts. The packet writer spent 16 LUT-eq on the four-word head ring and
+about 40 on its pointers and fetch control. Most of this selects values that arrive
+together at fixed ports, so the cuts below are small.
+
+The slot writer kept three word pointers of 12, 17 and 19 bits. Every run of a region
+starts on a multiple of 64 words, so a region now keeps the count of its written
+halves (6, 11 and 13 bits) and the run's buffer offset gives the low six address bits.
+A count moves with the 64th word of a half, and a partial half, the last run of its
+region, leaves it unchanged. The coded fill is no longer cleared when its partial half
+closes, so word 3 is the coded half count and fill together. The comparison below
+also found a fault of 230af88. The overrun flag lasts until the next frame start, and
+the frame start did not reset the halves of a region while it was set, so the frame
+after an overrun wrote a region's halves out of order. The frame start now resets
+them in either case.
+
+The packet writer counted the words of the collecting run in a register of its own.
+Both regions start on a multiple of 128 words and a run ends at the next one, so every
+run starts on a boundary, the cursor's low seven bits are the count and a flag marks a
+run in progress. The run starts lose their seven zero bits. The block RAM's output
+waited in a ring of four words of distributed RAM, because the output register of
+`ram_registered` loads on every clock. The writer now instantiates the block RAM
+itself with the output register enabled only when the port takes the output word or
+it is empty, so the array latch and the output register form a two-stage pipeline that
+holds under `write_ready`, and the ring, its pointers and the arrival shift register
+are gone. Outside synthesis the same two stages are modelled in the file.
+
+The resources of the slot glue, from `tools/unit_resources.py`, are given below.
+
+| Slot glue | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | MULT18 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| 230af88 | 5,763 | 984 | 188 | 8,107 | 4,818 | 12 | 4 |
+| This change | 5,624 | 952 | 156 | 7,840 | 4,642 | 12 | 4 |
+
+The instances that changed are listed below, summed over four instances. The manager
+and the feeder, which did not change, moved by 7 and 8 LUT-eq between the two runs.
+
+| Instances | LUT-eq before | LUT-eq after | FF before | FF after |
+| --- | --- | --- | --- | --- |
+| links[*].writer | 2,337 | 2,256 | 868 | 800 |
+| channels[*].writer with its staging | 889 | 704 | 504 | 396 |
+
+Out of context at grade 8, seed 1, nextpnr packs the slot writer into 584
+TRELLIS_COMB (608 before) and the packet writer into 185 (272) with no TRELLIS_RAMW,
+so the four packet writers give back about 350 TRELLIS_COMB, more than their LUT-eq
+shows:
+
+```
+Info: 	              DP16KD:       1/    208     0%
+Info: 	          TRELLIS_FF:      99/  83640     0%
+Info: 	        TRELLIS_COMB:     185/  83640     0%
+Info: 	        TRELLIS_RAMW:       0/  10455     0%
+```
+
+Six other changes were built and dropped, with their LUT-eq for one instance: the
+slot writer's run length by an end compare in place of a down counter (-1), the
+reader's batch count from its descriptor address (-3), reader pass bursts that end at
+every 128-word boundary (-8, for more bursts at the port), the reader's three halves
+of a pass count added over the two descriptor words (+3), the manager's free state
+derived from the others (+12), and a chained Gray conversion in `slot_fifo` (-1).
+The goal of 2,000 LUT-eq fewer is not reached (267). The largest remaining parts,
+the writer's buffer write data, the feeder's weight select and budget sum and the
+feeder's hull input selects, are set by the port formats of the slot, the hull
+builder and the host set, which this change keeps.
+
+The two units were timed with the commands of the first section, the packet writer
+with `rtl/top/ecp5_blackboxes.sv` only. The last Fmax line of each log is given below,
+and every run passes.
+
+| Unit | Target (MHz) | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
+| --- | --- | --- | --- | --- | --- |
+| slot_writer (link), before | 133.3 | 153.44 | 156.27 | 135.46 | 138.16 |
+| slot_writer (link) | 133.3 | 158.63 | 165.78 | 142.86 | 138.14 |
+| slot_packet_writer (mem), before | 166.7 | 218.05 | 218.25 | 185.46 | 172.95 |
+| slot_packet_writer (mem) | 166.7 | 241.43 | 248.08 | 208.25 | 215.84 |
+
+Each unit was compared with its version at 230af88 cycle by cycle in a Verilator
+testbench that is not kept in the repository, on random input for 300,000 to 400,000
+clocks and several seeds, with no difference on any output (the packet writer's data
+only while `write_valid` is set). The slot writer ran at full size and with region
+ends moved down to three halves, so that overruns occur, and was then compared with a
+copy of 230af88 that carries the frame-start fix (the unfixed copy gave 341,384 and
+79,044 differences on two seeds). The packet writer ran on a stream that keeps the
+order of the allocation channel (stream words, table words, frame end), both with the
+behavioural staging and with `SYNTHESIS` defined on the gate model of DP16KD in
+`tb/models/ecp5_gate_models.sv`. A writer whose coded count drops the fill, one whose
+run length ignores the boundary and one whose output register loads on every clock
+each gave differences.
+
+```
+python3 -m pytest -q tests/test_rtl_slot.py -n 4                      # 8 passed
+python3 -m pytest tests/test_top.py tests/test_top_icarus.py tests/test_top_resets.py -m "not full" -n 4 --dist loadfile
+                                                                      # 25 passed
+python3 tools/flow.py lint                                            # clean
+```
+
+Not checked: a place and route of the whole design, the crossing check on the new
+netlist and the full-length top-level cases. No test drives a region to overrun, so
+the frame-start fix is covered only by the comparison above.
