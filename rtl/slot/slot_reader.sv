@@ -61,7 +61,6 @@ module slot_reader #(
     logic [7:0]  pass_cap;
     logic [6:0]  batch;
     logic [9:0]  pass_length;
-    logic [17:0] length_step;
 
     // the cap of the next pass burst is kept in a register, the burst ends
     // at a row end and is at most 128 words long
@@ -110,8 +109,10 @@ module slot_reader #(
     logic [17:0] balance_step;
 
     assign take_count   = read_valid && kind == WORD_DESCRIPTOR && even_word;
+    // A pass burst subtracts twice its length through the adder's carry
+    // input, so the step is only the inverted length.
     assign balance_step = take_count ? {8'd0, {1'b0, read_data[15:8], 1'b0} + {2'b00, read_data[15:8]}}
-                                     : length_step;
+                                     : ~{7'd0, request_length, 1'b0};
 
     always_ff @(posedge clock)
         if (phase == IDLE) begin
@@ -124,8 +125,6 @@ module slot_reader #(
         end else begin
             if (phase == DECIDE)
                 request_length <= pass_left != 17'd0 ? pass_length : {2'd0, batch, 1'b0};
-            if (phase == ISSUE)
-                length_step <= -{7'd0, request_length, 1'b0};
             if (phase == RECEIVE)
                 pass_cap <= pass_address[8:7] == 2'b11 ? 8'd128 - {1'b0, pass_address[6:0]} : 8'd128;
             // the block count is word 2 of the slot descriptor
@@ -134,7 +133,7 @@ module slot_reader #(
                 blocks_left <= read_data[10:0];
             end
             if (take_count || (phase == ACCEPT && request_ready && kind == WORD_PASS))
-                balance <= balance + balance_step;
+                balance <= balance + balance_step + 18'(!take_count);
             if (phase == ACCEPT && request_ready && kind == WORD_PASS)
                 pass_address <= pass_address + {7'd0, request_length};
             if (phase == ACCEPT && request_ready && kind == WORD_DESCRIPTOR) begin
