@@ -52,7 +52,7 @@ module slot_fifo #(
     // ========================================================================
 
     pointer_t read_gray_meta, read_gray_sync, read_pointer_w;
-    logic     push;
+    logic     push, write_clearing;
 
     // the fill never exceeds the depth, so its top bit alone marks full
     assign write_fill  = write_pointer - read_pointer_w;
@@ -78,12 +78,16 @@ module slot_fifo #(
             read_gray_sync <= '0;
             read_pointer_w <= '0;
             write_cleared  <= 1'b0;
+            write_clearing <= 1'b0;
         end else begin
             write_gray     <= to_gray(write_pointer);
             read_gray_meta <= read_gray;
             read_gray_sync <= read_gray_meta;
             read_pointer_w <= from_gray(read_gray_sync);
-            write_cleared  <= write_clear && read_gray_sync == '0 && write_pointer == '0;
+            // A clear held for a clock has zeroed the binary pointer, so
+            // only the far side's Gray pointer is compared.
+            write_clearing <= write_clear;
+            write_cleared  <= write_clear && write_clearing && read_gray_sync == '0;
         end
 
     // ========================================================================
@@ -91,7 +95,7 @@ module slot_fifo #(
     // ========================================================================
 
     pointer_t write_gray_meta, write_gray_sync;
-    logic     available, load;
+    logic     available, load, read_clearing;
 
     assign available = write_gray_sync != read_gray;
     assign load      = available && !read_clear && (!read_valid || read_ready);
@@ -114,10 +118,12 @@ module slot_fifo #(
             write_gray_sync <= '0;
             read_valid      <= 1'b0;
             read_cleared    <= 1'b0;
+            read_clearing   <= 1'b0;
         end else begin
             write_gray_meta <= write_gray;
             write_gray_sync <= write_gray_meta;
-            read_cleared    <= read_clear && write_gray_sync == '0 && read_pointer == '0;
+            read_clearing   <= read_clear;
+            read_cleared    <= read_clear && read_clearing && write_gray_sync == '0;
             if (read_clear) begin
                 read_gray  <= '0;
                 read_valid <= 1'b0;
