@@ -82,7 +82,7 @@ not yet built, with its reason. Each figure names the run that made it.
        hull builder was reduced four times, the pool and search unit, the assembler,
        the Tier-2 builder, the host unit and the slot glue three times, the link
        receiver twice, and the other units once. The slot glue, which no estimate
-       covers, takes about 7,800 LUT equivalents, 267 fewer after its third round,
+       covers, takes about 7,700 LUT equivalents, 379 fewer after its third round,
        which aimed at 2,000. The host unit's third round reached
        509 of the 1,000 TRELLIS_COMB it aimed at, because most of what remains selects
        values that arrive together at its ports. The items are listed because item 1

@@ -172,7 +172,9 @@ has cleared the crossing. A slot writer reports frozen as soon as it stops, and 
 its frame. An allocation end holds its channels in reset while it is not running and
 reports frozen at once. The mem end of the allocation crossing reports frozen once no
 reader and no writer has a burst in progress. An end reports cleared when both sides of
-each of its FIFOs read zero pointers. The write side of ``slot_fifo`` updates its Gray
+each of its FIFOs read zero pointers. A side of ``slot_fifo`` reports it once its clear
+has been held for a clock, which zeroes its own binary pointer, and the far side's Gray
+pointer reads zero. The write side of ``slot_fifo`` updates its Gray
 pointer a clock after its binary pointer, which only delays the far side's view of new
 words, and its binary pointers take the reset and the clear synchronously, while the
 Gray pointers and synchronizer stages keep an asynchronous reset, so a side with a
@@ -189,11 +191,11 @@ whole design has four instances of each unit, one manager and eight FIFOs.
 Unit                    LUT-eq   FF     EBR  MULT18
 ======================  =======  =====  ===  ======
 ``slot_writer``         550      200    1    0
-``slot_reader``         250      153    0    0
+``slot_reader``         230      135    0    0
 ``slot_packet_writer``  167      99     1    0
 ``slot_manager``        358      109    0    0
-``slot_fifo``, 512      90       93     1    0
-``slot_fifo``, 16       71       82     0    0
+``slot_fifo``, 512      87       95     1    0
+``slot_fifo``, 16       67       84     0    0
 ``alloc_feeder``        495      271    0    1
 ======================  =======  =====  ===  ======
 

@@ -336,7 +336,7 @@ same Verilator image at once (`archive has no index`). It passed unchanged once 
 images were built. Not checked: a place and route of the whole design, the crossing
 check on the new netlist and the full-length top-level cases.
 
-## Region half counts and the staging pipeline
+## Region half counts, staging pipeline, balance step and FIFO clears
 
 A synthesis of the whole design at 230af88 with `tools/flow.py synth` counts 8,107
 LUT-eq for the slot glue. Counting the cells of each register's input cone in an
@@ -370,25 +370,37 @@ it is empty, so the array latch and the output register form a two-stage pipelin
 holds under `write_ready`, and the ring, its pointers and the arrival shift register
 are gone. Outside synthesis the same two stages are modelled in the file.
 
+The reader registered the negated length of a pass burst (18 flip-flops and a carry
+chain of six cells) for its balance. The balance adder now takes the inverted length
+and a carry input of one, which is the same subtraction. Each side of `slot_fifo`
+compared its own binary pointer with zero for its cleared flag. A clear held for one
+clock has zeroed that pointer, so the clear of the previous clock replaces the compare.
+A side whose pointer was already zero when its clear rose now reports cleared one
+clock later.
+
 The resources of the slot glue, from `tools/unit_resources.py`, are given below.
 
 | Slot glue | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | MULT18 |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | 230af88 | 5,763 | 984 | 188 | 8,107 | 4,818 | 12 | 4 |
-| This change | 5,624 | 952 | 156 | 7,840 | 4,642 | 12 | 4 |
+| This change | 5,560 | 928 | 156 | 7,728 | 4,586 | 12 | 4 |
 
-The instances that changed are listed below, summed over four instances. The manager
-and the feeder, which did not change, moved by 7 and 8 LUT-eq between the two runs.
+The instances that changed are listed below, summed over their instances. The
+manager and the feeder, which did not change, moved by 7 and 8 LUT-eq between the
+two runs.
 
 | Instances | LUT-eq before | LUT-eq after | FF before | FF after |
 | --- | --- | --- | --- | --- |
 | links[*].writer | 2,337 | 2,256 | 868 | 800 |
 | channels[*].writer with its staging | 889 | 704 | 504 | 396 |
+| channels[*].reader | 1,048 | 972 | 612 | 540 |
+| channels[*].entries (512 words) | 400 | 376 | 372 | 380 |
+| channels[*].stream (16 words) | 310 | 298 | 328 | 336 |
 
 Out of context at grade 8, seed 1, nextpnr packs the slot writer into 584
-TRELLIS_COMB (608 before) and the packet writer into 185 (272) with no TRELLIS_RAMW,
-so the four packet writers give back about 350 TRELLIS_COMB, more than their LUT-eq
-shows:
+TRELLIS_COMB (608 before), the packet writer into 185 (272) with no TRELLIS_RAMW, the
+reader into 264 (288) and the 512-word FIFO into 101. The four packet writers alone
+give back about 350 TRELLIS_COMB, more than their LUT-eq shows:
 
 ```
 Info: 	              DP16KD:       1/    208     0%
@@ -397,19 +409,21 @@ Info: 	        TRELLIS_COMB:     185/  83640     0%
 Info: 	        TRELLIS_RAMW:       0/  10455     0%
 ```
 
-Six other changes were built and dropped, with their LUT-eq for one instance: the
+Seven other changes were built and dropped, with their LUT-eq for one instance: the
 slot writer's run length by an end compare in place of a down counter (-1), the
 reader's batch count from its descriptor address (-3), reader pass bursts that end at
 every 128-word boundary (-8, for more bursts at the port), the reader's three halves
-of a pass count added over the two descriptor words (+3), the manager's free state
-derived from the others (+12), and a chained Gray conversion in `slot_fifo` (-1).
-The goal of 2,000 LUT-eq fewer is not reached (267). The largest remaining parts,
-the writer's buffer write data, the feeder's weight select and budget sum and the
-feeder's hull input selects, are set by the port formats of the slot, the hull
-builder and the host set, which this change keeps.
+of a pass count added over the two descriptor words (+3), the feeder's layer count
+down in place of the index compare (+6), the manager's free state derived from the
+others (+12), and a chained Gray conversion in `slot_fifo` (-1). The goal of 2,000
+LUT-eq fewer is not reached (379). The largest remaining parts, the writer's buffer
+write data, the feeder's weight select and budget sum and the feeder's hull input
+selects, are set by the formats of the slot, the hull builder's input and the host
+set, which this change keeps.
 
-The two units were timed with the commands of the first section, the packet writer
-with `rtl/top/ecp5_blackboxes.sv` only. The last Fmax line of each log is given below,
+The units were timed with the commands of the first section, the packet writer with
+`rtl/top/ecp5_blackboxes.sv` only and the 16-word FIFO with `-G DEPTH_LOG2=4`. The last
+Fmax line of each log is given below, write clock before read clock for the FIFOs,
 and every run passes.
 
 | Unit | Target (MHz) | g8 s1 | g8 s2 | g7 s1 | g7 s2 |
@@ -418,6 +432,12 @@ and every run passes.
 | slot_writer (link) | 133.3 | 158.63 | 165.78 | 142.86 | 138.14 |
 | slot_packet_writer (mem), before | 166.7 | 218.05 | 218.25 | 185.46 | 172.95 |
 | slot_packet_writer (mem) | 166.7 | 241.43 | 248.08 | 208.25 | 215.84 |
+| slot_reader (mem), before | 166.7 | 230.31 | 231.75 | 193.76 | 207.60 |
+| slot_reader (mem) | 166.7 | 241.60 | 228.31 | 205.17 | 199.00 |
+| slot_fifo 512, write (mem) | 166.7 | 230.41 | 230.31 | 209.82 | 197.12 |
+| slot_fifo 512, read (alloc) | 133.3 | 261.37 | 251.19 | 199.12 | 203.42 |
+| slot_fifo 16, write (alloc) | 133.3 | 256.34 | 236.29 | 241.55 | 201.37 |
+| slot_fifo 16, read (mem) | 166.7 | 286.94 | 269.03 | 214.00 | 234.14 |
 
 Each unit was compared with its version at 230af88 cycle by cycle in a Verilator
 testbench that is not kept in the repository, on random input for 300,000 to 400,000
@@ -428,17 +448,22 @@ copy of 230af88 that carries the frame-start fix (the unfixed copy gave 341,384 
 79,044 differences on two seeds). The packet writer ran on a stream that keeps the
 order of the allocation channel (stream words, table words, frame end), both with the
 behavioural staging and with `SYNTHESIS` defined on the gate model of DP16KD in
-`tb/models/ecp5_gate_models.sv`. A writer whose coded count drops the fill, one whose
-run length ignores the boundary and one whose output register loads on every clock
-each gave differences.
+`tb/models/ecp5_gate_models.sv`. The reader ran against a memory that returns every
+asked word after random gaps (2,328 pass bursts on one seed). The FIFOs ran on two
+clocks of 8 and 10 ns with random clears and resets at 512 and 16 words, and the only
+difference was a cleared flag one clock later, once in 400,000 clocks. A writer whose
+coded count drops the fill, one whose run length ignores the boundary, one whose output
+register loads on every clock and a reader without the carry input each gave
+differences.
 
 ```
-python3 -m pytest -q tests/test_rtl_slot.py -n 4                      # 8 passed
+python3 -m pytest -q tests/test_rtl_slot.py -n 2 --dist loadfile      # 8 passed
 python3 -m pytest tests/test_top.py tests/test_top_icarus.py tests/test_top_resets.py -m "not full" -n 4 --dist loadfile
                                                                       # 25 passed
 python3 tools/flow.py lint                                            # clean
 ```
 
-Not checked: a place and route of the whole design, the crossing check on the new
-netlist and the full-length top-level cases. No test drives a region to overrun, so
-the frame-start fix is covered only by the comparison above.
+The top-level cases above ran before the reader and FIFO changes. Not checked: a
+place and route of the whole design, the crossing check on the new netlist and the
+full-length top-level cases. No test drives a region to overrun, so the frame-start
+fix is covered only by the comparison above.
