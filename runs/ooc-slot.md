@@ -461,9 +461,12 @@ python3 -m pytest -q tests/test_rtl_slot.py -n 2 --dist loadfile      # 8 passed
 python3 -m pytest tests/test_top.py tests/test_top_icarus.py tests/test_top_resets.py -m "not full" -n 4 --dist loadfile
                                                                       # 25 passed
 python3 tools/flow.py lint                                            # clean
+python3 -m pytest tests -m "not full" -q -p no:cacheprovider -n 4 --dist loadfile
+                                                                      # 572 passed
 ```
 
-The top-level cases above ran before the reader and FIFO changes. Not checked: a
+The three top-level files alone ran before the reader and FIFO changes, and the whole
+short suite, which holds them, ran on the last RTL of this change. Not checked: a
 place and route of the whole design, the crossing check on the new netlist and the
 full-length top-level cases. No test drives a region to overrun, so the frame-start
 fix is covered only by the comparison above.
