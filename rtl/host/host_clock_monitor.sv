@@ -6,6 +6,7 @@ module host_clock_monitor #(
     parameter int PROBES       = 6,
     parameter int RATE_PROBES  = 4,
     parameter int WIDTH        = 18,
+    parameter int GRAY_BITS    = 6,
     parameter int WINDOW       = 25000,
     parameter int TICK         = 32,
     parameter int STOP_TICKS   = 8,
@@ -13,7 +14,7 @@ module host_clock_monitor #(
 ) (
     input  logic                           clock,
     input  logic                           reset,
-    input  logic [PROBES*WIDTH-1:0]        probe_gray,
+    input  logic [PROBES*GRAY_BITS-1:0]    probe_gray,
     output logic [PROBES-1:0]              present,
     input  logic [$clog2(RATE_PROBES)-1:0] rate_select,
     output logic [WIDTH-1:0]               rate
@@ -22,7 +23,6 @@ module host_clock_monitor #(
     localparam int WINDOW_BITS = $clog2(WINDOW);
     localparam int TICK_BITS   = $clog2(TICK);
     localparam int TIMER_BITS  = $clog2((STOP_TICKS > START_TICKS ? STOP_TICKS : START_TICKS) + 1);
-    localparam int PICK_BITS   = $clog2(RATE_PROBES + 1);
     localparam int SELECT_BITS = $clog2(RATE_PROBES);
 
     // ------------------------------------------------------------------------
@@ -49,19 +49,19 @@ module host_clock_monitor #(
     // The presence probes are synchronized on their low four bits only.
     localparam int PRESENCE_PROBES = PROBES - RATE_PROBES;
 
-    logic [RATE_PROBES*WIDTH-1:0] rate_gray_now;
-    logic [PRESENCE_PROBES*4-1:0] presence_gray;
-    logic [PRESENCE_PROBES*4-1:0] presence_now;
-    logic [PROBES*WIDTH-1:0]      gray_now;
+    logic [RATE_PROBES*GRAY_BITS-1:0] rate_gray_now;
+    logic [PRESENCE_PROBES*4-1:0]     presence_gray;
+    logic [PRESENCE_PROBES*4-1:0]     presence_now;
+    logic [PROBES*GRAY_BITS-1:0]      gray_now;
 
     always_comb
         for (int q = 0; q < PRESENCE_PROBES; q++)
-            presence_gray[4*q +: 4] = probe_gray[WIDTH*(RATE_PROBES+q) +: 4];
+            presence_gray[4*q +: 4] = probe_gray[GRAY_BITS*(RATE_PROBES+q) +: 4];
 
-    host_synchronizer #(.WIDTH(RATE_PROBES*WIDTH)) sync (
+    host_synchronizer #(.WIDTH(RATE_PROBES*GRAY_BITS)) sync (
         .clock (clock),
         .reset (reset),
-        .in    (probe_gray[RATE_PROBES*WIDTH-1:0]),
+        .in    (probe_gray[RATE_PROBES*GRAY_BITS-1:0]),
         .out   (rate_gray_now)
     );
 
@@ -74,9 +74,9 @@ module host_clock_monitor #(
 
     always_comb begin
         gray_now = '0;
-        gray_now[RATE_PROBES*WIDTH-1:0] = rate_gray_now;
+        gray_now[RATE_PROBES*GRAY_BITS-1:0] = rate_gray_now;
         for (int q = 0; q < PRESENCE_PROBES; q++)
-            gray_now[WIDTH*(RATE_PROBES+q) +: 4] = presence_now[4*q +: 4];
+            gray_now[GRAY_BITS*(RATE_PROBES+q) +: 4] = presence_now[4*q +: 4];
     end
 
     // The low four Gray bits differ for any count step below 16, so a running
@@ -134,8 +134,8 @@ module host_clock_monitor #(
                 timers_clearing <= 1'b0;
             end
             for (int q = 0; q < PROBES; q++) begin
-                low_last[4*q +: 4] <= gray_now[WIDTH*q +: 4];
-                if (gray_now[WIDTH*q +: 4] != low_last[4*q +: 4])
+                low_last[4*q +: 4] <= gray_now[GRAY_BITS*q +: 4];
+                if (gray_now[GRAY_BITS*q +: 4] != low_last[4*q +: 4])
                     moved[q] <= 1'b1;
                 if (turn_valid && turn == 3'(q)) begin
                     moved[q] <= 1'b0;
@@ -148,29 +148,45 @@ module host_clock_monitor #(
         end
 
     // ------------------------------------------------------------------------
-    // rate, one probe a cycle after the end of each window
+    // rate, one probe a cycle in turn
     // ------------------------------------------------------------------------
-    logic [PICK_BITS-1:0] pick;
-    logic [WIDTH-1:0]     gray_pick;
-    logic [WIDTH-1:0]     count_pick;
-    logic [WIDTH-1:0]     difference;
-    logic [WIDTH-1:0]     start [0:RATE_PROBES-1];
-    logic [WIDTH-1:0]     rate_memory [0:RATE_PROBES-1];
+    // The rate probes count modulo 2^GRAY_BITS only. Each one is visited every
+    // RATE_PROBES host cycles, and the step since its last visit is added to
+    // its window count. WINDOW is a multiple of RATE_PROBES, so the visit that
+    // closes a probe's window falls the same number of cycles after every
+    // window end.
+    if (WINDOW % RATE_PROBES != 0) begin : window_check
+        $error("host_clock_monitor: WINDOW must be a multiple of RATE_PROBES");
+    end
 
-    // The probes are taken in a fixed order, so the window start counts
-    // rotate through one queue and the head always belongs to the probe
-    // being taken, which lets one subtractor serve them all.
-    assign difference = count_pick - start[0];
+    logic [SELECT_BITS-1:0] visit;
+    logic [RATE_PROBES-1:0] closing;
+    logic                   visit_closing;
+    logic [GRAY_BITS-1:0]   gray_pick;
+    logic [GRAY_BITS-1:0]   count_pick;
+    logic [GRAY_BITS-1:0]   step;
+    logic [WIDTH-1:0]       total;
+    logic [GRAY_BITS-1:0]   last  [0:RATE_PROBES-1];
+    logic [WIDTH-1:0]       sum   [0:RATE_PROBES-1];
+    logic [WIDTH-1:0]       rate_memory [0:RATE_PROBES-1];
+
+    assign visit         = tick_count[SELECT_BITS-1:0];
+    assign visit_closing = closing[visit];
 
     always_comb begin
         gray_pick = '0;
         for (int q = 0; q < RATE_PROBES; q++)
-            if (pick == PICK_BITS'(q))
-                gray_pick = gray_now[WIDTH*q +: WIDTH];
-        count_pick[WIDTH-1] = gray_pick[WIDTH-1];
-        for (int i = WIDTH - 2; i >= 0; i--)
+            if (visit == SELECT_BITS'(q))
+                gray_pick = gray_now[GRAY_BITS*q +: GRAY_BITS];
+        count_pick[GRAY_BITS-1] = gray_pick[GRAY_BITS-1];
+        for (int i = GRAY_BITS - 2; i >= 0; i--)
             count_pick[i] = count_pick[i+1] ^ gray_pick[i];
     end
+
+    // The last counts and the window sums rotate through queues of
+    // RATE_PROBES, so the head always belongs to the probe visited.
+    assign step  = count_pick - last[0];
+    assign total = sum[0] + WIDTH'(step);
 
     // The rates are read through one port, so they are kept in distributed
     // memory, which is set only by configuration.
@@ -179,26 +195,29 @@ module host_clock_monitor #(
             rate_memory[q] = '0;
 
     always_ff @(posedge clock)
-        if (pick != PICK_BITS'(RATE_PROBES))
-            rate_memory[pick[SELECT_BITS-1:0]] <= difference;
+        if (visit_closing)
+            rate_memory[visit] <= total;
 
     assign rate = rate_memory[rate_select];
 
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
-            pick <= PICK_BITS'(RATE_PROBES);
-            for (int q = 0; q < RATE_PROBES; q++)
-                start[q] <= '0;
+            closing <= '0;
+            for (int q = 0; q < RATE_PROBES; q++) begin
+                last[q] <= '0;
+                sum[q]  <= '0;
+            end
         end else begin
             if (window_end)
-                pick <= '0;
-            else if (pick != PICK_BITS'(RATE_PROBES))
-                pick <= pick + 1'b1;
-            if (pick != PICK_BITS'(RATE_PROBES)) begin
-                for (int q = 0; q < RATE_PROBES - 1; q++)
-                    start[q] <= start[q+1];
-                start[RATE_PROBES-1] <= count_pick;
+                closing <= '1;
+            else
+                closing[visit] <= 1'b0;
+            for (int q = 0; q < RATE_PROBES - 1; q++) begin
+                last[q] <= last[q+1];
+                sum[q]  <= sum[q+1];
             end
+            last[RATE_PROBES-1] <= count_pick;
+            sum[RATE_PROBES-1]  <= visit_closing ? '0 : total;
         end
 
 endmodule

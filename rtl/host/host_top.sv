@@ -10,6 +10,7 @@ module host_top
     parameter int OCCUPANCY_BITS   = 23,
     parameter int EVENT_BITS       = 4,
     parameter int PROBE_BITS       = 18,
+    parameter int PROBE_GRAY_BITS  = 6,
     parameter int CROSSINGS        = 8,
     parameter int SAMPLE_PERIOD    = 64,
     parameter int RATE_WINDOW      = 25000,
@@ -111,29 +112,30 @@ module host_top
     // Clock monitors
     // ========================================================================
 
-    logic [6*PROBE_BITS-1:0] probe_gray;
-    logic [5:0]              clock_present;
-    logic [1:0]              rate_select;
-    logic [PROBE_BITS-1:0]   link_rate;
-    logic [5:0]              probe_clock;
+    logic [6*PROBE_GRAY_BITS-1:0] probe_gray;
+    logic [5:0]                   clock_present;
+    logic [1:0]                   rate_select;
+    logic [PROBE_BITS-1:0]        link_rate;
+    logic [5:0]                   probe_clock;
 
     assign probe_clock = {eth_rx_clock, link_clock};
 
     // The PHY receive clocks are watched for presence only, which reads the
-    // low four Gray bits, so their probes count modulo 16.
+    // low four Gray bits, so their probes count modulo 16. The link probes
+    // count modulo 64, and the monitor sums their steps into the rate.
     genvar g;
     generate
         for (g = 0; g < 6; g++) begin : probes
-            localparam int WIDTH = g < 4 ? PROBE_BITS : 4;
+            localparam int WIDTH = g < 4 ? PROBE_GRAY_BITS : 4;
 
             host_clock_probe #(.WIDTH(WIDTH)) probe (
                 .clock          (probe_clock[g]),
                 .power_on_reset (reset),
-                .gray           (probe_gray[PROBE_BITS*g +: WIDTH])
+                .gray           (probe_gray[PROBE_GRAY_BITS*g +: WIDTH])
             );
 
-            if (WIDTH < PROBE_BITS) begin : unused
-                assign probe_gray[PROBE_BITS*g + WIDTH +: PROBE_BITS - WIDTH] = '0;
+            if (WIDTH < PROBE_GRAY_BITS) begin : unused
+                assign probe_gray[PROBE_GRAY_BITS*g + WIDTH +: PROBE_GRAY_BITS - WIDTH] = '0;
             end
         end
     endgenerate
@@ -142,6 +144,7 @@ module host_top
         .PROBES       (6),
         .RATE_PROBES  (4),
         .WIDTH        (PROBE_BITS),
+        .GRAY_BITS    (PROBE_GRAY_BITS),
         .WINDOW       (RATE_WINDOW),
         .TICK         (MONITOR_TICK),
         .STOP_TICKS   (STOP_TICKS),
