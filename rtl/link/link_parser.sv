@@ -141,10 +141,9 @@ module link_parser #(
     source_t      source, source_n;
     logic [2:0]   source_kind, source_kind_n;
 
-    logic [15:0]  crc_errors_n, code_errors_n, record_errors_n;
-    logic         crc_strobe, crc_strobe_n;
-    logic         code_strobe, code_strobe_n;
-    logic         record_strobe, record_strobe_n;
+    logic         crc_strobe_n;
+    logic         code_strobe_n;
+    logic         record_strobe_n;
 
     // unread without the frame counters
     /* verilator lint_off UNUSEDSIGNAL */
@@ -738,12 +737,6 @@ module link_parser #(
             descriptor_kept <= 1'b0;
             abort_pending   <= 1'b0;
             source          <= SOURCE_NONE;
-            crc_strobe      <= 1'b0;
-            code_strobe     <= 1'b0;
-            record_strobe   <= 1'b0;
-            crc_errors      <= '0;
-            code_errors     <= '0;
-            record_errors   <= '0;
         end else begin
             state           <= state_n;
             junk            <= junk_n;
@@ -760,12 +753,6 @@ module link_parser #(
             descriptor_kept <= descriptor_kept_n;
             abort_pending   <= abort_pending_n;
             source          <= source_n;
-            crc_strobe      <= crc_strobe_n;
-            code_strobe     <= code_strobe_n;
-            record_strobe   <= record_strobe_n;
-            crc_errors      <= crc_errors_n;
-            code_errors     <= code_errors_n;
-            record_errors   <= record_errors_n;
         end
     end
 
@@ -794,10 +781,49 @@ module link_parser #(
         end
     end
 
-    // counters count the strobes of the cycle before
-    assign crc_errors_n     = crc_errors + {15'd0, crc_strobe};
-    assign code_errors_n    = code_errors + {15'd0, code_strobe};
-    assign record_errors_n  = record_errors + {15'd0, record_strobe};
+    // ------------------------------------------------------------------------
+    // Error counters
+    // ------------------------------------------------------------------------
+
+    // The CRC, code and record counts share one adder. They rotate through a
+    // queue of three, and the count at the head adds the strobes gathered
+    // since its last turn, at most three, so a port shows an error up to
+    // four cycles after its symbol. The ports are loaded from the sum.
+    logic [15:0] count_queue [0:2];
+    logic [1:0]  count_turn;
+    logic [1:0]  gathered [0:2];
+    logic [2:0]  strobes;
+    logic [1:0]  turn_gathered;
+    logic [15:0] count_sum;
+
+    assign strobes       = {record_strobe_n, code_strobe_n, crc_strobe_n};
+    assign turn_gathered = gathered[count_turn];
+    assign count_sum     = count_queue[0] + {14'd0, turn_gathered};
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            count_turn    <= 2'd0;
+            crc_errors    <= '0;
+            code_errors   <= '0;
+            record_errors <= '0;
+            for (int k = 0; k < 3; k++) begin
+                count_queue[k] <= '0;
+                gathered[k]    <= 2'd0;
+            end
+        end else begin
+            count_turn     <= count_turn == 2'd2 ? 2'd0 : count_turn + 2'd1;
+            count_queue[0] <= count_queue[1];
+            count_queue[1] <= count_queue[2];
+            count_queue[2] <= count_sum;
+            for (int k = 0; k < 3; k++)
+                gathered[k] <= (count_turn == 2'(k) ? 2'd0 : gathered[k]) + {1'b0, strobes[k]};
+            case (count_turn)
+                2'd0:    crc_errors    <= count_sum;
+                2'd1:    code_errors   <= count_sum;
+                default: record_errors <= count_sum;
+            endcase
+        end
+    end
 
     // frame and loss counters
     generate
