@@ -26,7 +26,6 @@ module host_registers
     input  logic                        read_request,
     output logic [31:0]                 read_data,
     input  logic                        read_consume,
-    input  logic [15:0]                 consume_address,
 
     // snapshot streams, sets 0 to 3 are the channels and set 4 the port set
     input  logic [4:0]                  stream_request,
@@ -1000,20 +999,22 @@ module host_registers
     logic [PEAKS-1:0] sample_event, sample_pending;
     logic [PEAKS-1:0] fetch_event, fetch_pending;
     logic [PEAKS-1:0] consume_event, consume_pending;
+    logic [PEAKS-1:0] fetched_peak;
     logic [PEAKS-1:0] deliver_pending;
     logic [2:0]       peak_slot;
     logic             peak_clearing;
 
     always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            fetch_event[c]   = read_request && read_kind == KIND_WATER &&
-                               channel_of(read_address[9:8]) == 2'(c);
-            consume_event[c] = read_consume && consume_address[15:8] == 8'(c + 1) &&
-                               consume_address[7:0] == OFFSET_FIFO_HIGH_WATER;
-        end
-        fetch_event[4]   = read_request && read_address == REG_BUS_OCCUPANCY_PEAK;
-        consume_event[4] = read_consume && consume_address == REG_BUS_OCCUPANCY_PEAK;
+        for (int c = 0; c < 4; c++)
+            fetch_event[c] = read_request && read_kind == KIND_WATER &&
+                             channel_of(read_address[9:8]) == 2'(c);
+        fetch_event[4] = read_request && read_address == REG_BUS_OCCUPANCY_PEAK;
     end
+
+    // The word clocked out is always the one fetched last, and its clock-out
+    // comes in the cycle of the next fetch at the latest, so the source of
+    // the last fetch names the consumed register.
+    assign consume_event = read_consume ? fetched_peak : '0;
 
     assign sample_event = {occupancy_strobe, water_strobe};
 
@@ -1069,11 +1070,14 @@ module host_registers
         if (reset) begin
             peak_slot       <= '0;
             peak_clearing   <= 1'b1;
+            fetched_peak    <= '0;
             sample_pending  <= '0;
             fetch_pending   <= '0;
             consume_pending <= '0;
             deliver_pending <= '0;
         end else begin
+            if (read_request)
+                fetched_peak <= fetch_event;
             peak_slot <= peak_slot == 3'(PEAKS - 1) ? 3'd0 : peak_slot + 1'b1;
             if (peak_slot == 3'(PEAKS - 1))
                 peak_clearing <= 1'b0;

@@ -19,8 +19,7 @@ module host_spi_slave (
     output logic [31:0] write_data,
     output logic        read_request,
     input  logic [31:0] read_data,
-    output logic        read_consume,
-    output logic [15:0] consume_address
+    output logic        read_consume
 );
 
     localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -87,7 +86,6 @@ module host_spi_slave (
             write_data      <= '0;
             read_request    <= 1'b0;
             read_consume    <= 1'b0;
-            consume_address <= '0;
         end else begin
             write_valid  <= 1'b0;
             read_request <= 1'b0;
@@ -161,9 +159,8 @@ module host_spi_slave (
                         // that MISO never waits.
                         STATE_READ: begin
                             if (!word_started) begin
-                                word_started    <= 1'b1;
-                                read_consume    <= 1'b1;
-                                consume_address <= address;
+                                word_started <= 1'b1;
+                                read_consume <= 1'b1;
                             end
                             if (bit_count == 5'd0) begin
                                 read_request <= 1'b1;

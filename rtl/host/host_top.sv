@@ -232,7 +232,6 @@ module host_top
     logic        read_request;
     logic [31:0] read_data;
     logic        read_consume;
-    logic [15:0] consume_address;
 
     host_spi_slave spi (
         .clock           (clock),
@@ -247,8 +246,7 @@ module host_top
         .write_data      (write_data),
         .read_request    (read_request),
         .read_data       (read_data),
-        .read_consume    (read_consume),
-        .consume_address (consume_address)
+        .read_consume    (read_consume)
     );
 
     // ========================================================================
@@ -480,7 +478,6 @@ module host_top
         .read_request       (read_request),
         .read_data          (read_data),
         .read_consume       (read_consume),
-        .consume_address    (consume_address),
         .stream_request     (stream_request),
         .stream_acknowledge (stream_acknowledge),
         .stream_flush       (stream_flush),
