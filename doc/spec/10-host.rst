@@ -218,8 +218,11 @@ registers a cycle in turn, so a sample, a fetch or a clock-out takes effect
 within five host cycles. A sink keeps its sample until its next one, which
 comes at least five host cycles later, so no sample is lost. A fetched value
 is read from the memory at the next turn of its register, within ten host
-cycles of the fetch, long before its first bit is sent. These memories are cleared in the first five
-host cycles after every host reset.
+cycles of the fetch, long before its first bit is sent. The word clocked out
+is always the word fetched last, and its first bit is clocked out no later than
+the cycle of the next fetch, so the host keeps which of the five registers the
+last fetch named and takes the clock-out for that one. These memories are
+cleared in the first five host cycles after every host reset.
 
 The six sampling handshakes of the host (four links, alloc and mem) share one
 tick every 64 host cycles. A sink that has its previous sample asks for the next
@@ -229,20 +232,28 @@ every tick, and a sink whose far domain has just opened asks on the next tick.
 10.6 Clock and link monitors
 ----------------------------
 
-Every link clock drives a free-running 18-bit counter (``host_clock_probe``) whose
-Gray value the host synchronizes. Only the presence of the PHY receive clocks is
-watched, so their probes are 4 bits wide and count modulo 16, which still changes
-the four Gray bits for any step of 1 to 15 counts between two host samples. A
-125 MHz clock advances 5 counts a host cycle. The probe is reset
+Every link clock drives a free-running 5-bit counter (``host_clock_probe``)
+whose Gray value the host synchronizes. Only the presence of the PHY receive
+clocks is watched, so their probes are 4 bits wide and count modulo 16, which
+still changes the four Gray bits for any step of 1 to 15 counts between two
+host samples. A 125 MHz clock advances 5 counts a host cycle. The probe is reset
 only at power-on, because the host watches it while the domain is in reset. A
 clock is stopped after 8 ticks of 32 host cycles (at most 10.24 us) in which
 the low four Gray bits did not change, and present again after 8 ticks in which
 they changed every tick. The probes take each tick in successive host cycles,
 probe p taking it p cycles after probe 0, so one timer update serves all six.
 Their timers are kept in distributed memory and cleared in the first tick after
-a host reset. LINK_CLOCK_RATE is the difference of the link count at the ends
-of two windows of 25,000 host cycles (1 ms), and is 100,000 for a
-100 MHz link clock. The four rates are kept in a distributed memory that only
+a host reset.
+
+LINK_CLOCK_RATE is the number of link clock cycles in a window of 25,000 host
+cycles (1 ms), and is 100,000 for a 100 MHz link clock. The host visits the four
+link probes in turn, one a host cycle, and adds the step of the probe's count
+since its last visit to the probe's window sum. A visit comes every 4 host
+cycles, in which a 100 MHz clock advances 16 counts, so the 5-bit count serves
+link clocks up to 190 MHz. Because 25,000 is a multiple of 4, the visit that
+closes a probe's window, which writes the sum as the rate and restarts it, falls
+the same number of cycles after every window end, so each rate spans exactly
+25,000 host cycles. The four rates are kept in a distributed memory that only
 configuration sets, so after a host power-on alone a rate keeps its previous
 value until the first window ends. Link up is the synchronized alignment status
 of the link unit while its clock is present, and LINK_LOSSES counts each end of

@@ -6,7 +6,7 @@ module host_clock_monitor #(
     parameter int PROBES       = 6,
     parameter int RATE_PROBES  = 4,
     parameter int WIDTH        = 18,
-    parameter int GRAY_BITS    = 6,
+    parameter int GRAY_BITS    = 5,
     parameter int WINDOW       = 25000,
     parameter int TICK         = 32,
     parameter int STOP_TICKS   = 8,

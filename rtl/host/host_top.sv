@@ -10,7 +10,7 @@ module host_top
     parameter int OCCUPANCY_BITS   = 23,
     parameter int EVENT_BITS       = 4,
     parameter int PROBE_BITS       = 18,
-    parameter int PROBE_GRAY_BITS  = 6,
+    parameter int PROBE_GRAY_BITS  = 5,
     parameter int CROSSINGS        = 8,
     parameter int SAMPLE_PERIOD    = 64,
     parameter int RATE_WINDOW      = 25000,
@@ -122,7 +122,7 @@ module host_top
 
     // The PHY receive clocks are watched for presence only, which reads the
     // low four Gray bits, so their probes count modulo 16. The link probes
-    // count modulo 64, and the monitor sums their steps into the rate.
+    // count modulo 32, and the monitor sums their steps into the rate.
     genvar g;
     generate
         for (g = 0; g < 6; g++) begin : probes
