@@ -207,6 +207,10 @@ link_losses         out   losses of alignment
 
 The counters are 16 bits and wrap. Code errors can come at three in five cycles,
 so a counter wraps no sooner than about 1.09 ms after the host domain last read it.
+The CRC, code and record counters share one adder and take turns on it, one a
+cycle, each adding the errors of at most three cycles, so a port shows an error
+up to four cycles after the symbol that raised it. The frame counters have
+adders of their own.
 
 The parameter ``FRAME_COUNTERS`` (default 1) builds the counters
 ``frames_good``, ``frames_dropped`` and ``link_losses``. With 0 these ports are
@@ -373,7 +377,7 @@ cycles of an end symbol, and a simulation check reports any cycle in which both
 would give one. The abort word after a loss of alignment waits for a padding in
 progress, so the block's last word still comes first.
 
-Out of context on the LFE5U-85F the receiver uses 2 EBR, 1,436 LUT cells and 819
-flip-flops, and it closes 133 MHz on grades 8 and 7 (at least 177 MHz and 150 MHz
+Out of context on the LFE5U-85F the receiver uses 2 EBR, 1,321 LUT cells and 857
+flip-flops, and it closes 133 MHz on grades 8 and 7 (at least 181 MHz and 160 MHz
 over seeds 1 and 2 with the static placer). The run records keep the figures of
 each run.
