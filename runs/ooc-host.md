@@ -284,6 +284,95 @@ sweep selects 224 input bits, and the four 18-bit probes with their Gray
 coding take 148. A further cut of the size asked for needs the far ends to
 send their values one at a time, which changes the ports of `host_top`.
 
+## Host unit area, fourth change
+
+The host unit was reduced a fourth time, with the register map and the ports of
+`host_top` unchanged. The table gives the out-of-context figures of
+`SKIP_RING=1 sh flow/ooc/host.sh` (grade 8 seed 1, and the host clock Fmax of
+every run), the figures of `synth_ecp5 -nowidelut` alone in that script
+(`host_stat.txt`) and the unit in the whole-design synthesis
+(`python3 tools/flow.py synth` and `python3 tools/unit_resources.py`). Before is
+commit 230af88, whose host sources are those of c2cf7d5, and after is commit
+88b7916.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| TRELLIS_COMB, out of context | 2,588 | 2,459 |
+| TRELLIS_FF, out of context | 2,154 | 1,956 |
+| TRELLIS_RAMW, out of context | 19 | 19 |
+| DP16KD | 2 | 2 |
+| LUT4, out of context | 2,106 | 2,015 |
+| CCU2C, out of context | 139 | 118 |
+| LUT4, whole design | 2,224 | 2,070 |
+| CCU2C, whole design | 151 | 126 |
+| TRELLIS_DPR16X4, whole design | 19 | 19 |
+| LUT equivalent, whole design | 2,564 | 2,360 |
+| Flip-flops, whole design | 2,197 | 1,999 |
+| Grade 8, seed 1 | 104.01 MHz | 102.31 MHz |
+| Grade 8, seed 2 | 105.37 MHz | 105.75 MHz |
+| Grade 7, seed 1 | 90.52 MHz | 89.81 MHz |
+| Grade 7, seed 2 | 88.99 MHz | 93.82 MHz |
+
+With this change and the link receiver change of the same branch
+(runs/ooc-link.md), the pack step of `tools/flow.py` (`nextpnr-ecp5 --pack-only`)
+gives 68,916 TRELLIS_COMB and 60,693 TRELLIS_FF for the whole device, against
+69,167 and 60,727 at commit 230af88.
+
+Every run meets 33 MHz with the third of margin (44 MHz) on both grades. The worst
+path of grade 8 seed 1 runs from the stream pick into the committed memory read
+address, as before:
+
+    Info:      setup  0.17  9.77 Source registers.committed_memory.0.0.ADB10
+    Info: Max frequency for clock           'clock': 102.31 MHz (PASS at 33.00 MHz)
+
+Cause. Each of the four link clock probes counted 18 bits in its own clock and
+sent an 18-bit Gray value across, and the monitor took the four counts through an
+18-bit multiplexer, Gray converter and subtractor at each window end, although
+the count moves by at most 16 between two host cycles four apart. The SPI slave
+also kept a copy of the address of every word clocked out, only so that the
+register file could compare it with the addresses of the five peak registers.
+
+Fix. A link probe now counts modulo 32. The monitor visits the four probes in
+turn, one a host cycle, and adds the 5-bit step since each probe's last visit to
+the probe's window sum. The last counts and the sums rotate through queues of
+four, whose head always belongs to the probe visited, so one 5-bit subtractor and
+one 18-bit adder serve all four without a multiplexer on the stored values.
+Because the window of 25,000 host cycles is a multiple of four, the visit that
+closes a window falls the same number of cycles after each window end, and the
+rate is still the exact count of a window (specification, section 10.6). The
+register file keeps which of the five peak registers the last fetch named, since
+the word clocked out is always the one fetched last, and the slave's address copy
+went (section 10.5).
+
+In the whole-design synthesis the modules changed as below (LUT equivalents).
+
+| Module | Before | After |
+| --- | --- | --- |
+| host_clock_probe, six | 160 | 52 |
+| host_clock_monitor | 211 | 173 |
+| host_registers | 1,641 | 1,585 |
+| host_spi_slave | 126 | 124 |
+
+The peak source kept from the fetch accounts for 8 of the change in
+`host_registers` in a synthesis of `host_top` alone, so most of the rest there is
+the spread of the mapping between two runs of the whole design.
+
+The goal of 800 LUT equivalents fewer is not met (204). Removing one part at a
+time from `host_registers` in a synthesis of `host_top` with the steps of
+`flow/synth.ys` gives these shares: the read multiplexer of the direct registers
+281 (of which ALLOC_CYCLES, a 4-to-1 choice of 32 bits, is 139), the high-water
+and peak logic 260, the counter sweep's slot selection 140 and its arithmetic 132,
+the forward path from the write queue 73 and the snapshot streams 99. Each of
+these selects values that arrive side by side at the ports of `host_top` or that
+the register map sets at their width, and the distributed memories that would
+take them cost six LUT sites each in the device. Three further changes were
+measured and not made: the five peak registers served every turn from the held
+samples instead of on their strobes (1 fewer), the read-back of DOMAIN_RESET,
+IRQ_ENABLE and MDIO_COMMAND from a copy in the staging memory (at most 29 fewer
+before the copy's own logic and its reset after a host power-on), and a queue of
+one entry, which section 10.2 rules out because a held write can wait 182 host
+cycles while the next one arrives after 128.
+
 ## I/O ring check
 
 The first pack failed:
@@ -338,3 +427,9 @@ c2cf7d5 with 562 tests, among them the host testbench, the top-level cases in
 Verilator and Icarus with the `registers` case, the reset cases and the
 crossing check. The ring check failed on grade 7 seed 1 as described above. No
 hold analysis was printed, and the full-length runs were not made.
+
+After the fourth area change the ring check and the crossing check were not run
+again. The host testbench (Icarus and Verilator), the link rate checks in it with
+link clocks of 100 MHz and 99.94 MHz, and the whole test suite passed (see the
+README figures of the branch for the count). A link clock above 190 MHz, which
+the 5-bit probes cannot measure, was not simulated.

@@ -12,6 +12,75 @@ Commands, from the repository root:
     bash flow/ooc/link.sh
     python3 -m pytest -q -m 'not full' tests/test_link_rtl.py
 
+## Area, shared counter adder
+
+The CRC, code and record counters of the parser now share one adder, with no
+change at the ports of the receiver or in its output words. The table gives the
+four instances in the whole-design synthesis (`python3 tools/flow.py synth` and
+`python3 tools/unit_resources.py`), before at commit 230af88 and after at commit
+341ceda, and the out-of-context figures of `bash flow/ooc/link.sh` (grade 8 seed 1,
+with the counters built as in the unit tests) and the Fmax of every run.
+
+| Figure | Before | After |
+| --- | --- | --- |
+| LUT4, four receivers | 3,527 | 3,608 |
+| CCU2C, four receivers | 424 | 352 |
+| TRELLIS_DPR16X4, four receivers | 72 | 72 |
+| LUT equivalent, four receivers | 4,519 | 4,456 |
+| Flip-flops, four receivers | 3,008 | 3,220 |
+| DP16KD, four receivers | 8 | 8 |
+| LUT equivalent of each parser | 745 to 762 | 730 to 743 |
+| TRELLIS_COMB, out of context | 1,343 | 1,321 |
+| TRELLIS_FF, out of context | 804 | 857 |
+| Grade 8, seed 1 | 176.96 MHz | 184.91 MHz |
+| Grade 8, seed 2 | 189.72 MHz | 181.79 MHz |
+| Grade 7, seed 1 | 151.17 MHz | 161.63 MHz |
+| Grade 7, seed 2 | 150.65 MHz | 160.95 MHz |
+
+Cause. Each of the three error counters had its own 16-bit incrementer and a
+strobe register in front of it, although a CRC or record error comes at most once
+a packet and a code error at most once a cycle.
+
+Fix. The three counts rotate through a queue of three registers, one step a cycle.
+The count at the head adds the strobes its counter gathered since its last turn
+(at most three, in a 2-bit count), the sum enters the tail of the queue and is
+loaded into the counter's port register. One adder thus serves all three, at the
+price of 48 flip-flops for the queue, and a port shows an error up to four cycles
+after its symbol instead of two (specification, section 4.6). The host samples
+the counters every 64 host cycles, so the delay is not seen there.
+
+With this change and the host change of the same branch (runs/ooc-host.md), the
+pack step of `tools/flow.py` gives 68,916 TRELLIS_COMB for the whole device,
+against 69,167 at commit 230af88.
+
+The goal of 600 LUT equivalents fewer over the four receivers is not met (63). In
+the synthesis of the receiver alone with the steps of `flow/synth.ys` the parser
+went from 777 to 730, but the same parser comes out between 745 and 762 in the
+four instances of the whole design before the change, so about two thirds of that
+figure was the spread of the mapping. Removing one part at a time from the parser
+alone gives these shares: the frame byte total with its compare about 70, the
+descriptor offset adder about 65, the cumulative length check about 65, the
+per-block coded byte counter about 55, the record check about 55 and the output
+word multiplexer about 75 (it feeds the output queue). Each is a check or a field
+that the link format requires at its width. Two more changes were tried and
+undone: the expected block index as a fourth entry of the counter queue (4 LUT
+equivalents more, because the gathered counts grow to 3 bits and the index needs a
+clear), and the output multiplexer as an AND-OR tree on a one-hot copy of the
+source (5 fewer, within the spread). The lanes (64 each), the deskew (71), its
+queues (22 each) and the output queue (46) were not changed.
+
+The worst path of grade 7 seed 2 runs from a deskew queue's empty flag into its
+head register:
+
+    Info:   clk-to-q  0.46  0.46 Source deskew.queue[2].fifo.empty_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  6.21 Source deskew.queue[2].fifo.head_TRELLIS_FF_Q_7.DI
+    Info: 1.92 ns logic, 4.30 ns routing
+
+The receiver cases of `tests/test_link_rtl.py` and `tests/test_link_model.py`
+(56 tests) passed in Icarus and Verilator. The testbench compares every counter
+with the model when a case's vectors end, and no case raises an error in its last
+four cycles, so the longer delay is not exercised at that point.
+
 ## Area, whole design
 
 The receiver was reduced again, this time measured on the whole design with
