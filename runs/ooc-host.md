@@ -428,8 +428,16 @@ Verilator and Icarus with the `registers` case, the reset cases and the
 crossing check. The ring check failed on grade 7 seed 1 as described above. No
 hold analysis was printed, and the full-length runs were not made.
 
-After the fourth area change the ring check and the crossing check were not run
-again. The host testbench (Icarus and Verilator), the link rate checks in it with
-link clocks of 100 MHz and 99.94 MHz, and the whole test suite passed (see the
-README figures of the branch for the count). A link clock above 190 MHz, which
-the 5-bit probes cannot measure, was not simulated.
+After the fourth area change the whole test suite (`python3 -m pytest tests -m
+"not full" -q -p no:cacheprovider -n 4 --dist loadfile`) passed on the sources of
+commit 88b7916 with 572 tests, among them the host testbench with its link rate
+checks (link clocks of 10 ns and 10.006 ns), the top-level short cases in
+Verilator and Icarus and the crossing check. A link clock above 190 MHz, which the
+5-bit probes cannot measure, was not simulated. The ring check of
+`sh flow/ooc/host.sh` was run once on the same sources. The pin check reported 105
+pins and 0 errors, the pack gave 3,277 TRELLIS_COMB, 2,762 TRELLIS_FF and 19
+TRELLIS_RAMW, and every clock met its constraint on both grades with seed 1, among
+them clk_25m at 95.95 MHz and 83.83 MHz and clk_mem at 139.80 MHz and 134.54 MHz
+(grades 8 and 7), so the grade 7 failure of the third change did not come back on
+this placement. No hold analysis was printed, and the full-length runs were not
+made.
