@@ -79,7 +79,12 @@ head register:
 The receiver cases of `tests/test_link_rtl.py` and `tests/test_link_model.py`
 (56 tests) passed in Icarus and Verilator. The testbench compares every counter
 with the model when a case's vectors end, and no case raises an error in its last
-four cycles, so the longer delay is not exercised at that point.
+four cycles, so the longer delay is not exercised at that point. The whole test
+suite (`python3 -m pytest tests -m "not full" -q -p no:cacheprovider -n 4 --dist
+loadfile`) passed with 572 tests on the sources of commit 88b7916, among them the
+top-level short cases, where the `link_errors` case compares the CRC, code and
+record error counters that the host reads with the model.
+Only seeds 1 and 2 were placed, and no hold analysis was printed.
 
 ## Area, whole design
 
