@@ -10,6 +10,7 @@ module host_top
     parameter int OCCUPANCY_BITS   = 23,
     parameter int EVENT_BITS       = 4,
     parameter int PROBE_BITS       = 18,
+    parameter int PROBE_GRAY_BITS  = 5,
     parameter int CROSSINGS        = 8,
     parameter int SAMPLE_PERIOD    = 64,
     parameter int RATE_WINDOW      = 25000,
@@ -111,29 +112,30 @@ module host_top
     // Clock monitors
     // ========================================================================
 
-    logic [6*PROBE_BITS-1:0] probe_gray;
-    logic [5:0]              clock_present;
-    logic [1:0]              rate_select;
-    logic [PROBE_BITS-1:0]   link_rate;
-    logic [5:0]              probe_clock;
+    logic [6*PROBE_GRAY_BITS-1:0] probe_gray;
+    logic [5:0]                   clock_present;
+    logic [1:0]                   rate_select;
+    logic [PROBE_BITS-1:0]        link_rate;
+    logic [5:0]                   probe_clock;
 
     assign probe_clock = {eth_rx_clock, link_clock};
 
     // The PHY receive clocks are watched for presence only, which reads the
-    // low four Gray bits, so their probes count modulo 16.
+    // low four Gray bits, so their probes count modulo 16. The link probes
+    // count modulo 32, and the monitor sums their steps into the rate.
     genvar g;
     generate
         for (g = 0; g < 6; g++) begin : probes
-            localparam int WIDTH = g < 4 ? PROBE_BITS : 4;
+            localparam int WIDTH = g < 4 ? PROBE_GRAY_BITS : 4;
 
             host_clock_probe #(.WIDTH(WIDTH)) probe (
                 .clock          (probe_clock[g]),
                 .power_on_reset (reset),
-                .gray           (probe_gray[PROBE_BITS*g +: WIDTH])
+                .gray           (probe_gray[PROBE_GRAY_BITS*g +: WIDTH])
             );
 
-            if (WIDTH < PROBE_BITS) begin : unused
-                assign probe_gray[PROBE_BITS*g + WIDTH +: PROBE_BITS - WIDTH] = '0;
+            if (WIDTH < PROBE_GRAY_BITS) begin : unused
+                assign probe_gray[PROBE_GRAY_BITS*g + WIDTH +: PROBE_GRAY_BITS - WIDTH] = '0;
             end
         end
     endgenerate
@@ -142,6 +144,7 @@ module host_top
         .PROBES       (6),
         .RATE_PROBES  (4),
         .WIDTH        (PROBE_BITS),
+        .GRAY_BITS    (PROBE_GRAY_BITS),
         .WINDOW       (RATE_WINDOW),
         .TICK         (MONITOR_TICK),
         .STOP_TICKS   (STOP_TICKS),
@@ -229,7 +232,6 @@ module host_top
     logic        read_request;
     logic [31:0] read_data;
     logic        read_consume;
-    logic [15:0] consume_address;
 
     host_spi_slave spi (
         .clock           (clock),
@@ -244,8 +246,7 @@ module host_top
         .write_data      (write_data),
         .read_request    (read_request),
         .read_data       (read_data),
-        .read_consume    (read_consume),
-        .consume_address (consume_address)
+        .read_consume    (read_consume)
     );
 
     // ========================================================================
@@ -477,7 +478,6 @@ module host_top
         .read_request       (read_request),
         .read_data          (read_data),
         .read_consume       (read_consume),
-        .consume_address    (consume_address),
         .stream_request     (stream_request),
         .stream_acknowledge (stream_acknowledge),
         .stream_flush       (stream_flush),
