@@ -166,7 +166,9 @@ module stream_walker #(
 
     typedef enum logic [2:0] { BODY_PREPARE, BODY_ROW, BODY_SIZE, BODY_WORDS, BODY_ISSUE } body_step_t;
 
-    typedef enum logic [2:0] { PLAN_IDLE, PLAN_CONTROL, PLAN_WAIT, PLAN_SPQCD, PLAN_STREAM } plan_t;
+    typedef enum logic [2:0] {
+        PLAN_IDLE, PLAN_CONTROL, PLAN_REPLAY, PLAN_WAIT, PLAN_SPQCD, PLAN_STREAM
+    } plan_t;
 
     end_t        end_state;
     logic        running;
@@ -228,6 +230,8 @@ module stream_walker #(
     logic [17:0]   fetch;
     stream_count_t stream_reserved;
     logic          stream_clear;
+    logic          replay_push;
+    logic [31:0]   replay_word;
 
     assign fifo_flush = end_state == END_FROZEN && clear;
     assign halted     = !running;
@@ -248,8 +252,8 @@ module stream_walker #(
         .clock     (clock),
         .reset     (reset),
         .clear     (stream_clear),
-        .push      (packet_read_valid),
-        .push_data (read_data),
+        .push      (packet_read_valid || replay_push),
+        .push_data (replay_push ? replay_word : read_data),
         .pop       (stream_pop),
         .head      (stream_head),
         .head_valid(stream_valid),
@@ -641,45 +645,21 @@ module stream_walker #(
     // Frame words, kept from datagram 0 and replayed for the later datagrams
     // ========================================================================
 
+    // The first twelve words read for datagram 0 are the control words, in the
+    // order the walker uses them. They are kept as they arrive, and a later
+    // datagram pushes them into the stream buffer again, so the walker reads
+    // every control word from the stream head.
     (* ram_style = "distributed" *)
     logic [31:0] constants [0:63];
     logic        replay;
-    logic [3:0]  word_number;
     logic [31:0] control_word;
     logic        control_valid;
-    logic        constant_write;
+    logic [3:0]  constant_index;
+    logic        capture;
 
-    // The frame word of each control index is counted in step with the index:
-    // indexes 0 to 3 of the control state are words 0 to 3, and indexes 1 to 4
-    // and 7 to 10 of the preamble are words 4 to 7 and 8 to 11.
-    assign replay         = current.phase != PHASE_MAIN;
-    // A replayed word is read into a register and used a cycle later, so a word
-    // is valid in the cycle after the one in which the previous was used.
-    logic [31:0] constant_word;
-    logic        constant_fresh;
-    logic        control_step;
-
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
-            constant_word  <= '0;
-            constant_fresh <= 1'b0;
-        end else begin
-            constant_word  <= constants[{channel, word_number}];
-            constant_fresh <= (state == W_CONTROL || state == W_PREAMBLE) && !control_step;
-        end
-
-    assign control_word   = replay ? constant_word : stream_head;
-    assign control_valid  = replay ? constant_fresh : head_ready;
-    // the walker moves to another control word in this cycle
-    assign control_step   = running &&
-                            ((state == W_CONTROL && control_valid) ||
-                             (state == W_PREAMBLE && room &&
-                              (control_valid || control_index == 4'd0 || control_index == 4'd5 ||
-                               control_index == 4'd6)));
-    assign constant_write = !replay && head_ready && running &&
-                            (state == W_CONTROL ||
-                             (state == W_PREAMBLE && room && control_index != 4'd0 &&
-                              control_index != 4'd5 && control_index != 4'd6));
+    assign replay        = current.phase != PHASE_MAIN;
+    assign control_word  = stream_head;
+    assign control_valid = head_ready;
 
     // The write is registered, since later datagrams are the only readers.
     logic        constant_pending;
@@ -687,17 +667,12 @@ module stream_walker #(
     logic [31:0] constant_data;
 
     always_ff @(posedge clock) begin
-        constant_address <= {channel, word_number};
-        constant_data    <= stream_head;
+        constant_address <= {channel, constant_index};
+        constant_data    <= read_data;
         if (constant_pending)
             constants[constant_address] <= constant_data;
+        replay_word <= constants[{channel, constant_index}];
     end
-
-    always_ff @(posedge clock or posedge reset)
-        if (reset)
-            constant_pending <= 1'b0;
-        else
-            constant_pending <= constant_write;
 
     // ========================================================================
     // Planner for the packet stream port
@@ -783,7 +758,19 @@ module stream_walker #(
             packet_request_valid   <= 1'b0;
             packet_request_address <= '0;
             packet_request_length  <= '0;
+            constant_index         <= '0;
+            capture                <= 1'b0;
+            constant_pending       <= 1'b0;
+            replay_push            <= 1'b0;
         end else begin
+            replay_push      <= 1'b0;
+            constant_pending <= capture && packet_read_valid;
+            if (capture && packet_read_valid) begin
+                constant_index <= constant_index + 1'b1;
+                if (constant_index == 4'd11)
+                    capture <= 1'b0;
+            end
+
             if (packet_request_valid && packet_request_ready)
                 packet_request_valid <= 1'b0;
 
@@ -796,12 +783,20 @@ module stream_walker #(
             case (plan)
                 PLAN_IDLE:
                     if (plan_start) begin
-                        plan_index <= '0;
+                        plan_index     <= '0;
+                        constant_index <= '0;
+                        capture        <= !replay;
                         if (replay)
-                            plan <= PLAN_WAIT;
+                            plan <= PLAN_REPLAY;
                         else
                             plan <= PLAN_CONTROL;
                     end
+                PLAN_REPLAY: begin
+                    replay_push    <= 1'b1;
+                    constant_index <= constant_index + 1'b1;
+                    if (constant_index == 4'd11)
+                        plan <= PLAN_WAIT;
+                end
                 PLAN_CONTROL:
                     if (plan_issue) begin
                         plan_index <= plan_index + 1'b1;
@@ -823,14 +818,18 @@ module stream_walker #(
                     if (plan_issue)
                         fetch <= fetch + 18'(stream_burst);
             endcase
-            if (plan_stop)
-                plan <= PLAN_IDLE;
+            if (plan_stop) begin
+                plan    <= PLAN_IDLE;
+                capture <= 1'b0;
+            end
 
-            // Credit is taken when a request is presented and returned when a word is popped.
+            // Credit is taken when a request is presented or a frame word is
+            // pushed again, and returned when a word is popped.
             if (stream_clear)
                 stream_reserved <= '0;
             else
-                stream_reserved <= stream_reserved + (plan_issue ? stream_count_t'(plan_length) : '0) -
+                stream_reserved <= stream_reserved +
+                                   (plan_issue ? stream_count_t'(plan_length) : stream_count_t'(replay_push)) -
                                    stream_count_t'(stream_pop);
         end
 
@@ -878,8 +877,8 @@ module stream_walker #(
     assign head_ready = stream_valid && !pop_pending;
     assign stream_pop = pop_pending;
     assign consume    = head_ready && running && (
-        (state == W_CONTROL && !replay) ||
-        (state == W_PREAMBLE && !replay && room && control_index != 4'd0 && control_index != 4'd5 &&
+        state == W_CONTROL ||
+        (state == W_PREAMBLE && room && control_index != 4'd0 && control_index != 4'd5 &&
          control_index != 4'd6) ||
         (walking && (
             (current.phase == PHASE_MAIN && room && header_spqcd && header_word_end) ||
@@ -894,6 +893,7 @@ module stream_walker #(
     logic [4:0]  head_frame;
     logic [21:0] rest;
     logic [10:0] size;
+    logic        rest_fits;
 
     logic [15:0] number;
     logic [9:0]  row_words, burst_words, take_words, body_words;
@@ -914,7 +914,8 @@ module stream_walker #(
     assign left_body       = current.left - 16'(body_take);
 
     assign head_frame  = queue_front[pick];
-    assign size        = rest > 22'(PAYLOAD_BYTES) ? 11'(PAYLOAD_BYTES) : rest[10:0];
+    assign rest_fits   = rest <= 22'(PAYLOAD_BYTES);
+    assign size        = rest_fits ? rest[10:0] : 11'(PAYLOAD_BYTES);
     assign number      = current.load ? control_word[15:0] : current.sequence_number;
     assign row_words   = 10'd512 - {1'b0, body_word[8:0]};
     assign burst_words = row_words < 10'(BODY_BURST) ? row_words : 10'(BODY_BURST);
@@ -971,7 +972,6 @@ module stream_walker #(
             fresh             <= 1'b0;
             fresh_frame       <= '0;
             control_index     <= '0;
-            word_number       <= '0;
             header_next       <= '0;
             place             <= '0;
             fixed_held        <= '0;
@@ -1030,6 +1030,9 @@ module stream_walker #(
             plan_stop    <= 1'b0;
             stream_clear <= buffers_clear;
 
+            // FIFO words of the datagram, read only at its close
+            datagram_words <= 9'((12'(payload) + 12'd47) >> 2);
+
             request_room <= body_queue_count < (REQUEST_DEPTH_LOG2+1)'((1 << REQUEST_DEPTH_LOG2) - 3);
 
             // Checked a cycle ahead, which only errs on the safe side: the reserve
@@ -1074,7 +1077,6 @@ module stream_walker #(
                     // take, so a plan left from before a rewind is dropped here.
                     header_planned <= 1'b0;
                     control_index  <= '0;
-                    word_number    <= '0;
                     plan_start     <= 1'b1;
                     plan_go        <= 1'b0;
                     state          <= W_CONTROL;
@@ -1104,7 +1106,6 @@ module stream_walker #(
                             end
                         endcase
                         control_index <= control_index + 1'b1;
-                        word_number   <= word_number + 1'b1;
                         if (control_index == 4'd3)
                             state <= W_LENGTH;
                     end
@@ -1123,16 +1124,14 @@ module stream_walker #(
                 W_SIZE: begin
                     payload        <= size;
                     datagram_left  <= size;
-                    datagram_full  <= size == '0;
-                    datagram_words <= 9'((12'(size) + 12'd47) >> 2);
+                    datagram_full  <= rest == '0;
                     first          <= current.offset == '0;
-                    last           <= rest <= 22'(PAYLOAD_BYTES);
+                    last           <= rest_fits;
                     header_next    <= 7'd1;
                     place          <= place_of(7'd0, qcd_end);
                     fixed_held     <= fixed_byte(7'd0, frame_geometry, progression, layers, transform,
                                                  guard_bits, quant_style);
                     control_index  <= '0;
-                    word_number    <= 4'd3;
                     state          <= W_PREAMBLE;
                 end
 
@@ -1146,8 +1145,6 @@ module stream_walker #(
                         if (control_index == 4'd2)
                             sequence_number <= number;
                         control_index <= control_index + 1'b1;
-                        if (control_index != 4'd4 && control_index != 4'd5)
-                            word_number <= word_number + 1'b1;
                         if (control_index == 4'd10) begin
                             body_step <= BODY_PREPARE;
                             state     <= W_WALK;
