@@ -292,6 +292,13 @@ module stream_scheduler #(
     assign low_ok         = eligible[0] || eligible[1];
     assign high_ok        = eligible[2] || eligible[3];
 
+    // Past the pacing end, or with the divider still busy, the release is at
+    // once. A pacing point and a division never fall in one cycle, so one
+    // choice serves every channel.
+    time_t paced_release;
+
+    assign paced_release = divide_done ? divide_sent + time_t'(quotient) : started;
+
     for (genvar c = 0; c < 4; c++) begin : channels
         logic pushed, popping, opening, closing, pacing, divided;
 
@@ -350,11 +357,8 @@ module stream_scheduler #(
                 else if (divided)
                     waiting[c] <= 1'b0;
 
-                // past the pacing end, or the divider still busy: release at once
-                if (pacing && !divide_start)
-                    release_at[c] <= started;
-                else if (divided)
-                    release_at[c] <= divide_sent + time_t'(quotient);
+                if ((pacing && !divide_start) || divided)
+                    release_at[c] <= paced_release;
             end
     end
 
