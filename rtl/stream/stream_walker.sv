@@ -678,7 +678,9 @@ module stream_walker #(
     // Planner for the packet stream port
     // ========================================================================
 
-    logic [8:0]    stream_row_words;
+    localparam int BURST_LOG2 = $clog2(STREAM_BURST);
+
+    logic [BURST_LOG2:0] stream_room;
     logic [17:0]   stream_left;
     logic [9:0]    stream_burst;
     logic          stream_credit;
@@ -689,12 +691,14 @@ module stream_walker #(
 
     assign slot_base = {current.slot, 19'd0};
 
-    // The next stream burst is sized two cycles ahead, the words left and the
-    // words to the row end first, and a burst is asked for only when the
-    // sizing has seen the fetch pointer after the last request.
-    logic        stream_more, stream_sized, stream_seen, fetch_moves;
-    logic [17:0] stream_left_held;
-    logic [8:0]  stream_row_held;
+    // A stream burst ends at the next multiple of STREAM_BURST words, which
+    // keeps it inside an SDRAM row because STREAM_OFFSET is such a multiple,
+    // or at the end of the stream. It is
+    // sized two cycles ahead, the words left and the room first, and asked for
+    // only when the sizing has seen the fetch pointer after the last request.
+    logic                stream_more, stream_sized, stream_seen, fetch_moves;
+    logic                stream_short;
+    logic [BURST_LOG2:0] stream_left_held, stream_room_held;
 
     assign fetch_moves = plan_issue || (plan == PLAN_WAIT && plan_go);
 
@@ -706,16 +710,14 @@ module stream_walker #(
             stream_seen      <= 1'b0;
             stream_sized     <= 1'b0;
             stream_left_held <= '0;
-            stream_row_held  <= '0;
+            stream_room_held <= '0;
+            stream_short     <= 1'b0;
         end else begin
-            stream_left_held <= stream_left;
-            stream_row_held  <= stream_row_words;
-            stream_burst <= 10'(STREAM_BURST);
-            if (stream_left_held < 18'(STREAM_BURST))
-                stream_burst <= stream_left_held[9:0];
-            if (stream_row_held != 9'd0 && {1'b0, stream_row_held} < 10'(STREAM_BURST) &&
-                (stream_left_held[17:9] != '0 || stream_row_held < stream_left_held[8:0]))
-                stream_burst <= {1'b0, stream_row_held};
+            stream_short     <= stream_left[17:BURST_LOG2+1] == '0;
+            stream_left_held <= stream_left[BURST_LOG2:0];
+            stream_room_held <= stream_room;
+            stream_burst     <= 10'(stream_short && stream_left_held < stream_room_held ?
+                                    stream_left_held : stream_room_held);
             stream_more   <= fetch != stream_length;
             stream_credit <= stream_reserved + stream_count_t'(STREAM_BURST) <=
                              stream_count_t'(STREAM_DEPTH);
@@ -725,7 +727,7 @@ module stream_walker #(
 
     always_comb begin
         stream_left      = stream_length - fetch;
-        stream_row_words = 9'd0 - fetch[8:0] - STREAM_OFFSET[8:0];
+        stream_room      = (BURST_LOG2+1)'(STREAM_BURST) - (BURST_LOG2+1)'(fetch[BURST_LOG2-1:0]);
 
         // Control words in the order the walker uses them
         case (plan_index)
