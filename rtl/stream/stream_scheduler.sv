@@ -86,6 +86,7 @@ module stream_scheduler #(
     logic [10:0] bytes_left;   // bytes after the one in the output register, less 23
     logic        at_final, near_final;
     logic [10:0] size;         // codestream bytes of the datagram
+    logic [10:0] length;       // UDP payload bytes of the datagram
     logic        last;
     logic [21:0] remaining;
     time_t       started;
@@ -380,6 +381,7 @@ module stream_scheduler #(
             at_final        <= 1'b0;
             near_final      <= 1'b0;
             size            <= '0;
+            length          <= '0;
             last            <= 1'b0;
             remaining       <= '0;
             started         <= '0;
@@ -404,6 +406,10 @@ module stream_scheduler #(
         end else begin
             now             <= now + 1'b1;
             sent            <= '0;
+
+            // The size is read at the pacing point and at the end, so it
+            // follows the length a cycle later, off the start path.
+            size            <= length - 11'd20;
             frames_sent     <= '0;
             deadline_missed <= '0;
 
@@ -421,7 +427,7 @@ module stream_scheduler #(
                 current     <= pick;
                 last        <= start_flags[6];
                 remaining   <= {start_flags[5:0], 16'd0};
-                size        <= start_length - 11'd20;
+                length      <= start_length;
                 bytes_left  <= start_length;
                 at_final    <= 1'b0;
                 near_final  <= 1'b0;

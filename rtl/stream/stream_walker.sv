@@ -1161,7 +1161,7 @@ module stream_walker #(
                             if (room && (!header_spqcd || head_ready)) begin
                                 run_push      <= 1'b1;
                                 datagram_left <= datagram_one;
-                                datagram_full <= datagram_one == '0;
+                                datagram_full <= datagram_left == 11'd1;
                                 header_next   <= header_next + 1'b1;
                                 place         <= place_following;
                                 fixed_held    <= fixed_following;
@@ -1196,7 +1196,7 @@ module stream_walker #(
                                 header_planned <= 1'b0;
                                 run_push       <= 1'b1;
                                 datagram_left  <= datagram_header;
-                                datagram_full  <= datagram_header == '0;
+                                datagram_full  <= datagram_left == 11'(planned_take);
                                 current.left   <= left_header;
                                 if (planned_pop) begin
                                     current.stream        <= current.stream + 1'b1;
@@ -1261,7 +1261,7 @@ module stream_walker #(
                                         body_push        <= 1'b1;
                                         body_request     <= {($bits(body_request)-23)'(body_words), slot_base | 23'(body_word)};
                                         datagram_left    <= datagram_body;
-                                        datagram_full    <= datagram_body == '0;
+                                        datagram_full    <= datagram_left == body_take;
                                         current.left     <= left_body;
                                         current.position <= current.position + 21'(body_take);
                                         body_step        <= BODY_PREPARE;
@@ -1280,7 +1280,7 @@ module stream_walker #(
                             if (room) begin
                                 run_push      <= 1'b1;
                                 datagram_left <= datagram_one;
-                                datagram_full <= datagram_one == '0;
+                                datagram_full <= datagram_left == 11'd1;
                                 current.left  <= left_one;
                                 if (current.left == 16'd1)
                                     current.phase <= PHASE_DONE;
@@ -1292,7 +1292,7 @@ module stream_walker #(
                                 format_error  <= 1'b1;
                                 run_push      <= 1'b1;
                                 datagram_left <= datagram_one;
-                                datagram_full <= datagram_one == '0;
+                                datagram_full <= datagram_left == 11'd1;
                             end
                     endcase
 
