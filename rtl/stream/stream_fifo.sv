@@ -111,7 +111,7 @@ module stream_fifo #(
     // Eth_tx side
     // ========================================================================
 
-    pointer_t   read_pointer, read_following, read_after;
+    pointer_t   read_pointer, read_following;
     logic [2:0] sent_count;
     logic [2:0] commit_gray_meta, commit_gray_sync;
     logic [2:0] announce_gray_meta, announce_gray_sync;
@@ -123,7 +123,6 @@ module stream_fifo #(
         if (read_reset) begin
             read_pointer       <= '0;
             read_following     <= pointer_t'(1);
-            read_after         <= pointer_t'(2);
             read_gray          <= '0;
             sent_count         <= '0;
             sent_gray          <= '0;
@@ -145,17 +144,14 @@ module stream_fifo #(
             if (read_flush) begin
                 read_pointer   <= '0;
                 read_following <= pointer_t'(1);
-                read_after     <= pointer_t'(2);
                 read_gray    <= '0;
                 sent_count   <= '0;
                 sent_gray    <= '0;
             end else begin
-                // the pointers ahead are counted apart from the advance
+                // the advance only enables the count of the pointer ahead
                 read_pointer <= read_next;
-                if (advance) begin
-                    read_following <= read_after;
-                    read_after     <= read_after + 1'b1;
-                end
+                if (advance)
+                    read_following <= read_following + 1'b1;
                 read_gray    <= read_next ^ (read_next >> 1);
                 if (sent) begin
                     sent_count <= sent_count + 1'b1;

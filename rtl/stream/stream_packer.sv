@@ -285,7 +285,7 @@ module stream_packer #(
                                     if (entry_count == 3'd0)
                                         mac_high <= entry_data[15:0];
                                     else if (entry_count == 3'd4)
-                                        ip_fields <= entry_data[13:0];
+                                        ip_fields <= entry_data[21:8];
                                     else
                                         write_enable[channel] <= 1'b1;
                                 KIND_BODY: begin

@@ -614,7 +614,7 @@ module stream_walker #(
     (* ram_style = "distributed" *)
     logic [15:0] kept_sequence [0:3];
     logic [3:0]  kept_valid;
-    logic [15:0] next_sequence, sequence_step;
+    logic [15:0] next_sequence, sequence_gap;
     logic        step_forward;
 
     /* verilator lint_off PROCASSINIT */
@@ -626,14 +626,15 @@ module stream_walker #(
     /* verilator lint_on PROCASSINIT */
 
     assign next_sequence = kept_sequence[channel];
-    assign sequence_step = sequence_number + 1'b1 - next_sequence;
+    assign sequence_gap = sequence_number - next_sequence;
 
-    // The compare is registered. The sequence number is set in the preamble,
-    // eight or more clocks before the datagram closes, and the kept number
-    // moves only at a close of the same channel, so the flag is current at
-    // every close.
+    // The kept number moves to sequence_number + 1 when that is ahead of it,
+    // which is when sequence_number - next_sequence lies below 0x7FFF. The
+    // compare is registered. The sequence number is set in the preamble, eight
+    // or more clocks before the datagram closes, and the kept number moves only
+    // at a close of the same channel, so the flag is current at every close.
     always_ff @(posedge clock)
-        step_forward <= sequence_step != '0 && !sequence_step[15];
+        step_forward <= !sequence_gap[15] && sequence_gap[14:0] != 15'h7FFF;
 
     always_ff @(posedge clock)
         if (close_datagram && (current.load || !kept_valid[channel] || step_forward)) begin
@@ -934,8 +935,7 @@ module stream_walker #(
                 W_PREAMBLE:
                     case (control_index)
                         4'd0: run_entry <= entry(KIND_START, 2'd0, 3'd0, {first, last, channel, 6'd0, rest});
-                        4'd1: run_entry <= entry(KIND_META, 2'd0, 3'd4,
-                                                 {18'd0, control_word[21:16], control_word[15:8]});
+                        4'd1: run_entry <= entry(KIND_META, 2'd0, 3'd4, control_word);
                         4'd2: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4,
                                                  swap({8'h80, last, payload_type, number}));
                         4'd3, 4'd4: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4, swap(control_word));
