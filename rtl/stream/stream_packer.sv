@@ -69,7 +69,7 @@ module stream_packer #(
     logic [21:0] remaining;
     logic [15:0] mac_high;
     logic [13:0] ip_fields;
-    address_t    start_address;
+    address_t    payload_start;
     address_t    payload_address;
     logic [10:0] byte_count;
     logic [2:0]  meta_index;
@@ -98,8 +98,9 @@ module stream_packer #(
 
     assign {entry_kind, entry_skip, entry_count, entry_data} = run_head;
 
-    // Datagram start of each channel in LUT RAM. A flush marks every entry
-    // empty, which then reads as address zero.
+    // Payload start of each channel's next datagram in LUT RAM, six words
+    // after its record, so a start entry loads it with no adder. A flush marks
+    // every entry empty, which then reads as a datagram at address zero.
     (* ram_style = "distributed" *)
     address_t    base [0:3];
     logic [3:0]  base_valid;
@@ -107,16 +108,16 @@ module stream_packer #(
 
     always_ff @(posedge clock)
         if (!halt && state == P_COMMIT)
-            base[channel] <= payload_address;
+            base[channel] <= payload_address + address_t'(6);
 
-    assign entry_base = base_valid[entry_data[29:28]] ? base[entry_data[29:28]] : '0;
+    assign entry_base = base_valid[entry_data[29:28]] ? base[entry_data[29:28]] : address_t'(6);
 
-    // metadata word of the datagram, at its place from the start address
-    logic [2:0]  meta_word;
+    // metadata word of the datagram, counted back from the payload start
+    logic [2:0]  meta_back;
     address_t    meta_address;
 
-    assign meta_word    = state == P_META ? meta_index : entry_count + 3'd1;
-    assign meta_address = start_address + address_t'(meta_word);
+    assign meta_back    = state == P_META ? 3'd6 - meta_index : 3'd5 - entry_count;
+    assign meta_address = payload_start - address_t'(meta_back);
 
     assign left_after = body_left - 11'(word_take);
     assign first_room = 3'd4 - {1'b0, entry_skip};
@@ -206,7 +207,7 @@ module stream_packer #(
             first           <= 1'b0;
             last            <= 1'b0;
             remaining       <= '0;
-            start_address   <= '0;
+            payload_start   <= '0;
             payload_address <= '0;
             byte_count      <= '0;
             meta_index      <= '0;
@@ -274,8 +275,8 @@ module stream_packer #(
                                     last            <= entry_data[30];
                                     channel         <= entry_data[29:28];
                                     remaining       <= entry_data[21:0];
-                                    start_address   <= entry_base;
-                                    payload_address <= entry_base + address_t'(6);
+                                    payload_start   <= entry_base;
+                                    payload_address <= entry_base;
                                     byte_count      <= '0;
                                     sum             <= '0;
                                     have            <= '0;
