@@ -103,6 +103,7 @@ module stream_scheduler #(
     time_t      origin [0:15];
     logic       push, pop;
     logic [1:0] push_channel, pop_channel;
+    logic [1:0] pop_slot;
     time_t      popped;
 
     logic [3:0] push_wanted, pop_wanted;
@@ -114,24 +115,32 @@ module stream_scheduler #(
 
     // One push and one pop at most every other cycle, lowest channel first. The
     // choice is registered, and the counters it changes settle before the next.
+    // The read place of the popped origin is registered with the choice, so the
+    // pop reads the LUT RAM at a register address.
+    logic [1:0] pop_choice;
+
+    assign pop_choice = pop_wanted[0] ? 2'd0 : pop_wanted[1] ? 2'd1 : pop_wanted[2] ? 2'd2 : 2'd3;
+
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             push         <= 1'b0;
             pop          <= 1'b0;
             push_channel <= '0;
             pop_channel  <= '0;
+            pop_slot     <= '0;
         end else begin
             push         <= push_wanted != 4'd0 && !push;
             pop          <= pop_wanted != 4'd0 && !pop;
             push_channel <= push_wanted[0] ? 2'd0 : push_wanted[1] ? 2'd1 : push_wanted[2] ? 2'd2 : 2'd3;
-            pop_channel  <= pop_wanted[0] ? 2'd0 : pop_wanted[1] ? 2'd1 : pop_wanted[2] ? 2'd2 : 2'd3;
+            pop_channel  <= pop_choice;
+            pop_slot     <= origin_read[pop_choice];
         end
 
     always_ff @(posedge clock)
         if (push)
             origin[{push_channel, origin_write[push_channel]}] <= now;
 
-    assign popped = origin[{pop_channel, origin_read[pop_channel]}];
+    assign popped = origin[{pop_channel, pop_slot}];
 
     // pacing end of the popped origin, one adder for the four channels
     time_t origin_end;
