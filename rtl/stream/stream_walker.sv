@@ -901,6 +901,8 @@ module stream_walker #(
     logic [15:0] number;
     logic [9:0]  row_words, burst_words, take_words, body_words;
     logic [10:0] body_room;
+    logic        piece_end;
+    logic        reference_last;
     logic        body_credit;
     logic        request_room;
     logic [10:0] burst_bytes;
@@ -1003,6 +1005,8 @@ module stream_walker #(
             body_credit       <= 1'b0;
             request_room      <= 1'b0;
             body_words        <= '0;
+            piece_end         <= 1'b0;
+            reference_last    <= 1'b0;
             body_room         <= '0;
             body_push         <= 1'b0;
             body_request      <= '0;
@@ -1031,6 +1035,10 @@ module stream_walker #(
             plan_start   <= 1'b0;
             plan_stop    <= 1'b0;
             stream_clear <= buffers_clear;
+
+            // The reference count moves at least two cycles before it is read
+            // at an offset word or a body issue.
+            reference_last <= current.references == 9'd1;
 
             // FIFO words of the datagram, read only at its close
             datagram_words <= 9'((12'(payload) + 12'd47) >> 2);
@@ -1226,7 +1234,7 @@ module stream_walker #(
                                 else begin
                                     format_error       <= 1'b1;
                                     current.references <= current.references - 1'b1;
-                                    if (current.references == 9'd1)
+                                    if (reference_last)
                                         current.phase <= PHASE_DESCRIPTOR;
                                     else
                                         current.phase <= PHASE_REFERENCE;
@@ -1253,6 +1261,7 @@ module stream_walker #(
                                 end
                                 BODY_WORDS: begin
                                     body_words <= take_words;
+                                    piece_end  <= 16'(body_take) == current.left;
                                     body_step  <= BODY_ISSUE;
                                 end
                                 default: begin
@@ -1265,9 +1274,9 @@ module stream_walker #(
                                         current.left     <= left_body;
                                         current.position <= current.position + 21'(body_take);
                                         body_step        <= BODY_PREPARE;
-                                        if (16'(body_take) == current.left) begin
+                                        if (piece_end) begin
                                             current.references <= current.references - 1'b1;
-                                            if (current.references == 9'd1)
+                                            if (reference_last)
                                                 current.phase <= PHASE_DESCRIPTOR;
                                             else
                                                 current.phase <= PHASE_REFERENCE;
@@ -1282,7 +1291,8 @@ module stream_walker #(
                                 datagram_left <= datagram_one;
                                 datagram_full <= datagram_left == 11'd1;
                                 current.left  <= left_one;
-                                if (current.left == 16'd1)
+                                // the two EOC bytes leave with 2 and then 1 left
+                                if (current.left[0])
                                     current.phase <= PHASE_DONE;
                             end
 
