@@ -36,8 +36,17 @@ module stream_fifo #(
         return value ^ (value >> 1);
     endfunction
 
-    // Storage, read through the block RAM output register
-    pointer_t read_next;
+    // Storage, read through the block RAM output register. The read address is
+    // registered in the fabric first, so the advance does not route to the block
+    // RAM, and the head follows its pointer three cycles later.
+    pointer_t                read_next;
+    logic [DEPTH_LOG2-1:0]   read_address;
+
+    always_ff @(posedge read_clock or posedge read_reset)
+        if (read_reset)
+            read_address <= '0;
+        else
+            read_address <= read_next[DEPTH_LOG2-1:0];
 
     ram_registered #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) storage (
         .write_clock  (write_clock),
@@ -46,7 +55,7 @@ module stream_fifo #(
         .write_data   (write_data),
         .read_clock   (read_clock),
         .read_enable  (1'b1),
-        .read_address (read_next[DEPTH_LOG2-1:0]),
+        .read_address (read_address),
         .read_data    (head)
     );
 

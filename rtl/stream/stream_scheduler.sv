@@ -212,8 +212,9 @@ module stream_scheduler #(
     end
 
     // The head word moves on in the cycle its last byte is loaded.
-    // The FIFO head takes two cycles to follow its pointer, so the pointer moves
-    // when byte 1 of a word is loaded, or at a final byte that opens a word.
+    // The FIFO head takes three cycles to follow its pointer, so the pointer
+    // moves when byte 1 of a word is loaded, three cycles before byte 4 needs
+    // the next word, or at a final byte that opens a word.
     logic word_done;
     assign word_done = (state == S_PRESENT && ports_ready) ||
                        (state == S_STREAM && !at_final &&
