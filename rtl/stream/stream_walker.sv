@@ -614,7 +614,7 @@ module stream_walker #(
     (* ram_style = "distributed" *)
     logic [15:0] kept_sequence [0:3];
     logic [3:0]  kept_valid;
-    logic [15:0] next_sequence, sequence_gap;
+    logic [15:0] next_sequence, kept_held, sequence_gap;
     logic        step_forward;
 
     /* verilator lint_off PROCASSINIT */
@@ -626,15 +626,18 @@ module stream_walker #(
     /* verilator lint_on PROCASSINIT */
 
     assign next_sequence = kept_sequence[channel];
-    assign sequence_gap = sequence_number - next_sequence;
+    assign sequence_gap = sequence_number - kept_held;
 
     // The kept number moves to sequence_number + 1 when that is ahead of it,
     // which is when sequence_number - next_sequence lies below 0x7FFF. The
-    // compare is registered. The sequence number is set in the preamble, eight
-    // or more clocks before the datagram closes, and the kept number moves only
-    // at a close of the same channel, so the flag is current at every close.
-    always_ff @(posedge clock)
+    // kept number is read into a register and the compare is registered. The
+    // sequence number is set in the preamble, eight or more clocks before the
+    // datagram closes, and the kept number moves only at a close of the same
+    // channel, so the flag is current at every close.
+    always_ff @(posedge clock) begin
+        kept_held    <= next_sequence;
         step_forward <= !sequence_gap[15] && sequence_gap[14:0] != 15'h7FFF;
+    end
 
     always_ff @(posedge clock)
         if (close_datagram && (current.load || !kept_valid[channel] || step_forward)) begin
