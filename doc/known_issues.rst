@@ -34,19 +34,20 @@ not yet built, with its reason. Each figure names the run that made it.
        take their data through M, which nextpnr's own packer also uses, and no
        routed design has yet shown that the bitstream sets their input select from it.
    * - 2
-     - The assembler misses its out-of-context margin, and on grade 7 its mem clock
-     - Out of context, on the sources of the merge 253273a (with the walker's header
-       plan fix), the codestream assembler and scheduler reaches 140.8 and 136.9 MHz
-       (mem) and 177.3 and 176.4 MHz (eth_tx) on grade 8, and 122.8 and 122.1 MHz
-       (mem) and 152.3 and 152.6 MHz (eth_tx) on grade 7, seeds 1 and 2, against
-       166 MHz, a third above its 125 MHz clocks (runs/ooc-stream.md). Grade 7 mem
-       now misses the running clock itself, where the earlier sources reached 126.4
-       to 135.4 MHz. The worst grade-7 path runs through eight LUT levels of the
-       walker's constant-write and rewind logic. Earlier limits were long routes
-       through the packer's datagram start, the walker's request and push logic and
-       the scheduler's pacing end. Several other units pass 133 MHz on grade 7 with
-       less than 0.1 ns of slack (the Tier-2 builder, the search unit), and only
-       seeds 1 and 2 were run.
+     - The assembler misses its out-of-context margin
+     - Out of context, on the sources of 0cf22fb, the codestream assembler and
+       scheduler reaches 145.0 and 151.5 MHz (mem) and 176.4 and 171.4 MHz (eth_tx) on
+       grade 8, and 132.2 and 127.7 MHz (mem) and 160.4 and 160.5 MHz (eth_tx) on grade
+       7, seeds 1 and 2, against 166 MHz, a third above its 125 MHz clocks
+       (runs/ooc-stream.md). The grade 7 mem clock, which had fallen to 122.8 and 122.1
+       MHz with the header plan fix, is above its running clock again since the
+       replayed frame words pass through the packet stream buffer and the constant-write
+       select left the walker's enables. The worst mem paths run through seven or eight
+       LUTs of the walker from its phase and bytes left into the enables and phase of
+       its context, with three quarters of the delay in routing, and the figures of one
+       netlist move by up to 10 MHz between seeds. Several other units pass 133 MHz on
+       grade 7 with less than 0.1 ns of slack (the Tier-2 builder, the search unit),
+       and only seeds 1 and 2 were run.
    * - 3
      - No hold analysis
      - nextpnr-ecp5 0.11.1 prints no hold figures for the unit runs, so the hold check
@@ -76,11 +77,11 @@ not yet built, with its reason. Each figure names the run that made it.
        TRELLIS_COMB, the hull builder takes 3,851 (2,400 estimated), the pool and search
        unit 3,558 (1,800), the Tier-2 builder 3,187 (3,000), the link receiver 1,436
        (900) and the host unit 2,588 (1,500), and in Yosys LUT equivalents the SDRAM unit
-       3,727 (3,000) and the assembler 5,688 (2,500). Each MAC takes 1,845 (2,600). The
+       3,727 (3,000) and the assembler 5,585 (2,500). Each MAC takes 1,845 (2,600). The
        records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
        runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
-       hull builder was reduced four times, the pool and search unit, the assembler,
-       the Tier-2 builder and the host unit three times, the slot glue and the link
+       hull builder and the assembler were reduced four times, the pool and search
+       unit, the Tier-2 builder and the host unit three times, the slot glue and the link
        receiver twice, and the other units once. The slot glue, which no estimate
        covers, takes about 8,100 LUT equivalents. The host unit's third round reached
        509 of the 1,000 TRELLIS_COMB it aimed at, because most of what remains selects

@@ -28,9 +28,11 @@ codestream offset, the RTP sequence number and the slot. The contexts at the
 start of each of the last four datagrams of every channel are kept in a ring of
 LUT RAM, so a channel can be rewound to any datagram that was not confirmed.
 
-Datagram 0 of a frame reads the words below from the slot, in this order, and
-keeps all but the length table words in a LUT RAM of the channel, from which the
-later datagrams of the frame read them instead of the SDRAM. Offsets are those of
+Datagram 0 of a frame reads the words below from the slot, in this order. The
+first twelve, all but the SPqcd words, are kept in a LUT RAM of the channel as they
+arrive. A later datagram of the frame pushes them from there into the packet
+stream buffer, one a cycle, instead of reading them from the SDRAM, so the walker
+reads every control word from the head of that buffer. Offsets are those of
 section 5.3.
 
 =======================  =====  ==============================================
@@ -102,20 +104,27 @@ from the codestream length, so no other part changes.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The walker owns two ports of the arbiter, a packet-stream reader in the packet
-class and a body reader in the body class (section 5.5). It asks for packet
-stream words in bursts of up to 32 words into a buffer of 64 words, and for body
-words in bursts of up to 64 into a buffer of 512 words. A read is asked for only
-when its words fit the free part of its buffer, counting the words still on
-their way, because read data have no ready. Body requests wait in a queue of 64,
-so one is always presented while the walker runs ahead, and the arbiter keeps
-the body turn for as long as the queue has a request. The run queue holds 512
-entries, which lets the walker keep many short body reads asked for while the
-other classes hold the bus. With the small frames of the CI cases, where many
-body pieces are a few words long, a queue of 16 entries let only a few reads
+class and a body reader in the body class (section 5.5). It asks for packet stream
+words into a buffer of 64 words in bursts that end at the next multiple of 32
+words or at the end of the stream. The stream region starts on a multiple of 32
+words, so no such burst crosses an SDRAM row. It asks for body words in bursts of
+up to 64 into a buffer of 512 words. A read is asked for only when its words fit
+the free part of its buffer, counting the words still on their way, because read
+data have no ready. The replayed frame words of a later datagram take their place
+in the packet stream buffer's credit as they are pushed. Body requests wait in a
+queue of 64, so one is always presented while the walker runs ahead, and the
+arbiter keeps the body turn for as long as the queue has a request. The run queue
+holds 512 entries, which lets the walker keep many short body reads asked for
+while the other classes hold the bus. With the small frames of the CI cases, where
+many body pieces are a few words long, a queue of 16 entries let only a few reads
 wait, and a flood of pass-entry reads slowed the unit to a tenth of its speed.
 
-A datagram after the first needs one packet-stream burst in most cases and one
-body burst for each piece. Datagram 0 needs the seven control reads above.
+A datagram after the first needs one or two packet-stream bursts in most cases
+and one body burst for each piece. Datagram 0 needs the seven control reads
+above. The replay delivers the first control word of a later datagram five
+cycles after its context is loaded and one word every two cycles after that, as
+the walker takes them, which is within the 1,486 cycles that a datagram holds the
+port.
 
 9.9.3 FIFO sizes
 ~~~~~~~~~~~~~~~~
@@ -141,12 +150,13 @@ pacing ends           4          LUT RAM      one a channel
 
 Every block RAM of the unit is read through its output register
 (``ram_registered``, REGMODE OUTREG), so a word leaves the block two cycles after
-its read. The datagram FIFOs read their head every cycle and had a fabric
-register behind the block RAM, which the output register replaces, so their
-latency is unchanged. The body buffer and the run queue fetch ahead into a ring
-of eight LUT RAM words, of which five are used, and a registered head word is
-read from the ring. A word reaches the head a cycle after its write, so five
-words cover the five cycles from a pop to the refill of its place, and both
+its read. The datagram FIFOs read their head every cycle from a read address
+registered in the fabric, so the head follows its pointer three cycles later, and
+the scheduler moves the pointer when byte 1 of a word is loaded, three cycles
+before byte 4 takes the next word. The body buffer and the run queue fetch ahead
+into a ring of eight LUT RAM words, of which five are used, and a registered head
+word is read from the ring. A word reaches the head a cycle after its write, so
+five words cover the five cycles from a pop to the refill of its place, and both
 still deliver a word every cycle. A word that arrives at an empty ring waits one
 cycle more than in a head of registers.
 
@@ -293,47 +303,50 @@ format_error stays set until the next mem reset.
 
 The out-of-context results of ``flow/ooc/stream.sh`` (Yosys ``synth_ecp5
 -nowidelut``, nextpnr-ecp5 with the static placer, target 166 MHz on both clocks)
-are given below against the plan, for placer seeds 1 and 2 of the same netlist.
+for the sources of commit 0cf22fb are given below against the plan, for placer seeds
+1 and 2 of the same netlist.
 
 =================  ===========  ===========  ===========  ===========  ======
 Item               Grade 8 s1   Grade 8 s2   Grade 7 s1   Grade 7 s2   Plan
 =================  ===========  ===========  ===========  ===========  ======
-mem clock Fmax     149.3 MHz    147.3 MHz    126.4 MHz    135.4 MHz    166
-eth_tx clock Fmax  177.5 MHz    183.0 MHz    154.6 MHz    158.5 MHz    166
-LUT cells (COMB)   6,712        6,712        6,712        6,712        2,500
-Flip-flops         2,664        2,664        2,664        2,664        n/a
+mem clock Fmax     145.0 MHz    151.5 MHz    132.2 MHz    127.7 MHz    166
+eth_tx clock Fmax  176.4 MHz    171.4 MHz    160.4 MHz    160.5 MHz    166
+LUT cells (COMB)   6,555        6,555        6,555        6,555        2,500
+Flip-flops         2,671        2,671        2,671        2,671        n/a
 LUT RAM cells      169          169          169          169          n/a
 EBR                6            6            6            6            8
 MULT18X18D         2            2            2            2            0
 =================  ===========  ===========  ===========  ===========  ======
 
-The mem clock reaches the 166 MHz of the out-of-context rule on neither grade, the
-eth_tx clock only on grade 8, and both keep their running 125 MHz. Every block RAM
-is read through its output register (9.9.3), so no block RAM output is on a worst
-path. The longest mem paths run from the run queue head through the packer's
-datagram start into its payload address, or through the walker's request and push
-logic, with about 70 % of the delay in routing. The longest eth_tx paths run from
-the pop of a frame origin through its LUT RAM read and the pacing-end adder. The
-unit uses more than twice the LUTs of the plan.
-Synthesised with the rest of the design and the hierarchy kept, the parts count as
-below in LUT-eq (LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4).
+The eth_tx clock reaches the 166 MHz of the out-of-context rule on grade 8 and the
+mem clock on neither grade, and both keep their running 125 MHz on both grades and
+seeds. Every block RAM is read through its output register (9.9.3), so no block RAM
+output is on a worst path. The longest mem paths run through seven or eight LUTs
+of the walker from its phase and bytes left into the enables and phase of its
+context, with about three quarters of the delay in routing. The longest eth_tx
+paths of grade 7 run from the scheduler's byte state into a datagram FIFO's read
+address register or the output byte. The unit uses more than twice the LUTs of the
+plan.
+
+Synthesised with the hierarchy kept and the options of the whole-design flow, the
+parts count as below in LUT-eq (LUT4 + 2 x CCU2C + 2 x TRELLIS_DPR16X4).
 
 =========================  ======  ======  =======  ====  ======
 Part                       LUT4    CCU2C   DPR16X4  EBR   LUT-eq
 =========================  ======  ======  =======  ====  ======
-Walker                     1,700   285     72       0     2,414
-Scheduler                  714     182     12       0     1,102
-Pacing divider             109     37      0        0     183
-Packer                     652     72      3        0     802
+Walker                     1,690   282     72       0     2,398
+Scheduler                  657     182     12       0     1,045
+Pacing divider             108     37      0        0     182
+Packer                     637     72      3        0     787
 Body buffer                79      24      8        1     143
 Run queue                  92      24      10       1     160
 Packet stream queue        134     12      32       0     222
 Body request queue         128     12      32       0     216
-Datagram FIFO (one of 4)   99      6       0        1     111
+Datagram FIFO (one of 4)   89      6       0        1     101
 =========================  ======  ======  =======  ====  ======
 
-The whole unit counts 4,006 LUT4, 672 CCU2C and 169 TRELLIS_DPR16X4 (5,688 LUT-eq),
-2,652 flip-flops, 6 EBR and 2 MULT18X18D.
+The whole unit counts 3,883 LUT4, 669 CCU2C and 169 TRELLIS_DPR16X4 (5,559 LUT-eq),
+2,659 flip-flops, 6 EBR and 2 MULT18X18D.
 
 The walker keeps a full context for each of the four channels. The timing and area
 misses are open and are recorded in ``runs/ooc-stream.md``.
@@ -362,5 +375,5 @@ two planted faults (a corrupted body word
 in a slot and a send time moved before its release) that must each fail.
 The case marked full sends one 1080p frame on channel 0 (16 layers, RPCL) and one
 on channel 2 (4 layers, CPRL, expounded quantization), 840 datagrams, through
-Verilator with the memory unit and through Icarus with the slot memory model. It
-passed in both in 535 s.
+Verilator with the memory unit and through Icarus with the slot memory model. On
+the sources of 0cf22fb it passed in both in 832 s.

@@ -697,9 +697,9 @@ module stream_walker #(
 
     // A stream burst ends at the next multiple of STREAM_BURST words, which
     // keeps it inside an SDRAM row because STREAM_OFFSET is such a multiple,
-    // or at the end of the stream. It is
-    // sized two cycles ahead, the words left and the room first, and asked for
-    // only when the sizing has seen the fetch pointer after the last request.
+    // or at the end of the stream. It is sized two cycles ahead, the words
+    // left and the room first, and asked for only when the sizing has seen the
+    // fetch pointer after the last request.
     logic                stream_more, stream_sized, stream_seen, fetch_moves;
     logic                stream_short;
     logic [BURST_LOG2:0] stream_left_held, stream_room_held;

@@ -395,13 +395,147 @@ The worst grade-7 mem path of seed 1 takes 8.14 ns through eight LUT levels,
 from a walker context enable through the constant-write and rewind logic into a
 flip-flop input. Its fix was not made.
 
+## Structural area round and the grade 7 mem clock
+
+The sources of 230af88 counted 5,679 LUT-eq in a hierarchical synthesis of the unit
+with the options of the whole-design flow (`read_slang --keep-hierarchy`, `synth_ecp5
+-nowidelut -cmp2softlogic -noflatten` with `flow/carry_map.v`, without the soft reset
+marking), against 5,686 in the device synthesis of 4eaa6e7. To find where the LUTs go,
+single structures were cut from a copy of the sources under `build/` and the unit
+synthesized again with the same options, at the step of the round where the
+structure was examined. A cut also removes the logic that only that structure reads,
+so each figure below is an upper bound of what the structure costs.
+
+| Structure cut                                   | LUT-eq saved |
+|-------------------------------------------------|-------------:|
+| Walker run entry select, with its sources       |          333 |
+| Walker context ring read at a context load      |          242 |
+| Walker frame word replay, kept words and select |          211 |
+| Walker main and tile-part header bytes          |          155 |
+| Packer funnel (align and merge shifts)          |          147 |
+| Walker FIFO room check (claim, used, compare)   |          138 |
+| Scheduler choice by earliest release            |          114 |
+| Walker packet stream burst sizing               |           95 |
+| Scheduler release compares with the time        |           92 |
+| Walker body piece sizing compares               |           81 |
+
+Every structure in the table carries a function of the specification (the rewind, the
+replay that keeps later datagrams off the SDRAM, the FIFO room rule, the pacing
+order), and in this fabric an adder bit costs one LUT equivalent while a two-way
+select bit costs one LUT4. Sharing an adder or a compare between steps therefore adds
+at least as many select bits as it removes, and the cuts that were kept remove
+sources of a select or duplicated arithmetic.
+
+The grade 7 mem path of 8.14 ns ran from the walker's phase through the choice
+between the replayed word register and the stream head, which fed the constant-write
+and control enables, into the walker's state. Later datagrams now push the twelve
+kept frame words into the packet stream buffer, one a cycle, taking credit word by
+word, and datagram 0 keeps them as they arrive from the SDRAM. The walker reads every
+control word from the stream head, so the replay decode left its enables. A later
+datagram's first control word reaches the walker three cycles later than before.
+
+The other changes are listed below.
+
+- Walker: the datagram size shares one compare with the last flag, the FIFO word
+  count follows the payload register, and the datagram-full flag comes from an
+  equality of the bytes left with the step instead of the zero of their difference.
+- Walker: a packet stream burst ends at the next multiple of 32 words or at the end
+  of the stream. The stream region starts on such a multiple, so no burst crosses an
+  SDRAM row and the row-end subtraction and its compares are gone.
+- Walker: metadata entry 4 carries descriptor word 59 unchanged and the packer takes
+  the IP fields from bits 21:8. The forward step of the kept sequence number comes
+  from one difference. The end of a body piece and the last-reference flag are
+  registered, and the EOC phase ends on bit 0 of the bytes left (2 or 1).
+- Packer: the LUT RAM of datagram starts holds the payload start, so a start entry
+  loads the payload address with no adder.
+- Scheduler: one release value serves the pacing point and the end of a division,
+  the codestream size follows the length a cycle after a start, and the read place of
+  a popped origin is registered with the choice.
+- Datagram FIFO: only the pointer one ahead is counted, under the advance as an
+  enable, and the read address is registered in the fabric before the block RAM, so
+  the head follows its pointer three cycles later. The scheduler already moves the
+  pointer three cycles before byte 4 takes the next word.
+- Walker: the kept sequence number is read into a register before the forward
+  compare, which then no longer starts at the LUT RAM read by the channel.
+
+The hierarchical counts before and after are given below (LUT-eq is LUT4 + 2 x CCU2C
++ 2 x TRELLIS_DPR16X4).
+
+| Part                      | 230af88 | 0cf22fb |
+|---------------------------|--------:|--------:|
+| Walker                    |   2,416 |   2,398 |
+| Packet stream queue       |     222 |     222 |
+| Scheduler                 |   1,105 |   1,045 |
+| Pacing divider            |     182 |     182 |
+| Packer                    |     789 |     787 |
+| Body buffer               |     143 |     143 |
+| Run queue                 |     160 |     160 |
+| Body request queue        |     216 |     216 |
+| Datagram FIFO (one of 4)  |     111 |     101 |
+| Whole unit                |   5,679 |   5,559 |
+
+In the synthesis of the whole design (`python3 tools/flow.py synth` as run by the
+test suite, then `python3 tools/unit_resources.py build/flow/synth/units.txt`) the
+unit counts 5,572 LUT-eq at 2806368 and 5,585 at 0cf22fb (3,909 LUT4, 669 CCU2C, 169
+TRELLIS_DPR16X4, 2,659 flip-flops), against 5,686 at 4eaa6e7.
+
+The out-of-context runs of the netlists of 230af88, 2806368 and 0cf22fb are given
+below. The runs of 0cf22fb were made from a copy of its sources in `build/alt`.
+
+```
+OUT=build/ooc/base_s1 SEED=1 bash flow/ooc/stream.sh
+NETLIST=build/ooc/base_s1/stream_top.json OUT=build/ooc/base_s2 SEED=2 bash flow/ooc/stream.sh
+OUT=build/ooc/p4_s1 SEED=1 bash flow/ooc/stream.sh
+NETLIST=build/ooc/p4_s1/stream_top.json OUT=build/ooc/p4_s2 SEED=2 bash flow/ooc/stream.sh
+OUT=build/ooc/p6_s1 SEED=1 bash flow/ooc/stream.sh
+NETLIST=build/ooc/p6_s1/stream_top.json OUT=build/ooc/p6_s2 SEED=2 bash flow/ooc/stream.sh
+```
+
+| Netlist | Seed | Grade 8 mem | Grade 8 eth_tx | Grade 7 mem | Grade 7 eth_tx | COMB  | FF    | RAMW |
+|---------|-----:|------------:|---------------:|------------:|---------------:|------:|------:|-----:|
+| 230af88 |    1 |       140.8 |          177.3 |       122.8 |          152.3 | 6,701 | 2,664 |  169 |
+| 230af88 |    2 |       136.9 |          176.4 |       122.1 |          152.6 | 6,701 | 2,664 |  169 |
+| 2806368 |    1 |       154.9 |          169.3 |       134.8 |          136.4 | 6,556 | 2,619 |  169 |
+| 2806368 |    2 |       151.1 |          193.9 |       135.9 |          163.6 | 6,556 | 2,619 |  169 |
+| 0cf22fb |    1 |       145.0 |          176.4 |       132.2 |          160.4 | 6,555 | 2,671 |  169 |
+| 0cf22fb |    2 |       151.5 |          171.4 |       127.7 |          160.5 | 6,555 | 2,671 |  169 |
+
+Lines from `tools/stream_ooc.py` on the seed 1 run of 0cf22fb:
+
+```
+grade clock         Fmax MHz  at 166   COMB     FF  RAMW  EBR
+    8 mem_clock        145.0    FAIL   6555   2671   169    6
+    8 tx_clock         176.4    PASS   6555   2671   169    6
+    7 mem_clock        132.2    FAIL   6555   2671   169    6
+    7 tx_clock         160.4    FAIL   6555   2671   169    6
+```
+
+Grade 7 mem is above the running 125 MHz again on both seeds, by 9.4 and 5.6 MHz more
+than before the round, and grade 8 mem gained 4 and 15 MHz. The replay step alone
+(0c94cec) gave 130.7 MHz on grade 7 mem with seed 1, and the netlist of 916e4da gave
+130.9 and 133.4 MHz. The worst grade 7 mem paths run through seven or eight LUTs of
+the walker from its phase and bytes left into the enables and phase of its context,
+with about three quarters of the delay in routing. At 2806368 the worst grade 7
+eth_tx path of seed 1 ran from the scheduler's byte state through the advance into a
+datagram FIFO read address, with 5.64 ns of routing to the block RAM (136.4 MHz). With
+the registered read address the intermediate netlist of that step gave 156.9 and
+173.0 MHz there, and 0cf22fb gives 160.4 and 160.5 MHz, ending at the FIFO's read
+address register (seed 1) and at the scheduler's output byte (seed 2). Between netlists that do not touch a path the figures move by up to
+10 MHz, as in the earlier runs.
+
+The area goal of -1,500 LUT-eq is missed by about 1,400 (-120 in the hierarchical
+synthesis, 2.1 %, and -101 in the whole-design synthesis), and 166 MHz is missed on
+grade 7 on both clocks and on grade 8 mem. `tests/test_rtl_stream.py -m "not full"`
+passed after each step (10 passed), and the full-size case (`-m full`) passed on the
+sources of 0cf22fb in 832 s. Only seeds 1 and 2 were placed.
+
 ## Open
 
-- 166 MHz is missed on both clocks of both grades. Since the header plan fix the
-  running 125 MHz is missed on grade 7 mem (122.8 and 122.1 MHz, seeds 1 and 2). The limit is fabric logic with long routes in the
-  walker (context enables and run entry) and the scheduler's datagram start.
-- The area goal of 4,500 LUT-eq is missed (6,612), and the LUT count is three times
-  the plan.
+- 166 MHz is missed on grade 7 on both clocks (132.2 and 127.7 MHz mem, 160.4 and
+  160.5 MHz eth_tx, seeds 1 and 2) and on grade 8 mem (145.0 and 151.5 MHz). The
+  limit is fabric logic with long routes in the walker's context enables.
+- The unit counts 5,559 LUT-eq in the hierarchical synthesis, more than twice the
+  plan of 2,500.
 - The walker reads the packet stream in bursts of at most 32 words.
 - Only seeds 1 and 2 were run.
 - The out-of-context runs put no constraint on the unit's ports, so paths from
