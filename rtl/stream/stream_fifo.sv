@@ -36,8 +36,17 @@ module stream_fifo #(
         return value ^ (value >> 1);
     endfunction
 
-    // Storage, read through the block RAM output register
-    pointer_t read_next;
+    // Storage, read through the block RAM output register. The read address is
+    // registered in the fabric first, so the advance does not route to the block
+    // RAM, and the head follows its pointer three cycles later.
+    pointer_t                read_next;
+    logic [DEPTH_LOG2-1:0]   read_address;
+
+    always_ff @(posedge read_clock or posedge read_reset)
+        if (read_reset)
+            read_address <= '0;
+        else
+            read_address <= read_next[DEPTH_LOG2-1:0];
 
     ram_registered #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) storage (
         .write_clock  (write_clock),
@@ -46,7 +55,7 @@ module stream_fifo #(
         .write_data   (write_data),
         .read_clock   (read_clock),
         .read_enable  (1'b1),
-        .read_address (read_next[DEPTH_LOG2-1:0]),
+        .read_address (read_address),
         .read_data    (head)
     );
 
@@ -111,7 +120,7 @@ module stream_fifo #(
     // Eth_tx side
     // ========================================================================
 
-    pointer_t   read_pointer, read_following, read_after;
+    pointer_t   read_pointer, read_following;
     logic [2:0] sent_count;
     logic [2:0] commit_gray_meta, commit_gray_sync;
     logic [2:0] announce_gray_meta, announce_gray_sync;
@@ -123,7 +132,6 @@ module stream_fifo #(
         if (read_reset) begin
             read_pointer       <= '0;
             read_following     <= pointer_t'(1);
-            read_after         <= pointer_t'(2);
             read_gray          <= '0;
             sent_count         <= '0;
             sent_gray          <= '0;
@@ -145,17 +153,14 @@ module stream_fifo #(
             if (read_flush) begin
                 read_pointer   <= '0;
                 read_following <= pointer_t'(1);
-                read_after     <= pointer_t'(2);
                 read_gray    <= '0;
                 sent_count   <= '0;
                 sent_gray    <= '0;
             end else begin
-                // the pointers ahead are counted apart from the advance
+                // the advance only enables the count of the pointer ahead
                 read_pointer <= read_next;
-                if (advance) begin
-                    read_following <= read_after;
-                    read_after     <= read_after + 1'b1;
-                end
+                if (advance)
+                    read_following <= read_following + 1'b1;
                 read_gray    <= read_next ^ (read_next >> 1);
                 if (sent) begin
                     sent_count <= sent_count + 1'b1;

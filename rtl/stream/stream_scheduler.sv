@@ -86,6 +86,7 @@ module stream_scheduler #(
     logic [10:0] bytes_left;   // bytes after the one in the output register, less 23
     logic        at_final, near_final;
     logic [10:0] size;         // codestream bytes of the datagram
+    logic [10:0] length;       // UDP payload bytes of the datagram
     logic        last;
     logic [21:0] remaining;
     time_t       started;
@@ -102,6 +103,7 @@ module stream_scheduler #(
     time_t      origin [0:15];
     logic       push, pop;
     logic [1:0] push_channel, pop_channel;
+    logic [1:0] pop_slot;
     time_t      popped;
 
     logic [3:0] push_wanted, pop_wanted;
@@ -113,24 +115,32 @@ module stream_scheduler #(
 
     // One push and one pop at most every other cycle, lowest channel first. The
     // choice is registered, and the counters it changes settle before the next.
+    // The read place of the popped origin is registered with the choice, so the
+    // pop reads the LUT RAM at a register address.
+    logic [1:0] pop_choice;
+
+    assign pop_choice = pop_wanted[0] ? 2'd0 : pop_wanted[1] ? 2'd1 : pop_wanted[2] ? 2'd2 : 2'd3;
+
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             push         <= 1'b0;
             pop          <= 1'b0;
             push_channel <= '0;
             pop_channel  <= '0;
+            pop_slot     <= '0;
         end else begin
             push         <= push_wanted != 4'd0 && !push;
             pop          <= pop_wanted != 4'd0 && !pop;
             push_channel <= push_wanted[0] ? 2'd0 : push_wanted[1] ? 2'd1 : push_wanted[2] ? 2'd2 : 2'd3;
-            pop_channel  <= pop_wanted[0] ? 2'd0 : pop_wanted[1] ? 2'd1 : pop_wanted[2] ? 2'd2 : 2'd3;
+            pop_channel  <= pop_choice;
+            pop_slot     <= origin_read[pop_choice];
         end
 
     always_ff @(posedge clock)
         if (push)
             origin[{push_channel, origin_write[push_channel]}] <= now;
 
-    assign popped = origin[{pop_channel, origin_read[pop_channel]}];
+    assign popped = origin[{pop_channel, pop_slot}];
 
     // pacing end of the popped origin, one adder for the four channels
     time_t origin_end;
@@ -202,8 +212,9 @@ module stream_scheduler #(
     end
 
     // The head word moves on in the cycle its last byte is loaded.
-    // The FIFO head takes two cycles to follow its pointer, so the pointer moves
-    // when byte 1 of a word is loaded, or at a final byte that opens a word.
+    // The FIFO head takes three cycles to follow its pointer, so the pointer
+    // moves when byte 1 of a word is loaded, three cycles before byte 4 needs
+    // the next word, or at a final byte that opens a word.
     logic word_done;
     assign word_done = (state == S_PRESENT && ports_ready) ||
                        (state == S_STREAM && !at_final &&
@@ -292,6 +303,13 @@ module stream_scheduler #(
     assign low_ok         = eligible[0] || eligible[1];
     assign high_ok        = eligible[2] || eligible[3];
 
+    // Past the pacing end, or with the divider still busy, the release is at
+    // once. A pacing point and a division never fall in one cycle, so one
+    // choice serves every channel.
+    time_t paced_release;
+
+    assign paced_release = divide_done ? divide_sent + time_t'(quotient) : started;
+
     for (genvar c = 0; c < 4; c++) begin : channels
         logic pushed, popping, opening, closing, pacing, divided;
 
@@ -350,11 +368,8 @@ module stream_scheduler #(
                 else if (divided)
                     waiting[c] <= 1'b0;
 
-                // past the pacing end, or the divider still busy: release at once
-                if (pacing && !divide_start)
-                    release_at[c] <= started;
-                else if (divided)
-                    release_at[c] <= divide_sent + time_t'(quotient);
+                if ((pacing && !divide_start) || divided)
+                    release_at[c] <= paced_release;
             end
     end
 
@@ -376,6 +391,7 @@ module stream_scheduler #(
             at_final        <= 1'b0;
             near_final      <= 1'b0;
             size            <= '0;
+            length          <= '0;
             last            <= 1'b0;
             remaining       <= '0;
             started         <= '0;
@@ -400,6 +416,10 @@ module stream_scheduler #(
         end else begin
             now             <= now + 1'b1;
             sent            <= '0;
+
+            // The size is read at the pacing point and at the end, so it
+            // follows the length a cycle later, off the start path.
+            size            <= length - 11'd20;
             frames_sent     <= '0;
             deadline_missed <= '0;
 
@@ -417,7 +437,7 @@ module stream_scheduler #(
                 current     <= pick;
                 last        <= start_flags[6];
                 remaining   <= {start_flags[5:0], 16'd0};
-                size        <= start_length - 11'd20;
+                length      <= start_length;
                 bytes_left  <= start_length;
                 at_final    <= 1'b0;
                 near_final  <= 1'b0;

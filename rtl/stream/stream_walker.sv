@@ -166,7 +166,9 @@ module stream_walker #(
 
     typedef enum logic [2:0] { BODY_PREPARE, BODY_ROW, BODY_SIZE, BODY_WORDS, BODY_ISSUE } body_step_t;
 
-    typedef enum logic [2:0] { PLAN_IDLE, PLAN_CONTROL, PLAN_WAIT, PLAN_SPQCD, PLAN_STREAM } plan_t;
+    typedef enum logic [2:0] {
+        PLAN_IDLE, PLAN_CONTROL, PLAN_REPLAY, PLAN_WAIT, PLAN_SPQCD, PLAN_STREAM
+    } plan_t;
 
     end_t        end_state;
     logic        running;
@@ -228,6 +230,8 @@ module stream_walker #(
     logic [17:0]   fetch;
     stream_count_t stream_reserved;
     logic          stream_clear;
+    logic          replay_push;
+    logic [31:0]   replay_word;
 
     assign fifo_flush = end_state == END_FROZEN && clear;
     assign halted     = !running;
@@ -248,8 +252,8 @@ module stream_walker #(
         .clock     (clock),
         .reset     (reset),
         .clear     (stream_clear),
-        .push      (packet_read_valid),
-        .push_data (read_data),
+        .push      (packet_read_valid || replay_push),
+        .push_data (replay_push ? replay_word : read_data),
         .pop       (stream_pop),
         .head      (stream_head),
         .head_valid(stream_valid),
@@ -610,7 +614,7 @@ module stream_walker #(
     (* ram_style = "distributed" *)
     logic [15:0] kept_sequence [0:3];
     logic [3:0]  kept_valid;
-    logic [15:0] next_sequence, sequence_step;
+    logic [15:0] next_sequence, kept_held, sequence_gap;
     logic        step_forward;
 
     /* verilator lint_off PROCASSINIT */
@@ -622,14 +626,18 @@ module stream_walker #(
     /* verilator lint_on PROCASSINIT */
 
     assign next_sequence = kept_sequence[channel];
-    assign sequence_step = sequence_number + 1'b1 - next_sequence;
+    assign sequence_gap = sequence_number - kept_held;
 
-    // The compare is registered. The sequence number is set in the preamble,
-    // eight or more clocks before the datagram closes, and the kept number
-    // moves only at a close of the same channel, so the flag is current at
-    // every close.
-    always_ff @(posedge clock)
-        step_forward <= sequence_step != '0 && !sequence_step[15];
+    // The kept number moves to sequence_number + 1 when that is ahead of it,
+    // which is when sequence_number - next_sequence lies below 0x7FFF. The
+    // kept number is read into a register and the compare is registered. The
+    // sequence number is set in the preamble, eight or more clocks before the
+    // datagram closes, and the kept number moves only at a close of the same
+    // channel, so the flag is current at every close.
+    always_ff @(posedge clock) begin
+        kept_held    <= next_sequence;
+        step_forward <= !sequence_gap[15] && sequence_gap[14:0] != 15'h7FFF;
+    end
 
     always_ff @(posedge clock)
         if (close_datagram && (current.load || !kept_valid[channel] || step_forward)) begin
@@ -641,45 +649,21 @@ module stream_walker #(
     // Frame words, kept from datagram 0 and replayed for the later datagrams
     // ========================================================================
 
+    // The first twelve words read for datagram 0 are the control words, in the
+    // order the walker uses them. They are kept as they arrive, and a later
+    // datagram pushes them into the stream buffer again, so the walker reads
+    // every control word from the stream head.
     (* ram_style = "distributed" *)
     logic [31:0] constants [0:63];
     logic        replay;
-    logic [3:0]  word_number;
     logic [31:0] control_word;
     logic        control_valid;
-    logic        constant_write;
+    logic [3:0]  constant_index;
+    logic        capture;
 
-    // The frame word of each control index is counted in step with the index:
-    // indexes 0 to 3 of the control state are words 0 to 3, and indexes 1 to 4
-    // and 7 to 10 of the preamble are words 4 to 7 and 8 to 11.
-    assign replay         = current.phase != PHASE_MAIN;
-    // A replayed word is read into a register and used a cycle later, so a word
-    // is valid in the cycle after the one in which the previous was used.
-    logic [31:0] constant_word;
-    logic        constant_fresh;
-    logic        control_step;
-
-    always_ff @(posedge clock or posedge reset)
-        if (reset) begin
-            constant_word  <= '0;
-            constant_fresh <= 1'b0;
-        end else begin
-            constant_word  <= constants[{channel, word_number}];
-            constant_fresh <= (state == W_CONTROL || state == W_PREAMBLE) && !control_step;
-        end
-
-    assign control_word   = replay ? constant_word : stream_head;
-    assign control_valid  = replay ? constant_fresh : head_ready;
-    // the walker moves to another control word in this cycle
-    assign control_step   = running &&
-                            ((state == W_CONTROL && control_valid) ||
-                             (state == W_PREAMBLE && room &&
-                              (control_valid || control_index == 4'd0 || control_index == 4'd5 ||
-                               control_index == 4'd6)));
-    assign constant_write = !replay && head_ready && running &&
-                            (state == W_CONTROL ||
-                             (state == W_PREAMBLE && room && control_index != 4'd0 &&
-                              control_index != 4'd5 && control_index != 4'd6));
+    assign replay        = current.phase != PHASE_MAIN;
+    assign control_word  = stream_head;
+    assign control_valid = head_ready;
 
     // The write is registered, since later datagrams are the only readers.
     logic        constant_pending;
@@ -687,23 +671,20 @@ module stream_walker #(
     logic [31:0] constant_data;
 
     always_ff @(posedge clock) begin
-        constant_address <= {channel, word_number};
-        constant_data    <= stream_head;
+        constant_address <= {channel, constant_index};
+        constant_data    <= read_data;
         if (constant_pending)
             constants[constant_address] <= constant_data;
+        replay_word <= constants[{channel, constant_index}];
     end
-
-    always_ff @(posedge clock or posedge reset)
-        if (reset)
-            constant_pending <= 1'b0;
-        else
-            constant_pending <= constant_write;
 
     // ========================================================================
     // Planner for the packet stream port
     // ========================================================================
 
-    logic [8:0]    stream_row_words;
+    localparam int BURST_LOG2 = $clog2(STREAM_BURST);
+
+    logic [BURST_LOG2:0] stream_room;
     logic [17:0]   stream_left;
     logic [9:0]    stream_burst;
     logic          stream_credit;
@@ -714,12 +695,14 @@ module stream_walker #(
 
     assign slot_base = {current.slot, 19'd0};
 
-    // The next stream burst is sized two cycles ahead, the words left and the
-    // words to the row end first, and a burst is asked for only when the
-    // sizing has seen the fetch pointer after the last request.
-    logic        stream_more, stream_sized, stream_seen, fetch_moves;
-    logic [17:0] stream_left_held;
-    logic [8:0]  stream_row_held;
+    // A stream burst ends at the next multiple of STREAM_BURST words, which
+    // keeps it inside an SDRAM row because STREAM_OFFSET is such a multiple,
+    // or at the end of the stream. It is sized two cycles ahead, the words
+    // left and the room first, and asked for only when the sizing has seen the
+    // fetch pointer after the last request.
+    logic                stream_more, stream_sized, stream_seen, fetch_moves;
+    logic                stream_short;
+    logic [BURST_LOG2:0] stream_left_held, stream_room_held;
 
     assign fetch_moves = plan_issue || (plan == PLAN_WAIT && plan_go);
 
@@ -731,16 +714,14 @@ module stream_walker #(
             stream_seen      <= 1'b0;
             stream_sized     <= 1'b0;
             stream_left_held <= '0;
-            stream_row_held  <= '0;
+            stream_room_held <= '0;
+            stream_short     <= 1'b0;
         end else begin
-            stream_left_held <= stream_left;
-            stream_row_held  <= stream_row_words;
-            stream_burst <= 10'(STREAM_BURST);
-            if (stream_left_held < 18'(STREAM_BURST))
-                stream_burst <= stream_left_held[9:0];
-            if (stream_row_held != 9'd0 && {1'b0, stream_row_held} < 10'(STREAM_BURST) &&
-                (stream_left_held[17:9] != '0 || stream_row_held < stream_left_held[8:0]))
-                stream_burst <= {1'b0, stream_row_held};
+            stream_short     <= stream_left[17:BURST_LOG2+1] == '0;
+            stream_left_held <= stream_left[BURST_LOG2:0];
+            stream_room_held <= stream_room;
+            stream_burst     <= 10'(stream_short && stream_left_held < stream_room_held ?
+                                    stream_left_held : stream_room_held);
             stream_more   <= fetch != stream_length;
             stream_credit <= stream_reserved + stream_count_t'(STREAM_BURST) <=
                              stream_count_t'(STREAM_DEPTH);
@@ -750,7 +731,7 @@ module stream_walker #(
 
     always_comb begin
         stream_left      = stream_length - fetch;
-        stream_row_words = 9'd0 - fetch[8:0] - STREAM_OFFSET[8:0];
+        stream_room      = (BURST_LOG2+1)'(STREAM_BURST) - (BURST_LOG2+1)'(fetch[BURST_LOG2-1:0]);
 
         // Control words in the order the walker uses them
         case (plan_index)
@@ -783,7 +764,19 @@ module stream_walker #(
             packet_request_valid   <= 1'b0;
             packet_request_address <= '0;
             packet_request_length  <= '0;
+            constant_index         <= '0;
+            capture                <= 1'b0;
+            constant_pending       <= 1'b0;
+            replay_push            <= 1'b0;
         end else begin
+            replay_push      <= 1'b0;
+            constant_pending <= capture && packet_read_valid;
+            if (capture && packet_read_valid) begin
+                constant_index <= constant_index + 1'b1;
+                if (constant_index == 4'd11)
+                    capture <= 1'b0;
+            end
+
             if (packet_request_valid && packet_request_ready)
                 packet_request_valid <= 1'b0;
 
@@ -796,12 +789,20 @@ module stream_walker #(
             case (plan)
                 PLAN_IDLE:
                     if (plan_start) begin
-                        plan_index <= '0;
+                        plan_index     <= '0;
+                        constant_index <= '0;
+                        capture        <= !replay;
                         if (replay)
-                            plan <= PLAN_WAIT;
+                            plan <= PLAN_REPLAY;
                         else
                             plan <= PLAN_CONTROL;
                     end
+                PLAN_REPLAY: begin
+                    replay_push    <= 1'b1;
+                    constant_index <= constant_index + 1'b1;
+                    if (constant_index == 4'd11)
+                        plan <= PLAN_WAIT;
+                end
                 PLAN_CONTROL:
                     if (plan_issue) begin
                         plan_index <= plan_index + 1'b1;
@@ -823,14 +824,18 @@ module stream_walker #(
                     if (plan_issue)
                         fetch <= fetch + 18'(stream_burst);
             endcase
-            if (plan_stop)
-                plan <= PLAN_IDLE;
+            if (plan_stop) begin
+                plan    <= PLAN_IDLE;
+                capture <= 1'b0;
+            end
 
-            // Credit is taken when a request is presented and returned when a word is popped.
+            // Credit is taken when a request is presented or a frame word is
+            // pushed again, and returned when a word is popped.
             if (stream_clear)
                 stream_reserved <= '0;
             else
-                stream_reserved <= stream_reserved + (plan_issue ? stream_count_t'(plan_length) : '0) -
+                stream_reserved <= stream_reserved +
+                                   (plan_issue ? stream_count_t'(plan_length) : stream_count_t'(replay_push)) -
                                    stream_count_t'(stream_pop);
         end
 
@@ -878,8 +883,8 @@ module stream_walker #(
     assign head_ready = stream_valid && !pop_pending;
     assign stream_pop = pop_pending;
     assign consume    = head_ready && running && (
-        (state == W_CONTROL && !replay) ||
-        (state == W_PREAMBLE && !replay && room && control_index != 4'd0 && control_index != 4'd5 &&
+        state == W_CONTROL ||
+        (state == W_PREAMBLE && room && control_index != 4'd0 && control_index != 4'd5 &&
          control_index != 4'd6) ||
         (walking && (
             (current.phase == PHASE_MAIN && room && header_spqcd && header_word_end) ||
@@ -894,10 +899,13 @@ module stream_walker #(
     logic [4:0]  head_frame;
     logic [21:0] rest;
     logic [10:0] size;
+    logic        rest_fits;
 
     logic [15:0] number;
     logic [9:0]  row_words, burst_words, take_words, body_words;
     logic [10:0] body_room;
+    logic        piece_end;
+    logic        reference_last;
     logic        body_credit;
     logic        request_room;
     logic [10:0] burst_bytes;
@@ -914,7 +922,8 @@ module stream_walker #(
     assign left_body       = current.left - 16'(body_take);
 
     assign head_frame  = queue_front[pick];
-    assign size        = rest > 22'(PAYLOAD_BYTES) ? 11'(PAYLOAD_BYTES) : rest[10:0];
+    assign rest_fits   = rest <= 22'(PAYLOAD_BYTES);
+    assign size        = rest_fits ? rest[10:0] : 11'(PAYLOAD_BYTES);
     assign number      = current.load ? control_word[15:0] : current.sequence_number;
     assign row_words   = 10'd512 - {1'b0, body_word[8:0]};
     assign burst_words = row_words < 10'(BODY_BURST) ? row_words : 10'(BODY_BURST);
@@ -931,8 +940,7 @@ module stream_walker #(
                 W_PREAMBLE:
                     case (control_index)
                         4'd0: run_entry <= entry(KIND_START, 2'd0, 3'd0, {first, last, channel, 6'd0, rest});
-                        4'd1: run_entry <= entry(KIND_META, 2'd0, 3'd4,
-                                                 {18'd0, control_word[21:16], control_word[15:8]});
+                        4'd1: run_entry <= entry(KIND_META, 2'd0, 3'd4, control_word);
                         4'd2: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4,
                                                  swap({8'h80, last, payload_type, number}));
                         4'd3, 4'd4: run_entry <= entry(KIND_LITERAL, 2'd0, 3'd4, swap(control_word));
@@ -971,7 +979,6 @@ module stream_walker #(
             fresh             <= 1'b0;
             fresh_frame       <= '0;
             control_index     <= '0;
-            word_number       <= '0;
             header_next       <= '0;
             place             <= '0;
             fixed_held        <= '0;
@@ -1001,6 +1008,8 @@ module stream_walker #(
             body_credit       <= 1'b0;
             request_room      <= 1'b0;
             body_words        <= '0;
+            piece_end         <= 1'b0;
+            reference_last    <= 1'b0;
             body_room         <= '0;
             body_push         <= 1'b0;
             body_request      <= '0;
@@ -1029,6 +1038,13 @@ module stream_walker #(
             plan_start   <= 1'b0;
             plan_stop    <= 1'b0;
             stream_clear <= buffers_clear;
+
+            // The reference count moves at least two cycles before it is read
+            // at an offset word or a body issue.
+            reference_last <= current.references == 9'd1;
+
+            // FIFO words of the datagram, read only at its close
+            datagram_words <= 9'((12'(payload) + 12'd47) >> 2);
 
             request_room <= body_queue_count < (REQUEST_DEPTH_LOG2+1)'((1 << REQUEST_DEPTH_LOG2) - 3);
 
@@ -1074,7 +1090,6 @@ module stream_walker #(
                     // take, so a plan left from before a rewind is dropped here.
                     header_planned <= 1'b0;
                     control_index  <= '0;
-                    word_number    <= '0;
                     plan_start     <= 1'b1;
                     plan_go        <= 1'b0;
                     state          <= W_CONTROL;
@@ -1104,7 +1119,6 @@ module stream_walker #(
                             end
                         endcase
                         control_index <= control_index + 1'b1;
-                        word_number   <= word_number + 1'b1;
                         if (control_index == 4'd3)
                             state <= W_LENGTH;
                     end
@@ -1123,16 +1137,14 @@ module stream_walker #(
                 W_SIZE: begin
                     payload        <= size;
                     datagram_left  <= size;
-                    datagram_full  <= size == '0;
-                    datagram_words <= 9'((12'(size) + 12'd47) >> 2);
+                    datagram_full  <= rest == '0;
                     first          <= current.offset == '0;
-                    last           <= rest <= 22'(PAYLOAD_BYTES);
+                    last           <= rest_fits;
                     header_next    <= 7'd1;
                     place          <= place_of(7'd0, qcd_end);
                     fixed_held     <= fixed_byte(7'd0, frame_geometry, progression, layers, transform,
                                                  guard_bits, quant_style);
                     control_index  <= '0;
-                    word_number    <= 4'd3;
                     state          <= W_PREAMBLE;
                 end
 
@@ -1146,8 +1158,6 @@ module stream_walker #(
                         if (control_index == 4'd2)
                             sequence_number <= number;
                         control_index <= control_index + 1'b1;
-                        if (control_index != 4'd4 && control_index != 4'd5)
-                            word_number <= word_number + 1'b1;
                         if (control_index == 4'd10) begin
                             body_step <= BODY_PREPARE;
                             state     <= W_WALK;
@@ -1162,7 +1172,7 @@ module stream_walker #(
                             if (room && (!header_spqcd || head_ready)) begin
                                 run_push      <= 1'b1;
                                 datagram_left <= datagram_one;
-                                datagram_full <= datagram_one == '0;
+                                datagram_full <= datagram_left == 11'd1;
                                 header_next   <= header_next + 1'b1;
                                 place         <= place_following;
                                 fixed_held    <= fixed_following;
@@ -1197,7 +1207,7 @@ module stream_walker #(
                                 header_planned <= 1'b0;
                                 run_push       <= 1'b1;
                                 datagram_left  <= datagram_header;
-                                datagram_full  <= datagram_header == '0;
+                                datagram_full  <= datagram_left == 11'(planned_take);
                                 current.left   <= left_header;
                                 if (planned_pop) begin
                                     current.stream        <= current.stream + 1'b1;
@@ -1227,7 +1237,7 @@ module stream_walker #(
                                 else begin
                                     format_error       <= 1'b1;
                                     current.references <= current.references - 1'b1;
-                                    if (current.references == 9'd1)
+                                    if (reference_last)
                                         current.phase <= PHASE_DESCRIPTOR;
                                     else
                                         current.phase <= PHASE_REFERENCE;
@@ -1254,6 +1264,7 @@ module stream_walker #(
                                 end
                                 BODY_WORDS: begin
                                     body_words <= take_words;
+                                    piece_end  <= 16'(body_take) == current.left;
                                     body_step  <= BODY_ISSUE;
                                 end
                                 default: begin
@@ -1262,13 +1273,13 @@ module stream_walker #(
                                         body_push        <= 1'b1;
                                         body_request     <= {($bits(body_request)-23)'(body_words), slot_base | 23'(body_word)};
                                         datagram_left    <= datagram_body;
-                                        datagram_full    <= datagram_body == '0;
+                                        datagram_full    <= datagram_left == body_take;
                                         current.left     <= left_body;
                                         current.position <= current.position + 21'(body_take);
                                         body_step        <= BODY_PREPARE;
-                                        if (16'(body_take) == current.left) begin
+                                        if (piece_end) begin
                                             current.references <= current.references - 1'b1;
-                                            if (current.references == 9'd1)
+                                            if (reference_last)
                                                 current.phase <= PHASE_DESCRIPTOR;
                                             else
                                                 current.phase <= PHASE_REFERENCE;
@@ -1281,9 +1292,10 @@ module stream_walker #(
                             if (room) begin
                                 run_push      <= 1'b1;
                                 datagram_left <= datagram_one;
-                                datagram_full <= datagram_one == '0;
+                                datagram_full <= datagram_left == 11'd1;
                                 current.left  <= left_one;
-                                if (current.left == 16'd1)
+                                // the two EOC bytes leave with 2 and then 1 left
+                                if (current.left[0])
                                     current.phase <= PHASE_DONE;
                             end
 
@@ -1293,7 +1305,7 @@ module stream_walker #(
                                 format_error  <= 1'b1;
                                 run_push      <= 1'b1;
                                 datagram_left <= datagram_one;
-                                datagram_full <= datagram_one == '0;
+                                datagram_full <= datagram_left == 11'd1;
                             end
                     endcase
 
