@@ -74,20 +74,21 @@ not yet built, with its reason. Each figure names the run that made it.
    * - 8
      - Unit sizes above the estimates
      - The LUT figures of the requirements are estimates. Out of context, in
-       TRELLIS_COMB, the hull builder takes 3,851 (2,400 estimated), the pool and search
-       unit 3,558 (1,800), the Tier-2 builder 3,187 (3,000), the link receiver 1,436
-       (900) and the host unit 2,588 (1,500), and in Yosys LUT equivalents the SDRAM unit
-       3,727 (3,000) and the assembler 5,585 (2,500). Each MAC takes 1,845 (2,600). The
-       records are runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md,
-       runs/ooc-link.md, runs/ooc-host.md, runs/ooc-mem.md and runs/ooc-stream.md. The
-       hull builder and the assembler were reduced five and four times, the pool and
-       search unit, the Tier-2 builder, the host unit and the slot glue three times, the link
-       receiver twice, and the other units once. The slot glue, which no estimate
-       covers, takes about 7,700 LUT equivalents, 379 fewer after its third round,
-       which aimed at 2,000. The host unit's third round reached
-       509 of the 1,000 TRELLIS_COMB it aimed at, because most of what remains selects
-       values that arrive together at its ports. The items are listed because item 1
-       makes every unit's size matter.
+       TRELLIS_COMB, the hull builder takes 3,701 (2,400 estimated), the pool and search
+       unit 3,108 (1,800), the Tier-2 builder 3,187 (3,000), the link receiver 1,321
+       (900) and the host unit 2,459 (1,500). In the LUT equivalents of the whole
+       design at 7d05b47 (section 13.1) the SDRAM unit takes 3,295 (3,000), the
+       assembler 5,458 (2,500) and each MAC 1,381 (2,600). The records are
+       runs/ooc-hull.md, runs/ooc-alloc.md, runs/ooc-tier2.md, runs/ooc-link.md,
+       runs/ooc-host.md, runs/ooc-mem.md, runs/ooc-slot.md and runs/ooc-stream.md.
+       The hull builder was reduced five times, the pool and search unit and the
+       assembler four times, the Tier-2 builder, the host unit, the slot glue and the
+       link receiver three times, and the other units once. The slot glue, which no
+       estimate covers, takes 7,363. The last round of each unit aimed at cuts of a
+       quarter to a half and reached 2 to 14%: what remains is mostly the selects,
+       compares and adders that the specified throughput needs in every clock, and
+       sharing them between steps adds as many select bits as it saves. The items are
+       listed because item 1 makes every unit's size matter.
    * - 9
      - Tier-1 truncation search window
      - The model's Tier-1 coder looks 3 bytes back and 6 ahead for each truncation
@@ -199,13 +200,14 @@ not yet built, with its reason. Each figure names the run that made it.
        report counts these nets only up to the buffer input, and no figure bounds
        the insertion delay of the line against the alloc and mem periods.
    * - 23
-     - Host ring check fails on grade 7, seed 1
-     - After the third host area round, the I/O ring check of flow/ooc/host.sh meets
-       every clock on grade 8, but on grade 7 seed 1 clk_mem reaches 117.70 MHz
+     - Host ring check near its limit on grade 7
+     - After the third host area round, the I/O ring check of flow/ooc/host.sh met
+       every clock on grade 8, but on grade 7 seed 1 clk_mem reached 117.70 MHz
        against 125 MHz, on a path from the SDRAM DQ output logic of pcrd_io across the
-       top of the device, outside the host unit. Seeds 2 and 3 meet 145.01 and
-       138.43 MHz. The script runs seed 1 only, so it now exits with an error
-       (runs/ooc-host.md).
+       top of the device, outside the host unit. After the fourth round (sources of
+       88b7916) the same check met every clock on both grades, clk_mem at 134.54 MHz
+       on grade 7 (runs/ooc-host.md). The path lies outside the host unit, so its
+       figure follows the placement, and the script runs seed 1 only.
    * - 24
      - Hull builder rules without a covering test
      - The fourth hull round keeps a flag per pass that P has popped once in the

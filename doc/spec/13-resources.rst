@@ -5,31 +5,33 @@
 -------------------
 
 The table below gives, for all instances of each unit, the planned figures and those
-of the hierarchical Yosys synthesis of the whole design at commit 4eaa6e7
-(runs/pnr-grade8.md). The LUT equivalent counts a CCU2C and a TRELLIS_DPR16X4 as two
-LUT4 each. The planned LUT figures are the customer's estimates. The EBR figures
-follow the arithmetic of sections 6.6 and 7.3, and the MULT18 figures that of
-section 6.3 and the assembler's pacing divider (section 9.9).
+of the Yosys synthesis of the whole design at commit 7d05b47 (runs/pnr-grade8.md).
+The synthesis flattens the design, and each cell is counted in the unit whose
+instance path begins its name, so a cell that the flattening merged across a unit
+boundary counts in one of the two units. The LUT equivalent counts a CCU2C and a
+TRELLIS_DPR16X4 as two LUT4 each. The planned LUT figures are the customer's
+estimates. The EBR figures follow the arithmetic of sections 6.6 and 7.3, and the
+MULT18 figures that of section 6.3 and the assembler's pacing divider (section 9.9).
 
 ========================================  ===========  =================  ========  ===  ===========  ======
 Unit                                      Planned LUT  Synthesis LUT eq.  Plan EBR  EBR  Plan MULT18  MULT18
 ========================================  ===========  =================  ========  ===  ===========  ======
-Link receiver and deframer (4)            3,600        4,519              8         8    0            0
-Pass-record parser and hull builder (4)   9,600        13,733             8         16   104          88
-Hull pool and slope-threshold search (4)  7,200        12,746             128       132  0            0
-Tier-2 packet builder (4)                 12,000       11,879             32        24   0            4
-SDRAM controller and arbiter              3,000        3,775              4         4    0            0
-Codestream assembler and scheduler        2,500        5,686              8         6    0            2
-Ethernet MAC with stream framing (2)      5,200        3,536              4         0    0            0
-Host registers, frame sync, monitors      1,500        2,564              2         2    0            0
-Slot glue (writers, readers, manager)     none         8,107              none      12   none         4
-I/O ring, PLL and top level               none         113                none      0    none         0
-Total                                     44,600       66,658             194       204  104          98
+Link receiver and deframer (4)            3,600        4,355              8         8    0            0
+Pass-record parser and hull builder (4)   9,600        13,006             8         16   104          88
+Hull pool and slope-threshold search (4)  7,200        10,676             128       132  0            0
+Tier-2 packet builder (4)                 12,000       11,576             32        24   0            4
+SDRAM controller and arbiter              3,000        3,295              4         4    0            0
+Codestream assembler and scheduler        2,500        5,458              8         6    0            2
+Ethernet MAC with stream framing (2)      5,200        2,761              4         0    0            0
+Host registers, frame sync, monitors      1,500        2,227              2         2    0            0
+Slot glue (writers, readers, manager)     none         7,363              none      12   none         4
+I/O ring, PLL and top level               none         62                 none      0    none         0
+Total                                     44,600       60,779             194       204  104          98
 Device                                    83,640       83,640             208       208  156          156
 ========================================  ===========  =================  ========  ===  ===========  ======
 
-After packing with the carry map below, nextpnr reports 69,167 TRELLIS_COMB cells
-against the device's 83,640 (83%), 60,727 flip-flops (73%) and 204 EBR against the
+After packing with the carry map below, nextpnr reports 64,366 TRELLIS_COMB cells
+against the device's 83,640 (77%), 57,905 flip-flops (69%) and 204 EBR against the
 200 that this specification allows. The TRELLIS_COMB count is higher than the LUT
 equivalent because every distributed RAM takes 4 RAM LUTs and 2 write-port LUTs
 and every carry chain one more half. The open items are listed in
