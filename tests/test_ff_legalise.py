@@ -128,3 +128,43 @@ def test_check_counts_the_lsr_wire_of_distributed_ram(tmp_path):
     case.write_text(json.dumps(netlist))
     code, text = run([sys.executable, TOOL, "check", case], tmp_path, "check")
     assert code == 1 and "needs 3 LSR wires" in text, text
+
+
+def mux_case(path, flip_flops):
+    """Flip-flops that take their data through M, beside a mux in SLICEA.K0 of X10/Y10."""
+    case = tile_case(path, flip_flops)
+    netlist = json.loads(case.read_text())
+    cells = netlist["modules"]["top"]["cells"]
+    for cell in cells.values():
+        cell["connections"]["M"] = cell["connections"].pop("DI")
+    cells["mux"] = {
+        "type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC"},
+        "attributes": {"NEXTPNR_BEL": "X10/Y10/SLICEA.K0"},
+        "port_directions": {"M": "input", "F": "output"}, "connections": {"M": [40], "F": [41]}}
+    case.write_text(json.dumps(netlist))
+    return case
+
+
+def test_check_refuses_a_flip_flop_on_the_m_wire_of_a_mux(tmp_path):
+    good = mux_case(tmp_path / "good.json", [("X10/Y10/SLICEA.FF1", [5])])
+    code, text = run([sys.executable, TOOL, "check", good], tmp_path, "check")
+    assert code == 0, text
+    bad = mux_case(tmp_path / "bad.json", [("X10/Y10/SLICEA.FF0", [5])])
+    code, text = run([sys.executable, TOOL, "check", bad], tmp_path, "check")
+    assert code == 1 and "shares M0 of X10/Y10/SLICEA with a mux" in text, text
+
+
+def test_repair_keeps_moved_flip_flops_off_the_m_wire_of_a_mux(tmp_path):
+    sys.path.insert(0, str(ROOT / "tools"))
+    import ff_legalise
+    case = mux_case(tmp_path / "case.json", [("X10/Y10/SLICEB.FF0", [5])])
+    module = json.loads(case.read_text())["modules"]["top"]
+    placement = ff_legalise.Placement(module)
+    legaliser = ff_legalise.Legaliser(placement, {(10, 10)})
+    moved = json.loads(json.dumps(module["cells"]["ff0"]))
+    moved["attributes"] = {}
+    moved["connections"]["LSR"] = [6]
+    module["cells"]["moved"] = moved
+    assert legaliser.fits((10, 10), "moved") == (0, 1)
+    placement.m_taken.clear()
+    assert legaliser.fits((10, 10), "moved") == (0, 0)

@@ -12,6 +12,7 @@ from pathlib import Path
 TILEGRID = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json")
 FF_BEL = re.compile(r"X(\d+)/Y(\d+)/SLICE([ABCD])\.FF([01])")
 ANY_BEL = re.compile(r"X(\d+)/Y(\d+)/(\S+)")
+COMB_BEL = re.compile(r"X(\d+)/Y(\d+)/SLICE([ABCD])\.K([01])")
 SLICES = "ABCD"
 
 
@@ -85,6 +86,7 @@ class Placement:
         self.module = module
         self.tiles = collections.defaultdict(dict)     # (x, y) -> {(slice, index): cell}
         self.fixed = collections.defaultdict(set)      # (x, y) -> wire keys of distributed RAM
+        self.m_taken = set()                            # (x, y, slice, index) of M wires that muxes use
         self.where = {}
         for name, cell in module["cells"].items():
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -98,7 +100,14 @@ class Placement:
                 tile = (int(x), int(y))
                 self.tiles[tile][(SLICES.index(slice_letter), int(index))] = name
                 self.where[name] = (tile, (SLICES.index(slice_letter), int(index)))
-            elif cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE", "").strip() == "DPRAM":
+            elif cell["type"] == "TRELLIS_COMB" and cell["connections"].get("M"):
+                # a wide-function mux in logic cell K<i> selects through M<i> of its slice
+                match = COMB_BEL.fullmatch(bel)
+                if not match:
+                    raise SystemExit(f"ff_legalise: unparsed logic cell BEL {bel!r} of {name}")
+                x, y, slice_letter, index = match.groups()
+                self.m_taken.add((int(x), int(y), SLICES.index(slice_letter), int(index)))
+            if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE", "").strip() == "DPRAM":
                 # distributed RAM writes through the tile's CLK1 and LSR1 wires
                 match = ANY_BEL.fullmatch(bel)
                 if not match:
@@ -126,6 +135,11 @@ class Placement:
             pair = [slots.get((slice_index, index)) for index in (0, 1)]
             if all(pair) and self.keys(pair[0])[2] != self.keys(pair[1])[2]:
                 found.append(f"slice X{tile[0]}/Y{tile[1]}/SLICE{SLICES[slice_index]} mixes control sets")
+        for (slice_index, index), name in slots.items():
+            if self.module["cells"][name]["connections"].get("M") and \
+                    (tile[0], tile[1], slice_index, index) in self.m_taken:
+                found.append(f"{name} shares M{index} of X{tile[0]}/Y{tile[1]}/SLICE{SLICES[slice_index]} "
+                             "with a mux")
         return found
 
     def problems(self):
@@ -255,6 +269,9 @@ class Legaliser:
         for slice_index in range(4):
             for index in (0, 1):
                 if (slice_index, index) in slots:
+                    continue
+                # a moved flip-flop takes its data through M, which a mux may hold
+                if (tile[0], tile[1], slice_index, index) in self.placement.m_taken:
                     continue
                 other = slots.get((slice_index, 1 - index))
                 if other is None:
