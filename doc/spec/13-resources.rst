@@ -95,10 +95,12 @@ moving a flip-flop to a free place of the same tile where one fits (the
 flip-flop fed through DI stays), and moves what is left to the nearest tile with
 a free place for it, counting the CLK1 and LSR1 wires that distributed RAM takes for its write clock and enable
 (tools/ff_legalise.py repair). A moved flip-flop takes its data through the
-slice's M input, because DI only reaches the LUT of its own logic cell. nextpnr
-then routes the result without packing or placing again, and tools/ff_legalise.py
+slice's M input, because DI only reaches the LUT of its own logic cell, so it
+never goes to a place whose logic cell holds a wide-function mux, which selects
+through the same M wire. nextpnr then routes the result without packing or placing again, and tools/ff_legalise.py
 check reads the routed netlist back and fails on any slice that mixes control
-sets and on any tile that needs a third clock or LSR wire. On the static placement
+sets, on any tile that needs a third clock or LSR wire and on a flip-flop that
+shares M with a mux. On the static placement
 of commit 1745e77, seed 1, the repair moved 3,252 flip-flops (mean 1.56 tiles),
 where the rule of one set a tile had moved 11,265 of commit a84b613 (mean 2.37
 tiles).
