@@ -16,23 +16,21 @@ not yet built, with its reason. Each figure names the run that made it.
      - State and reason
    * - 1
      - No routed run of the whole design
-     - Commit 4eaa6e7 packs to 69,167 TRELLIS_COMB against the device's 83,640 (83%),
-       60,727 flip-flops (73%), 204 EBR and 98 MULT18X18D. Both nextpnr placers stop
+     - Commit 7d05b47 packs to 64,366 TRELLIS_COMB against the device's 83,640 (77%),
+       57,905 flip-flops (69%), 204 EBR and 98 MULT18X18D. Both nextpnr placers stop
        in strict legalisation on flip-flops whose LSR nets differ inside a tile, so
        the flow places without the LSR nets and tools/ff_legalise.py moves the
-       flip-flops of minority sets afterwards (section 13.1.2). Every clock now has a
+       flip-flops of minority sets afterwards (section 13.1.2). Every clock has a
        global line and the two largest LSR nets run on lines 14 and 15 (section
-       13.1.3). On the static placements of 0f37120 (72,607 TRELLIS_COMB) router2 did
-       not converge: the overused wires fell to 31,688 and 33,090 (seeds 1 and 2) and
-       stayed there (runs/pnr-grade8.md). The same flow with one allocation channel
-       deleted in synthesis (61,196 TRELLIS_COMB, 73%, a measurement only) came within
-       2,007 overused wires and stayed between 2,000 and 2,900 for 75 iterations, and
-       its heat map puts 63% of the congestion in the hull builders and the pool and
-       search units. The design must lose logic of about one allocation channel's
-       size before it can route. No timing, hold or routed crossing figure of the
-       whole device exists, and grade 7 has not been placed. The moved flip-flops
-       take their data through M, which nextpnr's own packer also uses, and no
-       routed design has yet shown that the bitstream sets their input select from it.
+       13.1.3). With the router settings of tools/flow.py the three-channel
+       measurement (73%, one allocation channel deleted in synthesis) routed with no
+       overused wire, but on the static placement of 7d05b47, seed 1, router2 fell
+       only from 62,791 to 14,606 overused wires in 32 iterations and levelled off
+       near 14,500 (runs/pnr-grade8.md). No timing, hold or
+       routed crossing figure of the whole device exists, and grade 7 has not been
+       placed. The moved flip-flops take their data through M, which nextpnr's own
+       packer also uses, and no routed design has yet shown that the bitstream sets
+       their input select from it.
    * - 2
      - The assembler misses its out-of-context margin
      - Out of context, on the sources of 0cf22fb, the codestream assembler and

@@ -52,8 +52,8 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-cd0d3bc, with an empty HOME, gave 572 passed, no failure, in 22 minutes (with a
-place and route run beside it on the same machine).
+7d05b47, with an empty HOME, gave 584 passed, no failure, in 24 minutes (with place
+and route runs beside it on the same machine).
 
 Met:
 
@@ -72,15 +72,18 @@ Met:
   and its smoke case in Icarus with the four-state check, and outside CI the
   reset cases reset_eth, reset_alloc, link_clock_stop and phy_link_down and the
   three Murphi counterexample cases (runs/top-tb.md, commit 15fa199).
-- The whole design synthesizes and packs into the LFE5U-85F: 69,167 of 83,640
-  TRELLIS_COMB (83%), 60,727 flip-flops, 204 of 208 EBR and 98 of 156 MULT18X18D
-  at commit 4eaa6e7, and the static placer with the project's flip-flop LSR
+- The whole design synthesizes and packs into the LFE5U-85F: 64,366 of 83,640
+  TRELLIS_COMB (77%), 57,905 flip-flops, 204 of 208 EBR and 98 of 156 MULT18X18D
+  at commit 7d05b47, and the static placer with the project's flip-flop LSR
   repair gives a legal placement, with every clock on a global line
   (runs/pnr-grade8.md).
+- With the router settings of tools/flow.py, the three-channel measurement
+  placement (one allocation channel deleted, 73%) routes with no overused wire.
 - Out of context, the hull builder, the search unit, the Tier-2 builder, the link
   receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
   above their clocks on grade 8 and grade 7 with seeds 1 and 2 (runs/ooc-*.md).
-  The host unit's I/O ring check misses clk_mem on grade 7 seed 1.
+  The host unit's I/O ring check, run with seed 1 only, met every clock on both
+  grades on the sources of its last area round.
 - The SDRAM arbiter keeps the nominal bus occupancy within 70% and sends every
   worst-case frame in time (runs/mem-arbiter.md). With the RTL's cycle counts the
   worst-case latency is 63.1 ms against 66.7 ms, and the pool is free 0.2 ms
@@ -88,15 +91,14 @@ Met:
 
 Open (doc/known_issues.rst):
 
-- The whole design has not been routed. router2 does not converge on the static
-  placements of 0f37120 at 87% of the logic cells (best 31,688 overused wires),
-  and with one allocation channel deleted, at 73%, it still stayed above 2,000
-  (runs/pnr-grade8.md). The hull builders and the pool and search units hold most
-  of the congestion. There are no timing, hold or routed crossing figures, and
-  grade 7 has not been placed. The units take 0.7 to 2.3 times their LUT estimates.
-- The assembler misses the one-third out-of-context margin on both grades and,
-  since the walker's header plan fix, its 125 MHz mem clock on grade 7 (122.8 MHz).
-  EBR is 204 against the specification's 200.
+- The whole design has not been routed. On the static placement of 7d05b47
+  (77% of the logic cells) router2 fell from 62,791 to 14,606 overused wires in 32
+  iterations and had not converged when these figures were taken (runs/pnr-grade8.md). There
+  are no timing, hold or routed crossing figures, and grade 7 has not been placed.
+  The units take 0.5 to 2.2 times their LUT estimates, and the last area round of
+  each reached 2 to 14% of its unit against cuts of a quarter to a half.
+- The assembler misses the one-third out-of-context margin on both grades (grade 7
+  mem 132.2 and 127.7 MHz against 166). EBR is 204 against the specification's 200.
 - The full-size cases worst_case and pool_overflow_full and the smoke case on the
   synthesized netlist have not been run.
 - Packet-length marker segments are a later requirement.

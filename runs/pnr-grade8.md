@@ -1,10 +1,129 @@
 # Whole device on grade 8
 
 The runs below used `tools/flow.py` with Yosys 0.69 (`read_slang --keep-hierarchy`,
-`synth_ecp5 -nowidelut -cmp2softlogic -noflatten` from commit 497f56f on) and
+`synth_ecp5 -nowidelut -cmp2softlogic -noflatten` from commit 497f56f to 4eaa6e7,
+flattened after memory mapping from 2f472aa on) and
 nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
 `constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
 The pin check passed on every netlist (105 pins, 0 errors).
+
+## Router settings, buffered clock frequencies and the merged area round
+
+### Router settings
+
+With router2's alternate weights the present-congestion weight stays at its
+start value, which is why the three-channel measurement of the section below sat
+between 2,000 and 2,900 overused wires. Commit 2f472aa adds three router2 settings
+to the placed netlist (`tools/flow.py`, `ROUTER_SETTINGS`): the weight rises by 0.2
+an iteration (`router2/currCongWeightMult`) and every net may leave its bounding box
+by 5 tiles instead of 3 (`router2/bbMargin/x`, `/y`). The same three-channel
+placement then routed with no overused wire at iteration 163, in 32 minutes of
+router2 and a clean router1 check.
+
+| Iteration | 1 | 10 | 20 | 40 | 80 | 120 | 163 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Overused wires | 51,659 | 8,587 | 3,513 | 755 | 39 | 2 | 0 |
+
+That run is a measurement only (channel 3 deleted), and it was timed at 12 MHz
+for the reason given next, so the router did not weigh timing and its Fmax
+figures (clk_alloc 55.35 MHz, clk_mem 98.31 MHz) say nothing about the design.
+
+### Buffered clocks at 12 MHz
+
+Its report showed every clock as `PASS at 12.00 MHz`. The routing run reads the
+placed netlist with `--no-pack`, the LPF puts each frequency on the net in front of
+the clock buffer, and the copy to the buffered net, which the flip-flops see, is a
+packer step. Every routing run of the flow up to commit 2f472aa was therefore timed
+at nextpnr's default. `tools/lsr_globals_route.py` now gives each buffer's output
+the LPF frequency of its input (section 13.1.3):
+
+```
+Info: constraining clock net '$glbnet$clk_alloc' to 100.00 MHz
+lsr_globals_route: 11 buffered clocks constrained from /work/main/constraints/pins.lpf
+```
+
+### Flattened synthesis
+
+`synth_ecp5` without `-noflatten` optimises across unit boundaries. Flattening
+before memory mapping gave 67,383 TRELLIS_COMB for 4eaa6e7, but `memory_libmap` then
+took 479 s on the one flat module. Flattening after the coarse passes and memory
+mapping (commit 2f472aa) gives 67,537, against 69,167 with the hierarchy kept, in
+about the time of the hierarchical run.
+
+The netlist of cc42677 (flattened first, 67,383 TRELLIS_COMB, 80%) was placed with
+the static placer, seed 1 (wirelength 717,831), and routed with the new settings
+and the buffered clocks at their frequencies. router2 went from 66,223 to 19,482
+overused wires in 25 iterations, about 3.5 minutes each on the shared machine, and
+was stopped for the runs below.
+
+### Merged area round
+
+The structural round of the hull builder, the pool and search unit, the slot glue,
+the host unit, the link receiver and the assembler was merged at 7d05b47. With
+the flattened synthesis the pack gives the figures below.
+
+| Netlist | TRELLIS_COMB | TRELLIS_FF | LUT equivalent |
+| --- | --- | --- | --- |
+| 4eaa6e7, hierarchy kept | 69,167 (82.7%) | 60,727 | 66,658 |
+| 4eaa6e7, flattened after memory mapping | 67,537 (80.7%) | 60,317 | 63,822 |
+| 7d05b47, flattened after memory mapping | 64,366 (77.0%) | 57,905 | 60,779 |
+
+| Unit | 4eaa6e7 | 7d05b47 |
+| --- | --- | --- |
+| Link receiver and deframer | 4,519 | 4,355 |
+| Pass-record parser and hull builder | 13,733 | 13,006 |
+| Hull pool and slope-threshold search | 12,746 | 10,676 |
+| Tier-2 packet builder | 11,879 | 11,576 |
+| SDRAM controller and arbiter | 3,775 | 3,295 |
+| Codestream assembler and scheduler | 5,686 | 5,458 |
+| Ethernet MAC with stream framing | 3,536 | 2,761 |
+| Host registers, frame sync, monitors | 2,564 | 2,227 |
+| Slot glue | 8,107 | 7,363 |
+
+The 4eaa6e7 column is the hierarchical synthesis, the 7d05b47 column the
+flattened one, counted by cell name (`python3 tools/unit_resources.py`), so part of
+each difference is the flattening.
+
+### Routing of 7d05b47
+
+`make pnr GRADE=8 SEED=1` and `SEED=2` placed the netlist of 7d05b47 with the
+static placer (wirelength 700,158 and 713,469). router2 stopped at once on both:
+
+```
+ERROR: attempting to reserve sink input path wire 'X81/Y15/M2_SLICE' for nets
+'channels[3].allocation.hull.code_unit.group_any2_TRELLIS_FF_Q_5_DI' and
+'channels[3].allocation.hull.code_unit.msb_distortion3[5]'
+```
+
+The hull builder's new 4-to-1 selects use a PFUMX, which selects through M0 of
+its slice, and the flip-flop repair had moved a flip-flop into that slice's FF0,
+whose data then also comes through M0. Commit 548a1ad keeps moved flip-flops off
+such places (section 13.1.2). The repair, the global lines and the routing were
+then run again on the same placements (the flow's commands from the repair on).
+Seed 1 routed with the flow's settings, seed 2 with `--no-tmdriv` as well, to see
+whether the timing weights slow the convergence. Seed 2 was stopped at iteration
+20. Seed 1 was still running when this record was written, with the figures of the
+table at its iteration 32.
+
+| Placement | Routing | Iterations | First | Least | Last |
+| --- | --- | --- | --- | --- | --- |
+| 7d05b47, seed 1 | flow settings, timing-driven | 32, running | 62,791 | 14,314 (iteration 28) | 14,606 |
+| 7d05b47, seed 2 | flow settings, `--no-tmdriv` | 20 | 62,852 | 23,851 (iteration 19) | 24,033 |
+
+Seed 1 fell to 15,822 by iteration 20, about 1.5 minutes an iteration, and then
+levelled off between 14,300 and 14,700. At 77% of the logic cells the design is
+still well above the 73% that routed. Routing without timing weights was no
+faster.
+
+![placement of 7d05b47, grade 8, static seed 1](placement-g8.png)
+
+### Cause and next fix
+
+The router settings were the reason the three-channel measurement stalled, so
+density alone no longer explains every failure, but the whole design at 77% still
+does not converge. The next runs are a routing of the whole design with the heat
+map written, to see where the remaining overuse sits, and further structural cuts
+there. Another placement of the same density is not expected to route.
 
 ## Global lines and the density that routes
 
@@ -64,10 +183,8 @@ Slot glue                                  1306    1172  13.0%    0.90
 Tier-2 packet builder                      1492     542   6.0%    0.36
 ```
 
-The legalised static placement of 0f37120, seed 1, is shown below, coloured by
-unit (`tools/placement_picture.py` on globals.json of that run).
-
-![placement of 0f37120, grade 8, static seed 1](placement-g8.png)
+The picture of that placement (0f37120) was replaced by the placement of 7d05b47
+in the section above.
 
 The units' third and fourth area rounds (host, hull builder, Tier-2 builder) bring
 the pack of 4eaa6e7 to 69,167 TRELLIS_COMB (82.7%), 3,440 fewer than 0f37120. Its
