@@ -11,9 +11,9 @@ The pin check passed on every netlist (105 pins, 0 errors).
 
 ### Router settings
 
-With router2's alternate weights the present-congestion weight stays at its
-start value, which is why the three-channel measurement of the section below sat
-between 2,000 and 2,900 overused wires. Commit 2f472aa adds three router2 settings
+The three-channel measurement of the section below sat between 2,000 and 2,900
+overused wires with router2's alternate weights, under which the
+present-congestion weight stays at its start value. Commit 2f472aa adds three router2 settings
 to the placed netlist (`tools/flow.py`, `ROUTER_SETTINGS`): the weight rises by 0.2
 an iteration (`router2/currCongWeightMult`) and every net may leave its bounding box
 by 5 tiles instead of 3 (`router2/bbMargin/x`, `/y`). The same three-channel
@@ -47,8 +47,8 @@ lsr_globals_route: 11 buffered clocks constrained from /work/main/constraints/pi
 `synth_ecp5` without `-noflatten` optimises across unit boundaries. Flattening
 before memory mapping gave 67,383 TRELLIS_COMB for 4eaa6e7, but `memory_libmap` then
 took 479 s on the one flat module. Flattening after the coarse passes and memory
-mapping (commit 2f472aa) gives 67,537, against 69,167 with the hierarchy kept, in
-about the time of the hierarchical run.
+mapping (commit 2f472aa) gives 67,537, against 69,167 with the hierarchy kept, and
+took 12 minutes against 21 for flattening first on the same loaded machine.
 
 The netlist of cc42677 (flattened first, 67,383 TRELLIS_COMB, 80%) was placed with
 the static placer, seed 1 (wirelength 717,831), and routed with the new settings
