@@ -52,8 +52,8 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-7d05b47, with an empty HOME, gave 584 passed, no failure, in 24 minutes (with place
-and route runs beside it on the same machine).
+092d2b6, with an empty HOME, gave 586 passed, no failure, in 19 minutes (with a
+place and route run beside it on the same machine).
 
 Met:
 
@@ -92,8 +92,8 @@ Met:
 Open (doc/known_issues.rst):
 
 - The whole design has not been routed. On the static placement of 7d05b47
-  (77% of the logic cells) router2 fell from 62,791 to 14,606 overused wires in 32
-  iterations and had not converged when these figures were taken (runs/pnr-grade8.md). There
+  (77% of the logic cells) router2 fell from 62,791 to 14,314 overused wires by
+  iteration 28 and rose again to 15,895 by iteration 40, when it was stopped (runs/pnr-grade8.md). There
   are no timing, hold or routed crossing figures, and grade 7 has not been placed.
   The units take 0.5 to 2.2 times their LUT estimates, and the last area round of
   each reached 2 to 14% of its unit against cuts of a quarter to a half.

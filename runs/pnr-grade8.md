@@ -102,16 +102,15 @@ such places (section 13.1.2). The repair, the global lines and the routing were
 then run again on the same placements (the flow's commands from the repair on).
 Seed 1 routed with the flow's settings, seed 2 with `--no-tmdriv` as well, to see
 whether the timing weights slow the convergence. Seed 2 was stopped at iteration
-20. Seed 1 was still running when this record was written, with the figures of the
-table at its iteration 32.
+20 and seed 1 at iteration 40.
 
 | Placement | Routing | Iterations | First | Least | Last |
 | --- | --- | --- | --- | --- | --- |
-| 7d05b47, seed 1 | flow settings, timing-driven | 32, running | 62,791 | 14,314 (iteration 28) | 14,606 |
+| 7d05b47, seed 1 | flow settings, timing-driven | 40 | 62,791 | 14,314 (iteration 28) | 15,895 |
 | 7d05b47, seed 2 | flow settings, `--no-tmdriv` | 20 | 62,852 | 23,851 (iteration 19) | 24,033 |
 
 Seed 1 fell to 15,822 by iteration 20, about 1.5 minutes an iteration, and then
-levelled off between 14,300 and 14,700. At 77% of the logic cells the design is
+levelled off between 14,300 and 15,900. At 77% of the logic cells the design is
 still well above the 73% that routed. Routing without timing weights was no
 faster.
 
