@@ -26,9 +26,9 @@ not yet built, with its reason. Each figure names the run that made it.
        measurement (73%, one allocation channel deleted in synthesis) routed with no
        overused wire, but on the static placement of 7d05b47, seed 1, router2 fell
        only from 62,791 to 14,314 overused wires by iteration 28 and rose again
-       to 15,895 by iteration 40, when it was stopped (runs/pnr-grade8.md). No timing, hold or
-       routed crossing figure of the whole device exists, and grade 7 has not been
-       placed. The moved flip-flops take their data through M, which nextpnr's own
+       to 15,895 by iteration 40, when it was stopped (runs/pnr-grade8.md). No
+       timing, hold or routed crossing figure of the whole device exists, and grade
+       7 has not been placed. The moved flip-flops take their data through M, which nextpnr's own
        packer also uses, and no routed design has yet shown that the bitstream sets
        their input select from it.
    * - 2

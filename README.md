@@ -93,8 +93,9 @@ Open (doc/known_issues.rst):
 
 - The whole design has not been routed. On the static placement of 7d05b47
   (77% of the logic cells) router2 fell from 62,791 to 14,314 overused wires by
-  iteration 28 and rose again to 15,895 by iteration 40, when it was stopped (runs/pnr-grade8.md). There
-  are no timing, hold or routed crossing figures, and grade 7 has not been placed.
+  iteration 28 and rose again to 15,895 by iteration 40, when it was stopped
+  (runs/pnr-grade8.md). There are no timing, hold or routed crossing figures, and
+  grade 7 has not been placed.
   The units take 0.5 to 2.2 times their LUT estimates, and the last area round of
   each reached 2 to 14% of its unit against cuts of a quarter to a half.
 - The assembler misses the one-third out-of-context margin on both grades (grade 7
