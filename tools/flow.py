@@ -150,8 +150,9 @@ def pnr(args):
     out = BUILD / f"pnr-g{args.grade}-s{args.seed}"
     out.mkdir(parents=True, exist_ok=True)
     legalise = ROOT / "tools" / "ff_legalise.py"
+    floorplan = ROOT / "tools" / "floorplan.py"
     globals_tool = ROOT / "tools" / "lsr_globals.py"
-    key = digest([netlist, LPF, legalise, globals_tool, ROOT / "tools" / "lsr_globals_route.py"],
+    key = digest([netlist, LPF, legalise, floorplan, globals_tool, ROOT / "tools" / "lsr_globals_route.py"],
                  f"{args.grade} {args.seed} {json.dumps(ROUTER_SETTINGS, sort_keys=True)}")
     stamp = out / "stamp"
     if up_to_date(stamp, key):
@@ -168,7 +169,10 @@ def pnr(args):
     # tile at this density, so the design is placed without LSR nets and
     # tools/ff_legalise.py moves the flip-flops of minority sets afterwards.
     run([sys.executable, legalise, "strip", netlist, out / "strip.json"], out / "strip.log")
-    run(["nextpnr-ecp5"] + device + ["--json", out / "strip.json", "--placer", "static",
+
+    # each channel's block RAM and multipliers in a quadrant of its own
+    run([sys.executable, floorplan, out / "strip.json", out / "floorplan.json"], out / "floorplan.log")
+    run(["nextpnr-ecp5"] + device + ["--json", out / "floorplan.json", "--placer", "static",
                                      "--no-route", "--write", out / "placed.json"],
         out / "place.log")
     run([sys.executable, legalise, "repair", netlist, out / "placed.json", out / "legal.json"],

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan.py : block RAM and multiplier sites of each channel
+# ============================================================================
+import argparse
+import collections
+import json
+import re
+import sys
+
+# LFE5U-85F multiplier and block RAM sites, as nextpnr-ecp5 names its bels
+MULT_ROWS = (10, 34, 58)
+MULT_SITES = [(x, z) for base in (4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114)
+              for x, z in ((base, 0), (base + 1, 1), (base + 4, 4), (base + 5, 5))]
+EBR_ROWS = (22, 46, 70, 82)
+EBR_SITES = [(x, z) for base in (4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114)
+             for x, z in ((base, 0), (base + 2, 1), (base + 4, 2), (base + 6, 3))]
+MIDDLE = 66
+
+# Each allocation channel takes one quadrant: the half of a multiplier row for
+# its hull builder and the halves of two block RAM rows for its pool.
+QUADRANTS = {
+    0: ("left", 34, (22, 46)),
+    1: ("left", 58, (70, 82)),
+    2: ("right", 34, (22, 46)),
+    3: ("right", 58, (70, 82)),
+}
+CHANNEL = re.compile(r"channels\[(\d)\]\.")
+
+
+def top_module(netlist):
+    for module in netlist["modules"].values():
+        if module.get("attributes", {}).get("top"):
+            return module
+    raise SystemExit("floorplan: no top module in the netlist")
+
+
+def half_sites(sites, rows, side, name):
+    """Sites of the rows on one side, the ones nearest the middle first."""
+    chosen = []
+    for row in rows:
+        for x, z in sites:
+            if (x < MIDDLE) == (side == "left"):
+                chosen.append((abs(x - MIDDLE), row, x, f"X{x}/Y{row}/{name}{z}"))
+    return sorted(chosen)
+
+
+def plan(module):
+    cells = collections.defaultdict(list)
+    for name, cell in module["cells"].items():
+        match = CHANNEL.match(name.lstrip("\\"))
+        if match and cell["type"] in ("MULT18X18D", "DP16KD"):
+            cells[(int(match.group(1)), cell["type"])].append(name)
+
+    placed = {}
+    for channel, (side, mult_row, ebr_rows) in sorted(QUADRANTS.items()):
+        for kind, sites in (("MULT18X18D", half_sites(MULT_SITES, (mult_row,), side, "MULT18_")),
+                            ("DP16KD", half_sites(EBR_SITES, ebr_rows, side, "EBR"))):
+            names = sorted(cells.pop((channel, kind), []))
+            if len(names) > len(sites):
+                raise SystemExit(f"floorplan: channel {channel} has {len(names)} {kind}, "
+                                 f"its quadrant {len(sites)}")
+            # the nearest sites, filled row by row so a pool lane stays together
+            used = sorted(sites[:len(names)], key=lambda site: (site[1], site[0]))
+            for name, site in zip(names, used):
+                placed[name] = site[3]
+    if cells:
+        raise SystemExit(f"floorplan: no quadrant for {sorted(cells)}")
+    return placed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="fix the block sites of each channel")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+    with open(args.netlist) as handle:
+        netlist = json.load(handle)
+    module = top_module(netlist)
+    placed = plan(module)
+    if len(set(placed.values())) != len(placed):
+        raise SystemExit("floorplan: two cells on one site")
+    for name, bel in placed.items():
+        module["cells"][name].setdefault("attributes", {})["BEL"] = bel
+    with open(args.output, "w") as handle:
+        json.dump(netlist, handle)
+    counts = collections.Counter((CHANNEL.match(name.lstrip("\\")).group(1), module["cells"][name]["type"])
+                                 for name in placed)
+    for (channel, kind), count in sorted(counts.items()):
+        side, mult_row, ebr_rows = QUADRANTS[int(channel)]
+        print(f"floorplan: channel {channel} {count} {kind} on the {side}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
