@@ -15,22 +15,21 @@ not yet built, with its reason. Each figure names the run that made it.
      - Item
      - State and reason
    * - 1
-     - No routed run of the whole design
+     - The whole design misses its clocks on grade 8
      - Commit 7d05b47 packs to 64,366 TRELLIS_COMB against the device's 83,640 (77%),
-       57,905 flip-flops (69%), 204 EBR and 98 MULT18X18D. Both nextpnr placers stop
-       in strict legalisation on flip-flops whose LSR nets differ inside a tile, so
-       the flow places without the LSR nets and tools/ff_legalise.py moves the
-       flip-flops of minority sets afterwards (section 13.1.2). Every clock has a
-       global line and the two largest LSR nets run on lines 14 and 15 (section
-       13.1.3). With the router settings of tools/flow.py the three-channel
-       measurement (73%, one allocation channel deleted in synthesis) routed with no
-       overused wire, but on the static placement of 7d05b47, seed 1, router2 fell
-       only from 62,791 to 14,314 overused wires by iteration 28 and rose again
-       to 15,895 by iteration 40, when it was stopped (runs/pnr-grade8.md). No
-       timing, hold or routed crossing figure of the whole device exists, and grade
-       7 has not been placed. The moved flip-flops take their data through M, which nextpnr's own
-       packer also uses, and no routed design has yet shown that the bitstream sets
-       their input select from it.
+       57,905 flip-flops (69%), 204 EBR and 98 MULT18X18D. With each allocation
+       channel's block RAMs and multipliers fixed in a quadrant (section 13.1.4,
+       commit 6b637fc) the static placement, seed 1, routed with no overused wire
+       at router2 iteration 193 (runs/pnr-grade8.md), and the routed netlist passed
+       the flip-flop legality check. nextpnr reports clk_alloc at 68.88 MHz against
+       100, clk_mem at 93.04 and clk_eth_tx at 92.18 against 125, and the link
+       clocks at 91.02, 95.45, 103.01 and 96.78 against 100. The worst paths are a
+       slot glue block RAM read without output register into the feeder and the
+       Tier-2 builder, and the memory read data crossing the device to the channel
+       readers. Only seed 1 has been routed, and grade 7 has not been placed. The
+       flip-flops that the repair moves take their data through M, which
+       nextpnr's own packer also uses, and no design on hardware has yet shown
+       that the bitstream sets their input select from it.
    * - 2
      - The assembler misses its out-of-context margin
      - Out of context, on the sources of 0cf22fb, the codestream assembler and
@@ -47,9 +46,13 @@ not yet built, with its reason. Each figure names the run that made it.
        grade 7 with less than 0.1 ns of slack (the Tier-2 builder, the search unit),
        and only seeds 1 and 2 were run.
    * - 3
-     - No hold analysis
-     - nextpnr-ecp5 0.11.1 prints no hold figures for the unit runs, so the hold check
-       of the release cannot run and counts as failed.
+     - Hold check incomplete
+     - nextpnr-ecp5 0.11.1 prints no hold figures. tools/timing_summary.py takes the
+       shortest arrivals of the report and the hold requirements of the Trellis timing
+       database instead. On the routed whole design (runs/pnr-grade8.md) every clock's
+       worst hold slack is 0.407 ns, but the check fails, because the database has no
+       hold requirement for the B inputs of the assembler divider's input-registered
+       multiplier and those pins stay unchecked.
    * - 4
      - RGMII pin timing budget open on the FPGA side
      - Section 9.10 gives the PHY side with assumed figures. The FPGA's input register
@@ -125,10 +128,13 @@ not yet built, with its reason. Each figure names the run that made it.
        reset before the replay passes the datagrams already built can repeat RTP
        numbers (section 9.9.5). No case covers it.
    * - 13
-     - Crossing delays not bounded
-     - The structural crossing check (tools/crossings.py) finds no unsynchronized
-       crossing on the synthesized netlist. The routed delays of the crossings are not
-       checked, because no routed run of the whole design exists (item 1).
+     - Held buses over their bound
+     - tools/crossings.py on the synthesized netlist and the routed whole design of
+       runs/pnr-grade8.md finds 1,571 crossing endpoints and no unsynchronized one,
+       but 101 endpoints of buses that the host holds during a handshake arrive later
+       than one period of their destination clock: to clk_eth_tx (worst 9.08 ns
+       against 8.00) and to the link clocks 0, 1 and 3 (worst 10.99 ns against
+       10.00). Every other kind of crossing is within its bound.
    * - 14
      - Worst-case allocation not simulated
      - The full 1080p, 16-layer synthetic frame of runs/alloc-cycles.md runs in the

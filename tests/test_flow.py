@@ -98,3 +98,21 @@ def test_pack(synthesized):
     log = (ROOT / "build" / "flow" / "pack" / "nextpnr.log").read_text(errors="replace")
     assert "ERROR" not in log
     assert over_used(log) == [], f"the packed design does not fit the device: {over_used(log)}"
+
+
+FINISHED = "Info: Program finished normally.\n"
+MISSED = "ERROR: Max frequency for clock                 '$glbnet$clk_alloc': 68.88 MHz (FAIL at 100.00 MHz)\n"
+
+
+@pytest.mark.parametrize("text, expected", [
+    (MISSED + FINISHED, True),
+    (MISSED + "ERROR: Failed to route arc 10.0 of net 'x'.\n" + FINISHED, False),
+    (MISSED, False),
+    (FINISHED, False),
+])
+def test_routed_run_with_missed_clocks(tmp_path, text, expected):
+    sys.path.insert(0, str(ROOT / "tools"))
+    import flow as flow_module
+    log = tmp_path / "nextpnr.log"
+    log.write_text("Info: Routing..\n" + text)
+    assert flow_module.timing_errors_only(log) is expected

@@ -20,6 +20,7 @@ LPF = ROOT / "constraints" / "pins.lpf"
 BLACKBOXES = ROOT / "rtl" / "top" / "ecp5_blackboxes.sv"
 TOP = "pcrd_top"
 DEVICE = ["--85k", "--package", "CABGA554"]
+FMAX_FAIL = re.compile(r"^ERROR: Max frequency for clock\s+'[^']+': [\d.]+ MHz \(FAIL at [\d.]+ MHz\)$")
 
 
 def rtl_files():
@@ -48,15 +49,24 @@ def up_to_date(stamp, key):
     return stamp.exists() and stamp.read_text().strip() == key
 
 
-def run(cmd, log, cwd=None):
+def run(cmd, log, cwd=None, check=True):
     log.parent.mkdir(parents=True, exist_ok=True)
     print("flow:", " ".join(str(c) for c in cmd))
     with log.open("w") as f:
         result = subprocess.run([str(c) for c in cmd], cwd=cwd, stdout=f, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
+    if result.returncode != 0 and check:
         tail = log.read_text().splitlines()[-25:]
         print("\n".join(tail))
         raise SystemExit(f"flow: {cmd[0]} failed with exit {result.returncode}, see {log}")
+    return result.returncode
+
+
+def timing_errors_only(log):
+    """True when every error of a finished nextpnr run is a missed clock."""
+    lines = log.read_text(errors="replace").splitlines()
+    errors = [line for line in lines if line.startswith("ERROR:")]
+    finished = any(line.startswith("Info: Program finished normally") for line in lines)
+    return finished and bool(errors) and all(FMAX_FAIL.match(line) for line in errors)
 
 
 # ----------------------------------------------------------------------------
@@ -185,18 +195,27 @@ def pnr(args):
 
     # the pre-route step puts the LPF frequencies on the buffered clock nets
     os.environ["PCRD_LPF"] = str(LPF)
-    run(["nextpnr-ecp5"] + device + ["--json", out / "globals.json", "--no-pack", "--no-place",
-                                     "--router2-alt-weights",
-                                     "--pre-route", ROOT / "tools" / "lsr_globals_route.py",
-                                     "--report", out / "report.json", "--detailed-timing-report",
-                                     "--textcfg", out / "top.config",
-                                     "--write", out / "routed.json"],
-        out / "nextpnr.log")
+    routed = run(["nextpnr-ecp5"] + device + ["--json", out / "globals.json", "--no-pack", "--no-place",
+                                              "--router2-alt-weights",
+                                              "--pre-route", ROOT / "tools" / "lsr_globals_route.py",
+                                              "--report", out / "report.json", "--detailed-timing-report",
+                                              "--textcfg", out / "top.config",
+                                              "--write", out / "routed.json"],
+                 out / "nextpnr.log", check=False)
+    # A run that routed but missed a clock still gets its checks, timing
+    # table and picture, and fails at the end.
+    if routed != 0 and not timing_errors_only(out / "nextpnr.log"):
+        raise SystemExit(f"flow: nextpnr-ecp5 failed with exit {routed}, see {out / 'nextpnr.log'}")
     check_globals(out / "nextpnr.log")
     run([sys.executable, legalise, "check", out / "routed.json"], out / "check.log")
     run([sys.executable, ROOT / "tools" / "placement_picture.py", out / "routed.json",
          out / "placement.png", "--title", f"pcrd_top grade {args.grade} seed {args.seed}"],
         out / "picture.log")
+    timing = run([sys.executable, ROOT / "tools" / "timing_summary.py", out / "nextpnr.log",
+                  "--report", out / "report.json", "--lpf", LPF, "--grade", str(args.grade),
+                  "--json", out / "timing.json"], out / "timing.txt", check=False)
+    if routed != 0 or timing != 0:
+        raise SystemExit(f"flow: {out.name} routed, but missed its clocks, see {out / 'timing.txt'}")
     stamp.write_text(key)
 
 

@@ -175,4 +175,7 @@ sit side by side. The two multiplier sites and seven block RAM sites at the oute
 end of each quadrant and multiplier row 10 stay free for the blocks of the link
 receivers, the memory unit, the assembler and the host, whose sites the placer
 chooses. The tool fails when a channel has more blocks of a kind than its quadrant has sites
-or a channel number has no quadrant, and it never gives two cells one site.
+or a channel number has no quadrant, and it never gives two cells one site. On
+the netlist of commit 7d05b47, seed 1, the floorplan lowered the static placer's
+wirelength from 700,158 to 537,124, and the placement routed where the free one
+had not (runs/pnr-grade8.md).

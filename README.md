@@ -40,7 +40,7 @@ Other targets:
 | make lint | Verilator lint of the whole RTL |
 | make synth | Yosys synthesis of the whole design |
 | make pack | synthesis, pin check and nextpnr pack |
-| make pnr GRADE=8 SEED=1 | full place and route |
+| make pnr GRADE=8 SEED=1 | full place and route, with the legality check, timing table and placement picture; fails on a missed clock |
 | make model | the Murphi models of the slot protocol (rumur), outside CI |
 | make full | full-size runs, outside CI |
 | make release | full-size runs, four seeds a grade, crossing check and bitstream, from a clean checkout |
@@ -77,8 +77,11 @@ Met:
   at commit 7d05b47, and the static placer with the project's flip-flop LSR
   repair gives a legal placement, with every clock on a global line
   (runs/pnr-grade8.md).
-- With the router settings of tools/flow.py, the three-channel measurement
-  placement (one allocation channel deleted, 73%) routes with no overused wire.
+- The whole design places and routes on grade 8 with no overused wire, every
+  clock constrained and no allow-fail option: with each allocation channel's block
+  RAMs and multipliers fixed in a quadrant (tools/floorplan.py, commit 6b637fc), the
+  static placement of 7d05b47, seed 1, routed at router2 iteration 193, and the
+  routed netlist passes the flip-flop legality check (runs/pnr-grade8.md).
 - Out of context, the hull builder, the search unit, the Tier-2 builder, the link
   receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
   above their clocks on grade 8 and grade 7 with seeds 1 and 2 (runs/ooc-*.md).
@@ -91,11 +94,12 @@ Met:
 
 Open (doc/known_issues.rst):
 
-- The whole design has not been routed. On the static placement of 7d05b47
-  (77% of the logic cells) router2 fell from 62,791 to 14,314 overused wires by
-  iteration 28 and rose again to 15,895 by iteration 40, when it was stopped
-  (runs/pnr-grade8.md). There are no timing, hold or routed crossing figures, and
-  grade 7 has not been placed.
+- The routed whole design misses its clocks on grade 8: clk_alloc 68.88 MHz
+  against 100, clk_mem 93.04 and clk_eth_tx 92.18 against 125, link clocks 91.02
+  to 103.01 against 100. The hold check fails on multiplier pins without a
+  database requirement, and 101 held-bus crossing endpoints from the host exceed one
+  destination period (runs/pnr-grade8.md). Only seed 1 is routed, and grade 7
+  has not been placed.
   The units take 0.5 to 2.2 times their LUT estimates, and the last area round of
   each reached 2 to 14% of its unit against cuts of a quarter to a half.
 - The assembler misses the one-third out-of-context margin on both grades (grade 7

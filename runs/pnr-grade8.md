@@ -7,6 +7,118 @@ nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
 `constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
 The pin check passed on every netlist (105 pins, 0 errors).
 
+## Floorplan: the whole design routed
+
+### Cause
+
+A routing run of the placement of 7d05b47, seed 1, with `--router2-heatmap`
+showed where the overuse stayed once it had levelled off (iteration 27, 14,805
+overused wires). A third of it lay in tiles held mostly by the hull builders and a
+fifth in those of the pool and search units, with a band across the upper left
+quarter and another across the centre. The placer had spread each channel's
+multipliers and block RAMs along whole rows: the 22 multipliers of one hull
+builder spanned columns 9 to 114 of row 58, and its one-hot cache selects
+(`pick9`, `pick_low9`, 140 loads each) spanned up to 90 columns. Hull builder
+and search unit of channel 0 sat at opposite corners of the device.
+
+Two other causes were measured and dropped. The packer drives every constant
+input from one logic cell (3,356 loads of `$PACKER_GND_NET` across the device),
+but moving its 2,728 LUT inputs to 99 local drivers did not lower the overuse
+(34,394 overused wires at iteration 4 against 34,019). The largest logic-input
+reset (`alloc_side_run`, 919 LUT inputs) was the worst single net, but the
+overuse was spread over about 25,000 nets, and the 1,000 worst held a fifth of
+it.
+
+### Fix
+
+Commit 6b637fc adds `tools/floorplan.py` to the flow (section 13.1.4). It fixes
+the multiplier and block RAM sites of each allocation channel in a quadrant of
+its own before the static placer runs, and everything else stays free. The
+placer's wirelength fell by 23%:
+
+| Placement of the 7d05b47 netlist, seed 1 | Wirelength | Overused, iteration 10 | Iteration 40 | Routed |
+| --- | --- | --- | --- | --- |
+| Free | 700,158 | 21,199 | 15,895 | no (stopped) |
+| Floorplan (6b637fc) | 537,124 | 9,414 | 791 | iteration 193 |
+
+The floorplan run used the commands of `tools/flow.py` at 6b637fc step by step,
+with `--router2-heatmap` added to the routing run. router2 took 1,363 s and
+router1 found no arc left to route:
+
+```
+Info:     iter=193 wires=1423711 overused=0 overuse=0 archfail=0
+Info: Router2 time 1362.69s
+Info: Routing 0 arcs.
+Info: Router1 time 21.76s
+```
+
+| Iteration | 1 | 10 | 20 | 40 | 80 | 120 | 160 | 193 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Overused wires | 56,539 | 9,414 | 3,663 | 791 | 109 | 3 | 1 | 0 |
+
+`tools/ff_legalise.py check` on the routed netlist found 57,905 flip-flops in
+10,380 tiles and no illegal tile or slice. The utilization is that of the pack in
+section 13.1: 64,366 TRELLIS_COMB (77%), 57,905 TRELLIS_FF (69%), 204 of 208
+DP16KD and 98 of 156 MULT18X18D.
+
+### Timing
+
+nextpnr exits with an error on the missed clocks, after writing the routed netlist,
+the report and the configuration. `tools/timing_summary.py` on the log and report
+gives:
+
+| Clock | Target MHz | Fmax MHz | Slack ns | Worst hold slack ns |
+| --- | --- | --- | --- | --- |
+| clk_alloc | 100 | 68.88 | -4.518 | 0.407 |
+| clk_mem | 125 | 93.04 | -2.748 | 0.407 |
+| clk_eth_tx | 125 | 92.18 | -2.848 | 0.407 |
+| clk_25m | 25 | 82.09 | 27.818 | 0.407 |
+| link0_clk_p | 100 | 91.02 | -0.987 | 0.407 |
+| link1_clk_p | 100 | 95.45 | -0.477 | 0.407 |
+| link2_clk_p | 100 | 103.01 | 0.292 | 0.407 |
+| link3_clk_p | 100 | 96.78 | -0.333 | 0.407 |
+| rgmii0_rxc | 125 | 174.40 | 2.266 | 0.407 |
+| rgmii1_rxc | 125 | 197.98 | 2.949 | 0.407 |
+| clk_mem_capture | 125 | no interior paths | | |
+
+The hold check itself still fails, because the Trellis timing database has no
+hold requirement for the B inputs of the assembler divider's input-registered
+multiplier, so those pins are not checked.
+
+The worst alloc path starts at a block RAM read without output register in the
+slot glue (`channels[0].entries`, 4.26 ns clock to output), crosses 28 rows to
+the feeder and runs through the Tier-2 builder into a flip-flop's LSR, with 8.89
+of its 14.52 ns in routing. The worst mem path carries the memory controller's
+read data from row 2 to the channel 0 reader at row 65 (6.28 ns of routing on one
+net). Both come from the floorplan: the read data and the slot glue block RAMs
+now serve readers and feeders in four corners.
+
+### Crossings
+
+`tools/crossings.py` on the synthesized netlist and this report found 1,571
+crossing endpoints, no unsynchronized one, and 101 held-bus endpoints whose
+routed delay exceeds one period of their destination clock:
+
+| Source | Destination | Kind | Endpoints | Worst ns | Bound ns |
+| --- | --- | --- | --- | --- | --- |
+| clk_25m | clk_eth_tx | held bus of a handshake | 162 | 9.08 | 8.00 |
+| clk_25m | link0_clk_p | held bus of a handshake | 50 | 10.99 | 10.00 |
+| clk_25m | link1_clk_p | held bus of a handshake | 50 | 10.48 | 10.00 |
+| clk_25m | link3_clk_p | held bus of a handshake | 50 | 10.33 | 10.00 |
+
+Every other row passed, among them the distributed RAM reads from alloc to mem
+(6.65 ns against 8.00) and the fixed-phase capture path (2.05 against 5.50).
+
+![placement of 7d05b47, grade 8, seed 1, floorplan](placement-g8.png)
+
+### Next fix
+
+Timing: a register stage on the memory read data in front of each channel's
+reader, output registers on the slot glue block RAMs, and a pipeline stage
+between the feeder and the Tier-2 builder, then a second seed and grade 7. The
+held buses from the host to the MACs and link receivers need either a source
+register next to the destination or a longer hold in their handshakes.
+
 ## Router settings, buffered clock frequencies and the merged area round
 
 ### Router settings
