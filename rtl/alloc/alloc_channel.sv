@@ -41,10 +41,10 @@ module alloc_channel #(
     // Input slice
     // ========================================================================
 
-    // Two registers between the slot FIFO and the feeder, so that neither
-    // the block RAM read nor the feeder's ready crosses the channel. A word
-    // that arrives while the held word waits goes to the spare register,
-    // and in_ready falls for as long as the spare is full.
+    // The slot FIFO's block RAM sits with the slot glue, so the word and the
+    // feeder's ready each pass a register on the way. A word that arrives
+    // while the held word waits goes to the spare register, and in_ready
+    // stays low while the spare is full.
     logic        word_valid, word_ready;
     logic [1:0]  word_kind;
     logic [31:0] word_data;
