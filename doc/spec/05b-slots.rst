@@ -107,7 +107,10 @@ words of a batch are read up to the last word that holds an entry of the batch, 
 bursts stay inside a 512-word row and are at most 128 words long. One register holds
 3E + 1 - 2R for the E entries announced by the descriptors read so far and the R pass
 words asked for, so half of it is the number of words still to read, and each
-descriptor and each burst moves it by one addition.
+descriptor and each burst moves it by one addition. The reader counts the words of a
+burst as they leave its read word register (section 5.4) and checks the room for the
+next burst two cycles after the last of them, when that word is already counted in
+the FIFO's fill.
 
 =====  =====================  =================================================
 Kind   Words                  Content
@@ -191,7 +194,7 @@ whole design has four instances of each unit, one manager and eight FIFOs.
 Unit                    LUT-eq   FF     EBR  MULT18
 ======================  =======  =====  ===  ======
 ``slot_writer``         550      200    1    0
-``slot_reader``         230      135    0    0
+``slot_reader``         231      168    0    0
 ``slot_packet_writer``  167      99     1    0
 ``slot_manager``        358      109    0    0
 ``slot_fifo``, 512      87       95     1    0
