@@ -25,7 +25,7 @@ QUADRANTS = {
     2: ("right", 34, (22, 46)),
     3: ("right", 58, (70, 82)),
 }
-CHANNEL = re.compile(r"channels\[(\d)\]\.")
+CHANNEL = re.compile(r"channels\[(\d+)\]\.")
 
 
 def top_module(netlist):
