@@ -149,8 +149,8 @@ input. It fails when a constrained clock has no buffer or no LPF is named.
 ~~~~~~~~~~~~~~~~
 
 The multiplier blocks of the device lie in three rows (Y 10, 34 and 58) and the
-block RAMs in four (Y 22, 46, 70 and 82), 52 sites a row, 26 on each side of the
-centre column X 66. Placed freely, the multipliers and block RAMs of one
+block RAMs in four (Y 22, 46, 70 and 82), 52 sites a row, 28 left of the centre
+column X 66 and 24 right of it. Placed freely, the multipliers and block RAMs of one
 allocation channel spread along whole rows, the hull builder of one channel
 spanned up to 110 columns, and the logic of the channels interleaved.
 tools/flow.py therefore runs tools/floorplan.py on the netlist before placement,
@@ -170,9 +170,11 @@ A channel has 24 multipliers (22 in the hull builder, one in the feeder and one
 in the Tier-2 builder) and 45 block RAMs (32 in the pool, the count table, 4 in
 the hull builder, 6 in the Tier-2 builder and 2 in the slot glue). They take the
 sites of their quadrant nearest the centre column, in the order of their cell
-names, filling the lower-numbered row first, so the four blocks of a pool lane
-sit side by side. The two multiplier sites and seven block RAM sites at the outer
-end of each quadrant and multiplier row 10 stay free for the blocks of the link
+names. The block RAMs take the 45 sites of the two half rows nearest the centre
+and fill the lower-numbered row first, so the four blocks of a pool lane sit side
+by side except for the one lane that the change of row splits. The outer sites of
+each quadrant (4 multiplier and 11 block RAM sites on the left, 3 block RAM sites
+on the right) and multiplier row 10 stay free for the blocks of the link
 receivers, the memory unit, the assembler and the host, whose sites the placer
 chooses. The tool fails when a channel has more blocks of a kind than its quadrant has sites
 or a channel number has no quadrant, and it never gives two cells one site. On
