@@ -52,8 +52,8 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-092d2b6, with an empty HOME, gave 586 passed, no failure, in 19 minutes (with a
-place and route run beside it on the same machine).
+522d600, with an empty HOME, gave 590 passed, no failure, in 23 minutes (with two
+place and route runs beside it on the same machine).
 
 Met:
 

@@ -56,6 +56,15 @@ Info: Router1 time 21.76s
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | Overused wires | 56,539 | 9,414 | 3,663 | 791 | 109 | 3 | 1 | 0 |
 
+`make pnr GRADE=8 SEED=1` on the sources of 6b637fc repeated the placement
+(wirelength 537,124) and routed with no overused wire at iteration 128, in 928 s
+of router2; router2 on four threads does not repeat its iterations exactly. Its
+Fmax figures differ from those below by up to 14 MHz a clock (clk_alloc 71.53,
+clk_mem 92.62, clk_eth_tx 91.18, link clocks 90.11, 93.86, 89.29 and 101.69 MHz).
+`SEED=2` placed at wirelength 548,301 but did not route: router2 came down to
+547 overused wires at iteration 80 and rose again to 5,109 by iteration 167,
+when it was stopped. The floorplan leaves the design routable, but only just.
+
 `tools/ff_legalise.py check` on the routed netlist found 57,905 flip-flops in
 10,380 tiles and no illegal tile or slice. The utilization is that of the pack in
 section 13.1: 64,366 TRELLIS_COMB (77%), 57,905 TRELLIS_FF (69%), 204 of 208
