@@ -65,6 +65,12 @@ clk_mem 92.62, clk_eth_tx 91.18, link clocks 90.11, 93.86, 89.29 and 101.69 MHz)
 547 overused wires at iteration 80 and rose again to 5,109 by iteration 167,
 when it was stopped. The floorplan leaves the design routable, but only just.
 
+A variant that also fixed the block RAMs of the link receivers, the memory
+unit, the host and the assembler near their pins, with the sides split at column
+61 (26 sites a row each), placed at wirelength 534,900 but routed worse: 509
+overused wires at iteration 117 against 3 for the channel-only floorplan at
+iteration 120, when it was stopped. The flow keeps the channel-only floorplan.
+
 `tools/ff_legalise.py check` on the routed netlist found 57,905 flip-flops in
 10,380 tiles and no illegal tile or slice. The utilization is that of the pack in
 section 13.1: 64,366 TRELLIS_COMB (77%), 57,905 TRELLIS_FF (69%), 204 of 208
