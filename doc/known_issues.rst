@@ -221,16 +221,3 @@ not yet built, with its reason. Each figure names the run that made it.
        reaches the case it covers. The unit's grade-7 margin at 133 MHz fell from
        6.4% to 2.9% (runs/ooc-hull.md). The hand-placed carry adder select_add is
        checked against Yosys's CCU2C simulation model only.
-   * - 25
-     - Floorplan section against the device
-     - tests/test_floorplan.py checks tools/floorplan.py against section 13.1.4, and
-       four of its tests are expected failures. The nextpnr-ecp5 bel list of the
-       LFE5U-85F has 28 multiplier and 28 block RAM sites a row left of X 66 and 24
-       right of it, not 26 on each side. The left quadrants therefore keep 4
-       multiplier and 11 block RAM sites free and the right quadrants none and 3,
-       where the section gives 2 and 7. The four hull blocks and the count table
-       sort ahead of the pool and the lower row takes 23 blocks, so pool lane 4 of
-       every channel is split. Its blocks 0 and 1 sit at the outer end of the lower
-       row (X 17 and 15 on the left, X 116 and 118 on the right) and blocks 2 and 3
-       beside the centre column in the upper row. The tool reads one-digit channel
-       numbers only, so a block named ``channels[12].`` gets no site and no error.

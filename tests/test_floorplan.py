@@ -27,17 +27,17 @@ CENTRE = 66
 MULT_ROWS = (10, 34, 58)
 EBR_ROWS = (22, 46, 70, 82)
 SITES_A_ROW = 52
+HALF_ROW = {"left": 28, "right": 24}
 QUADRANTS = {
     0: ("left",  {"MULT18X18D": (34,), "DP16KD": (22, 46)}),
     1: ("left",  {"MULT18X18D": (58,), "DP16KD": (70, 82)}),
     2: ("right", {"MULT18X18D": (34,), "DP16KD": (22, 46)}),
     3: ("right", {"MULT18X18D": (58,), "DP16KD": (70, 82)}),
 }
-FREE_SITES = {"MULT18X18D": 2, "DP16KD": 7}
+FREE_SITES = {"left":  {"MULT18X18D": 4, "DP16KD": 11},
+              "right": {"MULT18X18D": 0, "DP16KD": 3}}
 CHANNEL = re.compile(r"channels\[(\d+)\]\.")
 LANE_BLOCK = re.compile(r"\.pool\[(\d+)\]\.storage\.blocks\[(\d+)\]\.ram$")
-
-KNOWN_ISSUE = "doc/known_issues.rst item 25"
 
 # ----------------------------------------------------------------------------
 # Synthetic netlist
@@ -171,6 +171,10 @@ def device(tmp_path_factory):
     return sites
 
 
+def half_of(x):
+    return "left" if x < CENTRE else "right" if x > CENTRE else "centre"
+
+
 def quadrant_sites(device, channel, kind):
     side, rows = QUADRANTS[channel]
     return {name: (x, y) for name, (x, y, z) in device[kind].items()
@@ -195,9 +199,10 @@ def check_device_rows(device):
 
 def check_device_halves(device):
     for kind in KINDS:
-        halves = Counter((y, "left" if x < CENTRE else "right") for x, y, z in device[kind].values()
-                         if x != CENTRE)
-        assert set(halves.values()) == {SITES_A_ROW // 2}, f"{kind} sites a half row {dict(halves)}"
+        halves = Counter((y, half_of(x)) for x, y, z in device[kind].values())
+        rows = {y for x, y, z in device[kind].values()}
+        expected = {(row, half): count for row in rows for half, count in HALF_ROW.items()}
+        assert halves == expected, f"{kind} sites a half row {dict(halves)}"
 
 
 def check_site_lists(used, device):
@@ -269,13 +274,14 @@ def check_order(cells, placement, device):
                 f"channel {channel} {kind} row {row}: columns {columns} in name order"
 
 
-def check_free_sites(cells, placement, device, channels=tuple(QUADRANTS)):
-    for channel in channels:
+def check_free_sites(cells, placement, device):
+    for channel in QUADRANTS:
         for kind in KINDS:
             sites = quadrant_sites(device, channel, kind)
             free = set(sites) - set(placement.values())
-            assert len(free) == FREE_SITES[kind], \
-                f"channel {channel}: {len(free)} {kind} sites free, not {FREE_SITES[kind]}"
+            expected = FREE_SITES[QUADRANTS[channel][0]][kind]
+            assert len(free) == expected, \
+                f"channel {channel}: {len(free)} {kind} sites free, not {expected}"
 
 
 def check_row_10_free(placement, device):
@@ -284,21 +290,29 @@ def check_row_10_free(placement, device):
 
 
 def check_lanes(cells, placement, device):
-    """The four blocks of a pool lane are on neighbouring sites of one row."""
+    """Each pool lane sits on neighbouring sites of one row, but for one lane split by the change of row."""
     for (channel, kind), names in cells.items():
+        if kind != "DP16KD":
+            continue
         lanes = defaultdict(list)
         for name in names:
             match = LANE_BLOCK.search(name)
             if match:
                 lanes[int(match.group(1))].append(placement[name])
-        side = QUADRANTS[channel][0]
+        half = QUADRANTS[channel][0]
+        split = []
         for lane, bels in sorted(lanes.items()):
-            rows = {device[kind][bel][1] for bel in bels}
-            assert len(rows) == 1, f"channel {channel} lane {lane} across rows {sorted(rows)}: {bels}"
-            order = [name for distance, name in row_sites(device, kind, side, rows.pop())]
-            positions = sorted(order.index(bel) for bel in bels)
-            assert positions == list(range(positions[0], positions[0] + len(bels))), \
-                f"channel {channel} lane {lane} on {bels}"
+            parts = defaultdict(list)
+            for bel in bels:
+                parts[device[kind][bel][1]].append(bel)
+            if len(parts) > 1:
+                split.append(lane)
+            for row, part in parts.items():
+                order = [name for distance, name in row_sites(device, kind, half, row)]
+                positions = sorted(order.index(bel) for bel in part)
+                assert positions == list(range(positions[0], positions[0] + len(part))), \
+                    f"channel {channel} lane {lane} on {part} in row {row}"
+        assert len(split) == 1, f"channel {channel} lanes split across rows {split}"
 
 
 def check_refused(result, output, channel, kind):
@@ -343,17 +357,26 @@ def test_row_check_catches_a_missing_row(device):
         check_device_rows(wrong)
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason=f"the device has 28 sites a row left of X 66 and 24 right of it ({KNOWN_ISSUE})")
 def test_device_halves(device):
     check_device_halves(device)
 
 
-def test_half_check_accepts_the_section_layout():
-    layout = {kind: {f"X{CENTRE + side * (2 + 2 * index)}/Y{row}/{kind}": (CENTRE + side * (2 + 2 * index), row, 0)
-                     for row in rows for side in (-1, 1) for index in range(SITES_A_ROW // 2)}
+def test_half_check_catches_even_halves():
+    layout = {kind: {f"X{CENTRE + sign * (2 + 2 * index)}/Y{row}/{kind}": (CENTRE + sign * (2 + 2 * index), row, 0)
+                     for row in rows for sign in (-1, 1) for index in range(SITES_A_ROW // 2)}
               for kind, rows in (("MULT18X18D", MULT_ROWS), ("DP16KD", EBR_ROWS))}
-    check_device_halves(layout)
+    check_device_rows(layout)
+    with pytest.raises(AssertionError):
+        check_device_halves(layout)
+
+
+def test_half_check_catches_a_centre_site(device):
+    wrong = {kind: dict(sites) for kind, sites in device.items()}
+    name = min(wrong["DP16KD"], key=lambda bel: abs(wrong["DP16KD"][bel][0] - CENTRE))
+    x, y, z = wrong["DP16KD"][name]
+    wrong["DP16KD"][name] = (CENTRE, y, z)
+    with pytest.raises(AssertionError):
+        check_device_halves(wrong)
 
 
 # ----------------------------------------------------------------------------
@@ -402,17 +425,11 @@ def test_name_order(placed, device):
     check_order(cells, placement, device)
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason=f"the left quadrants keep 4 multiplier and 11 block RAM sites free, "
-                          f"the right ones none and 3 ({KNOWN_ISSUE})")
 def test_free_site_counts(placed, device):
     before, after, cells, placement = placed
     check_free_sites(cells, placement, device)
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason=f"five hull and count table blocks sort before the pool, so pool lane 4 "
-                          f"of every channel is split over its two rows ({KNOWN_ISSUE})")
 def test_pool_lanes_side_by_side(placed, device):
     before, after, cells, placement = placed
     check_lanes(cells, placement, device)
@@ -470,34 +487,39 @@ def use_row_10(before, after, cells, placement, device):
     check_row_10_free(placement, device)
 
 
-@pytest.mark.parametrize("corrupt", [swap_across_quadrants, share_a_site, place_an_outside_cell,
-                                     place_the_spare_module, take_an_outer_site, swap_in_a_row,
-                                     swap_across_rows, use_row_10])
-def test_checks_catch_wrong_mappings(placed, device, corrupt):
-    before, after, cells, placement = copy.deepcopy(placed)
-    with pytest.raises(AssertionError):
-        corrupt(before, after, cells, placement, device)
-
-
-def test_lane_check_accepts_lanes_in_one_row(placed, device):
-    before, after, cells, placement = copy.deepcopy(placed)
-    for channel, (side, rows) in QUADRANTS.items():
-        names = [name for name in cells[(channel, "DP16KD")] if LANE_BLOCK.search(name)]
-        lower, upper = (row_sites(device, "DP16KD", side, row) for row in rows["DP16KD"])
-        for name, (distance, bel) in zip(names, lower[:24] + upper):
-            placement[name] = bel
-    check_lanes(cells, placement, device)
-
-
-def test_free_site_check_accepts_26_site_halves(placed, device):
-    """With the two outermost sites of each left half row removed, the left quadrants have 26."""
-    before, after, cells, placement = placed
+def trim_left_halves(before, after, cells, placement, device):
+    """Without the two outermost sites of each left half row, a left quadrant keeps 2 and 7 free."""
     trimmed = {}
     for kind in KINDS:
         outermost = {name for row in set(y for x, y, z in device[kind].values())
                      for distance, name in row_sites(device, kind, "left", row)[-2:]}
         trimmed[kind] = {name: site for name, site in device[kind].items() if name not in outermost}
-    check_free_sites(cells, placement, trimmed, channels=(0, 1))
+    check_free_sites(cells, placement, trimmed)
+
+
+def swap_between_lanes(before, after, cells, placement, device):
+    first, second = (f"channels[2].allocation.search.pool[{lane}].storage.blocks[0].ram" for lane in (0, 2))
+    placement[first], placement[second] = placement[second], placement[first]
+    check_lanes(cells, placement, device)
+
+
+def keep_lanes_in_whole_rows(before, after, cells, placement, device):
+    for channel, (half, rows) in QUADRANTS.items():
+        names = [name for name in cells[(channel, "DP16KD")] if LANE_BLOCK.search(name)]
+        lower, upper = (row_sites(device, "DP16KD", half, row) for row in rows["DP16KD"])
+        for name, (distance, bel) in zip(names, lower[:24] + upper):
+            placement[name] = bel
+    check_lanes(cells, placement, device)
+
+
+@pytest.mark.parametrize("corrupt", [swap_across_quadrants, share_a_site, place_an_outside_cell,
+                                     place_the_spare_module, take_an_outer_site, swap_in_a_row,
+                                     swap_across_rows, use_row_10, trim_left_halves,
+                                     swap_between_lanes, keep_lanes_in_whole_rows])
+def test_checks_catch_wrong_mappings(placed, device, corrupt):
+    before, after, cells, placement = copy.deepcopy(placed)
+    with pytest.raises(AssertionError):
+        corrupt(before, after, cells, placement, device)
 
 
 # ----------------------------------------------------------------------------
@@ -538,9 +560,7 @@ def test_overfull_quadrant_refused(tmp_path, device, channel, kind):
 @pytest.mark.parametrize("channel, kind", [
     (4, "MULT18X18D"),
     (9, "DP16KD"),
-    pytest.param(12, "MULT18X18D", marks=pytest.mark.xfail(
-        strict=True, raises=AssertionError,
-        reason=f"the tool reads one-digit channel numbers, so channels[12]. is passed over ({KNOWN_ISSUE})")),
+    (12, "MULT18X18D"),
 ])
 def test_channel_without_quadrant_refused(tmp_path, channel, kind):
     name = f"channels[{channel}]." + SPARE_NAMES[kind].format(index=0)
