@@ -26,9 +26,7 @@ not yet built, with its reason. Each figure names the run that made it.
        clocks at 91.02, 95.45, 103.01 and 96.78 against 100. The worst paths are a
        slot glue block RAM read without output register into the feeder and the
        Tier-2 builder, and the memory read data crossing the device to the channel
-       readers. The first path now passes an input slice and a descriptor register
-       (section 5.12.4, runs/alloc-input-slice.md), which has been synthesized but not
-       placed and routed. Only seed 1 has been routed, and grade 7 has not been placed. The
+       readers. Only seed 1 has been routed, and grade 7 has not been placed. The
        flip-flops that the repair moves take their data through M, which
        nextpnr's own packer also uses, and no design on hardware has yet shown
        that the bitstream sets their input select from it.

@@ -2,7 +2,6 @@
 # test_flow.py : lint, synthesis, pin check and pack of the whole design
 # ============================================================================
 
-import json
 import re
 import subprocess
 import sys
@@ -76,61 +75,6 @@ def test_pin_check_fails_on_a_port_without_pin(synthesized):
     result = check_pins(bad, synthesized)
     assert result.returncode != 0, "a port without a pin passed the pin check"
     assert "sdram_dq[7]" in result.stdout + result.stderr
-
-
-# read word copies of the read clients
-READ_SOURCE = "memory.controller.read_data"
-READ_COPIES = [f"channels[{g}].reader.word_data" for g in range(4)] + ["assembler.packet_word",
-                                                                       "assembler.body_word"]
-
-
-def read_copy_faults(netlist):
-    """Copies of the read word that are missing, fed from elsewhere or merged with another."""
-    top = netlist["modules"]["pcrd_top"]
-    flops = {}
-    for name, cell in top["cells"].items():
-        if cell["type"] == "TRELLIS_FF":
-            for bit in cell["connections"]["Q"]:
-                flops[bit] = (name, cell["connections"]["DI"][0])
-    nets = top["netnames"]
-    source = nets[READ_SOURCE]["bits"]
-    owner, faults = {}, []
-    for copy in READ_COPIES:
-        if copy not in nets:
-            faults.append(f"{copy} is missing")
-            continue
-        for k, bit in enumerate(nets[copy]["bits"]):
-            flop = flops.get(bit)
-            if flop is None or flop[1] != source[k]:
-                faults.append(f"{copy}[{k}] is not a register of {READ_SOURCE}[{k}]")
-            elif flop[0] in owner:
-                faults.append(f"{copy}[{k}] shares its flip-flop with {owner[flop[0]]}")
-            else:
-                owner[flop[0]] = copy
-    return faults
-
-
-def small_read_netlist(merged):
-    cells, nets = {}, {READ_SOURCE: {"bits": list(range(2, 34))}}
-    for n, copy in enumerate(READ_COPIES):
-        shared = merged and copy == "assembler.body_word"
-        base = 100 + 32 * (n - 1 if shared else n)
-        nets[copy] = {"bits": list(range(base, base + 32))}
-        for k in range(32):
-            cells[f"flop{base + k}"] = {"type": "TRELLIS_FF", "connections": {"Q": [base + k], "DI": [2 + k]}}
-    return {"modules": {"pcrd_top": {"cells": cells, "netnames": nets}}}
-
-
-def test_read_copy_check_finds_a_merged_copy():
-    assert read_copy_faults(small_read_netlist(merged=False)) == []
-    faults = read_copy_faults(small_read_netlist(merged=True))
-    assert len(faults) == 32 and "shares its flip-flop with assembler.packet_word" in faults[0]
-
-
-def test_each_read_client_keeps_its_own_copy(synthesized):
-    netlist = json.loads(synthesized.read_text())
-    faults = read_copy_faults(netlist)
-    assert faults == [], "\n".join(faults[:8])
 
 
 def over_used(log):

@@ -207,15 +207,6 @@ only when its word is in the skid, so a client that holds its valid low only
 delays its own burst. Read words come back CAPTURE_LATENCY + 1 cycles after the
 command register with the port's valid.
 
-Every read client registers the read word and its valid once more at its input,
-so its logic sees them CAPTURE_LATENCY + 2 cycles after the command register. The
-read bus reaches clients in all four quadrants of the device, and a register of
-its own lets each client take the bus beside it. The copies carry the keep
-attribute, because synthesis would otherwise merge them into one. The latency
-enters no count. Each client counts its words as they leave its own register, and
-the arbiter and the occupancy counter see only requests and the controller's
-commands.
-
 5.4.1 Read capture and pin timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

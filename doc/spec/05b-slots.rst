@@ -107,10 +107,7 @@ words of a batch are read up to the last word that holds an entry of the batch, 
 bursts stay inside a 512-word row and are at most 128 words long. One register holds
 3E + 1 - 2R for the E entries announced by the descriptors read so far and the R pass
 words asked for, so half of it is the number of words still to read, and each
-descriptor and each burst moves it by one addition. The reader counts the words of a
-burst as they leave its read word register (section 5.4) and checks the room for the
-next burst two cycles after the last of them, when that word is already counted in
-the FIFO's fill.
+descriptor and each burst moves it by one addition.
 
 =====  =====================  =================================================
 Kind   Words                  Content
@@ -164,25 +161,6 @@ difference between these counts and ceil((d - h 2^(l-1)) / 2^l) blocks of 64. Th
 product of columns and rows comes from one multiplier and a register, so a move to
 the next subband waits three clocks after the last.
 
-The slot words reach the feeder through an input slice of two registers at the top
-of ``alloc_channel``. The word offered to the feeder always comes from a register. A
-word that arrives while that word waits is held in a spare register, and in_ready,
-itself a register, is low while the spare is full. The slice therefore passes a word
-every clock without a bubble and adds one clock of latency. It separates the read of
-the pass-entry FIFO, whose block RAM has no output register (4.3 ns after the clock
-on grade 8) and sits with the slot glue, from the feeder's decode and ready, which
-sit with the channel's units. in_ready is low during the reset and in the first clock
-after it.
-
-A completed descriptor leaves the feeder from a register, one clock after its second
-word is taken, and the next descriptor can enter the register in the clock in which
-the Tier-2 builder takes the one it holds. The Tier-2 builder takes a descriptor
-ahead of a size or stream request, so its request choice and its pass start depend
-on descriptor_valid, which now comes from a flip-flop instead of the decode of the
-slot word. Descriptors arrive only while the feeder reads blocks, and the first size
-request follows the hull builder's frame end, so the extra clock never delays a
-request.
-
 5.12.5 Crossings
 ~~~~~~~~~~~~~~~~
 
@@ -213,12 +191,12 @@ whole design has four instances of each unit, one manager and eight FIFOs.
 Unit                    LUT-eq   FF     EBR  MULT18
 ======================  =======  =====  ===  ======
 ``slot_writer``         550      200    1    0
-``slot_reader``         231      168    0    0
+``slot_reader``         230      135    0    0
 ``slot_packet_writer``  167      99     1    0
 ``slot_manager``        358      109    0    0
 ``slot_fifo``, 512      87       95     1    0
 ``slot_fifo``, 16       67       84     0    0
-``alloc_feeder``        496      307    0    1
+``alloc_feeder``        495      271    0    1
 ======================  =======  =====  ===  ======
 
 5.12.7 Checks

@@ -489,10 +489,6 @@ Bisection step             2 before its sizing pass, 3 for the first after a
 Layer start                4
 =========================  ==================================================
 
-The input slice and the descriptor register of the allocation channel (section
-5.12.4) each add one clock of latency and take a word every clock, so none of these
-counts changes.
-
 Four figures exceed the cost model of section 6.11. A scan takes one clock more
 than ceil(E / N) + 12, for the registered compare results. Making room moves one
 entry a clock, so a compaction takes about E + B clocks instead of ceil(E / N) +

@@ -110,14 +110,12 @@ words or at the end of the stream. The stream region starts on a multiple of 32
 words, so no such burst crosses an SDRAM row. It asks for body words in bursts of
 up to 64 into a buffer of 512 words. A read is asked for only when its words fit
 the free part of its buffer, counting the words still on their way, because read
-data have no ready. The packet-stream and body readers each have their own read word
-register (section 5.4), and a word is counted in its buffer only once it leaves that
-register, so a word held there still counts as on its way. The replayed frame words
-of a later datagram take their place in the packet stream buffer's credit as they
-are pushed. Body requests wait in a queue of 64, so one is always presented while
-the walker runs ahead, and the arbiter keeps the body turn for as long as the queue
-has a request. The run queue holds 512 entries, which lets the walker keep many
-short body reads asked for while the other classes hold the bus. With the small frames of the CI cases, where
+data have no ready. The replayed frame words of a later datagram take their place
+in the packet stream buffer's credit as they are pushed. Body requests wait in a
+queue of 64, so one is always presented while the walker runs ahead, and the
+arbiter keeps the body turn for as long as the queue has a request. The run queue
+holds 512 entries, which lets the walker keep many short body reads asked for
+while the other classes hold the bus. With the small frames of the CI cases, where
 many body pieces are a few words long, a queue of 16 entries let only a few reads
 wait, and a flood of pass-entry reads slowed the unit to a tenth of its speed.
 

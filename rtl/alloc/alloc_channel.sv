@@ -38,46 +38,6 @@ module alloc_channel #(
     logic   closing;
 
     // ========================================================================
-    // Input slice
-    // ========================================================================
-
-    // The slot FIFO's block RAM sits with the slot glue, so the word and the
-    // feeder's ready each pass a register on the way. A word that arrives
-    // while the held word waits goes to the spare register, and in_ready
-    // stays low while the spare is full.
-    logic        word_valid, word_ready;
-    logic [1:0]  word_kind;
-    logic [31:0] word_data;
-    logic        spare_valid;
-    logic [1:0]  spare_kind;
-    logic [31:0] spare_data;
-    logic        word_moves, in_fire;
-
-    assign in_fire    = in_valid && in_ready;
-    assign word_moves = !word_valid || word_ready;
-
-    always_ff @(posedge clk)
-        if (reset) begin
-            word_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-            in_ready    <= 1'b0;
-        end else begin
-            if (word_moves) begin
-                word_valid  <= spare_valid || in_fire;
-                spare_valid <= 1'b0;
-            end else if (in_fire)
-                spare_valid <= 1'b1;
-            in_ready <= word_moves || (!spare_valid && !in_fire);
-        end
-
-    always_ff @(posedge clk) begin
-        if (word_moves)
-            {word_kind, word_data} <= spare_valid ? {spare_kind, spare_data} : {in_kind, in_data};
-        if (!spare_valid)
-            {spare_kind, spare_data} <= {in_kind, in_data};
-    end
-
-    // ========================================================================
     // Feeder
     // ========================================================================
 
@@ -105,10 +65,10 @@ module alloc_channel #(
         .clk                   (clk),
         .reset                 (reset),
         .enable                (closing),
-        .in_valid              (word_valid),
-        .in_ready              (word_ready),
-        .in_kind               (word_kind),
-        .in_data               (word_data),
+        .in_valid              (in_valid),
+        .in_ready              (in_ready),
+        .in_kind               (in_kind),
+        .in_data               (in_data),
         .settings_done         (settings_done),
         .frame_width           (frame_width),
         .frame_height          (frame_height),

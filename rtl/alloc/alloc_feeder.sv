@@ -205,28 +205,17 @@ module alloc_feeder #(
     logic        half_valid;
     logic [10:0] half_word;
     logic        take_descriptor;
-    logic        descriptor_free;
 
-    // The second word completes a descriptor, which goes to the block queue
-    // and into the descriptor register in the same clock. The Tier-2
-    // builder ranks a descriptor above its sizing requests, so the register
-    // keeps the slot word's decode out of that choice.
-    assign descriptor_free = !descriptor_valid || descriptor_ready;
+    // The second word completes a descriptor, which goes to the Tier-2
+    // builder and the block queue in the same clock.
     assign take_descriptor = in_valid && phase == BLOCKS && in_kind == WORD_DESCRIPTOR &&
-                             (!half_valid || (descriptor_free && !queue_full && subband_ready));
+                             (!half_valid || (descriptor_ready && !queue_full && subband_ready));
 
-    always_ff @(posedge clk)
-        if (reset)
-            descriptor_valid <= 1'b0;
-        else if (descriptor_free)
-            descriptor_valid <= take_descriptor && half_valid;
-
-    always_ff @(posedge clk)
-        if (descriptor_free) begin
-            descriptor_block       <= in_data[10:0];
-            descriptor_zero_planes <= half_word[4:0];
-            descriptor_offset      <= in_data[30:12];
-        end
+    assign descriptor_valid       = in_valid && phase == BLOCKS && in_kind == WORD_DESCRIPTOR &&
+                                    half_valid && !queue_full && subband_ready;
+    assign descriptor_block       = in_data[10:0];
+    assign descriptor_zero_planes = half_word[4:0];
+    assign descriptor_offset      = in_data[30:12];
 
     always_ff @(posedge clk)
         if (take_descriptor && half_valid)
@@ -290,7 +279,7 @@ module alloc_feeder #(
             SETTINGS: in_ready = in_kind == WORD_SETTING;
             BLOCKS:
                 case (in_kind)
-                    WORD_DESCRIPTOR: in_ready = !half_valid || (descriptor_free && !queue_full && subband_ready);
+                    WORD_DESCRIPTOR: in_ready = !half_valid || (descriptor_ready && !queue_full && subband_ready);
                     // a pass word is taken when its pass, if any, can go to
                     // the hull builder as the next pass of the queue head
                     WORD_PASS:       in_ready = !start_block && (!word_gives_pass || (head_open && hull_ready));

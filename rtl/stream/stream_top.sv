@@ -126,29 +126,6 @@ module stream_top #(
     logic [FIFO_DEPTH_LOG2-1:0]    write_address;
     logic [31:0]                   write_data;
 
-    // read word registers
-    logic                          packet_word_valid, body_word_valid;
-    logic [31:0]                   packet_word, body_word;
-
-    // The packet and body readers each register their own copy of the shared
-    // read bus, so the placer can put it beside them. The keep stops synthesis
-    // from merging the copies.
-    (* keep *)
-    always_ff @(posedge mem_clock or posedge mem_reset)
-        if (mem_reset) begin
-            packet_word_valid <= 1'b0;
-            body_word_valid   <= 1'b0;
-        end else begin
-            packet_word_valid <= packet_read_valid;
-            body_word_valid   <= body_read_valid;
-        end
-
-    (* keep *)
-    always_ff @(posedge mem_clock) begin
-        packet_word <= read_data;
-        body_word   <= read_data;
-    end
-
     stream_walker #(
         .DESCRIPTOR_OFFSET  (DESCRIPTOR_OFFSET),
         .TABLE_OFFSET     (TABLE_OFFSET),
@@ -185,8 +162,8 @@ module stream_top #(
         .packet_request_ready  (packet_request_ready),
         .packet_request_address(packet_request_address),
         .packet_request_length (packet_request_length),
-        .packet_read_valid     (packet_word_valid),
-        .read_data             (packet_word),
+        .packet_read_valid     (packet_read_valid),
+        .read_data             (read_data),
         .body_push             (body_push),
         .body_request          (body_entry),
         .body_queue_count      (body_queue_count),
@@ -241,8 +218,8 @@ module stream_top #(
         .run_head       (run_head),
         .run_valid      (run_valid),
         .run_pop        (run_pop),
-        .body_read_valid(body_word_valid),
-        .read_data      (body_word),
+        .body_read_valid(body_read_valid),
+        .read_data      (read_data),
         .body_pop       (body_pop),
         .body_count     (body_count),
         .write_enable   (write_enable),
