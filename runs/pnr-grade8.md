@@ -126,11 +126,34 @@ Every other row passed, among them the distributed RAM reads from alloc to mem
 
 ![placement of 7d05b47, grade 8, seed 1, floorplan](placement-g8.png)
 
+### Register stages against the worst paths
+
+Two changes against the worst alloc and mem paths were synthesized and merged
+for one routing run: a register copy of the SDRAM read word and valid in every
+read client (+198 flip-flops, +14 LUT4), and a two-register input slice of each
+allocation channel with a descriptor register in the feeder (+428 flip-flops,
++177 LUT4). Every unit and top-level test passed with them. The static placer
+gave longer wirelengths than for 7d05b47 (562,974, 556,504 and 567,779 against
+537,124), and none of the three placements routed:
+
+| Run | Least overused wires | At iteration | Last | Stopped at |
+| --- | --- | --- | --- | --- |
+| grade 8, seed 1 | 1,182 | 98 | 1,487 | 104 |
+| grade 8, seed 2 | 2,103 | 55 | 3,011 | 85 |
+| grade 7, seed 1 | 3,136 | 59 | 3,144 | 61 |
+
+Main was set back to the routed design (e28e114), and the two changes wait on
+their own branches for a design with more routing room. A third change, an output
+register on each link receiver's queue, left the link writer's store path at ten
+LUT levels, because the mapper spent the freed level inside the writer's write
+decision, and was not merged.
+
 ### Next fix
 
-Timing: a register stage on the memory read data in front of each channel's
-reader, output registers on the slot glue block RAMs, and a pipeline stage
-between the feeder and the Tier-2 builder, then a second seed and grade 7. The
+Routing room comes first, since the register stages that the worst paths need
+made the design unroutable: area cuts in the hull builder, the pool and search
+unit and the slot glue, which hold the most congestion, then the register stages
+of the branches, a second seed and grade 7. The
 held buses from the host to the MACs and link receivers need either a source
 register next to the destination or a longer hold in their handshakes.
 
