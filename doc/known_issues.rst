@@ -26,7 +26,11 @@ not yet built, with its reason. Each figure names the run that made it.
        clocks at 91.02, 95.45, 103.01 and 96.78 against 100. The worst paths are a
        slot glue block RAM read without output register into the feeder and the
        Tier-2 builder, and the memory read data crossing the device to the channel
-       readers. Only seed 1 has been routed, and grade 7 has not been placed. The
+       readers. Seed 1 routed in two runs (iterations 193 and 128), seed 2 did not
+       converge. Register stages on these two paths (+626 flip-flops) left the
+       placements of grade 8 seeds 1 and 2 and grade 7 seed 1 unroutable (least
+       1,182, 2,103 and 3,136 overused wires), so they are not in the design, and
+       grade 7 has no routed run. The
        flip-flops that the repair moves take their data through M, which
        nextpnr's own packer also uses, and no design on hardware has yet shown
        that the bitstream sets their input select from it.

@@ -98,8 +98,10 @@ Open (doc/known_issues.rst):
   against 100, clk_mem 93.04 and clk_eth_tx 92.18 against 125, link clocks 91.02
   to 103.01 against 100. The hold check fails on multiplier pins without a
   database requirement, and 101 held-bus crossing endpoints from the host exceed one
-  destination period (runs/pnr-grade8.md). Only seed 1 is routed, and grade 7
-  has not been placed.
+  destination period (runs/pnr-grade8.md). Seed 1 routed in two runs, seed 2 did
+  not converge. Register stages on the worst alloc and mem paths left three
+  placements unroutable (grade 8 seeds 1 and 2, grade 7 seed 1), so they wait on
+  branches, and grade 7 has no routed run.
   The units take 0.5 to 2.2 times their LUT estimates, and the last area round of
   each reached 2 to 14% of its unit against cuts of a quarter to a half.
 - The assembler misses the one-third out-of-context margin on both grades (grade 7
