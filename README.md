@@ -52,7 +52,7 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-522d600, with an empty HOME, gave 590 passed, no failure, in 23 minutes (with two
+1569069, with an empty HOME, gave 636 passed, no failure, in 18 minutes (with two
 place and route runs beside it on the same machine).
 
 Met:
