@@ -215,12 +215,6 @@ module host_registers
             staging_read_data <= staging_memory[staging_read_address];
     end
 
-`ifndef SYNTHESIS
-    always @(posedge clock)
-        if (staging_write && staging_read && staging_write_address == staging_read_address)
-            $error("host_registers: staging word %0d read as it is written", staging_read_address);
-`endif
-
     // committed sets, two banks a set
     (* no_rw_check *) logic [31:0] committed_memory [0:511];
     logic [1:0]  committed_write;
@@ -598,6 +592,19 @@ module host_registers
             staging_write = 1'b1;
         end
     end
+
+    // A sweep count read that meets a clear of its counter is not flagged,
+    // because sweep_cleared makes the sweep drop the data it read.
+`ifndef SYNTHESIS
+    logic sweep_read_cleared;
+    assign sweep_read_cleared = sweep_read_grant && sweep_state == SWEEP_READ_COUNT &&
+                                clear_write && clear_address == sweep_count_address;
+
+    always @(posedge clock)
+        if (staging_write && staging_read && staging_write_address == staging_read_address &&
+            !sweep_read_cleared)
+            $error("host_registers: staging word %0d read as it is written", staging_read_address);
+`endif
 
     // read data owner, one cycle after the read
     localparam logic [1:0] OWNER_NONE  = 2'd0;
