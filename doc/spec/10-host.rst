@@ -165,9 +165,10 @@ port set). The far end is ``host_set_receiver``. It turns a one-cycle
 ``snapshot_request`` into a request toggle and then presents each word with its
 index and a last flag on a valid and ready interface. For each word the host
 loads a held bus (data, index, last) and flips a word toggle one cycle later.
-The far end synchronizes the word toggle in two stages, takes the word straight
-from the held bus, which does not change until the acknowledge toggle returns,
-and flips the acknowledge toggle. A word takes about six host cycles, and a
+The far end synchronizes the word toggle in two stages and then loads the word
+into a register of its own clock, so the held bus, which does not change until
+the acknowledge toggle returns, ends in that register. It flips the acknowledge
+toggle when the unit takes the word. A word takes about six host cycles, and a
 channel set took 13.7 us from a 100 MHz link in the testbench.
 
 The host takes a request in the host cycle the synchronized request toggle

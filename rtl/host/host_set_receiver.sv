@@ -26,10 +26,13 @@ module host_set_receiver (
 
     logic word_meta, word_sync;
 
+    // A word is taken into a register of this clock as soon as its toggle has
+    // passed the synchronizer, so the held bus ends here and not in the units.
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             word_meta          <= 1'b0;
             word_sync          <= 1'b0;
+            word_valid         <= 1'b0;
             request_toggle     <= 1'b0;
             acknowledge_toggle <= 1'b0;
             busy               <= 1'b0;
@@ -43,17 +46,19 @@ module host_set_receiver (
             end
 
             if (word_valid && word_ready) begin
+                word_valid         <= 1'b0;
                 acknowledge_toggle <= !acknowledge_toggle;
                 if (word_last)
                     busy <= 1'b0;
-            end
+            end else if (!word_valid && word_sync != acknowledge_toggle)
+                word_valid <= 1'b1;
         end
 
-    // The host holds the word until the acknowledge returns, so the word is
-    // read straight from the host registers.
-    assign word_valid = word_sync != acknowledge_toggle;
-    assign word_data  = host_data;
-    assign word_index = host_index;
-    assign word_last  = host_last;
+    always_ff @(posedge clock)
+        if (!word_valid && word_sync != acknowledge_toggle) begin
+            word_data  <= host_data;
+            word_index <= host_index;
+            word_last  <= host_last;
+        end
 
 endmodule

@@ -86,6 +86,20 @@ module slot_reader #(
     // Returned words
     // ========================================================================
 
+    // The read data bus runs from the SDRAM controller across the device, so
+    // each reader takes it into a register of its own first.
+    logic        word_valid;
+    logic [31:0] word_data;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            word_valid <= 1'b0;
+        else
+            word_valid <= read_valid;
+
+    always_ff @(posedge clock)
+        word_data <= read_data;
+
     logic finish_word;
     assign finish_word = phase == FINISH && run && fifo_fill != (FIFO_DEPTH_LOG2+1)'(DEPTH);
 
@@ -93,12 +107,12 @@ module slot_reader #(
         if (reset)
             fifo_valid <= 1'b0;
         else
-            fifo_valid <= read_valid || finish_word;
+            fifo_valid <= word_valid || finish_word;
 
     always_ff @(posedge clock) begin
-        fifo_data[33:32] <= read_valid ? kind : WORD_END;
-        fifo_data[31:11] <= read_valid ? read_data[31:11] : 21'd0;
-        fifo_data[10:0]  <= read_valid ? read_data[10:0] : blocks;
+        fifo_data[33:32] <= word_valid ? kind : WORD_END;
+        fifo_data[31:11] <= word_valid ? word_data[31:11] : 21'd0;
+        fifo_data[10:0]  <= word_valid ? word_data[10:0] : blocks;
     end
 
     // ========================================================================
@@ -108,10 +122,10 @@ module slot_reader #(
     logic        take_count;
     logic [17:0] balance_step;
 
-    assign take_count   = read_valid && kind == WORD_DESCRIPTOR && even_word;
+    assign take_count   = word_valid && kind == WORD_DESCRIPTOR && even_word;
     // A pass burst subtracts twice its length through the adder's carry
     // input, so the step is only the inverted length.
-    assign balance_step = take_count ? {8'd0, {1'b0, read_data[15:8], 1'b0} + {2'b00, read_data[15:8]}}
+    assign balance_step = take_count ? {8'd0, {1'b0, word_data[15:8], 1'b0} + {2'b00, word_data[15:8]}}
                                      : ~{7'd0, request_length, 1'b0};
 
     always_ff @(posedge clock)
@@ -128,9 +142,9 @@ module slot_reader #(
             if (phase == RECEIVE)
                 pass_cap <= pass_address[8:7] == 2'b11 ? 8'd128 - {1'b0, pass_address[6:0]} : 8'd128;
             // the block count is word 2 of the slot descriptor
-            if (read_valid && kind == WORD_SETTING && words_left == SETTING_WORDS - 10'd2) begin
-                blocks      <= read_data[10:0];
-                blocks_left <= read_data[10:0];
+            if (word_valid && kind == WORD_SETTING && words_left == SETTING_WORDS - 10'd2) begin
+                blocks      <= word_data[10:0];
+                blocks_left <= word_data[10:0];
             end
             if (take_count || (phase == ACCEPT && request_ready && kind == WORD_PASS))
                 balance <= balance + balance_step + 18'(!take_count);
@@ -152,7 +166,7 @@ module slot_reader #(
             kind          <= WORD_SETTING;
             request_valid <= 1'b0;
         end else begin
-            if (read_valid) begin
+            if (word_valid) begin
                 words_left <= words_left - 10'd1;
                 if (kind == WORD_DESCRIPTOR)
                     even_word <= !even_word;
@@ -183,7 +197,7 @@ module slot_reader #(
                     end
 
                 RECEIVE:
-                    if (words_left == 10'd0 || (words_left == 10'd1 && read_valid)) begin
+                    if (words_left == 10'd0 || (words_left == 10'd1 && word_valid)) begin
                         if (run)
                             phase <= DECIDE;
                         else

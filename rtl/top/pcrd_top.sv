@@ -617,9 +617,18 @@ module pcrd_top #(
                 .read_cleared  (in_cleared)
             );
 
+            // The channel's reset reaches a whole quadrant, so it leaves a
+            // register of its own rather than a gate at the crossing end.
+            logic channel_reset;
+            always_ff @(posedge clk_alloc or posedge domain_reset[ALLOC])
+                if (domain_reset[ALLOC])
+                    channel_reset <= 1'b1;
+                else
+                    channel_reset <= !alloc_side_run;
+
             alloc_channel #(.CAPACITY(POOL_CAPACITY)) allocation (
                 .clk          (clk_alloc),
-                .reset        (domain_reset[ALLOC] || !alloc_side_run),
+                .reset        (channel_reset),
                 .in_valid     (in_valid),
                 .in_ready     (in_ready),
                 .in_kind      (in_word[33:32]),
