@@ -141,7 +141,7 @@ with halfword pairs holding the lower index in bits 15:0. The port set uses word
 =======  ==============================  ==================
 Word     Channel set                     Port set
 =======  ==============================  ==================
-0        CONTROL, in register layout     PORT0_MAC_HIGH
+0        CONTROL, enablings in 31:28     PORT0_MAC_HIGH
 1        GEOMETRY                        PORT0_MAC_LOW
 2        BUDGET0                         PORT0_IP
 3        BUDGET1                         PORT1_MAC_HIGH
@@ -158,6 +158,14 @@ Word     Channel set                     Port set
 55       UDP_PORTS
 56       IP_FIELDS
 =======  ==============================  ==================
+
+Word 0 holds CONTROL in its register layout, and its bits 31:28, which hold no
+field of CONTROL, hold the channel's count of enabling commits modulo 16. A copy
+that sets the committed enable bit of its channel from 0 to 1 raises the count by
+one, and every copy writes the count into word 0, so a snapshot names the last
+enabling commit that its set follows (section 5.12.2). The counts have no reset,
+like the two memories, but a power-on of the host unit alone clears the committed
+enable bits, so the first copy of an enabled set after it counts as enabling.
 
 A snapshot is a stream of these words, 57 for a channel and 6 for the port set,
 from the host domain to the far domain (link n for channel n, eth_tx for the

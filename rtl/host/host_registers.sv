@@ -698,6 +698,30 @@ module host_registers
 
     assign copy_finish = copying && copy_return && copy_return_offset == copy_last_offset;
 
+    // ========================================================================
+    // Enabling commits
+    // ========================================================================
+
+    // Each channel counts the copies that set its committed enable bit from
+    // 0 to 1, and committed word 0 carries the count in bits 31:28, so that
+    // every snapshot names the enabling commit it follows. The counts keep
+    // their values through a host power-on, as the two memories do.
+    logic [3:0] enabling_count [0:3];
+    logic [3:0] enabling_next;
+
+    /* verilator lint_off PROCASSINIT */
+    initial
+        for (int c = 0; c < 4; c++)
+            enabling_count[c] = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    assign enabling_next = enabling_count[copy_set[1:0]] +
+                           4'(staging_read_data[0] && !committed_enable[copy_set[1:0]]);
+
+    always_ff @(posedge clock)
+        if (copy_return && copy_return_offset == 7'd0)
+            enabling_count[copy_set[1:0]] <= enabling_next;
+
     // A halfword pair is written one half a step, into the bank that no
     // snapshot holds, so the half-written word is never sent.
     always_comb begin
@@ -707,6 +731,8 @@ module host_registers
         if (copy_return) begin
             committed_write         = 2'b11;
             committed_write_address = {copy_set[1:0], copy_bank, copy_return_word};
+            if (copy_return_offset == 7'd0)
+                committed_write_data = {enabling_next, staging_read_data[27:0]};
             if ((copy_return_offset[6] ^ copy_return_offset[5])) begin
                 committed_write      = copy_return_offset[0] ? 2'b10 : 2'b01;
                 committed_write_data = {2{staging_read_data[15:0]}};

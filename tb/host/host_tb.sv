@@ -517,10 +517,14 @@ module host_tb #(
         return 32'd0;
     endfunction
 
-    // packed committed word j of the staging image
+    // packed committed word j of the staging image, and the enabling commits
+    // of each channel that word 0 carries in bits 31:28
     logic [31:0] image [0:127];
+    logic [3:0]  image_enablings;
+    logic [3:0]  enablings [0:3];
 
     function automatic logic [31:0] packed_word(input integer j);
+        if (j == 0) return {image_enablings, image[0][27:0]};
         if (j < 2) return image[j];
         if (j < 18) return image[8'h10 + j - 2];
         if (j < 42) return {image[8'h20 + 2*(j-18) + 1][15:0], image[8'h20 + 2*(j-18)][15:0]};
@@ -575,6 +579,7 @@ module host_tb #(
     task automatic check_snapshot(input integer channel, input string what);
         for (int k = 0; k < 128; k++)
             image[k] = staged[channel][k];
+        image_enablings = enablings[channel];
         take_snapshot(channel);
         expect_value($sformatf("%s word count", what), 32'(received_count[channel]), 32'd57);
         for (int j = 0; j < 57; j++)
@@ -644,13 +649,16 @@ module host_tb #(
 
     logic [31:0] value;
     integer      offset_hit;
+    logic        request_busy;
 
     initial begin
         for (int s = 0; s < 5; s++)
             received_count[s] = 0;
-        for (int c = 0; c < 4; c++)
+        for (int c = 0; c < 4; c++) begin
+            enablings[c] = 4'd0;
             for (int k = 0; k < 128; k++)
                 staged[c][k] = staged_reset(c, 8'(k));
+        end
 
         // --------------------------------------------------------------------
         // first transaction after the host reset ends
@@ -736,11 +744,13 @@ module host_tb #(
         // the snapshot still carries the reset set until the commit
         for (int k = 0; k < 128; k++)
             image[k] = staged_reset(1, 8'(k));
+        image_enablings = 4'd0;
         take_snapshot(1);
         for (int j = 0; j < 57; j++)
             expect_value($sformatf("uncommitted channel 1 word %0d", j), received[1][j], packed_word(j));
 
         write_register(16'h0002, 32'h0000_0002);
+        enablings[1] = 4'd1;
         wait_host(400);
         check_snapshot(1, "committed");
         check_snapshot(0, "other channel unchanged");
@@ -778,6 +788,7 @@ module host_tb #(
         read_register(channel_address(2, 8'h8B), value);
         expect_value("refused flag holds until commit", value & 32'h4, 32'h4);
         write_register(16'h0002, 32'h0000_0004);
+        enablings[2] = 4'd1;
         wait_host(400);
         read_register(channel_address(2, 8'h8B), value);
         expect_value("refused flag cleared by commit", value & 32'h4, 32'h0);
@@ -796,6 +807,56 @@ module host_tb #(
         write_register(16'h0002, 32'h0000_0008);
         wait_host(400);
         check_snapshot(3, "commit after the write");
+
+        // --------------------------------------------------------------------
+        // enabling commits counted in set word 0
+        // --------------------------------------------------------------------
+        $display("host_tb: %0t ns %s", $time / 1000, "enabling commits counted in set word 0");
+        for (int step = 0; step < 6; step++) begin
+            // enable, enable kept, disable, and again
+            logic on;
+            on = step % 3 != 2;
+            write_register(channel_address(3, 8'h00), {31'h0002_8020, on});
+            staged[3][8'h00] = {31'h0002_8020, on};
+            if (step % 3 == 0)
+                enablings[3] = enablings[3] + 4'd1;
+            write_register(16'h0002, 32'h0000_0008);
+            wait_host(400);
+            check_snapshot(3, $sformatf("enabling step %0d", step));
+        end
+
+        // A request taken while an enabling commit is copied waits for the
+        // copy, and its snapshot carries the new count.
+        write_register(channel_address(3, 8'h00), 32'h0005_0040);
+        write_register(16'h0002, 32'h0000_0008);
+        wait_host(400);
+        write_register(channel_address(3, 8'h00), 32'h0005_0041);
+        staged[3][8'h00] = 32'h0005_0041;
+        enablings[3] = enablings[3] + 4'd1;
+        for (int k = 0; k < 128; k++)
+            image[k] = staged[3][k];
+        image_enablings = enablings[3];
+        received_count[3] = 0;
+        received_done[3] = 1'b0;
+        request_busy = 1'b0;
+        fork
+            write_register(16'h0002, 32'h0000_0008);
+            begin
+                while (!(dut.registers.copying && dut.registers.copy_set == 3'd3))
+                    @(posedge host_clock);
+                request_armed[3] = 1'b1;
+                while (!dut.registers.stream_request[3])
+                    @(posedge host_clock);
+                request_busy = dut.registers.set_busy[3];
+            end
+        join
+        while (!received_done[3])
+            @(posedge host_clock);
+        expect_true("request taken during the enabling copy", request_busy);
+        for (int j = 0; j < 57; j++)
+            expect_value($sformatf("snapshot during the enabling copy word %0d", j),
+                         received[3][j], packed_word(j));
+        wait_host(200);
 
         // --------------------------------------------------------------------
         // commit in the cycle of a snapshot request
@@ -1021,6 +1082,7 @@ module host_tb #(
         write_register(channel_address(0, 8'h00), 32'h0005_0041);
         write_register(16'h0002, 32'h0000_0001);
         staged[0][8'h00] = 32'h0005_0041;
+        enablings[0] = 4'd1;
         wait_host(200);
         expect_register(channel_address(0, 8'h8B), 32'h0000_0003);
         expect_register(channel_address(1, 8'h8B), 32'h0000_0000);
