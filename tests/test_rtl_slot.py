@@ -34,9 +34,10 @@ DESCRIPTOR_BASE, PASS_BASE, CODED_BASE = 512, 3072, 84992
 BATCH_BLOCKS = 32
 
 
-def set_words(settings):
-    """The committed set as the host streams it, 57 words."""
-    words = [encode_control(settings), settings.width | settings.height << 16]
+def set_words(settings, enablings=0):
+    """The committed set as the host streams it, 57 words, with the count of
+    enabling commits in bits 31:28 of word 0."""
+    words = [encode_control(settings) | enablings << 28, settings.width | settings.height << 16]
     words += [settings.budgets[layer] if layer < settings.layers else 18 for layer in range(16)]
     words += [settings.weights[2 * k] | settings.weights[2 * k + 1] << 16 for k in range(24)]
     words += [settings.step_sizes[2 * k] | settings.step_sizes[2 * k + 1] << 16 for k in range(8)]
@@ -46,6 +47,11 @@ def set_words(settings):
               settings.ttl | settings.dscp << 8]
     assert len(words) == 57
     return words
+
+
+def enablings(index):
+    """A count of enabling commits that differs from frame to frame."""
+    return (7 * index + 9) & 0xF
 
 
 def slot_descriptor(settings, content, entries):
@@ -109,7 +115,7 @@ def frame_lines(index, width, height, seed, layers):
         coded += words
     lines += [f"I {KIND_PASS} {w:08x}" for w in content.pass_entries[done_words:]]
     lines += [f"I {KIND_END} {w:08x}" for w in content.end]
-    lines += [f"S {index} {k} {w:08x}" for k, w in enumerate(set_words(settings))]
+    lines += [f"S {index} {k} {w:08x}" for k, w in enumerate(set_words(settings, enablings(index)))]
 
     image = slot_descriptor(settings, content, entries)
     lines += [f"W {index} {a} {w:08x}" for a, w in enumerate(image)]
@@ -117,7 +123,7 @@ def frame_lines(index, width, height, seed, layers):
     lines += [f"W {index} {PASS_BASE + a} {w:08x}" for a, w in enumerate(content.pass_entries)]
     lines += [f"W {index} {CODED_BASE + a} {w:08x}" for a, w in enumerate(content.coded)]
     lines.append(f"N {index} {1 << 28 | content.start[0] & 0xFFFFFFF:08x}")
-    lines.append(f"M {index} {2 << 28 | 1 << 27 | blocks:08x}")
+    lines.append(f"M {index} {2 << 28 | 1 << 27 | enablings(index) << 23 | blocks:08x}")
     return lines, image, content, counts
 
 
@@ -126,7 +132,7 @@ def aborted_lines(index, width, height, seed, layers, kept, previous_blocks):
     lines, _, _, _ = frame_lines(index, width, height, seed, layers)
     inputs = [line for line in lines if line.startswith("I ")]
     sets = [line for line in lines if line.startswith(("S ", "N "))]
-    marker = 3 << 28 | 1 << 27 | previous_blocks
+    marker = 3 << 28 | 1 << 27 | enablings(index) << 23 | previous_blocks
     return inputs[:kept] + [f"I {KIND_ABORT} 00000001"] + sets + [f"M {index} {marker:08x}"]
 
 

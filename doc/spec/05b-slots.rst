@@ -74,7 +74,8 @@ Word       Source
 
 A marker word holds its kind in bits 31:28 (1 start, 2 complete, 3 abort). A start
 marker holds bits 27:0 of the frame number in bits 27:0. A complete or abort marker
-holds the enable bit of set word 0 in bit 27 and the block count in bits 10:0.
+holds the enable bit of set word 0 in bit 27, the count of enabling commits from
+bits 31:28 of set word 0 in bits 26:23 and the block count in bits 10:0.
 
 5.12.2 Slot manager
 ~~~~~~~~~~~~~~~~~~~
