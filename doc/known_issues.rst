@@ -251,14 +251,6 @@ not yet built, with its reason. Each figure names the run that made it.
        In the RTL a clock that returns while the crossings close runs the domain,
        unreset, until the reset is asserted, and no model run or testbench case covers
        that interval.
-   * - 26
-     - RTP restart taken by a frame queued in the link FIFO
-     - The slot manager applies a disabled enable level to the next start marker it
-       reads. A start marker that waits in the link FIFO behind earlier runs can reach
-       the manager after a commit of 0 and a commit of 1 although its snapshot was
-       taken before them. That frame then restarts the RTP sequence from its own older
-       first sequence number, and the next frame continues from it. The window is the
-       link FIFO's backlog at a frame start, a few microseconds, and no test reaches it.
    * - 27
      - Limits of the frame-number gap count
      - The slot manager compares bits 27:0 of the frame number (section 11.8). A
@@ -266,7 +258,7 @@ not yet built, with its reason. Each figure names the run that made it.
        can show as a rise and add up to 4,095 dropped frames. A gap of more than 4,095
        frames (2.3 minutes at 30 frames/s) is counted as 4,095, and frames still
        waiting to be counted at a mem reset are lost. The gap count is tested in
-       slot_manager_tb only, and the manager has not been synthesized with it.
+       slot_manager_tb only.
    * - 28
      - Link input budget missed on both grades
      - Section 4.1.1: with the assumed Tier-1 skew of 0.50 ns, board skew of 0.20 ns
@@ -332,3 +324,14 @@ not yet built, with its reason. Each figure names the run that made it.
        The register defaults of host_registers are also filled by functions in an
        initial block. Those functions hold no case statement, but their synthesized
        contents are not compared with the RTL.
+   * - 34
+     - Limits of the RTP restart count
+     - The slot manager restarts the RTP sequence of a frame whose count of enabling
+       commits, four bits carried in set word 0, differs from that of the last frame
+       handed to the assembler (section 5.12.2). Sixteen enabling commits, or a
+       multiple of 16, between the snapshots of two frames leave the counts equal, so
+       the second frame goes on from the first instead of starting at RTP 31:16. A
+       frame that the assembler has taken has used its restart, so a mem reset that
+       removes it before its first datagram is built makes the next frame go on from
+       the last datagram built. slot_manager_tb covers neither case, and the
+       top-level cases reach neither.

@@ -6,7 +6,6 @@ import json
 import shutil
 import subprocess
 import sys
-from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -157,26 +156,6 @@ def test_unknown_cell_fails(placed, tmp_path, capsys):
     shutil.copy(placed / "two_stage.nextpnr.log", tmp_path / "two_stage.nextpnr.log")
     code, text = check(tmp_path, "two_stage", capsys, report=placed / "two_stage.report.json")
     assert code != 0 and "MYSTERY" in text
-
-
-# ----------------------------------------------------------------------------
-# committed enable bits into the slot manager, structure only
-# ----------------------------------------------------------------------------
-@pytest.mark.parametrize("gated", [0, 1])
-def test_slot_enable_crossing(tmp_path, capsys, gated):
-    netlist = tmp_path / "slot_enable.json"
-    run(["yosys", "-q", "-p", f"read_slang -G GATED={gated} --top slot_enable_case "
-         f"{ROOT / 'rtl' / 'slot' / 'slot_manager.sv'} {CASES / 'slot_enable.sv'}; "
-         f"synth_ecp5 -top slot_enable_case; write_json {netlist}"], tmp_path / "yosys.log")
-    code = crossings.main([str(netlist), "--structure-only", "--list"])
-    text = capsys.readouterr().out
-    listed = Counter(line.split()[0] for line in text.splitlines()
-                     if line.split() and line.split()[0] in crossings.KINDS)
-    if gated:
-        assert code == 1 and listed["unsync"] == 4, text
-    else:
-        assert code == 0 and listed == {"sync": 4}, text
-        assert all("enable_meta" in line for line in text.splitlines() if line.startswith("sync")), text
 
 
 # ----------------------------------------------------------------------------

@@ -245,7 +245,8 @@ def test_packet_writer_check_catches_a_wrong_word():
 # slot manager: frame-number gaps and RTP restart flags
 # ----------------------------------------------------------------------------
 MANAGER_CASES = ["gaps", "link_held", "wrap", "dropped_frames", "long_gap", "after_reset", "reenable",
-                 "disable_in_frame", "disable_before_abort"]
+                 "disable_in_frame", "disable_before_abort", "late_copy", "queued_start",
+                 "lost_before_sending"]
 
 
 def manage(*plusargs):

@@ -97,18 +97,26 @@ the packet-stream writer makes the slot ready, the oldest ready slot is offered 
 assembler, and the assembler's frame done frees it.
 
 The restart flag of a frame makes the assembler load the first RTP sequence number
-from the frame's slot descriptor. The manager takes the committed enable bits of the
-host through a two-stage synchronizer (``enable_meta``, ``enable_level``) and keeps,
-for each channel, a running flag and a disabled flag. The disabled flag is set while
-the synchronized enable bit is 0, and a start marker clears it unless the bit is
-still 0. A start marker that finds the disabled flag set clears the running flag,
-and a complete marker sets the running flag to the frame's enable bit. A complete
-enabled frame carries the restart flag when the running flag is clear, so the first
-complete enabled frame that starts after a commit of 0 restarts the sequence, even
-when a commit of 1 followed before any frame. A commit holds the enable bit for at
-least 128 host cycles (section 10.2), far longer than the synchronizer needs. The
-synchronizer and both flags have no reset and are kept through a mem reset, together
+from the frame's slot descriptor. The host counts the commits that set a channel's
+enable bit from 0 to 1, and each snapshot carries the count in set word 0 (section
+10.4), so the end marker of a frame names the last enabling commit that the frame's
+own snapshot follows. The manager keeps the count of every full slot and, for each
+channel, the count of the last frame handed to the assembler. A frame is handed
+over with the restart flag when its count differs from that count, or when the
+channel has handed over no frame since configuration. The restart thus depends
+only on the commits ahead of the frame's snapshot and not on when its start marker
+reaches the manager, and a frame lost before the assembler takes it (an abort, a
+drop at allocation, a mem reset) leaves the restart to the next frame. The handed
+count and its valid flag have no reset and are kept through a mem reset, together
 with the stream walker's sequence number, so a mem reset restarts no sequence.
+
+The count has four bits. When 16 enabling commits, or a multiple of 16, fall
+between the snapshot of the last frame handed over and that of the next frame,
+the two counts are equal and the sequence goes on instead of restarting. Each
+enabling commit needs a disabling commit and two CONTROL writes, so 16 of them take
+64 SPI writes, at least 328 us with SCK at 6.25 MHz. A frame that the assembler has taken has used its restart,
+so when a mem reset removes it before its first datagram is built, the next frame
+goes on from the walker's sequence number.
 
 The manager also keeps the frame-number reference of each channel and counts the
 gaps in the frame numbers as drops (section 11.8).
@@ -199,12 +207,6 @@ words, and its binary pointers take the reset and the clear synchronously, while
 Gray pointers and synchronizer stages keep an asynchronous reset, so a side with a
 stopped clock still presents zero to the far side.
 
-The committed enable bits reach the manager from the host through a two-stage
-synchronizer of four bits. ``tests/test_crossings.py`` synthesizes the manager behind
-a host-clock register and requires the crossing check to list exactly these four
-crossings as two-stage synchronizers, and to report all four as unsynchronized when
-a mem-clock gate sits in front of the first stage.
-
 5.12.6 Resources
 ~~~~~~~~~~~~~~~~
 
@@ -218,15 +220,14 @@ Unit                    LUT-eq   FF     EBR  MULT18
 ``slot_writer``         550      200    1    0
 ``slot_reader``         230      135    0    0
 ``slot_packet_writer``  167      99     1    0
-``slot_manager``        358      109    0    0
+``slot_manager``        870      335    0    0
 ``slot_fifo``, 512      87       95     1    0
 ``slot_fifo``, 16       67       84     0    0
 ``alloc_feeder``        495      271    0    1
 ======================  =======  =====  ===  ======
 
-The ``slot_manager`` row predates the frame-number references and the enable
-synchronizer, which add 186 flip-flops by count (44 a channel and a shared 10-bit
-timer). The unit has not been synthesized again since.
+The ``slot_manager`` row is of the present source (Yosys 0.69, 644 LUT4 and 113
+CCU2C). The other rows were not synthesized again after their units last changed.
 
 5.12.7 Checks
 ~~~~~~~~~~~~~
@@ -248,10 +249,14 @@ every packet stream and length table word with ``packet_stream_words`` and
 ``length_table_words``. Each test has a copy of its vectors or of its expected
 words with one word changed that must fail.
 ``slot_manager_tb`` drives the manager with start, complete and abort markers, link
-resets, mem resets and enable levels, with the allocator and assembler as stand-ins,
-and counts the drop pulses and the restart flags of the frames sent. Its cases cover
+resets and mem resets, with the allocator and assembler as stand-ins and a host
+stand-in that ends commit copies, counts the enabling commits and takes snapshots.
+It counts the drop pulses and the restart flags of the frames sent. Its cases cover
 the frame-number gaps of 1 to 3 frames followed by a fall, a frame sent while the link
 is held in reset, the wrap of the 28-bit field, a gap after an aborted frame, a gap of
 40 frames whose pulses must be at least 1,024 clocks apart, the first frame after a
 mem reset, a disable and re-enable between frames, during a frame and before an
-aborted frame. Two runs with the expected counts changed must fail.
+aborted frame, an enabling copy that ends after the start marker of the frame whose
+snapshot waited for it (after power-up and after a disable), a start marker queued
+across a disable and a re-enable, and the first frame after a re-enable lost in a
+mem reset while it allocates. Two runs with the expected counts changed must fail.

@@ -243,10 +243,10 @@ slots are freed by the slot table (section 11.6).
 The RTP sequence number of a channel runs on from frame to frame. The unit takes
 it from descriptor word 60 for a frame presented with frame_restart set, and for
 the first frame after configuration. The next number and the slot manager's
-record of the channel's enable have no reset, so a mem reset leaves them. The
-next number follows every datagram as it is built, and a replay after an eth_tx
-rewind never moves it back, so the first frame after a mem reset continues from
-the last datagram built. Note that a replay of datagram 0 of a restarted frame
+count of the last enabling commit handed over have no reset, so a mem reset leaves
+them. The next number follows every datagram as it is built, and a replay after an
+eth_tx rewind never moves it back, so the first frame after a mem reset continues
+from the last datagram built. Note that a replay of datagram 0 of a restarted frame
 loads it again, so an eth_tx reset followed by a mem reset before that replay
 passes the datagrams already built can repeat numbers.
 

@@ -89,9 +89,6 @@ module host_top
     // each for channels 0 to 3
     input  logic [16*EVENT_BITS-1:0]      event_gray,
 
-    // enable bits of the committed channel sets
-    output logic [3:0]                    committed_enable,
-
     output logic                          register_error
 );
 
@@ -458,6 +455,7 @@ module host_top
     // ========================================================================
 
     logic [3:0]  link_running;
+    logic [3:0]  committed_enable;
     logic        mdio_start;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] mdio_command;

@@ -6,9 +6,6 @@ module slot_manager (
     input  logic         clock,
     input  logic         reset,
 
-    // committed channel enables, host clock
-    input  logic [3:0]   enable,
-
     // link FIFO markers and the slot of each link's runs
     input  logic [3:0]   marker_valid,
     input  logic [127:0] marker_data,
@@ -63,9 +60,7 @@ module slot_manager (
     logic [2:0] alloc [0:3];
     logic [2:0] ready [0:3];
     logic [2:0] send  [0:3];
-    logic [2:0] restart [0:3];
     logic [2:0] claim_order [0:3];
-    logic [3:0] running;
 
     function automatic logic [2:0] oldest(input logic [2:0] member, input logic [2:0] order);
         oldest[0] = member[0] && (!member[1] || order[0]) && (!member[2] || order[1]);
@@ -87,6 +82,7 @@ module slot_manager (
     logic [2:0] full_pick  [0:3];
     logic [2:0] ready_pick [0:3];
     logic [3:0] free_found;
+    logic [2:0] restart [0:3];
 
     always_comb
         for (int c = 0; c < 4; c++) begin
@@ -157,13 +153,6 @@ module slot_manager (
                 ready[c] <= ((ready[c] & ~taken) | readied) & ~done_hit[c];
                 send[c]  <= (send[c] | taken) & ~done_hit[c];
             end
-
-    // restart flag of a full frame, no reset needed
-    always_ff @(posedge clock)
-        for (int c = 0; c < 4; c++)
-            for (int k = 0; k < 3; k++)
-                if (finish[c] && complete[c] && fill[c][k])
-                    restart[c][k] <= !running[c];
 
     // ========================================================================
     // Frame-number gaps
@@ -255,32 +244,43 @@ module slot_manager (
             end
 
     // ========================================================================
-    // Channel enable and RTP restart
+    // RTP restart
     // ========================================================================
 
-    // The enable history and the enable of the last complete frame are kept
-    // through a mem reset, together with the stream walker's sequence number,
-    // so only an enabling commit restarts the RTP sequence. A frame start
-    // that follows a disabled level clears the running flag.
-    logic [3:0] enable_meta, enable_level, disabled;
+    // A complete marker carries the count of enabling commits that its
+    // frame's snapshot follows. A frame restarts the sequence when its count
+    // differs from that of the last frame handed to the assembler, or when
+    // none was handed yet. The handed count has no reset and is kept through
+    // a mem reset, together with the stream walker's sequence number.
+    logic [3:0] slot_enablings [0:3][0:2];
+    logic [3:0] handed_enablings [0:3];
+    logic [3:0] picked_enablings [0:3];
+    logic [3:0] handed;
 
     /* verilator lint_off PROCASSINIT */
-    initial begin
-        running  = '0;
-        disabled = '0;
-    end
+    initial
+        handed = '0;
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge clock) begin
-        enable_meta  <= enable;
-        enable_level <= enable_meta;
+    always_comb
         for (int c = 0; c < 4; c++) begin
-            disabled[c] <= (disabled[c] && !start[c]) || !enable_level[c];
-            if (finish[c] && filling[c] && marker_data[32*c+28 +: 4] == MARK_COMPLETE)
-                running[c] <= marker_data[32*c+27];
-            else if (start[c] && disabled[c])
-                running[c] <= 1'b0;
+            picked_enablings[c] = 4'd0;
+            for (int k = 0; k < 3; k++) begin
+                restart[c][k] = !handed[c] || slot_enablings[c][k] != handed_enablings[c];
+                if (ready_pick[c][k])
+                    picked_enablings[c] = picked_enablings[c] | slot_enablings[c][k];
+            end
         end
-    end
+
+    always_ff @(posedge clock)
+        for (int c = 0; c < 4; c++) begin
+            for (int k = 0; k < 3; k++)
+                if (finish[c] && complete[c] && fill[c][k])
+                    slot_enablings[c][k] <= marker_data[32*c+23 +: 4];
+            if (frame_valid[c] && frame_ready[c]) begin
+                handed[c]           <= 1'b1;
+                handed_enablings[c] <= picked_enablings[c];
+            end
+        end
 
 endmodule

@@ -195,7 +195,6 @@ module pcrd_top #(
     logic         mem_sample_request, mem_sample_acknowledge;
     logic [2*OCCUPANCY_BITS-1:0] mem_sample_held;
     logic [16*EVENT_BITS-1:0] event_gray;
-    logic [3:0]   committed_enable;
 
     host_top #(
         .WATER_BITS     (WATER_BITS),
@@ -243,7 +242,6 @@ module pcrd_top #(
         .mem_sample_acknowledge_toggle   (mem_sample_acknowledge),
         .mem_sample_held                 (mem_sample_held),
         .event_gray                      (event_gray),
-        .committed_enable                (committed_enable),
         .register_error                  ()
     );
 
@@ -487,7 +485,6 @@ module pcrd_top #(
     slot_manager slots (
         .clock         (clk_mem),
         .reset         (domain_reset[MEM]),
-        .enable        (committed_enable),
         .marker_valid  (marker_valid),
         .marker_data   (marker_data),
         .link_slot     (link_slot),

@@ -228,7 +228,6 @@ module pcrd_top_io_check (
         .mem_sample_acknowledge_toggle   (mem_sample_acknowledge),
         .mem_sample_held                 (mem_sample_held),
         .event_gray                      (event_gray),
-        .committed_enable                (),
         .register_error                  ()
     );
 

@@ -21,7 +21,6 @@ module slot_manager_tb;
   // ------------------------------------------------------------------
   // Unit under test
   // ------------------------------------------------------------------
-  logic [3:0]   enable = 4'hF;
   logic [3:0]   marker_valid = 4'd0;
   logic [127:0] marker_data = 128'd0;
   logic [15:0]  link_slot;
@@ -41,7 +40,7 @@ module slot_manager_tb;
   logic [3:0]   dropped;
 
   slot_manager manager (
-    .clock(clock), .reset(reset), .enable(enable),
+    .clock(clock), .reset(reset),
     .marker_valid(marker_valid), .marker_data(marker_data), .link_slot(link_slot),
     .link_run(link_run), .link_frozen(link_frozen),
     .grant_valid(grant_valid), .grant_ready(grant_ready), .grant_slot(grant_slot),
@@ -49,6 +48,17 @@ module slot_manager_tb;
     .alloc_frozen(alloc_frozen), .frame_valid(frame_valid), .frame_ready(frame_ready),
     .frame_slot(frame_slot), .frame_restart(frame_restart), .frame_done(frame_done),
     .done_slot(done_slot), .dropped(dropped));
+
+  // ------------------------------------------------------------------
+  // Host stand-in
+  // ------------------------------------------------------------------
+  // The committed enable bit of each channel changes when a commit's copy
+  // ends, and the enabling commits are counted modulo 16, as set word 0
+  // carries them. A snapshot takes both.
+  logic [3:0] enable = 4'h0;
+  logic [3:0] enablings [0:3] = '{4'd0, 4'd0, 4'd0, 4'd0};
+  logic [3:0] snapshot_enable = 4'h0;
+  logic [3:0] snapshot_enablings [0:3] = '{4'd0, 4'd0, 4'd0, 4'd0};
 
   // ------------------------------------------------------------------
   // Allocator and assembler stand-ins
@@ -127,26 +137,51 @@ module slot_manager_tb;
     marker_valid[c] = 1'b0;
   endtask
 
-  // one frame on a channel, its enable bit in the complete marker
-  task automatic frame(input integer c, input logic [31:0] number, input logic enabled);
+  // snapshot of the committed set at a frame start
+  task automatic snapshot(input integer c);
+    snapshot_enable[c]    = enable[c];
+    snapshot_enablings[c] = enablings[c];
+  endtask
+
+  // The end marker carries the enable bit and the enabling count of the
+  // frame's own snapshot.
+  task automatic complete_frame(input integer c);
+    marker(c, MARK_COMPLETE, {snapshot_enable[c], snapshot_enablings[c], 23'd5});
+  endtask
+
+  // one frame on a channel, its snapshot taken as its start marker arrives
+  task automatic frame(input integer c, input logic [31:0] number);
+    snapshot(c);
     marker(c, MARK_START, number[27:0]);
     repeat (20) @(negedge clock);
-    marker(c, MARK_COMPLETE, {enabled, 27'd5});
+    complete_frame(c);
     repeat (60) @(negedge clock);
   endtask
 
   task automatic aborted(input integer c, input logic [31:0] number);
+    snapshot(c);
     marker(c, MARK_START, number[27:0]);
     repeat (20) @(negedge clock);
-    marker(c, MARK_ABORT, {1'b1, 27'd0});
+    marker(c, MARK_ABORT, {snapshot_enable[c], snapshot_enablings[c], 23'd0});
     repeat (20) @(negedge clock);
   endtask
 
-  // host commit of the channel enable, held as the host holds it
-  task automatic commit(input integer c, input logic value);
+  // end of a commit's copy, then the time a host takes for its next write
+  task automatic copy_end(input integer c, input logic value);
     @(negedge clock);
+    if (value && !enable[c])
+      enablings[c] = enablings[c] + 4'd1;
     enable[c] = value;
+  endtask
+
+  task automatic commit(input integer c, input logic value);
+    copy_end(c, value);
     repeat (640) @(negedge clock);
+  endtask
+
+  task automatic enable_all();
+    for (int c = 0; c < 4; c++)
+      commit(c, 1'b1);
   endtask
 
   task automatic link_reset(input integer c, input integer clocks);
@@ -202,15 +237,15 @@ module slot_manager_tb;
     // frame numbers 10, 11, 12 + g, 13 + g, 4, 5 on channels 0 to 2 with g
     // 1 to 3, and numbers that rise by one on channel 3
     for (int g = 1; g <= 3; g++) begin
-      frame(g - 1, 10, 1'b1);
-      frame(g - 1, 11, 1'b1);
-      frame(g - 1, 12 + g, 1'b1);
-      frame(g - 1, 13 + g, 1'b1);
-      frame(g - 1, 4, 1'b1);
-      frame(g - 1, 5, 1'b1);
+      frame(g - 1, 10);
+      frame(g - 1, 11);
+      frame(g - 1, 12 + g);
+      frame(g - 1, 13 + g);
+      frame(g - 1, 4);
+      frame(g - 1, 5);
     end
     for (int k = 0; k < 6; k++)
-      frame(3, 32'h100 + k, 1'b1);
+      frame(3, 32'h100 + k);
     settle();
     for (int c = 0; c < 3; c++)
       expect_drops(c, c + 1);
@@ -219,38 +254,38 @@ module slot_manager_tb;
 
   task automatic link_held();
     // frame n + 1 is sent while the link is held in reset
-    frame(0, 40, 1'b1);
+    frame(0, 40);
     link_reset(0, 200);
-    frame(0, 42, 1'b1);
-    frame(0, 43, 1'b1);
+    frame(0, 42);
+    frame(0, 43);
     settle();
     expect_drops(0, 1);
   endtask
 
   task automatic wrap();
     // frame numbers wrap at 2^28 in the marker, a repeat and a fall are no gap
-    frame(1, 32'h0FFF_FFFE, 1'b1);
-    frame(1, 32'h1000_0001, 1'b1);
-    frame(1, 32'h1000_0001, 1'b1);
-    frame(1, 32'h0FFF_FFF0, 1'b1);
-    frame(1, 32'h0FFF_FFF1, 1'b1);
+    frame(1, 32'h0FFF_FFFE);
+    frame(1, 32'h1000_0001);
+    frame(1, 32'h1000_0001);
+    frame(1, 32'h0FFF_FFF0);
+    frame(1, 32'h0FFF_FFF1);
     settle();
     expect_drops(1, 2);
   endtask
 
   task automatic dropped_frames();
     // an aborted frame and a gap after it count once each
-    frame(2, 100, 1'b1);
+    frame(2, 100);
     aborted(2, 101);
-    frame(2, 104, 1'b1);
+    frame(2, 104);
     settle();
     expect_drops(2, 3);
   endtask
 
   task automatic long_gap();
     // a gap of 40 frames is counted in full but paced below 16 a sweep
-    frame(0, 7, 1'b1);
-    frame(0, 48, 1'b1);
+    frame(0, 7);
+    frame(0, 48);
     repeat (8_000) @(negedge clock);
     if (drops[0] >= 16) begin
       errors = errors + 1;
@@ -266,23 +301,23 @@ module slot_manager_tb;
 
   task automatic after_reset();
     // no reference after a mem reset, the next frame sets it
-    frame(3, 20, 1'b1);
+    frame(3, 20);
     mem_reset();
-    frame(3, 30, 1'b1);
-    frame(3, 31, 1'b1);
-    frame(3, 33, 1'b1);
+    frame(3, 30);
+    frame(3, 31);
+    frame(3, 33);
     settle();
     expect_drops(3, 1);
   endtask
 
   task automatic reenable();
     // a disable and a re-enable with no frame between restart the sequence
-    frame(0, 1, 1'b1);
-    frame(0, 2, 1'b1);
+    frame(0, 1);
+    frame(0, 2);
     commit(0, 1'b0);
     commit(0, 1'b1);
-    frame(0, 3, 1'b1);
-    frame(0, 4, 1'b1);
+    frame(0, 3);
+    frame(0, 4);
     settle();
     expect_restart(0, 0, 1'b1);
     expect_restart(0, 1, 1'b0);
@@ -291,19 +326,22 @@ module slot_manager_tb;
   endtask
 
   task automatic disable_in_frame();
-    // a disable during a frame's fill applies to the next frame, a disabled
-    // frame restarts the one after it, and a mem reset restarts nothing
-    frame(1, 1, 1'b1);
+    // a disable and a re-enable during a frame's fill apply to the next
+    // frame, a disabled frame is not sent, and a mem reset restarts nothing
+    frame(1, 1);
+    snapshot(1);
     marker(1, MARK_START, 28'd2);
     commit(1, 1'b0);
     commit(1, 1'b1);
-    marker(1, MARK_COMPLETE, {1'b1, 27'd5});
+    complete_frame(1);
     repeat (60) @(negedge clock);
-    frame(1, 3, 1'b1);
-    frame(1, 4, 1'b0);
-    frame(1, 5, 1'b1);
+    frame(1, 3);
+    commit(1, 1'b0);
+    frame(1, 4);
+    commit(1, 1'b1);
+    frame(1, 5);
     mem_reset();
-    frame(1, 6, 1'b1);
+    frame(1, 6);
     settle();
     expect_restart(1, 0, 1'b1);
     expect_restart(1, 1, 1'b0);
@@ -314,16 +352,88 @@ module slot_manager_tb;
 
   task automatic disable_before_abort();
     // the restart waits for the first complete frame after a disable
-    frame(2, 1, 1'b1);
+    frame(2, 1);
     commit(2, 1'b0);
     commit(2, 1'b1);
     aborted(2, 2);
-    frame(2, 3, 1'b1);
-    frame(2, 4, 1'b1);
+    frame(2, 3);
+    frame(2, 4);
     settle();
     expect_restart(2, 0, 1'b1);
     expect_restart(2, 1, 1'b1);
     expect_restart(2, 2, 1'b0);
+  endtask
+
+  task automatic late_copy();
+    // The copy of an enabling commit ends after the start marker of a frame
+    // whose snapshot waited for it. That frame restarts the sequence and the
+    // next one goes on, after power-up on channels 0 and 1 and after a
+    // disable on channel 2.
+    commit(2, 1'b1);
+    frame(2, 1);
+    commit(2, 1'b0);
+    for (int c = 0; c < 3; c++) begin
+      marker(c, MARK_START, 28'd10);
+      repeat (30) @(negedge clock);
+      copy_end(c, 1'b1);
+      snapshot(c);
+      repeat (30) @(negedge clock);
+      complete_frame(c);
+      repeat (60) @(negedge clock);
+      frame(c, 11);
+      frame(c, 12);
+    end
+    settle();
+    for (int c = 0; c < 2; c++) begin
+      expect_restart(c, 0, 1'b1);
+      expect_restart(c, 1, 1'b0);
+      expect_restart(c, 2, 1'b0);
+    end
+    expect_restart(2, 0, 1'b1);
+    expect_restart(2, 1, 1'b1);
+    expect_restart(2, 2, 1'b0);
+    expect_restart(2, 3, 1'b0);
+  endtask
+
+  task automatic queued_start();
+    // A start marker that waits in the link FIFO across a disable and a
+    // re-enable belongs to a snapshot taken before them, so its frame goes
+    // on and the next one restarts.
+    frame(3, 1);
+    snapshot(3);
+    commit(3, 1'b0);
+    commit(3, 1'b1);
+    marker(3, MARK_START, 28'd2);
+    repeat (20) @(negedge clock);
+    complete_frame(3);
+    repeat (60) @(negedge clock);
+    frame(3, 3);
+    frame(3, 4);
+    settle();
+    expect_restart(3, 0, 1'b1);
+    expect_restart(3, 1, 1'b0);
+    expect_restart(3, 2, 1'b1);
+    expect_restart(3, 3, 1'b0);
+  endtask
+
+  task automatic lost_before_sending();
+    // The first frame after a re-enable is lost in a mem reset while it
+    // allocates, so the frame after it restarts the sequence.
+    frame(0, 1);
+    commit(0, 1'b0);
+    commit(0, 1'b1);
+    snapshot(0);
+    marker(0, MARK_START, 28'd2);
+    repeat (20) @(negedge clock);
+    complete_frame(0);
+    repeat (2) @(negedge clock);
+    mem_reset();
+    frame(0, 3);
+    frame(0, 4);
+    settle();
+    expect_restart(0, 0, 1'b1);
+    expect_restart(0, 1, 1'b1);
+    expect_restart(0, 2, 1'b0);
   endtask
 
   // ------------------------------------------------------------------
@@ -337,6 +447,8 @@ module slot_manager_tb;
     repeat (4) @(negedge clock);
     reset = 1'b0;
     repeat (4) @(negedge clock);
+    if (name != "late_copy")
+      enable_all();
     case (name)
       "gaps":                 gaps();
       "link_held":            link_held();
@@ -347,6 +459,9 @@ module slot_manager_tb;
       "reenable":             reenable();
       "disable_in_frame":     disable_in_frame();
       "disable_before_abort": disable_before_abort();
+      "late_copy":            late_copy();
+      "queued_start":         queued_start();
+      "lost_before_sending":  lost_before_sending();
       default: begin
         errors = errors + 1;
         $display("manager_tb: FAIL no case %s", name);
