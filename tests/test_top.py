@@ -373,7 +373,10 @@ def test_checker_catches_fault(paper, tmp_path, plant):
 
 
 @pytest.mark.parametrize("line", ["sdram_model 1200 ns: tRCD before READ, bank 0",
-                                  "TB_TOP ERROR sdram_cs_n unknown at 21000.0 ns"])
+                                  "TB_TOP ERROR sdram_cs_n unknown at 21000.0 ns",
+                                  "[377500000] %Error: host_registers.sv:221: Assertion failed "
+                                  "in tb_top.dut.host.registers: host_registers: staging word "
+                                  "247 read as it is written"])
 def test_checker_reads_the_log(paper, tmp_path, line):
     folder = tmp_path / "case"
     shutil.copytree(paper, folder)
@@ -417,6 +420,18 @@ def with_sequence(frame, sequence):
     frame = (frame[:40] + checksum.to_bytes(2, "big") + frame[42:44]
              + sequence.to_bytes(2, "big") + frame[46:])
     return refcs(frame)
+
+
+def with_identification(frame, identification):
+    """The datagram with another IPv4 identification, header checksum and FCS updated."""
+    header = bytearray(frame[14:34])
+    header[4:6] = identification.to_bytes(2, "big")
+    header[10:12] = bytes(2)
+    total = sum(int.from_bytes(header[k:k + 2], "big") for k in range(0, 20, 2))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    header[10:12] = (~total & 0xFFFF).to_bytes(2, "big")
+    return refcs(frame[:14] + bytes(header) + frame[34:])
 
 
 def test_checker_catches_a_repeated_sequence_after_a_mem_reset(tmp_path):
@@ -571,6 +586,91 @@ def test_checker_demands_the_sequence_reload(tmp_path):
         rewrite_capture(folder, port, go_on)
     report = top_check.judge(folder, folder / "paper.log")
     assert any("RTP register gave 5" in p for p in report.problems), report.problems[:5]
+
+
+@pytest.mark.parametrize("name", ["rtp_commit_during_start", "rtp_commit_new_set"])
+def test_checker_demands_the_sequence_going_on(tmp_path, name):
+    folder = top_cases.generate(name, tmp_path)
+    paper_run(folder)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    state = top_check.replay((folder / "host.txt").read_text().splitlines(), top_check.Report())
+    expect = json.loads((folder / "expect.json").read_text())
+
+    # frame 1 of every channel restarts at RTP 31:16 of the last commit of its channel
+    restart = {}
+    for channel in range(4):
+        timestamp = expect["channels"][channel]["frames"][1]["timestamp"]
+        restart[timestamp] = state.commits[channel][-1].values[registers.RTP] >> 16
+
+    def again(lines):
+        out = []
+        for line in lines:
+            start, end, flags, length, data = line.split()
+            frame = bytes.fromhex(data)
+            timestamp = int.from_bytes(frame[46:50], "big")
+            if is_datagram(frame) and timestamp in restart:
+                index = int.from_bytes(frame[59:62], "big") // 1400
+                frame = with_sequence(frame, (restart[timestamp] + index) & 0xFFFF)
+            out.append(f"{start} {end} {flags} {len(frame)} {frame.hex()}")
+        return out
+
+    for port in (0, 1):
+        rewrite_capture(folder, port, again)
+    report = top_check.judge(folder, folder / "paper.log")
+    for channel in range(4):
+        assert any(p.startswith(f"channel {channel} port 0: sequence") and " then " in p
+                   for p in report.problems), report.problems[:8]
+
+
+def test_checker_counts_frames_lost_in_mem_resets(tmp_path):
+    folder = top_cases.generate("reset_mem_counted", tmp_path)
+    paper_run(folder)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    expect = json.loads((folder / "expect.json").read_text())
+    lost = {f["timestamp"] for f in expect["channels"][0]["frames"][:3]}
+
+    # frames 0 to 2 held in their slots by the resets and never handed to the ports
+    def lose(lines):
+        out = []
+        for line in lines:
+            frame = frame_of(line)
+            if is_datagram(frame):
+                if int.from_bytes(frame[46:50], "big") in lost:
+                    continue
+                frame = with_identification(frame, sum(map(is_datagram, map(frame_of, out))))
+            start, end, flags, _, _ = line.split()
+            out.append(f"{start} {end} {flags} {len(frame)} {frame.hex()}")
+        return out
+
+    for port in (0, 1):
+        rewrite_capture(folder, port, lose)
+    counters = {f"{registers.channel_address(0, offset):04x}": value for offset, value in
+                ((registers.FRAMES_SENT, 1), (registers.FRAMES_DROPPED, 0))}
+    host = (folder / "host.txt").read_text().splitlines()
+
+    def with_counters(values):
+        lines = [line[:-8] + f"{values[line.split()[2]]:08x}" if line.startswith("R")
+                 and line.split()[2] in values else line for line in host]
+        (folder / "host.txt").write_text("\n".join(lines) + "\n")
+
+    with_counters(counters)
+    report = top_check.judge(folder, folder / "paper.log")
+    assert "channel 0 register 0x81: read 0, expected 3" in report.problems, report.problems[:5]
+    counters[f"{registers.channel_address(0, registers.FRAMES_DROPPED):04x}"] = 3
+    with_counters(counters)
+    report = top_check.judge(folder, folder / "paper.log")
+    assert not report.problems, report.problems[:5]
+
+
+def test_generator_refuses_a_mem_reset_near_a_frame(tmp_path, monkeypatch):
+    # the first reset now lands 5 us after the frame end, when the frame may not
+    # hold its slot yet
+    text = (top_cases.CASES / "reset_mem_counted.case").read_text()
+    (tmp_path / "near.case").write_text(text.replace("after_end_ns = 40_000",
+                                                     "after_end_ns = 5_000"))
+    monkeypatch.setattr(top_cases, "CASES", tmp_path)
+    with pytest.raises(SystemExit, match="holds a slot"):
+        top_cases.generate("near", tmp_path / "out")
 
 
 @pytest.mark.parametrize("name, dropped", [("frame_number_gap", 2),

@@ -59,6 +59,9 @@ SETTING_KEYS = ("layers", "progression", "budgets", "weights", "transform", "gua
 CODESTREAM_KEYS = {"channel", "frame", "bytes", "first_header", "parse_back"}
 COUNTER_FIRST = registers.FRAMES_SENT
 COUNTER_COUNT = registers.CHANNEL_STATUS - registers.FRAMES_SENT + 1
+CLEARED_COUNTERS = (registers.FRAMES_SENT, registers.FRAMES_DROPPED, registers.CRC_ERRORS,
+                    registers.CODE_ERRORS, registers.RECORD_ERRORS, registers.LOSSY_RAISES,
+                    registers.LINK_LOSSES, registers.DEADLINE_MISSES)
 
 ALLOC_NS = 10
 ETH_TX_NS = 8
@@ -81,6 +84,11 @@ REOPEN_NS = 20_000
 
 # A released link has aligned and opened its crossings well before this.
 LINK_RETURN_NS = 50_000
+
+# A frame ending this long before a mem reset holds its slot, and the link
+# crossings of mem have opened again this long after the release.
+MEM_HELD_NS = 20_000
+MEM_RETURN_NS = 300_000
 
 
 # ----------------------------------------------------------------------------
@@ -484,6 +492,25 @@ def started_gaps(plan, windows):
     return link.missing_frames(numbers)
 
 
+def mem_reset_gaps(plan, mem_resets, link_windows):
+    """Frame-number gaps when a mem reset clears the reference between frames, None
+    when a frame may still be in its link FIFO at a reset."""
+    if plan.faults or link_windows:
+        return None
+    segments = [[]]
+    resets = sorted(mem_resets)
+    for index, frame in enumerate(plan.frames):
+        start, end = plan.frame_span_ns(index)
+        for asserted, released in resets:
+            if end + MEM_HELD_NS > asserted and start < released + MEM_RETURN_NS:
+                return None
+        before = sum(1 for asserted, _ in resets if asserted < start)
+        while len(segments) <= before:
+            segments.append([])
+        segments[before].append(frame.number)
+    return sum(link.missing_frames(numbers) for numbers in segments)
+
+
 # ----------------------------------------------------------------------------
 # PHY scripts
 # ----------------------------------------------------------------------------
@@ -534,17 +561,32 @@ def generate(name, out_root=BUILD):
     address, value = registers.commit_write((), ports=True)
     script.write(0, address, [value], "commit ports")
     enable_time = {}
+    together = case.get("setup_commit") == "together"
     for channel in sorted(specs):
         spec = specs[channel]
         first = [s for s in spec.get("set", [{}]) if s.get("frame", 0) == 0] or [{}]
         settings = make_settings(case, channel, first[0])
         for address, words in bursts(staged[channel].changes(settings).items()):
             script.write(0, address, words, f"channel {channel} set 0")
-        _, end = script.write(0, registers.COMMIT, [1 << channel], f"commit channel {channel}")
-        enable_time[channel] = end
+        if not together:
+            _, end = script.write(0, registers.COMMIT, [1 << channel],
+                                  f"commit channel {channel}")
+            enable_time[channel] = end
+    if together and specs:
+        _, end = script.write(0, registers.COMMIT, [sum(1 << c for c in specs)],
+                              "commit channels")
+        enable_time = {channel: end for channel in specs}
     irq = case.get("irq_enable")
     if irq is not None:
         script.write(0, registers.IRQ_ENABLE, [irq], "irq enable")
+
+    # counter clears, one write a counter
+    clear = case.get("clear")
+    if clear:
+        for channel in clear.get("channels", range(CHANNELS)):
+            for offset in CLEARED_COUNTERS:
+                script.write(clear.get("at_ns", 0), registers.channel_address(channel, offset),
+                             [1], f"clear channel {channel} counter {offset:#04x}")
     setup_end = script.busy
 
     # frame schedule
@@ -595,6 +637,8 @@ def generate(name, out_root=BUILD):
         plan = plans[entry.get("channel", 0)]
         if "lead_ns" in entry:
             at = plan.frame_span_ns(entry.get("frame", 0))[0] - entry["lead_ns"] - WRITE_LANDS_NS
+        elif "after_end_ns" in entry:
+            at = plan.frame_span_ns(entry.get("frame", 0))[1] + entry["after_end_ns"] - WRITE_LANDS_NS
         else:
             at = plan.point_ns(entry.get("frame", 0), entry.get("where", 0.5))
         domains = entry["domain"] if isinstance(entry["domain"], list) else [entry["domain"]]
@@ -630,8 +674,8 @@ def generate(name, out_root=BUILD):
         elif kind == "reset":
             start, asserted = script.write(at, registers.DOMAIN_RESET, [target],
                                            f"reset {payload['domain']}")
-            if "lead_ns" in payload and start != at:
-                raise SystemExit(f"top_cases: {name}: the {payload['domain']} reset before "
+            if ("lead_ns" in payload or "after_end_ns" in payload) and start != at:
+                raise SystemExit(f"top_cases: {name}: the {payload['domain']} reset placed at "
                                  f"frame {payload.get('frame', 0)} waits {start - at} ns for "
                                  f"the SPI port; space the frames")
             release = start + payload.get("length_ns", 4000)
@@ -677,9 +721,11 @@ def generate(name, out_root=BUILD):
     domains = [d for r in resets for d in
                (r["domain"] if isinstance(r["domain"], list) else [r["domain"]])]
     shared = [d for d in domains if not d.startswith("link")]
-    if check_counters and shared:
+    if check_counters and any(d != "mem" for d in shared):
         raise SystemExit(f"top_cases: {name}: counters cannot be predicted across a reset "
-                         f"of a shared domain")
+                         f"of a shared domain other than mem")
+    mem_resets = [(r["assert_ns"], r["release_ns"]) for r in resets
+                  if "mem" in (r["domain"] if isinstance(r["domain"], list) else [r["domain"]])]
     holds = [(r["assert_ns"], r["release_ns"]) for r in resets
              if "eth_tx" in (r["domain"] if isinstance(r["domain"], list) else [r["domain"]])]
     channels = []
@@ -689,7 +735,15 @@ def generate(name, out_root=BUILD):
         pinned = {int(index): value
                   for index, value in specs.get(channel, {}).get("status", {}).items()}
         status = [pinned.get(index, value) for index, value in enumerate(status)]
-        if counters:
+        if counters and check_counters and mem_resets:
+            missing = mem_reset_gaps(plan, mem_resets, link_resets[channel])
+            if missing is None:
+                raise SystemExit(f"top_cases: {name}: a mem reset leaves it open whether a "
+                                 f"frame of channel {channel} holds a slot; end each frame "
+                                 f"{MEM_HELD_NS} ns before the reset or start it "
+                                 f"{MEM_RETURN_NS} ns after the release, on a clean link")
+            counters["frames_dropped"] += missing
+        elif counters:
             missing = started_gaps(plan, link_resets[channel])
             if missing is None and check_counters:
                 raise SystemExit(f"top_cases: {name}: a link {channel} reset leaves it open "

@@ -39,6 +39,7 @@ CUT_WINDOW_NS = 2_000
 SYNC_MARGIN_NS = 2_000
 EDGE_NS = 2_000
 DOWN_MARGIN_NS = 20_000
+SENT_MARGIN_NS = 20_000
 LOG_FAILURES = (re.compile(r"TB_TOP ERROR"), re.compile(r"sdram_model"),
                 re.compile(r"%Error"), re.compile(r"%Fatal"), re.compile(r"^ERROR", re.M))
 
@@ -452,6 +453,7 @@ def expect_channel(expect, channel):
 def judge_channels(expect, frames_of, state, captures, down, window, capacity, report):
     sent = {c: 0 for c in range(CHANNELS)}
     lossy = {c: 0 for c in range(CHANNELS)}
+    whole = {c: {} for c in range(CHANNELS)}
     for channel in range(CHANNELS):
         info_of = {f["timestamp"]: f for f in expect_channel(expect, channel)["frames"]}
         frame_of = {f.timestamp: f for f in frames_of.get(channel, [])}
@@ -471,10 +473,14 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
                 else:
                     groups.append((datagram.timestamp, [datagram]))
 
-            # sequence numbers
-            if datagrams and starts and datagrams[0].sequence != starts[0] and not down.get(port):
-                report.fail(f"channel {channel} port {port}: first sequence "
-                            f"{datagrams[0].sequence}, RTP register gave {starts[0]}")
+            # sequence numbers, where a mem reset before the first datagram skips the
+            # numbers of the datagrams it abandoned
+            if datagrams and starts and not down.get(port):
+                skip = (datagrams[0].sequence - starts[0]) & 0xFFFF
+                skipped = any(n == "mem" and a < datagrams[0].start for n, a, r in state.resets)
+                if skip and not (skipped and skip < 0x8000):
+                    report.fail(f"channel {channel} port {port}: first sequence "
+                                f"{datagrams[0].sequence}, RTP register gave {starts[0]}")
             for datagram in datagrams:
                 if previous is not None:
                     step = (datagram.sequence - previous.sequence) & 0xFFFF
@@ -567,6 +573,8 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
                         continue
                 if complete or rewound:
                     seen.setdefault(timestamp, {})[port] = (group, encoded)
+                    whole[channel][timestamp] = max(whole[channel].get(timestamp, 0),
+                                                    group[-1].end)
                     check_budgets(encoded, settings, channel, info, report)
                     end = group[-1].end
                     if end - info["end_ns"] > info["latency_ns"]:
@@ -591,6 +599,7 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
                                     f"port {port}")
     report.sent = sent
     report.lossy = lossy
+    report.whole = whole
 
 
 def compare_group(group, encoded, settings, port_settings, port):
@@ -826,20 +835,47 @@ def judge_reads(expect, state, report):
                 wanted[registers.LINK_LOSSES] = model["link_losses"]
             elif counters.get(registers.LINK_LOSSES, 0) < 1:
                 report.fail(f"channel {channel}: LINK_LOSSES is 0 after a link loss")
-        # the generator allows counters across link resets only, and the frame
-        # counts are all that the model gives there
+        # the generator allows counters across link and mem resets only, and the
+        # frame counts are all that the model gives there
         if resets:
             wanted = {offset: value for offset, value in wanted.items()
                       if offset in (registers.FRAMES_SENT, registers.FRAMES_DROPPED)}
-        for offset, value in wanted.items():
+        ranges = {offset: (value, value) for offset, value in wanted.items()}
+        if registers.FRAMES_DROPPED in ranges:
+            certain, possible = mem_reset_losses(expect, state, report.whole[channel], channel)
+            low, high = ranges[registers.FRAMES_DROPPED]
+            ranges[registers.FRAMES_DROPPED] = (low + certain, high + certain + possible)
+            if registers.FRAMES_SENT in ranges:
+                low, high = ranges[registers.FRAMES_SENT]
+                ranges[registers.FRAMES_SENT] = (low - possible, high)
+        for offset, (low, high) in ranges.items():
             got = counters.get(offset)
-            if got != value:
+            if got is None or not low <= got <= high:
                 report.fail(f"channel {channel} register {offset:#04x}: read {got}, "
-                            f"expected {value}")
+                            f"expected {low if low == high else f'{low} to {high}'}")
         status = counters.get(registers.CHANNEL_STATUS, 0)
         if not status & 1:
             report.fail(f"channel {channel}: CHANNEL_STATUS {status:#x} shows the link not "
                         f"aligned at the end")
+
+
+def mem_reset_losses(expect, state, whole, channel):
+    """Frames of a channel lost in mem resets, as certain and possible counts. A frame
+    that has ended on its link before a reset holds a slot at its assertion unless it
+    has left, and one whose last datagram ends near the assertion may count either way."""
+    certain = possible = 0
+    windows = reset_windows(state, "mem")
+    for info in expect_channel(expect, channel)["frames"]:
+        later = [a for a, r in windows if a > info["end_ns"]]
+        if not later:
+            continue
+        asserted = min(later)
+        left = whole.get(info["timestamp"])
+        if left is None:
+            certain += 1
+        elif left > asserted - SENT_MARGIN_NS:
+            possible += 1
+    return certain, possible
 
 
 def check_status(expect, state, value, report):
