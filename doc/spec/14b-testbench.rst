@@ -95,7 +95,10 @@ the forwarded clock low for a stated time.
 
 The host script first reads ID and VERSION, writes and commits the port set
 (COMMIT bit 8), then writes each channel's set and commits it, which enables the
-channel and loads its RTP sequence. Port 0 uses 02:00:4C:41:4F:00 and
+channel and loads its RTP sequence. A case can instead stage every channel's set
+first and enable them all with one COMMIT write, and it can then clear the eight
+counters of chosen channels (0x80 to 0x86 and 0x8A) with one write of 1 each,
+back to back from a stated time. Port 0 uses 02:00:4C:41:4F:00 and
 192.168.10.10, port 1 02:00:4C:41:4F:01 and 192.168.10.11. Channel n uses UDP
 source port 5000 + n, destination port 6000 + 2n, SSRC 0x4C414F00 + n and TTL
 16 + n. Weights at 1.0 are not written, because that is their reset value, and
@@ -106,11 +109,12 @@ with an error when the SPI traffic pushes such a commit outside the window of
 14.3.3. A set can instead be written and committed at a stated time before a
 frame start, and a set may clear the enable bit or change the first sequence
 number (RTP 31:16). A domain reset is placed at a fraction of a frame, or so that
-its DOMAIN_RESET write lands a stated time before the frame's start packet, and
-the generator then stops with an error when SPI traffic delays that write. A
-channel's first frame starts 20 us after its commit. The script ends with a read
-of STATUS and a burst read of each enabled channel's registers
-0x80 to 0x8B, 20 us after the latest latency bound of 14.3.3 and no earlier than
+its DOMAIN_RESET write lands a stated time before the frame's start packet or
+after its last link symbol, and the generator then stops with an error when SPI
+traffic delays that write. A channel's first frame starts 20 us after its
+commit unless the case states another lead. The script ends with a read of
+STATUS and a burst read of each enabled channel's registers 0x80 to 0x8B, 20 us
+after the latest latency bound of 14.3.3 and no earlier than
 the drain time of the case after the last frame ends.
 
 14.3.3 Decisions of the checker
@@ -146,8 +150,10 @@ Datagrams                       Each one equals, byte for byte from the destinat
                                 order, so a lost, extra or reordered datagram fails and
                                 the marker follows from the byte compare.
 RTP sequence                    The first datagram of a channel carries RTP 31:16 of the
-                                commit that enabled it, and each next datagram of the
+                                commit that enabled it, or a later number when a mem
+                                reset came before it, and each next datagram of the
                                 channel the number one higher, modulo 2^16. A commit
+                                that keeps the enable bit set loads nothing. A commit
                                 that sets the enable bit again after the last datagram
                                 of a frame has left, and 3 us or more before the next
                                 frame starts, gives that frame's first datagram its
@@ -192,7 +198,14 @@ Counters                        In cases without resets: FRAMES_SENT is the numb
                                 well. A frame held wholly inside such a reset is then
                                 never started, and the generator stops with an error
                                 when a frame starts or ends within the reset or less than
-                                50 us after its release.
+                                50 us after its release. So may a case with mem resets
+                                on clean links, where every frame ends 20 us or more
+                                before a reset or starts 300 us or more after its
+                                release. A frame that has ended before a mem reset and
+                                has not left whole is then one more in FRAMES_DROPPED,
+                                one whose last datagram ends less than 20 us before the
+                                assertion may be, FRAMES_SENT takes the rest, and the
+                                frame-number gaps are counted between the resets.
 ==============================  ==========================================================
 
 A frame's outcome follows from its link and from the resets of the run, as given
@@ -271,99 +284,121 @@ The cases are listed below with what the checker demands beyond the rules of
 14.3.3. Cases marked CI run in ``make test``, the others in ``make full``.
 Frames are 256 x 128 (51 blocks) unless stated.
 
-======================  ====  ===================================================================
-Case                    Run   Content and expected outcome
-======================  ====  ===================================================================
-smoke                   CI    One 128 x 64 frame on channel 0 in one datagram, links 1 to 3 idle
-                              and aligned, one ARP request a port. Runs in Verilator and in
-                              Icarus, which adds the four-state check. The frame is sent on
-                              both ports and both requests are answered.
-four_channels           CI    Three frames on every channel starting together, layer counts
-                              1, 2, 3, 4, 8 and 16, all five progression orders, new sets
-                              committed before frame 2, link offsets from -300 to +250 ppm
-                              with wander, idle gaps in two links, an ARP request for another
-                              address. Every frame is sent with the set committed before it.
-link_errors             CI    A CRC error (channel 0), a flipped wire bit (channel 1), a
-                              mismatched pass record and an unknown packet type (channel 2),
-                              and 40 columns of noise with a 3-bit slip in mid-frame
-                              (channel 3). The faulty frames are dropped, the error counters
-                              match the model receiver, and the other frames and channels are
-                              sent.
-registers               CI    A set staged and committed mid-frame applies from the next frame.
-                              A set staged without a commit is not used. A bare COMMIT whose
-                              last bit arrives 0.5 us after a frame start lets that frame take
-                              either set and the next the new one. A luma weight and order
-                              change is committed the same way on channel 1. A budget of 10 is
-                              refused: reading it back gives the old value and CHANNEL_STATUS
-                              bit 2 is set until the next commit.
-pool_overflow           CI    Frames whose 2,346 passes are all hull points, budgets large
-                              enough to keep the lossless floor low, and POOL_CAPACITY 1,024.
-                              The model takes 3 lossy raises a frame. The codestreams match,
-                              every budget is met, LOSSY_RAISES counts the raises, and channel
-                              1 is undisturbed.
-zero_bitplanes          CI    One 16 x 16 frame on channel 0, one layer of 2,000 bytes, 7
-                              guard bits and every exponent 31 (Mb = 37). Block 0 (Y LL) has
-                              33 zero bitplanes and passes ending at 10 and 20 bytes, blocks
-                              1 and 2 have 35 and 32 with one pass of 10 and 7 bytes, and
-                              block 3 has 63 and no passes. The first packet header is 0xC0
-                              0x00 0x00 0x00 0x1A 0xA0, the codestream is 172 bytes, and it
-                              parses back to its allocation.
-frame_number_gap        CI    Six 128 x 64 frames on channel 0, numbered 10, 11, 14, 15, 4 and
-                              5, each sent after the one before it has left. All six are sent,
-                              and FRAMES_DROPPED counts the two missing numbers but not the
-                              fall to 4, so it reads 2.
-rtp_sequence_reload     CI    Channel 0 enabled with the first sequence number 0xFFFE, so frame
-                              0 wraps through 0. A commit of 0x1234 with the channel kept
-                              enabled leaves frame 1 going on from frame 0. After frame 1 has
-                              left, a commit that disables the channel and one that enables it
-                              with the first number 5 make frame 2 start at 5.
-reset_link              CI    Link 1 held in reset for 5 us in mid-frame while it keeps sending.
-                              Frame 1 of channel 1 is dropped and the other channels are not
-                              touched.
-reset_mem               CI    mem held in reset for 3 us while every link carries a frame. The
-                              outcome follows 14.3.3, and no SDRAM timing error other than the
-                              two accepted kinds.
-reset_link_held_frame   CI    Link 0 held in reset from 30 us before frame 1 of three 128 x 64
-                              frames until 35 us after it. Frames 0 and 2 are sent, and
-                              FRAMES_DROPPED counts frame 1 from the frame-number gap, so it
-                              reads 1.
-reset_eth_tx_counts     CI    eth_tx held in reset six times, from 5 us before a 17 x 9 frame
-                              of channel 0 (one layer, budget 40, one datagram) starts on its
-                              link until 150 to 250 us after, when the frame is allocated.
-                              Every frame leaves whole on both ports after its release, and
-                              FRAMES_SENT reads 6 and FRAMES_DROPPED 0 at the end.
-reset_alloc             full  As reset_mem for the alloc domain, during allocation of channel 0.
-reset_eth               full  eth_tx held in reset while channel 0 sends, then eth_rx0 and
-                              eth_rx1, each with ARP requests back to back through its release
-                              and spaced ones after it.
-link_clock_stop         full  The forwarded clock of link 2 stops for 40 us in mid-frame and
-                              returns in the same frame. That frame is dropped, the next may
-                              be, the rest are sent, and the other channels are untouched.
-phy_link_down           full  PHY 1 reports link down until 1.2 ms. Port 1 drops what it gets
-                              meanwhile, its identification still advances, and port 0 is not
-                              held up.
-pool_overflow_full      full  One 1920 x 1080 frame of 54,510 hull points into the pool of
-                              16,384 entries. The frame takes the lossy raise, matches the
-                              model and meets every budget.
-worst_case              full  One worst-case 1920 x 1080 frame (46 passes a block, 1,250,000
-                              bytes) on all four links at once, 16 layers, 7 guard bits and
-                              every exponent 31, so that 46 passes fit. Nothing is dropped,
-                              the codestreams match, and FIFO_HIGH_WATER is read.
-murphi_stopped_side     full  Link 2's clock stops for 100 us and mem is reset during the stop,
-                              the case in which the slot model's first seeded fault (no flush
-                              acknowledge for a stopped side) deadlocks. mem is released,
-                              the other channels resume, and channel 2 resumes after its
-                              clock returns.
-murphi_two_resets       full  Link 0 and mem asserted and released by one write each, the case
-                              of the slot model's third seeded fault (a crossing opened before
-                              both ends are active). Frames starting after the settling time
-                              are sent whole.
-murphi_late_free        full  Channel 1 sends frames back to back and eth_tx is reset three
-                              times around the end of the paced send of frame 1, the case of
-                              the slot model's fourth seeded fault (a slot freed while its
-                              last datagram can still be sent again). No datagram may carry
-                              another frame's data.
-======================  ====  ===================================================================
+========================  ====  ===================================================================
+Case                      Run   Content and expected outcome
+========================  ====  ===================================================================
+smoke                     CI    One 128 x 64 frame on channel 0 in one datagram, links 1 to 3 idle
+                                and aligned, one ARP request a port. Runs in Verilator and in
+                                Icarus, which adds the four-state check. The frame is sent on
+                                both ports and both requests are answered.
+four_channels             CI    Three frames on every channel starting together, layer counts
+                                1, 2, 3, 4, 8 and 16, all five progression orders, new sets
+                                committed before frame 2, link offsets from -300 to +250 ppm
+                                with wander, idle gaps in two links, an ARP request for another
+                                address. Every frame is sent with the set committed before it.
+link_errors               CI    A CRC error (channel 0), a flipped wire bit (channel 1), a
+                                mismatched pass record and an unknown packet type (channel 2),
+                                and 40 columns of noise with a 3-bit slip in mid-frame
+                                (channel 3). The faulty frames are dropped, the error counters
+                                match the model receiver, and the other frames and channels are
+                                sent.
+registers                 CI    A set staged and committed mid-frame applies from the next frame.
+                                A set staged without a commit is not used. A bare COMMIT whose
+                                last bit arrives 0.5 us after a frame start lets that frame take
+                                either set and the next the new one. A luma weight and order
+                                change is committed the same way on channel 1. A budget of 10 is
+                                refused: reading it back gives the old value and CHANNEL_STATUS
+                                bit 2 is set until the next commit.
+pool_overflow             CI    Frames whose 2,346 passes are all hull points, budgets large
+                                enough to keep the lossless floor low, and POOL_CAPACITY 1,024.
+                                The model takes 3 lossy raises a frame. The codestreams match,
+                                every budget is met, LOSSY_RAISES counts the raises, and channel
+                                1 is undisturbed.
+zero_bitplanes            CI    One 16 x 16 frame on channel 0, one layer of 2,000 bytes, 7
+                                guard bits and every exponent 31 (Mb = 37). Block 0 (Y LL) has
+                                33 zero bitplanes and passes ending at 10 and 20 bytes, blocks
+                                1 and 2 have 35 and 32 with one pass of 10 and 7 bytes, and
+                                block 3 has 63 and no passes. The first packet header is 0xC0
+                                0x00 0x00 0x00 0x1A 0xA0, the codestream is 172 bytes, and it
+                                parses back to its allocation.
+frame_number_gap          CI    Six 128 x 64 frames on channel 0, numbered 10, 11, 14, 15, 4 and
+                                5, each sent after the one before it has left. All six are sent,
+                                and FRAMES_DROPPED counts the two missing numbers but not the
+                                fall to 4, so it reads 2.
+rtp_sequence_reload       CI    Channel 0 enabled with the first sequence number 0xFFFE, so frame
+                                0 wraps through 0. A commit of 0x1234 with the channel kept
+                                enabled leaves frame 1 going on from frame 0. After frame 1 has
+                                left, a commit that disables the channel and one that enables it
+                                with the first number 5 make frame 2 start at 5.
+rtp_commit_during_start   CI    Two 17 x 9 frames (one layer, one datagram) on every channel, all
+                                four disabled until one COMMIT of 0x0F. Frame 0 starts on every
+                                link 0.9 us after that write lands, while the set copies run,
+                                and frame 1 some 30 us after the last frame 0 has left. Each
+                                frame 0 starts at the channel's first number and each frame 1
+                                goes on from it.
+rtp_commit_new_set        CI    As rtp_commit_during_start with a set of its own on each channel
+                                and frame 0 starting 8.5 us after the COMMIT lands (channel 3 at
+                                11.5 us), so the copies of channels 2 and 3 end after their frame
+                                start. A new set with another first number and the enable bit
+                                kept is committed before frame 1, which takes it and goes on
+                                from frame 0.
+counter_clear_sweep       CI    The eight counters of every channel cleared one write each from
+                                226.82 us, so that the clear of DEADLINE_MISSES of channel 1
+                                meets the sweep's read of that counter. No assertion fires, the
+                                two 17 x 9 frames of channel 0 are sent, and the counters match
+                                the frames.
+reset_link                CI    Link 1 held in reset for 5 us in mid-frame while it keeps sending.
+                                Frame 1 of channel 1 is dropped and the other channels are not
+                                touched.
+reset_mem                 CI    mem held in reset for 3 us while every link carries a frame. The
+                                outcome follows 14.3.3, and no SDRAM timing error other than the
+                                two accepted kinds.
+reset_link_held_frame     CI    Link 0 held in reset from 30 us before frame 1 of three 128 x 64
+                                frames until 35 us after it. Frames 0 and 2 are sent, and
+                                FRAMES_DROPPED counts frame 1 from the frame-number gap, so it
+                                reads 1.
+reset_mem_counted         CI    Four 33 x 17 frames of channel 0 (one layer of 2,400 bytes, two
+                                datagrams). mem is reset 40, 90 and 140 us after the ends of
+                                frames 0 to 2 and released 10 to 25 us later, and frame 3
+                                starts 450 us or more after the release. FRAMES_DROPPED reads 3,
+                                FRAMES_SENT 1, and frame 3 is sent whole.
+reset_eth_tx_counts       CI    eth_tx held in reset six times, from 5 us before a 17 x 9 frame
+                                of channel 0 (one layer, budget 40, one datagram) starts on its
+                                link until 150 to 250 us after, when the frame is allocated.
+                                Every frame leaves whole on both ports after its release, and
+                                FRAMES_SENT reads 6 and FRAMES_DROPPED 0 at the end.
+reset_alloc               full  As reset_mem for the alloc domain, during allocation of channel 0.
+reset_eth                 full  eth_tx held in reset while channel 0 sends, then eth_rx0 and
+                                eth_rx1, each with ARP requests back to back through its release
+                                and spaced ones after it.
+link_clock_stop           full  The forwarded clock of link 2 stops for 40 us in mid-frame and
+                                returns in the same frame. That frame is dropped, the next may
+                                be, the rest are sent, and the other channels are untouched.
+phy_link_down             full  PHY 1 reports link down until 1.2 ms. Port 1 drops what it gets
+                                meanwhile, its identification still advances, and port 0 is not
+                                held up.
+pool_overflow_full        full  One 1920 x 1080 frame of 54,510 hull points into the pool of
+                                16,384 entries. The frame takes the lossy raise, matches the
+                                model and meets every budget.
+worst_case                full  One worst-case 1920 x 1080 frame (46 passes a block, 1,250,000
+                                bytes) on all four links at once, 16 layers, 7 guard bits and
+                                every exponent 31, so that 46 passes fit. Nothing is dropped,
+                                the codestreams match, and FIFO_HIGH_WATER is read.
+murphi_stopped_side       full  Link 2's clock stops for 100 us and mem is reset during the stop,
+                                the case in which the slot model's first seeded fault (no flush
+                                acknowledge for a stopped side) deadlocks. mem is released,
+                                the other channels resume, and channel 2 resumes after its
+                                clock returns.
+murphi_two_resets         full  Link 0 and mem asserted and released by one write each, the case
+                                of the slot model's third seeded fault (a crossing opened before
+                                both ends are active). Frames starting after the settling time
+                                are sent whole.
+murphi_late_free          full  Channel 1 sends frames back to back and eth_tx is reset three
+                                times around the end of the paced send of frame 1, the case of
+                                the slot model's fourth seeded fault (a slot freed while its
+                                last datagram can still be sent again). No datagram may carry
+                                another frame's data.
+========================  ====  ===================================================================
 
 The second seeded fault of the slot model (the completion message overtaking the
 Tier-2 writes queued before it) has no case of its own, because every frame of
@@ -416,5 +451,10 @@ frame coded with its zero-bitplane counts modulo 32 (which gives the header 0xDA
 an eth_tx reset that never leaves, and a FRAMES_SENT one short after such resets.
 The same is done for the frame_number_gap, reset_link_held_frame and
 rtp_sequence_reload cases, with a FRAMES_DROPPED of 0 and a frame 2 that goes on
-from frame 1 as the planted faults, and the generator must refuse a case whose link
-reset leaves it open which frames start.
+from frame 1 as the planted faults, for rtp_commit_during_start and
+rtp_commit_new_set with a frame 1 that restarts at RTP 31:16 of the channel's last
+commit, and for reset_mem_counted with frames 0 to 2 never sent and FRAMES_DROPPED
+0, which must fail, and 3, which must pass. The log check must fail on the staging
+RAM assertion of the host registers. The generator must refuse a case whose link
+reset leaves it open which frames start, and one whose mem reset lands 5 us after
+a frame end while counters are checked.
