@@ -572,3 +572,53 @@ def test_refusal_check_catches_an_accepted_netlist(tmp_path):
     result, output = run_tool(tmp_path, design())
     with pytest.raises(AssertionError):
         check_refused(result, output, 0, "MULT18X18D")
+
+
+# ----------------------------------------------------------------------------
+# Placement blockage
+# ----------------------------------------------------------------------------
+def load_tool():
+    spec = importlib.util.spec_from_file_location("floorplan_blockage", TOOL)
+    tool = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(tool)
+    return tool
+
+
+def test_blockage_places_and_is_removed(tmp_path):
+    """The blockage LUTs sit on real slice bels, and none is left for routing."""
+    for tool in ("yosys", "nextpnr-ecp5"):
+        if shutil.which(tool) is None:
+            pytest.fail(f"{tool} not found, so the blockage cannot be placed")
+    floorplan = load_tool()
+    (tmp_path / "tiny.v").write_text(TINY)
+    synthesis = subprocess.run(["yosys", "-q", "-p", "synth_ecp5 -top tiny -json tiny.json", "tiny.v"],
+                               cwd=tmp_path, capture_output=True, text=True, timeout=300)
+    assert synthesis.returncode == 0, synthesis.stdout + synthesis.stderr
+    netlist = json.loads((tmp_path / "tiny.json").read_text())
+    cells = floorplan.blockers()
+    x0, x1, y0, y1 = floorplan.BLOCKAGE
+    tiles = {(x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)
+             if y not in floorplan.MULT_ROWS and y not in floorplan.EBR_ROWS}
+    assert len(cells) == sum(4 if (x + y) % 2 == 0 else 2 for x, y in tiles)
+    top_cells(netlist).update(cells)
+    (tmp_path / "blocked.json").write_text(json.dumps(netlist))
+
+    place = subprocess.run(DEVICE + ["--json", "blocked.json", "--placer", "static", "--no-route",
+                                     "--write", "placed.json"],
+                           cwd=tmp_path, capture_output=True, text=True, timeout=900)
+    assert place.returncode == 0, place.stdout[-2000:] + place.stderr[-2000:]
+    placed = top_cells(json.loads((tmp_path / "placed.json").read_text()))
+    for name, entry in cells.items():
+        assert placed[name]["attributes"]["NEXTPNR_BEL"] == entry["attributes"]["BEL"], name
+
+    result = subprocess.run([sys.executable, str(TOOL), "placed.json", "open.json", "--remove-blockage"],
+                            cwd=tmp_path, capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    opened = top_cells(json.loads((tmp_path / "open.json").read_text()))
+    assert not [name for name in opened if name.startswith(floorplan.BLOCKER)]
+    assert len(opened) == len(placed) - len(cells)
+
+    # a netlist without blockage is an error, so a flow that lost the cells stops
+    again = subprocess.run([sys.executable, str(TOOL), "open.json", "again.json", "--remove-blockage"],
+                           cwd=tmp_path, capture_output=True, text=True, timeout=300)
+    assert again.returncode != 0 and "no blockage cell" in again.stdout + again.stderr
