@@ -30,6 +30,7 @@ rtl/mem/mem_arbiter.sv
 rtl/mem/mem_controller.sv
 rtl/mem/mem_link_fifo.sv
 rtl/mem/mem_occupancy.sv
+rtl/mem/mem_held_frames.sv
 rtl/mem/mem_top.sv
 rtl/mem/sdram_capture.sv
 rtl/slot/slot_fifo.sv

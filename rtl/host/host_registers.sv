@@ -39,6 +39,7 @@ module host_registers
     // counters, slot k = channel * 8 + counter
     input  logic [32*COUNT_BITS-1:0]    count_value,
     input  logic [31:0]                 count_valid,
+    input  logic [7:0]                  dropped_offset,
 
     // sampled values
     input  logic [3:0]                  water_strobe,
@@ -880,6 +881,10 @@ module host_registers
         if (GRAY_SLOTS[sweep_slot])
             for (int i = EVENT_BITS - 2; i >= 0; i--)
                 slot_value[i] = slot_value[i+1] ^ slot_value[i];
+
+        // frames dropped restarts from the frames lost in the last mem reset
+        if (sweep_slot[2:0] == 3'd1)
+            slot_value = slot_value + COUNT_BITS'(dropped_offset[2*sweep_slot[4:3] +: 2]);
     end
 
     logic clear_hits_sweep;

@@ -25,6 +25,7 @@ module host_reset_control #(
     output logic [DOMAINS-1:0]     far_in_reset,
     output logic [DOMAINS-1:0]     far_resetting,
     output logic [DOMAINS-1:0]     not_running,
+    output logic [DOMAINS-1:0]     reset_start,
 
     output logic [CROSSINGS*2-1:0] crossing_request,
     input  logic [CROSSINGS*2-1:0] end0_status,
@@ -267,6 +268,7 @@ module host_reset_control #(
             far_in_reset[d]  = phase[d] == PHASE_RESET;
             far_resetting[d] = in_reset[d];
             not_running[d]   = phase[d] != PHASE_RUN;
+            reset_start[d]   = closing[d] && crossings_closed[d];
         end
     end
 

@@ -89,6 +89,9 @@ module host_top
     // each for channels 0 to 3
     input  logic [16*EVENT_BITS-1:0]      event_gray,
 
+    // frames held in mem, 2 bits a channel, read before a mem reset
+    input  logic [7:0]                    mem_held_frames,
+
     // enable bits of the committed channel sets
     output logic [3:0]                    committed_enable,
 
@@ -186,6 +189,7 @@ module host_top
     logic [DOMAINS-1:0] far_in_reset;
     logic [DOMAINS-1:0] far_resetting;
     logic [DOMAINS-1:0] not_running;
+    logic [DOMAINS-1:0] reset_start;
     logic [DOMAINS:0]   domain_control;
     logic [DOMAINS-1:0] domain_clock;
     logic [DOMAINS-1:0] reset_feedback;
@@ -208,6 +212,7 @@ module host_top
         .far_in_reset     (far_in_reset),
         .far_resetting    (far_resetting),
         .not_running      (not_running),
+        .reset_start      (reset_start),
         .crossing_request (crossing_request),
         .end0_status      (crossing_end0_status),
         .end1_status      (crossing_end1_status)
@@ -408,6 +413,17 @@ module host_top
                         link_losses[EVENT_BITS*c +: EVENT_BITS] + 1'b1;
         end
 
+    // The mem count is read in the cycle that asserts the mem reset, when
+    // every crossing of mem is closed and the count no longer changes. The
+    // frames dropped input of each channel restarts from it after the reset.
+    logic [7:0] mem_losses;
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset)
+            mem_losses <= '0;
+        else if (reset_start[DOMAIN_MEM])
+            mem_losses <= mem_held_frames;
+
     // counter slots, channel * 8 + counter
     logic [32*COUNT_BITS-1:0] count_value;
     logic [31:0]              count_valid;
@@ -494,6 +510,7 @@ module host_top
         .stream_last        (set_last),
         .count_value        (count_value),
         .count_valid        (count_valid),
+        .dropped_offset     (mem_losses),
         .water_strobe       (link_strobe),
         .water_sample       (water_sample),
         .occupancy_strobe   (mem_strobe),

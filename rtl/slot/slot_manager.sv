@@ -33,6 +33,9 @@ module slot_manager (
     input  logic [3:0]   frame_done,
     input  logic [15:0]  done_slot,
 
+    // slots not free, 3 a channel
+    output logic [11:0]  occupied,
+
     output logic [3:0]   dropped
 );
 
@@ -101,6 +104,10 @@ module slot_manager (
             frame_slot[4*c +: 4] = 4'(3 * c) + {2'd0, index_of(ready_pick[c])};
             frame_restart[c]     = (ready_pick[c] & restart[c]) != 3'd0;
         end
+
+    always_comb
+        for (int c = 0; c < 4; c++)
+            occupied[3*c +: 3] = ~free[c];
 
     logic any_alloc;
     always_comb begin

@@ -27,6 +27,7 @@ module stream_top #(
     input  logic [3:0]   frame_restart,
     output logic [3:0]   frame_done,
     output logic [15:0]  done_slot,
+    output logic [3:0]   frame_left,
 
     output logic         packet_request_valid,
     input  logic         packet_request_ready,
@@ -147,6 +148,7 @@ module stream_top #(
         .frame_restart         (frame_restart),
         .frame_done            (frame_done),
         .done_slot             (done_slot),
+        .frame_left            (frame_left),
         .freeze                (mem_request[0]),
         .clear                 (mem_request[1]),
         .frozen                (mem_frozen),

@@ -25,6 +25,7 @@ module stream_walker #(
     input  logic [3:0]                    frame_restart,
     output logic [3:0]                    frame_done,
     output logic [15:0]                   done_slot,
+    output logic [3:0]                    frame_left,
 
     // crossing end
     input  logic                          freeze,
@@ -591,6 +592,33 @@ module stream_walker #(
                     claim[c] <= '0;
                 else if (closing)
                     claim[c] <= claim[c] + fifo_pointer_t'(datagram_words);
+            end
+
+        // Once the last datagram is built, eth_tx has sent the whole frame when
+        // its sent count reaches sent_target, and it has then counted the frame
+        // in FRAMES_SENT. The count is followed while the walker is frozen,
+        // because the slot stays in SEND until a confirmation that a frozen
+        // walker never takes, and a mem reset must not count the frame again.
+        logic [2:0] sent_target;
+        logic       target_valid;
+
+        always_ff @(posedge clock or posedge reset)
+            if (reset) begin
+                sent_target   <= '0;
+                target_valid  <= 1'b0;
+                frame_left[c] <= 1'b0;
+            end else if (taken || crossing_clear) begin
+                target_valid  <= 1'b0;
+                frame_left[c] <= 1'b0;
+            end else begin
+                if (closing && last) begin
+                    sent_target  <= sent_seen[c] - confirmed[c] + walked[c] + 3'd1;
+                    target_valid <= 1'b1;
+                end
+                if (finished)
+                    frame_left[c] <= 1'b0;
+                else if (target_valid && active[c] && sent[3*c +: 3] == sent_target)
+                    frame_left[c] <= 1'b1;
             end
 
         // frame queue of the channel, restart flag and slot

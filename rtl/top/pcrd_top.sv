@@ -195,6 +195,7 @@ module pcrd_top #(
     logic         mem_sample_request, mem_sample_acknowledge;
     logic [2*OCCUPANCY_BITS-1:0] mem_sample_held;
     logic [16*EVENT_BITS-1:0] event_gray;
+    logic [7:0]   held_frames;
     logic [3:0]   committed_enable;
 
     host_top #(
@@ -243,6 +244,7 @@ module pcrd_top #(
         .mem_sample_acknowledge_toggle   (mem_sample_acknowledge),
         .mem_sample_held                 (mem_sample_held),
         .event_gray                      (event_gray),
+        .mem_held_frames                 (held_frames),
         .committed_enable                (committed_enable),
         .register_error                  ()
     );
@@ -482,6 +484,8 @@ module pcrd_top #(
     logic        alloc_run, alloc_frozen;
     logic [3:0]  frame_valid, frame_ready, frame_restart, frame_done;
     logic [15:0] frame_slot, done_slot;
+    logic [11:0] occupied;
+    logic [3:0]  frame_left;
     logic [3:0]  dropped;
 
     slot_manager slots (
@@ -506,7 +510,16 @@ module pcrd_top #(
         .frame_restart (frame_restart),
         .frame_done    (frame_done),
         .done_slot     (done_slot),
+        .occupied      (occupied),
         .dropped       (dropped)
+    );
+
+    mem_held_frames held_count (
+        .clock      (clk_mem),
+        .reset      (domain_reset[MEM]),
+        .occupied   (occupied),
+        .frame_left (frame_left),
+        .held       (held_frames)
     );
 
     generate
@@ -730,6 +743,7 @@ module pcrd_top #(
         .frame_restart          (frame_restart),
         .frame_done             (frame_done),
         .done_slot              (done_slot),
+        .frame_left             (frame_left),
         .packet_request_valid   (request_valid[8]),
         .packet_request_ready   (request_ready[8]),
         .packet_request_address (request_address[23*8 +: 23]),

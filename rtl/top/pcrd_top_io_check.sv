@@ -228,6 +228,7 @@ module pcrd_top_io_check (
         .mem_sample_acknowledge_toggle   (mem_sample_acknowledge),
         .mem_sample_held                 (mem_sample_held),
         .event_gray                      (event_gray),
+        .mem_held_frames                 (8'd0),
         .committed_enable                (),
         .register_error                  ()
     );

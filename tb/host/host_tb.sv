@@ -82,6 +82,7 @@ module host_tb #(
     logic        mem_sample_request_toggle, mem_sample_acknowledge_toggle;
     logic [2*OCCUPANCY_BITS-1:0] mem_sample_held;
     logic [16*EVENT_BITS-1:0] event_gray;
+    logic [7:0]  mem_held_frames;
     logic        register_error;
 
     host_top #(
@@ -129,6 +130,7 @@ module host_tb #(
         .mem_sample_acknowledge_toggle   (mem_sample_acknowledge_toggle),
         .mem_sample_held                 (mem_sample_held),
         .event_gray                      (event_gray),
+        .mem_held_frames                 (mem_held_frames),
         .register_error                  (register_error)
     );
 
@@ -338,6 +340,17 @@ module host_tb #(
             );
         end
     endgenerate
+
+    // Frames held in mem, 2 bits a channel. The count is a mem register that
+    // the mem reset clears, so a host that read it after the assertion would
+    // find zero.
+    logic [7:0] held_value = '0;
+
+    always @(posedge mem_clock or posedge domain_reset[DOMAIN_MEM])
+        if (domain_reset[DOMAIN_MEM])
+            mem_held_frames <= '0;
+        else
+            mem_held_frames <= held_value;
 
     // Events armed for a domain come in the first cycle after its release, a
     // CRC count step for a link and event pulses for mem, alloc and eth_tx.
@@ -606,6 +619,9 @@ module host_tb #(
         end
         if (d < 4)
             increase[d][2] = 32'd5;
+        if (d == DOMAIN_MEM)
+            for (int c = 0; c < 4; c++)
+                increase[c][1] = increase[c][1] + 32'(held_value[2*c +: 2]);
 
         for (int c = 0; c < 4; c++) begin
             spi_read(channel_address(c, 8'h80), 7);
@@ -1093,6 +1109,18 @@ module host_tb #(
         $display("host_tb: %0t ns %s", $time / 1000, "events in the first cycle after a domain's release");
         for (int d = 0; d < 7; d++)
             check_release_events(d);
+
+        // --------------------------------------------------------------------
+        // frames held in mem at its reset count as dropped, once
+        // --------------------------------------------------------------------
+        $display("host_tb: %0t ns %s", $time / 1000, "frames held in mem at its reset count as dropped, once");
+        held_value = 8'b11_10_01_00;
+        check_release_events(DOMAIN_MEM);
+        held_value = 8'b00_01_10_11;
+        check_release_events(DOMAIN_MEM);
+        held_value = 8'b00_00_00_00;
+        check_release_events(DOMAIN_MEM);
+        check_release_events(DOMAIN_ALLOC);
 
         // mem and alloc together, then all
         write_register(16'h0003, 32'h0000_0030);
