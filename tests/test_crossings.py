@@ -180,6 +180,29 @@ def test_slot_enable_crossing(tmp_path, capsys, gated):
 
 
 # ----------------------------------------------------------------------------
+# mem held-frame count into the host, structure only
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("direct", [0, 1])
+def test_held_frames_crossing(tmp_path, capsys, direct):
+    netlist = tmp_path / "held_frames.json"
+    sources = [ROOT / "rtl" / "host" / f"host_{name}.sv"
+               for name in ("reset_control", "synchronizer", "reset_synchronizer", "crossing_end")]
+    sources += [ROOT / "rtl" / "mem" / "mem_held_frames.sv", CASES / "held_frames.sv"]
+    run(["yosys", "-q", "-p", f"read_slang -G DIRECT={direct} --top held_frames_case "
+         f"{' '.join(str(s) for s in sources)}; "
+         f"synth_ecp5 -top held_frames_case; write_json {netlist}"], tmp_path / "yosys.log")
+    code = crossings.main([str(netlist), "--structure-only", "--list"])
+    text = capsys.readouterr().out
+    lines = [line for line in text.splitlines() if line.split() and line.split()[0] in crossings.KINDS]
+    count = [line for line in lines if "losses" in line.split("<-")[0]]
+    assert len(count) == 8, text
+    if direct:
+        assert code == 1 and all(line.startswith("unsync") for line in count), text
+    else:
+        assert code == 0 and all(line.startswith("held") for line in count), text
+
+
+# ----------------------------------------------------------------------------
 # timing summary
 # ----------------------------------------------------------------------------
 def summary(log, capsys, *extra):
