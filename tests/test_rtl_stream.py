@@ -131,6 +131,16 @@ def test_verilator_mem_reset_mid_traffic(cases):
     assert 0 < lost <= 4, text
 
 
+def test_verilator_mem_reset_with_a_last_datagram_on_the_wire(cases):
+    # The frame leaves whole while its slot is still held, so the walker must
+    # flag it and a mem reset must not count it as lost.
+    passed, text, _ = simulate("verilator", "restart", "unit", mem_reset_frame=1, mem_reset_delay=100,
+                               mem_reset_on_last=1, timeout=400000)
+    assert passed, text
+    whole = int(re.search(r"(\d+) frames left whole", text).group(1))
+    assert whole == 1, text
+
+
 def test_testbench_fails_on_a_corrupted_body_word(cases):
     source = WORK / "mixed"
     target = WORK / "corrupt"

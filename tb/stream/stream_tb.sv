@@ -31,7 +31,7 @@ module stream_tb;
     int    timeout;
     int    tx_reset_at;
     int    tx_reset_planned;
-    int    mem_reset_frame, mem_reset_delay;
+    int    mem_reset_frame, mem_reset_delay, mem_reset_on_last;
     int    log_file;
     string log_name;
 
@@ -48,6 +48,7 @@ module stream_tb;
         if (!$value$plusargs("tx_reset_planned=%d", tx_reset_planned)) tx_reset_planned = -1;
         if (!$value$plusargs("mem_reset_frame=%d", mem_reset_frame)) mem_reset_frame = -1;
         if (!$value$plusargs("mem_reset_delay=%d", mem_reset_delay)) mem_reset_delay = 3000;
+        if (!$value$plusargs("mem_reset_on_last=%d", mem_reset_on_last)) mem_reset_on_last = 0;
         if (!$value$plusargs("log=%s", log_name))               log_name = {directory, "/events.log"};
         log_file = $fopen(log_name, "w");
     end
@@ -304,6 +305,7 @@ module stream_tb;
 
     logic [3:0]  frame_valid, frame_ready, frame_restart, frame_done;
     logic [15:0] frame_slot, done_slot;
+    logic [3:0]  frame_left;
     logic        mem_freeze, mem_clear, mem_frozen, mem_cleared, format_error;
     logic        tx_freeze, tx_clear, tx_frozen, tx_cleared;
     logic        dg_valid, dg_first, dg_last;
@@ -328,6 +330,7 @@ module stream_tb;
         .frame_restart         (frame_restart),
         .frame_done            (frame_done),
         .done_slot             (done_slot),
+        .frame_left            (frame_left),
         .packet_request_valid  (request_valid[2]),
         .packet_request_ready  (request_ready[2]),
         .packet_request_address(request_address[2*23 +: 23]),
@@ -540,7 +543,7 @@ module stream_tb;
     int         mismatches = 0, order_errors = 0, protocol_errors = 0, datagrams_seen = 0;
     int         sent_count [0:3];
     int         missed_count [0:3];
-    int         repeats = 0, cuts = 0, presented_waits = 0;
+    int         repeats = 0, cuts = 0, presented_waits = 0, left_whole = 0;
 
     initial
         for (int c = 0; c < 4; c++) begin
@@ -709,6 +712,23 @@ module stream_tb;
         tx_freeze  = 1'b1;
         wait (mem_frozen && tx_frozen);
         if (of_mem) begin
+            // A frame seen whole on the wire whose slot is still held must show
+            // frame_left, and no other, once the sent counts have crossed.
+            repeat (16) @(posedge mem_clock);
+            for (int c = 0; c < 4; c++) begin
+                logic whole;
+                whole = 1'b0;
+                for (int f = 0; f < frame_count; f++)
+                    if (frame_channel[f] == c && frame_state[f] == 2 && slot_busy[frame_slot_of[f]])
+                        whole = 1'b1;
+                if (frame_left[c] !== whole) begin
+                    protocol_errors++;
+                    $display("FAIL channel %0d frame_left %b at the mem reset, expected %b", c,
+                             frame_left[c], whole);
+                end
+                if (whole)
+                    left_whole++;
+            end
             @(posedge mem_clock);
             mem_reset = 1'b1;
             // the slot manager frees every slot the assembler held
@@ -717,7 +737,8 @@ module stream_tb;
                     frame_state[f] = 3;
                     slot_busy[frame_slot_of[f]] = 1'b0;
                     cuts++;
-                end
+                end else if (frame_state[f] == 2)
+                    slot_busy[frame_slot_of[f]] = 1'b0;
             repeat (20) @(posedge mem_clock);
             mem_reset = 1'b0;
             mem_resets++;
@@ -843,6 +864,11 @@ module stream_tb;
                         if (frame_number[f] < mem_reset_frame)
                             wait (frame_state[f] != 0);
                     repeat (mem_reset_delay) @(posedge mem_clock);
+                    // optionally while the last datagram of a frame is on the wire
+                    if (mem_reset_on_last != 0)
+                        do
+                            @(posedge tx_clock);
+                        while (!(dut.scheduler.state == 2'd2 && dut.scheduler.last) && tx_cycle < timeout);
                     domain_reset(1'b1);
                 end
             end
@@ -877,6 +903,7 @@ module stream_tb;
         $fclose(log_file);
         $display("stream_tb: %0d datagrams, %0d repeats, %0d frames lost, tx cycles %0d, first bytes held %0d cycles",
                  datagrams_seen, repeats, lost, tx_cycle, presented_waits);
+        $display("stream_tb: %0d frames left whole with their slot held at a mem reset", left_whole);
         $display("stream_tb: mismatches %0d order %0d protocol %0d memory %0d request_error %0d format %0d overrun %0d",
                  mismatches, order_errors, protocol_errors, memory_errors, request_error, format_error,
                  pacing_overrun);
