@@ -301,20 +301,15 @@ not yet built, with its reason. Each figure names the run that made it.
        A signal probe in the host testbench saw no cycle in which the host treated a
        domain as running while its reset was asserted, but the handshake does not
        exclude it, and neither the slot-protocol model nor a testbench case reaches it.
-   * - 31
-     - Frames lost in a mem reset are not counted
-     - Section 11.8 counts a frame whose slot a mem reset empties, and a frame cut in
-       SEND, in FRAMES_DROPPED from an occupancy count that mem keeps for each channel
-       and the host reads before it asserts the reset. Neither the count nor the host
-       read is built, so these frames are not counted. The top-level reset cases do
-       not check FRAMES_DROPPED across a mem reset, so no test shows it.
    * - 32
      - Events just before a reset are lost
      - A counter event that comes after the host's last update of that counter and
        before its domain's reset is asserted is lost with the reset (section 10.5), a
        window of up to one sweep, about 700 host cycles (28 us). A frame sent while
-       eth_tx is closing is an example. Holding the reset until the sweep has visited
-       the domain's counters would close it.
+       eth_tx is closing is an example, and so is the drop of a frame in FILL or
+       ALLOC that a mem reset's closing crossings count, so FRAMES_DROPPED can still
+       miss those frames (section 11.8). Holding the reset until the sweep has
+       visited the domain's counters would close it.
    * - 33
      - Gate-level smoke case not yet passed
      - The release's gate-level step synthesizes the design with the smoke case's
@@ -332,3 +327,12 @@ not yet built, with its reason. Each figure names the run that made it.
        The register defaults of host_registers are also filled by functions in an
        initial block. Those functions hold no case statement, but their synthesized
        contents are not compared with the RTL.
+   * - 34
+     - A frame in SEND can be misjudged when eth_tx resets first
+     - The held count of section 11.8 leaves out a frame whose datagrams eth_tx has
+       all sent, judged from eth_tx's sent count as the frozen mem end sees it. When
+       eth_tx and mem close together and eth_tx's reset is asserted first, that count
+       returns to zero before the host takes the held count. A frame whose last
+       datagram was built but not sent is then left out of FRAMES_DROPPED if the
+       count passes the value the walker recorded for it (one chance in eight, or a
+       passing code of the Gray synchronizer). No test reaches it.

@@ -114,7 +114,8 @@ gaps in the frame numbers as drops (section 11.8).
 
 When the mem end of a link crossing stops running, the frame being filled is dropped
 and its slot freed. When the mem end of the allocation crossing stops running, every
-allocating slot is dropped and freed.
+allocating slot is dropped and freed. The slots that are not free are shown on
+``occupied``, from which mem counts the frames a mem reset loses (section 11.8).
 
 5.12.3 Pass-entry reader and packet-stream writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

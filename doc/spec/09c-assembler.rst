@@ -266,6 +266,8 @@ frame_ready              out   4   mem     the slot is taken in this cycle
 frame_done               out   4   mem     one cycle, every datagram of the frame confirmed
 done_slot                out   16  mem     slot to free, 4 bits a channel, valid with
                                            frame_done
+frame_left               out   4   mem     eth_tx has sent every datagram of the frame
+                                           in hand (section 11.8)
 packet_request_*         both      mem     packet-stream reader (valid, ready, address 23,
                                            length 10)
 packet_read_valid        in    1   mem     read word for the packet-stream reader

@@ -206,7 +206,9 @@ are pulses in their own domains. ``host_event_source`` counts them in a 4-bit
 Gray count, at most one a cycle, which the host synchronizes, so fewer than 16
 such events may come between two sweeps. LINK_LOSSES is counted in the host.
 
-Every input count restarts at zero with the reset of its domain. An event count
+Every input count restarts at zero with the reset of its domain, except that a
+channel's frames dropped input restarts at the number of frames the last mem
+reset lost (section 11.8). An event count
 is not valid from the assertion of that reset until the release has come back
 to the host, at least two host cycles later, by which time the synchronized
 count holds zero or the events that followed the release. A link count is not
@@ -384,6 +386,8 @@ mem_sample_*                        both   handshake of {peak, last} bus occupan
 event_gray[63:0]                    in     4-bit Gray counts of frames sent, frames
                                            dropped, lossy raises and deadline misses,
                                            each for channels 0 to 3
+mem_held_frames[7:0]                in     frames held in mem, 2 bits a channel, a
+                                           held bus taken before a mem reset
 register_error                      out    the write queue overflowed, which 10.2
                                            rules out
 ==================================  =====  ==============================================

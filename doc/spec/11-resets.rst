@@ -327,9 +327,39 @@ dropped     mem reset with the slot occupied                      host, FRAMES_D
 cut         mem reset while in SEND                               host, FRAMES_DROPPED
 ==========  ====================================================  =====================================
 
-The host counts the frames lost in a mem reset from an occupancy count that mem
-keeps for each channel. The host reads it after every crossing of mem is closed,
-when it can no longer change, and before it asserts the reset.
+The host counts the frames lost in a mem reset from a count of held frames that
+mem keeps for each channel (``mem_held_frames``, 2 bits a channel). It is the
+number of the channel's slots that are not free, less one when eth_tx has sent
+every datagram of the frame in SEND. Such a frame is counted in FRAMES_SENT,
+but its slot stays in SEND, because the stream walker takes no confirmation
+while it is frozen. The walker therefore records, when it builds the last
+datagram of a frame, the value that eth_tx's sent count of the channel reaches
+with that datagram, and it keeps following that count while frozen
+(``frame_left``). A slot in FILL or ALLOC is freed and counted by the slot
+manager as soon as its crossing stops, so it has left the count before the
+crossing reports frozen. A slot whose crossing never stopped because the mem
+clock was lost stays in the count, and no other unit counted it.
+
+The host takes the count in the host cycle that asserts the mem reset, when
+every crossing of mem is closed, and holds it until the next mem reset. The
+frames dropped input count of each channel then restarts from that value
+instead of from zero (section 10.5), so the first counter update after the
+release adds the lost frames once. The count crosses as a held bus into a host
+register enabled by the reset controller, whose crossing states follow the end
+reports through two-stage synchronizers. Every change of the count ends a few
+mem cycles after the last end report that it depends on is sent, and the host
+acts on that report no earlier than three host cycles later, so the bus is
+stable when it is taken. ``tests/test_crossings.py`` requires the crossing check
+to list its eight bits as a held bus.
+
+The judgement of a frame in SEND rests on eth_tx's sent count as the frozen mem
+end sees it, which an eth_tx reset earlier in the same close can disturb (known
+issue 34).
+
+``host_tb`` resets mem three times with held counts of 0 to 3 a channel and
+with drop pulses right after each release, and checks every frames dropped
+counter. ``stream_tb`` checks ``frame_left`` of every channel at each mem reset,
+and one case resets mem while the last datagram of a frame is on the wire.
 
 A frame that is never started is counted from the gap it leaves in the frame
 numbers, on the assumption that the Tier-1 device numbers its frames one by one.

@@ -130,9 +130,8 @@ Open (doc/known_issues.rst):
 - The link input budget (section 4.1.1) is a miss on both grades, because no run
   bounds the clock insertion from the PCLK pin. The RGMII budget is open on the
   FPGA side.
-- Frames lost in a mem reset are not counted (section 11.8 describes a count that
-  is not built), counter events just before a domain's reset are lost, and a reset
-  phase of one host cycle can read a stale release (known issues 30 to 32).
+- Counter events just before a domain's reset are lost, and a reset phase of one
+  host cycle can read a stale release (known issues 30 and 32).
 - The full-size cases worst_case (at d5e462d, 19 minutes) and pool_overflow_full
   (at d5e462d, 7 minutes) pass in Verilator. The smoke case failed on the netlist
   synthesized with its parameters (release gate-level step, at 88d423d) because
