@@ -30,51 +30,6 @@ QUADRANTS = {
 }
 CHANNEL = re.compile(r"channels\[(\d+)\]\.")
 
-# Placement blockage. The static placer fills the device evenly, but the
-# routing demand of the channel 0 quadrant, where the host unit and the link
-# receivers also sit, exceeds what its wires can carry (router2 heat map of the
-# 016dcd1 placement, seed 2). Unconnected LUTs fixed in slice D of every tile
-# and slice C of every other tile of that area keep 3 of its 8 LUTs a tile
-# free during placement, and they are removed before routing.
-BLOCKAGE = (20, 51, 12, 51)
-BLOCKER = "floorplan_blockage_"
-
-
-def blockers():
-    x0, x1, y0, y1 = BLOCKAGE
-    cells = {}
-    for x in range(x0, x1 + 1):
-        for y in range(y0, y1 + 1):
-            if y in MULT_ROWS or y in EBR_ROWS:
-                continue
-            for slice_name in ("D", "C") if (x + y) % 2 == 0 else ("D",):
-                for k in (0, 1):
-                    cells[f"{BLOCKER}X{x}Y{y}{slice_name}{k}"] = {
-                        "hide_name": 0, "type": "LUT4", "parameters": {"INIT": "0" * 16},
-                        "attributes": {"BEL": f"X{x}/Y{y}/SLICE{slice_name}.K{k}"},
-                        "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input",
-                                            "Z": "output"},
-                        "connections": {"A": ["0"], "B": ["0"], "C": ["0"], "D": ["0"], "Z": []}}
-    return cells
-
-
-def remove_blockage(placed, output):
-    """Drop the blockage cells from a placed netlist."""
-    with open(placed) as handle:
-        netlist = json.load(handle)
-    module = top_module(netlist)
-    names = [name for name in module["cells"] if name.startswith(BLOCKER)]
-    if not names:
-        raise SystemExit(f"floorplan: no blockage cell in {placed}")
-    for name in names:
-        cell = module["cells"].pop(name)
-        if any(bits for pin, bits in cell["connections"].items() if pin not in ("A", "B", "C", "D")
-               and cell["port_directions"].get(pin) == "output"):
-            raise SystemExit(f"floorplan: blockage cell {name} drives a net")
-    with open(output, "w") as handle:
-        json.dump(netlist, handle)
-    print(f"floorplan: {len(names)} blockage cells removed")
-
 
 def top_module(netlist):
     for module in netlist["modules"].values():
@@ -181,13 +136,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--lpf", help="LPF whose sites place the registers of fabric-registered pads")
     parser.add_argument("--iodb", default=str(IODB), help="Trellis iodb.json of the device")
-    parser.add_argument("--blockage", action="store_true", help="add the placement blockage cells")
-    parser.add_argument("--remove-blockage", action="store_true",
-                        help="drop the blockage cells of a placed netlist and do nothing else")
     args = parser.parse_args()
-    if args.remove_blockage:
-        remove_blockage(args.netlist, args.output)
-        return 0
     with open(args.netlist) as handle:
         netlist = json.load(handle)
     module = top_module(netlist)
@@ -204,10 +153,6 @@ def main():
         raise SystemExit("floorplan: two cells on one site")
     for name, bel in placed.items():
         module["cells"][name].setdefault("attributes", {})["BEL"] = bel
-    if args.blockage:
-        cells = blockers()
-        module["cells"].update(cells)
-        print(f"floorplan: {len(cells)} blockage LUTs in X{BLOCKAGE[0]}-{BLOCKAGE[1]}, Y{BLOCKAGE[2]}-{BLOCKAGE[3]}")
     with open(args.output, "w") as handle:
         json.dump(netlist, handle)
     counts = collections.Counter((CHANNEL.match(name.lstrip("\\")).group(1), module["cells"][name]["type"])

@@ -181,14 +181,11 @@ def pnr(args):
     run([sys.executable, legalise, "strip", netlist, out / "strip.json"], out / "strip.log")
 
     # each channel's block RAM and multipliers in a quadrant of its own
-    run([sys.executable, floorplan, out / "strip.json", out / "floorplan.json", "--lpf", LPF, "--blockage"],
-        out / "floorplan.log")
+    run([sys.executable, floorplan, out / "strip.json", out / "floorplan.json", "--lpf", LPF], out / "floorplan.log")
     run(["nextpnr-ecp5"] + device + ["--json", out / "floorplan.json", "--placer", "static",
                                      "--no-route", "--write", out / "placed.json"],
         out / "place.log")
-    run([sys.executable, floorplan, out / "placed.json", out / "open.json", "--remove-blockage"],
-        out / "blockage.log")
-    run([sys.executable, legalise, "repair", netlist, out / "open.json", out / "legal.json"],
+    run([sys.executable, legalise, "repair", netlist, out / "placed.json", out / "legal.json"],
         out / "legalise.log")
 
     # clock buffer order, and the two largest LSR nets on global lines
