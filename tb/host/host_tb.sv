@@ -562,6 +562,15 @@ module host_tb #(
         repeat (cycles) @(posedge host_clock);
     endtask
 
+    task automatic wait_reset(input logic [8:0] domains);
+        integer guard;
+        guard = 0;
+        while ((domain_reset & domains) != domains && guard < 2000) begin
+            @(posedge host_clock);
+            guard = guard + 1;
+        end
+    endtask
+
     task automatic wait_settled();
         // every domain running and every crossing open
         integer guard;
@@ -637,7 +646,7 @@ module host_tb #(
         end
 
         write_register(16'h0003, 32'(1) << d);
-        wait_host(200);
+        wait_reset(9'(1) << d);
         expect_true($sformatf("domain %0d in reset before its events", d), domain_reset[d] === 1'b1);
         release_domain = d;
         release_pulses = pulses;
@@ -656,6 +665,70 @@ module host_tb #(
         for (int c = 0; c < 4; c++)
             for (int j = 0; j < 8; j++)
                 expect_value($sformatf("domain %0d release, channel %0d counter %0d", d, c, j),
+                             end_count[c][j], start_count[c][j] + increase[c][j]);
+    endtask
+
+    // Events of domain d that come with the freeze of one of its crossing
+    // ends, as the slot manager drops its frames in FILL and ALLOC, must be
+    // counted before the reset clears their source.
+    task automatic check_close_events(input integer d, input integer end_index,
+                                      input logic [15:0] pulses);
+        integer      crossing;
+        integer      guard;
+        logic [31:0] deadline_misses;
+
+        crossing = end_index / 2;
+        for (int c = 0; c < 4; c++) begin
+            increase[c][0] = 32'(pulses[c]);
+            increase[c][1] = 32'(pulses[4 + c]);
+            increase[c][2] = 32'd0;
+            increase[c][3] = 32'd0;
+            increase[c][4] = 32'd0;
+            increase[c][5] = 32'(pulses[8 + c]);
+            increase[c][6] = 32'd0;
+            increase[c][7] = 32'(pulses[12 + c]);
+        end
+
+        for (int c = 0; c < 4; c++) begin
+            spi_read(channel_address(c, 8'h80), 7);
+            for (int j = 0; j < 7; j++)
+                start_count[c][j] = spi_buffer[j];
+            read_register(channel_address(c, 8'h8A), deadline_misses);
+            start_count[c][7] = deadline_misses;
+        end
+
+        // the end freezes in the mem clock of the events
+        end_frozen_ready[end_index] = 1'b0;
+        write_register(16'h0003, 32'(1) << d);
+        guard = 0;
+        while (crossing_request[2*crossing +: 2] != 2'b10 && guard < 2000) begin
+            @(posedge host_clock);
+            guard = guard + 1;
+        end
+        wait_host(20);
+        expect_true($sformatf("domain %0d waits for its end of crossing %0d", d, crossing),
+                    domain_reset[d] === 1'b0);
+        @(posedge domain_clock[d]);
+        end_frozen_ready[end_index] <= 1'b1;
+        event_pulse <= pulses;
+        @(posedge domain_clock[d]);
+        event_pulse <= '0;
+
+        wait_reset(9'(1) << d);
+        write_register(16'h0003, 32'd0);
+        wait_settled();
+        wait_host(1000);
+
+        for (int c = 0; c < 4; c++) begin
+            spi_read(channel_address(c, 8'h80), 7);
+            for (int j = 0; j < 7; j++)
+                end_count[c][j] = spi_buffer[j];
+            read_register(channel_address(c, 8'h8A), deadline_misses);
+            end_count[c][7] = deadline_misses;
+        end
+        for (int c = 0; c < 4; c++)
+            for (int j = 0; j < 8; j++)
+                expect_value($sformatf("domain %0d close, channel %0d counter %0d", d, c, j),
                              end_count[c][j], start_count[c][j] + increase[c][j]);
     endtask
 
@@ -1184,14 +1257,22 @@ module host_tb #(
         check_release_events(DOMAIN_MEM);
         check_release_events(DOMAIN_ALLOC);
 
+        // --------------------------------------------------------------------
+        // events that come as a domain's crossings freeze are counted
+        // --------------------------------------------------------------------
+        $display("host_tb: %0t ns %s", $time / 1000, "events that come as a domain's crossings freeze are counted");
+        check_close_events(DOMAIN_MEM, 8, 16'h00F0);
+        check_close_events(DOMAIN_ETH_TX, 11, 16'hF00F);
+        check_close_events(DOMAIN_ALLOC, 9, 16'h0F00);
+
         // mem and alloc together, then all
         write_register(16'h0003, 32'h0000_0030);
-        wait_host(200);
+        wait_reset(9'h030);
         expect_true("mem and alloc in reset together", domain_reset == 9'h030);
         write_register(16'h0003, 32'h0000_0000);
         wait_settled();
         write_register(16'h0003, 32'h0000_01FF);
-        wait_host(300);
+        wait_reset(9'h1FF);
         expect_true("every domain in reset", domain_reset == 9'h1FF);
         write_register(16'h0003, 32'h0000_0000);
         wait_settled();
@@ -1264,7 +1345,7 @@ module host_tb #(
 
         // PLL loss resets the PLL domains only
         pll_locked = 1'b0;
-        wait_host(100);
+        wait_reset(9'h070);
         expect_true("PLL domains in reset", domain_reset[6:4] == 3'b111 && domain_reset[3:0] == 4'b0000);
         pll_locked = 1'b1;
         wait_settled();
