@@ -40,6 +40,7 @@ module host_registers
     input  logic [32*COUNT_BITS-1:0]    count_value,
     input  logic [31:0]                 count_valid,
     input  logic [7:0]                  dropped_offset,
+    output logic                        count_taken,
 
     // sampled values
     input  logic [3:0]                  water_strobe,
@@ -919,6 +920,9 @@ module host_registers
         if (sweep_slot[2:0] == 3'd1)
             slot_value = slot_value + COUNT_BITS'(dropped_offset[2*sweep_slot[4:3] +: 2]);
     end
+
+    // one pulse for every input count the sweep reads
+    assign count_taken = sweep_state == SWEEP_READ_COUNT && sweep_read_grant;
 
     logic clear_hits_sweep;
     assign clear_hits_sweep = clear_write && clear_address == sweep_count_address &&

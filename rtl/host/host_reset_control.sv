@@ -11,7 +11,9 @@ module host_reset_control #(
         8'h64,              // mem to eth_tx
         8'h54,              // mem to alloc
         8'h43, 8'h42, 8'h41, 8'h40  // link 3 to 0 to mem
-    }
+    },
+    // domains with event counts that restart with their reset
+    parameter logic [DOMAINS-1:0] COUNTED = '0
 ) (
     input  logic                   clock,
     input  logic                   reset,
@@ -19,6 +21,7 @@ module host_reset_control #(
     input  logic [DOMAINS-1:0]     hold,
     input  logic [DOMAINS-1:0]     clock_ok,
     input  logic [DOMAINS-1:0]     reset_feedback,
+    input  logic                   count_taken,
 
     output logic [DOMAINS-1:0]     reset_request,
     output logic [DOMAINS-1:0]     far_open,
@@ -133,6 +136,38 @@ module host_reset_control #(
     end
 
     // ========================================================================
+    // Counter drain
+    // ========================================================================
+
+    // A counted domain is held closed until the counter sweep has read 33
+    // counts since its crossings closed. The first read may still carry a
+    // count from before the last events of the close reached the host
+    // synchronizers, and the 32 reads that follow it, six or more cycles
+    // later, take every counter once.
+    localparam int DRAIN_READS = 33;
+
+    logic [5:0]         drain_reads [0:DOMAINS-1];
+    logic [DOMAINS-1:0] drained;
+    logic [DOMAINS-1:0] starting;
+
+    always_comb
+        for (int d = 0; d < DOMAINS; d++) begin
+            drained[d]  = !COUNTED[d] || drain_reads[d] == 6'(DRAIN_READS);
+            starting[d] = closing[d] && crossings_closed[d] && drained[d];
+        end
+
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            for (int d = 0; d < DOMAINS; d++)
+                drain_reads[d] <= '0;
+        end else
+            for (int d = 0; d < DOMAINS; d++)
+                if (!COUNTED[d] || !(closing[d] && crossings_closed[d]))
+                    drain_reads[d] <= '0;
+                else if (count_taken && !drained[d])
+                    drain_reads[d] <= drain_reads[d] + 6'd1;
+
+    // ========================================================================
     // Crossing step
     // ========================================================================
 
@@ -218,7 +253,7 @@ module host_reset_control #(
             gated         <= '0;
         end else begin
             for (int d = 0; d < DOMAINS; d++)
-                if (closing[d] && crossings_closed[d])
+                if (starting[d])
                     gated[d] <= 1'b0;
                 else if (!clock_ok[d] && !in_reset[d])
                     gated[d] <= 1'b1;
@@ -229,7 +264,7 @@ module host_reset_control #(
                         if (cause[d])
                             phase[d] <= PHASE_CLOSE;
                     PHASE_CLOSE:
-                        if (crossings_closed[d]) begin
+                        if (starting[d]) begin
                             phase[d]         <= PHASE_RESET;
                             reset_request[d] <= 1'b1;
                         end
@@ -268,7 +303,7 @@ module host_reset_control #(
             far_in_reset[d]  = phase[d] == PHASE_RESET;
             far_resetting[d] = in_reset[d];
             not_running[d]   = phase[d] != PHASE_RUN;
-            reset_start[d]   = closing[d] && crossings_closed[d];
+            reset_start[d]   = starting[d];
         end
     end
 

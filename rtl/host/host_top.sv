@@ -194,16 +194,28 @@ module host_top
     assign clock_ok = {clock_present[5:4], {3{pll_locked_sync}}, clock_present[3:0]};
     assign domain_clock = {eth_rx_clock, eth_tx_clock, alloc_clock, mem_clock, link_clock};
 
+    function automatic logic [DOMAINS-1:0] event_domains();
+        logic [DOMAINS-1:0] domains;
+        domains = '0;
+        for (int k = 0; k < 16; k++)
+            domains[EVENT_DOMAIN[4*k +: 4]] = 1'b1;
+        return domains;
+    endfunction
+
+    logic count_taken;
+
     host_reset_control #(
         .DOMAINS   (DOMAINS),
         .CROSSINGS (CROSSINGS),
-        .ENDS      (CROSSING_ENDS)
+        .ENDS      (CROSSING_ENDS),
+        .COUNTED   (event_domains())
     ) reset_control (
         .clock            (clock),
         .reset            (reset),
         .hold             (domain_control[DOMAINS-1:0]),
         .clock_ok         (clock_ok),
         .reset_feedback   (reset_feedback),
+        .count_taken      (count_taken),
         .reset_request    (reset_request),
         .far_open         (far_open),
         .far_in_reset     (far_in_reset),
@@ -509,6 +521,7 @@ module host_top
         .count_value        (count_value),
         .count_valid        (count_valid),
         .dropped_offset     (mem_losses),
+        .count_taken        (count_taken),
         .water_strobe       (link_strobe),
         .water_sample       (water_sample),
         .occupancy_strobe   (mem_strobe),

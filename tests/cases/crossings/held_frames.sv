@@ -25,12 +25,22 @@ module held_frames_case #(
 
     assign domain_clock = {link_clock, mem_clock};
 
-    host_reset_control #(.DOMAINS(2), .CROSSINGS(2), .ENDS(ENDS)) control (
+    // a count read every eighth host cycle stands for the counter sweep
+    logic [2:0] sweep_step;
+
+    always_ff @(posedge host_clock or posedge power_reset)
+        if (power_reset)
+            sweep_step <= '0;
+        else
+            sweep_step <= sweep_step + 3'd1;
+
+    host_reset_control #(.DOMAINS(2), .CROSSINGS(2), .ENDS(ENDS), .COUNTED(2'b01)) control (
         .clock            (host_clock),
         .reset            (power_reset),
         .hold             (hold),
         .clock_ok         (clock_ok),
         .reset_feedback   (reset_feedback),
+        .count_taken      (sweep_step == 3'd0),
         .reset_request    (reset_request),
         .far_open         (),
         .far_in_reset     (),
