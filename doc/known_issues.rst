@@ -294,14 +294,16 @@ not yet built, with its reason. Each figure names the run that made it.
        domain as running while its reset was asserted, but the handshake does not
        exclude it, and neither the slot-protocol model nor a testbench case reaches it.
    * - 32
-     - Events just before a reset are lost
-     - A counter event that comes after the host's last update of that counter and
-       before its domain's reset is asserted is lost with the reset (section 10.5), a
-       window of up to one sweep, about 700 host cycles (28 us). A frame sent while
-       eth_tx is closing is an example, and so is the drop of a frame in FILL or
-       ALLOC that a mem reset's closing crossings count, so FRAMES_DROPPED can still
-       miss those frames (section 11.8). Holding the reset until the sweep has
-       visited the domain's counters would close it.
+     - Events late in a close are lost
+     - The reset of mem, alloc or eth_tx waits until the counter sweep has read every
+       counter after the domain's crossings closed (section 10.7), but an event that
+       the domain makes during that wait, after the sweep's last read of its counter,
+       is still lost with the reset. Such an event is a frame-number gap that the
+       slot manager announces while mem waits, at most four in the 29 us of the
+       longest wait. The link domains do not wait, and a link's CRC, code and record
+       error counts are no longer taken once the link closes, so the errors after the
+       last sample the sweep took, up to one sweep (28 us) before the close, are lost
+       with a link reset.
    * - 33
      - Gate-level smoke case not yet passed
      - The release's gate-level step synthesizes the design with the smoke case's

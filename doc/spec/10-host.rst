@@ -224,8 +224,12 @@ count holds zero or the events that followed the release. A link count is not
 valid until the link has delivered a sample since it opened. A counter is not
 updated while its input is not valid, and its first update after that takes the
 difference from zero instead of from the stored count. Every event after a
-release is therefore counted, and a reset loses only the events that came after
-the last count the host took before it.
+release is therefore counted. The reset of mem, alloc or eth_tx is asserted only
+after the sweep has read every counter once more after the domain's crossings
+closed (section 10.7), so the events of the close, such as the drops of frames
+in FILL or ALLOC at a mem reset, are counted as well. A reset loses only the
+events that its domain makes after its crossings have closed and after the
+sweep's last read of their counter.
 
 The sweep sets the IRQ_STATUS bits of frames dropped, lossy raise and deadline
 miss when it adds a non-zero difference to those counters, and host_irq_n is
@@ -296,6 +300,18 @@ clock, and the domain runs once the released reset has come back to the host.
 A domain whose clock is stopped therefore stays in reset until the clock returns.
 A domain that loses its clock is also marked gated until its reset is asserted,
 so a clock that comes back while the crossings close still leads to a reset.
+
+The event counts of mem, alloc and eth_tx restart with their reset, so such a
+domain stays closed, with its crossings closed, until the counter sweep has read
+33 counts since they closed. The first of these reads may still hold a count
+from before the last events of the close reached the host synchronizers, and the
+32 that follow it, six or more host cycles later, take every counter once. The
+wait adds 200 to 720 host cycles (8 to 29 us) to the close of those domains, the
+longest when SPI fetches and commit copies hold the staging memory. The sweep
+runs on the host clock, so the wait also ends for a domain whose clock has
+stopped, and a DOMAIN_RESET bit cleared during the wait still gives a reset. The
+held-frame count of mem is taken in the cycle that asserts the reset (section
+11.8). The link and eth_rx domains are reset as soon as their crossings close.
 
 Each crossing between two unit domains has a state in the host (open, closing,
 closed, clearing, opening) and sends one request to both of its ends: run

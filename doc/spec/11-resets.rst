@@ -217,8 +217,9 @@ ACTIVE. An end comes out of its domain's reset as CLEARED. The freeze keeps the
 pointers, because an end that cleared them while the far end still ran would make
 the far end read a false fill level, which is the fault of the design review.
 
-A domain that starts a reset waits until every one of its crossings is CLOSED. The
-host then asserts its reset, and releases it when the domain's clock runs and no
+A domain that starts a reset waits until every one of its crossings is CLOSED, and
+mem, alloc and eth_tx then wait for the counter sweep to take their event counts
+(section 10.7). The host then asserts its reset, and releases it when the domain's clock runs and no
 reset cause is left. Its crossings clear and open once the domain on their other
 side also runs. The domain thus leaves reset before its crossings are clear, but
 no transfer of the domain starts before every far side has acknowledged the clear,
@@ -337,11 +338,14 @@ datagram of a frame, the value that eth_tx's sent count of the channel reaches
 with that datagram, and it keeps following that count while frozen
 (``frame_left``). A slot in FILL or ALLOC is freed and counted by the slot
 manager as soon as its crossing stops, so it has left the count before the
-crossing reports frozen. A slot whose crossing never stopped because the mem
+crossing reports frozen. Its drop reaches FRAMES_DROPPED, because the host holds
+the mem reset until the counter sweep has read every counter since the crossings
+closed (section 10.7). A slot whose crossing never stopped because the mem
 clock was lost stays in the count, and no other unit counted it.
 
 The host takes the count in the host cycle that asserts the mem reset, when
-every crossing of mem is closed, and holds it until the next mem reset. The
+every crossing of mem is closed and the counter sweep has taken the drops of the
+close, and holds it until the next mem reset. The
 frames dropped input count of each channel then restarts from that value
 instead of from zero (section 10.5), so the first counter update after the
 release adds the lost frames once. The count crosses as a held bus into a host
@@ -354,11 +358,13 @@ to list its eight bits as a held bus.
 
 The judgement of a frame in SEND rests on eth_tx's sent count as the frozen mem
 end sees it, which an eth_tx reset earlier in the same close can disturb (known
-issue 34).
+issue 35).
 
 ``host_tb`` resets mem three times with held counts of 0 to 3 a channel and
 with drop pulses right after each release, and checks every frames dropped
-counter. ``stream_tb`` checks ``frame_left`` of every channel at each mem reset,
+counter. It also gives a drop on every channel in the mem clock in which the
+last mem end freezes, and the same for the event inputs of eth_tx and alloc, and
+checks that each reaches its counter. ``stream_tb`` checks ``frame_left`` of every channel at each mem reset,
 and one case resets mem while the last datagram of a frame is on the wire.
 
 A frame that is never started is counted from the gap it leaves in the frame
@@ -470,6 +476,10 @@ Tier-1 device is left out, and so are the frame-start snapshot and the host to
 link crossing. The model checks the host's gated mark of section 11.5 as a gate on
 the clock: a gated domain takes no step. It leaves out a clock that returns while
 the mark is set, when the RTL's domain runs, unreset, until its reset is asserted.
+It also asserts a reset in the host step in which the domain's crossings are
+closed, without the wait for the counter sweep of section 10.7. During that wait
+the crossings stay closed and the ends frozen, as in a close that waits for a
+late end, which the model covers.
 
 formal/slot_pipeline.m models the slot table pipeline of section 11.3 cycle by
 cycle, with two channels of three slots. Channel 0 has all three requesters, and
@@ -518,7 +528,8 @@ The decisions below were taken to write the protocol and are binding on the RTL.
 * The host acknowledges for an end whose domain is in reset or whose clock has
   stopped, and keeps a domain that lost its clock marked gated until the reset is
   asserted.
-* A reset is asserted when every crossing of the domain is closed, and the
+* A reset is asserted when every crossing of the domain is closed, and for a
+  domain with event counts only after the counter sweep has taken them. The
   crossings open only after both ends cleared. A domain is released from reset
   with its crossings still closed.
 * An alloc reset aborts the frames in allocation instead of restarting them, so
