@@ -618,6 +618,28 @@ module tb_top #(
         end
 
     // ========================================================================
+    // Counter clears met by the sweep
+    // ========================================================================
+
+    // The sweep's count read of a counter granted in the cycle that a host
+    // write clears the same counter. The gate-level netlist has no such names.
+`ifndef TB_GATE_LEVEL
+    int sweep_clear_collisions;
+
+    initial sweep_clear_collisions = 0;
+
+    always @(posedge dut.host.registers.clock)
+        if (dut.host.registers.sweep_read_grant
+            && dut.host.registers.sweep_state == dut.host.registers.SWEEP_READ_COUNT
+            && dut.host.registers.clear_write
+            && dut.host.registers.clear_address == dut.host.registers.sweep_count_address) begin
+            sweep_clear_collisions++;
+            $display("TB_TOP sweep count read of staging word %0d met by its clear at %0.1f ns",
+                     dut.host.registers.sweep_count_address, $realtime);
+        end
+`endif
+
+    // ========================================================================
     // SPI master
     // ========================================================================
 
@@ -852,6 +874,9 @@ module tb_top #(
                  tb_errors, x_errors, spi_errors, phy0.errors, phy1.errors);
         $display("TB_TOP errors: sdram %0d, of them %0d after a mem reset", memory.errors,
                  sdram_excused);
+`ifndef TB_GATE_LEVEL
+        $display("TB_TOP sweep count reads met by a counter clear: %0d", sweep_clear_collisions);
+`endif
         if (total != 0)
             $fatal(1, "TB_TOP RESULT FAIL");
         $display("TB_TOP RESULT PASS");
