@@ -698,3 +698,15 @@ def test_generator_refuses_counters_it_cannot_predict(tmp_path, monkeypatch):
     monkeypatch.setattr(top_cases, "CASES", tmp_path)
     with pytest.raises(SystemExit, match="which frames start"):
         top_cases.generate("undecided", tmp_path / "out")
+
+
+@pytest.mark.parametrize("old, new", [("step = 9", "step = 8"),
+                                      ("spacing_ns = 9_800", "spacing_ns = 5_000")])
+def test_generator_refuses_clears_that_miss_the_sweep(tmp_path, monkeypatch, old, new):
+    # a step of 8 clears only one counter of each channel, and 5 us is shorter
+    # than a one-word write
+    text = (top_cases.CASES / "counter_clear_sweep.case").read_text()
+    (tmp_path / "clears.case").write_text(text.replace(old, new))
+    monkeypatch.setattr(top_cases, "CASES", tmp_path)
+    with pytest.raises(SystemExit, match="misses some|wait"):
+        top_cases.generate("clears", tmp_path / "out")

@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import pickle
 import struct
 import sys
@@ -583,10 +584,22 @@ def generate(name, out_root=BUILD):
     # counter clears, one write a counter
     clear = case.get("clear")
     if clear:
-        for channel in clear.get("channels", range(CHANNELS)):
-            for offset in CLEARED_COUNTERS:
-                script.write(clear.get("at_ns", 0), registers.channel_address(channel, offset),
-                             [1], f"clear channel {channel} counter {offset:#04x}")
+        counters = [(channel, offset) for channel in clear.get("channels", range(CHANNELS))
+                    for offset in CLEARED_COUNTERS]
+        step = clear.get("step", 1)
+        spacing = clear.get("spacing_ns", 0)
+        if math.gcd(step, len(counters)) != 1:
+            raise SystemExit(f"top_cases: {name}: a clear step of {step} misses some of the "
+                             f"{len(counters)} counters")
+        at = clear.get("at_ns", 0)
+        for index in range(clear.get("passes", 1) * len(counters)):
+            channel, offset = counters[index * step % len(counters)]
+            start, _ = script.write(at, registers.channel_address(channel, offset), [1],
+                                    f"clear channel {channel} counter {offset:#04x}")
+            if index and spacing and start != at:
+                raise SystemExit(f"top_cases: {name}: clears {spacing} ns apart wait "
+                                 f"{start - at} ns for the SPI port")
+            at = start + spacing
     setup_end = script.busy
 
     # frame schedule
