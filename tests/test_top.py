@@ -700,6 +700,19 @@ def test_generator_refuses_counters_it_cannot_predict(tmp_path, monkeypatch):
         top_cases.generate("undecided", tmp_path / "out")
 
 
+def test_checker_demands_the_sweep_collision(tmp_path):
+    folder = top_cases.generate("counter_clear_sweep", tmp_path)
+    paper_run(folder)
+    log = folder / "paper.log"
+    missing = "log has no count of sweep count reads met by a counter clear"
+    assert top_check.judge(folder, log).problems == [missing]
+    for count, wanted in ((0, ["0 sweep count reads met by a counter clear, expected at least 1"]),
+                          (2, [])):
+        log.write_text(f"TB_TOP sweep count reads met by a counter clear: {count}\n"
+                       "TB_TOP RESULT PASS\n")
+        assert top_check.judge(folder, log).problems == wanted
+
+
 @pytest.mark.parametrize("old, new", [("step = 9", "step = 8"),
                                       ("spacing_ns = 9_800", "spacing_ns = 5_000")])
 def test_generator_refuses_clears_that_miss_the_sweep(tmp_path, monkeypatch, old, new):

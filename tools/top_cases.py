@@ -729,6 +729,11 @@ def generate(name, out_root=BUILD):
             raise SystemExit(f"top_cases: {name}: codestream rule {rule} names no frame "
                              f"or has unknown keys {sorted(unknown)}")
 
+    collisions = case.get("sweep_clear_collisions")
+    if collisions is not None and (not isinstance(collisions, dict)
+                                   or set(collisions) != {"at_least"}):
+        raise SystemExit(f"top_cases: {name}: sweep_clear_collisions takes at_least only")
+
     # frame statuses and final reads
     check_counters = bool(case.get("check_counters", not resets))
     domains = [d for r in resets for d in
@@ -863,6 +868,7 @@ def generate(name, out_root=BUILD):
         check_counters=check_counters,
         settings_window_ns=window,
         codestreams=case.get("codestream", []),
+        sweep_clear_collisions=collisions,
         xcheck_ns=settings_values["xcheck_ns"])
     (out / "expect.json").write_text(json.dumps(expect, indent=1))
     return out

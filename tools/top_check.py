@@ -315,15 +315,16 @@ def candidate_sets(commits, start, window, width, height):
 EXCUSE = re.compile(r"TB_TOP sdram excuse from (\d+) to (\d+)")
 MODEL_ERROR = re.compile(r"sdram_model (\d+) ns: (.*)")
 AFTER_MEM_RESET = ("refresh gap", "refresh count behind", "open beyond tRAS maximum")
+COLLISIONS = re.compile(r"TB_TOP sweep count reads met by a counter clear: (\d+)")
 
 
 def scan_log(path, report):
     if path is None:
         report.fail("no simulation log given")
-        return
+        return None
     if not path.exists():
         report.fail(f"simulation log {path} missing")
-        return
+        return None
     text = path.read_text(errors="replace")
     windows = [(int(a), int(b)) for a, b in EXCUSE.findall(text)]
     for line in text.splitlines():
@@ -337,6 +338,22 @@ def scan_log(path, report):
         report.fail(f"log: {line.strip()[:200]}")
     if "TB_TOP RESULT PASS" not in text:
         report.fail("log has no TB_TOP RESULT PASS line")
+    return text
+
+
+def judge_collisions(expect, text, report):
+    """Sweep count reads met by a counter clear, as the testbench counted them."""
+    rule = expect.get("sweep_clear_collisions")
+    if not rule or text is None:
+        return
+    counts = COLLISIONS.findall(text)
+    if not counts:
+        report.fail("log has no count of sweep count reads met by a counter clear")
+    elif int(counts[-1]) < rule["at_least"]:
+        report.fail(f"{counts[-1]} sweep count reads met by a counter clear, expected at "
+                    f"least {rule['at_least']}")
+    else:
+        report.note(f"{counts[-1]} sweep count reads met by a counter clear")
 
 
 def reset_windows(state, name):
@@ -353,7 +370,8 @@ def judge(case_dir, log_path):
     expect = json.loads((case_dir / "expect.json").read_text())
     with open(case_dir / "frames.pkl", "rb") as handle:
         frames_of = pickle.load(handle)
-    scan_log(log_path, report)
+    text = scan_log(log_path, report)
+    judge_collisions(expect, text, report)
     host_path = case_dir / "host.txt"
     if not host_path.exists():
         report.fail("host.txt missing")
