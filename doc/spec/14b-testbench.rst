@@ -2,7 +2,8 @@
 ------------------------
 
 The top-level testbench (``tb/top/tb_top.sv``) drives ``pcrd_top`` at its pins
-only, and reads one internal signal, the output enable of the DQ pads (14.3.1).
+only. It reads the output enable of the DQ pads and, in the RTL build, the
+counter sweep of the host register file (14.3.1), and no other internal signal.
 It holds four Tier-1 link transmitters, the SDR SDRAM model with its timing
 checks, two RGMII PHYs, an SPI master and the 25 MHz oscillator. A case is written
 by ``tools/top_cases.py`` from a case file in ``tests/cases/top/`` into
@@ -76,6 +77,15 @@ controller precharges all banks again. The testbench counts the model errors fro
 the write that asserts the reset to that PRECHARGE ALL apart and logs the window,
 and the checker accepts in it only the messages of these two kinds.
 
+In the RTL build the testbench also counts the cycles in which the counter sweep
+of the host register file (``dut.host.registers``) is granted the count read of a
+counter (state SWEEP_READ_COUNT with sweep_read_grant) while a host write clears
+the same counter (clear_write, with clear_address equal to sweep_count_address).
+It logs each such cycle with the staging word and the time, and the total at the
+end as ``TB_TOP sweep count reads met by a counter clear: N``. The gate-level
+build of the release defines ``TB_GATE_LEVEL``, which has none of these names,
+and leaves the count out.
+
 14.3.2 Stimulus
 ~~~~~~~~~~~~~~~
 
@@ -93,29 +103,32 @@ and clock periods with the offset and sinusoidal wander of the case. The faults 
 with a slip) are placed at a fraction of a frame's packets, and a clock stop holds
 the forwarded clock low for a stated time.
 
-The host script first reads ID and VERSION, writes and commits the port set
-(COMMIT bit 8), then writes each channel's set and commits it, which enables the
-channel and loads its RTP sequence. A case can instead stage every channel's set
-first and enable them all with one COMMIT write, and it can then clear the eight
-counters of chosen channels (0x80 to 0x86 and 0x8A) with one write of 1 each,
-back to back from a stated time. Port 0 uses 02:00:4C:41:4F:00 and
-192.168.10.10, port 1 02:00:4C:41:4F:01 and 192.168.10.11. Channel n uses UDP
-source port 5000 + n, destination port 6000 + 2n, SSRC 0x4C414F00 + n and TTL
-16 + n. Weights at 1.0 are not written, because that is their reset value, and
-budgets of unused layers are not written. A later set is written only where it
-differs from what was staged. A set meant for frame k is staged after frame k-1
-has started and committed 60 us before frame k starts, and the generator stops
-with an error when the SPI traffic pushes such a commit outside the window of
-14.3.3. A set can instead be written and committed at a stated time before a
-frame start, and a set may clear the enable bit or change the first sequence
-number (RTP 31:16). A domain reset is placed at a fraction of a frame, or so that
-its DOMAIN_RESET write lands a stated time before the frame's start packet or
-after its last link symbol, and the generator then stops with an error when SPI
-traffic delays that write. A channel's first frame starts 20 us after its
-commit unless the case states another lead. The script ends with a read of
-STATUS and a burst read of each enabled channel's registers 0x80 to 0x8B, 20 us
-after the latest latency bound of 14.3.3 and no earlier than
-the drain time of the case after the last frame ends.
+The host script first reads ID and VERSION, writes and commits the port set (COMMIT
+bit 8), then writes each channel's set and commits it, which enables the channel and
+loads its RTP sequence. A case can instead stage every channel's set first and
+enable them all with one COMMIT write, and it can then clear the eight counters of
+chosen channels (0x80 to 0x86 and 0x8A) with one write of 1 each, from a stated
+time. The writes follow the sweep order (channel, then counter) and go back to back
+unless the case gives a spacing between their starts, a number of passes over the
+counters and a step, with which each write goes to the counter that many places on
+in that order. The generator stops with an error when the step leaves counters out
+or the SPI port cannot keep the spacing. Port 0 uses 02:00:4C:41:4F:00 and
+192.168.10.10, port 1 02:00:4C:41:4F:01 and 192.168.10.11. Channel n uses UDP source
+port 5000 + n, destination port 6000 + 2n, SSRC 0x4C414F00 + n and TTL 16 + n.
+Weights at 1.0 are not written, because that is their reset value, and budgets of
+unused layers are not written. A later set is written only where it differs from
+what was staged. A set meant for frame k is staged after frame k-1 has started and
+committed 60 us before frame k starts, and the generator stops with an error when
+the SPI traffic pushes such a commit outside the window of 14.3.3. A set can instead
+be written and committed at a stated time before a frame start, and a set may clear
+the enable bit or change the first sequence number (RTP 31:16). A domain reset is
+placed at a fraction of a frame, or so that its DOMAIN_RESET write lands a stated
+time before the frame's start packet or after its last link symbol, and the
+generator then stops with an error when SPI traffic delays that write. A channel's
+first frame starts 20 us after its commit unless the case states another lead. The
+script ends with a read of STATUS and a burst read of each enabled channel's
+registers 0x80 to 0x8B, 20 us after the latest latency bound of 14.3.3 and no
+earlier than the drain time of the case after the last frame ends.
 
 14.3.3 Decisions of the checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,6 +198,10 @@ Registers                       ID, VERSION and the expectations of the case hol
 Interrupt                       When the case enables the frame-dropped interrupt of a
                                 channel, host_irq_n goes low after its first dropped
                                 frame.
+Sweep collisions                When the case asks for it, the log gives the
+                                testbench's count of sweep count reads met by a counter
+                                clear, and the count is at least the number the case
+                                states.
 Counters                        In cases without resets: FRAMES_SENT is the number of
                                 frames sent, LOSSY_RAISES the model's raises of those
                                 frames, DEADLINE_MISSES 0, CHANNEL_STATUS shows the link
@@ -342,11 +359,16 @@ rtp_commit_new_set        CI    As rtp_commit_during_start with a set of its own
                                 start. A new set with another first number and the enable bit
                                 kept is committed before frame 1, which takes it and goes on
                                 from frame 0.
-counter_clear_sweep       CI    The eight counters of every channel cleared one write each from
-                                226.82 us, so that the clear of DEADLINE_MISSES of channel 1
-                                meets the sweep's read of that counter. No assertion fires, the
-                                two 17 x 9 frames of channel 0 are sent, and the counters match
-                                the frames.
+counter_clear_sweep       CI    The eight counters of every channel cleared one write each, in six
+                                passes of 32 writes 9,800 ns (245 host cycles) apart, each to the
+                                counter nine sweep slots after the one before. The sweep reads a
+                                counter every 6 cycles and all 32 in 192, so each write lands one
+                                cycle earlier against its counter's read than the one before. A
+                                write that delays a sweep write skips one offset, never the read
+                                itself, so at least one write meets the read of its counter
+                                whatever the sweep phase. The testbench counts one such meeting or
+                                more, no assertion fires, the two 17 x 9 frames of channel 0 are
+                                sent, and the counters match the frames.
 reset_link                CI    Link 1 held in reset for 5 us in mid-frame while it keeps sending.
                                 Frame 1 of channel 1 is dropped and the other channels are not
                                 touched.
@@ -455,6 +477,9 @@ from frame 1 as the planted faults, for rtp_commit_during_start and
 rtp_commit_new_set with a frame 1 that restarts at RTP 31:16 of the channel's last
 commit, and for reset_mem_counted with frames 0 to 2 never sent and FRAMES_DROPPED
 0, which must fail, and 3, which must pass. The log check must fail on the staging
-RAM assertion of the host registers. The generator must refuse a case whose link
-reset leaves it open which frames start, and one whose mem reset lands 5 us after
-a frame end while counters are checked.
+RAM assertion of the host registers, and for counter_clear_sweep on a log without
+the count of sweep count reads met by a counter clear and on one with a count of
+0. The generator must refuse a case whose link reset leaves it open which frames
+start, one whose mem reset lands 5 us after a frame end while counters are
+checked, and counter_clear_sweep with a step of 8 (one counter of each channel)
+or a spacing of 5 us (shorter than a write).
