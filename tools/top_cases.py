@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import pickle
 import struct
 import sys
@@ -583,10 +584,22 @@ def generate(name, out_root=BUILD):
     # counter clears, one write a counter
     clear = case.get("clear")
     if clear:
-        for channel in clear.get("channels", range(CHANNELS)):
-            for offset in CLEARED_COUNTERS:
-                script.write(clear.get("at_ns", 0), registers.channel_address(channel, offset),
-                             [1], f"clear channel {channel} counter {offset:#04x}")
+        counters = [(channel, offset) for channel in clear.get("channels", range(CHANNELS))
+                    for offset in CLEARED_COUNTERS]
+        step = clear.get("step", 1)
+        spacing = clear.get("spacing_ns", 0)
+        if math.gcd(step, len(counters)) != 1:
+            raise SystemExit(f"top_cases: {name}: a clear step of {step} misses some of the "
+                             f"{len(counters)} counters")
+        at = clear.get("at_ns", 0)
+        for index in range(clear.get("passes", 1) * len(counters)):
+            channel, offset = counters[index * step % len(counters)]
+            start, _ = script.write(at, registers.channel_address(channel, offset), [1],
+                                    f"clear channel {channel} counter {offset:#04x}")
+            if index and spacing and start != at:
+                raise SystemExit(f"top_cases: {name}: clears {spacing} ns apart wait "
+                                 f"{start - at} ns for the SPI port")
+            at = start + spacing
     setup_end = script.busy
 
     # frame schedule
@@ -715,6 +728,11 @@ def generate(name, out_root=BUILD):
         if unknown or rule.get("frame", 0) >= specs.get(rule.get("channel"), {}).get("frames", 0):
             raise SystemExit(f"top_cases: {name}: codestream rule {rule} names no frame "
                              f"or has unknown keys {sorted(unknown)}")
+
+    collisions = case.get("sweep_clear_collisions")
+    if collisions is not None and (not isinstance(collisions, dict)
+                                   or set(collisions) != {"at_least"}):
+        raise SystemExit(f"top_cases: {name}: sweep_clear_collisions takes at_least only")
 
     # frame statuses and final reads
     check_counters = bool(case.get("check_counters", not resets))
@@ -850,6 +868,7 @@ def generate(name, out_root=BUILD):
         check_counters=check_counters,
         settings_window_ns=window,
         codestreams=case.get("codestream", []),
+        sweep_clear_collisions=collisions,
         xcheck_ns=settings_values["xcheck_ns"])
     (out / "expect.json").write_text(json.dumps(expect, indent=1))
     return out
