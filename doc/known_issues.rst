@@ -15,32 +15,32 @@ not yet built, with its reason. Each figure names the run that made it.
      - Item
      - State and reason
    * - 1
-     - The whole design misses its clocks on grades 8 and 7
-     - Commit ba967db packs to 65,364 TRELLIS_COMB against the device's 83,640 (78%),
-       58,394 flip-flops (69%), 208 EBR and 98 MULT18X18D. With each allocation
-       channel's block RAMs and multipliers fixed in a quadrant and the DQ registers
-       beside their pads (section 13.1.4), the static placement of seed 3 routed
-       with no overused wire at router2 iteration 274, and the routed netlist passed
-       the flip-flop legality check (runs/pnr-grade8.md). nextpnr reports clk_alloc
-       at 67.73 MHz against 100, clk_mem at 84.27 and clk_eth_tx at 93.79 against 125,
-       and the link clocks at 96.17, 92.81, 97.35 and 97.14 against 100. Seeds 1 and
-       2 placed with longer wires (567,440 and 569,509 against 550,148) and were
-       stopped unconverged (least 2,212 and 2,195 overused wires). The worst alloc
-       path is the per-channel allocation reset, a LUT output that crosses the
-       device into the feeder, and the worst mem path the memory read data crossing
-       the device to the channel readers. The 7d05b47 netlist routed with seed 1 in
-       two runs (iterations 193 and 128). Register stages on the two worst paths of
-       that netlist (+626 flip-flops) left the placements of grade 8 seeds 1 and 2 and
-       grade 7 seed 1 unroutable (least 1,182, 2,103 and 3,136 overused wires), so
-       they are not in the design. On grade 7 the same flow routed the ba967db
-       netlist with seed 3 at iteration 339 (seeds 1, 2 and 4 stopped unconverged),
-       with clk_alloc at 56.08 MHz, clk_mem at 76.76, clk_eth_tx at 81.14 and the link
-       clocks at 83.26 to 89.89 (runs/pnr-grade7.md). Its worst alloc path starts at
-       the frame entry RAM, whose read has no output register and takes 5.05 ns on
-       grade 7, and runs into the Tier-2 reference sums. The flip-flops that
-       the repair moves take their data through M, which nextpnr's own packer also
-       uses, and no design on hardware has yet shown that the bitstream sets their
-       input select from it.
+     - The design of the present sources is not routed, and the routed figures miss
+       their clocks
+     - Commit 3fe29eb packs to 65,864 TRELLIS_COMB against the device's 83,640 (78%),
+       58,769 flip-flops (70%), 208 EBR and 98 MULT18X18D. Its placements did not
+       route: on grade 8 seeds 1 to 3 and grade 7 seeds 2 and 3 router2 brought the
+       overused wires down to between 432 and 2,851 and then rose again with the
+       total wire count (runs/pnr-grade8.md), as every run of the netlists since
+       ba967db did (016dcd1, 82d8a5e and 1df1fd7). A heat map placed the
+       overuse in the channel 0 quadrant, which also holds the host unit and the link
+       receivers, and routing without timing weights and a placement blockage of 3 of
+       8 LUT sites in that area did not help. The routed figures are therefore
+       still those of ba967db, before the link decode table fix and the repairs. On
+       grade 8, seed 3 (router2 iteration 274): clk_alloc 67.73 MHz against 100,
+       clk_mem 84.27 and clk_eth_tx 93.79 against 125, link clocks 96.17, 92.81,
+       97.35 and 97.14 against 100. On grade 7, seed 3 (iteration 339): clk_alloc
+       56.08, clk_mem 76.76, clk_eth_tx 81.14, link clocks 83.26 to 89.89
+       (runs/pnr-grade7.md). The worst alloc path of ba967db on grade 8 was the
+       allocation reset, a LUT output that crossed the device, and the worst mem
+       path the SDRAM read data running from row 2 to a channel reader at row 60
+       (7.11 ns on one net). The present sources take the allocation reset from one
+       register and register the read word in each reader, but no routed run shows
+       what they gain. The figures given before the repairs of ba967db (clk_alloc
+       68.88, clk_mem 93.04, clk_eth_tx 92.18, link clocks 91.02 or more) are not
+       shown to hold. The flip-flops that the repair moves take their data through
+       M, which nextpnr's own packer also uses, and no design on hardware has yet
+       shown that the bitstream sets their input select from it.
    * - 2
      - The assembler misses its out-of-context margin
      - Out of context, on the sources of 0cf22fb, the codestream assembler and
@@ -128,34 +128,30 @@ not yet built, with its reason. Each figure names the run that made it.
        takes up to 44 cycles more in its first layer, because a first inclusion whose
        zero-bitplane bits pass 32 takes an op for each tree level (section 7.7.3).
    * - 12
-     - Top-level testbench: full-size cases and the netlist smoke not run
-     - The CI cases smoke, four_channels, link_errors, pool_overflow, registers,
-       reset_link and reset_mem pass in Verilator, and smoke passes in Icarus with the
+     - Top-level cases outside CI not run on the present sources
+     - The sixteen CI cases pass in Verilator, and smoke passes in Icarus with the
        four-state check. Of the cases outside CI, reset_eth, reset_alloc,
-       link_clock_stop, phy_link_down and the three murphi cases pass in Verilator at
-       15fa199 (runs/top-tb.md). reset_eth failed before it, because an eth_rx reset
-       stopped its port's sending and a second ARP request overwrote a waiting reply
-       (section 9.10.8). murphi_late_free failed because an eth_tx freeze could leave
-       a stale packet header plan in the walker (section 9.9.5).
-       worst_case (1920 x 1080) passed in Verilator on the sources of 229ec9a, in 19
-       minutes, once its frames had 7 guard bits and every exponent 31, because 46
-       passes need 16 magnitude bits above up to 17 zero bitplanes and the default
-       set gave codestreams that Part 1 rejects. pool_overflow_full and the smoke case
-       on the synthesized netlist have not been run. The latency bound of the small cases is
+       link_clock_stop, phy_link_down and the three murphi cases passed in Verilator
+       at 15fa199 (runs/top-tb.md), and worst_case (1920 x 1080, 19 minutes) and
+       pool_overflow_full (7 minutes) at d5e462d. None of them has been run since the
+       host's resets began to wait for the counter sweep, which moves every mem,
+       alloc and eth_tx reset by 8 to 29 us. The latency bound of the small cases is
        a testbench figure (section 14.3.3), not the specification's limit, which only
-       the full-size cases check. The Icarus smoke run takes about 14 minutes. After
-       an eth_tx reset that rewinds a restarted frame to its first datagram, a mem
-       reset before the replay passes the datagrams already built can repeat RTP
-       numbers (section 9.9.5). No case covers it.
+       the full-size cases check. After an eth_tx reset that rewinds a restarted frame
+       to its first datagram, a mem reset before the replay passes the datagrams
+       already built can repeat RTP numbers (section 9.9.5). No case covers it.
    * - 13
      - Held buses over their bound
      - tools/crossings.py on the synthesized netlist of ba967db and its routed
-       grade-8 run (seed 3, runs/pnr-grade8.md) finds 1,575 crossing endpoints and no
+       grade-8 run (seed 3, runs/pnr-grade8.md) found 1,575 crossing endpoints and no
        unsynchronized one, but 154 endpoints of buses that the host holds during a
-       handshake arrive later than one period of their destination clock: to
+       handshake arrived later than one period of their destination clock: to
        clk_eth_tx (worst 10.66 ns against 8.00) and to the link clocks 0, 2 and 3
-       (worst 10.40 ns against 10.00). Every other kind of crossing is within its
-       bound.
+       (worst 10.40 ns against 10.00). In the present sources each set receiver
+       takes the word into a register of its own clock, so these held buses end in
+       39 registers a destination (162 to clk_eth_tx and 50 to each link before,
+       1,412 endpoints in all on the synthesized netlist of 3fe29eb), but no routed
+       run gives their delays.
    * - 14
      - Worst-case allocation not simulated
      - The full 1080p, 16-layer synthetic frame of runs/alloc-cycles.md runs in the
@@ -275,7 +271,9 @@ not yet built, with its reason. Each figure names the run that made it.
        registers, which sit in the fabric beside their pads, to 5.05 ns on grade 8
        and 5.26 ns on grade 7. The routed whole design of ba967db gives 3.92 ns on
        grade 8 and 4.39 ns on grade 7 (seed 3 on each, runs/pnr-grade8.md and
-       runs/pnr-grade7.md). The Trellis grade-7 interconnect data lack six pip classes
+       runs/pnr-grade7.md), and the README and doc/interface.rst give the budget as met
+       on both grades on those runs. The present sources have no routed run (item 1).
+       The Trellis grade-7 interconnect data lack six pip classes
        of grade 8, so a grade-7 route through one of them may be timed short.
        tools/dq_timing.py can raise a re-timed route to its grade-8 figure, but
        loading a routed whole design on the other grade makes nextpnr route it again

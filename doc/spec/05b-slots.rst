@@ -135,7 +135,9 @@ words of a batch are read up to the last word that holds an entry of the batch, 
 bursts stay inside a 512-word row and are at most 128 words long. One register holds
 3E + 1 - 2R for the E entries announced by the descriptors read so far and the R pass
 words asked for, so half of it is the number of words still to read, and each
-descriptor and each burst moves it by one addition.
+descriptor and each burst moves it by one addition. The read word and its valid bit
+enter a register of the reader before any use, because the read data bus runs
+from the SDRAM controller at the top edge to readers across the device.
 
 =====  =====================  =================================================
 Kind   Words                  Content

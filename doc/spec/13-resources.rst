@@ -135,8 +135,8 @@ as global, so the routers leave them as they are.
 nextpnr gives the spine and branch of a global line no delay, so the timing
 report counts an LSR net on a global line only up to its buffer input. The
 insertion delay of the line itself is not in the report. Both nets are
-synchronous resets, alloc_side_run on the alloc clock (period 10 ns) and the slot
-reset on the mem clock (8 ns). No figure of the tools bounds the line's delay
+synchronous resets, the allocation channels' reset register on the alloc clock
+(period 10 ns) and the slot reset on the mem clock (8 ns). No figure of the tools bounds the line's delay
 against these periods.
 
 The routing run reads the placed netlist without packing, and the LPF then puts

@@ -69,31 +69,32 @@ Met:
 - The top-level testbench passes every CI case in Verilator (short frames on four
   channels, link errors, a pool overflow, register writes, link and mem resets,
   zero bitplanes of 32 to 63, frame-number gaps, a link held in reset, the RTP
-  sequence reload, counted frames after eth_tx releases) and its smoke case in
-  Icarus with the four-state check. Outside CI the reset cases reset_eth,
-  reset_alloc, link_clock_stop and phy_link_down and the three Murphi
-  counterexample cases passed at commit 15fa199 (runs/top-tb.md) and have not
-  been run since.
+  sequence reload, an enabling commit met by the first frame starts, counted
+  frames after eth_tx releases, frames lost in mem resets counted as dropped,
+  counter clears met by the counter sweep) and its smoke case in Icarus with the
+  four-state check. Outside CI the reset cases reset_eth, reset_alloc,
+  link_clock_stop and phy_link_down and the three Murphi counterexample cases
+  passed at commit 15fa199 (runs/top-tb.md) and have not been run since.
 - Every block RAM built without read-during-write logic has a simulation
   assertion, seen to fail on a forced collision (tests/test_ram_collisions.py), and
   none fires in the unit or top-level cases.
-- The whole design synthesizes and packs into the LFE5U-85F: 65,364 of 83,640
-  TRELLIS_COMB (78%), 58,394 flip-flops, 208 of 208 EBR and 98 of 156 MULT18X18D
-  at commit ba967db, and the static placer with the project's flip-flop LSR
-  repair gives a legal placement, with every clock on a global line
+- The whole design synthesizes and packs into the LFE5U-85F: 65,864 of 83,640
+  TRELLIS_COMB (78%), 58,769 flip-flops, 208 of 208 EBR and 98 of 156 MULT18X18D
+  at commit 3fe29eb, and the static placer with the project's flip-flop LSR
+  repair gives a placement, with every clock on a global line
   (runs/pnr-grade8.md).
-- The whole design places and routes on grade 8 with no overused wire, every
-  clock constrained and no allow-fail option: with each allocation channel's block
-  RAMs and multipliers fixed in a quadrant and the SDRAM DQ registers beside their
-  pads (tools/floorplan.py), the static placement of ba967db, seed 3, routed at
-  router2 iteration 274, and the routed netlist passes the flip-flop legality
-  check (runs/pnr-grade8.md).
-- On grade 7 the same flow routed the ba967db netlist with seed 3 at router2
+- The netlist of ba967db, before the repairs of the present sources, placed and
+  routed on grade 8 with no overused wire, every clock constrained and no
+  allow-fail option: with each allocation channel's block RAMs and multipliers
+  fixed in a quadrant and the SDRAM DQ registers beside their pads
+  (tools/floorplan.py), its static placement of seed 3 routed at router2
+  iteration 274, and the routed netlist passed the flip-flop legality check
+  (runs/pnr-grade8.md). On grade 7 the same flow routed it with seed 3 at router2
   iteration 339, legal by the same check (runs/pnr-grade7.md).
-- The SDRAM write data and enable reach their pads within the budget of section
-  5.4.1: 3.92 ns against 5.05 on grade 8 and 4.39 ns against 5.26 on grade 7
-  (seed 3 on each). The grade-7 figure rests on the Trellis grade-7 delay data,
-  which lack six pip classes (known issue 29).
+- On those routed ba967db netlists the SDRAM write data and enable reach their
+  pads within the budget of section 5.4.1: 3.92 ns against 5.05 on grade 8 and
+  4.39 ns against 5.26 on grade 7. The grade-7 figure rests on the Trellis
+  grade-7 delay data, which lack six pip classes (known issue 29).
 - Out of context, the hull builder, the search unit, the Tier-2 builder, the link
   receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
   above their clocks on grade 8 and grade 7 with seeds 1 and 2 (runs/ooc-*.md).
@@ -106,13 +107,17 @@ Met:
 
 Open (doc/known_issues.rst):
 
-- The netlist of the present sources has not been routed. Commit 7c1535c fixes
-  the link decode table, which synthesis had filled wrongly (every K28.y decoded
-  as K28.7, so no link could align on the device), and adds 97 LUT4 and 60
-  flip-flops. Its grade-8 seeds 1 to 3 and grade-7 seed 3 were stopped
-  unconverged after about 45 minutes of routing (least 647 overused wires,
-  runs/pnr-grade8.md). The routed figures in this README are of ba967db, before
-  the fix.
+- The netlist of the present sources (3fe29eb) has not been routed. Its
+  placements on grade 8 seeds 1 to 3 and grade 7 seeds 2 and 3 brought router2
+  down to 432 to 2,851 overused wires, after which the overuse rose again with the
+  total wire count, as in every run of the netlists since ba967db
+  (runs/pnr-grade8.md, known issue 1). The routed figures in this README are
+  therefore of ba967db, before the link decode table fix (7c1535c), the RTP
+  restart count, the mem-reset frame count, the reset wait for the counter sweep
+  and the register stages on the read data, the allocation reset and the set
+  receivers. The figures given for the design before the repairs of ba967db
+  (clk_alloc 68.88 MHz, clk_mem 93.04, clk_eth_tx 92.18, link clocks 91.02 or
+  more, 101 held-bus endpoints over their bound) are not shown to hold.
 - The routed whole design misses its clocks. On grade 8: clk_alloc 67.73 MHz
   against 100, clk_mem 84.27 and clk_eth_tx 93.79 against 125, link clocks 92.81
   to 97.35 against 100 (ba967db, seed 3, runs/pnr-grade8.md). On grade 7:
@@ -130,8 +135,12 @@ Open (doc/known_issues.rst):
 - The link input budget (section 4.1.1) is a miss on both grades, because no run
   bounds the clock insertion from the PCLK pin. The RGMII budget is open on the
   FPGA side.
-- Counter events just before a domain's reset are lost, and a reset phase of one
-  host cycle can read a stale release (known issues 30 and 32).
+- Counter events that a domain makes while its reset waits for the counter sweep,
+  and link error counts of the last sweep before a link reset, are lost. A reset
+  phase of one host cycle can read a stale release. The RTP restart count aliases
+  after 16 enabling commits between two frames, and a frame in SEND can be left
+  out of the mem-reset count when eth_tx resets first (known issues 30, 32, 34
+  and 35).
 - The full-size cases worst_case (at d5e462d, 19 minutes) and pool_overflow_full
   (at d5e462d, 7 minutes) pass in Verilator. The smoke case failed on the netlist
   synthesized with its parameters (release gate-level step, at 88d423d) because

@@ -9,6 +9,15 @@ placement flow is the one of the grade-8 runs (runs/pnr-grade8.md): static
 placer on the netlist without LSR nets, flip-flop repair, then router2 with the
 alternate weights on four threads.
 
+## Sources of 3fe29eb, not routed
+
+Grade 7 seeds 2 and 3 of the 3fe29eb netlist (repairs and register stages) ran
+beside the grade-8 seeds and did not converge: seed 2 reached 2,026 overused wires
+at iteration 66 and seed 3 432 at iteration 85, after which both rose (3,688 at
+iteration 107 and 4,391 at 173, when they were stopped). The table and the heat
+map that places the overuse are in runs/pnr-grade8.md. The figures below are of
+ba967db.
+
 ## Runs
 
 Seeds 1 to 4 ran side by side on one machine. Seed 3 routed. Seeds 1, 2 and 4

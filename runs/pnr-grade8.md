@@ -7,6 +7,82 @@ nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
 `constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
 The pin check passed on every netlist (105 pins, 0 errors).
 
+## Repairs and register stages, not routed (sources of 3fe29eb)
+
+### What changed
+
+The netlist of 3fe29eb adds to that of 016dcd1 the RTP restart count of the
+slot manager, the held-frame count of mem, the reset wait for the counter sweep,
+and three register stages against the worst paths of the ba967db run: the SDRAM
+read word and valid in each slot reader, one register for the allocation
+channels' reset, and a register of each set receiver that ends the host's held
+buses. Synthesis gives 40,331 LUT4 (39,972 before), 58,824 flip-flops (58,509)
+and 10,074 CCU2C, the pack 65,864 TRELLIS_COMB (78%) and 58,769 TRELLIS_FF, 208
+DP16KD and 98 MULT18X18D. The crossing check of the synthesized netlist
+(`--structure-only`) finds 1,412 endpoints and none unsynchronized. The host's
+held buses now end in 39 set receiver registers a destination clock, against 162
+endpoints to clk_eth_tx and 50 to each link clock before.
+
+### Cause of the unconverged routing
+
+A routing run of the 016dcd1 placement of grade 8 seed 2 with
+`--router2-heatmap` levelled off at 724 overused wires at iteration 60 and then
+grew again with the total wire count (1,447,432 wires and 1,126 overused at
+iteration 50, 1,472,633 and 3,547 at iteration 140). At iteration 123 the
+overuse lay in a block of tiles from X 16 to 55 and Y 8 to 55, the channel 0
+quadrant, which also holds the host unit and the link receivers, and the right
+half of the device held almost none. The host tiles carried 1.67 units of heat a
+tile against 0.3 to 0.45 for the channel units. The static placer had filled
+that area no denser than the rest (300 to 400 LUTs in every 8 x 8 block), and a
+bounding-box estimate of the nets crossing it showed them to be mostly nets inside the
+hull, search and Tier-2 units (69%) and the host unit (12%).
+
+Routing the same placement without timing-driven routing (`--no-tmdriv`, under
+which no arc ignores present congestion) gave the same course: least 544 overused
+wires at iteration 72, then rising. The timing-driven weights are therefore not
+the cause.
+
+### Placement blockage, withdrawn
+
+Unconnected LUTs fixed in slice D of every tile and in slice C of every other
+tile of X 20 to 51, Y 12 to 51, placed with the design and removed before routing,
+kept 3 of 8 LUT sites a tile free there. On the netlist of 1df1fd7 (without the
+reset wait) this made routing worse, so it was reverted (fd705a2):
+
+| Run | Wirelength | Least overused wires | At iteration |
+| --- | --- | --- | --- |
+| grade 8, seed 1 | 594,747 | 3,595 | 59 |
+| grade 8, seed 2 | 610,868 | 3,548 | 52 |
+| grade 7, seed 1 | 610,662 | 4,198 | 55 |
+| grade 7, seed 2 | 603,306 | 5,101 | 51 |
+
+The same placements without blockage, on the netlist of 82d8a5e (register stages
+only), had reached about 1,700 (grade 8 seed 1) and 1,870 (grade 8 seed 3) before
+rising again.
+
+### Runs of 3fe29eb
+
+`make pnr` ran grade 8 seeds 1, 2 and 3 and grade 7 seeds 2 and 3 side by side.
+Every run followed the course above. Seeds 1 and 2 of both grades were stopped
+once their overuse had risen well above its low point, to leave the machine to
+seed 3:
+
+| Run | Wirelength | Iteration 10 | Iteration 40 | Least overused (iteration) | Stopped at |
+| --- | --- | --- | --- | --- | --- |
+| grade 8, seed 1 | 582,520 | 12,571 | 3,318 | 2,851 (50) | 77, 4,285 |
+| grade 8, seed 2 | 573,738 | 11,516 | 2,494 | 1,702 (82) | 110, 2,994 |
+| grade 8, seed 3 | 565,714 | 11,575 | 1,917 | 517 (91) | 161, 3,749 |
+| grade 7, seed 2 | 574,620 | 13,466 | 3,279 | 2,026 (66) | 107, 3,688 |
+| grade 7, seed 3 | 569,818 | 13,039 | 2,081 | 432 (85) | 173, 4,391 |
+
+The seed-3 runs, alone on the machine after the others were stopped, rose from
+their low point to about 4,000 overused wires within 80 iterations and were
+stopped too. The routed figures of the README and of known issue 1 remain those of
+ba967db. No timing, DQ or crossing figure of 3fe29eb comes from a routed run.
+The register stages and the RTL repairs were checked in simulation only: the unit
+and top-level testbenches, and the release gate-level step (smoke case on the
+netlist synthesized with its parameters), which passed on 82d8a5e.
+
 ## Decode table fix, not yet routed (sources of 016dcd1)
 
 The netlist of 016dcd1 differs from that of ba967db by the link decode table,
