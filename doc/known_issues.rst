@@ -128,18 +128,16 @@ not yet built, with its reason. Each figure names the run that made it.
        takes up to 44 cycles more in its first layer, because a first inclusion whose
        zero-bitplane bits pass 32 takes an op for each tree level (section 7.7.3).
    * - 12
-     - Top-level cases outside CI not run on the present sources
-     - The sixteen CI cases pass in Verilator, and smoke passes in Icarus with the
-       four-state check. Of the cases outside CI, reset_eth, reset_alloc,
-       link_clock_stop, phy_link_down and the three murphi cases passed in Verilator
-       at 15fa199 (runs/top-tb.md), and worst_case (1920 x 1080, 19 minutes) and
-       pool_overflow_full (7 minutes) at d5e462d. None of them has been run since the
-       host's resets began to wait for the counter sweep, which moves every mem,
-       alloc and eth_tx reset by 8 to 29 us. The latency bound of the small cases is
-       a testbench figure (section 14.3.3), not the specification's limit, which only
-       the full-size cases check. After an eth_tx reset that rewinds a restarted frame
-       to its first datagram, a mem reset before the replay passes the datagrams
-       already built can repeat RTP numbers (section 9.9.5). No case covers it.
+     - Top-level testbench limits
+     - Every case passes in Verilator on the sources of 3fe29eb: the sixteen CI cases,
+       and outside CI reset_eth, reset_alloc, link_clock_stop, phy_link_down, the three
+       murphi cases, pool_overflow_full and worst_case (1920 x 1080), the nine in 24
+       minutes on five workers (runs/top-tb.md). Smoke passes in Icarus with the
+       four-state check. The latency bound of the small cases is a testbench figure
+       (section 14.3.3), not the specification's limit, which only the full-size cases
+       check. After an eth_tx reset that rewinds a restarted frame to its first
+       datagram, a mem reset before the replay passes the datagrams already built can
+       repeat RTP numbers (section 9.9.5). No case covers it.
    * - 13
      - Held buses over their bound
      - tools/crossings.py on the synthesized netlist of ba967db and its routed
@@ -303,22 +301,15 @@ not yet built, with its reason. Each figure names the run that made it.
        last sample the sweep took, up to one sweep (28 us) before the close, are lost
        with a link reset.
    * - 33
-     - Gate-level smoke case not yet passed
+     - Gate-level check covers the smoke case only
      - The release's gate-level step synthesizes the design with the smoke case's
        parameters and runs that case in Verilator with the project's DP16KD and
-       MULT18X18D models and the Yosys ECP5 cell models. At 88d423d no link aligned
-       and the SDRAM saw no write, while the same case passed on the RTL. The cause
-       was the link decode table: read_slang ran the default item of a case after the
-       matching one in a function called from an initial block, so the synthesized
-       table decoded every K28.y as K28.7, and synthesis removed the idle and
-       alignment detection as constant. Commit 7c1535c fixes the table, and
-       tests/test_link_rtl.py now compares the table read by read_slang with the
-       model in CI. The fix adds 97 LUT4 and 60 flip-flops to the whole design, and
-       the routed runs of the README are of the netlist before it.
-       The gate-level step has not been run to its end on the fixed sources.
-       The register defaults of host_registers are also filled by functions in an
-       initial block. Those functions hold no case statement, but their synthesized
-       contents are not compared with the RTL.
+       MULT18X18D models and the Yosys ECP5 cell models. It passed on 82d8a5e and on
+       3fe29eb, after the link decode table had been corrected (7c1535c: read_slang
+       had run a case's default item after the matching one when filling the table).
+       No other case runs on the netlist. The register defaults of host_registers are
+       also filled by functions in an initial block. Those functions hold no case
+       statement, but their synthesized contents are not compared with the RTL.
    * - 34
      - Limits of the RTP restart count
      - The slot manager restarts the RTP sequence of a frame whose count of enabling

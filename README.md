@@ -52,7 +52,8 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-bec2b4d, with an empty HOME, gave 708 passed, no failure, in 9 minutes.
+2e34570, with an empty HOME, gave 724 passed, no failure, in 14 minutes (with
+other runs on the machine).
 
 Met:
 
@@ -72,9 +73,13 @@ Met:
   sequence reload, an enabling commit met by the first frame starts, counted
   frames after eth_tx releases, frames lost in mem resets counted as dropped,
   counter clears met by the counter sweep) and its smoke case in Icarus with the
-  four-state check. Outside CI the reset cases reset_eth, reset_alloc,
-  link_clock_stop and phy_link_down and the three Murphi counterexample cases
-  passed at commit 15fa199 (runs/top-tb.md) and have not been run since.
+  four-state check. The cases outside CI (reset_eth, reset_alloc,
+  link_clock_stop, phy_link_down, the three Murphi counterexample cases,
+  pool_overflow_full and the 1920 x 1080 worst_case) pass on the sources of
+  3fe29eb (runs/top-tb.md).
+- The release's gate-level step passes: the design synthesized with the smoke
+  case's parameters runs the smoke case in Verilator with the cell models
+  (3fe29eb).
 - Every block RAM built without read-during-write logic has a simulation
   assertion, seen to fail on a forced collision (tests/test_ram_collisions.py), and
   none fires in the unit or top-level cases.
@@ -141,8 +146,4 @@ Open (doc/known_issues.rst):
   after 16 enabling commits between two frames, and a frame in SEND can be left
   out of the mem-reset count when eth_tx resets first (known issues 30, 32, 34
   and 35).
-- The full-size cases worst_case (at d5e462d, 19 minutes) and pool_overflow_full
-  (at d5e462d, 7 minutes) pass in Verilator. The smoke case failed on the netlist
-  synthesized with its parameters (release gate-level step, at 88d423d) because
-  of the decode table, the step has not been run to its end on the fixed sources (known issue 33).
 - Packet-length marker segments are a later requirement.

@@ -11,6 +11,23 @@ POOL_CAPACITY 1,024. The commands, from the repository root, were:
 
 Results: 24 passed in 487 s, and 1 passed in 861 s.
 
+## Cases outside CI on the sources of 3fe29eb
+
+After the RTP restart count, the mem-reset frame count and the reset wait for the
+counter sweep, which moves every mem, alloc and eth_tx reset by 8 to 29 us, the
+cases outside CI ran again in Verilator on the tree of ecd2e3b (the RTL of
+3fe29eb):
+
+    python3 -m pytest tests/test_top.py -q -p no:cacheprovider -n 5 -m full -rA
+
+All nine passed in 1,471 s: murphi_stopped_side, murphi_two_resets,
+murphi_late_free, phy_link_down, link_clock_stop, reset_eth, reset_alloc,
+pool_overflow_full and worst_case. The release's gate-level step
+(`tools/release.py run --skip pnr full coverage four-state`) passed on a clean
+checkout of 3fe29eb: the smoke case on the netlist synthesized with its
+parameters. The Icarus smoke case with the four-state check is part of the test
+command, which passed on a clean checkout of 2e34570 (724 passed).
+
 ## Write data not seen in Verilator
 
 The testbench found the device's drive on DQ from the bus value, by comparing it
