@@ -330,3 +330,18 @@ not yet built, with its reason. Each figure names the run that made it.
        datagram was built but not sent is then left out of FRAMES_DROPPED if the
        count passes the value the walker recorded for it (one chance in eight, or a
        passing code of the Gray synchronizer). No test reaches it.
+   * - 36
+     - Frame counts that can merge or repeat
+     - The slot manager gives each channel one drop pulse a cycle, so a link
+       crossing drop and an allocation abort of one channel in the same mem cycle
+       count as one frame in FRAMES_DROPPED. After an eth_tx reset, a last datagram
+       that was sent but not yet confirmed is sent again, so FRAMES_SENT can count
+       that frame twice. No test reaches either case.
+   * - 37
+     - Top-level checker times resets from the register write
+     - tools/top_check.py measures the windows around a reset from the
+       DOMAIN_RESET write, not from the reset's assertion, which the counter sweep
+       wait now delays by up to 29 us. Every case passes within the checker's
+       margins (20 us for a datagram sent before the reset, 100 to 300 us to settle),
+       but a case whose frame ends near a reset can be judged against the wrong
+       side of it.
