@@ -64,7 +64,8 @@ Met:
   codestream the model writes, and pictures coded by the model's own Tier-1 coder
   decode bit-exact in opj_decompress.
 - The slot protocol and the reset handshake are model-checked in Murphi
-  (`make model`, section 11.9).
+  (`make model`, section 11.9). The model leaves out the reset's wait for the
+  counter sweep.
 - Every unit of the requirements' table has RTL at full width with a unit
   testbench against the model in Verilator and Icarus.
 - The top-level testbench passes every CI case in Verilator (short frames on four
