@@ -268,12 +268,11 @@ Interface                               Section  State
 Links, forwarded clock and lanes        4.1.1    miss, clock insertion from the PCLK pin not bounded
 SDRAM commands, address, DQM and clock  5.4.1    met with the assumed figures
 SDRAM read capture                      5.4.1    met with the assumed figures
-SDRAM write data and output enable      5.4.1    met on both grades at ba967db, see below
+SDRAM write data and output enable      5.4.1    met on both grades, see below
 RGMII transmit and receive              9.10.13  open on the FPGA side
 ======================================  =======  ===================================================
 
-The SDRAM write budget is met on the routed netlists of ba967db, 3.92 ns against
-5.05 on grade 8 and 4.39 ns against 5.26 on grade 7 (seed 3 on each). The
-grade-7 figure rests on the Trellis grade-7 delay data, which lack six pip
-classes of grade 8 (known issue 29), and the present sources have no routed run
-(known issue 1).
+The SDRAM write budget is met with 4.39 ns against 5.26 on grade 7 (3fe29eb,
+seed 3) and 3.92 ns against 5.05 on grade 8 (ba967db, seed 3, the last routed
+grade-8 netlist). The grade-7 figure rests on the Trellis grade-7 delay data,
+which lack six pip classes of grade 8 (known issue 29).

@@ -15,32 +15,37 @@ not yet built, with its reason. Each figure names the run that made it.
      - Item
      - State and reason
    * - 1
-     - The design of the present sources is not routed, and the routed figures miss
-       their clocks
+     - The whole design misses its clocks, and grade 8 of the present sources is not
+       routed
      - Commit 3fe29eb packs to 65,864 TRELLIS_COMB against the device's 83,640 (78%),
-       58,769 flip-flops (70%), 208 EBR and 98 MULT18X18D. Its placements did not
-       route: on grade 8 seeds 1 to 3 and grade 7 seeds 2 and 3 router2 brought the
-       overused wires down to between 432 and 2,851 and then rose again with the
-       total wire count (runs/pnr-grade8.md), as every run of the netlists since
-       ba967db did (016dcd1, 82d8a5e and 1df1fd7). A heat map placed the
-       overuse in the channel 0 quadrant, which also holds the host unit and the link
-       receivers, and routing without timing weights and a placement blockage of 3 of
-       8 LUT sites in that area did not help. The routed figures are therefore
-       still those of ba967db, before the link decode table fix and the repairs. On
-       grade 8, seed 3 (router2 iteration 274): clk_alloc 67.73 MHz against 100,
-       clk_mem 84.27 and clk_eth_tx 93.79 against 125, link clocks 96.17, 92.81,
-       97.35 and 97.14 against 100. On grade 7, seed 3 (iteration 339): clk_alloc
-       56.08, clk_mem 76.76, clk_eth_tx 81.14, link clocks 83.26 to 89.89
-       (runs/pnr-grade7.md). The worst alloc path of ba967db on grade 8 was the
-       allocation reset, a LUT output that crossed the device, and the worst mem
-       path the SDRAM read data running from row 2 to a channel reader at row 60
-       (7.11 ns on one net). The present sources take the allocation reset from one
-       register and register the read word in each reader, but no routed run shows
-       what they gain. The figures given before the repairs of ba967db (clk_alloc
-       68.88, clk_mem 93.04, clk_eth_tx 92.18, link clocks 91.02 or more) are not
-       shown to hold. The flip-flops that the repair moves take their data through
-       M, which nextpnr's own packer also uses, and no design on hardware has yet
-       shown that the bitstream sets their input select from it.
+       58,769 flip-flops (70%), 208 EBR and 98 MULT18X18D. With the present-congestion
+       weight rising by 0.2 an iteration, its placements on grade 8 seeds 1 to 3 and
+       grade 7 seeds 2 and 3 brought router2 down to between 432 and 2,851 overused
+       wires and then rose again with the total wire count, as every run of the
+       netlists since ba967db did (runs/pnr-grade8.md). With a rise of 0.1, which
+       the flow now uses, the grade-7 seed-3 placement routed at iteration 319
+       (runs/pnr-grade7.md): clk_alloc 48.11 MHz against 100, clk_mem 77.27 and
+       clk_eth_tx 82.24 against 125, link clocks 77.36 to 90.81 against 100. Its worst
+       alloc path is the alloc domain's reset release, one net of 19.97 ns across the
+       device, and its worst mem path the packet writers' frame-end logic. The grade-8
+       placements of seeds 2 and 3 did not converge with 0.1 either (least 1,435 and
+       525 overused wires). The routed grade-8 figures are therefore still those of
+       ba967db, before the link decode table fix and the repairs: seed 3 (router2
+       iteration 274) gave clk_alloc 67.73 MHz, clk_mem 84.27, clk_eth_tx 93.79 and
+       link clocks 96.17, 92.81, 97.35 and 97.14. The worst alloc path of that run was
+       the allocation reset, a LUT output that crossed the device, and the worst mem
+       path the SDRAM read data from row 2 to a channel reader at row 60 (7.11 ns on
+       one net). The present sources take the allocation reset from one register and
+       register the read word in each reader, and on grade 7 the read data are no
+       longer among the worst paths, but the figures given for grade 8 before the
+       repairs of ba967db (clk_alloc 68.88, clk_mem 93.04, clk_eth_tx 92.18, link
+       clocks 91.02 or more) are not shown to hold. A heat map placed the overuse of
+       the grade-8 runs in the channel 0 quadrant, which also holds the host unit and
+       the link receivers. Routing without timing weights and a placement blockage of
+       3 of 8 LUT sites in that area did not help. The flip-flops that the repair
+       moves take their data through M, which nextpnr's own packer also uses, and no
+       design on hardware has yet shown that the bitstream sets their input select
+       from it.
    * - 2
      - The assembler misses its out-of-context margin
      - Out of context, on the sources of 0cf22fb, the codestream assembler and
@@ -139,17 +144,17 @@ not yet built, with its reason. Each figure names the run that made it.
        datagram, a mem reset before the replay passes the datagrams already built can
        repeat RTP numbers (section 9.9.5). No case covers it.
    * - 13
-     - Held buses over their bound
-     - tools/crossings.py on the synthesized netlist of ba967db and its routed
-       grade-8 run (seed 3, runs/pnr-grade8.md) found 1,575 crossing endpoints and no
-       unsynchronized one, but 154 endpoints of buses that the host holds during a
-       handshake arrived later than one period of their destination clock: to
-       clk_eth_tx (worst 10.66 ns against 8.00) and to the link clocks 0, 2 and 3
-       (worst 10.40 ns against 10.00). In the present sources each set receiver
-       takes the word into a register of its own clock, so these held buses end in
-       39 registers a destination (162 to clk_eth_tx and 50 to each link before,
-       1,412 endpoints in all on the synthesized netlist of 3fe29eb), but no routed
-       run gives their delays.
+     - Held buses over their bound on grade 8 of ba967db
+     - tools/crossings.py on the routed grade-8 run of ba967db (seed 3,
+       runs/pnr-grade8.md) found 154 endpoints of buses that the host holds during a
+       handshake later than one period of their destination clock: to clk_eth_tx
+       (worst 10.66 ns against 8.00) and to the link clocks 0, 2 and 3 (worst 10.40 ns
+       against 10.00). In the present sources each set receiver takes the word into a
+       register of its own clock, so these held buses end in 39 registers a
+       destination, and on the routed grade-7 run of 3fe29eb the check passed with
+       1,412 endpoints, none over its bound, the host's held buses at 2.21 to 2.62 ns
+       (runs/pnr-grade7.md). No routed grade-8 run of the present sources gives
+       their delays.
    * - 14
      - Worst-case allocation not simulated
      - The full 1080p, 16-layer synthetic frame of runs/alloc-cycles.md runs in the
@@ -269,8 +274,10 @@ not yet built, with its reason. Each figure names the run that made it.
        registers, which sit in the fabric beside their pads, to 5.05 ns on grade 8
        and 5.26 ns on grade 7. The routed whole design of ba967db gives 3.92 ns on
        grade 8 and 4.39 ns on grade 7 (seed 3 on each, runs/pnr-grade8.md and
-       runs/pnr-grade7.md), and the README and doc/interface.rst give the budget as met
-       on both grades on those runs. The present sources have no routed run (item 1).
+       runs/pnr-grade7.md). The routed grade-7 run of 3fe29eb gives 4.39 ns (4.145 ns
+       data, 4.390 ns enable). The README and doc/interface.rst give the budget as
+       met on both grades with these runs. Grade 8 of the present sources has no
+       routed run (item 1).
        The Trellis grade-7 interconnect data lack six pip classes
        of grade 8, so a grade-7 route through one of them may be timed short.
        tools/dq_timing.py can raise a re-timed route to its grade-8 figure, but

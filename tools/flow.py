@@ -140,10 +140,11 @@ def check_globals(log):
 
 
 # router2 with its alternate weights, the present-congestion weight rising by
-# 0.2 an iteration and bounding boxes 5 tiles beyond each net. The alternate
-# weights alone keep that weight fixed, and the three-channel measurement then
-# stayed near 2,000 overused wires for 75 iterations; with these it routed.
-ROUTER_SETTINGS = {"router2/currCongWeightMult": "0.200000",
+# 0.1 an iteration and bounding boxes 5 tiles beyond each net. A fixed weight
+# stalled near 2,000 overused wires. With a rise of 0.2 the placements of the
+# whole design came down to a few hundred overused wires and then grew again as
+# nets took longer detours, and with 0.1 the grade-7 placement of 3fe29eb routed.
+ROUTER_SETTINGS = {"router2/currCongWeightMult": "0.100000",
                    "router2/bbMargin/x": "5", "router2/bbMargin/y": "5"}
 
 

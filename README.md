@@ -89,17 +89,15 @@ Met:
   at commit 3fe29eb, and the static placer with the project's flip-flop LSR
   repair gives a placement, with every clock on a global line
   (runs/pnr-grade8.md).
-- The netlist of ba967db, before the repairs of the present sources, placed and
-  routed on grade 8 with no overused wire, every clock constrained and no
-  allow-fail option: with each allocation channel's block RAMs and multipliers
-  fixed in a quadrant and the SDRAM DQ registers beside their pads
-  (tools/floorplan.py), its static placement of seed 3 routed at router2
-  iteration 274, and the routed netlist passed the flip-flop legality check
-  (runs/pnr-grade8.md). On grade 7 the same flow routed it with seed 3 at router2
-  iteration 339, legal by the same check (runs/pnr-grade7.md).
-- On those routed ba967db netlists the SDRAM write data and enable reach their
-  pads within the budget of section 5.4.1: 3.92 ns against 5.05 on grade 8 and
-  4.39 ns against 5.26 on grade 7. The grade-7 figure rests on the Trellis
+- The present sources route on grade 7: the static placement of 3fe29eb, seed 3,
+  routed at router2 iteration 319 with every clock constrained and no allow-fail
+  option, and passes the flip-flop legality check and the crossing check (1,412
+  endpoints, none unsynchronized or over its bound) (runs/pnr-grade7.md). On grade
+  8 the last routed netlist is that of ba967db, before the repairs, seed 3 at
+  iteration 274 (runs/pnr-grade8.md).
+- The SDRAM write data and enable reach their pads within the budget of section
+  5.4.1: 4.39 ns against 5.26 on grade 7 (3fe29eb, seed 3) and 3.92 ns against
+  5.05 on grade 8 (ba967db, seed 3). The grade-7 figure rests on the Trellis
   grade-7 delay data, which lack six pip classes (known issue 29).
 - Out of context, the hull builder, the search unit, the Tier-2 builder, the link
   receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
@@ -113,28 +111,26 @@ Met:
 
 Open (doc/known_issues.rst):
 
-- The netlist of the present sources (3fe29eb) has not been routed. Its
-  placements on grade 8 seeds 1 to 3 and grade 7 seeds 2 and 3 brought router2
-  down to 432 to 2,851 overused wires, after which the overuse rose again with the
-  total wire count, as in every run of the netlists since ba967db
-  (runs/pnr-grade8.md, known issue 1). The routed figures in this README are
-  therefore of ba967db, before the link decode table fix (7c1535c), the RTP
-  restart count, the mem-reset frame count, the reset wait for the counter sweep
-  and the register stages on the read data, the allocation reset and the set
-  receivers. The figures given for the design before the repairs of ba967db
-  (clk_alloc 68.88 MHz, clk_mem 93.04, clk_eth_tx 92.18, link clocks 91.02 or
-  more, 101 held-bus endpoints over their bound) are not shown to hold.
-- The routed whole design misses its clocks. On grade 8: clk_alloc 67.73 MHz
-  against 100, clk_mem 84.27 and clk_eth_tx 93.79 against 125, link clocks 92.81
-  to 97.35 against 100 (ba967db, seed 3, runs/pnr-grade8.md). On grade 7:
-  clk_alloc 56.08, clk_mem 76.76, clk_eth_tx 81.14, link clocks 83.26 to 89.89
-  (ba967db, seed 3, runs/pnr-grade7.md). The hold check fails on both grades on
-  multiplier pins without a database requirement, and the held-bus crossings
-  from the host exceed one destination period at 154 endpoints on grade 8 and 333
-  on grade 7. The other seeds did not converge. Register stages on the worst
-  alloc and mem paths of 7d05b47 left three placements unroutable.
-  The units take 0.5 to 2.2 times their LUT estimates, and the last area round of
-  each reached 2 to 14% of its unit against cuts of a quarter to a half.
+- Grade 8 of the present sources (3fe29eb) is not routed. With the
+  present-congestion weight rising by 0.2 an iteration its placements of seeds 1
+  to 3 came down to 517 to 2,851 overused wires and then rose again, and with the
+  rise of 0.1 that routed grade 7, seeds 2 and 3 did not converge either
+  (runs/pnr-grade8.md, known issue 1). The grade-8 figures are therefore of
+  ba967db, before the link decode table fix (7c1535c), the RTP restart count, the
+  mem-reset frame count, the reset wait for the counter sweep and the register
+  stages on the read data, the allocation reset and the set receivers. The
+  figures given for grade 8 before the repairs of ba967db (clk_alloc 68.88 MHz,
+  clk_mem 93.04, clk_eth_tx 92.18, link clocks 91.02 or more, 101 held-bus
+  endpoints over their bound) are not shown to hold.
+- The routed whole design misses its clocks. On grade 7 (3fe29eb, seed 3,
+  runs/pnr-grade7.md): clk_alloc 48.11 MHz against 100, clk_mem 77.27 and
+  clk_eth_tx 82.24 against 125, link clocks 77.36 to 90.81 against 100. On grade
+  8 (ba967db, seed 3, runs/pnr-grade8.md): clk_alloc 67.73, clk_mem 84.27,
+  clk_eth_tx 93.79, link clocks 92.81 to 97.35, with 154 held-bus endpoints from
+  the host over one destination period. The hold check fails on both grades on
+  multiplier pins without a database requirement. The units take 0.5 to 2.2
+  times their LUT estimates, and the last area round of each reached 2 to 14% of
+  its unit against cuts of a quarter to a half.
 - The assembler misses the one-third out-of-context margin on both grades (grade 7
   mem 132.2 and 127.7 MHz against 166). EBR is 208, every block RAM of the device,
   against the specification's 200.

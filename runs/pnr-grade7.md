@@ -9,13 +9,72 @@ placement flow is the one of the grade-8 runs (runs/pnr-grade8.md): static
 placer on the netlist without LSR nets, flip-flop repair, then router2 with the
 alternate weights on four threads.
 
-## Sources of 3fe29eb, not routed
+## Sources of 3fe29eb, routed with the slower congestion rise
 
-Grade 7 seeds 2 and 3 of the 3fe29eb netlist (repairs and register stages) ran
-beside the grade-8 seeds and did not converge: seed 2 reached 2,026 overused wires
-at iteration 66 and seed 3 432 at iteration 85, after which both rose (3,688 at
-iteration 107 and 4,391 at 173, when they were stopped). The table and the heat
-map that places the overuse are in runs/pnr-grade8.md. The figures below are of
+Grade 7 seeds 2 and 3 of the 3fe29eb netlist (repairs and register stages) were
+placed by `make pnr` beside the grade-8 seeds. With the router settings of that
+time (present-congestion weight rising by 0.2 an iteration) seed 2 reached 2,026
+overused wires at iteration 66 and seed 3 432 at iteration 85, after which both
+rose again (runs/pnr-grade8.md gives the cause as far as it was found). The same
+placements were routed again with the flow's routing command and the weight rising
+by 0.1 an iteration. Seed 3 came down steadily and routed:
+
+| Iteration | 20 | 60 | 100 | 140 | 200 | 260 | 319 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Overused wires | 7,806 | 2,325 | 507 | 200 | 81 | 11 | 0 |
+
+router2 took 1,113 s, and router1's legality pass and the flip-flop legality check
+(58,769 flip-flops in 10,397 tiles, no illegal tile or slice) were clean. Seed 2
+was stopped at 2,768 overused wires at iteration 100, still rising. tools/flow.py
+now carries the rise of 0.1. The seed-3 placement came from `make pnr GRADE=7
+SEED=3` and its routing from the flow's command with that setting, not from one
+`make pnr` run, and router2 on four threads is not repeatable run to run.
+
+| Clock | Target MHz | Fmax MHz | ba967db, seed 3 |
+| --- | --- | --- | --- |
+| clk_alloc | 100 | 48.11 | 56.08 |
+| clk_mem | 125 | 77.27 | 76.76 |
+| clk_eth_tx | 125 | 82.24 | 81.14 |
+| clk_25m | 25 | 64.50 | |
+| link0_clk_p | 100 | 90.81 | 83.26 to 89.89 |
+| link1_clk_p | 100 | 82.43 | |
+| link2_clk_p | 100 | 77.36 | |
+| link3_clk_p | 100 | 84.20 | |
+| rgmii0_rxc | 125 | 154.85 | |
+| rgmii1_rxc | 125 | 157.78 | |
+
+The worst alloc path is now the alloc domain's release from the host reset
+synchronizer, one net detoured across the device:
+
+```
+Info:   clk-to-q  0.46  0.46 Source host.resets[5].release_sync.released_n_TRELLIS_FF_Q.Q
+Info:    routing  19.97  20.43 Net domain_reset[5] (40,35) -> (88,92)
+Info: 0.82 ns logic, 19.97 ns routing
+```
+
+The worst mem path runs through the packet writers' frame-end logic (2.12 ns
+logic, 10.82 ns routing), and the SDRAM read data no longer appear among the worst
+paths. Hold slack is 0.237 ns or more on every clock, and the check fails as before
+on the divider multiplier's B pins, which have no hold requirement in the
+database. The crossing check passed: 1,412 endpoints, none unsynchronized and none
+over its bound (333 held-bus endpoints over their bound on ba967db). The host's
+held buses end in the set receivers at 2.21 to 2.62 ns against 8.00 and 10.00:
+
+```
+crossings: 1412 crossing endpoints, 0 unsynchronized, 0 over their bound, 0 unresolved: PASS
+clk_25m          clk_eth_tx         held bus of a handshake               39     2.21      8.00             pass
+clk_25m          link2_clk_p        held bus of a handshake               39     2.62      10.00            pass
+```
+
+The SDRAM DQ registers reach their pads within the grade-7 budget of 5.26 ns:
+
+```
+dq_timing: grade 7 worst data: 4.145 ns at sdram_dq[3] (0.460 + 1.252 + 2.433)
+dq_timing: grade 7 worst enable: 4.390 ns at sdram_dq[15] (0.460 + 1.147 + 2.783)
+dq_timing: grade 7 earliest: 3.103 ns at sdram_dq[0] data
+```
+
+The picture runs/placement-g7.png shows this placement. The figures below are of
 ba967db.
 
 ## Runs
@@ -32,7 +91,8 @@ were stopped after seed 3 had routed, while they still had about 11,000 to
 | 4 | 649,448 | 12,992 | 3,384 | 5,707 | stopped at iteration 127, least 2,697 |
 
 The ff_legalise check of the seed-3 netlist found 58,394 flip-flops in 10,369
-tiles and no illegal tile or slice. The placement picture is runs/placement-g7.png.
+tiles and no illegal tile or slice. Its placement picture was replaced by that of
+3fe29eb.
 
 ## Timing, seed 3
 
