@@ -140,5 +140,6 @@ crossings between units. The synthesized netlist of the whole design, checked
 without routing (``--structure-only``), has 1,623 crossing endpoints at merge
 253273a, none of them unsynchronized. Its kinds add the Gray-pointer FIFOs
 between the links, mem, alloc and eth_tx, their block RAM reads, and the held
-buses and two-stage synchronizers from eth_rx0 and eth_rx1 into eth_tx. The whole
-design has not yet been checked after routing.
+buses and two-stage synchronizers from eth_rx0 and eth_rx1 into eth_tx. On the
+routed grade-7 run of 3fe29eb (seed 3, runs/pnr-grade7.md) the check passed with
+1,412 endpoints, none unsynchronized and none over its bound.
