@@ -28,8 +28,8 @@ not yet built, with its reason. Each figure names the run that made it.
        clk_eth_tx 82.24 against 125, link clocks 77.36 to 90.81 against 100. Its worst
        alloc path is the alloc domain's reset release, one net of 19.97 ns across the
        device, and its worst mem path the packet writers' frame-end logic. The grade-8
-       placements of seeds 2 and 3 did not converge with 0.1 either (least 1,435 and
-       525 overused wires). The routed grade-8 figures are therefore still those of
+       placements of seeds 1 to 3 did not converge with 0.1 either (least 2,640,
+       1,368 and 474 overused wires, then rising). The routed grade-8 figures are therefore still those of
        ba967db, before the link decode table fix and the repairs: seed 3 (router2
        iteration 274) gave clk_alloc 67.73 MHz, clk_mem 84.27, clk_eth_tx 93.79 and
        link clocks 96.17, 92.81, 97.35 and 97.14. The worst alloc path of that run was

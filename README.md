@@ -52,8 +52,8 @@ the content of their inputs changes.
 
 The figures below come from the runs recorded in runs/, made on the sources of
 the commit that each record names. The test command on a clean checkout of commit
-2e34570, with an empty HOME, gave 724 passed, no failure, in 14 minutes (with
-other runs on the machine).
+b6947ad, with an empty HOME, gave 724 passed, no failure, in 16 minutes (with
+place-and-route runs on the machine).
 
 Met:
 
@@ -114,7 +114,7 @@ Open (doc/known_issues.rst):
 - Grade 8 of the present sources (3fe29eb) is not routed. With the
   present-congestion weight rising by 0.2 an iteration its placements of seeds 1
   to 3 came down to 517 to 2,851 overused wires and then rose again, and with the
-  rise of 0.1 that routed grade 7, seeds 2 and 3 did not converge either
+  rise of 0.1 that routed grade 7, seeds 1 to 3 did not converge either
   (runs/pnr-grade8.md, known issue 1). The grade-8 figures are therefore of
   ba967db, before the link decode table fix (7c1535c), the RTP restart count, the
   mem-reset frame count, the reset wait for the counter sweep and the register

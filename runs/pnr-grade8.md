@@ -7,7 +7,7 @@ nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
 `constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
 The pin check passed on every netlist (105 pins, 0 errors).
 
-## Repairs and register stages, not routed (sources of 3fe29eb)
+## Repairs and register stages, grade 8 not routed (sources of 3fe29eb)
 
 ### What changed
 
@@ -77,11 +77,21 @@ seed 3:
 
 The seed-3 runs, alone on the machine after the others were stopped, rose from
 their low point to about 4,000 overused wires within 80 iterations and were
-stopped too. The routed figures of the README and of known issue 1 remain those of
-ba967db. No timing, DQ or crossing figure of 3fe29eb comes from a routed run.
-The register stages and the RTL repairs were checked in simulation only: the unit
-and top-level testbenches, and the release gate-level step (smoke case on the
-netlist synthesized with its parameters), which passed on 82d8a5e.
+stopped too.
+The grade-8 placements were then routed again with the flow's routing command and
+the present-congestion weight rising by 0.1 an iteration, which routed the
+grade-7 seed-3 placement (runs/pnr-grade7.md). They did not converge:
+
+| Run | Least overused (iteration) | Stopped at |
+| --- | --- | --- |
+| grade 8, seed 1 | 2,640 (97) | 130, 4,471 |
+| grade 8, seed 2 | 1,368 (103) | 180, 3,226 |
+| grade 8, seed 3 | 474 (133) | 230, 2,700 |
+
+The register stages and the RTL repairs were checked in
+simulation on grade 8: the unit and top-level testbenches, and the release
+gate-level step (smoke case on the netlist synthesized with its parameters), which
+passed on 82d8a5e and on 3fe29eb.
 
 ## Decode table fix, not yet routed (sources of 016dcd1)
 
