@@ -91,8 +91,10 @@ registers alone.
 9.3 Counters
 ------------
 
-The RTP sequence number counts per channel. It is loaded from RTP 31:16 when a
-commit sets the channel's enable bit from 0 to 1, and it increases by one, modulo
+The RTP sequence number counts per channel. The first datagram built from a
+frame whose snapshot follows a commit that set the channel's enable bit from 0
+to 1 carries RTP 31:16 of that snapshot; the datagrams of a frame whose snapshot
+came before that commit go on with the running count. The number increases by one, modulo
 2^16, with every datagram of the channel. A mem reset does not load it again.
 The numbers of datagrams that were built but not sent before a mem reset are
 skipped, so a receiver never sees a number twice except for a datagram sent again
