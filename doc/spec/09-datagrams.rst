@@ -91,15 +91,15 @@ registers alone.
 9.3 Counters
 ------------
 
-The RTP sequence number counts per channel. The first datagram built from a
-frame whose snapshot follows a commit that set the channel's enable bit from 0
-to 1 carries RTP 31:16 of that snapshot; the datagrams of a frame whose snapshot
-came before that commit go on with the running count. The number increases by one, modulo
-2^16, with every datagram of the channel. A mem reset does not load it again.
-The numbers of datagrams that were built but not sent before a mem reset are
-skipped, so a receiver never sees a number twice except for a datagram sent again
-after an eth_tx reset. The IPv4 identification counts per port.
-It is cleared by the eth_tx reset and increases by one, modulo 2^16, with every
+The RTP sequence number counts per channel. The first datagram built from a frame
+whose snapshot follows a commit that set the channel's enable bit from 0 to 1
+carries RTP 31:16 of that snapshot; the datagrams of a frame whose snapshot came
+before that commit go on with the running count. The number increases by one,
+modulo 2^16, with every datagram of the channel. A mem reset does not load it
+again. The numbers of datagrams that were built but not sent before a mem reset
+are skipped, so a receiver never sees a number twice except for a datagram sent
+again after an eth_tx reset. The IPv4 identification counts per port. It is
+cleared by the eth_tx reset and increases by one, modulo 2^16, with every
 datagram that the scheduler hands to the port, whether the port's link is up or
 not, so both ports keep the same count. ARP replies do not count.
 ``ChannelState`` and ``PortState`` of the model carry the counter values at the
