@@ -3,6 +3,7 @@ rtl/host/pcrd_regs_pkg.sv
 rtl/top/pcrd_clocks.sv
 rtl/top/pcrd_io.sv
 rtl/top/pcrd_top.sv
+rtl/top/reset_stage.sv
 rtl/host/host_clock_monitor.sv
 rtl/host/host_clock_probe.sv
 rtl/host/host_crossing_end.sv

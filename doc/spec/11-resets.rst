@@ -191,6 +191,19 @@ requested by the domain's DOMAIN_RESET bit, by the clock monitor when the
 domain's clock stops, by loss of PLL lock for mem, alloc and eth_tx, and for a
 link domain by loss of link alignment.
 
+The synchronizer output reaches the units of a domain that sit far apart through
+local copies (``reset_stage``), one register each, set asynchronously by the
+domain reset and released one clock later. They are kept through synthesis, so
+the released edge crosses the device on a net of a few loads and the long net to
+hundreds of reset pins is local to each unit. Each link domain has copies for its
+receiver, its slot writer and set receiver, its crossing end and counts, and the
+link side of its mem FIFO. Each allocation channel has one for its two FIFO ends
+and its raise count. eth_tx has one for the assembler and one for each MAC and its
+crossing end. The units left on the synchronizer output (the crossing end of
+alloc, the allocation cycle counts, the port set receiver and the send event
+sources) leave reset one clock earlier, which their handshakes with the host
+domain, two or more clocks long, absorb.
+
 Every crossing (a Gray FIFO, a handshake or a synchronized count) has a state in
 the host, which sends one of three requests to both of its ends. The flush of a
 crossing has two steps, freeze and clear, and both ends acknowledge each step. The

@@ -268,11 +268,29 @@ module pcrd_top #(
             logic        snapshot_request, set_valid, set_ready, set_word_last;
             logic [31:0] set_word;
             logic [5:0]  set_word_index;
+            logic        receiver_reset, writer_reset, end_reset;
+
+            // local copies of the link reset
+            reset_stage receiver_stage (
+                .clock       (link_clock[g]),
+                .reset       (domain_reset[g]),
+                .stage_reset (receiver_reset)
+            );
+            reset_stage writer_stage (
+                .clock       (link_clock[g]),
+                .reset       (domain_reset[g]),
+                .stage_reset (writer_reset)
+            );
+            reset_stage end_stage (
+                .clock       (link_clock[g]),
+                .reset       (domain_reset[g]),
+                .stage_reset (end_reset)
+            );
 
             // nothing here reads the receiver's frame and loss counts
             link_receiver #(.FRAME_COUNTERS(1'b0)) receiver (
                 .clock          (link_clock[g]),
-                .reset          (domain_reset[g]),
+                .reset          (receiver_reset),
                 .rise           (link_rise[3*g +: 3]),
                 .fall           (link_fall[3*g +: 3]),
                 .out_valid      (word_valid),
@@ -290,7 +308,7 @@ module pcrd_top #(
 
             host_set_receiver snapshot (
                 .clock              (link_clock[g]),
-                .reset              (domain_reset[g]),
+                .reset              (writer_reset),
                 .snapshot_request   (snapshot_request),
                 .word_valid         (set_valid),
                 .word_ready         (set_ready),
@@ -308,7 +326,7 @@ module pcrd_top #(
 
             slot_writer writer (
                 .clock            (link_clock[g]),
-                .reset            (domain_reset[g]),
+                .reset            (writer_reset),
                 .run              (run),
                 .frozen           (frozen),
                 .in_valid         (word_valid),
@@ -332,7 +350,7 @@ module pcrd_top #(
             // link end of the link FIFO crossing
             host_crossing_end link_end (
                 .clock   (link_clock[g]),
-                .reset   (domain_reset[g]),
+                .reset   (end_reset),
                 .request (crossing_request[2*g +: 2]),
                 .status  (end0_status[2*g +: 2]),
                 .run     (run),
@@ -349,7 +367,7 @@ module pcrd_top #(
 
             host_sample_source #(.WIDTH(WATER_BITS + 48)) counts (
                 .clock              (link_clock[g]),
-                .reset              (domain_reset[g]),
+                .reset              (end_reset),
                 .request_toggle     (link_sample_request[g]),
                 .value              ({link_high_water[10*g +: WATER_BITS], record_errors,
                                       code_errors, crc_errors}),
@@ -389,11 +407,23 @@ module pcrd_top #(
     // the I/O cells add the cycle that the controller's latency expects.
     assign capture_data = dq_capture;
 
+    logic [3:0] memory_link_reset;
+
+    generate
+        for (g = 0; g < 4; g++) begin : memory_link_stages
+            reset_stage stage (
+                .clock       (link_clock[g]),
+                .reset       (domain_reset[g]),
+                .stage_reset (memory_link_reset[g])
+            );
+        end
+    endgenerate
+
     mem_top #(.LINK_SLOTS(1'b1)) memory (
         .mem_clock                    (clk_mem),
         .mem_reset                    (domain_reset[MEM]),
         .link_clock                   (link_clock),
-        .link_reset                   (domain_reset[3:0]),
+        .link_reset                   (memory_link_reset),
         .link_write_valid             (link_write_valid),
         .link_write_ready             (link_write_ready),
         .link_write_address           (link_write_address),
@@ -584,6 +614,13 @@ module pcrd_top #(
             logic [31:0] out_data;
             logic        in_cleared, out_cleared;
             logic [15:0] lossy_raises, raises_seen;
+            logic        side_reset;
+
+            reset_stage side_stage (
+                .clock       (clk_alloc),
+                .reset       (domain_reset[ALLOC]),
+                .stage_reset (side_reset)
+            );
 
             slot_reader reader (
                 .clock           (clk_mem),
@@ -619,7 +656,7 @@ module pcrd_top #(
                 .write_fill    (fifo_fill),
                 .write_cleared (reader_cleared),
                 .read_clock    (clk_alloc),
-                .read_reset    (domain_reset[ALLOC]),
+                .read_reset    (side_reset),
                 .read_clear    (!alloc_side_run),
                 .read_valid    (in_valid),
                 .read_ready    (in_ready),
@@ -655,7 +692,7 @@ module pcrd_top #(
 
             slot_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) stream (
                 .write_clock   (clk_alloc),
-                .write_reset   (domain_reset[ALLOC]),
+                .write_reset   (side_reset),
                 .write_clear   (!alloc_side_run),
                 .write_valid   (out_valid),
                 .write_ready   (out_ready),
@@ -700,8 +737,8 @@ module pcrd_top #(
             assign alloc_cleared[g]   = in_cleared && out_cleared;
 
             // one lossy raise at a time, so the count moves by one
-            always_ff @(posedge clk_alloc or posedge domain_reset[ALLOC])
-                if (domain_reset[ALLOC]) begin
+            always_ff @(posedge clk_alloc or posedge side_reset)
+                if (side_reset) begin
                     raises_seen   <= 16'd0;
                     raise_seen[g] <= 1'b0;
                 end else begin
@@ -711,7 +748,7 @@ module pcrd_top #(
 
             host_event_source #(.WIDTH(EVENT_BITS)) raises (
                 .clock       (clk_alloc),
-                .reset       (domain_reset[ALLOC]),
+                .reset       (side_reset),
                 .event_pulse (raise_seen[g]),
                 .gray        (event_gray[EVENT_BITS*(8+g) +: EVENT_BITS])
             );
@@ -736,6 +773,14 @@ module pcrd_top #(
     logic [7:0] dg_data;
     logic [1:0] dg_ready;
     logic [3:0] frames_sent, deadline_missed;
+
+    logic assembler_tx_reset;
+
+    reset_stage assembler_tx_stage (
+        .clock       (clk_eth_tx),
+        .reset       (domain_reset[ETH_TX]),
+        .stage_reset (assembler_tx_reset)
+    );
 
     stream_top #(
         .PACE_WINDOW (PACE_WINDOW),
@@ -767,7 +812,7 @@ module pcrd_top #(
         .mem_cleared            (end0_status[10]),
         .format_error           (),
         .tx_clock               (clk_eth_tx),
-        .tx_reset               (domain_reset[ETH_TX]),
+        .tx_reset               (assembler_tx_reset),
         .dg_valid               (dg_valid),
         .dg_ready               (dg_ready),
         .dg_first               (dg_first),
@@ -865,10 +910,17 @@ module pcrd_top #(
         for (g = 0; g < 2; g++) begin : ports
             logic [3:0] txd_rise, txd_fall;
             logic       tx_ctl_rise, tx_ctl_fall;
+            logic       port_tx_reset;
+
+            reset_stage tx_stage (
+                .clock       (clk_eth_tx),
+                .reset       (domain_reset[ETH_TX]),
+                .stage_reset (port_tx_reset)
+            );
 
             mac_port mac (
                 .tx_clock          (clk_eth_tx),
-                .tx_reset          (domain_reset[ETH_TX]),
+                .tx_reset          (port_tx_reset),
                 .rx_clock          (eth_rx_clock[g]),
                 .rx_reset          (domain_reset[7 + g]),
                 .host_clock        (clk_25m),
@@ -910,7 +962,7 @@ module pcrd_top #(
             // its ends report frozen and cleared at once.
             host_crossing_end tx_end (
                 .clock   (clk_eth_tx),
-                .reset   (domain_reset[ETH_TX]),
+                .reset   (port_tx_reset),
                 .request (crossing_request[12 + 2*g +: 2]),
                 .status  (end0_status[12 + 2*g +: 2]),
                 .run     (), .freeze (), .clear (),
