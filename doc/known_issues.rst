@@ -328,15 +328,6 @@ not yet built, with its reason. Each figure names the run that made it.
        removes it before its first datagram is built makes the next frame go on from
        the last datagram built. slot_manager_tb covers neither case, and the
        top-level cases reach neither.
-   * - 35
-     - A frame in SEND can be misjudged when eth_tx resets first
-     - The held count of section 11.8 leaves out a frame whose datagrams eth_tx has
-       all sent, judged from eth_tx's sent count as the frozen mem end sees it. When
-       eth_tx and mem close together and eth_tx's reset is asserted first, that count
-       returns to zero before the host takes the held count. A frame whose last
-       datagram was built but not sent is then left out of FRAMES_DROPPED if the
-       count passes the value the walker recorded for it (one chance in eight, or a
-       passing code of the Gray synchronizer). No test reaches it.
    * - 36
      - Frame counts that can merge or repeat
      - The slot manager gives each channel one drop pulse a cycle, so a link

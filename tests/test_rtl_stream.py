@@ -30,9 +30,9 @@ def require(tool):
     assert shutil.which(tool), f"{tool} is not installed"
 
 
-def simulate(simulator, case, memory, **plusargs):
+def simulate(simulator, case, memory, tag="", **plusargs):
     require("verilator" if simulator == "verilator" else "iverilog")
-    trace = f"{simulator}-{memory}.log"
+    trace = f"{simulator}-{memory}{tag}.log"
     arguments = dict(dir=str(WORK / case), log=str(WORK / case / trace), **plusargs)
     code, text = stream_sim.run(simulator, memory, arguments, PARAMETERS)
     lines = text.splitlines()
@@ -53,6 +53,17 @@ def mixed_plans(frames):
     return plans
 
 
+def held_plans():
+    """Six one-datagram frames, then a two-datagram frame whose last datagram is the eighth."""
+    plans = [FramePlan(channel=0, seed=200 + f, ready=1000 + 3000 * f, layers=1, bytes_target=500,
+                       budget_scale=1.0) for f in range(6)]
+    plans.append(FramePlan(channel=0, seed=210, ready=20000, layers=1, bytes_target=4000, budget_scale=1.2))
+    # A restart, so that the frame after the resets does not depend on how far the victim was built
+    plans.append(FramePlan(channel=0, seed=211, ready=30000, layers=1, bytes_target=500, budget_scale=1.0,
+                           restart=True, sequence_start=300))
+    return plans
+
+
 @pytest.fixture(scope="module")
 def cases():
     built = {}
@@ -66,6 +77,7 @@ def cases():
                                            layers=2 + f, restart=f == 1, sequence_start=77 * c + 5 * f,
                                            bytes_target=12000)
                                  for f in range(2) for c in range(4)])
+    built["held"] = stream_vectors.build_case(WORK / "held", (33, 17), held_plans())
     return built
 
 
@@ -110,7 +122,7 @@ def test_verilator_counts_deadline_misses(cases):
 
 
 def test_verilator_eth_tx_reset_mid_traffic(cases):
-    passed, text, _ = simulate("verilator", "mixed", "unit", tx_reset_at=12000, timeout=400000)
+    passed, text, _ = simulate("verilator", "mixed", "unit", tag="-tx", tx_reset_at=12000, timeout=400000)
     assert passed, text
     assert "frames lost" in text
 
@@ -118,14 +130,15 @@ def test_verilator_eth_tx_reset_mid_traffic(cases):
 def test_verilator_eth_tx_reset_with_a_planned_header_word(cases):
     # The walker halts between planning a packet header word and taking it, and
     # the frames it rewinds must be rebuilt with the same bytes.
-    passed, text, _ = simulate("verilator", "mixed", "unit", tx_reset_planned=12000, timeout=400000)
+    passed, text, _ = simulate("verilator", "mixed", "unit", tag="-planned", tx_reset_planned=12000,
+                               timeout=400000)
     assert passed, text
     assert "frames lost" in text
 
 
 def test_verilator_mem_reset_mid_traffic(cases):
-    passed, text, _ = simulate("verilator", "restart", "unit", mem_reset_frame=1, mem_reset_delay=3000,
-                               timeout=400000)
+    passed, text, _ = simulate("verilator", "restart", "unit", tag="-mem", mem_reset_frame=1,
+                               mem_reset_delay=3000, timeout=400000)
     assert passed, text
     lost = int(re.search(r"(\d+) frames lost", text).group(1))
     assert 0 < lost <= 4, text
@@ -134,11 +147,31 @@ def test_verilator_mem_reset_mid_traffic(cases):
 def test_verilator_mem_reset_with_a_last_datagram_on_the_wire(cases):
     # The frame leaves whole while its slot is still held, so the walker must
     # flag it and a mem reset must not count it as lost.
-    passed, text, _ = simulate("verilator", "restart", "unit", mem_reset_frame=1, mem_reset_delay=100,
-                               mem_reset_on_last=1, timeout=400000)
+    passed, text, _ = simulate("verilator", "restart", "unit", tag="-last", mem_reset_frame=1,
+                               mem_reset_delay=100, mem_reset_on_last=1, timeout=400000)
     assert passed, text
     whole = int(re.search(r"(\d+) frames left whole", text).group(1))
     assert whole == 1, text
+
+
+def test_held_case_puts_the_last_datagram_eighth(cases):
+    counts = [f["datagrams"] for f in cases["held"]["frames"]]
+    assert counts == [1, 1, 1, 1, 1, 1, 2, 1], counts
+
+
+# Order 1 resets eth_tx 6 us before mem, order 2 mem 6 us before eth_tx, order 3
+# both in one cycle. At 0 the victim's second datagram waits for its release, at
+# 1 it is not yet built, and in both the victim is lost and frame_left must stay
+# low so that the mem reset counts it. At 2 the second datagram is on the wire,
+# so the victim leaves whole and frame_left must stay set through the eth_tx reset.
+@pytest.mark.parametrize("order, when", [(1, 0), (2, 0), (3, 0), (1, 1), (1, 2)])
+def test_verilator_eth_tx_and_mem_resets_around_a_frame_in_flight(cases, order, when):
+    passed, text, _ = simulate("verilator", "held", "unit", tag=f"-both{order}{when}", mem_reset_frame=7,
+                               both_order=order, both_when=when, timeout=200000)
+    assert passed, text
+    lost, whole = (0, 1) if when == 2 else (1, 0)
+    assert re.search(rf"\b{lost} frames lost", text), text
+    assert re.search(rf"\b{whole} frames left whole", text), text
 
 
 def test_testbench_fails_on_a_corrupted_body_word(cases):

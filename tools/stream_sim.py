@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fcntl
 import hashlib
 import shutil
 import subprocess
@@ -57,7 +58,11 @@ def build(simulator, memory, parameters=()):
         if memory == "model":
             cmd.append("-DSTREAM_MEMORY_MODEL")
     cmd += paths
-    result = subprocess.run(cmd, capture_output=True, text=True)
+
+    # Parallel tests share a build folder, so one build at a time runs in it.
+    with open(work / "build.lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        result = subprocess.run(cmd, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"{simulator} build failed\n{result.stdout[-4000:]}\n{result.stderr[-4000:]}")
     return binary

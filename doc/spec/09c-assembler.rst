@@ -221,9 +221,11 @@ A release time only matters until its datagram is sent, well within that range.
 
 The mem side and the eth_tx side are the two ends of the datagram crossing and
 follow the freeze, clear and run requests of section 11.5. Each channel's FIFO
-crosses a 10-bit Gray read pointer from eth_tx to mem, and 3-bit Gray counts of
-committed datagrams and announced frames from mem to eth_tx and of sent datagrams
-from eth_tx to mem. Each count moves by one at a time.
+crosses a 10-bit Gray read pointer from eth_tx to mem, 3-bit Gray counts of
+committed datagrams and announced frames from mem to eth_tx, and a 4-bit word of
+sent datagrams from eth_tx to mem. That word holds a 3-bit Gray count and a bit
+set while the eth_tx end runs (section 11.8). Every word changes one bit at a
+time.
 
 On a freeze the mem end stops the walker and the packer, lets the reads already
 asked for arrive, empties its queues and buffers, and rewinds every channel to its
@@ -372,7 +374,8 @@ its release, that the port never idles while a datagram is eligible, that the
 earliest release goes first, and that the frames_sent and deadline_missed pulses
 match the rule. ``tests/test_rtl_stream.py`` runs the cases, including an eth_tx
 reset and a mem reset in mid-traffic, an eth_tx reset timed while the walker holds
-a planned packet header word that waits for the run queue or its stream word, and
+a planned packet header word that waits for the run queue or its stream word,
+eth_tx and mem resets in either order around a frame in SEND (section 11.8), and
 two planted faults (a corrupted body word
 in a slot and a send time moved before its release) that must each fail.
 The case marked full sends one 1080p frame on channel 0 (16 layers, RPCL) and one

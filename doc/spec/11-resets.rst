@@ -356,16 +356,34 @@ acts on that report no earlier than three host cycles later, so the bus is
 stable when it is taken. ``tests/test_crossings.py`` requires the crossing check
 to list its eight bits as a held bus.
 
-The judgement of a frame in SEND rests on eth_tx's sent count as the frozen mem
-end sees it, which an eth_tx reset earlier in the same close can disturb (known
-issue 35).
+The walker follows the sent count only while the eth_tx end runs, because an
+eth_tx reset returns the count to zero, which can equal the recorded value. The
+count crosses with a fourth bit that eth_tx sets while its end runs, in one Gray
+word (section 9.9.5). The bit falls four eth_tx cycles after both the end's
+frozen flag and the last count step, so mem takes the final count before it sees
+the bit fall, and the judgement taken by then is kept. The host resets eth_tx
+only after the counter sweep that follows the close, at least 8 us after the
+end reported FROZEN, so the reset always finds the bit down. The outcome is
+therefore the same whether eth_tx or mem is reset first, or both in one cycle.
+A frame whose last datagram eth_tx finished before its end froze is left out of
+the count, and any other frame in SEND is counted, including one whose last
+datagram was not yet built. Only an eth_tx end whose clock has stopped is reset
+with the bit set, and the reset then clears the bit and the count together. The
+eth_tx and mem clocks come from one PLL, so the mem clock has then stopped as
+well and takes no sample of the change.
 
 ``host_tb`` resets mem three times with held counts of 0 to 3 a channel and
 with drop pulses right after each release, and checks every frames dropped
 counter. It also gives a drop on every channel in the mem clock in which the
 last mem end freezes, and the same for the event inputs of eth_tx and alloc, and
-checks that each reaches its counter. ``stream_tb`` checks ``frame_left`` of every channel at each mem reset,
-and one case resets mem while the last datagram of a frame is on the wire.
+checks that each reaches its counter. ``stream_tb`` checks ``frame_left`` of every
+channel at each mem reset, and one case resets mem while the last datagram of a
+frame is on the wire. Five cases close eth_tx and mem together around a frame of
+two datagrams whose last is the eighth datagram of its channel since the reset,
+so that a cleared count would match it. They reset eth_tx 6 us before mem, mem 6
+us before eth_tx, or both in one cycle, while the last datagram waits for its
+release, and eth_tx first before that datagram is built and while it is on the
+wire. The frame is lost in the first four and left whole in the last.
 
 A frame that is never started is counted from the gap it leaves in the frame
 numbers, on the assumption that the Tier-1 device numbers its frames one by one.

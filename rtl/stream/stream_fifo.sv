@@ -16,6 +16,7 @@ module stream_fifo #(
     input  logic                  announce,
     output logic [DEPTH_LOG2:0]   read_pointer_w,
     output logic [2:0]            sent_w,
+    output logic                  sending_w,
     output logic                  write_side_clear,
 
     // eth_tx side
@@ -24,6 +25,7 @@ module stream_fifo #(
     input  logic                  read_flush,
     input  logic                  advance,
     input  logic                  sent,
+    input  logic                  stopped,
     output logic [31:0]           head,
     output logic [2:0]            committed_r,
     output logic [2:0]            announced_r,
@@ -66,9 +68,9 @@ module stream_fifo #(
     logic [2:0] commit_count, commit_gray;
     logic [2:0] announce_count, announce_gray;
     pointer_t   read_gray_meta, read_gray_sync;
-    logic [2:0] sent_gray_meta, sent_gray_sync;
+    logic [3:0] sent_gray_meta, sent_gray_sync;
     pointer_t   read_gray;
-    logic [2:0] sent_gray;
+    logic [3:0] sent_gray;
     pointer_t   read_binary;
 
     for (genvar i = 0; i <= DEPTH_LOG2; i++) begin : decode
@@ -87,6 +89,7 @@ module stream_fifo #(
             sent_gray_sync   <= '0;
             read_pointer_w   <= '0;
             sent_w           <= '0;
+            sending_w        <= 1'b0;
             write_side_clear <= 1'b0;
         end else begin
             read_gray_meta <= read_gray;
@@ -94,7 +97,8 @@ module stream_fifo #(
             sent_gray_meta <= sent_gray;
             sent_gray_sync <= sent_gray_meta;
             read_pointer_w <= read_binary;
-            sent_w         <= {sent_gray_sync[2], ^sent_gray_sync[2:1], ^sent_gray_sync};
+            sent_w         <= {sent_gray_sync[2], ^sent_gray_sync[2:1], ^sent_gray_sync[2:0]};
+            sending_w      <= sent_gray_sync[3];
 
             if (write_flush) begin
                 commit_count   <= '0;
@@ -122,6 +126,7 @@ module stream_fifo #(
 
     pointer_t   read_pointer, read_following;
     logic [2:0] sent_count;
+    logic [1:0] settle;
     logic [2:0] commit_gray_meta, commit_gray_sync;
     logic [2:0] announce_gray_meta, announce_gray_sync;
 
@@ -135,6 +140,7 @@ module stream_fifo #(
             read_gray          <= '0;
             sent_count         <= '0;
             sent_gray          <= '0;
+            settle             <= '0;
             commit_gray_meta   <= '0;
             commit_gray_sync   <= '0;
             announce_gray_meta <= '0;
@@ -157,6 +163,19 @@ module stream_fifo #(
                 sent_count   <= '0;
                 sent_gray    <= '0;
             end else begin
+                // Bit 3 of the sent word is set while the eth_tx end runs. It
+                // falls four cycles after both the end's frozen flag and the last
+                // count step, and mem samples the final count with the bit still
+                // set. The host resets eth_tx microseconds after the end reports
+                // frozen, when the bit is long down, and mem ignores the cleared
+                // count.
+                if (!stopped || sent)
+                    settle <= '0;
+                else if (settle != 2'd3)
+                    settle <= settle + 1'b1;
+                if (!sent)
+                    sent_gray[3] <= !(stopped && settle == 2'd3);
+
                 // the advance only enables the count of the pointer ahead
                 read_pointer <= read_next;
                 if (advance)
@@ -164,7 +183,7 @@ module stream_fifo #(
                 read_gray    <= read_next ^ (read_next >> 1);
                 if (sent) begin
                     sent_count <= sent_count + 1'b1;
-                    sent_gray  <= count_to_gray(sent_count + 1'b1);
+                    sent_gray[2:0] <= count_to_gray(sent_count + 1'b1);
                 end
             end
 

@@ -109,7 +109,7 @@ module stream_top #(
     logic                          write_flush, halted, buffers_clear;
     logic [4*(FIFO_DEPTH_LOG2+1)-1:0] read_pointer;
     logic [11:0]                   sent_count;
-    logic [3:0]                    write_clear, announce;
+    logic [3:0]                    sending, write_clear, announce;
 
     logic                          body_push;
     logic [LENGTH_BITS+22:0]       body_entry, body_head;
@@ -158,6 +158,7 @@ module stream_top #(
         .buffers_clear         (buffers_clear),
         .read_pointer          (read_pointer),
         .sent                  (sent_count),
+        .sending               (sending),
         .fifo_clear            (write_clear),
         .announce              (announce),
         .packet_request_valid  (packet_request_valid),
@@ -251,12 +252,14 @@ module stream_top #(
             .announce        (announce[c]),
             .read_pointer_w  (read_pointer[(FIFO_DEPTH_LOG2+1)*c +: FIFO_DEPTH_LOG2+1]),
             .sent_w          (sent_count[3*c +: 3]),
+            .sending_w       (sending[c]),
             .write_side_clear(write_clear[c]),
             .read_clock      (tx_clock),
             .read_reset      (tx_reset),
             .read_flush      (read_flush),
             .advance         (advance[c]),
             .sent            (sent[c]),
+            .stopped         (tx_frozen),
             .head            (head[32*c +: 32]),
             .committed_r     (committed[3*c +: 3]),
             .announced_r     (announced[3*c +: 3]),

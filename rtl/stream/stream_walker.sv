@@ -37,6 +37,7 @@ module stream_walker #(
     output logic                          buffers_clear,
     input  logic [4*(FIFO_DEPTH_LOG2+1)-1:0] read_pointer,
     input  logic [11:0]                   sent,
+    input  logic [3:0]                    sending,
     input  logic [3:0]                    fifo_clear,
     output logic [3:0]                    announce,
 
@@ -599,6 +600,9 @@ module stream_walker #(
         // in FRAMES_SENT. The count is followed while the walker is frozen,
         // because the slot stays in SEND until a confirmation that a frozen
         // walker never takes, and a mem reset must not count the frame again.
+        // It is followed only while sending shows the eth_tx end running,
+        // because an eth_tx reset returns the count to zero, which can equal
+        // the target. A judgement taken before is kept.
         logic [2:0] sent_target;
         logic       target_valid;
 
@@ -617,7 +621,7 @@ module stream_walker #(
                 end
                 if (finished)
                     frame_left[c] <= 1'b0;
-                else if (target_valid && active[c] && sent[3*c +: 3] == sent_target)
+                else if (target_valid && active[c] && sending[c] && sent[3*c +: 3] == sent_target)
                     frame_left[c] <= 1'b1;
             end
 

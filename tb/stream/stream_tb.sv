@@ -32,6 +32,7 @@ module stream_tb;
     int    tx_reset_at;
     int    tx_reset_planned;
     int    mem_reset_frame, mem_reset_delay, mem_reset_on_last;
+    int    both_order, both_when, both_delay, both_gap;
     int    log_file;
     string log_name;
 
@@ -49,6 +50,10 @@ module stream_tb;
         if (!$value$plusargs("mem_reset_frame=%d", mem_reset_frame)) mem_reset_frame = -1;
         if (!$value$plusargs("mem_reset_delay=%d", mem_reset_delay)) mem_reset_delay = 3000;
         if (!$value$plusargs("mem_reset_on_last=%d", mem_reset_on_last)) mem_reset_on_last = 0;
+        if (!$value$plusargs("both_order=%d", both_order))      both_order = 0;
+        if (!$value$plusargs("both_when=%d", both_when))        both_when = 0;
+        if (!$value$plusargs("both_delay=%d", both_delay))      both_delay = 250;
+        if (!$value$plusargs("both_gap=%d", both_gap))          both_gap = 750;
         if (!$value$plusargs("log=%s", log_name))               log_name = {directory, "/events.log"};
         log_file = $fopen(log_name, "w");
     end
@@ -380,6 +385,7 @@ module stream_tb;
     int          frame_received  [0:MAX_FRAMES-1];   // next datagram index expected
     int          frame_state     [0:MAX_FRAMES-1];   // 0 waiting, 1 presented, 2 done, 3 lost
     logic [11:0] slot_busy;
+    int          slot_frame      [0:11];             // last frame presented in the slot
     int          next_frame      [0:3];
     int          presenting      [0:3];
     int          mem_cycle = 0;
@@ -465,6 +471,7 @@ module stream_tb;
                         !(mem_reset_frame >= 0 && frame_number[f] >= mem_reset_frame && mem_resets == 0)) begin
                         load_image(f);
                         slot_busy[frame_slot_of[f]] = 1'b1;
+                        slot_frame[frame_slot_of[f]] = f;
                         frame_state[f] = 1;
                         presenting[c]  = f;
                         frame_valid[c]  <= 1'b1;
@@ -706,39 +713,48 @@ module stream_tb;
     // Domain resets, in the order the host controller uses
     // ========================================================================
 
+    // A frame seen whole on the wire whose slot is still held must show
+    // frame_left, and no other, once the sent counts have crossed.
+    task automatic check_frame_left();
+        for (int c = 0; c < 4; c++) begin
+            logic whole;
+            whole = 1'b0;
+            for (int f = 0; f < frame_count; f++)
+                if (frame_channel[f] == c && frame_state[f] == 2 && slot_busy[frame_slot_of[f]] &&
+                    slot_frame[frame_slot_of[f]] == f)
+                    whole = 1'b1;
+            if (frame_left[c] !== whole) begin
+                protocol_errors++;
+                $display("FAIL channel %0d frame_left %b at the mem reset, expected %b", c,
+                         frame_left[c], whole);
+            end
+            if (whole)
+                left_whole++;
+        end
+    endtask
+
+    // the slot manager frees every slot the assembler held
+    task automatic release_slots();
+        for (int f = 0; f < frame_count; f++)
+            if (frame_state[f] == 1) begin
+                frame_state[f] = 3;
+                slot_busy[frame_slot_of[f]] = 1'b0;
+                cuts++;
+            end else if (frame_state[f] == 2)
+                slot_busy[frame_slot_of[f]] = 1'b0;
+    endtask
+
     task automatic domain_reset(input logic of_mem);
         reset_active = 1'b1;
         mem_freeze = 1'b1;
         tx_freeze  = 1'b1;
         wait (mem_frozen && tx_frozen);
         if (of_mem) begin
-            // A frame seen whole on the wire whose slot is still held must show
-            // frame_left, and no other, once the sent counts have crossed.
             repeat (16) @(posedge mem_clock);
-            for (int c = 0; c < 4; c++) begin
-                logic whole;
-                whole = 1'b0;
-                for (int f = 0; f < frame_count; f++)
-                    if (frame_channel[f] == c && frame_state[f] == 2 && slot_busy[frame_slot_of[f]])
-                        whole = 1'b1;
-                if (frame_left[c] !== whole) begin
-                    protocol_errors++;
-                    $display("FAIL channel %0d frame_left %b at the mem reset, expected %b", c,
-                             frame_left[c], whole);
-                end
-                if (whole)
-                    left_whole++;
-            end
+            check_frame_left();
             @(posedge mem_clock);
             mem_reset = 1'b1;
-            // the slot manager frees every slot the assembler held
-            for (int f = 0; f < frame_count; f++)
-                if (frame_state[f] == 1) begin
-                    frame_state[f] = 3;
-                    slot_busy[frame_slot_of[f]] = 1'b0;
-                    cuts++;
-                end else if (frame_state[f] == 2)
-                    slot_busy[frame_slot_of[f]] = 1'b0;
+            release_slots();
             repeat (20) @(posedge mem_clock);
             mem_reset = 1'b0;
             mem_resets++;
@@ -751,6 +767,48 @@ module stream_tb;
             tx_resets++;
         end
         $fdisplay(log_file, "X %0d %0d", tx_cycle, of_mem);
+        mem_clear = 1'b1;
+        tx_clear  = 1'b1;
+        wait (mem_cleared && tx_cleared);
+        repeat (4) @(posedge mem_clock);
+        mem_freeze = 1'b0;
+        tx_freeze  = 1'b0;
+        mem_clear  = 1'b0;
+        tx_clear   = 1'b0;
+        reset_active = 1'b0;
+    endtask
+
+    // Both domains closed together and reset in the given order: 1 eth_tx
+    // first, 2 mem first, 3 in the same cycle. The frame_left check stands
+    // for the held count that the host takes as mem's reset is asserted.
+    task automatic both_reset(input int order);
+        reset_active = 1'b1;
+        mem_freeze = 1'b1;
+        tx_freeze  = 1'b1;
+        wait (mem_frozen && tx_frozen);
+        @(posedge tx_clock);
+        if (order == 1) begin
+            tx_reset = 1'b1;
+            repeat (both_gap) @(posedge mem_clock);
+        end else
+            repeat (16) @(posedge mem_clock);
+        check_frame_left();
+        @(posedge mem_clock);
+        mem_reset = 1'b1;
+        if (order == 3)
+            tx_reset = 1'b1;
+        release_slots();
+        if (order == 2) begin
+            repeat (both_gap) @(posedge tx_clock);
+            tx_reset = 1'b1;
+        end
+        repeat (20) @(posedge mem_clock);
+        mem_reset = 1'b0;
+        tx_reset  = 1'b0;
+        mem_resets++;
+        tx_resets++;
+        wait (initialized);
+        $fdisplay(log_file, "X %0d 1", tx_cycle);
         mem_clear = 1'b1;
         tx_clear  = 1'b1;
         wait (mem_cleared && tx_cleared);
@@ -857,7 +915,37 @@ module stream_tb;
                 end
             end
             begin
-                if (mem_reset_frame >= 0) begin
+                if (mem_reset_frame >= 0 && both_order != 0) begin
+                    // The last frame of channel 0 ahead of the reset frame is the
+                    // victim. At 0 its first datagram has left and the others wait
+                    // for their release, at 1 its last datagram is not yet built,
+                    // and at 2 its last datagram is on the wire.
+                    int victim;
+                    victim = -1;
+                    for (int f = 0; f < frame_count; f++)
+                        if (frame_channel[f] == 0 && frame_number[f] < mem_reset_frame)
+                            victim = f;
+                    if (both_when == 1)
+                        do
+                            @(posedge mem_clock);
+                        while (!(frame_state[victim] == 1 && dut.walker.active[0] &&
+                                 !dut.walker.complete[0]) && tx_cycle < timeout);
+                    else begin
+                        wait (frame_received[victim] >= 1 || tx_cycle >= timeout);
+                        if (both_when == 2)
+                            do
+                                @(posedge tx_clock);
+                            while (!(dut.scheduler.state == 2'd2 && dut.scheduler.last) &&
+                                   tx_cycle < timeout);
+                        else
+                            repeat (both_delay) @(posedge tx_clock);
+                    end
+                    if (frame_state[victim] != 1) begin
+                        protocol_errors++;
+                        $display("FAIL frame %0d was not in flight when the resets began", victim);
+                    end
+                    both_reset(both_order);
+                end else if (mem_reset_frame >= 0) begin
                     // every frame before the reset frame presented, then reset mid-traffic
                     wait (initialized);
                     for (int f = 0; f < frame_count; f++)

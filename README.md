@@ -140,7 +140,5 @@ Open (doc/known_issues.rst):
 - Counter events that a domain makes while its reset waits for the counter sweep,
   and link error counts of the last sweep before a link reset, are lost. A reset
   phase of one host cycle can read a stale release. The RTP restart count aliases
-  after 16 enabling commits between two frames, and a frame in SEND can be left
-  out of the mem-reset count when eth_tx resets first (known issues 30, 32, 34
-  and 35).
+  after 16 enabling commits between two frames (known issues 30, 32 and 34).
 - Packet-length marker segments are a later requirement.
