@@ -160,11 +160,12 @@ def test_held_case_puts_the_last_datagram_eighth(cases):
 
 
 # Order 1 resets eth_tx 6 us before mem, order 2 mem 6 us before eth_tx, order 3
-# both in one cycle. At 0 the victim's second datagram waits for its release, at
-# 1 it is not yet built, and in both the victim is lost and frame_left must stay
-# low so that the mem reset counts it. At 2 the second datagram is on the wire,
-# so the victim leaves whole and frame_left must stay set through the eth_tx reset.
-@pytest.mark.parametrize("order, when", [(1, 0), (2, 0), (3, 0), (1, 1), (1, 2)])
+# both in one cycle, and order 4 eth_tx alone and then mem after the crossing has
+# cleared. At 0 the victim's second datagram waits for its release, at 1 it is
+# not yet built, and in both the victim is lost and frame_left must stay low so
+# that the mem reset counts it. At 2 the second datagram is on the wire, so the
+# victim leaves whole and frame_left must stay set through the eth_tx reset.
+@pytest.mark.parametrize("order, when", [(1, 0), (2, 0), (3, 0), (1, 1), (1, 2), (4, 0), (4, 2)])
 def test_verilator_eth_tx_and_mem_resets_around_a_frame_in_flight(cases, order, when):
     passed, text, _ = simulate("verilator", "held", "unit", tag=f"-both{order}{when}", mem_reset_frame=7,
                                both_order=order, both_when=when, timeout=200000)

@@ -361,11 +361,14 @@ eth_tx reset returns the count to zero, which can equal the recorded value. The
 count crosses with a fourth bit that eth_tx sets while its end runs, in one Gray
 word (section 9.9.5). The bit falls four eth_tx cycles after both the end's
 frozen flag and the last count step, so mem takes the final count before it sees
-the bit fall, and the judgement taken by then is kept. The host resets eth_tx
-only after the counter sweep that follows the close, at least 8 us after the
-end reported FROZEN, so the reset always finds the bit down. The outcome is
-therefore the same whether eth_tx or mem is reset first, or both in one cycle.
-A frame whose last datagram eth_tx finished before its end froze is left out of
+the bit fall, and the judgement taken by then is kept. It is also kept through a
+clear of the crossing, which only drops the recorded value, until the frame is
+finished or the next frame is taken. The host resets eth_tx only after the
+counter sweep that follows the close (section 10.7), at least 8 us after the end
+reported FROZEN, so the reset always finds the bit down. The outcome is
+therefore the same whether eth_tx or mem is reset first, both in one cycle, or
+mem after an eth_tx reset whose crossing has cleared but not yet opened. A
+frame whose last datagram eth_tx finished before its end froze is left out of
 the count, and any other frame in SEND is counted, including one whose last
 datagram was not yet built. Only an eth_tx end whose clock has stopped is reset
 with the bit set, and the reset then clears the bit and the count together. The
@@ -378,12 +381,21 @@ counter. It also gives a drop on every channel in the mem clock in which the
 last mem end freezes, and the same for the event inputs of eth_tx and alloc, and
 checks that each reaches its counter. ``stream_tb`` checks ``frame_left`` of every
 channel at each mem reset, and one case resets mem while the last datagram of a
-frame is on the wire. Five cases close eth_tx and mem together around a frame of
-two datagrams whose last is the eighth datagram of its channel since the reset,
-so that a cleared count would match it. They reset eth_tx 6 us before mem, mem 6
-us before eth_tx, or both in one cycle, while the last datagram waits for its
-release, and eth_tx first before that datagram is built and while it is on the
-wire. The frame is lost in the first four and left whole in the last.
+frame is on the wire. Seven cases close eth_tx and mem together around a frame
+of two datagrams whose last is the eighth datagram of its channel since the
+reset, so that a cleared count would match it. They are listed below.
+
+=====================================  ==================================  ======
+Reset order                            Last datagram                       Frame
+=====================================  ==================================  ======
+eth_tx, mem 6 us later                 waits for its release               lost
+mem, eth_tx 6 us later                 waits for its release               lost
+both in one cycle                      waits for its release               lost
+eth_tx, mem 6 us later                 not yet built                       lost
+eth_tx, mem 6 us later                 on the wire                         whole
+eth_tx, then mem after the clear       waits for its release               lost
+eth_tx, then mem after the clear       on the wire                         whole
+=====================================  ==================================  ======
 
 A frame that is never started is counted from the gap it leaves in the frame
 numbers, on the assumption that the Tier-1 device numbers its frames one by one.

@@ -602,7 +602,8 @@ module stream_walker #(
         // walker never takes, and a mem reset must not count the frame again.
         // It is followed only while sending shows the eth_tx end running,
         // because an eth_tx reset returns the count to zero, which can equal
-        // the target. A judgement taken before is kept.
+        // the target. A judgement taken before is kept, through a clear of the
+        // crossing as well, until the frame is finished or replaced.
         logic [2:0] sent_target;
         logic       target_valid;
 
@@ -611,10 +612,12 @@ module stream_walker #(
                 sent_target   <= '0;
                 target_valid  <= 1'b0;
                 frame_left[c] <= 1'b0;
-            end else if (taken || crossing_clear) begin
+            end else if (taken) begin
                 target_valid  <= 1'b0;
                 frame_left[c] <= 1'b0;
-            end else begin
+            end else if (crossing_clear)
+                target_valid  <= 1'b0;
+            else begin
                 if (closing && last) begin
                     sent_target  <= sent_seen[c] - confirmed[c] + walked[c] + 3'd1;
                     target_valid <= 1'b1;

@@ -779,8 +779,9 @@ module stream_tb;
     endtask
 
     // Both domains closed together and reset in the given order: 1 eth_tx
-    // first, 2 mem first, 3 in the same cycle. The frame_left check stands
-    // for the held count that the host takes as mem's reset is asserted.
+    // first, 2 mem first, 3 in the same cycle, 4 eth_tx alone and then mem
+    // once the crossing has cleared but before it opens. The frame_left check
+    // stands for the held count that the host takes as mem's reset is asserted.
     task automatic both_reset(input int order);
         reset_active = 1'b1;
         mem_freeze = 1'b1;
@@ -789,6 +790,17 @@ module stream_tb;
         @(posedge tx_clock);
         if (order == 1) begin
             tx_reset = 1'b1;
+            repeat (both_gap) @(posedge mem_clock);
+        end else if (order == 4) begin
+            tx_reset = 1'b1;
+            repeat (20) @(posedge tx_clock);
+            tx_reset = 1'b0;
+            mem_clear = 1'b1;
+            tx_clear  = 1'b1;
+            wait (mem_cleared && tx_cleared);
+            repeat (4) @(posedge mem_clock);
+            mem_clear = 1'b0;
+            tx_clear  = 1'b0;
             repeat (both_gap) @(posedge mem_clock);
         end else
             repeat (16) @(posedge mem_clock);
