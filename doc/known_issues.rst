@@ -318,16 +318,15 @@ not yet built, with its reason. Each figure names the run that made it.
        also filled by functions in an initial block. Those functions hold no case
        statement, but their synthesized contents are not compared with the RTL.
    * - 34
-     - Limits of the RTP restart count
-     - The slot manager restarts the RTP sequence of a frame whose count of enabling
-       commits, four bits carried in set word 0, differs from that of the last frame
-       handed to the assembler (section 5.12.2). Sixteen enabling commits, or a
-       multiple of 16, between the snapshots of two frames leave the counts equal, so
-       the second frame goes on from the first instead of starting at RTP 31:16. A
-       frame that the assembler has taken has used its restart, so a mem reset that
-       removes it before its first datagram is built makes the next frame go on from
-       the last datagram built. slot_manager_tb covers neither case, and the
-       top-level cases reach neither.
+     - Limit of the RTP restart count
+     - The slot manager restarts the RTP sequence of a frame whose end marker carries
+       a count of enabling commits, four bits of set word 0, that differs from that
+       of the channel's last end marker (section 5.12.2). A frame lost with no end
+       marker at the manager, because its link crossing stopped during the fill or a
+       start marker came while it filled, can still have taken the count with its
+       snapshot. Sixteen such frames in a row, each after an enabling commit, leave
+       the next count equal to the last one, so that frame goes on from the running
+       count instead of starting at RTP 31:16. No test reaches it.
    * - 35
      - A frame in SEND can be misjudged when eth_tx resets first
      - The held count of section 11.8 leaves out a frame whose datagrams eth_tx has

@@ -246,7 +246,8 @@ def test_packet_writer_check_catches_a_wrong_word():
 # ----------------------------------------------------------------------------
 MANAGER_CASES = ["gaps", "link_held", "wrap", "dropped_frames", "long_gap", "after_reset", "reenable",
                  "disable_in_frame", "disable_before_abort", "late_copy", "queued_start",
-                 "lost_before_sending"]
+                 "lost_before_sending", "sixteen_disabled", "sixteen_aborted", "alloc_drop", "discard_carry",
+                 "reset_in_slot", "reset_in_walker"]
 
 
 def manage(*plusargs):

@@ -129,6 +129,27 @@ def test_verilator_mem_reset_mid_traffic(cases):
     assert passed, text
     lost = int(re.search(r"(\d+) frames lost", text).group(1))
     assert 0 < lost <= 4, text
+    held = int(re.search(r"active frame held (\d+) cycles", text).group(1))
+    assert held > 0, text
+
+
+def test_verilator_mem_reset_with_restart_flags_held(cases):
+    # Every frame is presented before the reset, so the flagged second frames
+    # are queued or not yet built when it comes, and the walker shows their
+    # flags on restart_held until then.
+    passed, text, _ = simulate("verilator", "restart", "unit", mem_reset_frame=2, mem_reset_delay=100,
+                               timeout=400000)
+    assert passed, text
+    held = int(re.search(r"(\d+) restart flags held at a mem reset", text).group(1))
+    assert held > 0, text
+
+
+def test_restart_flag_check_fails_when_the_take_uses_the_flag(cases):
+    # The testbench expects the flag to go at the take, as it did when the
+    # hand-off used the restart, and the restart_held check must catch that.
+    passed, text, _ = simulate("verilator", "restart", "unit", held_plant=1, timeout=400000)
+    assert not passed
+    assert "restart_held" in text, text
 
 
 def test_verilator_mem_reset_with_a_last_datagram_on_the_wire(cases):

@@ -99,24 +99,37 @@ assembler, and the assembler's frame done frees it.
 The restart flag of a frame makes the assembler load the first RTP sequence number
 from the frame's slot descriptor. The host counts the commits that set a channel's
 enable bit from 0 to 1, and each snapshot carries the count in set word 0 (section
-10.4), so the end marker of a frame names the last enabling commit that the frame's
-own snapshot follows. The manager keeps the count of every full slot and, for each
-channel, the count of the last frame handed to the assembler. A frame is handed
-over with the restart flag when its count differs from that count, or when the
-channel has handed over no frame since configuration. The restart thus depends
-only on the commits ahead of the frame's snapshot and not on when its start marker
-reaches the manager, and a frame lost before the assembler takes it (an abort, a
-drop at allocation, a mem reset) leaves the restart to the next frame. The handed
-count and its valid flag have no reset and are kept through a mem reset, together
-with the stream walker's sequence number, so a mem reset restarts no sequence.
+10.4). The count rises only after a snapshot of the channel has taken it, so the end
+markers of two frames in a row carry counts that differ by at most one step, and
+a change of count marks an enabling commit between their snapshots however many
+commits there were.
 
-The count has four bits. When 16 enabling commits, or a multiple of 16, fall
-between the snapshot of the last frame handed over and that of the next frame,
-the two counts are equal and the sequence goes on instead of restarting. Each
-enabling commit needs a disabling commit and two CONTROL writes, so 16 of them take
-64 SPI writes, at least 328 us with SCK at 6.25 MHz. A frame that the assembler has taken has used its restart,
-so when a mem reset removes it before its first datagram is built, the next frame
-goes on from the walker's sequence number.
+The manager keeps, for each channel, the count of the last end marker it has seen,
+complete or abort, of an enabled or a disabled frame, in a slot or in the discard
+slot. An end marker is flagged when its count differs from that count, when the
+channel has seen no end marker since configuration, or when the channel holds a
+carried flag. A frame that becomes full keeps the flag in its slot. A frame that is
+not kept (an abort, a disabled frame, a frame in the discard slot) leaves the flag
+as the channel's carry, and the next frame that becomes full takes it. A frame
+dropped in ALLOC passes its flag to the oldest full slot of the channel, which holds
+the next frame, or to the carry when there is none. The frame offered to the
+assembler shows the flag of its slot on ``frame_restart``, and the flag leaves the
+slot when the assembler takes the frame. The assembler holds it until the first
+datagram of the frame is built and shows the flags it holds on ``restart_held``.
+
+The last count and its valid flag have no reset. A mem reset clears the slot flags,
+the carry and the assembler's flags, so a register of each channel with no reset
+follows the OR of all of them as they stand after each clock edge, and holds while
+the mem reset is asserted. In the first cycle after the release it becomes the
+carry, so a restart that a frame lost in the reset had not used goes to the first
+frame kept after it. The stream walker's next sequence number is kept through the
+reset as well, so the reset itself restarts no sequence.
+
+A frame lost with no end marker at the manager, because the link crossing stopped
+during its fill or a start marker came while it filled, passes on no flag. Its
+snapshot may still have taken the count, so the next marker can differ from the
+last by two steps, and the change is seen. Sixteen such frames in a row, each after
+an enabling commit, bring the count back to its value, and the restart is then lost.
 
 The manager also keeps the frame-number reference of each channel and counts the
 gaps in the frame numbers as drops (section 11.8).
@@ -262,4 +275,12 @@ mem reset, a disable and re-enable between frames, during a frame and before an
 aborted frame, an enabling copy that ends after the start marker of the frame whose
 snapshot waited for it (after power-up and after a disable), a start marker queued
 across a disable and a re-enable, and the first frame after a re-enable lost in a
-mem reset while it allocates. Two runs with the expected counts changed must fail.
+mem reset while it allocates. The host stand-in raises its count only after a
+snapshot, as the host does. Sixteen re-enables with a disabled frame or an aborted
+frame after each bring the count back to that of the last frame sent, and the next
+frame must restart. A flagged frame dropped in ALLOC must hand its flag to the newer
+full frame, or with none to the next complete frame, and a flagged frame in the
+discard slot to the next kept frame. A flagged frame lost in a mem reset while it
+allocates after sixteen such re-enables, or after the assembler took it and before
+its first datagram was built, must leave the restart to the next frame. Two runs
+with the expected counts changed must fail.

@@ -242,9 +242,11 @@ slots are freed by the slot table (section 11.6).
 
 The RTP sequence number of a channel runs on from frame to frame. The unit takes
 it from descriptor word 60 for a frame presented with frame_restart set, and for
-the first frame after configuration. The next number and the slot manager's
-count of the last enabling commit handed over have no reset, so a mem reset leaves
-them. The next number follows every datagram as it is built, and a replay after an
+the first frame after configuration. The walker keeps the flag of each queued frame
+and of the frame in hand until the first datagram of that frame is built, and
+``restart_held`` shows, for each channel, whether it will hold one after the clock
+edge. The slot manager keeps that value through a mem reset (section 5.12.2). The
+next number has no reset, so a mem reset leaves it. The next number follows every datagram as it is built, and a replay after an
 eth_tx rewind never moves it back, so the first frame after a mem reset continues
 from the last datagram built. Note that a replay of datagram 0 of a restarted frame
 loads it again, so an eth_tx reset followed by a mem reset before that replay
@@ -268,6 +270,8 @@ done_slot                out   16  mem     slot to free, 4 bits a channel, valid
                                            frame_done
 frame_left               out   4   mem     eth_tx has sent every datagram of the frame
                                            in hand (section 11.8)
+restart_held             out   4   mem     a restart flag is held after the clock edge,
+                                           queued or of an unbuilt frame
 packet_request_*         both      mem     packet-stream reader (valid, ready, address 23,
                                            length 10)
 packet_read_valid        in    1   mem     read word for the packet-stream reader

@@ -162,10 +162,16 @@ Word     Channel set                     Port set
 Word 0 holds CONTROL in its register layout, and its bits 31:28, which hold no
 field of CONTROL, hold the channel's count of enabling commits modulo 16. A copy
 that sets the committed enable bit of its channel from 0 to 1 raises the count by
-one, and every copy writes the count into word 0, so a snapshot names the last
-enabling commit that its set follows (section 5.12.2). The counts have no reset,
-like the two memories, but a power-on of the host unit alone clears the committed
-enable bits, so the first copy of an enabled set after it counts as enabling.
+one if a snapshot of the channel has locked a bank since the count last rose, and
+leaves it unchanged otherwise. Every copy writes the count into word 0, so a
+snapshot names the last enabling commit that its set follows, and two snapshots of
+a channel in a row differ by at most one step (section 5.12.2). A snapshot locks a
+bank only while no commit of its set is pending or copied, so the bank it locks
+always carries the present count. A request taken in the cycle a COMMIT is applied
+locks the bank from before the commit, and the copy of that commit then raises the
+count. The counts and the flags of taken counts have no reset, like the two
+memories, but a power-on of the host unit alone clears the committed enable bits,
+so the first copy of an enabled set after it counts as enabling.
 
 A snapshot is a stream of these words, 57 for a channel and 6 for the port set,
 from the host domain to the far domain (link n for channel n, eth_tx for the

@@ -288,7 +288,8 @@ which a receiver sees part of a frame, and it is marked there by the missing RTP
 marker bit. Avoiding it would take a frame buffer after mem. The RTP sequence
 number of each channel survives the reset and goes on past the last datagram
 built before it (section 9.3), so the first frame after the reset never repeats
-a number that a receiver has seen.
+a number that a receiver has seen. A restart that a lost frame had not yet used
+passes to the first frame kept after the reset (section 5.12.2).
 
 Every port refuses transfers while the logic behind it is in reset or its crossing
 is not open. In the first cycle after a reset is released the domain's crossings

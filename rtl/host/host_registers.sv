@@ -717,19 +717,38 @@ module host_registers
     // their values through a host power-on, as the two memories do.
     logic [3:0] enabling_count [0:3];
     logic [3:0] enabling_next;
+    logic       enabling_rise;
+
+    // A count rises only once a snapshot of its channel has locked a bank
+    // that carries it, so two snapshots in a row differ by at most one step
+    // and the slot manager sees every change whatever the number of commits.
+    logic [3:0]      enabling_taken;
+    logic [SETS-1:0] stream_lock;
 
     /* verilator lint_off PROCASSINIT */
-    initial
+    initial begin
         for (int c = 0; c < 4; c++)
             enabling_count[c] = '0;
+        enabling_taken = '0;
+    end
     /* verilator lint_on PROCASSINIT */
 
-    assign enabling_next = enabling_count[copy_set[1:0]] +
-                           4'(staging_read_data[0] && !committed_enable[copy_set[1:0]]);
+    assign enabling_rise = copy_return && copy_return_offset == 7'd0 && staging_read_data[0] &&
+                           !committed_enable[copy_set[1:0]] && enabling_taken[copy_set[1:0]];
+    assign enabling_next = enabling_count[copy_set[1:0]] + 4'(enabling_rise);
 
-    always_ff @(posedge clock)
-        if (copy_return && copy_return_offset == 7'd0)
+    // A lock never meets the copy of its own set, which holds the set busy.
+    // Were they to meet, the lock would take the bank written before the
+    // rise, so the rise wins.
+    always_ff @(posedge clock) begin
+        for (int c = 0; c < 4; c++)
+            if (!reset && stream_lock[c] && !stream_flush[c])
+                enabling_taken[c] <= 1'b1;
+        if (enabling_rise) begin
             enabling_count[copy_set[1:0]] <= enabling_next;
+            enabling_taken[copy_set[1:0]] <= 1'b0;
+        end
+    end
 
     // A halfword pair is written one half a step, into the bank that no
     // snapshot holds, so the half-written word is never sent.
@@ -788,6 +807,12 @@ module host_registers
             {stream_pick[1:0], lock_bank[stream_pick], stream_word};
     end
 
+    // a snapshot locks the active bank of its set
+    always_comb
+        for (int s = 0; s < SETS; s++)
+            stream_lock[s] = !set_busy[s] && (stream_state[s] == STREAM_WAIT ||
+                                              (stream_state[s] == STREAM_IDLE && stream_request[s] && ready));
+
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             for (int s = 0; s < SETS; s++)
@@ -811,24 +836,19 @@ module host_registers
             for (int s = 0; s < SETS; s++) begin
                 // A request is taken ahead of a commit applied in the same
                 // cycle, so that snapshot holds the previous set.
+                if (stream_lock[s]) begin
+                    locked[s]    <= 1'b1;
+                    lock_bank[s] <= active_bank[s];
+                end
                 case (stream_state[s])
                     STREAM_IDLE:
                         if (stream_request[s] && ready) begin
                             stream_first[s] <= 1'b1;
-                            if (set_busy[s])
-                                stream_state[s] <= STREAM_WAIT;
-                            else begin
-                                locked[s]       <= 1'b1;
-                                lock_bank[s]    <= active_bank[s];
-                                stream_state[s] <= STREAM_FETCH;
-                            end
+                            stream_state[s] <= set_busy[s] ? STREAM_WAIT : STREAM_FETCH;
                         end
                     STREAM_WAIT:
-                        if (!set_busy[s]) begin
-                            locked[s]       <= 1'b1;
-                            lock_bank[s]    <= active_bank[s];
+                        if (!set_busy[s])
                             stream_state[s] <= STREAM_FETCH;
-                        end
                     STREAM_FETCH:
                         if (committed_read && stream_pick == 3'(s))
                             stream_state[s] <= STREAM_SENT;

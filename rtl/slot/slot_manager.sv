@@ -29,6 +29,7 @@ module slot_manager (
     output logic [3:0]   frame_restart,
     input  logic [3:0]   frame_done,
     input  logic [15:0]  done_slot,
+    input  logic [3:0]   restart_held,
 
     // slots not free, 3 a channel
     output logic [11:0]  occupied,
@@ -85,7 +86,7 @@ module slot_manager (
     logic [2:0] full_pick  [0:3];
     logic [2:0] ready_pick [0:3];
     logic [3:0] free_found;
-    logic [2:0] restart [0:3];
+    logic [2:0] slot_restart [0:3];
 
     always_comb
         for (int c = 0; c < 4; c++) begin
@@ -98,7 +99,7 @@ module slot_manager (
             grant_slot[4*c +: 4] = 4'(3 * c) + {2'd0, index_of(full_pick[c])};
             frame_valid[c]       = ready[c] != 3'd0;
             frame_slot[4*c +: 4] = 4'(3 * c) + {2'd0, index_of(ready_pick[c])};
-            frame_restart[c]     = (ready_pick[c] & restart[c]) != 3'd0;
+            frame_restart[c]     = (ready_pick[c] & slot_restart[c]) != 3'd0;
         end
 
     always_comb
@@ -254,40 +255,79 @@ module slot_manager (
     // RTP restart
     // ========================================================================
 
-    // A complete marker carries the count of enabling commits that its
-    // frame's snapshot follows. A frame restarts the sequence when its count
-    // differs from that of the last frame handed to the assembler, or when
-    // none was handed yet. The handed count has no reset and is kept through
-    // a mem reset, together with the stream walker's sequence number.
-    logic [3:0] slot_enablings [0:3][0:2];
-    logic [3:0] handed_enablings [0:3];
-    logic [3:0] picked_enablings [0:3];
-    logic [3:0] handed;
+    // An end marker carries the count of enabling commits that its frame's
+    // snapshot follows, and the host raises the count only after a snapshot
+    // has taken it, so consecutive markers of a channel differ by at most
+    // one step and a change is never lost to the wrap. A frame that is not
+    // kept passes its flag on to the next kept frame of the channel.
+    logic [3:0] last_enablings [0:3];
+    logic [3:0] marker_seen;
+    logic [3:0] carry, carry_next;
+    logic [2:0] slot_restart_next [0:3];
+
+    // The flags held before a mem reset, the walker's among them, are kept
+    // through it and become the carry in the first cycle after it.
+    logic [3:0] restart_kept;
+    logic       reset_left;
 
     /* verilator lint_off PROCASSINIT */
-    initial
-        handed = '0;
+    initial begin
+        marker_seen  = '0;
+        restart_kept = '0;
+    end
     /* verilator lint_on PROCASSINIT */
 
     always_comb
         for (int c = 0; c < 4; c++) begin
-            picked_enablings[c] = 4'd0;
-            for (int k = 0; k < 3; k++) begin
-                restart[c][k] = !handed[c] || slot_enablings[c][k] != handed_enablings[c];
-                if (ready_pick[c][k])
-                    picked_enablings[c] = picked_enablings[c] | slot_enablings[c][k];
+            logic carried, changed;
+            carried = carry[c] || (reset_left && restart_kept[c]);
+            changed = finish[c] &&
+                      (!marker_seen[c] || marker_data[32*c+23 +: 4] != last_enablings[c]);
+
+            slot_restart_next[c] = slot_restart[c] & ~(frame_ready[c] ? ready_pick[c] : 3'b000) &
+                                   ~done_hit[c];
+
+            // a frame dropped in ALLOC hands its flag to the oldest full slot,
+            // which is the next frame of the channel
+            if (!alloc_run) begin
+                slot_restart_next[c] = slot_restart_next[c] & ~alloc[c];
+                if ((alloc[c] & slot_restart[c]) != 3'd0) begin
+                    if (full[c] != 3'd0)
+                        slot_restart_next[c] = slot_restart_next[c] | full_pick[c];
+                    else
+                        carried = 1'b1;
+                end
+            end
+
+            carry_next[c] = carried || changed;
+            if (finish[c] && complete[c] && filling[c]) begin
+                if (carried || changed)
+                    slot_restart_next[c] = slot_restart_next[c] | fill[c];
+                carry_next[c] = 1'b0;
             end
         end
 
-    always_ff @(posedge clock)
-        for (int c = 0; c < 4; c++) begin
-            for (int k = 0; k < 3; k++)
-                if (finish[c] && complete[c] && fill[c][k])
-                    slot_enablings[c][k] <= marker_data[32*c+23 +: 4];
-            if (frame_valid[c] && frame_ready[c]) begin
-                handed[c]           <= 1'b1;
-                handed_enablings[c] <= picked_enablings[c];
-            end
+    always_ff @(posedge clock or posedge reset)
+        if (reset) begin
+            carry      <= '0;
+            reset_left <= 1'b1;
+            for (int c = 0; c < 4; c++)
+                slot_restart[c] <= '0;
+        end else begin
+            carry      <= carry_next;
+            reset_left <= 1'b0;
+            for (int c = 0; c < 4; c++)
+                slot_restart[c] <= slot_restart_next[c];
         end
+
+    always_ff @(posedge clock)
+        if (!reset)
+            for (int c = 0; c < 4; c++) begin
+                restart_kept[c] <= slot_restart_next[c] != 3'd0 || carry_next[c] || restart_held[c];
+                if (finish[c]) begin
+                    marker_seen[c]    <= 1'b1;
+                    last_enablings[c] <= marker_data[32*c+23 +: 4];
+                end
+            end
 
 endmodule

@@ -28,6 +28,7 @@ module stream_top #(
     output logic [3:0]   frame_done,
     output logic [15:0]  done_slot,
     output logic [3:0]   frame_left,
+    output logic [3:0]   restart_held,
 
     output logic         packet_request_valid,
     input  logic         packet_request_ready,
@@ -149,6 +150,7 @@ module stream_top #(
         .frame_done            (frame_done),
         .done_slot             (done_slot),
         .frame_left            (frame_left),
+        .restart_held          (restart_held),
         .freeze                (mem_request[0]),
         .clear                 (mem_request[1]),
         .frozen                (mem_frozen),

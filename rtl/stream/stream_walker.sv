@@ -26,6 +26,7 @@ module stream_walker #(
     output logic [3:0]                    frame_done,
     output logic [15:0]                   done_slot,
     output logic [3:0]                    frame_left,
+    output logic [3:0]                    restart_held,
 
     // crossing end
     input  logic                          freeze,
@@ -630,6 +631,33 @@ module stream_walker #(
                 queue[queue_tail[c]] <= {frame_restart[c], frame_slot[4*c +: 4]};
 
         assign queue_front[c] = queue[queue_head[c]];
+
+        // Restart flags of the queued frames, and of the active frame until
+        // its first datagram is built. restart_held is their OR after the
+        // clock edge, so that the slot manager can keep it through a mem
+        // reset that strikes in the next cycle.
+        logic [3:0] queued_restart, queued_next;
+        logic       active_restart, active_next;
+
+        always_comb begin
+            queued_next = queued_restart;
+            if (taken)
+                queued_next[queue_head[c]] = 1'b0;
+            if (accept)
+                queued_next[queue_tail[c]] = frame_restart[c];
+            active_next = taken ? queue_front[c][4] : active_restart && !closing;
+        end
+
+        always_ff @(posedge clock or posedge reset)
+            if (reset) begin
+                queued_restart <= '0;
+                active_restart <= 1'b0;
+            end else begin
+                queued_restart <= queued_next;
+                active_restart <= active_next;
+            end
+
+        assign restart_held[c] = queued_next != 4'd0 || active_next;
     end
 
     // ========================================================================

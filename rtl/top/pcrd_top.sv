@@ -483,7 +483,7 @@ module pcrd_top #(
     logic [3:0]  frame_valid, frame_ready, frame_restart, frame_done;
     logic [15:0] frame_slot, done_slot;
     logic [11:0] occupied;
-    logic [3:0]  frame_left;
+    logic [3:0]  frame_left, restart_held;
     logic [3:0]  dropped;
 
     slot_manager slots (
@@ -507,6 +507,7 @@ module pcrd_top #(
         .frame_restart (frame_restart),
         .frame_done    (frame_done),
         .done_slot     (done_slot),
+        .restart_held  (restart_held),
         .occupied      (occupied),
         .dropped       (dropped)
     );
@@ -750,6 +751,7 @@ module pcrd_top #(
         .frame_done             (frame_done),
         .done_slot              (done_slot),
         .frame_left             (frame_left),
+        .restart_held           (restart_held),
         .packet_request_valid   (request_valid[8]),
         .packet_request_ready   (request_ready[8]),
         .packet_request_address (request_address[23*8 +: 23]),

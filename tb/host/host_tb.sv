@@ -948,6 +948,82 @@ module host_tb #(
         wait_host(200);
 
         // --------------------------------------------------------------------
+        // enabling count rises once between two snapshots
+        // --------------------------------------------------------------------
+        $display("host_tb: %0t ns %s", $time / 1000, "enabling count rises once between two snapshots");
+        for (int k = 0; k < 16; k++) begin
+            write_register(channel_address(2, 8'h00), 32'h0005_4100);
+            write_register(16'h0002, 32'h0000_0004);
+            write_register(channel_address(2, 8'h00), 32'h0005_4101);
+            write_register(16'h0002, 32'h0000_0004);
+        end
+        wait_host(400);
+        enablings[2] = enablings[2] + 4'd1;
+        check_snapshot(2, "sixteen enabling commits");
+        write_register(channel_address(2, 8'h00), 32'h0005_4100);
+        write_register(16'h0002, 32'h0000_0004);
+        write_register(channel_address(2, 8'h00), 32'h0005_4101);
+        write_register(16'h0002, 32'h0000_0004);
+        wait_host(400);
+        enablings[2] = enablings[2] + 4'd1;
+        check_snapshot(2, "enabling commit after a snapshot");
+
+        // A request taken in the cycle that an enabling commit is applied
+        // holds the set before the commit, and the copy then raises the count.
+        // A later request waits for the copy, which finds no snapshot since
+        // the last rise and keeps the count.
+        offset_hit = 0;
+        for (int trial = 0; trial < 14; trial++) begin
+            integer commit_cycle, request_cycle, cycle;
+            logic   old_seen;
+            write_register(channel_address(2, 8'h00), 32'h0005_4100);
+            write_register(16'h0002, 32'h0000_0004);
+            write_register(channel_address(2, 8'h00), 32'h0005_4101);
+            write_register(16'h0002, 32'h0000_0004);
+            enablings[2] = enablings[2] + 4'd1;
+            write_register(channel_address(2, 8'h00), 32'h0005_4100);
+            write_register(16'h0002, 32'h0000_0004);
+            write_register(channel_address(2, 8'h00), 32'h0005_4101);
+            wait_host(200);
+            received_count[2] = 0;
+            received_done[2] = 1'b0;
+            commit_cycle = -1;
+            request_cycle = -1;
+            cycle = 0;
+            fork
+                write_register(16'h0002, 32'h0000_0004);
+                begin
+                    repeat (220 + trial) @(posedge host_clock);
+                    request_armed[2] = 1'b1;
+                end
+                begin
+                    while (commit_cycle < 0 || request_cycle < 0) begin
+                        @(posedge host_clock);
+                        if (dut.registers.commit_apply && commit_cycle < 0)
+                            commit_cycle = cycle;
+                        if (dut.registers.stream_request[2] && request_cycle < 0)
+                            request_cycle = cycle;
+                        cycle = cycle + 1;
+                    end
+                end
+            join
+            while (!received_done[2])
+                @(posedge host_clock);
+            old_seen = !received[2][0][0];
+            if (request_cycle == commit_cycle)
+                offset_hit = offset_hit + 1;
+            expect_true($sformatf("enabling trial %0d request %0d commit %0d", trial, request_cycle,
+                                  commit_cycle), old_seen == (request_cycle <= commit_cycle));
+            expect_value($sformatf("enabling trial %0d count", trial), 32'(received[2][0][31:28]),
+                         32'(enablings[2]));
+            if (old_seen)
+                enablings[2] = enablings[2] + 4'd1;
+            wait_host(400);
+            check_snapshot(2, $sformatf("after enabling trial %0d", trial));
+        end
+        expect_true("a request met an enabling commit in the same host cycle", offset_hit > 0);
+
+        // --------------------------------------------------------------------
         // commit in the cycle of a snapshot request
         // --------------------------------------------------------------------
         $display("host_tb: %0t ns %s", $time / 1000, "commit in the cycle of a snapshot request");

@@ -37,6 +37,7 @@ module slot_manager_tb;
   logic [3:0]   frame_restart;
   logic [3:0]   frame_done = 4'd0;
   logic [15:0]  done_slot = 16'd0;
+  logic [3:0]   restart_held = 4'd0;
   logic [3:0]   dropped;
 
   slot_manager manager (
@@ -47,30 +48,37 @@ module slot_manager_tb;
     .grant_blocks(grant_blocks), .done_valid(done_valid), .alloc_run(alloc_run),
     .alloc_frozen(alloc_frozen), .frame_valid(frame_valid), .frame_ready(frame_ready),
     .frame_slot(frame_slot), .frame_restart(frame_restart), .frame_done(frame_done),
-    .done_slot(done_slot), .dropped(dropped));
+    .done_slot(done_slot), .restart_held(restart_held), .dropped(dropped));
 
   // ------------------------------------------------------------------
   // Host stand-in
   // ------------------------------------------------------------------
   // The committed enable bit of each channel changes when a commit's copy
   // ends, and the enabling commits are counted modulo 16, as set word 0
-  // carries them. A snapshot takes both.
+  // carries them. A snapshot takes both. The count rises only when a
+  // snapshot has taken it since it last rose.
   logic [3:0] enable = 4'h0;
   logic [3:0] enablings [0:3] = '{4'd0, 4'd0, 4'd0, 4'd0};
+  logic [3:0] enablings_taken = 4'h0;
   logic [3:0] snapshot_enable = 4'h0;
   logic [3:0] snapshot_enablings [0:3] = '{4'd0, 4'd0, 4'd0, 4'd0};
 
   // ------------------------------------------------------------------
   // Allocator and assembler stand-ins
   // ------------------------------------------------------------------
-  // A granted frame is done 8 clocks later. The assembler takes one ready
-  // frame at a time, logs its restart flag and sends it in 8 clocks.
+  // A granted frame is done 8 clocks later, unless alloc_hold keeps it. The
+  // assembler takes one ready frame at a time, logs its restart flag and
+  // sends it in 8 clocks. The walker holds the restart flag of a frame it
+  // has taken until its first datagram is built, 4 clocks later, and
+  // send_hold keeps the frame unbuilt.
   integer drops [0:3];
   logic   restarts [0:3][0:63];
   integer taken [0:3];
   integer gap_pulse_last [0:3];
   integer closest [0:3];
   integer cycle = 0;
+  logic [3:0] alloc_hold = 4'h0;
+  logic [3:0] send_hold = 4'h0;
 
   initial
     for (int c = 0; c < 4; c++) begin
@@ -89,25 +97,34 @@ module slot_manager_tb;
       done_valid[c] <= 1'b0;
       frame_done[c] <= 1'b0;
       frame_ready[c] <= 1'b0;
-      if (!reset) begin
+      if (reset) begin
+        alloc_wait = 0;
+        send_wait = 0;
+        restart_held[c] <= 1'b0;
+      end else begin
         if (grant_valid[c] && grant_ready[c])
           alloc_wait = 8;
-        else if (alloc_wait > 1)
+        else if (alloc_wait > 1 && !(alloc_wait == 2 && alloc_hold[c]))
           alloc_wait = alloc_wait - 1;
         else if (alloc_wait == 1) begin
           alloc_wait = 0;
           done_valid[c] <= 1'b1;
         end
+        if (!alloc_run)
+          alloc_wait = 0;
 
         if (send_wait == 0 && frame_valid[c] && !frame_ready[c]) begin
           frame_ready[c] <= 1'b1;
+          restart_held[c] <= frame_restart[c];
           sending = frame_slot[4*c +: 4];
           restarts[c][taken[c] % 64] = frame_restart[c];
           taken[c] = taken[c] + 1;
           send_wait = 8;
-        end else if (send_wait > 1)
+        end else if (send_wait > 1 && !(send_wait == 5 && send_hold[c])) begin
+          if (send_wait == 5)
+            restart_held[c] <= 1'b0;
           send_wait = send_wait - 1;
-        else if (send_wait == 1) begin
+        end else if (send_wait == 1) begin
           send_wait = 0;
           frame_done[c] <= 1'b1;
           done_slot[4*c +: 4] <= sending;
@@ -141,6 +158,7 @@ module slot_manager_tb;
   task automatic snapshot(input integer c);
     snapshot_enable[c]    = enable[c];
     snapshot_enablings[c] = enablings[c];
+    enablings_taken[c]    = 1'b1;
   endtask
 
   // The end marker carries the enable bit and the enabling count of the
@@ -169,8 +187,10 @@ module slot_manager_tb;
   // end of a commit's copy, then the time a host takes for its next write
   task automatic copy_end(input integer c, input logic value);
     @(negedge clock);
-    if (value && !enable[c])
-      enablings[c] = enablings[c] + 4'd1;
+    if (value && !enable[c] && enablings_taken[c]) begin
+      enablings[c]       = enablings[c] + 4'd1;
+      enablings_taken[c] = 1'b0;
+    end
     enable[c] = value;
   endtask
 
@@ -199,6 +219,14 @@ module slot_manager_tb;
     reset = 1'b0;
     for (int c = 0; c < 4; c++)
       drops[c] = 0;
+    repeat (4) @(negedge clock);
+  endtask
+
+  task automatic stop_alloc();
+    @(negedge clock);
+    alloc_run = 1'b0;
+    repeat (4) @(negedge clock);
+    alloc_run = 1'b1;
     repeat (4) @(negedge clock);
   endtask
 
@@ -436,6 +464,150 @@ module slot_manager_tb;
     expect_restart(0, 2, 1'b0);
   endtask
 
+  // The host stand-in's count must be back where it started, or the case
+  // does not reach the wrap.
+  task automatic expect_wrap(input integer c, input logic [3:0] first);
+    if (enablings[c] != first) begin
+      errors = errors + 1;
+      $display("manager_tb: MISMATCH channel %0d count %0d after the toggles, %0d at the first frame",
+               c, enablings[c], first);
+    end
+  endtask
+
+  task automatic sixteen_disabled();
+    // Sixteen re-enables, each after a disabled frame whose snapshot took
+    // the count, bring the count back to that of the first frame, and the
+    // next frame still restarts.
+    logic [3:0] first;
+    frame(0, 1);
+    first = enablings[0];
+    for (int k = 0; k < 16; k++) begin
+      commit(0, 1'b0);
+      frame(0, 2 + k);
+      commit(0, 1'b1);
+    end
+    frame(0, 18);
+    frame(0, 19);
+    settle();
+    expect_wrap(0, first);
+    expect_restart(0, 0, 1'b1);
+    expect_restart(0, 1, 1'b1);
+    expect_restart(0, 2, 1'b0);
+  endtask
+
+  task automatic sixteen_aborted();
+    // Sixteen re-enables, each followed by an aborted frame, and the next
+    // complete frame takes the restart that the aborts carried.
+    logic [3:0] first;
+    frame(1, 1);
+    first = enablings[1];
+    for (int k = 0; k < 16; k++) begin
+      commit(1, 1'b0);
+      commit(1, 1'b1);
+      aborted(1, 2 + k);
+    end
+    frame(1, 18);
+    frame(1, 19);
+    settle();
+    expect_wrap(1, first);
+    expect_restart(1, 0, 1'b1);
+    expect_restart(1, 1, 1'b1);
+    expect_restart(1, 2, 1'b0);
+  endtask
+
+  task automatic alloc_drop();
+    // A flagged frame dropped in ALLOC hands its flag to the newer full
+    // frame, and with no full frame to the next complete one.
+    frame(2, 1);
+    commit(2, 1'b0);
+    commit(2, 1'b1);
+    alloc_hold[2] = 1'b1;
+    frame(2, 2);
+    frame(2, 3);
+    stop_alloc();
+    alloc_hold[2] = 1'b0;
+    repeat (60) @(negedge clock);
+    commit(2, 1'b0);
+    commit(2, 1'b1);
+    alloc_hold[2] = 1'b1;
+    frame(2, 4);
+    stop_alloc();
+    alloc_hold[2] = 1'b0;
+    frame(2, 5);
+    frame(2, 6);
+    settle();
+    expect_restart(2, 0, 1'b1);
+    expect_restart(2, 1, 1'b1);
+    expect_restart(2, 2, 1'b1);
+    expect_restart(2, 3, 1'b0);
+  endtask
+
+  task automatic discard_carry();
+    // Three frames fill the slots, and the frame after a re-enable goes to
+    // the discard slot. Its flag waits for the next kept frame.
+    frame(3, 1);
+    alloc_hold[3] = 1'b1;
+    send_hold[3]  = 1'b1;
+    frame(3, 2);
+    frame(3, 3);
+    frame(3, 4);
+    commit(3, 1'b0);
+    commit(3, 1'b1);
+    frame(3, 5);
+    alloc_hold[3] = 1'b0;
+    send_hold[3]  = 1'b0;
+    repeat (200) @(negedge clock);
+    frame(3, 6);
+    frame(3, 7);
+    settle();
+    expect_restart(3, 0, 1'b1);
+    for (int k = 1; k < 4; k++)
+      expect_restart(3, k, 1'b0);
+    expect_restart(3, 4, 1'b1);
+    expect_restart(3, 5, 1'b0);
+  endtask
+
+  task automatic reset_in_slot();
+    // After sixteen re-enables with disabled frames between, the flagged
+    // frame is lost in a mem reset while it allocates, and the next frame
+    // restarts.
+    frame(3, 1);
+    for (int k = 0; k < 16; k++) begin
+      commit(3, 1'b0);
+      frame(3, 2 + k);
+      commit(3, 1'b1);
+    end
+    alloc_hold[3] = 1'b1;
+    frame(3, 18);
+    mem_reset();
+    alloc_hold[3] = 1'b0;
+    frame(3, 19);
+    frame(3, 20);
+    settle();
+    expect_restart(3, 0, 1'b1);
+    expect_restart(3, 1, 1'b1);
+    expect_restart(3, 2, 1'b0);
+  endtask
+
+  task automatic reset_in_walker();
+    // A flagged frame that the assembler has taken is lost in a mem reset
+    // before its first datagram is built, and the next frame restarts.
+    frame(0, 1);
+    commit(0, 1'b0);
+    commit(0, 1'b1);
+    send_hold[0] = 1'b1;
+    frame(0, 2);
+    mem_reset();
+    send_hold[0] = 1'b0;
+    frame(0, 3);
+    frame(0, 4);
+    settle();
+    expect_restart(0, 0, 1'b1);
+    expect_restart(0, 1, 1'b1);
+    expect_restart(0, 2, 1'b1);
+    expect_restart(0, 3, 1'b0);
+  endtask
+
   // ------------------------------------------------------------------
   // Run
   // ------------------------------------------------------------------
@@ -462,6 +634,12 @@ module slot_manager_tb;
       "late_copy":            late_copy();
       "queued_start":         queued_start();
       "lost_before_sending":  lost_before_sending();
+      "sixteen_disabled":     sixteen_disabled();
+      "sixteen_aborted":      sixteen_aborted();
+      "alloc_drop":           alloc_drop();
+      "discard_carry":        discard_carry();
+      "reset_in_slot":        reset_in_slot();
+      "reset_in_walker":      reset_in_walker();
       default: begin
         errors = errors + 1;
         $display("manager_tb: FAIL no case %s", name);

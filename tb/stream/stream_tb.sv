@@ -32,6 +32,7 @@ module stream_tb;
     int    tx_reset_at;
     int    tx_reset_planned;
     int    mem_reset_frame, mem_reset_delay, mem_reset_on_last;
+    int    held_plant;
     int    log_file;
     string log_name;
 
@@ -49,6 +50,7 @@ module stream_tb;
         if (!$value$plusargs("mem_reset_frame=%d", mem_reset_frame)) mem_reset_frame = -1;
         if (!$value$plusargs("mem_reset_delay=%d", mem_reset_delay)) mem_reset_delay = 3000;
         if (!$value$plusargs("mem_reset_on_last=%d", mem_reset_on_last)) mem_reset_on_last = 0;
+        if (!$value$plusargs("held_plant=%d", held_plant))      held_plant = 0;
         if (!$value$plusargs("log=%s", log_name))               log_name = {directory, "/events.log"};
         log_file = $fopen(log_name, "w");
     end
@@ -305,7 +307,7 @@ module stream_tb;
 
     logic [3:0]  frame_valid, frame_ready, frame_restart, frame_done;
     logic [15:0] frame_slot, done_slot;
-    logic [3:0]  frame_left;
+    logic [3:0]  frame_left, restart_held;
     logic        mem_freeze, mem_clear, mem_frozen, mem_cleared, format_error;
     logic        tx_freeze, tx_clear, tx_frozen, tx_cleared;
     logic        dg_valid, dg_first, dg_last;
@@ -331,6 +333,7 @@ module stream_tb;
         .frame_done            (frame_done),
         .done_slot             (done_slot),
         .frame_left            (frame_left),
+        .restart_held          (restart_held),
         .packet_request_valid  (request_valid[2]),
         .packet_request_ready  (request_ready[2]),
         .packet_request_address(request_address[2*23 +: 23]),
@@ -475,6 +478,53 @@ module stream_tb;
             end
         end
     end
+
+    // ========================================================================
+    // Restart flags held by the walker
+    // ========================================================================
+
+    // A queued frame holds its restart flag, and a taken frame holds it until
+    // its first datagram is built. restart_held gives the value after the
+    // clock edge. +held_plant=1 drops the flag at the take instead.
+    logic [3:0] held_queue  [0:3];
+    int         held_head   [0:3];
+    int         held_tail   [0:3];
+    logic [3:0] held_active;
+    int         held_errors = 0;
+    int         held_cycles = 0;
+    int         held_at_reset = 0;
+
+    always @(posedge mem_clock)
+        if (mem_reset) begin
+            held_active = '0;
+            for (int c = 0; c < 4; c++) begin
+                held_queue[c] = '0;
+                held_head[c]  = 0;
+                held_tail[c]  = 0;
+            end
+        end else
+            for (int c = 0; c < 4; c++) begin
+                logic want;
+                if (frame_valid[c] && frame_ready[c]) begin
+                    held_queue[c][held_tail[c] % 4] = frame_restart[c];
+                    held_tail[c]++;
+                end
+                if (dut.walker.take_frame && dut.walker.pick == 2'(c)) begin
+                    held_active[c] = held_queue[c][held_head[c] % 4] && held_plant == 0;
+                    held_queue[c][held_head[c] % 4] = 1'b0;
+                    held_head[c]++;
+                end else if (dut.walker.close_datagram && dut.walker.channel == 2'(c))
+                    held_active[c] = 1'b0;
+                want = held_queue[c] != '0 || held_active[c];
+                if (held_active[c] && held_queue[c] == '0)
+                    held_cycles++;
+                if (restart_held[c] !== want) begin
+                    if (held_errors < 10)
+                        $display("FAIL channel %0d restart_held %b at mem cycle %0d, expected %b",
+                                 c, restart_held[c], mem_cycle, want);
+                    held_errors++;
+                end
+            end
 
     // ========================================================================
     // Expected datagrams
@@ -730,6 +780,9 @@ module stream_tb;
                     left_whole++;
             end
             @(posedge mem_clock);
+            for (int c = 0; c < 4; c++)
+                if (restart_held[c])
+                    held_at_reset++;
             mem_reset = 1'b1;
             // the slot manager frees every slot the assembler held
             for (int f = 0; f < frame_count; f++)
@@ -896,7 +949,7 @@ module stream_tb;
         model.final_check();
 `endif
         failures = mismatches + order_errors + protocol_errors + memory_errors + int'(request_error) +
-                   int'(format_error) + int'(pacing_overrun);
+                   int'(format_error) + int'(pacing_overrun) + held_errors;
         for (int c = 0; c < 4; c++)
             $fdisplay(log_file, "C %0d %0d %0d", c, sent_count[c], missed_count[c]);
         $fdisplay(log_file, "E %0d", tx_cycle);
@@ -904,6 +957,9 @@ module stream_tb;
         $display("stream_tb: %0d datagrams, %0d repeats, %0d frames lost, tx cycles %0d, first bytes held %0d cycles",
                  datagrams_seen, repeats, lost, tx_cycle, presented_waits);
         $display("stream_tb: %0d frames left whole with their slot held at a mem reset", left_whole);
+        $display("stream_tb: restart flag of an active frame held %0d cycles, %0d flag errors",
+                 held_cycles, held_errors);
+        $display("stream_tb: %0d restart flags held at a mem reset", held_at_reset);
         $display("stream_tb: mismatches %0d order %0d protocol %0d memory %0d request_error %0d format %0d overrun %0d",
                  mismatches, order_errors, protocol_errors, memory_errors, request_error, format_error,
                  pacing_overrun);
