@@ -374,11 +374,14 @@ and short holds while idle. ``tools/stream_pacing.py`` replays the release rule 
 section 9.5 on the send times of a run and checks that no datagram leaves before
 its release, that the port never idles while a datagram is eligible, that the
 earliest release goes first, and that the frames_sent and deadline_missed pulses
-match the rule. ``tests/test_rtl_stream.py`` runs the cases, including an eth_tx
-reset and a mem reset in mid-traffic, an eth_tx reset timed while the walker holds
-a planned packet header word that waits for the run queue or its stream word, and
-two planted faults (a corrupted body word
-in a slot and a send time moved before its release) that must each fail.
+match the rule. The testbench also follows the restart flag of every frame
+offered, through the walker's queue to the first datagram built, and compares
+``restart_held`` with it in every mem cycle. ``tests/test_rtl_stream.py`` runs the
+cases, including an eth_tx reset and a mem reset in mid-traffic, a mem reset while
+restart flags are held, an eth_tx reset timed while the walker holds a planned
+packet header word that waits for the run queue or its stream word, and three
+planted faults (a corrupted body word in a slot, a send time moved before its
+release and a restart flag expected to go at the take) that must each fail.
 The case marked full sends one 1080p frame on channel 0 (16 layers, RPCL) and one
 on channel 2 (4 layers, CPRL, expounded quantization), 840 datagrams, through
 Verilator with the memory unit and through Icarus with the slot memory model. On
