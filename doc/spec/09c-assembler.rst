@@ -244,9 +244,11 @@ slots are freed by the slot table (section 11.6).
 
 The RTP sequence number of a channel runs on from frame to frame. The unit takes
 it from descriptor word 60 for a frame presented with frame_restart set, and for
-the first frame after configuration. The next number and the slot manager's
-count of the last enabling commit handed over have no reset, so a mem reset leaves
-them. The next number follows every datagram as it is built, and a replay after an
+the first frame after configuration. The walker keeps the flag of each queued frame
+and of the frame in hand until the first datagram of that frame is built, and
+``restart_held`` shows, for each channel, whether it will hold one after the clock
+edge. The slot manager keeps that value through a mem reset (section 5.12.2). The
+next number has no reset, so a mem reset leaves it. The next number follows every datagram as it is built, and a replay after an
 eth_tx rewind never moves it back, so the first frame after a mem reset continues
 from the last datagram built. Note that a replay of datagram 0 of a restarted frame
 loads it again, so an eth_tx reset followed by a mem reset before that replay
@@ -270,6 +272,8 @@ done_slot                out   16  mem     slot to free, 4 bits a channel, valid
                                            frame_done
 frame_left               out   4   mem     eth_tx has sent every datagram of the frame
                                            in hand (section 11.8)
+restart_held             out   4   mem     a restart flag is held after the clock edge,
+                                           queued or of an unbuilt frame
 packet_request_*         both      mem     packet-stream reader (valid, ready, address 23,
                                            length 10)
 packet_read_valid        in    1   mem     read word for the packet-stream reader
@@ -372,12 +376,15 @@ and short holds while idle. ``tools/stream_pacing.py`` replays the release rule 
 section 9.5 on the send times of a run and checks that no datagram leaves before
 its release, that the port never idles while a datagram is eligible, that the
 earliest release goes first, and that the frames_sent and deadline_missed pulses
-match the rule. ``tests/test_rtl_stream.py`` runs the cases, including an eth_tx
-reset and a mem reset in mid-traffic, an eth_tx reset timed while the walker holds
-a planned packet header word that waits for the run queue or its stream word,
-eth_tx and mem resets in either order around a frame in SEND (section 11.8), and
-two planted faults (a corrupted body word
-in a slot and a send time moved before its release) that must each fail.
+match the rule. The testbench also follows the restart flag of every frame
+offered, through the walker's queue to the first datagram built, and compares
+``restart_held`` with it in every mem cycle. ``tests/test_rtl_stream.py`` runs the
+cases, including an eth_tx reset and a mem reset in mid-traffic, a mem reset while
+restart flags are held, an eth_tx reset timed while the walker holds a planned
+packet header word that waits for the run queue or its stream word, eth_tx and mem
+resets in either order around a frame in SEND (section 11.8), and three planted
+faults (a corrupted body word in a slot, a send time moved before its release and
+a restart flag expected to go at the take) that must each fail.
 The case marked full sends one 1080p frame on channel 0 (16 layers, RPCL) and one
 on channel 2 (4 layers, CPRL, expounded quantization), 840 datagrams, through
 Verilator with the memory unit and through Icarus with the slot memory model. On
