@@ -182,6 +182,10 @@ def predicted_host(folder):
     for line in (folder / "script.txt").read_text().splitlines():
         op, at, address, data = line.split()
         op, at = int(op), int(at)
+        if op == 4:
+            # the awaited frame ends exactly when the case expects it
+            lines.append(("T", at, int(address, 16), int(data, 16)))
+            continue
         if op in (0, 1):
             start = max(at, busy)
             word_end = start + period // 2 + (24 + 8 * (op == 1)) * period
@@ -211,13 +215,13 @@ def paper_run(folder):
             options = top_check.candidate_sets(state.commits[channel], info["start_ns"],
                                                expect["settings_window_ns"],
                                                expect["width"], expect["height"])
-            settings = options[0][1]
             loads = [s for t, s in reloads if previous < t <= info["start_ns"]]
             if loads:
                 sequence = loads[-1]
             previous = info["start_ns"]
-            if top_check.frame_rules(expect, state, channel, info)[0] == "dropped":
+            if not options or top_check.frame_rules(expect, state, channel, info)[0] == "dropped":
                 continue
+            settings = options[0][1]
             layout = geometry(frame.width, frame.height)
             allocation = allocate(layout, frame, settings, capacity=expect["pool_capacity"])
             encoded = encode_frame(layout, frame, settings, ChannelState(channel, sequence),
@@ -260,6 +264,9 @@ def paper_run(folder):
     reads = iter(expect["reads"])
     with open(folder / "host.txt", "w") as out:
         for kind, at, address, data in host:
+            if kind == "T":
+                out.write(f"T {at} {address} {data}\n")
+                continue
             if kind == "R":
                 rule = next(reads).get("expect")
                 if rule:
@@ -723,3 +730,111 @@ def test_generator_refuses_clears_that_miss_the_sweep(tmp_path, monkeypatch, old
     monkeypatch.setattr(top_cases, "CASES", tmp_path)
     with pytest.raises(SystemExit, match="misses some|wait"):
         top_cases.generate("clears", tmp_path / "out")
+
+
+def rewrite_datagrams(folder, change):
+    """Captures with each datagram changed or left out by change(frame), and the
+    identifications counted again over the datagrams kept."""
+    def rewrite(lines):
+        out = []
+        for line in lines:
+            frame = frame_of(line)
+            if is_datagram(frame):
+                frame = change(frame)
+                if frame is None:
+                    continue
+                frame = with_identification(frame, sum(map(is_datagram, map(frame_of, out))))
+            start, end, flags, _, _ = line.split()
+            out.append(f"{start} {end} {flags} {len(frame)} {frame.hex()}")
+        return out
+
+    for port in (0, 1):
+        rewrite_capture(folder, port, rewrite)
+
+
+def test_checker_demands_the_restart_after_sixteen_enablings(tmp_path):
+    folder = top_cases.generate("rtp_sixteen_enablings", tmp_path)
+    paper_run(folder)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    timestamp = json.loads((folder / "expect.json").read_text())["channels"][0]["frames"][1][
+        "timestamp"]
+
+    # frame 1 goes on from frame 0 as if the count of enabling commits had decided
+    def go_on(frame):
+        if int.from_bytes(frame[46:50], "big") == timestamp:
+            return with_sequence(frame, 0x2001)
+        return frame
+
+    rewrite_datagrams(folder, go_on)
+    report = top_check.judge(folder, folder / "paper.log")
+    for port in (0, 1):
+        assert any(p.startswith(f"channel 0 frame 0x1 port {port}: first datagram at ")
+                   and p.endswith("carries RTP sequence 0x2001, expected 0x5000")
+                   for p in report.problems), report.problems[:5]
+
+
+@pytest.mark.parametrize("first, wanted", [(0x6000, []), (0x2002, ["0x2002, expected 0x6000"])])
+def test_checker_demands_the_restart_after_a_lost_frame(tmp_path, first, wanted):
+    folder = top_cases.generate("rtp_restart_mem_reset", tmp_path)
+    paper_run(folder)
+    frames = json.loads((folder / "expect.json").read_text())["channels"][0]["frames"]
+    cut, lost, after = (f["timestamp"] for f in frames)
+
+    # P cut after its first datagram and A lost in the mem reset, B with first
+    def device(frame):
+        timestamp = int.from_bytes(frame[46:50], "big")
+        if timestamp == lost or (timestamp == cut and frame[59:62] != bytes(3)):
+            return None
+        if timestamp == after:
+            return with_sequence(frame, first)
+        return frame
+
+    rewrite_datagrams(folder, device)
+    report = top_check.judge(folder, folder / "paper.log")
+    assert [p.split("carries RTP sequence ")[-1] for p in report.problems] == wanted * 2, \
+        report.problems[:5]
+
+
+def test_checker_times_the_script_waits(tmp_path):
+    folder = top_cases.generate("reset_eth_tx_mem_cut", tmp_path)
+    paper_run(folder)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    host = (folder / "host.txt").read_text().splitlines()
+    wait = next(k for k, line in enumerate(host) if line.startswith("T"))
+    _, at, port, count = host[wait].split()
+    expected = int(at)
+
+    # the awaited datagram 60 us late, beyond the tolerance of 50 us, or never
+    for changed, wanted in ((f"T {expected + 60_000} {port} {count}",
+                             f"script wait for frame 7 of port 0: met at {expected + 60_000} ns, "
+                             f"60000 ns from the {expected} ns that the case is timed for "
+                             f"(tolerance 50000 ns)"),
+                            (None, "script wait for frame 7 of port 0: never met")):
+        lines = host[:wait] + ([changed] if changed else []) + host[wait + 1:]
+        (folder / "host.txt").write_text("\n".join(lines) + "\n")
+        assert top_check.judge(folder, folder / "paper.log").problems == [wanted]
+
+
+def test_checker_counts_a_frame_cut_by_eth_tx_then_mem(tmp_path):
+    folder = top_cases.generate("reset_eth_tx_mem_cut", tmp_path)
+    paper_run(folder)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    counter = f"{registers.channel_address(0, registers.FRAMES_DROPPED):04x}"
+    host = [line[:-8] + "00000000" if line.startswith("R") and line.split()[2] == counter
+            else line for line in (folder / "host.txt").read_text().splitlines()]
+    (folder / "host.txt").write_text("\n".join(host) + "\n")
+    report = top_check.judge(folder, folder / "paper.log")
+    assert report.problems == ["FRAMES_DROPPED of channel 0: read 0x00000000, expected "
+                               "0x00000001 under mask 0xffffffff"]
+
+
+@pytest.mark.parametrize("old, new, message", [
+    ("delay_ns = 10_000", "delay_ns = 2_000", "lands 9040 ns or more after"),
+    ("stagger_ns = 9_440", "stagger_ns = 5_000", "shorter than a one-word write")])
+def test_generator_refuses_writes_it_cannot_place(tmp_path, monkeypatch, old, new, message):
+    # a one-word write takes 9,040 ns to land and 9,440 ns to make room for the next
+    text = (top_cases.CASES / "reset_eth_tx_mem_cut.case").read_text()
+    (tmp_path / "placed.case").write_text(text.replace(old, new))
+    monkeypatch.setattr(top_cases, "CASES", tmp_path)
+    with pytest.raises(SystemExit, match=message):
+        top_cases.generate("placed", tmp_path / "out")

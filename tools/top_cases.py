@@ -123,9 +123,16 @@ class HostScript:
         self.items.append(("read", start, address, [0] * count, label))
         return start, self.busy
 
+    def trigger(self, at, port, count, label=""):
+        """Later lines move with the end of frame count on port, expected at at."""
+        self.items.append(("trigger", int(at), port, [count], label))
+
     def lines(self):
         out = []
         for kind, start, address, words, _ in self.items:
+            if kind == "trigger":
+                out.append(f"4 {start} {address:04x} {words[0]:08x}")
+                continue
             first, more = (1, 3) if kind == "read" else (0, 2)
             for position, word in enumerate(words):
                 op = first if position == 0 else more
@@ -205,8 +212,9 @@ def make_frames(case, spec, channel):
     for k, number in enumerate(numbers):
         timestamp = (0x10000000 * (channel + 1) + 0x1000 + 3003 * k) & 0xFFFFFFFF
         if kind == "synthetic":
-            frame = synthetic_frame(layout, seed + k, passes_mean=spec.get("passes_mean", 20),
-                                    bytes_target=spec.get("bytes_target", 6000),
+            frame = synthetic_frame(layout, seed + k,
+                                    passes_mean=per_frame(spec, "passes_mean", 20, k),
+                                    bytes_target=per_frame(spec, "bytes_target", 6000, k),
                                     number=number, timestamp=timestamp)
         elif kind == "convex":
             frame = convex_frame(layout, seed + k, passes=spec.get("passes", 46),
@@ -220,6 +228,17 @@ def make_frames(case, spec, channel):
             raise SystemExit(f"top_cases: unknown frame kind {kind}")
         frames.append(frame)
     return frames
+
+
+def per_frame(spec, key, default, index):
+    """A channel setting given once, or as a list with one value a frame."""
+    value = spec.get(key, default)
+    if not isinstance(value, list):
+        return value
+    if len(value) != spec["frames"]:
+        raise SystemExit(f"top_cases: {key} lists {len(value)} values for {spec['frames']} "
+                         f"frames")
+    return value[index]
 
 
 def listed_frame(layout, entries, seed, number, timestamp):
@@ -512,6 +531,31 @@ def mem_reset_gaps(plan, mem_resets, link_windows):
     return sum(link.missing_frames(numbers) for numbers in segments)
 
 
+def repeated(entries):
+    """Set entries with their copies. A copy k of an entry with repeat = { count,
+    step_ns, frames } lands k times step_ns later and k times frames frames on."""
+    out = []
+    for entry in entries:
+        repeat = entry.get("repeat")
+        if repeat is None:
+            out.append(entry)
+            continue
+        if "where" not in entry or not set(repeat) <= {"count", "step_ns", "frames"}:
+            raise SystemExit(f"top_cases: a repeated set needs where and takes count, "
+                             f"step_ns and frames, not {sorted(repeat)}")
+        for k in range(repeat["count"]):
+            copy = {key: value for key, value in entry.items() if key != "repeat"}
+            copy["at_frame"] = (entry.get("at_frame", entry.get("frame", 0) - 1)
+                                + k * repeat.get("frames", 0))
+            if repeat.get("step_ns"):
+                copy["where"] = entry["where"] + k * repeat["step_ns"] / 1000
+                if entry["where"] >= 0 or copy["where"] >= 0:
+                    raise SystemExit("top_cases: step_ns repeats a set placed before a "
+                                     "frame start (where below 0) and keeps it there")
+            out.append(copy)
+    return out
+
+
 # ----------------------------------------------------------------------------
 # PHY scripts
 # ----------------------------------------------------------------------------
@@ -614,6 +658,12 @@ def generate(name, out_root=BUILD):
         ready = setup_end if case.get("start") == "together" else enable_time.get(channel, 0)
         first = max(ready + lead, case.get("first_frame_ns", 0)) + spec.get("offset_ns", 0)
         starts = [first + k * spec.get("interval_ns", interval) for k in range(len(frames))]
+        listed = spec.get("starts_ns")
+        if listed is not None:
+            if len(listed) != len(frames) or sorted(listed) != listed:
+                raise SystemExit(f"top_cases: {name}: channel {channel} needs one rising "
+                                 f"start time a frame in starts_ns")
+            starts = [first + offset for offset in listed]
         plans[channel] = LinkPlan(channel, spec, frames, starts, 0,
                                   case.get("seed", 1) * 1000 + channel)
 
@@ -623,7 +673,7 @@ def generate(name, out_root=BUILD):
     commit_lead = case.get("commit_lead_ns", 60_000)
     planned = []
     for channel in sorted(specs):
-        for entry in specs[channel].get("set", []):
+        for entry in repeated(specs[channel].get("set", [])):
             frame = entry.get("frame", 0)
             if frame == 0 and "where" not in entry:
                 continue
@@ -652,6 +702,16 @@ def generate(name, out_root=BUILD):
             at = plan.frame_span_ns(entry.get("frame", 0))[0] - entry["lead_ns"] - WRITE_LANDS_NS
         elif "after_end_ns" in entry:
             at = plan.frame_span_ns(entry.get("frame", 0))[1] + entry["after_end_ns"] - WRITE_LANDS_NS
+        elif "after_datagram" in entry:
+            rule = entry["after_datagram"]
+            if set(rule) != {"port", "count", "expected_ns", "delay_ns"}:
+                raise SystemExit(f"top_cases: {name}: after_datagram takes port, count, "
+                                 f"expected_ns and delay_ns")
+            if rule["delay_ns"] < WRITE_LANDS_NS:
+                raise SystemExit(f"top_cases: {name}: a write lands {WRITE_LANDS_NS} ns or more "
+                                 f"after the datagram that starts it, not {rule['delay_ns']}")
+            expected = plan.frame_span_ns(entry.get("frame", 0))[1] + rule["expected_ns"]
+            at = expected + rule["delay_ns"] - WRITE_LANDS_NS
         else:
             at = plan.point_ns(entry.get("frame", 0), entry.get("where", 0.5))
         domains = entry["domain"] if isinstance(entry["domain"], list) else [entry["domain"]]
@@ -664,6 +724,7 @@ def generate(name, out_root=BUILD):
         events.append((at, "read", entry.get("channel", 0), entry, None, None))
     events.sort(key=lambda e: e[0])
     resets = []
+    triggers = []
     link_resets = {c: [] for c in range(CHANNELS)}
     arp_bursts = []
     commit_ends = {c: [] for c in range(CHANNELS)}
@@ -685,12 +746,37 @@ def generate(name, out_root=BUILD):
             if payload.get("commit"):
                 script.write(at, registers.COMMIT, [1 << target], f"commit channel {target}")
         elif kind == "reset":
-            start, asserted = script.write(at, registers.DOMAIN_RESET, [target],
+            rule = payload.get("after_datagram")
+            if rule:
+                expected = at + WRITE_LANDS_NS - rule["delay_ns"]
+                if script.busy > expected:
+                    raise SystemExit(f"top_cases: {name}: the SPI port is busy when frame "
+                                     f"{rule['count']} of port {rule['port']} is expected")
+                script.trigger(expected, rule["port"], rule["count"])
+                triggers.append(dict(port=rule["port"], count=rule["count"], expected_ns=expected,
+                                     tolerance_ns=payload.get("tolerance_ns", 50_000)))
+            # a stagger adds the listed domains one write at a time
+            domains = payload["domain"]
+            domains = domains if isinstance(domains, list) else [domains]
+            stagger = payload.get("stagger_ns", 0)
+            steps = ([sum(1 << DOMAINS[d] for d in domains[:k + 1]) for k in range(len(domains))]
+                     if stagger else [target])
+            start, asserted = script.write(at, registers.DOMAIN_RESET, [steps[0]],
                                            f"reset {payload['domain']}")
-            if ("lead_ns" in payload or "after_end_ns" in payload) and start != at:
+            placed = ("lead_ns" in payload or "after_end_ns" in payload
+                      or "after_datagram" in payload)
+            if placed and start != at:
                 raise SystemExit(f"top_cases: {name}: the {payload['domain']} reset placed at "
                                  f"frame {payload.get('frame', 0)} waits {start - at} ns for "
                                  f"the SPI port; space the frames")
+            asserts = {d: start + WRITE_LANDS_NS for d in domains}
+            for k, bits in enumerate(steps[1:], 1):
+                step_start, _ = script.write(start + k * stagger, registers.DOMAIN_RESET, [bits],
+                                             f"reset {domains[:k + 1]}")
+                if step_start != start + k * stagger:
+                    raise SystemExit(f"top_cases: {name}: a stagger of {stagger} ns is shorter "
+                                     f"than a one-word write")
+                asserts[domains[k]] = step_start + WRITE_LANDS_NS
             release = start + payload.get("length_ns", 4000)
             releasing, released = script.write(release, registers.DOMAIN_RESET, [0],
                                                f"release {payload['domain']}")
@@ -698,9 +784,13 @@ def generate(name, out_root=BUILD):
                 if target >> DOMAINS[f"link{channel}"] & 1:
                     link_resets[channel].append((start, asserted, releasing, released))
             script.read(0, registers.STATUS, f"status after {payload['domain']}")
-            resets.append(dict(domain=payload["domain"], bits=target,
-                               assert_ns=start + WRITE_LANDS_NS,
-                               release_ns=releasing + WRITE_LANDS_NS))
+            if stagger:
+                resets += [dict(domain=d, bits=1 << DOMAINS[d], assert_ns=asserts[d],
+                                release_ns=releasing + WRITE_LANDS_NS) for d in domains]
+            else:
+                resets.append(dict(domain=payload["domain"], bits=target,
+                                   assert_ns=start + WRITE_LANDS_NS,
+                                   release_ns=releasing + WRITE_LANDS_NS))
             if "arp_port" in payload:
                 # back to back requests through the release, then spaced ones
                 arp_bursts.append(dict(port=payload["arp_port"], time=released - 4_000,
@@ -728,6 +818,13 @@ def generate(name, out_root=BUILD):
         if unknown or rule.get("frame", 0) >= specs.get(rule.get("channel"), {}).get("frames", 0):
             raise SystemExit(f"top_cases: {name}: codestream rule {rule} names no frame "
                              f"or has unknown keys {sorted(unknown)}")
+
+    # first RTP sequence numbers
+    for rule in case.get("sequence", []):
+        if (set(rule) != {"channel", "frame", "first"}
+                or rule["frame"] >= specs.get(rule["channel"], {}).get("frames", 0)):
+            raise SystemExit(f"top_cases: {name}: sequence rule {rule} needs channel, frame "
+                             f"and first, and a frame of the channel")
 
     collisions = case.get("sweep_clear_collisions")
     if collisions is not None and (not isinstance(collisions, dict)
@@ -805,7 +902,8 @@ def generate(name, out_root=BUILD):
             if address is None:
                 address = registers.channel_address(entry.get("channel", 0), entry["offset"])
             script.read(0, address, entry.get("label", "read"), entry.get("expect"))
-    run_end = script.busy + 2_000
+    # a script line that waits for a frame moves the lines after it
+    run_end = script.busy + 2_000 + max([0] + [t["tolerance_ns"] for t in triggers])
 
     # PHY scripts
     arps = []
@@ -868,6 +966,9 @@ def generate(name, out_root=BUILD):
         check_counters=check_counters,
         settings_window_ns=window,
         codestreams=case.get("codestream", []),
+        sequences=[dict(rule, timestamp=frames_of[rule["channel"]][rule["frame"]].timestamp)
+                   for rule in case.get("sequence", [])],
+        triggers=triggers,
         sweep_clear_collisions=collisions,
         xcheck_ns=settings_values["xcheck_ns"])
     (out / "expect.json").write_text(json.dumps(expect, indent=1))

@@ -95,6 +95,7 @@ class HostState:
     commits: dict = field(default_factory=lambda: {c: [] for c in range(CHANNELS)})
     port_commits: list = field(default_factory=list)
     resets: list = field(default_factory=list)        # (domain, assert ns, release ns)
+    triggers: list = field(default_factory=list)      # (ns, port, frames ended)
 
 
 def replay(host_lines, report):
@@ -110,6 +111,8 @@ def replay(host_lines, report):
                 state.reads.append((int(parts[1]), int(parts[2], 16), int(parts[3], 16)))
             elif parts[0] == "I":
                 state.irq.append((int(parts[1]), int(parts[2])))
+            elif parts[0] == "T":
+                state.triggers.append((int(parts[1]), int(parts[2]), int(parts[3])))
             else:
                 raise ValueError(line)
         except ValueError:
@@ -407,7 +410,49 @@ def judge(case_dir, log_path):
     judge_reads(expect, state, report)
     judge_irq(expect, state, report)
     judge_codestreams(expect, frames_of, state, captures, window, capacity, report)
+    judge_sequences(expect, captures, report)
+    judge_triggers(expect, state, report)
     return report
+
+
+def judge_sequences(expect, captures, report):
+    """First RTP sequence number of the frames the case names, on both ports."""
+    for rule in expect.get("sequences", []):
+        channel = rule["channel"]
+        info = next(f for f in expect_channel(expect, channel)["frames"]
+                    if f["timestamp"] == rule["timestamp"])
+        for port in range(PORTS):
+            where = f"channel {channel} frame {info['number']:#x} port {port}"
+            firsts = [f for f in captures[port] if f.kind == "datagram" and f.channel == channel
+                      and f.timestamp == rule["timestamp"] and f.offset == 0]
+            if not firsts:
+                report.fail(f"{where}: no first datagram captured")
+            for datagram in firsts:
+                if datagram.sequence != rule["first"]:
+                    report.fail(f"{where}: first datagram at {datagram.start} ns carries RTP "
+                                f"sequence {datagram.sequence:#06x}, expected {rule['first']:#06x}")
+
+
+def judge_triggers(expect, state, report):
+    """Script lines that waited for a frame on a port, against the case's timing."""
+    rules = expect.get("triggers", [])
+    for index, rule in enumerate(rules):
+        name = f"script wait for frame {rule['count']} of port {rule['port']}"
+        if index >= len(state.triggers):
+            report.fail(f"{name}: never met")
+            continue
+        time, port, count = state.triggers[index]
+        if (port, count) != (rule["port"], rule["count"]):
+            report.fail(f"{name}: host log gives frame {count} of port {port}")
+        elif abs(time - rule["expected_ns"]) > rule["tolerance_ns"]:
+            report.fail(f"{name}: met at {time} ns, {time - rule['expected_ns']} ns from the "
+                        f"{rule['expected_ns']} ns that the case is timed for (tolerance "
+                        f"{rule['tolerance_ns']} ns)")
+        else:
+            report.note(f"{name}: met at {time} ns, {time - rule['expected_ns']} ns from the "
+                        f"case's timing")
+    if len(state.triggers) > len(rules):
+        report.fail(f"host log has {len(state.triggers)} script waits, the case {len(rules)}")
 
 
 def judge_irq(expect, state, report):

@@ -44,6 +44,11 @@ SPI master             spi_sck, spi_mosi,   Mode 0 at 6.25 MHz, the limit of sec
                        spi_cs_n, spi_miso   with CS_N high for 320 ns between transactions.
                                             Plays the host script in bursts and logs every
                                             word with the time of its last SCK rising edge.
+                                            A script line can hold the script until a PHY
+                                            has ended a given number of frames. The lines
+                                            after it then move by the time that event came
+                                            later (or earlier) than the case expects, and
+                                            the log gives the time it was met.
 Oscillator             clk_25m              25 MHz with the offset of the case (+20 ppm by
                                             default).
 =====================  ===================  ===============================================
@@ -125,10 +130,21 @@ the enable bit or change the first sequence number (RTP 31:16). A domain reset i
 placed at a fraction of a frame, or so that its DOMAIN_RESET write lands a stated
 time before the frame's start packet or after its last link symbol, and the
 generator then stops with an error when SPI traffic delays that write. A channel's
-first frame starts 20 us after its commit unless the case states another lead. The
-script ends with a read of STATUS and a burst read of each enabled channel's
-registers 0x80 to 0x8B, 20 us after the latest latency bound of 14.3.3 and no
-earlier than the drain time of the case after the last frame ends.
+first frame starts 20 us after its commit unless the case states another lead.
+
+A channel's frames start at a fixed interval unless the case lists their start
+times, and their size (``bytes_target``, ``passes_mean``) can be given once or for
+each frame. A set placed at a stated time can be repeated a number of times, each
+copy a fixed time or a number of frames after the one before. A domain reset can
+instead be placed after the end of the nth frame on a port, which the case gives
+with the time it expects that end after a frame's last link symbol. The script then
+waits for that frame (14.3.1), and the DOMAIN_RESET write lands the stated delay
+after it, at least 9,040 ns (one write). A reset of several domains can add them one
+write at a time, a stated spacing apart (at least 9,440 ns), and one write clears
+them all. The run is lengthened by the tolerance of every such wait. The script ends
+with a read of STATUS and a burst read of each enabled channel's registers 0x80 to
+0x8B, 20 us after the latest latency bound of 14.3.3 and no earlier than the drain
+time of the case after the last frame ends.
 
 14.3.3 Decisions of the checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,6 +214,13 @@ Registers                       ID, VERSION and the expectations of the case hol
 Interrupt                       When the case enables the frame-dropped interrupt of a
                                 channel, host_irq_n goes low after its first dropped
                                 frame.
+First sequence numbers          For a frame that the case names, the first datagram
+                                carries the RTP sequence number that the case states,
+                                on both ports and in every copy.
+Script waits                    Each wait of the script is met in the host log, no more
+                                than its tolerance (50 us unless the case states one)
+                                from the time that the case expects, so that the events
+                                after it keep their place against the link frames.
 Sweep collisions                When the case asks for it, the log gives the
                                 testbench's count of sweep count reads met by a counter
                                 clear, and the count is at least the number the case
@@ -359,6 +382,20 @@ rtp_commit_new_set        CI    As rtp_commit_during_start with a set of its own
                                 start. A new set with another first number and the enable bit
                                 kept is committed before frame 1, which takes it and goes on
                                 from frame 0.
+rtp_sixteen_enablings     CI    Channel 0 enabled with the first number 0x2000, and frame 0
+                                (17 x 9, one datagram) sent with it. Sixteen rounds follow, each
+                                a commit that clears the enable bit and one that sets it, the
+                                last with the first number 0x5000, and no frame starts meanwhile.
+                                The four-bit count of enabling commits is back at its value for
+                                frame 0, and frame 1 must still start at 0x5000.
+rtp_restart_mem_reset     CI    Frame P (33 x 17, two datagrams, first number 0x2000) starts, and
+                                20 us later the channel is disabled and enabled again with a budget
+                                of 1,000 bytes and the first number 0x6000, which frame A behind P
+                                takes. A mem reset lands 65 us after the end of P's first datagram
+                                on port 0, when A waits in the assembler behind P's second datagram
+                                and has built none. P and A are counted, so FRAMES_DROPPED reads 2
+                                and FRAMES_SENT 1, and frame B, 450 us or more after the release,
+                                must start at 0x6000.
 counter_clear_sweep       CI    The eight counters of every channel cleared one write each, in six
                                 passes of 32 writes 9,800 ns (245 host cycles) apart, each to the
                                 counter nine sweep slots after the one before. The sweep reads a
@@ -389,10 +426,24 @@ reset_eth_tx_counts       CI    eth_tx held in reset six times, from 5 us before
                                 link until 150 to 250 us after, when the frame is allocated.
                                 Every frame leaves whole on both ports after its release, and
                                 FRAMES_SENT reads 6 and FRAMES_DROPPED 0 at the end.
+reset_eth_tx_mem_cut      CI    After eth_tx and mem are reset together, six 33 x 17 frames of one
+                                datagram are sent, then frame V of two datagrams, whose last brings
+                                eth_tx's three-bit sent count to 0. The eth_tx reset lands 10 us
+                                after the end of V's first datagram on port 0, while pacing holds
+                                the second, and mem is added 9.44 us later. V is cut and counted,
+                                so FRAMES_DROPPED reads 1 and FRAMES_SENT 6.
 reset_alloc               full  As reset_mem for the alloc domain, during allocation of channel 0.
 reset_eth                 full  eth_tx held in reset while channel 0 sends, then eth_rx0 and
                                 eth_rx1, each with ARP requests back to back through its release
                                 and spaced ones after it.
+rtp_sixteen_disabled      full  As rtp_sixteen_enablings with a 17 x 9 frame every 70 us. Frames 1
+                                to 16 each start between the commit that clears the enable bit
+                                (11.6 us before) and the one that sets it (28.5 us after), so each
+                                is freed uncounted. Frame 17 must start at 0x5000, and FRAMES_SENT
+                                reads 2 and FRAMES_DROPPED 0.
+reset_eth_tx_mem_cut_0_7  full  As reset_eth_tx_mem_cut with 0 and then 7 one-datagram frames ahead
+                                of the cut frame, which ends at sent counts 2 and 9. Both cut
+                                frames are counted, so FRAMES_DROPPED reads 2 and FRAMES_SENT 7.
 link_clock_stop           full  The forwarded clock of link 2 stops for 40 us in mid-frame and
                                 returns in the same frame. That frame is dropped, the next may
                                 be, the rest are sent, and the other channels are untouched.
@@ -482,4 +533,10 @@ the count of sweep count reads met by a counter clear and on one with a count of
 0. The generator must refuse a case whose link reset leaves it open which frames
 start, one whose mem reset lands 5 us after a frame end while counters are
 checked, and counter_clear_sweep with a step of 8 (one counter of each channel)
-or a spacing of 5 us (shorter than a write).
+or a spacing of 5 us (shorter than a write). For rtp_sixteen_enablings, a frame 1
+that goes on from frame 0 must fail. For rtp_restart_mem_reset, the captures are
+made those of a device that cuts P after its first datagram and never sends A,
+and they must pass with frame B at 0x6000 and fail with B at 0x2002. For
+reset_eth_tx_mem_cut, a FRAMES_DROPPED of 0 must fail, and so must a script wait
+met 60 us late or not at all. The generator must refuse that case with the reset
+landing 2 us after the datagram it waits for or with a stagger of 5 us.

@@ -683,7 +683,11 @@ module tb_top #(
     endtask
 
     // Script lines: op, time in ns, address, data. Op 0 starts a write and op 1
-    // a read, op 2 and 3 add a word to the write or read before.
+    // a read, op 2 and 3 add a word to the write or read before. Op 4 waits
+    // until the PHY given as address has ended as many frames as data, and
+    // moves every later line by the time that event was late against its own
+    // time, so that host writes can follow a datagram whose send time only
+    // the device decides.
     int          script_op [$];
     longint      script_time [$];
     int          script_address [$];
@@ -714,6 +718,20 @@ module tb_top #(
         $fclose(handle);
     endtask
 
+    longint trigger_shift;
+    int     trigger_port;
+    int     trigger_count;
+    logic   trigger_waiting;
+
+    initial begin
+        trigger_shift   = 0;
+        trigger_waiting = 1'b0;
+    end
+
+    function automatic int frames_ended(input int port);
+        return port == 0 ? phy0.frames : phy1.frames;
+    endfunction
+
     task automatic play_script();
         int          index;
         int          op;
@@ -725,8 +743,21 @@ module tb_top #(
         while (index < script_op.size()) begin
             op      = script_op[index];
             address = script_address[index];
-            if (real'(script_time[index]) > $realtime)
-                #(real'(script_time[index]) - $realtime);
+            if (op == 4) begin
+                trigger_port    = address;
+                trigger_count   = int'(script_data[index]);
+                trigger_waiting = 1'b1;
+                while (frames_ended(trigger_port) < trigger_count)
+                    #(20.0);
+                trigger_waiting = 1'b0;
+                trigger_shift   = longint'($realtime) - script_time[index];
+                $fwrite(host_log, "T %0d %0d %0d\n", longint'($realtime), trigger_port,
+                        trigger_count);
+                index++;
+                continue;
+            end
+            if (real'(script_time[index] + trigger_shift) > $realtime)
+                #(real'(script_time[index] + trigger_shift) - $realtime);
             spi_cs_n = 1'b0;
             #(half);
             spi_byte(op == 0 ? 8'h02 : 8'h03);
@@ -868,6 +899,11 @@ module tb_top #(
                  memory.refreshes, memory.activates, memory.reads, memory.writes);
         if (excuse_open)
             sdram_excused = sdram_excused + memory.errors - excuse_errors;
+        if (trigger_waiting) begin
+            tb_errors++;
+            $display("TB_TOP ERROR script still waits for frame %0d of port %0d", trigger_count,
+                     trigger_port);
+        end
         total = tb_errors + x_errors + spi_errors + phy0.errors + phy1.errors + memory.errors
                 - sdram_excused;
         $display("TB_TOP errors: testbench %0d, unknown %0d, spi %0d, port0 %0d, port1 %0d",
