@@ -205,23 +205,24 @@ def paper_run(folder):
     ports = top_cases.PORT_SETTINGS
     jobs = []
     sent = {}
+    handed = []
     for channel in range(4):
         sequence = None
-        previous = -1
-        reloads = [(c.time, c.sequence_start) for c in state.commits[channel]
-                   if c.sequence_start is not None]
+        taken = None
+        enabling = [c.time for c in state.commits[channel] if c.sequence_start is not None]
         sent[channel] = 0
         for frame, info in zip(frames_of[channel], expect["channels"][channel]["frames"]):
             options = top_check.candidate_sets(state.commits[channel], info["start_ns"],
                                                expect["settings_window_ns"],
                                                expect["width"], expect["height"])
-            loads = [s for t, s in reloads if previous < t <= info["start_ns"]]
-            if loads:
-                sequence = loads[-1]
-            previous = info["start_ns"]
             if not options or top_check.frame_rules(expect, state, channel, info)[0] == "dropped":
                 continue
-            settings = options[0][1]
+            commit, settings = options[0]
+            # the first frame built after an enabling commit starts at its own RTP 31:16
+            if sequence is None or top_check.restarts(enabling, taken, commit):
+                sequence = settings.sequence_start
+            taken = commit
+            handed.append(("H", info["end_ns"] + 10_000, channel, 0))
             layout = geometry(frame.width, frame.height)
             allocation = allocate(layout, frame, settings, capacity=expect["pool_capacity"])
             encoded = encode_frame(layout, frame, settings, ChannelState(channel, sequence),
@@ -261,11 +262,20 @@ def paper_run(folder):
             values[base + registers.FRAMES_DROPPED] = model["frames_dropped"]
             losses = any(k in ("loss", "slip", "stop") for k in info["faults"])
             values[base + registers.LINK_LOSSES] = max(model["link_losses"], int(losses))
+    # domain_reset follows each DOMAIN_RESET write 2 us later
+    levels = [("D", 0, 0, 0)] + [("D", at + 2_000, 0, data) for kind, at, address, data in host
+                                 if kind == "W" and address == registers.DOMAIN_RESET]
     reads = iter(expect["reads"])
     with open(folder / "host.txt", "w") as out:
-        for kind, at, address, data in host:
+        for kind, at, address, data in sorted(host + levels + handed, key=lambda line: line[1]):
             if kind == "T":
                 out.write(f"T {at} {address} {data}\n")
+                continue
+            if kind == "D":
+                out.write(f"D {at} {data:03x}\n")
+                continue
+            if kind == "H":
+                out.write(f"H {at} {address}\n")
                 continue
             if kind == "R":
                 rule = next(reads).get("expect")
@@ -592,7 +602,11 @@ def test_checker_demands_the_sequence_reload(tmp_path):
     for port in (0, 1):
         rewrite_capture(folder, port, go_on)
     report = top_check.judge(folder, folder / "paper.log")
-    assert any("RTP register gave 5" in p for p in report.problems), report.problems[:5]
+    for port in (0, 1):
+        assert (f"channel 0 port {port}: frame 0x2 follows an enabling commit, so datagram 0 at "
+                in " ".join(report.problems)), report.problems[:5]
+    assert all(p.endswith("RTP 31:16 of its snapshot (0x0005), not 0x0004")
+               for p in report.problems), report.problems[:5]
 
 
 @pytest.mark.parametrize("name", ["rtp_commit_during_start", "rtp_commit_new_set"])
@@ -773,7 +787,9 @@ def test_checker_demands_the_restart_after_sixteen_enablings(tmp_path):
                    for p in report.problems), report.problems[:5]
 
 
-@pytest.mark.parametrize("first, wanted", [(0x6000, []), (0x2002, ["0x2002, expected 0x6000"])])
+@pytest.mark.parametrize("first, wanted", [(0x6000, []),
+                                           (0x2002, ["RTP 31:16 of its snapshot (0x6000), not 0x2002",
+                                                     "0x2002, expected 0x6000"])])
 def test_checker_demands_the_restart_after_a_lost_frame(tmp_path, first, wanted):
     folder = top_cases.generate("rtp_restart_mem_reset", tmp_path)
     paper_run(folder)
@@ -791,14 +807,30 @@ def test_checker_demands_the_restart_after_a_lost_frame(tmp_path, first, wanted)
 
     rewrite_datagrams(folder, device)
     report = top_check.judge(folder, folder / "paper.log")
-    assert [p.split("carries RTP sequence ")[-1] for p in report.problems] == wanted * 2, \
-        report.problems[:5]
+    assert len(report.problems) == 2 * len(wanted), report.problems[:5]
+    for ending in wanted:
+        assert sum(p.endswith(ending) for p in report.problems) == 2, report.problems[:5]
+
+
+def cut_after_first(folder, frame):
+    """Captures of a device that sends only datagram 0 of a frame of channel 0."""
+    timestamp = json.loads((folder / "expect.json").read_text())["channels"][0]["frames"][frame][
+        "timestamp"]
+    rewrite_datagrams(folder, lambda f: None if int.from_bytes(f[46:50], "big") == timestamp
+                      and f[59:62] != bytes(3) else f)
+
+
+def cut_paper_run(tmp_path):
+    """reset_eth_tx_mem_cut on paper, with V cut after its first datagram."""
+    folder = top_cases.generate("reset_eth_tx_mem_cut", tmp_path)
+    paper_run(folder)
+    cut_after_first(folder, 6)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    return folder
 
 
 def test_checker_times_the_script_waits(tmp_path):
-    folder = top_cases.generate("reset_eth_tx_mem_cut", tmp_path)
-    paper_run(folder)
-    assert not top_check.judge(folder, folder / "paper.log").problems
+    folder = cut_paper_run(tmp_path)
     host = (folder / "host.txt").read_text().splitlines()
     wait = next(k for k, line in enumerate(host) if line.startswith("T"))
     _, at, port, count = host[wait].split()
@@ -816,9 +848,7 @@ def test_checker_times_the_script_waits(tmp_path):
 
 
 def test_checker_counts_a_frame_cut_by_eth_tx_then_mem(tmp_path):
-    folder = top_cases.generate("reset_eth_tx_mem_cut", tmp_path)
-    paper_run(folder)
-    assert not top_check.judge(folder, folder / "paper.log").problems
+    folder = cut_paper_run(tmp_path)
     counter = f"{registers.channel_address(0, registers.FRAMES_DROPPED):04x}"
     host = [line[:-8] + "00000000" if line.startswith("R") and line.split()[2] == counter
             else line for line in (folder / "host.txt").read_text().splitlines()]
@@ -838,3 +868,119 @@ def test_generator_refuses_writes_it_cannot_place(tmp_path, monkeypatch, old, ne
     monkeypatch.setattr(top_cases, "CASES", tmp_path)
     with pytest.raises(SystemExit, match=message):
         top_cases.generate("placed", tmp_path / "out")
+
+
+def test_checker_needs_the_cut_before_the_second_datagram(tmp_path):
+    folder = top_cases.generate("reset_eth_tx_mem_cut", tmp_path)
+    paper_run(folder)
+    rise = next(int(line.split()[1]) for line in (folder / "host.txt").read_text().splitlines()
+                if line.startswith("D") and line.split()[2] == "040")
+
+    # the paper device sends V whole before the eth_tx reset, which then tests nothing
+    assert top_check.judge(folder, folder / "paper.log").problems == [
+        f"eth_tx/mem reset at frame 6: port {port} had ended 8 frames when eth_tx asserted at "
+        f"{rise} ns, the case is placed after 7" for port in (0, 1)]
+
+
+def test_checker_needs_eth_tx_before_mem(tmp_path):
+    folder = cut_paper_run(tmp_path)
+    host = (folder / "host.txt").read_text().splitlines()
+    eth_tx = next(k for k, line in enumerate(host) if line.startswith("D") and line.endswith(" 040"))
+    mem = next(k for k, line in enumerate(host) if k > eth_tx and line.startswith("D")
+               and line.endswith(" 050"))
+    late = int(host[mem].split()[1])
+
+    # the eth_tx net rises 0.5 us after the mem net
+    changed = list(host)
+    changed[mem:mem + 1] = [f"D {late} 010", f"D {late + 500} 050"]
+    del changed[eth_tx]
+    (folder / "host.txt").write_text("\n".join(changed) + "\n")
+    assert top_check.judge(folder, folder / "paper.log").problems == [
+        f"eth_tx/mem reset at frame 6: mem asserted at {late} ns, not after eth_tx at "
+        f"{late + 500} ns"]
+
+    # no probe lines at all, as from a testbench without them
+    (folder / "host.txt").write_text("\n".join(line for line in host if not line.startswith("D"))
+                                     + "\n")
+    assert top_check.judge(folder, folder / "paper.log").problems == [
+        "host log has no domain_reset lines, so no reset precondition can be judged"]
+
+
+def test_checker_needs_the_frame_handed_before_the_mem_reset(tmp_path):
+    folder = top_cases.generate("rtp_restart_mem_reset", tmp_path)
+    paper_run(folder)
+    frames = json.loads((folder / "expect.json").read_text())["channels"][0]["frames"]
+    cut, lost, after = (f["timestamp"] for f in frames)
+    rewrite_datagrams(folder, lambda f: None if int.from_bytes(f[46:50], "big") == lost
+                      or (int.from_bytes(f[46:50], "big") == cut and f[59:62] != bytes(3))
+                      else with_sequence(f, 0x6000) if int.from_bytes(f[46:50], "big") == after
+                      else f)
+    assert not top_check.judge(folder, folder / "paper.log").problems
+    host = (folder / "host.txt").read_text().splitlines()
+    handed = [k for k, line in enumerate(host) if line.startswith("H")]
+    rise = next(int(line.split()[1]) for line in host if line.startswith("D")
+                and line.split()[2] == "010")
+
+    # A reaches the assembler only after the mem reset asserts
+    changed = list(host)
+    del changed[handed[1]]
+    (folder / "host.txt").write_text("\n".join(changed) + "\n")
+    assert top_check.judge(folder, folder / "paper.log").problems == [
+        f"mem reset at frame 0: channel 0 had handed 1 frames to the assembler when mem asserted "
+        f"at {rise} ns, the case is placed after 2"]
+
+
+def test_checker_restarts_at_the_snapshot_after_a_later_commit(tmp_path, monkeypatch):
+    # a commit that keeps the channel enabled changes the first number to 9
+    # between the enabling commit and frame 2
+    text = (top_cases.CASES / "rtp_sequence_reload.case").read_text()
+    (tmp_path / "later.case").write_text(text + "\n  [[channel.set]]\n  frame = 2\n"
+                                         "  at_frame = 2\n  where = -30\n  sequence_start = 9\n")
+    monkeypatch.setattr(top_cases, "CASES", tmp_path)
+    folder = top_cases.generate("later", tmp_path / "out")
+    paper_run(folder)
+    timestamp = json.loads((folder / "expect.json").read_text())["channels"][0]["frames"][2][
+        "timestamp"]
+    firsts = [frame_of(line) for line in (folder / "capture0.txt").read_text().splitlines()
+              if int.from_bytes(frame_of(line)[46:50], "big") == timestamp]
+    assert [int.from_bytes(f[44:46], "big") for f in firsts] == [9, 10, 11]
+    assert not top_check.judge(folder, folder / "paper.log").problems
+
+    # frame 2 started at the number of the enabling commit
+    rewrite_datagrams(folder, lambda f: with_sequence(f, int.from_bytes(f[44:46], "big") - 4)
+                      if int.from_bytes(f[46:50], "big") == timestamp else f)
+    report = top_check.judge(folder, folder / "paper.log")
+    assert len(report.problems) == 2 and all(
+        p.endswith("must carry RTP 31:16 of its snapshot (0x0009), not 0x0005")
+        for p in report.problems), report.problems[:5]
+
+
+@pytest.mark.parametrize("skipped, wanted", [(3, False), (4, True)])
+def test_checker_bounds_the_numbers_a_mem_reset_skips(tmp_path, skipped, wanted):
+    folder = top_cases.generate("reset_mem", tmp_path)
+    paper_run(folder)
+    release = max(int(line.split()[1]) for line in (folder / "host.txt").read_text().splitlines()
+                  if line.startswith("W") and line.split()[2] == "0003"
+                  and int(line.split()[3], 16) == 0)
+
+    # the datagrams of channel 0 after the release skip numbers, at most three of
+    # which a channel can have built ahead of confirmation
+    def skip(lines):
+        first = min(int(line.split()[0]) for line in lines if int(line.split()[0]) > release
+                    and is_datagram(frame_of(line)) and frame_of(line)[34:36] == b"\x13\x88"
+                    and frame_of(line)[59:62] == bytes(3))
+        out = []
+        for line in lines:
+            start, end, flags, length, data = line.split()
+            frame = bytes.fromhex(data)
+            if int(start) >= first and is_datagram(frame) and frame[34:36] == b"\x13\x88":
+                frame = with_sequence(frame, (int.from_bytes(frame[44:46], "big") + skipped)
+                                      & 0xFFFF)
+            out.append(f"{start} {end} {flags} {len(frame)} {frame.hex()}")
+        return out
+
+    for port in (0, 1):
+        rewrite_capture(folder, port, skip)
+    report = top_check.judge(folder, folder / "paper.log")
+    failed = [p for p in report.problems if "sequence" in p and " then " in p]
+    assert bool(failed) == wanted and len(failed) == len(report.problems), report.problems[:5]

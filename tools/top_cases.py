@@ -556,6 +556,28 @@ def repeated(entries):
     return out
 
 
+def reset_preconditions(name, entry, domains, earlier, specs):
+    """What the probes must show when a reset asserts: the domains of a staggered
+    reset in their order, a channel's frames handed to the assembler, and the
+    frames each PHY has ended."""
+    handed = entry.get("handed")
+    ended = entry.get("port_frames")
+    if handed is not None and (not isinstance(handed, dict) or set(handed) != {"channel", "frames"}
+                               or handed["channel"] not in specs):
+        raise SystemExit(f"top_cases: {name}: handed takes the channel, one of the case, "
+                         f"and frames")
+    if ended is not None and (not isinstance(ended, int) or ended < 0):
+        raise SystemExit(f"top_cases: {name}: port_frames is a count of frames")
+    ordered = bool(entry.get("stagger_ns")) and len(domains) > 1
+    if handed is None and ended is None and not ordered:
+        return []
+    # the nth assertion of a domain in the host log is the nth reset holding it
+    ordinals = [sum(1 for r in earlier if r["bits"] >> DOMAINS[d] & 1) for d in domains]
+    return [dict(label=f"{'/'.join(domains)} reset at frame {entry.get('frame', 0)}",
+                 domains=domains, ordinals=ordinals, ordered=ordered, handed=handed,
+                 port_frames=ended)]
+
+
 # ----------------------------------------------------------------------------
 # PHY scripts
 # ----------------------------------------------------------------------------
@@ -725,6 +747,7 @@ def generate(name, out_root=BUILD):
     events.sort(key=lambda e: e[0])
     resets = []
     triggers = []
+    preconditions = []
     link_resets = {c: [] for c in range(CHANNELS)}
     arp_bursts = []
     commit_ends = {c: [] for c in range(CHANNELS)}
@@ -784,6 +807,7 @@ def generate(name, out_root=BUILD):
                 if target >> DOMAINS[f"link{channel}"] & 1:
                     link_resets[channel].append((start, asserted, releasing, released))
             script.read(0, registers.STATUS, f"status after {payload['domain']}")
+            preconditions += reset_preconditions(name, payload, domains, resets, specs)
             if stagger:
                 resets += [dict(domain=d, bits=1 << DOMAINS[d], assert_ns=asserts[d],
                                 release_ns=releasing + WRITE_LANDS_NS) for d in domains]
@@ -969,6 +993,7 @@ def generate(name, out_root=BUILD):
         sequences=[dict(rule, timestamp=frames_of[rule["channel"]][rule["frame"]].timestamp)
                    for rule in case.get("sequence", [])],
         triggers=triggers,
+        preconditions=preconditions,
         sweep_clear_collisions=collisions,
         xcheck_ns=settings_values["xcheck_ns"])
     (out / "expect.json").write_text(json.dumps(expect, indent=1))

@@ -40,6 +40,7 @@ SYNC_MARGIN_NS = 2_000
 EDGE_NS = 2_000
 DOWN_MARGIN_NS = 20_000
 SENT_MARGIN_NS = 20_000
+MEM_SKIP_LIMIT = 3          # datagrams of a channel built ahead of confirmation
 LOG_FAILURES = (re.compile(r"TB_TOP ERROR"), re.compile(r"sdram_model"),
                 re.compile(r"%Error"), re.compile(r"%Fatal"), re.compile(r"^ERROR", re.M))
 
@@ -96,6 +97,8 @@ class HostState:
     port_commits: list = field(default_factory=list)
     resets: list = field(default_factory=list)        # (domain, assert ns, release ns)
     triggers: list = field(default_factory=list)      # (ns, port, frames ended)
+    levels: list = field(default_factory=list)        # (ns, domain_reset bits)
+    handed: list = field(default_factory=list)        # (ns, channel)
 
 
 def replay(host_lines, report):
@@ -113,9 +116,13 @@ def replay(host_lines, report):
                 state.irq.append((int(parts[1]), int(parts[2])))
             elif parts[0] == "T":
                 state.triggers.append((int(parts[1]), int(parts[2]), int(parts[3])))
+            elif parts[0] == "D":
+                state.levels.append((int(parts[1]), int(parts[2], 16)))
+            elif parts[0] == "H":
+                state.handed.append((int(parts[1]), int(parts[2])))
             else:
                 raise ValueError(line)
-        except ValueError:
+        except (ValueError, IndexError):
             report.fail(f"host log line not understood: {line.strip()}")
     staging = {c: {} for c in range(CHANNELS)}
     committed = {c: {} for c in range(CHANNELS)}
@@ -412,6 +419,7 @@ def judge(case_dir, log_path):
     judge_codestreams(expect, frames_of, state, captures, window, capacity, report)
     judge_sequences(expect, captures, report)
     judge_triggers(expect, state, report)
+    judge_preconditions(expect, state, captures, report)
     return report
 
 
@@ -453,6 +461,70 @@ def judge_triggers(expect, state, report):
                         f"case's timing")
     if len(state.triggers) > len(rules):
         report.fail(f"host log has {len(state.triggers)} script waits, the case {len(rules)}")
+
+
+def domain_rises(levels, bit):
+    """Times at which a domain's reset net rose, from the probe of domain_reset."""
+    rises = []
+    previous = None
+    for time, bits in levels:
+        level = bits >> bit & 1
+        if level and previous == 0:
+            rises.append(time)
+        previous = level
+    return rises
+
+
+def judge_preconditions(expect, state, captures, report):
+    """The state that a reset of the case was placed for, as the probes saw it when
+    the reset asserted. A reset that missed it tests nothing, whatever follows."""
+    rules = expect.get("preconditions", [])
+    if rules and not state.levels:
+        report.fail("host log has no domain_reset lines, so no reset precondition can be "
+                    "judged")
+        return
+    for rule in rules:
+        name = rule["label"]
+        rises = []
+        for domain, ordinal in zip(rule["domains"], rule["ordinals"]):
+            written = sorted((a, r) for n, a, r in state.resets if n == domain)
+            if ordinal >= len(written):
+                report.fail(f"{name}: host log has no write that asserts {domain} for it")
+                break
+            start, release = written[ordinal]
+            bit = DOMAIN_NAMES.index(domain)
+            seen = [t for t in domain_rises(state.levels, bit) if start <= t <= release]
+            if not seen:
+                report.fail(f"{name}: domain_reset[{bit}] ({domain}) never rose between its "
+                            f"write at {start} ns and the release at {release} ns")
+                break
+            rises.append((domain, seen[0]))
+        else:
+            if rule["ordered"]:
+                for (first, early), (second, late) in zip(rises, rises[1:]):
+                    if late <= early:
+                        report.fail(f"{name}: {second} asserted at {late} ns, not after {first} "
+                                    f"at {early} ns")
+            domain, at = rises[0]
+            seen = ", ".join(f"{d} asserted at {t} ns" for d, t in rises)
+            handed = rule.get("handed")
+            if handed:
+                channel = handed["channel"]
+                count = sum(1 for t, c in state.handed if c == channel and t < at)
+                seen += f", channel {channel} had handed {count} frames"
+                if count != handed["frames"]:
+                    report.fail(f"{name}: channel {channel} had handed {count} frames to the "
+                                f"assembler when {domain} asserted at {at} ns, the case is "
+                                f"placed after {handed['frames']}")
+            if rule.get("port_frames") is not None:
+                for port in range(PORTS):
+                    ended = sum(1 for f in captures[port] if f.end <= at)
+                    seen += f", port {port} had ended {ended} frames"
+                    if ended != rule["port_frames"]:
+                        report.fail(f"{name}: port {port} had ended {ended} frames when "
+                                    f"{domain} asserted at {at} ns, the case is placed after "
+                                    f"{rule['port_frames']}")
+            report.note(f"{name}: {seen}")
 
 
 def judge_irq(expect, state, report):
@@ -522,12 +594,9 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
         frame_of = {f.timestamp: f for f in frames_of.get(channel, [])}
         expectations = {ts: Expectation(frame_of[ts], capacity) for ts in frame_of}
         commits = state.commits[channel]
-        starts = [c.sequence_start for c in commits if c.sequence_start is not None]
-        reloads = [(c.time, c.sequence_start) for c in commits if c.sequence_start is not None]
         seen = {}
         for port in range(PORTS):
             datagrams = [f for f in captures[port] if f.kind == "datagram" and f.channel == channel]
-            previous = None
             chosen_commit = None
             groups = []
             for datagram in datagrams:
@@ -536,48 +605,7 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
                 else:
                     groups.append((datagram.timestamp, [datagram]))
 
-            # sequence numbers, where a mem reset before the first datagram skips the
-            # numbers of the datagrams it abandoned
-            if datagrams and starts and not down.get(port):
-                skip = (datagrams[0].sequence - starts[0]) & 0xFFFF
-                skipped = any(n == "mem" and a < datagrams[0].start for n, a, r in state.resets)
-                if skip and not (skipped and skip < 0x8000):
-                    report.fail(f"channel {channel} port {port}: first sequence "
-                                f"{datagrams[0].sequence}, RTP register gave {starts[0]}")
-            for datagram in datagrams:
-                if previous is not None:
-                    step = (datagram.sequence - previous.sequence) & 0xFFFF
-
-                    # An enabling commit between two frames loads the first number of
-                    # the next one. Near a frame start or while datagrams leave, the
-                    # numbers may also go on.
-                    loads = [(t, s) for t, s in reloads if previous.start < t <= datagram.start]
-                    if loads:
-                        time, start = loads[-1]
-                        info = info_of.get(datagram.timestamp)
-                        between = (previous.end <= time and datagram.offset == 0
-                                   and info is not None
-                                   and time <= info["start_ns"] - window[0])
-                        if datagram.sequence != start and (between or step != 1):
-                            report.fail(f"channel {channel} port {port}: sequence "
-                                        f"{datagram.sequence} at {datagram.start} ns after the "
-                                        f"enabling commit at {time} ns, RTP register gave {start}")
-                        previous = datagram
-                        continue
-
-                    # An eth_tx reset may send datagrams again with their numbers,
-                    # and a mem reset may skip the numbers of a cut frame but never
-                    # go back. The datagrams themselves are compared one by one below.
-                    def cut_by(name):
-                        return any(n == name and previous.start <= r + RESET_SETTLE_NS[n]
-                                   and datagram.start >= a for n, a, r in state.resets)
-                    gap_down = in_windows(datagram.start, down.get(port, []), after=DOWN_MARGIN_NS)
-                    forward = 0 < step < 0x8000
-                    if step != 1 and not cut_by("eth_tx") and not (
-                            (cut_by("mem") or gap_down) and forward):
-                        report.fail(f"channel {channel} port {port}: sequence {previous.sequence}"
-                                    f" then {datagram.sequence} at {datagram.start} ns")
-                previous = datagram
+            judge_sequence_numbers(expect, state, channel, port, datagrams, down, window, report)
 
             # frames
             for timestamp, group in groups:
@@ -663,6 +691,104 @@ def judge_channels(expect, frames_of, state, captures, down, window, capacity, r
     report.sent = sent
     report.lossy = lossy
     report.whole = whole
+
+
+def snapshot_commits(expect, commits, info, window):
+    """Commits whose set the snapshot of a frame may take, oldest first."""
+    return [commit for commit, _ in candidate_sets(commits, info["start_ns"], window,
+                                                    expect["width"], expect["height"])]
+
+
+def restarts(enabling, before, after):
+    """Whether an enabling commit falls after the commit that one snapshot took
+    (None before the first frame) and no later than the commit of the next."""
+    low = -1 if before is None else before.time
+    return any(low < time <= after.time for time in enabling)
+
+
+def sequence_start(commit):
+    return commit.values.get(registers.RTP, 0) >> 16
+
+
+def judge_sequence_numbers(expect, state, channel, port, datagrams, down, window, report):
+    """RTP sequence numbers of one channel on one port (section 9.3). The first
+    datagram built from a frame whose snapshot follows an enabling commit carries
+    RTP 31:16 of that snapshot, and every other datagram goes on by one. An eth_tx
+    reset may send datagrams again with their numbers, a mem reset skips the
+    numbers of the datagrams it abandoned, and a link down period on the port
+    hides datagrams. The datagrams themselves are compared in judge_channels."""
+    commits = state.commits[channel]
+    enabling = [c.time for c in commits if c.sequence_start is not None]
+    frames = expect_channel(expect, channel)["frames"]
+    info_of = {f["timestamp"]: f for f in frames}
+    captured = {d.timestamp for d in datagrams}
+    windows = down.get(port, [])
+    snapshots = {}
+
+    def snapshot_of(info):
+        if info["timestamp"] not in snapshots:
+            snapshots[info["timestamp"]] = snapshot_commits(expect, commits, info, window)
+        return snapshots[info["timestamp"]]
+
+    previous = None
+    for datagram in datagrams:
+        info = info_of.get(datagram.timestamp)
+        if info is None or not snapshot_of(info):
+            continue
+        index = datagram.offset // PAYLOAD_BYTES
+        earlier = None if previous is None else info_of[previous.timestamp]
+
+        def cuts(name):
+            return sum(1 for n, a, r in state.resets if n == name and datagram.start >= a
+                       and (previous is None or previous.start <= r + RESET_SETTLE_NS[n]))
+        mem_cuts = cuts("mem")
+        hidden = any(a <= datagram.start and (previous is None
+                                              or previous.start <= b + DOWN_MARGIN_NS)
+                     for a, b in windows)
+
+        # restart of a frame whose snapshot may follow an enabling commit
+        if earlier is None or earlier["timestamp"] != info["timestamp"]:
+            befores = [None] if earlier is None else snapshot_of(earlier)
+            pairs = [(b, a) for a in snapshot_of(info) for b in befores
+                     if b is None or b.time <= a.time]
+            starts = {sequence_start(a) for b, a in pairs if restarts(enabling, b, a)}
+            certain = bool(pairs) and all(restarts(enabling, b, a) for b, a in pairs)
+            if any(datagram.sequence == (v + index) & 0xFFFF for v in starts):
+                previous = datagram
+                continue
+
+            # a frame lost in a mem reset may have used the restart on datagrams
+            # that were built and never sent
+            lost = set()
+            if mem_cuts:
+                for other in frames:
+                    if (other["timestamp"] in captured or other["start_ns"] >= info["start_ns"]
+                            or (earlier and other["start_ns"] <= earlier["start_ns"])):
+                        continue
+                    lost |= {sequence_start(a) for a in snapshot_of(other) for b in befores
+                             if (b is None or b.time <= a.time) and restarts(enabling, b, a)}
+            limit = MEM_SKIP_LIMIT * mem_cuts
+            if any(0 < (datagram.sequence - index - v) & 0xFFFF <= limit for v in lost):
+                previous = datagram
+                continue
+            if certain and not hidden:
+                wanted = " or ".join(f"{(v + index) & 0xFFFF:#06x}" for v in sorted(starts))
+                report.fail(f"channel {channel} port {port}: frame {info['number']:#x} follows an "
+                            f"enabling commit, so datagram {index} at {datagram.start} ns must "
+                            f"carry RTP 31:16 of its snapshot ({wanted}), not "
+                            f"{datagram.sequence:#06x}")
+                previous = datagram
+                continue
+
+        # going on
+        if previous is not None:
+            step = (datagram.sequence - previous.sequence) & 0xFFFF
+            forward = 0 < step < 0x8000
+            if step != 1 and not cuts("eth_tx") and not (hidden and forward) and not (
+                    mem_cuts and 0 < step <= 1 + MEM_SKIP_LIMIT * mem_cuts):
+                report.fail(f"channel {channel} port {port}: sequence {previous.sequence} then "
+                            f"{datagram.sequence} at {datagram.start} ns")
+        previous = datagram
 
 
 def compare_group(group, encoded, settings, port_settings, port):

@@ -3,7 +3,8 @@
 
 The top-level testbench (``tb/top/tb_top.sv``) drives ``pcrd_top`` at its pins
 only. It reads the output enable of the DQ pads and, in the RTL build, the
-counter sweep of the host register file (14.3.1), and no other internal signal.
+counter sweep of the host register file, the domain resets and the frame
+hand-offs to the assembler (14.3.1), and no other internal signal.
 It holds four Tier-1 link transmitters, the SDR SDRAM model with its timing
 checks, two RGMII PHYs, an SPI master and the 25 MHz oscillator. A case is written
 by ``tools/top_cases.py`` from a case file in ``tests/cases/top/`` into
@@ -87,9 +88,24 @@ of the host register file (``dut.host.registers``) is granted the count read of 
 counter (state SWEEP_READ_COUNT with sweep_read_grant) while a host write clears
 the same counter (clear_write, with clear_address equal to sweep_count_address).
 It logs each such cycle with the staging word and the time, and the total at the
-end as ``TB_TOP sweep count reads met by a counter clear: N``. The gate-level
-build of the release defines ``TB_GATE_LEVEL``, which has none of these names,
-and leaves the count out.
+end as ``TB_TOP sweep count reads met by a counter clear: N``.
+
+Some cases test a defect only when a reset meets the device in a stated state,
+which depends on the device's own timing. The RTL build therefore also writes two
+kinds of line to the host log from nets of ``pcrd_top``, so that the checker can
+judge that state. They are listed below.
+
+=========  ====================================  =========================================
+Line       Net                                   Logged
+=========  ====================================  =========================================
+D t bits   domain_reset[8:0]                     every change to a known value, in hex
+H t n      frame_valid[n], frame_ready[n]        every rising edge of clk_mem at which
+                                                 both are high, so the assembler takes a
+                                                 frame of channel n
+=========  ====================================  =========================================
+
+The gate-level build of the release defines ``TB_GATE_LEVEL``, which has none of
+these names, and leaves out the count and these lines.
 
 14.3.2 Stimulus
 ~~~~~~~~~~~~~~~
@@ -141,7 +157,10 @@ with the time it expects that end after a frame's last link symbol. The script t
 waits for that frame (14.3.1), and the DOMAIN_RESET write lands the stated delay
 after it, at least 9,040 ns (one write). A reset of several domains can add them one
 write at a time, a stated spacing apart (at least 9,440 ns), and one write clears
-them all. The run is lengthened by the tolerance of every such wait. The script ends
+them all. A reset can also state the state it is placed for: the number of frames
+that a channel has handed to the assembler (``handed``) and the number of frames
+that each PHY has ended (``port_frames``) when the net of its first domain
+rises. The run is lengthened by the tolerance of every such wait. The script ends
 with a read of STATUS and a burst read of each enabled channel's registers 0x80 to
 0x8B, 20 us after the latest latency bound of 14.3.3 and no earlier than the drain
 time of the case after the last frame ends.
@@ -178,17 +197,22 @@ Datagrams                       Each one equals, byte for byte from the destinat
                                 be datagrams 0 to N - 1 of the frame, each once and in
                                 order, so a lost, extra or reordered datagram fails and
                                 the marker follows from the byte compare.
-RTP sequence                    The first datagram of a channel carries RTP 31:16 of the
-                                commit that enabled it, or a later number when a mem
-                                reset came before it, and each next datagram of the
-                                channel the number one higher, modulo 2^16. A commit
-                                that keeps the enable bit set loads nothing. A commit
-                                that sets the enable bit again after the last datagram
-                                of a frame has left, and 3 us or more before the next
-                                frame starts, gives that frame's first datagram its
-                                RTP 31:16. One that lands nearer the frame start, or
-                                while datagrams leave, lets the numbers either go on or
-                                restart there.
+RTP sequence                    A frame restarts the number when an enabling commit
+                                falls after the commit whose set the channel's previous
+                                frame on the port took and no later than the commit
+                                whose set the frame takes. Its first datagram then
+                                carries RTP 31:16 of its own set, which a later commit
+                                that kept the channel enabled may have changed. Where
+                                the sets that the two frames may use leave a restart
+                                open, the numbers may restart or go on. Every other
+                                datagram carries the number one higher, modulo 2^16.
+                                An eth_tx reset may send datagrams again with their
+                                numbers, and a link down period may hide datagrams of
+                                the port. Each mem reset may skip the numbers of up to
+                                three datagrams (those of a channel built ahead of
+                                confirmation, section 9.9.1), and a frame that it
+                                removed may have used the restart on them, so the next
+                                frame may instead go on from that frame's RTP 31:16.
 Both ports                      The same datagrams in the same order, with the same RTP
                                 part and the same identification. Identification starts at
                                 0 and rises by one a datagram on each port.
@@ -221,6 +245,14 @@ Script waits                    Each wait of the script is met in the host log, 
                                 than its tolerance (50 us unless the case states one)
                                 from the time that the case expects, so that the events
                                 after it keep their place against the link frames.
+Reset preconditions             For a reset that states the state it is placed for,
+                                and for every reset that adds its domains one write at
+                                a time, the net of each domain rises between its write
+                                and the release write, in the order of the writes. When
+                                the first rises, the channel has handed exactly the
+                                stated number of frames to the assembler, and each port
+                                has ended exactly the stated number of frames. A run
+                                whose host log has no domain_reset line fails these.
 Sweep collisions                When the case asks for it, the log gives the
                                 testbench's count of sweep count reads met by a counter
                                 clear, and the count is at least the number the case
@@ -393,9 +425,10 @@ rtp_restart_mem_reset     CI    Frame P (33 x 17, two datagrams, first number 0x
                                 of 1,000 bytes and the first number 0x6000, which frame A behind P
                                 takes. A mem reset lands 65 us after the end of P's first datagram
                                 on port 0, when A waits in the assembler behind P's second datagram
-                                and has built none. P and A are counted, so FRAMES_DROPPED reads 2
-                                and FRAMES_SENT 1, and frame B, 450 us or more after the release,
-                                must start at 0x6000.
+                                and has built none. P and A must have been handed to the
+                                assembler when mem asserts. P and A are counted, so FRAMES_DROPPED
+                                reads 2 and FRAMES_SENT 1, and frame B, 450 us or more after the
+                                release, must start at 0x6000.
 counter_clear_sweep       CI    The eight counters of every channel cleared one write each, in six
                                 passes of 32 writes 9,800 ns (245 host cycles) apart, each to the
                                 counter nine sweep slots after the one before. The sweep reads a
@@ -430,8 +463,9 @@ reset_eth_tx_mem_cut      CI    After eth_tx and mem are reset together, six 33 
                                 datagram are sent, then frame V of two datagrams, whose last brings
                                 eth_tx's three-bit sent count to 0. The eth_tx reset lands 10 us
                                 after the end of V's first datagram on port 0, while pacing holds
-                                the second, and mem is added 9.44 us later. V is cut and counted,
-                                so FRAMES_DROPPED reads 1 and FRAMES_SENT 6.
+                                the second, and mem is added 9.44 us later. eth_tx must assert
+                                before mem and before either port has ended V's second datagram.
+                                V is cut and counted, so FRAMES_DROPPED reads 1 and FRAMES_SENT 6.
 reset_alloc               full  As reset_mem for the alloc domain, during allocation of channel 0.
 reset_eth                 full  eth_tx held in reset while channel 0 sends, then eth_rx0 and
                                 eth_rx1, each with ARP requests back to back through its release
@@ -537,6 +571,15 @@ or a spacing of 5 us (shorter than a write). For rtp_sixteen_enablings, a frame 
 that goes on from frame 0 must fail. For rtp_restart_mem_reset, the captures are
 made those of a device that cuts P after its first datagram and never sends A,
 and they must pass with frame B at 0x6000 and fail with B at 0x2002. For
-reset_eth_tx_mem_cut, a FRAMES_DROPPED of 0 must fail, and so must a script wait
-met 60 us late or not at all. The generator must refuse that case with the reset
-landing 2 us after the datagram it waits for or with a stagger of 5 us.
+reset_eth_tx_mem_cut, the device is made to cut V after its first datagram. A
+FRAMES_DROPPED of 0 must then fail, and so must a script wait met 60 us late or
+not at all, an eth_tx net that rises after the mem net, and a host log without
+domain_reset lines. Without the cut, V's second datagram ends before eth_tx
+asserts, which must fail. For rtp_restart_mem_reset, a host log in which A is
+handed to the assembler only after the mem reset asserts must fail. For
+rtp_sequence_reload with a commit of the first number 9, the enable bit kept,
+between the enabling commit and frame 2, frame 2 must pass at 9 and fail at 5.
+For reset_mem, the frames of channel 0 after the release must pass when their
+numbers skip three more and fail when they skip four more.
+The generator must refuse reset_eth_tx_mem_cut with the reset landing 2 us after
+the datagram it waits for or with a stagger of 5 us.

@@ -640,6 +640,25 @@ module tb_top #(
 `endif
 
     // ========================================================================
+    // Domain resets and frame hand-offs
+    // ========================================================================
+
+    // Logged so that the checker can tell whether a reset met the state a case
+    // was written for: every settled change of domain_reset, and every frame the
+    // slot manager hands to the assembler. The netlist has no such names.
+`ifndef TB_GATE_LEVEL
+    always @(dut.domain_reset)
+        if (host_log != 0 && !$isunknown(dut.domain_reset))
+            $fwrite(host_log, "D %0d %03x\n", longint'($realtime), dut.domain_reset);
+
+    always @(posedge dut.clk_mem)
+        if (host_log != 0)
+            for (int channel = 0; channel < 4; channel++)
+                if (dut.frame_valid[channel] && dut.frame_ready[channel])
+                    $fwrite(host_log, "H %0d %0d\n", longint'($realtime), channel);
+`endif
+
+    // ========================================================================
     // SPI master
     // ========================================================================
 
