@@ -3,7 +3,8 @@
 
 The top-level testbench (``tb/top/tb_top.sv``) drives ``pcrd_top`` at its pins
 only. It reads the output enable of the DQ pads and, in the RTL build, the
-counter sweep of the host register file (14.3.1), and no other internal signal.
+counter sweep of the host register file, the domain resets and the frame
+hand-offs to the assembler (14.3.1), and no other internal signal.
 It holds four Tier-1 link transmitters, the SDR SDRAM model with its timing
 checks, two RGMII PHYs, an SPI master and the 25 MHz oscillator. A case is written
 by ``tools/top_cases.py`` from a case file in ``tests/cases/top/`` into
@@ -44,6 +45,11 @@ SPI master             spi_sck, spi_mosi,   Mode 0 at 6.25 MHz, the limit of sec
                        spi_cs_n, spi_miso   with CS_N high for 320 ns between transactions.
                                             Plays the host script in bursts and logs every
                                             word with the time of its last SCK rising edge.
+                                            A script line can hold the script until a PHY
+                                            has ended a given number of frames. The lines
+                                            after it then move by the time that event came
+                                            later (or earlier) than the case expects, and
+                                            the log gives the time it was met.
 Oscillator             clk_25m              25 MHz with the offset of the case (+20 ppm by
                                             default).
 =====================  ===================  ===============================================
@@ -82,9 +88,24 @@ of the host register file (``dut.host.registers``) is granted the count read of 
 counter (state SWEEP_READ_COUNT with sweep_read_grant) while a host write clears
 the same counter (clear_write, with clear_address equal to sweep_count_address).
 It logs each such cycle with the staging word and the time, and the total at the
-end as ``TB_TOP sweep count reads met by a counter clear: N``. The gate-level
-build of the release defines ``TB_GATE_LEVEL``, which has none of these names,
-and leaves the count out.
+end as ``TB_TOP sweep count reads met by a counter clear: N``.
+
+Some cases test a defect only when a reset meets the device in a stated state,
+which depends on the device's own timing. The RTL build therefore also writes two
+kinds of line to the host log from nets of ``pcrd_top``, so that the checker can
+judge that state. They are listed below.
+
+=========  ====================================  =========================================
+Line       Net                                   Logged
+=========  ====================================  =========================================
+D t bits   domain_reset[8:0]                     every change to a known value, in hex
+H t n      frame_valid[n], frame_ready[n]        every rising edge of clk_mem at which
+                                                 both are high, so the assembler takes a
+                                                 frame of channel n
+=========  ====================================  =========================================
+
+The gate-level build of the release defines ``TB_GATE_LEVEL``, which has none of
+these names, and leaves out the count and these lines.
 
 14.3.2 Stimulus
 ~~~~~~~~~~~~~~~
@@ -125,10 +146,24 @@ the enable bit or change the first sequence number (RTP 31:16). A domain reset i
 placed at a fraction of a frame, or so that its DOMAIN_RESET write lands a stated
 time before the frame's start packet or after its last link symbol, and the
 generator then stops with an error when SPI traffic delays that write. A channel's
-first frame starts 20 us after its commit unless the case states another lead. The
-script ends with a read of STATUS and a burst read of each enabled channel's
-registers 0x80 to 0x8B, 20 us after the latest latency bound of 14.3.3 and no
-earlier than the drain time of the case after the last frame ends.
+first frame starts 20 us after its commit unless the case states another lead.
+
+A channel's frames start at a fixed interval unless the case lists their start
+times, and their size (``bytes_target``, ``passes_mean``) can be given once or for
+each frame. A set placed at a stated time can be repeated a number of times, each
+copy a fixed time or a number of frames after the one before. A domain reset can
+instead be placed after the end of the nth frame on a port, which the case gives
+with the time it expects that end after a frame's last link symbol. The script then
+waits for that frame (14.3.1), and the DOMAIN_RESET write lands the stated delay
+after it, at least 9,040 ns (one write). A reset of several domains can add them one
+write at a time, a stated spacing apart (at least 9,440 ns), and one write clears
+them all. A reset can also state the state it is placed for: the number of frames
+that a channel has handed to the assembler (``handed``) and the number of frames
+that each PHY has ended (``port_frames``) when the net of its first domain
+rises. The run is lengthened by the tolerance of every such wait. The script ends
+with a read of STATUS and a burst read of each enabled channel's registers 0x80 to
+0x8B, 20 us after the latest latency bound of 14.3.3 and no earlier than the drain
+time of the case after the last frame ends.
 
 14.3.3 Decisions of the checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,17 +197,22 @@ Datagrams                       Each one equals, byte for byte from the destinat
                                 be datagrams 0 to N - 1 of the frame, each once and in
                                 order, so a lost, extra or reordered datagram fails and
                                 the marker follows from the byte compare.
-RTP sequence                    The first datagram of a channel carries RTP 31:16 of the
-                                commit that enabled it, or a later number when a mem
-                                reset came before it, and each next datagram of the
-                                channel the number one higher, modulo 2^16. A commit
-                                that keeps the enable bit set loads nothing. A commit
-                                that sets the enable bit again after the last datagram
-                                of a frame has left, and 3 us or more before the next
-                                frame starts, gives that frame's first datagram its
-                                RTP 31:16. One that lands nearer the frame start, or
-                                while datagrams leave, lets the numbers either go on or
-                                restart there.
+RTP sequence                    A frame restarts the number when an enabling commit
+                                falls after the commit whose set the channel's previous
+                                frame on the port took and no later than the commit
+                                whose set the frame takes. Its first datagram then
+                                carries RTP 31:16 of its own set, which a later commit
+                                that kept the channel enabled may have changed. Where
+                                the sets that the two frames may use leave a restart
+                                open, the numbers may restart or go on. Every other
+                                datagram carries the number one higher, modulo 2^16.
+                                An eth_tx reset may send datagrams again with their
+                                numbers, and a link down period may hide datagrams of
+                                the port. Each mem reset may skip the numbers of up to
+                                three datagrams (those of a channel built ahead of
+                                confirmation, section 9.9.1), and a frame that it
+                                removed may have used the restart on them, so the next
+                                frame may instead go on from that frame's RTP 31:16.
 Both ports                      The same datagrams in the same order, with the same RTP
                                 part and the same identification. Identification starts at
                                 0 and rises by one a datagram on each port.
@@ -198,6 +238,21 @@ Registers                       ID, VERSION and the expectations of the case hol
 Interrupt                       When the case enables the frame-dropped interrupt of a
                                 channel, host_irq_n goes low after its first dropped
                                 frame.
+First sequence numbers          For a frame that the case names, the first datagram
+                                carries the RTP sequence number that the case states,
+                                on both ports and in every copy.
+Script waits                    Each wait of the script is met in the host log, no more
+                                than its tolerance (50 us unless the case states one)
+                                from the time that the case expects, so that the events
+                                after it keep their place against the link frames.
+Reset preconditions             For a reset that states the state it is placed for,
+                                and for every reset that adds its domains one write at
+                                a time, the net of each domain rises between its write
+                                and the release write, in the order of the writes. When
+                                the first rises, the channel has handed exactly the
+                                stated number of frames to the assembler, and each port
+                                has ended exactly the stated number of frames. A run
+                                whose host log has no domain_reset line fails these.
 Sweep collisions                When the case asks for it, the log gives the
                                 testbench's count of sweep count reads met by a counter
                                 clear, and the count is at least the number the case
@@ -359,6 +414,21 @@ rtp_commit_new_set        CI    As rtp_commit_during_start with a set of its own
                                 start. A new set with another first number and the enable bit
                                 kept is committed before frame 1, which takes it and goes on
                                 from frame 0.
+rtp_sixteen_enablings     CI    Channel 0 enabled with the first number 0x2000, and frame 0
+                                (17 x 9, one datagram) sent with it. Sixteen rounds follow, each
+                                a commit that clears the enable bit and one that sets it, the
+                                last with the first number 0x5000, and no frame starts meanwhile.
+                                The four-bit count of enabling commits is back at its value for
+                                frame 0, and frame 1 must still start at 0x5000.
+rtp_restart_mem_reset     CI    Frame P (33 x 17, two datagrams, first number 0x2000) starts, and
+                                20 us later the channel is disabled and enabled again with a budget
+                                of 1,000 bytes and the first number 0x6000, which frame A behind P
+                                takes. A mem reset lands 65 us after the end of P's first datagram
+                                on port 0, when A waits in the assembler behind P's second datagram
+                                and has built none. P and A must have been handed to the
+                                assembler when mem asserts. P and A are counted, so FRAMES_DROPPED
+                                reads 2 and FRAMES_SENT 1, and frame B, 450 us or more after the
+                                release, must start at 0x6000.
 counter_clear_sweep       CI    The eight counters of every channel cleared one write each, in six
                                 passes of 32 writes 9,800 ns (245 host cycles) apart, each to the
                                 counter nine sweep slots after the one before. The sweep reads a
@@ -389,10 +459,25 @@ reset_eth_tx_counts       CI    eth_tx held in reset six times, from 5 us before
                                 link until 150 to 250 us after, when the frame is allocated.
                                 Every frame leaves whole on both ports after its release, and
                                 FRAMES_SENT reads 6 and FRAMES_DROPPED 0 at the end.
+reset_eth_tx_mem_cut      CI    After eth_tx and mem are reset together, six 33 x 17 frames of one
+                                datagram are sent, then frame V of two datagrams, whose last brings
+                                eth_tx's three-bit sent count to 0. The eth_tx reset lands 10 us
+                                after the end of V's first datagram on port 0, while pacing holds
+                                the second, and mem is added 9.44 us later. eth_tx must assert
+                                before mem and before either port has ended V's second datagram.
+                                V is cut and counted, so FRAMES_DROPPED reads 1 and FRAMES_SENT 6.
 reset_alloc               full  As reset_mem for the alloc domain, during allocation of channel 0.
 reset_eth                 full  eth_tx held in reset while channel 0 sends, then eth_rx0 and
                                 eth_rx1, each with ARP requests back to back through its release
                                 and spaced ones after it.
+rtp_sixteen_disabled      full  As rtp_sixteen_enablings with a 17 x 9 frame every 70 us. Frames 1
+                                to 16 each start between the commit that clears the enable bit
+                                (11.6 us before) and the one that sets it (28.5 us after), so each
+                                is freed uncounted. Frame 17 must start at 0x5000, and FRAMES_SENT
+                                reads 2 and FRAMES_DROPPED 0.
+reset_eth_tx_mem_cut_0_7  full  As reset_eth_tx_mem_cut with 0 and then 7 one-datagram frames ahead
+                                of the cut frame, which ends at sent counts 2 and 9. Both cut
+                                frames are counted, so FRAMES_DROPPED reads 2 and FRAMES_SENT 7.
 link_clock_stop           full  The forwarded clock of link 2 stops for 40 us in mid-frame and
                                 returns in the same frame. That frame is dropped, the next may
                                 be, the rest are sent, and the other channels are untouched.
@@ -482,4 +567,19 @@ the count of sweep count reads met by a counter clear and on one with a count of
 0. The generator must refuse a case whose link reset leaves it open which frames
 start, one whose mem reset lands 5 us after a frame end while counters are
 checked, and counter_clear_sweep with a step of 8 (one counter of each channel)
-or a spacing of 5 us (shorter than a write).
+or a spacing of 5 us (shorter than a write). For rtp_sixteen_enablings, a frame 1
+that goes on from frame 0 must fail. For rtp_restart_mem_reset, the captures are
+made those of a device that cuts P after its first datagram and never sends A,
+and they must pass with frame B at 0x6000 and fail with B at 0x2002. For
+reset_eth_tx_mem_cut, the device is made to cut V after its first datagram. A
+FRAMES_DROPPED of 0 must then fail, and so must a script wait met 60 us late or
+not at all, an eth_tx net that rises after the mem net, and a host log without
+domain_reset lines. Without the cut, V's second datagram ends before eth_tx
+asserts, which must fail. For rtp_restart_mem_reset, a host log in which A is
+handed to the assembler only after the mem reset asserts must fail. For
+rtp_sequence_reload with a commit of the first number 9, the enable bit kept,
+between the enabling commit and frame 2, frame 2 must pass at 9 and fail at 5.
+For reset_mem, the frames of channel 0 after the release must pass when their
+numbers skip three more and fail when they skip four more.
+The generator must refuse reset_eth_tx_mem_cut with the reset landing 2 us after
+the datagram it waits for or with a stagger of 5 us.
