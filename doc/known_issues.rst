@@ -320,13 +320,14 @@ not yet built, with its reason. Each figure names the run that made it.
    * - 34
      - Limit of the RTP restart count
      - The slot manager restarts the RTP sequence of a frame whose end marker carries
-       a count of enabling commits, four bits of set word 0, that differs from that
+       a count of enabling commits, ten bits of set word 0, that differs from that
        of the channel's last end marker (section 5.12.2). A frame lost with no end
        marker at the manager, because its link crossing stopped during the fill or a
        start marker came while it filled, can still have taken the count with its
-       snapshot. Sixteen such frames in a row, each after an enabling commit, leave
+       snapshot. A run of 1,024 such frames, each after an enabling commit, leaves
        the next count equal to the last one, so that frame goes on from the running
-       count instead of starting at RTP 31:16. No test reaches it.
+       count instead of starting at RTP 31:16. No test reaches it, and
+       slot_manager_tb checks that a run of sixteen is seen.
    * - 36
      - Frame counts that can merge or repeat
      - The slot manager gives each channel one drop pulse a cycle, so a link

@@ -36,8 +36,8 @@ BATCH_BLOCKS = 32
 
 def set_words(settings, enablings=0):
     """The committed set as the host streams it, 57 words, with the count of
-    enabling commits in bits 31:28 of word 0."""
-    words = [encode_control(settings) | enablings << 28, settings.width | settings.height << 16]
+    enabling commits in bits 31:22 of word 0."""
+    words = [encode_control(settings) | enablings << 22, settings.width | settings.height << 16]
     words += [settings.budgets[layer] if layer < settings.layers else 18 for layer in range(16)]
     words += [settings.weights[2 * k] | settings.weights[2 * k + 1] << 16 for k in range(24)]
     words += [settings.step_sizes[2 * k] | settings.step_sizes[2 * k + 1] << 16 for k in range(8)]
@@ -50,8 +50,9 @@ def set_words(settings, enablings=0):
 
 
 def enablings(index):
-    """A count of enabling commits that differs from frame to frame."""
-    return (7 * index + 9) & 0xF
+    """A count of enabling commits that differs from frame to frame and sets
+    both ends of its ten bits."""
+    return (0x1B5 * index + 0x2C9) & 0x3FF
 
 
 def slot_descriptor(settings, content, entries):
@@ -123,7 +124,7 @@ def frame_lines(index, width, height, seed, layers):
     lines += [f"W {index} {PASS_BASE + a} {w:08x}" for a, w in enumerate(content.pass_entries)]
     lines += [f"W {index} {CODED_BASE + a} {w:08x}" for a, w in enumerate(content.coded)]
     lines.append(f"N {index} {1 << 28 | content.start[0] & 0xFFFFFFF:08x}")
-    lines.append(f"M {index} {2 << 28 | 1 << 27 | enablings(index) << 23 | blocks:08x}")
+    lines.append(f"M {index} {2 << 28 | 1 << 27 | enablings(index) << 17 | blocks:08x}")
     return lines, image, content, counts
 
 
@@ -132,7 +133,7 @@ def aborted_lines(index, width, height, seed, layers, kept, previous_blocks):
     lines, _, _, _ = frame_lines(index, width, height, seed, layers)
     inputs = [line for line in lines if line.startswith("I ")]
     sets = [line for line in lines if line.startswith(("S ", "N "))]
-    marker = 3 << 28 | 1 << 27 | enablings(index) << 23 | previous_blocks
+    marker = 3 << 28 | 1 << 27 | enablings(index) << 17 | previous_blocks
     return inputs[:kept] + [f"I {KIND_ABORT} 00000001"] + sets + [f"M {index} {marker:08x}"]
 
 
@@ -246,8 +247,8 @@ def test_packet_writer_check_catches_a_wrong_word():
 # ----------------------------------------------------------------------------
 MANAGER_CASES = ["gaps", "link_held", "wrap", "dropped_frames", "long_gap", "after_reset", "reenable",
                  "disable_in_frame", "disable_before_abort", "late_copy", "queued_start",
-                 "lost_before_sending", "sixteen_disabled", "sixteen_aborted", "alloc_drop", "discard_carry",
-                 "reset_in_slot", "reset_in_walker"]
+                 "lost_before_sending", "wrap_disabled", "wrap_aborted", "lost_in_fill", "alloc_drop",
+                 "discard_carry", "reset_in_slot", "reset_in_walker"]
 
 
 def manage(*plusargs):

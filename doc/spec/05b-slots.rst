@@ -75,7 +75,7 @@ Word       Source
 A marker word holds its kind in bits 31:28 (1 start, 2 complete, 3 abort). A start
 marker holds bits 27:0 of the frame number in bits 27:0. A complete or abort marker
 holds the enable bit of set word 0 in bit 27, the count of enabling commits from
-bits 31:28 of set word 0 in bits 26:23 and the block count in bits 10:0.
+bits 31:22 of set word 0 in bits 26:17 and the block count in bits 10:0.
 
 5.12.2 Slot manager
 ~~~~~~~~~~~~~~~~~~~
@@ -128,8 +128,8 @@ reset as well, so the reset itself restarts no sequence.
 A frame lost with no end marker at the manager, because the link crossing stopped
 during its fill or a start marker came while it filled, passes on no flag. Its
 snapshot may still have taken the count, so the next marker can differ from the
-last by two steps, and the change is seen. Sixteen such frames in a row, each after
-an enabling commit, bring the count back to its value, and the restart is then lost.
+last by two steps, and the change is seen. A run of 1,024 such frames, each after an
+enabling commit, brings the count back to its value, and the restart is then lost.
 
 The manager also keeps the frame-number reference of each channel and counts the
 gaps in the frame numbers as drops (section 11.8).
@@ -236,13 +236,13 @@ Unit                    LUT-eq   FF     EBR  MULT18
 ``slot_writer``         550      200    1    0
 ``slot_reader``         230      135    0    0
 ``slot_packet_writer``  167      99     1    0
-``slot_manager``        870      335    0    0
+``slot_manager``        922      332    0    0
 ``slot_fifo``, 512      87       95     1    0
 ``slot_fifo``, 16       67       84     0    0
 ``alloc_feeder``        495      271    0    1
 ======================  =======  =====  ===  ======
 
-The ``slot_manager`` row is of the present source (Yosys 0.69, 644 LUT4 and 113
+The ``slot_manager`` row is of the present source (Yosys 0.69, 696 LUT4 and 113
 CCU2C). The other rows were not synthesized again after their units last changed.
 
 5.12.7 Checks
@@ -276,11 +276,13 @@ aborted frame, an enabling copy that ends after the start marker of the frame wh
 snapshot waited for it (after power-up and after a disable), a start marker queued
 across a disable and a re-enable, and the first frame after a re-enable lost in a
 mem reset while it allocates. The host stand-in raises its count only after a
-snapshot, as the host does. Sixteen re-enables with a disabled frame or an aborted
-frame after each bring the count back to that of the last frame sent, and the next
-frame must restart. A flagged frame dropped in ALLOC must hand its flag to the newer
+snapshot, as the host does. A run of 1,024 re-enables with a disabled frame or an
+aborted frame after each brings the count back to that of the last frame sent, and
+the next frame must restart. After sixteen re-enables, each followed by a frame that
+took the count and was lost in FILL when the link crossing stopped, the next frame
+must restart. A flagged frame dropped in ALLOC must hand its flag to the newer
 full frame, or with none to the next complete frame, and a flagged frame in the
 discard slot to the next kept frame. A flagged frame lost in a mem reset while it
-allocates after sixteen such re-enables, or after the assembler took it and before
+allocates after 1,024 such re-enables, or after the assembler took it and before
 its first datagram was built, must leave the restart to the next frame. Two runs
 with the expected counts changed must fail.

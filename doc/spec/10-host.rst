@@ -141,7 +141,7 @@ with halfword pairs holding the lower index in bits 15:0. The port set uses word
 =======  ==============================  ==================
 Word     Channel set                     Port set
 =======  ==============================  ==================
-0        CONTROL, enablings in 31:28     PORT0_MAC_HIGH
+0        CONTROL, enablings in 31:22     PORT0_MAC_HIGH
 1        GEOMETRY                        PORT0_MAC_LOW
 2        BUDGET0                         PORT0_IP
 3        BUDGET1                         PORT1_MAC_HIGH
@@ -159,8 +159,8 @@ Word     Channel set                     Port set
 56       IP_FIELDS
 =======  ==============================  ==================
 
-Word 0 holds CONTROL in its register layout, and its bits 31:28, which hold no
-field of CONTROL, hold the channel's count of enabling commits modulo 16. A copy
+Word 0 holds CONTROL in its register layout, and its bits 31:22, which hold no
+field of CONTROL, hold the channel's count of enabling commits modulo 1,024. A copy
 that sets the committed enable bit of its channel from 0 to 1 raises the count by
 one if a snapshot of the channel has locked a bank since the count last rose, and
 leaves it unchanged otherwise. Every copy writes the count into word 0, so a

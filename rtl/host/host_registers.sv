@@ -712,11 +712,11 @@ module host_registers
     // ========================================================================
 
     // Each channel counts the copies that set its committed enable bit from
-    // 0 to 1, and committed word 0 carries the count in bits 31:28, so that
+    // 0 to 1, and committed word 0 carries the count in bits 31:22, so that
     // every snapshot names the enabling commit it follows. The counts keep
     // their values through a host power-on, as the two memories do.
-    logic [3:0] enabling_count [0:3];
-    logic [3:0] enabling_next;
+    logic [9:0] enabling_count [0:3];
+    logic [9:0] enabling_next;
     logic       enabling_rise;
 
     // A count rises only once a snapshot of its channel has locked a bank
@@ -735,7 +735,7 @@ module host_registers
 
     assign enabling_rise = copy_return && copy_return_offset == 7'd0 && staging_read_data[0] &&
                            !committed_enable[copy_set[1:0]] && enabling_taken[copy_set[1:0]];
-    assign enabling_next = enabling_count[copy_set[1:0]] + 4'(enabling_rise);
+    assign enabling_next = enabling_count[copy_set[1:0]] + 10'(enabling_rise);
 
     // A lock never meets the copy of its own set, which holds the set busy.
     // Were they to meet, the lock would take the bank written before the
@@ -760,7 +760,7 @@ module host_registers
             committed_write         = 2'b11;
             committed_write_address = {copy_set[1:0], copy_bank, copy_return_word};
             if (copy_return_offset == 7'd0)
-                committed_write_data = {enabling_next, staging_read_data[27:0]};
+                committed_write_data = {enabling_next, staging_read_data[21:0]};
             if ((copy_return_offset[6] ^ copy_return_offset[5])) begin
                 committed_write      = copy_return_offset[0] ? 2'b10 : 2'b01;
                 committed_write_data = {2{staging_read_data[15:0]}};

@@ -260,7 +260,7 @@ module slot_manager (
     // has taken it, so consecutive markers of a channel differ by at most
     // one step and a change is never lost to the wrap. A frame that is not
     // kept passes its flag on to the next kept frame of the channel.
-    logic [3:0] last_enablings [0:3];
+    logic [9:0] last_enablings [0:3];
     logic [3:0] marker_seen;
     logic [3:0] carry, carry_next;
     logic [2:0] slot_restart_next [0:3];
@@ -282,7 +282,7 @@ module slot_manager (
             logic carried, changed;
             carried = carry[c] || (reset_left && restart_kept[c]);
             changed = finish[c] &&
-                      (!marker_seen[c] || marker_data[32*c+23 +: 4] != last_enablings[c]);
+                      (!marker_seen[c] || marker_data[32*c+17 +: 10] != last_enablings[c]);
 
             slot_restart_next[c] = slot_restart[c] & ~(frame_ready[c] ? ready_pick[c] : 3'b000) &
                                    ~done_hit[c];
@@ -326,7 +326,7 @@ module slot_manager (
                 restart_kept[c] <= slot_restart_next[c] != 3'd0 || carry_next[c] || restart_held[c];
                 if (finish[c]) begin
                     marker_seen[c]    <= 1'b1;
-                    last_enablings[c] <= marker_data[32*c+23 +: 4];
+                    last_enablings[c] <= marker_data[32*c+17 +: 10];
                 end
             end
 

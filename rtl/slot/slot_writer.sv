@@ -130,7 +130,7 @@ module slot_writer (
     logic        overrun;
     logic        aborted;
     logic        enabled;
-    logic [3:0]  enabling_count;
+    logic [9:0]  enabling_count;
     logic [6:0]  payload_type;
     logic        snapshot_busy;
     logic        start_pending;
@@ -276,7 +276,7 @@ module slot_writer (
         // The start marker takes bits 27:0 of the frame number from the
         // write register, which still holds the frame start word.
         internal_value = {mark, internal_write && tail == 3'd6 && enabled, 27'd0} |
-                         ({32{internal_write && tail == 3'd6}} & {5'd0, enabling_count, 23'd0}) |
+                         ({32{internal_write && tail == 3'd6}} & {5'd0, enabling_count, 17'd0}) |
                          ({32{phase == MARK}} & {4'd0, store_data[27:0]}) |
                          ({32{from_count}} & {21'd0, block_count}) |
                          ({32{from_coded}} & {13'd0, coded_halves[12:4] - CODED_BASE_HIGH,
@@ -626,14 +626,14 @@ module slot_writer (
         if (reset) begin
             block_count    <= 11'd0;
             enabled        <= 1'b0;
-            enabling_count <= 4'd0;
+            enabling_count <= 10'd0;
             payload_type   <= 7'd0;
         end else begin
             if (open_word && in_kind == KIND_END && sequence_step == 2'd3)
                 block_count <= in_data[10:0];
             if (run && set_valid && set_ready && set_index == 6'd0) begin
                 enabled        <= set_data[0];
-                enabling_count <= set_data[31:28];
+                enabling_count <= set_data[31:22];
             end
             if (run && set_valid && set_ready && set_index == 6'd51)
                 payload_type <= set_data[6:0];

@@ -531,13 +531,13 @@ module host_tb #(
     endfunction
 
     // packed committed word j of the staging image, and the enabling commits
-    // of each channel that word 0 carries in bits 31:28
+    // of each channel that word 0 carries in bits 31:22
     logic [31:0] image [0:127];
-    logic [3:0]  image_enablings;
-    logic [3:0]  enablings [0:3];
+    logic [9:0]  image_enablings;
+    logic [9:0]  enablings [0:3];
 
     function automatic logic [31:0] packed_word(input integer j);
-        if (j == 0) return {image_enablings, image[0][27:0]};
+        if (j == 0) return {image_enablings, image[0][21:0]};
         if (j < 2) return image[j];
         if (j < 18) return image[8'h10 + j - 2];
         if (j < 42) return {image[8'h20 + 2*(j-18) + 1][15:0], image[8'h20 + 2*(j-18)][15:0]};
@@ -744,7 +744,7 @@ module host_tb #(
         for (int s = 0; s < 5; s++)
             received_count[s] = 0;
         for (int c = 0; c < 4; c++) begin
-            enablings[c] = 4'd0;
+            enablings[c] = 10'd0;
             for (int k = 0; k < 128; k++)
                 staged[c][k] = staged_reset(c, 8'(k));
         end
@@ -833,13 +833,13 @@ module host_tb #(
         // the snapshot still carries the reset set until the commit
         for (int k = 0; k < 128; k++)
             image[k] = staged_reset(1, 8'(k));
-        image_enablings = 4'd0;
+        image_enablings = 10'd0;
         take_snapshot(1);
         for (int j = 0; j < 57; j++)
             expect_value($sformatf("uncommitted channel 1 word %0d", j), received[1][j], packed_word(j));
 
         write_register(16'h0002, 32'h0000_0002);
-        enablings[1] = 4'd1;
+        enablings[1] = 10'd1;
         wait_host(400);
         check_snapshot(1, "committed");
         check_snapshot(0, "other channel unchanged");
@@ -877,7 +877,7 @@ module host_tb #(
         read_register(channel_address(2, 8'h8B), value);
         expect_value("refused flag holds until commit", value & 32'h4, 32'h4);
         write_register(16'h0002, 32'h0000_0004);
-        enablings[2] = 4'd1;
+        enablings[2] = 10'd1;
         wait_host(400);
         read_register(channel_address(2, 8'h8B), value);
         expect_value("refused flag cleared by commit", value & 32'h4, 32'h0);
@@ -908,7 +908,7 @@ module host_tb #(
             write_register(channel_address(3, 8'h00), {31'h0002_8020, on});
             staged[3][8'h00] = {31'h0002_8020, on};
             if (step % 3 == 0)
-                enablings[3] = enablings[3] + 4'd1;
+                enablings[3] = enablings[3] + 10'd1;
             write_register(16'h0002, 32'h0000_0008);
             wait_host(400);
             check_snapshot(3, $sformatf("enabling step %0d", step));
@@ -921,7 +921,7 @@ module host_tb #(
         wait_host(400);
         write_register(channel_address(3, 8'h00), 32'h0005_0041);
         staged[3][8'h00] = 32'h0005_0041;
-        enablings[3] = enablings[3] + 4'd1;
+        enablings[3] = enablings[3] + 10'd1;
         for (int k = 0; k < 128; k++)
             image[k] = staged[3][k];
         image_enablings = enablings[3];
@@ -958,14 +958,14 @@ module host_tb #(
             write_register(16'h0002, 32'h0000_0004);
         end
         wait_host(400);
-        enablings[2] = enablings[2] + 4'd1;
+        enablings[2] = enablings[2] + 10'd1;
         check_snapshot(2, "sixteen enabling commits");
         write_register(channel_address(2, 8'h00), 32'h0005_4100);
         write_register(16'h0002, 32'h0000_0004);
         write_register(channel_address(2, 8'h00), 32'h0005_4101);
         write_register(16'h0002, 32'h0000_0004);
         wait_host(400);
-        enablings[2] = enablings[2] + 4'd1;
+        enablings[2] = enablings[2] + 10'd1;
         check_snapshot(2, "enabling commit after a snapshot");
 
         // A request taken in the cycle that an enabling commit is applied
@@ -980,7 +980,7 @@ module host_tb #(
             write_register(16'h0002, 32'h0000_0004);
             write_register(channel_address(2, 8'h00), 32'h0005_4101);
             write_register(16'h0002, 32'h0000_0004);
-            enablings[2] = enablings[2] + 4'd1;
+            enablings[2] = enablings[2] + 10'd1;
             write_register(channel_address(2, 8'h00), 32'h0005_4100);
             write_register(16'h0002, 32'h0000_0004);
             write_register(channel_address(2, 8'h00), 32'h0005_4101);
@@ -1014,14 +1014,30 @@ module host_tb #(
                 offset_hit = offset_hit + 1;
             expect_true($sformatf("enabling trial %0d request %0d commit %0d", trial, request_cycle,
                                   commit_cycle), old_seen == (request_cycle <= commit_cycle));
-            expect_value($sformatf("enabling trial %0d count", trial), 32'(received[2][0][31:28]),
+            expect_value($sformatf("enabling trial %0d count", trial), 32'(received[2][0][31:22]),
                          32'(enablings[2]));
             if (old_seen)
-                enablings[2] = enablings[2] + 4'd1;
+                enablings[2] = enablings[2] + 10'd1;
             wait_host(400);
             check_snapshot(2, $sformatf("after enabling trial %0d", trial));
         end
         expect_true("a request met an enabling commit in the same host cycle", offset_hit > 0);
+
+        // --------------------------------------------------------------------
+        // enabling count passes 16 without wrapping
+        // --------------------------------------------------------------------
+        $display("host_tb: %0t ns %s", $time / 1000, "enabling count passes 16 without wrapping");
+        while (enablings[1] < 10'd17) begin
+            write_register(channel_address(1, 8'h00), 32'h0026_2080);
+            write_register(16'h0002, 32'h0000_0002);
+            write_register(channel_address(1, 8'h00), 32'h0026_2081);
+            write_register(16'h0002, 32'h0000_0002);
+            wait_host(400);
+            enablings[1] = enablings[1] + 10'd1;
+            check_snapshot(1, $sformatf("enabling count %0d", enablings[1]));
+            if (enablings[1] == 10'd16)
+                expect_value("enabling count 16 in set word 0", 32'(received[1][0][31:22]), 32'd16);
+        end
 
         // --------------------------------------------------------------------
         // commit in the cycle of a snapshot request
@@ -1247,7 +1263,7 @@ module host_tb #(
         write_register(channel_address(0, 8'h00), 32'h0005_0041);
         write_register(16'h0002, 32'h0000_0001);
         staged[0][8'h00] = 32'h0005_0041;
-        enablings[0] = 4'd1;
+        enablings[0] = 10'd1;
         wait_host(200);
         expect_register(channel_address(0, 8'h8B), 32'h0000_0003);
         expect_register(channel_address(1, 8'h8B), 32'h0000_0000);

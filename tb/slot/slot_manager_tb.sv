@@ -54,14 +54,16 @@ module slot_manager_tb;
   // Host stand-in
   // ------------------------------------------------------------------
   // The committed enable bit of each channel changes when a commit's copy
-  // ends, and the enabling commits are counted modulo 16, as set word 0
+  // ends, and the enabling commits are counted modulo 1,024, as set word 0
   // carries them. A snapshot takes both. The count rises only when a
   // snapshot has taken it since it last rose.
+  localparam int COUNT_WRAP = 1024;
+
   logic [3:0] enable = 4'h0;
-  logic [3:0] enablings [0:3] = '{4'd0, 4'd0, 4'd0, 4'd0};
+  logic [9:0] enablings [0:3] = '{10'd0, 10'd0, 10'd0, 10'd0};
   logic [3:0] enablings_taken = 4'h0;
   logic [3:0] snapshot_enable = 4'h0;
-  logic [3:0] snapshot_enablings [0:3] = '{4'd0, 4'd0, 4'd0, 4'd0};
+  logic [9:0] snapshot_enablings [0:3] = '{10'd0, 10'd0, 10'd0, 10'd0};
 
   // ------------------------------------------------------------------
   // Allocator and assembler stand-ins
@@ -164,7 +166,7 @@ module slot_manager_tb;
   // The end marker carries the enable bit and the enabling count of the
   // frame's own snapshot.
   task automatic complete_frame(input integer c);
-    marker(c, MARK_COMPLETE, {snapshot_enable[c], snapshot_enablings[c], 23'd5});
+    marker(c, MARK_COMPLETE, {snapshot_enable[c], snapshot_enablings[c], 17'd5});
   endtask
 
   // one frame on a channel, its snapshot taken as its start marker arrives
@@ -180,7 +182,7 @@ module slot_manager_tb;
     snapshot(c);
     marker(c, MARK_START, number[27:0]);
     repeat (20) @(negedge clock);
-    marker(c, MARK_ABORT, {snapshot_enable[c], snapshot_enablings[c], 23'd0});
+    marker(c, MARK_ABORT, {snapshot_enable[c], snapshot_enablings[c], 17'd0});
     repeat (20) @(negedge clock);
   endtask
 
@@ -188,7 +190,7 @@ module slot_manager_tb;
   task automatic copy_end(input integer c, input logic value);
     @(negedge clock);
     if (value && !enable[c] && enablings_taken[c]) begin
-      enablings[c]       = enablings[c] + 4'd1;
+      enablings[c]       = enablings[c] + 10'd1;
       enablings_taken[c] = 1'b0;
     end
     enable[c] = value;
@@ -464,52 +466,77 @@ module slot_manager_tb;
     expect_restart(0, 2, 1'b0);
   endtask
 
-  // The host stand-in's count must be back where it started, or the case
-  // does not reach the wrap.
-  task automatic expect_wrap(input integer c, input logic [3:0] first);
-    if (enablings[c] != first) begin
+  // The host stand-in's count must have moved as the case intends, or the
+  // case does not reach its condition.
+  task automatic expect_count(input integer c, input logic [9:0] count);
+    if (enablings[c] != count) begin
       errors = errors + 1;
-      $display("manager_tb: MISMATCH channel %0d count %0d after the toggles, %0d at the first frame",
-               c, enablings[c], first);
+      $display("manager_tb: MISMATCH channel %0d count %0d after the toggles, expected %0d",
+               c, enablings[c], count);
     end
   endtask
 
-  task automatic sixteen_disabled();
-    // Sixteen re-enables, each after a disabled frame whose snapshot took
-    // the count, bring the count back to that of the first frame, and the
-    // next frame still restarts.
-    logic [3:0] first;
+  task automatic wrap_disabled();
+    // A full wrap of re-enables, each after a disabled frame whose snapshot
+    // took the count, brings the count back to that of the first frame, and
+    // the next frame still restarts.
+    logic [9:0] first;
     frame(0, 1);
     first = enablings[0];
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < COUNT_WRAP; k++) begin
       commit(0, 1'b0);
       frame(0, 2 + k);
       commit(0, 1'b1);
     end
-    frame(0, 18);
-    frame(0, 19);
+    frame(0, 2 + COUNT_WRAP);
+    frame(0, 3 + COUNT_WRAP);
     settle();
-    expect_wrap(0, first);
+    expect_count(0, first);
     expect_restart(0, 0, 1'b1);
     expect_restart(0, 1, 1'b1);
     expect_restart(0, 2, 1'b0);
   endtask
 
-  task automatic sixteen_aborted();
-    // Sixteen re-enables, each followed by an aborted frame, and the next
-    // complete frame takes the restart that the aborts carried.
-    logic [3:0] first;
+  task automatic wrap_aborted();
+    // A full wrap of re-enables, each followed by an aborted frame, and the
+    // next complete frame takes the restart that the aborts carried.
+    logic [9:0] first;
+    frame(1, 1);
+    first = enablings[1];
+    for (int k = 0; k < COUNT_WRAP; k++) begin
+      commit(1, 1'b0);
+      commit(1, 1'b1);
+      aborted(1, 2 + k);
+    end
+    frame(1, 2 + COUNT_WRAP);
+    frame(1, 3 + COUNT_WRAP);
+    settle();
+    expect_count(1, first);
+    expect_restart(1, 0, 1'b1);
+    expect_restart(1, 1, 1'b1);
+    expect_restart(1, 2, 1'b0);
+  endtask
+
+  task automatic lost_in_fill();
+    // Sixteen frames, each after a re-enable and with its snapshot taken,
+    // are lost in FILL when the link crossing stops, so no end marker passes
+    // their flags on. The next marker is sixteen steps from the last, and
+    // its frame must restart.
+    logic [9:0] first;
     frame(1, 1);
     first = enablings[1];
     for (int k = 0; k < 16; k++) begin
       commit(1, 1'b0);
       commit(1, 1'b1);
-      aborted(1, 2 + k);
+      snapshot(1);
+      marker(1, MARK_START, 28'(2 + k));
+      repeat (20) @(negedge clock);
+      link_reset(1, 20);
     end
     frame(1, 18);
     frame(1, 19);
     settle();
-    expect_wrap(1, first);
+    expect_count(1, first + 10'd16);
     expect_restart(1, 0, 1'b1);
     expect_restart(1, 1, 1'b1);
     expect_restart(1, 2, 1'b0);
@@ -568,21 +595,21 @@ module slot_manager_tb;
   endtask
 
   task automatic reset_in_slot();
-    // After sixteen re-enables with disabled frames between, the flagged
-    // frame is lost in a mem reset while it allocates, and the next frame
-    // restarts.
+    // After a full wrap of re-enables with disabled frames between, the
+    // flagged frame is lost in a mem reset while it allocates, and the next
+    // frame restarts.
     frame(3, 1);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < COUNT_WRAP; k++) begin
       commit(3, 1'b0);
       frame(3, 2 + k);
       commit(3, 1'b1);
     end
     alloc_hold[3] = 1'b1;
-    frame(3, 18);
+    frame(3, 2 + COUNT_WRAP);
     mem_reset();
     alloc_hold[3] = 1'b0;
-    frame(3, 19);
-    frame(3, 20);
+    frame(3, 3 + COUNT_WRAP);
+    frame(3, 4 + COUNT_WRAP);
     settle();
     expect_restart(3, 0, 1'b1);
     expect_restart(3, 1, 1'b1);
@@ -634,8 +661,9 @@ module slot_manager_tb;
       "late_copy":            late_copy();
       "queued_start":         queued_start();
       "lost_before_sending":  lost_before_sending();
-      "sixteen_disabled":     sixteen_disabled();
-      "sixteen_aborted":      sixteen_aborted();
+      "wrap_disabled":        wrap_disabled();
+      "wrap_aborted":         wrap_aborted();
+      "lost_in_fill":         lost_in_fill();
       "alloc_drop":           alloc_drop();
       "discard_carry":        discard_carry();
       "reset_in_slot":        reset_in_slot();

@@ -140,5 +140,6 @@ Open (doc/known_issues.rst):
 - Counter events that a domain makes while its reset waits for the counter sweep,
   and link error counts of the last sweep before a link reset, are lost. A reset
   phase of one host cycle can read a stale release. The RTP restart count aliases
-  after 16 enabling commits between two frames (known issues 30, 32 and 34).
+  after a run of 1,024 frames lost with no end marker, each after an enabling commit
+  (known issues 30, 32 and 34).
 - Packet-length marker segments are a later requirement.
