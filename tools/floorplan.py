@@ -19,9 +19,11 @@ EBR_ROWS = (22, 46, 70, 82)
 EBR_SITES = [(x, z) for base in (4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114)
              for x, z in ((base, 0), (base + 2, 1), (base + 4, 2), (base + 6, 3))]
 MIDDLE = 66
+HALF_CENTRE = {"left": 33, "right": 99}
 
 # Each allocation channel takes one quadrant: the half of a multiplier row for
-# its hull builder and the halves of two block RAM rows for its pool.
+# its hull builder and the halves of two block RAM rows for its pool. Its
+# blocks take the sites nearest the middle column of its half of the device.
 QUADRANTS = {
     0: ("left", 34, (22, 46)),
     1: ("left", 58, (70, 82)),
@@ -39,12 +41,12 @@ def top_module(netlist):
 
 
 def half_sites(sites, rows, side, name):
-    """Sites of the rows on one side, the ones nearest the middle first."""
+    """Sites of the rows on one side, the ones nearest the centre of the half first."""
     chosen = []
     for row in rows:
         for x, z in sites:
             if (x < MIDDLE) == (side == "left"):
-                chosen.append((abs(x - MIDDLE), row, x, f"X{x}/Y{row}/{name}{z}"))
+                chosen.append((abs(x - HALF_CENTRE[side]), row, abs(x - MIDDLE), x, f"X{x}/Y{row}/{name}{z}"))
     return sorted(chosen)
 
 
@@ -63,10 +65,10 @@ def plan(module):
             if len(names) > len(sites):
                 raise SystemExit(f"floorplan: channel {channel} has {len(names)} {kind}, "
                                  f"its quadrant {len(sites)}")
-            # the nearest sites, filled row by row so a pool lane stays together
-            used = sorted(sites[:len(names)], key=lambda site: (site[1], site[0]))
+            # filled row by row from the middle column out, so a pool lane stays together
+            used = sorted(sites[:len(names)], key=lambda site: (site[1], site[2]))
             for name, site in zip(names, used):
-                placed[name] = site[3]
+                placed[name] = site[-1]
     if cells:
         raise SystemExit(f"floorplan: no quadrant for {sorted(cells)}")
     return placed
