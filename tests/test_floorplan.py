@@ -24,6 +24,7 @@ KINDS = ("MULT18X18D", "DP16KD")
 # Floorplan of section 13.1.4
 # ----------------------------------------------------------------------------
 CENTRE = 66
+HALF_CENTRE = {"left": 33, "right": 99}
 MULT_ROWS = (10, 34, 58)
 EBR_ROWS = (22, 46, 70, 82)
 SITES_A_ROW = 52
@@ -36,6 +37,9 @@ QUADRANTS = {
 }
 FREE_SITES = {"left":  {"MULT18X18D": 4, "DP16KD": 10},
               "right": {"MULT18X18D": 0, "DP16KD": 2}}
+FREE_COLUMNS = {"left":  {"MULT18X18D": {4, 5, 62, 63}, "DP16KD": {4, 6, 60, 62, 64}},
+                "right": {"MULT18X18D": set(),          "DP16KD": {69}}}
+EBR_A_ROW = 23
 CHANNEL = re.compile(r"channels\[(\d+)\]\.")
 LANE_BLOCK = re.compile(r"\.pool\[(\d+)\]\.storage\.blocks\[(\d+)\]\.ram$")
 
@@ -251,27 +255,44 @@ def check_untouched(before, after, cells):
             assert written == entry, f"{name} changed"
 
 
+def nearness(side, x):
+    """Distance from the centre of the half, a tie going to the site nearer the centre column."""
+    return abs(x - HALF_CENTRE[side]), abs(x - CENTRE)
+
+
 def check_nearest(cells, placement, device):
-    """The used sites of a quadrant are those nearest the centre, the free ones at its outer end."""
+    """Each row of a quadrant uses its sites nearest the centre of the half."""
     for (channel, kind), names in cells.items():
-        sites = quadrant_sites(device, channel, kind)
+        side, rows = QUADRANTS[channel]
         used = {placement[name] for name in names}
-        far = max(abs(sites[bel][0] - CENTRE) for bel in used)
-        near = min((abs(x - CENTRE) for bel, (x, y) in sites.items() if bel not in used), default=CENTRE)
-        assert far <= near, \
-            f"channel {channel} {kind}: a site {far} columns out is used, one {near} columns out is free"
+        for row in rows[kind]:
+            ranked = sorted((nearness(side, x), bel) for bel, (x, y) in quadrant_sites(device, channel, kind).items()
+                            if y == row)
+            taken = [bel in used for rank, bel in ranked]
+            if taken != sorted(taken, reverse=True):
+                first = taken.index(False)
+                farther = [bel for (rank, bel), held in zip(ranked[first:], taken[first:]) if held]
+                raise AssertionError(f"channel {channel} {kind} row {row}: {farther} used, {ranked[first][1]} free")
 
 
 def check_order(cells, placement, device):
-    """In name order the lower row fills first, each row in one direction."""
+    """In name order the lower row fills first, each row from the centre column outwards."""
     for (channel, kind), names in cells.items():
-        locations = [device[kind][placement[name]] for name in names]
-        rows = [y for x, y, z in locations]
-        assert rows == sorted(rows), f"channel {channel} {kind}: rows {rows} in name order"
-        for row in set(rows):
-            columns = [x for x, y, z in locations if y == row]
-            assert columns in (sorted(columns), sorted(columns, reverse=True)), \
-                f"channel {channel} {kind} row {row}: columns {columns} in name order"
+        steps = [(y, abs(x - CENTRE)) for x, y, z in (device[kind][placement[name]] for name in names)]
+        for index in range(len(steps) - 1):
+            assert steps[index] < steps[index + 1], \
+                f"channel {channel} {kind}: {names[index + 1]} on {placement[names[index + 1]]} " \
+                f"after {names[index]} on {placement[names[index]]}"
+
+
+def check_rows_shared(cells, placement, device):
+    """The block RAMs of a channel fill both their rows equally."""
+    for (channel, kind), names in cells.items():
+        if kind != "DP16KD":
+            continue
+        rows = Counter(device[kind][placement[name]][1] for name in names)
+        expected = {row: EBR_A_ROW for row in QUADRANTS[channel][1][kind]}
+        assert rows == expected, f"channel {channel} block RAMs a row {dict(rows)}"
 
 
 def check_free_sites(cells, placement, device):
@@ -282,6 +303,18 @@ def check_free_sites(cells, placement, device):
             expected = FREE_SITES[QUADRANTS[channel][0]][kind]
             assert len(free) == expected, \
                 f"channel {channel}: {len(free)} {kind} sites free, not {expected}"
+
+
+def check_free_columns(placement, device):
+    """The sites left free are those listed for each half."""
+    used = set(placement.values())
+    for channel, (side, rows) in QUADRANTS.items():
+        for kind in KINDS:
+            for row in rows[kind]:
+                free = {x for bel, (x, y) in quadrant_sites(device, channel, kind).items()
+                        if y == row and bel not in used}
+                assert free == FREE_COLUMNS[side][kind], \
+                    f"channel {channel} {kind} row {row}: columns {sorted(free)} free"
 
 
 def check_row_10_free(placement, device):
@@ -313,6 +346,25 @@ def check_lanes(cells, placement, device):
                 assert positions == list(range(positions[0], positions[0] + len(part))), \
                     f"channel {channel} lane {lane} on {part} in row {row}"
         assert len(split) == 1, f"channel {channel} lanes split across rows {split}"
+
+
+def rule_mapping(cells, device, rank, fill):
+    """Sites chosen in each row by rank and handed out in name order by fill."""
+    placement = {}
+    for (channel, kind), names in cells.items():
+        side, rows = QUADRANTS[channel]
+        share = len(names) // len(rows[kind])
+        chosen = []
+        for row in rows[kind]:
+            sites = [(x, y, bel) for bel, (x, y) in quadrant_sites(device, channel, kind).items() if y == row]
+            chosen += sorted(sites, key=lambda site: rank(side, site[0]))[:share]
+        chosen.sort(key=lambda site: fill(side, site[0], site[1]))
+        placement.update(zip(names, (bel for x, y, bel in chosen)))
+    return placement
+
+
+def outwards(side, x, y):
+    return y, abs(x - CENTRE)
 
 
 def check_refused(result, output, channel, kind):
@@ -414,15 +466,25 @@ def test_other_cells_untouched(placed):
     check_untouched(before, after, cells)
 
 
-def test_outer_sites_stay_free(placed, device):
+def test_sites_nearest_half_centre(placed, device):
     before, after, cells, placement = placed
     check_nearest(cells, placement, device)
+
+
+def test_listed_sites_stay_free(placed, device):
+    before, after, cells, placement = placed
+    check_free_columns(placement, device)
     check_row_10_free(placement, device)
 
 
 def test_name_order(placed, device):
     before, after, cells, placement = placed
     check_order(cells, placement, device)
+
+
+def test_block_rams_shared_between_rows(placed, device):
+    before, after, cells, placement = placed
+    check_rows_shared(cells, placement, device)
 
 
 def test_free_site_counts(placed, device):
@@ -433,6 +495,11 @@ def test_free_site_counts(placed, device):
 def test_pool_lanes_side_by_side(placed, device):
     before, after, cells, placement = placed
     check_lanes(cells, placement, device)
+
+
+def test_rule_mapping_is_the_placement(placed, device):
+    before, after, cells, placement = placed
+    assert rule_mapping(cells, device, nearness, outwards) == placement
 
 
 # ----------------------------------------------------------------------------
@@ -461,13 +528,35 @@ def place_the_spare_module(before, after, cells, placement, device):
     check_untouched(before, after, cells)
 
 
+def differ_from_the_rule(before, after, cells, placement, device):
+    first, second = cells[(1, "MULT18X18D")][:2]
+    placement[first], placement[second] = placement[second], placement[first]
+    assert rule_mapping(cells, device, nearness, outwards) == placement
+
+
 def take_an_outer_site(before, after, cells, placement, device):
     names = cells[(0, "MULT18X18D")]
     sites = quadrant_sites(device, 0, "MULT18X18D")
     free = set(sites) - set(placement.values())
-    inner = min(names, key=lambda name: abs(sites[placement[name]][0] - CENTRE))
-    placement[inner] = max(free, key=lambda bel: abs(sites[bel][0] - CENTRE))
+    inner = min(names, key=lambda name: nearness("left", sites[placement[name]][0]))
+    placement[inner] = max(free, key=lambda bel: nearness("left", sites[bel][0]))
     check_nearest(cells, placement, device)
+
+
+def nearest_centre_column(before, after, cells, placement, device):
+    placement.update(rule_mapping(cells, device, lambda side, x: abs(x - CENTRE), outwards))
+    check_nearest(cells, placement, device)
+
+
+def free_the_outer_columns(before, after, cells, placement, device):
+    placement.update(rule_mapping(cells, device, lambda side, x: abs(x - CENTRE), outwards))
+    check_free_columns(placement, device)
+
+
+def take_a_listed_site(before, after, cells, placement, device):
+    names = cells[(1, "MULT18X18D")]
+    placement[names[-1]] = "X62/Y58/MULT18_4"
+    check_free_columns(placement, device)
 
 
 def swap_in_a_row(before, after, cells, placement, device):
@@ -482,13 +571,33 @@ def swap_across_rows(before, after, cells, placement, device):
     check_order(cells, placement, device)
 
 
+def fill_from_the_half_centre(before, after, cells, placement, device):
+    placement.update(rule_mapping(cells, device, nearness, lambda side, x, y: (y, nearness(side, x))))
+    check_order(cells, placement, device)
+
+
+def fill_inwards(before, after, cells, placement, device):
+    placement.update(rule_mapping(cells, device, nearness, lambda side, x, y: (y, -abs(x - CENTRE))))
+    check_order(cells, placement, device)
+
+
+def move_a_block_down(before, after, cells, placement, device):
+    """The first block of the upper row takes the next site out in the lower row, so the order holds."""
+    names = cells[(0, "DP16KD")]
+    x, lower, z = device["DP16KD"][placement[names[EBR_A_ROW - 1]]]
+    placement[names[EBR_A_ROW]] = min((bel for bel, site in quadrant_sites(device, 0, "DP16KD").items()
+                                       if site[1] == lower and abs(site[0] - CENTRE) > abs(x - CENTRE)),
+                                      key=lambda bel: abs(device["DP16KD"][bel][0] - CENTRE))
+    check_rows_shared(cells, placement, device)
+
+
 def use_row_10(before, after, cells, placement, device):
     placement[cells[(0, "MULT18X18D")][0]] = "X62/Y10/MULT18_4"
     check_row_10_free(placement, device)
 
 
 def trim_left_halves(before, after, cells, placement, device):
-    """Without the two outermost sites of each left half row, a left quadrant keeps 2 and 7 free."""
+    """Without the two outermost sites of each left half row, a left quadrant keeps 2 and 6 free."""
     trimmed = {}
     for kind in KINDS:
         outermost = {name for row in set(y for x, y, z in device[kind].values())
@@ -513,8 +622,10 @@ def keep_lanes_in_whole_rows(before, after, cells, placement, device):
 
 
 @pytest.mark.parametrize("corrupt", [swap_across_quadrants, share_a_site, place_an_outside_cell,
-                                     place_the_spare_module, take_an_outer_site, swap_in_a_row,
-                                     swap_across_rows, use_row_10, trim_left_halves,
+                                     place_the_spare_module, differ_from_the_rule, take_an_outer_site,
+                                     nearest_centre_column, free_the_outer_columns, take_a_listed_site,
+                                     swap_in_a_row, swap_across_rows, fill_from_the_half_centre,
+                                     fill_inwards, move_a_block_down, use_row_10, trim_left_halves,
                                      swap_between_lanes, keep_lanes_in_whole_rows])
 def test_checks_catch_wrong_mappings(placed, device, corrupt):
     before, after, cells, placement = copy.deepcopy(placed)
@@ -547,6 +658,7 @@ def test_full_quadrant_accepted(tmp_path, device, channel, kind):
     cells = channel_cells(netlist)
     check_quadrants(cells, placement, device)
     check_unique(placement)
+    check_order(cells, placement, device)
     assert set(quadrant_sites(device, channel, kind)) <= set(placement.values())
 
 
@@ -572,3 +684,69 @@ def test_refusal_check_catches_an_accepted_netlist(tmp_path):
     result, output = run_tool(tmp_path, design())
     with pytest.raises(AssertionError):
         check_refused(result, output, 0, "MULT18X18D")
+
+
+# ----------------------------------------------------------------------------
+# Ties at the edge of the used sites
+# ----------------------------------------------------------------------------
+TIE_COUNTS = {0: 26, 1: 22, 2: 18, 3: 14}
+
+
+def tied_design():
+    netlist = design([("MULT18X18D", "channels[0]." + SPARE_NAMES["MULT18X18D"].format(index=index))
+                      for index in range(2)])
+    cells = top_cells(netlist)
+    for channel, count in TIE_COUNTS.items():
+        names = sorted(name for name, entry in cells.items()
+                       if entry["type"] == "MULT18X18D" and name.startswith(f"channels[{channel}]."))
+        for name in names[count:]:
+            del cells[name]
+    return netlist
+
+
+def tied_pair(cells, device, channel):
+    """The last multiplier site taken and its free twin, equally far from the centre of the half."""
+    side = QUADRANTS[channel][0]
+    ranked = sorted((nearness(side, x), bel) for bel, (x, y) in quadrant_sites(device, channel, "MULT18X18D").items())
+    count = len(cells[(channel, "MULT18X18D")])
+    (last_rank, last), (next_rank, following) = ranked[count - 1], ranked[count]
+    assert last_rank[0] == next_rank[0], f"channel {channel}: no tie after {count} multipliers"
+    return last, following
+
+
+@pytest.fixture(scope="module")
+def tied(tmp_path_factory, device):
+    before = tied_design()
+    result, output = run_tool(tmp_path_factory.mktemp("tied"), before)
+    assert result.returncode == 0, result.stdout + result.stderr
+    placement = {name: entry["attributes"]["BEL"] for name, entry in top_cells(json.loads(output.read_text())).items()
+                 if "BEL" in entry["attributes"]}
+    cells = channel_cells(before)
+    for channel in TIE_COUNTS:
+        tied_pair(cells, device, channel)
+    return cells, placement
+
+
+def test_ties_go_to_the_centre_column(tied, device):
+    cells, placement = tied
+    assert {channel: len(cells[(channel, "MULT18X18D")]) for channel in TIE_COUNTS} == TIE_COUNTS
+    check_quadrants(cells, placement, device)
+    check_unique(placement)
+    check_nearest(cells, placement, device)
+    check_order(cells, placement, device)
+
+
+@pytest.mark.parametrize("channel", sorted(TIE_COUNTS))
+def test_nearest_check_catches_a_broken_tie(tied, device, channel):
+    cells, placement = copy.deepcopy(tied)
+    taken, twin = tied_pair(cells, device, channel)
+    holder = next(name for name in cells[(channel, "MULT18X18D")] if placement[name] == taken)
+    placement[holder] = twin
+    with pytest.raises(AssertionError):
+        check_nearest(cells, placement, device)
+
+
+def test_tie_check_catches_a_design_without_ties(device):
+    cells = channel_cells(design())
+    with pytest.raises(AssertionError):
+        tied_pair(cells, device, 0)

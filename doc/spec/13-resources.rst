@@ -173,8 +173,8 @@ the hull builder, 7 in the Tier-2 builder and 2 in the slot glue). They take the
 sites of their quadrant nearest the centre of their half of the device, column 33
 on the left and column 99 on the right (between two sites at the same distance,
 the one nearer the centre column X 66), in the order of their cell names. The block
-RAMs take 23 sites in each of the two rows and fill the lower-numbered row first,
-each row from the centre column outwards, so the four blocks of a pool lane sit
+RAMs take 23 sites in each of the two rows and fill the lower-numbered row first.
+Multipliers and block RAMs fill each row from the centre column outwards, so the four blocks of a pool lane sit
 side by side except for the one lane that the change of row splits. The sites left
 free (multiplier columns 4, 5, 62 and 63 and block RAM columns 4, 6, 60, 62 and 64
 of every row on the left, block RAM column 69 on the right) and multiplier row 10
@@ -185,12 +185,10 @@ never gives two cells one site.
 
 The floorplan lowered the static placer's wirelength from 700,158 to 537,124 on the
 netlist of commit 7d05b47, seed 1, and that placement routed where the free one had
-not. Its first form took the sites nearest the centre column, which put the hull
-builder, the pool and the Tier-2 builder of channel 0 on top of each other in the
-upper left quarter, beside the host unit, the SDRAM data pads and the link
-receivers, and from commit 016dcd1 on no grade-8 placement of the whole design
-routed: router2's overuse stayed in that quarter. With the sites centred in each
-half, the same netlist and seed routed (runs/pnr-grade8.md).
+not. Sites nearest the centre column instead of the centre of each half put the
+hull builder, the pool and the Tier-2 builder of channel 0 on top of one another
+in the upper left quarter, beside the host unit, the SDRAM data pads and the link
+receivers, and router2's overuse stayed there (runs/pnr-grade8.md).
 
 The tool also fixes the two registers of every pad whose output and output enable
 both come straight from flip-flops that drive nothing else, which are the 32
