@@ -38,32 +38,45 @@ module host_crossing_end (
         .out   (request_sync)
     );
 
+    logic [1:0] view_next;
+    logic [1:0] status_next;
+
+    always_comb begin
+        view_next = request_view;
+        if (request_sync == request_last)
+            view_next = request_sync[1] ? request_sync : REQUEST_RUN;
+
+        status_next = status;
+        case (status)
+            END_ACTIVE:
+                if (request_view == REQUEST_FREEZE && frozen)
+                    status_next = END_FROZEN;
+            END_FROZEN:
+                if (request_view == REQUEST_CLEAR && cleared)
+                    status_next = END_CLEARED;
+            default:
+                if (request_view == REQUEST_RUN)
+                    status_next = END_ACTIVE;
+        endcase
+    end
+
+    // The unit controls leave registers of their own, computed from the next
+    // state, because run reaches every unit of the crossing across the device.
     always_ff @(posedge clock or posedge reset)
         if (reset) begin
             request_last <= REQUEST_FREEZE;
             request_view <= REQUEST_FREEZE;
             status       <= END_CLEARED;
+            run          <= 1'b0;
+            freeze       <= 1'b0;
+            clear        <= 1'b0;
         end else begin
             request_last <= request_sync;
-            if (request_sync == request_last)
-                request_view <= request_sync[1] ? request_sync : REQUEST_RUN;
-
-            case (status)
-                END_ACTIVE:
-                    if (request_view == REQUEST_FREEZE && frozen)
-                        status <= END_FROZEN;
-                END_FROZEN:
-                    if (request_view == REQUEST_CLEAR && cleared)
-                        status <= END_CLEARED;
-                default:
-                    if (request_view == REQUEST_RUN)
-                        status <= END_ACTIVE;
-            endcase
+            request_view <= view_next;
+            status       <= status_next;
+            run          <= status_next == END_ACTIVE && view_next == REQUEST_RUN;
+            freeze       <= status_next == END_ACTIVE && view_next != REQUEST_RUN;
+            clear        <= status_next == END_FROZEN && view_next == REQUEST_CLEAR;
         end
-
-    // The unit runs only while its end is active and the host asks it to run.
-    assign run    = status == END_ACTIVE && request_view == REQUEST_RUN;
-    assign freeze = status == END_ACTIVE && request_view != REQUEST_RUN;
-    assign clear  = status == END_FROZEN && request_view == REQUEST_CLEAR;
 
 endmodule

@@ -273,12 +273,23 @@ module stream_top #(
     // Eth_tx side
     // ========================================================================
 
+    // The scheduler spans the four channel FIFOs, so it takes a kept copy of
+    // the reset.
+    logic scheduler_reset;
+
+    (* keep *)
+    always_ff @(posedge tx_clock or posedge tx_reset)
+        if (tx_reset)
+            scheduler_reset <= 1'b1;
+        else
+            scheduler_reset <= 1'b0;
+
     stream_scheduler #(
         .PACE_WINDOW(PACE_WINDOW),
         .DEADLINE   (DEADLINE)
     ) scheduler (
         .clock          (tx_clock),
-        .reset          (tx_reset),
+        .reset          (scheduler_reset),
         .freeze         (tx_request[0]),
         .clear          (tx_request[1]),
         .frozen         (tx_frozen),

@@ -569,6 +569,17 @@ module pcrd_top #(
     logic [3:0] reader_busy, writer_busy;
     logic [3:0] mem_cleared, alloc_cleared;
 
+    // The readers and writers of four quadrants report idle through one
+    // register. It takes only cycles in which run was already low, so a unit
+    // that started in the last cycle of run is seen busy.
+    logic alloc_mem_idle;
+
+    always_ff @(posedge clk_mem or posedge domain_reset[MEM])
+        if (domain_reset[MEM])
+            alloc_mem_idle <= 1'b0;
+        else
+            alloc_mem_idle <= alloc_frozen && reader_busy == 4'd0 && writer_busy == 4'd0 && !alloc_run;
+
     host_crossing_end alloc_mem_end (
         .clock   (clk_mem),
         .reset   (domain_reset[MEM]),
@@ -577,7 +588,7 @@ module pcrd_top #(
         .run     (alloc_run),
         .freeze  (),
         .clear   (),
-        .frozen  (alloc_frozen && reader_busy == 4'd0 && writer_busy == 4'd0),
+        .frozen  (alloc_mem_idle),
         .cleared (&mem_cleared)
     );
 
