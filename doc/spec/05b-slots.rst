@@ -214,7 +214,9 @@ side that leaves reset never reads the stale pointers of the far side before the
 has cleared the crossing. A slot writer reports frozen as soon as it stops, and drops
 its frame. An allocation end holds its channels in reset while it is not running and
 reports frozen at once. The mem end of the allocation crossing reports frozen once no
-reader and no writer has a burst in progress. An end reports cleared when both sides of
+reader and no writer has a burst in progress, through one register that takes only
+cycles in which run was already low, so a reader or writer that started in the last
+cycle of run is seen busy. An end reports cleared when both sides of
 each of its FIFOs read zero pointers. A side of ``slot_fifo`` reports it once its clear
 has been held for a clock, which zeroes its own binary pointer, and the far side's Gray
 pointer reads zero. The write side of ``slot_fifo`` updates its Gray

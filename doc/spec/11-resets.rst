@@ -230,6 +230,13 @@ ACTIVE. An end comes out of its domain's reset as CLEARED. The freeze keeps the
 pointers, because an end that cleared them while the far end still ran would make
 the far end read a false fill level, which is the fault of the design review.
 
+An end's run, freeze and clear outputs are registers loaded from its next state,
+so they show the state of the end's own registers in the same cycle as decoded
+outputs would, and the net that takes run to every unit of the crossing starts at
+a flip-flop. tests/test_crossing_end_equivalence.py proves the registered outputs
+equal to the decoded ones with Yosys's equivalence passes and sees the proof fail
+on a wrong run.
+
 A domain that starts a reset waits until every one of its crossings is CLOSED, and
 mem, alloc and eth_tx then wait for the counter sweep to take their event counts
 (section 10.7). The host then asserts its reset, and releases it when the domain's clock runs and no
