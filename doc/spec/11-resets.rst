@@ -199,8 +199,8 @@ hundreds of reset pins is local to each unit. Each link domain has copies for it
 receiver, its slot writer and set receiver, its crossing end and counts, and the
 link side of its mem FIFO. Each allocation channel has one for its two FIFO ends
 and its raise count. eth_tx has one for the assembler and one for each MAC and its
-crossing end, and the assembler's scheduler and each MAC transmitter take a second
-copy from these. The units left on the synchronizer output (the crossing end of
+crossing end, and the assembler's scheduler takes a second copy from the
+assembler's. The units left on the synchronizer output (the crossing end of
 alloc, the allocation cycle counts, the port set receiver and the send event
 sources) leave reset one clock earlier, which their handshakes with the host
 domain, two or more clocks long, absorb.

@@ -116,20 +116,10 @@ module mac_port (
         .out   (link_good_host)
     );
 
-    // transmit side, on a kept copy of the reset because the transmitter
-    // reaches from the assembler to the pads
-    logic transmitter_reset;
-
-    (* keep *)
-    always_ff @(posedge tx_clock or posedge tx_reset)
-        if (tx_reset)
-            transmitter_reset <= 1'b1;
-        else
-            transmitter_reset <= 1'b0;
-
+    // transmit side
     mac_transmitter transmitter (
         .clock             (tx_clock),
-        .reset             (transmitter_reset),
+        .reset             (tx_reset),
         .dg_valid          (dg_valid),
         .dg_first          (dg_first),
         .dg_last           (dg_last),
