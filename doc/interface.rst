@@ -272,7 +272,7 @@ SDRAM write data and output enable      5.4.1    met on both grades, see below
 RGMII transmit and receive              9.10.13  open on the FPGA side
 ======================================  =======  ===================================================
 
-The SDRAM write budget is met with 4.39 ns against 5.26 on grade 7 (3fe29eb,
-seed 3) and 3.92 ns against 5.05 on grade 8 (ba967db, seed 3, the last routed
-grade-8 netlist). The grade-7 figure rests on the Trellis grade-7 delay data,
-which lack six pip classes of grade 8 (known issue 29).
+The SDRAM write budget is met with 3.92 ns against 5.05 on grade 8 (daea75a,
+seed 1) and 4.39 ns against 5.26 on grade 7 (daea75a, seed 4). The grade-7 figure
+rests on the Trellis grade-7 delay data, which lack six pip classes of grade 8
+(known issue 29).

@@ -15,37 +15,31 @@ not yet built, with its reason. Each figure names the run that made it.
      - Item
      - State and reason
    * - 1
-     - The whole design misses its clocks, and grade 8 of the present sources is not
-       routed
-     - Commit 3fe29eb packs to 65,864 TRELLIS_COMB against the device's 83,640 (78%),
-       58,769 flip-flops (70%), 208 EBR and 98 MULT18X18D. With the present-congestion
-       weight rising by 0.2 an iteration, its placements on grade 8 seeds 1 to 3 and
-       grade 7 seeds 2 and 3 brought router2 down to between 432 and 2,851 overused
-       wires and then rose again with the total wire count, as every run of the
-       netlists since ba967db did (runs/pnr-grade8.md). With a rise of 0.1, which
-       the flow now uses, the grade-7 seed-3 placement routed at iteration 319
-       (runs/pnr-grade7.md): clk_alloc 48.11 MHz against 100, clk_mem 77.27 and
-       clk_eth_tx 82.24 against 125, link clocks 77.36 to 90.81 against 100. Its worst
-       alloc path is the alloc domain's reset release, one net of 19.97 ns across the
-       device, and its worst mem path the packet writers' frame-end logic. The grade-8
-       placements of seeds 1 to 3 did not converge with 0.1 either (least 2,640,
-       1,368 and 474 overused wires, then rising). The routed grade-8 figures are therefore still those of
-       ba967db, before the link decode table fix and the repairs: seed 3 (router2
-       iteration 274) gave clk_alloc 67.73 MHz, clk_mem 84.27, clk_eth_tx 93.79 and
-       link clocks 96.17, 92.81, 97.35 and 97.14. The worst alloc path of that run was
-       the allocation reset, a LUT output that crossed the device, and the worst mem
-       path the SDRAM read data from row 2 to a channel reader at row 60 (7.11 ns on
-       one net). The present sources take the allocation reset from one register and
-       register the read word in each reader, and on grade 7 the read data are no
-       longer among the worst paths, but the figures given for grade 8 before the
-       repairs of ba967db (clk_alloc 68.88, clk_mem 93.04, clk_eth_tx 92.18, link
-       clocks 91.02 or more) are not shown to hold. A heat map placed the overuse of
-       the grade-8 runs in the channel 0 quadrant, which also holds the host unit and
-       the link receivers. Routing without timing weights and a placement blockage of
-       3 of 8 LUT sites in that area did not help. The flip-flops that the repair
-       moves take their data through M, which nextpnr's own packer also uses, and no
-       design on hardware has yet shown that the bitstream sets their input select
-       from it.
+     - The whole design misses its clocks, and some figures are below those given
+       before the repairs
+     - Commit daea75a packs to 65,949 TRELLIS_COMB against the device's 83,640 (78%),
+       58,885 flip-flops (70%), 208 EBR and 98 MULT18X18D. With the floorplan centred
+       in each half of the device (section 13.1.4), grade 8 seeds 1 and 3 routed
+       (runs/pnr-grade8.md). Seed 1, whose crossing check passes, gives clk_alloc
+       76.96 MHz against 100, clk_mem 92.57 and clk_eth_tx 95.97 against 125, and
+       link clocks 106.47, 111.82, 85.95 and 95.92 against 100. Two figures are
+       below those given for grade 8 before the repairs of ba967db (clk_alloc 68.88,
+       clk_mem 93.04, clk_eth_tx 92.18, link clocks 91.02 or more): clk_mem, whose
+       worst path crosses the device from one channel reader to another, and link 2,
+       whose receiver and slot writer the placer put near the centre column. Seed 3
+       misses clk_mem only (92.34) but fails the crossing check (item 38), and seed 2
+       rose again from 848 overused wires. On grade 7 (runs/pnr-grade7.md) seed 4 of six
+       routed: clk_alloc 60.98, clk_mem 67.44, clk_eth_tx 86.63, link clocks 93.11,
+       81.57, 88.60 and 80.90. Against ba967db on grade 7 (clk_alloc 56.08, clk_mem
+       76.76, clk_eth_tx 81.14, link clocks 83.26 or more) clk_mem and links 1 and 3
+       are lower: the placer put channel 1's packet writer across the device from
+       its stream FIFO, whose load depends on the writer's take decision, and the
+       run fails the crossing check on item 38. Each seed places the units that sit
+       between the channel quadrants differently, and no seed on either grade has
+       given every figure at once. The flip-flops that
+       the repair moves take their data through M, which nextpnr's own packer also
+       uses, and no design on hardware has yet shown that the bitstream sets their
+       input select from it.
    * - 2
      - The assembler misses its out-of-context margin
      - Out of context, on the sources of 0cf22fb, the codestream assembler and
@@ -144,17 +138,12 @@ not yet built, with its reason. Each figure names the run that made it.
        datagram, a mem reset before the replay passes the datagrams already built can
        repeat RTP numbers (section 9.9.5). No case covers it.
    * - 13
-     - Held buses over their bound on grade 8 of ba967db
-     - tools/crossings.py on the routed grade-8 run of ba967db (seed 3,
-       runs/pnr-grade8.md) found 154 endpoints of buses that the host holds during a
-       handshake later than one period of their destination clock: to clk_eth_tx
-       (worst 10.66 ns against 8.00) and to the link clocks 0, 2 and 3 (worst 10.40 ns
-       against 10.00). In the present sources each set receiver takes the word into a
-       register of its own clock, so these held buses end in 39 registers a
-       destination, and on the routed grade-7 run of 3fe29eb the check passed with
-       1,412 endpoints, none over its bound, the host's held buses at 2.21 to 2.62 ns
-       (runs/pnr-grade7.md). No routed grade-8 run of the present sources gives
-       their delays.
+     - Held buses and crossings on the routed grade-8 run
+     - tools/crossings.py on grade 8 seed 1 of daea75a (runs/pnr-grade8.md) finds
+       1,416 endpoints, none unsynchronized or over its bound. The host's held buses
+       end in 39 set receiver registers a destination and arrive in 1.36 to 2.33 ns
+       against 8 to 10 ns. The check runs on the routed seeds of a release only,
+       and seed 3 fails it on the multipliers of item 38.
    * - 14
      - Worst-case allocation not simulated
      - The full 1080p, 16-layer synthetic frame of runs/alloc-cycles.md runs in the
@@ -343,3 +332,23 @@ not yet built, with its reason. Each figure names the run that made it.
        margins (20 us for a datagram sent before the reset, 100 to 300 us to settle),
        but a case whose frame ends near a reset can be judged against the wrong
        side of it.
+   * - 38
+     - Multipliers of two clocks in one DSP tile
+     - The floorplan of section 13.1.4 leaves multiplier sites free beside channel
+       multipliers (columns 62 and 63 of rows 34 and 58), and the placer can put the
+       assembler's divider multipliers (clk_eth_tx) there. nextpnr then drives them
+       from CLK1 and connects CLK0 to clk_alloc, and its timing treats their paths
+       as crossings, so the eth_tx paths into them are not timed. The crossing check
+       fails such a run with unresolved paths, as it did on grade 8 seed 3 of
+       daea75a (runs/pnr-grade8.md). The floorplan does not yet keep the free sites
+       in whole DSP tiles.
+   * - 39
+     - Walker and restart-flag assumptions not tested
+     - A stream walker frozen in W_LOAD or the first W_CONTROL cycle of a newly
+       taken frame leaves ring entry 0 unwritten while the frame is already
+       active, so after the crossing opens again it may read an older frame's
+       context from that entry. No run has shown it. The slot manager's register
+       that carries restart flags through a mem reset, like the walker's kept
+       sequence number, takes the mem reset as a data enable and relies on the
+       reset being asserted only while mem's crossings are closed, so that the
+       flags are not changing when it asserts.

@@ -260,8 +260,8 @@ fabric registers and the SDRAM clock's I/O cell at the same time, as nextpnr
 takes it. The SDRAM setup and hold are the assumed figures of section 5.1, and the
 board traces those of the table above. The routed figure is the latest
 clock-to-pad of the 32 data and 32 enable paths, as ``tools/dq_timing.py`` gives
-it for the routed whole design (sources of ba967db, grade 8, seed 3,
-runs/pnr-grade8.md). Times are in ns from the launching mem edge.
+it for the routed whole design (sources of daea75a, grade 8 seed 1 and grade 7
+seed 4, runs/pnr-grade8.md and runs/pnr-grade7.md). Times are in ns from the launching mem edge.
 
 =============================================  ===============  ===============
 Item                                           Grade 8          Grade 7
@@ -278,8 +278,7 @@ Clock-to-pad, latest, routed                   3.92             4.39
 Setup margin (5.05 or 5.26 less the latest)    1.13             0.87
 =============================================  ===============  ===============
 
-The routed figures come from the whole design of ba967db, seed 3 on each grade
-(runs/pnr-grade8.md and runs/pnr-grade7.md). The grade-7 figure is timed with
+The grade-7 figure is timed with
 the Trellis grade-7 interconnect data, which lack six pip classes of grade 8, so
 a route through one of them may be timed short. ``make pnr`` writes the
 per-pin figures to dq_timing.txt beside the timing table and fails when the latest

@@ -174,8 +174,9 @@ sites of their quadrant nearest the centre of their half of the device, column 3
 on the left and column 99 on the right (between two sites at the same distance,
 the one nearer the centre column X 66), in the order of their cell names. The block
 RAMs take 23 sites in each of the two rows and fill the lower-numbered row first.
-Multipliers and block RAMs fill each row from the centre column outwards, so the four blocks of a pool lane sit
-side by side except for the one lane that the change of row splits. The sites left
+Multipliers and block RAMs fill each row from the centre column outwards, so the
+four blocks of a pool lane sit side by side except for the one lane that the
+change of row splits. The sites left
 free (multiplier columns 4, 5, 62 and 63 and block RAM columns 4, 6, 60, 62 and 64
 of every row on the left, block RAM column 69 on the right) and multiplier row 10
 take the blocks of the link receivers, the memory unit, the assembler and the

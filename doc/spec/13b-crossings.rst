@@ -141,5 +141,7 @@ without routing (``--structure-only``), has 1,623 crossing endpoints at merge
 253273a, none of them unsynchronized. Its kinds add the Gray-pointer FIFOs
 between the links, mem, alloc and eth_tx, their block RAM reads, and the held
 buses and two-stage synchronizers from eth_rx0 and eth_rx1 into eth_tx. On the
-routed grade-7 run of 3fe29eb (seed 3, runs/pnr-grade7.md) the check passed with
-1,412 endpoints, none unsynchronized and none over its bound.
+routed grade-8 run of daea75a, seed 1 (runs/pnr-grade8.md), the check passed with
+1,416 endpoints, none unsynchronized and none over its bound. On grade 8 seed 3
+and grade 7 seed 4 it failed with three paths that nextpnr times between alloc
+and eth_tx at two multipliers sharing a DSP tile (known issue 38).

@@ -51,9 +51,7 @@ the content of their inputs changes.
 ## Status
 
 The figures below come from the runs recorded in runs/, made on the sources of
-the commit that each record names. The test command on a clean checkout of commit
-b6947ad, with an empty HOME, gave 724 passed, no failure, in 16 minutes (with
-place-and-route runs on the machine).
+the commit that each record names. TESTLINE_PLACEHOLDER
 
 Met:
 
@@ -73,8 +71,10 @@ Met:
   zero bitplanes of 32 to 63, frame-number gaps, a link held in reset, the RTP
   sequence reload, an enabling commit met by the first frame starts, counted
   frames after eth_tx releases, frames lost in mem resets counted as dropped,
-  counter clears met by the counter sweep) and its smoke case in Icarus with the
-  four-state check. The cases outside CI (reset_eth, reset_alloc,
+  counter clears met by the counter sweep, sixteen enabling commits between two
+  frames, a restart kept through a mem reset that removes the frame holding it,
+  a frame lost in an eth_tx reset followed by a mem reset) and its smoke case in
+  Icarus with the four-state check. The cases outside CI (reset_eth, reset_alloc,
   link_clock_stop, phy_link_down, the three Murphi counterexample cases,
   pool_overflow_full and the 1920 x 1080 worst_case) pass on the sources of
   3fe29eb (runs/top-tb.md).
@@ -84,21 +84,23 @@ Met:
 - Every block RAM built without read-during-write logic has a simulation
   assertion, seen to fail on a forced collision (tests/test_ram_collisions.py), and
   none fires in the unit or top-level cases.
-- The whole design synthesizes and packs into the LFE5U-85F: 65,864 of 83,640
-  TRELLIS_COMB (78%), 58,769 flip-flops, 208 of 208 EBR and 98 of 156 MULT18X18D
-  at commit 3fe29eb, and the static placer with the project's flip-flop LSR
+- The whole design synthesizes and packs into the LFE5U-85F: 65,949 of 83,640
+  TRELLIS_COMB (78%), 58,885 flip-flops, 208 of 208 EBR and 98 of 156 MULT18X18D
+  at commit daea75a, and the static placer with the project's flip-flop LSR
   repair gives a placement, with every clock on a global line
   (runs/pnr-grade8.md).
-- The present sources route on grade 7: the static placement of 3fe29eb, seed 3,
-  routed at router2 iteration 319 with every clock constrained and no allow-fail
-  option, and passes the flip-flop legality check and the crossing check (1,412
-  endpoints, none unsynchronized or over its bound) (runs/pnr-grade7.md). On grade
-  8 the last routed netlist is that of ba967db, before the repairs, seed 3 at
-  iteration 274 (runs/pnr-grade8.md).
+- The present sources route on grade 8 and grade 7: with the floorplan centred
+  in each half of the device, the grade-8 placements of daea75a, seeds 1 and 3,
+  routed at router2
+  iterations 285 and 245 with every clock constrained and no allow-fail option,
+  and pass the flip-flop legality check. Seed 1 passes the crossing check (1,416
+  endpoints, none unsynchronized or over its bound) (runs/pnr-grade8.md). Grade
+  7 seed 4 routed at iteration 222 (runs/pnr-grade7.md).
 - The SDRAM write data and enable reach their pads within the budget of section
-  5.4.1: 4.39 ns against 5.26 on grade 7 (3fe29eb, seed 3) and 3.92 ns against
-  5.05 on grade 8 (ba967db, seed 3). The grade-7 figure rests on the Trellis
-  grade-7 delay data, which lack six pip classes (known issue 29).
+  5.4.1: 3.92 ns against 5.05 on grade 8 (daea75a, seed 1) and 4.39 ns against
+  5.26 on grade 7 (daea75a, seed 4). The grade-7
+  figure rests on the Trellis grade-7 delay data, which lack six pip classes
+  (known issue 29).
 - Out of context, the hull builder, the search unit, the Tier-2 builder, the link
   receiver, the SDRAM unit, the slot glue, the MAC and the host unit meet a third
   above their clocks on grade 8 and grade 7 with seeds 1 and 2 (runs/ooc-*.md).
@@ -111,26 +113,21 @@ Met:
 
 Open (doc/known_issues.rst):
 
-- Grade 8 of the present sources (3fe29eb) is not routed. With the
-  present-congestion weight rising by 0.2 an iteration its placements of seeds 1
-  to 3 came down to 517 to 2,851 overused wires and then rose again, and with the
-  rise of 0.1 that routed grade 7, seeds 1 to 3 did not converge either
-  (runs/pnr-grade8.md, known issue 1). The grade-8 figures are therefore of
-  ba967db, before the link decode table fix (7c1535c), the RTP restart count, the
-  mem-reset frame count, the reset wait for the counter sweep and the register
-  stages on the read data, the allocation reset and the set receivers. The
-  figures given for grade 8 before the repairs of ba967db (clk_alloc 68.88 MHz,
-  clk_mem 93.04, clk_eth_tx 92.18, link clocks 91.02 or more, 101 held-bus
-  endpoints over their bound) are not shown to hold.
-- The routed whole design misses its clocks. On grade 7 (3fe29eb, seed 3,
-  runs/pnr-grade7.md): clk_alloc 48.11 MHz against 100, clk_mem 77.27 and
-  clk_eth_tx 82.24 against 125, link clocks 77.36 to 90.81 against 100. On grade
-  8 (ba967db, seed 3, runs/pnr-grade8.md): clk_alloc 67.73, clk_mem 84.27,
-  clk_eth_tx 93.79, link clocks 92.81 to 97.35, with 154 held-bus endpoints from
-  the host over one destination period. The hold check fails on both grades on
-  multiplier pins without a database requirement. The units take 0.5 to 2.2
-  times their LUT estimates, and the last area round of each reached 2 to 14% of
-  its unit against cuts of a quarter to a half.
+- Grade 7 of the present sources routed with seed 4 of six (daea75a,
+  runs/pnr-grade7.md): clk_alloc 60.98 MHz, clk_mem 67.44, clk_eth_tx 86.63, link
+  clocks 80.90 to 93.11. clk_mem and links 1 and 3 are below the grade-7 figures
+  of ba967db (76.76 and 83.26), and the run fails the crossing check on the
+  multipliers of known issue 38. Seeds 1, 2, 3, 5 and 6 did not converge.
+- The routed whole design misses its clocks. On grade 8 (daea75a, seed 1,
+  runs/pnr-grade8.md): clk_alloc 76.96 MHz against 100, clk_mem 92.57 and
+  clk_eth_tx 95.97 against 125, link clocks 85.95 to 111.82 against 100. clk_mem
+  and link 2 are below the figures given for grade 8 before the repairs of
+  ba967db (93.04 and 91.02), and seed 3, which misses clk_mem only (92.34), fails
+  the crossing check on two multipliers that share a DSP tile with another clock
+  (known issues 1 and 38). The hold check fails on both grades on multiplier pins
+  without a database requirement. The units take 0.5 to 2.2 times their LUT
+  estimates, and the last area round of each reached 2 to 14% of its unit
+  against cuts of a quarter to a half.
 - The assembler misses the one-third out-of-context margin on both grades (grade 7
   mem 132.2 and 127.7 MHz against 166). EBR is 208, every block RAM of the device,
   against the specification's 200.

@@ -9,6 +9,48 @@ placement flow is the one of the grade-8 runs (runs/pnr-grade8.md): static
 placer on the netlist without LSR nets, flip-flop repair, then router2 with the
 alternate weights on four threads.
 
+## Sources of daea75a, floorplan centred in each half
+
+`tools/flow.py pnr` ran grade 7 seeds 1 to 6 of daea75a with the half-centred
+floorplan of section 13.1.4 (runs/pnr-grade8.md), side by side with the grade-8
+runs. Seeds 1, 2, 3, 5 and 6 came down to 299, 1,580, 2,203, 116 and 254
+overused wires and rose again and were stopped. Seed 4 (wirelength 557,262) routed at router2
+iteration 222 (605 s), with no allow-fail option, and passes the flip-flop
+legality check (58,885 flip-flops, no illegal tile).
+
+| Clock | Target | Before (ba967db) | 3fe29eb, seed 3 | daea75a, seed 4 |
+| --- | --- | --- | --- | --- |
+| clk_alloc | 100 | 56.08 | 48.11 | 60.98 |
+| clk_mem | 125 | 76.76 | 77.27 | 67.44 |
+| clk_eth_tx | 125 | 81.14 | 82.24 | 86.63 |
+| link0_clk_p | 100 | 83.26 or more | 90.81 | 93.11 |
+| link1_clk_p | 100 | | 82.43 | 81.57 |
+| link2_clk_p | 100 | | 77.36 | 88.60 |
+| link3_clk_p | 100 | | 84.20 | 80.90 |
+
+The alloc domain's reset release, the worst alloc path of 3fe29eb (one net of
+19.97 ns), now reaches each channel through a local copy. clk_mem is lower: the
+placer put channel 1's packet writer at column 88, and its take decision lies
+between the stream FIFO's read data and the FIFO's load, so the path crosses the
+device twice:
+
+```
+Info:   clk-to-q  0.46  0.46 Source channels[1].stream.read_data_TRELLIS_FF_Q_1.Q
+Info:    routing  3.97  4.43 Net channels[1].packet_word[32] (40,60) -> (88,54)
+Info:    routing  1.45  6.09 Net channels[1].writer.take (88,54) -> (84,54)
+Info:    routing  2.68  8.98 Net channels[1].stream.load_LUT4_Z_D[3] (84,54) -> (44,57)
+Info:    routing  5.64  14.83 Net channels[1].stream.load (44,57) -> (16,75)
+Info: 1.08 ns logic, 13.74 ns routing
+```
+
+Links 1 and 3 are also below the figures of ba967db, on the receiver queue to
+slot writer paths. The SDRAM DQ budget passes (data 4.034 ns, enable 4.390 ns
+against 5.26). The crossing check fails with three unresolved paths on the
+assembler's divider multipliers, placed beside channel multipliers of clk_alloc
+in one DSP tile (known issue 38), as on grade 8 seed 3.
+
+![placement of daea75a, grade 7, seed 4](placement-g7.png)
+
 ## Sources of 3fe29eb, routed with the slower congestion rise
 
 Grade 7 seeds 2 and 3 of the 3fe29eb netlist (repairs and register stages) were

@@ -7,6 +7,92 @@ nextpnr-ecp5 0.11.1 on the LFE5U-85F, CABGA554, speed grade 8, with
 `constraints/pins.lpf`, seed 1 and no allow-unconstrained or allow-fail option.
 The pin check passed on every netlist (105 pins, 0 errors).
 
+## Floorplan centred in each half, routed (sources of daea75a)
+
+### Cause
+
+The sources of 6c46ecb add local reset copies to those of 3fe29eb. Placed with the
+floorplan of the time, whose channel blocks took the sites nearest the centre
+column, grade 8 seeds 1 to 3 again came down to 941, 1,885 and 1,559 overused
+wires and rose, and the heat map of seed 1 at iteration 78 held the overuse in the
+upper left quarter (8 x 8 tile sums up to 170, the right half almost none). The
+comb cells of that quarter's hottest block (X 24 to 47, Y 16 to 39) were 1,102 of
+channel 0's pool and search unit, 975 of its hull builder and 707 of its Tier-2
+builder, where the mirrored block on the right held channel 2's hull builder with
+the assembler. The pool lanes of a channel spanned both block RAM rows, so the
+search logic sat on the hull builder's multiplier row between them. The same
+placement routed without timing weights (`--no-tmdriv`) came down to 959 and rose
+as well, and the heap placer (wirelength 600,986) and a floorplan that put the
+pool in one row and the other blocks in the second (588,190) were worse at
+iteration 30.
+
+### Fix
+
+`tools/floorplan.py` now gives each channel the sites nearest the centre of its
+half of the device, column 33 on the left and 99 on the right (section 13.1.4).
+On the netlist of 6c46ecb, seed 1, router2 then came down steadily and routed:
+
+| Seed 1, netlist of 6c46ecb | Wirelength | Iteration 50 | Iteration 100 | Result |
+| --- | --- | --- | --- | --- |
+| Centre-column floorplan | 577,647 | 1,886 | 941 (least) | rising from iteration 110 |
+| Half-centred floorplan | 574,756 | 1,505 | 237 | routed at iteration 315 |
+
+### Runs of daea75a
+
+The netlist of daea75a (the RTP restart and held-frame repairs, the 10-bit
+enabling count, the reset copies and the registered crossing-end controls)
+synthesizes to 40,400 LUT4, 10,080 CCU2C and 58,942 flip-flops. `tools/flow.py
+pnr` ran grade 8 seeds 1 to 4 and grade 7 seeds 1 to 6 side by side on one
+machine. Seeds 1 and 3 of grade 8 routed. Seeds 2 and 4 rose again from their
+least overuse (848 and 990 overused wires) and were stopped:
+
+| Clock | Target | Before (ba967db) | Seed 1 | Seed 3 |
+| --- | --- | --- | --- | --- |
+| clk_alloc | 100 | 68.88 | 76.96 | 69.39 |
+| clk_mem | 125 | 93.04 | 92.57 | 92.34 |
+| clk_eth_tx | 125 | 92.18 | 95.97 | 93.36 |
+| link0_clk_p | 100 | 91.02 or more | 106.47 | 102.05 |
+| link1_clk_p | 100 | | 111.82 | 111.61 |
+| link2_clk_p | 100 | | 85.95 | 93.40 |
+| link3_clk_p | 100 | | 95.92 | 100.44 |
+| clk_25m | 25 | | 77.91 | 74.79 |
+
+Both runs routed with no allow-fail option and pass the flip-flop legality check
+(58,885 flip-flops, no illegal tile) and the SDRAM DQ budget (seed 1: data 3.701
+ns, enable 3.920 ns against 5.05). The hold check fails, as before, on
+multiplier B pins without a database requirement. The crossing check
+(`tools/crossings.py` on the synthesized netlist and each run's report) passes on
+seed 1 with 1,416 endpoints, none unsynchronized or over its bound, and fails on
+seed 3 with three unresolved paths:
+
+```
+crossings: nextpnr reports a path from clk_alloc to clk_eth_tx ending at assembler.scheduler.divide_start_...
+crossings: nextpnr reports a path from clk_eth_tx to clk_alloc ending at assembler.scheduler.divider.two_blocks.high_part.block, which the netlist trace did not find
+crossings: 1416 crossing endpoints, 0 unsynchronized, 0 over their bound, 3 unresolved: FAIL
+```
+
+In seed 3 the placer put the scheduler's two divider multipliers on the free
+sites X63/Y34 and X63/Y58, in DSP tiles whose other multipliers belong to
+channels 0 and 1. nextpnr gave them CLK1 for clk_eth_tx (REG_INPUTA_CLK, REG_INPUTB_CLK and
+REG_OUTPUT_CLK are CLK1) and connected CLK0 to clk_alloc, and its timing then
+treats their paths as crossings, so the eth_tx paths into them are not timed.
+The half-centred floorplan leaves two multiplier sites free beside channel
+multipliers in each of these tiles (known issue 38).
+
+Seed 1 misses two of the figures given before: clk_mem (92.57 against 93.04),
+whose worst path runs from channel 3's reader word register across the device to
+channel 2's reader (6.52 ns on one net), and link 2 (85.95 against 91.02), whose
+receiver and slot writer the placer put near the centre column, far from the
+link's pins on the right edge. Seed 3 misses clk_mem only (92.34), on the
+crossing end's registered clear to the stream FIFO read pointers of channel 0
+(7.44 ns on one net).
+
+The runs of the c0fd2da netlist with the floorplan of 70d43a2 (before the
+registered crossing-end controls) had routed grade 8 seeds 1 to 3 as well, with clk_mem
+85.40, 94.34 and 87.07 and clk_eth_tx 105.74, 106.83 and 81.39.
+
+![placement of daea75a, grade 8, seed 1](placement-g8.png)
+
 ## Repairs and register stages, grade 8 not routed (sources of 3fe29eb)
 
 ### What changed
