@@ -51,7 +51,8 @@ the content of their inputs changes.
 ## Status
 
 The figures below come from the runs recorded in runs/, made on the sources of
-the commit that each record names. TESTLINE_PLACEHOLDER
+the commit that each record names. The test command on a clean checkout of commit
+39ff853, with an empty HOME, gave 775 passed, no failure, in 14 minutes.
 
 Met:
 
