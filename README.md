@@ -77,11 +77,12 @@ Met:
   a frame lost in an eth_tx reset followed by a mem reset) and its smoke case in
   Icarus with the four-state check. The cases outside CI (reset_eth, reset_alloc,
   link_clock_stop, phy_link_down, the three Murphi counterexample cases,
-  pool_overflow_full and the 1920 x 1080 worst_case) pass on the sources of
-  3fe29eb (runs/top-tb.md).
-- The release's gate-level step passes: the design synthesized with the smoke
-  case's parameters runs the smoke case in Verilator with the cell models
-  (3fe29eb).
+  pool_overflow_full, the 1920 x 1080 worst_case, rtp_sixteen_disabled and
+  reset_eth_tx_mem_cut_0_7) pass with every other full test on a clean checkout
+  of daea75a (`make full`, 39 passed, runs/top-tb.md).
+- The release's gate-level step (the design synthesized with the smoke case's
+  parameters runs the smoke case in Verilator with the cell models) passed on
+  3fe29eb. On daea75a it was started and not finished (runs/top-tb.md).
 - Every block RAM built without read-during-write logic has a simulation
   assertion, seen to fail on a forced collision (tests/test_ram_collisions.py), and
   none fires in the unit or top-level cases.

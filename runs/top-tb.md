@@ -11,6 +11,17 @@ POOL_CAPACITY 1,024. The commands, from the repository root, were:
 
 Results: 24 passed in 487 s, and 1 passed in 861 s.
 
+## Cases outside CI on the sources of daea75a
+
+`tools/release.py run --skip pnr coverage four-state` on a clean checkout of
+daea75a ran `make full`, every test marked full in the tree, including the eleven
+top-level cases outside CI (the nine below, rtp_sixteen_disabled and
+reset_eth_tx_mem_cut_0_7): 39 passed, 775 deselected, in 3,103 s, run one at a
+time.The same run then started the gate-level step
+(the smoke case on the netlist synthesized with its parameters): its synthesis
+finished, and its Verilator build was still compiling when the session's runs were
+stopped, so the gate-level step has not run on daea75a. It last passed on 3fe29eb.
+
 ## Cases outside CI on the sources of 3fe29eb
 
 After the RTP restart count, the mem-reset frame count and the reset wait for the
